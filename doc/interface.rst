@@ -40,9 +40,10 @@ Clocks and resets
    * - ``jtag_trst_n``
      - TAP reset, active low, asynchronous.
 
-Each reset acts alone as the table below gives. No reset creates, repeats or
-loses a register command, and no port accepts a transfer while the logic
-behind it is in reset.
+Each reset acts alone as the table below gives. No reset creates or repeats a
+register command, and no port accepts a transfer while the logic behind it is
+in reset. A ``CLEAR`` write whose response a reset drops may or may not have
+acted.
 
 .. list-table::
    :header-rows: 1
@@ -355,8 +356,8 @@ accepted to its end even if ``CTRL.ENABLE`` falls. Inside a packet
 Registers
 ---------
 
-All registers are 32 bits wide. An address that is not listed answers
-``SLVERR`` (read data 0). A write to a read-only register answers ``SLVERR``
+All registers are 32 bits wide. An address that is not listed, or whose two low
+bits are not zero, answers ``SLVERR`` (read data 0). A write to a read-only register answers ``SLVERR``
 and changes nothing. Writes honor ``wstrb`` for each byte.
 
 .. list-table::
@@ -412,7 +413,8 @@ and changes nothing. Writes honor ``wstrb`` for each byte.
      - ``TERMS_HI``
      - RO
      - 0
-     - High word latched by the last read of ``TERMS_LO``
+     - High word latched by the last read of ``TERMS_LO``. Either reset and
+       ``CLEAR`` set it to 0
    * - 0x020
      - ``ERRORS``
      - RO
@@ -423,9 +425,10 @@ and changes nothing. Writes honor ``wstrb`` for each byte.
 A list of N particles and M cells adds ``4 * SLOTS * (N + 3M)`` to
 ``TERMS``, and an empty or dropped list adds ``4 * SLOTS``.
 
-The slave accepts a write when both ``awvalid`` and ``wvalid`` are high,
-raising ``awready`` and ``wready`` together, and answers on the next cycle
-with ``bvalid`` held until ``bready``. It accepts a read when ``arvalid`` is
+The slave accepts a write one cycle after it sees ``awvalid`` and ``wvalid``
+both high, raising ``awready`` and ``wready`` together, and answers on the
+next cycle with ``bvalid`` held until ``bready``. Ready never depends on valid
+in the same cycle. It accepts a read when ``arvalid`` is
 high and answers on the next cycle with ``rvalid`` held until ``rready``. At
 most one write and one read are outstanding.
 
@@ -488,7 +491,9 @@ core clock, ``{any(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0);
 any(r0)}`` with solid all-zero and all-one words. It needs ``rst_n``
 released and ends with ``DONE`` set within 3,000 ``clk`` cycles. A ``FAIL``
 bit is set when a read of that SRAM returns a wrong word. Setting ``RUN`` to
-0 clears ``DONE`` and ``FAIL`` and gives the SRAMs back to the core. The
+0 clears ``DONE`` and ``FAIL`` and gives the SRAMs back to the core. A
+``RUN`` still at 1 after ``rst_n`` does not start the test again: set it to 0
+and then to 1. The
 ``FAIL`` bits are ordered as bank A words 0 to 3 (bits [63:0] to [255:192]
 of an entry), bank B words 0 to 3, the target buffer's low and high halves,
 then the result buffer's low and high halves.

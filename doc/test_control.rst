@@ -1,0 +1,230 @@
+Resets, clock crossings and test control
+========================================
+
+The top level has three reset inputs and three clocks. ``clk`` and
+``axil_clk`` are related, because ``axil_clk`` is ``clk`` divided by two
+outside the block, and every path between them is timed. ``jtag_tck`` is
+asynchronous, and only the TAP and two synchronizers run on it.
+
+Resets
+------
+
+``fpe_resets`` turns the two functional resets into four synchronized
+resets. Each is asserted asynchronously and released by a two-flop
+``fpe_rst_sync`` in its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Source
+     - Clock
+     - Resets
+   * - ``core_rst_n``
+     - ``rst_n``
+     - ``clk``
+     - All core state, the counters in ``fpe_regs`` and ``fpe_mbist``
+   * - ``axil_rst_n``
+     - ``axil_aresetn``
+     - ``axil_clk``
+     - The AXI4-Lite handshake, ``CTRL`` and ``EPS2``
+   * - ``cross_clk_rst_n``
+     - ``rst_n`` and ``axil_aresetn``
+     - ``clk``
+     - The ``clk`` half of the ``CLEAR`` crossing
+   * - ``cross_axil_rst_n``
+     - ``rst_n`` and ``axil_aresetn``
+     - ``axil_clk``
+     - The ``axil_clk`` half of the ``CLEAR`` crossing, the latched
+       ``TERMS_HI`` word, and the address acceptance of the slave
+
+A synchronized reset rises after the second rising edge of its clock that
+samples the reset input high. In this section, cycle 1 after a release is
+the cycle that starts at the first such edge. The AXI4-Lite slave can
+therefore accept an address in cycle 2 after the later of the two releases,
+and a request offered in cycle 1 is held off and accepted in cycle 2.
+
+The slave raises ``awready`` and ``wready`` together in the cycle after it
+first sees both valids high, and ``arready`` whenever no read response is
+pending. No ready depends combinationally on a valid, because the 7 ns
+input and output budgets leave no time for such a path. The register that
+samples the two write valids has no reset, so that a write offered in
+cycle 1 is already seen when the slave opens in cycle 2.
+
+``jtag_trst_n`` resets the TAP directly, as IEEE 1149.1 expects. Hold
+``jtag_tms`` high while you release it, so that a release near a
+``jtag_tck`` edge leaves the TAP in Test-Logic-Reset.
+
+When ``scan_mode`` is 1, every ``fpe_rst_sync`` passes its raw reset input
+straight through, so the tester controls the resets of all scan flops
+directly.
+
+Crossings between clk and axil_clk
+----------------------------------
+
+Multi-bit values cross as timed paths, because the rising edges of
+``axil_clk`` are rising edges of ``clk``. ``CTRL.ENABLE`` and ``EPS2`` are
+read by the core directly from their ``axil_clk`` registers. Counters and
+status bits are read from their ``clk`` registers into the read data
+register at the ``axil_clk`` edge that accepts the read, so a read of
+``TERMS_LO`` and the ``TERMS_HI`` word that it latches come from one
+``clk`` cycle.
+
+No single-cycle pulse crosses. ``CLEAR`` crosses as a level request that is
+held until the ``clk`` half acknowledges it.
+
+#. The write that sets ``CLEAR`` raises ``clear_request_q`` (``axil_clk``)
+   and clears the latched ``TERMS_HI`` word.
+#. ``clear_seen_q`` (``clk``) registers the request at the next ``clk``
+   edge, which lies in the middle of the ``axil_clk`` cycle.
+#. An edge detector against ``clear_done_q`` clears ``GROUPS``, ``TERMS``
+   and ``ERRORS`` for exactly one ``clk`` cycle, at the second ``clk`` edge
+   after the accepting edge. A counter event in that cycle is not counted.
+#. ``clear_seen_q`` acknowledges the request, which falls one
+   ``axil_clk`` cycle after it rose. The handshake is idle again before the
+   slave can accept the next write.
+
+The write response is given in the cycle after the write is accepted, as
+for any write. Its earliest handshake is at the edge where the counters
+are cleared, so a read accepted after the response returns the cleared
+value or a count of later events only. This holds at both divider phases,
+because the clear is counted in ``clk`` edges from an ``axil_clk`` edge.
+
+Either reset clears both halves of the ``CLEAR`` crossing at once. The
+``clk`` half is always released first, and the request stays 0 until the
+``axil_clk`` half is released, so the detector sees no event until both
+halves are out of reset. The request is registered in ``clk`` before it
+reaches the counters, and ``clear_done_q`` resets to 1. An asynchronous
+reset can therefore end a ``CLEAR`` in flight but never start or repeat
+one. A ``CLEAR`` write whose response is dropped by ``axil_aresetn`` has
+acted if the reset came at or after the edge that clears the counters, and
+has not acted otherwise.
+
+While ``rst_n`` alone is asserted, the slave accepts no new address but
+keeps and completes a write or read response that it has already started.
+
+TAP
+---
+
+The TAP is the only logic on ``jtag_tck``. Its instructions and data
+registers are listed in the interface specification, section "TAP and
+memory test". The instruction and data registers update on the rising edge
+that leaves Update-IR or Update-DR, and ``jtag_tdo`` is registered on the
+falling edge.
+
+The TAP's registers stay out of the scan chains. They hold ``RUN`` and the
+selected instruction while the test runs, and scan shifting would
+overwrite that setup. They are also clocked by ``jtag_tck``, which is not a
+scan clock, so scan patterns could not control them in any case.
+
+.. list-table:: Crossings to and from ``jtag_tck``
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Synchronizer
+   * - ``mbist_run`` (``u_tap`` register ``run_q``)
+     - ``jtag_tck`` to ``clk``
+     - ``fpe_sync`` in ``fpe_mbist``, reset by ``core_rst_n``
+   * - ``mbist_done``, ``mbist_active``, ``mbist_fail``
+     - ``clk`` to ``jtag_tck``
+     - one 14-bit ``fpe_sync`` in ``fpe_tap``, reset by ``jtag_trst_n``
+
+Every signal that enters a synchronizer comes straight from a flip-flop, so
+no glitch can be sampled. The status bits cross as separate bits, which is
+safe because they are static while you need them. ``DONE`` rises one
+``clk`` cycle after the last update of ``FAIL``, and ``ACTIVE`` and
+``FAIL`` do not change again until ``RUN`` falls. A Capture-DR of
+``MBIST_STATUS`` that shows ``DONE`` set therefore shows the final
+``FAIL`` bits. While the test runs, a capture can mix bits of different
+cycles, which only delays a ``FAIL`` bit to a later capture.
+
+Memory test
+-----------
+
+``fpe_mbist`` drives the BIST ports of all twelve SRAM wrappers with one set
+of signals (``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren``,
+``bist_addr`` and ``bist_bit``, which the top replicates onto every data
+bit). The SRAMs run on ``clk`` during the test, so no clock switch or clock
+gate is involved.
+
+A test starts when the synchronized ``RUN`` is 1 and the controller is
+idle. ``active_q`` rises and stays high until ``RUN`` falls, and it drives
+``bist_en`` directly. The bist mode constraints apply their case analysis
+to this register, so keep its name. The controller then performs one
+access in every cycle, 2,560 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Addresses
+     - Operations
+   * - 0
+     - 0 to 255
+     - write 0
+   * - 1
+     - 0 to 255
+     - read 0, write 1
+   * - 2
+     - 0 to 255
+     - read 1, write 0
+   * - 3
+     - 255 to 0
+     - read 0, write 1
+   * - 4
+     - 255 to 0
+     - read 1, write 0
+   * - 5
+     - 0 to 255
+     - read 0
+
+The read and the write of one address take two consecutive cycles. Read
+data reaches the wrappers' capture registers two cycles after the read is
+driven, so the expected value travels through a two-stage pipeline beside
+it. Each of the eight list words and four buffer words is compared with the
+solid expected word, and a mismatch sets that SRAM's ``FAIL`` bit until
+``RUN`` falls. ``DONE`` rises 2,564 ``clk`` cycles after the synchronized
+``RUN`` rises, well within the 3,000 that the specification allows.
+
+Setting ``RUN`` to 0 ends or aborts the test at the first ``clk`` edge
+after the synchronized ``RUN`` falls. ``bist_en`` falls, and ``DONE`` and
+``FAIL`` are cleared.
+
+``rst_n`` aborts a running test at once. A ``RUN`` that is still 1 after
+the reset does not start a new test. The controller first has to see
+``RUN`` at 0, so you must set ``RUN`` to 0 and then to 1 again. This keeps
+the SRAMs with the core after a reset that was meant to end the test.
+
+Unit tests
+----------
+
+The unit tests run on Verilator from the repository root with
+``sh tests/unit/ctrl_run.sh``. The memory test uses the PDK's behavioral
+SRAM models with ``FUNCTIONAL`` defined. Outputs go to
+``build/topctrl/unit``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Checks
+   * - ``ctrl_resets_tb``
+     - Asynchronous assertion, release after two edges in each clock,
+       either reset alone, and the ``scan_mode`` bypass
+   * - ``ctrl_tap_tb``
+     - IDCODE after reset, IR capture, BYPASS for listed and unlisted
+       codes, ``MBIST_CTRL`` and ``MBIST_STATUS``, reset by five TMS-high
+       cycles and by ``jtag_trst_n`` during a scan, Pause-DR, and ``jtag_tdo``
+       changing only on the falling edge
+   * - ``ctrl_regs_tb``, at each divider phase
+     - Reset values, ``wstrb``, ``SLVERR`` cases, read and write in one
+       cycle, ``TERMS`` carries and its latch, ``ERRORS`` saturation,
+       ``CLEAR`` under events and against an event in the same cycle, the
+       first access after each reset, a pending response through each
+       reset, and each reset at eight points of a ``CLEAR`` in flight
+   * - ``ctrl_mbist_tb``
+     - The full sequence on the SRAM pins, a clean pass through the TAP
+       with asynchronous ``jtag_tck``, stuck data bits and a cell upset
+       flagged on the right SRAM only, abort by ``rst_n``, by ``RUN`` and
+       by ``jtag_trst_n``

@@ -1,0 +1,187 @@
+// March C- memory test controller
+
+module fpe_mbist (
+  input  logic         clk,
+  input  logic         core_rst_n,
+  input  logic         run,
+  output logic         active,
+  output logic         done,
+  output logic [11:0]  fail,
+  output logic         bist_en,
+  output logic         bist_men,
+  output logic         bist_wen,
+  output logic         bist_ren,
+  output logic [7:0]   bist_addr,
+  output logic         bist_bit,
+  input  logic [511:0] list_dout,
+  input  logic [191:0] buf_dout
+);
+
+  // March elements in order
+  localparam logic [2:0] ELEMENT_W0 = 3'd0;
+  localparam logic [2:0] ELEMENT_UP_R0_W1 = 3'd1;
+  localparam logic [2:0] ELEMENT_UP_R1_W0 = 3'd2;
+  localparam logic [2:0] ELEMENT_DOWN_R0_W1 = 3'd3;
+  localparam logic [2:0] ELEMENT_DOWN_R1_W0 = 3'd4;
+  localparam logic [2:0] ELEMENT_R0 = 3'd5;
+
+  logic        run_sync;
+  logic        sync_filled;
+  logic        armed_q;
+  logic        start;
+
+  logic        active_q;
+  logic        march_q;
+  logic        done_q;
+  logic [2:0]  element_q;
+  logic [7:0]  address_q;
+  logic        write_q;
+  logic        bit_q;
+
+  logic        descending;
+  logic        paired;
+  logic        last_address;
+  logic        last_element;
+  logic [2:0]  element_next;
+  logic        element_descending;
+  logic        element_read_bit;
+
+  logic [1:0]  check_q;
+  logic [1:0]  expect_q;
+  logic [11:0] mismatch;
+  logic [11:0] fail_q;
+
+  // Bring RUN into clk
+  fpe_sync u_run_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (run),
+    .q     (run_sync)
+  );
+
+  // Mark when the RUN synchronizer holds real samples
+  fpe_sync u_fill (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (1'b1),
+    .q     (sync_filled)
+  );
+
+  // Arm only after RUN has been seen low, so that a RUN left high through
+  // a core reset does not start a new test behind the aborted one.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      armed_q <= 1'b0;
+    end else if (sync_filled && !run_sync) begin
+      armed_q <= 1'b1;
+    end
+  end
+
+  assign start = armed_q & run_sync & ~active_q;
+
+  // Decode the current element
+  assign descending = (element_q == ELEMENT_DOWN_R0_W1) || (element_q == ELEMENT_DOWN_R1_W0);
+  assign paired = (element_q >= ELEMENT_UP_R0_W1) && (element_q <= ELEMENT_DOWN_R1_W0);
+  assign last_address = descending ? (address_q == 8'd0) : (address_q == 8'd255);
+  assign last_element = (element_q == ELEMENT_R0);
+
+  // Decode the next element
+  assign element_next = element_q + 3'd1;
+  assign element_descending = (element_next == ELEMENT_DOWN_R0_W1) || (element_next == ELEMENT_DOWN_R1_W0);
+  assign element_read_bit = (element_next == ELEMENT_UP_R1_W0) || (element_next == ELEMENT_DOWN_R1_W0);
+
+  // Sequence the operations
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      active_q <= 1'b0;
+      march_q <= 1'b0;
+      element_q <= ELEMENT_W0;
+      address_q <= 8'd0;
+      write_q <= 1'b0;
+      bit_q <= 1'b0;
+    end else if (!run_sync) begin
+      active_q <= 1'b0;
+      march_q <= 1'b0;
+      write_q <= 1'b0;
+    end else if (start) begin
+      active_q <= 1'b1;
+      march_q <= 1'b1;
+      element_q <= ELEMENT_W0;
+      address_q <= 8'd0;
+      write_q <= 1'b1;
+      bit_q <= 1'b0;
+    end else if (march_q) begin
+      if (paired && !write_q) begin
+        write_q <= 1'b1;
+        bit_q <= ~bit_q;
+      end else if (!last_address) begin
+        address_q <= descending ? address_q - 8'd1 : address_q + 8'd1;
+        write_q <= paired ? 1'b0 : write_q;
+        bit_q <= paired ? ~bit_q : bit_q;
+      end else if (!last_element) begin
+        element_q <= element_next;
+        address_q <= element_descending ? 8'd255 : 8'd0;
+        write_q <= 1'b0;
+        bit_q <= element_read_bit;
+      end else begin
+        march_q <= 1'b0;
+        write_q <= 1'b0;
+      end
+    end
+  end
+
+  assign bist_en = active_q;
+  assign bist_men = march_q;
+  assign bist_wen = write_q;
+  assign bist_ren = march_q & ~write_q;
+  assign bist_addr = address_q;
+  assign bist_bit = bit_q;
+
+  // Follow each read to its capture register, two cycles later
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      check_q <= 2'b00;
+      expect_q <= 2'b00;
+    end else begin
+      check_q <= {check_q[0], bist_ren};
+      expect_q <= {expect_q[0], bit_q};
+    end
+  end
+
+  // Compare every word with the solid background
+  always_comb begin
+    for (int word = 0; word < 8; word++) begin
+      mismatch[word] = |(list_dout[64*word +: 64] ^ {64{expect_q[1]}});
+    end
+    for (int word = 0; word < 4; word++) begin
+      mismatch[8 + word] = |(buf_dout[48*word +: 48] ^ {48{expect_q[1]}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fail_q <= 12'd0;
+    end else if (!run_sync) begin
+      fail_q <= 12'd0;
+    end else if (check_q[1]) begin
+      fail_q <= fail_q | mismatch;
+    end
+  end
+
+  // Raise DONE one cycle after the last compare, so that FAIL is settled
+  // whenever the TAP samples DONE high.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      done_q <= 1'b0;
+    end else if (!run_sync) begin
+      done_q <= 1'b0;
+    end else if (active_q && !march_q && check_q == 2'b00) begin
+      done_q <= 1'b1;
+    end
+  end
+
+  assign active = active_q;
+  assign done = done_q;
+  assign fail = fail_q;
+
+endmodule
