@@ -78,7 +78,7 @@ Either of ``rst_n`` and ``axil_aresetn`` clears both halves of every signal
 that crosses between ``clk`` and ``axil_clk``, each half released in its own
 clock. The AXI4-Lite slave accepts an address again from the second
 ``axil_clk`` cycle after both resets are released, and the input stream can
-raise ``s_axis_tready`` from the third ``clk`` cycle after ``rst_n`` is
+raise ``s_axis_tready`` from the fourth ``clk`` cycle after ``rst_n`` is
 released. A transfer offered in the first cycle after a reset ends is held
 off by the handshake and is never lost.
 
@@ -264,7 +264,10 @@ Within a 32-bit half the first-named quadrupole component is in the upper
 16 bits. A particle entry has a quadrupole of zero.
 
 A list is paired with the oldest target group that has no list yet, and only
-if its tag equals that group's tag. A list with N = M = 0 is valid: it runs
+if its tag equals that group's tag. At most ``256 / (4 * SLOTS)`` target
+groups (16 at four slots) can wait for their lists. The stream stops at the
+header of the next target packet until a list starts, so the host must send a
+list before more target packets than that are outstanding. A list with N = M = 0 is valid: it runs
 as one particle of zero mass, so its group returns results of zero.
 
 Malformed packets
@@ -300,7 +303,9 @@ incremented, and ``ERRORS.LAST`` takes the code below.
      - List whose tag differs from the oldest waiting target group's tag
      - List dropped, and the target group keeps waiting
 
-A dropped target packet loads nothing. A list dropped for code 2, 3 or 4 is
+The header checks are made in the order of the codes 1, 2, 5 and 6, and
+codes 3 and 4 apply only to a packet that passed them. A dropped target
+packet loads nothing. A list dropped for code 2, 3 or 4 is
 replaced by an empty list for the oldest waiting target group whose tag it
 carries, so that group still returns a result packet, with ``DROPPED`` set
 in its header. A list dropped for code 5 or 6 returns nothing.
@@ -389,8 +394,9 @@ and changes nothing. Writes honor ``wstrb`` for each byte.
      - RO
      - 
      - [0] ``READY``: core out of reset and no memory test running.
-       [1] ``BUSY``: a list is running or results are waiting or leaving.
-       [2] bank A holds a list. [3] bank B holds a list. [4] ``BIST``:
+       [1] ``BUSY``: a complete list waits or runs, or a result packet has
+       not left yet. [2] bank A is in use, from its list's header until its
+       last entry is read. [3] the same for bank B. [4] ``BIST``:
        memory test running. [15:8] target groups waiting for a list.
        [23:16] result packets waiting, the one leaving included
    * - 0x010

@@ -1,0 +1,294 @@
+Force partition
+===============
+
+A force partition (``fpe_part``) holds ``SLOTS`` target particles and
+evaluates one target-source term a cycle. The top level broadcasts each list
+entry to all four partitions, and every partition steps through its own slots
+for that entry. The terms go through the arithmetic pipeline (``fpe_pipe``)
+into the accumulator (``fpe_accum``), and each slot keeps three 48-bit sums
+and one exponent. When a list ends, every slot moves its sums into a drain
+copy and starts the next list from zero, and the partition returns the drain
+copies one component a cycle.
+
+The partition has no parameters of its own. It takes ``SLOTS`` from
+``fpe_pkg``, and every value below that depends on it is given in terms of
+``S = SLOTS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``fpe_sched``
+     - Holds the entry, steps slot (inner loop) and pass (outer loop), and
+       issues one term a cycle with its target position and softening
+   * - ``fpe_slots``
+     - Next and active target positions, sums and exponent, drain copy and
+       flags of every slot, and accumulator stage two
+   * - ``fpe_pipe``
+     - Term arithmetic with a fixed latency ``LATENCY``
+   * - ``fpe_accum``
+     - Accumulator stage one, which reads the slot and aligns the term
+   * - ``fpe_part_drain``
+     - Sends full drain copies on the ``rs_`` port
+
+Ports
+-----
+
+Every ``bc_`` input is captured in an input register, and every ``rs_``
+output leaves from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 140 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asserted asynchronously and released
+       synchronously to ``clk``
+   * - ``bc_valid``
+     - in
+     - 1
+     - A broadcast item is on the bus this cycle. The top gives each
+       partition its own ``bc_valid``
+   * - ``bc_kind``
+     - in
+     - 2
+     - 0 particle, 1 cell, 2 target, 3 config
+   * - ``bc_first``
+     - in
+     - 1
+     - First entry of a list
+   * - ``bc_last``
+     - in
+     - 1
+     - Last entry of a list
+   * - ``bc_slot``
+     - in
+     - 3
+     - Slot of a target
+   * - ``bc_data``
+     - in
+     - 224
+     - Entry, target or config data
+   * - ``rs_valid``
+     - out
+     - 1
+     - A result component is on ``rs_sum`` and ``rs_exp``
+   * - ``rs_sum``
+     - out
+     - 48
+     - Two's-complement sum of one axis
+   * - ``rs_exp``
+     - out
+     - 8
+     - Exponent of the slot
+   * - ``rs_slot``
+     - out
+     - 3
+     - Slot of the result
+   * - ``rs_axis``
+     - out
+     - 2
+     - 0 x, 1 y, 2 z
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - Not read in the RTL. The partition has no clock gate and no reset
+       synchronizer
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - Scan chains, stitched by the flow. ``scan_out`` is 0 in the RTL
+
+.. list-table:: Broadcast data
+   :header-rows: 1
+
+   * - Kind
+     - Bits of ``bc_data``
+     - Content
+   * - particle, cell
+     - [95:0]
+     - Source position {z, y, x}
+   * -
+     - [127:96]
+     - Mass, FP32
+   * -
+     - [223:128]
+     - Quadrupole {zz, yz, yy, xz, xy, xx}, bfloat16, zero for a particle
+   * - target
+     - [95:0]
+     - Target position {z, y, x}
+   * - config
+     - [31:0]
+     - Softening length squared (eps2), FP32
+
+Bits that the table does not name are ignored.
+
+Lists and targets
+-----------------
+
+A target writes its position into the next-position register of slot
+``bc_slot``, and a config writes the next eps2 register. Neither disturbs
+the list that is running, so you load the next group while the current list
+is computed. The entry that carries ``bc_first`` makes every slot's next
+position active, and the next eps2 active, before its own first term. Terms
+of the previous list that are still in the pipeline carry the values that
+were active when they were issued.
+
+The active eps2 register has no reset, so you must send a config before the
+first list after a reset. Target positions have no reset either, and a
+group's targets must be loaded before its list starts.
+
+The scheduler issues the terms of an entry in consecutive cycles:
+
+* a particle gives ``S`` terms, slots 0 to ``S - 1`` in pass 0;
+* a cell gives ``3S`` terms, pass 0 for slots 0 to ``S - 1``, then pass 1,
+  then pass 2.
+
+Every term of the last pass of the entry with ``bc_last`` is marked as the
+last term of its slot. When that term leaves accumulator stage two, the slot
+copies its new sums and exponent into its drain copy, marks the copy full,
+and reads as zero sums at the accumulator's start exponent from then on. An
+empty list is sent as one particle of zero mass with ``bc_first`` and
+``bc_last`` set, and needs no special handling.
+
+Timing contract
+---------------
+
+The partition never stalls the broadcast, so the top must keep the spacing
+below. Targets and configs may arrive in any cycle that holds no entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Earliest next entry
+   * - particle entry
+     - ``S`` cycles later
+   * - cell entry
+     - ``3S`` cycles later
+   * - entry with ``bc_last``
+     - next entry with ``bc_last`` ``4S + 4`` cycles later
+
+Assertions in ``fpe_sched`` check the contract in simulation
+(``entry_spacing`` and ``list_end_spacing``).
+
+Because the slot index is the inner loop and ``S >= 2``, two terms of one
+slot are never issued in adjacent cycles. The pipeline has a fixed latency,
+so they also reach the accumulator at least two cycles apart, which lets
+each slot's read, align, add and write close in two registered stages with
+no multicycle path. The assertion ``slot_spacing`` states this on the issue
+side.
+
+Latency
+-------
+
+Cycle 0 is the cycle in which an entry is on the ``bc_`` ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - input register
+     - 1
+   * - scheduler issue register
+     - 1
+   * - ``fpe_pipe``
+     - ``LATENCY``, 13 at present and at most 15
+   * - accumulator stage one
+     - 1
+   * - accumulator stage two (slot register)
+     - 1
+   * - total to the first accumulator write
+     - ``LATENCY + 4``, 17 at present and at most 19
+
+The scheduler issues the first term of an entry from the input register
+directly. During the swap at a first entry, slot 0 reads its next position
+instead of its active one, because the active copies load at the end of that
+same cycle.
+
+Results
+-------
+
+The drain sequencer waits on one slot at a time, from slot 0 upward. When
+that slot's drain copy is full, it sends x, y and z in three consecutive
+cycles, clears the full flag with the z component and moves to the next
+slot. A group therefore leaves in ``3S`` cycles, in slot order. The return
+has no back-pressure, so the top must take a component in every cycle that
+``rs_valid`` is asserted. ``rs_sum`` and ``rs_exp`` are valid only with
+``rs_valid``.
+
+If the drain is idle, the x component of slot ``s`` is on ``rs_`` in cycle
+``LATENCY + 5 + P * S + 3s``, counted from the cycle in which the list's
+last entry is on ``bc_``, where P is 0 for a particle and 2 for a cell. With
+``LATENCY = 13`` and a particle, slot 0 returns in cycle 18.
+
+A drain copy must never be written while it is still full, and the assertion
+``drain_overwrite`` in ``fpe_slots`` checks this. Let slot 0 of a list take
+its last write in cycle w. Slot s takes it in cycle ``w + s`` and its z
+component leaves in cycle ``w + 3s + 3``, so the next list may write slot s
+no earlier than cycle ``w + 3s + 4``. The next list's slot s write comes
+``D + (P' - P) * S`` cycles after this one, where D is the distance between
+the two ``bc_last`` entries. The worst case is a cell followed by a particle,
+which needs ``D - 2S >= 2(S - 1) + 4``, that is ``D >= 4S + 2``. When a
+drain falls behind, because several such pairs come in a row, the lists'
+own length of at least ``4S + 2`` cycles each gives it back more than the
+``3S`` cycles that a group takes. The contract's ``4S + 4`` therefore leaves
+two cycles of margin.
+
+Reset
+-----
+
+``rst_n`` empties the input register, the issue register, the pipeline's
+valid flags and all full flags, and marks every slot as cleared. A list that
+is running and any results that have not left are lost. Target positions and
+eps2 have no reset, so you must load the targets and send a config again
+before the next list. The first ``bc_`` item can arrive in the first cycle
+after ``rst_n`` rises.
+
+Verification
+------------
+
+The unit testbench ``tests/unit/part_tb.sv`` drives the ``bc_`` ports with
+directed and random lists at the contract's tightest spacing and looser,
+with targets and configs in the gaps. It checks every term at the pipeline
+input (slot, pass, last flag, entry, target position and eps2), that no slot
+reaches the accumulator in adjacent cycles, every accumulator read against
+the previous write to that slot, every drain component, the return order and
+the latency. It takes the arithmetic from the RTL that it runs on and does not
+check it. You run it, for three seeds, with:
+
+.. code-block:: sh
+
+   tests/unit/part_run.sh
+
+The slot spacing is proved on ``fpe_sched`` with SymbiYosys, in prove mode
+with ``abc pdr``, for ``SLOTS`` of 2, 4 and 8. The harness
+``formal/sched_spacing.sv`` assumes the timing contract at the scheduler's
+input and proves ``slot_spacing``, ``entry_spacing`` and
+``list_end_spacing``. All three tasks pass in a few seconds:
+
+.. code-block:: sh
+
+   cd formal
+   sby -f -j 2 --prefix ../build/partctrl/formal/sched_spacing sched_spacing.sby
+
+The proof was also run on copies that break the spacing, to show that it can
+fail. With ``chparam -set SLOTS 1`` it fails ``slot_spacing`` at step 3, and
+with a slot counter that stays on the last slot when the pass advances it
+fails ``slot_spacing`` at step 6 with ``SLOTS = 4``.
+
+The drain bound was checked in simulation on a copy with the list-end
+assertion relaxed, sending a one-cell list and then a one-particle list.
+At ``SLOTS`` of 2, 4 and 8 a distance of ``4S + 1`` fires ``drain_overwrite``
+and ``4S + 2`` passes.

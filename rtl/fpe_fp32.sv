@@ -1,0 +1,83 @@
+// Accumulator to FP32
+
+module fpe_fp32 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic [47:0] in_sum,
+  input  logic [7:0]  in_exp,
+  output logic        out_valid,
+  output logic [31:0] out_data
+);
+
+  localparam int LATENCY = 2;
+
+  logic [47:0] magnitude;
+  logic [5:0]  zeros;
+  logic        valid_q;
+  logic        negative_q;
+  logic [47:0] magnitude_q;
+  logic [5:0]  zeros_q;
+  logic [7:0]  exp_q;
+
+  logic [47:0] normalized;
+  logic [23:0] kept;
+  logic        round_up;
+  logic [24:0] rounded;
+  logic signed [9:0] exponent;
+  logic [31:0] result;
+
+  // Stage one: magnitude and leading zeros
+  assign magnitude = in_sum[47] ? -in_sum : in_sum;
+
+  fpe_lzc #(
+    .WIDTH (48)
+  ) u_lzc (
+    .value (magnitude),
+    .count (zeros)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      valid_q <= 1'b0;
+    else
+      valid_q <= in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    negative_q <= in_sum[47];
+    magnitude_q <= magnitude;
+    zeros_q <= zeros;
+    exp_q <= in_exp;
+  end
+
+  // Stage two: normalize and round to nearest even
+  assign normalized = magnitude_q << zeros_q;
+  assign kept = normalized[47:24];
+  assign round_up = normalized[23] & ((|normalized[22:0]) | kept[0]);
+  assign rounded = {1'b0, kept} + 25'(round_up);
+
+  // value = sum * 2^(exp - 167), so the FP32 exponent is exp + 7 - zeros
+  assign exponent = 10'(exp_q) + 10'sd7 - 10'(zeros_q) + 10'(rounded[24]);
+
+  always_comb begin
+    if (magnitude_q == 48'd0 || exponent < 10'sd1)
+      result = 32'd0;
+    else if (exponent > 10'sd254)
+      result = {negative_q, 8'hFF, 23'd0};
+    else
+      result = {negative_q, exponent[7:0], rounded[22:0]};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else
+      out_valid <= valid_q;
+  end
+
+  always_ff @(posedge clk) begin
+    out_data <= result;
+  end
+
+endmodule

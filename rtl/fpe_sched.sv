@@ -1,0 +1,153 @@
+// Force partition term scheduler
+
+module fpe_sched #(
+  parameter int SLOTS = fpe_pkg::SLOTS
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         in_valid,
+  input  logic [1:0]   in_kind,
+  input  logic         in_first,
+  input  logic         in_last,
+  input  logic [223:0] in_data,
+
+  output logic         swap,
+  output logic [2:0]   tgt_slot,
+  input  logic [95:0]  tgt_pos,
+
+  output logic         issue_valid,
+  output logic [2:0]   issue_slot,
+  output logic [1:0]   issue_pass,
+  output logic         issue_last,
+  output logic [95:0]  issue_src_pos,
+  output logic [31:0]  issue_src_mass,
+  output logic [95:0]  issue_src_quad,
+  output logic [95:0]  issue_tgt_pos,
+  output logic [31:0]  issue_eps2
+);
+
+  localparam int LAST_GAP = 4 * SLOTS + 4;
+
+  logic        entry_in;
+  logic        config_in;
+  logic        entry_cell;
+  logic        entry_last;
+  logic        last_slot;
+  logic        entry_done;
+  logic        next_cell;
+  logic        list_last;
+  logic        next_valid;
+  logic [2:0]  next_slot;
+  logic [1:0]  next_pass;
+  logic [1:0]  final_pass;
+  logic [31:0] eps2_next;
+  logic [31:0] eps2_active;
+  logic [5:0]  last_distance;
+
+  // Decode the input register
+  assign entry_in = in_valid && (in_kind == fpe_pkg::KIND_PARTICLE || in_kind == fpe_pkg::KIND_CELL);
+  assign config_in = in_valid && in_kind == fpe_pkg::KIND_CONFIG;
+  assign swap = entry_in && in_first;
+
+  // Step slot inside pass
+  assign last_slot = issue_slot == 3'(SLOTS - 1);
+  assign entry_done = last_slot && issue_pass == (entry_cell ? 2'd2 : 2'd0);
+  assign next_valid = entry_in || (issue_valid && !entry_done);
+
+  always_comb begin
+    if (entry_in || last_slot)
+      next_slot = 3'd0;
+    else
+      next_slot = issue_slot + 3'd1;
+  end
+
+  always_comb begin
+    if (entry_in)
+      next_pass = 2'd0;
+    else if (last_slot)
+      next_pass = issue_pass + 2'd1;
+    else
+      next_pass = issue_pass;
+  end
+
+  // Flag every term of the last pass of a list's last entry
+  assign next_cell = entry_in ? in_kind == fpe_pkg::KIND_CELL : entry_cell;
+  assign list_last = entry_in ? in_last : entry_last;
+  assign final_pass = next_cell ? 2'd2 : 2'd0;
+
+  // Issue control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      issue_slot <= 3'd0;
+      issue_pass <= 2'd0;
+      issue_last <= 1'b0;
+      entry_cell <= 1'b0;
+      entry_last <= 1'b0;
+    end else begin
+      issue_valid <= next_valid;
+      if (next_valid) begin
+        issue_slot <= next_slot;
+        issue_pass <= next_pass;
+        issue_last <= list_last && next_pass == final_pass;
+      end
+      if (entry_in) begin
+        entry_cell <= in_kind == fpe_pkg::KIND_CELL;
+        entry_last <= in_last;
+      end
+    end
+  end
+
+  // Hold the entry for all of its terms
+  always_ff @(posedge clk) begin
+    if (entry_in) begin
+      issue_src_pos <= in_data[95:0];
+      issue_src_mass <= in_data[127:96];
+      issue_src_quad <= in_data[223:128];
+    end
+  end
+
+  // Softening, next and active
+  always_ff @(posedge clk) begin
+    if (config_in)
+      eps2_next <= in_data[31:0];
+    if (swap)
+      eps2_active <= eps2_next;
+  end
+
+  // Target and softening of the term
+  // The slot register file bypasses slot 0's next position during a swap,
+  // because the active copies change only at the end of that cycle.
+  assign tgt_slot = next_slot;
+
+  always_ff @(posedge clk) begin
+    issue_tgt_pos <= tgt_pos;
+    issue_eps2 <= swap ? eps2_next : eps2_active;
+  end
+
+  // Count cycles since the last list end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      last_distance <= 6'(LAST_GAP);
+    else if (entry_in && in_last)
+      last_distance <= 6'd1;
+    else if (last_distance < 6'(LAST_GAP))
+      last_distance <= last_distance + 6'd1;
+  end
+
+  // Broadcast contract
+  always @(posedge clk) begin
+    if (rst_n && entry_in)
+      entry_spacing: assert (!issue_valid || entry_done);
+    if (rst_n && entry_in && in_last)
+      list_end_spacing: assert (last_distance >= 6'(LAST_GAP));
+  end
+
+  // Two terms of one slot are never issued in adjacent cycles
+  always @(posedge clk) begin
+    if (rst_n && issue_valid && next_valid)
+      slot_spacing: assert (next_slot != issue_slot);
+  end
+
+endmodule

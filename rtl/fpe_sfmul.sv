@@ -1,0 +1,55 @@
+// Short float multiplier
+
+module fpe_sfmul #(
+  parameter int A_BITS = 16,
+  parameter int B_BITS = 16
+) (
+  input  logic [23:0] a,
+  input  logic [23:0] b,
+  output logic [23:0] product
+);
+
+  // A_BITS + B_BITS must be at least 18 so that a sticky bit exists.
+  localparam int WIDTH = A_BITS + B_BITS;
+
+  logic [A_BITS-1:0]  significand_a;
+  logic [B_BITS-1:0]  significand_b;
+  logic [WIDTH-1:0]   full;
+  logic               top;
+  logic [WIDTH-1:0]   normalized;
+  logic [15:0]        kept;
+  logic               round_bit;
+  logic               sticky;
+  logic               round_up;
+  logic [16:0]        rounded;
+  logic signed [10:0] exponent;
+
+  // Multiply the leading significand bits
+  assign significand_a = {1'b1, a[14:16-A_BITS]};
+  assign significand_b = {1'b1, b[14:16-B_BITS]};
+  assign full = WIDTH'(significand_a) * WIDTH'(significand_b);
+
+  // Normalize by one place
+  assign top = full[WIDTH-1];
+  assign normalized = top ? full : full << 1;
+
+  // Round to nearest even
+  assign kept = normalized[WIDTH-1 -: 16];
+  assign round_bit = normalized[WIDTH-17];
+  assign sticky = |normalized[WIDTH-18:0];
+  assign round_up = round_bit & (sticky | kept[0]);
+  assign rounded = {1'b0, kept} + 17'(round_up);
+
+  assign exponent = 11'(a[22:15]) + 11'(b[22:15]) - 11'sd127 + 11'(top) + 11'(rounded[16]);
+
+  // Zero operands and underflow give +0, overflow saturates
+  always_comb begin
+    if (a[22:15] == 8'd0 || b[22:15] == 8'd0 || exponent < 11'sd1)
+      product = 24'd0;
+    else if (exponent > 11'sd255)
+      product = {a[23] ^ b[23], 8'hFF, 15'h7FFF};
+    else
+      product = {a[23] ^ b[23], exponent[7:0], rounded[14:0]};
+  end
+
+endmodule

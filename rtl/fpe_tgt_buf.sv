@@ -1,0 +1,146 @@
+// Target buffer, a FIFO of target groups
+
+module fpe_tgt_buf (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Stream side
+  input  logic        wr_en,
+  input  logic [95:0] wr_data,
+  input  logic        commit,
+  input  logic        rollback,
+  output logic        room,
+  input  logic        tag_write,
+  input  logic [7:0]  tag_in,
+  input  logic        pair,
+  output logic [7:0]  head_tag,
+  output logic        waiting,
+  output logic [7:0]  groups,
+
+  // Load side
+  input  logic        rd_req,
+  output logic        rd_grant,
+  output logic [95:0] dout,
+
+  // Memory test
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_bit
+);
+
+  localparam int GROUP_TARGETS = fpe_pkg::GROUP_TARGETS;
+  localparam int GROUPS = 256 / GROUP_TARGETS;
+  localparam int INDEX_BITS = $clog2(GROUPS);
+  localparam int COUNT_BITS = $clog2(GROUPS + 1);
+
+  logic [8:0]            wr_ptr;
+  logic [8:0]            commit_ptr;
+  logic [8:0]            rd_ptr;
+  logic [8:0]            used;
+  logic [7:0]            sram_addr;
+  logic                  sram_en;
+
+  logic [7:0]            tags [GROUPS];
+  logic [INDEX_BITS-1:0] tag_wr;
+  logic [INDEX_BITS-1:0] tag_rd;
+  logic [COUNT_BITS-1:0] tag_count;
+
+  // Keep a whole group of room before a target header is taken
+  assign used = wr_ptr - rd_ptr;
+  assign room = used <= 9'(256 - GROUP_TARGETS);
+
+  // Arbitrate the single port
+  // A stream write cannot wait, so it wins and the load retries.
+  assign rd_grant = rd_req && !wr_en;
+  assign sram_en = wr_en || rd_req;
+  assign sram_addr = wr_en ? wr_ptr[7:0] : rd_ptr[7:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_ptr <= 9'd0;
+      commit_ptr <= 9'd0;
+      rd_ptr <= 9'd0;
+    end else begin
+      if (rollback)
+        wr_ptr <= commit_ptr;
+      else if (wr_en)
+        wr_ptr <= wr_ptr + 9'd1;
+      if (commit)
+        commit_ptr <= wr_ptr + 9'(wr_en);
+      if (rd_grant)
+        rd_ptr <= rd_ptr + 9'd1;
+    end
+  end
+
+  // Hold the tags of groups that wait for a list
+  // A target header writes its tag at the tail, and the commit at the end
+  // of its packet makes the entry visible.
+  always_ff @(posedge clk) begin
+    if (tag_write)
+      tags[tag_wr] <= tag_in;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_wr <= '0;
+      tag_rd <= '0;
+      tag_count <= '0;
+    end else begin
+      if (commit)
+        tag_wr <= tag_wr == INDEX_BITS'(GROUPS - 1) ? '0 : tag_wr + 1'b1;
+      if (pair)
+        tag_rd <= tag_rd == INDEX_BITS'(GROUPS - 1) ? '0 : tag_rd + 1'b1;
+      if (commit && !pair)
+        tag_count <= tag_count + 1'b1;
+      else if (pair && !commit)
+        tag_count <= tag_count - 1'b1;
+    end
+  end
+
+  assign head_tag = tags[tag_rd];
+  assign waiting = tag_count != '0;
+  assign groups = 8'(tag_count);
+
+  // Targets, low and high halves
+  fpe_sram_256x48 u_low (
+    .clk       (clk),
+    .en        (sram_en),
+    .we        (wr_en),
+    .addr      (sram_addr),
+    .din       (wr_data[47:0]),
+    .dout      (dout[47:0]),
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  ({48{bist_bit}})
+  );
+
+  fpe_sram_256x48 u_high (
+    .clk       (clk),
+    .en        (sram_en),
+    .we        (wr_en),
+    .addr      (sram_addr),
+    .din       (wr_data[95:48]),
+    .dout      (dout[95:48]),
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  ({48{bist_bit}})
+  );
+
+  // Buffer rules
+  // verilator lint_off SYNCASYNCNET
+  target_overflow: assert property (@(posedge clk) disable iff (!rst_n) wr_en |-> used != 9'd256);
+  target_committed: assert property (@(posedge clk) disable iff (!rst_n) rd_grant |-> rd_ptr != commit_ptr);
+  group_overflow: assert property (@(posedge clk) disable iff (!rst_n) commit && !pair |-> tag_count != COUNT_BITS'(GROUPS));
+  group_underflow: assert property (@(posedge clk) disable iff (!rst_n) pair |-> tag_count != '0);
+  // verilator lint_on SYNCASYNCNET
+
+endmodule
