@@ -76,7 +76,7 @@ acted.
 
 Either of ``rst_n`` and ``axil_aresetn`` clears both halves of every signal
 that crosses between ``clk`` and ``axil_clk``, each half released in its own
-clock. The AXI4-Lite slave accepts an address again from the second
+clock. The AXI4-Lite slave accepts an address again from the third
 ``axil_clk`` cycle after both resets are released, and the input stream can
 raise ``s_axis_tready`` from the fourth ``clk`` cycle after ``rst_n`` is
 released. A transfer offered in the first cycle after a reset ends is held
@@ -303,12 +303,13 @@ incremented, and ``ERRORS.LAST`` takes the code below.
      - List whose tag differs from the oldest waiting target group's tag
      - List dropped, and the target group keeps waiting
 
-The header checks are made in the order of the codes 1, 2, 5 and 6, and
-codes 3 and 4 apply only to a packet that passed them. A dropped target
-packet loads nothing. A list dropped for code 2, 3 or 4 is
-replaced by an empty list for the oldest waiting target group whose tag it
-carries, so that group still returns a result packet, with ``DROPPED`` set
-in its header. A list dropped for code 5 or 6 returns nothing.
+The header checks are made in the order of the codes 1, 2, 5 and 6, so a
+header with ``s_axis_tlast`` set and a bad count gives code 2. Codes 3 and 4
+apply only to a packet that passed the header checks. A dropped target
+packet loads nothing. A list dropped for code 3 or 4, or
+for code 2 while its tag equals that of the oldest waiting target group, is
+replaced by an empty list for that group, so the group still returns a
+result packet, with ``DROPPED`` set in its header. A list dropped for code 5 or 6 returns nothing.
 
 Result packets
 --------------
@@ -352,16 +353,20 @@ Flow control
 ------------
 
 ``s_axis_tready`` is low while ``rst_n`` is asserted, while the memory test
-runs, while ``CTRL.ENABLE`` is 0 between packets, while a list header finds
-both list banks full, and while a target header finds no room for a whole
-group in the target buffer (256 targets). A packet that has started is
-accepted to its end even if ``CTRL.ENABLE`` falls. Inside a packet
-``s_axis_tready`` may still fall for a cycle or more.
+holds the SRAMs, and between packets while ``CTRL.ENABLE`` is 0. A header
+beat is always taken when offered, and ``s_axis_tready`` then stays low for at
+least one cycle while it is decoded. It stays low longer while a list header
+waits for a free list bank, and while a target header waits for room for a
+whole group in the target buffer (256 targets). A packet that has started is
+accepted to its end even if ``CTRL.ENABLE`` falls, and inside a packet
+``s_axis_tready`` may fall for a cycle or more. ``CTRL.ENABLE`` acts on
+headers offered after its write response.
 
 Registers
 ---------
 
-All registers are 32 bits wide. An address that is not listed, or whose two low
+All registers are 32 bits wide, and bits that the table does not name read
+as 0. An address that is not listed, or whose two low
 bits are not zero, answers ``SLVERR`` (read data 0). A write to a read-only register answers ``SLVERR``
 and changes nothing. Writes honor ``wstrb`` for each byte.
 
@@ -486,7 +491,8 @@ captures 4'b0101. Unlisted instructions select ``BYPASS``.
      - 1 bit, ``RUN``. Capture-DR loads the current value, Update-DR sets it
    * - ``MBIST_STATUS``
      - 4'b1001
-     - 16 bits, captured in Capture-DR: [0] ``DONE``, [1] ``ACTIVE``,
+     - 16 bits, captured in Capture-DR: [0] ``DONE``, [1] ``ACTIVE`` (the
+       test holds the SRAMs, from the start until ``RUN`` falls),
        [13:2] ``FAIL`` (one bit per SRAM), [15:14] 0
    * - ``BYPASS``
      - 4'b1111
@@ -495,7 +501,9 @@ captures 4'b0101. Unlisted instructions select ``BYPASS``.
 Setting ``RUN`` to 1 starts one March C- test of all twelve SRAMs at the
 core clock, ``{any(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0);
 any(r0)}`` with solid all-zero and all-one words. It needs ``rst_n``
-released and ends with ``DONE`` set within 3,000 ``clk`` cycles. A ``FAIL``
+released, starts within 8 ``clk`` cycles of Update-DR and ends with ``DONE``
+set within 3,000 ``clk`` cycles of Update-DR. ``rst_n`` aborts a running
+test. A ``FAIL``
 bit is set when a read of that SRAM returns a wrong word. Setting ``RUN`` to
 0 clears ``DONE`` and ``FAIL`` and gives the SRAMs back to the core. A
 ``RUN`` still at 1 after ``rst_n`` does not start the test again: set it to 0

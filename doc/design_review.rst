@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was checked against the requirements by working concrete cases
+through it: ordinary operation, limits, errors and mode changes, and the
+timing, area and power budgets. Each row below is a fault that a case showed,
+the fix that the specification now carries, and the test or run that covers
+it. A row whose cover has not run yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One group is sent and the host waits. Sums left the accumulators only
+       when the next list started, so no result ever came out. A long stall
+       on ``m_axis_tready`` let a later group overwrite a full drain copy,
+       and an empty or dropped list left its targets without results.
+     - high
+     - The last term of a list carries an end-of-list flag, and the slot
+       moves its sums to the drain copy when that term leaves the second
+       accumulator stage. A list starts only when room for its whole group
+       is reserved in the result buffer. An empty or dropped list runs as
+       one zero-mass particle and returns a result packet.
+     - Bench runs ``idle_host``, ``stall`` and ``errors`` (planned in the
+       test plan; results in the run records)
+   * - R2
+     - With a 240 um spine the keep-out left two 45 um corridors of about
+       186 tracks each, while the east pair needed about 480 wires on each
+       side, and the clock branch ran into the keep-out.
+     - high
+     - The spine is 300 um, leaving two 75 um corridors. Targets ride on the
+       broadcast bus, each partition returns one component a cycle (62
+       wires), and stage B for the east pair sits east of the keep-out, so
+       one broadcast bus of 232 wires passes it, split over both corridors.
+     - Global route of the top floorplan without overflow in the corridors
+       (open until the first top placement)
+   * - R3
+     - A 60 um gap beside the SRAM column had about 250 vertical tracks for
+       about 344 wires north of the spine, and stage A, bank select and the
+       FP32 conversion did not fit beside it.
+     - medium
+     - The gap is 150 um. Stage A, bank select and the FP32 conversion sit in
+       the 785 x 300 um corridor through the SRAM column at the spine.
+     - Global route and placed utilization of the corridor (open until the
+       first top placement)
+   * - R4
+     - Particles sent as 3.5 beats made the input stream the bottleneck below
+       four slots (2251 terms per 1000 cycles at two slots).
+     - medium
+     - A particle is two beats and the gearbox writes a zero quadrupole. A
+       cell is four beats.
+     - Bench run ``workload`` (figure ``terms_per_kcycle``, goal 3800)
+   * - R5
+     - A hot-spot rule with 300 um smoothing could never place the peak on a
+       keep-out in the low-power spine.
+     - medium
+     - The hot spot is the peak of the instance power map convolved with a
+       500 um Gaussian, with the keep-out counted as filled by its
+       neighbours' power. The site may move along the spine before RTL
+       freeze. Each partition puts its multipliers and accumulators at its
+       spine edge.
+     - Hot-spot script on the first top placement
+   * - R6
+     - The die height left out the SRAM column, so at two slots the core was
+       9 um short.
+     - medium
+     - H = max(W / 1.4, 2P + 380, 2085).
+     - Floorplan script and the floorplan check in CI
+   * - R7
+     - ``axil_clk`` rises on every second ``clk`` edge and the block cannot
+       tell which, so a one-cycle pulse is missed or seen twice.
+     - medium
+     - Events cross as toggles or as levels held until acknowledged. The
+       only such event is ``CTRL.CLEAR``.
+     - Bench run ``axil`` at both divider phases
+   * - R8
+     - A long list runs, and a one-particle list waits in the other bank.
+       When it starts, the drain copies look empty, but the long list's last
+       terms are still in the pipeline. Its drain copy is then overwritten
+       before all three components have left. Likewise the room test admits
+       a group whose room the group in flight still needs.
+     - high
+     - Room in the result buffer is reserved for each group when its list
+       starts. Consecutive end-of-list entries leave the broadcast at least
+       ``4 * SLOTS + 4`` cycles apart, which the partition asserts and which
+       covers its drain of ``3 * SLOTS`` cycles and the top's staging.
+     - Assertions in the partition's scheduler and slots, bench run
+       ``random`` with short lists after long ones
+   * - R9
+     - A reset of one clock domain alone while ``CLEAR`` is in flight flips
+       one half of the toggle crossing, and the other side sees an event
+       that nobody sent. A reset of the acting side before its
+       acknowledgment repeats an event.
+     - high
+     - Either reset clears both halves of every crossing between ``clk`` and
+       ``axil_clk``, each released in its own clock. The AXI4-Lite slave
+       accepts nothing until both halves are out of reset, and the minimum
+       reset lengths include that time.
+     - Bench run ``reset_cross`` (each offset of a ``CLEAR`` in flight, both
+       phases)
+   * - R10
+     - Electromigration checked level by level misses the currents that the
+       partitions' Metal5 straps carry between their real TopMetal1 joints,
+       and the plan concentrates the partitions' current at the spine edge.
+     - high
+     - EM is checked on one merged grid of the top and all four partitions,
+       with cell currents at their placed locations, 1.25 times the
+       workload's power, and sources only at the TopMetal2 taps.
+     - Not built yet. The merged-grid check belongs to the first full layout
+       pass
+   * - R11
+     - The monitor in the keep-out is enclosed by partitions, spine wiring and
+       the keep-out ring on every layer, so chip integration cannot wire it.
+     - high
+     - A wiring channel on Metal2 to Metal5 is kept open from the keep-out's
+       east side to the die's east edge for the monitor's signals, and the
+       block's abstract leaves it unobstructed. The monitor's supply joins
+       the ring around the keep-out.
+     - Floorplan check in CI (open until the floorplan carries the channel)

@@ -1,0 +1,576 @@
+#!/usr/bin/env python3
+# Top-level bench cases
+
+import argparse
+import random
+import re
+import struct
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import fpe_model  # noqa: E402
+
+OUTPUT = ROOT / "tests" / "cases" / "fpe_top"
+COMMAND = "python3 tests/gen_cases.py"
+
+MAGIC = 0xA5
+KIND_TARGETS = 1
+KIND_LIST = 2
+KIND_RESULT = 3
+EPS2_RESET = 0x33800000
+LIST_CAPACITY = 256
+INDEX_STRIDE = 16
+
+
+def read_slots():
+    text = (ROOT / "rtl" / "fpe_pkg.sv").read_text()
+    match = re.search(r"parameter\s+int\s+SLOTS\s*=\s*(\d+)\s*;", text)
+    if not match:
+        raise SystemExit("SLOTS not found in rtl/fpe_pkg.sv")
+    return int(match.group(1))
+
+
+SLOTS = read_slots()
+TARGETS = 4 * SLOTS
+
+
+# value helpers
+
+def fp32_bits(value):
+    return struct.unpack("<I", struct.pack("<f", value))[0]
+
+
+def bf16_bits(value):
+    bits = fp32_bits(value)
+    rest = bits & 0xFFFF
+    kept = bits >> 16
+    if rest > 0x8000 or (rest == 0x8000 and (kept & 1)):
+        kept += 1
+    return kept & 0xFFFF
+
+
+def coordinate(value):
+    return max(-(1 << 31), min((1 << 31) - 1, round(value * 2.0 ** 31)))
+
+
+def point(rng, center, spread):
+    return tuple(coordinate(center[axis] + rng.uniform(-spread, spread)) for axis in range(3))
+
+
+def random_center(rng, reach=0.5):
+    return tuple(rng.uniform(-reach, reach) for _ in range(3))
+
+
+def random_mass(rng):
+    return fp32_bits(10.0 ** rng.uniform(-6.0, -2.0))
+
+
+def random_quad(rng, scale):
+    parts = [bf16_bits(rng.uniform(-scale, scale)) for _ in range(6)]
+    word = 0
+    for slot, part in enumerate(parts):
+        word |= part << (16 * slot)
+    return word
+
+
+def pack_quad(components):
+    word = 0
+    for slot, part in enumerate(components):
+        word |= (part & 0xFFFF) << (16 * slot)
+    return word
+
+
+def u32(value):
+    return value & 0xFFFFFFFF
+
+
+# packet builders
+
+def header(kind, tag, count, cells=0, magic=MAGIC, noise=0):
+    word = (magic << 56) | (kind << 48) | ((tag & 0xFF) << 32) | ((cells & 0x1FF) << 16) | (count & 0x1FF)
+    return word | noise
+
+
+def header_noise(rng):
+    """Random bits in the fields that the header ignores."""
+    mask = (0xF << 52) | (0xFF << 40) | (0x7F << 25) | (0x7F << 9)
+    return rng.getrandbits(64) & mask
+
+
+def triple_beats(values):
+    """Pairs of (x, y, z) words in three beats each, as targets and results travel."""
+    beats = []
+    for index in range(0, len(values), 2):
+        first = values[index]
+        second = values[index + 1]
+        beats.append((u32(first[1]) << 32) | u32(first[0]))
+        beats.append((u32(second[0]) << 32) | u32(first[2]))
+        beats.append((u32(second[2]) << 32) | u32(second[1]))
+    return beats
+
+
+def entry_beats(entry, rng):
+    x, y, z = entry["pos"]
+    beats = [(u32(y) << 32) | u32(x), (entry["mass"] << 32) | u32(z)]
+    if entry["quad"] is not None:
+        quad = entry["quad"]
+        reserved = rng.getrandbits(32) if rng else 0
+        beats.append(quad & ((1 << 64) - 1))
+        beats.append((reserved << 32) | ((quad >> 64) & 0xFFFFFFFF))
+    return beats
+
+
+def make_targets(rng, center=None, spread=2.0 ** -6):
+    center = center or random_center(rng)
+    return [point(rng, center, spread) for _ in range(TARGETS)], center
+
+
+def make_entries(rng, particles, cells, center, spread=0.25):
+    entries = []
+    for _ in range(particles):
+        entries.append({"pos": point(rng, center, spread), "mass": random_mass(rng), "quad": None})
+    for _ in range(cells):
+        mass = random_mass(rng)
+        scale = struct.unpack("<f", struct.pack("<I", mass))[0] * 2.0 ** -10
+        entries.append({"pos": point(rng, center, spread), "mass": mass, "quad": random_quad(rng, scale)})
+    return entries
+
+
+class Segment:
+    def __init__(self, label, eps2):
+        self.label = label
+        self.eps2 = eps2
+        self.beats = []
+        self.results = []
+        self.terms = 0
+        self.packets = 0
+        self.errors = 0
+        self.last_code = 0
+        self.first_list = 0
+
+
+class Case:
+    """One case file set: stimulus beats, expected result beats and an index."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(f"{name}:{seed}")
+        self.segments = []
+        self.waiting = []
+        self.eps2 = EPS2_RESET
+
+    def segment(self, label, eps2=None):
+        if eps2 is not None:
+            self.eps2 = eps2
+        current = Segment(label, self.eps2)
+        self.segments.append(current)
+        return current
+
+    @property
+    def current(self):
+        return self.segments[-1]
+
+    def forget_waiting(self):
+        """Drop the waiting groups, as a core reset does."""
+        self.waiting = []
+
+    def send(self, words, last_at=None):
+        """Append beats; tlast goes on the final beat unless last_at says otherwise."""
+        final = len(words) - 1 if last_at is None else last_at
+        for index, word in enumerate(words):
+            self.current.beats.append((1 if index == final else 0, word))
+
+    def targets(self, tag, positions=None, noise=0):
+        if positions is None:
+            positions, _ = make_targets(self.rng)
+        self.send([header(KIND_TARGETS, tag, TARGETS, noise=noise)] + triple_beats(positions))
+        self.waiting.append((tag, positions))
+        return positions
+
+    def expect_group(self, tag, positions, entries, dropped=False):
+        results = fpe_model.run_group(positions, entries, self.eps2, slots=SLOTS)
+        word = (MAGIC << 56) | ((1 if dropped else 0) << 52) | (KIND_RESULT << 48) | ((tag & 0xFF) << 32) | TARGETS
+        beats = [word] + triple_beats(results)
+        for index, beat in enumerate(beats):
+            self.current.results.append((1 if index == len(beats) - 1 else 0, beat))
+        self.current.packets += 1
+
+    def list(self, tag, entries, noise=0):
+        particles = sum(1 for entry in entries if entry["quad"] is None)
+        cells = len(entries) - particles
+        if entries[:particles] != [entry for entry in entries if entry["quad"] is None]:
+            raise ValueError("particles must come before cells")
+        words = [header(KIND_LIST, tag, particles, cells, noise=noise)]
+        for entry in entries:
+            words += entry_beats(entry, self.rng)
+        self.send(words)
+        if not self.waiting or self.waiting[0][0] != tag:
+            raise ValueError(f"list {tag} has no waiting group")
+        _, positions = self.waiting.pop(0)
+        self.expect_group(tag, positions, entries)
+        self.current.terms += TARGETS * max(1, particles + 3 * cells)
+        if self.current.first_list == 0:
+            self.current.first_list = particles + cells
+
+    def group(self, tag, particles, cells, noise=0):
+        positions, center = make_targets(self.rng)
+        self.targets(tag, positions, noise=noise)
+        entries = make_entries(self.rng, particles, cells, center)
+        self.list(tag, entries, noise=noise)
+
+    def error(self, code):
+        self.current.errors += 1
+        self.current.last_code = code
+
+    def dropped_list(self, tag, code):
+        """Malformed list with the oldest group's tag: an empty list runs in its place."""
+        self.error(code)
+        _, positions = self.waiting.pop(0)
+        self.expect_group(tag, positions, [], dropped=True)
+        self.current.terms += TARGETS
+
+    def write(self):
+        OUTPUT.mkdir(parents=True, exist_ok=True)
+        title = f"// Generated by tests/gen_cases.py for case {self.name}; regenerate with {COMMAND}"
+        stimulus = [title]
+        expected = [title]
+        index = [title]
+        stim_count = 0
+        expect_count = 0
+        for number, part in enumerate(self.segments):
+            stimulus.append(f"// segment {number} {part.label}")
+            expected.append(f"// segment {number} {part.label}")
+            index.append(f"// segment {number} {part.label}")
+            fields = [stim_count, len(part.beats), expect_count, len(part.results), part.terms,
+                      part.packets, part.errors, part.last_code, part.eps2, part.first_list]
+            fields += [0] * (INDEX_STRIDE - len(fields))
+            index += [f"{value & 0xFFFFFFFF:08x}" for value in fields]
+            stimulus += [f"{last:01x}{word:016x}" for last, word in part.beats]
+            expected += [f"{last:01x}{word:016x}" for last, word in part.results]
+            stim_count += len(part.beats)
+            expect_count += len(part.results)
+        for suffix, lines in (("stim", stimulus), ("expect", expected), ("index", index)):
+            (OUTPUT / f"{self.name}_{suffix}.hex").write_text("\n".join(lines) + "\n")
+        print(f"{self.name}: {len(self.segments)} segments, {stim_count} input beats, {expect_count} result beats")
+
+
+# cases
+
+def case_workload(seed):
+    case = Case("workload", seed)
+    case.segment("peak")
+    for tag in range(6):
+        case.group(tag, LIST_CAPACITY, 0)
+    return case
+
+
+def case_cells(seed):
+    case = Case("cells", seed)
+    rng = case.rng
+    case.segment("mixed")
+    shapes = [(6, 3), (0, 1), (64, 64), (0, LIST_CAPACITY), (200, 56), (17, 9)]
+    groups = []
+    for tag, (particles, cells) in enumerate(shapes):
+        positions, center = make_targets(rng)
+        groups.append((tag + 0x40, positions, make_entries(rng, particles, cells, center)))
+
+    # Edge quadrupoles: all zero, one component only, signed and unread exponents
+    zero_cell = groups[0][2][6]
+    zero_cell["quad"] = 0
+    groups[0][2][7]["quad"] = pack_quad([bf16_bits(1.0e-6), 0, 0, 0, 0, 0])
+    groups[0][2][8]["quad"] = pack_quad([bf16_bits(-2.0e-6), bf16_bits(3.0e-7), 0x7F80, 0x0001,
+                                         bf16_bits(-1.0e-9), bf16_bits(5.0e-6)])
+
+    # Special input values: a source on a target, unread and negative masses
+    positions, center = make_targets(rng)
+    specials = make_entries(rng, 9, 2, center)
+    specials[0]["pos"] = positions[0]
+    for entry, mass in zip(specials[1:8], (0x7FC00000, 0x7F800000, 0x00000001, 0x00000000, 0x80000000,
+                                           fp32_bits(-3.0e-3), 0xFF800000)):
+        entry["mass"] = mass
+    specials[9]["quad"] = pack_quad([0x7FC0, bf16_bits(2.0e-6), 0, 0xFF80, bf16_bits(-1.0e-6), 0x8000])
+    specials[10]["quad"] = pack_quad([0x7F7F, 0xFF7F, 0x7F7F, 0x0080, 0x7F00, 0x807F])
+    groups.append((0x50, positions, specials))
+
+    # The largest masses saturate the terms, then the sums at exponent 255 and the FP32 results
+    positions, center = make_targets(rng, center=(0.0, 0.0, 0.0))
+    saturating = make_entries(rng, 200, 2, center, spread=0.9)
+    for entry in saturating[:200]:
+        entry["mass"] = 0xFF7FFFFF if rng.random() < 0.2 else 0x7F7FFFFF
+    groups.append((0x51, positions, saturating))
+
+    # Send targets two groups ahead of their lists
+    lead = 2
+    for index in range(len(groups) + lead):
+        if index < len(groups):
+            case.targets(groups[index][0], groups[index][1])
+        if index >= lead:
+            tag, _, entries = groups[index - lead]
+            case.list(tag, entries)
+    return case
+
+
+def case_random(seed):
+    case = Case(f"random{seed}", seed)
+    rng = case.rng
+    case.segment("traffic")
+    shapes = []
+    for _ in range(10):
+        particles = rng.choice([0, 1, 2, 5, 9, 16, 33])
+        cells = rng.choice([0, 0, 1, 3, 7, 12])
+        shapes.append((particles, cells))
+    # A long list followed by one-particle lists, and one empty list
+    where = rng.randrange(1, 6)
+    shapes[where:where] = [(LIST_CAPACITY, 0), (1, 0), (1, 0)]
+    shapes[rng.randrange(len(shapes))] = (0, 0)
+
+    groups = []
+    for tag, (particles, cells) in enumerate(shapes):
+        positions, center = make_targets(rng)
+        groups.append((tag + 0x80, positions, make_entries(rng, particles, cells, center)))
+
+    # Targets run ahead of their lists by a random lead
+    sent = 0
+    for number, (tag, _, entries) in enumerate(groups):
+        lead = rng.randrange(1, 4)
+        while sent < len(groups) and sent < number + lead:
+            case.targets(groups[sent][0], groups[sent][1], noise=header_noise(rng))
+            sent += 1
+        case.list(tag, entries, noise=header_noise(rng))
+    return case
+
+
+def case_idle_host(seed):
+    case = Case("idle_host", seed)
+    case.segment("single")
+    case.group(0x11, 20, 4)
+    return case
+
+
+def case_stall(seed):
+    case = Case("stall", seed)
+    case.segment("queue")
+    for tag in range(LIST_CAPACITY // TARGETS + 4):
+        case.group(tag, 2, 1)
+    return case
+
+
+def case_errors(seed):
+    case = Case("errors", seed)
+    rng = case.rng
+
+    case.segment("valid")
+    case.group(1, 3, 1)
+
+    case.segment("empty")
+    positions = case.targets(2)
+    case.list(2, [])
+
+    # Code 1: wrong magic, and kinds 0 and 3
+    case.segment("magic")
+    case.send([header(KIND_TARGETS, 3, TARGETS, magic=0x5A)])
+    case.error(1)
+    case.send([header(KIND_LIST, 3, 2, magic=0x00), 0x1234, 0x5678])
+    case.error(1)
+
+    case.segment("kind")
+    case.send([header(0, 3, TARGETS)])
+    case.error(1)
+    case.send([header(3, 3, 1), 0x9ABC, 0xDEF0])
+    case.error(1)
+
+    # Code 2: target count, then list size, each with the beats that its header implies
+    case.segment("target_count")
+    bad_count = TARGETS - 2
+    positions, _ = make_targets(rng)
+    case.send([header(KIND_TARGETS, 3, bad_count)] + triple_beats(positions[:bad_count]))
+    case.error(2)
+    case.group(3, 4, 2)
+
+    case.segment("list_size")
+    case.targets(4)
+    _, center = make_targets(rng)
+    oversize = make_entries(rng, 200, 57, center)
+    words = [header(KIND_LIST, 4, 200, 57)]
+    for entry in oversize:
+        words += entry_beats(entry, rng)
+    case.send(words)
+    case.dropped_list(4, 2)
+
+    # Code 3: tlast early
+    case.segment("target_short")
+    positions, _ = make_targets(rng)
+    words = [header(KIND_TARGETS, 5, TARGETS)] + triple_beats(positions)
+    case.send(words[:10])
+    case.error(3)
+    case.group(5, 2, 2)
+
+    case.segment("list_short")
+    case.targets(6)
+    entries = make_entries(rng, 10, 2, center)
+    words = [header(KIND_LIST, 6, 10, 2)]
+    for entry in entries:
+        words += entry_beats(entry, rng)
+    case.send(words[:7])
+    case.dropped_list(6, 3)
+
+    # Code 4: no tlast on the implied last beat
+    case.segment("target_long")
+    positions, _ = make_targets(rng)
+    words = [header(KIND_TARGETS, 7, TARGETS)] + triple_beats(positions) + [0x1111, 0x2222, 0x3333]
+    case.send(words)
+    case.error(4)
+    case.group(7, 3, 0)
+
+    case.segment("list_long")
+    case.targets(8)
+    entries = make_entries(rng, 4, 1, center)
+    words = [header(KIND_LIST, 8, 4, 1)]
+    for entry in entries:
+        words += entry_beats(entry, rng)
+    case.send(words + [0x4444, 0x5555])
+    case.dropped_list(8, 4)
+
+    # Header-only packets: a target header with tlast, then empty lists without a match
+    case.segment("header_only")
+    case.send([header(KIND_TARGETS, 13, TARGETS)])
+    case.error(3)
+    case.send([header(KIND_LIST, 13, 0, 0)])
+    case.error(5)
+    positions = case.targets(14)
+    case.send([header(KIND_LIST, 15, 0, 0)])
+    case.error(6)
+    case.list(14, [])
+
+    # Code 5: list with no group waiting
+    case.segment("no_group")
+    entries = make_entries(rng, 3, 0, center)
+    words = [header(KIND_LIST, 9, 3, 0)]
+    for entry in entries:
+        words += entry_beats(entry, rng)
+    case.send(words)
+    case.error(5)
+
+    # Code 6: wrong tag, then the right one
+    case.segment("wrong_tag")
+    positions, center = make_targets(rng)
+    case.targets(10, positions)
+    entries = make_entries(rng, 3, 1, center)
+    words = [header(KIND_LIST, 11, 3, 1)]
+    for entry in entries:
+        words += entry_beats(entry, rng)
+    case.send(words)
+    case.error(6)
+    case.list(10, make_entries(rng, 5, 1, center))
+
+    case.segment("after")
+    case.group(12, 6, 2)
+    return case
+
+
+EPS2_WIDE = 0x3C800000      # 2^-6
+EPS2_ZERO = 0x00000000
+EPS2_NEGATIVE = 0xBC800000  # -2^-6, read without its sign
+EPS2_OLD = 0x38800000       # 2^-14
+EPS2_NEW = 0x3B800000       # 2^-8
+
+
+def case_axil(seed):
+    case = Case("axil", seed)
+    case.segment("counters", EPS2_RESET)
+    case.group(1, 5, 2)
+    case.segment("bad_magic")
+    case.send([header(KIND_TARGETS, 2, TARGETS, magic=0x3C)])
+    case.error(1)
+
+    for label, value in (("eps_wide", EPS2_WIDE), ("eps_zero", EPS2_ZERO), ("eps_negative", EPS2_NEGATIVE)):
+        case.segment(label, value)
+        case.group(0x20 + len(case.segments), 12, 3)
+
+    # A list whose header is accepted before an EPS2 write, then one sent after its response
+    case.segment("eps_old_targets", EPS2_OLD)
+    positions, center = make_targets(case.rng)
+    case.targets(0x30, positions)
+    case.segment("eps_old_list", EPS2_OLD)
+    case.list(0x30, make_entries(case.rng, 40, 4, center))
+    case.segment("eps_new", EPS2_NEW)
+    case.group(0x31, 6, 2)
+
+    # CTRL.ENABLE falling inside a long packet, then a packet held off
+    case.segment("enable_long", EPS2_RESET)
+    case.group(0x40, 100, 0)
+    case.segment("enable_next", EPS2_RESET)
+    case.group(0x41, 3, 1)
+    return case
+
+
+EPS2_KEPT = 0x38800000
+
+
+def case_reset_cross(seed):
+    case = Case("reset_cross", seed)
+    rng = case.rng
+
+    def traffic(label, groups, eps2=None):
+        case.segment(label, eps2)
+        for tag in range(groups):
+            case.group(tag, rng.choice([1, 3, 8, 20]), rng.choice([0, 1, 2]))
+        case.forget_waiting()
+
+    traffic("core_pre", 6, EPS2_KEPT)
+    traffic("core_post", 2, EPS2_KEPT)
+    traffic("axil_pre", 4, EPS2_KEPT)
+    traffic("axil_post", 2, EPS2_RESET)
+    traffic("tap_traffic", 4, EPS2_RESET)
+    for number in range(8):
+        traffic(f"random_{number}", 4, EPS2_RESET)
+    traffic("random_post", 1, EPS2_RESET)
+
+    case.segment("clear_group", EPS2_RESET)
+    case.group(0x55, 1, 0)
+    case.segment("clear_bad", EPS2_RESET)
+    case.send([header(KIND_LIST, 0x66, 0, magic=0x99)])
+    case.error(1)
+    return case
+
+
+def case_bist(seed):
+    case = Case("bist", seed)
+    case.segment("before")
+    case.group(0x21, 8, 2)
+    case.segment("after")
+    case.group(0x22, 9, 3)
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "cells": case_cells,
+    "random1": lambda seed: case_random(1),
+    "random2": lambda seed: case_random(2),
+    "idle_host": case_idle_host,
+    "stall": case_stall,
+    "errors": case_errors,
+    "axil": case_axil,
+    "reset_cross": case_reset_cross,
+    "bist": case_bist,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the top-level bench cases into tests/cases/fpe_top.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    names = args.names or list(CASES)
+    print(f"SLOTS = {SLOTS}, {TARGETS} targets a group")
+    for name in names:
+        CASES[name](args.seed).write()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
