@@ -52,8 +52,9 @@ output leaves from a register.
    * - ``rst_n``
      - in
      - 1
-     - Core reset, active low, asserted asynchronously and released
-       synchronously to ``clk``
+     - Core reset, active low, asserted asynchronously. The partition
+       releases it again through its own two-flop synchronizer, so the
+       bus must stay idle for three cycles after ``rst_n`` rises
    * - ``bc_valid``
      - in
      - 1
@@ -102,8 +103,9 @@ output leaves from a register.
    * - ``scan_en``, ``scan_mode``
      - in
      - 1
-     - Not read in the RTL. The partition has no clock gate and no reset
-       synchronizer
+     - ``scan_mode`` makes the reset synchronizer pass ``rst_n``
+       directly. ``scan_en`` is not read in the RTL, because the
+       partition has no clock gate
    * - ``scan_in``, ``scan_out``
      - in, out
      - 2

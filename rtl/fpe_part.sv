@@ -20,6 +20,18 @@ module fpe_part (
   output logic [1:0]   scan_out
 );
 
+  logic part_rst_n;
+
+  // Release the reset again inside the partition
+  // The top's synchronized reset arrives late from the spine, so the
+  // partition gives its own reset tree a whole cycle from a local flop.
+  fpe_rst_sync u_rst_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (part_rst_n)
+  );
+
   // Keep equal to fpe_accum's own EXP_START, which that module holds as a
   // localparam and cannot pass out.
   localparam logic [7:0] EXP_START = 8'd0;
@@ -74,8 +86,8 @@ module fpe_part (
   logic [7:0]   drain_exp;
 
   // Broadcast input register
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge part_rst_n) begin
+    if (!part_rst_n)
       in_valid <= 1'b0;
     else
       in_valid <= bc_valid;
@@ -92,7 +104,7 @@ module fpe_part (
   // Term issue
   fpe_sched u_sched (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (part_rst_n),
     .in_valid       (in_valid),
     .in_kind        (in_kind),
     .in_first       (in_first),
@@ -115,7 +127,7 @@ module fpe_part (
   // Term arithmetic
   fpe_pipe u_pipe (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (part_rst_n),
     .in_valid    (issue_valid),
     .in_slot     (issue_slot),
     .in_pass     (issue_pass),
@@ -136,7 +148,7 @@ module fpe_part (
   // Accumulator stage one
   fpe_accum u_accum (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (part_rst_n),
     .term_valid (term_valid),
     .term_slot  (term_slot),
     .term_last  (term_last),
@@ -162,7 +174,7 @@ module fpe_part (
     .EXP_START (EXP_START)
   ) u_slots (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (part_rst_n),
     .tgt_write      (in_valid && in_kind == fpe_pkg::KIND_TARGET),
     .tgt_write_slot (in_slot),
     .tgt_write_pos  (in_data[95:0]),
@@ -192,7 +204,7 @@ module fpe_part (
   // Result return
   fpe_part_drain u_drain (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (part_rst_n),
     .drain_slot  (drain_slot),
     .drain_axis  (drain_axis),
     .drain_clear (drain_clear),

@@ -3,7 +3,7 @@
 package fpe_pkg;
 
   // target slots in each partition, 2 to 8
-  parameter int SLOTS = 4;
+  parameter int SLOTS = 2;
 
   // slot numbers on the partition ports are always this wide
   localparam int SLOT_BITS = 3;

@@ -411,6 +411,9 @@ module part_tb;
     repeat (8) @(posedge clk);
     restart();
     rst_n <= 1'b1;
+
+    // Wait out the partition's own reset release
+    repeat (3) @(posedge clk);
     load_group();
     random_list(2, 1, 0, 30);
     settle();

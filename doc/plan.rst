@@ -1,0 +1,192 @@
+Lochan-FPE design plan
+======================
+
+Lochan-FPE computes gravitational accelerations for a tree-code N-body host.
+The host walks its tree and sends, for each group of target particles, one
+interaction list of particle entries (position, mass) and cell entries
+(center of mass, mass, quadrupole moment). The top level keeps lists in two
+ping-pong banks and broadcasts one entry at a time to four identical force
+partitions. Each partition holds ``SLOTS`` targets and evaluates one
+target-source term a cycle, so the engine delivers four terms a cycle. The
+top drains the sums, converts them to FP32 and streams them back.
+
+The block is built in IHP SG13G2 and runs at 140 MHz at the slow corner
+(1.08 V, 125 C). The ports, packets and registers are given in the interface
+chapter, and the arithmetic of every term in the arithmetic chapter.
+
+Data flow
+---------
+
+A list of N particles and M cells against a group of ``4 * SLOTS`` targets
+takes ``SLOTS * (N + 3M)`` cycles of the broadcast bus plus the pipeline
+fill. A particle occupies the bus for ``SLOTS`` cycles and gives one term to
+every slot of every partition. A cell occupies it for ``3 * SLOTS`` cycles,
+because its quadrupole correction takes two more passes. The pass index is
+the outer loop and the slot index the inner one, so two terms of one slot
+enter the accumulator at least ``SLOTS`` cycles apart.
+
+Top level (``fpe_top``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``fpe_axis_in``
+     - Header decode, 64-to-224 and 64-to-96 gearboxes, packet errors,
+       pairing of a list with its target group
+   * - ``fpe_list_buf``
+     - Two banks of four 256x64 SRAMs (224 of 256 bits used), ping-pong
+       ownership
+   * - ``fpe_tgt_buf``
+     - Two 256x48 SRAMs side by side, one 96-bit target a word, a queue of
+       groups
+   * - ``fpe_bcast``
+     - Entry sequencer, target and softening loads, the pipeline to the four
+       partitions
+   * - ``fpe_drain``
+     - Result collection from the partitions and FP32 conversion
+       (``fpe_fp32``)
+   * - ``fpe_res_buf``
+     - Two 256x48 SRAMs, one 96-bit result a word, a ring of groups
+   * - ``fpe_axis_out``
+     - Result packets and the 96-to-64 gearbox
+   * - ``fpe_regs``
+     - AXI4-Lite registers (``axil_clk``) and the counters (``clk``)
+   * - ``fpe_tap``
+     - IEEE 1149.1 TAP with BYPASS, IDCODE and the memory test registers
+   * - ``fpe_mbist``
+     - March C- controller on the SRAMs' own test ports
+   * - wrappers
+     - ``fpe_sram_256x64``, ``fpe_sram_256x48``, ``fpe_sync``,
+       ``fpe_rst_sync``, ``fpe_resets``
+
+Partition (``fpe_part``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``fpe_sched``
+     - Holds the broadcast entry and steps slot (inner) and pass (outer)
+   * - ``fpe_slots``
+     - Active and next target positions, accumulators, exponent and drain
+       copy of each slot
+   * - ``fpe_pipe``
+     - Position difference (``fpe_posdiff``), r squared plus softening
+       (``fpe_r2``), table-seeded inverse square root (``fpe_rsqrt``),
+       monopole term (``fpe_force``) and quadrupole passes (``fpe_quad``)
+   * - ``fpe_accum``
+     - Exponent compare and shift, 48-bit add, renormalize
+   * - ``fpe_part_drain``
+     - Sends the drain copies to the top, one component a cycle
+
+Sizing
+------
+
+``SLOTS`` sets the number of target slots in each partition and may be 2 to
+8. It was chosen by trial synthesis, as the section on size gives below,
+together with the cell counts of each value tried.
+
+A particle-only list keeps every slot of every partition busy, so the engine
+gives four terms a cycle as long as the input stream keeps up. A particle
+takes two beats and ``SLOTS`` cycles, and a group adds ``1 + 6 * SLOTS``
+beats of targets and one header. At ``SLOTS = 2`` and a full list of 256
+particles the stream needs 526 beats for 512 cycles of compute, about 3890
+terms per 1000 cycles. From ``SLOTS = 3`` on the compute is the bound, and
+the ping-pong banks let the host refill one bank while the other runs, so
+lists follow each other with no bubble.
+
+Latency
+-------
+
+A list entry must reach its first accumulator within 24 cycles of its buffer
+read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - SRAM read, data captured beside the macro pins
+     - 1
+   * - Bank select and stage A (spine entry)
+     - 1
+   * - Stage B, one register cluster for each partition pair
+     - 1
+   * - Partition input register
+     - 1
+   * - Scheduler issue
+     - 1
+   * - ``fpe_pipe``
+     - 13
+   * - Accumulator stages one and two
+     - 2
+   * - Total from the buffer read
+     - 20
+
+The SRAM's clock-to-output is 5.15 to 5.46 ns at the slow corner, so its
+output feeds a capture register with no logic in between. Its input hold
+time is up to 1.05 ns, so every driven SRAM input gets delay cells from hold
+repair.
+
+Each slot's next term aligns to the exponent that its last term left, so the
+exponent compare, shift, 48-bit add and renormalize form a loop of two
+registered stages. The pass index is the outer loop and the slot index the
+inner one, so two terms of one slot are at least ``SLOTS`` (two or more)
+cycles apart. An assertion in ``fpe_sched`` and ``fpe_accum`` states the
+distance, and a proof in formal/ (SBY, abc pdr, at 2, 4 and 8 slots) covers
+it on the scheduler. Because the tracked exponent only grows, stage two needs
+no leading-zero count, only a one-bit right shift when a sum overflows.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 7.142 ns (140 MHz), 50 ns in ``shift``
+     - Port ``clk``, west edge at the spine
+   * - ``axil_clk``
+     - 14.284 ns, 50 ns in ``shift``
+     - Port ``axil_clk``, generated clock of ``clk`` divided by two
+   * - ``tck``
+     - 50 ns
+     - Port ``jtag_tck``, asynchronous
+
+``axil_clk`` is ``clk`` divided by two outside the block with aligned rising
+edges, so every path between the two is timed as synchronous. Multi-bit
+values (``ENABLE``, ``EPS2``, counters and status) cross as timed paths. The
+only event, ``CTRL.CLEAR``, crosses as a level held until the ``clk`` side
+acknowledges it, because the block cannot tell which ``clk`` edge is aligned.
+``tck`` is asynchronous. ``MBIST_CTRL.RUN`` enters the ``clk`` domain through
+a two-flop synchronizer, and the test status returns the same way. The
+status is stable once ``DONE`` is set, so it is read whole.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own clock. Either of ``rst_n`` and ``axil_aresetn``
+clears both halves of the ``CLEAR`` crossing, and the AXI4-Lite slave accepts
+nothing until both halves are out of reset. In ``scan_mode`` every reset
+synchronizer passes its raw reset, so that test controls it from the pin.
+
+The timing modes are ``func`` (140 MHz), ``shift`` (every clock at 50 ns,
+``scan_mode`` and ``scan_en`` at 1) and ``bist`` (140 MHz with the memory test
+holding the SRAMs, case analysis on ``u_mbist.active_q``). Setup uncertainty
+is 210 ps and hold uncertainty 50 ps. Sign-off applies 5% OCV at the slow
+corner with maximum RC and at the fast corner with minimum RC.
+
+Test
+----
+
+Scan chains run in one clock domain each, so no chain needs a lockup latch.
+The top has three ``clk`` chains and one ``axil_clk`` chain, and each
+partition has two chains, brought out to their own top-level ports. The TAP's
+registers stay out of the chains, because they run on the asynchronous test
+clock and hold the test setup that a shift would disturb. ``fpe_mbist`` runs
+March C- on all twelve SRAMs in parallel through their own test ports at the
+core clock, with solid backgrounds, and keeps a fail bit for each SRAM.
