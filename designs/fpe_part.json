@@ -2,6 +2,8 @@
   "top": "fpe_part",
   "files": [
     "rtl/fpe_pkg.sv",
+    "rtl/fpe_sync.sv",
+    "rtl/fpe_rst_sync.sv",
     "rtl/fpe_lzc.sv",
     "rtl/fpe_sfconv.sv",
     "rtl/fpe_sfpack.sv",
@@ -21,14 +23,74 @@
     "rtl/fpe_part.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 7.142, "target_ns": 7.142}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "fpe_tb",
+    "files": [
+      "rtl/fpe_pkg.sv",
+      "rtl/fpe_resets.sv",
+      "rtl/fpe_sram_256x64.sv",
+      "rtl/fpe_sram_256x48.sv",
+      "rtl/fpe_axis_in.sv",
+      "rtl/fpe_axis_out.sv",
+      "rtl/fpe_bcast.sv",
+      "rtl/fpe_drain.sv",
+      "rtl/fpe_fp32.sv",
+      "rtl/fpe_list_buf.sv",
+      "rtl/fpe_mbist.sv",
+      "rtl/fpe_regs.sv",
+      "rtl/fpe_res_buf.sv",
+      "rtl/fpe_tap.sv",
+      "rtl/fpe_tgt_buf.sv",
+      "rtl/fpe_top.sv",
+      "tb/fpe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/fpe_top"
+    ],
+    "seconds": 10,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload",
+      "+test=cells",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=idle_host",
+      "+test=stall",
+      "+test=errors",
+      "+test=axil +phase=0",
+      "+test=axil +phase=1",
+      "+test=reset_cross +phase=0 +seed=1",
+      "+test=reset_cross +phase=1 +seed=2",
+      "+test=bist"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/partition.rst",
   "model": "model/fpe_model.py",
   "macros": [],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/part/config.mk", "sdc": ["constraints/fpe_part_func.sdc"]},
+  "flow": {
+    "config": "flow/part/config.mk",
+    "sdc": [
+      "constraints/fpe_part_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -121,8 +121,8 @@ Pipeline
 --------
 
 ``fpe_pipe`` accepts a term in every cycle and has a fixed latency
-``LATENCY = 13``: a term presented with ``in_valid`` in cycle ``n`` appears
-with ``out_valid`` in cycle ``n + 13``. The ``in_*`` inputs are used only in
+``LATENCY = 17``: a term presented with ``in_valid`` in cycle ``n`` appears
+with ``out_valid`` in cycle ``n + 17``. The ``in_*`` inputs are used only in
 the cycle of ``in_valid``.
 
 .. list-table::
@@ -159,18 +159,22 @@ the cycle of ``in_valid``.
    * - 9
      - ``fpe_rsqrt``
      - ``r^-1``; select ``V`` and the factor ``F`` of the pass
-   * - 10
+   * - 10, 11
      - ``fpe_force``
      - ``r^-2`` and ``F r^-1``
-   * - 11
+   * - 12, 13
      - ``fpe_force``
      - ``r^-4`` and ``F r^-3``
-   * - 12
+   * - 14, 15
      - ``fpe_force``
      - ``S``
-   * - 13
+   * - 16, 17
      - ``fpe_force``
      - ``S V``, one product per component
+
+Each product of ``fpe_force`` takes two stages. ``fpe_sfmul`` registers the
+partial products of the upper and lower halves of its second significand,
+and the next stage adds them, normalizes and rounds.
 
 Short-float operations
 ----------------------
@@ -308,26 +312,26 @@ given.
    * - Stage
      - Product
      - Widths ``A`` x ``B``
-   * - 10
+   * - 11
      - ``R2 = r^-1 * r^-1`` (squarer)
      - 16 x 16
-   * - 10
+   * - 11
      - ``F1 = r^-1 * F``
      - 16 x 16
-   * - 11
+   * - 13
      - ``R4 = R2 * R2``
      - 12 x 12
-   * - 11
+   * - 13
      - ``F3 = F1 * R2``
      - 16 x 16
-   * - 12
+   * - 15
      - ``S = F3 * G``, with ``G`` = 1.0, ``-R2`` or ``R4`` for pass 0, 1, 2
      - 16 x 12
-   * - 13
+   * - 17
      - ``term_k = S * V_k``
      - 16 x 16
 
-For pass 0, ``G = 1.0`` makes the stage-12 product exact, so the monopole
+For pass 0, ``G = 1.0`` makes the stage-15 product exact, so the monopole
 keeps the full short-float precision. The 12-bit operands only serve the
 quadrupole passes.
 
@@ -405,7 +409,7 @@ Ports
      - softening, FP32
    * - ``out_valid``, ``out_slot[2:0]``, ``out_last``
      - out
-     - the input's control, 13 cycles later
+     - the input's control, 17 cycles later
    * - ``out_term_x[23:0]``, ``out_term_y``, ``out_term_z``
      - out
      - the term as three short floats

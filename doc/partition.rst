@@ -206,13 +206,13 @@ Cycle 0 is the cycle in which an entry is on the ``bc_`` ports.
    * - scheduler issue register
      - 1
    * - ``fpe_pipe``
-     - ``LATENCY``, 13 at present and at most 15
+     - ``LATENCY``, 17
    * - accumulator stage one
      - 1
    * - accumulator stage two (slot register)
      - 1
    * - total to the first accumulator write
-     - ``LATENCY + 4``, 17 at present and at most 19
+     - ``LATENCY + 4``, 21
 
 The scheduler issues the first term of an entry from the input register
 directly. During the swap at a first entry, slot 0 reads its next position
@@ -233,7 +233,7 @@ has no back-pressure, so the top must take a component in every cycle that
 If the drain is idle, the x component of slot ``s`` is on ``rs_`` in cycle
 ``LATENCY + 5 + P * S + 3s``, counted from the cycle in which the list's
 last entry is on ``bc_``, where P is 0 for a particle and 2 for a cell. With
-``LATENCY = 13`` and a particle, slot 0 returns in cycle 18.
+``LATENCY = 17`` and a particle, slot 0 returns in cycle 22.
 
 A drain copy must never be written while it is still full, and the assertion
 ``drain_overwrite`` in ``fpe_slots`` checks this. Let slot 0 of a list take

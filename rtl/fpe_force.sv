@@ -15,27 +15,42 @@ module fpe_force (
 
   localparam logic [23:0] ONE = {1'b0, 8'd127, 15'd0};
 
+  // Every product takes two stages, so the vector waits six before its own
+  localparam int VECTOR_DELAY = 6;
+
   logic [23:0] square;
+  logic [23:0] square_early;
   logic [23:0] first;
   logic [23:0] square_a;
   logic [23:0] first_a;
-  logic [1:0]  pass_a;
-  logic [23:0] vector_a [3];
 
   logic [23:0] fourth;
   logic [23:0] third;
   logic [23:0] square_b;
+  logic [23:0] square_late;
   logic [23:0] fourth_b;
   logic [23:0] third_b;
-  logic [1:0]  pass_b;
-  logic [23:0] vector_b [3];
+
+  logic [1:0]  pass_q [1:4];
+  logic [23:0] vector_q [1:VECTOR_DELAY][3];
 
   logic [23:0] power;
   logic [23:0] scalar;
   logic [23:0] scalar_c;
-  logic [23:0] vector_c [3];
 
   logic [23:0] term [3];
+
+  // Carry the pass and the vector
+  always_ff @(posedge clk) begin
+    pass_q[1] <= pass;
+    for (int s = 2; s <= 4; s++)
+      pass_q[s] <= pass_q[s-1];
+    vector_q[1][0] <= vector_x;
+    vector_q[1][1] <= vector_y;
+    vector_q[1][2] <= vector_z;
+    for (int s = 2; s <= VECTOR_DELAY; s++)
+      vector_q[s] <= vector_q[s-1];
+  end
 
   // r^-2 and factor * r^-1
   fpe_sfsq u_square (
@@ -44,18 +59,16 @@ module fpe_force (
   );
 
   fpe_sfmul u_first (
+    .clk     (clk),
     .a       (rinv),
     .b       (factor),
     .product (first)
   );
 
   always_ff @(posedge clk) begin
-    square_a <= square;
+    square_early <= square;
+    square_a <= square_early;
     first_a <= first;
-    pass_a <= pass;
-    vector_a[0] <= vector_x;
-    vector_a[1] <= vector_y;
-    vector_a[2] <= vector_z;
   end
 
   // r^-4 at quadrupole precision and factor * r^-3
@@ -63,29 +76,29 @@ module fpe_force (
     .A_BITS (12),
     .B_BITS (12)
   ) u_fourth (
+    .clk     (clk),
     .a       (square_a),
     .b       (square_a),
     .product (fourth)
   );
 
   fpe_sfmul u_third (
+    .clk     (clk),
     .a       (first_a),
     .b       (square_a),
     .product (third)
   );
 
   always_ff @(posedge clk) begin
-    square_b <= square_a;
+    square_late <= square_a;
+    square_b <= square_late;
     fourth_b <= fourth;
     third_b <= third;
-    pass_b <= pass_a;
-    for (int k = 0; k < 3; k++)
-      vector_b[k] <= vector_a[k];
   end
 
   // Scalar of the pass: m r^-3, -r^-5 or 5/2 dQd r^-7
   always_comb begin
-    case (pass_b)
+    case (pass_q[4])
       2'd0: power = ONE;
       2'd1: power = {1'b1, square_b[22:0]};
       default: power = fourth_b;
@@ -96,6 +109,7 @@ module fpe_force (
     .A_BITS (16),
     .B_BITS (12)
   ) u_scalar (
+    .clk     (clk),
     .a       (third_b),
     .b       (power),
     .product (scalar)
@@ -103,15 +117,14 @@ module fpe_force (
 
   always_ff @(posedge clk) begin
     scalar_c <= scalar;
-    for (int k = 0; k < 3; k++)
-      vector_c[k] <= vector_b[k];
   end
 
   // Scalar times vector
   for (genvar k = 0; k < 3; k++) begin : g_term
     fpe_sfmul u_term (
+      .clk     (clk),
       .a       (scalar_c),
-      .b       (vector_c[k]),
+      .b       (vector_q[VECTOR_DELAY][k]),
       .product (term[k])
     );
   end

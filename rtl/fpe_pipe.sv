@@ -20,7 +20,7 @@ module fpe_pipe (
   output logic [23:0] out_term_z
 );
 
-  localparam int LATENCY = 13;
+  localparam int LATENCY = 17;
 
   localparam logic [23:0] ONE = {1'b0, 8'd127, 15'd0};
 
@@ -175,7 +175,7 @@ module fpe_pipe (
     factor_q <= factor;
   end
 
-  // Stages 10 to 13: scalar and term
+  // Stages 10 to 17: scalar and term
   fpe_force u_force (
     .clk      (clk),
     .pass     (pass_q[SELECT_STAGE]),

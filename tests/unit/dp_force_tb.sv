@@ -2,7 +2,7 @@
 
 module dp_force_tb;
 
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 8;
 
   logic clk = 1'b0;
 

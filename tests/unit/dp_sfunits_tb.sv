@@ -3,6 +3,7 @@
 module dp_sfunits_tb;
 
   string dir;
+  logic  clk = 1'b0;
   int    errors = 0;
   int    total = 0;
 
@@ -21,9 +22,9 @@ module dp_sfunits_tb;
   logic [31:0] value;
   logic [23:0] converted;
 
-  fpe_sfmul u_mul_16x16 (.a(a), .b(b), .product(mul_16x16));
-  fpe_sfmul #(.A_BITS(16), .B_BITS(12)) u_mul_16x12 (.a(a), .b(b), .product(mul_16x12));
-  fpe_sfmul #(.A_BITS(12), .B_BITS(12)) u_mul_12x12 (.a(a), .b(b), .product(mul_12x12));
+  fpe_sfmul u_mul_16x16 (.clk(clk), .a(a), .b(b), .product(mul_16x16));
+  fpe_sfmul #(.A_BITS(16), .B_BITS(12)) u_mul_16x12 (.clk(clk), .a(a), .b(b), .product(mul_16x12));
+  fpe_sfmul #(.A_BITS(12), .B_BITS(12)) u_mul_12x12 (.clk(clk), .a(a), .b(b), .product(mul_12x12));
   fpe_sfsq u_square (.a(a), .square(square));
   fpe_sfpack #(.WIDTH(32)) u_pack_32 (.sign(sign), .magnitude(magnitude), .scale(scale), .result(pack_32));
   fpe_sfpack #(.WIDTH(22)) u_pack_22 (.sign(sign), .magnitude(magnitude[21:0]), .scale(scale), .result(pack_22));
@@ -49,6 +50,9 @@ module dp_sfunits_tb;
     while ($fscanf(fd, "%h %h %h\n", a, b, expected) == 3) begin
       line++;
       #1;
+      clk = 1'b1;
+      #1;
+      clk = 1'b0;
       case (variant)
         0: check(name, line, 32'(mul_16x16), 32'(expected));
         1: check(name, line, 32'(mul_16x12), 32'(expected));

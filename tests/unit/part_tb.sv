@@ -366,7 +366,7 @@ module part_tb;
     random_list(1, 0, 0, 0);
     settle();
     $display("part_tb: bc input to first accumulator write %0d cycles", latency);
-    if (latency != dut.u_pipe.LATENCY + 4 || latency > 19)
+    if (latency != dut.u_pipe.LATENCY + 4 || latency > 21)
       fail($sformatf("latency %0d cycles", latency));
 
     // Swap targets at the first entry of a list
