@@ -356,7 +356,14 @@ Stage one (``fpe_accum``) reads the slot in the term's cycle:
    The magnitude is kept with the component's sign, so the alignment
    truncates toward zero.
 
-Stage two adds or subtracts each aligned magnitude to its sum in 49 bits. A
+The RTL splits the term shift in two. It first shifts each component by
+``et`` minus its exponent, which depends on the term alone and runs while
+the slot is read, and then shifts all three by ``F - et``. Two right shifts
+that drop the bits shifted out give the same result as one shift by their
+sum, so the split changes no bit.
+
+Stage two adds or subtracts each aligned magnitude to its sum in 49 bits
+(a subtraction is formed as ``~(~sum + term)``). A
 sum outside the 48-bit range is an overflow. On any overflow with ``F < 255``
 all three sums are shifted right arithmetically by one and the exponent
 written is ``F + 1``. On an overflow with ``F = 255`` each overflowing sum

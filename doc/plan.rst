@@ -102,7 +102,8 @@ Latency
 -------
 
 A list entry must reach its first accumulator within 24 cycles of its buffer
-read.
+read. The force chain holds four dependent multiply-and-round steps, and each
+takes two stages at the slow corner, so the budget is used in full.
 
 .. list-table::
    :header-rows: 1
@@ -120,11 +121,11 @@ read.
    * - Scheduler issue
      - 1
    * - ``fpe_pipe``
-     - 13
+     - 17
    * - Accumulator stages one and two
      - 2
    * - Total from the buffer read
-     - 20
+     - 24
 
 The SRAM's clock-to-output is 5.15 to 5.46 ns at the slow corner, so its
 output feeds a capture register with no logic in between. Its input hold

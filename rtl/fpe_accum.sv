@@ -32,11 +32,17 @@ module fpe_accum (
   logic [23:0] term [3];
   logic [47:0] sum [3];
   logic [7:0]  term_exp [3];
-  logic [7:0]  pair_exp;
+  logic [2:0]  is_top;
   logic [7:0]  top_exp;
+  logic [7:0]  below_top [3][3];
+  logic [7:0]  term_shift [3];
+  logic [TERM_TOP:0] term_top [3];
+  logic [8:0]  above [3];
+  logic [8:0]  below [3];
   logic        grow;
   logic [7:0]  frame;
   logic [7:0]  sum_shift;
+  logic [7:0]  frame_shift;
   logic [47:0] sum_aligned [3];
   logic [TERM_TOP:0] term_aligned [3];
 
@@ -62,27 +68,72 @@ module fpe_accum (
   assign sum[1] = rd_sum_y;
   assign sum[2] = rd_sum_z;
 
-  // Stage one: the largest term exponent against the slot's frame
+  // Stage one: the largest term exponent, from three compares in parallel
   always_comb begin
     for (int k = 0; k < 3; k++)
       term_exp[k] = term[k][22:15];
-    pair_exp = term_exp[0] > term_exp[1] ? term_exp[0] : term_exp[1];
-    top_exp = pair_exp > term_exp[2] ? pair_exp : term_exp[2];
+    is_top[0] = term_exp[0] >= term_exp[1] && term_exp[0] >= term_exp[2];
+    is_top[1] = !is_top[0] && term_exp[1] >= term_exp[2];
+    is_top[2] = !is_top[0] && !is_top[1];
   end
 
-  assign grow = top_exp > rd_exp;
-  assign frame = grow ? top_exp : rd_exp;
-  assign sum_shift = grow ? top_exp - rd_exp : 8'd0;
+  always_comb begin
+    top_exp = '0;
+    for (int k = 0; k < 3; k++) begin
+      if (is_top[k])
+        top_exp = term_exp[k];
+    end
+  end
 
-  // Shift the sums right (floor) when the frame grows, and every term
-  // component right (toward zero) to the frame
+  // Pre-align every term component to the largest exponent
+  // This shift depends on the term alone, so it runs in parallel with the
+  // slot read; a second shift by the frame's excess over the largest
+  // exponent completes the alignment exactly.
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      for (int j = 0; j < 3; j++)
+        below_top[j][k] = term_exp[j] - term_exp[k];
+      term_shift[k] = '0;
+      for (int j = 0; j < 3; j++) begin
+        if (is_top[j])
+          term_shift[k] = below_top[j][k];
+      end
+      if (term_exp[k] == 8'd0)
+        term_top[k] = '0;
+      else
+        term_top[k] = {1'b1, term[k][14:0], (TERM_TOP - 15)'(0)} >> term_shift[k];
+    end
+  end
+
+  // Compare with the slot's frame, both ways for every component
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      above[k] = {1'b0, term_exp[k]} - {1'b0, rd_exp};
+      below[k] = {1'b0, rd_exp} - {1'b0, term_exp[k]};
+    end
+  end
+
+  // Select the differences of the largest exponent, clamped at zero
+  always_comb begin
+    sum_shift = '0;
+    frame_shift = '0;
+    for (int k = 0; k < 3; k++) begin
+      if (is_top[k] && !above[k][8])
+        sum_shift = above[k][7:0];
+      if (is_top[k] && !below[k][8])
+        frame_shift = below[k][7:0];
+    end
+  end
+
+  assign grow = sum_shift != 8'd0;
+  assign frame = grow ? top_exp : rd_exp;
+
+  // Shift the sums right (floor) when the frame grows, and the
+  // pre-aligned terms right (toward zero) when the frame is larger
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       sum_aligned[k] = 48'($signed(sum[k]) >>> sum_shift);
-      if (term_exp[k] == 8'd0)
-        term_aligned[k] = '0;
-      else
-        term_aligned[k] = {1'b1, term[k][14:0], (TERM_TOP - 15)'(0)} >> (frame - term_exp[k]);
+      term_aligned[k] = term_top[k] >> frame_shift;
     end
   end
 
@@ -108,9 +159,11 @@ module fpe_accum (
   end
 
   // Stage two: add or subtract the term magnitude
+  // A subtraction is formed as ~(~sum + term), so that every adder has two
+  // operands and no carry input.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      total[k] = {sum_q[k][47], sum_q[k]} + ({8'd0, term_q[k]} ^ {49{negative_q[k]}}) + 49'(negative_q[k]);
+      total[k] = (({sum_q[k][47], sum_q[k]} ^ {49{negative_q[k]}}) + 49'(term_q[k])) ^ {49{negative_q[k]}};
       overflow[k] = total[k][48] ^ total[k][47];
     end
   end

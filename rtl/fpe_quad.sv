@@ -33,9 +33,10 @@ module fpe_quad (
 
   logic [7:0]       quad_exp [6];
   logic [7:0]       quad_pair [3];
+  logic [2:0]       quad_is_top;
   logic [7:0]       quad_top;
   logic [7:0]       vector_exp [3];
-  logic [7:0]       vector_pair;
+  logic [2:0]       vector_is_top;
   logic [7:0]       vector_top;
   logic [23:0]      diff [3];
 
@@ -89,12 +90,18 @@ module fpe_quad (
     end
   end
 
-  // Shared quadrupole exponent
+  // Shared quadrupole exponent, the last level from three compares in parallel
   always_comb begin
     for (int p = 0; p < 3; p++)
       quad_pair[p] = quad_exp[2*p] > quad_exp[2*p+1] ? quad_exp[2*p] : quad_exp[2*p+1];
-    quad_top = quad_pair[0] > quad_pair[1] ? quad_pair[0] : quad_pair[1];
-    quad_top = quad_top > quad_pair[2] ? quad_top : quad_pair[2];
+    quad_is_top[0] = quad_pair[0] >= quad_pair[1] && quad_pair[0] >= quad_pair[2];
+    quad_is_top[1] = !quad_is_top[0] && quad_pair[1] >= quad_pair[2];
+    quad_is_top[2] = !quad_is_top[0] && !quad_is_top[1];
+    quad_top = '0;
+    for (int p = 0; p < 3; p++) begin
+      if (quad_is_top[p])
+        quad_top = quad_pair[p];
+    end
   end
 
   // Shared exponent of the difference vector
@@ -105,8 +112,14 @@ module fpe_quad (
   always_comb begin
     for (int k = 0; k < 3; k++)
       vector_exp[k] = diff[k][22:15];
-    vector_pair = vector_exp[0] > vector_exp[1] ? vector_exp[0] : vector_exp[1];
-    vector_top = vector_pair > vector_exp[2] ? vector_pair : vector_exp[2];
+    vector_is_top[0] = vector_exp[0] >= vector_exp[1] && vector_exp[0] >= vector_exp[2];
+    vector_is_top[1] = !vector_is_top[0] && vector_exp[1] >= vector_exp[2];
+    vector_is_top[2] = !vector_is_top[0] && !vector_is_top[1];
+    vector_top = '0;
+    for (int k = 0; k < 3; k++) begin
+      if (vector_is_top[k])
+        vector_top = vector_exp[k];
+    end
   end
 
   // Align the magnitudes to the shared exponents
