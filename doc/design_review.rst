@@ -27,8 +27,7 @@ it. A row whose cover has not run yet says so.
        accumulator stage. A list starts only when room for its whole group
        is reserved in the result buffer. An empty or dropped list runs as
        one zero-mass particle and returns a result packet.
-     - Bench runs ``idle_host``, ``stall`` and ``errors`` (planned in the
-       test plan; results in the run records)
+     - Bench runs ``idle_host``, ``stall`` and ``errors``, which pass
    * - R2
      - With a 240 um spine the keep-out left two 45 um corridors of about
        186 tracks each, while the east pair needed about 480 wires on each
@@ -55,7 +54,8 @@ it. A row whose cover has not run yet says so.
      - medium
      - A particle is two beats and the gearbox writes a zero quadrupole. A
        cell is four beats.
-     - Bench run ``workload`` (figure ``terms_per_kcycle``, goal 3800)
+     - Bench run ``workload``: 3878 terms per 1000 cycles at two slots,
+       against the goal of 3800
    * - R5
      - A hot-spot rule with 300 um smoothing could never place the peak on a
        keep-out in the low-power spine.
@@ -78,7 +78,7 @@ it. A row whose cover has not run yet says so.
      - medium
      - Events cross as toggles or as levels held until acknowledged. The
        only such event is ``CTRL.CLEAR``.
-     - Bench run ``axil`` at both divider phases
+     - Bench runs ``axil`` at both divider phases, which pass
    * - R8
      - A long list runs, and a one-particle list waits in the other bank.
        When it starts, the drain copies look empty, but the long list's last
@@ -90,8 +90,9 @@ it. A row whose cover has not run yet says so.
        starts. Consecutive end-of-list entries leave the broadcast at least
        ``4 * SLOTS + 4`` cycles apart, which the partition asserts and which
        covers its drain of ``3 * SLOTS`` cycles and the top's staging.
-     - Assertions in the partition's scheduler and slots, bench run
-       ``random`` with short lists after long ones
+     - Assertions in the partition's scheduler and slots, and bench runs
+       ``random`` and ``stall`` with one-particle and empty lists directly
+       after 256-particle lists, which pass
    * - R9
      - A reset of one clock domain alone while ``CLEAR`` is in flight flips
        one half of the toggle crossing, and the other side sees an event
@@ -103,7 +104,7 @@ it. A row whose cover has not run yet says so.
        accepts nothing until both halves are out of reset, and the minimum
        reset lengths include that time.
      - Bench run ``reset_cross`` (each offset of a ``CLEAR`` in flight, both
-       phases)
+       phases), which passes
    * - R10
      - Electromigration checked level by level misses the currents that the
        partitions' Metal5 straps carry between their real TopMetal1 joints,

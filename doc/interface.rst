@@ -9,7 +9,7 @@ slave, and the memory built-in self-test is run through a JTAG TAP.
 
 The engine has four partitions of ``SLOTS`` target slots each, so a group
 holds exactly ``4 * SLOTS`` targets. The released configuration has
-``SLOTS = 4`` (16 targets a group). The arithmetic of every term is given in
+``SLOTS = 2`` (8 targets a group). The arithmetic of every term is given in
 the arithmetic chapter of this specification, and the reference model
 reproduces every result bit.
 
@@ -265,7 +265,7 @@ Within a 32-bit half the first-named quadrupole component is in the upper
 
 A list is paired with the oldest target group that has no list yet, and only
 if its tag equals that group's tag. At most ``256 / (4 * SLOTS)`` target
-groups (16 at four slots) can wait for their lists. The stream stops at the
+groups (32 at two slots) can wait for their lists. The stream stops at the
 header of the next target packet until a list starts, so the host must send a
 list before more target packets than that are outstanding. A list with N = M = 0 is valid: it runs
 as one particle of zero mass, so its group returns results of zero.
@@ -402,7 +402,8 @@ and changes nothing. Writes honor ``wstrb`` for each byte.
        [1] ``BUSY``: a complete list waits or runs, or a result packet has
        not left yet. [2] bank A is in use, from its list's header until its
        last entry is read. [3] the same for bank B. [4] ``BIST``:
-       memory test running. [15:8] target groups waiting for a list.
+       memory test running. [15:8] target groups waiting for a list (a group whose list
+       header has been taken may still count until its list has arrived).
        [23:16] result packets waiting, the one leaving included
    * - 0x010
      - ``EPS2``
@@ -501,9 +502,11 @@ captures 4'b0101. Unlisted instructions select ``BYPASS``.
 Setting ``RUN`` to 1 starts one March C- test of all twelve SRAMs at the
 core clock, ``{any(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0);
 any(r0)}`` with solid all-zero and all-one words. It needs ``rst_n``
-released, starts within 8 ``clk`` cycles of Update-DR and ends with ``DONE``
+released, starts within 8 ``clk`` cycles of the falling ``jtag_tck`` edge in
+Update-DR and ends with ``DONE``
 set within 3,000 ``clk`` cycles of Update-DR. ``rst_n`` aborts a running
-test. A ``FAIL``
+test, after which ``DONE`` and ``ACTIVE`` read 0. ``STATUS.BIST`` follows
+``ACTIVE``. A ``FAIL``
 bit is set when a read of that SRAM returns a wrong word. Setting ``RUN`` to
 0 clears ``DONE`` and ``FAIL`` and gives the SRAMs back to the core. A
 ``RUN`` still at 1 after ``rst_n`` does not start the test again: set it to 0

@@ -23,6 +23,7 @@ module fpe_tb;
   localparam logic [31:0] ID_VALUE = 32'h4650_4531;
   localparam logic [31:0] CONFIG_VALUE = (32'd256 << 16) | (32'd4 << 4) | 32'(SLOTS);
   localparam logic [31:0] EPS2_RESET = 32'h3380_0000;
+  localparam logic [31:0] EPS2_KEPT = 32'h3880_0000;
   localparam logic [31:0] IDCODE_VALUE = 32'h1F9E_0001;
 
   // STATUS fields that the specification defines
@@ -36,6 +37,15 @@ module fpe_tb;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // minimum reset lengths
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int AXIL_RESET_CYCLES = 4;
+  localparam int TAP_RESET_CYCLES = 2;
+
+  // memory test limits in clk cycles from Update-DR
+  localparam int MBIST_START_CYCLES = 8;
+  localparam int MBIST_DONE_CYCLES = 3000;
 
   // case index fields
   localparam int INDEX_STRIDE = 16;
@@ -260,6 +270,10 @@ module fpe_tb;
       core_since_release <= core_since_release + 1;
   end
 
+  // CTRL.ENABLE as the host knows it: 1 or 0 after a write response, -1
+  // while a CTRL write is in flight or after axil_aresetn
+  int enable_known = 1;
+
   // input stream driver
   int in_next = 0;
   int in_stop = 0;
@@ -267,22 +281,37 @@ module fpe_tb;
   bit in_abort = 1'b0;
   longint in_beats = 0;
   bit tready_must_be_low = 1'b0;
+  bit memory_test_window = 1'b0;
+  bit in_at_header = 1'b1;
+  bit header_taken = 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n && s_axis_tready)
       fail("s_axis_tready high while rst_n is asserted");
-    if (rst_n && core_since_release < 2 && s_axis_tready)
+    if (rst_n && core_since_release < 3 && s_axis_tready)
       fail($sformatf("s_axis_tready high in cycle %0d after rst_n release", core_since_release + 1));
     if (tready_must_be_low && s_axis_tready)
-      fail("s_axis_tready high while the memory test runs");
+      fail("s_axis_tready high while the memory test holds the SRAMs");
+
+    // check header acceptance
+    if (header_taken && s_axis_tready)
+      fail("s_axis_tready high in the cycle after a header beat");
+    if (s_axis_tvalid && in_at_header && !s_axis_tready && rst_n && core_since_release >= 3 && axil_aresetn &&
+        enable_known == 1 && !memory_test_window)
+      fail($sformatf("header beat %0d offered with CTRL.ENABLE set and not taken", in_next));
+    if (s_axis_tvalid && in_at_header && s_axis_tready && axil_aresetn && enable_known == 0)
+      fail($sformatf("header beat %0d taken after CTRL.ENABLE was cleared", in_next));
+    header_taken = s_axis_tvalid && s_axis_tready && in_at_header;
 
     if (s_axis_tvalid && s_axis_tready) begin
+      in_at_header = s_axis_tlast;
       in_next = in_next + 1;
       in_beats = in_beats + 1;
     end
 
     if (in_abort) begin
       in_abort = 1'b0;
+      in_at_header = 1'b1;
       in_next = in_stop;
       s_axis_tvalid <= 1'b0;
     end else if (!s_axis_tvalid || s_axis_tready) begin
@@ -423,34 +452,71 @@ module fpe_tb;
   int axil_ready_gap = 0;
   longint write_accept_axil = -1;
   longint write_accept_cycle = -1;
+  int write_accept_since = 0;
   longint read_accept_axil = -1;
   int read_accept_since = 0;
   bit bvalid_waiting = 1'b0;
   bit rvalid_waiting = 1'b0;
   logic [1:0] bresp_held;
   logic [33:0] rdata_held;
+  bit write_offered = 1'b0;
+  bit write_outstanding = 1'b0;
+  bit write_was_outstanding = 1'b0;
+  bit ctrl_write_open = 1'b0;
+  int enable_written = 1;
 
   always @(posedge axil_clk) begin
     automatic int since;
+    automatic bit write_both;
     automatic bit write_taken;
     automatic bit read_taken;
     since = (rst_n && axil_aresetn) ? axil_since_release + 1 : 0;
     if (since > 1000000)
       since = 1000000;
     axil_since_release <= since;
-    write_taken = s_axil_awvalid && s_axil_wvalid && s_axil_awready && s_axil_wready;
+    write_both = s_axil_awvalid && s_axil_wvalid;
+    write_taken = write_both && s_axil_awready && s_axil_wready;
     read_taken = s_axil_arvalid && s_axil_arready;
 
-    if (s_axil_awvalid && s_axil_wvalid && (s_axil_awready != s_axil_wready))
+    if (s_axil_awready != s_axil_wready)
       fail("awready and wready differ");
+    if (s_axil_awvalid != s_axil_wvalid && s_axil_awready)
+      fail("one write channel taken without the other");
     if (!axil_aresetn && (s_axil_bvalid || s_axil_rvalid))
       fail("AXI4-Lite response valid while axil_aresetn is asserted");
-    if ((write_taken || read_taken) && since < 2)
+    if ((write_taken || read_taken) && since < 3)
       fail($sformatf("AXI4-Lite address accepted in cycle %0d after the resets (rst_n %b, axil_aresetn %b)", since,
                      rst_n, axil_aresetn));
+
+    // A write is taken exactly one cycle after both valids are first seen
+    if (write_taken && !write_offered)
+      fail($sformatf("write to %h accepted in the first cycle of awvalid and wvalid", s_axil_awaddr));
+    if (write_both && write_offered && !write_taken && !write_was_outstanding && since >= 3)
+      fail($sformatf("write to %h not accepted one cycle after awvalid and wvalid", s_axil_awaddr));
+    write_offered = write_both && !write_taken;
+    write_was_outstanding = write_outstanding;
+    if (write_taken)
+      write_outstanding = 1'b1;
+    else if (!axil_aresetn || (s_axil_bvalid && s_axil_bready))
+      write_outstanding = 1'b0;
+
+    // Follow CTRL.ENABLE from the offer of a CTRL write to its response
+    if (!axil_aresetn) begin
+      ctrl_write_open = 1'b0;
+      enable_known <= -1;
+    end else if (write_both && s_axil_awaddr == REG_CTRL && s_axil_wstrb[0] && !ctrl_write_open) begin
+      ctrl_write_open = 1'b1;
+      enable_written = s_axil_wdata[0];
+      enable_known <= -1;
+    end else if (ctrl_write_open && s_axil_bvalid && s_axil_bready) begin
+      ctrl_write_open = 1'b0;
+      enable_known <= enable_written;
+    end
+
     if (write_taken) begin
       write_accept_axil = axil_cycle;
       write_accept_cycle = cycle;
+      write_accept_since = since;
     end
     if (read_taken) begin
       read_accept_axil = axil_cycle;
@@ -489,18 +555,29 @@ module fpe_tb;
       @(negedge clk);
   endtask
 
+  // A nonzero skew raises wvalid (positive) or awvalid (negative) that many
+  // axil_clk cycles after the other valid.
   task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                            output logic [1:0] response, output int outcome, input bit drive_now = 1'b0);
+                            output logic [1:0] response, output int outcome, input bit drive_now = 1'b0,
+                            input int skew = 0);
     int waited;
     response = 2'bxx;
     if (!drive_now)
       axil_drive();
     s_axil_awaddr = address;
-    s_axil_awvalid = 1'b1;
     s_axil_wdata = data;
     s_axil_wstrb = strobe;
-    s_axil_wvalid = 1'b1;
     s_axil_bready = 1'b0;
+    if (skew != 0) begin
+      if (skew > 0)
+        s_axil_awvalid = 1'b1;
+      else
+        s_axil_wvalid = 1'b1;
+      repeat (skew > 0 ? skew : -skew)
+        axil_drive();
+    end
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
     waited = 0;
     forever begin
       axil_sample();
@@ -553,6 +630,17 @@ module fpe_tb;
     s_axil_bready = 1'b0;
     outcome = WRITE_DONE;
   endtask
+
+  // Bits that read as 0: those the register table does not name, and CLEAR
+  function automatic logic [31:0] unnamed_bits(logic [11:0] address);
+    case (address)
+      REG_CONFIG: return 32'hFE00_FF00;
+      REG_CTRL: return 32'hFFFF_FFFE;
+      REG_STATUS: return ~STATUS_MASK;
+      REG_ERRORS: return 32'hF0FF_0000;
+      default: return 32'h0;
+    endcase
+  endfunction
 
   task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
                            output int outcome, input bit drive_now = 1'b0);
@@ -610,6 +698,11 @@ module fpe_tb;
     end
     data = s_axil_rdata;
     response = s_axil_rresp;
+    if (response == RESP_SLVERR && data != 0)
+      fail($sformatf("read of %h answered SLVERR with data %h", address, data));
+    if (response == RESP_OKAY && (data & unnamed_bits(address)) != 0)
+      fail($sformatf("read of %h: bits that the register table does not name read %h", address,
+                     data & unnamed_bits(address)));
     axil_drive();
     s_axil_rready = 1'b0;
     outcome = WRITE_DONE;
@@ -692,6 +785,11 @@ module fpe_tb;
   realtime tap_capture_time = 0.0;
   realtime tap_update_time = 0.0;
 
+  // Update-DR acts on the falling edge of jtag_tck
+  always @(negedge jtag_tck)
+    if (tap_state == TAP_UPDATE_DR)
+      tap_update_time = $realtime;
+
   always @(posedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       tap_state <= TAP_RESET;
@@ -701,8 +799,6 @@ module fpe_tb;
         fail($sformatf("jtag_tdo is %b outside Shift-IR and Shift-DR (state %s)", jtag_tdo, tap_state.name()));
       if (tap_state == TAP_CAPTURE_DR)
         tap_capture_time = $realtime;
-      if (tap_state == TAP_UPDATE_DR)
-        tap_update_time = $realtime;
       tap_state <= tap_next(tap_state, jtag_tms);
     end
   end
@@ -966,26 +1062,15 @@ module fpe_tb;
     reg_expect(REG_STATUS, STATUS_IDLE, STATUS_MASK, "idle");
   endtask
 
-  task automatic test_stall();
-    int groups;
-    int group_beats;
-    int stop_beat;
+  // Wait until the input has been quiet for a while and return the beats taken
+  task automatic wait_input_stops(int quiet_cycles, int limit, output int taken, input int segment);
     int quiet;
     int count;
     longint last;
-    load_case("stall");
-    power_on();
-    groups = field(0, F_PACKETS);
-    group_beats = field(0, F_STIM_BEATS) / groups;
-    out_hold = 1'b1;
-    note($sformatf("stall: %0d groups with m_axis_tready low", groups));
-    play(0);
-
-    // wait for the input to stop
     quiet = 0;
     count = 0;
     last = in_beats;
-    while (quiet < 400 && in_next != in_stop && count < 20000) begin
+    while (quiet < quiet_cycles && in_next != in_stop && count < limit) begin
       @(negedge clk);
       count++;
       if (in_beats != last) begin
@@ -995,15 +1080,37 @@ module fpe_tb;
         quiet++;
       end
     end
+    taken = in_next - field(segment, F_STIM_START);
+  endtask
 
-    // The result buffer holds RESULT_GROUPS groups, both banks hold the next two lists,
-    // so the header of the list after them waits.
-    stop_beat = (RESULT_GROUPS + 2) * group_beats + PACKET_BEATS;
-    note($sformatf("stall: input stopped at beat %0d", in_next - field(0, F_STIM_START)));
-    if (in_next - field(0, F_STIM_START) != stop_beat)
-      fail($sformatf("stall: input stopped at beat %0d, expected %0d (header of list %0d)",
-                     in_next - field(0, F_STIM_START), stop_beat, RESULT_GROUPS + 2));
-    reg_expect(REG_STATUS, {8'h00, 8'(RESULT_GROUPS), 8'd1, 8'h0F}, STATUS_MASK, "stalled");
+  task automatic test_stall();
+    logic [31:0] data;
+    int groups;
+    int group_beats;
+    int stop_beat;
+    int taken;
+    load_case("stall");
+    power_on();
+    groups = field(0, F_PACKETS);
+    group_beats = field(0, F_STIM_BEATS) / groups;
+    out_hold = 1'b1;
+    note($sformatf("stall: %0d groups with m_axis_tready low", groups));
+    play(0);
+
+    // The result buffer holds RESULT_GROUPS groups and both banks hold the
+    // next two lists, so the stream stops after the header of the list after them.
+    wait_input_stops(400, 20000, taken, 0);
+    stop_beat = (RESULT_GROUPS + 2) * group_beats + PACKET_BEATS + 1;
+    note($sformatf("stall: input stopped at beat %0d", taken));
+    if (taken != stop_beat)
+      fail($sformatf("stall: input stopped at beat %0d, expected %0d (after the header of list %0d)", taken, stop_beat,
+                     RESULT_GROUPS + 2));
+
+    // The list whose header was taken may or may not count its group as waiting
+    reg_read(REG_STATUS, data);
+    if ((data & STATUS_MASK & ~32'h0000_FF00) != {8'h00, 8'(RESULT_GROUPS), 8'd0, 8'h0F} || data[15:8] > 1)
+      fail($sformatf("stalled: STATUS %h, expected %h with 0 or 1 group waiting", data,
+                     {8'h00, 8'(RESULT_GROUPS), 8'd1, 8'h0F}));
     if (out_next != field(0, F_EXP_START))
       fail("stall: results taken while m_axis_tready was low");
 
@@ -1015,6 +1122,50 @@ module fpe_tb;
     account(0);
     wait_cycles(20);
     check_counters("stall");
+
+    // Results of a long list and of the short and empty lists right behind it
+    note("stall: long list, one-particle list and empty list with the result buffer nearly full");
+    out_hold = 1'b1;
+    out_gap = 0;
+    play(1);
+    wait_sent(20000, "long list then short lists");
+    wait_cycles(1500);
+    reg_read(REG_STATUS, data);
+    if (data[23:16] != 8'(RESULT_GROUPS))
+      fail($sformatf("long list then short lists: %0d result packets waiting, expected %0d", data[23:16],
+                     RESULT_GROUPS));
+    out_hold = 1'b0;
+    wait_received(20000, "long list then short lists");
+    account(1);
+    wait_cycles(20);
+    check_counters("long list then short lists");
+
+    // Target groups ahead of their lists up to the limit
+    note($sformatf("stall: %0d target groups waiting for their lists", RESULT_GROUPS));
+    run_segment(2, 8000, "target groups ahead");
+    wait_cycles(20);
+    reg_expect(REG_STATUS, {8'h00, 8'h00, 8'(RESULT_GROUPS), 8'h01}, '1, "target groups at the limit:");
+    run_segment(3, 8000, "lists of the groups ahead");
+    wait_cycles(20);
+    check_counters("target groups ahead");
+
+    // One target group more: the stream stops after its header until rst_n
+    note("stall: one target group over the limit");
+    play(4);
+    wait_input_stops(300, 8000, taken, 4);
+    stop_beat = RESULT_GROUPS * PACKET_BEATS + 1;
+    if (taken != stop_beat)
+      fail($sformatf("over the limit: input stopped at beat %0d, expected %0d (after the header of group %0d)", taken,
+                     stop_beat, RESULT_GROUPS + 1));
+    @(negedge clk);
+    rst_n = 1'b0;
+    abandon_traffic();
+    clear_counts();
+    wait_cycles(CORE_RESET_CYCLES - 1);
+    rst_n = 1'b1;
+    run_segment(5, 4000, "group after rst_n");
+    wait_cycles(20);
+    check_counters("after the groups over the limit");
   endtask
 
   task automatic test_errors();
@@ -1055,6 +1206,9 @@ module fpe_tb;
   task automatic test_axil();
     logic [31:0] data;
     logic [11:0] unlisted [6];
+    logic [11:0] unaligned [8];
+    logic [1:0] response;
+    int outcome;
     logic [11:0] read_only [7];
     logic [31:0] read_only_value [7];
     longint start;
@@ -1065,7 +1219,7 @@ module fpe_tb;
     note("axil: reset values");
     reg_expect(REG_ID, ID_VALUE, '1, "reset");
     reg_expect(REG_CONFIG, CONFIG_VALUE, '1, "reset");
-    reg_expect(REG_CTRL, 32'h1, 32'h3, "reset");
+    reg_expect(REG_CTRL, 32'h1, '1, "reset");
     reg_expect(REG_STATUS, STATUS_IDLE, STATUS_MASK, "reset");
     reg_expect(REG_EPS2, EPS2_RESET, '1, "reset");
     reg_expect(REG_GROUPS, 0, '1, "reset");
@@ -1089,8 +1243,30 @@ module fpe_tb;
       reg_write(read_only[i], 32'h5A5A_A5A5, 4'hF, RESP_SLVERR);
       reg_expect(read_only[i], read_only_value[i], read_only[i] == REG_STATUS ? STATUS_MASK : '1, "after refused write:");
     end
-    reg_expect(REG_CTRL, 32'h1, 32'h3, "after refused writes");
+    reg_expect(REG_CTRL, 32'h1, '1, "after refused writes");
     reg_expect(REG_EPS2, EPS2_RESET, '1, "after refused writes");
+
+    note("axil: unaligned addresses");
+    unaligned = '{12'h001, 12'h002, 12'h003, 12'h009, 12'h00A, 12'h00B, 12'h011, 12'h013};
+    foreach (unaligned[i]) begin
+      reg_read(unaligned[i], data, RESP_SLVERR);
+      reg_write(unaligned[i], 32'h0000_0002, 4'hF, RESP_SLVERR);
+    end
+    reg_expect(REG_CTRL, 32'h1, '1, "after unaligned writes");
+    reg_expect(REG_EPS2, EPS2_RESET, '1, "after unaligned writes");
+
+    note("axil: unnamed CTRL bits");
+    reg_write(REG_CTRL, 32'hFFFF_FFFD);
+    reg_expect(REG_CTRL, 32'h1, '1, "after ones in unnamed bits:");
+
+    note("axil: write channels offered apart");
+    for (int skew = -3; skew <= 3; skew++) begin
+      axil_write(REG_EPS2, 32'h3C00_0000 + skew, 4'hF, response, outcome, 1'b0, skew);
+      if (outcome != WRITE_DONE || response != RESP_OKAY)
+        fail($sformatf("write with skew %0d: outcome %0d response %0d", skew, outcome, response));
+      reg_expect(REG_EPS2, 32'h3C00_0000 + skew, '1, $sformatf("write with skew %0d:", skew));
+    end
+    reg_write(REG_EPS2, EPS2_RESET);
 
     note("axil: byte strobes");
     reg_write(REG_EPS2, 32'hA1B2_C3D4, 4'b0001);
@@ -1107,11 +1283,11 @@ module fpe_tb;
     reg_expect(REG_EPS2, 32'hA100_C300, '1, "strobe 0101");
     reg_write(REG_EPS2, EPS2_RESET);
     reg_write(REG_CTRL, 32'h0000_0000, 4'b1110);
-    reg_expect(REG_CTRL, 32'h1, 32'h3, "CTRL strobe 1110");
+    reg_expect(REG_CTRL, 32'h1, '1, "CTRL strobe 1110");
 
     note("axil: ENABLE holds off a packet");
     reg_write(REG_CTRL, 32'h0);
-    reg_expect(REG_CTRL, 32'h0, 32'h3, "ENABLE cleared");
+    reg_expect(REG_CTRL, 32'h0, '1, "ENABLE cleared");
     start = in_beats;
     play(0);
     wait_cycles(60);
@@ -1127,13 +1303,13 @@ module fpe_tb;
 
     note("axil: CLEAR");
     reg_write(REG_CTRL, 32'h3);
-    reg_expect(REG_CTRL, 32'h1, 32'h3, "CLEAR reads 0:");
+    reg_expect(REG_CTRL, 32'h1, '1, "CLEAR reads 0:");
     clear_counts();
     check_counters("after CLEAR");
 
     note("axil: read and write of one register in the same cycle");
     meet_read_write(REG_EPS2, 32'h3F80_0000, EPS2_RESET, '1);
-    meet_read_write(REG_CTRL, 32'h0, 32'h1, 32'h3);
+    meet_read_write(REG_CTRL, 32'h0, 32'h1, '1);
     reg_write(REG_CTRL, 32'h1);
 
     note("axil: EPS2 values");
@@ -1198,10 +1374,6 @@ module fpe_tb;
   localparam int SEG_CLEAR_GROUP = 14;
   localparam int SEG_CLEAR_BAD = 15;
 
-  localparam int CORE_RESET_CYCLES = 8;
-  localparam int AXIL_RESET_CYCLES = 4;
-  localparam int TAP_RESET_CYCLES = 2;
-
   bit background_stop = 1'b0;
 
   // Read registers with known values until told to stop
@@ -1259,7 +1431,9 @@ module fpe_tb;
   task automatic core_reset_in_traffic();
     logic [31:0] data;
     logic [1:0] response;
+    logic [1:0] write_response;
     int outcome;
+    int write_outcome;
     int length;
     longint packets_before;
     note("reset_cross: rst_n in mid-traffic");
@@ -1289,11 +1463,17 @@ module fpe_tb;
       end
       begin
         wait_cycles(2);
-        axil_read(REG_CTRL, data, response, outcome);
-        if (outcome != WRITE_DONE || response != RESP_OKAY || data[1:0] != 2'b01)
+        fork
+          axil_read(REG_CTRL, data, response, outcome);
+          axil_write(REG_CTRL, 32'h1, 4'hF, write_response, write_outcome);
+        join
+        if (outcome != WRITE_DONE || response != RESP_OKAY || data != 32'h1)
           fail($sformatf("read of CTRL offered in rst_n: outcome %0d response %0d data %h", outcome, response, data));
-        if (read_accept_since != 2)
-          fail($sformatf("read offered in rst_n accepted in cycle %0d after the release, expected 2", read_accept_since));
+        if (write_outcome != WRITE_DONE || write_response != RESP_OKAY)
+          fail($sformatf("write of CTRL offered in rst_n: outcome %0d response %0d", write_outcome, write_response));
+        if (read_accept_since != 3 || write_accept_since != 3)
+          fail($sformatf("read and write offered in rst_n accepted in cycles %0d and %0d after the release, expected 3",
+                         read_accept_since, write_accept_since));
       end
     join
     wait_sent(8000, "traffic after rst_n");
@@ -1307,7 +1487,7 @@ module fpe_tb;
     reg_write(REG_CTRL, 32'h0);
     clear_counts();
     pulse_core_reset(CORE_RESET_CYCLES);
-    reg_expect(REG_CTRL, 32'h0, 32'h3, "CTRL kept across rst_n:");
+    reg_expect(REG_CTRL, 32'h0, '1, "CTRL kept across rst_n:");
     reg_write(REG_CTRL, 32'h1);
     reg_write(REG_EPS2, EPS2_RESET);
   endtask
@@ -1317,8 +1497,10 @@ module fpe_tb;
     logic [31:0] eps2_after;
     logic [1:0] response;
     logic [1:0] response_after;
+    logic [1:0] write_response;
     int outcome;
     int outcome_after;
+    int write_outcome;
     int length;
     note("reset_cross: axil_aresetn in mid-traffic");
     reg_write(REG_EPS2, field(SEG_AXIL_PRE, F_EPS2));
@@ -1346,18 +1528,27 @@ module fpe_tb;
         repeat (length)
           axil_drive();
 
-        // Offer a read in the first cycle after the release
+        // Offer a read and a write of EPS2 in the first cycle after the release
         axil_aresetn = 1'b1;
-        axil_read(REG_EPS2, eps2_after, response_after, outcome_after, 1'b1);
+        fork
+          axil_read(REG_EPS2, eps2_after, response_after, outcome_after, 1'b1);
+          axil_write(REG_EPS2, EPS2_KEPT, 4'hF, write_response, write_outcome, 1'b1);
+        join
         if (outcome_after != WRITE_DONE || response_after != RESP_OKAY)
           fail($sformatf("read after axil_aresetn: outcome %0d response %0d", outcome_after, response_after));
         else if (eps2_after != EPS2_RESET)
-          fail($sformatf("EPS2 after axil_aresetn %h, expected %h", eps2_after, EPS2_RESET));
-        if (read_accept_since != 2)
-          fail($sformatf("read after axil_aresetn accepted in cycle %0d, expected 2", read_accept_since));
+          fail($sformatf("EPS2 after axil_aresetn %h, expected the reset value %h", eps2_after, EPS2_RESET));
+        if (write_outcome != WRITE_DONE || write_response != RESP_OKAY)
+          fail($sformatf("write after axil_aresetn: outcome %0d response %0d", write_outcome, write_response));
+        if (read_accept_since != 3 || write_accept_since != 3)
+          fail($sformatf("read and write after axil_aresetn accepted in cycles %0d and %0d, expected 3", read_accept_since,
+                         write_accept_since));
       end
     join
-    reg_expect(REG_CTRL, 32'h1, 32'h3, "CTRL after axil_aresetn:");
+    reg_expect(REG_EPS2, EPS2_KEPT, '1, "EPS2 written after axil_aresetn:");
+    reg_write(REG_EPS2, EPS2_RESET);
+    reg_expect(REG_CTRL, 32'h1, '1, "CTRL after axil_aresetn:");
+    reg_write(REG_CTRL, 32'h1);
     wait_received(8000, "results across axil_aresetn");
     account(SEG_AXIL_PRE);
     run_segment(SEG_AXIL_POST, 8000, "traffic after axil_aresetn");
@@ -1456,9 +1647,17 @@ module fpe_tb;
       axil_ready_gap = 0;
       wait_cycles(20);
       check_counters($sformatf("round %0d", round));
-      reg_expect(REG_CTRL, 32'h1, 32'h3, "after the resets:");
+      reg_expect(REG_CTRL, 32'h1, '1, "after the resets:");
       reg_expect(REG_EPS2, EPS2_RESET, '1, "after the resets:");
+      reg_write(REG_CTRL, 32'h1);
     end
+  endtask
+
+  task automatic read_counters(output logic [31:0] groups, output logic [63:0] terms, output logic [31:0] errors);
+    reg_read(REG_GROUPS, groups);
+    reg_read(REG_TERMS_LO, terms[31:0]);
+    reg_read(REG_TERMS_HI, terms[63:32]);
+    reg_read(REG_ERRORS, errors);
   endtask
 
   // A CLEAR write with resets at each offset from its acceptance.
@@ -1466,18 +1665,27 @@ module fpe_tb;
   // negative ones assert the resets before the write is offered.
   task automatic clear_against_resets();
     logic [1:0] response;
+    logic [31:0] groups;
+    logic [63:0] terms;
+    logic [31:0] errors;
     int outcome;
     bit core;
     bit axil;
+    bit cleared;
+    bit kept;
     longint mark;
+    string what;
     for (int combination = 0; combination < 3; combination++) begin
       core = (combination != 0);
       axil = (combination != 1);
       for (int offset = (core ? -2 : 0); offset <= 6; offset++) begin
+        what = $sformatf("CLEAR with rst_n %0d axil_aresetn %0d at offset %0d", core, axil, offset);
+
+        // make every counter nonzero, so that a partial CLEAR shows
         run_segment(SEG_CLEAR_BAD, 2000, "error before CLEAR");
-        if (offset == 0)
-          run_segment(SEG_CLEAR_GROUP, 2000, "group before CLEAR");
+        run_segment(SEG_CLEAR_GROUP, 2000, "group before CLEAR");
         wait_cycles(20);
+
         mark = write_accept_cycle;
         fork
           begin
@@ -1502,20 +1710,42 @@ module fpe_tb;
             join
           end
         join
-
-        // A reset must neither lose an accepted CLEAR nor create or repeat one
-        if (core || outcome != WRITE_REFUSED)
-          clear_counts();
-        if (core && !axil && outcome != WRITE_DONE)
-          fail($sformatf("CLEAR at offset %0d: write outcome %0d across rst_n", offset, outcome));
-        if (outcome == WRITE_DONE && response != RESP_OKAY)
-          fail($sformatf("CLEAR at offset %0d: bresp %0d", offset, response));
         while (core_since_release < 3)
           @(negedge clk);
+        wait_cycles(20);
+        if (core && !axil && outcome != WRITE_DONE)
+          fail($sformatf("%s: write outcome %0d across rst_n", what, outcome));
+        if (outcome == WRITE_DONE && response != RESP_OKAY)
+          fail($sformatf("%s: bresp %0d", what, response));
+
+        // A completed CLEAR has acted, a refused one has not, and one whose
+        // response was dropped has acted on every counter or on none
+        if (core || outcome == WRITE_DONE) begin
+          clear_counts();
+        end else if (outcome == WRITE_NO_RESPONSE) begin
+          read_counters(groups, terms, errors);
+          cleared = groups == 0 && terms == 0 && errors == 0;
+          kept = groups == 32'(expect_groups) && terms == expect_terms && errors[15:0] == 16'(expect_errors) &&
+                 errors[27:24] == 4'(expect_last);
+          if (cleared)
+            note($sformatf("%s: response dropped, CLEAR acted", what));
+          else
+            note($sformatf("%s: response dropped, CLEAR did not act", what));
+          if (cleared)
+            clear_counts();
+          else if (!kept)
+            fail($sformatf("%s: counters neither all cleared nor all kept: GROUPS %0d TERMS %0d ERRORS %h", what, groups,
+                           terms, errors));
+        end
+        check_counters($sformatf("%s (write outcome %0d)", what, outcome));
+
+        // No later CLEAR is lost, and none is repeated
+        reg_write(REG_CTRL, 32'h3);
+        clear_counts();
+        check_counters($sformatf("CLEAR after %s", what));
         run_segment(SEG_CLEAR_BAD, 2000, "error after CLEAR");
         wait_cycles(20);
-        check_counters($sformatf("CLEAR with rst_n %0d axil_aresetn %0d at offset %0d (write outcome %0d)", core, axil,
-                                 offset, outcome));
+        check_counters($sformatf("event after %s", what));
       end
     end
   endtask
@@ -1634,6 +1864,26 @@ module fpe_tb;
     wait_cycles(4);
   endtask
 
+  // Set RUN to 0 and stop expecting s_axis_tready low from that Update-DR on
+  task automatic mbist_release(output logic previous);
+    fork
+      mbist_set_run(1'b0, previous);
+      begin
+        @(negedge jtag_tck iff tap_state == TAP_UPDATE_DR);
+        tready_must_be_low = 1'b0;
+      end
+    join
+  endtask
+
+  // Wait until the memory test must have taken the SRAMs
+  task automatic wait_mbist_start();
+    realtime due;
+    due = tap_update_time + MBIST_START_CYCLES * clk_period;
+    if ($realtime < due)
+      #(due - $realtime);
+    tready_must_be_low = 1'b1;
+  endtask
+
   task automatic test_bist();
     logic [3:0] captured;
     logic [63:0] data_out;
@@ -1677,38 +1927,72 @@ module fpe_tb;
     if (status != 16'h0000)
       fail($sformatf("MBIST_STATUS before the test %h", status));
 
-    note("bist: March C- started");
+    // A header offered once the test must have started is held off, and
+    // taken after rst_n has aborted the test with RUN still 1.
+    note("bist: rst_n aborts a running test");
+    memory_test_window = 1'b1;
+    mbist_set_run(1'b1, previous);
+    wait_mbist_start();
+    play(1);
+    wait_cycles(300);
+    mbist_status(status);
+    if (status[1] != 1'b1)
+      fail($sformatf("memory test not active before rst_n: status %h", status));
+    if (in_next != field(1, F_STIM_START))
+      fail("a header was taken while the memory test held the SRAMs");
+    @(negedge clk);
+    tready_must_be_low = 1'b0;
+    memory_test_window = 1'b0;
+    clear_counts();
+    hold_core_reset(CORE_RESET_CYCLES);
+    wait_sent(4000, "group after the aborted test");
+    wait_received(4000, "group after the aborted test");
+    account(1);
+    wait_cycles(20);
+    check_counters("after the aborted test");
+    reg_expect(REG_STATUS, 32'h0000_0001, 32'h0000_0011, "after rst_n with RUN still 1:");
+
+    note("bist: RUN set to 0 and then to 1 restarts March C-");
+    memory_test_window = 1'b1;
+    mbist_set_run(1'b0, previous);
+    if (previous != 1'b1)
+      fail("MBIST_CTRL.RUN did not keep 1 across rst_n");
     mbist_set_run(1'b1, previous);
     if (previous != 1'b0)
       fail("MBIST_CTRL.RUN captured 1 before it was set");
     started_at = tap_update_time;
-    limit = 3000.0 * clk_period;
-
-    // RUN crosses from jtag_tck to clk before the test starts
-    wait_cycles(20);
+    limit = MBIST_DONE_CYCLES * clk_period;
+    wait_mbist_start();
     reg_expect(REG_STATUS, 32'h0000_0010, 32'h0000_0011, "memory test running:");
-    tready_must_be_low = 1'b1;
+
+    // Poll with data scans only, and place the last capture just after the limit
+    tap_ir(IR_MBIST_STATUS, captured);
     done = 1'b0;
     while (!done) begin
-      if (tap_capture_time - started_at > limit / 2.0 && tap_capture_time - started_at < limit / 2.0 + 2000.0)
-        reg_expect(REG_STATUS, 32'h0000_0010, 32'h0000_0011, "memory test half way:");
-      mbist_status(status);
+      if ($realtime + 24.0 * tck_period > started_at + limit)
+        while ($realtime + 3.0 * tck_period < started_at + limit)
+          tap_idle(1);
+      tap_dr(16, 64'h0, data_out);
+      status = data_out[15:0];
       done = status[0];
-      if (!done && !status[1])
-        fail($sformatf("memory test neither active nor done: status %h", status));
-      if (!done && tap_capture_time - started_at > limit) begin
-        fail($sformatf("memory test not done %0.0f ns after RUN was set", tap_capture_time - started_at));
+      if (!status[1])
+        fail($sformatf("memory test not active with RUN set: status %h", status));
+      if (!done && tap_capture_time - started_at >= limit) begin
+        fail($sformatf("memory test not done %0.0f ns after Update-DR", tap_capture_time - started_at));
         done = 1'b1;
       end
+      if (!done && tap_capture_time - started_at > limit / 2.0 && tap_capture_time - started_at < limit / 2.0 + 1500.0)
+        reg_expect(REG_STATUS, 32'h0000_0010, 32'h0000_0011, "memory test half way:");
     end
-    tready_must_be_low = 1'b0;
     note($sformatf("bist: done, status %h", status));
     if (status[13:2] != 12'h000)
       fail($sformatf("memory test FAIL bits %b", status[13:2]));
     if (status[15:14] != 2'b00)
       fail($sformatf("MBIST_STATUS[15:14] %b", status[15:14]));
 
-    mbist_set_run(1'b0, previous);
+    // The SRAMs stay held after DONE until RUN falls
+    wait_cycles(100);
+    mbist_release(previous);
     if (previous != 1'b1)
       fail("MBIST_CTRL.RUN did not capture 1 while set");
     mbist_status(status);
@@ -1722,9 +2006,10 @@ module fpe_tb;
 
     note("bist: rst_n and traffic after the memory test");
     pulse_core_reset(CORE_RESET_CYCLES);
+    memory_test_window = 1'b0;
     clear_counts();
     wait_cycles(4);
-    run_segment(1, 4000, "group after the memory test");
+    run_segment(2, 4000, "group after the memory test");
     wait_cycles(20);
     check_counters("after the memory test");
   endtask

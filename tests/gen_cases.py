@@ -302,6 +302,42 @@ def case_cells(seed):
         entry["mass"] = 0xFF7FFFFF if rng.random() < 0.2 else 0x7F7FFFFF
     groups.append((0x51, positions, saturating))
 
+    # Ordinary terms that all point along +x, so that the x sums overflow
+    # and are halved while the exponent grows
+    positions, _ = make_targets(rng, center=(0.0, 0.0, 0.0), spread=2.0 ** -12)
+    pulling = make_entries(rng, 160, 0, (0.5, 0.0, 0.0), spread=2.0 ** -10)
+    for entry in pulling:
+        entry["mass"] = fp32_bits(1.0e-3)
+    groups.append((0x5E, positions, pulling))
+
+    # Saturated terms that all point along +x and -y, so that the x and y
+    # sums clamp at exponent 255 with opposite signs
+    positions, _ = make_targets(rng, center=(0.0, 0.0, 0.0), spread=2.0 ** -12)
+    pushing = make_entries(rng, 200, 0, (0.5, -0.5, 0.0), spread=2.0 ** -10)
+    for entry in pushing:
+        entry["mass"] = 0x7F7FFFFF
+    groups.append((0x5F, positions, pushing))
+
+    # Components far below the largest one of their term, so that the sums
+    # reach the result conversion with 16 to 30 bits fewer than a full term
+    source = (1 << 29, 0, 0)
+    for number in range(2 * max(1, 16 // TARGETS)):
+        positions = []
+        for index in range(TARGETS):
+            down_y = 16 + (index + number * TARGETS) % 15
+            down_z = 16 + (4 * index + 3 * number + 7) % 15
+            positions.append((source[0] - (1 << 30), source[1] - (1 << (30 - down_y)),
+                              source[2] + (1 << (30 - down_z))))
+        entry = {"pos": source, "mass": fp32_bits(1.0e-3), "quad": None}
+        groups.append((0x52 + number, positions, [entry]))
+
+    # A large x term and a y term 2^-32 to 2^-40 of it leave a sum of a few bits
+    positions, _ = make_targets(rng, center=(0.0, 0.0, 0.0), spread=0.0)
+    for number, ratio in enumerate((32, 34, 36, 38, 40)):
+        large = {"pos": (1 << 29, 0, 0), "mass": fp32_bits(1.0e-3), "quad": None}
+        small = {"pos": (0, 1 << 29, 0), "mass": fp32_bits(1.0e-3 * 2.0 ** -ratio), "quad": None}
+        groups.append((0x70 + number, positions, [large, small]))
+
     # Send targets two groups ahead of their lists
     lead = 2
     for index in range(len(groups) + lead):
@@ -322,20 +358,27 @@ def case_random(seed):
         particles = rng.choice([0, 1, 2, 5, 9, 16, 33])
         cells = rng.choice([0, 0, 1, 3, 7, 12])
         shapes.append((particles, cells))
-    # A long list followed by one-particle lists, and one empty list
-    where = rng.randrange(1, 6)
-    shapes[where:where] = [(LIST_CAPACITY, 0), (1, 0), (1, 0)]
+    # Put one empty list among the random ones
     shapes[rng.randrange(len(shapes))] = (0, 0)
+
+    # Follow each long list directly with a one-particle list and an empty list
+    where = rng.randrange(1, 6)
+    block = [(LIST_CAPACITY, 0), (1, 0), (1, 0), (LIST_CAPACITY, 0), (0, 0), (1, 0)]
+    shapes[where:where] = block
+    block_end = where + len(block)
 
     groups = []
     for tag, (particles, cells) in enumerate(shapes):
         positions, center = make_targets(rng)
         groups.append((tag + 0x80, positions, make_entries(rng, particles, cells, center)))
 
-    # Targets run ahead of their lists by a random lead
+    # Targets run ahead of their lists by a random lead, and every target
+    # group of the long-list block is loaded before its first list
     sent = 0
     for number, (tag, _, entries) in enumerate(groups):
         lead = rng.randrange(1, 4)
+        if where <= number < block_end:
+            lead = max(lead, block_end - number)
         while sent < len(groups) and sent < number + lead:
             case.targets(groups[sent][0], groups[sent][1], noise=header_noise(rng))
             sent += 1
@@ -352,9 +395,47 @@ def case_idle_host(seed):
 
 def case_stall(seed):
     case = Case("stall", seed)
+    rng = case.rng
+    groups = LIST_CAPACITY // TARGETS
     case.segment("queue")
-    for tag in range(LIST_CAPACITY // TARGETS + 4):
+    for tag in range(groups + 4):
         case.group(tag, 2, 1)
+
+    # Fill the result buffer to two groups short, then a long list, a
+    # one-particle list and an empty list sent back to back
+    case.segment("long_then_short")
+    for tag in range(groups - 2):
+        case.group(0x20 + tag, 1, 1)
+    tail = []
+    for tag, shape in zip((0x40, 0x41, 0x42), ((LIST_CAPACITY, 0), (1, 0), (0, 0))):
+        positions, center = make_targets(rng)
+        case.targets(tag, positions)
+        tail.append((tag, make_entries(rng, shape[0], shape[1], center)))
+    for tag, entries in tail:
+        case.list(tag, entries)
+
+    # As many target groups as may wait, then their lists
+    case.segment("lead_targets")
+    lead = []
+    for tag in range(groups):
+        positions, center = make_targets(rng)
+        case.targets(0x60 + tag, positions)
+        lead.append((0x60 + tag, center))
+    # A target packet with a bad count loads nothing, even with no room left
+    case.segment("lead_lists")
+    case.send([header(KIND_TARGETS, 0x7F, TARGETS + 1)] + triple_beats(make_targets(rng)[0]))
+    case.error(2)
+    for tag, center in lead:
+        case.list(tag, make_entries(rng, rng.randrange(1, 9), rng.randrange(0, 3), center))
+
+    # One target group more than may wait: the stream stops after its header
+    case.segment("over_limit")
+    for tag in range(groups + 1):
+        case.targets(0x80 + tag)
+    case.forget_waiting()
+
+    case.segment("after_reset")
+    case.group(0x90, 3, 1)
     return case
 
 
@@ -466,6 +547,71 @@ def case_errors(seed):
     case.error(6)
     case.list(10, make_entries(rng, 5, 1, center))
 
+    # Header checks in code order, each case in its own segment so that
+    # ERRORS.LAST shows the code that won
+    case.segment("count_before_short")
+    case.send([header(KIND_TARGETS, 16, TARGETS - 1)])
+    case.error(2)
+
+    case.segment("magic_before_count")
+    case.send([header(KIND_TARGETS, 16, TARGETS + 3, magic=0x7E), 0x1357, 0x2468])
+    case.error(1)
+
+    case.segment("size_before_no_group")
+    words = [header(KIND_LIST, 17, 250, 7)]
+    for entry in make_entries(rng, 2, 0, center):
+        words += entry_beats(entry, rng)
+    case.send(words)
+    case.error(2)
+
+    # Code 2 with a tag other than the oldest group's: nothing runs in its place
+    case.segment("size_other_tag")
+    first, first_center = make_targets(rng)
+    second, second_center = make_targets(rng)
+    case.targets(18, first)
+    case.targets(19, second)
+    words = [header(KIND_LIST, 19, 256, 1)]
+    for entry in make_entries(rng, 3, 1, second_center):
+        words += entry_beats(entry, rng)
+    case.send(words)
+    case.error(2)
+    case.list(18, make_entries(rng, 2, 1, first_center))
+    case.list(19, make_entries(rng, 4, 0, second_center))
+
+    # Code 2 on a header with tlast and the oldest group's tag: an empty list runs
+    case.segment("size_header_only")
+    case.targets(20)
+    case.send([header(KIND_LIST, 20, 200, 100)])
+    case.dropped_list(20, 2)
+
+    case.segment("tag_before_short")
+    positions, center = make_targets(rng)
+    case.targets(21, positions)
+    words = [header(KIND_LIST, 22, 6, 1)]
+    for entry in make_entries(rng, 6, 1, center):
+        words += entry_beats(entry, rng)
+    case.send(words[:4])
+    case.error(6)
+    case.list(21, make_entries(rng, 2, 2, center))
+
+    # A list header with tlast, and an empty list with payload beats
+    case.segment("list_header_short")
+    case.targets(24)
+    case.send([header(KIND_LIST, 24, 3, 0)])
+    case.dropped_list(24, 3)
+
+    case.segment("empty_list_long")
+    case.targets(25)
+    case.send([header(KIND_LIST, 25, 0, 0), 0x8888, 0x9999])
+    case.dropped_list(25, 4)
+
+    case.segment("no_group_before_long")
+    words = [header(KIND_LIST, 23, 2, 0)]
+    for entry in make_entries(rng, 2, 0, center):
+        words += entry_beats(entry, rng)
+    case.send(words + [0x6666, 0x7777])
+    case.error(5)
+
     case.segment("after")
     case.group(12, 6, 2)
     return case
@@ -541,6 +687,8 @@ def case_bist(seed):
     case = Case("bist", seed)
     case.segment("before")
     case.group(0x21, 8, 2)
+    case.segment("held")
+    case.group(0x23, 5, 1)
     case.segment("after")
     case.group(0x22, 9, 3)
     return case
