@@ -1,0 +1,191 @@
+# Top-level floorplan
+
+source flow/top/load.tcl
+
+# Read the design
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach master $sram_masters {
+  read_lef $sram_dir/lef/$master.lef
+}
+read_lef $::env(PART_LEF)
+read_verilog $top_build/1_synth.v
+link_design fpe_top
+read_sdc $::env(TOP_SDC)
+set block [ord::get_db_block]
+
+# Derive the outline from the partition size
+# The core is snapped to whole rows, which can take up to one row height
+# off the partition rows, so the height keeps one row in hand.
+set part_master [[ord::get_db] findMaster fpe_part]
+set side [ord::dbu_to_microns [$part_master getWidth]]
+set part_height [ord::dbu_to_microns [$part_master getHeight]]
+set row_height 3.78
+set margin 40.0
+set strip 200.0
+set column 785.0
+set gap 150.0
+set channel 30.0
+set spine 300.0
+set width [expr {2 * $margin + $strip + $column + $gap + $channel + 2 * $side}]
+set height [expr {ceil(max($width / 1.4, 2 * $part_height + $spine + 2 * $margin + $row_height, 2085.0))}]
+set width [expr {1.4 * $height}]
+puts [format "floorplan: partition %.2f x %.2f um, die %.2f x %.2f um" $side $part_height $width $height]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+
+# Set tracks on the cell grid
+# The platform's tracks miss the cells' pin grid, so Metal1 to Metal5 take
+# 0.48 um in x and 0.42 um in y, which routes faster and cleaner.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Clean up the netlist
+remove_buffers
+foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 5 $library/$cell/$port
+}
+
+# Snap a coordinate to a grid
+proc snap {value pitch} {
+  return [expr {round($value / $pitch) * $pitch}]
+}
+
+# Find the columns and rows
+# The spine sits in the middle of the snapped core. Any width beyond what
+# the columns need stays east of the partitions, off the data path.
+set core [$block getCoreArea]
+set spine_y [snap [expr {([ord::dbu_to_microns [$core yMin]] + [ord::dbu_to_microns [$core yMax]]) / 2.0}] 0.005]
+set spine_bottom [expr {$spine_y - $spine / 2.0}]
+set spine_top [expr {$spine_y + $spine / 2.0}]
+set column_x [expr {$margin + $strip}]
+set west_x [expr {$column_x + $column + $gap}]
+set east_x [expr {$west_x + $side + $channel}]
+
+# Place the partitions with their pin edges on the spine
+foreach {name x y orient} [list \
+    u_part0 $west_x $spine_top R0 \
+    u_part1 $east_x $spine_top R0 \
+    u_part2 $west_x [expr {$spine_bottom - $part_height}] MX \
+    u_part3 $east_x [expr {$spine_bottom - $part_height}] MX] {
+  if {[$block findInst $name] eq "NULL"} {
+    error "floorplan: partition instance $name not found"
+  }
+  place_macro -macro_name $name -location [list [snap $x 0.48] $y] -orientation $orient -exact
+}
+
+# Find the SRAMs of each group, north to south
+# Groups are matched by master and by instance name. Each must match its
+# count exactly, or the column would be built from the wrong macros.
+set sram_groups {
+  targets RM_IHPSG13_1P_256x48_c2_bm_bist {u_tgt_buf.*} 2
+  bank_a RM_IHPSG13_1P_256x64_c2_bm_bist {u_list_buf.u_bank_a_*} 4
+  bank_b RM_IHPSG13_1P_256x64_c2_bm_bist {u_list_buf.u_bank_b_*} 4
+  results RM_IHPSG13_1P_256x48_c2_bm_bist {u_res_buf.*} 2
+}
+set grouped {}
+foreach {group master pattern count} $sram_groups {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != $count} {
+    error "floorplan: SRAM group $group ($master, $pattern) matched [llength $found] instances, expected $count: $found"
+  }
+  dict set groups $group [lsort -dictionary $found]
+  lappend grouped {*}$found
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $sram_masters && [$inst getName] ni $grouped} {
+    error "floorplan: SRAM [$inst getName] belongs to no group"
+  }
+}
+
+# Stack the SRAMs in facing pairs
+# In each pair the lower macro is mirrored (MX) and the upper one is R0, so
+# both pin edges face the shared channel. Pairs stack outward from the spine
+# corridor with 10 um between them. A channel is 40 um in the smallest
+# outline. Height that the outline leaves over goes to the channels, up to
+# 80 um each, because a channel's own horizontal tracks are the only way in
+# and out of it and a list pair needs about 350 of them.
+set sram_height 118.78
+set pair_gap 10.0
+set core_height [expr {[ord::dbu_to_microns [$core yMax]] - [ord::dbu_to_microns [$core yMin]]}]
+set spare [expr {$core_height - 12 * $sram_height - 6 * 40.0 - 4 * $pair_gap - $spine}]
+set pin_channel [expr {min(80.0, 40.0 + max(0.0, $spare) / 6.0)}]
+puts [format "floorplan: SRAM pin channels %.2f um" $pin_channel]
+set pair_height [expr {2 * $sram_height + $pin_channel}]
+set north_pairs [list [lrange [dict get $groups bank_a] 2 3] [lrange [dict get $groups bank_a] 0 1] [dict get $groups targets]]
+set south_pairs [list [lrange [dict get $groups bank_b] 0 1] [lrange [dict get $groups bank_b] 2 3] [dict get $groups results]]
+for {set index 0} {$index < 3} {incr index} {
+  set north_y [expr {$spine_top + $index * ($pair_height + $pair_gap)}]
+  set south_y [expr {$spine_bottom - $pair_height - $index * ($pair_height + $pair_gap)}]
+  foreach pair [list [lindex $north_pairs $index] [lindex $south_pairs $index]] y [list $north_y $south_y] {
+    lassign $pair lower upper
+    place_macro -macro_name $lower -location [list $column_x [snap $y 0.005]] -orientation MX -exact
+    place_macro -macro_name $upper -location [list $column_x [snap [expr {$y + $sram_height + $pin_channel}] 0.005]] -orientation R0 -exact
+  }
+}
+
+# Fix every macro
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Block the monitor keep-out on every layer
+# The process and temperature monitor needs 150 x 150 um in the spine, 150 um
+# east of the partition block's centre. Nothing is placed or routed there.
+set keepout_size 150.0
+set keepout_x [expr {($west_x + $east_x + $side) / 2.0 + 150.0}]
+set keepout_box [list \
+  [expr {$keepout_x - $keepout_size / 2}] [expr {$spine_y - $keepout_size / 2}] \
+  [expr {$keepout_x + $keepout_size / 2}] [expr {$spine_y + $keepout_size / 2}]]
+set keepout_dbu [lmap value $keepout_box {ord::microns_to_dbu $value}]
+odb::dbBlockage_create $block {*}$keepout_dbu
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$keepout_dbu
+  }
+}
+puts "floorplan: keep-out $keepout_box"
+
+# Keep cells out of the corridors past the keep-out
+# The corridors are for the broadcast and the east result returns only.
+# Without rows they also get no Metal1 rails and so no supply via stacks,
+# which would cost them a third of their horizontal tracks.
+foreach {bottom top} [list $spine_bottom [lindex $keepout_box 1] [lindex $keepout_box 3] $spine_top] {
+  odb::dbBlockage_create $block [lindex $keepout_dbu 0] [ord::microns_to_dbu $bottom] [lindex $keepout_dbu 2] [ord::microns_to_dbu $top]
+}
+
+# Cut rows around macros and the keep-out
+cut_rows
+
+# Place the pins
+# Clock and core reset enter on the west edge at the spine. The input stream
+# sits just north of them and the output stream just south, next to the
+# stream logic in the west strip. AXI4-Lite, JTAG and scan leave on the south
+# edge under the west strip, where their logic and the MBIST sit.
+place_pin -pin_name clk -layer Metal3 -location [list 0 [snap $spine_y 0.42]] -pin_size {0.6 0.3} -force_to_die_boundary
+place_pin -pin_name rst_n -layer Metal3 -location [list 0 [snap [expr {$spine_y - 4.2}] 0.42]] -pin_size {0.6 0.3} -force_to_die_boundary
+set_io_pin_constraint -region [format "left:%.0f-%.0f" [expr {$spine_y + 10}] [expr {$spine_y + 150}]] \
+  -pin_names [get_ports {s_axis_*}]
+set_io_pin_constraint -region [format "left:%.0f-%.0f" [expr {$spine_y - 150}] [expr {$spine_y - 10}]] \
+  -pin_names [get_ports {m_axis_*}]
+set_io_pin_constraint -region bottom:60-560 -pin_names [get_ports {s_axil_* axil_clk axil_aresetn}]
+set_io_pin_constraint -region bottom:580-640 -pin_names [get_ports {jtag_*}]
+set_io_pin_constraint -region bottom:660-800 -pin_names [get_ports {scan_*}]
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 4 -min_distance_in_tracks
+
+# Save the floorplan
+write_db $top_build/2_1_floorplan.odb
+puts "floorplan: wrote $top_build/2_1_floorplan.odb"

@@ -1,0 +1,170 @@
+# Hot spot against the monitor keep-out
+
+import os
+import sys
+
+import numpy
+import odb
+
+# Power estimate
+# No workload power exists yet, so each instance gets a share of its level's
+# estimated power in proportion to its cell area, with a register counted at
+# twice its area for its clock load. The split follows the plan's estimate of
+# about 400 mW, nearly all of it in the partitions.
+PARTITION_MW = 85.0
+TOP_LOGIC_MW = 40.0
+SRAM_MW = 20.0 / 12
+
+BIN_UM = 10.0
+SIGMA_UM = 500.0
+LIMIT_UM = 150.0
+FILL_BAND_UM = 75.0
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    return block, block.getDbUnitsPerMicron()
+
+
+def weight(inst):
+    master = inst.getMaster()
+    area = master.getWidth() * master.getHeight()
+    sequential = any(term.getName() == "CLK" for term in master.getMTerms())
+    return area * (2.0 if sequential else 1.0)
+
+
+def cells(block):
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.isFiller() or master.getName().startswith("sg13g2_tie"):
+            continue
+        if inst.getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED", "FIXED"):
+            continue
+        yield inst
+
+
+def spread(grid, x1, y1, x2, y2, power):
+    # Spread power evenly over the bins a box covers
+    i1, i2 = int(x1 // BIN_UM), max(int(x1 // BIN_UM) + 1, int(numpy.ceil(x2 / BIN_UM)))
+    j1, j2 = int(y1 // BIN_UM), max(int(y1 // BIN_UM) + 1, int(numpy.ceil(y2 / BIN_UM)))
+    i2, j2 = min(i2, grid.shape[0]), min(j2, grid.shape[1])
+    grid[i1:i2, j1:j2] += power / ((i2 - i1) * (j2 - j1))
+
+
+def gaussian(grid):
+    # Convolve rows and columns with zero beyond the die; the kernel can be
+    # longer than the die, so the full result is cut back to the die
+    reach = int(3 * SIGMA_UM / BIN_UM)
+    offsets = numpy.arange(-reach, reach + 1) * BIN_UM
+    kernel = numpy.exp(-0.5 * (offsets / SIGMA_UM) ** 2)
+    kernel /= kernel.sum()
+
+    def smooth(line):
+        return numpy.convolve(line, kernel, mode="full")[reach:reach + len(line)]
+
+    return numpy.apply_along_axis(smooth, 1, numpy.apply_along_axis(smooth, 0, grid))
+
+
+def main():
+    if len(sys.argv) < 2:
+        print("usage: openroad -python scripts/hotspot.py TOP.odb [PARTITION.odb]")
+        return 2
+    top, dbu = load(sys.argv[1])
+    partition_path = sys.argv[2] if len(sys.argv) > 2 else None
+    die = top.getDieArea()
+    shape = (int(numpy.ceil(die.xMax() / dbu / BIN_UM)), int(numpy.ceil(die.yMax() / dbu / BIN_UM)))
+    grid = numpy.zeros(shape)
+    print(f"hotspot: {sys.argv[1]}, die {die.xMax() / dbu:.1f} x {die.yMax() / dbu:.1f} um, {BIN_UM:.0f} um bins")
+
+    # Top logic and SRAMs
+    logic = list(cells(top))
+    total = sum(weight(inst) for inst in logic)
+    for inst in logic:
+        box = inst.getBBox()
+        spread(grid, box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu,
+               TOP_LOGIC_MW * weight(inst) / total)
+    print(f"hotspot: {len(logic)} top cells share {TOP_LOGIC_MW:.0f} mW")
+    partitions = []
+    for inst in top.getInsts():
+        name = inst.getMaster().getName()
+        box = inst.getBBox()
+        if name.startswith("RM_IHPSG13"):
+            spread(grid, box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu, SRAM_MW)
+        elif name == "fpe_part":
+            partitions.append(inst)
+
+    # Partitions, from their own placement where it exists
+    inner = None
+    if partition_path:
+        part_block, part_dbu = load(partition_path)
+        part_die = part_block.getDieArea()
+        part_size = (part_die.xMax() / part_dbu, part_die.yMax() / part_dbu)
+        inner = [(inst.getBBox(), weight(inst)) for inst in cells(part_block)]
+        inner_total = sum(share for _, share in inner)
+        print(f"hotspot: {len(inner)} partition cells from {partition_path} ({part_size[0]:.0f} um) share {PARTITION_MW:.0f} mW each")
+    else:
+        print(f"hotspot: no partition placement given, {PARTITION_MW:.0f} mW spread evenly over each partition")
+    for inst in partitions:
+        box = inst.getBBox()
+        x0, y0, x1, y1 = box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu
+        if inner is None:
+            spread(grid, x0, y0, x1, y1, PARTITION_MW)
+            continue
+        # Scale the partition's own placement onto its footprint here, which
+        # differs while the top still uses a placeholder of another size
+        scale_x = (x1 - x0) / part_size[0]
+        scale_y = (y1 - y0) / part_size[1]
+        mirrored = inst.getOrient() == "MX"
+        for cell, share in inner:
+            cx1, cx2 = cell.xMin() / part_dbu * scale_x, cell.xMax() / part_dbu * scale_x
+            cy1, cy2 = cell.yMin() / part_dbu * scale_y, cell.yMax() / part_dbu * scale_y
+            if mirrored:
+                cy1, cy2 = (y1 - y0) - cy2, (y1 - y0) - cy1
+            spread(grid, x0 + cx1, y0 + cy1, x0 + cx2, y0 + cy2, PARTITION_MW * share / inner_total)
+
+    # Find the keep-out from its TopMetal2 obstruction
+    keepout = None
+    for obstruction in top.getObstructions():
+        box = obstruction.getBBox()
+        if box.getTechLayer().getName() == "TopMetal2":
+            keepout = [box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu]
+    if keepout is None:
+        print("hotspot: FAIL, no keep-out obstruction on TopMetal2")
+        return 1
+    centre = ((keepout[0] + keepout[2]) / 2, (keepout[1] + keepout[3]) / 2)
+
+    # Fill the keep-out with the mean density of a band around it
+    centres_x = (numpy.arange(shape[0]) + 0.5) * BIN_UM
+    centres_y = (numpy.arange(shape[1]) + 0.5) * BIN_UM
+    inside_x = (centres_x > keepout[0]) & (centres_x < keepout[2])
+    inside_y = (centres_y > keepout[1]) & (centres_y < keepout[3])
+    band_x = (centres_x > keepout[0] - FILL_BAND_UM) & (centres_x < keepout[2] + FILL_BAND_UM)
+    band_y = (centres_y > keepout[1] - FILL_BAND_UM) & (centres_y < keepout[3] + FILL_BAND_UM)
+    inside = numpy.outer(inside_x, inside_y)
+    band = numpy.outer(band_x, band_y) & ~inside
+    grid[inside] = grid[band].mean()
+    print(f"hotspot: keep-out {keepout}, filled at {grid[band].mean() / BIN_UM ** 2 * 1e6:.1f} mW/mm2")
+
+    # Smooth and find the peak
+    smooth = gaussian(grid)
+    peak_i, peak_j = numpy.unravel_index(numpy.argmax(smooth), smooth.shape)
+    peak = (centres_x[peak_i], centres_y[peak_j])
+    distance = float(numpy.hypot(peak[0] - centre[0], peak[1] - centre[1]))
+    ratio = smooth[int(centre[0] // BIN_UM), int(centre[1] // BIN_UM)] / smooth[peak_i, peak_j]
+    print(f"hotspot: total {grid.sum():.0f} mW, peak at ({peak[0]:.0f}, {peak[1]:.0f}) um")
+    print(f"hotspot: keep-out centre ({centre[0]:.0f}, {centre[1]:.0f}) um, {distance:.0f} um from the peak, at {ratio:.3f} of it")
+    if distance > LIMIT_UM:
+        print(f"hotspot: FAIL, the keep-out lies more than {LIMIT_UM:.0f} um from the hot spot")
+        return 1
+    print(f"hotspot: PASS, within {LIMIT_UM:.0f} um")
+    return 0
+
+
+# Leave with the result as the exit code
+# OpenROAD's Python reports any SystemExit as a failure, so the process ends
+# through os._exit once the output is flushed.
+status = main()
+sys.stdout.flush()
+os._exit(status)

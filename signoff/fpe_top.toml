@@ -1,0 +1,126 @@
+# Lochan-FPE top level sign-off
+include = "signoff/fpe_top.limits.toml"
+design = "designs/fpe_top.json"
+
+[vars]
+part_views = "build/fpe_part/views"
+
+[files]
+synth = "build/fpe_top/1_synth.v"
+odb = "build/fpe_top/6_final.odb"
+gds = "build/fpe_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fpe_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fpe_top_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/fpe_top_bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "fpe_part"
+lef = "$part_views/fpe_part.lef"
+gds = "build/fpe_part/6_final.gds"
+lib = { slow = "$part_views/fpe_part_slow.lib", typical = "$part_views/fpe_part_typ.lib", fast = "$part_views/fpe_part_fast.lib" }
+
+# Port budgets that the specification leaves to the project
+# Scan chain ends take the stream budgets outside shift mode, and the tester
+# gets 20 ns each way in shift, as on JTAG. Functional ports keep their
+# budgets in shift mode against the 50 ns clocks.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 2.9]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+load_ff = 10
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# Clocks, resets and test controls carry no budget, only their driver
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "axil_clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "jtag_tck"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "axil_aresetn"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "jtag_trst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_mode"
+driver = "sg13g2_buf_2"
+
+# Supply taps, three a rail on each of the north and south edges, as the
+# power grid script places them
+[power]
+sources.VDD = [["TopMetal2", 1503.86, 2884.17], ["TopMetal2", 2353.86, 2884.17], ["TopMetal2", 3203.86, 2884.17], ["TopMetal2", 1503.86, 3.29], ["TopMetal2", 2353.86, 3.29], ["TopMetal2", 3203.86, 3.29]]
+sources.VSS = [["TopMetal2", 1678.86, 2884.17], ["TopMetal2", 2528.86, 2884.17], ["TopMetal2", 3378.86, 2884.17], ["TopMetal2", 1678.86, 3.29], ["TopMetal2", 2528.86, 3.29], ["TopMetal2", 3378.86, 3.29]]
