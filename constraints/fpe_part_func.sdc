@@ -11,13 +11,15 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Hold the test controls at their functional values under sign-off only.
-# The flow leaves them free so that shift paths get hold repair.
+# scan_mode low keeps the functional reset. The flow holds it too, because
+# here it only selects the reset bypass, which shift mode times at 50 ns.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Hold scan_en at its functional value under sign-off only. The flow leaves
+# it free so that shift paths get hold repair.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   # scan_en low selects the functional D input of every scan flop
   set_case_analysis 0 [get_ports scan_en]
-  # scan_mode low keeps the functional reset and clock paths
-  set_case_analysis 0 [get_ports scan_mode]
 }
 
 # drivers and loads
@@ -47,3 +49,11 @@ set_input_delay {*}$outside -max 3.8 [get_ports {scan_en scan_mode scan_in*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_mode scan_in*}]
 set_output_delay {*}$outside -max 4.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+# Give scan_en two cycles to the scan enable pins in the flow, and keep its
+# hold check on the launch edge. It only changes while the tester runs the
+# 50 ns shift clock, and sign-off holds it low in this mode.
+if {![info exists ::env(SIGNOFF_MODE)] && ![info exists ::timing_view]} {
+  set_multicycle_path 2 -setup -from [get_ports scan_en]
+  set_multicycle_path 1 -hold -from [get_ports scan_en]
+}

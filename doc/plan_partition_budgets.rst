@@ -64,6 +64,14 @@ levels is balanced by the top's clock tree.
 In shift mode the clock is 50 ns, and every port, ``scan_in`` and
 ``scan_out`` included, gets half the period (25 ns) on each side.
 
+``scan_en`` and ``scan_mode`` are static in functional mode, and sign-off
+holds both low there. The flow holds ``scan_mode`` low as well, because in
+the partition it only selects the reset bypass, so the partition's reset
+tree is timed from its own synchronizer. The flow leaves ``scan_en`` free,
+so that hold repair sees the shift paths, and gives its paths to the scan
+enable pins two cycles for setup. It changes only while the tester runs the
+shift clock, and the 50 ns shift period leaves it more time than that.
+
 Inputs are driven by ``sg13g2_buf_2``, the weakest driver that the top may
 leave at a partition pin, so that the partition buffers its inputs close to
 the pins. The clock pin is driven by ``sg13g2_buf_8``, the strongest buffer

@@ -41,8 +41,6 @@ export PDN_METAL5_PITCH = 37.8
 
 # placement
 export PLACE_DENSITY = 0.65
-# Fence the multipliers and the accumulator along the spine edge. The band
-# is 15% larger than their share of the cell area, because the placer pads
-# these pin-dense cells more than the rest.
-export SPINE_MODULES = fpe_sfmul fpe_sfsq fpe_accum
-export SPINE_MARGIN = 1.15
+# Fence the force unit with its multipliers, the accumulator and the slot
+# registers along the spine edge.
+export SPINE_MODULES = fpe_force fpe_accum fpe_slots

@@ -88,10 +88,11 @@ foreach {names start end} [list $west $low [expr {$centre - $clock_gap}] $east [
   }
 }
 
-# Fence the multipliers, the accumulators and the port registers into a band
-# along the south edge, which faces the spine. The band takes the same share
-# of the core as these cells take of the cell area, so that both sides place
-# at about the same density.
+# Fence the force unit, the accumulators, the slot registers and the port
+# registers into a band along the south edge, which faces the spine. Whole
+# units go in, so that no multiplier is cut off from its pipeline registers.
+# The band takes the same share of the core as these cells take of the cell
+# area, so that both sides place at about the same density.
 set netlist [open $::env(PART_IN)]
 set units_found {}
 foreach line [split [read $netlist] "\n"] {
@@ -106,9 +107,12 @@ foreach line [split [read $netlist] "\n"] {
 close $netlist
 set spine_area 0.0
 set spine_cells {}
+# Compare names with generate scopes and escapes flattened, because the
+# netlist joins every level with a dot and the database keeps some dots.
 foreach inst [$block getInsts] {
+  set name [string map {. / \\ {}} [$inst getName]]
   foreach path $units_found {
-    if {[string match "$path/*" [$inst getName]]} {
+    if {[string first "$path/" $name] == 0} {
       set master [$inst getMaster]
       set spine_area [expr {$spine_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
       lappend spine_cells $inst
@@ -137,7 +141,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 set core [$block getCoreArea]
-set band [expr {int($::env(SPINE_MARGIN) * $spine_area / $cell_area * [$core dy] / ($row_height * $units)) * $row_height * $units}]
+set band [expr {int($spine_area / $cell_area * [$core dy] / ($row_height * $units)) * $row_height * $units}]
 set region [odb::dbRegion_create $block spine]
 odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + round($band)}]
 $region setRegionType INCLUSIVE

@@ -67,3 +67,11 @@ check-floorplan: place
 
 early: place
 	signoff run signoff/fpe_part.toml --early $(PART_BUILD)/3_place.odb
+
+# Views from the globally placed database, for the top's checks in CI
+views-global: global
+	mkdir -p $(PART_BUILD)/views_global
+	for corner in fast typ slow; do \
+	  PART_IN=$(PART_BUILD)/3_1_global.odb PART_VIEWS=$(PART_BUILD)/views_global PART_CORNER=$$corner \
+	  $(OPENROAD) -log $(PART_BUILD)/logs/views_global_$$corner.log flow/part/abstract.tcl || exit 1; \
+	done
