@@ -7,6 +7,13 @@ synth = "build/fpe_part/1_synth.v"
 odb = "build/fpe_part/6_final.odb"
 gds = "build/fpe_part/6_final.gds"
 
+# The bench is the top's, so the top's SRAMs need their models here
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fpe_part_func.sdc"]

@@ -71,7 +71,7 @@ set period 7.142
 set input_setup [format %.3f [expr {$period - 3.8}]]
 set output_delay [format %.3f [expr {$period - 4.0}]]
 set lib [open $out_dir/fpe_part_slow.lib w]
-puts $lib "library (fpe_part) {
+puts $lib "library (fpe_part_slow) {
   delay_model : table_lookup ;
   time_unit : \"1ns\" ;
   voltage_unit : \"1V\" ;
@@ -127,8 +127,18 @@ foreach {bus direction} {bc_data input bc_kind input bc_slot input scan_in input
 puts $lib "  }\n}"
 close $lib
 
-# Use the same budgets at every corner
-foreach corner {typ fast} {
-  file copy -force $out_dir/fpe_part_slow.lib $out_dir/fpe_part_$corner.lib
+# Use the same budgets at every corner, each under its own library name and
+# operating conditions, so that the views read as three corners
+set source [open $out_dir/fpe_part_slow.lib]
+set text [read $source]
+close $source
+foreach {corner conditions voltage temperature} {typ typ_1p20V_25C 1.20 25 fast fast_1p32V_m40C 1.32 -40} {
+  set view [open $out_dir/fpe_part_$corner.lib w]
+  puts -nonewline $view [string map [list \
+    "library (fpe_part_slow)" "library (fpe_part_$corner)" \
+    slow_1p08V_125C $conditions \
+    "voltage : 1.08" "voltage : $voltage" \
+    "temperature : 125" "temperature : $temperature"] $text]
+  close $view
 }
 puts "placeholder fpe_part: wrote fpe_part.lef and fpe_part_slow, _typ and _fast.lib"
