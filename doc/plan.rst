@@ -86,8 +86,33 @@ Sizing
 ------
 
 ``SLOTS`` sets the number of target slots in each partition and may be 2 to
-8. It was chosen by trial synthesis, as the section on size gives below,
-together with the cell counts of each value tried.
+8. Trial synthesis of one RTL snapshot gave these logic cells (buffers and
+ties aside) for the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SLOTS``
+     - Logic cells
+   * - 2
+     - 52,543
+   * - 4
+     - 56,604
+   * - 8
+     - 66,039
+
+Two slots come nearest the planned 18,000 cells, so ``SLOTS = 2``. Each slot
+costs about 2,000 cells, against the planned 900, because every slot
+register is a flip-flop with an enable multiplexer and no clock gate. The
+datapath holds eight 16-bit multiplies, three squares and the quadrupole
+products, all at one term a cycle, which makes about 45,000 cells. The
+planned size of 18,000 cells a partition is therefore corrected to about
+54,000 (partition run 04 gave 53,983 after the datapath was pipelined for
+timing), and the top's own logic to about 16,700 (top run 01, with the SRAMs'
+capture registers and four FP32 converters). Nothing was added or removed to reach
+either figure. The partition's core is 1206 um a side at 57% utilization,
+which makes the top's die about 3914 x 2796 um by the outline rule in the
+floorplan chapter.
 
 A particle-only list keeps every slot of every partition busy, so the engine
 gives four terms a cycle as long as the input stream keeps up. A particle

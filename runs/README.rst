@@ -1,0 +1,67 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at the slow corner with
+scan flops, 5% OCV and the 210 ps setup uncertainty, and hold at the fast
+corner with ideal clocks. Cells are logic cells at synthesis (buffers and
+ties aside). No run has reached detailed routing, so no DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells, area
+   * - Partition, first placement (four slots)
+     - placement
+     - -6.158
+     - -17,965
+     - +0.094
+     - not run
+     - not run
+     - 56,628, core 1236 um square
+   * - :doc:`part-01-two-slots`
+     - placement
+     - -4.595
+     - -3,965
+     - +0.093
+     - not run
+     - not run
+     - 52,469, core 1198 um square
+   * - :doc:`part-02-fence-and-chains`
+     - placement
+     - -2.744
+     - -2,923
+     - +0.093
+     - not run
+     - not run
+     - 52,469, core 1198 um square
+   * - :doc:`part-03-arithmetic-mapping`
+     - placement
+     - -2.960
+     - see record
+     - see record
+     - not run
+     - not run
+     - 53,923, core 1262 um square
+   * - :doc:`part-04-repipelined`
+     - placement
+     - -2.159
+     - -1,235
+     - +0.092
+     - not run
+     - not run
+     - 53,983, core 1206 um square
+   * - :doc:`top-01-first-floorplan`
+     - global route
+     - -2.18
+     - -192.28
+     - -0.43
+     - 780
+     - not run
+     - die 4041.8 x 2887.0 um
