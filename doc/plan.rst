@@ -216,3 +216,54 @@ registers stay out of the chains, because they run on the asynchronous test
 clock and hold the test setup that a shift would disturb. ``fpe_mbist`` runs
 March C- on all twelve SRAMs in parallel through their own test ports at the
 core clock, with solid backgrounds, and keeps a fail bit for each SRAM.
+
+Floorplan
+---------
+
+Data flows from west to east: stream pins and their logic on the west edge,
+then the SRAM column, then the 2 x 2 partition block. A 300 um spine crosses
+the die at mid-height and carries the broadcast, the result returns and the
+clock trunk. The outline rule, the column and the corridor track counts are
+derived in the top-level floorplan chapter, and the partition's port budgets
+in its own chapter.
+
+The 150 x 150 um keep-out for the chip's process and temperature monitor
+sits in the spine between ``u_part1`` and ``u_part3``, 150 um east of the
+partition block's center. It blocks placement and every routing layer, and
+leaves two 75 um corridors. Because the partitions, the spine wiring and the
+grid surround it, a wiring channel 20 um wide on Metal2 to Metal5 is kept
+open from the keep-out's east side to the die's east edge for the monitor's
+signals. The monitor's pin list is not fixed yet, so the channel is sized
+for 32 signals, with about 40 tracks on each layer. The block's abstract leaves
+the channel unobstructed, and the monitor takes its supply from the ring
+around the keep-out. The channel is not in the current floorplan scripts.
+
+The hot spot is the peak of the instance power map convolved with a
+Gaussian of 500 um sigma, with the keep-out counted as if it held its
+neighbors' power. The keep-out must lie within 150 um of it, and
+``make hotspot-top`` measures the distance.
+
+Power
+-----
+
+The supply enters at six TopMetal2 taps a rail, three on the north edge and
+three on the south. TopMetal2 straps run east to west and TopMetal1 straps
+north to south over the die, with a ring around the core and another around
+the keep-out where its straps stop. Metal5 straps cross the SRAMs' Metal4
+supply pins, and each partition brings its grid out as Metal5 straps, joined
+from TopMetal1.
+
+Static IR drop must stay within 2% of the supply on each rail at 1.25 times
+the peak workload's power. Drop scales with current, so that is 1.6% at the
+workload's own power, which sign-off uses, shared as 1.0% in the top and
+0.6% in the partition, because the drops of the levels add.
+
+Every supply strap and via must carry at most 60% of the technology LEF's DC
+limit at 1.25 times the peak power, a derating for ten years at 125 C.
+Currents are taken from one merged grid of the top and all four partitions,
+with each cell's current at its placed location and the sources only at the
+twelve TopMetal2 taps. A check of each level alone would miss the current
+that a partition's Metal5 straps carry between their real TopMetal1 joints,
+which the spine-edge placement of the multipliers makes uneven. The merged
+check is not built yet. TopMetal2 lines wider than 5 um that run side by side
+for over 50 um keep 5 um apart, in straps and rings too.

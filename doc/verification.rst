@@ -303,3 +303,23 @@ check ``MBIST_STATUS`` after ``rst_n`` has aborted a test with ``RUN`` still
 1, nor ``STATUS.BIST`` after ``DONE`` while ``RUN`` is still 1, which the
 interface chapter now settles. The stall run accepts either value of
 ``STATUS`` bits [15:8] while a list waits for a bank, as the chapter allows.
+
+Layout checks still to build
+----------------------------
+
+These checks are specified and not written yet. Each will fail on a bad
+input before it is trusted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Holds
+   * - Supply EM on the merged grid
+     - Every strap and via of the top and the four partitions at most 60%
+       of the LEF DC limit at 1.25 times the workload's power, with cell
+       currents at their placed locations and sources at the TopMetal2 taps
+   * - Monitor channel
+     - The 20 um channel from the keep-out to the east edge stays free of
+       wires and obstructions on Metal2 to Metal5, in the layout and in the
+       abstract
