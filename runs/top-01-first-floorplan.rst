@@ -44,9 +44,13 @@ capture registers and the stream logic crowd::
 
    * - Figure
      - Run 01
-   * - Setup WNS, slow (ns)
+   * - Setup WNS after placement, slow (ns)
+     - -1.46
+   * - Setup TNS after placement, slow (ns)
+     - -64.22
+   * - Setup WNS after global route, slow (ns)
      - -2.18
-   * - Setup TNS, slow (ns)
+   * - Setup TNS after global route, slow (ns)
      - -192.28
    * - Hold WNS (ns)
      - -0.43

@@ -31,7 +31,7 @@ are recorded in [runs/](runs/README.rst).
 | Slot distance at the accumulator | at least 2 cycles | proved at 2, 4 and 8 slots | `sby` in formal/ |
 | Partition logic cells at synthesis | 36,000 planned, 54,000 at most | 53,983 | partition run 04 |
 | Partition placed setup slack, slow corner | at least -0.36 ns | -2.159 ns (TNS -1,235 ns) | partition run 04 |
-| Top global-route setup slack, slow corner | at least -0.36 ns | -2.18 ns | top run 01, on the four-slot abstract |
+| Top placed setup slack, slow corner | at least -0.36 ns | -1.46 ns (TNS -64.22 ns), -2.18 ns after global route | top run 01, on the four-slot abstract |
 | Corridors past the keep-out | no overflow | 205 wires of 356 tracks a side | top run 01 |
 | Clock 140 MHz, IR 2%, EM 60%, skew 0.7 ns, insertion 5.1 ns | | not run yet | no clock tree or routing |
 | Memory test on the final netlist | passes | RTL only | bench run `bist` |
