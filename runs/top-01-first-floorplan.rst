@@ -63,7 +63,16 @@ Open
 The partition has since moved to two slots and a core of 1206 um, so the
 die shrinks to about 3914 x 2796 um, and the top must be placed again on
 the new abstract. The overflow at the channel mouths, the setup misses and
-the hold misses at the SRAM inputs are not diagnosed yet. The hot-spot
-script and the top floorplan check were written but not run on this
-database. The monitor's wiring channel from the keep-out to the east edge is
+the hold misses at the SRAM inputs are not diagnosed yet. The top floorplan check was written but not run on this database. The
+hot-spot script was run on it afterwards with no partition placement, so it
+spread 85 mW evenly over each partition, and it failed::
+
+    hotspot: total 400 mW, peak at (2355, 865) um
+    hotspot: keep-out centre (2591, 1444) um, 625 um from the peak, at 0.948 of it
+    hotspot: FAIL, the keep-out lies more than 150 um from the hot spot
+
+The map is nearly flat (the keep-out reaches 95% of the peak), so the result
+rests on the even-spread estimate. The run must be repeated with the
+partitions' own placed power, which puts their multipliers and accumulators
+at the spine edge, before the site is moved along the spine. The monitor's wiring channel from the keep-out to the east edge is
 not in this floorplan.

@@ -54,6 +54,10 @@ Open:
   The plan's figure is corrected in doc/plan.rst rather than the design cut.
 * The top has been placed on the abstract of the four-slot partition. It is
   to be placed again on the two-slot abstract.
+* The hot-spot script, run on that placement with the partitions' power
+  spread evenly, put the keep-out 625 um from the hot spot (limit 150 um).
+  It must be repeated with the partitions' placed power before the site
+  moves.
 * Clock trees, routing, GDS, the full sign-off run, IR, EM, the clock trunk
   check, gate-level simulation of the memory test and the scan shift
   simulation are not built yet.
