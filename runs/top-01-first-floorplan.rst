@@ -57,6 +57,17 @@ capture registers and the stream logic crowd::
    * - Overflow
      - 780
 
+The worst placed path runs from ``m_axis_tready`` (3.2 ns input delay)
+through a 32-bit ripple increment into ``u_regs.groups_q``, so the
+``group_sent`` event needs a register before the counter. That is an RTL
+fix, not made yet. Eight SRAM data inputs miss their slew limit slightly
+(0.63 ns against 0.60 ns).
+
+The SRAM pin channels are 80 um high, not the plan's 40 um. At 40 um a list
+pair's channel, which needs about 350 nets through its two mouths, overflowed
+global route by 34,683 edges. The floorplan gives the channels the height
+that the outline leaves over, up to 80 um.
+
 Open
 ----
 

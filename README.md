@@ -45,6 +45,8 @@ mode at both levels, and the flow through placement at both levels.
 
 Open:
 
+* The top's worst placed path runs from `m_axis_tready` into the 32-bit
+  `GROUPS` counter, which needs a register on its event.
 * Placed timing misses by about 2.2 ns at both levels. The worst paths are
   the four-operand sum of squares in `fpe_r2`, the quadrupole products and
   the force products, where synthesis builds carry chains. The partition
