@@ -65,3 +65,11 @@ ties aside). No run has reached detailed routing, so no DRC count exists yet.
      - 780
      - not run
      - die 4041.8 x 2887.0 um
+   * - :doc:`part-05-no-weak-buffers`
+     - placement
+     - -1.880
+     - -924
+     - +0.094
+     - not run
+     - not run
+     - 53,983, core 1206 um square

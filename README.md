@@ -17,8 +17,9 @@ levels, and the placed timing still misses its bar (see the table).
 
 ## Targets and results
 
-Figures come from commit `c18d0b9` (RTL, bench and partition flow), except
-the top run, which was placed before the partition moved to two slots. Runs
+Figures come from the RTL, bench and partition flow of commit `c18d0b9`,
+which later commits leave unchanged, except the top run, which was placed
+before the partition moved to two slots. Runs
 are recorded in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Source |
@@ -30,7 +31,7 @@ are recorded in [runs/](runs/README.rst).
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | `--only mutants` |
 | Slot distance at the accumulator | at least 2 cycles | proved at 2, 4 and 8 slots | `sby` in formal/ |
 | Partition logic cells at synthesis | 36,000 planned, 54,000 at most | 53,983 | partition run 04 |
-| Partition placed setup slack, slow corner | at least -0.36 ns | -2.159 ns (TNS -1,235 ns) | partition run 04 |
+| Partition placed setup slack, slow corner | at least -0.36 ns | -1.880 ns (TNS -924 ns) | partition run 05 |
 | Top placed setup slack, slow corner | at least -0.36 ns | -1.46 ns (TNS -64.22 ns), -2.18 ns after global route | top run 01, on the four-slot abstract |
 | Corridors past the keep-out | no overflow | 205 wires of 356 tracks a side | top run 01 |
 | Clock 140 MHz, IR 2%, EM 60%, skew 0.7 ns, insertion 5.1 ns | | not run yet | no clock tree or routing |
@@ -47,9 +48,11 @@ Open:
 
 * The top's worst placed path runs from `m_axis_tready` into the 32-bit
   `GROUPS` counter, which needs a register on its event.
-* Placed timing misses by about 2.2 ns at both levels. The worst paths are
-  the four-operand sum of squares in `fpe_r2`, the quadrupole products and
-  the force products, where synthesis builds carry chains. The partition
+* Placed timing misses by 1.88 ns in the partition and by 1.46 ns in the
+  top. The partition's worst paths are stages of the datapath that still
+  hold too much logic: the quadrupole products, the sum of squares in
+  `fpe_r2` and the join and round of the force products, where synthesis
+  builds carry chains, then the accumulator's stage one. The partition
   runs record what was tried.
 * The partition holds 53,983 logic cells at two slots, three times the
   plan's estimate of 18,000 and just under the 54,000 that sign-off allows.
