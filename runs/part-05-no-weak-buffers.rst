@@ -111,7 +111,7 @@ Partition checks on this database:
 Not checked
 -----------
 
-The placement misses the milestone's -0.36 ns by 1.52 ns, and every
+The placement misses the first-placement bar of -0.36 ns by 1.52 ns, and every
 remaining path is a stage that holds too much logic. The views carry no
 clock tree, so their clock-to-output and setup figures are ideal. Hold was
 read with ideal clocks and no repair.
