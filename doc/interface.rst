@@ -415,7 +415,8 @@ and changes nothing. Writes honor ``wstrb`` for each byte.
      - ``GROUPS``
      - RO
      - 0
-     - Result packets sent, wrapping
+     - Result packets sent, wrapping. A packet counts one ``clk`` cycle
+       after its last beat is accepted
    * - 0x018
      - ``TERMS_LO``
      - RO
@@ -455,7 +456,8 @@ Requests that meet
    * - Read and write of one register accepted in the same cycle
      - The read returns the value before the write
    * - ``CLEAR`` and a counter event in the same cycle
-     - The counter is cleared and the event is not counted
+     - The counter is cleared and the event is not counted. For
+       ``GROUPS`` the event is the count one cycle after the last beat
    * - Read after ``CLEAR``
      - A read accepted after the ``CLEAR`` write's response returns the
        cleared value or a count of later events only

@@ -90,6 +90,7 @@ module fpe_regs (
   logic        clear_done_q;
   logic        clear_now;
   logic [31:0] groups_q;
+  logic        group_sent_q;
   logic [63:0] terms_q;
   logic [16:0] terms_low_sum;
   logic [2:0]  terms_carry;
@@ -264,13 +265,23 @@ module fpe_regs (
 
   assign clear_now = clear_seen_q & ~clear_done_q;
 
+  // Count a sent group one cycle after its last beat. The register keeps
+  // m_axis_tready, which arrives late from the host, out of the increment.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      group_sent_q <= 1'b0;
+    end else begin
+      group_sent_q <= group_sent;
+    end
+  end
+
   // Counters
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       groups_q <= 32'd0;
     end else if (clear_now) begin
       groups_q <= 32'd0;
-    end else if (group_sent) begin
+    end else if (group_sent_q) begin
       groups_q <= groups_q + 32'd1;
     end
   end

@@ -2,10 +2,13 @@
 include = "signoff/fpe_part.limits.toml"
 design = "designs/fpe_part.json"
 
+[vars]
+part_build = "build/fpe_part"
+
 [files]
-synth = "build/fpe_part/1_synth.v"
-odb = "build/fpe_part/6_final.odb"
-gds = "build/fpe_part/6_final.gds"
+synth = "$part_build/1_synth.v"
+odb = "$part_build/6_final.odb"
+gds = "$part_build/6_final.gds"
 
 # The bench is the top's, so the top's SRAMs need their models here
 [[macro]]

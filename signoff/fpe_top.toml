@@ -4,11 +4,13 @@ design = "designs/fpe_top.json"
 
 [vars]
 part_views = "build/fpe_part/views"
+part_build = "build/fpe_part"
+top_build = "build/fpe_top"
 
 [files]
-synth = "build/fpe_top/1_synth.v"
-odb = "build/fpe_top/6_final.odb"
-gds = "build/fpe_top/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,7 +33,7 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "fpe_part"
 lef = "$part_views/fpe_part.lef"
-gds = "build/fpe_part/6_final.gds"
+gds = "$part_build/6_final.gds"
 lib = { slow = "$part_views/fpe_part_slow.lib", typical = "$part_views/fpe_part_typ.lib", fast = "$part_views/fpe_part_fast.lib" }
 
 # Port budgets that the specification leaves to the project

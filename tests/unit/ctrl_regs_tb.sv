@@ -69,6 +69,7 @@ module ctrl_regs_tb;
   int clk_edges = 0;
   int axil_edges = 0;
   int group_total [MAX_EDGES];
+  logic group_seen = 1'b0;
   logic group_burst = 1'b0;
 
   fpe_resets u_resets (
@@ -146,9 +147,11 @@ module ctrl_regs_tb;
     axil_edges <= axil_edges + 1;
   end
 
-  // Count GROUPS events at the edge that takes them
+  // Count GROUPS events at the edge that takes them, one edge after the
+  // last beat is seen
   always @(posedge clk) begin
-    group_total[clk_edges + 1] <= group_total[clk_edges] + int'(group_sent && core_rst_n);
+    group_seen <= group_sent && core_rst_n;
+    group_total[clk_edges + 1] <= group_total[clk_edges] + int'(group_seen && core_rst_n);
   end
 
   // Drive a burst of events while asked to
@@ -354,7 +357,7 @@ module ctrl_regs_tb;
     $display("ctrl_regs_tb: reset values");
     core_ready = 1'b1;
     expect_read(ADDR_ID, 32'h4650_4531, OKAY);
-    expect_read(ADDR_CONFIG, 32'h0100_0044, OKAY);
+    expect_read(ADDR_CONFIG, {24'h0100_00, 4'd4, 4'(fpe_pkg::SLOTS)}, OKAY);
     expect_read(ADDR_CTRL, 32'h1, OKAY);
     expect_read(ADDR_EPS2, 32'h3380_0000, OKAY);
     expect_read(ADDR_GROUPS, 32'h0, OKAY);

@@ -3,7 +3,7 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-out=build/topctrl/unit
+out=${UNIT_BUILD:-build/topctrl}/unit
 mkdir -p $out
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 

@@ -3,8 +3,8 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-out=build/datapath/unit
-vectors=build/datapath/vectors
+out=${UNIT_BUILD:-build/datapath}/unit
+vectors=${UNIT_BUILD:-build/datapath}/vectors
 mkdir -p $out
 
 echo "dp_run: writing vectors"

@@ -3,7 +3,7 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-out=build/partctrl/unit
+out=${UNIT_BUILD:-build/partctrl}/unit
 mkdir -p $out
 
 echo "part_run: building part_tb"
