@@ -1,0 +1,51 @@
+#!/bin/sh
+# Project checks on good and bad inputs
+set -u
+cd "$(dirname "$0")/.."
+
+out=${CHECK_BUILD:-build/selftest}
+lib=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+status=0
+mkdir -p $out
+
+# Run one case and compare its exit status with the expected one
+expect() {
+  want=$1
+  name=$2
+  shift 2
+  echo "check_selftest: $name (expect $want)"
+  if "$@" > $out/$name.log 2>&1; then
+    got=pass
+  else
+    got=fail
+  fi
+  if [ "$got" != "$want" ]; then
+    echo "check_selftest: $name gave $got, expected $want (log $out/$name.log)"
+    status=1
+  fi
+}
+
+# scan shift
+for case in good broken unclocked; do
+  want=fail
+  [ $case = good ] && want=pass
+  expect $want scan_$case python3 scripts/scan_shift.py tests/cases/scan_shift/chain_$case.v chain \
+    --liberty $lib --build $out/scan_$case --clock clk --hold rst_n=1
+done
+
+# four-state reset
+for case in good unreset; do
+  want=fail
+  [ $case = good ] && want=pass
+  expect $want xprop_$case python3 scripts/xprop_sim.py control --netlist tests/cases/xprop/control_$case.v \
+    --model $models/sg13g2_stdcell.v --model $models/sg13g2_udp.v --build $out/xprop_$case \
+    --clock clk=10 --reset rst_n=4 --hold in_valid=0 --control out_valid --cycles 10
+done
+
+if [ $status = 0 ]; then
+  echo "check_selftest: PASS"
+else
+  echo "check_selftest: FAIL"
+fi
+exit $status
