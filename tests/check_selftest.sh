@@ -11,17 +11,17 @@ mkdir -p $out
 
 # Run one case and compare its exit status with the expected one
 expect() {
-  want=$1
+  wanted=$1
   name=$2
   shift 2
-  echo "check_selftest: $name (expect $want)"
+  echo "check_selftest: $name (expect $wanted)"
   if "$@" > $out/$name.log 2>&1; then
     got=pass
   else
     got=fail
   fi
-  if [ "$got" != "$want" ]; then
-    echo "check_selftest: $name gave $got, expected $want (log $out/$name.log)"
+  if [ "$got" != "$wanted" ]; then
+    echo "check_selftest: $name gave $got, expected $wanted (log $out/$name.log)"
     status=1
   fi
 }
@@ -41,6 +41,14 @@ for case in good unreset; do
   expect $want xprop_$case python3 scripts/xprop_sim.py control --netlist tests/cases/xprop/control_$case.v \
     --model $models/sg13g2_stdcell.v --model $models/sg13g2_udp.v --build $out/xprop_$case \
     --clock clk=10 --reset rst_n=4 --hold in_valid=0 --control out_valid --cycles 10
+done
+
+# TopMetal2 wide-line spacing
+for gap in 3 6; do
+  want=fail
+  [ $gap = 6 ] && want=pass
+  expect pass tm2_case_$gap openroad -python -no_splash tests/cases/tm2/make_case.py $out/tm2_$gap.odb $gap
+  expect $want tm2_gap_$gap openroad -python -no_splash scripts/check_tm2_spacing.py $out/tm2_$gap.odb
 done
 
 if [ $status = 0 ]; then
