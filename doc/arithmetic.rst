@@ -172,9 +172,18 @@ the cycle of ``in_valid``.
      - ``fpe_force``
      - ``S V``, one product per component
 
-Each product of ``fpe_force`` takes two stages. ``fpe_sfmul`` registers the
-partial products of the upper and lower halves of its second significand,
-and the next stage adds them, normalizes and rounds.
+Each product of ``fpe_force`` takes two stages. ``fpe_sfmul`` reduces radix-4
+Booth rows in a carry-save tree, adds the low product bits in full and
+registers the top 16 bits in carry-save form. The next stage adds the
+rounding into two copies of the sum, one for each position of the leading
+one, and selects the normalized result. The squares ``R2`` and ``R4`` use
+the same unit with folded partial products, so ``fpe_sfsq`` serves only
+``fpe_r2``.
+
+In ``fpe_quad`` the table's split of work is approximate. The shared
+exponent comes from parallel compares in stage 3, the six products of
+``u = Q d`` come from one carry-save tree in stage 5, and the leading-zero
+counts are taken one stage ahead of each shift and round.
 
 Short-float operations
 ----------------------
@@ -356,11 +365,9 @@ Stage one (``fpe_accum``) reads the slot in the term's cycle:
    The magnitude is kept with the component's sign, so the alignment
    truncates toward zero.
 
-The RTL splits the term shift in two. It first shifts each component by
-``et`` minus its exponent, which depends on the term alone and runs while
-the slot is read, and then shifts all three by ``F - et``. Two right shifts
-that drop the bits shifted out give the same result as one shift by their
-sum, so the split changes no bit.
+The RTL shifts each component once, by ``F`` minus its exponent, with the
+exponent differences and frame compares formed side by side while the slot
+is read.
 
 Stage two adds or subtracts each aligned magnitude to its sum in 49 bits
 (a subtraction is formed as ``~(~sum + term)``). A
@@ -369,8 +376,9 @@ all three sums are shifted right arithmetically by one and the exponent
 written is ``F + 1``. On an overflow with ``F = 255`` each overflowing sum
 clamps to ``2^47 - 1`` or ``-2^47`` by its sign, the others keep their sum,
 and the exponent stays 255. Otherwise the sums and ``F`` are written as they
-are. The slot registers capture ``wr_*`` at the end of stage two and clear
-the slot after a write with ``wr_last``.
+are. The slot registers capture ``wr_*`` at the end of stage two. A write
+with ``wr_last`` leaves sums of 0 and ``E = EXP_START`` in place of the
+result, which has been copied for the drain in the same cycle.
 
 Two terms of one slot must enter stage one at least two cycles apart, so
 that stage one reads what the previous term wrote. The scheduler guarantees
@@ -381,7 +389,7 @@ Result conversion
 -----------------
 
 ``fpe_fp32`` converts one sum and its exponent in every cycle, with a
-latency of exactly two cycles (``LATENCY = 2``). With ``p`` the position of
+latency of exactly three cycles (``LATENCY = 3``). With ``p`` the position of
 the leading one of ``|sum|``, the FP32 exponent is ``E + p - 40``. The 24
 bits from the leading one down are kept and the rest rounds to nearest even;
 a carry raises the exponent. A zero sum gives +0. An exponent of 255 or more
@@ -446,7 +454,7 @@ Ports
      - new slot state, combinational from the stage-one registers
 
 ``fpe_fp32`` takes ``in_valid``, ``in_sum[47:0]`` and ``in_exp[7:0]`` and
-gives ``out_valid`` and ``out_data[31:0]`` two cycles later.
+gives ``out_valid`` and ``out_data[31:0]`` three cycles later.
 
 Accuracy
 --------

@@ -252,7 +252,8 @@ Reset
 -----
 
 ``rst_n`` empties the input register, the issue register, the pipeline's
-valid flags and all full flags, and marks every slot as cleared. A list that
+valid flags and all full flags, and sets every slot's sums to 0 and its
+exponent to ``EXP_START``. A list that
 is running and any results that have not left are lost. Target positions and
 eps2 have no reset, so you must load the targets and send a config again
 before the next list. The first ``bc_`` item can arrive in the first cycle

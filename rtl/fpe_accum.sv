@@ -34,15 +34,15 @@ module fpe_accum (
   logic [7:0]  term_exp [3];
   logic [2:0]  is_top;
   logic [7:0]  top_exp;
-  logic [7:0]  below_top [3][3];
+  logic [7:0]  sum_shift;
+  logic [8:0]  exp_difference [3][3];
+  logic [7:0]  below_top [3];
+  logic [8:0]  above_frame [3];
+  logic [8:0]  below_frame [3];
   logic [7:0]  term_shift [3];
-  logic [TERM_TOP:0] term_top [3];
-  logic [8:0]  above [3];
-  logic [8:0]  below [3];
   logic        grow;
   logic [7:0]  frame;
-  logic [7:0]  sum_shift;
-  logic [7:0]  frame_shift;
+  logic [7:0]  frame_up;
   logic [47:0] sum_aligned [3];
   logic [TERM_TOP:0] term_aligned [3];
 
@@ -50,13 +50,16 @@ module fpe_accum (
   logic [2:0]  slot_q;
   logic        last_q;
   logic [7:0]  frame_q;
-  logic [47:0] sum_q [3];
+  logic [7:0]  frame_up_q;
+  logic [2:0]  saturated_q;
+  logic [47:0] augend_q [3];
   logic [TERM_TOP:0] term_q [3];
   logic        negative_q [3];
 
+  logic [TERM_TOP+1:0] low_total [3];
   logic [48:0] total [3];
   logic [2:0]  overflow;
-  logic        saturated;
+  logic [2:0]  halve;
   logic [47:0] result [3];
 
   assign rd_slot = term_slot;
@@ -68,72 +71,74 @@ module fpe_accum (
   assign sum[1] = rd_sum_y;
   assign sum[2] = rd_sum_z;
 
-  // Stage one: the largest term exponent, from three compares in parallel
+  // Stage one: every difference of two term exponents, in parallel
+  // The signs give the largest exponent, and the differences give each
+  // component's distance below it without a subtraction after the compare.
   always_comb begin
     for (int k = 0; k < 3; k++)
       term_exp[k] = term[k][22:15];
-    is_top[0] = term_exp[0] >= term_exp[1] && term_exp[0] >= term_exp[2];
-    is_top[1] = !is_top[0] && term_exp[1] >= term_exp[2];
+    for (int j = 0; j < 3; j++) begin
+      for (int k = 0; k < 3; k++)
+        exp_difference[j][k] = {1'b0, term_exp[j]} - {1'b0, term_exp[k]};
+    end
+    is_top[0] = !exp_difference[0][1][8] && !exp_difference[0][2][8];
+    is_top[1] = !is_top[0] && !exp_difference[1][2][8];
     is_top[2] = !is_top[0] && !is_top[1];
   end
 
   always_comb begin
     top_exp = '0;
     for (int k = 0; k < 3; k++) begin
+      below_top[k] = '0;
+      for (int j = 0; j < 3; j++) begin
+        if (is_top[j])
+          below_top[k] = below_top[k] | exp_difference[j][k][7:0];
+      end
       if (is_top[k])
         top_exp = term_exp[k];
     end
   end
 
-  // Pre-align every term component to the largest exponent
-  // This shift depends on the term alone, so it runs in parallel with the
-  // slot read; a second shift by the frame's excess over the largest
-  // exponent completes the alignment exactly.
+  // Compare every component exponent with the slot's frame
+  // The frame grows if any component lies above it, which needs neither
+  // the largest exponent nor its compare.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      for (int j = 0; j < 3; j++)
-        below_top[j][k] = term_exp[j] - term_exp[k];
-      term_shift[k] = '0;
-      for (int j = 0; j < 3; j++) begin
-        if (is_top[j])
-          term_shift[k] = below_top[j][k];
-      end
-      if (term_exp[k] == 8'd0)
-        term_top[k] = '0;
-      else
-        term_top[k] = {1'b1, term[k][14:0], (TERM_TOP - 15)'(0)} >> term_shift[k];
+      above_frame[k] = {1'b0, term_exp[k]} - {1'b0, rd_exp};
+      below_frame[k] = {1'b0, rd_exp} - {1'b0, term_exp[k]};
     end
-  end
-
-  // Compare with the slot's frame, both ways for every component
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      above[k] = {1'b0, term_exp[k]} - {1'b0, rd_exp};
-      below[k] = {1'b0, rd_exp} - {1'b0, term_exp[k]};
-    end
-  end
-
-  // Select the differences of the largest exponent, clamped at zero
-  always_comb begin
+    grow = below_frame[0][8] | below_frame[1][8] | below_frame[2][8];
     sum_shift = '0;
-    frame_shift = '0;
     for (int k = 0; k < 3; k++) begin
-      if (is_top[k] && !above[k][8])
-        sum_shift = above[k][7:0];
-      if (is_top[k] && !below[k][8])
-        frame_shift = below[k][7:0];
+      if (is_top[k])
+        sum_shift = sum_shift | above_frame[k][7:0];
     end
   end
 
-  assign grow = sum_shift != 8'd0;
   assign frame = grow ? top_exp : rd_exp;
+  assign frame_up = grow ? top_exp + 8'd1 : rd_exp + 8'd1;
 
-  // Shift the sums right (floor) when the frame grows, and the
-  // pre-aligned terms right (toward zero) when the frame is larger
+  // Shift every term component once, by the new frame less its exponent
+  // Both candidate distances are formed before the frame is known.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      sum_aligned[k] = 48'($signed(sum[k]) >>> sum_shift);
-      term_aligned[k] = term_top[k] >> frame_shift;
+      term_shift[k] = grow ? below_top[k] : below_frame[k][7:0];
+      if (term_exp[k] == 8'd0 || term_shift[k][7:6] != 2'd0)
+        term_aligned[k] = '0;
+      else
+        term_aligned[k] = {1'b1, term[k][14:0], (TERM_TOP - 15)'(0)} >> term_shift[k][5:0];
+    end
+  end
+
+  // Shift the sums right (floor) when the frame grows
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      if (!grow)
+        sum_aligned[k] = sum[k];
+      else if (sum_shift[7:6] != 2'd0)
+        sum_aligned[k] = {48{sum[k][47]}};
+      else
+        sum_aligned[k] = 48'($signed(sum[k]) >>> sum_shift[5:0]);
     end
   end
 
@@ -149,10 +154,19 @@ module fpe_accum (
     end
   end
 
+  // Keep one saturation flag for each component, so that each halve
+  // select drives one sum instead of all three.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++)
+      saturated_q[k] <= frame == 8'hFF;
+  end
+
   always_ff @(posedge clk) begin
     frame_q <= frame;
+    frame_up_q <= frame_up;
     for (int k = 0; k < 3; k++) begin
-      sum_q[k] <= sum_aligned[k];
+      augend_q[k] <= sum_aligned[k] ^ {48{term[k][23]}};
       term_q[k] <= term_aligned[k];
       negative_q[k] <= term[k][23];
     end
@@ -160,25 +174,29 @@ module fpe_accum (
 
   // Stage two: add or subtract the term magnitude
   // A subtraction is formed as ~(~sum + term), so that every adder has two
-  // operands and no carry input.
+  // operands and no carry input. Stage one has already inverted the sum.
+  // The term lies below bit 41, so the sum overflows only from an augend
+  // just below 2^47 with a carry out of bit 40, which comes early.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      total[k] = (({sum_q[k][47], sum_q[k]} ^ {49{negative_q[k]}}) + 49'(term_q[k])) ^ {49{negative_q[k]}};
-      overflow[k] = total[k][48] ^ total[k][47];
+      low_total[k] = {1'b0, augend_q[k][TERM_TOP:0]} + {1'b0, term_q[k]};
+      total[k] = ({augend_q[k][47], augend_q[k]} + 49'(term_q[k])) ^ {49{negative_q[k]}};
+      overflow[k] = !augend_q[k][47] && (&augend_q[k][46:TERM_TOP+1]) && low_total[k][TERM_TOP+1];
     end
   end
 
   // On overflow halve all three and raise the frame; at frame 255 the
   // overflowing sums clamp instead.
-  assign saturated = frame_q == 8'hFF;
+  always_comb begin
+    for (int k = 0; k < 3; k++)
+      halve[k] = overflow != 3'b000 && !saturated_q[k];
+  end
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      if (overflow == 3'b000)
-        result[k] = total[k][47:0];
-      else if (!saturated)
+      if (halve[k])
         result[k] = total[k][48:1];
-      else if (overflow[k])
+      else if (overflow[k] && saturated_q[k])
         result[k] = {total[k][48], {47{~total[k][48]}}};
       else
         result[k] = total[k][47:0];
@@ -191,7 +209,7 @@ module fpe_accum (
   assign wr_sum_x = result[0];
   assign wr_sum_y = result[1];
   assign wr_sum_z = result[2];
-  assign wr_exp = overflow != 3'b000 && !saturated ? frame_q + 8'd1 : frame_q;
+  assign wr_exp = halve[0] ? frame_up_q : frame_q;
 
   // The scheduler keeps two terms of one slot at least two cycles apart,
   // so stage one never reads a slot that stage two is writing.

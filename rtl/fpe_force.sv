@@ -19,22 +19,20 @@ module fpe_force (
   localparam int VECTOR_DELAY = 6;
 
   logic [23:0] square;
-  logic [23:0] square_early;
   logic [23:0] first;
   logic [23:0] square_a;
   logic [23:0] first_a;
 
   logic [23:0] fourth;
   logic [23:0] third;
-  logic [23:0] square_b;
   logic [23:0] square_late;
-  logic [23:0] fourth_b;
+  logic [23:0] power;
+  logic [23:0] power_b;
   logic [23:0] third_b;
 
-  logic [1:0]  pass_q [1:4];
+  logic [1:0]  pass_q [1:3];
   logic [23:0] vector_q [1:VECTOR_DELAY][3];
 
-  logic [23:0] power;
   logic [23:0] scalar;
   logic [23:0] scalar_c;
 
@@ -43,7 +41,7 @@ module fpe_force (
   // Carry the pass and the vector
   always_ff @(posedge clk) begin
     pass_q[1] <= pass;
-    for (int s = 2; s <= 4; s++)
+    for (int s = 2; s <= 3; s++)
       pass_q[s] <= pass_q[s-1];
     vector_q[1][0] <= vector_x;
     vector_q[1][1] <= vector_y;
@@ -53,9 +51,13 @@ module fpe_force (
   end
 
   // r^-2 and factor * r^-1
-  fpe_sfsq u_square (
-    .a      (rinv),
-    .square (square)
+  fpe_sfmul #(
+    .SQUARE (1'b1)
+  ) u_square (
+    .clk     (clk),
+    .a       (rinv),
+    .b       (rinv),
+    .product (square)
   );
 
   fpe_sfmul u_first (
@@ -66,15 +68,15 @@ module fpe_force (
   );
 
   always_ff @(posedge clk) begin
-    square_early <= square;
-    square_a <= square_early;
+    square_a <= square;
     first_a <= first;
   end
 
   // r^-4 at quadrupole precision and factor * r^-3
   fpe_sfmul #(
     .A_BITS (12),
-    .B_BITS (12)
+    .B_BITS (12),
+    .SQUARE (1'b1)
   ) u_fourth (
     .clk     (clk),
     .a       (square_a),
@@ -89,29 +91,30 @@ module fpe_force (
     .product (third)
   );
 
+  // Power of the pass: 1.0, -r^-2 or r^-4. It is selected and registered
+  // with the products, so that the pass decides ahead of the scalar stage.
+  always_comb begin
+    case (pass_q[3])
+      2'd0: power = ONE;
+      2'd1: power = {1'b1, square_late[22:0]};
+      default: power = fourth;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     square_late <= square_a;
-    square_b <= square_late;
-    fourth_b <= fourth;
+    power_b <= power;
     third_b <= third;
   end
 
   // Scalar of the pass: m r^-3, -r^-5 or 5/2 dQd r^-7
-  always_comb begin
-    case (pass_q[4])
-      2'd0: power = ONE;
-      2'd1: power = {1'b1, square_b[22:0]};
-      default: power = fourth_b;
-    endcase
-  end
-
   fpe_sfmul #(
     .A_BITS (16),
     .B_BITS (12)
   ) u_scalar (
     .clk     (clk),
     .a       (third_b),
-    .b       (power),
+    .b       (power_b),
     .product (scalar)
   );
 

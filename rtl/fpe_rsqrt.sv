@@ -10,9 +10,15 @@ module fpe_rsqrt (
   // the Newton-Raphson step, which always undershoots.
   localparam logic [20:0] OFFSET = 21'h000800;
 
+  typedef logic [19:0] row_t;
+  typedef row_t        rows_t [6];
+
   logic              odd;
   logic [7:0]        index;
   logic [9:0]        seed;
+  rows_t             square_rows;
+  row_t              square_sum;
+  row_t              square_carry;
   logic [8:0]        unbiased;
 
   logic [9:0]        seed_a;
@@ -37,6 +43,38 @@ module fpe_rsqrt (
   logic [16:0]       rounded;
   logic [7:0]        exponent;
 
+  // Rows of the square of a 10-bit value: each bit once on the diagonal,
+  // each pair of bits once, one place higher, filled column by column
+  function automatic rows_t fold_square(input logic [9:0] value);
+    int height [20];
+    fold_square = '{default: '0};
+    height = '{default: 0};
+    for (int i = 0; i < 10; i++) begin
+      fold_square[height[2*i]][2*i] = value[i];
+      height[2*i]++;
+      for (int j = i + 1; j < 10; j++) begin
+        fold_square[height[i+j+1]][i+j+1] = value[i] & value[j];
+        height[i+j+1]++;
+      end
+    end
+  endfunction
+
+  // Reduce the six rows to a sum and a carry word with 3:2 compressors
+  function automatic void compress(input rows_t rows, output row_t sum, output row_t carry);
+    row_t level [4];
+    level[0] = rows[0] ^ rows[1] ^ rows[2];
+    level[1] = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+    level[2] = rows[3] ^ rows[4] ^ rows[5];
+    level[3] = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
+    rows[0] = level[0] ^ level[1] ^ level[2];
+    rows[1] = ((level[0] & level[1]) | (level[0] & level[2]) | (level[1] & level[2])) << 1;
+    rows[2] = level[3];
+    level[0] = rows[0] ^ rows[1] ^ rows[2];
+    level[1] = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+    sum = level[0];
+    carry = level[1];
+  endfunction
+
   // Seed from the exponent parity and the top fraction bits
   assign odd = ~x[15];
   assign index = {odd, x[14:8]};
@@ -46,11 +84,18 @@ module fpe_rsqrt (
     .seed  (seed)
   );
 
+  // Square the seed from folded partial products
+  assign square_rows = fold_square(seed);
+
+  always_comb begin
+    compress(square_rows, square_sum, square_carry);
+  end
+
   assign unbiased = {1'b0, x[22:15]} - 9'd127;
 
   always_ff @(posedge clk) begin
     seed_a <= seed;
-    seed_square_a <= 20'(seed) * 20'(seed);
+    seed_square_a <= square_sum + square_carry;
     mantissa_a <= odd ? {1'b1, x[14:0], 1'b0} : {1'b0, 1'b1, x[14:0]};
     half_exp_a <= unbiased[8:1];
     zero_a <= x[22:15] == 8'd0;

@@ -39,6 +39,7 @@ module fpe_sched #(
   logic        list_last;
   logic        next_valid;
   logic [2:0]  next_slot;
+  logic [2:0]  follow_slot;
   logic [1:0]  next_pass;
   logic [1:0]  final_pass;
   logic [31:0] eps2_next;
@@ -55,12 +56,9 @@ module fpe_sched #(
   assign entry_done = last_slot && issue_pass == (entry_cell ? 2'd2 : 2'd0);
   assign next_valid = entry_in || (issue_valid && !entry_done);
 
-  always_comb begin
-    if (entry_in || last_slot)
-      next_slot = 3'd0;
-    else
-      next_slot = issue_slot + 3'd1;
-  end
+  // The slot after the issued one is kept in a register, so that the
+  // target read in the slot registers waits on the entry decode alone.
+  assign next_slot = entry_in ? 3'd0 : follow_slot;
 
   always_comb begin
     if (entry_in)
@@ -81,6 +79,7 @@ module fpe_sched #(
     if (!rst_n) begin
       issue_valid <= 1'b0;
       issue_slot <= 3'd0;
+      follow_slot <= 3'(SLOTS > 1);
       issue_pass <= 2'd0;
       issue_last <= 1'b0;
       entry_cell <= 1'b0;
@@ -89,6 +88,7 @@ module fpe_sched #(
       issue_valid <= next_valid;
       if (next_valid) begin
         issue_slot <= next_slot;
+        follow_slot <= next_slot == 3'(SLOTS - 1) ? 3'd0 : next_slot + 3'd1;
         issue_pass <= next_pass;
         issue_last <= list_last && next_pass == final_pass;
       end

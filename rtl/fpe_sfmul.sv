@@ -2,7 +2,8 @@
 
 module fpe_sfmul #(
   parameter int A_BITS = 16,
-  parameter int B_BITS = 16
+  parameter int B_BITS = 16,
+  parameter bit SQUARE = 1'b0
 ) (
   input  logic        clk,
   input  logic [23:0] a,
@@ -11,66 +12,193 @@ module fpe_sfmul #(
 );
 
   // A_BITS + B_BITS must be at least 18 so that a sticky bit exists.
+  // SQUARE gives a times a from folded partial products, ignores b and
+  // needs A_BITS equal to B_BITS.
+  // The first stage adds the product bits below SPLIT, the second stage
+  // the sixteen above them.
   localparam int WIDTH = A_BITS + B_BITS;
-  localparam int LOW_BITS = B_BITS / 2;
-  localparam int HIGH_BITS = B_BITS - LOW_BITS;
+  localparam int SPLIT = WIDTH - 16;
+  localparam int DIGITS = B_BITS / 2 + 1;
+  localparam int ROWS = SQUARE ? A_BITS / 2 + 1 : DIGITS + 1;
+  localparam int MAX_ROWS = 12;
+
+  typedef logic [DIGITS-1:0][2:0] digits_t;
+  typedef logic [WIDTH-1:0]       row_t;
+  typedef row_t                   rows_t [MAX_ROWS];
 
   logic [A_BITS-1:0]  significand_a;
   logic [B_BITS-1:0]  significand_b;
-  logic [A_BITS+HIGH_BITS-1:0] high_q;
-  logic [A_BITS+LOW_BITS-1:0]  low_q;
-  logic               sign_q;
-  logic               zero_q;
-  logic signed [10:0] exponent_q;
-
-  logic [WIDTH-1:0]   full;
-  logic               top;
-  logic [WIDTH-1:0]   normalized;
-  logic [15:0]        kept;
-  logic               round_bit;
-  logic               sticky;
-  logic               round_up;
-  logic [16:0]        rounded;
+  digits_t            digits;
+  rows_t              rows;
+  row_t               sum;
+  row_t               carry;
+  logic [SPLIT:0]     low;
   logic signed [10:0] exponent;
 
-  // Multiply the leading significand bits in two halves of b
-  // The partial products are registered before they are joined and
-  // rounded, so the product leaves one cycle after its operands.
+  logic [15:0]        high_sum_q;
+  logic [15:0]        high_carry_q;
+  logic               low_carry_q;
+  logic [1:0]         low_top_q;
+  logic               low_sticky_q;
+  logic               sign_q;
+  logic               zero_q;
+  logic [7:0]         exponent_q;
+  logic [1:0]         under_q;
+  logic [1:0]         over_q;
+
+  logic [15:0]        high;
+  logic               top;
+  logic               round_high;
+  logic               round_low;
+  logic [15:0]        rounded_high;
+  logic [15:0]        rounded_low;
+  logic [14:0]        fraction;
+  logic               step;
+
+  // Encode the unsigned b as radix-4 digits {negative, one, two}; the top
+  // digit sees zero bits above b, so it is never negative
+  function automatic digits_t booth_encode(input logic [B_BITS-1:0] multiplier);
+    logic [2*DIGITS:0] extended;
+    extended = {(2*DIGITS-B_BITS)'(0), multiplier, 1'b0};
+    for (int i = 0; i < DIGITS; i++) begin
+      booth_encode[i][2] = extended[2*i+2];
+      booth_encode[i][1] = extended[2*i+1] ^ extended[2*i];
+      booth_encode[i][0] = (extended[2*i+2] & ~extended[2*i+1] & ~extended[2*i])
+                         | (~extended[2*i+2] & extended[2*i+1] & extended[2*i]);
+    end
+  endfunction
+
+  // Rows of the unsigned a times the digits. Each row is a signed
+  // A_BITS+2 bit value with its top bit inverted, and the last row is the
+  // constant that repays the inversions. Every digit's +1 of negation sits
+  // in a free low bit of the next row.
+  function automatic rows_t booth_rows(input logic [A_BITS-1:0] multiplicand, input digits_t multiplier);
+    logic [A_BITS+1:0] multiple;
+    logic [A_BITS+1:0] row;
+    row_t              constant_row;
+    booth_rows = '{default: '0};
+    constant_row = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      multiple = ({(A_BITS+2){multiplier[i][1]}} & (A_BITS+2)'(multiplicand))
+               | ({(A_BITS+2){multiplier[i][0]}} & ((A_BITS+2)'(multiplicand) << 1));
+      row = multiple ^ {(A_BITS+2){multiplier[i][2]}};
+      row[A_BITS+1] = ~row[A_BITS+1];
+      booth_rows[i] = WIDTH'(row) << (2 * i);
+      if (i > 0)
+        booth_rows[i][2*i-2] = multiplier[i-1][2];
+      constant_row = constant_row - (row_t'(1) << (A_BITS + 1 + 2 * i));
+    end
+    booth_rows[DIGITS] = constant_row;
+  endfunction
+
+  // Rows of the square of a value: each bit once on the diagonal, each pair of
+  // bits once, one place higher. Bits fill the rows column by column, so
+  // that no column holds more than A_BITS / 2 + 1.
+  function automatic rows_t square_rows(input logic [A_BITS-1:0] value);
+    int height [WIDTH];
+    square_rows = '{default: '0};
+    height = '{default: 0};
+    for (int i = 0; i < A_BITS; i++) begin
+      square_rows[height[2*i]][2*i] = value[i];
+      height[2*i]++;
+      for (int j = i + 1; j < A_BITS; j++) begin
+        square_rows[height[i+j+1]][i+j+1] = value[i] & value[j];
+        height[i+j+1]++;
+      end
+    end
+  endfunction
+
+  // Reduce rows to a sum and a carry word with 3:2 compressors
+  function automatic void compress(input rows_t rows_in, input int count_in,
+                                   output row_t sum_out, output row_t carry_out);
+    rows_t work;
+    rows_t next;
+    int    count;
+    int    produced;
+    work = rows_in;
+    count = count_in;
+    while (count > 2) begin
+      produced = 0;
+      for (int r = 0; r + 2 < count; r += 3) begin
+        next[produced] = work[r] ^ work[r+1] ^ work[r+2];
+        next[produced+1] = ((work[r] & work[r+1]) | (work[r] & work[r+2]) | (work[r+1] & work[r+2])) << 1;
+        produced += 2;
+      end
+      for (int r = count - count % 3; r < count; r++) begin
+        next[produced] = work[r];
+        produced++;
+      end
+      work = next;
+      count = produced;
+    end
+    sum_out = work[0];
+    carry_out = work[1];
+  endfunction
+
+  // Reduce the partial products of the leading significand bits, and add
+  // the low product bits so that only the top sixteen stay in carry-save
+  // form. The product leaves one cycle after its operands.
   assign significand_a = {1'b1, a[14:16-A_BITS]};
   assign significand_b = {1'b1, b[14:16-B_BITS]};
+  assign digits = booth_encode(significand_b);
 
-  always_ff @(posedge clk) begin
-    high_q <= (A_BITS+HIGH_BITS)'(significand_a) * (A_BITS+HIGH_BITS)'(significand_b[B_BITS-1:LOW_BITS]);
-    low_q <= (A_BITS+LOW_BITS)'(significand_a) * (A_BITS+LOW_BITS)'(significand_b[LOW_BITS-1:0]);
-    sign_q <= a[23] ^ b[23];
-    zero_q <= a[22:15] == 8'd0 || b[22:15] == 8'd0;
-    exponent_q <= 11'(a[22:15]) + 11'(b[22:15]) - 11'sd127;
+  if (SQUARE) begin : g_square
+    assign rows = square_rows(significand_a);
+  end else begin : g_multiply
+    assign rows = booth_rows(significand_a, digits);
   end
 
-  // Join the halves
-  assign full = {high_q, LOW_BITS'(0)} + WIDTH'(low_q);
+  always_comb begin
+    compress(rows, ROWS, sum, carry);
+  end
 
-  // Normalize by one place
-  assign top = full[WIDTH-1];
-  assign normalized = top ? full : full << 1;
+  assign low = (SPLIT+1)'(sum[SPLIT-1:0]) + (SPLIT+1)'(carry[SPLIT-1:0]);
+  assign exponent = 11'(a[22:15]) + 11'(SQUARE ? a[22:15] : b[22:15]) - 11'sd127;
 
-  // Round to nearest even
-  assign kept = normalized[WIDTH-1 -: 16];
-  assign round_bit = normalized[WIDTH-17];
-  assign sticky = |normalized[WIDTH-18:0];
-  assign round_up = round_bit & (sticky | kept[0]);
-  assign rounded = {1'b0, kept} + 17'(round_up);
+  // Range checks for the exponent with and without the step of one that
+  // normalization or rounding adds. Both never add at once, because a
+  // product of significands below 2^16 stays under (2^17 - 1) 2^(WIDTH-17),
+  // so a sum with its leading one at bit 15 never rounds up past it.
+  always_ff @(posedge clk) begin
+    high_sum_q <= sum[WIDTH-1:SPLIT];
+    high_carry_q <= carry[WIDTH-1:SPLIT];
+    low_carry_q <= low[SPLIT];
+    low_top_q <= low[SPLIT-1 -: 2];
+    low_sticky_q <= |low[SPLIT-3:0];
+    sign_q <= SQUARE ? 1'b0 : a[23] ^ b[23];
+    zero_q <= a[22:15] == 8'd0 || (!SQUARE && b[22:15] == 8'd0);
+    exponent_q <= exponent[7:0];
+    for (int s = 0; s < 2; s++) begin
+      under_q[s] <= exponent < 11'(1 - s);
+      over_q[s] <= exponent > 11'(255 - s);
+    end
+  end
 
-  assign exponent = exponent_q + 11'(top) + 11'(rounded[16]);
+  // Join the halves. The leading one is at bit 15 (top) or bit 14 of the
+  // sum, and the rounding for each case is added into its own copy of the
+  // sum, so that the leading one only selects between finished results.
+  assign high = high_sum_q + high_carry_q + 16'(low_carry_q);
+  assign top = high[15];
+
+  // Round to nearest even at either position. With the leading one at
+  // bit 14 the kept bits continue into the low half, and a carry out of
+  // them reaches bit 15 of the rounded sum.
+  assign round_high = low_top_q[1] & (low_top_q[0] | low_sticky_q | (high_sum_q[0] ^ high_carry_q[0] ^ low_carry_q));
+  assign round_low = low_top_q[0] & (low_sticky_q | low_top_q[1]);
+  assign rounded_high = high_sum_q + high_carry_q + 16'(low_carry_q) + 16'(round_high);
+  assign rounded_low = high_sum_q + high_carry_q + 16'(low_carry_q) + 16'(low_top_q[1] & round_low);
+
+  assign fraction = top ? rounded_high[14:0] : {rounded_low[13:0], low_top_q[1] ^ round_low};
+  assign step = top | rounded_low[15];
 
   // Zero operands and underflow give +0, overflow saturates
   always_comb begin
-    if (zero_q || exponent < 11'sd1)
+    if (zero_q || under_q[step])
       product = 24'd0;
-    else if (exponent > 11'sd255)
+    else if (over_q[step])
       product = {sign_q, 8'hFF, 15'h7FFF};
     else
-      product = {sign_q, exponent[7:0], rounded[14:0]};
+      product = {sign_q, exponent_q + 8'(step), fraction};
   end
 
 endmodule

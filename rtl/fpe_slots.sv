@@ -48,7 +48,6 @@ module fpe_slots #(
   logic [47:0] drain_y [SLOTS];
   logic [47:0] drain_z [SLOTS];
   logic [7:0]  drain_exponent [SLOTS];
-  logic [SLOTS-1:0] cleared;
   logic [SLOTS-1:0] full;
 
   logic [INDEX_BITS-1:0] tgt_index;
@@ -75,13 +74,24 @@ module fpe_slots #(
   assign tgt_pos = swap ? next_pos[0] : active_pos[tgt_index];
 
   // Accumulator stage two
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (wr_valid && wr_slot == 3'(slot)) begin
-        sum_x[slot] <= wr_sum_x;
-        sum_y[slot] <= wr_sum_y;
-        sum_z[slot] <= wr_sum_z;
-        sum_exp[slot] <= wr_exp;
+  // The last write of a list leaves the slot cleared, zero sums at
+  // EXP_START, so that a read needs no clear flag in its path.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        sum_x[slot] <= '0;
+        sum_y[slot] <= '0;
+        sum_z[slot] <= '0;
+        sum_exp[slot] <= EXP_START;
+      end
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (wr_valid && wr_slot == 3'(slot)) begin
+          sum_x[slot] <= wr_last ? '0 : wr_sum_x;
+          sum_y[slot] <= wr_last ? '0 : wr_sum_y;
+          sum_z[slot] <= wr_last ? '0 : wr_sum_z;
+          sum_exp[slot] <= wr_last ? EXP_START : wr_exp;
+        end
       end
     end
   end
@@ -98,40 +108,25 @@ module fpe_slots #(
     end
   end
 
-  // Slot flags
-  // A cleared slot reads as zero sums at EXP_START, so the sum registers
-  // need neither a reset nor a clear.
+  // Drain flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cleared <= '1;
       full <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (drain_clear && drain_slot == 3'(slot))
           full[slot] <= 1'b0;
-        if (wr_valid && wr_slot == 3'(slot)) begin
-          cleared[slot] <= wr_last;
-          if (wr_last)
-            full[slot] <= 1'b1;
-        end
+        if (wr_valid && wr_last && wr_slot == 3'(slot))
+          full[slot] <= 1'b1;
       end
     end
   end
 
   // Read a slot for accumulator stage one
-  always_comb begin
-    if (cleared[rd_index]) begin
-      rd_sum_x = '0;
-      rd_sum_y = '0;
-      rd_sum_z = '0;
-      rd_exp = EXP_START;
-    end else begin
-      rd_sum_x = sum_x[rd_index];
-      rd_sum_y = sum_y[rd_index];
-      rd_sum_z = sum_z[rd_index];
-      rd_exp = sum_exp[rd_index];
-    end
-  end
+  assign rd_sum_x = sum_x[rd_index];
+  assign rd_sum_y = sum_y[rd_index];
+  assign rd_sum_z = sum_z[rd_index];
+  assign rd_exp = sum_exp[rd_index];
 
   // Read a drain component
   assign drain_full = full[drain_index];
