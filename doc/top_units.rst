@@ -200,7 +200,7 @@ Result drain
 ------------
 
 Each partition's ``rs_`` port is captured at the top, converted by its own
-``fpe_fp32`` (two cycles) and assembled into a 96-bit result from a two-stage
+``fpe_fp32`` (three cycles) and assembled into a 96-bit result from a two-stage
 delay line, because x, y and z of one slot arrive in consecutive cycles.
 The drain writes one result a cycle into the word that the group reserved,
 at ``base + p * S + s`` for partition p and slot s.

@@ -31,6 +31,8 @@ module fpe_drain (
   logic [3:0][31:0]        conv_data;
   logic [3:0][2:0]         wait_slot;
   logic [3:0][1:0]         wait_axis;
+  logic [3:0][2:0]         shift_slot;
+  logic [3:0][1:0]         shift_axis;
   logic [3:0][2:0]         conv_slot;
   logic [3:0][1:0]         conv_axis;
   logic [3:0][31:0]        prev_y;
@@ -90,8 +92,10 @@ module fpe_drain (
   always_ff @(posedge clk) begin
     wait_slot <= cap_slot;
     wait_axis <= cap_axis;
-    conv_slot <= wait_slot;
-    conv_axis <= wait_axis;
+    shift_slot <= wait_slot;
+    shift_axis <= wait_axis;
+    conv_slot <= shift_slot;
+    conv_axis <= shift_axis;
   end
 
   // Assemble x, y and z

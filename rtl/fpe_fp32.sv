@@ -10,7 +10,7 @@ module fpe_fp32 (
   output logic [31:0] out_data
 );
 
-  localparam int LATENCY = 2;
+  localparam int LATENCY = 3;
 
   logic [47:0] magnitude;
   logic [5:0]  zeros;
@@ -21,7 +21,14 @@ module fpe_fp32 (
   logic [7:0]  exp_q;
 
   logic [47:0] normalized;
-  logic [23:0] kept;
+  logic        shifted_valid_q;
+  logic        shifted_negative_q;
+  logic        shifted_zero_q;
+  logic [23:0] kept_q;
+  logic        guard_q;
+  logic        sticky_q;
+  logic signed [9:0] base_q;
+
   logic        round_up;
   logic [24:0] rounded;
   logic signed [9:0] exponent;
@@ -51,29 +58,45 @@ module fpe_fp32 (
     exp_q <= in_exp;
   end
 
-  // Stage two: normalize and round to nearest even
-  assign normalized = magnitude_q << zeros_q;
-  assign kept = normalized[47:24];
-  assign round_up = normalized[23] & ((|normalized[22:0]) | kept[0]);
-  assign rounded = {1'b0, kept} + 25'(round_up);
-
+  // Stage two: normalize
   // value = sum * 2^(exp - 167), so the FP32 exponent is exp + 7 - zeros
-  assign exponent = 10'(exp_q) + 10'sd7 - 10'(zeros_q) + 10'(rounded[24]);
+  assign normalized = magnitude_q << zeros_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      shifted_valid_q <= 1'b0;
+    else
+      shifted_valid_q <= valid_q;
+  end
+
+  always_ff @(posedge clk) begin
+    shifted_negative_q <= negative_q;
+    shifted_zero_q <= magnitude_q == 48'd0;
+    kept_q <= normalized[47:24];
+    guard_q <= normalized[23];
+    sticky_q <= |normalized[22:0];
+    base_q <= 10'(exp_q) + 10'sd7 - 10'(zeros_q);
+  end
+
+  // Stage three: round to nearest even
+  assign round_up = guard_q & (sticky_q | kept_q[0]);
+  assign rounded = {1'b0, kept_q} + 25'(round_up);
+  assign exponent = base_q + 10'(rounded[24]);
 
   always_comb begin
-    if (magnitude_q == 48'd0 || exponent < 10'sd1)
+    if (shifted_zero_q || exponent < 10'sd1)
       result = 32'd0;
     else if (exponent > 10'sd254)
-      result = {negative_q, 8'hFF, 23'd0};
+      result = {shifted_negative_q, 8'hFF, 23'd0};
     else
-      result = {negative_q, exponent[7:0], rounded[22:0]};
+      result = {shifted_negative_q, exponent[7:0], rounded[22:0]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       out_valid <= 1'b0;
     else
-      out_valid <= valid_q;
+      out_valid <= shifted_valid_q;
   end
 
   always_ff @(posedge clk) begin

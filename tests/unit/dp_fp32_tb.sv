@@ -2,7 +2,7 @@
 
 module dp_fp32_tb;
 
-  localparam int LATENCY = 2;
+  localparam int LATENCY = 3;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;

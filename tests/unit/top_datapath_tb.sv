@@ -332,9 +332,9 @@ module top_datapath_tb;
   // Reference conversion of the same components
   logic [3:0]        ref_valid;
   logic [3:0][31:0]  ref_data;
-  int                ref_list [2][4];
-  int                ref_slot [2][4];
-  int                ref_axis [2][4];
+  int                ref_list [3][4];
+  int                ref_slot [3][4];
+  int                ref_axis [3][4];
   logic [31:0]       exp_result [LISTS][GT][3];
 
   for (genvar p = 0; p < 4; p++) begin : g_ref
@@ -352,7 +352,10 @@ module top_datapath_tb;
   always @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (ref_valid[p])
-        exp_result[ref_list[1][p]][p * S + ref_slot[1][p]][ref_axis[1][p]] = ref_data[p];
+        exp_result[ref_list[2][p]][p * S + ref_slot[2][p]][ref_axis[2][p]] = ref_data[p];
+      ref_list[2][p] = ref_list[1][p];
+      ref_slot[2][p] = ref_slot[1][p];
+      ref_axis[2][p] = ref_axis[1][p];
       ref_list[1][p] = ref_list[0][p];
       ref_slot[1][p] = ref_slot[0][p];
       ref_axis[1][p] = ref_axis[0][p];
