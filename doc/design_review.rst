@@ -119,8 +119,9 @@ it. A row whose cover has not run yet says so.
      - The monitor in the keep-out is enclosed by partitions, spine wiring and
        the keep-out ring on every layer, so chip integration cannot wire it.
      - high
-     - A wiring channel on Metal2 to Metal5 is kept open from the keep-out's
-       east side to the die's east edge for the monitor's signals, and the
+     - A wiring channel on Metal3 and Metal5, the horizontal layers, is kept
+       open from the keep-out's east side to the die's east edge for the
+       monitor's signals, with no cell placed in it, and the
        block's abstract leaves it unobstructed. The monitor's supply joins
        the ring around the keep-out.
      - Floorplan check in CI (open until the floorplan carries the channel)

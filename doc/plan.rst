@@ -231,12 +231,17 @@ The 150 x 150 um keep-out for the chip's process and temperature monitor
 sits in the spine between ``u_part1`` and ``u_part3``, 150 um east of the
 partition block's center. It blocks placement and every routing layer, and
 leaves two 75 um corridors. Because the partitions, the spine wiring and the
-grid surround it, a wiring channel 20 um wide on Metal2 to Metal5 is kept
+grid surround it, a wiring channel 20 um wide on Metal3 and Metal5 is kept
 open from the keep-out's east side to the die's east edge for the monitor's
-signals. The monitor's pin list is not fixed yet, so the channel is sized
-for 32 signals, with about 40 tracks on each layer. The block's abstract leaves
-the channel unobstructed, and the monitor takes its supply from the ring
-around the keep-out. The channel is not in the current floorplan scripts.
+signals. These are the horizontal layers, along the channel. Metal2 and
+Metal4 stay open for the block's own wiring across it, because a channel
+closed on every layer cuts the spine in two east of the keep-out and sends
+every east broadcast bit through both corridors (739 overflows after the
+clock tree in the top's second placement). The monitor's pin list is not
+fixed yet, so the channel is sized for 32 signals, with about 40 tracks on
+each of its two layers. No cell is placed in it, the block's abstract leaves
+it unobstructed on those layers, and the monitor takes its supply from the
+ring around the keep-out.
 
 The hot spot is the peak of the instance power map convolved with a
 Gaussian of 500 um sigma, with the keep-out counted as if it held its

@@ -73,3 +73,11 @@ ties aside). No run has reached detailed routing, so no DRC count exists yet.
      - not run
      - not run
      - 53,983, core 1206 um square
+   * - :doc:`part-06-reworked-stages`
+     - placement
+     - -0.300
+     - -2.63
+     - +0.094
+     - not run
+     - not run
+     - 49,561, core 1187 um square
