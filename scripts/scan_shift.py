@@ -22,6 +22,20 @@ def fail(message):
     sys.exit(1)
 
 
+def split_bits(text):
+    """Split one side of a bit-level assignment into net names."""
+    text = text.strip()
+    if text.startswith("{"):
+        text = text[1:text.rindex("}")]
+    bits = []
+    for item in re.findall(r"\\\S+\s(?:\[\d+\])?|[^,\s]+(?:\s*\[\d+\])?", text):
+        item = item.strip().replace(" ", "")
+        if ":" in item:
+            fail(f"cannot read the range {item}")
+        bits.append(item)
+    return bits
+
+
 def parse_netlist(path, top):
     """Read a flat structural netlist: ports and instance connections."""
     text = open(path).read()
@@ -54,16 +68,20 @@ def parse_netlist(path, top):
             continue
         if statement.startswith(("wire ", "assign ", "(")) or statement.startswith("module"):
             if statement.startswith("assign "):
-                match = re.match(r"assign\s+(\S+(?:\s*\[\d+\])?)\s*=\s*(\S+(?:\s*\[\d+\])?)", statement)
-                if match:
-                    instances.append(("assign", "assign", {"Y": match.group(1).replace(" ", ""), "A": match.group(2).replace(" ", "")}))
+                left, right = statement[len("assign "):].split("=", 1)
+                left_bits = split_bits(left)
+                right_bits = split_bits(right)
+                if len(left_bits) != len(right_bits):
+                    fail(f"cannot read the assignment '{statement[:80]}'")
+                for target, source in zip(left_bits, right_bits):
+                    instances.append(("assign", "assign", {"Y": target, "A": source}))
             continue
         instance = re.match(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement)
         if not instance:
             continue
         master, name, pins_text = instance.groups()
         pins = {}
-        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+(?:\s*\[\d+\])?)?\s*\)", pins_text):
+        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s(?:\[\d+\])?|[^()\s]+(?:\s*\[\d+\])?)?\s*\)", pins_text):
             if pin.group(2):
                 pins[pin.group(1)] = pin.group(2).strip().replace(" ", "")
         instances.append((master, name, pins))
@@ -220,6 +238,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("top")
     parser.add_argument("--liberty", required=True)
+    parser.add_argument("--block", action="append", default=[], help="netlist of a block that the top instantiates")
+    parser.add_argument("--macro", action="append", default=[], help="Liberty of a macro, modelled as a black box")
     parser.add_argument("--build", required=True)
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE")
@@ -229,9 +249,19 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.build, exist_ok=True)
 
+    # flatten the top with its blocks so that chains run through them
+    netlist = args.netlist
+    if args.block:
+        netlist = os.path.join(args.build, "flat.v")
+        libraries = " ".join(f"read_liberty -lib {path};" for path in [args.liberty] + args.macro)
+        designs = " ".join(f"read_verilog {path};" for path in args.block + [args.netlist])
+        script = f"{libraries} {designs} hierarchy -top {args.top}; flatten; opt_clean -purge; write_verilog -noattr {netlist}"
+        print(f"scan_shift: flattening {args.top} with {len(args.block)} blocks")
+        subprocess.run(["yosys", "-q", "-p", script], check=True)
+
     # trace the chains in the netlist
-    print(f"scan_shift: reading {args.netlist}")
-    ports, instances = parse_netlist(args.netlist, args.top)
+    print(f"scan_shift: reading {netlist}")
+    ports, instances = parse_netlist(netlist, args.top)
     scan_in = sorted(port for port, direction in ports.items() if direction == "input" and port.startswith("scan_in"))
     scan_out = sorted(port for port, direction in ports.items() if direction == "output" and port.startswith("scan_out"))
     if not scan_in or len(scan_in) != len(scan_out):
@@ -249,6 +279,11 @@ def main():
     masters = sorted({master for master, name, pins in instances if master != "assign"})
     script = f"read_liberty -ignore_miss_func {args.liberty}; write_verilog -noattr {cells}"
     subprocess.run(["yosys", "-q", "-p", script], check=True)
+    for macro in args.macro:
+        boxes = os.path.join(args.build, os.path.basename(macro) + ".v")
+        subprocess.run(["yosys", "-q", "-p", f"read_liberty -lib {macro}; write_verilog -noattr -blackboxes {boxes}"], check=True)
+        with open(cells, "a") as stream:
+            stream.write(open(boxes).read())
     modelled = set(re.findall(r"^module\s+(\S+)\(", open(cells).read(), re.M))
     with open(cells, "a") as stream:
         for master in masters:
@@ -266,7 +301,7 @@ def main():
     objects = os.path.join(args.build, "obj")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-O1",
                "--x-initial", "unique", "-j", "4", "--Mdir", objects, "--top-module", "scan_shift_tb",
-               "-o", "scan_shift_tb", cells, args.netlist, bench]
+               "-o", "scan_shift_tb", cells, netlist, bench]
     print("scan_shift: building the simulation")
     build = subprocess.run(command, capture_output=True, text=True)
     if build.returncode:

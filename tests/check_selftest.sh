@@ -34,6 +34,9 @@ for case in good broken unclocked; do
     --liberty $lib --build $out/scan_$case --clock clk --hold rst_n=1
 done
 
+expect pass scan_hierarchy python3 scripts/scan_shift.py tests/cases/scan_shift/top_good.v top \
+  --block tests/cases/scan_shift/chain_good.v --liberty $lib --build $out/scan_hierarchy --clock clk --hold rst_n=1
+
 # four-state reset
 for case in good unreset; do
   want=fail
