@@ -1,6 +1,7 @@
 # Lochan-FPE build
 
-.PHONY: ci ci-top ci-bench synth-part floorplan-part pdn-part place-part report-part views-part ci-part check-floorplan-part early-part
+.PHONY: ci ci-top ci-bench synth-part floorplan-part pdn-part place-part report-part views-part ci-part check-floorplan-part early-part \
+  gds-part signoff signoff-part signoff-top checks check-scan check-xprop check-flat check-power check-tm2 check-selftest
 
 PART = $(MAKE) --no-print-directory -f flow/part/flow.mk
 
@@ -31,6 +32,68 @@ check-floorplan-part:
 early-part:
 	$(PART) early
 
+# Partition from placement to GDS and its final timing views
+ROUTE = $(MAKE) --no-print-directory -f flow/part/route.mk
+
+gds-part: place-part
+	$(ROUTE) gds views-final
+
+# Release: every level to GDS, sign-off at each level, then the project's
+# own checks. The top reads the partition's final views and GDS.
+SIGNOFF_OUT = build/signoff
+# -k runs every check after a failing one and still fails at the end
+signoff:
+	$(MAKE) --no-print-directory -k signoff-part signoff-top checks
+
+signoff-part: gds-part
+	signoff run signoff/fpe_part.toml --out $(SIGNOFF_OUT)/fpe_part
+
+signoff-top: gds-part
+	$(MAKE) --no-print-directory gds-top
+	signoff run signoff/fpe_top.toml --out $(SIGNOFF_OUT)/fpe_top
+
+# Project checks on the signed-off layouts
+KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+PART_FINAL = $(SIGNOFF_OUT)/fpe_part/layout/final.v
+TOP_FINAL = $(SIGNOFF_OUT)/fpe_top/layout/final.v
+SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+
+checks: check-selftest check-scan check-xprop check-flat check-power check-tm2 check-floorplan-part check-floorplan-top hotspot-top
+
+check-selftest:
+	sh tests/check_selftest.sh
+
+check-scan:
+	python3 scripts/scan_shift.py $(PART_FINAL) fpe_part --liberty $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --build build/checks/scan_part --clock clk --hold rst_n=1
+	python3 scripts/scan_shift.py $(TOP_FINAL) fpe_top --block $(PART_FINAL) \
+	  --liberty $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  $(foreach sram,$(SRAMS),--macro $(SRAM_LIB)/lib/$(sram)_typ_1p20V_25C.lib) \
+	  --build build/checks/scan_top --clock clk --clock axil_clk --hold rst_n=1 --hold axil_aresetn=1 \
+	  --off-chain $(TOP_TAP_FLOPS)
+
+# the TAP's registers stay out of the chains
+TOP_TAP_FLOPS ?= 0
+
+check-xprop:
+	python3 scripts/xprop_sim.py fpe_part --netlist $(PART_FINAL) --model $(CELL_MODELS)/sg13g2_stdcell.v \
+	  --model $(CELL_MODELS)/sg13g2_udp.v --build build/checks/xprop_part --clock clk=7.142 --reset rst_n=8 \
+	  --hold bc_valid=0 --hold scan_en=0 --hold scan_mode=0 --control rs_valid --cycles 40
+
+check-flat:
+	for mode in func shift bist; do for corner in slow fast; do \
+	  mkdir -p build/checks/flat && \
+	  TOP_OUT=$(SIGNOFF_OUT)/fpe_top PART_OUT=$(SIGNOFF_OUT)/fpe_part MODE=$$mode CORNER=$$corner \
+	  REPORT=build/checks/flat/$$mode-$$corner.rpt sta -no_splash -exit scripts/flat_timing.tcl || exit 1; done; done
+
+check-tm2:
+	openroad -python -no_splash scripts/check_tm2_spacing.py build/fpe_top/6_final.odb
+
+check-power:
+	python3 scripts/check_power.py $(SIGNOFF_OUT)/fpe_part $(SIGNOFF_OUT)/fpe_top
+
 # checks on every landing
 # The groups run side by side. CI places the partition only to global
 # placement, so the top is synthesized against views of that database.
@@ -46,6 +109,7 @@ ci-top: ci-part
 
 ci-bench: part-placeholder
 	signoff run signoff/fpe_part.toml --only lock,design,bench --out build/ci/fpe_part
-	signoff run signoff/fpe_top.toml --only lock,design,bench,mutants -D part_views=build/flowtop/placeholder --out build/ci/fpe_top
+	signoff run signoff/fpe_top.toml --only lock,design,bench,coverage,mutants -D part_views=build/flowtop/placeholder --out build/ci/fpe_top
+	sh tests/check_selftest.sh
 
 -include flow/top/top.mk
