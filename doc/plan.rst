@@ -107,12 +107,12 @@ register is a flip-flop with an enable multiplexer and no clock gate. The
 datapath holds eight 16-bit multiplies, three squares and the quadrupole
 products, all at one term a cycle, which makes about 45,000 cells. The
 planned size of 18,000 cells a partition is therefore corrected to about
-54,000 (partition run 04 gave 53,983 after the datapath was pipelined for
-timing), and the top's own logic to about 16,700 (top run 01, with the SRAMs'
-capture registers and four FP32 converters). Nothing was added or removed to reach
-either figure. The partition's core is 1206 um a side at 57% utilization,
-which makes the top's die about 3914 x 2796 um by the outline rule in the
-floorplan chapter.
+50,000 (partition run 06 gave 49,561 once the long stages were rebuilt with
+carry-save trees; run 04 gave 53,983), and the top's own logic to about
+16,700 (top run 01, with the SRAMs' capture registers and four FP32
+converters). Nothing was added or removed to reach either figure. The
+partition's core is 1187 um a side at 60% placed utilization (run 06),
+which sets the top's die by the outline rule in the floorplan chapter.
 
 A particle-only list keeps every slot of every partition busy, so the engine
 gives four terms a cycle as long as the input stream keeps up. A particle
