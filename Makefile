@@ -81,6 +81,15 @@ check-xprop:
 	python3 scripts/xprop_sim.py fpe_part --netlist $(PART_FINAL) --model $(CELL_MODELS)/sg13g2_stdcell.v \
 	  --model $(CELL_MODELS)/sg13g2_udp.v --build build/checks/xprop_part --clock clk=7.142 --reset rst_n=8 \
 	  --hold bc_valid=0 --hold scan_en=0 --hold scan_mode=0 --control rs_valid --cycles 40
+	python3 scripts/xprop_sim.py fpe_top --netlist $(TOP_FINAL) --netlist $(PART_FINAL) \
+	  --model $(CELL_MODELS)/sg13g2_stdcell.v --model $(CELL_MODELS)/sg13g2_udp.v \
+	  $(foreach sram,$(SRAMS) RM_IHPSG13_1P_core_behavioral_bm_bist,--model $(SRAM_LIB)/verilog/$(sram).v) --build build/checks/xprop_top \
+	  --clock clk=7.142 --clock axil_clk=14.284 --clock jtag_tck=50 \
+	  --reset rst_n=16 --reset axil_aresetn=16 --reset jtag_trst_n=16 \
+	  --hold s_axis_tvalid=0 --hold m_axis_tready=1 --hold s_axil_awvalid=0 --hold s_axil_wvalid=0 \
+	  --hold s_axil_arvalid=0 --hold s_axil_bready=1 --hold s_axil_rready=1 --hold jtag_tms=1 \
+	  --hold scan_en=0 --hold scan_mode=0 \
+	  --control '*ready' --control '*valid' --control m_axis_tlast --control jtag_tdo --cycles 60
 
 check-flat:
 	for mode in func shift bist; do for corner in slow fast; do \

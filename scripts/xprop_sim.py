@@ -80,9 +80,10 @@ def main():
     lines.append(f"  {args.top} dut (" + ", ".join(f".{name}({name})" for name in ports) + ");")
     lines.append("  integer unknown = 0;")
     lines.append("  integer cycle;")
+    # every clock rises first at 1 ns, so divided clocks keep their phase
     for name, period in clocks.items():
-        lines.append(f"  initial {name} = 1'b0;")
-        lines.append(f"  always #({float(period) / 2}) {name} = ~{name};")
+        half = float(period) / 2
+        lines.append(f"  initial begin {name} = 1'b0; #1; forever begin {name} = 1'b1; #({half}); {name} = 1'b0; #({half}); end end")
     first = float(next(iter(clocks.values())))
     lines.append("  initial begin")
     for name, (direction, width) in ports.items():
