@@ -156,9 +156,12 @@ together, and the build takes several minutes.
        sums at exponent 255 with opposite signs. Components 2^-16 to 2^-30 of the
        largest one in their term, and remainders 2^-32 to 2^-40 of a large
        term, so that the result conversion sees every position of the
-       leading one in every partition.
+       leading one in every partition. Then, with an ``EPS2`` of full
+       significand, r2 sums that fill each rounding slice of ``fpe_r2``
+       with ones but one bit, or with all ones, and round it up, each in
+       the same slot of all four partitions.
      - arithmetic chapter
-     - 43 us, 0.13 s
+     - 45 us, 0.13 s
    * - ``+test=random +seed=1`` and ``+seed=2``
      - Random lists with a random target lead, random gaps on both streams
        and random ``bready`` and ``rready``, ignored header bits set, and
@@ -262,19 +265,20 @@ The figures below come from this command, on the RTL with ``SLOTS = 2``::
      - Result
      - Bar
    * - Lines
-     - 99.7 % (1398 of 1402)
+     - 99.8 % (1742 of 1746)
      - 90 %
    * - Branches
-     - 99.3 % (591 of 595)
+     - 99.0 % (625 of 631)
      - 90 %
    * - Mutants, all modules
-     - 30 of 30 caught, 4 proved equivalent
+     - 28 of 30 caught, 2 proved equivalent
      - 26 of 30
    * - Mutants, control logic
      - 17 of 20 caught
      - 14 of 20
 
-Three control mutants survive, and no test at the ports can show them:
+Five mutants survive, and no test at the ports can show them. The first
+three are drawn from the control logic and the last two from all modules:
 
 * ``entry_in`` stuck at 1 in the scheduler's ``swap``. The broadcast sets
   its first flag only on an entry, so the two terms differ only while the
@@ -287,6 +291,24 @@ Three control mutants survive, and no test at the ports can show them:
   Only the read power changes.
 * The reset of ``last_q`` in the accumulator removed. The flag is read only
   together with ``valid_q``, which keeps its reset.
+* The reset of ``group_sent_q`` in the register block removed. The flag
+  copies ``group_sent`` at every ``clk`` edge, and ``group_sent`` is low in
+  reset because ``m_axis_tvalid`` is. A core reset lasts at least 8 cycles,
+  so the flag is 0 from the first edge in reset on, and ``GROUPS``, its only
+  reader, is held in reset at that edge.
+* The reset of ``capture_q`` in the reset synchronizer of partition 2
+  removed. Its input is a constant 1, so the flop holds 1 from the first
+  ``clk`` edge on, and the partition leaves reset at the edge of cycle 3
+  after ``rst_n`` instead of cycle 4. Nothing is broadcast before a header
+  is taken in cycle 4 and its data beats follow, and the partition's reset
+  state does not change under idle inputs, so the extra cycle leaves no
+  trace at the ports.
+
+The rounding carry of the top slice in ``fpe_r2`` never occurs. A square
+has a significand of at most 0xFFFE and ``EPS2`` one of at most 0xFFFF, so
+the largest sum fills that slice with 0xFFFE and rounds down. A mutant of
+that carry is therefore equivalent, and the cells run covers the carries of
+the other two slices.
 
 The lines and branches left uncovered are the carry of ``TERMS`` above
 bit 15, the saturation of ``ERRORS.COUNT``, an exponent overflow in the

@@ -1004,6 +1004,11 @@ module fpe_tb;
     out_gap = 10;
     note("cells: particles, cells and quadrupoles, targets two groups ahead");
     run_segment(0, 25000, "cells");
+
+    // Fill the r2 rounding slices
+    note("cells: r2 sums that fill a rounding slice");
+    reg_write(REG_EPS2, field(1, F_EPS2));
+    run_segment(1, 8000, "r2 rounding");
     wait_cycles(20);
     check_counters("cells");
   endtask

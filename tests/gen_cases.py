@@ -139,6 +139,80 @@ def make_entries(rng, particles, cells, center, spread=0.25):
     return entries
 
 
+# r2 rounding patterns
+
+EPS2_FULL = 0x33FFFF00      # just below 2^-23, significand all ones
+R2_GUARD = fpe_model.R2_GUARD_BITS
+
+
+def r2_total(difference, eps2):
+    """Aligned sum of the r2 unit ahead of its rounding, as fpe_r2 adds it."""
+    squares = [fpe_model.sf_square(fpe_model.difference_to_sf(value)) for value in difference]
+    operands = [fpe_model.sf_fields(word) for word in squares + [fpe_model.eps2_to_sf(eps2)]]
+    top = max(exp for _, exp, _ in operands)
+    return sum((significand << R2_GUARD) >> (top - exp) for _, exp, significand in operands if exp)
+
+
+def slice_window(alignment, value):
+    """Lowest and highest sum whose rounding slice at this alignment holds value and rounds up."""
+    low = ((value << 1) | 1) << (R2_GUARD - 1 + alignment)
+    high = low + (1 << (R2_GUARD - 1 + alignment)) - 1
+    # A tie on an even slice stays down, so a bit below the round bit must be set.
+    if not value & 1:
+        low += 1
+    return low, high
+
+
+def smallest_reaching(function, goal, low, high):
+    """Smallest integer in [low, high] at which a rising function reaches goal, or None."""
+    if function(high) < goal:
+        return None
+    while low < high:
+        middle = (low + high) // 2
+        if function(middle) >= goal:
+            high = middle
+        else:
+            low = middle + 1
+    return low
+
+
+def square_exponent(difference):
+    return fpe_model.sf_fields(fpe_model.sf_square(fpe_model.difference_to_sf(difference)))[1]
+
+
+def component_pairs(alignment, low, eps2, rng):
+    """Candidates for the two larger components of a difference."""
+    if alignment == 2:
+        # Step the significand down from the largest square at the softening's exponent
+        softening = fpe_model.sf_fields(fpe_model.eps2_to_sf(eps2))[1]
+        ceiling = smallest_reaching(square_exponent, softening + 1, 1, 1 << 31) - 1
+        for i in range(48):
+            for j in range(i, 48):
+                yield ceiling - 16 * i, ceiling - 16 * j
+        return
+    for _ in range(4000):
+        first = rng.randrange(1 << 27, 1 << 28)
+        gap = low >> rng.randrange(4, 9)
+        second = smallest_reaching(lambda d: r2_total((first, d, 0), eps2), low - gap, 0, first)
+        if second:
+            yield first, second - 1
+
+
+def rounding_difference(alignment, value, eps2, rng):
+    """A difference whose r2 sum fills the slice of the alignment with value and rounds up.
+
+    The third component is searched, because the sum rises with it while it
+    stays below the first. Alignment 2 needs all four operands near full
+    scale at one exponent, so the softening must have a full significand.
+    """
+    low, high = slice_window(alignment, value)
+    for first, second in component_pairs(alignment, low, eps2, rng):
+        third = smallest_reaching(lambda d: r2_total((first, second, d), eps2), low, 0, first)
+        if third is not None and r2_total((first, second, third), eps2) <= high:
+            return first, second, third
+    return None
+
+
 class Segment:
     def __init__(self, label, eps2):
         self.label = label
@@ -346,6 +420,36 @@ def case_cells(seed):
         if index >= lead:
             tag, _, entries = groups[index - lead]
             case.list(tag, entries)
+
+    # Fill each rounding slice of the r2 sum with ones but one bit, or with
+    # all ones, and round it up, so that a wrong carry out doubles r2
+    case.segment("r2_rounding", EPS2_FULL)
+    values = [0xFFFF] + [0xFFFF ^ (1 << bit) for bit in range(15)]
+    differences = []
+    for alignment in range(3):
+        for value in values:
+            difference = rounding_difference(alignment, value, EPS2_FULL, rng)
+            # The largest square significand is 0xFFFE, so four operands
+            # cannot round the top slice up from 0xFFFE or 0xFFFF.
+            if difference is None and (alignment < 2 or value < 0xFFFE):
+                raise SystemExit(f"no r2 sum fills slice {alignment} with {value:04x}")
+            if difference is not None:
+                differences.append(difference)
+    print(f"cells: {len(differences)} r2 rounding patterns")
+
+    # Give each pattern to the same slot of all four partitions, with the
+    # components turned among the axes and random signs
+    for number in range(0, len(differences), SLOTS):
+        positions, center = make_targets(rng)
+        source = point(rng, center, 0.0)
+        for index in range(TARGETS):
+            difference = differences[(number + index % SLOTS) % len(differences)]
+            turn = (index // SLOTS) % 3
+            turned = difference[turn:] + difference[:turn]
+            positions[index] = tuple(source[axis] - rng.choice((-1, 1)) * turned[axis] for axis in range(3))
+        tag = 0xA0 + number // SLOTS
+        case.targets(tag, positions)
+        case.list(tag, [{"pos": source, "mass": fp32_bits(1.0e-3), "quad": None}])
     return case
 
 
