@@ -81,3 +81,11 @@ ties aside). No run has reached detailed routing, so no DRC count exists yet.
      - not run
      - not run
      - 49,561, core 1187 um square
+   * - :doc:`part-07-clock-tree-global-route`
+     - global route
+     - -0.340
+     - -12.9
+     - +0.069
+     - 0
+     - not run
+     - 49,561, core 1187 um square
