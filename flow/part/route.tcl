@@ -8,11 +8,19 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set reports $::env(PART_REPORTS)
 
+# Drop the placement fences. Every cell is placed by now, and the antenna
+# repair's diodes could not be legalized inside an exclusive fence
+# (DPL-0036 in partition run 07).
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # route on the global route's guides
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_args [list -output_drc $reports/5_2_route_drc.rpt \
   -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
+save_stage [file rootname $::env(PART_OUT)]_unrepaired.odb
 
 # Repair antennas and route again, up to three rounds.
 set round 0
