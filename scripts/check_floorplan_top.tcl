@@ -54,14 +54,62 @@ foreach {west east} {u_part0 u_part1 u_part2 u_part3} {
 
 # SRAM orientations
 set sram_count 0
+set srams {}
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
   incr sram_count
+  lappend srams [list $inst [um [[$inst getBBox] yMin]]]
   if {[$inst getOrient] ni {R0 MX} || ![$inst isFixed]} {
     check 0 "[$inst getName] fixed in R0 or MX (is [$inst getOrient])"
   }
 }
 check [expr {$sram_count == 12}] "12 SRAMs, all fixed in R0 or MX (found $sram_count)"
+
+# SRAM pairs and their pin channels
+# Counted from the south, each pair is an MX macro under an R0 one, so that
+# both pin edges face the channel between them. Channels of 40 um overflowed
+# global routing, so each must be at least 80 um high.
+set srams [lmap entry [lsort -real -index 1 $srams] {lindex $entry 0}]
+set column_x [um [[[lindex $srams 0] getBBox] xMin]]
+set channels {}
+for {set index 0} {$index + 1 < [llength $srams]} {incr index 2} {
+  set lower [lindex $srams $index]
+  set upper [lindex $srams [expr {$index + 1}]]
+  set facing [expr {[$lower getOrient] eq "MX" && [$upper getOrient] eq "R0"}]
+  set aligned [expr {[um [[$lower getBBox] xMin]] == $column_x && [um [[$upper getBBox] xMin]] == $column_x}]
+  set height [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+  lappend channels [format %.2f $height]
+  check [expr {$facing && $aligned && $height >= 80.0}] [format "pair %s and %s faces a %.2f um channel at x %.2f" [$lower getName] [$upper getName] $height $column_x]
+}
+
+check [expr {[llength [lsort -unique $channels]] == 1}] "every pin channel has the same height ([lsort -unique $channels] um)"
+
+# Gaps between the backs of two pairs
+# Pairs stand 10 um apart, back to back, except across the spine corridor.
+set gaps {}
+for {set index 1} {$index + 1 < [llength $srams]} {incr index 2} {
+  set gap [um [expr {[[[lindex $srams [expr {$index + 1}]] getBBox] yMin] - [[[lindex $srams $index] getBBox] yMax]}]]
+  if {$gap < 100.0} {
+    lappend gaps [format %.2f $gap]
+  }
+}
+check [expr {[llength $gaps] == 4 && [lsort -unique $gaps] eq "10.00"}] "four gaps of 10 um between pairs (found $gaps)"
+
+# Rows between the backs of two pairs
+# The gap between two pairs reaches no vertical track, so it holds no rows.
+set rows_between 0
+for {set index 1} {$index + 1 < [llength $srams]} {incr index 2} {
+  set y1 [[[lindex $srams $index] getBBox] yMax]
+  set y2 [[[lindex $srams [expr {$index + 1}]] getBBox] yMin]
+  if {$y2 - $y1 > [ord::microns_to_dbu 100.0]} continue
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 && [$box yMax] <= $y2 && [$box xMin] < [[[lindex $srams $index] getBBox] xMax] && [$box xMax] > [ord::microns_to_dbu $column_x]} {
+      incr rows_between
+    }
+  }
+}
+check [expr {$rows_between == 0}] "no rows between the backs of two SRAM pairs ($rows_between found)"
 
 # Keep-out position and blockages
 set keepout {}
@@ -100,6 +148,84 @@ if {![dict exists $keepout TopMetal2]} {
     }
   }
   check $placement "keep-out blocks placement"
+}
+
+# Monitor wiring channel
+# A channel 20 um wide runs from the keep-out's east side to the die's east
+# edge, centred on the keep-out, with no cells, rows or supply shapes below
+# TopMetal1. Routing is blocked on the horizontal layers Metal3 and Metal5
+# only, and vertical wiring on Metal2 and Metal4 must cross it.
+if {[dict exists $keepout TopMetal2]} {
+  set monitor [list $x2 [expr {$centre_y - 10.0}] $width [expr {$centre_y + 10.0}]]
+  lassign $monitor mx1 my1 mx2 my2
+  proc covers {box x1 y1 x2 y2} {
+    lassign $box bx1 by1 bx2 by2
+    return [expr {$bx1 <= $x1 + 0.01 && $by1 <= $y1 + 0.01 && $bx2 >= $x2 - 0.01 && $by2 >= $y2 - 0.01}]
+  }
+  set blocked 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [covers [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] {*}$monitor]} {
+      set blocked 1
+    }
+  }
+  check $blocked [format "monitor channel (%.2f, %.2f) to (%.2f, %.2f) blocks placement" {*}$monitor]
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    set covered 0
+    set crossing 0
+    if {[dict exists $keepout $layer]} {
+      foreach box [dict get $keepout $layer] {
+        lassign $box bx1 by1 bx2 by2
+        if {[covers $box {*}$monitor]} {
+          set covered 1
+        }
+        if {$bx2 > $mx1 && $bx1 < $mx2 && $by2 > $my1 && $by1 < $my2 && $bx1 >= $x2 - 0.01} {
+          set crossing 1
+        }
+      }
+    }
+    if {$layer in {Metal3 Metal5}} {
+      check $covered "monitor channel blocks routing on $layer"
+    } else {
+      check [expr {!$crossing}] "monitor channel leaves $layer open for vertical wiring"
+    }
+  }
+  set inside {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[um [$box xMax]] > $mx1 && [um [$box xMin]] < $mx2 && [um [$box yMax]] > $my1 && [um [$box yMin]] < $my2} {
+      lappend inside [$inst getName]
+    }
+  }
+  check [expr {[llength $inside] == 0}] "no instance in the monitor channel ([llength $inside] found[expr {[llength $inside] ? ": [lrange $inside 0 4]" : ""}])"
+  set rows_inside 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box xMax]] > $mx1 && [um [$box xMin]] < $mx2 && [um [$box yMax]] > $my1 && [um [$box yMin]] < $my2} {
+      incr rows_inside
+    }
+  }
+  check [expr {$rows_inside == 0}] "no row in the monitor channel ($rows_inside found)"
+  set supply_inside 0
+  foreach net {VDD VSS} {
+    set supply [$block findNet $net]
+    if {$supply eq "NULL"} continue
+    foreach swire [$supply getSWires] {
+      foreach box [$swire getWires] {
+        if {[um [$box xMax]] <= $mx1 || [um [$box xMin]] >= $mx2 || [um [$box yMax]] <= $my1 || [um [$box yMin]] >= $my2} continue
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          set level [[expr {$via eq "NULL" ? [[$box getTechVia] getBottomLayer] : [$via getBottomLayer]}] getRoutingLevel]
+        } else {
+          set level [[$box getTechLayer] getRoutingLevel]
+        }
+        if {$level <= 5} {
+          incr supply_inside
+        }
+      }
+    }
+  }
+  check [expr {$supply_inside == 0}] "no supply shape below TopMetal1 in the monitor channel ($supply_inside found)"
 }
 
 # Pin sides

@@ -118,8 +118,10 @@ def main():
         scale_y = (y1 - y0) / part_size[1]
         mirrored = inst.getOrient() == "MX"
         for cell, share in inner:
-            cx1, cx2 = cell.xMin() / part_dbu * scale_x, cell.xMax() / part_dbu * scale_x
-            cy1, cy2 = cell.yMin() / part_dbu * scale_y, cell.yMax() / part_dbu * scale_y
+            cx1 = (cell.xMin() - part_die.xMin()) / part_dbu * scale_x
+            cx2 = (cell.xMax() - part_die.xMin()) / part_dbu * scale_x
+            cy1 = (cell.yMin() - part_die.yMin()) / part_dbu * scale_y
+            cy2 = (cell.yMax() - part_die.yMin()) / part_dbu * scale_y
             if mirrored:
                 cy1, cy2 = (y1 - y0) - cy2, (y1 - y0) - cy1
             spread(grid, x0 + cx1, y0 + cy1, x0 + cx2, y0 + cy2, PARTITION_MW * share / inner_total)
@@ -154,7 +156,10 @@ def main():
     distance = float(numpy.hypot(peak[0] - centre[0], peak[1] - centre[1]))
     ratio = smooth[int(centre[0] // BIN_UM), int(centre[1] // BIN_UM)] / smooth[peak_i, peak_j]
     print(f"hotspot: total {grid.sum():.0f} mW, peak at ({peak[0]:.0f}, {peak[1]:.0f}) um")
+    edge = float(numpy.hypot(max(keepout[0] - peak[0], 0.0, peak[0] - keepout[2]),
+                             max(keepout[1] - peak[1], 0.0, peak[1] - keepout[3])))
     print(f"hotspot: keep-out centre ({centre[0]:.0f}, {centre[1]:.0f}) um, {distance:.0f} um from the peak, at {ratio:.3f} of it")
+    print(f"hotspot: keep-out edge {edge:.0f} um from the peak")
     if distance > LIMIT_UM:
         print(f"hotspot: FAIL, the keep-out lies more than {LIMIT_UM:.0f} um from the hot spot")
         return 1

@@ -1,6 +1,7 @@
 # Top-level floorplan
 
 source flow/top/load.tcl
+source flow/common/scan.tcl
 
 # Read the design
 read_lef $platform_dir/lef/sg13g2_tech.lef
@@ -11,7 +12,7 @@ foreach master $sram_masters {
 read_lef $::env(PART_LEF)
 read_verilog $top_build/1_synth.v
 link_design fpe_top
-read_sdc $::env(TOP_SDC)
+read_sdc $::env(TOP_FLOW_SDC)
 set block [ord::get_db_block]
 
 # Derive the outline from the partition size
@@ -30,6 +31,13 @@ set spine 300.0
 set width [expr {2 * $margin + $strip + $column + $gap + $channel + 2 * $side}]
 set height [expr {ceil(max($width / 1.4, 2 * $part_height + $spine + 2 * $margin + $row_height, 2085.0))}]
 set width [expr {1.4 * $height}]
+
+# Widen the west strip by the width left over
+# The SRAMs leave no vertical track across the column, so every wire between
+# a pin channel and the spine runs through the west strip or the bus gap.
+# Width that the outline leaves beyond the columns goes to the strip.
+set strip [expr {floor(($width - (2 * $margin + $column + $gap + $channel + 2 * $side)) / 0.48) * 0.48}]
+puts [format "floorplan: west strip %.2f um" $strip]
 puts [format "floorplan: partition %.2f x %.2f um, die %.2f x %.2f um" $side $part_height $width $height]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $width $height] \
@@ -58,15 +66,14 @@ proc snap {value pitch} {
 }
 
 # Find the columns and rows
-# The spine sits in the middle of the snapped core. Any width beyond what
-# the columns need stays east of the partitions, off the data path.
+# The spine sits in the middle of the snapped core.
 set core [$block getCoreArea]
 set spine_y [snap [expr {([ord::dbu_to_microns [$core yMin]] + [ord::dbu_to_microns [$core yMax]]) / 2.0}] 0.005]
 set spine_bottom [expr {$spine_y - $spine / 2.0}]
 set spine_top [expr {$spine_y + $spine / 2.0}]
 set column_x [expr {$margin + $strip}]
-set west_x [expr {$column_x + $column + $gap}]
-set east_x [expr {$west_x + $side + $channel}]
+set west_x [snap [expr {$column_x + $column + $gap}] 0.48]
+set east_x [expr {floor(($west_x + $side + $channel) / 0.48) * 0.48}]
 
 # Place the partitions with their pin edges on the spine
 foreach {name x y orient} [list \
@@ -115,7 +122,9 @@ foreach inst [$block getInsts] {
 # corridor with 10 um between them. A channel is 40 um in the smallest
 # outline. Height that the outline leaves over goes to the channels, up to
 # 80 um each, because a channel's own horizontal tracks are the only way in
-# and out of it and a list pair needs about 350 of them.
+# and out of it and a list pair needs about 350 of them. The backs of two
+# pairs carry no pins, and the gap between them gets no rows, because cells
+# there could reach no vertical track past the macros.
 set sram_height 118.78
 set pair_gap 10.0
 set core_height [expr {[ord::dbu_to_microns [$core yMax]] - [ord::dbu_to_microns [$core yMin]]}]
@@ -123,6 +132,7 @@ set spare [expr {$core_height - 12 * $sram_height - 6 * 40.0 - 4 * $pair_gap - $
 set pin_channel [expr {min(80.0, 40.0 + max(0.0, $spare) / 6.0)}]
 puts [format "floorplan: SRAM pin channels %.2f um" $pin_channel]
 set pair_height [expr {2 * $sram_height + $pin_channel}]
+set rowless {}
 set north_pairs [list [lrange [dict get $groups bank_a] 2 3] [lrange [dict get $groups bank_a] 0 1] [dict get $groups targets]]
 set south_pairs [list [lrange [dict get $groups bank_b] 0 1] [lrange [dict get $groups bank_b] 2 3] [dict get $groups results]]
 for {set index 0} {$index < 3} {incr index} {
@@ -132,6 +142,12 @@ for {set index 0} {$index < 3} {incr index} {
     lassign $pair lower upper
     place_macro -macro_name $lower -location [list $column_x [snap $y 0.005]] -orientation MX -exact
     place_macro -macro_name $upper -location [list $column_x [snap [expr {$y + $sram_height + $pin_channel}] 0.005]] -orientation R0 -exact
+  }
+  if {$index < 2} {
+    foreach gap_y [list [expr {$north_y + $pair_height}] [expr {$south_y - $pair_gap}]] {
+      lappend rowless [odb::dbBlockage_create $block [ord::microns_to_dbu $column_x] [ord::microns_to_dbu $gap_y] \
+        [ord::microns_to_dbu [expr {$column_x + $column}]] [ord::microns_to_dbu [expr {$gap_y + $pair_gap}]]]
+    }
   }
 }
 
@@ -167,8 +183,29 @@ foreach {bottom top} [list $spine_bottom [lindex $keepout_box 1] [lindex $keepou
   odb::dbBlockage_create $block [lindex $keepout_dbu 0] [ord::microns_to_dbu $bottom] [lindex $keepout_dbu 2] [ord::microns_to_dbu $top]
 }
 
+# Keep cells out of the monitor's wiring channel
+# The monitor's signals leave the keep-out eastward in a channel 20 um wide,
+# centred on the keep-out, up to the die's east edge. It takes no cells, so
+# it also gets no rows. The power grid stage adds its routing blockages.
+set monitor_width 20.0
+set monitor_dbu [lmap value [list [lindex $keepout_box 2] [expr {$spine_y - $monitor_width / 2}] \
+  $width [expr {$spine_y + $monitor_width / 2}]] {ord::microns_to_dbu $value}]
+lappend rowless [odb::dbBlockage_create $block {*}$monitor_dbu]
+puts "floorplan: monitor channel [lmap value $monitor_dbu {ord::dbu_to_microns $value}]"
+
 # Cut rows around macros and the keep-out
+# cut_rows leaves rows that only partly overlap a blockage, so rows that
+# touch the monitor channel or a gap between SRAM pairs are removed.
 cut_rows
+foreach blockage $rowless {
+  set box [$blockage getBBox]
+  foreach row [$block getRows] {
+    set edge [$row getBBox]
+    if {[$edge xMax] > [$box xMin] && [$edge xMin] < [$box xMax] && [$edge yMax] > [$box yMin] && [$edge yMin] < [$box yMax]} {
+      odb::dbRow_destroy $row
+    }
+  }
+}
 
 # Place the pins
 # Clock and core reset enter on the west edge at the spine. The input stream
@@ -186,6 +223,10 @@ set_io_pin_constraint -region bottom:580-640 -pin_names [get_ports {jtag_*}]
 set_io_pin_constraint -region bottom:660-800 -pin_names [get_ports {scan_*}]
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 4 -min_distance_in_tracks
 
-# Save the floorplan
-write_db $top_build/2_1_floorplan.odb
-puts "floorplan: wrote $top_build/2_1_floorplan.odb"
+# Swap the flops for scan flops
+# Run the swap before the power grid, after which it crashes on this kit.
+# The TAP's registers stay out of the chains. They run on the asynchronous
+# test clock and hold the test setup that a shift would overwrite.
+scan_swap scan_en {u_tap.*}
+
+save_stage 2_1_floorplan.odb

@@ -1,19 +1,62 @@
 # Top-level global route
 
+set corners {slow fast}
 source flow/top/load.tcl
-load_stage 3_place.odb
+load_stage 4_cts.odb
 set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# Guard the partition edges against antenna breaks
+# The partition's abstract has no antenna values, so the router can't see
+# the gates behind its inputs or the diffusion behind its outputs. A diode
+# goes beside each partition input and beside each gate that a partition
+# output drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  set name antenna_[incr ::diodes]
+  set inst [odb::dbInst_create $::block $::diode_master $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fpe_part"} continue
+  set outward [expr {[$inst getOrient] eq "R0" ? -6.0 : 3.0}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      add_diode $net [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] + $outward}]
+    } else {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        set box [[$load getInst] getBBox]
+        add_diode $net [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]
+      }
+    }
+  }
+}
+puts "groute: $diodes antenna diodes at the partition edges"
+global_connect
+detailed_placement
+check_placement -verbose
 
 # Routing resources
-# Metal2 and Metal3 carry most pin access, so the router sees less of them;
-# this also keeps detailed routing fast on this kit.
+# Metal2 carries most pin access, so the router sees a third of it, which
+# also keeps detailed routing fast on this kit. Metal3 and Metal5 keep most
+# of their tracks, because the corridors past the keep-out carry the
+# east-bound broadcast and result returns, about 190 to 260 wires a corridor
+# in 178 tracks a layer.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.0
 
 # Route
-global_route -congestion_report_file $top_build/4_congestion.rpt -allow_congestion -congestion_iterations 20 -verbose
+global_route -congestion_report_file $top_build/5_1_congestion.rpt -allow_congestion -congestion_iterations 30 -verbose
 
 # Count the wires through the corridors past the keep-out
 # Every guide on a horizontal layer that crosses the keep-out's centre line
@@ -58,11 +101,11 @@ foreach {name bottom top} $corridors {
   }
 }
 
-# Report congestion and timing with route parasitics
+# Report timing with route parasitics
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db $top_build/4_groute.odb
-puts "groute: wrote $top_build/4_groute.odb"
+save_stage 5_1_groute.odb

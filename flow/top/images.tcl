@@ -1,7 +1,7 @@
 # Top-level layout pictures
 
 set top_build $::env(TOP_BUILD)
-read_db $top_build/4_groute.odb
+read_db $::env(TOP_IMAGE_ODB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die xMax]]

@@ -4,17 +4,38 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 set top_build $::env(TOP_BUILD)
+set part_views $::env(PART_VIEWS)
 
-# Read the slow corner
-read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach master $sram_masters {
-  read_liberty $sram_dir/lib/${master}_slow_1p08V_125C.lib
+# Read each corner
+# A stage names its corners before it sources this file; the slow one comes
+# first and is the default.
+if {![info exists corners]} {
+  set corners slow
 }
-read_liberty $::env(PART_LIB)
+set corner_files {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+}
+define_corners {*}$corners
+foreach corner $corners {
+  lassign [dict get $corner_files $corner] cells sram_suffix
+  read_liberty -corner $corner $platform_dir/lib/$cells.lib
+  foreach master $sram_masters {
+    read_liberty -corner $corner $sram_dir/lib/${master}_$sram_suffix.lib
+  }
+  read_liberty -corner $corner $part_views/fpe_part_$corner.lib
+}
 
 # Load the stage's starting database
 proc load_stage {odb} {
   read_db $::top_build/$odb
-  read_sdc $::env(TOP_SDC)
+  read_sdc $::env(TOP_FLOW_SDC)
   source $::platform_dir/setRC.tcl
+}
+
+# Save the stage's database
+proc save_stage {odb} {
+  write_db $::top_build/$odb
+  puts "stage: wrote $::top_build/$odb"
 }

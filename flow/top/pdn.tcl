@@ -200,6 +200,44 @@ define_pdn_grid -name taps -existing
 add_pdn_connect -grid taps -layers {TopMetal1 TopMetal2}
 pdngen
 
+# Clear the monitor's wiring channel
+# pdngen treats the rowless channel as a gap in the rails and bridges it
+# with rails and via stacks, which would take the channel's tracks. They are
+# removed, and routing blockages keep the horizontal layers, Metal3 and
+# Metal5, for the monitor's east-west signals. Metal2 and Metal4 stay open,
+# so that vertical spine wiring crosses the channel.
+set monitor NULL
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] xMax] == [$die xMax]} {
+    set monitor [$blockage getBBox]
+  }
+}
+if {$monitor eq "NULL"} {
+  error "pdn: no monitor channel blockage at the die's east edge"
+}
+set cleared 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMax] <= [$monitor xMin] || [$box xMin] >= [$monitor xMax] || [$box yMax] <= [$monitor yMin] || [$box yMin] >= [$monitor yMax]} continue
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        set bottom [expr {$via eq "NULL" ? [[$box getTechVia] getBottomLayer] : [$via getBottomLayer]}]
+      } else {
+        set bottom [$box getTechLayer]
+      }
+      if {[$bottom getRoutingLevel] <= 5} {
+        odb::dbSBox_destroy $box
+        incr cleared
+      }
+    }
+  }
+}
+foreach layer {Metal3 Metal5} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] [$monitor xMin] [$monitor yMin] [$monitor xMax] [$monitor yMax]
+}
+puts "pdn: $cleared supply shapes cleared from the monitor channel"
+
 # Make the taps block pins
 set sources {}
 foreach {net box} $taps {

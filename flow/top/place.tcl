@@ -1,97 +1,33 @@
-# Top-level placement
+# Top-level placement repair
 
 source flow/top/load.tcl
-load_stage 2_2_pdn.odb
+load_stage 3_1_global.odb
 set block [ord::get_db_block]
 
-# Reserve the SRAM pin channels
-# Each channel between a facing pair holds that pair's output capture
-# registers and the tie cells on its pins, and nothing else. Other logic
-# placed there would use up the channel's horizontal tracks, the only way in
-# or out, since the macros block Metal2 to Metal4 above and below it. The
-# channel cells are put next to their SRAM pins and held while a blockage
-# keeps the rest of the logic out. Fence regions served less well here,
-# because the placer diverged on them (GPL-0305).
-set row [lindex [$block getRows] 0]
-set row_origin [lindex [$row getOrigin] 1]
-set row_step [[$row getSite] getHeight]
-set site_width [[$row getSite] getWidth]
-proc row_edge {y direction} {
-  set rows [expr {double($y - $::row_origin) / $::row_step}]
-  set rows [expr {$direction eq "up" ? ceil($rows) : floor($rows)}]
-  return [expr {$::row_origin + int($rows) * $::row_step}]
-}
-set srams {}
-foreach inst [$block getInsts] {
-  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-    lappend srams [list $inst [[$inst getBBox] yMin]]
-  }
-}
-set srams [lmap entry [lsort -integer -index 1 $srams] {lindex $entry 0}]
-set channel_cells {}
-set channel_blockages {}
-for {set index 0} {$index < [llength $srams] - 1} {incr index} {
-  set lower [lindex $srams $index]
-  set upper [lindex $srams [expr {$index + 1}]]
-  if {[$lower getOrient] ne "MX" || [$upper getOrient] ne "R0"} continue
-  set x1 [[$lower getBBox] xMin]
-  set x2 [expr {max([[$lower getBBox] xMax], [[$upper getBBox] xMax])}]
-  set y1 [row_edge [[$lower getBBox] yMax] up]
-  set y2 [row_edge [[$upper getBBox] yMin] down]
-  set members 0
-  foreach sram [list $lower $upper] {
-    set wrapper [string range [$sram getName] 0 end-[string length .u_sram]]
-    set row_y [expr {$sram eq $lower ? $y1 : $y2 - $row_step}]
-    foreach iterm [$sram getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
-      foreach other [$net getITerms] {
-        set inst [$other getInst]
-        if {$inst eq $sram || [$inst isFixed]} continue
-        if {[string match $wrapper.* [$inst getName]] || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
-          $inst setLocation [expr {$pin_x / $site_width * $site_width}] $row_y
-          $inst setPlacementStatus FIRM
-          lappend channel_cells $inst
-          incr members
-        }
-      }
-    }
-  }
-  lappend channel_blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
-  puts [format "place: channel at y %.2f holds %d cells of %s and %s" [ord::dbu_to_microns $y1] $members [$lower getName] [$upper getName]]
-}
+# Keep sg13g2_buf_1 out of repair
+# Its fanout trees took 0.3 to 0.47 ns a stage on the partition's paths.
+set_dont_use sg13g2_buf_1
 
 # Buffer the ports
-# buffer_ports skips inputs under case analysis, so the test controls get
-# their buffers by name.
+# buffer_ports skips inputs under case analysis, so scan_mode gets its
+# buffer by name.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-foreach port {scan_en scan_mode} {
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
-}
-
-# Place the logic around the fixed macros
-global_placement -skip_io -density 0.55
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 4 -min_distance_in_tracks
-global_placement -timing_driven -density 0.55
-
-# Release the channels for legalization
-foreach blockage $channel_blockages {
-  odb::dbBlockage_destroy $blockage
-}
-foreach inst $channel_cells {
-  $inst setPlacementStatus PLACED
-}
+insert_buffer -buffer_cell sg13g2_buf_4 -net scan_mode -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
 # Buffer long nets and fix electrical limits
 estimate_parasitics -placement
 repair_design
 
-# Legalize
+# Legalize ahead of timing repair
+detailed_placement
+
+# Repair setup
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+
+# Legalize and repair what it moved
 detailed_placement
 optimize_mirroring
-
-# Repair what legalization moved
 estimate_parasitics -placement
 repair_design -slew_margin 10
 detailed_placement
@@ -105,5 +41,4 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3
 
-write_db $top_build/3_place.odb
-puts "place: wrote $top_build/3_place.odb"
+save_stage 3_place.odb

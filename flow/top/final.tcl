@@ -1,0 +1,32 @@
+# Top-level final layout
+
+set corners {slow fast}
+source flow/top/load.tcl
+load_stage 5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Fill the rows with plain filler cells
+# The kit's decap cells break its Metal1 spacing rule beside some cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+
+# Write the database and the DEF ahead of extraction, which drops the
+# router's patches
+save_stage 6_final.odb
+write_def $top_build/6_final.def
+puts "stage: wrote $top_build/6_final.def"
+
+# Time the extracted layout at both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $top_build/6_final.spef
+read_spef $top_build/6_final.spef
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 3 -digits 3

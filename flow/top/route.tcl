@@ -1,0 +1,42 @@
+# Top-level detailed route
+
+set corners {slow fast}
+source flow/top/load.tcl
+load_stage 5_1_groute.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Route signals on Metal2 to Metal5 along the global route's guides
+set_thread_count $::env(TOP_THREADS)
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set route_args [list -output_drc $top_build/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+
+# Save the clean route ahead of antenna repair
+# Diodes that repair drops beside the SRAM column's edge left shorts that the
+# router had not cleared after eight passes, so the clean route is kept.
+write_db $top_build/5_2_route_unrepaired.odb
+puts "stage: wrote $top_build/5_2_route_unrepaired.odb, [drt::detailed_route_num_drvs] router violations"
+
+# Repair antennas and route again, up to three rounds
+set round 0
+while {[check_antennas] && $round < 3} {
+  incr round
+  puts "route: antenna repair round $round"
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $top_build/5_2_antennas.rpt
+
+# Stop on any unrouted net or router violation
+if {![design_is_routed]} {
+  error "route: the design has unrouted nets"
+}
+set violations [drt::detailed_route_num_drvs]
+puts "route: $violations router violations"
+if {$violations} {
+  error "route: detailed routing ended with violations"
+}
+
+save_stage 5_2_route.odb
