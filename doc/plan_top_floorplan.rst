@@ -102,7 +102,10 @@ supply via stacks.
      - about 178
 
 On the first placement the global router put 205 wires through each
-corridor (83 on Metal3, 122 on Metal5) and found no overflow there.
+corridor (83 on Metal3, 122 on Metal5) and found no overflow there. After
+the clock tree of top run 02, with the monitor channel blocked on Metal3
+and Metal5 only, the south corridor carried 90 and 97 wires and the north
+corridor 111 and 144 on its two layers, again without overflow.
 
 Pins
 ----

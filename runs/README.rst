@@ -3,8 +3,9 @@ Runs
 
 Each row is one run that decided something. Slack is at the slow corner with
 scan flops, 5% OCV and the 210 ps setup uncertainty, and hold at the fast
-corner with ideal clocks. Cells are logic cells at synthesis (buffers and
-ties aside). No run has reached detailed routing, so no DRC count exists yet.
+corner, with ideal clocks before the clock tree and the built tree after it.
+Cells are logic cells at synthesis (buffers and ties aside). No run has
+finished detailed routing, so no DRC count exists yet.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +90,11 @@ ties aside). No run has reached detailed routing, so no DRC count exists yet.
      - 0
      - not run
      - 49,561, core 1187 um square
+   * - :doc:`top-02-channel-and-tree`
+     - detailed route, before antenna repair
+     - -0.19 placed, -3.55 global route
+     - -0.39 placed, -342 global route
+     - -3.14 global route
+     - 0
+     - 0 before antenna repair
+     - die 3956.4 x 2826 um

@@ -10,65 +10,83 @@ SRAM banks and broadcasts each entry to four identical force partitions of
 a cycle. AXI4-Lite registers, a JTAG TAP and a March C- memory test complete
 the block.
 
-The block is not signed off. It has reached the first placement at both
-levels, and the placed timing still misses its bar (see the table).
+The block is not signed off. The partition has reached global route with
+its first clock tree, and the top has its first clock tree on a partition
+view with a built tree; neither level has a finished detailed route, a GDS
+or a full sign-off run yet (see the table and what is open).
 
-![Top-level placement on the first partition abstract](runs/top-01-first-floorplan.png)
+![Partition after clock tree and global route](runs/part-07-clock-tree-global-route.png)
 
 ## Targets and results
 
-Figures come from the RTL, bench and partition flow of commit `c18d0b9`,
-which later commits leave unchanged, except the top run, which was placed
-before the partition moved to two slots. Runs
-are recorded in [runs/](runs/README.rst).
+Figures come from the RTL of commit `c1ec8cf` (the partition RTL of
+`7bd448f` and the top RTL of `15a97db`, which later commits leave
+unchanged). Runs are recorded in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Sustained throughput | at least 3800 terms per 1000 cycles | 3878 | `signoff run signoff/fpe_top.toml --only bench`, workload run, `SLOTS = 2` |
 | Latency from buffer read to first accumulator | at most 24 cycles | 24 | RTL count, doc/plan.rst |
 | Testbench on RTL | every run passes | 12 of 12 | same run |
-| Coverage | 90% of lines and branches | 99.7% and 99.3% | `--only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | `--only mutants` |
+| Coverage | 90% of lines and branches | 99.77% and 99.05% | `--only coverage`, in CI |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (2 more equivalent), 17 of 20 | `--only mutants`, in CI |
 | Slot distance at the accumulator | at least 2 cycles | proved at 2, 4 and 8 slots | `sby` in formal/ |
-| Partition logic cells at synthesis | 36,000 planned, 54,000 at most | 53,983 | partition run 04 |
-| Partition placed setup slack, slow corner | at least -0.36 ns | -1.880 ns (TNS -924 ns) | partition run 05 |
-| Top placed setup slack, slow corner | at least -0.36 ns | -1.46 ns (TNS -64.22 ns), -2.18 ns after global route | top run 01, on the four-slot abstract |
-| Corridors past the keep-out | no overflow | 205 wires of 356 tracks a side | top run 01 |
-| Clock 140 MHz, IR 2%, EM 60%, skew 0.7 ns, insertion 5.1 ns | | not run yet | no clock tree or routing |
+| Partition logic cells at synthesis | 36,000 planned, 54,000 at most | 49,561 | partition run 06 |
+| Partition placed setup slack, slow corner | at least -0.36 ns | -0.300 ns (TNS -2.63 ns) | partition run 06 |
+| Partition after clock tree / global route | 0 ns after routing | -0.024 ns / -0.340 ns, hold +0.073 / +0.069 ns | partition run 07 |
+| Partition clock insertion and spread, slow | 5.1 ns and 0.7 ns flat over both levels | 1.37 to 1.55 ns, 0.18 ns (partition alone) | partition run 07 |
+| Top placed setup slack, slow corner | at least -0.36 ns | -0.19 ns (TNS -0.39 ns) | top run 02, on the clocked partition view |
+| Top global route after the clock tree | no overflow | 0, but setup -3.55 ns and hold -3.14 ns | top run 02 |
+| Scan chains | every chain shifts | partition: 2 chains of 2,674 flops shift clean | `scripts/scan_shift.py` on the placed partition of run 05's RTL |
+| Control outputs after reset, four-state | none unknown | none unknown at either level | `scripts/xprop_sim.py` on the clock-tree netlists |
+| Clock 140 MHz routed, IR 2%, EM 60%, flat skew and insertion | | not run yet | no finished detailed route |
 | Memory test on the final netlist | passes | RTL only | bench run `bist` |
 
 ## What is closed and open
 
 Closed: the specification (doc/), the bit-exact reference model (model/),
 the full RTL of both levels, the self-checking testbench with coverage and
-mutants, the proof of the accumulator's slot distance, the constraints by
-mode at both levels, and the flow through placement at both levels.
+mutants in CI, the proof of the accumulator's slot distance, the
+constraints by mode at both levels, placement at both levels within the
+placed-slack bar, the partition's clock tree and global route, and the
+project's own checks for scan shift, four-state reset and TopMetal2 spacing,
+each seen to fail on a bad input (`tests/check_selftest.sh`, in CI).
 
 Open:
 
-* The top's worst placed path runs from `m_axis_tready` into the 32-bit
-  `GROUPS` counter, which needs a register on its event.
-* Placed timing misses by 1.88 ns in the partition and by 1.46 ns in the
-  top. The partition's worst paths are stages of the datapath that still
-  hold too much logic: the quadrupole products, the sum of squares in
-  `fpe_r2` and the join and round of the force products, where synthesis
-  builds carry chains, then the accumulator's stage one. The partition
-  runs record what was tried.
-* The partition holds 53,983 logic cells at two slots, three times the
-  plan's estimate of 18,000 and just under the 54,000 that sign-off allows.
-  The plan's figure is corrected in doc/plan.rst rather than the design cut.
-* The top has been placed on the abstract of the four-slot partition. It is
-  to be placed again on the two-slot abstract.
-* The hot-spot script, run on that placement with the partitions' power
-  spread evenly, put the keep-out 625 um from the hot spot (limit 150 um).
-  It must be repeated with the partitions' placed power before the site
-  moves.
-* Clock trees, routing, GDS, the full sign-off run, IR, EM, the clock trunk
-  check, gate-level simulation of the memory test and the scan shift
-  simulation are not built yet.
-* The merged-grid EM check and the wiring channel for the monitor in the
-  keep-out are specified (doc/design_review.rst, rows R10 and R11) and not
-  built yet.
+* Detailed routing, antenna repair, fill and GDS at both levels, and the
+  full `signoff run` on `signoff/fpe_part.toml` and `signoff/fpe_top.toml`.
+  The stages exist (`make gds-part`, `make gds-top`) and `make signoff`
+  chains them, but no run has finished them. No `signoff/pending` list
+  exists yet, because no full sign-off run has reported its misses.
+* The top's clock tree leaves a 1250 um leaf branch without a buffer and
+  22 buffer levels, so its global route reads -3.55 ns setup and -3.14 ns
+  hold. Antenna repair at the top stalled at 67 router violations beside
+  the SRAM column (top run 02).
+* The partition's first detailed route ended clean, but its antenna repair
+  stopped with DPL-0036 inside the spine-edge fence, and the database was
+  lost; the fences are now dropped before routing and the route is running
+  again.
+* The partition's global-route setup slack is -0.340 ns before extraction;
+  the routed and extracted figure decides whether an engineering change is
+  needed.
+* The EM and IR checks at 1.25 times the workload's power are not written,
+  because they read the segment currents of a full sign-off run. The flat
+  timing script (`scripts/flat_timing.tcl`) is written but has neither run
+  nor been seen to fail on a bad input, since it reads both levels'
+  sign-off outputs. No clock-path slew limit is
+  set in the SDCs, so the clock-path slew check has nothing to judge beyond
+  sign-off's own.
+* The hot-spot script puts the peak inside a partition, about 565 um from
+  the keep-out's edge (limit 150 um from the keep-out). The map is nearly
+  flat and the partitions' dense bands lie about 370 um from the spine, so
+  moving the site along the spine does not reach the peak. The partition's
+  floorplan, which puts only the force unit, accumulator and slots at the
+  spine edge, is the next place to look.
+* The memory test has run on RTL only; sign-off's gate-level simulation runs
+  the same bench run on the final netlist once a full run exists.
+* RTL freeze is not declared, because the routed runs that decide the last
+  RTL changes have not finished.
 
 ## Using the repository
 
@@ -84,8 +102,11 @@ targets:
 | Target | Does |
 | --- | --- |
 | `make synth-part place-part views-part` | partition synthesis, placement and timing views |
-| `make synth-top place-top groute-top` | top synthesis, floorplan, grid, placement and global route |
+| `make gds-part` | partition clock tree, routing, fill, GDS and final views |
+| `make synth-top place-top cts-top groute-top gds-top` | top synthesis, floorplan, grid, placement, clock tree, routing and GDS |
 | `make check-floorplan-top hotspot-top` | top floorplan check and hot-spot position |
+| `make signoff` | every level to GDS, `signoff run` at each level, then the project's checks (`make checks`) |
+| `sh tests/check_selftest.sh` | runs each project check on a good and a bad input |
 | `sh tests/unit/dp_run.sh` and the other `tests/unit/*_run.sh` | unit benches |
 | `python3 tests/gen_cases.py` | regenerates the bench's cases from the model |
 
@@ -94,7 +115,8 @@ content of its inputs changes.
 
 Tools that the project needs: `signoff` (the sign-off command, which is the
 only judge of sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys,
-Verilator, SymbiYosys with Z3, Python 3 with NumPy, and the IHP SG13G2 PDK.
+KLayout, Verilator, Icarus Verilog, SymbiYosys with Z3, Python 3 with NumPy,
+and the IHP SG13G2 PDK.
 
 ## Documents
 
