@@ -57,8 +57,9 @@ Open:
 * Detailed routing, antenna repair, fill and GDS at both levels, and the
   full `signoff run` on `signoff/fpe_part.toml` and `signoff/fpe_top.toml`.
   The stages exist (`make gds-part`, `make gds-top`) and `make signoff`
-  chains them, but no run has finished them. No `signoff/pending` list
-  exists yet, because no full sign-off run has reported its misses.
+  chains them, but no run has finished them. `signoff/pending` holds only
+  the hot-spot miss so far, because no full sign-off run has reported its
+  misses.
 * The top's clock tree leaves a 1250 um leaf branch without a buffer and
   22 buffer levels, so its global route reads -3.55 ns setup and -3.14 ns
   hold. Antenna repair at the top stalled at 67 router violations beside
