@@ -139,6 +139,26 @@ safe because they are static while you need them. ``DONE`` rises one
 ``FAIL`` bits. While the test runs, a capture can mix bits of different
 cycles, which only delays a ``FAIL`` bit to a later capture.
 
+Scan chains
+-----------
+
+Every flip-flop outside the TAP is replaced by a scan flip-flop before the
+power grid is built, and the chains are stitched by location after global
+placement. Each partition has two chains on ``clk``. The top has three
+chains on ``clk`` and one on ``axil_clk``, stitched in horizontal bands
+because vertical scan wiring cannot cross the SRAM column or the monitor
+channel. No chain crosses between clocks, so no lockup latch is needed.
+At the top no chain ends on the first stage of a synchronizer, which the
+clock-domain crossing check would reject. The twelve
+``scan_in`` and ``scan_out`` ports carry the eight partition chains and the
+four top chains.
+
+``scripts/scan_shift.py`` traces every chain of a netlist from its
+``scan_in`` to its ``scan_out`` port and shifts random bits through all of
+them in simulation. At the top it first flattens the netlist with the
+partitions' netlists, so that the partition chains are shifted through the
+top's wiring.
+
 Memory test
 -----------
 
