@@ -1,0 +1,127 @@
+# Flat timing over the top and its partitions
+
+# Inputs come from the environment: TOP_OUT and PART_OUT are the sign-off
+# folders of the two levels, MODE and CORNER pick one analysis, REPORT is
+# the file to write. One corner is loaded a session, as in sign-off.
+foreach name {TOP_OUT PART_OUT MODE CORNER REPORT} {
+  if {![info exists ::env($name)]} {
+    puts "flat_timing: FAIL $name is not set"
+    exit 1
+  }
+}
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set skew_limit 0.7
+set insertion_limit 5.1
+
+# Fail on any missing input
+proc need {path} {
+  if {![file exists $path]} {
+    puts "flat_timing: FAIL missing $path"
+    exit 1
+  }
+  return $path
+}
+
+# Find the one file of a corner in a folder
+proc corner_file {folder pattern} {
+  set found [glob -nocomplain -directory $folder $pattern]
+  if {[llength $found] != 1} {
+    puts "flat_timing: FAIL [llength $found] files match $folder/$pattern"
+    exit 1
+  }
+  return [lindex $found 0]
+}
+
+# Read the libraries of the corner
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+read_liberty [need $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib]
+foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist} {
+  read_liberty [need $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_[dict get $sram_corners $corner].lib]
+}
+
+# Link both netlists as one design
+read_verilog [need $::env(PART_OUT)/layout/final.v]
+read_verilog [need $::env(TOP_OUT)/layout/final.v]
+link_design fpe_top
+set partitions [get_cells -filter "ref_name == fpe_part" *]
+if {[llength $partitions] != 4} {
+  puts "flat_timing: FAIL [llength $partitions] partitions linked, expected 4"
+  exit 1
+}
+
+# Read extracted parasitics for every level and copy
+read_spef [corner_file $::env(TOP_OUT)/parasitics "*${corner}*.spef"]
+set part_spef [corner_file $::env(PART_OUT)/parasitics "*${corner}*.spef"]
+foreach partition $partitions {
+  read_spef -path [get_full_name $partition] $part_spef
+}
+
+# Apply the top's constraints as sign-off does
+set ::env(SIGNOFF_MODE) $mode
+read_sdc [need constraints/fpe_top_$mode.sdc]
+set_propagated_clock [all_clocks]
+
+# Collect the figures
+set report [open $::env(REPORT) w]
+puts $report "flat timing, mode $mode, corner $corner"
+set failures {}
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts $report [format "setup WNS %.3f ns, TNS %.3f ns" $setup [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $report [format "hold WNS %.3f ns" $hold]
+if {$corner eq "slow" && $setup < 0} {
+  lappend failures "setup $setup"
+}
+if {$corner eq "fast" && $hold < 0} {
+  lappend failures "hold $hold"
+}
+
+# Measure insertion delay and skew over every register and macro clock pin
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set pins [get_pins -quiet -of_objects [all_registers -clock $name -edge_triggered] -filter "is_clock"]
+  if {![llength $pins]} {
+    continue
+  }
+  set latest -1e9
+  set earliest 1e9
+  foreach pin $pins {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq "" || $late eq "INF"} {
+      continue
+    }
+    set latest [expr {max($latest, $late)}]
+    set earliest [expr {min($earliest, $early)}]
+  }
+  if {$latest < 0} {
+    lappend failures "no arrival read on the $name clock pins"
+    continue
+  }
+  set spread [expr {$latest - $earliest}]
+  puts $report [format "clock %s: %d pins, insertion %.3f to %.3f ns, spread %.3f ns" $name [llength $pins] $earliest $latest $spread]
+  if {$latest > $insertion_limit} {
+    lappend failures "insertion of $name [format %.3f $latest]"
+  }
+  if {$spread > $skew_limit} {
+    lappend failures "skew of $name [format %.3f $spread]"
+  }
+}
+
+# List the worst paths
+report_checks -path_delay max -group_path_count 3 -digits 3 > $::env(REPORT).setup
+report_checks -path_delay min -group_path_count 3 -digits 3 > $::env(REPORT).hold
+report_clock_skew -digits 3 >> $::env(REPORT).setup
+
+if {[llength $failures]} {
+  puts $report "FAIL [join $failures {, }]"
+  puts "flat_timing: FAIL $mode $corner: [join $failures {, }]"
+  close $report
+  exit 1
+}
+puts $report "PASS"
+puts "flat_timing: PASS $mode $corner"
+close $report
+exit 0
