@@ -3,7 +3,10 @@
 .PHONY: ci ci-top ci-bench synth-part floorplan-part pdn-part place-part report-part views-part ci-part check-floorplan-part early-part \
   gds-part signoff signoff-part signoff-top checks check-scan check-xprop check-flat check-power check-tm2 check-selftest
 
-PART = $(MAKE) --no-print-directory -f flow/part/flow.mk
+# The partition's stages run at fixed thread counts, four up to placement
+# and five from the clock tree on, since the placer and the router give
+# another result at another count. The stage stamps include the command.
+PART = $(MAKE) --no-print-directory -f flow/part/flow.mk OPENROAD="openroad -no_init -threads 4 -exit"
 
 synth-part:
 	$(PART) synth

@@ -6,7 +6,7 @@ include flow/part/config.mk
 PART_BUILD ?= build/fpe_part
 export PART_REPORTS = $(PART_BUILD)/reports
 STAGE = flow/common/stage.sh
-ROUTE_OPENROAD = openroad -no_init -threads 8 -exit
+ROUTE_OPENROAD = openroad -no_init -threads 5 -exit
 ROUTE_COMMON = flow/common/kit.mk flow/common/open.tcl flow/part/config.mk flow/common/summary.tcl
 
 $(shell mkdir -p $(PART_BUILD)/logs $(PART_REPORTS))
