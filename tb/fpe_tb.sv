@@ -68,9 +68,21 @@ module fpe_tb;
   logic clk = 1'b0;
   logic axil_clk = 1'b0;
   logic jtag_tck = 1'b0;
-  logic rst_n = 1'b0;
-  logic axil_aresetn = 1'b0;
-  logic jtag_trst_n = 1'b0;
+  // The resets start high and fall at 0.5 ns, ahead of the first clock
+  // edge. The falling edge clears every register with an asynchronous reset
+  // from whatever state it starts in, as the reset pins do at power-up; a
+  // reset held low from time 0 gives the simulator no edge, and registers
+  // started at random stay so until the first clock edge.
+  logic rst_n = 1'b1;
+  logic axil_aresetn = 1'b1;
+  logic jtag_trst_n = 1'b1;
+
+  initial begin
+    #0.5;
+    rst_n = 1'b0;
+    axil_aresetn = 1'b0;
+    jtag_trst_n = 1'b0;
+  end
 
   logic [63:0] s_axis_tdata = '0;
   logic s_axis_tvalid = 1'b0;
@@ -260,6 +272,23 @@ module fpe_tb;
     expect_last = 0;
   endfunction
 
+  // Power-up settling
+  // A simulator clears a register with an asynchronous reset on a falling
+  // edge of its reset net. An internal reset net that starts at its asserted
+  // value gives no edge, and its registers reset at the first clock edge
+  // instead; in hardware the level clears them at once. Outputs are judged
+  // from the second rising edge of their clock on, so that a start from
+  // random register values (as in gate-level simulation) is judged as the
+  // hardware behaves.
+  bit core_settled = 1'b0;
+  bit axil_settled = 1'b0;
+
+  always @(posedge clk)
+    core_settled <= 1'b1;
+
+  always @(posedge axil_clk)
+    axil_settled <= 1'b1;
+
   // core reset release tracking
   int core_since_release = 0;
 
@@ -286,7 +315,7 @@ module fpe_tb;
   bit header_taken = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n && s_axis_tready)
+    if (core_settled && !rst_n && s_axis_tready)
       fail("s_axis_tready high while rst_n is asserted");
     if (rst_n && core_since_release < 3 && s_axis_tready)
       fail($sformatf("s_axis_tready high in cycle %0d after rst_n release", core_since_release + 1));
@@ -337,7 +366,7 @@ module fpe_tb;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (m_axis_tvalid)
+      if (core_settled && m_axis_tvalid)
         fail("m_axis_tvalid high while rst_n is asserted");
       held = 1'b0;
     end else begin
@@ -470,68 +499,70 @@ module fpe_tb;
     automatic bit write_both;
     automatic bit write_taken;
     automatic bit read_taken;
-    since = (rst_n && axil_aresetn) ? axil_since_release + 1 : 0;
-    if (since > 1000000)
-      since = 1000000;
-    axil_since_release <= since;
-    write_both = s_axil_awvalid && s_axil_wvalid;
-    write_taken = write_both && s_axil_awready && s_axil_wready;
-    read_taken = s_axil_arvalid && s_axil_arready;
+    if (axil_settled) begin
+      since = (rst_n && axil_aresetn) ? axil_since_release + 1 : 0;
+      if (since > 1000000)
+        since = 1000000;
+      axil_since_release <= since;
+      write_both = s_axil_awvalid && s_axil_wvalid;
+      write_taken = write_both && s_axil_awready && s_axil_wready;
+      read_taken = s_axil_arvalid && s_axil_arready;
 
-    if (s_axil_awready != s_axil_wready)
-      fail("awready and wready differ");
-    if (s_axil_awvalid != s_axil_wvalid && s_axil_awready)
-      fail("one write channel taken without the other");
-    if (!axil_aresetn && (s_axil_bvalid || s_axil_rvalid))
-      fail("AXI4-Lite response valid while axil_aresetn is asserted");
-    if ((write_taken || read_taken) && since < 3)
-      fail($sformatf("AXI4-Lite address accepted in cycle %0d after the resets (rst_n %b, axil_aresetn %b)", since,
-                     rst_n, axil_aresetn));
+      if (s_axil_awready != s_axil_wready)
+        fail("awready and wready differ");
+      if (s_axil_awvalid != s_axil_wvalid && s_axil_awready)
+        fail("one write channel taken without the other");
+      if (!axil_aresetn && (s_axil_bvalid || s_axil_rvalid))
+        fail("AXI4-Lite response valid while axil_aresetn is asserted");
+      if ((write_taken || read_taken) && since < 3)
+        fail($sformatf("AXI4-Lite address accepted in cycle %0d after the resets (rst_n %b, axil_aresetn %b)", since,
+                       rst_n, axil_aresetn));
 
-    // A write is taken exactly one cycle after both valids are first seen
-    if (write_taken && !write_offered)
-      fail($sformatf("write to %h accepted in the first cycle of awvalid and wvalid", s_axil_awaddr));
-    if (write_both && write_offered && !write_taken && !write_was_outstanding && since >= 3)
-      fail($sformatf("write to %h not accepted one cycle after awvalid and wvalid", s_axil_awaddr));
-    write_offered = write_both && !write_taken;
-    write_was_outstanding = write_outstanding;
-    if (write_taken)
-      write_outstanding = 1'b1;
-    else if (!axil_aresetn || (s_axil_bvalid && s_axil_bready))
-      write_outstanding = 1'b0;
+      // A write is taken exactly one cycle after both valids are first seen
+      if (write_taken && !write_offered)
+        fail($sformatf("write to %h accepted in the first cycle of awvalid and wvalid", s_axil_awaddr));
+      if (write_both && write_offered && !write_taken && !write_was_outstanding && since >= 3)
+        fail($sformatf("write to %h not accepted one cycle after awvalid and wvalid", s_axil_awaddr));
+      write_offered = write_both && !write_taken;
+      write_was_outstanding = write_outstanding;
+      if (write_taken)
+        write_outstanding = 1'b1;
+      else if (!axil_aresetn || (s_axil_bvalid && s_axil_bready))
+        write_outstanding = 1'b0;
 
-    // Follow CTRL.ENABLE from the offer of a CTRL write to its response
-    if (!axil_aresetn) begin
-      ctrl_write_open = 1'b0;
-      enable_known <= -1;
-    end else if (write_both && s_axil_awaddr == REG_CTRL && s_axil_wstrb[0] && !ctrl_write_open) begin
-      ctrl_write_open = 1'b1;
-      enable_written = s_axil_wdata[0];
-      enable_known <= -1;
-    end else if (ctrl_write_open && s_axil_bvalid && s_axil_bready) begin
-      ctrl_write_open = 1'b0;
-      enable_known <= enable_written;
+      // Follow CTRL.ENABLE from the offer of a CTRL write to its response
+      if (!axil_aresetn) begin
+        ctrl_write_open = 1'b0;
+        enable_known <= -1;
+      end else if (write_both && s_axil_awaddr == REG_CTRL && s_axil_wstrb[0] && !ctrl_write_open) begin
+        ctrl_write_open = 1'b1;
+        enable_written = s_axil_wdata[0];
+        enable_known <= -1;
+      end else if (ctrl_write_open && s_axil_bvalid && s_axil_bready) begin
+        ctrl_write_open = 1'b0;
+        enable_known <= enable_written;
+      end
+
+      if (write_taken) begin
+        write_accept_axil = axil_cycle;
+        write_accept_cycle = cycle;
+        write_accept_since = since;
+      end
+      if (read_taken) begin
+        read_accept_axil = axil_cycle;
+        read_accept_since = since;
+      end
+
+      // responses are held until taken
+      if (axil_aresetn && bvalid_waiting && (!s_axil_bvalid || s_axil_bresp != bresp_held))
+        fail("bvalid or bresp changed before bready");
+      if (axil_aresetn && rvalid_waiting && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} != rdata_held))
+        fail("rvalid, rresp or rdata changed before rready");
+      bvalid_waiting = axil_aresetn && s_axil_bvalid && !s_axil_bready;
+      rvalid_waiting = axil_aresetn && s_axil_rvalid && !s_axil_rready;
+      bresp_held = s_axil_bresp;
+      rdata_held = {s_axil_rresp, s_axil_rdata};
     end
-
-    if (write_taken) begin
-      write_accept_axil = axil_cycle;
-      write_accept_cycle = cycle;
-      write_accept_since = since;
-    end
-    if (read_taken) begin
-      read_accept_axil = axil_cycle;
-      read_accept_since = since;
-    end
-
-    // responses are held until taken
-    if (axil_aresetn && bvalid_waiting && (!s_axil_bvalid || s_axil_bresp != bresp_held))
-      fail("bvalid or bresp changed before bready");
-    if (axil_aresetn && rvalid_waiting && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} != rdata_held))
-      fail("rvalid, rresp or rdata changed before rready");
-    bvalid_waiting = axil_aresetn && s_axil_bvalid && !s_axil_bready;
-    rvalid_waiting = axil_aresetn && s_axil_rvalid && !s_axil_rready;
-    bresp_held = s_axil_bresp;
-    rdata_held = {s_axil_rresp, s_axil_rdata};
   end
 
   // AXI4-Lite master
