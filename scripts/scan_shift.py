@@ -88,12 +88,32 @@ def parse_netlist(path, top):
     return ports, instances
 
 
-def trace_chains(ports, instances, scan_in, scan_out):
+def enable_nets(sinks, port):
+    """Nets that carry the scan enable port through buffers, unchanged."""
+    reached = set()
+    frontier = [port]
+    while frontier:
+        net = frontier.pop()
+        if net in reached:
+            continue
+        reached.add(net)
+        for master, name, pin, pins in sinks.get(net, []):
+            if master == "assign" and pin == "A":
+                frontier.append(pins["Y"])
+            elif PASS_CELLS[0][0].match(master) and pin == "A" and pins.get("X"):
+                frontier.append(pins["X"])
+    return reached
+
+
+def trace_chains(ports, instances, scan_in, scan_out, enable="scan_en"):
     """Follow each chain from its input port to an output port."""
     sinks = {}
     for master, name, pins in instances:
         for pin, net in pins.items():
             sinks.setdefault(net, []).append((master, name, pin, pins))
+    # An AND gate whose other input is the scan enable passes the chain in
+    # shift; the flow gates each scan output so.
+    enables = enable_nets(sinks, enable) if enable in ports else set()
 
     outputs = {port for port, direction in ports.items() if direction == "output"}
     chains = []
@@ -125,6 +145,10 @@ def trace_chains(ports, instances, scan_in, scan_out):
                         frontier.append((pins["Y"], parity, latched))
                     elif re.match(r"sg13g2_sdf\w+$", master) and pin == "SCD":
                         steps.append((pins.get("Q"), parity, "flop", latched))
+                    elif re.match(r"sg13g2_and2_\w+$", master) and pin in ("A", "B") and pins.get("X"):
+                        other = pins.get("B" if pin == "A" else "A")
+                        if other in enables:
+                            frontier.append((pins["X"], parity, latched))
                     else:
                         for pattern, input_pin, output_pin, inverting in PASS_CELLS:
                             if pattern.match(master) and pin == input_pin and pins.get(output_pin):

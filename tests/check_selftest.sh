@@ -27,9 +27,9 @@ expect() {
 }
 
 # scan shift
-for case in good broken unclocked; do
+for case in good broken unclocked gated misgated; do
   want=fail
-  [ $case = good ] && want=pass
+  case $case in good|gated) want=pass ;; esac
   expect $want scan_$case python3 scripts/scan_shift.py tests/cases/scan_shift/chain_$case.v chain \
     --liberty $lib --build $out/scan_$case --clock clk --hold rst_n=1
 done

@@ -86,6 +86,31 @@ proc scan_serpentine {flops columns reverse} {
   return $order
 }
 
+# Drive a scan output through an AND gate with scan_en
+# scan_out is 0 in normal operation, as the interface specification states,
+# and the port holds still outside shift. The gate goes beside the port.
+proc scan_gate_output {scan_out data} {
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm scan_en] getNet]
+  if {$enable eq "NULL"} {
+    error "scan: port scan_en has no net"
+  }
+  set name "[string map {[ _ ] {}} [$scan_out getName]]_gate"
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] $name]
+  set box [$scan_out getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $data
+  [$inst findITerm B] connect $enable
+  set net [odb::dbNet_create $block "${name}_x"]
+  [$inst findITerm X] connect $net
+  $scan_out connect $net
+  return $inst
+}
+
 # Stitch each clock domain's scan flops into its chains by location.
 # domains maps a clock net name to the chain numbers it owns; chain k runs
 # from port scan_in[k] to port scan_out[k]. Run after global placement.
@@ -159,7 +184,7 @@ proc scan_stitch {domains {column_width 25.0}} {
           odb::dbNet_destroy $tied
         }
       }
-      $scan_out connect $previous
+      scan_gate_output $scan_out $previous
       puts "scan: chain $chain on $clock has [llength $order] flops in $columns columns"
     }
   }

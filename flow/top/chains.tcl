@@ -97,7 +97,7 @@ proc stitch_domain {clock chains origin {height 25.0}} {
         odb::dbNet_destroy $tied
       }
     }
-    $scan_out connect $previous
+    scan_gate_output $scan_out $previous
     puts "chains: chain $chain on $clock has [llength $members] flops, last [[lindex $members end] getName]"
     incr total [llength $members]
   }
