@@ -17,6 +17,8 @@ proc open_stage {design {corners {slow fast}}} {
     link_design $::env(DESIGN_NAME)
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  source flow/common/via_rc.tcl
+  set_via_resistance
 }
 
 # Write a database and say so.

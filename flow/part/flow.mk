@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 
 $(shell mkdir -p $(PART_BUILD)/logs $(PART_REPORTS))
 
-COMMON = flow/common/kit.mk flow/common/open.tcl flow/part/config.mk flow/part/flow.mk
+COMMON = flow/common/kit.mk flow/common/open.tcl flow/common/via_rc.tcl flow/part/config.mk flow/part/flow.mk
 
 .PHONY: synth floorplan pdn global place report views ci check-floorplan early
 

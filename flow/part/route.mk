@@ -7,7 +7,7 @@ PART_BUILD ?= build/fpe_part
 export PART_REPORTS = $(PART_BUILD)/reports
 STAGE = flow/common/stage.sh
 ROUTE_OPENROAD = openroad -no_init -threads 5 -exit
-ROUTE_COMMON = flow/common/kit.mk flow/common/open.tcl flow/part/config.mk flow/common/summary.tcl
+ROUTE_COMMON = flow/common/kit.mk flow/common/open.tcl flow/common/via_rc.tcl flow/part/config.mk flow/common/summary.tcl
 
 $(shell mkdir -p $(PART_BUILD)/logs $(PART_REPORTS))
 

@@ -32,6 +32,8 @@ proc load_stage {odb} {
   read_db $::top_build/$odb
   read_sdc $::env(TOP_FLOW_SDC)
   source $::platform_dir/setRC.tcl
+  source flow/common/via_rc.tcl
+  set_via_resistance
 }
 
 # Save the stage's database

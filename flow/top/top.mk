@@ -29,7 +29,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/fpe_top/base
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) PART_VIEWS=$(dir $(PART_LIB)) \
   TOP_SDC=$(TOP_SDC) TOP_FLOW_SDC=$(TOP_FLOW_SDC) TOP_THREADS=$(TOP_THREADS)
 TOP_OPENROAD = $(TOP_ENV) openroad -exit -no_splash -threads $(TOP_THREADS)
-TOP_COMMON = flow/top/load.tcl $(TOP_FLOW_SDC) $(TOP_SDC) $(PART_LIBS)
+TOP_COMMON = flow/top/load.tcl flow/common/via_rc.tcl $(TOP_FLOW_SDC) $(TOP_SDC) $(PART_LIBS)
 
 # Run a stage only when the content of its inputs changed
 # $(1) stage name, $(2) input files, $(3) settings text, $(4) output file, $(5) command
