@@ -151,11 +151,15 @@ channel. No chain crosses between clocks, so no lockup latch is needed.
 At the top no chain ends on the first stage of a synchronizer, which the
 clock-domain crossing check would reject. The twelve
 ``scan_in`` and ``scan_out`` ports carry the eight partition chains and the
-four top chains.
+four top chains. Each chain's last flip-flop drives its ``scan_out`` port
+through an AND gate with ``scan_en``, beside the port, so that the port is
+0 in normal operation, as the interface specification states, and holds
+still outside shift.
 
 ``scripts/scan_shift.py`` traces every chain of a netlist from its
 ``scan_in`` to its ``scan_out`` port and shifts random bits through all of
-them in simulation. At the top it first flattens the netlist with the
+them in simulation. It passes a chain through an AND gate only where the
+gate's other input carries ``scan_en``. At the top it first flattens the netlist with the
 partitions' netlists, so that the partition chains are shifted through the
 top's wiring.
 
