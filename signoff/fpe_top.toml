@@ -124,5 +124,5 @@ driver = "sg13g2_buf_2"
 # Supply taps, three a rail on each of the north and south edges, as the
 # power grid script places them
 [power]
-sources.VDD = [["TopMetal2", 1792.34, 2823.43], ["TopMetal2", 2592.34, 2823.43], ["TopMetal2", 3442.34, 2823.43], ["TopMetal2", 1792.34, 3.29], ["TopMetal2", 2592.34, 3.29], ["TopMetal2", 3442.34, 3.29]]
-sources.VSS = [["TopMetal2", 1917.34, 2823.43], ["TopMetal2", 2767.34, 2823.43], ["TopMetal2", 3567.34, 2823.43], ["TopMetal2", 1917.34, 3.29], ["TopMetal2", 2767.34, 3.29], ["TopMetal2", 3567.34, 3.29]]
+sources.VDD = [["TopMetal2", 1763.54, 2789.42], ["TopMetal2", 2563.54, 2789.42], ["TopMetal2", 3363.54, 2789.42], ["TopMetal2", 1763.54, 3.29], ["TopMetal2", 2563.54, 3.29], ["TopMetal2", 3363.54, 3.29]]
+sources.VSS = [["TopMetal2", 1938.54, 2789.42], ["TopMetal2", 2738.54, 2789.42], ["TopMetal2", 3538.54, 2789.42], ["TopMetal2", 1938.54, 3.29], ["TopMetal2", 2738.54, 3.29], ["TopMetal2", 3538.54, 3.29]]

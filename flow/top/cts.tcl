@@ -119,18 +119,30 @@ lassign [repeat_line $split $port_x [expr {$west_x - 20.0}] clk_trunk_repeat_wes
 lappend trunk {*}$made
 
 # Root the register trees
-# Registers east of the keep-out sit on either side of the monitor channel.
-# They get a tree for each side, rooted at the corridor mouths on the
-# trunk's east junction, so that their clock takes the trunk through the
-# corridors, and the rest one tree rooted at the port. The roots are small buffers outside the tree builder's
-# list, which skips a net that one of its own buffers already drives.
+# Each region of top registers gets a tree of its own, so that no tree's
+# box spans a partition. In top run 02 one tree for everything west of the
+# keep-out put its branch points inside the partitions; the builder moved
+# them to the partitions' edges, and branches of up to 1,370 um ran across.
+# The west strip and the SRAM column form the main tree, rooted at the port.
+# The spine between the west partitions and the keep-out, with the channel
+# between the partition pairs, gets a tree rooted at its registers' centre
+# and fed beside the trunk's split. Registers east of the keep-out sit on
+# either side of the monitor channel and get a tree for each side, rooted
+# at the corridor mouths on the trunk's east junction, so that their clock
+# takes the trunk through the corridors. The roots are small buffers outside
+# the tree builder's list, which skips a net that one of its own buffers
+# already drives.
+set partition_west [ord::dbu_to_microns [[[$block findInst u_part0] getBBox] xMin]]
 set main_pins {}
+set spine_pins {}
 set north_pins {}
 set south_pins {}
 foreach iterm $register_pins {
   lassign [location $iterm] x y
-  if {$x < $keepout_x1} {
+  if {$x < $partition_west} {
     lappend main_pins $iterm
+  } elseif {$x < $keepout_x1} {
+    lappend spine_pins $iterm
   } elseif {$y > $spine_y} {
     lappend north_pins $iterm
   } else {
@@ -141,6 +153,13 @@ set registers [buffer_loads $main_pins sg13g2_buf_2 $port_x [expr {$spine_y + 10
 set tree_nets [list [[$registers findITerm X] getNet]]
 set east_net [[$east findITerm X] getNet]
 set east_roots {}
+if {[llength $spine_pins]} {
+  set spine_x [expr {[tcl::mathop::+ {*}[lmap iterm $spine_pins {lindex [location $iterm] 0}]] / [llength $spine_pins]}]
+  set spine_root [buffer_loads $spine_pins sg13g2_buf_2 $spine_x [expr {$spine_y + 10.0}] clk_registers_spine]
+  [$spine_root findITerm A] connect [[$split findITerm A] getNet]
+  lappend tree_nets [[$spine_root findITerm X] getNet]
+  dict set east_roots spine [list $spine_root $spine_pins]
+}
 foreach side {north south} pins [list $north_pins $south_pins] y [list \
     [expr {($keepout_y2 + $spine_top) / 2 + 10.0}] [expr {($spine_bottom + $keepout_y1) / 2 - 10.0}]] {
   if {![llength $pins]} continue
@@ -149,7 +168,7 @@ foreach side {north south} pins [list $north_pins $south_pins] y [list \
   lappend tree_nets [[$side_root findITerm X] getNet]
   dict set east_roots $side [list $side_root $pins]
 }
-puts "cts: [llength $main_pins] registers on the main tree, [llength $north_pins] north and [llength $south_pins] south of the monitor channel"
+puts "cts: [llength $main_pins] registers on the main tree, [llength $spine_pins] in the spine, [llength $north_pins] north and [llength $south_pins] south of the monitor channel"
 
 # Route the trunk at double width and spacing
 # The rule is assigned once the trunk is balanced.
@@ -196,6 +215,12 @@ foreach iterm $sram_pins {
   $iterm connect $best
   puts [format "cts: %s/%s on leaf %s, %.0f um away" [$sram getName] [[$iterm getMTerm] getName] [$best getName] $best_distance]
 }
+
+# Buffer the long clock branches
+# Branches that the builder still leaves longer than 300 um get repeaters,
+# ahead of the balancing below, which measures their delay.
+repair_clock_nets -max_wire_length 300
+detailed_placement
 
 # Mean clock arrival at a group of pins, slow corner
 proc mean_arrival {pins} {
@@ -281,7 +306,7 @@ for {set round 1} {$round <= 4} {incr round} {
   dict for {side entry} $east_roots {
     lassign $entry side_first pins
     set side_latency [mean_arrival [lmap iterm $pins {pin_of $iterm}]]
-    puts [format "cts: round %d, registers %s of the monitor channel %.3f ns" $round $side $side_latency]
+    puts [format "cts: round %d, %s registers %.3f ns" $round $side $side_latency]
     if {$target - $side_latency > 0.04} {
       dict set east_roots $side [list [lindex [delay_side $side_first [expr {max(1, int(($target - $side_latency) / $step))}]] end] $pins]
       set changed 1

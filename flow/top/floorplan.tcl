@@ -17,7 +17,9 @@ set block [ord::get_db_block]
 
 # Derive the outline from the partition size
 # The core is snapped to whole rows, which can take up to one row height
-# off the partition rows, so the height keeps one row in hand.
+# off each end of the core, and the spine sits in the middle of the snapped
+# core, so the height keeps two rows in hand. With one row, a 1202.04 um
+# partition ended 0.69 um above the snapped core.
 set part_master [[ord::get_db] findMaster fpe_part]
 set side [ord::dbu_to_microns [$part_master getWidth]]
 set part_height [ord::dbu_to_microns [$part_master getHeight]]
@@ -29,7 +31,7 @@ set gap 150.0
 set channel 30.0
 set spine 300.0
 set width [expr {2 * $margin + $strip + $column + $gap + $channel + 2 * $side}]
-set height [expr {ceil(max($width / 1.4, 2 * $part_height + $spine + 2 * $margin + $row_height, 2085.0))}]
+set height [expr {ceil(max($width / 1.4, 2 * $part_height + $spine + 2 * $margin + 2 * $row_height, 2085.0))}]
 set width [expr {1.4 * $height}]
 
 # Widen the west strip by the width left over

@@ -102,10 +102,38 @@ foreach {name bottom top} $corridors {
 }
 
 # Report timing with route parasitics
+proc report_groute {label} {
+  puts "groute: $label"
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_groute "before repair"
+
+# Repair slew, capacitance and fanout on the routed wires, then legalize and
+# reroute what moved. Top run 02 reached this stage with placement-time
+# repair only: 2.6 ns of slew at SRAM pins and the BIST data bit's fanout
+# tree at -1.9 ns.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $top_build/5_1_congestion_design.rpt
+
+# Repair setup, then hold, on the routed wires, and reroute what moved
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $top_build/5_1_congestion_timing.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_groute "after repair"
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3
 
 save_stage 5_1_groute.odb

@@ -15,8 +15,13 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 insert_buffer -buffer_cell sg13g2_buf_4 -net scan_mode -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
 # Buffer long nets and fix electrical limits
+# repair_design skips a net under case analysis, which left the buffered
+# scan_mode net with a 4.8 ns slew in top run 02. Its case analysis is lifted
+# for this repair and set again after it.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 
 # Legalize ahead of timing repair
 detailed_placement

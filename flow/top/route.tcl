@@ -19,6 +19,27 @@ detailed_route {*}$route_args
 write_db $top_build/5_2_route_unrepaired.odb
 puts "stage: wrote $top_build/5_2_route_unrepaired.odb, [drt::detailed_route_num_drvs] router violations"
 
+# Keep antenna diodes off the SRAMs' edges
+# In top run 02 diodes that repair put against the SRAM column's pin edges
+# left shorts that eight router passes did not clear. A 6 um placement
+# blockage around each SRAM keeps new diodes out; cells already placed there
+# stay, and the blockages go once the repair is done.
+set block [ord::get_db_block]
+set halos {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set halo [ord::microns_to_dbu 6.0]
+  set x1 [expr {[$box xMin] - $halo}]
+  set y1 [expr {[$box yMin] - $halo}]
+  set x2 [expr {[$box xMax] + $halo}]
+  set y2 [expr {[$box yMax] + $halo}]
+  lappend halos [odb::dbBlockage_create $block $x1 $y1 $x2 [$box yMin]]
+  lappend halos [odb::dbBlockage_create $block $x1 [$box yMax] $x2 $y2]
+  lappend halos [odb::dbBlockage_create $block $x1 $y1 [$box xMin] $y2]
+  lappend halos [odb::dbBlockage_create $block [$box xMax] $y1 $x2 $y2]
+}
+
 # Repair antennas and route again, up to three rounds
 set round 0
 while {[check_antennas] && $round < 3} {
@@ -28,6 +49,9 @@ while {[check_antennas] && $round < 3} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $top_build/5_2_antennas.rpt
+foreach halo $halos {
+  odb::dbBlockage_destroy $halo
+}
 
 # Stop on any unrouted net or router violation
 if {![design_is_routed]} {
