@@ -4,8 +4,8 @@ Runs
 Each row is one run that decided something. Slack is at the slow corner with
 scan flops, 5% OCV and the 210 ps setup uncertainty, and hold at the fast
 corner, with ideal clocks before the clock tree and the built tree after it.
-Cells are logic cells at synthesis (buffers and ties aside). No run has
-finished detailed routing, so no DRC count exists yet.
+Cells are logic cells at synthesis (buffers and ties aside). Where a run
+went through sign-off, its slack is sign-off's, from its own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +98,11 @@ finished detailed routing, so no DRC count exists yet.
      - 0
      - 0 before antenna repair
      - die 3956.4 x 2826 um
+   * - :doc:`part-08-first-route`
+     - GDS, full sign-off run
+     - -0.304 (sign-off); +0.026 (flow's extraction)
+     - -2.05 (sign-off)
+     - +0.084 (sign-off, fast)
+     - 0
+     - 0 router violations; DRC 0 (sign-off, extra rules)
+     - 49,560, core 1187 um square
