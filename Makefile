@@ -1,7 +1,7 @@
 # Lochan-FPE build
 
 .PHONY: ci ci-top ci-bench synth-part floorplan-part pdn-part place-part report-part views-part ci-part check-floorplan-part early-part \
-  gds-part signoff signoff-part signoff-top checks check-scan check-xprop check-flat check-power check-tm2 check-selftest
+  gds-part signoff signoff-part signoff-top checks check-scan check-xprop check-flat check-power check-tm2 check-trunk check-selftest
 
 # The partition's stages run at fixed thread counts, four up to placement
 # and five from the clock tree on, since the placer and the router give
@@ -63,7 +63,7 @@ PART_FINAL = $(SIGNOFF_OUT)/fpe_part/layout/final.v
 TOP_FINAL = $(SIGNOFF_OUT)/fpe_top/layout/final.v
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 
-checks: check-selftest check-scan check-xprop check-flat check-power check-tm2 check-floorplan-part check-floorplan-top hotspot-top
+checks: check-selftest check-scan check-xprop check-flat check-power check-tm2 check-trunk check-floorplan-part check-floorplan-top hotspot-top
 
 check-selftest:
 	sh tests/check_selftest.sh
@@ -102,6 +102,14 @@ check-flat:
 
 check-tm2:
 	openroad -python -no_splash scripts/check_tm2_spacing.py build/fpe_top/6_final.odb
+
+# The trunk of the routed top against sign-off's slow-corner parasitics
+check-trunk:
+	TRUNK_ODB=$(SIGNOFF_OUT)/fpe_top/layout/final.odb \
+	TRUNK_SPEF=$(SIGNOFF_OUT)/fpe_top/parasitics/slow_1p08V_125C.spef \
+	TRUNK_LIBS="$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAMS),$(SRAM_LIB)/lib/$(sram)_slow_1p08V_125C.lib) build/fpe_part/views/fpe_part_slow.lib" \
+	TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	openroad -no_splash -exit scripts/check_trunk.tcl
 
 check-power:
 	python3 scripts/check_power.py $(SIGNOFF_OUT)/fpe_part $(SIGNOFF_OUT)/fpe_top

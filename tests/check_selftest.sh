@@ -37,6 +37,18 @@ done
 expect pass scan_hierarchy python3 scripts/scan_shift.py tests/cases/scan_shift/top_good.v top \
   --block tests/cases/scan_shift/chain_good.v --liberty $lib --build $out/scan_hierarchy --clock clk --hold rst_n=1
 
+# clock trunk: width and current density
+for case in good:trunk narrow:trunk good:heavy; do
+  def=${case%%:*}
+  spef=${case##*:}
+  want=fail
+  [ $case = good:trunk ] && want=pass
+  expect $want trunk_${def}_$spef env TRUNK_ODB=tests/cases/trunk/$def.def TRUNK_SPEF=tests/cases/trunk/$spef.spef \
+    TRUNK_LIBS=$lib TECH_LEF=$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+    CELL_LEF=$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef MIN_NETS=1 \
+    openroad -no_splash -exit scripts/check_trunk.tcl
+done
+
 # four-state reset
 for case in good unreset; do
   want=fail
