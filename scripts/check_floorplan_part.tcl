@@ -111,7 +111,30 @@ foreach inst [$block getInsts] {
 }
 check {![llength $plain]} "no flop or latch left outside scan[expr {[llength $plain] ? ", but [lrange $plain 0 4]" : ""}]"
 
-# Follow a net, through buffers, to the scan inputs and scan outputs it feeds.
+# Whether a net carries scan_en, straight or through buffers
+proc carries_enable {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Follow a net, through buffers and the scan_en gates at the scan outputs,
+# to the scan inputs and scan outputs it feeds.
 proc scan_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -126,6 +149,12 @@ proc scan_loads {net} {
     } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
       set output [[$inst getFirstOutput] getNet]
       if {$output ne "NULL"} {
+        lappend found {*}[scan_loads $output]
+      }
+    } elseif {[regexp {^sg13g2_and2_} $master] && $pin in {A B}} {
+      set other [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL" && [carries_enable $other]} {
         lappend found {*}[scan_loads $output]
       }
     }

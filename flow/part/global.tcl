@@ -18,4 +18,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 }
 scan_stitch [list clk $chains]
 
+# tie the scan output gates to the supplies
+global_connect
+
 save_stage $::env(PART_OUT)
