@@ -4,6 +4,12 @@ set corners {slow fast}
 source flow/top/load.tcl
 load_stage 4_cts.odb
 set block [ord::get_db_block]
+
+# Reread the constraints on the built tree, so that port budgets count from
+# the registers' mean clock arrival. Without this the ports counted from 0,
+# and global route read -3.7 ns of false hold at the stream inputs.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # Guard the partition edges against antenna breaks
