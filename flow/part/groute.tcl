@@ -28,12 +28,12 @@ join_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(PART_REPORTS)/5_1_congestion_design.rpt
 
-# repair setup, strip the buffer chains and repair those paths again
+# Repair setup, then hold. The buffer chains that setup repair strings are
+# left in place here: stripping them crashed the router (signal 11 in
+# GlobalRouter::removeNet through remove_buffers) once the route's
+# parasitics included sign-off's via resistance; placement strips them.
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
-if {[remove_buffer_chains]} {
-  repair_timing -setup -skip_last_gasp -sequence unbuffer,sizeup,swap,clone,split
-}
 repair_timing -hold -hold_margin 0.05
 
 # legalize and reroute what moved
