@@ -119,7 +119,7 @@ gds-top: final-top
 	  { tail -20 $(TOP_BUILD)/6_gds.log; rm -f $(TOP_BUILD)/6_final.gds; exit 1; }; \
 	  if [ ! -f "$(PART_GDS)" ]; then \
 	    echo "fpe_part is empty: $(PART_GDS) does not exist" > $(TOP_BUILD)/6_final.gds.incomplete; \
-	    echo "gds: INCOMPLETE, the partition's GDS $(PART_GDS) does not exist"; exit 1; fi)
+	    echo "gds: INCOMPLETE because $(PART_GDS) does not exist"; exit 1; fi)
 
 # Checks and pictures of the placed top
 PART_PLACED ?= build/fpe_part/3_place.odb
