@@ -99,6 +99,9 @@ final-top: route-top
 # written there. Without the partition's GDS the stream is written with an
 # empty fpe_part cell and marked incomplete, and the target fails.
 PART_GDS ?= build/fpe_part/6_final.gds
+# The SRAM LEFs also describe the bit-cell kit's edge and corner cells, which
+# the SRAM GDS does not hold and the design does not place.
+SRAM_KIT_CELLS = RM_IHPSG13_1P_BITKIT_.*
 SRAM_GDS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/,RM_IHPSG13_1P_256x64_c2_bm_bist.gds RM_IHPSG13_1P_256x48_c2_bm_bist.gds)
 TOP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_LEFS = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -111,7 +114,7 @@ gds-top: final-top
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/sg13g2.lyt \
 	    --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD) \
 	    --map-files $(TOP_PLATFORM)/sg13g2.map && \
-	  GDS_ALLOW_EMPTY=$(if $(wildcard $(PART_GDS)),,fpe_part) klayout -zz -rd design_name=fpe_top \
+	  GDS_ALLOW_EMPTY='$(SRAM_KIT_CELLS)$(if $(wildcard $(PART_GDS)),,|fpe_part)' klayout -zz -rd design_name=fpe_top \
 	    -rd in_def=$(TOP_BUILD)/6_final.def -rd seal_file= -rd layer_map= \
 	    -rd in_files="$(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_GDS) $(wildcard $(PART_GDS))" \
 	    -rd out_file=$(TOP_BUILD)/6_final.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt \
