@@ -112,7 +112,7 @@ check-trunk:
 	openroad -no_splash -exit scripts/check_trunk.tcl
 
 check-power:
-	python3 scripts/check_power.py $(SIGNOFF_OUT)/fpe_part $(SIGNOFF_OUT)/fpe_top
+	openroad -python -no_splash scripts/check_power.py $(SIGNOFF_OUT)/fpe_part $(SIGNOFF_OUT)/fpe_top
 
 # checks on every landing
 # The groups run side by side. CI places the partition only to global

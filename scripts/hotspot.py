@@ -7,13 +7,50 @@ import numpy
 import odb
 
 # Power estimate
-# No workload power exists yet, so each instance gets a share of its level's
-# estimated power in proportion to its cell area, with a register counted at
-# twice its area for its clock load. The split follows the plan's estimate of
-# about 400 mW, nearly all of it in the partitions.
+# With sign-off's power runs given (power/instances.tsv of the top's run and
+# of the partition's run), each instance takes its own workload power, and a
+# partition's instances are copied into each of the four partitions. Without
+# them each instance gets a share of its level's estimated power in
+# proportion to its cell area, with a register counted at twice its area for
+# its clock load, split as the plan's estimate of about 400 mW, nearly all of
+# it in the partitions.
 PARTITION_MW = 85.0
 TOP_LOGIC_MW = 40.0
 SRAM_MW = 20.0 / 12
+UNMATCHED_LIMIT = 0.02
+
+
+def read_power(path):
+    """Instance name to total watts, from a sign-off power/instances.tsv."""
+    power = {}
+    with open(path) as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        if "instance" not in header or "total_w" not in header:
+            print(f"hotspot: FAIL, {path} has no instance and total_w columns: {header}")
+            sys.stdout.flush()
+            os._exit(1)
+        name_at, total_at = header.index("instance"), header.index("total_w")
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            power[fields[name_at]] = float(fields[total_at])
+    if not power:
+        print(f"hotspot: FAIL, {path} lists no instance")
+        sys.stdout.flush()
+        os._exit(1)
+    return power
+
+
+def lookup(power, inst, label):
+    """An instance's workload power in mW, counting the misses."""
+    name = inst.getName()
+    for key in (name, name.replace("/", "."), name.replace("\\", "")):
+        if key in power:
+            return power[key] * 1e3
+    lookup.misses[label] = lookup.misses.get(label, 0) + 1
+    return 0.0
+
+
+lookup.misses = {}
 
 BIN_UM = 10.0
 SIGMA_UM = 500.0
@@ -68,32 +105,45 @@ def gaussian(grid):
 
 
 def main():
-    if len(sys.argv) < 2:
-        print("usage: openroad -python scripts/hotspot.py TOP.odb [PARTITION.odb]")
+    args = [arg for arg in sys.argv[1:] if not arg.startswith("--")]
+    options = dict(arg[2:].split("=", 1) for arg in sys.argv[1:] if arg.startswith("--") and "=" in arg)
+    if not args or set(options) - {"top-power", "part-power"} or (len(options) == 1):
+        print("usage: openroad -python scripts/hotspot.py TOP.odb [PARTITION.odb] [--top-power=TSV --part-power=TSV]")
         return 2
-    top, dbu = load(sys.argv[1])
-    partition_path = sys.argv[2] if len(sys.argv) > 2 else None
+    top_power = read_power(options["top-power"]) if options else None
+    part_power = read_power(options["part-power"]) if options else None
+    if part_power is not None and len(args) < 2:
+        print("hotspot: FAIL, partition power needs the partition's database")
+        return 1
+    top, dbu = load(args[0])
+    partition_path = args[1] if len(args) > 1 else None
     die = top.getDieArea()
     shape = (int(numpy.ceil(die.xMax() / dbu / BIN_UM)), int(numpy.ceil(die.yMax() / dbu / BIN_UM)))
     grid = numpy.zeros(shape)
-    print(f"hotspot: {sys.argv[1]}, die {die.xMax() / dbu:.1f} x {die.yMax() / dbu:.1f} um, {BIN_UM:.0f} um bins")
+    print(f"hotspot: {args[0]}, die {die.xMax() / dbu:.1f} x {die.yMax() / dbu:.1f} um, {BIN_UM:.0f} um bins")
 
     # Top logic and SRAMs
     logic = list(cells(top))
     total = sum(weight(inst) for inst in logic)
+    logic_mw = 0.0
     for inst in logic:
         box = inst.getBBox()
-        spread(grid, box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu,
-               TOP_LOGIC_MW * weight(inst) / total)
-    print(f"hotspot: {len(logic)} top cells share {TOP_LOGIC_MW:.0f} mW")
+        share = lookup(top_power, inst, "top") if top_power else TOP_LOGIC_MW * weight(inst) / total
+        logic_mw += share
+        spread(grid, box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu, share)
+    print(f"hotspot: {len(logic)} top cells give {logic_mw:.1f} mW ({'workload' if top_power else 'area estimate'})")
     partitions = []
+    sram_mw = 0.0
     for inst in top.getInsts():
         name = inst.getMaster().getName()
         box = inst.getBBox()
         if name.startswith("RM_IHPSG13"):
-            spread(grid, box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu, SRAM_MW)
+            share = lookup(top_power, inst, "SRAM") if top_power else SRAM_MW
+            sram_mw += share
+            spread(grid, box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu, share)
         elif name == "fpe_part":
             partitions.append(inst)
+    print(f"hotspot: SRAMs give {sram_mw:.1f} mW")
 
     # Partitions, from their own placement where it exists
     inner = None
@@ -101,9 +151,15 @@ def main():
         part_block, part_dbu = load(partition_path)
         part_die = part_block.getDieArea()
         part_size = (part_die.xMax() / part_dbu, part_die.yMax() / part_dbu)
-        inner = [(inst.getBBox(), weight(inst)) for inst in cells(part_block)]
+        if part_power:
+            inner = [(inst.getBBox(), lookup(part_power, inst, "partition")) for inst in cells(part_block)]
+            part_mw = sum(share for _, share in inner)
+            print(f"hotspot: {len(inner)} partition cells from {partition_path} give {part_mw:.1f} mW each (workload)")
+        else:
+            inner = [(inst.getBBox(), weight(inst)) for inst in cells(part_block)]
+            part_mw = PARTITION_MW
+            print(f"hotspot: {len(inner)} partition cells from {partition_path} ({part_size[0]:.0f} um) share {PARTITION_MW:.0f} mW each")
         inner_total = sum(share for _, share in inner)
-        print(f"hotspot: {len(inner)} partition cells from {partition_path} ({part_size[0]:.0f} um) share {PARTITION_MW:.0f} mW each")
     else:
         print(f"hotspot: no partition placement given, {PARTITION_MW:.0f} mW spread evenly over each partition")
     for inst in partitions:
@@ -124,7 +180,16 @@ def main():
             cy2 = (cell.yMax() - part_die.yMin()) / part_dbu * scale_y
             if mirrored:
                 cy1, cy2 = (y1 - y0) - cy2, (y1 - y0) - cy1
-            spread(grid, x0 + cx1, y0 + cy1, x0 + cx2, y0 + cy2, PARTITION_MW * share / inner_total)
+            spread(grid, x0 + cx1, y0 + cy1, x0 + cx2, y0 + cy2, part_mw * share / inner_total)
+
+    # Fail when the power files name too few of the placed instances
+    for label, counted in (("top", len(logic)), ("partition", len(inner) if inner else 0)):
+        misses = lookup.misses.get(label, 0)
+        if counted and misses:
+            print(f"hotspot: {misses} of {counted} {label} cells have no workload power")
+            if misses > UNMATCHED_LIMIT * counted:
+                print(f"hotspot: FAIL, over {100 * UNMATCHED_LIMIT:.0f}% of the {label} cells are missing from the power file")
+                return 1
 
     # Find the keep-out from its TopMetal2 obstruction
     keepout = None

@@ -49,6 +49,22 @@ for case in good:trunk narrow:trunk good:heavy; do
     openroad -no_splash -exit scripts/check_trunk.tcl
 done
 
+# supply EM and IR: a grid database from the case's DEF, with currents in
+# and over the limit
+for case in good hot; do
+  folder=$out/power_$case
+  mkdir -p $folder/layout $folder/ir
+  cp tests/cases/power/VDD.voltage.csv tests/cases/power/VSS.voltage.csv $folder/ir/
+  cp tests/cases/power/$case.VDD.current.csv $folder/ir/VDD.current.csv
+  cp tests/cases/power/$case.VSS.current.csv $folder/ir/VSS.current.csv
+  printf 'read_lef %s\nread_def %s\nwrite_db %s\n' "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef" \
+    tests/cases/power/grid.def $folder/layout/final.odb > $folder/make_db.tcl
+  openroad -no_splash -exit $folder/make_db.tcl > $folder/make_db.log 2>&1
+  want=fail
+  [ $case = good ] && want=pass
+  expect $want power_$case openroad -python -no_splash scripts/check_power.py $folder $folder
+done
+
 # four-state reset
 for case in good unreset; do
   want=fail
