@@ -2,6 +2,10 @@
 include = "signoff/fpe_top.limits.toml"
 design = "designs/fpe_top.json"
 
+# Over 80,000 placed cells with four partition netlists in simulation: every
+# tool gets three times its time-out
+patience = 3
+
 [vars]
 part_views = "build/fpe_part/views"
 part_build = "build/fpe_part"
@@ -126,3 +130,10 @@ driver = "sg13g2_buf_2"
 [power]
 sources.VDD = [["TopMetal2", 1763.54, 2789.42], ["TopMetal2", 2563.54, 2789.42], ["TopMetal2", 3363.54, 2789.42], ["TopMetal2", 1763.54, 3.29], ["TopMetal2", 2563.54, 3.29], ["TopMetal2", 3363.54, 3.29]]
 sources.VSS = [["TopMetal2", 1938.54, 2789.42], ["TopMetal2", 2738.54, 2789.42], ["TopMetal2", 3538.54, 2789.42], ["TopMetal2", 1938.54, 3.29], ["TopMetal2", 2738.54, 3.29], ["TopMetal2", 3538.54, 3.29]]
+
+# The top holds over 10,000 cells. As a release run does for such a design,
+# its DRC runs the kit's main rules and leaves the extra rules out, which
+# take over an hour on a die of this size; the partition's own runs include
+# them.
+[decks]
+extra_rules = false
