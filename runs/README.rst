@@ -6,6 +6,9 @@ scan flops, 5% OCV and the 210 ps setup uncertainty, and hold at the fast
 corner, with ideal clocks before the clock tree and the built tree after it.
 Cells are logic cells at synthesis (buffers and ties aside). Where a run
 went through sign-off, its slack is sign-off's, from its own extraction.
+``signoff.csv`` is written by ``signoff run --record`` and holds the main
+figures of the last recorded run of each level, which sign-off's record
+check compares with later runs.
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +106,14 @@ went through sign-off, its slack is sign-off's, from its own extraction.
      - -0.304 (sign-off); +0.026 (flow's extraction)
      - -2.05 (sign-off)
      - +0.084 (sign-off, fast)
+     - 0
+     - 0 router violations; DRC 0 (sign-off, extra rules)
+     - 49,560, core 1187 um square
+   * - :doc:`part-09-gated-scan-via-rc`
+     - GDS, full sign-off run
+     - -0.286 (sign-off); -0.044 (flow's extraction)
+     - -2.37 (sign-off)
+     - +0.074 (sign-off, fast)
      - 0
      - 0 router violations; DRC 0 (sign-off, extra rules)
      - 49,560, core 1187 um square

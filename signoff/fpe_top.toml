@@ -40,6 +40,36 @@ lef = "$part_views/fpe_part.lef"
 gds = "$part_build/6_final.gds"
 lib = { slow = "$part_views/fpe_part_slow.lib", typical = "$part_views/fpe_part_typ.lib", fast = "$part_views/fpe_part_fast.lib" }
 
+# The register block answers OKAY (00) or SLVERR (10) and never EXOKAY or
+# DECERR, so bit 0 of both response codes is always 0
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY or SLVERR only, both with bit 0 at 0"
+
+# Clock-domain crossings, as the test and control chapter lists them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.active", "u_mbist.done", "u_mbist.fail", "u_tap.mbist_run"]
+reason = "the memory test's run request crosses from tck to clk, and its status bits from clk to tck, each through a two-flop fpe_sync; the status bits are static while read"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_resets.u_core.u_release.capture_q", "u_resets.u_core.u_release.q", "u_resets.u_cross_axil.u_release.capture_q", "u_resets.u_cross_axil.u_release.q", "u_resets.u_cross_clk.u_release.capture_q", "u_resets.u_cross_clk.u_release.q"]
+reason = "rst_n asserts at once and releases through fpe_resets' two-flop release chains, one for clk and the combined ones for both domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_aresetn"]
+to = ["u_resets.u_axil.u_release.capture_q", "u_resets.u_axil.u_release.q", "u_resets.u_cross_axil.u_release.capture_q", "u_resets.u_cross_axil.u_release.q", "u_resets.u_cross_clk.u_release.capture_q", "u_resets.u_cross_clk.u_release.q"]
+reason = "axil_aresetn asserts at once and releases through fpe_resets' two-flop release chains"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "IEEE 1149.1 TRST resets the TAP's registers directly. TMS is high while TRST is released, so the state machine stays in Test-Logic-Reset whatever edge of TCK the release meets, and no other TAP register changes there"
+
 # Port budgets that the specification leaves to the project
 # Scan chain ends take the stream budgets outside shift mode, and the tester
 # gets 20 ns each way in shift, as on JTAG. Functional ports keep their
