@@ -94,11 +94,13 @@ check-xprop:
 	  --hold scan_en=0 --hold scan_mode=0 \
 	  --control '*ready' --control '*valid' --control m_axis_tlast --control jtag_tdo --cycles 60
 
+# every mode and corner runs, and the target fails if any of them failed
 check-flat:
-	for mode in func shift bist; do for corner in slow fast; do \
+	status=0; for mode in func shift bist; do for corner in slow fast; do \
 	  mkdir -p build/checks/flat && \
 	  TOP_OUT=$(SIGNOFF_OUT)/fpe_top PART_OUT=$(SIGNOFF_OUT)/fpe_part MODE=$$mode CORNER=$$corner \
-	  REPORT=build/checks/flat/$$mode-$$corner.rpt sta -no_splash -exit scripts/flat_timing.tcl || exit 1; done; done
+	  REPORT=build/checks/flat/$$mode-$$corner.rpt sta -no_splash -exit scripts/flat_timing.tcl || status=1; done; done; \
+	exit $$status
 
 check-tm2:
 	openroad -python -no_splash scripts/check_tm2_spacing.py build/fpe_top/6_final.odb

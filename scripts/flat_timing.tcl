@@ -58,8 +58,10 @@ foreach partition $partitions {
   read_spef -path [get_full_name $partition] $part_spef
 }
 
-# Apply the top's constraints as sign-off does
+# Apply the top's constraints as sign-off does, on the built tree, so that
+# port budgets count from the registers' mean clock arrival
 set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
 read_sdc [need constraints/fpe_top_$mode.sdc]
 set_propagated_clock [all_clocks]
 
@@ -81,20 +83,27 @@ if {$corner eq "fast" && $hold < 0} {
 # Measure insertion delay and skew over every register and macro clock pin
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set pins [get_pins -quiet -of_objects [all_registers -clock $name -edge_triggered] -filter "is_clock"]
+  # Registers on the falling edge count from the falling edge of the clock
+  set waveform [get_property $clock waveform]
+  set fall_edge [lindex $waveform 1]
+  set rise_pins [get_pins -quiet -of_objects [all_registers -rise_clock $name -edge_triggered] -filter "is_clock"]
+  set fall_pins [get_pins -quiet -of_objects [all_registers -fall_clock $name -edge_triggered] -filter "is_clock"]
+  set pins [concat $rise_pins $fall_pins]
   if {![llength $pins]} {
     continue
   }
   set latest -1e9
   set earliest 1e9
-  foreach pin $pins {
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    if {$late eq "" || $early eq "" || $late eq "INF"} {
-      continue
+  foreach edge {rise fall} edge_pins [list $rise_pins $fall_pins] offset [list 0.0 $fall_edge] {
+    foreach pin $edge_pins {
+      set late [get_property $pin arrival_max_$edge]
+      set early [get_property $pin arrival_min_$edge]
+      if {$late eq "" || $early eq "" || $late eq "INF"} {
+        continue
+      }
+      set latest [expr {max($latest, $late - $offset)}]
+      set earliest [expr {min($earliest, $early - $offset)}]
     }
-    set latest [expr {max($latest, $late)}]
-    set earliest [expr {min($earliest, $early)}]
   }
   if {$latest < 0} {
     lappend failures "no arrival read on the $name clock pins"

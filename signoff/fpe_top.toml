@@ -47,6 +47,13 @@ what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "AXI4-Lite responses are OKAY or SLVERR only, both with bit 0 at 0"
 
+# Scan goes in after synthesis at this level too
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the top's four chains after global placement; the partitions' chains reach scan_out[11:4] through their own ports"
+
 # Clock-domain crossings, as the test and control chapter lists them
 [[crossing]]
 scheme = "synchroniser"
