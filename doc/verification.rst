@@ -326,6 +326,61 @@ check ``MBIST_STATUS`` after ``rst_n`` has aborted a test with ``RUN`` still
 interface chapter now settles. The stall run accepts either value of
 ``STATUS`` bits [15:8] while a list waits for a bank, as the chapter allows.
 
+Project checks on the layouts
+-----------------------------
+
+Each check reads the sign-off outputs of a full run (``make checks``) and
+is held to a good and a bad input in ``tests/check_selftest.sh``, in CI,
+except where the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Holds
+     - Last result
+   * - ``scripts/scan_shift.py``
+     - Every chain traces from its ``scan_in`` to its ``scan_out`` through
+       buffers, inverters, lockup latches and the ``scan_en`` gate at the
+       port, and shifts random bits in simulation; the top is flattened
+       with its partitions.
+     - see the README's table
+   * - ``scripts/xprop_sim.py``
+     - No control output is unknown after reset in a four-state Icarus
+       simulation with the kit's cell models.
+     - see the README's table
+   * - ``scripts/check_trunk.tcl``
+     - Every clock trunk segment at least twice its layer's width, tapers
+       at pins aside; average current C*V*f times 1.25 within 60% of the
+       LEF DC limit on every wire and via.
+     - top run 03: PASS, 4,814 um, 5.3% of the limit
+   * - ``scripts/check_power.py``
+     - Each level's supply segments and vias at 1.25 times the workload's
+       current within 60% of the LEF DC limit, and the two levels' worst
+       drops, added, times 1.25, within 2% of the supply.
+     - top run 03 with partition run 09: PASS, 50.3% worst (a Metal1 rail),
+       1.94% (VDD) and 1.99% (VSS)
+   * - ``scripts/check_tm2_spacing.py``
+     - TopMetal2 lines over 5 um wide that run side by side for over 50 um
+       keep 5 um apart.
+     - top run 03: PASS, 146 wide shapes
+   * - ``scripts/flat_timing.tcl``
+     - Both levels' final netlists and extracted parasitics linked as one
+       design, every mode at the slow and fast corners: setup at slow and
+       hold at fast not negative, insertion at most 5.1 ns and spread at
+       most 0.7 ns on every clock. Its only bad inputs so far are missing
+       files; no self-test case of a whole design exists.
+     - see the README's table
+   * - ``scripts/hotspot.py``
+     - The smoothed power peak lies within 150 um of the keep-out's centre,
+       each cell at its workload power from both levels' sign-off runs.
+       No self-test case.
+     - FAIL, 644 um
+   * - Clock-path slew
+     - Not built: the constraints set no clock-path slew limit, so there is
+       nothing beyond sign-off's own clock slew check to judge.
+     -
+
 Layout checks still to build
 ----------------------------
 

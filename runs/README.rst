@@ -117,3 +117,11 @@ check compares with later runs.
      - 0
      - 0 router violations; DRC 0 (sign-off, extra rules)
      - 49,560, core 1187 um square
+   * - :doc:`top-03-routed-gds`
+     - GDS, full sign-off run
+     - -1.862 (sign-off); -1.19 (flow's extraction)
+     - -21.97 (sign-off)
+     - -0.191 (sign-off, fast)
+     - 0
+     - 0 router violations; DRC 0 (sign-off, main rules)
+     - 18,287 at synthesis; die 3908.8 x 2792 um

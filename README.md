@@ -10,84 +10,105 @@ SRAM banks and broadcasts each entry to four identical force partitions of
 a cycle. AXI4-Lite registers, a JTAG TAP and a March C- memory test complete
 the block.
 
-The block is not signed off. The partition has reached global route with
-its first clock tree, and the top has its first clock tree on a partition
-view with a built tree; neither level has a finished detailed route, a GDS
-or a full sign-off run yet (see the table and what is open).
+The block is not signed off. Both levels are routed to GDS and have been
+through a full `signoff run`; the misses of those runs stand in
+`signoff/pending` and are listed below.
 
-![Partition after clock tree and global route](runs/part-07-clock-tree-global-route.png)
+![Partition run 09, routed](runs/part-09-gated-scan-via-rc.png)
+
+## RTL freeze
+
+The RTL is frozen at commit `15a97db` (the partition RTL of `7bd448f` and
+the top RTL of `15a97db`); no file under `rtl/` or `designs/` has changed
+since. Later RTL changes need a reason from a report, a review or a failing
+test. The misses below already give three such reasons (the BIST compare
+path, the east drain path and the `rtl` check's register pairing).
+
+Frozen outlines, from the sign-off runs named in the table:
+
+| Level | Die (um) | Core (um) | Utilization that gives it |
+| --- | --- | --- | --- |
+| Partition | 1202.40 x 1202.04 | 1187.04 x 1186.92 | 57% at floorplan (`CORE_UTILIZATION`), 65.3% placed with the scan, clock and repair cells |
+| Top | 3908.80 x 2792.00 | 3828.48 x 2710.26 | derived from the partition side, the SRAM column, the spine and the 1.4:1 aspect; 70.9% of the core with the macros, placed (sign-off) |
 
 ## Targets and results
 
-Figures come from the RTL of commit `c1ec8cf` (the partition RTL of
-`7bd448f` and the top RTL of `15a97db`, which later commits leave
-unchanged). Runs are recorded in [runs/](runs/README.rst).
+Figures come from partition run 09 (flow of commit `0527919`, signed off
+at that commit) and top run 03 (signed off at commit `70be897`; no file
+that the partition's run reads changed between the two commits). Runs are
+recorded in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| Sustained throughput | at least 3800 terms per 1000 cycles | 3878 | `signoff run signoff/fpe_top.toml --only bench`, workload run, `SLOTS = 2` |
-| Latency from buffer read to first accumulator | at most 24 cycles | 24 | RTL count, doc/plan.rst |
-| Testbench on RTL | every run passes | 12 of 12 | same run |
-| Coverage | 90% of lines and branches | 99.77% and 99.05% | `--only coverage`, in CI |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (2 more equivalent), 17 of 20 | `--only mutants`, in CI |
-| Slot distance at the accumulator | at least 2 cycles | proved at 2, 4 and 8 slots | `sby` in formal/ |
-| Partition logic cells at synthesis | 36,000 planned, 54,000 at most | 49,561 | partition run 06 |
-| Partition placed setup slack, slow corner | at least -0.36 ns | -0.300 ns (TNS -2.63 ns) | partition run 06 |
-| Partition after clock tree / global route | 0 ns after routing | -0.024 ns / -0.340 ns, hold +0.073 / +0.069 ns | partition run 07 |
-| Partition clock insertion and spread, slow | 5.1 ns and 0.7 ns flat over both levels | 1.37 to 1.55 ns, 0.18 ns (partition alone) | partition run 07 |
-| Top placed setup slack, slow corner | at least -0.36 ns | -0.19 ns (TNS -0.39 ns) | top run 02, on the clocked partition view |
-| Top global route after the clock tree | no overflow | 0, but setup -3.55 ns and hold -3.14 ns | top run 02 |
-| Scan chains | every chain shifts | partition: 2 chains of 2,674 flops shift clean | `scripts/scan_shift.py` on the placed partition of run 05's RTL |
-| Control outputs after reset, four-state | none unknown | none unknown at either level | `scripts/xprop_sim.py` on the clock-tree netlists |
-| Clock 140 MHz routed, IR 2%, EM 60%, flat skew and insertion | | not run yet | no finished detailed route |
-| Memory test on the final netlist | passes | RTL only | bench run `bist` |
+| Sustained throughput | at least 3800 terms per 1000 cycles | 3878 | sign-off bench, workload run, `SLOTS = 2` |
+| Testbench on RTL and on both final netlists | every run passes | 15 of 15 RTL runs; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test among them | partition run 09, top run 03 |
+| Coverage | 90% of lines and branches | 99.76% and 97.92% (partition run); top 99.77% and 99.05% | sign-off coverage, in CI |
+| Mutants | 85%, and 70% in control | 93.3% and 95% (partition run) | sign-off mutants, in CI |
+| Partition setup, slow corner, sign-off | 0 ns | -0.286 ns, 28 endpoints (flow's own extraction: -0.044 ns) | partition run 09 |
+| Partition hold, fast corner | 0 ns | +0.074 ns | partition run 09 |
+| Partition DRC (with the extra rules), LVS, antenna, routing | clean | clean | partition run 09 |
+| Partition power and IR at the workload | IR 0.6% | 96.2 mW, 1.02 mV (0.085%) | partition run 09 |
+| Top setup, slow corner, sign-off | 0 ns | -1.862 ns, 115 endpoints (BIST compare path) | top run 03 |
+| Top hold | 0 ns | -0.191 ns, 12 endpoints at SRAM data inputs | top run 03 |
+| Top DRC, LVS | clean | clean, main rules (the extra rules are left out above 10,000 cells, as at a release; partitions and SRAMs as black boxes that passed their own decks) | top run 03 |
+| Top power and IR at the workload | IR 1.0% | 474.1 mW (each partition 96.2 mW); 1.471% on VDD and 1.514% on VSS, over the top's 1.0% share | top run 03 |
+| IR at 1.25 times the workload, both levels added | 2% per rail | 1.94% (VDD) and 1.99% (VSS) | `make check-power` |
+| Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 50.3% worst at the top (a Metal1 rail), 19.0% in the partition | `make check-power` |
+| Clock trunk width and current density | double width, 60% of the DC limit | 4,814 um, 68.9 um of pin tapers, 5.3% | `make check-trunk` |
+| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | insertion 2.895 to 4.734 ns; spread 1.839 ns at slow and 0.849 ns at fast, over the limit | `make check-flat` |
+| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` |
+| Hot spot against the monitor keep-out | within 150 um | 644 um (each cell at its workload power) | `scripts/hotspot.py` |
+| Scan chains, four-state reset | shift clean, no unknown control output | TOP_SCAN | `make check-scan check-xprop` |
 
 ## What is closed and open
 
 Closed: the specification (doc/), the bit-exact reference model (model/),
-the full RTL of both levels, the self-checking testbench with coverage and
-mutants in CI, the proof of the accumulator's slot distance, the
-constraints by mode at both levels, placement at both levels within the
-placed-slack bar, the partition's clock tree and global route, and the
-project's own checks for scan shift, four-state reset and TopMetal2 spacing,
-each seen to fail on a bad input (`tests/check_selftest.sh`, in CI).
+the RTL of both levels (frozen), the self-checking testbench with coverage
+and mutants in CI, the proof of the accumulator's slot distance, the
+constraints by mode at both levels, routing to GDS at both levels with
+clean DRC and LVS at the partition, the bench passing on both levels' final
+netlists including the memory test, and the project's own checks, each seen
+to fail on a bad input (`tests/check_selftest.sh`, in CI): scan shift,
+four-state reset, TopMetal2 spacing, clock trunk, and the per-level supply
+EM and IR.
 
-Open:
+Open, each with its row in `signoff/pending`:
 
-* Detailed routing, antenna repair, fill and GDS at both levels, and the
-  full `signoff run` on `signoff/fpe_part.toml` and `signoff/fpe_top.toml`.
-  The stages exist (`make gds-part`, `make gds-top`) and `make signoff`
-  chains them, but no run has finished them. `signoff/pending` holds only
-  the hot-spot miss so far, because no full sign-off run has reported its
-  misses.
-* The top's clock tree leaves a 1250 um leaf branch without a buffer and
-  22 buffer levels, so its global route reads -3.55 ns setup and -3.14 ns
-  hold. Antenna repair at the top stalled at 67 router violations beside
-  the SRAM column (top run 02).
-* The partition's first detailed route ended clean, but its antenna repair
-  stopped with DPL-0036 inside the spine-edge fence, and the database was
-  lost; the fences are now dropped before routing and the route is running
-  again.
-* The partition's global-route setup slack is -0.340 ns before extraction;
-  the routed and extracted figure decides whether an engineering change is
-  needed.
-* The EM and IR checks at 1.25 times the workload's power are not written,
-  because they read the segment currents of a full sign-off run. The flat
-  timing script (`scripts/flat_timing.tcl`) is written but has neither run
-  nor been seen to fail on a bad input, since it reads both levels'
-  sign-off outputs. No clock-path slew limit is
-  set in the SDCs, so the clock-path slew check has nothing to judge beyond
-  sign-off's own.
-* The hot-spot script puts the peak inside a partition, about 565 um from
-  the keep-out's edge (limit 150 um from the keep-out). The map is nearly
-  flat and the partitions' dense bands lie about 370 um from the spine, so
-  moving the site along the spine does not reach the peak. The partition's
-  floorplan, which puts only the force unit, accumulator and slots at the
-  spine edge, is the next place to look.
-* The memory test has run on RTL only; sign-off's gate-level simulation runs
-  the same bench run on the final netlist once a full run exists.
-* RTL freeze is not declared, because the routed runs that decide the last
-  RTL changes have not finished.
+* Partition setup at the slow corner, -0.286 ns on 28 endpoints: the flow
+  takes sign-off's via resistance but not its 12% extra capacitance at the
+  slow corner, so it times the routed partition at -0.044 ns. Scaling the
+  flow's slow-corner capacitance is the next change.
+* Partition: one register output drives 308.2 fF against 300 fF once the
+  antenna diodes are counted; no repair runs after antenna repair.
+* `rtl` at the partition: the synthesized netlist names the bits of
+  unpacked register arrays differently from the check's reading of the RTL,
+  so 761 registers are compared against the wrong bits. Gate-level
+  simulation of both netlists passes every bench run.
+* Top setup: the memory test's compare path from each list-buffer SRAM's
+  output register to `u_mbist.fail` crosses the die in one cycle
+  (-1.862 ns); the FP32 converter of the east partitions reaches the result
+  buffer in the west (-0.98 ns at global route). Both call for a register
+  stage in the RTL.
+* Top `scan_out[7]` in the functional and memory-test modes (-0.737 ns):
+  the partition's timing view keeps the clock-to-`scan_out` arc that the
+  partition's AND gate blocks outside shift.
+* Top hold at SRAM data inputs (-0.13 to -0.19 ns) and slew, capacitance
+  and fanout limits (168 pins over slew at the slow corner, most of them
+  SRAM inputs with a 0.38 ns limit; two clock buffers of the south tree
+  with 16 sinks).
+* The top was routed on partition run 08's abstract, whose obstructions
+  differ from run 09's by 0.48 um at one edge; sign-off's macro check
+  reports the difference. The pins are the same.
+* Hot spot: the partitions' power is nearly uniform, so the smoothed peak
+  lies inside a partition near the channel crossing, 644 um from the
+  keep-out; the partition floorplan has to move power to the spine edge.
+* The merged-grid EM check of the plan (one grid of the top and all four
+  partitions) is not built; `make check-power` judges each level's own
+  grid from sign-off's segment currents.
+* Flat over both levels (`scripts/flat_timing.tcl`) the `clk` arrivals
+  spread 1.839 ns at the slow corner (limit 0.7 ns), from 2.895 to
+  4.734 ns; insertion stays within 5.1 ns. Flat setup and hold show the same
+  paths as the top's own misses.
 
 ## Using the repository
 
@@ -97,22 +118,25 @@ The test command, which CI runs through `.ci/run`:
 
 It places the partition through global placement and holds it to its
 constraints, floorplan and scan targets, runs `signoff run --early` on both
-levels, and runs the testbench and the mutants through `signoff`. Other
-targets:
+levels, runs the testbench and the mutants through `signoff`, and runs the
+project checks' self-test. Other targets:
 
 | Target | Does |
 | --- | --- |
 | `make synth-part place-part views-part` | partition synthesis, placement and timing views |
 | `make gds-part` | partition clock tree, routing, fill, GDS and final views |
-| `make synth-top place-top cts-top groute-top gds-top` | top synthesis, floorplan, grid, placement, clock tree, routing and GDS |
-| `make check-floorplan-top hotspot-top` | top floorplan check and hot-spot position |
+| `make synth-top place-top cts-top groute-top route-top gds-top` | top synthesis, floorplan, grid, placement, clock tree, routing and GDS |
 | `make signoff` | every level to GDS, `signoff run` at each level, then the project's checks (`make checks`) |
+| `make checks` | scan shift, four-state reset, flat timing, clock trunk, supply EM and IR, TopMetal2 spacing, floorplan checks and the hot spot, on the sign-off outputs |
 | `sh tests/check_selftest.sh` | runs each project check on a good and a bad input |
 | `sh tests/unit/dp_run.sh` and the other `tests/unit/*_run.sh` | unit benches |
 | `python3 tests/gen_cases.py` | regenerates the bench's cases from the model |
 
 Every stage writes its database under `build/` and reruns only when the
-content of its inputs changes.
+content of its inputs, or its command line, changes. The partition's stages
+run at four threads up to placement and five after it, and the top's at
+four, because the placer and the router give another result at another
+thread count.
 
 Tools that the project needs: `signoff` (the sign-off command, which is the
 only judge of sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys,
