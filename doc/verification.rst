@@ -344,11 +344,12 @@ except where the table says otherwise.
        buffers, inverters, lockup latches and the ``scan_en`` gate at the
        port, and shifts random bits in simulation; the top is flattened
        with its partitions.
-     - see the README's table
+     - top run 03 with partition run 09: PASS, 12 chains, 26,812 flops,
+       9,692 bits checked
    * - ``scripts/xprop_sim.py``
      - No control output is unknown after reset in a four-state Icarus
        simulation with the kit's cell models.
-     - see the README's table
+     - top run 03 with partition run 09: PASS at both levels
    * - ``scripts/check_trunk.tcl``
      - Every clock trunk segment at least twice its layer's width, tapers
        at pins aside; average current C*V*f times 1.25 within 60% of the
@@ -370,7 +371,9 @@ except where the table says otherwise.
        hold at fast not negative, insertion at most 5.1 ns and spread at
        most 0.7 ns on every clock. Its only bad inputs so far are missing
        files; no self-test case of a whole design exists.
-     - see the README's table
+     - top run 03 with partition run 09: FAIL in every mode, clk spread
+       1.839 ns (slow) and 0.849 ns (fast), setup -1.862 ns, hold
+       -0.191 ns
    * - ``scripts/hotspot.py``
      - The smoothed power peak lies within 150 um of the keep-out's centre,
        each cell at its workload power from both levels' sign-off runs.

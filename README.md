@@ -58,7 +58,7 @@ recorded in [runs/](runs/README.rst).
 | Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | insertion 2.895 to 4.734 ns; spread 1.839 ns at slow and 0.849 ns at fast, over the limit | `make check-flat` |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` |
 | Hot spot against the monitor keep-out | within 150 um | 644 um (each cell at its workload power) | `scripts/hotspot.py` |
-| Scan chains, four-state reset | shift clean, no unknown control output | TOP_SCAN | `make check-scan check-xprop` |
+| Scan chains, four-state reset | shift clean, no unknown control output | partition: 2 chains of 2,841 and 2,842 flops shift clean; top flattened with its partitions: 12 chains, 26,812 flops, 9,692 bits checked, 0 errors; no unknown control output after reset at either level | `make check-scan check-xprop` |
 
 ## What is closed and open
 
