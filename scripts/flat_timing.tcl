@@ -84,21 +84,35 @@ if {$corner eq "fast" && $hold < 0} {
 foreach clock [all_clocks] {
   set name [get_name $clock]
   # Registers on the falling edge count from the falling edge of the clock
-  set waveform [get_property $clock waveform]
-  set fall_edge [lindex $waveform 1]
+  set fall_edge [sta::time_sta_ui [lindex [$clock waveform] 1]]
   set rise_pins [get_pins -quiet -of_objects [all_registers -rise_clock $name -edge_triggered] -filter "is_clock"]
   set fall_pins [get_pins -quiet -of_objects [all_registers -fall_clock $name -edge_triggered] -filter "is_clock"]
   set pins [concat $rise_pins $fall_pins]
   if {![llength $pins]} {
     continue
   }
+  # A falling-edge register may sense a falling edge at its pin, or a rising
+  # one behind an inverter; the arrival that belongs to the clock's falling
+  # edge is the one at or after that edge's time.
   set latest -1e9
   set earliest 1e9
-  foreach edge {rise fall} edge_pins [list $rise_pins $fall_pins] offset [list 0.0 $fall_edge] {
+  foreach edge_pins [list $rise_pins $fall_pins] offset [list 0.0 $fall_edge] {
     foreach pin $edge_pins {
-      set late [get_property $pin arrival_max_$edge]
-      set early [get_property $pin arrival_min_$edge]
-      if {$late eq "" || $early eq "" || $late eq "INF"} {
+      set late ""
+      set early ""
+      foreach edge {rise fall} {
+        set max [get_property $pin arrival_max_$edge]
+        set min [get_property $pin arrival_min_$edge]
+        if {$max eq "" || $min eq "" || $max eq "INF" || $min < $offset} {
+          continue
+        }
+        if {$offset == 0.0 && $edge eq "fall"} {
+          continue
+        }
+        set late $max
+        set early $min
+      }
+      if {$late eq ""} {
         continue
       }
       set latest [expr {max($latest, $late - $offset)}]
