@@ -29,13 +29,14 @@ which is 2005.4 um, or 2085.4 um with the margins.
    * - Width needed
      - W = 1245 + 2P
    * - Height
-     - H = max(W / 1.4, 2P + 380 + 3.78, 2085), rounded up to 1 um
+     - H = max(W / 1.4, 2P + 380 + 2 x 3.78, 2085), rounded up to 1 um
    * - Width
      - W = 1.4 H
 
 The 3.78 um term is one row. The core is snapped to whole rows, which can
-take up to one row off the space between the margins, and the partition rows
-must still fit. Width beyond W = 1245 + 2P stays east of the partitions, off
+take up to one row off each end of the space between the margins, and the
+spine is centred on the snapped core, so two rows are kept in hand: with one,
+the 1202.04 um partition of partition run 09 ended 0.69 um above the core. Width beyond W = 1245 + 2P stays east of the partitions, off
 the data path. The spine is centred on the snapped core.
 
 .. list-table::
@@ -52,6 +53,10 @@ the data path. The spine is centred on the snapped core.
    * - 1251.36 x 1251.18 (first partition abstract)
      - 4041.8 x 2887.0
      - 3961.4 x 2804.8
+     - 2P + 380
+   * - 1202.40 x 1202.04 (partition runs 08 and 09, frozen)
+     - 3908.8 x 2792.0
+     - 3828.48 x 2710.26
      - 2P + 380
 
 SRAM column
