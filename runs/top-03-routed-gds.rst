@@ -134,3 +134,15 @@ Worst paths
 * Hold, every mode and corner: ``u_axis_in.hold[43]`` to
   ``u_tgt_buf.u_low.u_sram/A_DIN[43]``, -0.13 ns (slow) to -0.19 ns (fast),
   5 to 12 endpoints.
+
+Clock spread
+------------
+
+Flat over both levels (``make check-flat``) the ``clk`` arrivals run from
+2.895 to 4.734 ns at the slow corner, a spread of 1.839 ns against the
+0.7 ns target. Sign-off's own skew figure for the top's registers alone is
+1.19 ns, and the partitions' registers arrive between 3.75 and 3.94 ns
+(trunk plus the view's 1.25 to 1.44 ns), so most of the spread lies inside
+the top's register trees: the balancing step matches each tree's mean
+arrival to the partitions' and leaves the spread within a tree to the tree
+builder. Insertion stays within 5.1 ns.
