@@ -19,6 +19,7 @@ proc open_stage {design {corners {slow fast}}} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   source flow/common/via_rc.tcl
   set_via_resistance
+  set_corner_rc $corners
 }
 
 # Write a database and say so.

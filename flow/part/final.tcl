@@ -23,10 +23,12 @@ save_stage $::env(PART_OUT)
 write_def $final.def
 puts "stage: wrote $final.def"
 
-# time the extracted layout
+# Time the extracted layout, with each corner's capacitance; the nominal
+# parasitics serve the typical corner's view
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $final.spef
-read_spef $final.spef
+write_spef ${final}_typ.spef
+puts "stage: wrote ${final}_typ.spef"
+write_corner_spefs $final {slow fast}
 report_stage final
 set report $::env(PART_REPORTS)/6_final_timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report

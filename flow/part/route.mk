@@ -51,11 +51,13 @@ gds: final
 	    -r $(FLOW_HOME)/util/def2stream.py > $(PART_BUILD)/logs/6_gds.log 2>&1 || \
 	  { tail -20 $(PART_BUILD)/logs/6_gds.log; rm -f $(PART_BUILD)/6_final.gds; exit 1; }'
 
-# one corner a session, so that each view keeps its own clock to output
+# one corner a session, so that each view keeps its own clock to output,
+# each with its corner's extracted parasitics
 views-final: final
-	$(STAGE) $(PART_BUILD)/views/fpe_part.lef $(PART_BUILD)/6_final.odb $(PART_BUILD)/6_final.spef $(SDC_FILE) \
+	$(STAGE) $(PART_BUILD)/views/fpe_part.lef $(PART_BUILD)/6_final.odb \
+	  $(PART_BUILD)/6_final_slow.spef $(PART_BUILD)/6_final_typ.spef $(PART_BUILD)/6_final_fast.spef $(SDC_FILE) \
 	  $(ROUTE_COMMON) flow/part/abstract.tcl flow/part/final_views.tcl -- \
 	  sh -c 'for corner in fast typ slow; do \
-	    PART_IN=$(PART_BUILD)/6_final.odb PART_SPEF=$(PART_BUILD)/6_final.spef PART_VIEWS=$(PART_BUILD)/views \
+	    PART_IN=$(PART_BUILD)/6_final.odb PART_SPEF=$(PART_BUILD)/6_final_$$corner.spef PART_VIEWS=$(PART_BUILD)/views \
 	    PART_CORNER=$$corner $(ROUTE_OPENROAD) -log $(PART_BUILD)/logs/views_final_$$corner.log \
 	    flow/part/final_views.tcl || exit 1; done'

@@ -21,8 +21,7 @@ puts "stage: wrote $top_build/6_final.def"
 
 # Time the extracted layout at both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $top_build/6_final.spef
-read_spef $top_build/6_final.spef
+write_corner_spefs $top_build/6_final $corners
 report_design_area
 report_worst_slack -max
 report_tns

@@ -34,6 +34,7 @@ proc load_stage {odb} {
   source $::platform_dir/setRC.tcl
   source flow/common/via_rc.tcl
   set_via_resistance
+  set_corner_rc $::corners
 }
 
 # Save the stage's database
