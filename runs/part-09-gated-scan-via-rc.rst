@@ -100,7 +100,10 @@ Cause of the setup miss
 
 Sign-off notes that the kit's extraction rules are nominal and takes the
 slow corner's capacitance at 1.12 times them (0.88 at the fast corner). The
-flow's own extraction and its repair estimates still use the nominal
+flow's own extraction and its repair estimates used the nominal
 capacitance, so it read -0.044 ns where sign-off reads -0.286 ns. Scaling
 the flow's capacitance at the slow corner, as it now scales the via
-resistance, is the next change to the partition's flow.
+resistance, is the next change to the partition's flow. With the slow
+corner's capacitance scaled by 1.12 on this run's routed database, the
+flow's own timing reads -0.28632 ns, sign-off's figure; commit ``8047860``
+makes that scaling part of every stage, and no build has used it yet.

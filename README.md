@@ -75,9 +75,12 @@ EM and IR.
 Open, each with its row in `signoff/pending`:
 
 * Partition setup at the slow corner, -0.286 ns on 28 endpoints: the flow
-  takes sign-off's via resistance but not its 12% extra capacitance at the
-  slow corner, so it times the routed partition at -0.044 ns. Scaling the
-  flow's slow-corner capacitance is the next change.
+  of run 09 took sign-off's via resistance but not its 12% extra
+  capacitance at the slow corner, so it timed the routed partition at
+  -0.044 ns. Commit `8047860` adds the corner capacitance to every stage and
+  to extraction (on run 09's database the flow then reads -0.28632 ns, as
+  sign-off does); no build has run with it yet, and a `make` at that commit
+  or later rebuilds both levels from the floorplan.
 * Partition: one register output drives 308.2 fF against 300 fF once the
   antenna diodes are counted; no repair runs after antenna repair.
 * `rtl` at the partition: the synthesized netlist names the bits of
