@@ -39,7 +39,7 @@ early-part:
 ROUTE = $(MAKE) --no-print-directory -f flow/part/route.mk
 
 gds-part: place-part
-	$(ROUTE) gds views-final
+	$(ROUTE) views-cts gds views-final
 
 # Release: every level to GDS, sign-off at each level, then the project's
 # own checks. The top reads the partition's final views and GDS.

@@ -21,8 +21,10 @@ estimate_parasitics -global_routing
 report_stage groute
 
 # Repair slew and capacitance on the routed wires, then legalize and reroute
-# what moved.
-repair_design
+# what moved. The margins leave room for the antenna diodes that the
+# detailed route adds: without them partition run 09 ended with one
+# register output at 308.2 fF against its 300 fF limit, diodes included.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 join_regions
 detailed_placement

@@ -11,7 +11,7 @@ ROUTE_COMMON = flow/common/kit.mk flow/common/open.tcl flow/common/via_rc.tcl fl
 
 $(shell mkdir -p $(PART_BUILD)/logs $(PART_REPORTS))
 
-.PHONY: cts groute route final gds views-final
+.PHONY: cts groute route final gds views-final views-cts
 
 # The tree starts from the placed database as a plain file, so that this
 # file can stand alone.
@@ -61,3 +61,14 @@ views-final: final
 	    PART_IN=$(PART_BUILD)/6_final.odb PART_SPEF=$(PART_BUILD)/6_final_$$corner.spef PART_VIEWS=$(PART_BUILD)/views \
 	    PART_CORNER=$$corner $(ROUTE_OPENROAD) -log $(PART_BUILD)/logs/views_final_$$corner.log \
 	    flow/part/final_views.tcl || exit 1; done'
+
+# Views of the database with its clock tree, one corner a session, on which
+# the top is built while the partition routes
+views-cts: cts
+	$(STAGE) $(PART_BUILD)/views_cts/fpe_part.lef $(PART_BUILD)/4_cts.odb $(SDC_FILE) \
+	  $(ROUTE_COMMON) flow/part/abstract.tcl flow/part/cts_views.tcl -- \
+	  sh -c 'for corner in fast typ slow; do \
+	    PART_IN=$(PART_BUILD)/4_cts.odb PART_VIEWS=$(PART_BUILD)/views_cts \
+	    PART_CORNER=$$corner $(ROUTE_OPENROAD) -log $(PART_BUILD)/logs/views_cts_$$corner.log \
+	    flow/part/cts_views.tcl || exit 1; done'
+

@@ -12,10 +12,13 @@ TOP_SDC ?= constraints/fpe_top_func.sdc
 TOP_THREADS ?= 4
 
 # Partition views
-# Until the partition flow writes its abstract, a placeholder of side
-# PART_SIDE stands in for it.
+# The top is built on the views of the partition's database with its clock
+# tree, so that it runs while the partition routes; its abstract equals the
+# final one (the obstructions are fixed from the outline), and sign-off
+# reads the final views. Until the partition flow writes its abstract, a
+# placeholder of side PART_SIDE stands in for it.
 PART_SIDE ?= 850
-PART_VIEWS ?= build/fpe_part/views
+PART_VIEWS ?= build/fpe_part/views_cts
 PLACEHOLDER_DIR ?= build/flowtop/placeholder
 PART_LEF ?= $(if $(wildcard $(PART_VIEWS)/fpe_part.lef),$(PART_VIEWS)/fpe_part.lef,$(PLACEHOLDER_DIR)/fpe_part.lef)
 PART_LIB ?= $(if $(wildcard $(PART_VIEWS)/fpe_part_slow.lib),$(PART_VIEWS)/fpe_part_slow.lib,$(PLACEHOLDER_DIR)/fpe_part_slow.lib)
