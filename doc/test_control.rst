@@ -207,9 +207,12 @@ The read and the write of one address take two consecutive cycles. Read
 data reaches the wrappers' capture registers two cycles after the read is
 driven, so the expected value travels through a two-stage pipeline beside
 it. Each of the eight list words and four buffer words is compared with the
-solid expected word, and a mismatch sets that SRAM's ``FAIL`` bit until
-``RUN`` falls. ``DONE`` rises 2,564 ``clk`` cycles after the synchronized
-``RUN`` rises, well within the 3,000 that the specification allows.
+solid expected word, and the compare is registered beside the SRAM before
+a mismatch sets that SRAM's ``FAIL`` bit, which holds until ``RUN`` falls.
+The compare register was added after top run 03, where the compare and the
+OR into ``FAIL`` in one cycle missed setup by 1.86 ns across the die.
+``DONE`` rises 2,565 ``clk`` cycles after the synchronized ``RUN`` rises,
+well within the 3,000 that the specification allows.
 
 Setting ``RUN`` to 0 ends or aborts the test at the first ``clk`` edge
 after the synchronized ``RUN`` falls. ``bist_en`` falls, and ``DONE`` and

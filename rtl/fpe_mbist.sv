@@ -46,9 +46,10 @@ module fpe_mbist (
   logic        element_descending;
   logic        element_read_bit;
 
-  logic [1:0]  check_q;
+  logic [2:0]  check_q;
   logic [1:0]  expect_q;
   logic [11:0] mismatch;
+  logic [11:0] mismatch_q;
   logic [11:0] fail_q;
 
   // Bring RUN into clk
@@ -137,13 +138,14 @@ module fpe_mbist (
   assign bist_addr = address_q;
   assign bist_bit = bit_q;
 
-  // Follow each read to its capture register, two cycles later
+  // Follow each read to its capture register, two cycles later, and to its
+  // registered compare one cycle after that
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      check_q <= 2'b00;
+      check_q <= 3'b000;
       expect_q <= 2'b00;
     end else begin
-      check_q <= {check_q[0], bist_ren};
+      check_q <= {check_q[1:0], bist_ren};
       expect_q <= {expect_q[0], bit_q};
     end
   end
@@ -158,13 +160,23 @@ module fpe_mbist (
     end
   end
 
+  // Register each SRAM's compare beside its output register. The compare
+  // and the OR into FAIL took more than a cycle across the die.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mismatch_q <= 12'd0;
+    end else begin
+      mismatch_q <= mismatch;
+    end
+  end
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fail_q <= 12'd0;
     end else if (!run_sync) begin
       fail_q <= 12'd0;
-    end else if (check_q[1]) begin
-      fail_q <= fail_q | mismatch;
+    end else if (check_q[2]) begin
+      fail_q <= fail_q | mismatch_q;
     end
   end
 
@@ -175,7 +187,7 @@ module fpe_mbist (
       done_q <= 1'b0;
     end else if (!run_sync) begin
       done_q <= 1'b0;
-    end else if (active_q && !march_q && check_q == 2'b00) begin
+    end else if (active_q && !march_q && check_q == 3'b000) begin
       done_q <= 1'b1;
     end
   end

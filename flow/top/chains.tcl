@@ -103,3 +103,29 @@ proc stitch_domain {clock chains origin {height 25.0}} {
   }
   return $total
 }
+
+# Gate the partitions' chain ends at the top's ports
+# A partition's timing view keeps its clock to scan_out arc in every mode,
+# although the partition gates scan_out with scan_en. The top's own gate
+# beside each port lets sign-off see the output held low outside shift.
+proc gate_partition_outputs {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach port [$block getBTerms] {
+    if {![string match {scan_out*} [$port getName]]} continue
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] getName] eq "fpe_part"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    $port disconnect
+    scan_gate_output $port $net
+    incr count
+  }
+  return $count
+}
+

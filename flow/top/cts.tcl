@@ -216,6 +216,36 @@ foreach iterm $sram_pins {
   puts [format "cts: %s/%s on leaf %s, %.0f um away" [$sram getName] [[$iterm getMTerm] getName] [$best getName] $best_distance]
 }
 
+# Split leaves over the fanout limit
+# On a short, wide group of sinks the builder can stop with leaves of 16
+# (the south register tree in top run 03). Each such leaf's sinks are cut
+# by position into groups of up to eight behind a buffer of their own.
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm X]]
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [location $iterm] 0]}]]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lmap entry [lrange $loads $first [expr {$first + $size - 1}]] {lindex $entry 0}]
+    set x 0.0
+    set y 0.0
+    foreach iterm $group {
+      lassign [location $iterm] px py
+      set x [expr {$x + $px / [llength $group]}]
+      set y [expr {$y + $py / [llength $group]}]
+    }
+    buffer_loads $group sg13g2_buf_8 $x $y clksplit_$split
+    incr split
+  }
+  puts "cts: [$inst getName] drove [llength $loads] sinks, split in $groups"
+}
+detailed_placement
+
 # Buffer the long clock branches
 # Branches that the builder still leaves longer than 300 um get repeaters,
 # ahead of the balancing below, which measures their delay.

@@ -93,4 +93,11 @@ if {$stitched != $scan_flops} {
 }
 puts "global: $scan_flops scan flops on four chains"
 
+# Gate the partitions' chains at their ports
+set gated [gate_partition_outputs]
+if {$gated != 8} {
+  error "global: $gated of 8 partition scan outputs gated"
+}
+puts "global: $gated partition scan outputs gated"
+
 save_stage 3_1_global.odb
