@@ -156,11 +156,11 @@ Power grid
      -
    * - Horizontal straps over the die
      - TopMetal2
-     - 10
+     - 16
      - 50
    * - Vertical straps over the partitions
      - TopMetal1
-     - 10
+     - 20
      - 50
    * - Vertical straps elsewhere, with a via stack to every Metal1 rail
      - TopMetal1
@@ -178,17 +178,24 @@ Power grid
 Every core TopMetal1 strap takes a via stack down to each Metal1 rail, and
 the stack blocks Metal2 to Metal5 across the strap's width. The core straps
 are therefore only 2.2 um wide, which costs the bus gap and the pin channels
-about 9% of their vertical tracks, and the partitions get their own 10 um
-straps on the same slots. The straps are placed so that the keep-out edges
-fall in the middle of the 15 um gap between neighbouring straps. The straps
-nearest to the keep-out on each side then form one ring for each net, on
-which the straps that the keep-out cuts end.
+about 9% of their vertical tracks, and the partitions get their own 20 um
+straps on the same slots. The top routes no signal over a partition, so
+those straps cost no tracks. They carry the whole supply from the taps to
+the spine.
+The TopMetal2 straps are 16 um wide, which leaves 9 um between nets and
+keeps the layer's density near 64%, under the kit's global limit of 70%.
+The slots are placed so that the keep-out edges fall in the middle of the
+gap between neighbouring slots. The 10 um straps nearest to the keep-out on
+each side then form one ring for each net, on which the straps that the
+keep-out cuts end.
 
 Each rail has three TopMetal2 taps on the north edge and three on the
 south edge, at the centres of the thirds of the partition block. At a tap
 three TopMetal1 jumpers run from the die edge over both rings and 100 um
-into the partition below, on top of its straps, and a 120 um TopMetal2
-stub over them is the pin. The stub keeps 5 um from the outer ring, as the
+into the partition below, on top of its straps, and a 130 um TopMetal2
+stub over them is the pin. A TopMetal1 plate of the same outline lies under
+the stub, so that the stub, only 5 to 7 um tall, has vias along its whole
+length. The stub keeps 5 um from the outer ring, as the
 kit's TM2.bR asks of TopMetal2 lines over 5 um wide that run side by side
 for over 50 um. The grid stage measures that rule, checks the top metals for
 shorts and every supply net for connectivity, and fails on any of them. It
@@ -209,20 +216,20 @@ the SRAMs. At 1.25 times peak and the slow corner's 1.08 V a rail carries
    * - Element
      - Capacity at 60% (mA)
      - Load at 1.25 x peak (mA)
-   * - Tap stub, TopMetal2, 120 um (9.6 mA/um)
-     - 1152
+   * - Tap stub, TopMetal2, 130 um (9.6 mA/um)
+     - 1248
      - 116
-   * - Stub to jumpers, 30 TopVia2 cuts north, 45 south (6 mA a cut)
-     - 180, 270
+   * - Stub to plate, 132 TopVia2 cuts north, 198 south (6 mA a cut)
+     - 792, 1188
      - 116
-   * - Three jumpers, TopMetal1, 10 um each (9 mA/um)
-     - 270
+   * - Three jumpers, TopMetal1, 20 um each (9 mA/um)
+     - 540
      - 116
-   * - Partition strap, TopMetal1, 10 um
-     - 90
-     - 98 for the whole partition, over 25 straps
-   * - TopMetal2 strap, 10 um
-     - 96
+   * - Partition strap, TopMetal1, 20 um
+     - 180
+     - 98 for the whole partition, over 24 straps
+   * - TopMetal2 strap, 16 um
+     - 153
      - under 5
    * - Core TopMetal1 strap, 2.2 um
      - 19.8

@@ -50,11 +50,14 @@ set die_x2 [um [$die xMax]]
 set die_y2 [um [$die yMax]]
 
 # Strap and ring sizes
-# Each net gets a strap every 50 um on both top metals, 10 um wide except the
-# core's TopMetal1 straps, so supply straps alternate every 25 um. Straps
-# are placed so that the keep-out edges fall in the middle of a gap, which
-# puts a VDD and a VSS strap 7.5 um and 32.5 um outside each edge.
+# Each net gets a strap every 50 um on both top metals, so supply straps
+# alternate every 25 um. The slots are placed so that the keep-out edges fall
+# in the middle of a gap, which puts a VDD and a VSS slot centre 12.5 um and
+# 37.5 um outside each edge. The keep-out rings are 10 um wide. The TopMetal2
+# straps are 16 um wide, which leaves 9 um between nets against TM2.bR's 5 um
+# and keeps the layer's density near 64%, under the kit's global 70%.
 set strap_width 10.0
+set tm2_strap_width 16.0
 set strap_pitch 50.0
 set ring_width 10.0
 set ring_spacing 5.0
@@ -83,8 +86,11 @@ foreach {net west east south north} [list \
 }
 
 # Partition straps
-# Each partition gets its own TopMetal1 straps, 10 um wide, on the same slots
-# as the core straps, which carry its current down to its Metal5 supply pins.
+# Each partition gets its own TopMetal1 straps on the same slots as the core
+# straps, which carry its current down to its Metal5 supply pins. They carry
+# the whole supply from the taps to the spine, so they are 20 um wide, which
+# leaves 5 um between nets. The top routes no signal over a partition.
+set part_strap_width 20.0
 set part_offsets {}
 set part_straps {}
 foreach inst [$block getInsts] {
@@ -95,7 +101,7 @@ foreach inst [$block getInsts] {
   set offset [expr {fmod($core_x1 + $tm1_offset - $x1 + 10 * $strap_pitch, $strap_pitch)}]
   dict set part_offsets [$inst getName] $offset
   foreach {net shift} {VDD 0.0 VSS 25.0} {
-    for {set x [expr {$x1 + $offset - $strap_width / 2 + $shift}]} {$x + $strap_width <= $x2} {set x [expr {$x + $strap_pitch}]} {
+    for {set x [expr {$x1 + $offset - $part_strap_width / 2 + $shift}]} {$x + $part_strap_width <= $x2} {set x [expr {$x + $strap_pitch}]} {
       lappend part_straps [list $net $x [um [$box yMin]] [um [$box yMax]]]
     }
   }
@@ -110,7 +116,7 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $ring_width -spacings $ring_spacing -core_offsets $ring_offset
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $strap_pitch -offset $tm1_offset -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $tm2_offset -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -pitch $strap_pitch -offset $tm2_offset -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -123,7 +129,7 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 # Partition grid
 foreach name [dict keys $part_offsets] {
   define_pdn_grid -name $name -macro -instances $name -voltage_domains CORE -starts_with POWER -grid_over_boundary
-  add_pdn_stripe -grid $name -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset [dict get $part_offsets $name]
+  add_pdn_stripe -grid $name -layer TopMetal1 -width $part_strap_width -pitch $strap_pitch -offset [dict get $part_offsets $name]
   add_pdn_connect -grid $name -layers {Metal5 TopMetal1}
   add_pdn_connect -grid $name -layers {TopMetal1 TopMetal2}
 }
@@ -143,7 +149,10 @@ pdngen -reset
 # edge over the rings into the partition below, on top of that partition's
 # own straps, VDD west of the site centre and VSS east of it. A TopMetal2
 # stub over each group of jumpers at the die edge is the tap. It keeps 5 um
-# from the outer ring, which is wider than 5 um. The taps are drawn after
+# from the outer ring, which is wider than 5 um. The stub is only 5 to 7 um
+# tall, so a TopMetal1 plate of the same outline lies under it. The plate
+# joins the jumpers and gives the stub vias along its whole length, not only
+# over the three jumpers. The taps are drawn after
 # the grid, because pdngen cuts its own straps and rings around any shape
 # that is already there, and a second pass adds only their vias.
 set ring_outer [expr {$ring_offset + 2 * $ring_width + $ring_spacing}]
@@ -172,7 +181,7 @@ foreach edge {north south} {
       foreach strap $part_straps {
         lassign $strap strap_net x y1 y2
         if {$strap_net ne $net || $y1 > [lindex $jumper_y 1] || $y2 < [lindex $jumper_y 0]} continue
-        if {$net eq "VDD" && $x + $strap_width < $centre - 5.0} {
+        if {$net eq "VDD" && $x + $part_strap_width < $centre - 5.0} {
           lappend candidates [list [expr {$centre - $x}] $x]
         }
         if {$net eq "VSS" && $x > $centre + 5.0} {
@@ -184,11 +193,12 @@ foreach edge {north south} {
         error "pdn: no room for the $net jumpers at the $edge tap near $centre"
       }
       foreach x $chosen {
-        add_shape $net $top_metal1 $x [lindex $jumper_y 0] [expr {$x + $strap_width}] [lindex $jumper_y 1]
-        lappend jumpers [list $net $x [lindex $jumper_y 0] [expr {$x + $strap_width}] [lindex $jumper_y 1]]
+        add_shape $net $top_metal1 $x [lindex $jumper_y 0] [expr {$x + $part_strap_width}] [lindex $jumper_y 1]
+        lappend jumpers [list $net $x [lindex $jumper_y 0] [expr {$x + $part_strap_width}] [lindex $jumper_y 1]]
       }
-      set box [list [expr {[lindex $chosen 0] - 5.0}] [lindex $stub_y 0] [expr {[lindex $chosen 2] + $strap_width + 5.0}] [lindex $stub_y 1]]
+      set box [list [expr {[lindex $chosen 0] - 5.0}] [lindex $stub_y 0] [expr {[lindex $chosen 2] + $part_strap_width + 5.0}] [lindex $stub_y 1]]
       add_shape $net $top_metal2 {*}$box
+      add_shape $net $top_metal1 {*}$box
       lappend taps $net $box
     }
   }
