@@ -5,6 +5,13 @@ source flow/top/chains.tcl
 load_stage 2_2_pdn.odb
 set block [ord::get_db_block]
 
+# Gate the partitions' chains at their ports
+set gated [gate_partition_outputs]
+if {$gated != 8} {
+  error "global: $gated of 8 partition scan outputs gated"
+}
+puts "global: $gated partition scan outputs gated"
+
 # Reserve the SRAM pin channels
 # Each channel between a facing pair holds that pair's output capture
 # registers and the tie cells on its pins, and nothing else. Other logic
@@ -92,12 +99,5 @@ if {$stitched != $scan_flops} {
   error "global: $stitched of $scan_flops scan flops are on a chain"
 }
 puts "global: $scan_flops scan flops on four chains"
-
-# Gate the partitions' chains at their ports
-set gated [gate_partition_outputs]
-if {$gated != 8} {
-  error "global: $gated of 8 partition scan outputs gated"
-}
-puts "global: $gated partition scan outputs gated"
 
 save_stage 3_1_global.odb
