@@ -337,6 +337,17 @@ for {set round 1} {$round <= 4} {incr round} {
     lassign $entry side_first pins
     set side_latency [mean_arrival [lmap iterm $pins {pin_of $iterm}]]
     puts [format "cts: round %d, %s registers %.3f ns" $round $side $side_latency]
+
+    # Strengthen a late side's root
+    # A side can only be delayed here, so one whose own tree is deeper than
+    # the rest gets a stronger root buffer in place of the small one.
+    if {$side_latency - $target > 0.04 && [[$side_first getMaster] getName] eq "sg13g2_buf_2"} {
+      $side_first swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+      puts "cts: round $round, $side root [$side_first getName] sized up to sg13g2_buf_8"
+      set changed 1
+    } elseif {$side_latency - $target > 0.04} {
+      puts [format "cts: round %d, %s registers stay %.3f ns after the target" $round $side [expr {$side_latency - $target}]]
+    }
     if {$target - $side_latency > 0.04} {
       dict set east_roots $side [list [lindex [delay_side $side_first [expr {max(1, int(($target - $side_latency) / $step))}]] end] $pins]
       set changed 1
