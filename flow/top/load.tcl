@@ -35,6 +35,11 @@ proc load_stage {odb} {
   source flow/common/via_rc.tcl
   set_via_resistance
   set_corner_rc $::corners
+
+  # Keep sg13g2_buf_1 out of every repair
+  # Global placement's timing-driven buffering strung it in chains of 0.6 to
+  # 0.8 ns a stage on the reset release net.
+  set_dont_use sg13g2_buf_1
 }
 
 # Save the stage's database

@@ -4,10 +4,6 @@ source flow/top/load.tcl
 load_stage 3_1_global.odb
 set block [ord::get_db_block]
 
-# Keep sg13g2_buf_1 out of repair
-# Its fanout trees took 0.3 to 0.47 ns a stage on the partition's paths.
-set_dont_use sg13g2_buf_1
-
 # Buffer the ports
 # buffer_ports skips inputs under case analysis, so scan_mode gets its
 # buffer by name.
