@@ -2,6 +2,7 @@
 
 set corners {slow fast}
 source flow/top/load.tcl
+source flow/common/chains.tcl
 load_stage 3_place.odb
 set block [ord::get_db_block]
 
@@ -381,6 +382,9 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
+if {[remove_buffer_chains]} {
+  repair_timing -setup -skip_last_gasp -sequence unbuffer,sizeup,swap,clone,split
+}
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,7 @@
 # Top-level placement repair
 
 source flow/top/load.tcl
+source flow/common/chains.tcl
 load_stage 3_1_global.odb
 set block [ord::get_db_block]
 
@@ -25,6 +26,12 @@ detailed_placement
 # Repair setup
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
+
+# Strip the repair's buffer chains and repair those paths without buffering
+# The repair strung 40 single-load buffers on one drain converter path.
+if {[remove_buffer_chains]} {
+  repair_timing -setup -skip_last_gasp -sequence unbuffer,sizeup,swap,clone,split
+}
 
 # Legalize and repair what it moved
 detailed_placement

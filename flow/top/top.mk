@@ -76,12 +76,12 @@ global-top: pdn-top
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/3_1_global.log flow/top/global.tcl)
 
 place-top: global-top
-	$(call hashed_stage,place,$(TOP_BUILD)/global.sha $(TOP_COMMON) flow/top/place.tcl,,$(TOP_BUILD)/3_place.odb,\
+	$(call hashed_stage,place,$(TOP_BUILD)/global.sha $(TOP_COMMON) flow/top/place.tcl flow/common/chains.tcl,,$(TOP_BUILD)/3_place.odb,\
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/3_place.log flow/top/place.tcl)
 
 # Clock tree, setup and hold
 cts-top: place-top
-	$(call hashed_stage,cts,$(TOP_BUILD)/place.sha $(TOP_COMMON) flow/top/cts.tcl,,$(TOP_BUILD)/4_cts.odb,\
+	$(call hashed_stage,cts,$(TOP_BUILD)/place.sha $(TOP_COMMON) flow/top/cts.tcl flow/common/chains.tcl,,$(TOP_BUILD)/4_cts.odb,\
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/4_cts.log flow/top/cts.tcl)
 
 # Antenna guards and global route
