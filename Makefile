@@ -135,3 +135,4 @@ ci-bench: part-placeholder
 	sh tests/check_selftest.sh
 
 -include flow/top/top.mk
+-include flow/top/eco.mk

@@ -18,6 +18,7 @@ exec openroad -exit -no_splash -threads [thread_count] -log $top_build/5_3_eco_e
   << $extract_script >@ stdout 2>@ stderr
 puts "eco: routed layout extracted in [expr {[clock seconds] - $eco_start}] s"
 
+# Load the routed database with its extracted parasitics
 load_stage 5_2_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
@@ -88,12 +89,73 @@ set_global_routing_layer_adjustment Metal5 0.0
 global_route -start_incremental
 
 # Repair on the extracted parasitics
-# Nets that repair creates or changes are estimated from global route, the
-# rest keep their extracted parasitics.
-est::set_parasitics_src detailed_routing
+# Nets that repair creates or changes are estimated on Steiner trees, and
+# the rest keep their extracted parasitics. The global routes rebuilt from
+# the database's guides don't reach every pin (RSZ-0074 in repair_design),
+# so repair_design can't take them as its source.
+est::set_parasitics_src placement
 repair_design -slew_margin 20 -cap_margin 20
+
+# Buffer the violators that repair leaves
+# repair_design plans its buffers on Steiner trees, so a net that the router
+# took around the SRAMs keeps its extracted slew or load. A buffer goes
+# beside each SRAM, or each group of cells, whose input is still over its
+# slew limit, and one beside each driver still over its load limit takes all
+# its loads. Antenna diodes stay beside the gates they guard, so a slow
+# diode is left as it is.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set load_groups [dict create]
+set drivers {}
+foreach line [split $violators "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins $pin_name]
+  set net [get_nets -of_objects $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "sg13g2_antennanp"} {
+    continue
+  } elseif {[$iterm isOutputSignal]} {
+    lappend drivers $net
+  } else {
+    set group [expr {[$master isBlock] ? [[$iterm getInst] getName] : "cells"}]
+    dict lappend load_groups [list $net $group] $pin_name
+  }
+}
+set buffers 0
+dict for {key pins} $load_groups {
+  incr buffers
+  set pins [lsort -unique $pins]
+  set x 0
+  set y 0
+  foreach pin_name $pins {
+    set box [[sta::sta_to_db_pin [get_pins $pin_name]] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
+  }
+  set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -location $location \
+    -buffer_name eco_load_$buffers -net_name eco_load_net_$buffers
+}
+foreach net [lsort -unique $drivers] {
+  incr buffers
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_driver_$buffers \
+    -net_name eco_driver_net_$buffers
+}
+puts "eco: [dict size $load_groups] load groups and [llength [lsort -unique $drivers]] drivers buffered"
+
+# Estimate both nets of each new buffer
+# insert_buffer leaves the split net with its extracted parasitics, whose
+# driver pin is no longer in them.
+foreach net [get_nets -of_objects [get_pins -of_objects [get_cells -quiet eco_*]]] {
+  est::estimate_parasitic_net $net
+}
+
+# Repair setup, then hold
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
+# Hold at 0.1 ns of margin, since routing the repair took 0.05 ns of it
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
 report_eco repaired
 
 # Legalize only new and resized cells
@@ -151,11 +213,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repair antennas and route again, up to three rounds
+# Each round takes one repair iteration. With five, the later iterations
+# legalized all 31,000 cells again, and the next route began with 25,000
+# violations (GRT-0121 warns against more than one on a detailed route).
 set round 0
 while {[check_antennas] && $round < 3} {
   incr round
   puts "eco: antenna repair round $round"
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   global_connect
   detailed_route {*}$route_args
 }

@@ -93,8 +93,8 @@ route-top: groute-top
 	$(call hashed_stage,route,$(TOP_BUILD)/groute.sha $(TOP_COMMON) flow/top/route.tcl,,$(TOP_BUILD)/5_2_route.odb,\
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/5_2_route.log flow/top/route.tcl)
 
-final-top: route-top
-	$(call hashed_stage,final,$(TOP_BUILD)/route.sha $(TOP_COMMON) flow/top/final.tcl,,$(TOP_BUILD)/6_final.odb,\
+final-top: eco-top
+	$(call hashed_stage,final,$(TOP_BUILD)/eco.sha $(TOP_COMMON) flow/top/final.tcl,,$(TOP_BUILD)/6_final.odb,\
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/6_final.log flow/top/final.tcl)
 
 # Stream out with the SRAMs and the partition merged in
