@@ -70,7 +70,11 @@ global_route -start_incremental
 # the rest keep their extracted parasitics.
 est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_last_gasp
+
+# Repair setup with 0.2 ns in hand
+# The changed nets are estimated, and a first round without margin read
+# -0.059 ns after repair and -0.248 ns once routed and extracted.
+repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.05
 report_stage eco_repaired
 
