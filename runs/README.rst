@@ -125,3 +125,11 @@ check compares with later runs.
      - 0
      - 0 router violations; DRC 0 (sign-off, main rules)
      - 18,287 at synthesis; die 3908.8 x 2792 um
+   * - :doc:`part-10-eco-corner-cap`
+     - GDS, full sign-off run
+     - -0.308 (sign-off and flow's extraction)
+     - -6.95 (sign-off)
+     - +0.084 (sign-off, fast)
+     - 0
+     - 0 router violations; DRC 0 (sign-off, extra rules)
+     - 49,560, core 1187 um square

@@ -12,17 +12,23 @@ the block.
 
 The block is not signed off. Both levels are routed to GDS and have been
 through a full `signoff run`; the misses of those runs stand in
-`signoff/pending` and are listed below.
+`signoff/pending` and are listed below. The partition's latest run (run 10)
+ends SIGNOFF OPEN: every check passes except setup and the `rtl` check's
+register pairing. The top's latest sign-off (run 03) predates the top
+changes listed below.
 
-![Partition run 09, routed](runs/part-09-gated-scan-via-rc.png)
+![Partition run 10, routed](runs/part-10-eco-corner-cap.png)
 
 ## RTL freeze
 
 The RTL is frozen at commit `15a97db` (the partition RTL of `7bd448f` and
-the top RTL of `15a97db`); no file under `rtl/` or `designs/` has changed
-since. Later RTL changes need a reason from a report, a review or a failing
-test. The misses below already give three such reasons (the BIST compare
-path, the east drain path and the `rtl` check's register pairing).
+the top RTL of `15a97db`). Later RTL changes need a reason from a report, a
+review or a failing test. One has been made since: commit `40c3257`
+registers the memory test's compare beside each SRAM (`rtl/fpe_mbist.sv`),
+because top run 03's sign-off missed setup by 1.862 ns on the compare and
+the OR into `FAIL` in one cycle across the die; `DONE` comes one cycle
+later. The partition RTL is unchanged. The misses below give two more
+reasons (the east drain path and the `rtl` check's register pairing).
 
 Frozen outlines, from the sign-off runs named in the table:
 
@@ -33,21 +39,24 @@ Frozen outlines, from the sign-off runs named in the table:
 
 ## Targets and results
 
-Figures come from partition run 09 (flow of commit `0527919`, signed off
-at that commit) and top run 03 (signed off at commit `70be897`; no file
-that the partition's run reads changed between the two commits). Runs are
-recorded in [runs/](runs/README.rst).
+Partition figures come from partition run 10 (flow of commit `bb9b8fe`,
+signed off at commit `56d5d8c`, which changes only `signoff/pending`). Top
+figures still come from top run 03 (signed off at commit `70be897` with
+partition run 09), which predates the top's changes since: the registered
+memory-test compare, the ECO stage, the wider grid and the corner
+capacitance. Runs are recorded in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Sustained throughput | at least 3800 terms per 1000 cycles | 3878 | sign-off bench, workload run, `SLOTS = 2` |
-| Testbench on RTL and on both final netlists | every run passes | 15 of 15 RTL runs; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test among them | partition run 09, top run 03 |
+| Testbench on RTL and on both final netlists | every run passes | 15 of 15 RTL runs; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test among them | partition run 10, top run 03 |
 | Coverage | 90% of lines and branches | 99.76% and 97.92% (partition run); top 99.77% and 99.05% | sign-off coverage, in CI |
 | Mutants | 85%, and 70% in control | 93.3% and 95% (partition run) | sign-off mutants, in CI |
-| Partition setup, slow corner, sign-off | 0 ns | -0.286 ns, 28 endpoints (flow's own extraction: -0.044 ns) | partition run 09 |
-| Partition hold, fast corner | 0 ns | +0.074 ns | partition run 09 |
-| Partition DRC (with the extra rules), LVS, antenna, routing | clean | clean | partition run 09 |
-| Partition power and IR at the workload | IR 0.6% | 96.2 mW, 1.02 mV (0.085%) | partition run 09 |
+| Partition setup, slow corner, sign-off | 0 ns | -0.308 ns, 63 endpoints (the flow's own extraction reads the same) | partition run 10 |
+| Partition hold, fast corner | 0 ns | +0.084 ns | partition run 10 |
+| Partition slew, capacitance, fanout | within the limits | clean | partition run 10 |
+| Partition DRC (with the extra rules), LVS, antenna, routing | clean | clean (DRC 0 markers with the extra rules) | partition run 10 |
+| Partition power and IR at the workload | IR 0.6% | 96.46 mW, 0.961 mV (0.080%) | partition run 10 |
 | Top setup, slow corner, sign-off | 0 ns | -1.862 ns, 115 endpoints (BIST compare path) | top run 03 |
 | Top hold | 0 ns | -0.191 ns, 12 endpoints at SRAM data inputs | top run 03 |
 | Top DRC, LVS | clean | clean, main rules (the extra rules are left out above 10,000 cells, as at a release; partitions and SRAMs as black boxes that passed their own decks) | top run 03 |
@@ -74,37 +83,46 @@ EM and IR.
 
 Open, each with its row in `signoff/pending`:
 
-* Partition setup at the slow corner, -0.286 ns on 28 endpoints: the flow
-  of run 09 took sign-off's via resistance but not its 12% extra
-  capacitance at the slow corner, so it timed the routed partition at
-  -0.044 ns. Commit `8047860` adds the corner capacitance to every stage and
-  to extraction (on run 09's database the flow then reads -0.28632 ns, as
-  sign-off does); no build has run with it yet, and a `make` at that commit
-  or later rebuilds both levels from the floorplan.
-* Partition: one register output drives 308.2 fF against 300 fF once the
-  antenna diodes are counted; no repair runs after antenna repair.
-* `rtl` at the partition: the synthesized netlist names the bits of
-  unpacked register arrays differently from the check's reading of the RTL,
-  so 761 registers are compared against the wrong bits. Gate-level
-  simulation of both netlists passes every bench run.
-* Top setup: the memory test's compare path from each list-buffer SRAM's
-  output register to `u_mbist.fail` crosses the die in one cycle
-  (-1.862 ns); the FP32 converter of the east partitions reaches the result
-  buffer in the west (-0.98 ns at global route). Both call for a register
-  stage in the RTL.
-* Top `scan_out[7]` in the functional and memory-test modes (-0.737 ns):
-  the partition's timing view keeps the clock-to-`scan_out` arc that the
-  partition's AND gate blocks outside shift.
-* Top hold at SRAM data inputs (-0.13 to -0.19 ns) and slew, capacitance
-  and fanout limits (168 pins over slew at the slow corner, most of them
-  SRAM inputs with a 0.38 ns limit; two clock buffers of the south tree
-  with 16 sinks).
-* The top was routed on partition run 08's abstract, whose obstructions
-  differ from run 09's by 0.48 um at one edge; sign-off's macro check
-  reports the difference. The pins are the same.
-* Hot spot: the partitions' power is nearly uniform, so the smoothed peak
-  lies inside a partition near the channel crossing, 644 um from the
-  keep-out; the partition floorplan has to move power to the spine edge.
+* Partition setup at the slow corner, -0.308 ns on 63 endpoints (run 10).
+  The flow now takes sign-off's corner capacitance and reads the same
+  figure. The ECO stage on the extracted route reaches its estimate, but
+  routing its changes gives the gain back (two rounds: -0.248 and
+  -0.308 ns). The worst paths run from the force unit's term register
+  through the accumulator's alignment and add in one cycle, into a scan
+  flop with 0.41 ns of setup that is clocked 0.15 ns early, and need a
+  register stage or useful skew.
+* `rtl` at the partition: 762 registers' next states differ (run 10). The
+  synthesized netlist names the bits of some unpacked register arrays as
+  one wide word (`diff_q[0][114]`) where the check's reading of the RTL
+  keeps the array's indices, so 308 netlist and 351 RTL registers find no
+  partner, and registers that read them are compared against unpaired
+  inputs. Gate-level simulation of both netlists
+  passes every bench run.
+* Top setup (run 03, -1.862 ns): the memory test's compare path, now
+  registered beside each SRAM (commit `40c3257`). The FP32 converter of the
+  east partitions reaches the result buffer in the west in one cycle
+  (-0.98 ns at run 03's global route, -1.56 ns at the global route of the
+  top build in progress) and calls for a register stage in the RTL.
+* Top `scan_out[7]` in the functional and memory-test modes (run 03,
+  -0.737 ns): the partition's timing view keeps the clock-to-`scan_out`
+  arc. The top now gates each partition's chain end with `scan_en` beside
+  its port, as it does its own.
+* Top hold at SRAM data inputs (run 03, -0.13 to -0.19 ns) and slew,
+  capacitance and fanout limits (168 pins over slew at the slow corner,
+  most of them SRAM inputs; two clock buffers with 16 sinks). The top now
+  has an ECO stage on the extracted route, which on run 03's layout took
+  hold to +0.006 ns and the slew and capacitance violators from 168 and 76
+  to 14 and 6, and the clock-tree stage splits leaves over the fanout limit.
+* Top IR (run 03, 1.471% and 1.514% against 1.0%): the partition straps
+  are now 20 um, the TopMetal2 straps 16 um and each tap stub has a
+  TopMetal1 plate under it; the flow's grid analysis estimates 0.81% and
+  0.83% on run 03's layout.
+* Hot spot: 644 um from the keep-out (run 03). The smoothed power field is
+  flat, and its peak stays in the south-west partition wherever the
+  keep-out sits on the spine (best 372 um, at x = 2251 um). It reaches
+  the spine only if each partition puts about 6 mW more of its power into
+  its spine-side band (for example the quadrupole unit), with the keep-out
+  near x = 2250 um.
 * The merged-grid EM check of the plan (one grid of the top and all four
   partitions) is not built; `make check-power` judges each level's own
   grid from sign-off's segment currents.
@@ -127,8 +145,8 @@ project checks' self-test. Other targets:
 | Target | Does |
 | --- | --- |
 | `make synth-part place-part views-part` | partition synthesis, placement and timing views |
-| `make gds-part` | partition clock tree, routing, fill, GDS and final views |
-| `make synth-top place-top cts-top groute-top route-top gds-top` | top synthesis, floorplan, grid, placement, clock tree, routing and GDS |
+| `make gds-part` | partition clock tree and its timing views (on which the top is built), routing, ECO on the extracted route, fill, GDS and final views |
+| `make synth-top place-top cts-top groute-top route-top eco-top gds-top` | top synthesis, floorplan, grid, placement, clock tree, routing, ECO on the extracted route and GDS |
 | `make signoff` | every level to GDS, `signoff run` at each level, then the project's checks (`make checks`) |
 | `make checks` | scan shift, four-state reset, flat timing, clock trunk, supply EM and IR, TopMetal2 spacing, floorplan checks and the hot spot, on the sign-off outputs |
 | `sh tests/check_selftest.sh` | runs each project check on a good and a bad input |
