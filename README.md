@@ -96,8 +96,10 @@ Open, each with its row in `signoff/pending`:
   one wide word (`diff_q[0][114]`) where the check's reading of the RTL
   keeps the array's indices, so 308 netlist and 351 RTL registers find no
   partner, and registers that read them are compared against unpaired
-  inputs. Gate-level simulation of both netlists
-  passes every bench run.
+  inputs. A trial synthesis with `read_slang --no-implicit-memories` names
+  them `diff_q[N]`, which matches neither, so these arrays are to be
+  declared packed, which neither reading infers as a memory. Gate-level
+  simulation of both netlists passes every bench run.
 * Top setup (run 03, -1.862 ns): the memory test's compare path, now
   registered beside each SRAM (commit `40c3257`). The FP32 converter of the
   east partitions reaches the result buffer in the west in one cycle
