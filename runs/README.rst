@@ -133,3 +133,11 @@ check compares with later runs.
      - 0
      - 0 router violations; DRC 0 (sign-off, extra rules)
      - 49,560, core 1187 um square
+   * - :doc:`top-04-global-route`
+     - detailed route, stopped after antenna repair
+     - -0.15 after the tree, -1.56 global route
+     - -1.50 after the tree, -81.3 global route
+     - -0.09 global route
+     - 0
+     - 305 router violations when stopped
+     - die 3908.8 x 2792 um
