@@ -41,11 +41,15 @@ foreach inst [$block getInsts] {
 }
 
 # Repair antennas and route again, up to three rounds
+# One repair iteration a round: with five, each iteration legalized the
+# placement again and the router restarted from 20,102 violations (top run
+# 04; GRT-0121 warns against more than one on a detailed route).
 set round 0
 while {[check_antennas] && $round < 3} {
   incr round
   puts "route: antenna repair round $round"
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  global_connect
   detailed_route {*}$route_args
 }
 check_antennas -report_file $top_build/5_2_antennas.rpt
