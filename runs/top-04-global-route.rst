@@ -89,8 +89,8 @@ Detailed routing ended its first passes with 0 violations. Antenna repair
 found 407 nets and ran five iterations, each legalizing the placement again
 (the tool warns, GRT-0121, that one iteration suits a detailed route). The
 router then started again from 20,102 violations and was at 305 after
-eight passes when the run was stopped. The top's route stage still asks
-for five iterations; the ECO stages ask for one a round.
+eight passes when the run was stopped. The top's route stage now asks for
+one iteration a round (commit ``b9b5385``), as the ECO stages do.
 
 .. image:: top-04-global-route.png
    :width: 700
