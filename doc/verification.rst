@@ -345,11 +345,13 @@ except where the table says otherwise.
        port, and shifts random bits in simulation; the top is flattened
        with its partitions.
      - top run 03 with partition run 09: PASS, 12 chains, 26,812 flops,
-       9,692 bits checked
+       9,692 bits checked; partition run 10 alone: PASS, 2 chains, 5,683
+       flops
    * - ``scripts/xprop_sim.py``
      - No control output is unknown after reset in a four-state Icarus
        simulation with the kit's cell models.
-     - top run 03 with partition run 09: PASS at both levels
+     - top run 03 with partition run 09: PASS at both levels; partition
+       run 10 alone: PASS
    * - ``scripts/check_trunk.tcl``
      - Every clock trunk segment at least twice its layer's width, tapers
        at pins aside; average current C*V*f times 1.25 within 60% of the
