@@ -4,6 +4,16 @@
 # layout, and route again only the nets that changed
 .PHONY: eco-top
 
+# The ECO and the final stage time the partitions on their final views,
+# which sign-off reads, once the partition is routed; the earlier stages
+# run on the clock-tree views. The two abstracts are the same, and the
+# clock-tree views' latencies can differ from the routed partition's.
+ECO_PART_VIEWS ?= $(if $(wildcard build/fpe_part/views/fpe_part_slow.lib),build/fpe_part/views,$(patsubst %/,%,$(dir $(PART_LIB))))
+ECO_COMMON = flow/top/load.tcl flow/common/via_rc.tcl $(TOP_FLOW_SDC) $(TOP_SDC) \
+  $(addprefix $(ECO_PART_VIEWS)/,fpe_part_slow.lib fpe_part_fast.lib fpe_part_typ.lib)
+ECO_OPENROAD = $(TOP_ENV) PART_VIEWS=$(ECO_PART_VIEWS)/ TOP_THREADS=$(TOP_ROUTE_THREADS) \
+  openroad -exit -no_splash -threads $(TOP_ROUTE_THREADS)
+
 eco-top: route-top
-	$(call hashed_stage,eco,$(TOP_BUILD)/route.sha $(TOP_COMMON) flow/top/eco.tcl,,$(TOP_BUILD)/5_3_eco.odb,\
-	  $(TOP_OPENROAD) -log $(TOP_BUILD)/5_3_eco.log flow/top/eco.tcl)
+	$(call hashed_stage,eco,$(TOP_BUILD)/route.sha $(ECO_COMMON) flow/top/eco.tcl,,$(TOP_BUILD)/5_3_eco.odb,\
+	  $(ECO_OPENROAD) -log $(TOP_BUILD)/5_3_eco.log flow/top/eco.tcl)

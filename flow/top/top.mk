@@ -10,6 +10,9 @@ TOP_RTL ?= $(addprefix rtl/,fpe_pkg.sv fpe_lzc.sv fpe_sync.sv fpe_rst_sync.sv fp
   fpe_fp32.sv fpe_list_buf.sv fpe_mbist.sv fpe_regs.sv fpe_res_buf.sv fpe_tap.sv fpe_tgt_buf.sv fpe_top.sv)
 TOP_SDC ?= constraints/fpe_top_func.sdc
 TOP_THREADS ?= 4
+# Detailed routing, the ECO and the final stage run at a thread count of
+# their own; each stage repeats exactly at a fixed count.
+TOP_ROUTE_THREADS ?= 8
 
 # Partition views
 # The top is built on the views of the partition's database with its clock
@@ -32,6 +35,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/fpe_top/base
 TOP_ENV = TOP_BUILD=$(TOP_BUILD) PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) PART_VIEWS=$(dir $(PART_LIB)) \
   TOP_SDC=$(TOP_SDC) TOP_FLOW_SDC=$(TOP_FLOW_SDC) TOP_THREADS=$(TOP_THREADS)
 TOP_OPENROAD = $(TOP_ENV) openroad -exit -no_splash -threads $(TOP_THREADS)
+TOP_OPENROAD_ROUTE = $(TOP_ENV) TOP_THREADS=$(TOP_ROUTE_THREADS) openroad -exit -no_splash -threads $(TOP_ROUTE_THREADS)
 TOP_COMMON = flow/top/load.tcl flow/common/via_rc.tcl $(TOP_FLOW_SDC) $(TOP_SDC) $(PART_LIBS)
 
 # Run a stage only when the content of its inputs changed
@@ -91,11 +95,11 @@ groute-top: cts-top
 
 route-top: groute-top
 	$(call hashed_stage,route,$(TOP_BUILD)/groute.sha $(TOP_COMMON) flow/top/route.tcl,,$(TOP_BUILD)/5_2_route.odb,\
-	  $(TOP_OPENROAD) -log $(TOP_BUILD)/5_2_route.log flow/top/route.tcl)
+	  $(TOP_OPENROAD_ROUTE) -log $(TOP_BUILD)/5_2_route.log flow/top/route.tcl)
 
 final-top: eco-top
-	$(call hashed_stage,final,$(TOP_BUILD)/eco.sha $(TOP_COMMON) flow/top/final.tcl,,$(TOP_BUILD)/6_final.odb,\
-	  $(TOP_OPENROAD) -log $(TOP_BUILD)/6_final.log flow/top/final.tcl)
+	$(call hashed_stage,final,$(TOP_BUILD)/eco.sha $(ECO_COMMON) flow/top/final.tcl,,$(TOP_BUILD)/6_final.odb,\
+	  $(ECO_OPENROAD) -log $(TOP_BUILD)/6_final.log flow/top/final.tcl)
 
 # Stream out with the SRAMs and the partition merged in
 # The technology file names its LEFs relative to the DEF's folder, so it is
