@@ -153,7 +153,10 @@ foreach net [get_nets -of_objects [get_pins -of_objects [get_cells -quiet eco_*]
 }
 
 # Repair setup, then hold
-repair_timing -setup -skip_last_gasp
+# Without unbuffering: in top run 05 removing a buffer merged a routed net
+# whose wire no longer reached the surviving pin, and the incremental global
+# router stopped with GRT-0703 in the first iteration.
+repair_timing -setup -skip_last_gasp -sequence sizeup,swap,buffer,clone,split
 # Hold at 0.1 ns of margin, since routing the repair took 0.05 ns of it
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
 report_eco repaired
