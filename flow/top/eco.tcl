@@ -153,10 +153,13 @@ foreach net [get_nets -of_objects [get_pins -of_objects [get_cells -quiet eco_*]
 }
 
 # Repair setup, then hold
-# Without unbuffering: in top run 05 removing a buffer merged a routed net
-# whose wire no longer reached the surviving pin, and the incremental global
-# router stopped with GRT-0703 in the first iteration.
-repair_timing -setup -skip_last_gasp -sequence sizeup,swap,buffer,clone,split
+# Without unbuffering or rebuffering. In top run 05 removing a buffer merged
+# a routed net whose wire no longer reached the surviving pin, and the
+# incremental global router stopped with GRT-0703. Rebuffering then strung
+# 38 single-load buffers (5 ns) on u_drain.g_part[3].u_fp32.kept_q to
+# out_data, which read as a gain on its estimates and came out at -1.202 ns
+# once placed and routed.
+repair_timing -setup -skip_last_gasp -sequence sizeup,swap,clone,split
 # Hold at 0.1 ns of margin, since routing the repair took 0.05 ns of it
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
 report_eco repaired
