@@ -7,6 +7,21 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Rename nets that carry a port's name without reaching that port
+# Gating a partition's scan_out at the top's port left the partition-side
+# net with the port's name, so the Verilog netlist tied the partition's
+# output to the port itself: sign-off's structure check found eight
+# combinational loops and eight fighting drivers in top run 05.
+set block [ord::get_db_block]
+set renamed 0
+foreach port [$block getBTerms] {
+  set net [$block findNet [$port getName]]
+  if {$net eq "NULL" || $net eq [$port getNet]} continue
+  $net rename "[$port getName]_inner"
+  incr renamed
+}
+puts "final: $renamed nets renamed off their port's name"
+
 # Fill the rows with plain filler cells
 # The kit's decap cells break its Metal1 spacing rule beside some cells.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
