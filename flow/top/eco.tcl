@@ -181,11 +181,16 @@ check_placement -verbose
 global_connect
 puts "eco: [expr {[llength [$block getInsts]] - [llength $locked]}] cells free to move, [llength $locked] locked"
 
-# Remove the wires of nets whose pins changed or moved
+# Remove the wires of nets whose pins changed or moved, and of the trunk
+# The router, reading a saved route in a new session, wrote the trunk's
+# double-width wires back with points missing: in top run 05 seven trunk
+# nets came out open at their pins, with Metal2 and Metal3 stubs under the
+# minimum area. Their guides stay, so they are routed again from them.
 set rerouted 0
 foreach net [signal_nets] {
   set name [$net getName]
-  if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] eq [net_pins $net]} continue
+  if {[$net getNonDefaultRule] eq "NULL" && [dict exists $routed_pins $name] \
+    && [dict get $routed_pins $name] eq [net_pins $net]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
