@@ -141,3 +141,11 @@ check compares with later runs.
      - 0
      - 305 router violations when stopped
      - die 3908.8 x 2792 um
+   * - :doc:`top-05-routed-eco-signoff`
+     - GDS, full sign-off run
+     - -0.213 (sign-off and flow's extraction)
+     - -2.47 (sign-off)
+     - +0.081 (sign-off)
+     - 0
+     - 0 router violations; DRC 0 (sign-off, main rules)
+     - 18,252 at synthesis; die 3908.8 x 2792 um

@@ -13,16 +13,16 @@ fpe_part,synth_cells,52415
 fpe_part,timed_endpoints,23730
 fpe_part,wire_length_um,2.29534e+06
 fpe_top,bench_terms_per_kcycle,3878
-fpe_top,cell_area_um2,542192
+fpe_top,cell_area_um2,571854
 fpe_top,core_area_um2,1.03762e+07
 fpe_top,die_area_um2,1.09134e+07
-fpe_top,excepted_endpoints,1944
+fpe_top,excepted_endpoints,1948
 fpe_top,exceptions,17
-fpe_top,hold_slack_ns,-0.190705
+fpe_top,hold_slack_ns,0.08077
 fpe_top,max_delays_ns,57.142
 fpe_top,period_ns,7.142
-fpe_top,power_mw,474.087
-fpe_top,setup_slack_ns,-1.8615
-fpe_top,synth_cells,18287
-fpe_top,timed_endpoints,34716
-fpe_top,wire_length_um,4.01205e+06
+fpe_top,power_mw,477.47
+fpe_top,setup_slack_ns,-0.213171
+fpe_top,synth_cells,18252
+fpe_top,timed_endpoints,34806
+fpe_top,wire_length_um,4.06828e+06

@@ -30,6 +30,12 @@ def split_bits(text):
     bits = []
     for item in re.findall(r"\\\S+\s(?:\[\d+\])?|[^,\s]+(?:\s*\[\d+\])?", text):
         item = item.strip().replace(" ", "")
+        part = re.match(r"^([^\\\s][^\[\s]*)\[(\d+):(\d+)\]$", item)
+        if part:
+            name, high, low = part.group(1), int(part.group(2)), int(part.group(3))
+            step = -1 if high >= low else 1
+            bits.extend(f"{name}[{bit}]" for bit in range(high, low + step, step))
+            continue
         if ":" in item:
             fail(f"cannot read the range {item}")
         bits.append(item)

@@ -11,11 +11,12 @@ a cycle. AXI4-Lite registers, a JTAG TAP and a March C- memory test complete
 the block.
 
 The block is not signed off. Both levels are routed to GDS and have been
-through a full `signoff run`; the misses of those runs stand in
-`signoff/pending` and are listed below. The partition's latest run (run 10)
-ends SIGNOFF OPEN: every check passes except setup and the `rtl` check's
-register pairing. The top's latest sign-off (run 03) predates the top
-changes listed below.
+through a full `signoff run` at one commit (`83ec9b2`); the misses stand in
+`signoff/pending` and are listed below. The partition (run 10, run again at
+that commit) ends SIGNOFF OPEN: every check passes except setup and the
+`rtl` check's register pairing. The top (run 05) ends SIGNOFF OPEN: 27
+checks pass, among them LVS, DRC, routing, IR and hold; setup (-0.213 ns),
+electrical (12 pins) and levels are open.
 
 ![Partition run 10, routed](runs/part-10-eco-corner-cap.png)
 
@@ -39,17 +40,17 @@ Frozen outlines, from the sign-off runs named in the table:
 
 ## Targets and results
 
-Partition figures come from partition run 10 (flow of commit `bb9b8fe`,
-signed off at commit `56d5d8c`, which changes only `signoff/pending`). Top
-figures still come from top run 03 (signed off at commit `70be897` with
-partition run 09), which predates the top's changes since: the registered
-memory-test compare, the ECO stage, the wider grid and the corner
-capacitance. Runs are recorded in [runs/](runs/README.rst).
+Partition figures come from partition run 10 (flow of commit `bb9b8fe`;
+signed off at commit `56d5d8c` and again, with the same figures, at
+`83ec9b2`). Top figures come from top run 05 (top RTL of `40c3257`, flow of
+`29cb14d`, signed off at `83ec9b2` on partition run 10), and the project's
+checks ran on those two sign-off runs. Runs are recorded in
+[runs/](runs/README.rst).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Sustained throughput | at least 3800 terms per 1000 cycles | 3878 | sign-off bench, workload run, `SLOTS = 2` |
-| Testbench on RTL and on both final netlists | every run passes | 15 of 15 RTL runs; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test among them | partition run 10, top run 03 |
+| Testbench on RTL and on both final netlists | every run passes | 15 of 15 RTL runs; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test among them | partition run 10, top run 05 |
 | Coverage | 90% of lines and branches | 99.76% and 97.92% (partition run); top 99.77% and 99.05% | sign-off coverage, in CI |
 | Mutants | 85%, and 70% in control | 93.3% and 95% (partition run) | sign-off mutants, in CI |
 | Partition setup, slow corner, sign-off | 0 ns | -0.308 ns, 63 endpoints (the flow's own extraction reads the same) | partition run 10 |
@@ -57,17 +58,18 @@ capacitance. Runs are recorded in [runs/](runs/README.rst).
 | Partition slew, capacitance, fanout | within the limits | clean | partition run 10 |
 | Partition DRC (with the extra rules), LVS, antenna, routing | clean | clean (DRC 0 markers with the extra rules) | partition run 10 |
 | Partition power and IR at the workload | IR 0.6% | 96.46 mW, 0.961 mV (0.080%) | partition run 10 |
-| Top setup, slow corner, sign-off | 0 ns | -1.862 ns, 115 endpoints (BIST compare path) | top run 03 |
-| Top hold | 0 ns | -0.191 ns, 12 endpoints at SRAM data inputs | top run 03 |
-| Top DRC, LVS | clean | clean, main rules (the extra rules are left out above 10,000 cells, as at a release; partitions and SRAMs as black boxes that passed their own decks) | top run 03 |
-| Top power and IR at the workload | IR 1.0% | 474.1 mW (each partition 96.2 mW); 1.471% on VDD and 1.514% on VSS, over the top's 1.0% share | top run 03 |
-| IR at 1.25 times the workload, both levels added | 2% per rail | 1.94% (VDD) and 1.99% (VSS) | `make check-power` |
-| Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 50.3% worst at the top (a Metal1 rail), 19.0% in the partition | `make check-power` |
-| Clock trunk width and current density | double width, 60% of the DC limit | 4,814 um, 68.9 um of pin tapers, 5.3% | `make check-trunk` |
-| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | insertion 2.895 to 4.734 ns; spread 1.839 ns at slow and 0.849 ns at fast, over the limit | `make check-flat` |
-| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` |
-| Hot spot against the monitor keep-out | within 150 um | 644 um (each cell at its workload power) | `scripts/hotspot.py` |
-| Scan chains, four-state reset | shift clean, no unknown control output | partition: 2 chains of 2,841 and 2,842 flops shift clean; top flattened with its partitions: 12 chains, 26,812 flops, 9,692 bits checked, 0 errors; no unknown control output after reset at either level | `make check-scan check-xprop` |
+| Top setup, slow corner, sign-off | 0 ns | -0.213 ns, 15 endpoints (memory-test write bit into the SRAMs) | top run 05 |
+| Top hold | 0 ns | +0.081 ns | top run 05 |
+| Top slew, capacitance | within the limits | 9 pins over slew (SRAM inputs, four antenna diodes), 3 over capacitance | top run 05 |
+| Top DRC, LVS, routing | clean | clean, main rules (the extra rules are left out above 10,000 cells, as at a release; partitions and SRAMs as black boxes that passed their own decks) | top run 05 |
+| Top power and IR at the workload | IR 1.0% | 477.5 mW (each partition 96.46 mW); 0.842% on VDD and 0.831% on VSS | top run 05 |
+| IR at 1.25 times the workload, both levels added | 2% per rail | 1.15% (VDD) and 1.13% (VSS) | `make check-power` on top run 05 and partition run 10 |
+| Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 45.4% worst at the top (a TopMetal2 strap at a tap), 20.2% in the partition | `make check-power` |
+| Clock trunk width and current density | double width, 60% of the DC limit | 4,605 um, 65.4 um of pin tapers, 6.3% | `make check-trunk` on top run 05 |
+| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | insertion 2.879 to 4.723 ns (slow) and 1.277 to 2.119 ns (fast); spread 1.844 ns and 0.842 ns, over the limit; flat setup -0.308 ns (the partition's path), hold +0.081 ns | `make check-flat` on top run 05 and partition run 10 |
+| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 05 |
+| Hot spot against the monitor keep-out | within 150 um | 635 um at top run 05's placement (partition cells sharing its power evenly); 644 um at top run 03 with each cell at its workload power | `make hotspot-top`, `scripts/hotspot.py` |
+| Scan chains, four-state reset | shift clean, no unknown control output | partition: 2 chains of 2,841 and 2,842 flops shift clean (401 bits); top flattened with its partitions: 12 chains, 26,825 flops, 9,679 bits checked, 0 errors; no unknown control output after reset at either level | `make check-scan check-xprop` on top run 05 and partition run 10 |
 
 ## What is closed and open
 
@@ -79,18 +81,19 @@ clean DRC and LVS at the partition, the bench passing on both levels' final
 netlists including the memory test, and the project's own checks, each seen
 to fail on a bad input (`tests/check_selftest.sh`, in CI): scan shift,
 four-state reset, TopMetal2 spacing, clock trunk, and the per-level supply
-EM and IR.
+EM and IR. At the top: hold, IR against the top's share, routing, LVS and
+DRC (top run 05).
 
 Open, each with its row in `signoff/pending`:
 
 * Partition setup at the slow corner, -0.308 ns on 63 endpoints (run 10).
-  The flow now takes sign-off's corner capacitance and reads the same
-  figure. The ECO stage on the extracted route reaches its estimate, but
-  routing its changes gives the gain back (two rounds: -0.248 and
-  -0.308 ns). The worst paths run from the force unit's term register
-  through the accumulator's alignment and add in one cycle, into a scan
-  flop with 0.41 ns of setup that is clocked 0.15 ns early, and need a
-  register stage or useful skew.
+  The worst paths run from the force unit's term register through the
+  accumulator's exponent compare and alignment shift in one cycle. The ECO
+  stage's setup repair strings single-load buffers on them; a trial ECO on
+  run 10's route without rebuffering read -0.347 ns once routed. A register
+  stage would break the 24-cycle limit from list read to first accumulator,
+  which the design meets exactly, so the stage needs fewer logic levels in
+  its exponent compare, or useful skew.
 * `rtl` at the partition: 762 registers' next states differ (run 10). The
   synthesized netlist names the bits of some unpacked register arrays as
   one wide word (`diff_q[0][114]`) where the check's reading of the RTL
@@ -100,26 +103,20 @@ Open, each with its row in `signoff/pending`:
   them `diff_q[N]`, which matches neither, so these arrays are to be
   declared packed, which neither reading infers as a memory. Gate-level
   simulation of both netlists passes every bench run.
-* Top setup (run 03, -1.862 ns): the memory test's compare path, now
-  registered beside each SRAM (commit `40c3257`). The FP32 converter of the
-  east partitions reaches the result buffer in the west in one cycle
-  (-0.98 ns at run 03's global route, -1.56 ns at the global route of the
-  top build in progress) and calls for a register stage in the RTL.
-* Top `scan_out[7]` in the functional and memory-test modes (run 03,
-  -0.737 ns): the partition's timing view keeps the clock-to-`scan_out`
-  arc. The top now gates each partition's chain end with `scan_en` beside
-  its port, as it does its own.
-* Top hold at SRAM data inputs (run 03, -0.13 to -0.19 ns) and slew,
-  capacitance and fanout limits (168 pins over slew at the slow corner,
-  most of them SRAM inputs; two clock buffers with 16 sinks). The top now
-  has an ECO stage on the extracted route, which on run 03's layout took
-  hold to +0.006 ns and the slew and capacitance violators from 168 and 76
-  to 14 and 6, and the clock-tree stage splits leaves over the fanout limit.
-* Top IR (run 03, 1.471% and 1.514% against 1.0%): the partition straps
-  are now 20 um, the TopMetal2 straps 16 um and each tap stub has a
-  TopMetal1 plate under it; the flow's grid analysis estimates 0.81% and
-  0.83% on run 03's layout.
-* Hot spot: 644 um from the keep-out (run 03). The smoothed power field is
+* Top setup (run 05, -0.213 ns on 15 endpoints): eight from the memory
+  test's one write-bit register, which drives the test data input of all
+  twelve SRAMs through 14 buffer levels; six from the stream inputs into
+  the list write register (-0.158 ns), whose paths carry hold delay cells
+  that global-route repair put on branches shared with the inputs' 0 ns
+  hold budget; one in the broadcast (-0.193 ns). The east FP32 converter's
+  path into the result buffer (-1.56 ns at run 04's global route) passes
+  in run 05 after the ECO (+0.020 ns).
+* Top slew and capacitance (run 05): 9 pins over their slew limit at the
+  slow corner (SRAM data inputs whose nets the router takes round the SRAM
+  column, and four antenna diodes on long nets) and 3 list-buffer output
+  registers over their capacitance limit.
+* Hot spot: 635 um from the keep-out at top run 05's placement, 644 um at
+  run 03 with each cell at its workload power. The smoothed power field is
   flat, and its peak stays in the south-west partition wherever the
   keep-out sits on the spine (best 372 um, at x = 2251 um). It reaches
   the spine only if each partition puts about 6 mW more of its power into
@@ -128,10 +125,10 @@ Open, each with its row in `signoff/pending`:
 * The merged-grid EM check of the plan (one grid of the top and all four
   partitions) is not built; `make check-power` judges each level's own
   grid from sign-off's segment currents.
-* Flat over both levels (`scripts/flat_timing.tcl`) the `clk` arrivals
-  spread 1.839 ns at the slow corner (limit 0.7 ns), from 2.895 to
-  4.734 ns; insertion stays within 5.1 ns. Flat setup and hold show the same
-  paths as the top's own misses.
+* Flat over both levels (`scripts/flat_timing.tcl`, top run 05 with
+  partition run 10) the `clk` arrivals spread 1.844 ns at the slow corner
+  (limit 0.7 ns), from 2.879 to 4.723 ns; insertion stays within 5.1 ns.
+  Flat setup shows the partition's own path (-0.308 ns); flat hold passes.
 
 ## Using the repository
 
@@ -158,8 +155,9 @@ project checks' self-test. Other targets:
 Every stage writes its database under `build/` and reruns only when the
 content of its inputs, or its command line, changes. The partition's stages
 run at four threads up to placement and five after it, and the top's at
-four, because the placer and the router give another result at another
-thread count.
+four up to global route and eight (`TOP_ROUTE_THREADS`) from detailed
+routing on, because the placer and the router give another result at
+another thread count.
 
 Tools that the project needs: `signoff` (the sign-off command, which is the
 only judge of sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys,
