@@ -27,12 +27,17 @@ module fpe_drain (
   logic [3:0][2:0]         cap_slot;
   logic [3:0][1:0]         cap_axis;
 
-  logic [3:0]              conv_valid;
-  logic [3:0][31:0]        conv_data;
+  logic [3:0]              fp32_valid;
+  logic [3:0][31:0]        fp32_data;
   logic [3:0][2:0]         wait_slot;
   logic [3:0][1:0]         wait_axis;
   logic [3:0][2:0]         shift_slot;
   logic [3:0][1:0]         shift_axis;
+  logic [3:0][2:0]         round_slot;
+  logic [3:0][1:0]         round_axis;
+
+  logic [3:0]              conv_valid;
+  logic [3:0][31:0]        conv_data;
   logic [3:0][2:0]         conv_slot;
   logic [3:0][1:0]         conv_axis;
   logic [3:0][31:0]        prev_y;
@@ -83,8 +88,8 @@ module fpe_drain (
       .in_valid  (cap_valid[p]),
       .in_sum    (cap_sum[p]),
       .in_exp    (cap_exp[p]),
-      .out_valid (conv_valid[p]),
-      .out_data  (conv_data[p])
+      .out_valid (fp32_valid[p]),
+      .out_data  (fp32_data[p])
     );
   end
 
@@ -94,8 +99,25 @@ module fpe_drain (
     wait_axis <= cap_axis;
     shift_slot <= wait_slot;
     shift_axis <= wait_axis;
-    conv_slot <= shift_slot;
-    conv_axis <= shift_axis;
+    round_slot <= shift_slot;
+    round_axis <= shift_axis;
+  end
+
+  // Register the converted components once more
+  // The east partitions' converters sit beside their result ports and the
+  // result buffer stands in the west, so the wire across the die gets this
+  // cycle to itself instead of sharing one with the rounding.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      conv_valid <= 4'd0;
+    else
+      conv_valid <= fp32_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    conv_data <= fp32_data;
+    conv_slot <= round_slot;
+    conv_axis <= round_axis;
   end
 
   // Assemble x, y and z
