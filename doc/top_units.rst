@@ -199,11 +199,14 @@ for the east pair drives ``u_part1`` and ``u_part3``.
 Result drain
 ------------
 
-Each partition's ``rs_`` port is captured at the top, converted by its own
-``fpe_fp32`` (three cycles) and assembled into a 96-bit result from a two-stage
-delay line, because x, y and z of one slot arrive in consecutive cycles.
-The drain writes one result a cycle into the word that the group reserved,
-at ``base + p * S + s`` for partition p and slot s.
+Each partition's ``rs_`` port is captured at the top and converted by its
+own ``fpe_fp32`` (three cycles). A further register follows each converter.
+The east partitions' converters are placed beside their result ports and the
+result buffer stands in the west, so this register gives the wire across the
+die a cycle of its own. The components are then assembled into a 96-bit
+result from a two-stage delay line, because x, y and z of one slot arrive in
+consecutive cycles. The drain writes one result a cycle into the word that
+the group reserved, at ``base + p * S + s`` for partition p and slot s.
 
 All four partitions see each entry in the same cycle, so their results
 finish together, four every three cycles for ``3S`` cycles. The drain serves
@@ -226,7 +229,13 @@ them in fixed priority:
      - two cycles later
    * - 3
      - ``S`` results, one per slot
-     - after the burst, by cycle ``4S + 1`` of the burst
+     - after the burst, slot s in cycle ``3S + 7 + s``
+
+Cycles are counted from the one in which the first x component of the burst
+is on ``rs_``. A result finishes five cycles after its z component, so slot s
+of partition 0 is written in cycle ``3s + 7``, and the group's last write is
+in cycle ``4S + 6``. With ``m_axis_tready`` high and no packet ahead of it,
+the group's header beat is valid six cycles after that write.
 
 The staging is empty before the next burst can start, because bursts are at
 least ``4S + 4`` cycles apart. The assertions ``hold1_free``, ``hold2_free``

@@ -27,8 +27,12 @@ review or a failing test. One has been made since: commit `40c3257`
 registers the memory test's compare beside each SRAM (`rtl/fpe_mbist.sv`),
 because top run 03's sign-off missed setup by 1.862 ns on the compare and
 the OR into `FAIL` in one cycle across the die; `DONE` comes one cycle
-later. The partition RTL is unchanged. The misses below give two more
-reasons (the east drain path and the `rtl` check's register pairing).
+later. Commit `d7e6767` registers each FP32 converter's output in the
+drain (`rtl/fpe_drain.sv`), because top run 04 missed setup by 1.56 ns at
+global route from the east converters' rounding across the die into the
+result buffer's data input. Every result, and so every result packet, now
+leaves one cycle later. The partition RTL is unchanged. The misses below
+give one more reason (the `rtl` check's register pairing).
 
 Frozen outlines, from the sign-off runs named in the table:
 
@@ -102,9 +106,10 @@ Open, each with its row in `signoff/pending`:
   simulation of both netlists passes every bench run.
 * Top setup (run 03, -1.862 ns): the memory test's compare path, now
   registered beside each SRAM (commit `40c3257`). The FP32 converter of the
-  east partitions reaches the result buffer in the west in one cycle
-  (-0.98 ns at run 03's global route, -1.56 ns at the global route of the
-  top build in progress) and calls for a register stage in the RTL.
+  east partitions reached the result buffer in the west in one cycle
+  (-0.98 ns at run 03's global route, -1.56 ns at run 04's). Its output is
+  now registered once more before the result assembly (commit `d7e6767`),
+  and no layout has been built with it yet.
 * Top `scan_out[7]` in the functional and memory-test modes (run 03,
   -0.737 ns): the partition's timing view keeps the clock-to-`scan_out`
   arc. The top now gates each partition's chain end with `scan_en` beside
