@@ -331,7 +331,8 @@ Unit test
 the drain inputs that returns one burst of random sums for each list, and
 converts the same sums with its own ``fpe_fp32`` to predict the results. It
 checks every broadcast entry, target and softening value, the spacing rules,
-the error codes, and every result packet. It covers one group, an empty
+the error codes, the cycle in which each group's last result is written, and
+every result packet. It covers one group, an empty
 list, targets sent ahead, all six error codes, short lists with stalls on
 both streams, a full result buffer, and six lists of 256 particles, for
 which it prints the throughput (4000 terms per 1000 cycles at ``S = 4``).

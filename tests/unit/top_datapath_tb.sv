@@ -10,6 +10,7 @@ module top_datapath_tb;
   localparam int GT = GROUP_TARGETS;
   localparam int LISTS = 80;
   localparam int PART_LATENCY = 22;
+  localparam int GROUP_WRITTEN = 4 * S + 6;
 
   // Queue no more target groups than the target buffer holds
   localparam int QUEUED = 256 / GT < 12 ? 256 / GT : 12;
@@ -365,6 +366,28 @@ module top_datapath_tb;
     end
   end
 
+  // Check when each group is complete in the result buffer
+  // Counted from the cycle in which partition 0 returns slot 0's x
+  // component, the last result of the group is written in cycle 4S + 6.
+  int group_due [$];
+  int groups_timed = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (model_valid[0] && model_slot[0] == 3'd0 && model_axis[0] == 2'd0)
+        group_due.push_back(cycle + GROUP_WRITTEN);
+      if (dut.u_res_buf.group_done) begin
+        if (group_due.size() == 0)
+          fail("group completed with no result burst");
+        else if (group_due[0] != cycle)
+          fail($sformatf("group completed %0d cycles after its burst, expected %0d", cycle - group_due[0] + GROUP_WRITTEN, GROUP_WRITTEN));
+        if (group_due.size() != 0)
+          void'(group_due.pop_front());
+        groups_timed++;
+      end
+    end
+  end
+
   // Output stream checker
   int          stall_percent = 0;
   int          packets_seen = 0;
@@ -579,6 +602,7 @@ module top_datapath_tb;
     if (S == 4 && terms_per_kcycle < 3800)
       fail("throughput below 3800 terms per 1000 cycles");
     expect_errors(codes);
+    $display("top_datapath_tb: %0d groups completed %0d cycles after their bursts", groups_timed, GROUP_WRITTEN);
 
     if (errors == 0)
       $display("top_datapath_tb: PASS");
