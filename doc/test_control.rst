@@ -167,10 +167,37 @@ Memory test
 -----------
 
 ``fpe_mbist`` drives the BIST ports of all twelve SRAM wrappers with one set
-of signals (``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren``,
-``bist_addr`` and ``bist_bit``, which the top replicates onto every data
-bit). The SRAMs run on ``clk`` during the test, so no clock switch or clock
-gate is involved.
+of controls (``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren`` and
+``bist_addr``) and gives each SRAM its own copy of the write bit in
+``bist_bit``, which the list, target and result buffers replicate onto
+every data bit of that SRAM. The SRAMs run on ``clk`` during the test, so no clock
+switch or clock gate is involved.
+
+.. list-table:: Write bit copies
+   :header-rows: 1
+
+   * - ``bist_bit``
+     - SRAMs
+   * - 0 to 3
+     - ``u_list_buf`` bank A, words 0 to 3
+   * - 4 to 7
+     - ``u_list_buf`` bank B, words 0 to 3
+   * - 8 and 9
+     - ``u_tgt_buf``, low and high halves
+   * - 10 and 11
+     - ``u_res_buf``, low and high halves
+
+The twelve copies and the sequencer's own ``bit_q`` load the same next
+state in the same cycle, so each SRAM sees the bit exactly when a single
+register would have driven it. Each copy sits in its own ``always_ff``
+block marked ``(* keep *)``. Synthesis merges registers with equal next
+states, even bits of one kept vector, and only separate kept registers come
+through it as twelve flip-flops that placement can put beside their SRAMs.
+The copies were added after top run 05, where one register drove all 704
+BIST data pins through a 14-level buffer tree along the SRAM column and
+missed setup by 0.213 ns at the slow corner. The BIST address, write,
+read and memory enable pins had at least 0.467 ns of slack in that run,
+so each of them still comes from one register.
 
 A test starts when the synchronized ``RUN`` is 1 and the controller is
 idle. ``active_q`` rises and stays high until ``RUN`` falls, and it drives

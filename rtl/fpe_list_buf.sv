@@ -43,7 +43,7 @@ module fpe_list_buf (
   input  logic              bist_wen,
   input  logic              bist_ren,
   input  logic [7:0]        bist_addr,
-  input  logic              bist_bit
+  input  logic [7:0]        bist_bit
 );
 
   logic [1:0]       bank_write;
@@ -129,7 +129,7 @@ module fpe_list_buf (
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  ({64{bist_bit}})
+    .bist_din  ({64{bist_bit[0]}})
   );
 
   fpe_sram_256x64 u_bank_a_word1 (
@@ -144,7 +144,7 @@ module fpe_list_buf (
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  ({64{bist_bit}})
+    .bist_din  ({64{bist_bit[1]}})
   );
 
   fpe_sram_256x64 u_bank_a_word2 (
@@ -159,7 +159,7 @@ module fpe_list_buf (
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  ({64{bist_bit}})
+    .bist_din  ({64{bist_bit[2]}})
   );
 
   fpe_sram_256x64 u_bank_a_word3 (
@@ -174,7 +174,7 @@ module fpe_list_buf (
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  ({64{bist_bit}})
+    .bist_din  ({64{bist_bit[3]}})
   );
 
   // Bank B
@@ -190,7 +190,7 @@ module fpe_list_buf (
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  ({64{bist_bit}})
+    .bist_din  ({64{bist_bit[4]}})
   );
 
   fpe_sram_256x64 u_bank_b_word1 (
@@ -205,7 +205,7 @@ module fpe_list_buf (
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  ({64{bist_bit}})
+    .bist_din  ({64{bist_bit[5]}})
   );
 
   fpe_sram_256x64 u_bank_b_word2 (
@@ -220,7 +220,7 @@ module fpe_list_buf (
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  ({64{bist_bit}})
+    .bist_din  ({64{bist_bit[6]}})
   );
 
   fpe_sram_256x64 u_bank_b_word3 (
@@ -235,7 +235,7 @@ module fpe_list_buf (
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  ({64{bist_bit}})
+    .bist_din  ({64{bist_bit[7]}})
   );
 
   // Ownership rules

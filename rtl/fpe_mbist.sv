@@ -12,7 +12,7 @@ module fpe_mbist (
   output logic         bist_wen,
   output logic         bist_ren,
   output logic [7:0]   bist_addr,
-  output logic         bist_bit,
+  output logic [11:0]  bist_bit,
   input  logic [511:0] list_dout,
   input  logic [191:0] buf_dout
 );
@@ -37,6 +37,8 @@ module fpe_mbist (
   logic [7:0]  address_q;
   logic        write_q;
   logic        bit_q;
+  logic        bit_next;
+  logic [11:0] bit_copy_q;
 
   logic        descending;
   logic        paired;
@@ -91,6 +93,22 @@ module fpe_mbist (
   assign element_descending = (element_next == ELEMENT_DOWN_R0_W1) || (element_next == ELEMENT_DOWN_R1_W0);
   assign element_read_bit = (element_next == ELEMENT_UP_R1_W0) || (element_next == ELEMENT_DOWN_R1_W0);
 
+  // Choose the next write bit
+  always_comb begin
+    bit_next = bit_q;
+    if (start) begin
+      bit_next = 1'b0;
+    end else if (run_sync && march_q) begin
+      if (paired && !write_q) begin
+        bit_next = ~bit_q;
+      end else if (!last_address) begin
+        bit_next = paired ? ~bit_q : bit_q;
+      end else if (!last_element) begin
+        bit_next = element_read_bit;
+      end
+    end
+  end
+
   // Sequence the operations
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -99,7 +117,6 @@ module fpe_mbist (
       element_q <= ELEMENT_W0;
       address_q <= 8'd0;
       write_q <= 1'b0;
-      bit_q <= 1'b0;
     end else if (!run_sync) begin
       active_q <= 1'b0;
       march_q <= 1'b0;
@@ -110,23 +127,43 @@ module fpe_mbist (
       element_q <= ELEMENT_W0;
       address_q <= 8'd0;
       write_q <= 1'b1;
-      bit_q <= 1'b0;
     end else if (march_q) begin
       if (paired && !write_q) begin
         write_q <= 1'b1;
-        bit_q <= ~bit_q;
       end else if (!last_address) begin
         address_q <= descending ? address_q - 8'd1 : address_q + 8'd1;
         write_q <= paired ? 1'b0 : write_q;
-        bit_q <= paired ? ~bit_q : bit_q;
       end else if (!last_element) begin
         element_q <= element_next;
         address_q <= element_descending ? 8'd255 : 8'd0;
         write_q <= 1'b0;
-        bit_q <= element_read_bit;
       end else begin
         march_q <= 1'b0;
         write_q <= 1'b0;
+      end
+    end
+  end
+
+  // Register the write bit
+  // Keep it apart from the copies below, which would otherwise take its load.
+  (* keep *)
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bit_q <= 1'b0;
+    end else begin
+      bit_q <= bit_next;
+    end
+  end
+
+  // Copy the write bit beside each SRAM
+  // Keep each copy in a block of its own, because synthesis merges registers with equal next states.
+  for (genvar sram = 0; sram < 12; sram++) begin : g_bit_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        bit_copy_q[sram] <= 1'b0;
+      end else begin
+        bit_copy_q[sram] <= bit_next;
       end
     end
   end
@@ -136,7 +173,7 @@ module fpe_mbist (
   assign bist_wen = write_q;
   assign bist_ren = march_q & ~write_q;
   assign bist_addr = address_q;
-  assign bist_bit = bit_q;
+  assign bist_bit = bit_copy_q;
 
   // Follow each read to its capture register, two cycles later, and to its
   // registered compare one cycle after that

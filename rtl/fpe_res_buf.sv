@@ -36,7 +36,7 @@ module fpe_res_buf (
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [7:0]  bist_addr,
-  input  logic        bist_bit
+  input  logic [1:0]  bist_bit
 );
 
   localparam int GROUP_TARGETS = fpe_pkg::GROUP_TARGETS;
@@ -123,7 +123,7 @@ module fpe_res_buf (
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  ({48{bist_bit}})
+    .bist_din  ({48{bist_bit[0]}})
   );
 
   fpe_sram_256x48 u_high (
@@ -138,7 +138,7 @@ module fpe_res_buf (
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  ({48{bist_bit}})
+    .bist_din  ({48{bist_bit[1]}})
   );
 
   // Ring rules

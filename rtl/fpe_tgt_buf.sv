@@ -28,7 +28,7 @@ module fpe_tgt_buf (
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [7:0]  bist_addr,
-  input  logic        bist_bit
+  input  logic [1:0]  bist_bit
 );
 
   localparam int GROUP_TARGETS = fpe_pkg::GROUP_TARGETS;
@@ -117,7 +117,7 @@ module fpe_tgt_buf (
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  ({48{bist_bit}})
+    .bist_din  ({48{bist_bit[0]}})
   );
 
   fpe_sram_256x48 u_high (
@@ -132,7 +132,7 @@ module fpe_tgt_buf (
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_din  ({48{bist_bit}})
+    .bist_din  ({48{bist_bit[1]}})
   );
 
   // Buffer rules

@@ -78,7 +78,7 @@ module fpe_top (
   logic              bist_wen;
   logic              bist_ren;
   logic [7:0]        bist_addr;
-  logic              bist_bit;
+  logic [11:0]       bist_bit;
 
   // List buffer
   logic              list_alloc;
@@ -325,7 +325,7 @@ module fpe_top (
     .bist_wen        (bist_wen),
     .bist_ren        (bist_ren),
     .bist_addr       (bist_addr),
-    .bist_bit        (bist_bit)
+    .bist_bit        (bist_bit[7:0])
   );
 
   // Target groups
@@ -351,7 +351,7 @@ module fpe_top (
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
-    .bist_bit  (bist_bit)
+    .bist_bit  (bist_bit[9:8])
   );
 
   // Entry sequencer and spine
@@ -524,7 +524,7 @@ module fpe_top (
     .bist_wen        (bist_wen),
     .bist_ren        (bist_ren),
     .bist_addr       (bist_addr),
-    .bist_bit        (bist_bit)
+    .bist_bit        (bist_bit[11:10])
   );
 
   // Output stream

@@ -24,7 +24,7 @@ module ctrl_mbist_tb;
   logic         bist_wen;
   logic         bist_ren;
   logic [7:0]   bist_addr;
-  logic         bist_bit;
+  logic [11:0]  bist_bit;
   logic [511:0] list_raw;
   logic [191:0] buf_raw;
   logic [511:0] list_dout;
@@ -70,7 +70,8 @@ module ctrl_mbist_tb;
     .buf_dout  (buf_dout)
   );
 
-  // Twelve SRAMs on the same BIST signals, idle on the core side
+  // Twelve SRAMs on the same BIST signals and their own data bit, idle on
+  // the core side
   for (genvar word = 0; word < 8; word++) begin : g_list
     fpe_sram_256x64 u_sram (
       .clk       (clk),
@@ -84,7 +85,7 @@ module ctrl_mbist_tb;
       .bist_wen  (bist_wen),
       .bist_ren  (bist_ren),
       .bist_addr (bist_addr),
-      .bist_din  ({64{bist_bit}})
+      .bist_din  ({64{bist_bit[word]}})
     );
   end
 
@@ -101,7 +102,7 @@ module ctrl_mbist_tb;
       .bist_wen  (bist_wen),
       .bist_ren  (bist_ren),
       .bist_addr (bist_addr),
-      .bist_din  ({48{bist_bit}})
+      .bist_din  ({48{bist_bit[8 + word]}})
     );
   end
 
@@ -153,9 +154,9 @@ module ctrl_mbist_tb;
     if (core_rst_n && bist_men && bist_en) begin
       logic [11:0] expected;
       expected = march_operation(expected_index);
-      if ({bist_addr, bist_wen, bist_bit} !== expected[9:0] || bist_ren !== !bist_wen) begin
+      if ({bist_addr, bist_wen} !== expected[9:1] || bist_bit !== {12{expected[0]}} || bist_ren !== !bist_wen) begin
         if (sequence_errors < 5) begin
-          $display("ctrl_mbist_tb: FAIL operation %0d: addr %0d wen %b ren %b bit %b, expected element %0d addr %0d wen %b bit %b",
+          $display("ctrl_mbist_tb: FAIL operation %0d: addr %0d wen %b ren %b bits %b, expected element %0d addr %0d wen %b bit %b",
                    expected_index, bist_addr, bist_wen, bist_ren, bist_bit, expected[11:10], expected[9:2], expected[1], expected[0]);
         end
         sequence_errors++;

@@ -23,7 +23,7 @@ changes listed below.
 
 The RTL is frozen at commit `15a97db` (the partition RTL of `7bd448f` and
 the top RTL of `15a97db`). Later RTL changes need a reason from a report, a
-review or a failing test. One has been made since: commit `40c3257`
+review or a failing test. Three have been made since. Commit `40c3257`
 registers the memory test's compare beside each SRAM (`rtl/fpe_mbist.sv`),
 because top run 03's sign-off missed setup by 1.862 ns on the compare and
 the OR into `FAIL` in one cycle across the die; `DONE` comes one cycle
@@ -31,8 +31,12 @@ later. Commit `d7e6767` registers each FP32 converter's output in the
 drain (`rtl/fpe_drain.sv`), because top run 04 missed setup by 1.56 ns at
 global route from the east converters' rounding across the die into the
 result buffer's data input. Every result, and so every result packet, now
-leaves one cycle later. The partition RTL is unchanged. The misses below
-give one more reason (the `rtl` check's register pairing).
+leaves one cycle later. The memory test's write bit is now registered once
+for each SRAM (`rtl/fpe_mbist.sv`), because in top run 05 one register
+drove all 704 BIST data pins and missed setup by 0.213 ns at the slow
+corner; the timing of the test is unchanged. The partition RTL is
+unchanged. The misses below give one more reason (the `rtl` check's
+register pairing).
 
 Frozen outlines, from the sign-off runs named in the table:
 
