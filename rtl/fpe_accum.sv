@@ -52,9 +52,9 @@ module fpe_accum (
   logic [7:0]  frame_q;
   logic [7:0]  frame_up_q;
   logic [2:0]  saturated_q;
-  logic [47:0] augend_q [3];
-  logic [TERM_TOP:0] term_q [3];
-  logic        negative_q [3];
+  logic [2:0][47:0] augend_q;
+  logic [2:0][TERM_TOP:0] term_q;
+  logic [2:0]       negative_q;
 
   logic [TERM_TOP+1:0] low_total [3];
   logic [48:0] total [3];

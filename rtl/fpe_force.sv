@@ -30,8 +30,8 @@ module fpe_force (
   logic [23:0] power_b;
   logic [23:0] third_b;
 
-  logic [1:0]  pass_q [1:3];
-  logic [23:0] vector_q [1:VECTOR_DELAY][3];
+  logic [3:1][1:0]  pass_q;
+  logic [VECTOR_DELAY:1][2:0][23:0] vector_q;
 
   logic [23:0] scalar;
   logic [23:0] scalar_c;

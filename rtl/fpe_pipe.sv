@@ -28,19 +28,19 @@ module fpe_pipe (
   localparam int DIFF_STAGE = 2;
   localparam int SELECT_STAGE = 9;
 
-  logic        valid_q [1:LATENCY];
-  logic [2:0]  slot_q [1:LATENCY];
-  logic        last_q [1:LATENCY];
-  logic [1:0]  pass_q [1:LATENCY];
+  logic [LATENCY:1]       valid_q;
+  logic [LATENCY:1][2:0]  slot_q;
+  logic [LATENCY:1]       last_q;
+  logic [LATENCY:1][1:0]  pass_q;
 
   logic [23:0] mass;
   logic [23:0] eps2;
-  logic [23:0] mass_q [1:SELECT_STAGE-1];
-  logic [23:0] eps2_q [1:DIFF_STAGE];
-  logic [95:0] quad_q [1:DIFF_STAGE];
+  logic [SELECT_STAGE-1:1][23:0] mass_q;
+  logic [DIFF_STAGE:1][23:0]     eps2_q;
+  logic [DIFF_STAGE:1][95:0]     quad_q;
 
   logic [23:0] diff [3];
-  logic [23:0] diff_q [DIFF_STAGE+1:SELECT_STAGE-1][3];
+  logic [SELECT_STAGE-1:DIFF_STAGE+1][2:0][23:0] diff_q;
   logic [23:0] r2;
   logic [23:0] rinv;
   logic [23:0] u [3];
@@ -48,7 +48,7 @@ module fpe_pipe (
 
   logic [23:0] vector [3];
   logic [23:0] factor;
-  logic [23:0] vector_q [3];
+  logic [2:0][23:0] vector_q;
   logic [23:0] factor_q;
 
   // Control

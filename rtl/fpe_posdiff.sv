@@ -14,9 +14,9 @@ module fpe_posdiff (
   logic [31:0] magnitude [3];
   logic [5:0]  zeros [3];
 
-  logic [31:0] magnitude_q [3];
-  logic        negative_q [3];
-  logic [5:0]  zeros_q [3];
+  logic [2:0][31:0] magnitude_q;
+  logic [2:0]       negative_q;
+  logic [2:0][5:0]  zeros_q;
 
   logic [7:0]  exponent [3];
   logic [7:0]  exponent_up [3];

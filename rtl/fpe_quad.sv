@@ -64,27 +64,27 @@ module fpe_quad (
   logic [7:0]       vector_distance [3];
   logic [23:0]      diff [3];
 
-  logic [6:0]       quad_fraction_a [6];
-  logic [3:0]       quad_shift_a [6];
-  logic             quad_live_a [6];
-  logic             quad_negative_a [6];
-  logic [7:0]       vector_fraction_a [3];
-  logic [3:0]       vector_shift_a [3];
-  logic             vector_live_a [3];
-  logic             vector_negative_a [3];
+  logic [5:0][6:0]  quad_fraction_a;
+  logic [5:0][3:0]  quad_shift_a;
+  logic [5:0]       quad_live_a;
+  logic [5:0]       quad_negative_a;
+  logic [2:0][7:0]  vector_fraction_a;
+  logic [2:0][3:0]  vector_shift_a;
+  logic [2:0]       vector_live_a;
+  logic [2:0]       vector_negative_a;
   logic [7:0]       quad_top_a;
   logic [7:0]       vector_top_a;
 
   logic [FIELD-1:0]        quad_magnitude [6];
   logic [FIELD-1:0]        vector_magnitude [3];
-  logic signed [FIELD+2:0] diagonal_b [3];
-  logic signed [FIELD+2:0] diagonal_inverse_b [3];
-  logic signed [FIELD+1:0] pair_b [3];
-  logic signed [FIELD+1:0] pair_inverse_b [3];
-  digits_t                 cross_digits_b [3];
-  digits_t                 cross_inverse_b [3];
-  digits_t                 vector_digits_b [3];
-  digits_t                 vector_inverse_b [3];
+  logic [2:0][FIELD+2:0]   diagonal_b;
+  logic [2:0][FIELD+2:0]   diagonal_inverse_b;
+  logic [2:0][FIELD+1:0]   pair_b;
+  logic [2:0][FIELD+1:0]   pair_inverse_b;
+  digits_t [2:0]           cross_digits_b;
+  digits_t [2:0]           cross_inverse_b;
+  digits_t [2:0]           vector_digits_b;
+  digits_t [2:0]           vector_inverse_b;
   logic signed [FIELD+2:0] diagonal [3];
   logic signed [FIELD+1:0] pair [3];
   digits_t                 cross_digits [3];
@@ -101,12 +101,12 @@ module fpe_quad (
   row_t                    u_carry [3];
   logic [DOT_SHIFT:0]      u_low [3];
   logic [TOP_BITS-1:0]     u_top [3];
-  logic signed [TOP_BITS-1:0] u_top_c [3];
-  logic signed [TOP_BITS-1:0] u_top_inverse_c [3];
-  logic [DOT_SHIFT-1:0]    u_low_sum_c [3];
-  logic [DOT_SHIFT-1:0]    u_low_carry_c [3];
-  digits_t                 vector_digits_c [3];
-  digits_t                 vector_inverse_c [3];
+  logic [2:0][TOP_BITS-1:0] u_top_c;
+  logic [2:0][TOP_BITS-1:0] u_top_inverse_c;
+  logic [2:0][DOT_SHIFT-1:0] u_low_sum_c;
+  logic [2:0][DOT_SHIFT-1:0] u_low_carry_c;
+  digits_t [2:0]           vector_digits_c;
+  digits_t [2:0]           vector_inverse_c;
   logic signed [10:0]      u_scale_c;
   logic [7:0]              vector_top_c;
 
@@ -123,10 +123,10 @@ module fpe_quad (
   logic [DOT_LOW-1:0]      dot_low_sum_d;
   logic [DOT_LOW-1:0]      dot_low_carry_d;
   logic [U_BITS-2:0]       u_shifted [3];
-  logic [U_BITS-2:0]       u_shifted_d [3];
-  logic [4:0]              u_zeros_d [3];
-  logic                    u_zero_d [3];
-  logic                    u_negative_d [3];
+  logic [2:0][U_BITS-2:0]  u_shifted_d;
+  logic [2:0][4:0]         u_zeros_d;
+  logic [2:0]              u_zero_d;
+  logic [2:0]              u_negative_d;
   logic signed [10:0]      u_scale_d;
   logic signed [10:0]      dot_scale_d;
 
@@ -142,7 +142,7 @@ module fpe_quad (
   logic                    dot5_zero_e;
   logic                    dot5_negative_e;
   logic signed [10:0]      dot_scale_e;
-  logic [23:0]             u_e [3];
+  logic [2:0][23:0]        u_e;
   logic [23:0]             dqd5_packed;
 
   // Encode a 10-bit multiplier as radix-4 digits {negative, one, two}
@@ -441,7 +441,7 @@ module fpe_quad (
   always_comb begin
     dot_rows = '{default: '0};
     for (int k = 0; k < 3; k++) begin
-      dot_booth[k] = booth_rows(16'(u_top_c[k]), 16'(~u_top_inverse_c[k]), TOP_BITS, vector_digits_c[k], ~vector_inverse_c[k]);
+      dot_booth[k] = booth_rows(16'($signed(u_top_c[k])), 16'($signed(~u_top_inverse_c[k])), TOP_BITS, vector_digits_c[k], ~vector_inverse_c[k]);
       for (int r = 0; r <= DIGITS; r++)
         dot_rows[k*(DIGITS+1)+r] = dot_booth[k][r];
     end

@@ -15,14 +15,14 @@ module fpe_r2 (
   localparam int TOTAL_BITS = ALIGNED_BITS + 2;
 
   logic [23:0] square [3];
-  logic [23:0] operand [4];
+  logic [3:0][23:0] operand;
   logic [7:0]  operand_exp [4];
   logic        at_least [4][4];
   logic [3:0]  is_top;
   logic [7:0]  top_exp;
   logic [7:0]  shift [4];
   logic [ALIGNED_BITS-1:0] aligned [4];
-  logic [ALIGNED_BITS-1:0] aligned_q [4];
+  logic [3:0][ALIGNED_BITS-1:0] aligned_q;
   logic [7:0]  top_exp_q;
 
   logic [TOTAL_BITS-1:0] widened [4];

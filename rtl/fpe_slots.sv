@@ -38,16 +38,16 @@ module fpe_slots #(
 
   localparam int INDEX_BITS = $clog2(SLOTS);
 
-  logic [95:0] next_pos [SLOTS];
-  logic [95:0] active_pos [SLOTS];
-  logic [47:0] sum_x [SLOTS];
-  logic [47:0] sum_y [SLOTS];
-  logic [47:0] sum_z [SLOTS];
-  logic [7:0]  sum_exp [SLOTS];
-  logic [47:0] drain_x [SLOTS];
-  logic [47:0] drain_y [SLOTS];
-  logic [47:0] drain_z [SLOTS];
-  logic [7:0]  drain_exponent [SLOTS];
+  logic [SLOTS-1:0][95:0] next_pos;
+  logic [SLOTS-1:0][95:0] active_pos;
+  logic [SLOTS-1:0][47:0] sum_x;
+  logic [SLOTS-1:0][47:0] sum_y;
+  logic [SLOTS-1:0][47:0] sum_z;
+  logic [SLOTS-1:0][7:0]  sum_exp;
+  logic [SLOTS-1:0][47:0] drain_x;
+  logic [SLOTS-1:0][47:0] drain_y;
+  logic [SLOTS-1:0][47:0] drain_z;
+  logic [SLOTS-1:0][7:0]  drain_exponent;
   logic [SLOTS-1:0] full;
 
   logic [INDEX_BITS-1:0] tgt_index;
