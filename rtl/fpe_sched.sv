@@ -121,10 +121,13 @@ module fpe_sched #(
   // because the active copies change only at the end of that cycle.
   assign tgt_slot = next_slot;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     issue_tgt_pos <= tgt_pos;
-    issue_eps2 <= swap ? eps2_next : eps2_active;
-  end
+
+  // The active softening loads at the same edge as the swap's first term,
+  // so it serves as the issued softening. An issue copy would have the same
+  // next state, and synthesis would merge the two.
+  assign issue_eps2 = eps2_active;
 
   // Count cycles since the last list end
   always_ff @(posedge clk or negedge rst_n) begin
