@@ -190,6 +190,21 @@ module top_datapath_tb;
     err_seen.delete();
   endtask
 
+  // Time the first list entry from its buffer read to its first accumulator
+  // write. The SRAM samples the read at the edge that sees list_rd_en, and
+  // the slot register takes the write at the edge that sees wr_valid.
+  localparam int READ_TO_ACCUMULATOR = 24;
+
+  int read_edge = -1;
+  int write_edge = -1;
+
+  always @(posedge clk) begin
+    if (rst_n && read_edge < 0 && dut.u_bcast.list_rd_en)
+      read_edge = cycle;
+    if (rst_n && read_edge >= 0 && write_edge < 0 && dut.u_part0.wr_valid)
+      write_edge = cycle;
+  end
+
   // Partition model: checks the broadcast and returns one burst a list
   logic [95:0]  next_target [4][S];
   int           targets_seen [4];
@@ -474,6 +489,10 @@ module top_datapath_tb;
     send_targets(1);
     send_list(1, 5, 3);
     drain_all("basic group");
+    $display("top_datapath_tb: buffer read to first accumulator write %0d cycles", write_edge - read_edge);
+    if (read_edge < 0 || write_edge < 0 || write_edge - read_edge > READ_TO_ACCUMULATOR)
+      fail($sformatf("buffer read to first accumulator write %0d cycles, limit %0d", write_edge - read_edge,
+                     READ_TO_ACCUMULATOR));
 
     // Empty list
     send_targets(2);
