@@ -188,13 +188,16 @@ The read command is registered one cycle earlier.
      - 1
    * - Partition input register
      - 1
-   * - Partition pipeline to the first accumulator write
-     - at most 19
+   * - Partition scheduler, pipeline and accumulator to the first
+       accumulator write
+     - 20
    * - Total
-     - at most 23
+     - 24
 
 Stage B for the west pair drives ``u_part0`` and ``u_part2``, and stage B
-for the east pair drives ``u_part1`` and ``u_part3``.
+for the east pair drives ``u_part1`` and ``u_part3``. The total equals the
+specification's limit of 24 cycles, so no stage can be added on this path
+without removing another.
 
 Result drain
 ------------
@@ -326,3 +329,6 @@ the error codes, and every result packet. It covers one group, an empty
 list, targets sent ahead, all six error codes, short lists with stalls on
 both streams, a full result buffer, and six lists of 256 particles, for
 which it prints the throughput (4000 terms per 1000 cycles at ``S = 4``).
+For the first entry of the first list it counts the cycles from the edge at
+which the list SRAM samples the read to the edge at which ``u_part0`` writes
+its first accumulator, prints them and fails above 24.
