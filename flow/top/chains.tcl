@@ -123,6 +123,10 @@ proc gate_partition_outputs {} {
     }
     if {$driver eq ""} continue
     $port disconnect
+
+    # Rename the partition-side net off the port's name, or the written
+    # netlist joins it to the port again (top run 05)
+    $net rename "[$port getName]_inner"
     scan_gate_output $port $net
     incr count
   }

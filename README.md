@@ -35,9 +35,12 @@ result buffer's data input. Every result, and so every result packet, now
 leaves one cycle later. The memory test's write bit is now registered once
 for each SRAM (`rtl/fpe_mbist.sv`), because in top run 05 one register
 drove all 704 BIST data pins and missed setup by 0.213 ns at the slow
-corner; the timing of the test is unchanged. The partition RTL is
-unchanged. The misses below give one more reason (the `rtl` check's
-register pairing).
+corner; the timing of the test is unchanged. In the partition, commit
+`beedcec` declares the register arrays packed and `b617a0a` drops a
+register equal to another (`rtl/fpe_*.sv`), because partition run 10's
+`rtl` check left 762 registers unpaired; the function is unchanged, and
+the check on the new synthesized netlist pairs and proves all 5,746
+registers (a trial on the synthesized netlist, not yet a layout).
 
 Frozen outlines, from the sign-off runs named in the table:
 
@@ -108,8 +111,9 @@ Open, each with its row in `signoff/pending`:
   keeps the array's indices, so 308 netlist and 351 RTL registers find no
   partner, and registers that read them are compared against unpaired
   inputs. A trial synthesis with `read_slang --no-implicit-memories` names
-  them `diff_q[N]`, which matches neither, so these arrays are to be
-  declared packed, which neither reading infers as a memory. Gate-level
+  them `diff_q[N]`, which matches neither. The arrays are now declared
+  packed (commit `beedcec`), and the check passes on the new synthesized
+  netlist; the partition is to be built again with it. Gate-level
   simulation of both netlists passes every bench run.
 * Top setup (run 05, -0.213 ns on 15 endpoints): eight from the memory
   test's one write-bit register, which drives the test data input of all
