@@ -344,43 +344,43 @@ except where the table says otherwise.
        buffers, inverters, lockup latches and the ``scan_en`` gate at the
        port, and shifts random bits in simulation; the top is flattened
        with its partitions.
-     - top run 03 with partition run 09: PASS, 12 chains, 26,812 flops,
-       9,692 bits checked; partition run 10 alone: PASS, 2 chains, 5,683
-       flops
+     - top run 05 with partition run 10: PASS, 12 chains, 26,825 flops,
+       9,679 bits checked; partition: 2 chains, 5,683 flops, 401 bits
    * - ``scripts/xprop_sim.py``
      - No control output is unknown after reset in a four-state Icarus
        simulation with the kit's cell models.
-     - top run 03 with partition run 09: PASS at both levels; partition
-       run 10 alone: PASS
+     - top run 05 with partition run 10: PASS at both levels
    * - ``scripts/check_trunk.tcl``
      - Every clock trunk segment at least twice its layer's width, tapers
        at pins aside; average current C*V*f times 1.25 within 60% of the
        LEF DC limit on every wire and via.
-     - top run 03: PASS, 4,814 um, 5.3% of the limit
+     - top run 05: PASS, 4,605 um, 6.3% of the limit
    * - ``scripts/check_power.py``
      - Each level's supply segments and vias at 1.25 times the workload's
        current within 60% of the LEF DC limit, and the two levels' worst
        drops, added, times 1.25, within 2% of the supply.
-     - top run 03 with partition run 09: PASS, 50.3% worst (a Metal1 rail),
-       1.94% (VDD) and 1.99% (VSS)
+     - top run 05 with partition run 10: PASS, 45.4% worst (a TopMetal2
+       strap at a tap), 1.15% (VDD) and 1.13% (VSS)
    * - ``scripts/check_tm2_spacing.py``
      - TopMetal2 lines over 5 um wide that run side by side for over 50 um
        keep 5 um apart.
-     - top run 03: PASS, 146 wide shapes
+     - top run 05: PASS, 146 wide shapes
    * - ``scripts/flat_timing.tcl``
      - Both levels' final netlists and extracted parasitics linked as one
        design, every mode at the slow and fast corners: setup at slow and
        hold at fast not negative, insertion at most 5.1 ns and spread at
        most 0.7 ns on every clock. Its only bad inputs so far are missing
        files; no self-test case of a whole design exists.
-     - top run 03 with partition run 09: FAIL in every mode, clk spread
-       1.839 ns (slow) and 0.849 ns (fast), setup -1.862 ns, hold
-       -0.191 ns
+     - top run 05 with partition run 10: FAIL in every mode, clk spread
+       1.844 ns (slow) and 0.842 ns (fast), setup -0.308 ns (the
+       partition's own path); hold +0.081 ns, passing
    * - ``scripts/hotspot.py``
      - The smoothed power peak lies within 150 um of the keep-out's centre,
        each cell at its workload power from both levels' sign-off runs.
        No self-test case.
-     - FAIL, 644 um
+     - FAIL, 644 um (top run 03, each cell at its workload power); the
+       make target on top run 05's placement, with each partition's power
+       spread evenly over its cells, reads 635 um
    * - Clock-path slew
      - Not built: the constraints set no clock-path slew limit, so there is
        nothing beyond sign-off's own clock slew check to judge.
