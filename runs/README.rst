@@ -149,3 +149,11 @@ check compares with later runs.
      - 0
      - 0 router violations; DRC 0 (sign-off, main rules)
      - 18,252 at synthesis; die 3908.8 x 2792 um
+   * - :doc:`part-10b-eco-without-rebuffering`
+     - ECO trial on run 10's route, final stage
+     - -0.347 (flow's extraction)
+     - -4.6 (flow's extraction)
+     - +0.085 (flow's extraction)
+     - 0
+     - 0 router violations
+     - 49,560, core 1187 um square
