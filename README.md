@@ -18,7 +18,7 @@ that commit) ends SIGNOFF OPEN: every check passes except setup and the
 checks pass, among them LVS, DRC, routing, IR and hold; setup (-0.213 ns),
 electrical (12 pins) and levels are open.
 
-![Partition run 10, routed](runs/part-10-eco-corner-cap.png)
+![Top run 05, routed: SRAM column in the west, four partitions, spine and keep-out](runs/top-05-routed-eco-signoff.png)
 
 ## RTL freeze
 
