@@ -157,3 +157,11 @@ check compares with later runs.
      - 0
      - 0 router violations
      - 49,560, core 1187 um square
+   * - :doc:`part-11-packed-arrays`
+     - clock tree, stopped in global route
+     - -0.465 placement, -0.410 after the tree
+     - -26.7 placement, -1.5 after the tree
+     - +0.056 after the tree
+     - not run
+     - not run
+     - core 1187 um square
