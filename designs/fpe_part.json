@@ -4,6 +4,7 @@
     "rtl/fpe_pkg.sv",
     "rtl/fpe_sync.sv",
     "rtl/fpe_rst_sync.sv",
+    "rtl/fpe_clkgate.sv",
     "rtl/fpe_lzc.sv",
     "rtl/fpe_sfconv.sv",
     "rtl/fpe_sfpack.sv",

@@ -21,3 +21,8 @@ name = "*"
 modes = ["func", "shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.21]
+
+# Frozen outline: the square partition at 57% utilization, 1202.40 x 1202.04 um
+[[goal]]
+figure = "die_area_um2"
+max = 1445333

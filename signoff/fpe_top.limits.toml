@@ -76,3 +76,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_terms_per_kcycle"
 min = 3800
+
+# Frozen outline: 3908.80 x 2792.00 um at 1.4:1, from the partition's frozen outline
+[[goal]]
+figure = "die_area_um2"
+max = 10913370
