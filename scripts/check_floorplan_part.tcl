@@ -26,7 +26,7 @@ proc setting {name} {
   return [expr {[dict exists $::settings $name] ? [dict get $::settings $name] : ""}]
 }
 puts "check: settings from $settings_file"
-check {[setting CORE_UTILIZATION] == 57} "core sized at 57% utilization ([setting CORE_UTILIZATION])"
+check {[setting PART_CORE_UM] eq "1187.04 1186.92"} "frozen core of 1187.04 x 1186.92 um ([setting PART_CORE_UM])"
 check {[setting MIN_ROUTING_LAYER] in {Metal1 Metal2} && [setting MAX_ROUTING_LAYER] eq "Metal4"} \
   "signal routing from [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER], within Metal1 to Metal4"
 check {[setting PDN_PIN_LAYER] eq "Metal5"} "supply pins on [setting PDN_PIN_LAYER]"
@@ -41,6 +41,12 @@ set units [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set row_height 3.78
+
+# frozen outline
+set die_width [expr {[$die dx] / $units}]
+set die_height [expr {[$die dy] / $units}]
+check {abs($die_width - 1202.40) < 0.005 && abs($die_height - 1202.04) < 0.005} \
+  [format "frozen outline, %.2f x %.2f um" $die_width $die_height]
 
 # square core at its utilization
 set width [expr {[$core dx] / $units}]

@@ -22,7 +22,9 @@ export CORNERS = slow fast
 export LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # floorplan
-export CORE_UTILIZATION = 57
+# Frozen core, 57% of the synthesized cells at the freeze; the die adds the
+# margin on each side (1202.40 x 1202.04 um)
+export PART_CORE_UM = 1187.04 1186.92
 export CORE_MARGIN = 7.56
 export PIN_EDGE = south
 export PIN_LAYERS = Metal2 Metal4

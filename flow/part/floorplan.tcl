@@ -17,26 +17,20 @@ remove_buffers
 # swap flops for scan flops
 scan_swap scan_en
 
-# size a square core from the cell area
+# Take the frozen core and report its utilization
+# The outline was frozen at 57% utilization of the synthesized cells; a later
+# netlist keeps that outline, so the top's floorplan and the partition's
+# abstract stay as integration has them.
 set units [$block getDbUnitsPerMicron]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
 }
-foreach library [[ord::get_db] getLibs] {
-  set site [$library findSite CoreSite]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set row_height [expr {double([$site getHeight]) / $units}]
-set site_width [expr {double([$site getWidth]) / $units}]
-set side [expr {sqrt($cell_area / ($::env(CORE_UTILIZATION) / 100.0))}]
-set core_height [expr {round($side / $row_height) * $row_height}]
-set core_width [expr {round($core_height / $site_width) * $site_width}]
+lassign $::env(PART_CORE_UM) core_width core_height
+set row_height 3.78
 set margin_y $::env(CORE_MARGIN)
-set margin_x [expr {ceil($margin_y / $site_width) * $site_width}]
+set margin_x [expr {ceil($margin_y / 0.48) * 0.48}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "floorplan: cell area %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
