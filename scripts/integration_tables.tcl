@@ -281,6 +281,7 @@ if {$timed} {
 }
 
 # Write the tables
+file mkdir [file dirname $::env(TABLE_OUT)]
 set out [open $::env(TABLE_OUT) w]
 write_table $out "Signal pins of [$block getName]" [list Port Dir Bits Edge Layer "Position (um)" "Mean pitch (um)"] $signal_rows
 write_table $out "Supply pins of [$block getName]" $supply_header $supply_rows

@@ -189,3 +189,5 @@ and the IHP SG13G2 PDK.
   port budgets
 * doc/verification.rst: the test plan and its figures
 * doc/design_review.rst: faults found in the plan and their cover
+* doc/integration.rst: pins, clocks, budgets, resets, test, keep-out and
+  supply for chip integration, with the runs that give each figure
