@@ -537,8 +537,10 @@ layout.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Clock arrivals count from the edge at the block's port. Sign-off's figures
-for top run 05 (partition run 10) are:
+Clock arrivals count from the edge at the block's port. The figures below
+come from sign-off's timing of each level, the partition's timing views and
+the flat timing check (``make check-flat``), all on top run 05 and
+partition run 10.
 
 .. list-table::
    :header-rows: 1
@@ -600,8 +602,8 @@ Inside the top, the tree reaches the macros' clock pins at these times
 At the slow corner the tree reaches the partitions 1.70 to 2.78 ns after
 the edge and the top's own registers 3.52 to 4.50 ns after it. The
 partition adds 1.2 to 1.5 ns of its own, so the flat spread of 1.844 ns is
-over the specification's skew of 0.7 ns. Insertion
-stays within 5.1 ns. All these are figures of top run 05 and partition run
+over the specification's skew of 0.7 ns. Insertion stays within 5.1 ns.
+All these are figures of top run 05 and partition run
 10, and the flat clock tree and the partitions' clock gates will change
 them.
 
@@ -834,8 +836,9 @@ block's centre. The block places nothing there and routes nothing on any
 layer. A channel 20 um wide runs from the keep-out's east side to the die's
 east edge for the monitor's signals. The block keeps it free on Metal3 and
 Metal5, the horizontal layers along it, and routes its own wiring across it
-on Metal2 and Metal4. The plan sizes the channel for 32 signals, with about
-40 tracks on each of its two layers at the 0.42 um pitch. Two 75 um
+on Metal2 and Metal4. *Lochan-FPE design plan*, section *Floorplan*, sizes
+the channel for 32 signals, with about 40 tracks on each of its two layers
+at the 0.42 um pitch. Two 75 um
 corridors, north and south of the keep-out, carry the broadcast and take no
 cells.
 
@@ -877,15 +880,15 @@ sides):
 On each side the nearer ring lies 7.5 um from the keep-out (VDD on the
 west and south, VSS on the east and north), and the other 25 um further
 out. The monitor reaches them across that gap with its own top-metal
-connection. In
-sign-off's segment currents for top run 05 no side of either ring carries
-more than 2.1 mA at the workload, against 90 mA (TopMetal1) and 96 mA
-(TopMetal2) at 60% of the DC limit, so current density leaves room for
-the monitor. The supply drop does not. The cells around the keep-out see
+connection. In sign-off's segment currents for top run 05 no side of
+either ring carries more than 2.1 mA at the workload, against 90 mA
+(TopMetal1) and 96 mA (TopMetal2) at 60% of the DC limit, so current
+density leaves room for the monitor. The supply drop is the tighter limit.
+The cells around the keep-out see
 7.3 to 9.5 mV on VDD and 7.4 to 10.0 mV on VSS at the workload, against the
 top's share of 12 mV (1.0%), so the monitor has about 2 mV in hand. The
-plan gives no current for the monitor, so add it to the top's IR analysis
-before you fix its supply.
+design plan gives no current for the monitor. Add its current to the top's
+IR analysis before you fix its supply.
 
 The monitor must sit at the hot spot. In top run 05 the hot spot is 635
 um from the keep-out's centre (limit 150 um). The floorplan that is being
@@ -1057,8 +1060,8 @@ Abstract
 The partition's abstract blocks Metal1 to Metal5 over one fixed
 rectangle, from 2 um inside its west, east and north edges down to its
 south edge, where the pins are. TopMetal1 and TopMetal2 are free over it,
-and the top uses them for its supply straps only. It routes no signal over
-a partition.
+and the top uses them for its supply straps only. The top routes no signal
+over a partition.
 
 .. list-table:: Obstructions in the abstract of fpe_part
    :header-rows: 1
@@ -1079,8 +1082,8 @@ and Metal5, and show the TopMetal2 taps as its only supply pins.
 Open items
 ----------
 
-Each item below stands in sign-off's pending list under the key given, or
-in the open list of the README, with the run that gives its figure.
+Each item below has a row in sign-off's pending list under the key given,
+and appears in the open list of the README.
 
 .. list-table::
    :header-rows: 1
@@ -1131,9 +1134,14 @@ in the open list of the README, with the run that gives its figure.
      - none
      - ``mergedem``
 
-These changes are in the RTL but in no layout yet: the memory test's write
-bit registered once for each SRAM, which targets the top's setup miss, the
-drain's extra register stage, after which every result leaves one cycle
-later, and the partition's packed register arrays. The clock gates come
-with the next layouts. No abstract or timing view of ``fpe_top`` is
-written yet.
+These changes are in the RTL but in no routed layout yet:
+
+* the memory test's write bit, registered once for each SRAM, which
+  addresses most of the top's setup miss;
+* the drain's extra register stage, after which every result leaves one
+  cycle later;
+* the partition's packed register arrays (partition run 11 reached its
+  clock tree with them).
+
+The clock gates come with the next layouts. No abstract or timing view of
+``fpe_top`` is written yet.
