@@ -1,7 +1,7 @@
 # Lochan-FPE build
 
 .PHONY: ci ci-top ci-bench synth-part floorplan-part pdn-part place-part report-part views-part ci-part check-floorplan-part early-part \
-  gds-part signoff signoff-part signoff-top checks check-scan check-xprop check-flat check-power check-tm2 check-trunk check-selftest
+  gds-part signoff signoff-part signoff-top checks check-scan check-xprop check-flat check-power check-mergedem check-tm2 check-trunk check-selftest
 
 # The partition's stages run at fixed thread counts, four up to placement
 # and five from the clock tree on, since the placer and the router give
@@ -63,7 +63,7 @@ PART_FINAL = $(SIGNOFF_OUT)/fpe_part/layout/final.v
 TOP_FINAL = $(SIGNOFF_OUT)/fpe_top/layout/final.v
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 
-checks: check-selftest check-scan check-xprop check-flat check-power check-tm2 check-trunk check-floorplan-part check-floorplan-top hotspot-top
+checks: check-selftest check-scan check-xprop check-flat check-power check-mergedem check-tm2 check-trunk check-floorplan-part check-floorplan-top hotspot-top
 
 check-selftest:
 	sh tests/check_selftest.sh
@@ -115,6 +115,12 @@ check-trunk:
 
 check-power:
 	openroad -python -no_splash scripts/check_power.py $(SIGNOFF_OUT)/fpe_part $(SIGNOFF_OUT)/fpe_top
+
+# One grid of the top and its four partitions, fed only at the taps that
+# the top's sign-off configuration gives
+check-mergedem:
+	OPENBLAS_NUM_THREADS=2 openroad -python -no_splash scripts/check_merged_grid.py \
+	  $(SIGNOFF_OUT)/fpe_part $(SIGNOFF_OUT)/fpe_top --sources=signoff/fpe_top.toml
 
 # checks on every landing
 # The groups run side by side. CI places the partition only to global

@@ -65,6 +65,17 @@ for case in good hot; do
   expect $want power_$case openroad -python -no_splash scripts/check_power.py $folder $folder
 done
 
+# merged grid: two partitions under a top, good, over the EM limit, one
+# partition without joints, a cell without power and a tap short
+for case in good hot island unpowered untapped; do
+  folder=$out/mergedgrid_$case
+  want=fail
+  [ $case = good ] && want=pass
+  expect pass mergedgrid_case_$case openroad -python -no_splash tests/cases/mergedgrid/make_case.py $folder $case
+  expect $want mergedgrid_$case openroad -python -no_splash scripts/check_merged_grid.py $folder/part $folder/top \
+    --sources=$folder/sources.toml
+done
+
 # four-state reset
 for case in good unreset; do
   want=fail
