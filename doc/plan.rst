@@ -269,6 +269,6 @@ Currents are taken from one merged grid of the top and all four partitions,
 with each cell's current at its placed location and the sources only at the
 twelve TopMetal2 taps. A check of each level alone would miss the current
 that a partition's Metal5 straps carry between their real TopMetal1 joints,
-which the spine-edge placement of the multipliers makes uneven. The merged
-check is not built yet. TopMetal2 lines wider than 5 um that run side by side
+which the spine-edge placement of the multipliers makes uneven. The
+verification chapter describes that check and its model. TopMetal2 lines wider than 5 um that run side by side
 for over 50 um keep 5 um apart, in straps and rings too.

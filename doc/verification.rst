@@ -361,6 +361,13 @@ except where the table says otherwise.
        drops, added, times 1.25, within 2% of the supply.
      - top run 05 with partition run 10: PASS, 45.4% worst (a TopMetal2
        strap at a tap), 1.15% (VDD) and 1.13% (VSS)
+   * - ``scripts/check_merged_grid.py``
+     - One grid of the top and all four partitions at their placed
+       orientations, fed only at the twelve TopMetal2 taps: every strap
+       segment and via within 60% of the LEF DC limit and each rail's
+       drop within 2% of the supply, at 1.25 times the workload's power.
+     - top run 05 with partition run 10: PASS, 58.2% worst (VSS TopMetal2
+       in a north tap's pad), drop 1.15% (VDD) and 1.24% (VSS)
    * - ``scripts/check_tm2_spacing.py``
      - TopMetal2 lines over 5 um wide that run side by side for over 50 um
        keep 5 um apart.
@@ -386,6 +393,105 @@ except where the table says otherwise.
        nothing beyond sign-off's own clock slew check to judge.
      -
 
+Merged supply grid
+------------------
+
+``make check-mergedem`` reads the final layout and the per-instance power of
+sign-off's runs at both levels. It copies each partition's special wires and
+vias into the top at the instance's orientation and origin, joins them to
+the top's grid where the top's TopVia1 arrays land on the partition's Metal5
+straps, and solves each rail as one resistive network with the sparse
+direct solver of SciPy. Resistances are the technology LEF's sheet and cut
+values. Every cell draws its workload power times 1.25, divided by 1.2 V,
+at the centre of its supply pin on the Metal1 rail under it, and each
+partition draws the partition run's power cell by cell. The twelve taps of
+``[power]`` in the top's sign-off configuration are the only sources, and
+each must lie on a TopMetal2 pin of its net.
+
+The model simplifies the layout in the following ways. Each either leaves
+out a parallel path or makes current travel further before it leaves a
+shape, so the figures can only rise, except for the SRAMs, which are
+bounded separately:
+
+* Straps and rails are lines along their centres. A segment carries the
+  current between two neighbouring nodes and is judged at the narrow side
+  of its shape. A shape inside another shape of its net is dropped, so
+  that no metal is counted twice.
+* A via array is cut into pieces no longer than 5 um or the array's width.
+  The cuts of a piece share its current evenly.
+* A tap is a point at the centre that sign-off's ir check is given, so the
+  current of a tap spreads sideways through its pad from that point.
+* An SRAM's current is shared evenly by the grid vias that land on its
+  supply pins, and the pins themselves carry no current between those
+  vias. Their own EM belongs to the SRAM's view. The real share is not
+  known, but an SRAM draws at most 3.4 mA at 1.25 times the workload, and
+  even through a single 36-cut Via4 or one 3 um Metal5 strap that is 23%
+  or 56% of the DC limit.
+
+The tap pads are the elements most sensitive to the via pieces, because
+shorter pieces let the current leave the pad closer to the tap. With pieces
+of 2, 5 and 10 um, the worst TopMetal2 segment read 54.8%, 58.2% and 60.6%
+(VSS, north tap at x = 1938.54 um) and the worst TopMetal1 segment 18.8%,
+18.9% and 17.2%. No other figure moved by more than 0.6 points. Decoupling
+capacitance, the package and dynamic current are outside the model.
+
+The check fails on any segment or via over 60%, a drop over 2%, a missing
+database or power report, an unreadable report line, a cell without a
+workload power or without a rail under its supply pin, an SRAM without a
+grid via on its pins, a level that draws no current, shapes of one net
+that overlap side by side over more than their width, a tap count other
+than six a rail, an island that draws current without a tap, and a solve
+whose residual exceeds 1e-9 or whose tap current differs from the load.
+On top run 05 with partition run 10 it took 69 s and 1.2 GB, with about
+426,000 nodes a rail.
+
+.. list-table:: Merged grid at 1.25 times the workload, top run 05 and partition run 10
+   :header-rows: 1
+
+   * - Layer
+     - VDD worst
+     - VSS worst
+     - Where
+   * - Metal1
+     - 27.0%
+     - 32.3%
+     - top rails in the channel between two list-buffer SRAMs, near
+       (1100, 740) um
+   * - Via1 to Via4
+     - 5.5%
+     - 7.9%
+     - top stacks under the 2.2 um TopMetal1 straps
+   * - Metal4
+     - 8.3%
+     - 12.0%
+     - partition straps at the north edge of ``u_part1`` and the south
+       edge of ``u_part2``
+   * - Metal5
+     - 14.8%
+     - 21.3%
+     - partition straps under the TopMetal1 joints nearest a tap
+   * - TopVia1
+     - 3.9%
+     - 5.6%
+     - top stacks
+   * - TopMetal1
+     - 18.0%
+     - 18.9%
+     - north tap pads
+   * - TopVia2
+     - 13.8%
+     - 15.0%
+     - north tap pads
+   * - TopMetal2
+     - 54.0%
+     - 58.2%
+     - north tap pads, beside the tap
+   * - Static drop
+     - 1.15%
+     - 1.24%
+     - top cells in the channel between the partitions, south-west of
+       the keep-out, near (2670, 1300) um
+
 Layout checks still to build
 ----------------------------
 
@@ -397,10 +503,6 @@ input before it is trusted.
 
    * - Check
      - Holds
-   * - Supply EM on the merged grid
-     - Every strap and via of the top and the four partitions at most 60%
-       of the LEF DC limit at 1.25 times the workload's power, with cell
-       currents at their placed locations and sources at the TopMetal2 taps
    * - Monitor channel
      - The 20 um channel from the keep-out to the east edge stays free of
        wires and obstructions on Metal2 to Metal5, in the layout and in the
