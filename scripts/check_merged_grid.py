@@ -767,6 +767,12 @@ def main():
     return 0
 
 
-status = main()
+# Leave through os._exit, since OpenROAD's Python reports any SystemExit as
+# a failure; an unexpected error is a failure too
+try:
+    status = main()
+except Exception as error:
+    say(f"FAIL, {type(error).__name__}: {error}")
+    status = 1
 sys.stdout.flush()
 os._exit(status)
