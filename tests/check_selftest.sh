@@ -65,9 +65,10 @@ for case in good hot; do
   expect $want power_$case openroad -python -no_splash scripts/check_power.py $folder $folder
 done
 
-# merged grid: two partitions under a top, good, over the EM limit, one
-# partition without joints, a cell without power and a tap short
-for case in good hot island unpowered untapped; do
+# merged grid: two partitions under a top, good, over the EM limit, with
+# the partition's Metal4 straps at 0.1 um, one partition without joints, a
+# cell without power and a tap short
+for case in good hot narrow island unpowered untapped; do
   folder=$out/mergedgrid_$case
   want=fail
   [ $case = good ] && want=pass

@@ -5,9 +5,9 @@ import sys
 
 import odb
 
-# make_case.py OUT CASE, with CASE one of good, hot, island, unpowered, untapped
+# make_case.py OUT CASE, with CASE one of good, hot, narrow, island, unpowered, untapped
 out, case = sys.argv[1], sys.argv[2]
-if case not in ("good", "hot", "island", "unpowered", "untapped"):
+if case not in ("good", "hot", "narrow", "island", "unpowered", "untapped"):
     print(f"make_case: unknown case {case}")
     sys.stdout.flush()
     os._exit(2)
@@ -109,8 +109,9 @@ for row in range(1, 15):
         for via in stack:
             place_via(wire, via, x, y)
 for net_name, (_, wire) in nets.items():
+    half = 0.05 if case == "narrow" else 1.0
     for x in metal4[net_name]:
-        strap(tech, wire, "Metal4", x - 1, 2, x + 1, 58)
+        strap(tech, wire, "Metal4", x - half, 2, x + half, 58)
     for y in metal5[net_name]:
         strap(tech, wire, "Metal5", 2, y - 1.5, 58, y + 1.5)
         for x in metal4[net_name]:
