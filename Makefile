@@ -1,6 +1,6 @@
 # Lochan-FPE build
 
-.PHONY: ci ci-top ci-bench synth-part floorplan-part pdn-part place-part report-part views-part ci-part check-floorplan-part early-part \
+.PHONY: ci ci-top ci-bench synth-part floorplan-part pdn-part place-part report-part views-part ci-part check-floorplan-part early-part views \
   gds-part signoff signoff-part signoff-top checks check-scan check-xprop check-flat check-power check-tm2 check-trunk check-selftest
 
 # The partition's stages run at fixed thread counts, four up to placement
@@ -134,5 +134,6 @@ ci-bench: part-placeholder
 	signoff run signoff/fpe_top.toml --only lock,design,bench,coverage,mutants -D part_views=build/flowtop/placeholder --out build/ci/fpe_top
 	sh tests/check_selftest.sh
 
+include flow/views/views.mk
 -include flow/top/top.mk
 -include flow/top/eco.mk
