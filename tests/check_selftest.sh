@@ -82,6 +82,56 @@ for gap in 3 6; do
   expect $want tm2_gap_$gap openroad -python -no_splash scripts/check_tm2_spacing.py $out/tm2_$gap.odb
 done
 
+# hand-off view read-back: the case's good views, then one broken view for
+# each read-back
+views=tests/cases/views
+kit=$FLOW_HOME/platforms/ihp-sg13g2
+slow=$kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+expect pass views_model env VIEWS_CELL_LIB=$slow VIEWS_LIB=$out/views_slow.lib \
+  sta -no_splash -exit $views/make_model.tcl
+python3 flow/views/wrapper.py $views/block.v view_block $out/views_wrapper.v > $out/views_wrapper.log 2>&1
+
+# Break one view of each kind
+awk '/^  PIN d\[1\]/ {skip = 1} !skip {print} /^  END d\[1\]/ {skip = 0}' $views/block.lef > $out/views_pinless.lef
+sed 's/sg13g2_buf_1 u_out1/sg13g2_spare_1 u_out1/' $views/block.v > $out/views_unknown.v
+awk '/^    pin\("d\[1\]"\)/ {inside = 1; print; next} inside && /^    }/ {inside = 0}
+  inside && !/^      (direction|capacitance)/ {next} {print}' $out/views_slow.lib > $out/views_arcless.lib
+awk '/^\*D_NET d1_buf/ {skip = 1} !skip {print} skip && /^\*END/ {skip = 0}' $views/block.spef > $out/views_netless.spef
+{ cat $views/block.sdc; echo 'set_false_path -to [get_pins u_spare/D]'; } > $out/views_stale.sdc
+
+for case in good:$views/block.lef:$views/block.v pinless:$out/views_pinless.lef:$views/block.v \
+  unknown:$views/block.lef:$out/views_unknown.v; do
+  name=${case%%:*}
+  files=${case#*:}
+  want=fail
+  [ $name = good ] && want=pass
+  expect $want views_layout_$name env TECH_LEF=$kit/lef/sg13g2_tech.lef SC_LEF=$kit/lef/sg13g2_stdcell.lef \
+    VIEWS_DESIGN=view_block VIEWS_MACRO_LEFS= VIEWS_LEF=${files%%:*} VIEWS_NETLIST=${files##*:} \
+    openroad -no_init -no_splash -exit flow/views/readback_layout.tcl
+done
+
+for case in good:$out/views_slow.lib arcless:$out/views_arcless.lib; do
+  want=fail
+  [ ${case%%:*} = good ] && want=pass
+  expect $want views_liberty_${case%%:*} env VIEWS_DESIGN=view_block VIEWS_CONSTANT= VIEWS_CELL_LIB=$slow \
+    VIEWS_LIB=${case##*:} VIEWS_WRAPPER=$out/views_wrapper.v VIEWS_SDC=$views/block.sdc \
+    sta -no_splash -exit flow/views/readback_liberty.tcl
+done
+
+for case in good:$views/block.spef netless:$out/views_netless.spef; do
+  want=fail
+  [ ${case%%:*} = good ] && want=pass
+  expect $want views_spef_${case%%:*} env VIEWS_DESIGN=view_block VIEWS_LIBS=$slow VIEWS_NETLIST=$views/block.v \
+    VIEWS_SPEF=${case##*:} sta -no_splash -exit flow/views/readback_spef.tcl
+done
+
+for case in good:$views/block.sdc stale:$out/views_stale.sdc; do
+  want=fail
+  [ ${case%%:*} = good ] && want=pass
+  expect $want views_sdc_${case%%:*} env VIEWS_DESIGN=view_block VIEWS_LIBS=$slow VIEWS_NETLIST=$views/block.v \
+    VIEWS_SDC=${case##*:} sta -no_splash -exit flow/views/readback_sdc.tcl
+done
+
 if [ $status = 0 ]; then
   echo "check_selftest: PASS"
 else

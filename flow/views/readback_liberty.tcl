@@ -30,10 +30,9 @@ foreach clock [all_clocks] {
   }
 }
 
-# Find an arc at every port, and a constrained setup path through it
-# Clock ports and the ports that the mode holds constant have no arc.
+# Find a timed arc at every port
+# Clock ports and the ports that the mode holds constant have none.
 set no_arc {}
-set unconstrained {}
 set timed 0
 foreach port $ports {
   set name [get_full_name $port]
@@ -43,10 +42,8 @@ foreach port $ports {
   } else {
     set side -to
   }
-  if {[llength [find_timing_paths $side $port -path_delay min_max -unconstrained]] == 0} {
+  if {[llength [find_timing_paths $side $port -path_delay max]] == 0} {
     lappend no_arc $name
-  } elseif {[llength [find_timing_paths $side $port -path_delay max]] == 0} {
-    lappend unconstrained $name
   } else {
     incr timed
   }
@@ -54,12 +51,12 @@ foreach port $ports {
 puts "readback: $timed ports timed, [llength $clock_ports] clocks, [llength $constant] held constant"
 
 # Report and judge
-foreach {label names} [list "without a pin" $missing "without an arc" $no_arc "without a constrained path" $unconstrained] {
+foreach {label names} [list "without a pin" $missing "without a timed arc" $no_arc] {
   if {[llength $names]} {
     puts "readback: [llength $names] ports $label: [lrange $names 0 19]"
   }
 }
-if {[llength $missing] || [llength $no_arc] || [llength $unconstrained] || $timed == 0} {
+if {[llength $missing] || [llength $no_arc] || $timed == 0} {
   puts "readback: FAIL $::env(VIEWS_LIB)"
   exit 1
 }

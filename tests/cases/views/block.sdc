@@ -1,0 +1,6 @@
+create_clock -name clk -period 7.142 [get_ports clk]
+set_input_delay -clock clk -max 3.8 [get_ports {rst_n d[*]}]
+set_input_delay -clock clk -min 0.0 [get_ports {rst_n d[*]}]
+set_output_delay -clock clk -max 4.0 [get_ports {q[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {q[*]}]
+set_load 0.010 [get_ports {q[*]}]
