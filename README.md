@@ -179,6 +179,28 @@ only judge of sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys,
 KLayout, Verilator, Icarus Verilog, SymbiYosys with Z3, Python 3 with NumPy,
 and the IHP SG13G2 PDK.
 
+## Hand-off views
+
+`make views` writes the views of both levels into `build/views/fpe_part`
+and `build/views/fpe_top` from the signed-off databases, and reads each one
+back with a tool that uses it. It reads `build/fpe_part`, `build/fpe_top`
+and `build/signoff` unless you set `VIEWS_PART_LAYOUT`, `VIEWS_TOP_LAYOUT`
+and `VIEWS_SIGNOFF`. Corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C)
+and fast (1.32 V, -40 C).
+
+| View | Files | Read back by |
+| --- | --- | --- |
+| Layout | `LEVEL.gds`, the stream that sign-off checked | |
+| Abstract | `LEVEL.lef`: pins, supply taps, obstructions by layer; the top's leaves the monitor keep-out open on every layer and its channel on Metal3 and Metal5 | OpenROAD, linked with each netlist: every port has a pin of the same direction, every cell a master |
+| Netlist | `LEVEL.v`, and `LEVEL.pg.v` with supply pins | OpenROAD, as above; every supply pin connected in `LEVEL.pg.v` |
+| Timing | `LEVEL_CORNER.lib`, one session a corner on the routed parasitics, without input drivers, derates or uncertainty | OpenSTA, timing a wrapper around the level with its constraints: a constrained path at every port |
+| Parasitics | `LEVEL_CORNER.spef`, sign-off's own | OpenSTA, on `LEVEL.v`: every net with a load annotated |
+| Constraints | `LEVEL_MODE_CORNER.sdc` for func and shift, and bist at the top, as sign-off read them | OpenSTA, on `LEVEL.v`: no warning |
+
+The top's timing views leave `scan_en` free, as the partition's do, so
+that they keep the shift paths. `scan_mode`, and bit 0 of
+`s_axil_bresp` and `s_axil_rresp`, which are tied low, have no arc.
+
 ## Documents
 
 * doc/plan.rst: the design plan, sizes, latency, clocks and test
