@@ -167,21 +167,87 @@ if {$corner eq "typ"} {
     lappend out $line
   }
 
-  # Mark the clock ports
+  # Sum the gate and diffusion areas behind each port
+  # write_abstract_lef gives the pins no antenna data, so the areas are
+  # taken from the kit's LEFs of the cells on each port's net, antenna
+  # diodes among them. The partition's abstract has none, so a port that
+  # reaches only a partition gets no area. The partial metal area inside
+  # the top is not given.
+  set masters [dict create]
+  foreach path [concat $platform_dir/lef/sg13g2_stdcell.lef [lmap name $sram_masters {file join $sram_dir lef $name.lef}]] {
+    set stream [open $path]
+    set macro ""
+    set pin ""
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^MACRO\s+(\S+)} $line -> macro]} {
+        set pin ""
+      } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+        set pin ""
+      } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+(\S+)} $line -> kind area]} {
+        dict set masters $macro/$pin $kind $area
+      }
+    }
+    close $stream
+  }
+  set antenna [dict create]
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getSigType] in {POWER GROUND}} continue
+    set gate 0.0
+    set diff 0.0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set key "[$master getName]/[[$iterm getMTerm] getName]"
+      if {![dict exists $masters $key]} continue
+      if {[dict exists $masters $key GATE]} {
+        set gate [expr {$gate + [dict get $masters $key GATE]}]
+      }
+      if {[dict exists $masters $key DIFF]} {
+        set diff [expr {$diff + [dict get $masters $key DIFF]}]
+      }
+    }
+    dict set antenna [$port getName] [list $gate $diff]
+  }
+
+  # Mark the clock ports and add the antenna areas
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
       lappend clock_ports [get_full_name $source]
     }
   }
+  set marked {}
   set pin ""
-  for {set i 0} {$i < [llength $out]} {incr i} {
-    set line [lindex $out $i]
-    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
-    if {$pin in $clock_ports && [regexp {^(\s*)USE SIGNAL ;} $line -> pad]} {
-      lset out $i "${pad}USE CLOCK ;"
+  set areas 0
+  foreach line $out {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      lappend marked $line
+      continue
     }
+    if {[regexp {^(\s*)USE SIGNAL ;} $line -> pad] && $pin ne ""} {
+      if {$pin in $clock_ports} {
+        set line "${pad}USE CLOCK ;"
+      }
+      lappend marked $line
+      if {[dict exists $antenna $pin]} {
+        lassign [dict get $antenna $pin] gate diff
+        if {$diff > 0} {
+          lappend marked [format "%sANTENNADIFFAREA %.4f ;" $pad $diff]
+        }
+        if {$gate > 0} {
+          lappend marked "${pad}ANTENNAMODEL OXIDE1 ;" [format "%s  ANTENNAGATEAREA %.4f ;" $pad $gate]
+        }
+        if {$gate > 0 || $diff > 0} {
+          incr areas
+        }
+      }
+      continue
+    }
+    lappend marked $line
   }
+  set out $marked
+  puts "views: antenna areas on $areas of [dict size $antenna] signal pins"
 
   set stream [open $lef w]
   puts -nonewline $stream [join $out "\n"]
