@@ -3,6 +3,7 @@
 module fpe_axis_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [63:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
@@ -15,6 +16,9 @@ module fpe_axis_in (
   output logic        core_ready,
   output logic        err_valid,
   output logic [3:0]  err_code,
+
+  // Header cycle, for the buffers' clock gates
+  output logic        header,
 
   // List buffer
   output logic        list_alloc,
@@ -68,6 +72,9 @@ module fpe_axis_in (
   state_t                header_next;
   logic                  ready_q;
   logic                  accept;
+  logic                  beat_clk;
+  logic                  softening_en;
+  logic                  softening_clk;
 
   logic [63:0]           in_data;
   logic [63:0]           hold;
@@ -135,13 +142,34 @@ module fpe_axis_in (
 
   assign accept = s_axis_tvalid && s_axis_tready;
 
+  // Gate the beat registers to accepted beats
+  fpe_clkgate u_beat_gate (
+    .clk     (clk),
+    .en      (accept),
+    .test_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
   // Register the accepted beat and the one before it
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (accept) begin
       in_data <= s_axis_tdata;
       hold <= in_data;
     end
-    if (accept && state == IDLE)
+  end
+
+  // Take the softening as a packet starts
+  assign softening_en = accept && state == IDLE;
+
+  fpe_clkgate u_softening_gate (
+    .clk     (clk),
+    .en      (softening_en),
+    .test_en (scan_en),
+    .gclk    (softening_clk)
+  );
+
+  always_ff @(posedge softening_clk) begin
+    if (softening_en)
       eps2_hold <= eps2;
   end
 
@@ -233,6 +261,7 @@ module fpe_axis_in (
   assign list_dropped = header_error;
 
   // Open the target group at the tail of the tag queue
+  assign header = state == HEADER;
   assign tgt_tag_write = header_targets;
   assign tgt_tag = head_tag;
 
@@ -356,7 +385,7 @@ module fpe_axis_in (
   end
 
   // Note the list word of the beat
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (accept) begin
       write_entry_q <= entry;
       write_word_q <= word;

@@ -3,6 +3,7 @@
 module fpe_axis_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   output logic [63:0] m_axis_tdata,
   output logic        m_axis_tvalid,
@@ -59,6 +60,7 @@ module fpe_axis_out (
   logic                 load;
   logic                 rewind;
   logic [63:0]          beat;
+  logic                 beat_clk;
 
   // Decide the landing beat
   // A beat that cannot enter the output register, or whose read lost to a
@@ -192,7 +194,15 @@ module fpe_axis_out (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the data register to landing beats
+  fpe_clkgate u_beat_gate (
+    .clk     (clk),
+    .en      (land_valid),
+    .test_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     if (load)
       m_axis_tdata <= beat;
   end

@@ -3,6 +3,7 @@
 module fpe_bcast (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // List buffer
   input  logic [1:0]        list_owned,
@@ -31,6 +32,7 @@ module fpe_bcast (
 
   // Result buffer
   input  logic              res_room,
+  output logic              res_window,
   output logic              res_reserve,
   output logic [7:0]        res_tag,
   output logic              res_dropped,
@@ -137,7 +139,24 @@ module fpe_bcast (
   logic                  a_first;
   logic                  a_last;
   logic [2:0]            a_slot;
-  logic [223:0]          a_data;
+
+  // Data clock gates
+  logic                  low_next;
+  logic                  quad_next;
+  logic                  a_low_live;
+  logic                  a_quad_live;
+  logic                  b_low_live;
+  logic                  b_quad_live;
+  logic                  a_low_clk;
+  logic                  a_quad_clk;
+  logic                  b_low_clk;
+  logic                  b_quad_clk;
+  logic [127:0]          a_low;
+  logic [95:0]           a_quad;
+  logic [127:0]          west_low;
+  logic [95:0]           west_quad;
+  logic [127:0]          east_low;
+  logic [95:0]           east_quad;
 
   // Contract checks
   logic                  out_entry;
@@ -174,6 +193,9 @@ module fpe_bcast (
   assign want_target = list_owned[next_bank] && !targets_next && !issue && !want_config;
 
   // Reserve the result room of the group as its list starts
+  // The window is the registered part of the start condition, early enough
+  // for the result buffer's clock gates.
+  assign res_window = !run && targets_done && config_done;
   assign res_reserve = start_issue;
   assign res_tag = list_tag[next_bank];
   assign res_dropped = list_dropped[next_bank];
@@ -358,8 +380,63 @@ module fpe_bcast (
     end
   end
 
-  always_ff @(posedge clk)
-    a_data <= a_next;
+  // Track which data groups can hold anything but zero
+  // The low words carry entries, targets and the softening, the quadrupole
+  // words only cells. A group whose next value and present value are both
+  // zero skips the load, which leaves the stage as it would have been, so
+  // a particle-only list never clocks the quadrupole words. The flags reset
+  // to 1, so that the first loads after a reset clear both stages.
+  assign low_next = select_a || select_b || p2_target || p2_config;
+  assign quad_next = quad_a || quad_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_low_live <= 1'b1;
+      a_quad_live <= 1'b1;
+      b_low_live <= 1'b1;
+      b_quad_live <= 1'b1;
+    end else begin
+      a_low_live <= low_next;
+      a_quad_live <= quad_next;
+      b_low_live <= a_low_live;
+      b_quad_live <= a_quad_live;
+    end
+  end
+
+  fpe_clkgate u_a_low_gate (
+    .clk     (clk),
+    .en      (low_next || a_low_live),
+    .test_en (scan_en),
+    .gclk    (a_low_clk)
+  );
+
+  fpe_clkgate u_a_quad_gate (
+    .clk     (clk),
+    .en      (quad_next || a_quad_live),
+    .test_en (scan_en),
+    .gclk    (a_quad_clk)
+  );
+
+  fpe_clkgate u_b_low_gate (
+    .clk     (clk),
+    .en      (a_low_live || b_low_live),
+    .test_en (scan_en),
+    .gclk    (b_low_clk)
+  );
+
+  fpe_clkgate u_b_quad_gate (
+    .clk     (clk),
+    .en      (a_quad_live || b_quad_live),
+    .test_en (scan_en),
+    .gclk    (b_quad_clk)
+  );
+
+  always_ff @(posedge a_low_clk)
+    a_low <= a_next[127:0];
+
+  always_ff @(posedge a_quad_clk)
+    a_quad <= a_next[223:128];
+
 
   // Stage B, one register cluster for each partition pair
   always_ff @(posedge clk or negedge rst_n) begin
@@ -386,10 +463,18 @@ module fpe_bcast (
     end
   end
 
-  always_ff @(posedge clk) begin
-    west_data <= a_data;
-    east_data <= a_data;
+  always_ff @(posedge b_low_clk) begin
+    west_low <= a_low;
+    east_low <= a_low;
   end
+
+  always_ff @(posedge b_quad_clk) begin
+    west_quad <= a_quad;
+    east_quad <= a_quad;
+  end
+
+  assign west_data = {west_quad, west_low};
+  assign east_data = {east_quad, east_low};
 
   // Broadcast contract at the read command
   // verilator lint_off SYNCASYNCNET

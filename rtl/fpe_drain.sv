@@ -3,6 +3,7 @@
 module fpe_drain (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [3:0]       rs_valid,
   input  logic [3:0][47:0] rs_sum,
@@ -21,6 +22,7 @@ module fpe_drain (
   localparam int WRITE_BITS = $clog2(GROUP_TARGETS);
   localparam int INDEX_BITS = SLOTS > 1 ? $clog2(SLOTS) : 1;
 
+  logic [3:0]              cap_clk;
   logic [3:0]              cap_valid;
   logic [3:0][47:0]        cap_sum;
   logic [3:0][7:0]         cap_exp;
@@ -35,11 +37,16 @@ module fpe_drain (
   logic [3:0][1:0]         shift_axis;
   logic [3:0][2:0]         round_slot;
   logic [3:0][1:0]         round_axis;
+  logic [3:0]              wait_valid;
+  logic [3:0]              shift_valid;
+  logic [3:0]              carry_clk;
 
   logic [3:0]              conv_valid;
   logic [3:0][31:0]        conv_data;
   logic [3:0][2:0]         conv_slot;
   logic [3:0][1:0]         conv_axis;
+  logic [3:0]              conv_clk;
+  logic [3:0]              prev_clk;
   logic [3:0][31:0]        prev_y;
   logic [3:0][31:0]        prev_x;
   logic [3:0]              finish;
@@ -55,6 +62,9 @@ module fpe_drain (
   logic [95:0]             last_data [SLOTS];
   logic [2:0]              last_slot;
   logic                    last_any;
+  logic                    hold1_clk;
+  logic                    hold2_clk;
+  logic [SLOTS-1:0]        last_clk;
 
   logic                    take0;
   logic                    take1;
@@ -73,11 +83,21 @@ module fpe_drain (
       cap_valid <= rs_valid;
   end
 
-  always_ff @(posedge clk) begin
-    cap_sum <= rs_sum;
-    cap_exp <= rs_exp;
-    cap_slot <= rs_slot;
-    cap_axis <= rs_axis;
+  // Each partition's stages load only while they carry its results
+  for (genvar p = 0; p < 4; p++) begin : g_capture
+    fpe_clkgate u_gate (
+      .clk     (clk),
+      .en      (rs_valid[p]),
+      .test_en (scan_en),
+      .gclk    (cap_clk[p])
+    );
+
+    always_ff @(posedge cap_clk[p]) begin
+      cap_sum[p] <= rs_sum[p];
+      cap_exp[p] <= rs_exp[p];
+      cap_slot[p] <= rs_slot[p];
+      cap_axis[p] <= rs_axis[p];
+    end
   end
 
   // Convert each component to FP32
@@ -85,6 +105,7 @@ module fpe_drain (
     fpe_fp32 u_fp32 (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_valid  (cap_valid[p]),
       .in_sum    (cap_sum[p]),
       .in_exp    (cap_exp[p]),
@@ -94,13 +115,34 @@ module fpe_drain (
   end
 
   // Carry slot and axis beside the conversion
-  always_ff @(posedge clk) begin
-    wait_slot <= cap_slot;
-    wait_axis <= cap_axis;
-    shift_slot <= wait_slot;
-    shift_axis <= wait_axis;
-    round_slot <= shift_slot;
-    round_axis <= shift_axis;
+  // The carry shifts while any of its first three stages holds a result,
+  // which keeps each result beside its conversion.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_valid <= 4'd0;
+      shift_valid <= 4'd0;
+    end else begin
+      wait_valid <= cap_valid;
+      shift_valid <= wait_valid;
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_carry
+    fpe_clkgate u_gate (
+      .clk     (clk),
+      .en      (cap_valid[p] || wait_valid[p] || shift_valid[p]),
+      .test_en (scan_en),
+      .gclk    (carry_clk[p])
+    );
+
+    always_ff @(posedge carry_clk[p]) begin
+      wait_slot[p] <= cap_slot[p];
+      wait_axis[p] <= cap_axis[p];
+      shift_slot[p] <= wait_slot[p];
+      shift_axis[p] <= wait_axis[p];
+      round_slot[p] <= shift_slot[p];
+      round_axis[p] <= shift_axis[p];
+    end
   end
 
   // Register the converted components once more
@@ -114,18 +156,45 @@ module fpe_drain (
       conv_valid <= fp32_valid;
   end
 
-  always_ff @(posedge clk) begin
-    conv_data <= fp32_data;
-    conv_slot <= round_slot;
-    conv_axis <= round_axis;
+  for (genvar p = 0; p < 4; p++) begin : g_conv
+    logic [31:0] data_q;
+    logic [2:0]  slot_q;
+    logic [1:0]  axis_q;
+
+    fpe_clkgate u_gate (
+      .clk     (clk),
+      .en      (fp32_valid[p]),
+      .test_en (scan_en),
+      .gclk    (conv_clk[p])
+    );
+
+    always_ff @(posedge conv_clk[p]) begin
+      data_q <= fp32_data[p];
+      slot_q <= round_slot[p];
+      axis_q <= round_axis[p];
+    end
+
+    assign conv_data[p] = data_q;
+    assign conv_slot[p] = slot_q;
+    assign conv_axis[p] = axis_q;
   end
 
   // Assemble x, y and z
   // A partition sends the three components of a slot in consecutive
-  // cycles, so x and y are still in this delay line when z arrives.
-  always_ff @(posedge clk) begin
-    prev_y <= conv_data;
-    prev_x <= prev_y;
+  // cycles. The delay line shifts on valid components only, so x and y
+  // are in it when z arrives.
+  for (genvar p = 0; p < 4; p++) begin : g_prev
+    fpe_clkgate u_gate (
+      .clk     (clk),
+      .en      (conv_valid[p]),
+      .test_en (scan_en),
+      .gclk    (prev_clk[p])
+    );
+
+    always_ff @(posedge prev_clk[p]) begin
+      prev_y[p] <= conv_data[p];
+      prev_x[p] <= prev_y[p];
+    end
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_result
@@ -162,19 +231,50 @@ module fpe_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
+  fpe_clkgate u_hold1_gate (
+    .clk     (clk),
+    .en      (conv_valid[1]),
+    .test_en (scan_en),
+    .gclk    (hold1_clk)
+  );
+
+  always_ff @(posedge hold1_clk) begin
     if (finish[1]) begin
       hold1_data <= result[1];
       hold1_slot <= conv_slot[1];
     end
+  end
+
+  fpe_clkgate u_hold2_gate (
+    .clk     (clk),
+    .en      (conv_valid[2]),
+    .test_en (scan_en),
+    .gclk    (hold2_clk)
+  );
+
+  always_ff @(posedge hold2_clk) begin
     if (finish[2]) begin
       hold2_data <= result[2];
       hold2_slot <= conv_slot[2];
     end
-    for (int s = 0; s < SLOTS; s++) begin
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_last
+    logic [95:0] data_q;
+
+    fpe_clkgate u_gate (
+      .clk     (clk),
+      .en      (conv_valid[3] && conv_slot[3] == 3'(s)),
+      .test_en (scan_en),
+      .gclk    (last_clk[s])
+    );
+
+    always_ff @(posedge last_clk[s]) begin
       if (finish[3] && conv_slot[3] == 3'(s))
-        last_data[s] <= result[3];
+        data_q <= result[3];
     end
+
+    assign last_data[s] = data_q;
   end
 
   // Pick the lowest waiting slot of partition 3

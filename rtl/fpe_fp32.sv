@@ -3,6 +3,7 @@
 module fpe_fp32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [47:0] in_sum,
   input  logic [7:0]  in_exp,
@@ -34,6 +35,10 @@ module fpe_fp32 (
   logic signed [9:0] exponent;
   logic [31:0] result;
 
+  logic        first_clk;
+  logic        second_clk;
+  logic        third_clk;
+
   // Stage one: magnitude and leading zeros
   assign magnitude = in_sum[47] ? -in_sum : in_sum;
 
@@ -51,7 +56,15 @@ module fpe_fp32 (
       valid_q <= in_valid;
   end
 
-  always_ff @(posedge clk) begin
+  // Clock each stage's data only with valid data
+  fpe_clkgate u_first_gate (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (scan_en),
+    .gclk    (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     negative_q <= in_sum[47];
     magnitude_q <= magnitude;
     zeros_q <= zeros;
@@ -69,7 +82,14 @@ module fpe_fp32 (
       shifted_valid_q <= valid_q;
   end
 
-  always_ff @(posedge clk) begin
+  fpe_clkgate u_second_gate (
+    .clk     (clk),
+    .en      (valid_q),
+    .test_en (scan_en),
+    .gclk    (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
     shifted_negative_q <= negative_q;
     shifted_zero_q <= magnitude_q == 48'd0;
     kept_q <= normalized[47:24];
@@ -99,7 +119,14 @@ module fpe_fp32 (
       out_valid <= shifted_valid_q;
   end
 
-  always_ff @(posedge clk) begin
+  fpe_clkgate u_third_gate (
+    .clk     (clk),
+    .en      (shifted_valid_q),
+    .test_en (scan_en),
+    .gclk    (third_clk)
+  );
+
+  always_ff @(posedge third_clk) begin
     out_data <= result;
   end
 

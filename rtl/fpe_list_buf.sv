@@ -3,8 +3,10 @@
 module fpe_list_buf (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // Fill side
+  input  logic              header,
   input  logic              alloc,
   input  logic [7:0]        alloc_tag,
   input  logic [31:0]       alloc_eps2,
@@ -53,6 +55,8 @@ module fpe_list_buf (
   logic [7:0]       word_en;
   logic             finish;
   logic             fill_bank;
+  logic             descriptor_en;
+  logic             descriptor_clk;
 
   // Ownership and list descriptors
   assign fill_free = !owned[fill_bank];
@@ -80,9 +84,19 @@ module fpe_list_buf (
     end
   end
 
+  // Gate the descriptors to header cycles and aborts
+  assign descriptor_en = header || abort;
+
+  fpe_clkgate u_descriptor_gate (
+    .clk     (clk),
+    .en      (descriptor_en),
+    .test_en (scan_en),
+    .gclk    (descriptor_clk)
+  );
+
   // An abort turns the list into an empty dropped one, so its group still
   // returns a result packet.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge descriptor_clk) begin
     for (int b = 0; b < 2; b++) begin
       if (alloc && fill_bank == 1'(b)) begin
         tag[b] <= alloc_tag;
@@ -119,6 +133,7 @@ module fpe_list_buf (
   // Bank A
   fpe_sram_256x64 u_bank_a_word0 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .en        (word_en[0]),
     .we        (word_write[0]),
     .addr      (bank_addr[0]),
@@ -134,6 +149,7 @@ module fpe_list_buf (
 
   fpe_sram_256x64 u_bank_a_word1 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .en        (word_en[1]),
     .we        (word_write[1]),
     .addr      (bank_addr[0]),
@@ -149,6 +165,7 @@ module fpe_list_buf (
 
   fpe_sram_256x64 u_bank_a_word2 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .en        (word_en[2]),
     .we        (word_write[2]),
     .addr      (bank_addr[0]),
@@ -164,6 +181,7 @@ module fpe_list_buf (
 
   fpe_sram_256x64 u_bank_a_word3 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .en        (word_en[3]),
     .we        (word_write[3]),
     .addr      (bank_addr[0]),
@@ -180,6 +198,7 @@ module fpe_list_buf (
   // Bank B
   fpe_sram_256x64 u_bank_b_word0 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .en        (word_en[4]),
     .we        (word_write[4]),
     .addr      (bank_addr[1]),
@@ -195,6 +214,7 @@ module fpe_list_buf (
 
   fpe_sram_256x64 u_bank_b_word1 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .en        (word_en[5]),
     .we        (word_write[5]),
     .addr      (bank_addr[1]),
@@ -210,6 +230,7 @@ module fpe_list_buf (
 
   fpe_sram_256x64 u_bank_b_word2 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .en        (word_en[6]),
     .we        (word_write[6]),
     .addr      (bank_addr[1]),
@@ -225,6 +246,7 @@ module fpe_list_buf (
 
   fpe_sram_256x64 u_bank_b_word3 (
     .clk       (clk),
+    .scan_en   (scan_en),
     .en        (word_en[7]),
     .we        (word_write[7]),
     .addr      (bank_addr[1]),

@@ -7,6 +7,7 @@ module fpe_regs (
   input  logic        core_rst_n,
   input  logic        cross_axil_rst_n,
   input  logic        cross_clk_rst_n,
+  input  logic        scan_en,
 
   input  logic [11:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
@@ -84,6 +85,8 @@ module fpe_regs (
   logic [31:0] eps2_q;
   logic        clear_request_q;
   logic [31:0] terms_high_q;
+  logic        write_clk;
+  logic        read_clk;
 
   // clk domain
   logic        clear_seen_q;
@@ -98,6 +101,9 @@ module fpe_regs (
   logic [1:0]  terms_full_q;
   logic [15:0] error_count_q;
   logic [3:0]  error_last_q;
+  logic        groups_clk;
+  logic        terms_clk;
+  logic        errors_clk;
 
   // Write channel
 
@@ -152,8 +158,20 @@ module fpe_regs (
   assign s_axil_bvalid = bvalid_q;
   assign s_axil_bresp = bresp_q;
 
+  // Gate the control registers to offered writes
+  // This gate and the read gate stop axil_clk, the clock of the registers
+  // that they serve. Every gate here also opens in reset, because a
+  // simulator applies an asynchronous reset only on an edge of the clock or
+  // the reset, and one that is low from the start would never arrive.
+  fpe_clkgate u_write_gate (
+    .clk     (axil_clk),
+    .en      (write_seen_q || !axil_rst_n),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
   // Control registers
-  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
+  always_ff @(posedge write_clk or negedge axil_rst_n) begin
     if (!axil_rst_n) begin
       enable_q <= 1'b1;
     end else if (ctrl_write && s_axil_wstrb[0]) begin
@@ -161,7 +179,7 @@ module fpe_regs (
     end
   end
 
-  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
+  always_ff @(posedge write_clk or negedge axil_rst_n) begin
     if (!axil_rst_n) begin
       eps2_q <= EPS2_RESET;
     end else if (eps2_write) begin
@@ -206,14 +224,29 @@ module fpe_regs (
   always_ff @(posedge axil_clk or negedge axil_rst_n) begin
     if (!axil_rst_n) begin
       rvalid_q <= 1'b0;
+    end else if (read_accept) begin
+      rvalid_q <= 1'b1;
+    end else if (s_axil_rready) begin
+      rvalid_q <= 1'b0;
+    end
+  end
+
+  // Gate the read data and the TERMS high word to read requests and writes
+  // A write can clear the high word, so offered writes open this gate too.
+  fpe_clkgate u_read_gate (
+    .clk     (axil_clk),
+    .en      (s_axil_arvalid || write_seen_q || !axil_rst_n || !cross_axil_rst_n),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge axil_rst_n) begin
+    if (!axil_rst_n) begin
       rresp_q <= RESP_OKAY;
       rdata_q <= 32'd0;
     end else if (read_accept) begin
-      rvalid_q <= 1'b1;
       rresp_q <= read_legal ? RESP_OKAY : RESP_SLVERR;
       rdata_q <= read_value;
-    end else if (s_axil_rready) begin
-      rvalid_q <= 1'b0;
     end
   end
 
@@ -222,7 +255,7 @@ module fpe_regs (
   assign s_axil_rdata = rdata_q;
 
   // Latch the high word of TERMS
-  always_ff @(posedge axil_clk or negedge cross_axil_rst_n) begin
+  always_ff @(posedge read_clk or negedge cross_axil_rst_n) begin
     if (!cross_axil_rst_n) begin
       terms_high_q <= 32'd0;
     end else if (clear_write) begin
@@ -275,8 +308,31 @@ module fpe_regs (
     end
   end
 
+  // Gate each counter to its events and to a CLEAR
+  // clear_now needs clear_seen_q, so that flag opens every counter's gate.
+  fpe_clkgate u_groups_gate (
+    .clk     (clk),
+    .en      (group_sent_q || clear_seen_q || !core_rst_n),
+    .test_en (scan_en),
+    .gclk    (groups_clk)
+  );
+
+  fpe_clkgate u_terms_gate (
+    .clk     (clk),
+    .en      (terms_valid || clear_seen_q || !core_rst_n),
+    .test_en (scan_en),
+    .gclk    (terms_clk)
+  );
+
+  fpe_clkgate u_errors_gate (
+    .clk     (clk),
+    .en      (err_valid || clear_seen_q || !core_rst_n),
+    .test_en (scan_en),
+    .gclk    (errors_clk)
+  );
+
   // Counters
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge groups_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       groups_q <= 32'd0;
     end else if (clear_now) begin
@@ -305,7 +361,7 @@ module fpe_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge terms_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       terms_q <= 64'd0;
       terms_full_q <= 2'b00;
@@ -319,7 +375,7 @@ module fpe_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge errors_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       error_count_q <= 16'd0;
       error_last_q <= 4'd0;

@@ -3,8 +3,10 @@
 module fpe_res_buf (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Reservation at list start
+  input  logic        reserve_window,
   input  logic        reserve,
   input  logic [7:0]  reserve_tag,
   input  logic        reserve_dropped,
@@ -43,6 +45,8 @@ module fpe_res_buf (
   localparam int GROUPS = 256 / GROUP_TARGETS;
   localparam int INDEX_BITS = $clog2(GROUPS);
   localparam int COUNT_BITS = $clog2(GROUPS + 1);
+  localparam int GATE_ENTRIES = 4;
+  localparam int HEADER_GATES = GROUPS / GATE_ENTRIES;
 
   logic [COUNT_BITS-1:0] reserved;
   logic [COUNT_BITS-1:0] ready_count;
@@ -82,9 +86,30 @@ module fpe_res_buf (
   assign groups = 8'(done_count);
 
   // Keep tag and dropped flag of every reserved group
-  always_ff @(posedge clk) begin
-    if (reserve)
-      headers[head_wr] <= {reserve_dropped, reserve_tag};
+  // A clock gate serves four entries and opens while a list can start and
+  // the write pointer addresses one of them.
+  for (genvar g = 0; g < HEADER_GATES; g++) begin : g_headers
+    logic       headers_en;
+    logic       headers_clk;
+    logic [8:0] entries [GATE_ENTRIES];
+
+    assign headers_en = reserve_window && head_wr[INDEX_BITS-1:2] == (INDEX_BITS - 2)'(g);
+
+    fpe_clkgate u_gate (
+      .clk     (clk),
+      .en      (headers_en),
+      .test_en (scan_en),
+      .gclk    (headers_clk)
+    );
+
+    always_ff @(posedge headers_clk) begin
+      if (reserve && head_wr[INDEX_BITS-1:2] == (INDEX_BITS - 2)'(g))
+        entries[head_wr[1:0]] <= {reserve_dropped, reserve_tag};
+    end
+
+    for (genvar k = 0; k < GATE_ENTRIES; k++) begin : g_entry
+      assign headers[GATE_ENTRIES * g + k] = entries[k];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -113,6 +138,7 @@ module fpe_res_buf (
   // Results, low and high halves
   fpe_sram_256x48 u_low (
     .clk       (clk),
+    .scan_en   (scan_en),
     .en        (sram_en),
     .we        (wr_en),
     .addr      (addr_low),
@@ -128,6 +154,7 @@ module fpe_res_buf (
 
   fpe_sram_256x48 u_high (
     .clk       (clk),
+    .scan_en   (scan_en),
     .en        (sram_en),
     .we        (wr_en),
     .addr      (addr_high),

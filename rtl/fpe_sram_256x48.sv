@@ -2,6 +2,7 @@
 
 module fpe_sram_256x48 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -16,6 +17,8 @@ module fpe_sram_256x48 (
 );
 
   logic [47:0] sram_dout;
+  logic        read_q;
+  logic        capture_clk;
 
   RM_IHPSG13_1P_256x48_c2_bm_bist u_sram (
     .A_CLK       (clk),
@@ -37,10 +40,25 @@ module fpe_sram_256x48 (
     .A_BIST_BM   ({48{1'b1}})
   );
 
+  // Note each edge that changes the macro output
+  // The output changes on a read, and on a memory-test access with the read
+  // enable set, and holds otherwise.
+  always_ff @(posedge clk)
+    read_q <= bist_en ? bist_men && bist_ren : en && !we;
+
   // Capture the macro output
   // The clock-to-output of the macro leaves no room for logic in front of
-  // this register, so it loads every cycle without an enable.
-  always_ff @(posedge clk)
+  // this register, so it is gated on its clock instead of given an enable.
+  // It loads only in the cycle after a read, since the output it would take
+  // in any other cycle equals what it already holds.
+  fpe_clkgate u_capture_gate (
+    .clk     (clk),
+    .en      (read_q),
+    .test_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk)
     dout <= sram_dout;
 
 endmodule

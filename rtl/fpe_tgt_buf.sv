@@ -3,6 +3,7 @@
 module fpe_tgt_buf (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Stream side
   input  logic        wr_en,
@@ -10,6 +11,7 @@ module fpe_tgt_buf (
   input  logic        commit,
   input  logic        rollback,
   output logic        room,
+  input  logic        header,
   input  logic        tag_write,
   input  logic [7:0]  tag_in,
   input  logic        pair,
@@ -35,6 +37,8 @@ module fpe_tgt_buf (
   localparam int GROUPS = 256 / GROUP_TARGETS;
   localparam int INDEX_BITS = $clog2(GROUPS);
   localparam int COUNT_BITS = $clog2(GROUPS + 1);
+  localparam int GATE_ENTRIES = 4;
+  localparam int TAG_GATES = GROUPS / GATE_ENTRIES;
 
   logic [8:0]            wr_ptr;
   logic [8:0]            commit_ptr;
@@ -77,10 +81,30 @@ module fpe_tgt_buf (
 
   // Hold the tags of groups that wait for a list
   // A target header writes its tag at the tail, and the commit at the end
-  // of its packet makes the entry visible.
-  always_ff @(posedge clk) begin
-    if (tag_write)
-      tags[tag_wr] <= tag_in;
+  // of its packet makes the entry visible. A clock gate serves four entries
+  // and opens in the header cycles that address one of them.
+  for (genvar g = 0; g < TAG_GATES; g++) begin : g_tags
+    logic       tags_en;
+    logic       tags_clk;
+    logic [7:0] entries [GATE_ENTRIES];
+
+    assign tags_en = header && tag_wr[INDEX_BITS-1:2] == (INDEX_BITS - 2)'(g);
+
+    fpe_clkgate u_gate (
+      .clk     (clk),
+      .en      (tags_en),
+      .test_en (scan_en),
+      .gclk    (tags_clk)
+    );
+
+    always_ff @(posedge tags_clk) begin
+      if (tag_write && tag_wr[INDEX_BITS-1:2] == (INDEX_BITS - 2)'(g))
+        entries[tag_wr[1:0]] <= tag_in;
+    end
+
+    for (genvar k = 0; k < GATE_ENTRIES; k++) begin : g_entry
+      assign tags[GATE_ENTRIES * g + k] = entries[k];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -107,6 +131,7 @@ module fpe_tgt_buf (
   // Targets, low and high halves
   fpe_sram_256x48 u_low (
     .clk       (clk),
+    .scan_en   (scan_en),
     .en        (sram_en),
     .we        (wr_en),
     .addr      (sram_addr),
@@ -122,6 +147,7 @@ module fpe_tgt_buf (
 
   fpe_sram_256x48 u_high (
     .clk       (clk),
+    .scan_en   (scan_en),
     .en        (sram_en),
     .we        (wr_en),
     .addr      (sram_addr),

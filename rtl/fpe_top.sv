@@ -80,6 +80,9 @@ module fpe_top (
   logic [7:0]        bist_addr;
   logic [11:0]       bist_bit;
 
+  // Header cycle of the input stream
+  logic              in_header;
+
   // List buffer
   logic              list_alloc;
   logic [7:0]        list_alloc_tag;
@@ -129,6 +132,7 @@ module fpe_top (
   // Result buffer
   logic              res_room;
   logic              res_pending;
+  logic              res_window;
   logic              res_reserve;
   logic [7:0]        res_reserve_tag;
   logic              res_reserve_dropped;
@@ -185,6 +189,7 @@ module fpe_top (
     .core_rst_n       (core_rst_n),
     .cross_axil_rst_n (cross_axil_rst_n),
     .cross_clk_rst_n  (cross_clk_rst_n),
+    .scan_en          (scan_en),
     .s_axil_awaddr    (s_axil_awaddr),
     .s_axil_awvalid   (s_axil_awvalid),
     .s_axil_awready   (s_axil_awready),
@@ -251,6 +256,7 @@ module fpe_top (
   fpe_axis_in u_axis_in (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tlast   (s_axis_tlast),
@@ -261,6 +267,7 @@ module fpe_top (
     .core_ready     (core_ready),
     .err_valid      (err_valid),
     .err_code       (err_code),
+    .header         (in_header),
     .list_alloc     (list_alloc),
     .list_tag       (list_alloc_tag),
     .list_eps2      (list_alloc_eps2),
@@ -291,6 +298,8 @@ module fpe_top (
   fpe_list_buf u_list_buf (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .header          (in_header),
     .alloc           (list_alloc),
     .alloc_tag       (list_alloc_tag),
     .alloc_eps2      (list_alloc_eps2),
@@ -332,11 +341,13 @@ module fpe_top (
   fpe_tgt_buf u_tgt_buf (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .wr_en     (tgt_wr_en),
     .wr_data   (tgt_wr_data),
     .commit    (tgt_commit),
     .rollback  (tgt_rollback),
     .room      (tgt_room),
+    .header    (in_header),
     .tag_write (tgt_tag_write),
     .tag_in    (tgt_tag),
     .pair      (tgt_pair),
@@ -358,6 +369,7 @@ module fpe_top (
   fpe_bcast u_bcast (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .list_owned        (list_owned),
     .list_complete     (list_complete),
     .list_particles    (list_particles),
@@ -377,6 +389,7 @@ module fpe_top (
     .tgt_rd_grant      (tgt_rd_grant),
     .tgt_dout          (tgt_dout),
     .res_room          (res_room),
+    .res_window        (res_window),
     .res_reserve       (res_reserve),
     .res_tag           (res_reserve_tag),
     .res_dropped       (res_reserve_dropped),
@@ -484,6 +497,7 @@ module fpe_top (
   fpe_drain u_drain (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .rs_valid   (rs_valid),
     .rs_sum     (rs_sum),
     .rs_exp     (rs_exp),
@@ -499,6 +513,8 @@ module fpe_top (
   fpe_res_buf u_res_buf (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .reserve_window  (res_window),
     .reserve         (res_reserve),
     .reserve_tag     (res_reserve_tag),
     .reserve_dropped (res_reserve_dropped),
@@ -531,6 +547,7 @@ module fpe_top (
   fpe_axis_out u_axis_out (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tlast  (m_axis_tlast),

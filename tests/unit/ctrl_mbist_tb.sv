@@ -75,6 +75,7 @@ module ctrl_mbist_tb;
   for (genvar word = 0; word < 8; word++) begin : g_list
     fpe_sram_256x64 u_sram (
       .clk       (clk),
+      .scan_en   (1'b0),
       .en        (1'b0),
       .we        (1'b0),
       .addr      (8'd0),
@@ -92,6 +93,7 @@ module ctrl_mbist_tb;
   for (genvar word = 0; word < 4; word++) begin : g_buf
     fpe_sram_256x48 u_sram (
       .clk       (clk),
+      .scan_en   (1'b0),
       .en        (1'b0),
       .we        (1'b0),
       .addr      (8'd0),

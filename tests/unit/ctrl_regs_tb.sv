@@ -87,6 +87,7 @@ module ctrl_regs_tb;
   fpe_regs dut (
     .axil_clk         (axil_clk),
     .clk              (clk),
+    .scan_en          (1'b0),
     .axil_rst_n       (axil_rst_n),
     .core_rst_n       (core_rst_n),
     .cross_axil_rst_n (cross_axil_rst_n),

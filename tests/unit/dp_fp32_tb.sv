@@ -19,6 +19,7 @@ module dp_fp32_tb;
   fpe_fp32 dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_valid  (in_valid),
     .in_sum    (in_sum),
     .in_exp    (in_exp),
