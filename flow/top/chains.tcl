@@ -40,10 +40,11 @@ proc band_order {flops origin height} {
 }
 
 # Stitch one clock domain's scan flops into its chains
-# chains lists the chain numbers; chain k runs from scan_in[k] to scan_out[k],
-# and takes a share of the bands from south to north. A chain never ends on a
-# synchronizer's first stage, whose output would then reach a port, so such a
-# flop trades places with the one before it.
+# clock lists the domain's clock nets, its root's and those behind its clock
+# gates. chains lists the chain numbers; chain k runs from scan_in[k] to
+# scan_out[k], and takes a share of the bands from south to north. A chain
+# never ends on a synchronizer's first stage, whose output would then reach a
+# port, so such a flop trades places with the one before it.
 proc stitch_domain {clock chains origin {height 25.0}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -51,7 +52,7 @@ proc stitch_domain {clock chains origin {height 25.0}} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni [dict values $::scan_twins]} continue
     set net [[$inst findITerm CLK] getNet]
-    if {$net ne "NULL" && [$net getName] eq $clock} {
+    if {$net ne "NULL" && [$net getName] in $clock} {
       lappend flops $inst
     }
   }

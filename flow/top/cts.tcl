@@ -180,17 +180,52 @@ detailed_placement
 
 # Build the register trees
 # The kit's fanout limit of 8 binds the tree too. Leaves take six sinks, which
-# leaves room for an SRAM's two clock pins.
+# leaves room for an SRAM's two clock pins. Each clock gate's output gets a
+# tree of its own, since the builder leaves a net behind a gate unbuffered
+# unless it is listed.
 lappend tree_nets [[$block findBTerm axil_clk] getNet] [[$block findBTerm jtag_tck] getNet]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[$inst findITerm GCLK] getNet]
+    incr gates
+  }
+}
+puts "cts: $gates clock gates get trees of their own"
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 6 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -balance_levels -apply_ndr none -repair_clock_nets
 
-# Hang each SRAM on its capture registers' leaf
-# Each clock pin joins the leaf of the nearest capture register of its own
-# wrapper that has room under the fanout limit, so that the macro and its
-# capture registers are clocked together.
+# Tell whether a clock net lies behind a clock gate
+proc behind_gate {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[string match sg13g2_slgcp_* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# Hang each SRAM on its wrapper's free leaf
+# Each clock pin joins the nearest leaf, with room under the fanout limit,
+# that clocks a cell of its own wrapper ahead of the capture gate (the gate
+# itself or the read flag), so that the macro is clocked with the gate that
+# times its capture. A leaf behind the gate would stop the macro's clock.
 foreach iterm $sram_pins {
   set sram [$iterm getInst]
   set wrapper [string range [$sram getName] 0 end-[string length .u_sram]]
@@ -203,7 +238,7 @@ foreach iterm $sram_pins {
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
     set leaf [$clock getNet]
     set sinks [llength [$leaf getITerms]]
-    if {$sinks - 1 >= 8} continue
+    if {$sinks - 1 >= 8 || [behind_gate $leaf]} continue
     set distance [expr {hypot([lindex [location $clock] 0] - [lindex $pin 0], [lindex [location $clock] 1] - [lindex $pin 1])}]
     if {$distance < $best_distance} {
       set best $leaf

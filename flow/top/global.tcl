@@ -83,12 +83,27 @@ foreach inst $channel_cells {
   $inst setPlacementStatus PLACED
 }
 
+# Find each clock's nets behind its clock gates
+# Shift opens every gate, so a domain's gated registers shift on its clock
+# and share its chains.
+proc domain_nets {clock} {
+  set nets [list $clock]
+  foreach iterm [[[ord::get_db_block] findNet $clock] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+      lappend nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+  puts "global: [expr {[llength $nets] - 1}] clock gates on $clock"
+  return $nets
+}
+
 # Stitch the chains by location
 # Chains 0 to 2 take the core clock's registers and chain 3 the register
 # clock's, so no chain crosses clocks and none needs a lockup latch.
 set spine_y [ord::dbu_to_microns [expr {([[[$block findInst u_part2] getBBox] yMax] + [[[$block findInst u_part0] getBBox] yMin]) / 2}]]
-set stitched [stitch_domain clk {0 1 2} $spine_y]
-incr stitched [stitch_domain axil_clk {3} $spine_y]
+set stitched [stitch_domain [domain_nets clk] {0 1 2} $spine_y]
+incr stitched [stitch_domain [domain_nets axil_clk] {3} $spine_y]
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in [dict values $::scan_twins]} {

@@ -78,7 +78,8 @@ module dp_fp32_tb;
       if (cycle >= LATENCY) begin
         logic expected_valid;
         expected_valid = issued.pop_front();
-        if (out_valid !== expected_valid || out_data !== vector_result[cycle - LATENCY]) begin
+        // The stages load on valid data only, so a gap holds the last result
+        if (out_valid !== expected_valid || (expected_valid && out_data !== vector_result[cycle - LATENCY])) begin
           errors++;
           if (errors <= 10)
             $display("MISMATCH vector %0d: got %b %h expected %h", cycle - LATENCY + 1, out_valid, out_data,

@@ -23,7 +23,7 @@ for unit in sfunits posdiff r2 rsqrt quad force pipe accum fp32; do
   echo "dp_run: building dp_${unit}_tb"
   verilator --binary --assert -Wno-fatal -Wno-lint -Wno-style -j 3 \
     --Mdir $out/obj_$unit --top-module dp_${unit}_tb -o dp_${unit}_tb \
-    $rtl tests/unit/dp_${unit}_tb.sv -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v > $out/build_$unit.log
+    --timescale 1ns/1ps -Wno-SPECIFYIGN $rtl tests/unit/dp_${unit}_tb.sv -v $cells/sg13g2_stdcell.v -v $cells/sg13g2_udp.v > $out/build_$unit.log
   echo "dp_run: running dp_${unit}_tb"
   $out/obj_$unit/dp_${unit}_tb +vectors=$vectors | tee $out/$unit.log | grep -v "^- "
   grep -q "^PASS dp_${unit}_tb" $out/$unit.log
