@@ -206,6 +206,100 @@ holding the SRAMs, case analysis on ``u_mbist.active_q``). Setup uncertainty
 is 210 ps and hold uncertainty 50 ps. Sign-off applies 5% OCV at the slow
 corner with maximum RC and at the fast corner with minimum RC.
 
+Clock gating
+------------
+
+The top's registers outside the partitions take their clock through
+``fpe_clkgate``, which wraps the kit's ``sg13g2_slgcp_1``. Its test enable is
+the ``scan_en`` port, so every gate is open in scan shift and the gated
+registers shift on their domain's clock in that domain's chains. A gate's
+enable comes from a register, or from one gate after a register or an input
+port, so that it settles well ahead of the gate's clock edge. Registers that
+had an enable keep it, and the gate only stops the clock in cycles in which
+that enable is low. Registers that used to load in every cycle are gated
+where their value is not used, so the block's behaviour at its ports and at
+the partition ports is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Gates
+     - Flip-flops
+     - Gate opens on
+   * - SRAM capture registers
+     - 12
+     - 704
+     - The cycle after a read, or a memory-test access with read enable
+   * - List descriptors
+     - 1
+     - 118
+     - Header cycle of the input stream, or an abort
+   * - Target tags
+     - 8
+     - 256
+     - Header cycle, four entries a gate, addressed by the write pointer
+   * - Result headers
+     - 8
+     - 288
+     - A list can start (``res_window``), four entries a gate
+   * - Input beat and list word
+     - 1
+     - 138
+     - Accepted beat
+   * - Softening of the open packet
+     - 1
+     - 32
+     - Accepted beat in the idle state
+   * - Broadcast stages A and B, low words
+     - 2
+     - 256
+     - A valid entry, target or softening, or a stage holding one
+   * - Broadcast stages A and B, quadrupole words
+     - 2
+     - 192
+     - A cell entry, or a stage holding one
+   * - Drain capture, FP32 stages, carry, converted result, x and y
+     - 28
+     - 1,240
+     - Each stage's own valid flag, one set of gates a partition
+   * - Drain staging of partitions 1 to 3
+     - 4
+     - 390
+     - Converted component valid (partition 3 per slot)
+   * - Output beat
+     - 1
+     - 64
+     - A read beat landing
+   * - Counters (``clk``)
+     - 3
+     - 115
+     - The counter's event, a ``CLEAR`` in progress, or reset
+   * - AXI4-Lite registers (``axil_clk``)
+     - 2
+     - 98
+     - Write offered, read address valid, or reset
+
+In synthesis this puts 3,891 of the top's 4,357 flip-flops behind 73 gates.
+The synchronizers, the reset release chains, the TAP on ``jtag_tck``, the
+memory-test controller and the SRAM clock pins stay on the free clocks.
+
+A broadcast stage is zero outside the entries that fill it, so a live flag
+for each stage and word group tells whether the stage can hold anything but
+zero. A gate skips only the loads that would write zero over zero, which
+keeps the partition ports exact in every cycle, and a particle-only list
+never clocks the quadrupole words. The flags reset to 1, so the first loads
+after a reset clear both stages.
+
+The gates of the register file also open while their registers' reset is
+asserted. Hardware applies the reset without a clock, but a simulator
+applies an asynchronous reset only on an edge of the clock or the reset, and
+a reset that is low from time zero would otherwise never reach them.
+
+The drain's x and y delay line shifts on valid components only. A partition
+sends the three components of a slot in consecutive cycles, so x and y are
+in the line when z arrives, as before.
+
 Test
 ----
 

@@ -34,9 +34,11 @@ unit below takes ``SLOTS`` from ``fpe_pkg``, and ``S`` stands for it.
 Buffers
 -------
 
-Each SRAM wrapper registers the macro output in every cycle, with no logic
-in front of the register. Read data is therefore on the wrapper's ``dout``
-two cycles after the cycle in which the read is presented. The memory test
+Each SRAM wrapper registers the macro output with no logic in front of the
+register. Read data is therefore on the wrapper's ``dout`` two cycles after
+the cycle in which the read is presented. The register is clock-gated to the
+cycle after each read, because the macro holds its output between reads, and
+``dout`` then keeps the last data read. The memory test
 drives the same wrappers through the macros' own BIST ports.
 
 .. list-table::
