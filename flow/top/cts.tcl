@@ -3,19 +3,24 @@
 set corners {slow fast}
 source flow/top/load.tcl
 source flow/common/chains.tcl
+source flow/top/input_hold.tcl
 load_stage 3_place.odb
 set block [ord::get_db_block]
 
 # Microns of a location
-proc location {iterm} {
-  set box [$iterm getBBox]
+proc location {object} {
+  set box [$object getBBox]
   return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc pin_of {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # Sort the clock sinks
-# The partitions' clock pins go on the trunk. The registers and SRAMs go on
-# the register tree, and the SRAMs join it only after the tree is built, so
-# that the builder puts no SRAM on a macro tree of its own.
+# The partitions' clock pins go on the trunk. The registers, clock gates and
+# SRAMs go on the register trees, and the SRAMs join them only after the
+# trees are built, so that the builder puts no SRAM on a macro tree of its
+# own.
 set clock_net [[$block findBTerm clk] getNet]
 set partition_pins {}
 set sram_pins {}
@@ -39,9 +44,6 @@ foreach iterm $sram_pins {
 # Buffer a group of loads on one net
 # insert_buffer appends a number to the name it is given, so the new buffer
 # is found as the driver of the loads' new net.
-proc pin_of {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
 proc buffer_loads {loads cell x y name} {
   set net [[lindex $loads 0] getNet]
   insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [lmap iterm $loads {pin_of $iterm}] \
@@ -53,18 +55,30 @@ proc buffer_loads {loads cell x y name} {
   }
   error "cts: no buffer drives [pin_of [lindex $loads 0]]"
 }
+
+# Clock input of a buffer or a clock gate
 proc input_of {inst} {
-  return [$inst findITerm A]
+  set pin [$inst findITerm A]
+  if {$pin eq "NULL"} {
+    set pin [$inst findITerm CLK]
+  }
+  return $pin
+}
+proc output_net {inst} {
+  return [[$inst getFirstOutput] getNet]
 }
 
-# Buffer the port
-set port [location [lindex [[$block findBTerm clk] getBPins] 0]]
-set port_x [expr {[lindex $port 0] + 50.0}]
-set spine_y [lindex $port 1]
-set root [buffer_loads [concat $partition_pins $register_pins] sg13g2_buf_16 $port_x $spine_y clk_root]
-set trunk [list $root]
-
-# Find the keep-out and its corridors
+# Place the partitions and the keep-out
+# The rows are told apart by height and the pairs by x, so that mirrored or
+# exchanged partitions are found where they stand.
+set partitions {}
+foreach iterm $partition_pins {
+  lappend partitions [$iterm getInst]
+}
+set by_height [lmap entry [lsort -real -index 1 [lmap inst $partitions {list $inst [lindex [location $inst] 1]}]] {lindex $entry 0}]
+set spine_bottom [tcl::mathfunc::max {*}[lmap inst [lrange $by_height 0 1] {ord::dbu_to_microns [[$inst getBBox] yMax]}]]
+set spine_top [tcl::mathfunc::min {*}[lmap inst [lrange $by_height 2 3] {ord::dbu_to_microns [[$inst getBBox] yMin]}]]
+set spine_y [expr {($spine_bottom + $spine_top) / 2}]
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[[$box getTechLayer] getName] eq "TopMetal2"} {
@@ -72,52 +86,119 @@ foreach obstruction [$block getObstructions] {
   }
 }
 lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
-set spine_bottom [ord::dbu_to_microns [[[$block findInst u_part2] getBBox] yMax]]
-set spine_top [ord::dbu_to_microns [[[$block findInst u_part0] getBBox] yMin]]
 set mouth_x [expr {$keepout_x1 - 20.0}]
+set north_lane [expr {($keepout_y2 + $spine_top) / 2 - $spine_y}]
+set south_lane [expr {($spine_bottom + $keepout_y1) / 2 - $spine_y}]
+
+# Find each partition pin's driver site
+# The driver stands 12 um off the partition edge that holds the pin.
+set sites {}
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  lassign [location $iterm] x y
+  set box [$inst getBBox]
+  set bottom [ord::dbu_to_microns [$box yMin]]
+  set top [ord::dbu_to_microns [$box yMax]]
+  set driver_y [expr {abs($y - $bottom) < abs($y - $top) ? $bottom - 12.0 : $top + 12.0}]
+  dict set sites [$inst getName] [list $iterm $x $driver_y]
+}
+set west_x [expr {[tcl::mathfunc::min {*}[lmap {name site} $sites {lindex $site 1}]]}]
+set east_x [expr {[tcl::mathfunc::max {*}[lmap {name site} $sites {lindex $site 1}]]}]
+
+# Set the junction and the two splits
+# The junction stands midway between the west and east pins, and the two
+# splits stand at equal distances either side of it, the east one at the
+# keep-out's west mouth. Each split then feeds two arms of equal length: the
+# east arms run through the corridors past the keep-out, and the west arms
+# run at the same offsets from the spine's centre line.
+set junction_x [expr {($west_x + $east_x) / 2}]
+if {$junction_x > $mouth_x - 20.0} {
+  set junction_x [expr {$mouth_x - 20.0}]
+}
+set split_offset [expr {$mouth_x - $junction_x}]
 
 # Build the partition trunk
-# A driver sits at each partition's clock pin. The west pair's drivers share
-# a junction at their pins' x. The east pair's drivers are fed through the
-# corridors past the keep-out, each from a buffer at the corridor's west
-# mouth, so that no branch crosses the monitor channel. Repeaters stand at
-# most 400 um apart along the spine.
-set drivers {}
-foreach iterm $partition_pins {
-  lassign [location $iterm] x y
-  set inst [$iterm getInst]
-  set inward [expr {[$inst getOrient] eq "R0" ? -12.0 : 12.0}]
-  set driver [buffer_loads [list $iterm] sg13g2_buf_16 $x [expr {$y + $inward}] clk_trunk_[$inst getName]]
-  dict set drivers [$inst getName] $driver
+# Each arm is a line from its split to its pin's driver: up or down to its
+# lane, along it to the pin's x, and on to the driver. Every arm gets the
+# same number of repeaters at the same fractions of its length, so that the
+# four arms match at both corners. Repeaters on the trunk stand at most
+# trunk_spacing apart.
+set trunk_spacing 400.0
+set trunk_cell sg13g2_buf_16
+set arms {}
+set trunk {}
+foreach {name site} $sites {
+  lassign $site iterm x driver_y
+  set north [expr {$driver_y > $spine_y}]
+  set lane [expr {$spine_y + ($north ? $north_lane : $south_lane)}]
+  set start_x [expr {$x > $junction_x ? $junction_x + $split_offset : $junction_x - $split_offset}]
+  set driver [buffer_loads [list $iterm] $trunk_cell $x $driver_y clk_trunk_$name]
   lappend trunk $driver
+  dict set arms $name [list $driver $start_x $lane $x $driver_y]
 }
-set west_x [lindex [location [[$block findInst u_part0] findITerm clk]] 0]
-set west [buffer_loads [list [input_of [dict get $drivers u_part0]] [input_of [dict get $drivers u_part2]]] \
-  sg13g2_buf_16 $west_x $spine_y clk_trunk_west]
-set north [buffer_loads [list [input_of [dict get $drivers u_part1]]] sg13g2_buf_16 \
-  $mouth_x [expr {($keepout_y2 + $spine_top) / 2}] clk_trunk_north]
-set south [buffer_loads [list [input_of [dict get $drivers u_part3]]] sg13g2_buf_16 \
-  $mouth_x [expr {($spine_bottom + $keepout_y1) / 2}] clk_trunk_south]
-set east [buffer_loads [list [input_of $north] [input_of $south]] sg13g2_buf_16 [expr {$mouth_x - 20.0}] $spine_y clk_trunk_east]
-lappend trunk $west $north $south $east
-
-# Repeat a line of buffers back from a load towards a source at x
-proc repeat_line {first from_x to_x name} {
-  set count [expr {int(ceil(abs($to_x - $from_x) / 400.0)) - 1}]
-  set made {}
-  for {set index $count} {$index >= 1} {incr index -1} {
-    set x [expr {$from_x + $index * ($to_x - $from_x) / ($count + 1)}]
-    set first [buffer_loads [list [input_of $first]] sg13g2_buf_16 $x $::spine_y $name]
-    lappend made $first
+set arm_length 0.0
+dict for {name arm} $arms {
+  lassign $arm driver start_x lane x driver_y
+  set arm_length [expr {max($arm_length, abs($lane - $spine_y) + abs($x - $start_x) + abs($driver_y - $lane))}]
+}
+set arm_repeaters [expr {int(ceil($arm_length / $trunk_spacing)) - 1}]
+proc along_arm {start_x lane x driver_y fraction} {
+  set legs [list [expr {abs($lane - $::spine_y)}] [expr {abs($x - $start_x)}] [expr {abs($driver_y - $lane)}]]
+  set distance [expr {$fraction * [tcl::mathop::+ {*}$legs]}]
+  if {$distance <= [lindex $legs 0]} {
+    return [list $start_x [expr {$::spine_y + ($lane > $::spine_y ? 1 : -1) * $distance}]]
   }
-  return [list $first $made]
+  set distance [expr {$distance - [lindex $legs 0]}]
+  if {$distance <= [lindex $legs 1]} {
+    return [list [expr {$start_x + ($x > $start_x ? 1 : -1) * $distance}] $lane]
+  }
+  set distance [expr {$distance - [lindex $legs 1]}]
+  return [list $x [expr {$lane + ($driver_y > $lane ? 1 : -1) * $distance}]]
 }
-lassign [repeat_line $east $west_x [expr {$mouth_x - 20.0}] clk_trunk_repeat_east] east_first made
-lappend trunk {*}$made
-set split [buffer_loads [list [input_of $west] [input_of $east_first]] sg13g2_buf_16 [expr {$west_x - 20.0}] $spine_y clk_trunk_split]
-lappend trunk $split
-lassign [repeat_line $split $port_x [expr {$west_x - 20.0}] clk_trunk_repeat_west] trunk_first made
-lappend trunk {*}$made
+set arm_first {}
+dict for {name arm} $arms {
+  lassign $arm first start_x lane x driver_y
+  for {set index $arm_repeaters} {$index >= 1} {incr index -1} {
+    set fraction [expr {double($index) / ($arm_repeaters + 1)}]
+    lassign [along_arm $start_x $lane $x $driver_y $fraction] repeater_x repeater_y
+    set first [buffer_loads [list [input_of $first]] $trunk_cell $repeater_x $repeater_y clk_trunk_arm]
+    lappend trunk $first
+  }
+  dict set arm_first $name $first
+}
+set splits {}
+foreach side {west east} {
+  set firsts {}
+  dict for {name first} $arm_first {
+    set x [lindex [dict get $sites $name] 1]
+    if {($x > $junction_x) == ($side eq "east")} {
+      lappend firsts [input_of $first]
+    }
+  }
+  set split_x [expr {$side eq "east" ? $junction_x + $split_offset : $junction_x - $split_offset}]
+  set split [buffer_loads $firsts $trunk_cell $split_x $spine_y clk_trunk_$side]
+  lappend trunk $split
+  lappend splits $split
+}
+set junction [buffer_loads [lmap split $splits {input_of $split}] $trunk_cell $junction_x $spine_y clk_trunk_junction]
+lappend trunk $junction
+puts [format "cts: trunk junction at %.0f um, splits %.0f um either side, arms of %.0f um with %d repeaters" \
+  $junction_x $split_offset $arm_length $arm_repeaters]
+
+# Repeat the spine from the port to the junction
+set port [location [lindex [[$block findBTerm clk] getBPins] 0]]
+set port_x [expr {[lindex $port 0] + 50.0}]
+set spine_count [expr {int(ceil(($junction_x - $port_x) / $trunk_spacing))}]
+set first $junction
+set spine_repeaters {}
+for {set index [expr {$spine_count - 1}]} {$index >= 1} {incr index -1} {
+  set x [expr {$port_x + $index * ($junction_x - $port_x) / $spine_count}]
+  set first [buffer_loads [list [input_of $first]] $trunk_cell $x $spine_y clk_trunk_spine]
+  lappend trunk $first
+  lappend spine_repeaters $first
+}
+set root [buffer_loads [concat [list [input_of $first]] $register_pins] $trunk_cell $port_x [lindex $port 1] clk_root]
+lappend trunk $root
 
 # Root the register trees
 # Each region of top registers gets a tree of its own, so that no tree's
@@ -125,51 +206,84 @@ lappend trunk {*}$made
 # keep-out put its branch points inside the partitions; the builder moved
 # them to the partitions' edges, and branches of up to 1,370 um ran across.
 # The west strip and the SRAM column form the main tree, rooted at the port.
-# The spine between the west partitions and the keep-out, with the channel
-# between the partition pairs, gets a tree rooted at its registers' centre
-# and fed beside the trunk's split. Registers east of the keep-out sit on
-# either side of the monitor channel and get a tree for each side, rooted
-# at the corridor mouths on the trunk's east junction, so that their clock
-# takes the trunk through the corridors. The roots are small buffers outside
+# The spine west of the keep-out gets a tree rooted at its registers'
+# centre, and the registers east of the keep-out, on either side of the
+# monitor channel, get a tree for each side rooted at the corridor mouths.
+# The spine and east roots take the clock from the junction's input, so
+# that their clock comes down the trunk. The roots are small buffers outside
 # the tree builder's list, which skips a net that one of its own buffers
-# already drives.
-set partition_west [ord::dbu_to_microns [[[$block findInst u_part0] getBBox] xMin]]
-set main_pins {}
-set spine_pins {}
-set north_pins {}
-set south_pins {}
+# already drives; each root is later delayed to the partitions' flops.
+set partition_west [tcl::mathfunc::min {*}[lmap inst $partitions {ord::dbu_to_microns [[$inst getBBox] xMin]}]]
+set region_pins {main {} spine {} north {} south {}}
 foreach iterm $register_pins {
   lassign [location $iterm] x y
   if {$x < $partition_west} {
-    lappend main_pins $iterm
+    dict lappend region_pins main $iterm
   } elseif {$x < $keepout_x1} {
-    lappend spine_pins $iterm
+    dict lappend region_pins spine $iterm
   } elseif {$y > $spine_y} {
-    lappend north_pins $iterm
+    dict lappend region_pins north $iterm
   } else {
-    lappend south_pins $iterm
+    dict lappend region_pins south $iterm
   }
 }
-set registers [buffer_loads $main_pins sg13g2_buf_2 $port_x [expr {$spine_y + 10.0}] clk_registers]
-set tree_nets [list [[$registers findITerm X] getNet]]
-set east_net [[$east findITerm X] getNet]
-set east_roots {}
-if {[llength $spine_pins]} {
-  set spine_x [expr {[tcl::mathop::+ {*}[lmap iterm $spine_pins {lindex [location $iterm] 0}]] / [llength $spine_pins]}]
-  set spine_root [buffer_loads $spine_pins sg13g2_buf_2 $spine_x [expr {$spine_y + 10.0}] clk_registers_spine]
-  [$spine_root findITerm A] connect [[$split findITerm A] getNet]
-  lappend tree_nets [[$spine_root findITerm X] getNet]
-  dict set east_roots spine [list $spine_root $spine_pins]
-}
-foreach side {north south} pins [list $north_pins $south_pins] y [list \
-    [expr {($keepout_y2 + $spine_top) / 2 + 10.0}] [expr {($spine_bottom + $keepout_y1) / 2 - 10.0}]] {
+set junction_net [[input_of $junction] getNet]
+set region_roots {}
+dict for {region pins} $region_pins {
   if {![llength $pins]} continue
-  set side_root [buffer_loads $pins sg13g2_buf_2 $mouth_x $y clk_registers_$side]
-  [$side_root findITerm A] connect $east_net
-  lappend tree_nets [[$side_root findITerm X] getNet]
-  dict set east_roots $side [list $side_root $pins]
+  set mean_x [expr {[tcl::mathop::+ {*}[lmap iterm $pins {lindex [location $iterm] 0}]] / [llength $pins]}]
+  switch $region {
+    main {set site [list $port_x [expr {$spine_y + 10.0}]]}
+    spine {set site [list $mean_x [expr {$spine_y + 10.0}]]}
+    north {set site [list $mouth_x [expr {$spine_y + $north_lane + 10.0}]]}
+    south {set site [list $mouth_x [expr {$spine_y + $south_lane - 10.0}]]}
+  }
+  set region_root [buffer_loads $pins sg13g2_buf_2 {*}$site clk_registers_$region]
+  if {$region ne "main"} {
+    [input_of $region_root] connect $junction_net
+  }
+  dict set region_roots $region $region_root
+  puts "cts: [llength $pins] clock pins in the $region region"
 }
-puts "cts: [llength $main_pins] registers on the main tree, [llength $spine_pins] in the spine, [llength $north_pins] north and [llength $south_pins] south of the monitor channel"
+
+# Root the register clock
+# A buffer at the port roots the axil_clk tree, so that its delay is set in
+# front of the tree.
+set axil_net [[$block findBTerm axil_clk] getNet]
+set axil_loads {}
+foreach iterm [$axil_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend axil_loads $iterm
+  }
+}
+set axil_port [location [lindex [[$block findBTerm axil_clk] getBPins] 0]]
+dict set region_roots axil [buffer_loads $axil_loads sg13g2_buf_2 [lindex $axil_port 0] [expr {[lindex $axil_port 1] + 20.0}] clk_registers_axil]
+
+# Find the gated nets
+# A clock gate is a sink of its region's tree, and the net behind it gets a
+# tree of its own, which the builder makes only for a listed net.
+proc gated_nets {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+    set gated [output_net $inst]
+    if {$gated ne "NULL"} {
+      lappend found $gated {*}[gated_nets $gated]
+    }
+  }
+  return $found
+}
+set tree_nets {}
+dict for {region region_root} $region_roots {
+  lappend tree_nets [output_net $region_root]
+}
+set gated {}
+foreach net $tree_nets {
+  lappend gated {*}[gated_nets $net]
+}
+puts "cts: [llength $gated] gated clock nets"
 
 # Route the trunk at double width and spacing
 # The rule is assigned once the trunk is balanced.
@@ -181,11 +295,11 @@ detailed_placement
 # Build the register trees
 # The kit's fanout limit of 8 binds the tree too. Leaves take six sinks, which
 # leaves room for an SRAM's two clock pins.
-lappend tree_nets [[$block findBTerm axil_clk] getNet] [[$block findBTerm jtag_tck] getNet]
+lappend tree_nets {*}$gated [[$block findBTerm jtag_tck] getNet]
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 6 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -balance_levels -apply_ndr none -repair_clock_nets
+  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
 
 # Hang each SRAM on its capture registers' leaf
 # Each clock pin joins the leaf of the nearest capture register of its own
@@ -224,9 +338,9 @@ foreach iterm $sram_pins {
 set split 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
-  set net [[$inst findITerm X] getNet]
+  set net [output_net $inst]
   if {$net eq "NULL"} continue
-  set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm X]]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst getFirstOutput]]
   if {[llength $loads] <= 8} continue
   set loads [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [location $iterm] 0]}]]
   set groups [expr {([llength $loads] + 7) / 8}]
@@ -249,114 +363,251 @@ detailed_placement
 
 # Buffer the long clock branches
 # Branches that the builder still leaves longer than 300 um get repeaters,
-# ahead of the balancing below, which measures their delay.
+# ahead of the balancing below, which measures their delay. The repair
+# takes every clock net and stops on a dont-touch net, so the repeaters it
+# puts on the trunk, whose spacing is set above, are removed again: those
+# whose nearest driver up the net is the port or a trunk buffer.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_clock_nets -max_wire_length 300
-detailed_placement
-
-# Mean clock arrival at a group of pins, slow corner
-proc mean_arrival {pins} {
-  sta::worst_slack_cmd max
-  set total 0.0
-  set count 0
-  foreach pin $pins {
-    set vertex [lindex [[sta::find_pin $pin] vertices] 0]
-    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
-      if {$clock eq "clk" || $clock eq "axil_clk"} {
-        set total [expr {$total + [dict get $corners slow]}]
-        incr count
+set trunk_names [lmap inst $trunk {$inst getName}]
+set on_trunk {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  set driver $inst
+  while {![dict exists $before [$driver getName]]} {
+    set source [[input_of $driver] getNet]
+    set upstream NULL
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upstream [$iterm getInst]
       }
     }
+    if {$upstream eq "NULL"} break
+    set driver $upstream
   }
-  return [expr {$count ? [sta::time_sta_ui [expr {$total / $count}]] : 0.0}]
+  if {$upstream eq "NULL" ? [$source getName] eq [$clock_net getName] : [$driver getName] in $trunk_names} {
+    lappend on_trunk [$inst getName]
+  }
+}
+puts "cts: [llength $on_trunk] repair buffers on the trunk removed"
+if {[llength $on_trunk]} {
+  remove_buffers {*}[lmap name $on_trunk {sta::find_instance $name}]
+}
+detailed_placement
+
+# Clock arrival of a pin at each corner
+# The figure is midway between the early and the late arrival, which
+# leaves out the derates.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+proc arrival {pin} {
+  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+    if {$clock in {clk axil_clk}} {
+      return [list [sta::time_sta_ui [dict get $corners slow]] [sta::time_sta_ui [dict get $corners fast]]]
+    }
+  }
+  return {}
+}
+proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
+  set slow 0.0
+  set fast 0.0
+  set count 0
+  foreach pin $pins {
+    set times [arrival $pin]
+    if {![llength $times]} continue
+    set slow [expr {$slow + [lindex $times 0]}]
+    set fast [expr {$fast + [lindex $times 1]}]
+    incr count
+  }
+  if {!$count} {
+    return {0.0 0.0}
+  }
+  return [list [expr {$slow / $count}] [expr {$fast / $count}]]
 }
 
-# Delay one side by a chain of buffers
-# Each buffer goes in front of the side's first buffer, beside it.
-proc delay_side {first count} {
+# Delay a branch by buffers in front of its first cell
+# The buffers stand beside that cell, so that the branch takes no detour.
+proc pad_branch {first count cell name} {
   set made {}
   for {set index 0} {$index < $count} {incr index} {
-    set box [$first getBBox]
-    set first [buffer_loads [list [input_of $first]] sg13g2_buf_8 \
-      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] clk_balance]
+    lassign [location $first] x y
+    set first [buffer_loads [list [input_of $first]] $cell $x $y $name]
     lappend made $first
   }
   return $made
 }
 
-# Balance the registers to the partitions
-# A partition's registers see the trunk's arrival at its clock pin plus the
-# latency of its own tree, which its timing view gives. The top's registers
-# and the register clock's are brought within 40 ps of that by delaying the
-# earlier side at its root.
-set view [open $part_views/fpe_part_slow.lib]
-set text [read $view]
-close $view
-# Take the mean of the view's earliest and latest register, as the
-# partition's port budgets do.
-if {![regexp {pin\("clk"\).*?min_clock_tree_path.*?values\("([-0-9.]+)"\).*?max_clock_tree_path.*?values\("([-0-9.]+)"\)} $text -> view_early view_late]} {
-  error "cts: no clock latency for clk in $part_views/fpe_part_slow.lib"
+# Read the partition's internal latency
+# The view gives its flops' earliest and latest clock arrival behind the
+# pin at each corner.
+proc view_latency {corner} {
+  set view [open $::part_views/fpe_part_$corner.lib]
+  set text [read $view]
+  close $view
+  if {![regexp {pin\("clk"\).*?min_clock_tree_path.*?values\("([-0-9.]+)"\).*?max_clock_tree_path.*?values\("([-0-9.]+)"\)} $text -> early late]} {
+    error "cts: no clock latency for clk in $::part_views/fpe_part_$corner.lib"
+  }
+  return [list $early $late]
 }
-set view_latency [expr {($view_early + $view_late) / 2}]
-puts [format "cts: partition view latency %.3f to %.3f ns, mean %.3f" $view_early $view_late $view_latency]
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-set part_pins [lmap part {u_part0 u_part1 u_part2 u_part3} {string cat $part /clk}]
-set register_first $registers
-set axil_pins {}
-foreach inst [$block getInsts] {
-  set clock [$inst findITerm CLK]
-  if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [string match *axil* [[$clock getNet] getName]]} {
-    lappend axil_pins [$inst getName]/CLK
-  }
-}
-set axil_first [[lindex [[[$block findBTerm axil_clk] getNet] getITerms] 0] getInst]
-set core_pins [lmap iterm $main_pins {pin_of $iterm}]
-for {set round 1} {$round <= 4} {incr round} {
-  estimate_parasitics -placement
-  set register_latency [mean_arrival $core_pins]
-  set partition_latency [expr {[mean_arrival $part_pins] + $view_latency}]
-  set axil_latency [mean_arrival $axil_pins]
-  puts [format "cts: round %d, registers %.3f ns, partitions %.3f ns (view %.3f), axil_clk registers %.3f ns" \
-    $round $register_latency $partition_latency $view_latency $axil_latency]
-  set step 0.09
-  set target [expr {max($register_latency, $partition_latency)}]
-  set changed 0
-  if {$register_latency - $partition_latency > 0.04} {
-    set made [delay_side $trunk_first [expr {max(1, int(($register_latency - $partition_latency) / $step))}]]
-    set trunk_first [lindex $made end]
-    lappend trunk {*}$made
-    set changed 1
-  } elseif {$partition_latency - $register_latency > 0.04} {
-    set register_first [lindex [delay_side $register_first [expr {max(1, int(($partition_latency - $register_latency) / $step))}]] end]
-    set changed 1
-  }
-  if {$target - $axil_latency > 0.04} {
-    set axil_first [lindex [delay_side $axil_first [expr {max(1, int(($target - $axil_latency) / $step))}]] end]
-    set changed 1
-  }
-  dict for {side entry} $east_roots {
-    lassign $entry side_first pins
-    set side_latency [mean_arrival [lmap iterm $pins {pin_of $iterm}]]
-    puts [format "cts: round %d, %s registers %.3f ns" $round $side $side_latency]
+set view_slow [view_latency slow]
+set view_fast [view_latency fast]
+puts [format "cts: partition view latency %.3f to %.3f ns at slow, %.3f to %.3f ns at fast" {*}$view_slow {*}$view_fast]
 
-    # Strengthen a late side's root
-    # A side can only be delayed here, so one whose own tree is deeper than
-    # the rest gets a stronger root buffer in place of the small one.
-    if {$side_latency - $target > 0.04 && [[$side_first getMaster] getName] eq "sg13g2_buf_2"} {
-      $side_first swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-      puts "cts: round $round, $side root [$side_first getName] sized up to sg13g2_buf_8"
-      set changed 1
-    } elseif {$side_latency - $target > 0.04} {
-      puts [format "cts: round %d, %s registers stay %.3f ns after the target" $round $side [expr {$side_latency - $target}]]
+# Collect the leaves of the register trees
+# A leaf is a net that reaches register or SRAM clock pins; each belongs to
+# the region of its root. The trunk, the roots and the region nets above
+# the tree are no leaves.
+proc region_leaves {} {
+  set leaves {}
+  dict for {region region_root} $::region_roots {
+    set queue [list [output_net $region_root]]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match *lgcp* $master]} {
+          lappend sinks [pin_of $iterm]
+        } elseif {[$inst getFirstOutput] ne "NULL" && [output_net $inst] ne "NULL"} {
+          lappend queue [output_net $inst]
+        }
+      }
+      if {[llength $sinks]} {
+        dict set leaves [$net getName] [list $region $sinks]
+      }
     }
-    if {$target - $side_latency > 0.04} {
-      dict set east_roots $side [list [lindex [delay_side $side_first [expr {max(1, int(($target - $side_latency) / $step))}]] end] $pins]
+  }
+  return $leaves
+}
+
+# Balance the tree to the partitions' flops
+# The partition arms are brought to their latest, the leaves of each region
+# to its later leaves, and each region's root is then delayed until its
+# sinks' mean meets the mean of the partitions' flop window. Only delay can
+# be added, so a region whose own tree is already later than the partitions
+# in the first round delays the trunk at the junction instead. The steps
+# are a pad buffer's delay at the slow corner, and counts are rounded down
+# unless the remainder passes 70% of a step, so that a round seldom
+# overshoots and the next adds what is left. A leaf's reference is its
+# region's 90th percentile, fixed in the first round.
+set leaf_cell sg13g2_buf_2
+set root_cell sg13g2_buf_4
+set leaf_step 0.11
+set root_step 0.13
+set threshold 0.035
+proc pads {deficit step} {
+  return [expr {max(0, int(floor($deficit / $step + 0.3)))}]
+}
+set junction_first $junction
+set junction_padded 0
+set region_reference {}
+set part_pins [lmap iterm $partition_pins {pin_of $iterm}]
+for {set round 1} {$round <= 6} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+
+  # Match the arms
+  sta::worst_slack_cmd max
+  set arm_arrivals {}
+  foreach pin $part_pins {
+    dict set arm_arrivals [file dirname $pin] [arrival $pin]
+  }
+  set latest_arm [tcl::mathfunc::max {*}[lmap {name times} $arm_arrivals {lindex $times 0}]]
+  dict for {name times} $arm_arrivals {
+    lassign $times slow fast
+    puts [format "cts: round %d, %s clock pin %.3f ns slow, %.3f ns fast" $round $name $slow $fast]
+    set count [pads [expr {$latest_arm - $slow}] $root_step]
+    if {$latest_arm - $slow > $threshold && $count > 0} {
+      set made [pad_branch [dict get $arm_first $name] $count $root_cell clk_trunk_pad]
+      dict set arm_first $name [lindex $made end]
+      lappend trunk {*}$made
       set changed 1
     }
+  }
+  set partition_slow [expr {[tcl::mathop::+ {*}[lmap {name times} $arm_arrivals {lindex $times 0}]] / 4 + ([lindex $view_slow 0] + [lindex $view_slow 1]) / 2}]
+  set partition_fast [expr {[tcl::mathop::+ {*}[lmap {name times} $arm_arrivals {lindex $times 1}]] / 4 + ([lindex $view_fast 0] + [lindex $view_fast 1]) / 2}]
+  puts [format "cts: round %d, partition flops centred at %.3f ns slow, %.3f ns fast" $round $partition_slow $partition_fast]
+
+  # Match the leaves within each region
+  set leaves [region_leaves]
+  set leaf_times {}
+  sta::worst_slack_cmd max
+  dict for {net entry} $leaves {
+    lassign $entry region sinks
+    set times [arrival [lindex $sinks 0]]
+    if {![llength $times]} continue
+    dict set leaf_times $net $times
+    dict lappend region_times $region [lindex $times 0]
+  }
+  dict for {region times} $region_times {
+    if {![dict exists $region_reference $region]} {
+      set sorted [lsort -real $times]
+      dict set region_reference $region [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+    }
+  }
+  unset region_times
+  set padded 0
+  dict for {net entry} $leaves {
+    lassign $entry region sinks
+    if {![dict exists $leaf_times $net]} continue
+    set deficit [expr {[dict get $region_reference $region] - [lindex [dict get $leaf_times $net] 0]}]
+    set count [pads $deficit $leaf_step]
+    if {$deficit > $threshold && $count > 0} {
+      set driver [lindex [lmap iterm [[$block findNet $net] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+      pad_branch $driver $count $leaf_cell clk_leaf_pad
+      incr padded $count
+    }
+  }
+  if {$padded} {
+    set changed 1
+  }
+  puts "cts: round $round, $padded buffers in front of early leaves"
+
+  # Match each region to the partitions
+  dict for {region region_root} $region_roots {
+    set slow 0.0
+    set fast 0.0
+    set count 0
+    dict for {net entry} $leaves {
+      if {[lindex $entry 0] ne $region || ![dict exists $leaf_times $net]} continue
+      set sinks [llength [lindex $entry 1]]
+      set slow [expr {$slow + $sinks * [lindex [dict get $leaf_times $net] 0]}]
+      set fast [expr {$fast + $sinks * [lindex [dict get $leaf_times $net] 1]}]
+      incr count $sinks
+    }
+    set slow [expr {$slow / max($count, 1)}]
+    set fast [expr {$fast / max($count, 1)}]
+    puts [format "cts: round %d, %s region %.3f ns slow, %.3f ns fast, %d sinks" $round $region $slow $fast $count]
+    if {$padded} continue
+    set count [pads [expr {$partition_slow - $slow}] $root_step]
+    if {$partition_slow - $slow > $threshold && $count > 0} {
+      dict set region_roots $region [lindex [pad_branch $region_root $count $root_cell clk_root_pad] end]
+      set changed 1
+    } elseif {$slow - $partition_slow > $threshold && !$junction_padded} {
+      set count [pads [expr {$slow - $partition_slow}] $root_step]
+      if {$count > 0} {
+        set made [pad_branch $junction_first $count $root_cell clk_trunk_pad]
+        set junction_first [lindex $made end]
+        lappend trunk {*}$made
+        set changed 1
+      }
+    }
+  }
+  if {!$padded} {
+    set junction_padded 1
   }
   if {!$changed} break
   detailed_placement
 }
+
+# Route the trunk at double width and spacing
 set trunk_nets {}
 foreach inst $trunk {
   foreach iterm [$inst getITerms] {
@@ -378,6 +629,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners
+# The stream inputs get their hold delay at each capture register's own
+# input first, so that the general repair puts none on their shared nets.
 repair_design
 detailed_placement
 estimate_parasitics -placement
@@ -385,6 +638,7 @@ repair_timing -setup -skip_last_gasp
 if {[remove_buffer_chains]} {
   repair_timing -setup -skip_last_gasp -sequence unbuffer,sizeup,swap,clone,split
 }
+repair_input_hold 0.1 placement 3
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

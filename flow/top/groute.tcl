@@ -2,6 +2,7 @@
 
 set corners {slow fast}
 source flow/top/load.tcl
+source flow/top/input_hold.tcl
 load_stage 4_cts.odb
 set block [ord::get_db_block]
 
@@ -128,8 +129,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $top_build/5_1_congestion_design.rpt
 
 # Repair setup, then hold, on the routed wires, and reroute what moved
+# The stream inputs take their hold delay at their capture registers first,
+# so that hold repair puts none on the nets they share with setup paths.
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
+repair_input_hold 0.1 global_routing 1
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement

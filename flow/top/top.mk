@@ -85,12 +85,12 @@ place-top: global-top
 
 # Clock tree, setup and hold
 cts-top: place-top
-	$(call hashed_stage,cts,$(TOP_BUILD)/place.sha $(TOP_COMMON) flow/top/cts.tcl flow/common/chains.tcl,,$(TOP_BUILD)/4_cts.odb,\
+	$(call hashed_stage,cts,$(TOP_BUILD)/place.sha $(TOP_COMMON) flow/top/cts.tcl flow/top/input_hold.tcl flow/common/chains.tcl,,$(TOP_BUILD)/4_cts.odb,\
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/4_cts.log flow/top/cts.tcl)
 
 # Antenna guards and global route
 groute-top: cts-top
-	$(call hashed_stage,groute,$(TOP_BUILD)/cts.sha $(TOP_COMMON) flow/top/groute.tcl,,$(TOP_BUILD)/5_1_groute.odb,\
+	$(call hashed_stage,groute,$(TOP_BUILD)/cts.sha $(TOP_COMMON) flow/top/groute.tcl flow/top/input_hold.tcl,,$(TOP_BUILD)/5_1_groute.odb,\
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/5_1_groute.log flow/top/groute.tcl)
 
 route-top: groute-top
