@@ -206,6 +206,81 @@ holding the SRAMs, case analysis on ``u_mbist.active_q``). Setup uncertainty
 is 210 ps and hold uncertainty 50 ps. Sign-off applies 5% OCV at the slow
 corner with maximum RC and at the fast corner with minimum RC.
 
+Clock tree
+~~~~~~~~~~
+
+The skew and insertion targets are flat over both levels. Every ``clk`` sink
+(top registers, SRAM clock pins and every partition flop behind the
+partition's own tree) must fall in a window of 0.7 ns, from the earliest
+early arrival to the latest late one, at the slow and the fast corner, and
+no late arrival may pass 5.1 ns. The 5% derates widen the window by about a
+tenth of the insertion (0.36 ns at 3.6 ns), and the partition's own tree
+spreads 0.22 ns at the slow corner (its final view gives 1.228 to 1.446 ns
+behind the pin, and 0.569 to 0.672 ns at the fast corner). At the slow
+corner that leaves you about 0.12 ns for the trunk and the top's own trees
+together, so every branch is balanced by design and then padded to the
+partitions' flops.
+
+The trunk is an H. Its junction stands on the spine's centre line midway
+between the west and the east partition pins, and two splits stand at equal
+distances either side of it, the east one at the keep-out's west mouth.
+Each split feeds two arms of equal length. The east arms run through the
+corridors past the keep-out, and the west arms run at the same offsets from
+the centre line, so all four arms match without a detour. Every arm gets
+the same number of ``sg13g2_buf_16`` repeaters at the same fractions of its
+length, and no trunk repeater stands more than 400 um from the next. Longer
+segments make the trunk's delay mostly wire, which scales less than the
+partition's buffered tree between corners (at 700 um the trunk took 1.20 ns
+at the fast corner for 2.14 ns at the slow one, a ratio of 0.56 against the
+partition's 0.46). The trunk is routed at double width and spacing under
+the rule ``clock_trunk``, and the tree stage removes any repeater that the
+general clock repair puts on it.
+
+The top's registers form four regions, each with a tree of its own: the
+west strip with the SRAM column, rooted at the port; the spine west of the
+keep-out; and the registers north and south of the monitor channel. The
+last three take their clock from the junction's input. ``axil_clk`` has a
+tree from its own port. Clock gates are sinks of their region's tree, and
+the net behind each gate gets a tree of its own. Once the trees are built,
+the tree stage measures every leaf at both corners. A leaf earlier than its
+region's 95th percentile gets ``sg13g2_buf_2`` pads in front of its driver.
+If that driver also feeds other branches, the leaf's sinks first get a
+buffer of their own. Each region's root then gets ``sg13g2_buf_4`` pads
+until its sinks' mean matches the middle of the partitions' flop window at
+the slow corner. ``axil_clk`` is matched to the same point, so that the
+synchronous crossings see no skew beyond the leaves' own spread. A region
+that is already later than the partitions delays the trunk at the junction
+instead.
+
+``scripts/cts_flat.tcl`` estimates the flat windows on a top database at
+one corner a session. It adds each partition pin's arrival to the view's
+internal minimum and maximum under the derates. Run it as follows::
+
+   TOP_BUILD=build/fpe_top PART_VIEWS=build/fpe_part/views_cts TOP_FLOW_SDC=flow/top/flow.sdc \
+     CORNER=slow REPORT=build/fpe_top/cts_flat_slow.rpt openroad -exit scripts/cts_flat.tcl
+
+The stream inputs have a minimum input delay of 0 ns, and their nets also
+feed the accept logic, whose setup is tight. Their hold delay is therefore
+put at each capture register's own data input (``sg13g2_dlygate4sd1_1`` and
+longer), at the tree stage and again before hold repair at global route,
+and only where that endpoint's setup slack exceeds 0.4 ns.
+
+.. list-table:: Flat windows at the tree stage, slow and fast corner
+   :header-rows: 1
+
+   * - Tree
+     - Partition flops (ns)
+     - Top sinks (ns)
+     - Spread, slow / fast (ns)
+   * - Top run 05
+     - 3.087 to 4.652
+     - 3.492 to 4.372
+     - 1.565 / 0.711
+   * - H trunk, padded leaves
+     - 3.310 to 3.901
+     - 3.329 to 3.893
+     - 0.591 / 0.384
+
 Test
 ----
 

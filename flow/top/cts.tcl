@@ -496,7 +496,7 @@ proc region_leaves {} {
 # are a pad buffer's delay at the slow corner, and counts are rounded down
 # unless the remainder passes 70% of a step, so that a round seldom
 # overshoots and the next adds what is left. A leaf's reference is its
-# region's 90th percentile, fixed in the first round.
+# region's 95th percentile, fixed in the first round.
 set leaf_cell sg13g2_buf_2
 set root_cell sg13g2_buf_4
 set leaf_step 0.11
@@ -549,7 +549,7 @@ for {set round 1} {$round <= 6} {incr round} {
   dict for {region times} $region_times {
     if {![dict exists $region_reference $region]} {
       set sorted [lsort -real $times]
-      dict set region_reference $region [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+      dict set region_reference $region [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
     }
   }
   unset region_times
@@ -560,7 +560,22 @@ for {set round 1} {$round <= 6} {incr round} {
     set deficit [expr {[dict get $region_reference $region] - [lindex [dict get $leaf_times $net] 0]}]
     set count [pads $deficit $leaf_step]
     if {$deficit > $threshold && $count > 0} {
-      set driver [lindex [lmap iterm [[$block findNet $net] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+      set leaf [$block findNet $net]
+      set driver [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+
+      # Take the sinks off a shared net
+      # A repeater that drives sinks and other branches as well would delay
+      # those branches too, so the sinks get a buffer of their own, which
+      # counts as the first pad.
+      set loads [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] > [llength $sinks]} {
+        set sink_pins [lmap iterm $loads {expr {[pin_of $iterm] in $sinks ? $iterm : [continue]}}]
+        set centre [list [expr {[tcl::mathop::+ {*}[lmap iterm $sink_pins {lindex [location $iterm] 0}]] / [llength $sink_pins]}] \
+          [expr {[tcl::mathop::+ {*}[lmap iterm $sink_pins {lindex [location $iterm] 1}]] / [llength $sink_pins]}]]
+        set driver [buffer_loads $sink_pins sg13g2_buf_4 {*}$centre clk_leaf_pad]
+        incr count -1
+        incr padded
+      }
       pad_branch $driver $count $leaf_cell clk_leaf_pad
       incr padded $count
     }
