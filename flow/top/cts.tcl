@@ -190,12 +190,10 @@ set port [location [lindex [[$block findBTerm clk] getBPins] 0]]
 set port_x [expr {[lindex $port 0] + 50.0}]
 set spine_count [expr {int(ceil(($junction_x - $port_x) / $trunk_spacing))}]
 set first $junction
-set spine_repeaters {}
 for {set index [expr {$spine_count - 1}]} {$index >= 1} {incr index -1} {
   set x [expr {$port_x + $index * ($junction_x - $port_x) / $spine_count}]
   set first [buffer_loads [list [input_of $first]] $trunk_cell $x $spine_y clk_trunk_spine]
   lappend trunk $first
-  lappend spine_repeaters $first
 }
 set root [buffer_loads [concat [list [input_of $first]] $register_pins] $trunk_cell $port_x [lindex $port 1] clk_root]
 lappend trunk $root
@@ -412,24 +410,6 @@ proc arrival {pin} {
   }
   return {}
 }
-proc mean_arrival {pins} {
-  sta::worst_slack_cmd max
-  set slow 0.0
-  set fast 0.0
-  set count 0
-  foreach pin $pins {
-    set times [arrival $pin]
-    if {![llength $times]} continue
-    set slow [expr {$slow + [lindex $times 0]}]
-    set fast [expr {$fast + [lindex $times 1]}]
-    incr count
-  }
-  if {!$count} {
-    return {0.0 0.0}
-  }
-  return [list [expr {$slow / $count}] [expr {$fast / $count}]]
-}
-
 # Delay a branch by buffers in front of its first cell
 # The buffers stand beside that cell, so that the branch takes no detour.
 proc pad_branch {first count cell name} {
