@@ -410,6 +410,7 @@ proc arrival {pin} {
   }
   return {}
 }
+
 # Delay a branch by buffers in front of its first cell
 # The buffers stand beside that cell, so that the branch takes no detour.
 proc pad_branch {first count cell name} {
