@@ -283,6 +283,15 @@ foreach net $tree_nets {
 }
 puts "cts: [llength $gated] gated clock nets"
 
+# Rename gated nets with escaped indices
+# The tree builder reads -clk_nets as a list, which drops the escapes of a
+# name such as u_drain.g_capture\[0\].u_gate.gclk and then finds no net.
+foreach net $gated {
+  if {[string first "\\" [$net getName]] >= 0} {
+    $net rename [string map {"\\\[" _ "\\\]" _} [$net getName]]
+  }
+}
+
 # Route the trunk at double width and spacing
 # The rule is assigned once the trunk is balanced.
 create_ndr -name clock_trunk \
