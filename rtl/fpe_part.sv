@@ -105,6 +105,7 @@ module fpe_part (
   fpe_sched u_sched (
     .clk            (clk),
     .rst_n          (part_rst_n),
+    .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_kind        (in_kind),
     .in_first       (in_first),
@@ -128,6 +129,7 @@ module fpe_part (
   fpe_pipe u_pipe (
     .clk         (clk),
     .rst_n       (part_rst_n),
+    .scan_en     (scan_en),
     .in_valid    (issue_valid),
     .in_slot     (issue_slot),
     .in_pass     (issue_pass),
@@ -175,6 +177,7 @@ module fpe_part (
   ) u_slots (
     .clk            (clk),
     .rst_n          (part_rst_n),
+    .scan_en        (scan_en),
     .tgt_write      (in_valid && in_kind == fpe_pkg::KIND_TARGET),
     .tgt_write_slot (in_slot),
     .tgt_write_pos  (in_data[95:0]),
@@ -205,6 +208,7 @@ module fpe_part (
   fpe_part_drain u_drain (
     .clk         (clk),
     .rst_n       (part_rst_n),
+    .scan_en     (scan_en),
     .drain_slot  (drain_slot),
     .drain_axis  (drain_axis),
     .drain_clear (drain_clear),

@@ -5,6 +5,7 @@ module fpe_part_drain #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   output logic [2:0]  drain_slot,
   output logic [1:0]  drain_axis,
@@ -52,7 +53,17 @@ module fpe_part_drain #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The result data loads only with a valid result, and holds otherwise.
+  logic result_clk;
+
+  fpe_clkgate u_result_gate (
+    .clk     (clk),
+    .en      (drain_full),
+    .test_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     rs_sum <= drain_sum;
     rs_exp <= drain_exp;
   end

@@ -3,6 +3,7 @@
 module fpe_pipe (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [2:0]  in_slot,
   input  logic [1:0]  in_pass,
@@ -126,17 +127,26 @@ module fpe_pipe (
     .rinv (rinv)
   );
 
-  // Stages 3 to 8: Q d and 5/2 d.Q.d
+  // Stages 3 to 8: Q d and 5/2 d.Q.d, loaded only for passes 1 and 2
+  logic [5:0] quad_load;
+
+  always_comb begin
+    for (int stage = 0; stage < 6; stage++)
+      quad_load[stage] = valid_q[DIFF_STAGE+stage] && pass_q[DIFF_STAGE+stage] != 2'd0;
+  end
+
   fpe_quad u_quad (
-    .clk    (clk),
-    .quad   (quad_q[DIFF_STAGE]),
-    .diff_x (diff[0]),
-    .diff_y (diff[1]),
-    .diff_z (diff[2]),
-    .u_x    (u[0]),
-    .u_y    (u[1]),
-    .u_z    (u[2]),
-    .dqd5   (dqd5)
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .stage_load (quad_load),
+    .quad       (quad_q[DIFF_STAGE]),
+    .diff_x     (diff[0]),
+    .diff_y     (diff[1]),
+    .diff_z     (diff[2]),
+    .u_x        (u[0]),
+    .u_y        (u[1]),
+    .u_z        (u[2]),
+    .dqd5       (dqd5)
   );
 
   // Carry the difference to the pass selection

@@ -2,6 +2,8 @@
 
 module fpe_quad (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic [5:0]  stage_load,
   input  logic [95:0] quad,
   input  logic [23:0] diff_x,
   input  logic [23:0] diff_y,
@@ -269,6 +271,20 @@ module fpe_quad (
       round_pack = {sign, exponent[7:0] + 8'(carry), fraction};
   endfunction
 
+  // Stage clocks
+  // Stage k loads only when the term entering it is a pass that reads
+  // u or 5/2 d.Q.d, so the unit stands still through particle entries.
+  logic [5:0] stage_clk;
+
+  for (genvar stage = 0; stage < 6; stage++) begin : g_gate
+    fpe_clkgate u_gate (
+      .clk     (clk),
+      .en      (stage_load[stage]),
+      .test_en (scan_en),
+      .gclk    (stage_clk[stage])
+    );
+  end
+
   // Stage A: bfloat16 exponents, 0 and 255 counting as zero
   always_comb begin
     for (int c = 0; c < 6; c++) begin
@@ -321,7 +337,7 @@ module fpe_quad (
       vector_distance[k] = vector_top - vector_exp[k];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     for (int c = 0; c < 6; c++) begin
       quad_fraction_a[c] <= quad[16*c +: 7];
       quad_shift_a[c] <= quad_distance[c][3:0];
@@ -375,7 +391,7 @@ module fpe_quad (
       vector_digits[k] = signed_digits(vector_magnitude[k], vector_negative_a[k]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     for (int k = 0; k < 3; k++) begin
       diagonal_b[k] <= diagonal[k];
       diagonal_inverse_b[k] <= ~diagonal[k];
@@ -424,7 +440,7 @@ module fpe_quad (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     for (int k = 0; k < 3; k++) begin
       u_top_c[k] <= u_top[k];
       u_top_inverse_c[k] <= ~u_top[k];
@@ -461,7 +477,7 @@ module fpe_quad (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     for (int k = 0; k < 3; k++) begin
       u_shifted_d[k] <= u_shifted[k];
       u_zeros_d[k] <= u_zeros[k];
@@ -491,7 +507,7 @@ module fpe_quad (
   assign dot5_magnitude = dot_high_d[DOT_BITS-DOT_LOW-1] ? dot5_negative[DOT5_BITS-2:0] : dot5_positive[DOT5_BITS-2:0];
   assign dot5_zeros = leading_zeros(32'(dot5_magnitude), DOT5_BITS - 1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     for (int k = 0; k < 3; k++)
       u_e[k] <= u_packed[k];
     dot5_magnitude_e <= dot5_magnitude;
@@ -505,7 +521,7 @@ module fpe_quad (
   assign dqd5_packed = round_pack(dot5_negative_e, 32'(dot5_magnitude_e), DOT5_BITS - 1, dot5_zeros_e, dot5_zeros_e,
                                   dot5_zero_e, dot_scale_e);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     u_x <= u_e[0];
     u_y <= u_e[1];
     u_z <= u_e[2];

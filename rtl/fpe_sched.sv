@@ -5,6 +5,7 @@ module fpe_sched #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         in_valid,
   input  logic [1:0]   in_kind,
@@ -45,6 +46,10 @@ module fpe_sched #(
   logic [31:0] eps2_next;
   logic [31:0] eps2_active;
   logic [5:0]  last_distance;
+  logic        entry_clk;
+  logic        quad_clk;
+  logic        config_clk;
+  logic        swap_clk;
 
   // Decode the input register
   assign entry_in = in_valid && (in_kind == fpe_pkg::KIND_PARTICLE || in_kind == fpe_pkg::KIND_CELL);
@@ -99,22 +104,52 @@ module fpe_sched #(
     end
   end
 
+  // Clock gates of the held entry and the softening
+  // A particle entry leaves the quadrupole word as it was, because only the
+  // passes of a cell entry read it.
+  fpe_clkgate u_entry_gate (
+    .clk     (clk),
+    .en      (entry_in),
+    .test_en (scan_en),
+    .gclk    (entry_clk)
+  );
+
+  fpe_clkgate u_quad_gate (
+    .clk     (clk),
+    .en      (entry_in && in_kind == fpe_pkg::KIND_CELL),
+    .test_en (scan_en),
+    .gclk    (quad_clk)
+  );
+
+  fpe_clkgate u_config_gate (
+    .clk     (clk),
+    .en      (config_in),
+    .test_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  fpe_clkgate u_swap_gate (
+    .clk     (clk),
+    .en      (swap),
+    .test_en (scan_en),
+    .gclk    (swap_clk)
+  );
+
   // Hold the entry for all of its terms
-  always_ff @(posedge clk) begin
-    if (entry_in) begin
-      issue_src_pos <= in_data[95:0];
-      issue_src_mass <= in_data[127:96];
-      issue_src_quad <= in_data[223:128];
-    end
+  always_ff @(posedge entry_clk) begin
+    issue_src_pos <= in_data[95:0];
+    issue_src_mass <= in_data[127:96];
   end
 
+  always_ff @(posedge quad_clk)
+    issue_src_quad <= in_data[223:128];
+
   // Softening, next and active
-  always_ff @(posedge clk) begin
-    if (config_in)
-      eps2_next <= in_data[31:0];
-    if (swap)
-      eps2_active <= eps2_next;
-  end
+  always_ff @(posedge config_clk)
+    eps2_next <= in_data[31:0];
+
+  always_ff @(posedge swap_clk)
+    eps2_active <= eps2_next;
 
   // Target and softening of the term
   // The slot register file bypasses slot 0's next position during a swap,

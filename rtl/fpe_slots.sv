@@ -6,6 +6,7 @@ module fpe_slots #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        tgt_write,
   input  logic [2:0]  tgt_write_slot,
@@ -58,55 +59,98 @@ module fpe_slots #(
   assign rd_index = rd_slot[INDEX_BITS-1:0];
   assign drain_index = drain_slot[INDEX_BITS-1:0];
 
-  // Target positions
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (tgt_write && tgt_write_slot == 3'(slot))
-        next_pos[slot] <= tgt_write_pos;
-      if (swap)
-        active_pos[slot] <= next_pos[slot];
+  // Registers of each slot, each group behind its own clock gate
+  // Every enable is a register output or one decode from one, so that it
+  // settles well ahead of the gate, which takes the clock before the leaf
+  // buffers do.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic        target_clk;
+    logic        active_clk;
+    logic        sum_clk;
+    logic        drain_clk;
+    logic [95:0] target_next;
+    logic [95:0] target_active;
+    logic [47:0] sum [3];
+    logic [7:0]  exponent;
+    logic [47:0] drain [3];
+    logic [7:0]  drain_exp_q;
+
+    fpe_clkgate u_target_gate (
+      .clk     (clk),
+      .en      (tgt_write && tgt_write_slot == 3'(slot)),
+      .test_en (scan_en),
+      .gclk    (target_clk)
+    );
+
+    fpe_clkgate u_active_gate (
+      .clk     (clk),
+      .en      (swap),
+      .test_en (scan_en),
+      .gclk    (active_clk)
+    );
+
+    fpe_clkgate u_sum_gate (
+      .clk     (clk),
+      .en      (wr_valid && wr_slot == 3'(slot)),
+      .test_en (scan_en),
+      .gclk    (sum_clk)
+    );
+
+    fpe_clkgate u_drain_gate (
+      .clk     (clk),
+      .en      (wr_valid && wr_last && wr_slot == 3'(slot)),
+      .test_en (scan_en),
+      .gclk    (drain_clk)
+    );
+
+    // Target positions, next and active
+    always_ff @(posedge target_clk)
+      target_next <= tgt_write_pos;
+
+    always_ff @(posedge active_clk)
+      target_active <= target_next;
+
+    // Accumulator stage two
+    // The last write of a list leaves the slot cleared, zero sums at
+    // EXP_START, so that a read needs no clear flag in its path.
+    always_ff @(posedge sum_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sum[0] <= '0;
+        sum[1] <= '0;
+        sum[2] <= '0;
+        exponent <= EXP_START;
+      end else begin
+        sum[0] <= wr_last ? '0 : wr_sum_x;
+        sum[1] <= wr_last ? '0 : wr_sum_y;
+        sum[2] <= wr_last ? '0 : wr_sum_z;
+        exponent <= wr_last ? EXP_START : wr_exp;
+      end
     end
+
+    // Move a finished slot to its drain copy
+    always_ff @(posedge drain_clk) begin
+      drain[0] <= wr_sum_x;
+      drain[1] <= wr_sum_y;
+      drain[2] <= wr_sum_z;
+      drain_exp_q <= wr_exp;
+    end
+
+    assign next_pos[slot] = target_next;
+    assign active_pos[slot] = target_active;
+    assign sum_x[slot] = sum[0];
+    assign sum_y[slot] = sum[1];
+    assign sum_z[slot] = sum[2];
+    assign sum_exp[slot] = exponent;
+    assign drain_x[slot] = drain[0];
+    assign drain_y[slot] = drain[1];
+    assign drain_z[slot] = drain[2];
+    assign drain_exponent[slot] = drain_exp_q;
   end
 
   // Read a target for the scheduler
   // A swap issues slot 0 in the same cycle that the active copies load, so
   // slot 0's next position is read directly.
   assign tgt_pos = swap ? next_pos[0] : active_pos[tgt_index];
-
-  // Accumulator stage two
-  // The last write of a list leaves the slot cleared, zero sums at
-  // EXP_START, so that a read needs no clear flag in its path.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        sum_x[slot] <= '0;
-        sum_y[slot] <= '0;
-        sum_z[slot] <= '0;
-        sum_exp[slot] <= EXP_START;
-      end
-    end else begin
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (wr_valid && wr_slot == 3'(slot)) begin
-          sum_x[slot] <= wr_last ? '0 : wr_sum_x;
-          sum_y[slot] <= wr_last ? '0 : wr_sum_y;
-          sum_z[slot] <= wr_last ? '0 : wr_sum_z;
-          sum_exp[slot] <= wr_last ? EXP_START : wr_exp;
-        end
-      end
-    end
-  end
-
-  // Move a finished slot to its drain copy
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (wr_valid && wr_last && wr_slot == 3'(slot)) begin
-        drain_x[slot] <= wr_sum_x;
-        drain_y[slot] <= wr_sum_y;
-        drain_z[slot] <= wr_sum_z;
-        drain_exponent[slot] <= wr_exp;
-      end
-    end
-  end
 
   // Drain flags
   always_ff @(posedge clk or negedge rst_n) begin

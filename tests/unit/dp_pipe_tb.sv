@@ -35,6 +35,7 @@ module dp_pipe_tb;
   fpe_pipe dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .in_valid    (in_valid),
     .in_slot     (in_slot),
     .in_pass     (in_pass),

@@ -14,6 +14,7 @@ module dp_quad_tb;
   logic [23:0] u_y;
   logic [23:0] u_z;
   logic [23:0] dqd5;
+  logic [5:0]  stage_load = '0;
 
   logic [95:0] vector_quad [$];
   logic [23:0] vector_diff_x [$];
@@ -23,17 +24,20 @@ module dp_quad_tb;
   logic [23:0] vector_u_y [$];
   logic [23:0] vector_u_z [$];
   logic [23:0] vector_dqd5 [$];
+  logic        vector_live [$];
 
   fpe_quad dut (
-    .clk    (clk),
-    .quad   (quad),
-    .diff_x (diff_x),
-    .diff_y (diff_y),
-    .diff_z (diff_z),
-    .u_x    (u_x),
-    .u_y    (u_y),
-    .u_z    (u_z),
-    .dqd5   (dqd5)
+    .clk        (clk),
+    .scan_en    (1'b0),
+    .stage_load (stage_load),
+    .quad       (quad),
+    .diff_x     (diff_x),
+    .diff_y     (diff_y),
+    .diff_z     (diff_z),
+    .u_x        (u_x),
+    .u_y        (u_y),
+    .u_z        (u_z),
+    .dqd5       (dqd5)
   );
 
   always #5 clk = ~clk;
@@ -43,6 +47,7 @@ module dp_quad_tb;
     int fd;
     int count;
     int errors;
+    int checked;
     logic [95:0] read_quad;
     logic [23:0] read_diff_x;
     logic [23:0] read_diff_y;
@@ -73,9 +78,16 @@ module dp_quad_tb;
     $fclose(fd);
     count = vector_quad.size();
     errors = 0;
+    checked = 0;
     $display("dp_quad_tb: %0d vectors", count);
 
-    // Drive one vector a cycle and check the one LATENCY cycles older
+    // Hold the stages for a random quarter of the vectors, as for particle
+    // terms, and for the first eight of every 64
+    for (int index = 0; index < count; index++)
+      vector_live.push_back(index % 64 < 8 ? 1'b0 : $urandom_range(0, 3) != 0);
+
+    // Drive one vector a cycle and check the live one LATENCY cycles older.
+    // Each stage loads when the vector entering it is live.
     for (int cycle = 0; cycle < count + LATENCY; cycle++) begin
       @(posedge clk);
       #1;
@@ -85,8 +97,11 @@ module dp_quad_tb;
         diff_y = vector_diff_y[cycle];
         diff_z = vector_diff_z[cycle];
       end
+      for (int stage = 0; stage < LATENCY; stage++)
+        stage_load[stage] = cycle >= stage && cycle - stage < count && vector_live[cycle - stage];
       @(negedge clk);
-      if (cycle >= LATENCY) begin
+      if (cycle >= LATENCY && vector_live[cycle - LATENCY]) begin
+        checked++;
         if (u_x !== vector_u_x[cycle - LATENCY]
           || u_y !== vector_u_y[cycle - LATENCY]
           || u_z !== vector_u_z[cycle - LATENCY]
@@ -100,7 +115,8 @@ module dp_quad_tb;
         $display("dp_quad_tb: %0d cycles", cycle);
     end
 
-    if (errors == 0 && count > 0)
+    $display("dp_quad_tb: %0d live vectors checked, %0d held", checked, count - checked);
+    if (errors == 0 && checked > 0)
       $display("PASS dp_quad_tb %0d vectors", count);
     else
       $display("FAIL dp_quad_tb %0d of %0d vectors wrong", errors, count);

@@ -11,6 +11,7 @@ module part_tb;
     logic [2:0]   slot;
     logic [1:0]   pass;
     logic         last;
+    logic         is_cell;
     logic [223:0] entry;
     logic [95:0]  tgt;
     logic [31:0]  eps2;
@@ -131,6 +132,7 @@ module part_tb;
         term.slot = 3'(slot);
         term.pass = 2'(pass);
         term.last = last && pass == passes - 1;
+        term.is_cell = is_cell;
         term.entry = data;
         term.tgt = active_pos[slot];
         term.eps2 = eps2_active;
@@ -232,8 +234,11 @@ module part_tb;
         if (dut.issue_slot != want.slot || dut.issue_pass != want.pass || dut.issue_last != want.last)
           fail($sformatf("term slot %0d pass %0d last %0d, expected %0d %0d %0d", dut.issue_slot, dut.issue_pass,
                          dut.issue_last, want.slot, want.pass, want.last));
-        if ({dut.issue_src_quad, dut.issue_src_mass, dut.issue_src_pos} != want.entry)
+        // The quadrupole word holds through particle entries
+        if ({dut.issue_src_mass, dut.issue_src_pos} != want.entry[127:0])
           fail("term carries the wrong entry");
+        if (want.is_cell && dut.issue_src_quad != want.entry[223:128])
+          fail("cell term carries the wrong quadrupole");
         if (dut.issue_tgt_pos != want.tgt)
           fail($sformatf("slot %0d target %h, expected %h", want.slot, dut.issue_tgt_pos, want.tgt));
         if (dut.issue_eps2 != want.eps2)
