@@ -184,6 +184,22 @@ proc enable_loads {net} {
 check {[llength [enable_loads $enable]] == [llength $flops]} \
   "scan_en reaches SCE of [llength [enable_loads $enable]] of [llength $flops] scan flops"
 
+# Net that feeds a clock through its gates
+proc clock_root {net} {
+  while {1} {
+    set gate NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "NULL"} {
+      return $net
+    }
+    set net [[$gate findITerm CLK] getNet]
+  }
+}
+
 # trace the chains when stitched
 set stitched [expr {[llength $flops] && [[[lindex $flops 0] findITerm SCD] getNet] ne "NULL"}]
 if {!$stitched} {
@@ -207,7 +223,7 @@ if {!$stitched} {
         set end $next
         break
       }
-      set clocks [lsort -unique [concat $clocks [[[$next findITerm CLK] getNet] getName]]]
+      set clocks [lsort -unique [concat $clocks [[clock_root [[$next findITerm CLK] getNet]] getName]]]
       set net [[$next findITerm Q] getNet]
       incr length
       if {$length > [llength $flops]} {

@@ -9,6 +9,29 @@ import subprocess
 import sys
 
 FLOP_SCAN = {"SCD": "Q"}
+
+# Liberty describes a clock gate's latch only as a state table, which
+# read_liberty skips, so the gates get this model. The latch is open while
+# the clock is low and closes at its rising edge.
+CLOCK_GATES = {
+    "sg13g2_lgcp_1": """module sg13g2_lgcp_1 (GCLK, GATE, CLK);
+  output GCLK;
+  input GATE, CLK;
+  reg enable;
+  always_latch if (!CLK) enable = GATE;
+  assign GCLK = CLK & enable;
+endmodule
+""",
+    "sg13g2_slgcp_1": """module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input GATE, CLK, SCE;
+  reg enable;
+  always_latch if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+""",
+}
+
 PASS_CELLS = (
     (re.compile(r"sg13g2_(buf|dlygate\w*|dlyb)_?\w*$"), "A", "X", False),
     (re.compile(r"sg13g2_inv_\w+$"), "A", "Y", True),
@@ -317,7 +340,10 @@ def main():
     modelled = set(re.findall(r"^module\s+(\S+)\(", open(cells).read(), re.M))
     with open(cells, "a") as stream:
         for master in masters:
-            if master not in modelled:
+            if master in CLOCK_GATES and master not in modelled:
+                print(f"scan_shift: {master} modelled as a latch and an AND gate")
+                stream.write(CLOCK_GATES[master])
+            elif master not in modelled:
                 print(f"scan_shift: {master} has no function, modelled empty")
                 stream.write(f"module {master}(); endmodule\n")
 

@@ -27,9 +27,9 @@ expect() {
 }
 
 # scan shift
-for case in good broken unclocked gated misgated; do
+for case in good broken unclocked gated misgated clockgate clockshut; do
   want=fail
-  case $case in good|gated) want=pass ;; esac
+  case $case in good|gated|clockgate) want=pass ;; esac
   expect $want scan_$case python3 scripts/scan_shift.py tests/cases/scan_shift/chain_$case.v chain \
     --liberty $lib --build $out/scan_$case --clock clk --hold rst_n=1
 done
@@ -66,9 +66,9 @@ for case in good hot; do
 done
 
 # four-state reset
-for case in good unreset; do
+for case in good unreset gated gate_unknown; do
   want=fail
-  [ $case = good ] && want=pass
+  case $case in good|gated) want=pass ;; esac
   expect $want xprop_$case python3 scripts/xprop_sim.py control --netlist tests/cases/xprop/control_$case.v \
     --model $models/sg13g2_stdcell.v --model $models/sg13g2_udp.v --build $out/xprop_$case \
     --clock clk=10 --reset rst_n=4 --hold in_valid=0 --control out_valid --cycles 10

@@ -111,6 +111,25 @@ proc scan_gate_output {scan_out data} {
   return $inst
 }
 
+# Net of the clock that reaches a flop, traced back through clock gates.
+# A gated flop shifts on the same clock as its free neighbours, because
+# scan_en holds every gate open, so it joins their chains.
+proc scan_clock_root {net} {
+  while {$net ne "NULL"} {
+    set gate NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "NULL"} {
+      break
+    }
+    set net [[$gate findITerm CLK] getNet]
+  }
+  return $net
+}
+
 # Stitch each clock domain's scan flops into its chains by location.
 # domains maps a clock net name to the chain numbers it owns; chain k runs
 # from port scan_in[k] to port scan_out[k]. Run after global placement.
@@ -125,7 +144,7 @@ proc scan_stitch {domains {column_width 25.0}} {
     if {[[$inst getMaster] getName] ni $scan_masters} {
       continue
     }
-    set clock [[$inst findITerm CLK] getNet]
+    set clock [scan_clock_root [[$inst findITerm CLK] getNet]]
     set clock_name [expr {$clock eq "NULL" ? "" : [$clock getName]}]
     if {![dict exists $domains $clock_name]} {
       error "scan: [$inst getName] is clocked by '$clock_name', which has no chain"
