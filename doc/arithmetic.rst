@@ -418,10 +418,14 @@ Ports
      - source and target positions
    * - ``in_src_mass[31:0]``, ``in_src_quad[95:0]``
      - in
-     - source mass and quadrupole, zero quadrupole for a particle
+     - source mass and quadrupole, the quadrupole read only in passes 1
+       and 2
    * - ``in_eps2[31:0]``
      - in
      - softening, FP32
+   * - ``scan_en``
+     - in
+     - holds the clock gates of the ``fpe_quad`` stages open
    * - ``out_valid``, ``out_slot[2:0]``, ``out_last``
      - out
      - the input's control, 17 cycles later
@@ -495,7 +499,8 @@ Verification
 ``tests/unit/dp_run.sh`` writes vectors from the model into
 ``build/datapath/vectors`` and runs one Verilator testbench for each unit:
 the shared short-float units, ``fpe_posdiff``, ``fpe_r2``, ``fpe_rsqrt``
-(every significand at both parities), ``fpe_quad``, ``fpe_force``,
+(every significand at both parities), ``fpe_quad`` (with its stages held
+for a quarter of the vectors, as for particle terms), ``fpe_force``,
 ``fpe_pipe`` (with idle cycles and random inputs while idle), ``fpe_accum``
 (with a model of the slot registers, and runs of same-signed terms that
 overflow, also at exponent 255) and ``fpe_fp32``. It also checks that

@@ -104,8 +104,8 @@ output leaves from a register.
      - in
      - 1
      - ``scan_mode`` makes the reset synchronizer pass ``rst_n``
-       directly. ``scan_en`` is not read in the RTL, because the
-       partition has no clock gate
+       directly. ``scan_en`` holds every clock gate open, so that the
+       chains shift through the gated registers
    * - ``scan_in``, ``scan_out``
      - in, out
      - 2
@@ -248,6 +248,72 @@ own length of at least ``4S + 2`` cycles each gives it back more than the
 ``3S`` cycles that a group takes. The contract's ``4S + 4`` therefore leaves
 two cycles of margin.
 
+Clock gating
+------------
+
+Registers that load only on an enable, or that stand still through a whole
+entry kind, take their clock from a clock gate (``fpe_clkgate``, which holds
+the kit's ``sg13g2_slgcp_1``). The gate's latch holds the enable while
+``clk`` is high, so the gated clock cannot glitch, and ``scan_en`` holds every
+gate open in shift. The gate takes the clock ahead of the leaf buffers, so
+its enable must settle earlier than a register's data. Every enable is
+therefore a register output or a short decode of register outputs.
+
+.. list-table:: Gated register groups at ``SLOTS = 2``
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Flops
+     - Loads when
+   * - Next target position of slot s
+     - 1 per slot
+     - 96 each
+     - a target for slot s is in the input register
+   * - Active target position of slot s
+     - 1 per slot
+     - 96 each
+     - an entry with ``bc_first`` is in the input register
+   * - Sums and exponent of slot s
+     - 1 per slot
+     - 152 each
+     - accumulator stage two writes slot s
+   * - Drain copy of slot s
+     - 1 per slot
+     - 152 each
+     - accumulator stage two writes the last term of slot s
+   * - Held source position and mass
+     - 1
+     - 128
+     - a particle or a cell entry is in the input register
+   * - Held quadrupole word
+     - 1
+     - 96
+     - a cell entry is in the input register
+   * - Next and active eps2
+     - 2
+     - 32 each
+     - a config, or an entry with ``bc_first``
+   * - ``fpe_quad`` stages 3 to 8
+     - 6
+     - 136, 336, 228, 136, 116, 96
+     - the term entering the stage is valid and in pass 1 or 2
+   * - ``rs_sum`` and ``rs_exp``
+     - 1
+     - 56
+     - the drain copy that the sequencer waits on is full
+
+The 19 gates clock 2,384 of the partition's 5,683 flops. Three groups keep
+values that differ from an ungated design, and no output shows it. The held
+quadrupole word keeps the last cell's word through particle entries, and
+the ``fpe_quad`` stages keep the last quadrupole pass's values through
+particle terms and pass 0, because only passes 1 and 2 read either. ``rs_sum``
+and ``rs_exp`` hold their last result while ``rs_valid`` is low.
+
+In the peak workload, a particle-only list with both slots busy, each slot's
+sums and the held entry load every other cycle, and the other groups stand
+still. About 2,170 flops then take no clock edge in an average cycle.
+
 Reset
 -----
 
@@ -279,7 +345,9 @@ The slot spacing is proved on ``fpe_sched`` with SymbiYosys, in prove mode
 with ``abc pdr``, for ``SLOTS`` of 2, 4 and 8. The harness
 ``formal/sched_spacing.sv`` assumes the timing contract at the scheduler's
 input and proves ``slot_spacing``, ``entry_spacing`` and
-``list_end_spacing``. All three tasks pass in a few seconds:
+``list_end_spacing``. The proof reads ``formal/clkgate_open.sv`` in place of
+the clock gate, a model that passes the clock. None of the three properties
+reads a gated register, and the solver steps every register on one clock. All three tasks pass in a few seconds:
 
 .. code-block:: sh
 

@@ -103,7 +103,8 @@ ties aside) for the partition:
 
 Two slots come nearest the planned 18,000 cells, so ``SLOTS = 2``. Each slot
 costs about 2,000 cells, against the planned 900, because every slot
-register is a flip-flop with an enable multiplexer and no clock gate. The
+register was a flip-flop with an enable multiplexer. Clock gates have since
+replaced those multiplexers, as the partition chapter describes. The
 datapath holds eight 16-bit multiplies, three squares and the quadrupole
 products, all at one term a cycle, which makes about 45,000 cells. The
 planned size of 18,000 cells a partition is therefore corrected to about
