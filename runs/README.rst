@@ -165,3 +165,11 @@ check compares with later runs.
      - not run
      - not run
      - core 1187 um square
+   * - :doc:`part-12-clock-gates`
+     - clock tree
+     - -0.739 placement, -0.394 after the tree
+     - -59.6 placement, -13.1 after the tree
+     - +0.054 after the tree
+     - not run
+     - not run
+     - 46,437, core 1164 um square
