@@ -159,9 +159,13 @@ still outside shift.
 ``scripts/scan_shift.py`` traces every chain of a netlist from its
 ``scan_in`` to its ``scan_out`` port and shifts random bits through all of
 them in simulation. It passes a chain through an AND gate only where the
-gate's other input carries ``scan_en``. At the top it first flattens the netlist with the
-partitions' netlists, so that the partition chains are shifted through the
-top's wiring.
+gate's other input carries ``scan_en``. Liberty gives a clock gate's latch
+only as a state table, which the simulation cannot read, so the script
+models ``sg13g2_slgcp_1`` and ``sg13g2_lgcp_1`` itself. A flop behind a
+partition clock gate shifts because ``scan_en`` holds the gate open, and it
+stays on the chain of the clock that feeds the gate. At the top the script
+first flattens the netlist with the partitions' netlists, so that the
+partition chains are shifted through the top's wiring.
 
 Memory test
 -----------
