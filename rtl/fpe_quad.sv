@@ -272,8 +272,8 @@ module fpe_quad (
   endfunction
 
   // Stage clocks
-  // Stage k loads only when the term entering it is a pass that reads
-  // u or 5/2 d.Q.d, so the unit stands still through particle entries.
+  // Each stage loads only when the term entering it is in a pass that
+  // reads u or 5/2 d.Q.d, so the unit stands still through particle entries.
   logic [5:0] stage_clk;
 
   for (genvar stage = 0; stage < 6; stage++) begin : g_gate
