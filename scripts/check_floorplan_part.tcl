@@ -59,8 +59,10 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [$master getWidth] * [$master getHeight] / $units / $units}]
   }
 }
+# The outline is frozen, so the clock gates' smaller netlist fills less of
+# it; the lower bound only flags a netlist that lost whole units.
 set utilization [expr {100.0 * $area / $width / $height}]
-check {$utilization >= 55.0 && $utilization <= 65.0} [format "utilization %.1f%%, within 55 to 65%%" $utilization]
+check {$utilization >= 50.0 && $utilization <= 65.0} [format "utilization %.1f%%, within 50 to 65%%" $utilization]
 
 # signal pins in the middle third of the south edge, clock at its centre
 set low [expr {[$die xMin] + [$die dx] / 3.0}]
