@@ -172,13 +172,19 @@ def main():
         # differs while the top still uses a placeholder of another size
         scale_x = (x1 - x0) / part_size[0]
         scale_y = (y1 - y0) / part_size[1]
-        mirrored = inst.getOrient() == "MX"
+        # MX mirrors about the x axis and MY about the y axis; R180 does both
+        orient = inst.getOrient()
+        if orient not in ("R0", "MX", "MY", "R180"):
+            print(f"hotspot: FAIL, {inst.getName()} is placed {orient}, which the map does not read")
+            return 1
         for cell, share in inner:
             cx1 = (cell.xMin() - part_die.xMin()) / part_dbu * scale_x
             cx2 = (cell.xMax() - part_die.xMin()) / part_dbu * scale_x
             cy1 = (cell.yMin() - part_die.yMin()) / part_dbu * scale_y
             cy2 = (cell.yMax() - part_die.yMin()) / part_dbu * scale_y
-            if mirrored:
+            if orient in ("MY", "R180"):
+                cx1, cx2 = (x1 - x0) - cx2, (x1 - x0) - cx1
+            if orient in ("MX", "R180"):
                 cy1, cy2 = (y1 - y0) - cy2, (y1 - y0) - cy1
             spread(grid, x0 + cx1, y0 + cy1, x0 + cx2, y0 + cy2, part_mw * share / inner_total)
 
