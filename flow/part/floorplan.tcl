@@ -91,8 +91,9 @@ foreach {names start end} [list $west $low [expr {$centre - $clock_gap}] $east [
 # Fence the force unit, the accumulators, the slot registers and the port
 # registers into a band along the south edge, which faces the spine. Whole
 # units go in, so that no multiplier is cut off from its pipeline registers.
-# The band takes the same share of the core as these cells take of the cell
-# area, so that both sides place at about the same density.
+# The band is SPINE_BAND_SHARE of the core share that these cells take of
+# the cell area, so it places denser than the rest and puts more of the
+# partition's power next to the spine, where the top's hot spot must lie.
 set netlist [open $::env(PART_IN)]
 set units_found {}
 foreach line [split [read $netlist] "\n"] {
@@ -141,7 +142,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 set core [$block getCoreArea]
-set band [expr {int($spine_area / $cell_area * [$core dy] / ($row_height * $units)) * $row_height * $units}]
+set band [expr {int($::env(SPINE_BAND_SHARE) * $spine_area / $cell_area * [$core dy] / ($row_height * $units)) * $row_height * $units}]
 set region [odb::dbRegion_create $block spine]
 odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + round($band)}]
 $region setRegionType INCLUSIVE
