@@ -228,7 +228,7 @@ derived in the top-level floorplan chapter, and the partition's port budgets
 in its own chapter.
 
 The 150 x 150 um keep-out for the chip's process and temperature monitor
-sits in the spine between ``u_part1`` and ``u_part3``, 150 um east of the
+sits in the spine between ``u_part1`` and ``u_part3``, 100 um east of the
 partition block's center. It blocks placement and every routing layer, and
 leaves two 75 um corridors. Because the partitions, the spine wiring and the
 grid surround it, a wiring channel 20 um wide on Metal3 and Metal5 is kept
@@ -247,6 +247,30 @@ The hot spot is the peak of the instance power map convolved with a
 Gaussian of 500 um sigma, with the keep-out counted as if it held its
 neighbors' power. The keep-out must lie within 150 um of it, and
 ``make hotspot-top`` measures the distance.
+
+The power map is laid out so that this peak falls in the spine. With each
+partition placed at an even density, its power centroid lies near its
+middle, and the smoothed field has one maximum in each partition row with
+the spine about 6% lower between them, so that small differences in the
+top's own logic decide the row and the place. Three measures bring the peak
+onto the keep-out:
+
+* Each partition fences its force unit, accumulator, slot registers and
+  port registers into a band along its pin edge that is 0.85 of the height
+  their area would take at an even density. About 0.55 of its power then
+  lies within 540 um of the spine, against 0.47 at an even density.
+* The partitions are oriented so that the hotter half of each band, on the
+  side of its result ports, faces the centre of the block: ``u_part0`` is
+  placed MY, ``u_part1`` R0, ``u_part2`` R180 and ``u_part3`` MX. Every pin
+  edge still faces the spine, and the mirrored pins stay on their tracks
+  because the partition is a whole number of sites wide.
+* The result drain's capture and staging registers are placed in the spine
+  on both sides of the keep-out, between the four partitions' result ports,
+  with the staging on the east side to balance the top's logic west of the
+  keep-out.
+
+The keep-out stays clear of the plain channel, and it moves only in steps
+of the 50 um strap pitch, which leaves the supply taps where they are.
 
 Power
 -----

@@ -83,12 +83,16 @@ are released for legalization.
 Partitions, spine and keep-out
 ------------------------------
 
-u_part0 (NW) and u_part1 (NE) are placed R0 and u_part2 (SW) and u_part3
-(SE) MX, so the pin edge of every partition faces the spine. Partition
-positions are snapped to the 0.48 um site grid, which makes the plain
-channel 29.76 um.
+u_part0 (NW) is placed MY, u_part1 (NE) R0, u_part2 (SW) R180 and u_part3
+(SE) MX. The partition's pins lie on its south edge, which MY leaves in
+place and MX and R180 turn to the north, so the pin edge of every partition
+faces the spine. The mirrors also turn each partition's result ports and
+the hotter half of its spine band toward the centre of the block, and its
+broadcast ports away from it. Partition positions and widths are whole
+numbers of 0.48 um sites, so a mirrored pin stays on its track, and the
+plain channel is 29.76 um.
 
-The monitor keep-out is 150 x 150 um, centred in the spine 150 um east of
+The monitor keep-out is 150 x 150 um, centred in the spine 100 um east of
 the partition block's centre. It carries a hard placement blockage and a
 routing obstruction on every layer from Metal1 to TopMetal2. The two 75 um
 corridors beside it carry no cells, so they also get no Metal1 rails and no
@@ -252,4 +256,5 @@ with a 500 um Gaussian, with the keep-out counted as if it held the mean
 power of a 75 um band around it, and fails when the keep-out centre lies
 more than 150 um from that peak. Until workload power exists it shares each
 level's estimated power among its cells by area, a register counting twice,
-and maps the partition's own placement onto each partition footprint.
+and maps the partition's own placement onto each partition footprint,
+mirrored as the partition is placed.

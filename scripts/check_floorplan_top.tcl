@@ -40,7 +40,7 @@ foreach name {u_part0 u_part1 u_part2 u_part3} {
   }
   dict set parts $name [$inst getBBox]
 }
-foreach {name orient} {u_part0 R0 u_part1 R0 u_part2 MX u_part3 MX} {
+foreach {name orient} {u_part0 MY u_part1 R0 u_part2 R180 u_part3 MX} {
   set inst [$block findInst $name]
   check [expr {[$inst getOrient] eq $orient && [$inst isFixed]}] "$name fixed in $orient (is [$inst getOrient])"
 }
@@ -50,6 +50,34 @@ check [near [expr {$spine_top - $spine_bottom}] 300.0 0.01] [format "spine %.2f 
 foreach {west east} {u_part0 u_part1 u_part2 u_part3} {
   set plain [um [expr {[[dict get $parts $east] xMin] - [[dict get $parts $west] xMax]}]]
   check [expr {$plain <= 30.0}] [format "plain channel %s to %s %.2f um (at most 30)" $west $east $plain]
+}
+
+# Partition pins on the spine edge and on the top's tracks
+# A mirrored partition must still present every pin on the edge that faces
+# the spine, with the pin centred on a vertical track of its layer.
+foreach name {u_part0 u_part1 u_part2 u_part3} {
+  set inst [$block findInst $name]
+  set box [dict get $parts $name]
+  set spine_edge [expr {[$box yMin] >= [[dict get $parts u_part2] yMax] ? [$box yMin] : [$box yMax]}]
+  set off_edge 0
+  set off_track 0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set shape [$iterm getBBox]
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    incr pins
+    if {[$shape yMin] > $spine_edge || [$shape yMax] < $spine_edge} {
+      incr off_edge
+    }
+    set grid [$block findTrackGrid $layer]
+    set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    if {$grid eq "NULL" || [lsearch -exact -integer [$grid getGridX] $centre] < 0} {
+      incr off_track
+    }
+  }
+  check [expr {$pins > 0 && $off_edge == 0}] "$name has its $pins signal pins on its spine edge ($off_edge elsewhere)"
+  check [expr {$off_track == 0}] "$name pins centred on the top's vertical tracks ($off_track off track)"
 }
 
 # SRAM orientations
@@ -125,7 +153,7 @@ if {![dict exists $keepout TopMetal2]} {
   set block_centre [um [expr {([[dict get $parts u_part0] xMin] + [[dict get $parts u_part1] xMax]) / 2}]]
   set centre_x [expr {($x1 + $x2) / 2}]
   set centre_y [expr {($y1 + $y2) / 2}]
-  check [near [expr {$centre_x - $block_centre}] 150.0 0.5] [format "keep-out centre %.2f um east of the partition block's centre (150)" [expr {$centre_x - $block_centre}]]
+  check [near [expr {$centre_x - $block_centre}] 100.0 0.5] [format "keep-out centre %.2f um east of the partition block's centre (100)" [expr {$centre_x - $block_centre}]]
   check [near $centre_y [expr {($spine_bottom + $spine_top) / 2}] 0.5] [format "keep-out centred in the spine (y %.2f)" $centre_y]
   foreach layer [[[ord::get_db] getTech] getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
@@ -227,6 +255,24 @@ if {[dict exists $keepout TopMetal2]} {
   }
   check [expr {$supply_inside == 0}] "no supply shape below TopMetal1 in the monitor channel ($supply_inside found)"
 }
+
+# Drain registers beside the keep-out
+# Every capture and staging register of the drain lies in the spine within
+# 700 um of the keep-out's centre, clear of the keep-out and its corridors.
+# The converters' own registers are placed freely.
+set near_keepout 0
+set drain_cells 0
+foreach inst [$block getInsts] {
+  if {![string match u_drain.* [$inst getName]] || [string match u_drain.g_part* [$inst getName]]} continue
+  incr drain_cells
+  lassign [$inst getLocation] x y
+  set x [um $x]
+  set y [um $y]
+  if {$y >= $spine_bottom && $y < $spine_top && abs($x - $centre_x) <= 700.0 && ($x < $x1 || $x >= $x2)} {
+    incr near_keepout
+  }
+}
+check [expr {$drain_cells > 0 && $near_keepout == $drain_cells}] "drain capture and staging cells in the spine beside the keep-out ($near_keepout of $drain_cells)"
 
 # Pin sides
 # Streams and the clock pins enter on the west edge, the stream ports

@@ -78,10 +78,15 @@ set west_x [snap [expr {$column_x + $column + $gap}] 0.48]
 set east_x [expr {floor(($west_x + $side + $channel) / 0.48) * 0.48}]
 
 # Place the partitions with their pin edges on the spine
+# Each partition's spine band is hottest at its own south-west corner, where
+# its result ports are. The orientations turn that corner of all four to the
+# centre of the block: u_part0 is mirrored about the y axis, u_part2 turned
+# by 180 degrees and u_part3 mirrored about the x axis. The partition is a
+# whole number of 0.48 um sites wide, so a mirrored pin stays on its track.
 foreach {name x y orient} [list \
-    u_part0 $west_x $spine_top R0 \
+    u_part0 $west_x $spine_top MY \
     u_part1 $east_x $spine_top R0 \
-    u_part2 $west_x [expr {$spine_bottom - $part_height}] MX \
+    u_part2 $west_x [expr {$spine_bottom - $part_height}] R180 \
     u_part3 $east_x [expr {$spine_bottom - $part_height}] MX] {
   if {[$block findInst $name] eq "NULL"} {
     error "floorplan: partition instance $name not found"
@@ -161,10 +166,14 @@ foreach inst [$block getInsts] {
 }
 
 # Block the monitor keep-out on every layer
-# The process and temperature monitor needs 150 x 150 um in the spine, 150 um
-# east of the partition block's centre. Nothing is placed or routed there.
+# The process and temperature monitor needs 150 x 150 um in the spine at the
+# hot spot, which the partitions' hot corners and the drain put about 60 um
+# west of the keep-out's centre. The keep-out stands 100 um east of the
+# partition block's centre, clear of the plain channel, and moves only in
+# steps of the 50 um strap pitch, so that the supply taps stay where they are.
+# Nothing is placed or routed there.
 set keepout_size 150.0
-set keepout_x [expr {($west_x + $east_x + $side) / 2.0 + 150.0}]
+set keepout_x [expr {($west_x + $east_x + $side) / 2.0 + 100.0}]
 set keepout_box [list \
   [expr {$keepout_x - $keepout_size / 2}] [expr {$spine_y - $keepout_size / 2}] \
   [expr {$keepout_x + $keepout_size / 2}] [expr {$spine_y + $keepout_size / 2}]]
@@ -230,5 +239,132 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 4 -min_distance_i
 # The TAP's registers stay out of the chains. They run on the asynchronous
 # test clock and hold the test setup that a shift would overwrite.
 scan_swap scan_en {u_tap.*}
+
+# Set the result drain beside the keep-out
+# The drain's capture and staging registers go into the spine on both sides
+# of the keep-out, between the result ports of the four partitions. Their
+# power there holds the hot spot in the spine, where the partition rows
+# alone put it into the southern row. The west side takes the registers of
+# u_part0 and u_part2, and the east side those of u_part1 and u_part3 and
+# the write staging. The staging goes east because the rest of the top's
+# logic lies west of the keep-out: with it on the west side the peak stood
+# 200 um west of the keep-out's centre. A write then crosses the die to the
+# result buffer in one cycle from the staging registers, through the
+# priority multiplexer and the address adder only. The converters' own
+# registers stay free, so that the placer keeps each converter's logic
+# compact between its capture and output registers. Only the drain's
+# registers and their tie cells carry its name.
+set per_partition {cap_sum cap_exp cap_slot cap_axis cap_valid wait_slot wait_axis shift_slot shift_axis
+  round_slot round_axis conv_data conv_slot conv_axis conv_valid prev_x prev_y}
+set drain_cells {}
+set widths {}
+foreach inst [$block getInsts] {
+  if {![string match u_drain.* [$inst getName]] || [string match u_drain.g_part* [$inst getName]]} {
+    continue
+  }
+  if {[regexp {^u_drain\.([a-z0-9_]+)\\?\[([0-9]+)\\?\]} [$inst getName] -> register index]} {
+    lappend drain_cells [list $inst $register $index]
+    if {$register in $per_partition && (![dict exists $widths $register] || $index >= [dict get $widths $register])} {
+      dict set widths $register [expr {$index + 1}]
+    }
+  } else {
+    lappend drain_cells [list $inst {} 0]
+  }
+}
+if {![llength $drain_cells]} {
+  error "floorplan: no u_drain instance to place"
+}
+
+# Sort each side from the south: the southern partition's registers first,
+# then the staging, then the northern partition's
+set ordered {}
+foreach entry $drain_cells {
+  lassign $entry inst register index
+  if {$register in $per_partition} {
+    set partition [expr {$index / ([dict get $widths $register] / 4)}]
+  } else {
+    set partition staging
+  }
+  lappend ordered [list $inst $register [lsearch {2 3 staging 0 1} $partition] [expr {$partition in {0 2} ? "west" : "east"}]]
+}
+set sides {west {} east {}}
+set areas {west 0.0 east 0.0}
+foreach entry [lsort -integer -index 2 [lsort -dictionary -index 1 $ordered]] {
+  lassign $entry inst register rank side
+  dict lappend sides $side $inst
+  set master [$inst getMaster]
+  dict set areas $side [expr {[dict get $areas $side] + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# Spread each side's registers evenly over its area
+# The area holds its cells at 0.45 of its rows, under the global placement
+# density of 0.55, and stays 40 um clear of the keep-out, where the clock
+# trunk's corridor buffers and the broadcast enter the corridors. The
+# registers are held there through global placement, so that their logic
+# gathers round them, and released for legalization. A fence region would
+# not serve: the placer counts every placement blockage of the die against
+# a region's free area, finds it negative and diverges (GPL-0305).
+set mouth 40.0
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_spans {}
+foreach row [$block getRows] {
+  dict lappend row_spans [lindex [$row getOrigin] 1] [list [[$row getBBox] xMin] [[$row getBBox] xMax] [$row getOrient]]
+}
+
+# Find the orientation of the row under a point, or nothing
+proc row_at {x y} {
+  if {![dict exists $::row_spans $y]} {
+    return {}
+  }
+  foreach span [dict get $::row_spans $y] {
+    lassign $span x1 x2 orient
+    if {$x >= $x1 && $x < $x2} {
+      return $orient
+    }
+  }
+  return {}
+}
+foreach side {west east} {
+  set width [snap [expr {[dict get $areas $side] / ($spine * 0.45)}] 0.48]
+  set x1 [snap [expr {$side eq "west" ? [lindex $keepout_box 0] - $mouth - $width : [lindex $keepout_box 2] + $mouth}] 0.48]
+  set cells [dict get $sides $side]
+  set x2 [ord::microns_to_dbu [expr {$x1 + $width}]]
+  set x1 [ord::microns_to_dbu $x1]
+
+  # Space the cells along the rows that cross the whole area, so that they
+  # fill it evenly without overlapping
+  set rows {}
+  foreach y [lsort -integer [dict keys $row_spans]] {
+    if {$y >= [ord::microns_to_dbu $spine_bottom] && $y + $row_step <= [ord::microns_to_dbu $spine_top] \
+        && [row_at $x1 $y] ne "" && [row_at [expr {$x2 - 1}] $y] eq [row_at $x1 $y]} {
+      lappend rows $y
+    }
+  }
+  set cell_width 0
+  foreach inst $cells {
+    incr cell_width [[$inst getMaster] getWidth]
+  }
+  set spread [expr {0.97 * [llength $rows] * ($x2 - $x1) / $cell_width}]
+  if {$spread < 1.0} {
+    error "floorplan: the drain's $side cells do not fit beside the keep-out"
+  }
+  set row 0
+  set x $x1
+  foreach inst $cells {
+    set cell [[$inst getMaster] getWidth]
+    if {$x + $cell > $x2} {
+      incr row
+      set x $x1
+    }
+    set y [lindex $rows $row]
+    $inst setOrient [row_at $x $y]
+    $inst setLocation [expr {$x1 + ($x - $x1) / $site_width * $site_width}] $y
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + int($cell * $spread)}]
+  }
+  puts [format "floorplan: %d drain cells (%.0f um2) held on %d rows of the spine from x %.2f to %.2f um" \
+    [llength $cells] [dict get $areas $side] [llength $rows] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $x2]]
+}
 
 save_stage 2_1_floorplan.odb

@@ -5,6 +5,17 @@ source flow/common/chains.tcl
 load_stage 3_1_global.odb
 set block [ord::get_db_block]
 
+# Release the drain's registers
+# The floorplan held them beside the keep-out through global placement.
+set released 0
+foreach inst [$block getInsts] {
+  if {[string match u_drain.* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "place: $released drain cells released for legalization"
+
 # Buffer the ports
 # buffer_ports skips inputs under case analysis, so scan_mode gets its
 # buffer by name.
