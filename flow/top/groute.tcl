@@ -28,7 +28,7 @@ proc add_diode {net x y} {
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fpe_part"} continue
-  set outward [expr {[$inst getOrient] eq "R0" ? -6.0 : 3.0}]
+  set outward [expr {[$inst getOrient] in {R0 MY} ? -6.0 : 3.0}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
