@@ -80,6 +80,20 @@ capture register and each tie next to its SRAM pin and holds them while a
 placement blockage covers the channel during global placement. The channels
 are released for legalization.
 
+A channel's wiring can leave it only through its two mouths, so a net from
+one channel to the next must go round the column. Such nets came from
+buffering: global placement buffered the shared write data along straight
+lines across the macros, and in top run 05 ``A_DIN[28]`` of bank A word 3
+reached 1.128 ns of slew against 0.595 ns. The placement stage therefore
+removes those buffers and plans every ``A_DIN`` and ``A_BIST_DIN`` net. In
+each channel that a net reaches, a buffer stands at each group of up to
+eight of its pins within 90 um, which takes both macros of a pair where
+they share the bit, and one buffer at the mouth that faces the driver feeds
+the groups. The driver's own net then stays outside the column, and each
+buffer's net stays inside one channel. Each memory-test write-bit copy
+drives one macro only, so it is moved to its channel's mouth in place of a
+mouth buffer.
+
 Partitions, spine and keep-out
 ------------------------------
 

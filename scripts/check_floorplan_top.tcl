@@ -274,6 +274,65 @@ foreach inst [$block getInsts] {
 }
 check [expr {$drain_cells > 0 && $near_keepout == $drain_cells}] "drain capture and staging cells in the spine beside the keep-out ($near_keepout of $drain_cells)"
 
+# SRAM data inputs driven from their own channel
+# Each data input's driver stands in the pin channel between the pair, and
+# the tree that feeds it enters the channel at one of its mouths, so that no
+# net of these runs across a macro. The first cell of the tree outside the
+# channel must stand beside the column, or within 40 um of the channel's
+# rows, where the legalizer puts the mouth buffers that do not fit level
+# with the channel.
+proc inside {inst x1 y1 x2 y2} {
+  lassign [$inst getLocation] x y
+  return [expr {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2}]
+}
+proc driver_inst {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+set margin [ord::microns_to_dbu 40.0]
+set in_channel 0
+set from_mouth 0
+set data_pins 0
+for {set index 0} {$index + 1 < [llength $srams]} {incr index 2} {
+  set lower [[lindex $srams $index] getBBox]
+  set upper [[lindex $srams [expr {$index + 1}]] getBBox]
+  set x1 [$lower xMin]
+  set x2 [$lower xMax]
+  set y1 [$lower yMax]
+  set y2 [$upper yMin]
+  foreach sram [lrange $srams $index [expr {$index + 1}]] {
+    foreach iterm [$sram getITerms] {
+      if {![string match {A_DIN\[*} [[$iterm getMTerm] getName]] && ![string match {A_BIST_DIN\[*} [[$iterm getMTerm] getName]]} continue
+      if {[$iterm getNet] eq "NULL"} continue
+      incr data_pins
+      set driver [driver_inst $iterm]
+      if {$driver eq "NULL" || ![inside $driver $x1 $y1 $x2 $y2]} continue
+      incr in_channel
+      set feed $driver
+      for {set level 0} {$level < 10 && $feed ne "NULL" && [inside $feed $x1 $y1 $x2 $y2]} {incr level} {
+        set input NULL
+        foreach candidate [$feed getITerms] {
+          if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+            set input $candidate
+          }
+        }
+        set feed [expr {$input eq "NULL" ? "NULL" : [driver_inst $input]}]
+      }
+      if {$feed eq "NULL"} continue
+      lassign [$feed getLocation] feed_x feed_y
+      if {$feed_x < $x1 || $feed_x >= $x2 || ($feed_y >= $y1 - $margin && $feed_y < $y2 + $margin)} {
+        incr from_mouth
+      }
+    }
+  }
+}
+check [expr {$data_pins > 0 && $in_channel == $data_pins}] "SRAM data inputs driven from inside their pin channel ($in_channel of $data_pins)"
+check [expr {$from_mouth == $data_pins}] "SRAM data-input trees entering their channel at a mouth ($from_mouth of $data_pins)"
+
 # Pin sides
 # Streams and the clock pins enter on the west edge, the stream ports
 # within 200 um of the spine; AXI4-Lite, JTAG and scan leave on the south edge.

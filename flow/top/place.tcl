@@ -16,6 +16,171 @@ foreach inst [$block getInsts] {
 }
 puts "place: $released drain cells released for legalization"
 
+# Find the SRAM pin channels
+# Counted from the south, each pair is an MX macro under an R0 one, and the
+# channel between them holds both macros' pins.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $sram_masters} {
+    lappend srams [list $inst [[$inst getBBox] yMin]]
+  }
+}
+set srams [lmap entry [lsort -integer -index 1 $srams] {lindex $entry 0}]
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_origin [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+set channels {}
+set channel_of {}
+for {set index 0} {$index < [llength $srams] - 1} {incr index} {
+  set lower [lindex $srams $index]
+  set upper [lindex $srams [expr {$index + 1}]]
+  if {[$lower getOrient] ne "MX" || [$upper getOrient] ne "R0"} continue
+  dict set channel_of $lower [llength $channels]
+  dict set channel_of $upper [llength $channels]
+  lappend channels [list [[$lower getBBox] xMin] [[$lower getBBox] yMax] [[$lower getBBox] xMax] [[$upper getBBox] yMin]]
+}
+if {[llength $channels] != 6} {
+  error "place: found [llength $channels] SRAM pin channels, expected 6"
+}
+
+# Return the row origin nearest to y inside a channel
+proc channel_row {channel fraction} {
+  lassign $channel x1 y1 x2 y2
+  set y [expr {$y1 + $fraction * ($y2 - $y1 - $::row_step)}]
+  set row [expr {round(double($y - $::row_origin) / $::row_step)}]
+  return [expr {$::row_origin + $row * $::row_step}]
+}
+
+# Find the output that drives a pin's net
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  return NULL
+}
+
+# Follow a pin's net back through buffers to the cell that drives it
+proc source_of {iterm buffers_name} {
+  upvar $buffers_name buffers
+  while {1} {
+    set driver [driver_of $iterm]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![[$inst getMaster] isBlock] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend buffers [$inst getName]
+      set iterm [$inst findITerm A]
+      continue
+    }
+    return $driver
+  }
+}
+
+# Take the placer's buffers off the SRAM data inputs
+# Timing-driven global placement buffers these nets along straight lines
+# across the column, which leaves nets from one pin channel to the next that
+# the router can only take round the column. They are removed and the nets
+# are planned below.
+set data_pins {}
+set placer_buffers {}
+foreach sram $srams {
+  foreach iterm [$sram getITerms] {
+    if {[string match {A_DIN\[*} [[$iterm getMTerm] getName]] || [string match {A_BIST_DIN\[*} [[$iterm getMTerm] getName]]} {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend data_pins $iterm
+        source_of $iterm placer_buffers
+      }
+    }
+  }
+}
+set placer_buffers [lsort -unique $placer_buffers]
+if {[llength $placer_buffers]} {
+  remove_buffers {*}$placer_buffers
+}
+puts "place: [llength $placer_buffers] placer buffers removed from [llength $data_pins] SRAM data inputs"
+
+# Drive the SRAM data inputs from their pin channels
+# The macros block Metal1 to Metal4, so wiring enters a pin channel only
+# through its mouths, on the channel's own Metal3 and Metal5 tracks. In each
+# channel that a data-input net reaches, a buffer stands at each group of up
+# to eight of its pins within 90 um, and one buffer at the mouth that faces
+# the driver drives those. The driver's own net then runs outside the column,
+# and every buffer's net stays inside one channel. A register that drives
+# only one channel's pins, such as a memory-test write-bit copy, is moved to
+# the mouth instead of getting a mouth buffer; the scan chain through it
+# follows at shift speed.
+set pin_groups {}
+foreach iterm $data_pins {
+  set box [$iterm getBBox]
+  set channel [dict get $channel_of [$iterm getInst]]
+  dict lappend pin_groups [list [[$iterm getNet] getName] $channel] [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
+}
+set group_buffers 0
+set mouth_buffers 0
+set moved_registers 0
+set mouth_fill {}
+dict for {key pins} $pin_groups {
+  lassign $key net_name channel_index
+  set channel [lindex $channels $channel_index]
+  lassign $channel x1 y1 x2 y2
+  set net [$block findNet $net_name]
+  set driver [source_of [lindex $pins 0 1] unused]
+  if {$driver eq "NULL"} {
+    error "place: SRAM data net $net_name has no driver"
+  }
+
+  # Group the pins and buffer each group in the middle of the channel
+  set inputs {}
+  set group {}
+  foreach entry [concat [lsort -integer -index 0 $pins] {{{} {}}}] {
+    lassign $entry x iterm
+    if {[llength $group] && ($x eq "" || [llength $group] == 8 || $x - [lindex $group 0 0] > [ord::microns_to_dbu 90.0])} {
+      set centre [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2}]
+      set loads [lmap member $group {sta::find_pin "[[[lindex $member 1] getInst] getName]/[[[lindex $member 1] getMTerm] getName]"}]
+      set name sram_data_[incr group_buffers]
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -buffer_name $name -net_name ${name}_net \
+        -location [list [ord::dbu_to_microns $centre] [ord::dbu_to_microns [channel_row $channel 0.5]]]
+      set buffer [[driver_of [lindex $group 0 1]] getInst]
+      lappend inputs [sta::find_pin "[$buffer getName]/A"]
+      set group {}
+    }
+    if {$x ne ""} {
+      lappend group $entry
+    }
+  }
+
+  # Feed the groups from the mouth that faces the driver
+  set driver_inst [$driver getInst]
+  set west [expr {[lindex [$driver_inst getLocation] 0] < ($x1 + $x2) / 2}]
+  set side [expr {$west ? "west" : "east"}]
+  dict incr mouth_fill "$channel_index $side"
+  set slot [dict get $mouth_fill "$channel_index $side"]
+  set rows [expr {int(($y2 - $y1) / $row_step)}]
+  set column [expr {($slot - 1) / $rows}]
+  set step [ord::microns_to_dbu 8.0]
+  set mouth_x [expr {$west ? $x1 - $step * ($column + 1) : $x2 + $step * $column}]
+  set mouth_y [channel_row $channel [expr {double(($slot - 1) % $rows) / max(1, $rows - 1)}]]
+  set data_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SCD SCE}} {
+      incr data_loads
+    }
+  }
+  set only_here [expr {$data_loads == [llength $inputs] && ![$net getBTermCount]}]
+  if {$only_here && [[$driver_inst getMaster] findMTerm CLK] ne "NULL" && ![$driver_inst isFixed]} {
+    $driver_inst setLocation $mouth_x $mouth_y
+    $driver_inst setPlacementStatus PLACED
+    incr moved_registers
+  } else {
+    set name sram_mouth_[incr mouth_buffers]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $inputs -buffer_name $name -net_name ${name}_net \
+      -location [list [ord::dbu_to_microns $mouth_x] [ord::dbu_to_microns $mouth_y]]
+  }
+}
+puts "place: $group_buffers pin-group buffers, $mouth_buffers mouth buffers and $moved_registers registers moved to a mouth"
+
 # Buffer the ports
 # buffer_ports skips inputs under case analysis, so scan_mode gets its
 # buffer by name.
