@@ -228,7 +228,7 @@ derived in the top-level floorplan chapter, and the partition's port budgets
 in its own chapter.
 
 The 150 x 150 um keep-out for the chip's process and temperature monitor
-sits in the spine between ``u_part1`` and ``u_part3``, 100 um east of the
+sits in the spine between ``u_part0`` and ``u_part2``, 150 um west of the
 partition block's center. It blocks placement and every routing layer, and
 leaves two 75 um corridors. Because the partitions, the spine wiring and the
 grid surround it, a wiring channel 20 um wide on Metal3 and Metal5 is kept
@@ -265,12 +265,14 @@ onto the keep-out:
   edge still faces the spine, and the mirrored pins stay on their tracks
   because the partition is a whole number of sites wide.
 * The result drain's capture and staging registers are placed in the spine
-  on both sides of the keep-out, between the four partitions' result ports,
-  with the staging on the east side to balance the top's logic west of the
-  keep-out.
+  on both sides of the keep-out, between the four partitions' result ports.
+  The write staging stays on the west side, so that the writes to the
+  result buffer do not take the corridors past the keep-out.
 
-The keep-out stays clear of the plain channel, and it moves only in steps
-of the 50 um strap pitch, which leaves the supply taps where they are.
+The top's own logic lies mostly west of the partition block, which pulls
+the peak about 300 um west of the block's centre, so the keep-out sits
+west of the centre. It stays clear of the plain channel, and it moves only in steps of
+the 50 um strap pitch, which leaves the supply taps where they are.
 
 Power
 -----

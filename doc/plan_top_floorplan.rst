@@ -106,8 +106,8 @@ broadcast ports away from it. Partition positions and widths are whole
 numbers of 0.48 um sites, so a mirrored pin stays on its track, and the
 plain channel is 29.76 um.
 
-The monitor keep-out is 150 x 150 um, centred in the spine 100 um east of
-the partition block's centre. It carries a hard placement blockage and a
+The monitor keep-out is 150 x 150 um, centred in the spine 150 um west of
+the partition block's centre, between u_part0 and u_part2. It carries a hard placement blockage and a
 routing obstruction on every layer from Metal1 to TopMetal2. The two 75 um
 corridors beside it carry no cells, so they also get no Metal1 rails and no
 supply via stacks.
@@ -121,8 +121,8 @@ supply via stacks.
      - 178 + 178
    * - After the flow's derating (Metal3 by 0.5, Metal5 by 0.15)
      - 89 + 151 = 240
-   * - Broadcast (about 232 wires, half in each corridor) and one east result return (62)
-     - about 178
+   * - Broadcast (about 232 wires, half in each corridor) and one east partition's converted result (38)
+     - about 154
 
 On the first placement the global router put 205 wires through each
 corridor (83 on Metal3, 122 on Metal5) and found no overflow there. After

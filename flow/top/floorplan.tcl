@@ -167,13 +167,14 @@ foreach inst [$block getInsts] {
 
 # Block the monitor keep-out on every layer
 # The process and temperature monitor needs 150 x 150 um in the spine at the
-# hot spot, which the partitions' hot corners and the drain put about 60 um
-# west of the keep-out's centre. The keep-out stands 100 um east of the
-# partition block's centre, clear of the plain channel, and moves only in
-# steps of the 50 um strap pitch, so that the supply taps stay where they are.
+# hot spot. The partitions' hot sides and the drain put that about 300 um
+# west of the partition block's centre, because the top's other logic lies
+# west of it, so the keep-out stands 150 um west of the centre, between
+# u_part0 and u_part2 and clear of the plain channel. It moves only in steps
+# of the 50 um strap pitch, so that the supply taps stay where they are.
 # Nothing is placed or routed there.
 set keepout_size 150.0
-set keepout_x [expr {($west_x + $east_x + $side) / 2.0 + 100.0}]
+set keepout_x [expr {($west_x + $east_x + $side) / 2.0 - 150.0}]
 set keepout_box [list \
   [expr {$keepout_x - $keepout_size / 2}] [expr {$spine_y - $keepout_size / 2}] \
   [expr {$keepout_x + $keepout_size / 2}] [expr {$spine_y + $keepout_size / 2}]]
@@ -245,15 +246,15 @@ scan_swap scan_en {u_tap.*}
 # of the keep-out, between the result ports of the four partitions. Their
 # power there holds the hot spot in the spine, where the partition rows
 # alone put it into the southern row. The west side takes the registers of
-# u_part0 and u_part2, and the east side those of u_part1 and u_part3 and
-# the write staging. The staging goes east because the rest of the top's
-# logic lies west of the keep-out: with it on the west side the peak stood
-# 200 um west of the keep-out's centre. A write then crosses the die to the
-# result buffer in one cycle from the staging registers, through the
-# priority multiplexer and the address adder only. The converters' own
-# registers stay free, so that the placer keeps each converter's logic
-# compact between its capture and output registers. Only the drain's
-# registers and their tie cells carry its name.
+# u_part0 and u_part2, the write staging, which feeds the result buffer in
+# the west, and the output and assembly registers of all four converters.
+# The east side takes the capture registers of u_part1 and u_part3, so only
+# their converters' 32-bit outputs cross the corridors, in a cycle of their
+# own. With the staging east of the keep-out, its writes took the corridors
+# too and overflowed them at global route. The converters' own registers stay free,
+# so that the placer keeps each converter's logic compact between its
+# capture and output registers. Only the drain's registers and their tie
+# cells carry its name.
 set per_partition {cap_sum cap_exp cap_slot cap_axis cap_valid wait_slot wait_axis shift_slot shift_axis
   round_slot round_axis conv_data conv_slot conv_axis conv_valid prev_x prev_y}
 set drain_cells {}
@@ -285,7 +286,8 @@ foreach entry $drain_cells {
   } else {
     set partition staging
   }
-  lappend ordered [list $inst $register [lsearch {2 3 staging 0 1} $partition] [expr {$partition in {0 2} ? "west" : "east"}]]
+  set side [expr {$partition in {1 3} && ![string match conv_* $register] && ![string match prev_* $register] ? "east" : "west"}]
+  lappend ordered [list $inst $register [lsearch {2 3 staging 0 1} $partition] $side]
 }
 set sides {west {} east {}}
 set areas {west 0.0 east 0.0}
@@ -297,8 +299,9 @@ foreach entry [lsort -integer -index 2 [lsort -dictionary -index 1 $ordered]] {
 }
 
 # Spread each side's registers evenly over its area
-# The area holds its cells at 0.45 of its rows, under the global placement
-# density of 0.55, and stays 40 um clear of the keep-out, where the clock
+# The area holds its cells at up to 0.7 of its rows, and at one cell to the
+# width of its widest cell where that is wider, and stays 40 um clear of
+# the keep-out, where the clock
 # trunk's corridor buffers and the broadcast enter the corridors. The
 # registers are held there through global placement, so that their logic
 # gathers round them, and released for legalization. A fence region would
@@ -312,21 +315,21 @@ foreach row [$block getRows] {
   dict lappend row_spans [lindex [$row getOrigin] 1] [list [[$row getBBox] xMin] [[$row getBBox] xMax] [$row getOrient]]
 }
 
-# Find the orientation of the row under a point, or nothing
-proc row_at {x y} {
+# Find the orientation of the row that covers a span, or nothing
+proc row_at {x1 x2 y} {
   if {![dict exists $::row_spans $y]} {
     return {}
   }
   foreach span [dict get $::row_spans $y] {
-    lassign $span x1 x2 orient
-    if {$x >= $x1 && $x < $x2} {
+    lassign $span start end orient
+    if {$x1 >= $start && $x2 <= $end} {
       return $orient
     }
   }
   return {}
 }
 foreach side {west east} {
-  set width [snap [expr {[dict get $areas $side] / ($spine * 0.45)}] 0.48]
+  set width [snap [expr {[dict get $areas $side] / ($spine * 0.7)}] 0.48]
   set x1 [snap [expr {$side eq "west" ? [lindex $keepout_box 0] - $mouth - $width : [lindex $keepout_box 2] + $mouth}] 0.48]
   set cells [dict get $sides $side]
   set x2 [ord::microns_to_dbu [expr {$x1 + $width}]]
@@ -337,31 +340,34 @@ foreach side {west east} {
   set rows {}
   foreach y [lsort -integer [dict keys $row_spans]] {
     if {$y >= [ord::microns_to_dbu $spine_bottom] && $y + $row_step <= [ord::microns_to_dbu $spine_top] \
-        && [row_at $x1 $y] ne "" && [row_at [expr {$x2 - 1}] $y] eq [row_at $x1 $y]} {
-      lappend rows $y
+        && [row_at $x1 $x2 $y] ne ""} {
+      lappend rows [list $y [row_at $x1 $x2 $y]]
     }
   }
-  set cell_width 0
-  foreach inst $cells {
-    incr cell_width [[$inst getMaster] getWidth]
+  if {![llength $rows]} {
+    error "floorplan: no row crosses the drain's $side area"
   }
-  set spread [expr {0.97 * [llength $rows] * ($x2 - $x1) / $cell_width}]
-  if {$spread < 1.0} {
-    error "floorplan: the drain's $side cells do not fit beside the keep-out"
-  }
-  set row 0
-  set x $x1
+
+  # Widen the area where its widest cell would not fit the pitch
+  set per_row [expr {int(ceil(double([llength $cells]) / [llength $rows]))}]
+  set widest 0
   foreach inst $cells {
-    set cell [[$inst getMaster] getWidth]
-    if {$x + $cell > $x2} {
-      incr row
-      set x $x1
-    }
-    set y [lindex $rows $row]
-    $inst setOrient [row_at $x $y]
-    $inst setLocation [expr {$x1 + ($x - $x1) / $site_width * $site_width}] $y
+    set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
+  }
+  set pitch [expr {max(($x2 - $x1) / $per_row, $widest)}]
+  set pitch [expr {($pitch + $site_width - 1) / $site_width * $site_width}]
+  if {$side eq "west"} {
+    set x1 [expr {min($x1, $x2 - $per_row * $pitch)}]
+  } else {
+    set x2 [expr {max($x2, $x1 + $per_row * $pitch)}]
+  }
+  set index 0
+  foreach inst $cells {
+    lassign [lindex $rows [expr {$index / $per_row}]] y orient
+    $inst setOrient $orient
+    $inst setLocation [expr {$x1 + ($index % $per_row) * $pitch}] $y
     $inst setPlacementStatus FIRM
-    set x [expr {$x + int($cell * $spread)}]
+    incr index
   }
   puts [format "floorplan: %d drain cells (%.0f um2) held on %d rows of the spine from x %.2f to %.2f um" \
     [llength $cells] [dict get $areas $side] [llength $rows] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $x2]]
