@@ -80,16 +80,34 @@ capture register and each tie next to its SRAM pin and holds them while a
 placement blockage covers the channel during global placement. The channels
 are released for legalization.
 
+A channel's wiring can leave it only through its two mouths, so a net from
+one channel to the next must go round the column. Such nets came from
+buffering: global placement buffered the shared write data along straight
+lines across the macros, and in top run 05 ``A_DIN[28]`` of bank A word 3
+reached 1.128 ns of slew against 0.595 ns. The placement stage therefore
+removes those buffers and plans every ``A_DIN`` and ``A_BIST_DIN`` net. In
+each channel that a net reaches, a buffer stands at each group of up to
+eight of its pins within 90 um, which takes both macros of a pair where
+they share the bit, and one buffer at the mouth that faces the driver feeds
+the groups. The driver's own net then stays outside the column, and each
+buffer's net stays inside one channel. Each memory-test write-bit copy
+drives one macro only, so it is moved to its channel's mouth in place of a
+mouth buffer.
+
 Partitions, spine and keep-out
 ------------------------------
 
-u_part0 (NW) and u_part1 (NE) are placed R0 and u_part2 (SW) and u_part3
-(SE) MX, so the pin edge of every partition faces the spine. Partition
-positions are snapped to the 0.48 um site grid, which makes the plain
-channel 29.76 um.
+u_part0 (NW) is placed MY, u_part1 (NE) R0, u_part2 (SW) R180 and u_part3
+(SE) MX. The partition's pins lie on its south edge, which MY leaves in
+place and MX and R180 turn to the north, so the pin edge of every partition
+faces the spine. The mirrors also turn each partition's result ports and
+the hotter half of its spine band toward the centre of the block, and its
+broadcast ports away from it. Partition positions and widths are whole
+numbers of 0.48 um sites, so a mirrored pin stays on its track, and the
+plain channel is 29.76 um.
 
-The monitor keep-out is 150 x 150 um, centred in the spine 150 um east of
-the partition block's centre. It carries a hard placement blockage and a
+The monitor keep-out is 150 x 150 um, centred in the spine 150 um west of
+the partition block's centre, between u_part0 and u_part2. It carries a hard placement blockage and a
 routing obstruction on every layer from Metal1 to TopMetal2. The two 75 um
 corridors beside it carry no cells, so they also get no Metal1 rails and no
 supply via stacks.
@@ -103,8 +121,8 @@ supply via stacks.
      - 178 + 178
    * - After the flow's derating (Metal3 by 0.5, Metal5 by 0.15)
      - 89 + 151 = 240
-   * - Broadcast (about 232 wires, half in each corridor) and one east result return (62)
-     - about 178
+   * - Broadcast (about 232 wires, half in each corridor) and one east partition's converted result (38)
+     - about 154
 
 On the first placement the global router put 205 wires through each
 corridor (83 on Metal3, 122 on Metal5) and found no overflow there. After
@@ -252,4 +270,5 @@ with a 500 um Gaussian, with the keep-out counted as if it held the mean
 power of a 75 um band around it, and fails when the keep-out centre lies
 more than 150 um from that peak. Until workload power exists it shares each
 level's estimated power among its cells by area, a register counting twice,
-and maps the partition's own placement onto each partition footprint.
+and maps the partition's own placement onto each partition footprint,
+mirrored as the partition is placed.

@@ -78,10 +78,15 @@ set west_x [snap [expr {$column_x + $column + $gap}] 0.48]
 set east_x [expr {floor(($west_x + $side + $channel) / 0.48) * 0.48}]
 
 # Place the partitions with their pin edges on the spine
+# Each partition's spine band is hottest at its own south-west corner, where
+# its result ports are. The orientations turn that corner of all four to the
+# centre of the block: u_part0 is mirrored about the y axis, u_part2 turned
+# by 180 degrees and u_part3 mirrored about the x axis. The partition is a
+# whole number of 0.48 um sites wide, so a mirrored pin stays on its track.
 foreach {name x y orient} [list \
-    u_part0 $west_x $spine_top R0 \
+    u_part0 $west_x $spine_top MY \
     u_part1 $east_x $spine_top R0 \
-    u_part2 $west_x [expr {$spine_bottom - $part_height}] MX \
+    u_part2 $west_x [expr {$spine_bottom - $part_height}] R180 \
     u_part3 $east_x [expr {$spine_bottom - $part_height}] MX] {
   if {[$block findInst $name] eq "NULL"} {
     error "floorplan: partition instance $name not found"
@@ -161,10 +166,15 @@ foreach inst [$block getInsts] {
 }
 
 # Block the monitor keep-out on every layer
-# The process and temperature monitor needs 150 x 150 um in the spine, 150 um
-# east of the partition block's centre. Nothing is placed or routed there.
+# The process and temperature monitor needs 150 x 150 um in the spine at the
+# hot spot. The partitions' hot sides and the drain put that about 300 um
+# west of the partition block's centre, because the top's other logic lies
+# west of it, so the keep-out stands 150 um west of the centre, between
+# u_part0 and u_part2 and clear of the plain channel. It moves only in steps
+# of the 50 um strap pitch, so that the supply taps stay where they are.
+# Nothing is placed or routed there.
 set keepout_size 150.0
-set keepout_x [expr {($west_x + $east_x + $side) / 2.0 + 150.0}]
+set keepout_x [expr {($west_x + $east_x + $side) / 2.0 - 150.0}]
 set keepout_box [list \
   [expr {$keepout_x - $keepout_size / 2}] [expr {$spine_y - $keepout_size / 2}] \
   [expr {$keepout_x + $keepout_size / 2}] [expr {$spine_y + $keepout_size / 2}]]
@@ -230,5 +240,137 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 4 -min_distance_i
 # The TAP's registers stay out of the chains. They run on the asynchronous
 # test clock and hold the test setup that a shift would overwrite.
 scan_swap scan_en {u_tap.*}
+
+# Set the result drain beside the keep-out
+# The drain's capture and staging registers go into the spine on both sides
+# of the keep-out, between the result ports of the four partitions. Their
+# power there holds the hot spot in the spine, where the partition rows
+# alone put it into the southern row. The west side takes the registers of
+# u_part0 and u_part2, the write staging, which feeds the result buffer in
+# the west, and the output and assembly registers of all four converters.
+# The east side takes the capture registers of u_part1 and u_part3, so only
+# their converters' 32-bit outputs cross the corridors, in a cycle of their
+# own. With the staging east of the keep-out, its writes took the corridors
+# too and overflowed them at global route. The converters' own registers stay free,
+# so that the placer keeps each converter's logic compact between its
+# capture and output registers. Only the drain's registers and their tie
+# cells carry its name.
+set per_partition {cap_sum cap_exp cap_slot cap_axis cap_valid wait_slot wait_axis shift_slot shift_axis
+  round_slot round_axis conv_data conv_slot conv_axis conv_valid prev_x prev_y}
+set drain_cells {}
+set widths {}
+foreach inst [$block getInsts] {
+  if {![string match u_drain.* [$inst getName]] || [string match u_drain.g_part* [$inst getName]]} {
+    continue
+  }
+  if {[regexp {^u_drain\.([a-z0-9_]+)\\?\[([0-9]+)\\?\]} [$inst getName] -> register index]} {
+    lappend drain_cells [list $inst $register $index]
+    if {$register in $per_partition && (![dict exists $widths $register] || $index >= [dict get $widths $register])} {
+      dict set widths $register [expr {$index + 1}]
+    }
+  } else {
+    lappend drain_cells [list $inst {} 0]
+  }
+}
+if {![llength $drain_cells]} {
+  error "floorplan: no u_drain instance to place"
+}
+
+# Sort each side from the south: the southern partition's registers first,
+# then the staging, then the northern partition's
+set ordered {}
+foreach entry $drain_cells {
+  lassign $entry inst register index
+  if {$register in $per_partition} {
+    set partition [expr {$index / ([dict get $widths $register] / 4)}]
+  } else {
+    set partition staging
+  }
+  set side [expr {$partition in {1 3} && ![string match conv_* $register] && ![string match prev_* $register] ? "east" : "west"}]
+  lappend ordered [list $inst $register [lsearch {2 3 staging 0 1} $partition] $side]
+}
+set sides {west {} east {}}
+set areas {west 0.0 east 0.0}
+foreach entry [lsort -integer -index 2 [lsort -dictionary -index 1 $ordered]] {
+  lassign $entry inst register rank side
+  dict lappend sides $side $inst
+  set master [$inst getMaster]
+  dict set areas $side [expr {[dict get $areas $side] + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# Spread each side's registers evenly over its area
+# The area holds its cells at up to 0.7 of its rows, and at one cell to the
+# width of its widest cell where that is wider, and stays 40 um clear of
+# the keep-out, where the clock
+# trunk's corridor buffers and the broadcast enter the corridors. The
+# registers are held there through global placement, so that their logic
+# gathers round them, and released for legalization. A fence region would
+# not serve: the placer counts every placement blockage of the die against
+# a region's free area, finds it negative and diverges (GPL-0305).
+set mouth 40.0
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_spans {}
+foreach row [$block getRows] {
+  dict lappend row_spans [lindex [$row getOrigin] 1] [list [[$row getBBox] xMin] [[$row getBBox] xMax] [$row getOrient]]
+}
+
+# Find the orientation of the row that covers a span, or nothing
+proc row_at {x1 x2 y} {
+  if {![dict exists $::row_spans $y]} {
+    return {}
+  }
+  foreach span [dict get $::row_spans $y] {
+    lassign $span start end orient
+    if {$x1 >= $start && $x2 <= $end} {
+      return $orient
+    }
+  }
+  return {}
+}
+foreach side {west east} {
+  set width [snap [expr {[dict get $areas $side] / ($spine * 0.7)}] 0.48]
+  set x1 [snap [expr {$side eq "west" ? [lindex $keepout_box 0] - $mouth - $width : [lindex $keepout_box 2] + $mouth}] 0.48]
+  set cells [dict get $sides $side]
+  set x2 [ord::microns_to_dbu [expr {$x1 + $width}]]
+  set x1 [ord::microns_to_dbu $x1]
+
+  # Space the cells along the rows that cross the whole area, so that they
+  # fill it evenly without overlapping
+  set rows {}
+  foreach y [lsort -integer [dict keys $row_spans]] {
+    if {$y >= [ord::microns_to_dbu $spine_bottom] && $y + $row_step <= [ord::microns_to_dbu $spine_top] \
+        && [row_at $x1 $x2 $y] ne ""} {
+      lappend rows [list $y [row_at $x1 $x2 $y]]
+    }
+  }
+  if {![llength $rows]} {
+    error "floorplan: no row crosses the drain's $side area"
+  }
+
+  # Widen the area where its widest cell would not fit the pitch
+  set per_row [expr {int(ceil(double([llength $cells]) / [llength $rows]))}]
+  set widest 0
+  foreach inst $cells {
+    set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
+  }
+  set pitch [expr {max(($x2 - $x1) / $per_row, $widest)}]
+  set pitch [expr {($pitch + $site_width - 1) / $site_width * $site_width}]
+  if {$side eq "west"} {
+    set x1 [expr {min($x1, $x2 - $per_row * $pitch)}]
+  } else {
+    set x2 [expr {max($x2, $x1 + $per_row * $pitch)}]
+  }
+  set index 0
+  foreach inst $cells {
+    lassign [lindex $rows [expr {$index / $per_row}]] y orient
+    $inst setOrient $orient
+    $inst setLocation [expr {$x1 + ($index % $per_row) * $pitch}] $y
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts [format "floorplan: %d drain cells (%.0f um2) held on %d rows of the spine from x %.2f to %.2f um" \
+    [llength $cells] [dict get $areas $side] [llength $rows] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $x2]]
+}
 
 save_stage 2_1_floorplan.odb
