@@ -176,14 +176,24 @@ Each product of ``fpe_force`` takes two stages. ``fpe_sfmul`` reduces radix-4
 Booth rows in a carry-save tree, adds the low product bits in full and
 registers the top 16 bits in carry-save form. The next stage adds the
 rounding into two copies of the sum, one for each position of the leading
-one, and selects the normalized result. The squares ``R2`` and ``R4`` use
+one, and selects the normalized result. The sticky bit below the rounding
+position is tested for zero on the two carry-save words directly, so it
+does not wait for the low carry chain. The squares ``R2`` and ``R4`` use
 the same unit with folded partial products, so ``fpe_sfsq`` serves only
 ``fpe_r2``.
+
+The factor ``F`` enters ``fpe_force`` unregistered in stage 9, one cycle
+ahead of ``r^-1``. The multiplier for ``F r^-1`` registers the Booth digits
+of ``F`` at the end of stage 9, beside its partial products, so that stage
+10 starts from a register and not from an encoder behind a long wire.
 
 In ``fpe_quad`` the table's split of work is approximate. The shared
 exponent comes from parallel compares in stage 3, the six products of
 ``u = Q d`` come from one carry-save tree in stage 5, and the leading-zero
-counts are taken one stage ahead of each shift and round.
+counts are taken one stage ahead of each shift and round. Stage 6 registers
+``d.u`` as two carry-save words. Stage 7 adds them for the sign of ``H``
+and, in parallel, forms ``5 H`` and ``-5 H`` from the same two words, so
+that the sign only selects between finished sums.
 
 Short-float operations
 ----------------------

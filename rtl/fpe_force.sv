@@ -60,7 +60,11 @@ module fpe_force (
     .product (square)
   );
 
-  fpe_sfmul u_first (
+  // The factor arrives a cycle ahead of r^-1, so that its Booth digits are
+  // registered beside this multiplier instead of in the pass select.
+  fpe_sfmul #(
+    .B_AHEAD (1'b1)
+  ) u_first (
     .clk     (clk),
     .a       (rinv),
     .b       (factor),

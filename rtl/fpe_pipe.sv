@@ -49,7 +49,6 @@ module fpe_pipe (
   logic [23:0] vector [3];
   logic [23:0] factor;
   logic [2:0][23:0] vector_q;
-  logic [23:0] factor_q;
 
   // Control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -169,10 +168,10 @@ module fpe_pipe (
     endcase
   end
 
+  // The force unit registers the factor itself, as Booth digits
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++)
       vector_q[k] <= vector[k];
-    factor_q <= factor;
   end
 
   // Stages 10 to 17: scalar and term
@@ -180,7 +179,7 @@ module fpe_pipe (
     .clk      (clk),
     .pass     (pass_q[SELECT_STAGE]),
     .rinv     (rinv),
-    .factor   (factor_q),
+    .factor   (factor),
     .vector_x (vector_q[0]),
     .vector_y (vector_q[1]),
     .vector_z (vector_q[2]),

@@ -36,9 +36,8 @@ module fpe_quad (
   localparam int SELECT_SPLIT = 7;
   localparam int MULTIPLICAND_SPLIT = 3;
 
-  // The last add of u and of H waits for the carry out of its low bits
-  // only, and the low sums follow a stage later.
-  localparam int DOT_LOW = 12;
+  // The last add of u waits for the carry out of its low bits only, and
+  // the low sums follow a stage later.
 
   // Component order in the quadrupole word and in the mantissa arrays
   localparam int XX = 0;
@@ -114,14 +113,11 @@ module fpe_quad (
   rows_t                   dot_rows;
   row_t                    dot_sum;
   row_t                    dot_carry;
-  logic [DOT_LOW:0]        dot_low;
-  logic [DOT_BITS-DOT_LOW-1:0] dot_high;
   logic signed [U_BITS-1:0] u;
   logic [U_BITS-2:0]       u_magnitude [3];
   logic [4:0]              u_zeros [3];
-  logic [DOT_BITS-DOT_LOW-1:0] dot_high_d;
-  logic [DOT_LOW-1:0]      dot_low_sum_d;
-  logic [DOT_LOW-1:0]      dot_low_carry_d;
+  row_t                    dot_sum_d;
+  row_t                    dot_carry_d;
   logic [U_BITS-2:0]       u_shifted [3];
   logic [2:0][U_BITS-2:0]  u_shifted_d;
   logic [2:0][4:0]         u_zeros_d;
@@ -130,8 +126,7 @@ module fpe_quad (
   logic signed [10:0]      u_scale_d;
   logic signed [10:0]      dot_scale_d;
 
-  logic [DOT_BITS-1:0]     dot;
-  logic [DOT5_BITS-1:0]    dot_wide;
+  logic [DOT5_BITS-1:0]    dot;
   logic [DOT5_BITS-1:0]    dot5_positive;
   logic [DOT5_BITS-1:0]    dot5_negative;
   logic [DOT5_BITS-2:0]    dot5_magnitude;
@@ -446,8 +441,6 @@ module fpe_quad (
         dot_rows[k*(DIGITS+1)+r] = dot_booth[k][r];
     end
     compress(dot_rows, 3 * (DIGITS + 1), dot_sum, dot_carry);
-    dot_low = (DOT_LOW+1)'(dot_sum[DOT_LOW-1:0]) + (DOT_LOW+1)'(dot_carry[DOT_LOW-1:0]);
-    dot_high = dot_sum[DOT_BITS-1:DOT_LOW] + dot_carry[DOT_BITS-1:DOT_LOW] + (DOT_BITS-DOT_LOW)'(dot_low[DOT_LOW]);
   end
 
   // Finish u, count the leading zeros of |u| and make the shifts by 16
@@ -468,9 +461,8 @@ module fpe_quad (
       u_zero_d[k] <= u_magnitude[k] == '0;
       u_negative_d[k] <= u_top_c[k][TOP_BITS-1];
     end
-    dot_high_d <= dot_high;
-    dot_low_sum_d <= dot_sum[DOT_LOW-1:0];
-    dot_low_carry_d <= dot_carry[DOT_LOW-1:0];
+    dot_sum_d <= dot_sum;
+    dot_carry_d <= dot_carry;
     u_scale_d <= u_scale_c;
     dot_scale_d <= u_scale_c + 11'(vector_top_c) - DOT_OFFSET;
   end
@@ -482,13 +474,14 @@ module fpe_quad (
                                u_zero_d[k], u_scale_d);
   end
 
-  // Finish H and form |5 H|. Both signs are formed, 4x + x and, with x
-  // inverted, 4x + x + 5, so that the sign only selects at the end.
-  assign dot = {dot_high_d, dot_low_sum_d + dot_low_carry_d};
-  assign dot_wide = DOT5_BITS'($signed(dot));
-  assign dot5_positive = (dot_wide << 2) + dot_wide;
-  assign dot5_negative = (~dot_wide << 2) + ~dot_wide + DOT5_BITS'(5);
-  assign dot5_magnitude = dot_high_d[DOT_BITS-DOT_LOW-1] ? dot5_negative[DOT5_BITS-2:0] : dot5_positive[DOT5_BITS-2:0];
+  // Form |5 H| from the carry-save words of H, in parallel with H itself.
+  // |H| stays below 3 * 2^22, so the words need no sign extension in
+  // DOT5_BITS. Both signs are formed, 5s + 5c and, with the words inverted,
+  // 5s + 5c + 10, so that the sign of H only selects at the end.
+  assign dot = dot_sum_d + dot_carry_d;
+  assign dot5_positive = (dot_sum_d << 2) + dot_sum_d + (dot_carry_d << 2) + dot_carry_d;
+  assign dot5_negative = (~dot_sum_d << 2) + ~dot_sum_d + (~dot_carry_d << 2) + ~dot_carry_d + DOT5_BITS'(10);
+  assign dot5_magnitude = dot[DOT_BITS-1] ? dot5_negative[DOT5_BITS-2:0] : dot5_positive[DOT5_BITS-2:0];
   assign dot5_zeros = leading_zeros(32'(dot5_magnitude), DOT5_BITS - 1);
 
   always_ff @(posedge clk) begin
@@ -497,7 +490,7 @@ module fpe_quad (
     dot5_magnitude_e <= dot5_magnitude;
     dot5_zeros_e <= dot5_zeros;
     dot5_zero_e <= dot == '0;
-    dot5_negative_e <= dot_high_d[DOT_BITS-DOT_LOW-1];
+    dot5_negative_e <= dot[DOT_BITS-1];
     dot_scale_e <= dot_scale_d;
   end
 

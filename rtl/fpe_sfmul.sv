@@ -3,7 +3,8 @@
 module fpe_sfmul #(
   parameter int A_BITS = 16,
   parameter int B_BITS = 16,
-  parameter bit SQUARE = 1'b0
+  parameter bit SQUARE = 1'b0,
+  parameter bit B_AHEAD = 1'b0
 ) (
   input  logic        clk,
   input  logic [23:0] a,
@@ -11,9 +12,11 @@ module fpe_sfmul #(
   output logic [23:0] product
 );
 
-  // A_BITS + B_BITS must be at least 18 so that a sticky bit exists.
+  // A_BITS + B_BITS must be at least 20 so that a sticky bit exists.
   // SQUARE gives a times a from folded partial products, ignores b and
   // needs A_BITS equal to B_BITS.
+  // B_AHEAD takes b one cycle ahead of a and registers its Booth digits
+  // here, so that the multiplier's widest fanout starts at a register.
   // The first stage adds the product bits below SPLIT, the second stage
   // the sixteen above them.
   localparam int WIDTH = A_BITS + B_BITS;
@@ -28,11 +31,13 @@ module fpe_sfmul #(
 
   logic [A_BITS-1:0]  significand_a;
   logic [B_BITS-1:0]  significand_b;
+  logic [8:0]         sign_exponent_b;
   digits_t            digits;
   rows_t              rows;
   row_t               sum;
   row_t               carry;
   logic [SPLIT:0]     low;
+  logic [SPLIT-3:0]   low_zero_check;
   logic signed [10:0] exponent;
 
   logic [15:0]        high_sum_q;
@@ -140,7 +145,22 @@ module fpe_sfmul #(
   // form. The product leaves one cycle after its operands.
   assign significand_a = {1'b1, a[14:16-A_BITS]};
   assign significand_b = {1'b1, b[14:16-B_BITS]};
-  assign digits = booth_encode(significand_b);
+
+  if (B_AHEAD) begin : g_b_ahead
+    digits_t    digits_q;
+    logic [8:0] sign_exponent_q;
+
+    always_ff @(posedge clk) begin
+      digits_q <= booth_encode(significand_b);
+      sign_exponent_q <= b[23:15];
+    end
+
+    assign digits = digits_q;
+    assign sign_exponent_b = sign_exponent_q;
+  end else begin : g_b_now
+    assign digits = booth_encode(significand_b);
+    assign sign_exponent_b = b[23:15];
+  end
 
   if (SQUARE) begin : g_square
     assign rows = square_rows(significand_a);
@@ -153,7 +173,12 @@ module fpe_sfmul #(
   end
 
   assign low = (SPLIT+1)'(sum[SPLIT-1:0]) + (SPLIT+1)'(carry[SPLIT-1:0]);
-  assign exponent = 11'(a[22:15]) + 11'(SQUARE ? a[22:15] : b[22:15]) - 11'sd127;
+  assign exponent = 11'(a[22:15]) + 11'(SQUARE ? a[22:15] : sign_exponent_b[7:0]) - 11'sd127;
+
+  // Test the low bits for zero without their carry chain: a sum of two
+  // words is zero exactly when each bit of their XOR equals the OR one
+  // place below.
+  assign low_zero_check = sum[SPLIT-3:0] ^ carry[SPLIT-3:0] ^ {(sum[SPLIT-4:0] | carry[SPLIT-4:0]), 1'b0};
 
   // Range checks for the exponent with and without the step of one that
   // normalization or rounding adds. Both never add at once, because a
@@ -164,9 +189,9 @@ module fpe_sfmul #(
     high_carry_q <= carry[WIDTH-1:SPLIT];
     low_carry_q <= low[SPLIT];
     low_top_q <= low[SPLIT-1 -: 2];
-    low_sticky_q <= |low[SPLIT-3:0];
-    sign_q <= SQUARE ? 1'b0 : a[23] ^ b[23];
-    zero_q <= a[22:15] == 8'd0 || (!SQUARE && b[22:15] == 8'd0);
+    low_sticky_q <= |low_zero_check;
+    sign_q <= SQUARE ? 1'b0 : a[23] ^ sign_exponent_b[8];
+    zero_q <= a[22:15] == 8'd0 || (!SQUARE && sign_exponent_b[7:0] == 8'd0);
     exponent_q <= exponent[7:0];
     for (int s = 0; s < 2; s++) begin
       under_q[s] <= exponent < 11'(1 - s);
@@ -198,7 +223,7 @@ module fpe_sfmul #(
     else if (over_q[step])
       product = {sign_q, 8'hFF, 15'h7FFF};
     else
-      product = {sign_q, exponent_q + 8'(step), fraction};
+      product = {sign_q, step ? exponent_q + 8'd1 : exponent_q, fraction};
   end
 
 endmodule

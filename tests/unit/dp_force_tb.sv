@@ -80,6 +80,9 @@ module dp_force_tb;
     errors = 0;
     $display("dp_force_tb: %0d vectors", count);
 
+    if (count > 0)
+      factor = vector_factor[0];
+
     // Drive one vector a cycle and check the one LATENCY cycles older
     for (int cycle = 0; cycle < count + LATENCY; cycle++) begin
       @(posedge clk);
@@ -87,11 +90,14 @@ module dp_force_tb;
       if (cycle < count) begin
         pass = vector_pass[cycle];
         rinv = vector_rinv[cycle];
-        factor = vector_factor[cycle];
         vector_x = vector_vector_x[cycle];
         vector_y = vector_vector_y[cycle];
         vector_z = vector_vector_z[cycle];
       end
+
+      // Drive each factor a cycle ahead of its r^-1
+      if (cycle + 1 < count)
+        factor = vector_factor[cycle + 1];
       @(negedge clk);
       if (cycle >= LATENCY) begin
         if (term_x !== vector_term_x[cycle - LATENCY]
