@@ -185,7 +185,9 @@ the same unit with folded partial products, so ``fpe_sfsq`` serves only
 The factor ``F`` enters ``fpe_force`` unregistered in stage 9, one cycle
 ahead of ``r^-1``. The multiplier for ``F r^-1`` registers the Booth digits
 of ``F`` at the end of stage 9, beside its partial products, so that stage
-10 starts from a register and not from an encoder behind a long wire.
+10 starts from a register and not from an encoder behind a long wire. The
+three multipliers of ``S V`` register the digits of their components of
+``V`` in the same way at the end of stage 15.
 
 In ``fpe_quad`` the table's split of work is approximate. The shared
 exponent comes from parallel compares in stage 3, the six products of

@@ -43,6 +43,7 @@ module fpe_accum (
   logic        grow;
   logic [7:0]  frame;
   logic [7:0]  frame_up;
+  logic [47:0] sum_signed [3];
   logic [47:0] sum_aligned [3];
   logic [TERM_TOP:0] term_aligned [3];
 
@@ -131,14 +132,16 @@ module fpe_accum (
   end
 
   // Shift the sums right (floor) when the frame grows
+  // The term's sign inverts the sum ahead of the shift, which commutes with
+  // an arithmetic shift, and a frame that stays shifts by zero, so that
+  // neither waits behind the shifter's wide selects.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      if (!grow)
-        sum_aligned[k] = sum[k];
-      else if (sum_shift[7:6] != 2'd0)
-        sum_aligned[k] = {48{sum[k][47]}};
+      sum_signed[k] = sum[k] ^ {48{term[k][23]}};
+      if (grow && sum_shift[7:6] != 2'd0)
+        sum_aligned[k] = {48{sum_signed[k][47]}};
       else
-        sum_aligned[k] = 48'($signed(sum[k]) >>> sum_shift[5:0]);
+        sum_aligned[k] = 48'($signed(sum_signed[k]) >>> (sum_shift[5:0] & {6{grow}}));
     end
   end
 
@@ -166,7 +169,7 @@ module fpe_accum (
     frame_q <= frame;
     frame_up_q <= frame_up;
     for (int k = 0; k < 3; k++) begin
-      augend_q[k] <= sum_aligned[k] ^ {48{term[k][23]}};
+      augend_q[k] <= sum_aligned[k];
       term_q[k] <= term_aligned[k];
       negative_q[k] <= term[k][23];
     end

@@ -15,8 +15,9 @@ module fpe_force (
 
   localparam logic [23:0] ONE = {1'b0, 8'd127, 15'd0};
 
-  // Every product takes two stages, so the vector waits six before its own
-  localparam int VECTOR_DELAY = 6;
+  // Every product takes two stages, so the vector waits six before its own.
+  // Its multipliers register the sixth stage themselves, as Booth digits.
+  localparam int VECTOR_DELAY = 5;
 
   logic [23:0] square;
   logic [23:0] first;
@@ -128,7 +129,9 @@ module fpe_force (
 
   // Scalar times vector
   for (genvar k = 0; k < 3; k++) begin : g_term
-    fpe_sfmul u_term (
+    fpe_sfmul #(
+      .B_AHEAD (1'b1)
+    ) u_term (
       .clk     (clk),
       .a       (scalar_c),
       .b       (vector_q[VECTOR_DELAY][k]),
