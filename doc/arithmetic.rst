@@ -174,9 +174,10 @@ the cycle of ``in_valid``.
 
 Each product of ``fpe_force`` takes two stages. ``fpe_sfmul`` reduces radix-4
 Booth rows in a carry-save tree, adds the low product bits in full and
-registers the top 16 bits in carry-save form. The next stage adds the
-rounding into two copies of the sum, one for each position of the leading
-one, and selects the normalized result. The sticky bit below the rounding
+registers the top 16 bits in carry-save form. The next stage forms the
+sum and the sum plus one from one parallel prefix carry tree. The rounding
+at each position of the leading one selects between them, and the leading
+one then selects the normalized result. The sticky bit below the rounding
 position is tested for zero on the two carry-save words directly, so it
 does not wait for the low carry chain. The squares ``R2`` and ``R4`` use
 the same unit with folded partial products, so ``fpe_sfsq`` serves only

@@ -36,9 +36,6 @@ module fpe_quad (
   localparam int SELECT_SPLIT = 7;
   localparam int MULTIPLICAND_SPLIT = 3;
 
-  // The last add of u waits for the carry out of its low bits only, and
-  // the low sums follow a stage later.
-
   // Component order in the quadrupole word and in the mantissa arrays
   localparam int XX = 0;
   localparam int XY = 1;

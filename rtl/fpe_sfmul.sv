@@ -51,7 +51,10 @@ module fpe_sfmul #(
   logic [1:0]         under_q;
   logic [1:0]         over_q;
 
+  logic [15:0]        joined_sum;
+  logic [15:0]        joined_carry;
   logic [15:0]        high;
+  logic [15:0]        high_plus_one;
   logic               top;
   logic               round_high;
   logic               round_low;
@@ -111,6 +114,34 @@ module fpe_sfmul #(
         height[i+j+1]++;
       end
     end
+  endfunction
+
+  // Add two words with a parallel prefix carry, and give the sum plus one
+  // from the same carries: {sum + 1, sum}
+  function automatic logic [31:0] compound_add(input logic [15:0] x, input logic [15:0] y);
+    logic [15:0] generate_bits;
+    logic [15:0] propagate_bits;
+    logic [15:0] span_generate;
+    logic [15:0] span_propagate;
+    logic [15:0] sum;
+    logic [15:0] sum_plus_one;
+    generate_bits = x & y;
+    propagate_bits = x ^ y;
+    span_generate = generate_bits;
+    span_propagate = propagate_bits;
+    for (int distance = 1; distance < 16; distance = distance * 2) begin
+      for (int i = 15; i >= distance; i--) begin
+        span_generate[i] = span_generate[i] | (span_propagate[i] & span_generate[i-distance]);
+        span_propagate[i] = span_propagate[i] & span_propagate[i-distance];
+      end
+    end
+    sum[0] = propagate_bits[0];
+    sum_plus_one[0] = ~propagate_bits[0];
+    for (int i = 1; i < 16; i++) begin
+      sum[i] = propagate_bits[i] ^ span_generate[i-1];
+      sum_plus_one[i] = propagate_bits[i] ^ (span_generate[i-1] | span_propagate[i-1]);
+    end
+    compound_add = {sum_plus_one, sum};
   endfunction
 
   // Reduce rows to a sum and a carry word with 3:2 compressors
@@ -200,9 +231,14 @@ module fpe_sfmul #(
   end
 
   // Join the halves. The leading one is at bit 15 (top) or bit 14 of the
-  // sum, and the rounding for each case is added into its own copy of the
-  // sum, so that the leading one only selects between finished results.
-  assign high = high_sum_q + high_carry_q + 16'(low_carry_q);
+  // sum, and the rounding for each case selects the sum or the sum plus
+  // one, so that the leading one only selects between finished results.
+  // The low carry enters a row of full adders ahead of one compound adder.
+  // Written as plain additions, synthesis shares the sum and follows it
+  // with two ripple incrementers.
+  assign joined_sum = high_sum_q ^ high_carry_q ^ 16'(low_carry_q);
+  assign joined_carry = ((high_sum_q & high_carry_q) | ((high_sum_q ^ high_carry_q) & 16'(low_carry_q))) << 1;
+  assign {high_plus_one, high} = compound_add(joined_sum, joined_carry);
   assign top = high[15];
 
   // Round to nearest even at either position. With the leading one at
@@ -210,8 +246,8 @@ module fpe_sfmul #(
   // them reaches bit 15 of the rounded sum.
   assign round_high = low_top_q[1] & (low_top_q[0] | low_sticky_q | (high_sum_q[0] ^ high_carry_q[0] ^ low_carry_q));
   assign round_low = low_top_q[0] & (low_sticky_q | low_top_q[1]);
-  assign rounded_high = high_sum_q + high_carry_q + 16'(low_carry_q) + 16'(round_high);
-  assign rounded_low = high_sum_q + high_carry_q + 16'(low_carry_q) + 16'(low_top_q[1] & round_low);
+  assign rounded_high = round_high ? high_plus_one : high;
+  assign rounded_low = low_top_q[1] & round_low ? high_plus_one : high;
 
   assign fraction = top ? rounded_high[14:0] : {rounded_low[13:0], low_top_q[1] ^ round_low};
   assign step = top | rounded_low[15];
