@@ -193,9 +193,7 @@ three multipliers of ``S V`` register the digits of their components of
 In ``fpe_quad`` the table's split of work is approximate. The shared
 exponent comes from parallel compares in stage 3, the six products of
 ``u = Q d`` come from one carry-save tree in stage 5, and the leading-zero
-counts are taken one stage ahead of each shift and round. The top bits of
-``u`` are added as a sum and a sum plus one, and the carry out of the low
-bits selects between them. Stage 6 registers
+counts are taken one stage ahead of each shift and round. Stage 6 registers
 ``d.u`` as two carry-save words. Stage 7 adds them for the sign of ``H``
 and, in parallel, forms ``5 H`` and ``-5 H`` from the same two words, so
 that the sign only selects between finished sums.

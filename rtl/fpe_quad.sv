@@ -96,8 +96,6 @@ module fpe_quad (
   row_t                    u_sum [3];
   row_t                    u_carry [3];
   logic [DOT_SHIFT:0]      u_low [3];
-  logic [TOP_BITS-1:0]     u_top_sum [3];
-  logic [TOP_BITS-1:0]     u_top_plus_one [3];
   logic [TOP_BITS-1:0]     u_top [3];
   logic [2:0][TOP_BITS-1:0] u_top_c;
   logic [2:0][TOP_BITS-1:0] u_top_inverse_c;
@@ -193,32 +191,6 @@ module fpe_quad (
     end
     constant_row[2*DIGITS-2] = digits[DIGITS-1][2];
     booth_rows[DIGITS] = constant_row;
-  endfunction
-
-  // Add two words of u's top bits with a parallel prefix carry, and give
-  // the sum plus one from the same carries: {sum + 1, sum}
-  function automatic logic [2*TOP_BITS-1:0] compound_add(input logic [TOP_BITS-1:0] x, input logic [TOP_BITS-1:0] y);
-    logic [TOP_BITS-1:0] propagate_bits;
-    logic [TOP_BITS-1:0] span_generate;
-    logic [TOP_BITS-1:0] span_propagate;
-    logic [TOP_BITS-1:0] sum;
-    logic [TOP_BITS-1:0] sum_plus_one;
-    propagate_bits = x ^ y;
-    span_generate = x & y;
-    span_propagate = propagate_bits;
-    for (int distance = 1; distance < TOP_BITS; distance = distance * 2) begin
-      for (int i = TOP_BITS - 1; i >= distance; i--) begin
-        span_generate[i] = span_generate[i] | (span_propagate[i] & span_generate[i-distance]);
-        span_propagate[i] = span_propagate[i] & span_propagate[i-distance];
-      end
-    end
-    sum[0] = propagate_bits[0];
-    sum_plus_one[0] = ~propagate_bits[0];
-    for (int i = 1; i < TOP_BITS; i++) begin
-      sum[i] = propagate_bits[i] ^ span_generate[i-1];
-      sum_plus_one[i] = propagate_bits[i] ^ (span_generate[i-1] | span_propagate[i-1]);
-    end
-    compound_add = {sum_plus_one, sum};
   endfunction
 
   // Reduce rows to a sum and a carry word with 3:2 compressors
@@ -437,14 +409,10 @@ module fpe_quad (
   end
 
   // Add the top bits of u, which the dot product takes
-  // The carry out of the low bits selects the top sum or the top sum plus
-  // one, since a carry added at the bottom of the top sum leaves synthesis
-  // a ripple chain behind the low add.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       u_low[k] = (DOT_SHIFT+1)'(u_sum[k][DOT_SHIFT-1:0]) + (DOT_SHIFT+1)'(u_carry[k][DOT_SHIFT-1:0]);
-      {u_top_plus_one[k], u_top_sum[k]} = compound_add(u_sum[k][U_BITS-1:DOT_SHIFT], u_carry[k][U_BITS-1:DOT_SHIFT]);
-      u_top[k] = u_low[k][DOT_SHIFT] ? u_top_plus_one[k] : u_top_sum[k];
+      u_top[k] = u_sum[k][U_BITS-1:DOT_SHIFT] + u_carry[k][U_BITS-1:DOT_SHIFT] + TOP_BITS'(u_low[k][DOT_SHIFT]);
     end
   end
 
