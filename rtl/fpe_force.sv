@@ -15,8 +15,9 @@ module fpe_force (
 
   localparam logic [23:0] ONE = {1'b0, 8'd127, 15'd0};
 
-  // Every product takes two stages, so the vector waits six before its own
-  localparam int VECTOR_DELAY = 6;
+  // Every product takes two stages, so the vector waits six before its own.
+  // Its multipliers register the sixth stage themselves, as Booth digits.
+  localparam int VECTOR_DELAY = 5;
 
   logic [23:0] square;
   logic [23:0] first;
@@ -60,7 +61,11 @@ module fpe_force (
     .product (square)
   );
 
-  fpe_sfmul u_first (
+  // The factor arrives a cycle ahead of r^-1, so that its Booth digits are
+  // registered beside this multiplier instead of in the pass select.
+  fpe_sfmul #(
+    .B_AHEAD (1'b1)
+  ) u_first (
     .clk     (clk),
     .a       (rinv),
     .b       (factor),
@@ -124,7 +129,9 @@ module fpe_force (
 
   // Scalar times vector
   for (genvar k = 0; k < 3; k++) begin : g_term
-    fpe_sfmul u_term (
+    fpe_sfmul #(
+      .B_AHEAD (1'b1)
+    ) u_term (
       .clk     (clk),
       .a       (scalar_c),
       .b       (vector_q[VECTOR_DELAY][k]),

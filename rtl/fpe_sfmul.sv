@@ -3,7 +3,8 @@
 module fpe_sfmul #(
   parameter int A_BITS = 16,
   parameter int B_BITS = 16,
-  parameter bit SQUARE = 1'b0
+  parameter bit SQUARE = 1'b0,
+  parameter bit B_AHEAD = 1'b0
 ) (
   input  logic        clk,
   input  logic [23:0] a,
@@ -11,9 +12,11 @@ module fpe_sfmul #(
   output logic [23:0] product
 );
 
-  // A_BITS + B_BITS must be at least 18 so that a sticky bit exists.
+  // A_BITS + B_BITS must be at least 20 so that a sticky bit exists.
   // SQUARE gives a times a from folded partial products, ignores b and
   // needs A_BITS equal to B_BITS.
+  // B_AHEAD takes b one cycle ahead of a and registers its Booth digits
+  // here, so that the multiplier's widest fanout starts at a register.
   // The first stage adds the product bits below SPLIT, the second stage
   // the sixteen above them.
   localparam int WIDTH = A_BITS + B_BITS;
@@ -28,11 +31,13 @@ module fpe_sfmul #(
 
   logic [A_BITS-1:0]  significand_a;
   logic [B_BITS-1:0]  significand_b;
+  logic [8:0]         sign_exponent_b;
   digits_t            digits;
   rows_t              rows;
   row_t               sum;
   row_t               carry;
   logic [SPLIT:0]     low;
+  logic [SPLIT-3:0]   low_zero_check;
   logic signed [10:0] exponent;
 
   logic [15:0]        high_sum_q;
@@ -46,7 +51,10 @@ module fpe_sfmul #(
   logic [1:0]         under_q;
   logic [1:0]         over_q;
 
+  logic [15:0]        joined_sum;
+  logic [15:0]        joined_carry;
   logic [15:0]        high;
+  logic [15:0]        high_plus_one;
   logic               top;
   logic               round_high;
   logic               round_low;
@@ -108,6 +116,34 @@ module fpe_sfmul #(
     end
   endfunction
 
+  // Add two words with a parallel prefix carry, and give the sum plus one
+  // from the same carries: {sum + 1, sum}
+  function automatic logic [31:0] compound_add(input logic [15:0] x, input logic [15:0] y);
+    logic [15:0] generate_bits;
+    logic [15:0] propagate_bits;
+    logic [15:0] span_generate;
+    logic [15:0] span_propagate;
+    logic [15:0] sum;
+    logic [15:0] sum_plus_one;
+    generate_bits = x & y;
+    propagate_bits = x ^ y;
+    span_generate = generate_bits;
+    span_propagate = propagate_bits;
+    for (int distance = 1; distance < 16; distance = distance * 2) begin
+      for (int i = 15; i >= distance; i--) begin
+        span_generate[i] = span_generate[i] | (span_propagate[i] & span_generate[i-distance]);
+        span_propagate[i] = span_propagate[i] & span_propagate[i-distance];
+      end
+    end
+    sum[0] = propagate_bits[0];
+    sum_plus_one[0] = ~propagate_bits[0];
+    for (int i = 1; i < 16; i++) begin
+      sum[i] = propagate_bits[i] ^ span_generate[i-1];
+      sum_plus_one[i] = propagate_bits[i] ^ (span_generate[i-1] | span_propagate[i-1]);
+    end
+    compound_add = {sum_plus_one, sum};
+  endfunction
+
   // Reduce rows to a sum and a carry word with 3:2 compressors
   function automatic void compress(input rows_t rows_in, input int count_in,
                                    output row_t sum_out, output row_t carry_out);
@@ -140,7 +176,22 @@ module fpe_sfmul #(
   // form. The product leaves one cycle after its operands.
   assign significand_a = {1'b1, a[14:16-A_BITS]};
   assign significand_b = {1'b1, b[14:16-B_BITS]};
-  assign digits = booth_encode(significand_b);
+
+  if (B_AHEAD) begin : g_b_ahead
+    digits_t    digits_q;
+    logic [8:0] sign_exponent_q;
+
+    always_ff @(posedge clk) begin
+      digits_q <= booth_encode(significand_b);
+      sign_exponent_q <= b[23:15];
+    end
+
+    assign digits = digits_q;
+    assign sign_exponent_b = sign_exponent_q;
+  end else begin : g_b_now
+    assign digits = booth_encode(significand_b);
+    assign sign_exponent_b = b[23:15];
+  end
 
   if (SQUARE) begin : g_square
     assign rows = square_rows(significand_a);
@@ -153,7 +204,12 @@ module fpe_sfmul #(
   end
 
   assign low = (SPLIT+1)'(sum[SPLIT-1:0]) + (SPLIT+1)'(carry[SPLIT-1:0]);
-  assign exponent = 11'(a[22:15]) + 11'(SQUARE ? a[22:15] : b[22:15]) - 11'sd127;
+  assign exponent = 11'(a[22:15]) + 11'(SQUARE ? a[22:15] : sign_exponent_b[7:0]) - 11'sd127;
+
+  // Test the low bits for zero without their carry chain: a sum of two
+  // words is zero exactly when each bit of their XOR equals the OR one
+  // place below.
+  assign low_zero_check = sum[SPLIT-3:0] ^ carry[SPLIT-3:0] ^ {(sum[SPLIT-4:0] | carry[SPLIT-4:0]), 1'b0};
 
   // Range checks for the exponent with and without the step of one that
   // normalization or rounding adds. Both never add at once, because a
@@ -164,9 +220,9 @@ module fpe_sfmul #(
     high_carry_q <= carry[WIDTH-1:SPLIT];
     low_carry_q <= low[SPLIT];
     low_top_q <= low[SPLIT-1 -: 2];
-    low_sticky_q <= |low[SPLIT-3:0];
-    sign_q <= SQUARE ? 1'b0 : a[23] ^ b[23];
-    zero_q <= a[22:15] == 8'd0 || (!SQUARE && b[22:15] == 8'd0);
+    low_sticky_q <= |low_zero_check;
+    sign_q <= SQUARE ? 1'b0 : a[23] ^ sign_exponent_b[8];
+    zero_q <= a[22:15] == 8'd0 || (!SQUARE && sign_exponent_b[7:0] == 8'd0);
     exponent_q <= exponent[7:0];
     for (int s = 0; s < 2; s++) begin
       under_q[s] <= exponent < 11'(1 - s);
@@ -175,9 +231,14 @@ module fpe_sfmul #(
   end
 
   // Join the halves. The leading one is at bit 15 (top) or bit 14 of the
-  // sum, and the rounding for each case is added into its own copy of the
-  // sum, so that the leading one only selects between finished results.
-  assign high = high_sum_q + high_carry_q + 16'(low_carry_q);
+  // sum, and the rounding for each case selects the sum or the sum plus
+  // one, so that the leading one only selects between finished results.
+  // The low carry enters a row of full adders ahead of one compound adder.
+  // Written as plain additions, synthesis shares the sum and follows it
+  // with two ripple incrementers.
+  assign joined_sum = high_sum_q ^ high_carry_q ^ 16'(low_carry_q);
+  assign joined_carry = ((high_sum_q & high_carry_q) | ((high_sum_q ^ high_carry_q) & 16'(low_carry_q))) << 1;
+  assign {high_plus_one, high} = compound_add(joined_sum, joined_carry);
   assign top = high[15];
 
   // Round to nearest even at either position. With the leading one at
@@ -185,8 +246,8 @@ module fpe_sfmul #(
   // them reaches bit 15 of the rounded sum.
   assign round_high = low_top_q[1] & (low_top_q[0] | low_sticky_q | (high_sum_q[0] ^ high_carry_q[0] ^ low_carry_q));
   assign round_low = low_top_q[0] & (low_sticky_q | low_top_q[1]);
-  assign rounded_high = high_sum_q + high_carry_q + 16'(low_carry_q) + 16'(round_high);
-  assign rounded_low = high_sum_q + high_carry_q + 16'(low_carry_q) + 16'(low_top_q[1] & round_low);
+  assign rounded_high = round_high ? high_plus_one : high;
+  assign rounded_low = low_top_q[1] & round_low ? high_plus_one : high;
 
   assign fraction = top ? rounded_high[14:0] : {rounded_low[13:0], low_top_q[1] ^ round_low};
   assign step = top | rounded_low[15];
@@ -198,7 +259,7 @@ module fpe_sfmul #(
     else if (over_q[step])
       product = {sign_q, 8'hFF, 15'h7FFF};
     else
-      product = {sign_q, exponent_q + 8'(step), fraction};
+      product = {sign_q, step ? exponent_q + 8'd1 : exponent_q, fraction};
   end
 
 endmodule
