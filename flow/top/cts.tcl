@@ -190,27 +190,55 @@ set port [location [lindex [[$block findBTerm clk] getBPins] 0]]
 set port_x [expr {[lindex $port 0] + 50.0}]
 set spine_count [expr {int(ceil(($junction_x - $port_x) / $trunk_spacing))}]
 set first $junction
+set taps [list $junction]
 for {set index [expr {$spine_count - 1}]} {$index >= 1} {incr index -1} {
   set x [expr {$port_x + $index * ($junction_x - $port_x) / $spine_count}]
   set first [buffer_loads [list [input_of $first]] $trunk_cell $x $spine_y clk_trunk_spine]
   lappend trunk $first
+  lappend taps $first
 }
 set root [buffer_loads [concat [list [input_of $first]] $register_pins] $trunk_cell $port_x [lindex $port 1] clk_root]
 lappend trunk $root
 
 # Root the register trees
-# Each region of top registers gets a tree of its own, so that no tree's
+# Each region of top registers gets trees of its own, so that no tree's
 # box spans a partition. In top run 02 one tree for everything west of the
 # keep-out put its branch points inside the partitions; the builder moved
 # them to the partitions' edges, and branches of up to 1,370 um ran across.
-# The west strip and the SRAM column form the main tree, rooted at the port.
-# The spine west of the keep-out gets a tree rooted at its registers'
-# centre, and the registers east of the keep-out, on either side of the
-# monitor channel, get a tree for each side rooted at the corridor mouths.
-# The spine and east roots take the clock from the junction's input, so
-# that their clock comes down the trunk. The roots are small buffers outside
-# the tree builder's list, which skips a net that one of its own buffers
-# already drives; each root is later delayed to the partitions' flops.
+# The west strip and the SRAM column form the main region, rooted at the
+# port. The spine west of the keep-out gets a region rooted at its
+# registers' centre, and the registers east of the keep-out, on either side
+# of the monitor channel, get a region for each side rooted at the corridor
+# mouths. The spine and east roots take the clock from the nearest output
+# of a spine repeater or of the junction, so that their clock comes down
+# the trunk. On the junction's input alone, their net ran from the spine's
+# registers to the mouths, and the builder's repair put 0.97 ns of
+# repeaters on it in front of the north region.
+# A region has two roots: one for its clock gates and one for its free
+# registers. A gated register is clocked through its gate's own tree, so
+# its gate must be clocked earlier than the free registers by that tree's
+# delay, and with both on one tree the free leaves took over 4,000 pads.
+# The roots are small buffers outside the tree
+# builder's list, which skips a net that one of its own buffers already
+# drives; each is later delayed on its own to the partitions' flops.
+proc is_gate {iterm} {
+  return [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]
+}
+proc root_region {region pins site source} {
+  set gate_pins [lmap iterm $pins {expr {[is_gate $iterm] ? $iterm : [continue]}}]
+  set free_pins [lmap iterm $pins {expr {[is_gate $iterm] ? [continue] : $iterm}}]
+  set roots {}
+  foreach {kind loads} [list gates $gate_pins free $free_pins] {
+    if {![llength $loads]} continue
+    set root [buffer_loads $loads sg13g2_buf_2 {*}$site clk_${kind}_$region]
+    if {$source ne "NULL"} {
+      [input_of $root] connect $source
+    }
+    dict set roots $kind $root
+  }
+  puts "cts: $region region with [llength $gate_pins] clock gates and [llength $free_pins] free clock pins"
+  return $roots
+}
 set partition_west [tcl::mathfunc::min {*}[lmap inst $partitions {ord::dbu_to_microns [[$inst getBBox] xMin]}]]
 set region_pins {main {} spine {} north {} south {}}
 foreach iterm $register_pins {
@@ -225,7 +253,6 @@ foreach iterm $register_pins {
     dict lappend region_pins south $iterm
   }
 }
-set junction_net [[input_of $junction] getNet]
 set region_roots {}
 dict for {region pins} $region_pins {
   if {![llength $pins]} continue
@@ -236,17 +263,19 @@ dict for {region pins} $region_pins {
     north {set site [list $mouth_x [expr {$spine_y + $north_lane + 10.0}]]}
     south {set site [list $mouth_x [expr {$spine_y + $south_lane - 10.0}]]}
   }
-  set region_root [buffer_loads $pins sg13g2_buf_2 {*}$site clk_registers_$region]
+  set source NULL
   if {$region ne "main"} {
-    [input_of $region_root] connect $junction_net
+    set distances [lmap tap $taps {expr {abs([lindex [location $tap] 0] - [lindex $site 0]) + abs([lindex [location $tap] 1] - [lindex $site 1])}}]
+    set tap [lindex $taps [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]]
+    set source [output_net $tap]
+    puts "cts: $region region takes its clock from [$tap getName]"
   }
-  dict set region_roots $region $region_root
-  puts "cts: [llength $pins] clock pins in the $region region"
+  dict set region_roots $region [root_region $region $pins $site $source]
 }
 
 # Root the register clock
-# A buffer at the port roots the axil_clk tree, so that its delay is set in
-# front of the tree.
+# Roots at the port start the axil_clk trees, so that their delay is set in
+# front of the trees.
 set axil_net [[$block findBTerm axil_clk] getNet]
 set axil_loads {}
 foreach iterm [$axil_net getITerms] {
@@ -255,7 +284,7 @@ foreach iterm [$axil_net getITerms] {
   }
 }
 set axil_port [location [lindex [[$block findBTerm axil_clk] getBPins] 0]]
-dict set region_roots axil [buffer_loads $axil_loads sg13g2_buf_2 [lindex $axil_port 0] [expr {[lindex $axil_port 1] + 20.0}] clk_registers_axil]
+dict set region_roots axil [root_region axil $axil_loads [list [lindex $axil_port 0] [expr {[lindex $axil_port 1] + 20.0}]] NULL]
 
 # Find the gated nets
 # A clock gate is a sink of its region's tree, and the net behind it gets a
@@ -274,8 +303,10 @@ proc gated_nets {net} {
   return $found
 }
 set tree_nets {}
-dict for {region region_root} $region_roots {
-  lappend tree_nets [output_net $region_root]
+dict for {region roots} $region_roots {
+  dict for {kind root} $roots {
+    lappend tree_nets [output_net $root]
+  }
 }
 set gated {}
 foreach net $tree_nets {
@@ -308,53 +339,72 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf sg
   -sink_clustering_enable -sink_clustering_size 6 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
 
-# Tell whether a clock net lies behind a clock gate
-proc behind_gate {net} {
-  while {$net ne "NULL"} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+# Collect the leaves of the register trees
+# A leaf is a net that reaches register or SRAM clock pins. Each belongs to
+# the region of its root and to a group, the gate whose tree clocks it or
+# free. The trunk, the roots and the gates' own trees have no leaves.
+proc region_leaves {} {
+  set leaves {}
+  dict for {region roots} $::region_roots {
+    dict for {kind root} $roots {
+      set queue [list [output_net $root] free]
+      while {[llength $queue]} {
+        set queue [lassign $queue net group]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {![string match sg13g2_buf_* $master] && ![is_gate $iterm]} {
+            lappend sinks [pin_of $iterm]
+          } elseif {[$inst getFirstOutput] ne "NULL" && [output_net $inst] ne "NULL"} {
+            lappend queue [output_net $inst] [expr {[is_gate $iterm] ? [$inst getName] : $group}]
+          }
+        }
+        if {[llength $sinks]} {
+          dict set leaves [$net getName] [list $region $group $sinks]
+        }
       }
     }
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    if {[string match sg13g2_slgcp_* [[$driver getMaster] getName]]} {
-      return 1
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      return 0
-    }
-    set net [$input getNet]
   }
-  return 0
+  return $leaves
 }
 
 # Hang each SRAM on its wrapper's free leaf
-# Each clock pin joins the nearest leaf, with room under the fanout limit,
-# that clocks a cell of its own wrapper ahead of the capture gate (the gate
-# itself or the read flag), so that the macro is clocked with the gate that
-# times its capture. A leaf behind the gate would stop the macro's clock.
+# Each clock pin joins the nearest free leaf of clk, with room under the
+# fanout limit, that clocks a register of its own wrapper (the read flag),
+# so that the macro is clocked with the capture registers behind the
+# wrapper's gate. A leaf behind the gate would stop the macro's clock, and
+# the gates' own leaves run early by the gated tree's delay. Where the
+# wrapper's leaves are full, the nearest free leaf of clk serves.
+set free_leaves {}
+dict for {net entry} [region_leaves] {
+  lassign $entry region group sinks
+  if {$region ne "axil" && $group eq "free"} {
+    dict set free_leaves $net $sinks
+  }
+}
 foreach iterm $sram_pins {
   set sram [$iterm getInst]
   set wrapper [string range [$sram getName] 0 end-[string length .u_sram]]
   set pin [location $iterm]
   set best NULL
-  set best_distance 1e9
-  foreach candidate [$block getInsts] {
-    if {![string match $wrapper.* [$candidate getName]]} continue
-    set clock [$candidate findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-    set leaf [$clock getNet]
-    set sinks [llength [$leaf getITerms]]
-    if {$sinks - 1 >= 8 || [behind_gate $leaf]} continue
-    set distance [expr {hypot([lindex [location $clock] 0] - [lindex $pin 0], [lindex [location $clock] 1] - [lindex $pin 1])}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  foreach pattern [list $wrapper.* *] {
+    set best_distance 1e9
+    dict for {net sinks} $free_leaves {
+      set leaf [$block findNet $net]
+      if {[llength [$leaf getITerms]] - 1 >= 8} continue
+      foreach sink $sinks {
+        if {![string match $pattern $sink]} continue
+        set clock [[$block findInst [file dirname $sink]] findITerm [file tail $sink]]
+        set distance [expr {hypot([lindex [location $clock] 0] - [lindex $pin 0], [lindex [location $clock] 1] - [lindex $pin 1])}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
     }
+    if {$best ne "NULL"} break
   }
   if {$best eq "NULL"} {
     error "cts: no leaf with room for [$sram getName]/[[$iterm getMTerm] getName]"
@@ -473,45 +523,34 @@ set view_slow [view_latency slow]
 set view_fast [view_latency fast]
 puts [format "cts: partition view latency %.3f to %.3f ns at slow, %.3f to %.3f ns at fast" {*}$view_slow {*}$view_fast]
 
-# Collect the leaves of the register trees
-# A leaf is a net that reaches register or SRAM clock pins; each belongs to
-# the region of its root. The trunk, the roots and the region nets above
-# the tree are no leaves.
-proc region_leaves {} {
-  set leaves {}
-  dict for {region region_root} $::region_roots {
-    set queue [list [output_net $region_root]]
-    while {[llength $queue]} {
-      set queue [lassign $queue net]
-      set sinks {}
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {![string match sg13g2_buf_* $master] && ![string match *lgcp* $master]} {
-          lappend sinks [pin_of $iterm]
-        } elseif {[$inst getFirstOutput] ne "NULL" && [output_net $inst] ne "NULL"} {
-          lappend queue [output_net $inst]
-        }
-      }
-      if {[llength $sinks]} {
-        dict set leaves [$net getName] [list $region $sinks]
-      }
-    }
+# Mean clock arrival of a set of leaves
+# Each leaf counts once for each of its sinks. Returns the slow and the fast
+# figure.
+proc leaf_mean {leaves leaf_times} {
+  set slow 0.0
+  set fast 0.0
+  set count 0
+  dict for {net entry} $leaves {
+    if {![dict exists $leaf_times $net]} continue
+    set sinks [llength [lindex $entry 2]]
+    set slow [expr {$slow + $sinks * [lindex [dict get $leaf_times $net] 0]}]
+    set fast [expr {$fast + $sinks * [lindex [dict get $leaf_times $net] 1]}]
+    incr count $sinks
   }
-  return $leaves
+  return [list [expr {$slow / max($count, 1)}] [expr {$fast / max($count, 1)}] $count]
 }
 
 # Balance the tree to the partitions' flops
-# The partition arms are brought to their latest, the leaves of each region
-# to its later leaves, and each region's root is then delayed until its
-# sinks' mean meets the mean of the partitions' flop window. Only delay can
-# be added, so a region whose own tree is already later than the partitions
-# in the first round delays the trunk at the junction instead. The steps
-# are a pad buffer's delay at the slow corner, and counts are rounded down
-# unless the remainder passes 70% of a step, so that a round seldom
-# overshoots and the next adds what is left. A leaf's reference is its
-# region's 95th percentile, fixed in the first round.
+# The partition arms are brought to their latest, and every top sink to the
+# mean of the partitions' flop window. In the first round each root, of
+# gates and of free registers, is delayed until its latest group meets that
+# mean: the latest gate's registers, or the 95th percentile of free leaves.
+# Later rounds pad each gate's clock pin until its registers' mean meets
+# it, and each early free leaf. Every step aims at the same fixed mean, so
+# that an overshoot is not passed on to other groups. Only delay can be
+# added, and a group that is already later than the partitions is
+# reported. The steps are a pad buffer's delay at the slow corner, and
+# counts are rounded down unless the remainder passes 70% of a step.
 set leaf_cell sg13g2_buf_2
 set root_cell sg13g2_buf_4
 set leaf_step 0.11
@@ -520,10 +559,8 @@ set threshold 0.035
 proc pads {deficit step} {
   return [expr {max(0, int(floor($deficit / $step + 0.3)))}]
 }
-set junction_first $junction
-set junction_padded 0
-set region_reference {}
 set part_pins [lmap iterm $partition_pins {pin_of $iterm}]
+set pad_counts {arm 0 root 0 gate 0 leaf 0}
 for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
   set changed 0
@@ -543,99 +580,113 @@ for {set round 1} {$round <= 6} {incr round} {
       set made [pad_branch [dict get $arm_first $name] $count $root_cell clk_trunk_pad]
       dict set arm_first $name [lindex $made end]
       lappend trunk {*}$made
+      dict incr pad_counts arm $count
       set changed 1
     }
   }
-  set partition_slow [expr {[tcl::mathop::+ {*}[lmap {name times} $arm_arrivals {lindex $times 0}]] / 4 + ([lindex $view_slow 0] + [lindex $view_slow 1]) / 2}]
-  set partition_fast [expr {[tcl::mathop::+ {*}[lmap {name times} $arm_arrivals {lindex $times 1}]] / 4 + ([lindex $view_fast 0] + [lindex $view_fast 1]) / 2}]
-  puts [format "cts: round %d, partition flops centred at %.3f ns slow, %.3f ns fast" $round $partition_slow $partition_fast]
+  set target [expr {[tcl::mathop::+ {*}[lmap {name times} $arm_arrivals {lindex $times 0}]] / 4 + ([lindex $view_slow 0] + [lindex $view_slow 1]) / 2}]
+  set target_fast [expr {[tcl::mathop::+ {*}[lmap {name times} $arm_arrivals {lindex $times 1}]] / 4 + ([lindex $view_fast 0] + [lindex $view_fast 1]) / 2}]
+  puts [format "cts: round %d, partition flops centred at %.3f ns slow, %.3f ns fast" $round $target $target_fast]
 
-  # Match the leaves within each region
+  # Measure every leaf and group
+  # A group is a gate with its registers, or a free leaf.
   set leaves [region_leaves]
   set leaf_times {}
   sta::worst_slack_cmd max
   dict for {net entry} $leaves {
-    lassign $entry region sinks
-    set times [arrival [lindex $sinks 0]]
-    if {![llength $times]} continue
-    dict set leaf_times $net $times
-    dict lappend region_times $region [lindex $times 0]
-  }
-  dict for {region times} $region_times {
-    if {![dict exists $region_reference $region]} {
-      set sorted [lsort -real $times]
-      dict set region_reference $region [lindex $sorted [expr {int(0.95 * ([llength $sorted] - 1))}]]
+    set times [arrival [lindex $entry 2 0]]
+    if {[llength $times]} {
+      dict set leaf_times $net $times
     }
   }
-  unset region_times
-  set padded 0
+  set groups {}
   dict for {net entry} $leaves {
-    lassign $entry region sinks
-    if {![dict exists $leaf_times $net]} continue
-    set deficit [expr {[dict get $region_reference $region] - [lindex [dict get $leaf_times $net] 0]}]
-    set count [pads $deficit $leaf_step]
-    if {$deficit > $threshold && $count > 0} {
-      set leaf [$block findNet $net]
-      set driver [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-
-      # Take the sinks off a shared net
-      # A repeater that drives sinks and other branches as well would delay
-      # those branches too, so the sinks get a buffer of their own, which
-      # counts as the first pad.
-      set loads [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-      if {[llength $loads] > [llength $sinks]} {
-        set sink_pins [lmap iterm $loads {expr {[pin_of $iterm] in $sinks ? $iterm : [continue]}}]
-        set centre [list [expr {[tcl::mathop::+ {*}[lmap iterm $sink_pins {lindex [location $iterm] 0}]] / [llength $sink_pins]}] \
-          [expr {[tcl::mathop::+ {*}[lmap iterm $sink_pins {lindex [location $iterm] 1}]] / [llength $sink_pins]}]]
-        set driver [buffer_loads $sink_pins sg13g2_buf_4 {*}$centre clk_leaf_pad]
-        incr count -1
-        incr padded
+    lassign $entry region group
+    if {$group eq "free"} {
+      if {[dict exists $leaf_times $net]} {
+        dict set groups $region free $net [dict get $leaf_times $net]
       }
-      pad_branch $driver $count $leaf_cell clk_leaf_pad
-      incr padded $count
+    } elseif {![dict exists $groups $region gates $group]} {
+      set mean [leaf_mean [dict filter $leaves script {other item} {expr {[lindex $item 1] eq $group}}] $leaf_times]
+      dict set groups $region gates $group [lrange $mean 0 1]
+    }
+  }
+  set padded 0
+  dict for {region kinds} $groups {
+    dict for {kind members} $kinds {
+      set slow [lmap {name times} $members {lindex $times 0}]
+      set sorted [lsort -real $slow]
+      set latest [lindex $sorted [expr {$kind eq "free" ? int(0.95 * ([llength $sorted] - 1)) : "end"}]]
+      puts [format "cts: round %d, %s %s %d groups from %.3f to %.3f ns slow, reference %.3f ns" \
+        $round $region $kind [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $latest]
+      if {$latest - $target > $threshold} {
+        puts [format "cts: round %d, %s %s is %.3f ns later than the partitions" $round $region $kind [expr {$latest - $target}]]
+      }
+
+      # Delay the root
+      if {$round == 1} {
+        set count [pads [expr {$target - $latest}] $root_step]
+        if {$target - $latest > $threshold && $count > 0} {
+          set root [dict get $region_roots $region $kind]
+          dict set region_roots $region $kind [lindex [pad_branch $root $count $root_cell clk_root_pad] end]
+          dict incr pad_counts root $count
+          set changed 1
+        }
+        continue
+      }
+
+      # Delay each early gate
+      # A gate's pads stand in front of its clock pin, so that they clock
+      # only that gate.
+      if {$kind eq "gates"} {
+        dict for {gate times} $members {
+          set count [pads [expr {$target - [lindex $times 0]}] $leaf_step]
+          if {$target - [lindex $times 0] > $threshold && $count > 0} {
+            pad_branch [$block findInst $gate] $count $leaf_cell clk_gate_pad
+            incr padded $count
+            dict incr pad_counts gate $count
+          }
+        }
+        continue
+      }
+
+      # Delay each early free leaf
+      dict for {net times} $members {
+        set deficit [expr {$target - [lindex $times 0]}]
+        set count [pads $deficit $leaf_step]
+        if {$deficit <= $threshold || $count == 0} continue
+        set sinks [lindex [dict get $leaves $net] 2]
+        set leaf [$block findNet $net]
+        set driver [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+
+        # Take the sinks off a shared net
+        # A repeater that drives sinks and other branches as well would delay
+        # those branches too, so the sinks get a buffer of their own, which
+        # counts as the first pad.
+        set loads [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] > [llength $sinks]} {
+          set sink_pins [lmap iterm $loads {expr {[pin_of $iterm] in $sinks ? $iterm : [continue]}}]
+          set centre [list [expr {[tcl::mathop::+ {*}[lmap iterm $sink_pins {lindex [location $iterm] 0}]] / [llength $sink_pins]}] \
+            [expr {[tcl::mathop::+ {*}[lmap iterm $sink_pins {lindex [location $iterm] 1}]] / [llength $sink_pins]}]]
+          set driver [buffer_loads $sink_pins sg13g2_buf_4 {*}$centre clk_leaf_pad]
+          incr count -1
+          incr padded
+          dict incr pad_counts leaf
+        }
+        pad_branch $driver $count $leaf_cell clk_leaf_pad
+        incr padded $count
+        dict incr pad_counts leaf $count
+      }
     }
   }
   if {$padded} {
     set changed 1
   }
-  puts "cts: round $round, $padded buffers in front of early leaves"
-
-  # Match each region to the partitions
-  dict for {region region_root} $region_roots {
-    set slow 0.0
-    set fast 0.0
-    set count 0
-    dict for {net entry} $leaves {
-      if {[lindex $entry 0] ne $region || ![dict exists $leaf_times $net]} continue
-      set sinks [llength [lindex $entry 1]]
-      set slow [expr {$slow + $sinks * [lindex [dict get $leaf_times $net] 0]}]
-      set fast [expr {$fast + $sinks * [lindex [dict get $leaf_times $net] 1]}]
-      incr count $sinks
-    }
-    set slow [expr {$slow / max($count, 1)}]
-    set fast [expr {$fast / max($count, 1)}]
-    puts [format "cts: round %d, %s region %.3f ns slow, %.3f ns fast, %d sinks" $round $region $slow $fast $count]
-    if {$padded} continue
-    set count [pads [expr {$partition_slow - $slow}] $root_step]
-    if {$partition_slow - $slow > $threshold && $count > 0} {
-      dict set region_roots $region [lindex [pad_branch $region_root $count $root_cell clk_root_pad] end]
-      set changed 1
-    } elseif {$slow - $partition_slow > $threshold && !$junction_padded} {
-      set count [pads [expr {$slow - $partition_slow}] $root_step]
-      if {$count > 0} {
-        set made [pad_branch $junction_first $count $root_cell clk_trunk_pad]
-        set junction_first [lindex $made end]
-        lappend trunk {*}$made
-        set changed 1
-      }
-    }
-  }
-  if {!$padded} {
-    set junction_padded 1
-  }
+  puts "cts: round $round, $padded buffers in front of gates and early leaves"
   if {!$changed} break
   detailed_placement
 }
+puts "cts: pads [join [lmap {kind count} $pad_counts {format "%s %d" $kind $count}] {, }]"
 
 # Route the trunk at double width and spacing
 set trunk_nets {}

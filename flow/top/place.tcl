@@ -5,6 +5,34 @@ source flow/common/chains.tcl
 load_stage 3_1_global.odb
 set block [ord::get_db_block]
 
+# Place each clock gate at the centre of its registers
+# Global placement leaves a gate beside its enable logic, up to 1,600 um
+# from its registers, and the tree builder starts the gated tree at the
+# centre of the registers' box, so that distance came on top of the tree.
+# Each gate moves to that centre, and the repairs below see its enable net.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+  set gated [[$inst getFirstOutput] getNet]
+  if {$gated eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {![llength $xs]} continue
+  set box [$inst getBBox]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$box getDX]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [$box getDY]) / 2}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "place: $moved clock gates moved to their registers' centre"
+
 # Buffer the ports
 # buffer_ports skips inputs under case analysis, so scan_mode gets its
 # buffer by name.
