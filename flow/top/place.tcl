@@ -5,6 +5,56 @@ source flow/common/chains.tcl
 load_stage 3_1_global.odb
 set block [ord::get_db_block]
 
+# Split the clock gates of spread registers
+# A gated tree over registers spread across 1,000 um or more was up to
+# 1.9 ns deep and spread 0.7 ns within itself, which no pad at the gate can
+# correct. The registers of each gate are therefore halved along their box's
+# longer side until no part spans more than split_span, and each further
+# part gets a copy of the gate on the same clock, enable and test enable.
+set split_span 400.0
+proc split_registers {loads span} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $span || [llength $loads] < 2} {
+    return [list $loads]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_registers [lrange $sorted 0 [expr {$half - 1}]] $span] [split_registers [lrange $sorted $half end] $span]]
+}
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+  set gated [[$inst getFirstOutput] getNet]
+  if {$gated eq "NULL"} continue
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list $iterm [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  if {![llength $loads]} continue
+  set parts [split_registers $loads $split_span]
+  for {set index 1} {$index < [llength $parts]} {incr index} {
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split$index]
+    set net [odb::dbNet_create $block [$gated getName]_split$index]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach load [lindex $parts $index] {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr copies
+  }
+}
+global_connect
+puts "place: $copies copies of clock gates over spread registers"
+
 # Place each clock gate at the centre of its registers
 # Global placement leaves a gate beside its enable logic, up to 1,600 um
 # from its registers, and the tree builder starts the gated tree at the
