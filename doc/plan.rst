@@ -330,21 +330,48 @@ partition's 0.46). The trunk is routed at double width and spacing under
 the rule ``clock_trunk``, and the tree stage removes any repeater that the
 general clock repair puts on it.
 
-The top's registers form four regions, each with a tree of its own: the
-west strip with the SRAM column, rooted at the port; the spine west of the
-keep-out; and the registers north and south of the monitor channel. The
-last three take their clock from the junction's input. ``axil_clk`` has a
-tree from its own port. Clock gates are sinks of their region's tree, and
-the net behind each gate gets a tree of its own. Once the trees are built,
-the tree stage measures every leaf at both corners. A leaf earlier than its
-region's 95th percentile gets ``sg13g2_buf_2`` pads in front of its driver.
-If that driver also feeds other branches, the leaf's sinks first get a
-buffer of their own. Each region's root then gets ``sg13g2_buf_4`` pads
-until its sinks' mean matches the middle of the partitions' flop window at
-the slow corner. ``axil_clk`` is matched to the same point, so that the
-synchronous crossings see no skew beyond the leaves' own spread. A region
-that is already later than the partitions delays the trunk at the junction
-instead.
+The top's registers form four regions: the west strip with the SRAM
+column, rooted at the port, the spine west of the keep-out, and the
+registers north and south of the monitor channel. ``axil_clk`` forms a
+fifth from its own port. Each region has two roots, one for its clock gates
+and one for its free registers and SRAM clock pins. A gated register is
+clocked through its gate's own tree, so its gate must be clocked earlier
+than the free registers by that tree's delay, and a single tree for both
+needed over 4,000 pads on the free leaves. The spine root takes the clock
+from the nearest spine repeater. The two east regions lie up to 900 um
+east of the corridor mouth, where the builder's trees (a buffer every
+100 um) cost about 0.13 ns per 100 um, so their sinks hang instead on lines
+of ``sg13g2_buf_16`` along the corridor lanes, no more than 300 um apart,
+which start at the junction's output. The net behind every gate gets a tree
+of its own from the builder.
+
+Before placement repair, each gate whose registers span more than 400 um
+is copied: its registers are halved along the longer side of their box
+until no part is wider, and each further part gets a copy of the gate on
+the same clock, enable and test enable. This turns the 73 gates of
+synthesis into 145. Every gate is then placed at the centre of its
+registers' box, where the builder starts the gated tree. Global placement
+had left gates beside their enable logic, up to 1,600 um from their
+registers.
+
+Once the trees are built, the tree stage measures every leaf and balances
+every top sink to one target, the middle of the partitions' flop window at
+the slow corner. In the first round each root gets ``sg13g2_buf_4`` pads
+until its latest group meets the target: the latest gate's registers for a
+gate root, and the 95th percentile of free leaves for a free root. In
+later rounds each gate gets ``sg13g2_buf_2`` pads in front of its clock
+pin until its registers' mean meets the target, or until its latest leaf
+stands 0.1 ns past it, and each early free leaf gets pads in front of its
+driver. A gated leaf that is still more than 0.1 ns early once its gate is
+matched gets pads of its own, since the builder's gated trees spread up to
+0.3 ns within themselves. If a padded leaf's driver also feeds other
+branches, the leaf's sinks first get a buffer of their own. Because every
+step aims at the same fixed target, an overshoot is not passed on to other
+groups. Only delay can be added, and a group that is already later than
+the target is reported. The trunk is never delayed for it, since that
+moves the partitions and every other region with it. ``axil_clk`` is
+balanced to the same target, so that the synchronous crossings see no skew
+beyond the leaves' own spread.
 
 ``scripts/cts_flat.tcl`` estimates the flat windows on a top database at
 one corner a session. It adds each partition pin's arrival to the view's
@@ -374,6 +401,10 @@ and only where that endpoint's setup slack exceeds 0.4 ns.
      - 3.310 to 3.901
      - 3.329 to 3.893
      - 0.591 / 0.384
+   * - 145 gates, two roots a region, east lines
+     - 3.208 to 3.800
+     - 3.237 to 3.794
+     - 0.592 / 0.393
 
 Test
 ----

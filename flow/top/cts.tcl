@@ -239,6 +239,46 @@ proc root_region {region pins site source} {
   puts "cts: $region region with [llength $gate_pins] clock gates and [llength $free_pins] free clock pins"
   return $roots
 }
+
+# Run a line of trunk buffers to an east region
+# The east regions' sinks stand up to 900 um east of the corridor mouth,
+# and the builder's trees, with a buffer every 100 um, took about 0.13 ns
+# for every 100 um there, which left the north gates' registers 0.77 ns
+# later than the partitions' flops. Each kind of sink there hangs instead
+# on a line of trunk buffers along its lane, at most express_spacing apart,
+# at the buffer nearest to it. The line's nets stay off the builder's list,
+# so there only the nets behind the gates get trees.
+set express_spacing 300.0
+proc express_region {region pins lane source} {
+  set gate_pins [lmap iterm $pins {expr {[is_gate $iterm] ? $iterm : [continue]}}]
+  set free_pins [lmap iterm $pins {expr {[is_gate $iterm] ? [continue] : $iterm}}]
+  set roots {}
+  foreach {kind loads} [list gates $gate_pins free $free_pins] {
+    if {![llength $loads]} continue
+    set east [tcl::mathfunc::max {*}[lmap iterm $loads {lindex [location $iterm] 0}]]
+    set count [expr {max(1, int(ceil(($east - $::mouth_x) / $::express_spacing)))}]
+    set step [expr {($east - $::mouth_x) / $count}]
+    set assigned [lrepeat $count {}]
+    foreach iterm $loads {
+      set index [expr {min($count - 1, max(0, int(round(([lindex [location $iterm] 0] - $::mouth_x) / $step))))}]
+      lset assigned $index [concat [lindex $assigned $index] [list $iterm]]
+    }
+    set next {}
+    for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+      set group [concat [lindex $assigned $index] $next]
+      if {![llength $group]} continue
+      set repeater [buffer_loads $group sg13g2_buf_16 [expr {$::mouth_x + $index * $step}] $lane clk_express_${kind}_$region]
+      set next [list [input_of $repeater]]
+      puts "cts: $region $kind line buffer [$repeater getName] drives [llength $group] pins"
+    }
+    [input_of $repeater] connect $source
+    lappend ::express_nets {*}[lmap iterm [concat $gate_pins $free_pins] {$iterm getNet}]
+    dict set roots $kind $repeater
+  }
+  puts "cts: $region region with [llength $gate_pins] clock gates and [llength $free_pins] free clock pins on lines"
+  return $roots
+}
+
 set partition_west [tcl::mathfunc::min {*}[lmap inst $partitions {ord::dbu_to_microns [[$inst getBBox] xMin]}]]
 set region_pins {main {} spine {} north {} south {}}
 foreach iterm $register_pins {
@@ -254,6 +294,7 @@ foreach iterm $register_pins {
   }
 }
 set region_roots {}
+set express_nets {}
 dict for {region pins} $region_pins {
   if {![llength $pins]} continue
   set mean_x [expr {[tcl::mathop::+ {*}[lmap iterm $pins {lindex [location $iterm] 0}]] / [llength $pins]}]
@@ -270,7 +311,11 @@ dict for {region pins} $region_pins {
     set source [output_net $tap]
     puts "cts: $region region takes its clock from [$tap getName]"
   }
-  dict set region_roots $region [root_region $region $pins $site $source]
+  if {$region in {north south}} {
+    dict set region_roots $region [express_region $region $pins [lindex $site 1] $source]
+  } else {
+    dict set region_roots $region [root_region $region $pins $site $source]
+  }
 }
 
 # Root the register clock
@@ -304,12 +349,13 @@ proc gated_nets {net} {
 }
 set tree_nets {}
 dict for {region roots} $region_roots {
+  if {$region in {north south}} continue
   dict for {kind root} $roots {
     lappend tree_nets [output_net $root]
   }
 }
 set gated {}
-foreach net $tree_nets {
+foreach net [concat $tree_nets [lsort -unique $express_nets]] {
   lappend gated {*}[gated_nets $net]
 }
 puts "cts: [llength $gated] gated clock nets"
@@ -546,7 +592,9 @@ proc leaf_mean {leaves leaf_times} {
 # gates and of free registers, is delayed until its latest group meets that
 # mean: the latest gate's registers, or the 95th percentile of free leaves.
 # Later rounds pad each gate's clock pin until its registers' mean meets
-# it, and each early free leaf. Every step aims at the same fixed mean, so
+# it, or until its latest leaf is gated_margin past it, each early free
+# leaf, and, once its gate is matched, each gated leaf that is still early
+# by more than gated_margin. Every step aims at the same fixed mean, so
 # that an overshoot is not passed on to other groups. Only delay can be
 # added, and a group that is already later than the partitions is
 # reported. The steps are a pad buffer's delay at the slow corner, and
@@ -559,8 +607,31 @@ set threshold 0.035
 proc pads {deficit step} {
   return [expr {max(0, int(floor($deficit / $step + 0.3)))}]
 }
+set gated_margin 0.1
+
+# Pad a leaf
+# A repeater that drives sinks and other branches as well would delay those
+# branches too, so the sinks first get a buffer of their own, which counts
+# as the first pad. Returns the number of cells.
+proc pad_leaf {net sinks count} {
+  set leaf [$::block findNet $net]
+  set driver [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  set loads [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set added 0
+  if {[llength $loads] > [llength $sinks]} {
+    set sink_pins [lmap iterm $loads {expr {[pin_of $iterm] in $sinks ? $iterm : [continue]}}]
+    set centre [list [expr {[tcl::mathop::+ {*}[lmap iterm $sink_pins {lindex [location $iterm] 0}]] / [llength $sink_pins]}] \
+      [expr {[tcl::mathop::+ {*}[lmap iterm $sink_pins {lindex [location $iterm] 1}]] / [llength $sink_pins]}]]
+    set driver [buffer_loads $sink_pins sg13g2_buf_4 {*}$centre clk_leaf_pad]
+    incr count -1
+    incr added
+  }
+  pad_branch $driver $count $::leaf_cell clk_leaf_pad
+  return [expr {$added + $count}]
+}
+
 set part_pins [lmap iterm $partition_pins {pin_of $iterm}]
-set pad_counts {arm 0 root 0 gate 0 leaf 0}
+set pad_counts {arm 0 root 0 gate 0 gated 0 leaf 0}
 for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
   set changed 0
@@ -640,11 +711,30 @@ for {set round 1} {$round <= 6} {incr round} {
       # only that gate.
       if {$kind eq "gates"} {
         dict for {gate times} $members {
-          set count [pads [expr {$target - [lindex $times 0]}] $leaf_step]
-          if {$target - [lindex $times 0] > $threshold && $count > 0} {
+          set gate_leaves [dict filter $leaves script {other item} {expr {[lindex $item 1] eq $gate}}]
+          set latest [tcl::mathfunc::max {*}[lmap {net entry} $gate_leaves {
+            expr {[dict exists $leaf_times $net] ? [lindex [dict get $leaf_times $net] 0] : [continue]}
+          }]]
+          set deficit [expr {min($target - [lindex $times 0], $target + $gated_margin - $latest)}]
+          set count [pads $deficit $leaf_step]
+          if {$deficit > $threshold && $count > 0} {
             pad_branch [$block findInst $gate] $count $leaf_cell clk_gate_pad
             incr padded $count
             dict incr pad_counts gate $count
+            continue
+          }
+
+          # Delay the early leaves of a matched gate
+          # The builder's gated trees spread up to 0.3 ns, and a leaf that is
+          # early by more than gated_margin sets the window's early edge.
+          dict for {net entry} $gate_leaves {
+            if {![dict exists $leaf_times $net]} continue
+            set deficit [expr {$target - [lindex [dict get $leaf_times $net] 0]}]
+            set count [pads $deficit $leaf_step]
+            if {$deficit <= $gated_margin || $count == 0} continue
+            set added [pad_leaf $net [lindex $entry 2] $count]
+            incr padded $added
+            dict incr pad_counts gated $added
           }
         }
         continue
@@ -655,27 +745,9 @@ for {set round 1} {$round <= 6} {incr round} {
         set deficit [expr {$target - [lindex $times 0]}]
         set count [pads $deficit $leaf_step]
         if {$deficit <= $threshold || $count == 0} continue
-        set sinks [lindex [dict get $leaves $net] 2]
-        set leaf [$block findNet $net]
-        set driver [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-
-        # Take the sinks off a shared net
-        # A repeater that drives sinks and other branches as well would delay
-        # those branches too, so the sinks get a buffer of their own, which
-        # counts as the first pad.
-        set loads [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        if {[llength $loads] > [llength $sinks]} {
-          set sink_pins [lmap iterm $loads {expr {[pin_of $iterm] in $sinks ? $iterm : [continue]}}]
-          set centre [list [expr {[tcl::mathop::+ {*}[lmap iterm $sink_pins {lindex [location $iterm] 0}]] / [llength $sink_pins]}] \
-            [expr {[tcl::mathop::+ {*}[lmap iterm $sink_pins {lindex [location $iterm] 1}]] / [llength $sink_pins]}]]
-          set driver [buffer_loads $sink_pins sg13g2_buf_4 {*}$centre clk_leaf_pad]
-          incr count -1
-          incr padded
-          dict incr pad_counts leaf
-        }
-        pad_branch $driver $count $leaf_cell clk_leaf_pad
-        incr padded $count
-        dict incr pad_counts leaf $count
+        set added [pad_leaf $net [lindex [dict get $leaves $net] 2] $count]
+        incr padded $added
+        dict incr pad_counts leaf $added
       }
     }
   }
