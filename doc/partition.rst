@@ -314,6 +314,64 @@ In the peak workload, a particle-only list with both slots busy, each slot's
 sums and the held entry load every other cycle, and the other groups stand
 still. About 2,170 flops then take no clock edge in an average cycle.
 
+Clock tree
+----------
+
+OpenROAD's tree builder builds the tree from ``sg13g2_buf_16`` alone, with
+at most eight registers within 60 um on a leaf buffer, because the kit's
+fanout limit of 8 binds clock nets too, and with a buffer every 100 um on
+the upper levels. It gives the 19 clock gates a small tree of their own and
+builds one branch below each gate. It balances the gated branches against
+the free registers by adding whole buffer stages (``delaybuf_*``) ahead of
+the gates, from an estimate made before the branches exist, so some groups
+end a stage late or early. Leaf buffers that serve one to three outlying
+registers carry little load and arrive early as well.
+
+The tree step then balances the legalized tree at the slow corner, in two
+moves, and never moves the latest register, so insertion does not grow.
+First it removes, latest group first, each added stage whose registers all
+stay within 0.075 ns of the mean arrival without it. Then it delays the
+early branches with buffers of its own (``clkdelay_*``), first whole gated
+groups at the gate's clock pin and then single leaves, into the 0.15 ns
+below the latest register. A buffer that would push its registers past the
+latest one is tried in the next stronger size, which has less delay, and is
+taken out when no size fits. The window of 0.15 ns leaves most of the
+specification's skew to the top, because skew is measured flat over both
+levels.
+
+On partition run 12 the step removed three added stages, two ahead of the
+eps2 gates and one ahead of the result gate, and added 71 delay buffers,
+four of them at gates. The figures below are taken after the
+step's timing repair, with clock arrival at the register clock pins.
+
+.. list-table:: Clock tree of partition run 12
+   :header-rows: 1
+
+   * - Figure
+     - Builder alone
+     - Balanced
+   * - Insertion at slow (ns)
+     - 1.581 to 1.978
+     - 1.696 to 1.850
+   * - Insertion at fast (ns)
+     - 0.778 to 0.943
+     - 0.802 to 0.943
+   * - Clock buffers
+     - 1,558
+     - 1,626
+   * - Setup WNS and TNS at slow (ns)
+     - -0.246 and -21.1
+     - -0.213 and -10.0
+   * - Hold WNS at fast (ns)
+     - 0.046
+     - 0.050
+
+The latest registers at both corners sit in the ``fpe_quad`` stage 1 and 2
+groups, on three leaves near the east edge that hang on about 460 um of
+wire from their branch point. That last hop is mostly wire, which slows less than the
+buffers from the slow to the fast corner, so the fast corner keeps a
+spread of 0.14 ns.
+
 Reset
 -----
 
