@@ -329,8 +329,9 @@ registers carry little load and arrive early as well.
 
 The tree step then balances the legalized tree at the slow corner, in two
 moves, and never moves the latest register, so insertion does not grow.
-First it removes, latest group first, each added stage whose registers all
-stay within 0.075 ns of the mean arrival without it. Then it delays the
+First it removes, latest group first, each added stage that has registers
+more than 0.075 ns after the mean arrival, as long as none of them then
+lands more than 0.075 ns before the mean. Then it delays the
 early branches with buffers of its own (``clkdelay_*``), first whole gated
 groups at the gate's clock pin and then single leaves, into the 0.15 ns
 below the latest register. A buffer that would push its registers past the

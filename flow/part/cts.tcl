@@ -103,8 +103,8 @@ report_stage tree
 # The tree builder balances each gate's branch against the free registers
 # with whole sg13g2_buf_16 stages (its delaybuf_ cells), from an estimate
 # made before the branch is built, and can overshoot by a stage or more.
-# Remove, latest first, each such buffer whose registers all stay in the
-# window around the mean arrival without it. The window of 0.15 ns at the
+# Remove, latest first, each such buffer that has registers after the
+# window around the mean arrival, as long as none falls before it. The window of 0.15 ns at the
 # slow corner leaves the top and the other partitions most of the
 # specification's skew, which is measured flat across the chip.
 set block [ord::get_db_block]
