@@ -104,9 +104,10 @@ report_stage tree
 # with whole sg13g2_buf_16 stages (its delaybuf_ cells), from an estimate
 # made before the branch is built, and can overshoot by a stage or more.
 # Remove, latest first, each such buffer that has registers after the
-# window around the mean arrival, as long as none falls before it. The window of 0.15 ns at the
-# slow corner leaves the top and the other partitions most of the
-# specification's skew, which is measured flat across the chip.
+# window around the mean arrival, as long as none falls before it. The
+# window of 0.15 ns at the slow corner leaves the top and the other
+# partitions most of the specification's skew, which is measured flat
+# across the chip.
 set block [ord::get_db_block]
 set arrivals [register_arrivals]
 set times [dict values $arrivals]
