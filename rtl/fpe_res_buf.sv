@@ -58,6 +58,15 @@ module fpe_res_buf (
   logic [7:0]            addr_low;
   logic [7:0]            addr_high;
 
+  // Form the sent count's steps ahead of the handshake
+  // group_sent follows m_axis_tready within the cycle; kept apart, the two
+  // steps leave only a select after it instead of a whole carry chain.
+  (* keep *) logic [COUNT_BITS-1:0] done_up;
+  (* keep *) logic [COUNT_BITS-1:0] done_down;
+
+  assign done_up = done_count + 1'b1;
+  assign done_down = done_count - 1'b1;
+
   // Count groups reserved, written and not yet sent
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,9 +83,9 @@ module fpe_res_buf (
       else if (header_taken && !group_done)
         ready_count <= ready_count - 1'b1;
       if (group_done && !group_sent)
-        done_count <= done_count + 1'b1;
+        done_count <= done_up;
       else if (group_sent && !group_done)
-        done_count <= done_count - 1'b1;
+        done_count <= done_down;
     end
   end
 
