@@ -346,13 +346,13 @@ except where the table says otherwise.
        that ``scan_en`` opens; the top is flattened with its partitions.
      - top run 05 with partition run 10: PASS, 12 chains, 26,825 flops,
        9,679 bits checked; partition: 2 chains, 5,683 flops, 401 bits;
-       partition run 12 at the clock tree, with 2,384 gated flops: PASS,
+       the clock-gate trial build at the clock tree, with 2,384 gated flops: PASS,
        401 bits
    * - ``scripts/xprop_sim.py``
      - No control output is unknown after reset in a four-state Icarus
        simulation with the kit's cell models, clock gates included.
-     - top run 05 with partition run 10: PASS at both levels; partition
-       run 12 at the clock tree: PASS
+     - top run 05 with partition run 10: PASS at both levels; the
+       clock-gate trial build at the clock tree: PASS
    * - ``scripts/check_trunk.tcl``
      - Every clock trunk segment at least twice its layer's width, tapers
        at pins aside; average current C*V*f times 1.25 within 60% of the

@@ -165,7 +165,7 @@ check compares with later runs.
      - not run
      - not run
      - core 1187 um square
-   * - :doc:`part-12-clock-gates`
+   * - :doc:`part-11b-clock-gate-trial`
      - clock tree
      - -0.739 placement, -0.394 after the tree
      - -59.6 placement, -13.1 after the tree

@@ -1,5 +1,5 @@
-Partition run 12: clock gates, stopped after the clock tree
-===========================================================
+Clock-gate trial on the flow of partition run 11, stopped after the clock tree
+=============================================================================
 
 The partition rebuilt from synthesis with 19 clock gates (``sg13g2_slgcp_1``
 behind ``fpe_clkgate``) in place of the enable multiplexers of the slot
