@@ -42,13 +42,12 @@ export PDN_METAL5_WIDTH = 3.0
 export PDN_METAL5_PITCH = 37.8
 
 # placement
-# The spine band places at about 0.67 of its rows at the start, so the target
-# density stays above that.
-export PLACE_DENSITY = 0.72
+export PLACE_DENSITY = 0.65
 # Fence the force unit with its multipliers, the accumulator and the slot
 # registers along the spine edge.
 export SPINE_MODULES = fpe_force fpe_accum fpe_slots
-# Size the band at 0.85 of its cells' share of the core. The top's hot spot
-# lies in the spine only if each partition puts at least 0.52 of its power
-# within 540 um of its spine edge, and an even density gave 0.47.
-export SPINE_BAND_SHARE = 0.85
+# Size the band at its cells' share of the core. A band of 0.85 of that
+# share at a density of 0.72, which puts more of the power by the spine for
+# the top's hot spot, overflowed global route at the south pins in
+# partition run 13 (Metal3, the port registers' bus).
+export SPINE_BAND_SHARE = 1.0
