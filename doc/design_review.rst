@@ -113,8 +113,10 @@ it. A row whose cover has not run yet says so.
      - EM is checked on one merged grid of the top and all four partitions,
        with cell currents at their placed locations, 1.25 times the
        workload's power, and sources only at the TopMetal2 taps.
-     - Not built yet. The merged-grid check belongs to the first full layout
-       pass
+     - ``make check-mergedem`` (``scripts/check_merged_grid.py``), with its
+       bad inputs in ``tests/check_selftest.sh``: passes on top run 05 with
+       partition run 10, worst TopMetal2 at a north tap 58.2% of the DC
+       limit, drop 1.24% on VSS
    * - R11
      - The monitor in the keep-out is enclosed by partitions, spine wiring and
        the keep-out ring on every layer, so chip integration cannot wire it.
@@ -125,3 +127,71 @@ it. A row whose cover has not run yet says so.
        block's abstract leaves it unobstructed. The monitor's supply joins
        the ring around the keep-out.
      - Floorplan check in CI (open until the floorplan carries the channel)
+   * - R12
+     - Every register clocks in every cycle: slot, drain-copy and pipeline
+       registers recirculate through enable multiplexers, and the peak
+       workload's power, which sets EM, IR and the hot spot, carries all
+       of them.
+     - high
+     - Register groups that load on an enable, or idle for a whole entry
+       kind, take their clock through ``fpe_clkgate`` (the kit's gate with
+       ``scan_en`` on its test enable): 19 gates over 2,384 flops in the
+       partition, 73 over 3,891 flops at the top.
+     - Bench, coverage and mutants in CI; scan shift and four-state checks
+       through open and shut gates in ``tests/check_selftest.sh``; peak power
+       from sign-off at partition run 12 against run 10 (see the README)
+   * - R13
+     - The partition's setup misses sit in stages with too many logic
+       levels for one cycle: the accumulator's first stage (run 10,
+       -0.308 ns), the force unit's multipliers with their operand fan-out,
+       and the quadrupole unit's d.u add, while the 24-cycle chain from list
+       read to the first accumulator is exactly at its limit.
+     - high
+     - The multipliers register their Booth digits beside them and round
+       from one compound adder, the accumulator inverts the sum ahead of the
+       alignment shift, and d.u leaves its stage in carry-save form; the
+       chain stays at 24 cycles (the bench measures it).
+     - Partition run 13 at the clock tree (-0.096 ns, TNS -0.7 ns); a routed
+       result is open
+   * - R14
+     - Hold repair at the top puts delay cells on stream-input branches that
+       setup-critical loads share, so the 0 ns minimum input delay costs
+       setup (top run 05, -0.158 ns).
+     - medium
+     - Hold at the stream inputs is fixed by a delay cell at each capture
+       register's own data pin (``flow/top/input_hold.tcl``), before the
+       flow's hold repair.
+     - Top trial build at the clock tree; a routed top is open
+   * - R15
+     - The router takes the SRAM data-input nets round the SRAM column, so
+       their slew and capacitance break the limits (top run 05: 9 slew and 3
+       capacitance pins).
+     - medium
+     - Each SRAM pin channel gets a buffer for every group of up to eight
+       data-input pins and one at the channel's mouth, placed by script;
+       the memory test's write-bit copy moves to its channel's mouth.
+     - ``make check-floorplan-top`` (every data input driven from its own
+       channel); a routed top is open
+   * - R16
+     - Flat over both levels the clock spread is 1.844 ns (top run 05 with
+       partition run 10): the west partition pair is clocked 0.8 ns before
+       the east pair, the top's register trees spread 1.4 ns among
+       themselves, and clock gates add depth to their groups.
+     - high
+     - An H trunk with four equal arms to the partition clock pins; the
+       top's register regions, their gates and free registers rooted apart
+       and delayed to the partitions' flop window at both corners; clock
+       gates split and centred on their registers; inside the partition,
+       the builder's overshooting delay stages removed and early gated
+       branches delayed.
+     - ``scripts/cts_flat.tcl`` at the tree stage and ``make check-flat`` on
+       signed-off layouts; open until a routed top on the new tree
+   * - R17
+     - The smoothed power field is flat and its peak falls inside a
+       partition, 635 um from the keep-out (top run 05).
+     - medium
+     - The partitions turn their hot sides to the block centre (u_part0 MY,
+       u_part1 R0, u_part2 R180, u_part3 MX, pins on the spine edge), the
+       drain's registers are placed beside the keep-out, and the keep-out
+       sits on the spine where the resulting peak lies.
+     - ``make hotspot-top``; open (see the README)
