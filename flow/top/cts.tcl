@@ -379,11 +379,17 @@ detailed_placement
 # Build the register trees
 # The kit's fanout limit of 8 binds the tree too. Leaves take six sinks, which
 # leaves room for an SRAM's two clock pins.
+# The builder's obstruction model merges the four partitions, the keep-out
+# and the monitor channel into one box, and moved every branch point of the
+# spine, north and south trees to its west or east edge (x 1434 or 3909 um),
+# up to 1,500 um from the sinks; the repair then strung up to 80 repeaters on
+# a gated tree. It is therefore turned off, and detailed placement moves a
+# branch point that lands on a macro to the nearest free row.
 lappend tree_nets {*}$gated [[$block findBTerm jtag_tck] getNet]
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 6 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets -no_obstruction_aware
 
 # Collect the leaves of the register trees
 # A leaf is a net that reaches register or SRAM clock pins. Each belongs to
