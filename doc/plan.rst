@@ -346,14 +346,23 @@ of ``sg13g2_buf_16`` along the corridor lanes, no more than 300 um apart,
 which start at the junction's output. The net behind every gate gets a tree
 of its own from the builder.
 
+The builder runs without its obstruction model. That model merges the four
+partitions, the keep-out and the monitor channel into one box that covers the
+spine, and it moved every branch point of the spine, north and south trees
+to the box's west or east edge, up to 1,500 um from the sinks. The general
+repair then strung up to 80 repeaters on a gated tree, and the drain's gated
+registers came 0.9 to 1.2 ns later than the partitions' flops, with one leaf
+at 7.0 ns. Without the model the branch points stand among their sinks, and
+detailed placement moves the few that land on a macro to the nearest row.
+
 Before placement repair, each gate whose registers span more than 400 um
 is copied: its registers are halved along the longer side of their box
 until no part is wider, and each further part gets a copy of the gate on
 the same clock, enable and test enable. This turns the 73 gates of
-synthesis into 145. Every gate is then placed at the centre of its
-registers' box, where the builder starts the gated tree. Global placement
-had left gates beside their enable logic, up to 1,600 um from their
-registers.
+synthesis into 145 on the first floorplan and into 132 on the hot-spot
+floorplan. Every gate is then placed at the centre of its registers' box,
+where the builder starts the gated tree. Global placement had left gates
+beside their enable logic, up to 1,600 um from their registers.
 
 Once the trees are built, the tree stage measures every leaf and balances
 every top sink to one target, the middle of the partitions' flop window at
@@ -387,6 +396,18 @@ put at each capture register's own data input (``sg13g2_dlygate4sd1_1`` and
 longer), at the tree stage and again before hold repair at global route,
 and only where that endpoint's setup slack exceeds 0.4 ns.
 
+The tree costs setup that the placement's ideal clocks do not show. The
+derates act on the part of the clock path that launch and capture do not
+share, which is about 2 ns between two regions, and a path between regions
+loses about 0.2 ns to them. A path from an input port loses about 0.35 ns,
+because its budget counts from the registers' mean arrival and shares no
+clock path with the capture. The stage therefore repairs setup a second
+time once the first repair and the hold buffers are legalized, aiming 0.1 ns
+above zero. A register that still misses from an input port then gets up
+to two ``sg13g2_buf_2`` pads in front of its own clock pin, where the paths
+that it launches have the slack to give, and hold is repaired again at both
+corners.
+
 .. list-table:: Flat windows at the tree stage, slow and fast corner
    :header-rows: 1
 
@@ -406,6 +427,10 @@ and only where that endpoint's setup slack exceeds 0.4 ns.
      - 3.208 to 3.800
      - 3.237 to 3.794
      - 0.592 / 0.393
+   * - Hot-spot floorplan, 132 gates, no obstruction model
+     - 3.222 to 3.815
+     - 3.256 to 3.828
+     - 0.606 / 0.387
 
 Test
 ----

@@ -800,6 +800,57 @@ if {[remove_buffer_chains]} {
 repair_input_hold 0.1 placement 3
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
 detailed_placement
+
+# Repair setup again on the legalized cells
+# Legalizing the repairs and the hold buffers cost up to 0.18 ns on the
+# drain's converter paths, which ended at -0.28 ns against -0.10 ns before.
+# This pass aims 0.1 ns above zero, so that the next legalization leaves
+# them met.
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -setup_margin 0.1
+detailed_placement
+
+# Delay input-port registers that still miss setup
+# An input's budget counts from the registers' mean clock arrival, and the
+# 5% derates take about 0.35 ns of it at 3.5 ns of insertion, which the
+# placement's ideal clocks do not show. A register that still misses from
+# an input port gets pads in front of its own clock pin, as long as the
+# paths that it launches keep 0.2 ns over the added delay.
+estimate_parasitics -placement
+set pad_delay 0.09
+set late_cells {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
+    lappend late_cells [get_cells -of_objects [get_property $path endpoint]] [get_property $path slack]
+  }
+}
+set late_registers {}
+foreach {cell slack} $late_cells {
+  set clock_pin [get_pins -of_objects $cell -filter "is_clock"]
+  set launched [lindex [find_timing_paths -from $clock_pin -path_delay max] 0]
+  set room [expr {$launched eq "" ? 1e9 : [get_property $launched slack]}]
+  lappend late_registers [list [get_full_name $cell] $slack $room [get_full_name $clock_pin] [location [sta::sta_to_db_inst $cell]]]
+}
+foreach entry $late_registers {
+  lassign $entry register slack room clock_pin site
+  set count [expr {int(ceil((0.03 - $slack) / $pad_delay))}]
+  if {$count > 2 || $room < $count * 0.1 + 0.2} {
+    puts [format "cts: %s misses %.3f ns from an input, no room for pads" $register $slack]
+    continue
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set pin [sta::find_pin $clock_pin]
+    insert_buffer -buffer_cell $leaf_cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
+      -location $site -buffer_name clk_input_pad -net_name clk_input_pad_net
+  }
+  puts [format "cts: %s misses %.3f ns from an input, %d pads at its clock pin" $register $slack $count]
+}
+
+# Repair hold once more
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
+detailed_placement
 check_placement -verbose
 
 # Report both corners
