@@ -815,7 +815,9 @@ detailed_placement
 # 5% derates take about 0.35 ns of it at 3.5 ns of insertion, which the
 # placement's ideal clocks do not show. A register that still misses from
 # an input port gets pads in front of its own clock pin, as long as the
-# paths that it launches keep 0.2 ns over the added delay.
+# paths that it launches keep 0.2 ns over the added delay. The endpoints
+# are read out before the search from each clock pin, because a new search
+# frees the paths of the last one and reading them then crashes the tool.
 estimate_parasitics -placement
 set pad_delay 0.09
 set late_cells {}
