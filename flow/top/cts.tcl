@@ -379,11 +379,17 @@ detailed_placement
 # Build the register trees
 # The kit's fanout limit of 8 binds the tree too. Leaves take six sinks, which
 # leaves room for an SRAM's two clock pins.
+# The builder's obstruction model merges the four partitions, the keep-out
+# and the monitor channel into one box, and moved every branch point of the
+# spine, north and south trees to its west or east edge (x 1434 or 3909 um),
+# up to 1,500 um from the sinks; the repair then strung up to 80 repeaters on
+# a gated tree. It is therefore turned off, and detailed placement moves a
+# branch point that lands on a macro to the nearest free row.
 lappend tree_nets {*}$gated [[$block findBTerm jtag_tck] getNet]
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 6 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets -no_obstruction_aware
 
 # Collect the leaves of the register trees
 # A leaf is a net that reaches register or SRAM clock pins. Each belongs to
@@ -792,6 +798,59 @@ if {[remove_buffer_chains]} {
   repair_timing -setup -skip_last_gasp -sequence unbuffer,sizeup,swap,clone,split
 }
 repair_input_hold 0.1 placement 3
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
+detailed_placement
+
+# Repair setup again on the legalized cells
+# Legalizing the repairs and the hold buffers cost up to 0.18 ns on the
+# drain's converter paths, which ended at -0.28 ns against -0.10 ns before.
+# This pass aims 0.1 ns above zero, so that the next legalization leaves
+# them met.
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -setup_margin 0.1
+detailed_placement
+
+# Delay input-port registers that still miss setup
+# An input's budget counts from the registers' mean clock arrival, and the
+# 5% derates take about 0.35 ns of it at 3.5 ns of insertion, which the
+# placement's ideal clocks do not show. A register that still misses from
+# an input port gets pads in front of its own clock pin, as long as the
+# paths that it launches keep 0.2 ns over the added delay. The endpoints
+# are read out before the search from each clock pin, because a new search
+# frees the paths of the last one and reading them then crashes the tool.
+estimate_parasitics -placement
+set pad_delay 0.09
+set late_cells {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
+    lappend late_cells [get_cells -of_objects [get_property $path endpoint]] [get_property $path slack]
+  }
+}
+set late_registers {}
+foreach {cell slack} $late_cells {
+  set clock_pin [get_pins -of_objects $cell -filter "is_clock"]
+  set launched [lindex [find_timing_paths -from $clock_pin -path_delay max] 0]
+  set room [expr {$launched eq "" ? 1e9 : [get_property $launched slack]}]
+  lappend late_registers [list [get_full_name $cell] $slack $room [get_full_name $clock_pin] [location [sta::sta_to_db_inst $cell]]]
+}
+foreach entry $late_registers {
+  lassign $entry register slack room clock_pin site
+  set count [expr {int(ceil((0.03 - $slack) / $pad_delay))}]
+  if {$count > 2 || $room < $count * 0.1 + 0.2} {
+    puts [format "cts: %s misses %.3f ns from an input, no room for pads" $register $slack]
+    continue
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set pin [sta::find_pin $clock_pin]
+    insert_buffer -buffer_cell $leaf_cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
+      -location $site -buffer_name clk_input_pad -net_name clk_input_pad_net
+  }
+  puts [format "cts: %s misses %.3f ns from an input, %d pads at its clock pin" $register $slack $count]
+}
+
+# Repair hold once more
+detailed_placement
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
