@@ -149,6 +149,14 @@ check compares with later runs.
      - 0
      - 0 router violations; DRC 0 (sign-off, main rules)
      - 18,252 at synthesis; die 3908.8 x 2792 um
+   * - :doc:`top-06-gated-tree-trial`
+     - clock tree (trial)
+     - +0.004 placement, +0.055 after the tree
+     - 0 after the tree
+     - +0.050 after the tree
+     - not run
+     - not run
+     - 132 clock gates after splitting; flat spread 0.606 / 0.387 ns (estimate)
    * - :doc:`part-10b-eco-without-rebuffering`
      - ECO trial on run 10's route, final stage
      - -0.347 (flow's extraction)
