@@ -10,13 +10,14 @@ SRAM banks and broadcasts each entry to four identical force partitions of
 a cycle. AXI4-Lite registers, a JTAG TAP and a March C- memory test complete
 the block.
 
-The block is not signed off. Both levels are routed to GDS and have been
-through a full `signoff run` at one commit (`83ec9b2`); the misses stand in
-`signoff/pending` and are listed below. The partition (run 10, run again at
-that commit) ends SIGNOFF OPEN: every check passes except setup and the
-`rtl` check's register pairing. The top (run 05) ends SIGNOFF OPEN: 27
-checks pass, among them LVS, DRC, routing, IR and hold; setup (-0.213 ns),
-electrical (12 pins) and levels are open.
+The block is not signed off. The last layouts through a full `signoff run`
+at one commit are partition run 10 and top run 05 (commit `83ec9b2`): both
+end SIGNOFF OPEN, with their misses in `signoff/pending` and listed below.
+Since then both levels have clock gates, the partition has shorter
+arithmetic stages and is built on its frozen outline again, and the top
+has a new floorplan for the hot spot and a new clock tree for the flat
+skew. Those changes have been built as far as the runs named below; no top
+with them has been routed yet.
 
 ![Top run 05, routed: SRAM column in the west, four partitions, spine and keep-out](runs/top-05-routed-eco-signoff.png)
 
@@ -42,11 +43,28 @@ register equal to another (`rtl/fpe_*.sv`), because partition run 10's
 the check on the new synthesized netlist pairs and proves all 5,746
 registers (a trial on the synthesized netlist, not yet a layout).
 
+Four more changes follow from the closure work, each with its review row
+in doc/design_review.rst. Clock gates (`rtl/fpe_clkgate.sv` around the
+kit's `sg13g2_slgcp_1`, test enable on `scan_en`) now clock the register
+groups that load on an enable or idle for a whole entry kind: 19 gates over
+2,384 of the partition's flops (`fpe_slots`, `fpe_sched`, `fpe_quad`,
+`fpe_part_drain`) and 73 over 3,891 of the top's (`d9cacf1`, `61e6d1f`;
+review R12), because peak power, which sets EM, IR and the hot spot,
+carried every flop. The partition's multipliers register their Booth
+digits beside them and round from one compound adder, the accumulator
+inverts the sum ahead of its alignment shift, and the quadrupole unit's
+d.u leaves its stage in carry-save form (`b9773de`, review R13), because
+partition runs 10 and 11 missed setup in those stages; the chain from list
+read to the first accumulator stays at 24 cycles. The result buffer forms
+its sent count's two steps ahead of the stream handshake (`9f9665f`),
+because `m_axis_tready` met a whole carry chain at top trial 06's
+placement. Every change passes the bench, coverage and mutants.
+
 Frozen outlines, from the sign-off runs named in the table:
 
 | Level | Die (um) | Core (um) | Utilization that gives it |
 | --- | --- | --- | --- |
-| Partition | 1202.40 x 1202.04 | 1187.04 x 1186.92 | 57% at floorplan (`CORE_UTILIZATION`), 65.3% placed with the scan, clock and repair cells |
+| Partition | 1202.40 x 1202.04 | 1187.04 x 1186.92 | 57% of the frozen netlist at floorplan; the flow now sets the core itself (`PART_CORE_UM`), since sizing it from a later netlist shrank run 11 to 1198.56 um; 54.8% with the clock gates |
 | Top | 3908.80 x 2792.00 | 3828.48 x 2710.26 | derived from the partition side, the SRAM column, the spine and the 1.4:1 aspect; 70.9% of the core with the macros, placed (sign-off) |
 
 ## Targets and results
