@@ -181,3 +181,19 @@ check compares with later runs.
      - not run
      - not run
      - 46,437, core 1164 um square
+   * - :doc:`part-12-frozen-outline-clock-gates`
+     - detailed route, antenna rounds (no ECO or sign-off yet)
+     - -0.579 placement, -0.246 after the tree, -1.143 at global route
+     - -24.8 placement, -21.1 after the tree
+     - +0.046 after the tree
+     - 0
+     - 0 router violations before antenna repair
+     - 55,856 placed; frozen core, 54.8% at floorplan
+   * - :doc:`part-13-shorter-stages`
+     - global route (even band); the dense band overflowed
+     - -0.484 placement, -0.424 after the tree (dense band: -0.096)
+     - -7.2 placement, -5.8 after the tree
+     - +0.046 after the tree
+     - dense band: overflow at the south pins; even band: 0
+     - not run
+     - 57,647 placed; 5,729 flops
