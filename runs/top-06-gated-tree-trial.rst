@@ -1,5 +1,5 @@
 Top trial 06: clock gates, the hot-spot floorplan and the flat tree, to the clock tree
-=====================================================================================
+======================================================================================
 
 A trial build of the top from synthesis to the clock tree, on the frozen
 partition's final views of partition run 10 (its abstract and pins are
