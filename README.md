@@ -82,11 +82,12 @@ checks ran on those two sign-off runs. Runs are recorded in
 | Testbench on RTL and on both final netlists | every run passes | 15 of 15 RTL runs; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test among them | partition run 10, top run 05 |
 | Coverage | 90% of lines and branches | 99.76% and 97.92% (partition run); top 99.77% and 99.05% | sign-off coverage, in CI |
 | Mutants | 85%, and 70% in control | 93.3% and 95% (partition run) | sign-off mutants, in CI |
-| Partition setup, slow corner, sign-off | 0 ns | -0.308 ns, 63 endpoints (the flow's own extraction reads the same) | partition run 10 |
+| Partition setup, slow corner, sign-off | 0 ns | -0.308 ns, 63 endpoints (run 10, the last signed off); after the clock tree on placement parasitics: -0.246 ns (run 12, clock gates), -0.424 ns (run 13, shorter stages; -0.096 ns on the dense-band placement that did not route) | partition runs 10, 12, 13 |
 | Partition hold, fast corner | 0 ns | +0.084 ns | partition run 10 |
 | Partition slew, capacitance, fanout | within the limits | clean | partition run 10 |
 | Partition DRC (with the extra rules), LVS, antenna, routing | clean | clean (DRC 0 markers with the extra rules) | partition run 10 |
 | Partition power and IR at the workload | IR 0.6% | 96.46 mW, 0.961 mV (0.080%) | partition run 10 |
+| Clock gates | groups that load on an enable or idle a whole entry kind | partition 19 gates over 2,384 of 5,683 flops, top 73 over 3,891 of 4,357; peak power from sign-off not yet measured with them (run 12 is not through sign-off); a placement estimate with OpenSTA at stated activities read 298 mW against 440 mW for the ungated partition netlist, only the ratio meaning anything | synthesis counts; the clock-gate trial build |
 | Top setup, slow corner, sign-off | 0 ns | -0.213 ns, 15 endpoints (memory-test write bit into the SRAMs) | top run 05 |
 | Top hold | 0 ns | +0.081 ns | top run 05 |
 | Top slew, capacitance | within the limits | 9 pins over slew (SRAM inputs, four antenna diodes), 3 over capacitance | top run 05 |
@@ -94,8 +95,9 @@ checks ran on those two sign-off runs. Runs are recorded in
 | Top power and IR at the workload | IR 1.0% | 477.5 mW (each partition 96.46 mW); 0.842% on VDD and 0.831% on VSS | top run 05 |
 | IR at 1.25 times the workload, both levels added | 2% per rail | 1.15% (VDD) and 1.13% (VSS) | `make check-power` on top run 05 and partition run 10 |
 | Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 45.4% worst at the top (a TopMetal2 strap at a tap), 20.2% in the partition | `make check-power` |
+| Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | TopMetal2 58.2% (a north VSS tap pad), every other layer 32.3% or less; drop 1.15% (VDD), 1.24% (VSS) | `make check-mergedem` on top run 05 and partition run 10 |
 | Clock trunk width and current density | double width, 60% of the DC limit | 4,605 um, 65.4 um of pin tapers, 6.3% | `make check-trunk` on top run 05 |
-| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | insertion 2.879 to 4.723 ns (slow) and 1.277 to 2.119 ns (fast); spread 1.844 ns and 0.842 ns, over the limit; flat setup -0.308 ns (the partition's path), hold +0.081 ns | `make check-flat` on top run 05 and partition run 10 |
+| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | routed: spread 1.844 ns (slow) and 0.842 ns (fast), insertion up to 4.723 ns, flat setup -0.308 ns (the partition's path), hold +0.081 ns (top run 05, partition run 10); the new tree at the tree stage, estimated: 0.606 ns and 0.387 ns, insertion 3.828 ns (top trial 06) | `make check-flat`; `scripts/cts_flat.tcl` |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 05 |
 | Hot spot against the monitor keep-out | within 150 um | 635 um at top run 05's placement (partition cells sharing its power evenly); 644 um at top run 03 with each cell at its workload power | `make hotspot-top`, `scripts/hotspot.py` |
 | Scan chains, four-state reset | shift clean, no unknown control output | partition: 2 chains of 2,841 and 2,842 flops shift clean (401 bits); top flattened with its partitions: 12 chains, 26,825 flops, 9,679 bits checked, 0 errors; no unknown control output after reset at either level | `make check-scan check-xprop` on top run 05 and partition run 10 |
