@@ -105,65 +105,47 @@ checks ran on those two sign-off runs. Runs are recorded in
 ## What is closed and open
 
 Closed: the specification (doc/), the bit-exact reference model (model/),
-the RTL of both levels (frozen), the self-checking testbench with coverage
-and mutants in CI, the proof of the accumulator's slot distance, the
-constraints by mode at both levels, routing to GDS at both levels with
-clean DRC and LVS at the partition, the bench passing on both levels' final
-netlists including the memory test, and the project's own checks, each seen
-to fail on a bad input (`tests/check_selftest.sh`, in CI): scan shift,
-four-state reset, TopMetal2 spacing, clock trunk, and the per-level supply
-EM and IR. At the top: hold, IR against the top's share, routing, LVS and
-DRC (top run 05).
+the RTL of both levels with the changes after the freeze listed above, the
+self-checking testbench with coverage and mutants in CI, the proof of the
+accumulator's slot distance, the constraints by mode at both levels,
+routing to GDS at both levels with clean DRC and LVS at the partition (runs
+10 and 05), the bench passing on both levels' final netlists including the
+memory test, and the project's own checks, each seen to fail on a bad input
+(`tests/check_selftest.sh`, in CI): scan shift and four-state reset through
+open and shut clock gates, TopMetal2 spacing, clock trunk, per-level supply
+EM and IR, the merged-grid EM and IR check, and the hand-off views' read-
+backs. At the top: hold, IR against the top's share, routing, LVS and DRC
+(top run 05). The hand-off views (`make views`) and the integration notes
+(doc/integration.rst) are built and written from runs 10 and 05.
 
-Open, each with its row in `signoff/pending`:
+Open, each with its row in `signoff/pending` where sign-off or a project
+check judges it:
 
-* Partition setup at the slow corner, -0.308 ns on 63 endpoints (run 10).
-  The worst paths run from the force unit's term register through the
-  accumulator's exponent compare and alignment shift in one cycle. The ECO
-  stage's setup repair strings single-load buffers on them; a trial ECO on
-  run 10's route without rebuffering read -0.347 ns once routed. A register
-  stage would break the 24-cycle limit from list read to first accumulator,
-  which the design meets exactly, so the stage needs fewer logic levels in
-  its exponent compare, or useful skew.
-* `rtl` at the partition: 762 registers' next states differ (run 10). The
-  synthesized netlist names the bits of some unpacked register arrays as
-  one wide word (`diff_q[0][114]`) where the check's reading of the RTL
-  keeps the array's indices, so 308 netlist and 351 RTL registers find no
-  partner, and registers that read them are compared against unpaired
-  inputs. A trial synthesis with `read_slang --no-implicit-memories` names
-  them `diff_q[N]`, which matches neither. The arrays are now declared
-  packed (commit `beedcec`), and the check passes on the new synthesized
-  netlist; the partition is to be built again with it. Gate-level
-  simulation of both netlists passes every bench run.
-* Top setup (run 05, -0.213 ns on 15 endpoints): eight from the memory
-  test's one write-bit register, which drives the test data input of all
-  twelve SRAMs through 14 buffer levels; six from the stream inputs into
-  the list write register (-0.158 ns), whose paths carry hold delay cells
-  that global-route repair put on branches shared with the inputs' 0 ns
-  hold budget; one in the broadcast (-0.193 ns). The east FP32 converter's
-  path into the result buffer (-1.56 ns at run 04's global route) passes
-  in run 05 after the ECO (+0.020 ns). The RTL now registers the write bit
-  once for each SRAM, beside it (commit `556635b`), and registers the
-  converters' outputs once more (commit `d7e6767`); no layout has been
-  built with either.
-* Top slew and capacitance (run 05): 9 pins over their slew limit at the
-  slow corner (SRAM data inputs whose nets the router takes round the SRAM
-  column, and four antenna diodes on long nets) and 3 list-buffer output
-  registers over their capacitance limit.
-* Hot spot: 635 um from the keep-out at top run 05's placement, 644 um at
-  run 03 with each cell at its workload power. The smoothed power field is
-  flat, and its peak stays in the south-west partition wherever the
-  keep-out sits on the spine (best 372 um, at x = 2251 um). It reaches
-  the spine only if each partition puts about 6 mW more of its power into
-  its spine-side band (for example the quadrupole unit), with the keep-out
-  near x = 2250 um.
-* The merged-grid EM check of the plan (one grid of the top and all four
-  partitions) is not built; `make check-power` judges each level's own
-  grid from sign-off's segment currents.
-* Flat over both levels (`scripts/flat_timing.tcl`, top run 05 with
-  partition run 10) the `clk` arrivals spread 1.844 ns at the slow corner
-  (limit 0.7 ns), from 2.879 to 4.723 ns; insertion stays within 5.1 ns.
-  Flat setup shows the partition's own path (-0.308 ns); flat hold passes.
+* Partition setup. Signed off: -0.308 ns on 63 endpoints (run 10). With
+  the clock gates (run 12) the worst paths after the tree were the second
+  accumulator stage into the gated slot sums, with 0.2 ns of skew between
+  gated and free branches, which the tree stage now balances (spread 0.15
+  ns in run 13, against 0.40 in run 12). With the shorter stages (run 13)
+  the quadrupole unit leads again, and the slack after the tree moved by
+  0.33 ns between two placements of one netlist (-0.096 and -0.424 ns), so
+  each stage needs its own margin of about 0.3 ns; a rework of the
+  quadrupole stages is on a branch and not merged. Run 12 was in its
+  antenna rounds and run 13 in global route at the time of this commit.
+* `rtl` at the partition on run 13's netlist: a trial left 7 registers
+  unpaired, where synthesis merges `dot_sum_d[25]` and `[26]` of the
+  quadrupole unit; run 12's RTL (before that change) is not affected.
+* Top setup, slew and capacitance as signed off in top run 05 (-0.213 ns on
+  15 endpoints; 9 slew and 3 capacitance pins). Their causes are changed
+  in the RTL and flow since (memory-test write bit once per SRAM, SRAM
+  data inputs driven from their pin channels, stream-input hold at the
+  capture registers), and top trial 06 meets setup (+0.055 ns) and hold at
+  the tree stage, but no top has been routed with them.
+* Flat clock skew: 1.844 ns routed (top run 05). The new H trunk and
+  region trees read 0.606 ns slow and 0.387 ns fast at the tree stage of
+  top trial 06, an estimate on placement parasitics with run 10's views.
+* Hot spot: see the row in the table; the keep-out's site is being
+  settled on the floorplan of top trial 06.
+* Peak power with the clock gates, from sign-off, at both levels.
 
 ## Using the repository
 
