@@ -30,8 +30,9 @@ counts, in a folder of their own.
    * - Global route
      - overflow on Metal3 at the south pins (port registers and the
        broadcast bus, x 619 to 669 um, y 0 to 122 um); stage stopped
-     - no overflow; -1.286 / -499.9 before repair, hold +0.006; the
-       repair and the later stages were still running
+     - no overflow; -1.286 / -499.9 before repair, -1.066 / -73.2 after
+       it (run 12: -1.143 / -546.1), hold +0.016; detailed route was
+       still running
 
 The tree stage's balancing held the spread at 0.15 ns at the slow corner
 (run 12: 0.397 ns) with the clock gates. The logic cells grew from 46,437
