@@ -153,7 +153,7 @@ if {![dict exists $keepout TopMetal2]} {
   set block_centre [um [expr {([[dict get $parts u_part0] xMin] + [[dict get $parts u_part1] xMax]) / 2}]]
   set centre_x [expr {($x1 + $x2) / 2}]
   set centre_y [expr {($y1 + $y2) / 2}]
-  check [near [expr {$block_centre - $centre_x}] 150.0 0.5] [format "keep-out centre %.2f um west of the partition block's centre (150)" [expr {$block_centre - $centre_x}]]
+  check [near [expr {$block_centre - $centre_x}] 300.0 0.5] [format "keep-out centre %.2f um west of the partition block's centre (300)" [expr {$block_centre - $centre_x}]]
   check [near $centre_y [expr {($spine_bottom + $spine_top) / 2}] 0.5] [format "keep-out centred in the spine (y %.2f)" $centre_y]
   foreach layer [[[ord::get_db] getTech] getLayers] {
     if {[$layer getType] ne "ROUTING"} continue

@@ -169,12 +169,13 @@ foreach inst [$block getInsts] {
 # The process and temperature monitor needs 150 x 150 um in the spine at the
 # hot spot. The partitions' hot sides and the drain put that about 300 um
 # west of the partition block's centre, because the top's other logic lies
-# west of it, so the keep-out stands 150 um west of the centre, between
+# west of it, so the keep-out stands 300 um west of the centre, between
 # u_part0 and u_part2 and clear of the plain channel. It moves only in steps
 # of the 50 um strap pitch, so that the supply taps stay where they are.
 # Nothing is placed or routed there.
 set keepout_size 150.0
-set keepout_x [expr {($west_x + $east_x + $side) / 2.0 - 150.0}]
+set keepout_offset 300.0
+set keepout_x [expr {($west_x + $east_x + $side) / 2.0 - $keepout_offset}]
 set keepout_box [list \
   [expr {$keepout_x - $keepout_size / 2}] [expr {$spine_y - $keepout_size / 2}] \
   [expr {$keepout_x + $keepout_size / 2}] [expr {$spine_y + $keepout_size / 2}]]
