@@ -280,15 +280,44 @@ if {![llength $drain_cells]} {
 # Sort each side from the south: the southern partition's registers first,
 # then the staging, then the northern partition's
 set ordered {}
+set held {}
+set gates {}
 foreach entry $drain_cells {
   lassign $entry inst register index
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    lappend gates $entry
+    continue
+  }
   if {$register in $per_partition} {
     set partition [expr {$index / ([dict get $widths $register] / 4)}]
   } else {
     set partition staging
   }
   set side [expr {$partition in {1 3} && ![string match conv_* $register] && ![string match prev_* $register] ? "east" : "west"}]
-  lappend ordered [list $inst $register [lsearch {2 3 staging 0 1} $partition] $side]
+  set rank [lsearch {2 3 staging 0 1} $partition]
+  dict set held $inst [list $rank $side]
+  lappend ordered [list $inst $register $rank $side]
+}
+
+# Put each clock gate on the side of the registers it drives
+# A gate's generate index names no partition. Taken for staging, the gates
+# of the east capture registers were held west of the keep-out, and their
+# gated clocks ran about 700 um through a corridor.
+foreach entry $gates {
+  lassign $entry inst register index
+  set loads {west {} east {}}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[dict exists $held [$iterm getInst]]} {
+      lassign [dict get $held [$iterm getInst]] rank side
+      dict lappend loads $side $rank
+    }
+  }
+  set side [expr {[llength [dict get $loads east]] > [llength [dict get $loads west]] ? "east" : "west"}]
+  set rank [lindex [lsort -integer [dict get $loads $side]] 0]
+  if {$rank eq ""} {
+    set rank [lsearch {2 3 staging 0 1} staging]
+  }
+  lappend ordered [list $inst $register $rank $side]
 }
 set sides {west {} east {}}
 set areas {west 0.0 east 0.0}
