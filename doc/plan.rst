@@ -398,7 +398,7 @@ derived in the top-level floorplan chapter, and the partition's port budgets
 in its own chapter.
 
 The 150 x 150 um keep-out for the chip's process and temperature monitor
-sits in the spine between ``u_part0`` and ``u_part2``, 150 um west of the
+sits in the spine between ``u_part0`` and ``u_part2``, 300 um west of the
 partition block's center. It blocks placement and every routing layer, and
 leaves two 75 um corridors. Because the partitions, the spine wiring and the
 grid surround it, a wiring channel 20 um wide on Metal3 and Metal5 is kept
@@ -437,12 +437,51 @@ onto the keep-out:
 * The result drain's capture and staging registers are placed in the spine
   on both sides of the keep-out, between the four partitions' result ports.
   The write staging stays on the west side, so that the writes to the
-  result buffer do not take the corridors past the keep-out.
+  result buffer do not take the corridors past the keep-out. Each of the
+  drain's clock gates is held on the side of the registers that it drives,
+  so that no gated clock crosses the keep-out.
 
 The top's own logic lies mostly west of the partition block, which pulls
-the peak about 300 um west of the block's centre, so the keep-out sits
-west of the centre. It stays clear of the plain channel, and it moves only in steps of
-the 50 um strap pitch, which leaves the supply taps where they are.
+the peak west of the block's centre. The keep-out therefore sits 300 um
+west of the centre, clear of the plain channel. It moves only in steps of
+the 50 um strap pitch, which leaves the supply taps where they are. Each
+step moves the drain with it and the peak about 20 um the same way. The
+table gives the peak at the top's placement with the partition placed on
+its frozen outline (area estimate). The rows marked as modelled move the
+drain's cells and the keep-out on that placement and leave the rest in
+place.
+
+.. list-table:: Hot spot against the keep-out's site
+   :header-rows: 1
+
+   * - Keep-out, west of the centre
+     - Peak (um)
+     - Distance (um)
+   * - 150 um (modelled)
+     - (2325, 1385)
+     - 176
+   * - 200 um (modelled)
+     - (2305, 1385)
+     - 147
+   * - 250 um (modelled)
+     - (2285, 1385)
+     - 117
+   * - 300 um (placed)
+     - (2275, 1385)
+     - 77
+   * - 350 um (modelled)
+     - (2255, 1385)
+     - 48
+
+A site further west would bring the peak closer, but every step lengthens
+the east partitions' result wires to the drain's east registers and the
+monitor channel, and 77 um already leaves 73 um to the limit. Note that the
+field is nearly flat across the spine. The rows north and south of it
+reach 0.995 of the peak, and the peak's own row stays within 0.995 of it
+from x 2165 to 2385 um. A small change in the top's logic near the spine
+can therefore move the peak into a partition row, about 170 um from the
+keep-out's centre. Run ``make hotspot-top`` after every change to the
+drain or the spine band.
 
 Power
 -----
