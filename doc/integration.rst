@@ -891,9 +891,12 @@ design plan gives no current for the monitor. Add its current to the top's
 IR analysis before you fix its supply.
 
 The monitor must sit at the hot spot. In top run 05 the hot spot is 635
-um from the keep-out's centre (limit 150 um). The floorplan that is being
-changed addresses this, so the keep-out, the corridors, the channel and
-the rings will move.
+um from the keep-out's centre (limit 150 um). The floorplan now turns the
+partitions' hot sides to the block centre and centres the keep-out in the
+spine 300 um west of the partition block's centre, where a placement of
+that floorplan reads the hot spot 77 um away; that floorplan does not yet
+pass global route, so the keep-out, the corridors, the channel and the
+rings may still move. The figures in this chapter are those of top run 05.
 
 Supply
 ------

@@ -106,7 +106,7 @@ broadcast ports away from it. Partition positions and widths are whole
 numbers of 0.48 um sites, so a mirrored pin stays on its track, and the
 plain channel is 29.76 um.
 
-The monitor keep-out is 150 x 150 um, centred in the spine 150 um west of
+The monitor keep-out is 150 x 150 um, centred in the spine 300 um west of
 the partition block's centre, between u_part0 and u_part2. It carries a hard placement blockage and a
 routing obstruction on every layer from Metal1 to TopMetal2. The two 75 um
 corridors beside it carry no cells, so they also get no Metal1 rails and no

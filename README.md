@@ -99,7 +99,7 @@ checks ran on those two sign-off runs. Runs are recorded in
 | Clock trunk width and current density | double width, 60% of the DC limit | 4,605 um, 65.4 um of pin tapers, 6.3% | `make check-trunk` on top run 05 |
 | Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | routed: spread 1.844 ns (slow) and 0.842 ns (fast), insertion up to 4.723 ns, flat setup -0.308 ns (the partition's path), hold +0.081 ns (top run 05, partition run 10); the new tree at the tree stage, estimated: 0.606 ns and 0.387 ns, insertion 3.828 ns (top trial 06) | `make check-flat`; `scripts/cts_flat.tcl` |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 05 |
-| Hot spot against the monitor keep-out | within 150 um | 635 um at top run 05's placement (partition cells sharing its power evenly); 644 um at top run 03 with each cell at its workload power | `make hotspot-top`, `scripts/hotspot.py` |
+| Hot spot against the monitor keep-out | within 150 um | 77 um at a placement of the current floorplan (keep-out 300 um west of the partition block's centre, partitions turned hot side in, partition power map from a dense-band placement), but that floorplan overflows global route (12,932 overflows, west of the keep-out over the drain); 635 um at top run 05's placement | `make hotspot-top`, `scripts/hotspot.py` |
 | Scan chains, four-state reset | shift clean, no unknown control output | partition: 2 chains of 2,841 and 2,842 flops shift clean (401 bits); top flattened with its partitions: 12 chains, 26,825 flops, 9,679 bits checked, 0 errors; no unknown control output after reset at either level | `make check-scan check-xprop` on top run 05 and partition run 10 |
 
 ## What is closed and open
@@ -143,8 +143,15 @@ check judges it:
 * Flat clock skew: 1.844 ns routed (top run 05). The new H trunk and
   region trees read 0.606 ns slow and 0.387 ns fast at the tree stage of
   top trial 06, an estimate on placement parasitics with run 10's views.
-* Hot spot: see the row in the table; the keep-out's site is being
-  settled on the floorplan of top trial 06.
+* Hot spot and routability together. The keep-out 300 um west of the
+  partition block's centre puts the hot spot 77 um from it at placement,
+  with the partitions' power map taken from a dense spine band; but that
+  band overflowed the partition's own global route (run 13) and is
+  reverted, and the top floorplan overflows global route west of the
+  keep-out, where the drain's registers held beside it sit over the west
+  partitions' broadcast and result pins (12,932 overflows on Metal2 to
+  Metal5). The power field is flat to 0.5% across the spine, so a small
+  change moves the peak about 170 um.
 * Peak power with the clock gates, from sign-off, at both levels.
 
 ## Using the repository
