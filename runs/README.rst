@@ -182,8 +182,8 @@ check compares with later runs.
      - not run
      - 46,437, core 1164 um square
    * - :doc:`part-12-frozen-outline-clock-gates`
-     - detailed route, antenna rounds (no ECO or sign-off yet)
-     - -0.579 placement, -0.246 after the tree, -1.143 at global route
+     - routed; ECO running (no sign-off yet)
+     - -0.579 placement, -0.246 after the tree, -0.909 routed before the ECO
      - -24.8 placement, -21.1 after the tree
      - +0.046 after the tree
      - 0
