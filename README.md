@@ -129,8 +129,9 @@ check judges it:
   the quadrupole unit leads again, and the slack after the tree moved by
   0.33 ns between two placements of one netlist (-0.096 and -0.424 ns), so
   each stage needs its own margin of about 0.3 ns; a rework of the
-  quadrupole stages is on a branch and not merged. Run 12 was in its
-  antenna rounds and run 13 in global route at the time of this commit.
+  quadrupole stages is on a branch and not merged. Run 12, routed and
+  extracted, read -0.909 ns before its ECO (TNS -148.6 ns); its ECO and
+  run 13's detailed route were running at the time of this commit.
 * `rtl` at the partition on run 13's netlist: a trial left 7 registers
   unpaired, where synthesis merges `dot_sum_d[25]` and `[26]` of the
   quadrupole unit; run 12's RTL (before that change) is not affected.
