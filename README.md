@@ -73,7 +73,11 @@ Partition figures come from partition run 10 (flow of commit `bb9b8fe`;
 signed off at commit `56d5d8c` and again, with the same figures, at
 `83ec9b2`). Top figures come from top run 05 (top RTL of `40c3257`, flow of
 `29cb14d`, signed off at `83ec9b2` on partition run 10), and the project's
-checks ran on those two sign-off runs. Runs are recorded in
+checks ran on those two sign-off runs. Figures marked as partition runs 12
+and 13 (RTL of `d9cacf1` and `b9773de`, flows of `927c7fc` and `daeda4c`)
+and top trial 06 (flow of `b7cb10c`) are from stages before sign-off, as
+each row says; the merged-grid figures come from `make check-mergedem` on
+runs 10 and 05 at commit `d55a094`. Runs are recorded in
 [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Source |
