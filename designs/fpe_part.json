@@ -6,6 +6,7 @@
     "rtl/fpe_rst_sync.sv",
     "rtl/fpe_clkgate.sv",
     "rtl/fpe_lzc.sv",
+    "rtl/fpe_prefix_add.sv",
     "rtl/fpe_sfconv.sv",
     "rtl/fpe_sfpack.sv",
     "rtl/fpe_sfmul.sv",

@@ -3,6 +3,7 @@
   "files": [
     "rtl/fpe_pkg.sv",
     "rtl/fpe_lzc.sv",
+    "rtl/fpe_prefix_add.sv",
     "rtl/fpe_sfconv.sv",
     "rtl/fpe_sfpack.sv",
     "rtl/fpe_sfmul.sv",

@@ -57,7 +57,8 @@ module fpe_accum (
   logic [2:0][TERM_TOP:0] term_q;
   logic [2:0]       negative_q;
 
-  logic [TERM_TOP+1:0] low_total [3];
+  logic [48:0] plain_total [3];
+  logic [48:0] total_carry [3];
   logic [48:0] total [3];
   logic [2:0]  overflow;
   logic [2:0]  halve;
@@ -180,11 +181,23 @@ module fpe_accum (
   // operands and no carry input. Stage one has already inverted the sum.
   // The term lies below bit 41, so the sum overflows only from an augend
   // just below 2^47 with a carry out of bit 40, which comes early.
+  // Both come from one prefix adder for each component: its carry out of
+  // bit TERM_TOP is the low sum's carry, which decides the overflow.
+  for (genvar k = 0; k < 3; k++) begin : g_add
+    fpe_prefix_add #(.WIDTH(49)) u_add (
+      .a({augend_q[k][47], augend_q[k]}),
+      .b(49'(term_q[k])),
+      .sum(plain_total[k]),
+      .half(),
+      .carry(total_carry[k]),
+      .span()
+    );
+  end
+
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      low_total[k] = {1'b0, augend_q[k][TERM_TOP:0]} + {1'b0, term_q[k]};
-      total[k] = ({augend_q[k][47], augend_q[k]} + 49'(term_q[k])) ^ {49{negative_q[k]}};
-      overflow[k] = !augend_q[k][47] && (&augend_q[k][46:TERM_TOP+1]) && low_total[k][TERM_TOP+1];
+      total[k] = plain_total[k] ^ {49{negative_q[k]}};
+      overflow[k] = !augend_q[k][47] && (&augend_q[k][46:TERM_TOP+1]) && total_carry[k][TERM_TOP];
     end
   end
 

@@ -97,7 +97,7 @@ module fpe_quad (
   row_t                    product_carry [6];
   row_t                    u_sum [3];
   row_t                    u_carry [3];
-  logic [DOT_SHIFT:0]      u_low [3];
+  logic [U_BITS-1:0]       u_full [3];
   logic [TOP_BITS-1:0]     u_top [3];
   logic [2:0][TOP_BITS-1:0] u_top_c;
   logic [2:0][TOP_BITS-1:0] u_top_inverse_c;
@@ -115,6 +115,8 @@ module fpe_quad (
   logic signed [U_BITS-1:0] u;
   logic [U_BITS-2:0]       u_magnitude [3];
   logic [4:0]              u_zeros [3];
+  logic [DOT5_BITS-3:0]    dot_sum_low_d;
+  logic [DOT5_BITS-2:3]    dot_carry_mid_d;
   row_t                    dot_sum_d;
   row_t                    dot_carry_d;
   logic [U_BITS-2:0]       u_shifted [3];
@@ -424,12 +426,18 @@ module fpe_quad (
     end
   end
 
-  // Add the top bits of u, which the dot product takes
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      u_low[k] = (DOT_SHIFT+1)'(u_sum[k][DOT_SHIFT-1:0]) + (DOT_SHIFT+1)'(u_carry[k][DOT_SHIFT-1:0]);
-      u_top[k] = u_sum[k][U_BITS-1:DOT_SHIFT] + u_carry[k][U_BITS-1:DOT_SHIFT] + TOP_BITS'(u_low[k][DOT_SHIFT]);
-    end
+  // Add the top bits of u, which the dot product takes, with the carry out
+  // of the low bits, in one prefix adder for each component
+  for (genvar k = 0; k < 3; k++) begin : g_u_add
+    fpe_prefix_add #(.WIDTH(U_BITS)) u_add (
+      .a(u_sum[k][U_BITS-1:0]),
+      .b(u_carry[k][U_BITS-1:0]),
+      .sum(u_full[k]),
+      .half(),
+      .carry(),
+      .span()
+    );
+    assign u_top[k] = u_full[k][U_BITS-1:DOT_SHIFT];
   end
 
   always_ff @(posedge stage_clk[2]) begin
@@ -474,8 +482,8 @@ module fpe_quad (
       u_zero_d[k] <= u_magnitude[k] == '0;
       u_negative_d[k] <= u_top_c[k][TOP_BITS-1];
     end
-    dot_sum_d <= dot_sum;
-    dot_carry_d <= dot_carry;
+    dot_sum_low_d <= dot_sum[DOT5_BITS-3:0];
+    dot_carry_mid_d <= dot_carry[DOT5_BITS-2:3];
     u_scale_d <= u_scale_c;
     dot_scale_d <= u_scale_c + 11'(vector_top_c) - DOT_OFFSET;
   end
@@ -486,6 +494,17 @@ module fpe_quad (
       u_packed[k] = round_pack(u_negative_d[k], 32'(u_shifted_d[k]), U_BITS - 1, {2'b00, u_zeros_d[k][2:0]}, u_zeros_d[k],
                                u_zero_d[k], u_scale_d);
   end
+
+  // The compressed rows of H end in constants: the top two bits of the sum
+  // word are always 1 and the top bit and the three low bits of the carry
+  // word always 0 (a proof by SAT on the unit's logic). Only the other
+  // bits are registered, so that no register holds a constant.
+  always @(posedge clk)
+    a_dot_constants : assert (dot_sum[DOT5_BITS-1:DOT5_BITS-2] == 2'b11 && dot_carry[DOT5_BITS-1] == 1'b0
+                              && dot_carry[2:0] == 3'b000);
+
+  assign dot_sum_d = {2'b11, dot_sum_low_d};
+  assign dot_carry_d = {1'b0, dot_carry_mid_d, 3'b000};
 
   // Form |5 H| from the carry-save words of H, in parallel with H itself.
   // |H| stays below 3 * 2^22, so the words need no sign extension in

@@ -55,6 +55,9 @@ module fpe_sfmul #(
   logic [15:0]        joined_carry;
   logic [15:0]        high;
   logic [15:0]        high_plus_one;
+  logic [15:0]        joined_half;
+  logic [15:0]        joined_generate;
+  logic [15:0]        joined_propagate;
   logic               top;
   logic               round_high;
   logic               round_low;
@@ -114,34 +117,6 @@ module fpe_sfmul #(
         height[i+j+1]++;
       end
     end
-  endfunction
-
-  // Add two words with a parallel prefix carry, and give the sum plus one
-  // from the same carries: {sum + 1, sum}
-  function automatic logic [31:0] compound_add(input logic [15:0] x, input logic [15:0] y);
-    logic [15:0] generate_bits;
-    logic [15:0] propagate_bits;
-    logic [15:0] span_generate;
-    logic [15:0] span_propagate;
-    logic [15:0] sum;
-    logic [15:0] sum_plus_one;
-    generate_bits = x & y;
-    propagate_bits = x ^ y;
-    span_generate = generate_bits;
-    span_propagate = propagate_bits;
-    for (int distance = 1; distance < 16; distance = distance * 2) begin
-      for (int i = 15; i >= distance; i--) begin
-        span_generate[i] = span_generate[i] | (span_propagate[i] & span_generate[i-distance]);
-        span_propagate[i] = span_propagate[i] & span_propagate[i-distance];
-      end
-    end
-    sum[0] = propagate_bits[0];
-    sum_plus_one[0] = ~propagate_bits[0];
-    for (int i = 1; i < 16; i++) begin
-      sum[i] = propagate_bits[i] ^ span_generate[i-1];
-      sum_plus_one[i] = propagate_bits[i] ^ (span_generate[i-1] | span_propagate[i-1]);
-    end
-    compound_add = {sum_plus_one, sum};
   endfunction
 
   // Reduce rows to a sum and a carry word with 3:2 compressors
@@ -235,10 +210,19 @@ module fpe_sfmul #(
   // one, so that the leading one only selects between finished results.
   // The low carry enters a row of full adders ahead of one compound adder.
   // Written as plain additions, synthesis shares the sum and follows it
-  // with two ripple incrementers.
+  // with two ripple incrementers; the prefix adder gives both from one
+  // kept carry tree.
   assign joined_sum = high_sum_q ^ high_carry_q ^ 16'(low_carry_q);
   assign joined_carry = ((high_sum_q & high_carry_q) | ((high_sum_q ^ high_carry_q) & 16'(low_carry_q))) << 1;
-  assign {high_plus_one, high} = compound_add(joined_sum, joined_carry);
+  fpe_prefix_add #(.WIDTH(16)) u_join (
+    .a(joined_sum),
+    .b(joined_carry),
+    .sum(high),
+    .half(joined_half),
+    .carry(joined_generate),
+    .span(joined_propagate)
+  );
+  assign high_plus_one = joined_half ^ {joined_generate[14:0] | joined_propagate[14:0], 1'b1};
   assign top = high[15];
 
   // Round to nearest even at either position. With the leading one at

@@ -10,7 +10,7 @@ mkdir -p $out
 echo "dp_run: writing vectors"
 python3 tests/unit/dp_vectors.py $vectors --seed "${SEED:-1}" --count "${COUNT:-20000}"
 
-rtl="rtl/fpe_lzc.sv rtl/fpe_sfpack.sv rtl/fpe_sfmul.sv rtl/fpe_sfsq.sv rtl/fpe_sfconv.sv
+rtl="rtl/fpe_lzc.sv rtl/fpe_prefix_add.sv rtl/fpe_sfpack.sv rtl/fpe_sfmul.sv rtl/fpe_sfsq.sv rtl/fpe_sfconv.sv
   rtl/fpe_posdiff.sv rtl/fpe_r2.sv rtl/fpe_rsqrt_table.sv rtl/fpe_rsqrt.sv rtl/fpe_quad.sv
   rtl/fpe_force.sv rtl/fpe_pipe.sv rtl/fpe_accum.sv rtl/fpe_fp32.sv rtl/fpe_clkgate.sv"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
