@@ -86,6 +86,25 @@ for case in good unreset gated gate_unknown; do
     --clock clk=10 --reset rst_n=4 --hold in_valid=0 --control out_valid --cycles 10
 done
 
+# memory test through the TAP on the case's TAP, controller and SRAMs:
+# clean, one cell of list bank B word 1 stuck at 0 (FAIL bit 5), the same
+# fault read against bank B word 0's bit, the cell unknown, and no SRAM
+# core model
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+bist_case="--top bist_case --netlist tests/cases/bist/bist_case.sv --netlist rtl/fpe_sync.sv
+  --netlist rtl/fpe_tap.sv --netlist rtl/fpe_mbist.sv"
+bist_srams="--model $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v --model $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+bist_core="--model $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+stuck=u_list_buf.u_bank_b_word1.u_sram:77:17:0
+expect pass bist_clean python3 scripts/bist_sim.py $bist_case $bist_srams $bist_core --build $out/bist_clean
+expect pass bist_stuck python3 scripts/bist_sim.py $bist_case $bist_srams $bist_core --build $out/bist_stuck \
+  --stuck $stuck --expect-fail 020
+expect fail bist_misplaced python3 scripts/bist_sim.py $bist_case $bist_srams $bist_core --build $out/bist_misplaced \
+  --stuck $stuck --expect-fail 010
+expect fail bist_unknown python3 scripts/bist_sim.py $bist_case $bist_srams $bist_core --build $out/bist_unknown \
+  --stuck ${stuck%:*}:x --expect-fail 020
+expect fail bist_coreless python3 scripts/bist_sim.py $bist_case $bist_srams --build $out/bist_coreless
+
 # TopMetal2 wide-line spacing
 for gap in 3 6; do
   want=fail
