@@ -1,7 +1,7 @@
 # Lochan-FPE build
 
 .PHONY: ci ci-top ci-bench synth-part floorplan-part pdn-part place-part report-part views-part ci-part check-floorplan-part early-part views \
-  gds-part signoff signoff-part signoff-top checks check-scan check-xprop check-flat check-power check-mergedem check-tm2 check-trunk check-selftest
+  gds-part signoff signoff-part signoff-top checks check-scan check-xprop check-flat check-power check-mergedem check-tm2 check-trunk check-selftest check-bist
 
 # The partition's stages run at fixed thread counts, four up to placement
 # and five from the clock tree on, since the placer and the router give
@@ -63,7 +63,7 @@ PART_FINAL = $(SIGNOFF_OUT)/fpe_part/layout/final.v
 TOP_FINAL = $(SIGNOFF_OUT)/fpe_top/layout/final.v
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 
-checks: check-selftest check-scan check-xprop check-flat check-power check-mergedem check-tm2 check-trunk check-floorplan-part check-floorplan-top hotspot-top
+checks: check-selftest check-scan check-xprop check-bist check-flat check-power check-mergedem check-tm2 check-trunk check-floorplan-part check-floorplan-top hotspot-top
 
 check-selftest:
 	sh tests/check_selftest.sh
@@ -93,6 +93,18 @@ check-xprop:
 	  --hold s_axil_arvalid=0 --hold s_axil_bready=1 --hold s_axil_rready=1 --hold jtag_tms=1 \
 	  --hold scan_en=0 --hold scan_mode=0 \
 	  --control '*ready' --control '*valid' --control m_axis_tlast --control jtag_tdo --cycles 60
+
+# March C- through the TAP on the final netlists, once clean and once with
+# one storage cell of list bank B word 1 (FAIL bit 5) stuck at 0
+BIST_MODELS = --model $(CELL_MODELS)/sg13g2_stdcell.v --model $(CELL_MODELS)/sg13g2_udp.v \
+  $(foreach sram,$(SRAMS) RM_IHPSG13_1P_core_behavioral_bm_bist,--model $(SRAM_LIB)/verilog/$(sram).v)
+BIST_STUCK = u_list_buf.u_bank_b_word1.u_sram:77:17:0
+
+check-bist:
+	python3 scripts/bist_sim.py --netlist $(TOP_FINAL) --netlist $(PART_FINAL) $(BIST_MODELS) \
+	  --build build/checks/bist_clean
+	python3 scripts/bist_sim.py --netlist $(TOP_FINAL) --netlist $(PART_FINAL) $(BIST_MODELS) \
+	  --build build/checks/bist_stuck --stuck $(BIST_STUCK) --expect-fail 020
 
 # every mode and corner runs, and the target fails if any of them failed
 check-flat:
