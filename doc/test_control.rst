@@ -254,6 +254,24 @@ the reset does not start a new test. The controller first has to see
 ``RUN`` at 0, so you must set ``RUN`` to 0 and then to 1 again. This keeps
 the SRAMs with the core after a reset that was meant to end the test.
 
+``make check-bist`` runs the test on the final netlists of both levels in
+Icarus, with the PDK's cell models and the SRAMs' functional models.
+``scripts/bist_sim.py`` builds the simulation around
+``tests/unit/bist_gate_tb.sv``, which drives the block only through its
+TAP. It reads ``IDCODE``, sets ``RUN`` through ``MBIST_CTRL``, reads
+``MBIST_STATUS`` until ``DONE`` is 1, and then sets ``RUN`` to 0 and reads
+the status once more. A run passes when ``DONE`` and ``ACTIVE`` read 1 no
+later than a capture 3,022 ``clk`` cycles after Update-DR (the 3,000 of
+the specification plus three ``jtag_tck`` cycles through the status
+synchronizer), the ``FAIL`` bits equal the expected ones, no status bit is
+unknown, and the status reads 0 after ``RUN`` falls. The ``FAIL`` bits
+follow the order of the write-bit copies in the table above. The second
+run holds bit 17 of word 77 of list bank B word 1
+(``u_list_buf.u_bank_b_word1.u_sram``) at 0 after every write and expects
+``FAIL`` bit 5 alone. As in the four-state check, every register output in
+the cell models is given 0.1 ns, because with zero delays a register
+behind a deeper clock buffer takes its neighbour's new value.
+
 Unit tests
 ----------
 

@@ -353,6 +353,16 @@ except where the table says otherwise.
        simulation with the kit's cell models, clock gates included.
      - top run 05 with partition run 10: PASS at both levels; the
        clock-gate trial build at the clock tree: PASS
+   * - ``scripts/bist_sim.py``
+     - March C- started and read through the TAP on the top's final
+       netlist with the partition's: ``DONE`` within 3,000 ``clk`` cycles
+       of Update-DR, no ``FAIL`` bit and no unknown status bit. A second
+       run with one cell of list bank B word 1 stuck at 0 reads ``FAIL``
+       bit 5 alone. The self-test case holds only the TAP, the controller
+       and the SRAMs.
+     - top run 05 with partition run 10: PASS, ``DONE`` read 2,591
+       ``clk`` cycles after Update-DR (0 at 2,444), ``FAIL`` 0, and 0x020
+       with the stuck cell; 4 minutes of simulation a run
    * - ``scripts/check_trunk.tcl``
      - Every clock trunk segment at least twice its layer's width, tapers
        at pins aside; average current C*V*f times 1.25 within 60% of the

@@ -104,6 +104,7 @@ runs 10 and 05 at commit `d55a094`. Runs are recorded in
 | Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | routed: spread 1.844 ns (slow) and 0.842 ns (fast), insertion up to 4.723 ns, flat setup -0.308 ns (the partition's path), hold +0.081 ns (top run 05, partition run 10); the new tree at the tree stage, estimated: 0.606 ns and 0.387 ns, insertion 3.828 ns (top trial 06) | `make check-flat`; `scripts/cts_flat.tcl` |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 05 |
 | Hot spot against the monitor keep-out | within 150 um | 77 um at a placement of the current floorplan (keep-out 300 um west of the partition block's centre, partitions turned hot side in, partition power map from a dense-band placement), but that floorplan overflows global route (12,932 overflows, west of the keep-out over the drain); 635 um at top run 05's placement | `make hotspot-top`, `scripts/hotspot.py` |
+| Memory test on the final netlist | March C- on all twelve SRAMs through the TAP, `DONE` within 3,000 `clk` cycles, no `FAIL` bit | `DONE` read 2,591 cycles after Update-DR, `FAIL` 0; with one cell of list bank B word 1 stuck at 0, `FAIL` bit 5 alone | `make check-bist` on top run 05 and partition run 10 |
 | Scan chains, four-state reset | shift clean, no unknown control output | partition: 2 chains of 2,841 and 2,842 flops shift clean (401 bits); top flattened with its partitions: 12 chains, 26,825 flops, 9,679 bits checked, 0 errors; no unknown control output after reset at either level | `make check-scan check-xprop` on top run 05 and partition run 10 |
 
 ## What is closed and open
@@ -116,8 +117,8 @@ routing to GDS at both levels with clean DRC and LVS at the partition (runs
 10 and 05), the bench passing on both levels' final netlists including the
 memory test, and the project's own checks, each seen to fail on a bad input
 (`tests/check_selftest.sh`, in CI): scan shift and four-state reset through
-open and shut clock gates, TopMetal2 spacing, clock trunk, per-level supply
-EM and IR, the merged-grid EM and IR check, and the hand-off views' read-
+open and shut clock gates, the memory test through the TAP, TopMetal2
+spacing, clock trunk, per-level supply EM and IR, the merged-grid EM and IR check, and the hand-off views' read-
 backs. At the top: hold, IR against the top's share, routing, LVS and DRC
 (top run 05). The hand-off views (`make views`) and the integration notes
 (doc/integration.rst) are built and written from runs 10 and 05.
@@ -176,7 +177,7 @@ project checks' self-test. Other targets:
 | `make gds-part` | partition clock tree and its timing views (on which the top is built), routing, ECO on the extracted route, fill, GDS and final views |
 | `make synth-top place-top cts-top groute-top route-top eco-top gds-top` | top synthesis, floorplan, grid, placement, clock tree, routing, ECO on the extracted route and GDS |
 | `make signoff` | every level to GDS, `signoff run` at each level, then the project's checks (`make checks`) |
-| `make checks` | scan shift, four-state reset, flat timing, clock trunk, supply EM and IR, TopMetal2 spacing, floorplan checks and the hot spot, on the sign-off outputs |
+| `make checks` | scan shift, four-state reset, memory test through the TAP, flat timing, clock trunk, supply EM and IR, TopMetal2 spacing, floorplan checks and the hot spot, on the sign-off outputs |
 | `sh tests/check_selftest.sh` | runs each project check on a good and a bad input |
 | `sh tests/unit/dp_run.sh` and the other `tests/unit/*_run.sh` | unit benches |
 | `python3 tests/gen_cases.py` | regenerates the bench's cases from the model |
