@@ -118,8 +118,8 @@ routing to GDS at both levels with clean DRC and LVS at the partition (runs
 memory test, and the project's own checks, each seen to fail on a bad input
 (`tests/check_selftest.sh`, in CI): scan shift and four-state reset through
 open and shut clock gates, the memory test through the TAP, TopMetal2
-spacing, clock trunk, per-level supply EM and IR, the merged-grid EM and IR check, and the hand-off views' read-
-backs. At the top: hold, IR against the top's share, routing, LVS and DRC
+spacing, clock trunk, per-level supply EM and IR, the merged-grid EM and
+IR check, and the hand-off views' read-backs. At the top: hold, IR against the top's share, routing, LVS and DRC
 (top run 05). The hand-off views (`make views`) and the integration notes
 (doc/integration.rst) are built and written from runs 10 and 05.
 
