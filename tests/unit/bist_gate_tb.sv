@@ -131,7 +131,7 @@ module bist_gate_tb;
   end
 
   initial begin
-    #1ms;
+    #60us;
     $display("bist_gate_tb: FAIL time-out in simulation at %.3f us", $realtime / 1000.0);
     $finish;
   end
