@@ -150,9 +150,13 @@ it. A row whose cover has not run yet says so.
      - The multipliers register their Booth digits beside them and round
        from one compound adder, the accumulator inverts the sum ahead of the
        alignment shift, and d.u leaves its stage in carry-save form; the
-       chain stays at 24 cycles (the bench measures it).
-     - Partition run 13 at the clock tree (-0.096 ns, TNS -0.7 ns); a routed
-       result is open
+       chain stays at 24 cycles (the bench measures it). The carries that
+       mapping still turned into ripple chains (accumulator add and overflow
+       carry, quadrupole u, multiplier rounding) come from a prefix adder
+       whose levels are kept.
+     - Partition run 13 at the clock tree (-0.424 ns with an even spine
+       band); partition run 14 with the prefix adders: -0.075 ns placed,
+       -0.015 ns (TNS 0.0) after the tree; a routed result is open
    * - R14
      - Hold repair at the top puts delay cells on stream-input branches that
        setup-critical loads share, so the 0 ns minimum input delay costs

@@ -58,7 +58,16 @@ partition runs 10 and 11 missed setup in those stages; the chain from list
 read to the first accumulator stays at 24 cycles. The result buffer forms
 its sent count's two steps ahead of the stream handshake (`9f9665f`),
 because `m_axis_tready` met a whole carry chain at top trial 06's
-placement. Every change passes the bench, coverage and mutants.
+placement. Commit `87697c0` replaces the remaining plain additions on the
+partition's worst paths with a prefix adder whose levels synthesis keeps
+(`rtl/fpe_prefix_add.sv`: the accumulator's add and its overflow carry,
+the quadrupole unit's u, the multipliers' rounding), because after the tree
+partition run 13 still missed setup by 0.424 ns on carries that mapping had
+turned back into 20 to 40 NAND stages; and it registers only the
+non-constant bits of the quadrupole unit's carry-save H, because synthesis
+removed the constant ones and the `rtl` check then left 7 registers
+unpaired. Partition run 14 placed at -0.075 ns against -0.484 ns for run
+13 on the same flow. Every change passes the bench, coverage and mutants.
 
 Frozen outlines, from the sign-off runs named in the table:
 
