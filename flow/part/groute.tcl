@@ -12,17 +12,15 @@ set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_buf_1 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Route Metal2 to Metal4 with the partition's layer adjustments, but keep
-# less of Metal3 back. With 0.15 a few gcells by the south pins overflowed
+# less of Metal3 and Metal4 back. With 0.15 a few gcells by the south pins overflowed
 # by one track, and Metal3 carries every horizontal wire here.
 source flow/common/fastroute.tcl
 set_global_routing_layer_adjustment Metal3 0.10
 
-# Give Metal2 more tracks in the strip along the pin edge, where the port
-# registers and the broadcast fan-in meet. Partition run 14 left two gcells
-# there one vertical track short.
-set die [ord::get_die_area]
-set_global_routing_region_adjustment [list [lindex $die 0] [lindex $die 1] [lindex $die 2] [expr {[lindex $die 1] + 130.0}]] \
-  -layer Metal2 -adjustment 0.5
+# Keep less of Metal4 back too. At 0.15 partition run 14 left two gcells by
+# the south pins one vertical track short. A region adjustment cannot give
+# tracks back, only take them.
+set_global_routing_layer_adjustment Metal4 0.10
 global_route -congestion_iterations 100 -congestion_report_file $::env(PART_REPORTS)/5_1_congestion.rpt
 estimate_parasitics -global_routing
 report_stage groute
