@@ -190,7 +190,8 @@ check compares with later runs.
      - 0 router violations before antenna repair
      - 55,856 placed; frozen core, 54.8% at floorplan
    * - :doc:`part-13-shorter-stages`
-     - global route (even band); the dense band overflowed
+     - detailed route (even band), stopped at 48 router violations; the
+       dense band overflowed global route
      - -0.484 placement, -0.424 after the tree (dense band: -0.096)
      - -7.2 placement, -5.8 after the tree
      - +0.046 after the tree

@@ -31,8 +31,11 @@ counts, in a folder of their own.
      - overflow on Metal3 at the south pins (port registers and the
        broadcast bus, x 619 to 669 um, y 0 to 122 um); stage stopped
      - no overflow; -1.286 / -499.9 before repair, -1.066 / -73.2 after
-       it (run 12: -1.143 / -546.1), hold +0.016; detailed route was
-       still running
+       it (run 12: -1.143 / -546.1), hold +0.016
+   * - Detailed route
+     - not run
+     - stopped in its fifth pass at 48 router violations, once run 14
+       had passed it after the tree; no GDS
 
 The tree stage's balancing held the spread at 0.15 ns at the slow corner
 (run 12: 0.397 ns) with the clock gates. The logic cells grew from 46,437
@@ -46,7 +49,18 @@ margin. A rework of those stages on a branch of its own gained 0.1 to
 0.6 ns a stage at placement but not the +0.1 ns the partition needs after
 the tree, and has not been merged.
 
-The ``rtl`` check was not run on this build. On the run's synthesized
-netlist a trial of it left 7 registers unpaired: synthesis merges
-``dot_sum_d[25]`` and ``[26]`` of the quadrupole unit, which the check's
-reading of the RTL keeps.
+The ``rtl`` check on the even-band database after the tree (signoff
+1.6d, ``--only rtl``) failed on 7 of 5,810 registers: ``dot_sum_d[25]``
+and ``[26]`` of the quadrupole unit have no partner, and every difference
+came through them. A SAT proof on the unit's logic shows why: the
+compressed rows of H end in constants (the sum word's top two bits are
+always 1, the carry word's top bit and its three low bits always 0), and
+synthesis removed the registers that held them.
+
+The worst paths after the tree, read from the database, were three carry
+chains that mapping had made ripple carries: the quadrupole unit's u add
+into ``u_top_c`` (-0.424 ns, about 20 NAND stages after the compressors),
+the multiplier's rounding add into ``third_b`` (-0.165 ns), and the
+accumulator's add and overflow carry into the slot sums (30 NAND stages,
+about -0.02 ns). Partition run 14 takes them to a prefix adder with kept
+levels and registers only the non-constant bits of H.
