@@ -107,11 +107,13 @@ def gaussian(grid):
 def main():
     args = [arg for arg in sys.argv[1:] if not arg.startswith("--")]
     options = dict(arg[2:].split("=", 1) for arg in sys.argv[1:] if arg.startswith("--") and "=" in arg)
-    if not args or set(options) - {"top-power", "part-power"} or (len(options) == 1):
-        print("usage: openroad -python scripts/hotspot.py TOP.odb [PARTITION.odb] [--top-power=TSV --part-power=TSV]")
+    if not args or set(options) - {"top-power", "part-power"} or set(options) == {"top-power"}:
+        print("usage: openroad -python scripts/hotspot.py TOP.odb [PARTITION.odb] [[--top-power=TSV] --part-power=TSV]")
         return 2
-    top_power = read_power(options["top-power"]) if options else None
-    part_power = read_power(options["part-power"]) if options else None
+    # A partition's workload power may come before the top's, which is then
+    # estimated from its cells' area
+    top_power = read_power(options["top-power"]) if "top-power" in options else None
+    part_power = read_power(options["part-power"]) if "part-power" in options else None
     if part_power is not None and len(args) < 2:
         print("hotspot: FAIL, partition power needs the partition's database")
         return 1
