@@ -828,6 +828,12 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_
 }
 set late_registers {}
 foreach {cell slack} $late_cells {
+  # Leave partitions and SRAMs to the trunk: a pad at a partition's clock
+  # pin drives its whole tree and moved u_part1's flops 1.4 ns late
+  if {[[sta::sta_to_db_inst $cell] getMaster] isBlock} {
+    puts [format "cts: %s misses %.3f ns from an input, left to the trunk" [get_full_name $cell] $slack]
+    continue
+  }
   set clock_pin [get_pins -of_objects $cell -filter "is_clock"]
   set launched [lindex [find_timing_paths -from $clock_pin -path_delay max] 0]
   set room [expr {$launched eq "" ? 1e9 : [get_property $launched slack]}]
