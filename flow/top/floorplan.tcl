@@ -329,14 +329,17 @@ foreach entry [lsort -integer -index 2 [lsort -dictionary -index 1 $ordered]] {
 }
 
 # Spread each side's registers evenly over its area
-# The area holds its cells at up to 0.7 of its rows, and at one cell to the
-# width of its widest cell where that is wider, and stays 40 um clear of
-# the keep-out, where the clock
-# trunk's corridor buffers and the broadcast enter the corridors. The
-# registers are held there through global placement, so that their logic
-# gathers round them, and released for legalization. A fence region would
-# not serve: the placer counts every placement blockage of the die against
-# a region's free area, finds it negative and diverges (GPL-0305).
+# The area holds its cells at up to 0.35 of its rows, and at one cell to
+# the width of its widest cell where that is wider, and stays 40 um clear
+# of the keep-out, where the clock trunk's corridor buffers and the
+# broadcast enter the corridors. The registers are held there through
+# global placement, so that their logic gathers round them, and released
+# for legalization. At 0.7 the converters' logic gathered round them to a
+# cell density of 0.8 to 1.1 over the west partitions' pins, and global
+# route overflowed there. A fence region would not serve: the placer counts
+# every placement blockage of the die against a region's free area, finds
+# it negative and diverges (GPL-0305).
+set drain_fill 0.35
 set mouth 40.0
 set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -359,7 +362,7 @@ proc row_at {x1 x2 y} {
   return {}
 }
 foreach side {west east} {
-  set width [snap [expr {[dict get $areas $side] / ($spine * 0.7)}] 0.48]
+  set width [snap [expr {[dict get $areas $side] / ($spine * $drain_fill)}] 0.48]
   set x1 [snap [expr {$side eq "west" ? [lindex $keepout_box 0] - $mouth - $width : [lindex $keepout_box 2] + $mouth}] 0.48]
   set cells [dict get $sides $side]
   set x2 [ord::microns_to_dbu [expr {$x1 + $width}]]
