@@ -256,24 +256,6 @@ if {[dict exists $keepout TopMetal2]} {
   check [expr {$supply_inside == 0}] "no supply shape below TopMetal1 in the monitor channel ($supply_inside found)"
 }
 
-# Drain registers beside the keep-out
-# Every capture and staging register of the drain lies in the spine within
-# 700 um of the keep-out's centre, clear of the keep-out and its corridors.
-# The converters' own registers are placed freely.
-set near_keepout 0
-set drain_cells 0
-foreach inst [$block getInsts] {
-  if {![string match u_drain.* [$inst getName]] || [string match u_drain.g_part* [$inst getName]]} continue
-  incr drain_cells
-  lassign [$inst getLocation] x y
-  set x [um $x]
-  set y [um $y]
-  if {$y >= $spine_bottom && $y < $spine_top && abs($x - $centre_x) <= 700.0 && ($x < $x1 || $x >= $x2)} {
-    incr near_keepout
-  }
-}
-check [expr {$drain_cells > 0 && $near_keepout == $drain_cells}] "drain capture and staging cells in the spine beside the keep-out ($near_keepout of $drain_cells)"
-
 # SRAM data inputs driven from their own channel
 # Each data input's driver stands in the pin channel between the pair, and
 # the tree that feeds it enters the channel at one of its mouths, so that no

@@ -5,17 +5,6 @@ source flow/common/chains.tcl
 load_stage 3_1_global.odb
 set block [ord::get_db_block]
 
-# Release the drain's registers
-# The floorplan held them beside the keep-out through global placement.
-set released 0
-foreach inst [$block getInsts] {
-  if {[string match u_drain.* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
-    $inst setPlacementStatus PLACED
-    incr released
-  }
-}
-puts "place: $released drain cells released for legalization"
-
 # Find the SRAM pin channels
 # Counted from the south, each pair is an MX macro under an R0 one, and the
 # channel between them holds both macros' pins.
@@ -275,7 +264,9 @@ repair_design
 set_case_analysis 0 [get_ports scan_mode]
 
 # Legalize ahead of timing repair
-detailed_placement
+# A repair buffer on a net that crosses a partition lands over it, up to
+# 600 um from the nearest row, so the search reaches that far.
+detailed_placement -max_displacement {1300 170}
 
 # Repair setup
 estimate_parasitics -placement
