@@ -195,7 +195,10 @@ it. A row whose cover has not run yet says so.
        partition, 635 um from the keep-out (top run 05).
      - medium
      - The partitions turn their hot sides to the block centre (u_part0 MY,
-       u_part1 R0, u_part2 R180, u_part3 MX, pins on the spine edge), the
-       drain's registers are placed beside the keep-out, and the keep-out
-       sits on the spine where the resulting peak lies.
-     - ``make hotspot-top``; open (see the README)
+       u_part1 R0, u_part2 R180, u_part3 MX, pins on the spine edge). A
+       denser partition band and the drain held beside the keep-out brought
+       the peak to 77 um at placement, but both overflowed global route
+       (partition run 13, top trials 07 and 08) and are reverted.
+     - ``make hotspot-top``; a listed miss after three floorplans (560 um
+       at the placement of top trial 09, area estimate); see the floorplan
+       chapter of the design plan

@@ -890,13 +890,16 @@ top's share of 12 mV (1.0%), so the monitor has about 2 mV in hand. The
 design plan gives no current for the monitor. Add its current to the top's
 IR analysis before you fix its supply.
 
-The monitor must sit at the hot spot. In top run 05 the hot spot is 635
-um from the keep-out's centre (limit 150 um). The floorplan now turns the
-partitions' hot sides to the block centre and centres the keep-out in the
-spine 300 um west of the partition block's centre, where a placement of
-that floorplan reads the hot spot 77 um away; that floorplan does not yet
-pass global route, so the keep-out, the corridors, the channel and the
-rings may still move. The figures in this chapter are those of top run 05.
+The monitor must sit at the hot spot, and that is an open miss. In top
+run 05 the hot spot is 635 um from the keep-out's centre (limit 150 um).
+The keep-out now sits in the spine 300 um west of the partition block's
+centre, between ``u_part0`` and ``u_part2``. The floorplans that brought
+the peak there (77 um at placement) did not route, and with a routable
+placement the estimate reads 560 um, with the peak inside ``u_part2``; the
+design plan's floorplan chapter gives the attempts. The keep-out, the
+corridors, the channel and the rings may still move once the partition's
+sign-off power map is applied. The figures in this chapter are those of
+top run 05.
 
 Supply
 ------

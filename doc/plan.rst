@@ -474,70 +474,66 @@ Gaussian of 500 um sigma, with the keep-out counted as if it held its
 neighbors' power. The keep-out must lie within 150 um of it, and
 ``make hotspot-top`` measures the distance.
 
-The power map is laid out so that this peak falls in the spine. With each
-partition placed at an even density, its power centroid lies near its
-middle, and the smoothed field has one maximum in each partition row with
-the spine about 6% lower between them, so that small differences in the
-top's own logic decide the row and the place. Three measures bring the peak
-onto the keep-out:
+The power map was laid out so that this peak would fall in the spine, and
+three floorplans have been built for it. None puts the keep-out within
+150 um of the peak with a layout that routes, so the hot spot is an open
+miss.
 
-* Each partition fences its force unit, accumulator, slot registers and
-  port registers into a band along its pin edge that is 0.85 of the height
-  their area would take at an even density. About 0.55 of its power then
-  lies within 540 um of the spine, against 0.47 at an even density.
-* The partitions are oriented so that the hotter half of each band, on the
-  side of its result ports, faces the centre of the block: ``u_part0`` is
-  placed MY, ``u_part1`` R0, ``u_part2`` R180 and ``u_part3`` MX. Every pin
-  edge still faces the spine, and the mirrored pins stay on their tracks
-  because the partition is a whole number of sites wide.
-* The result drain's capture and staging registers are placed in the spine
-  on both sides of the keep-out, between the four partitions' result ports.
-  The write staging stays on the west side, so that the writes to the
-  result buffer do not take the corridors past the keep-out. Each of the
-  drain's clock gates is held on the side of the registers that it drives,
-  so that no gated clock crosses the keep-out.
+* The partitions are oriented so that the side of each one that carries
+  its result ports faces the centre of the block: ``u_part0`` is placed
+  MY, ``u_part1`` R0, ``u_part2`` R180 and ``u_part3`` MX. Every pin edge
+  still faces the spine, and the mirrored pins stay on their tracks
+  because the partition is a whole number of sites wide. This stays.
+* Each partition fences its force unit, quadrupole unit, accumulator and
+  slot registers into a band along its pin edge. At an even density the
+  band fills the south 552 um of the partition, and its power centroid
+  lies about 260 um from the edge. A band at 0.85 of that depth and a
+  density of 0.72 overflowed the partition's global route at its pins
+  (partition run 13), and was reverted.
+* The result drain's registers were held in the spine on both sides of
+  the keep-out through global placement. At 0.7 and at 0.35 of the rows
+  that area offered, the drain's converters gathered round them to a cell
+  density of 0.8 to 1.1 over the west partitions' pins, and global route
+  overflowed about 20,000 times after two rounds at placement, against
+  about 6,000 to 7,000 for the routed top run 05 and for a drain placed
+  freely. The drain is now left to the placer.
 
-The top's own logic lies mostly west of the partition block, which pulls
-the peak west of the block's centre. The keep-out therefore sits 300 um
-west of the centre, clear of the plain channel. It moves only in steps of
-the 50 um strap pitch, which leaves the supply taps where they are. Each
-step moves the drain with it and the peak about 20 um the same way. The
-table gives the peak at the top's placement with the partition placed on
-its frozen outline (area estimate). The rows marked as modelled move the
-drain's cells and the keep-out on that placement and leave the rest in
-place.
+The smoothed field is nearly flat over the block, so the peak's place
+follows small changes. The table gives the peak at placement, with each
+level's power estimated from its cells' area, as ``make hotspot-top``
+reads it.
 
-.. list-table:: Hot spot against the keep-out's site
+.. list-table:: Hot spot against the keep-out at 300 um west of the block's centre
    :header-rows: 1
 
-   * - Keep-out, west of the centre
+   * - Top floorplan
+     - Partition placement
      - Peak (um)
      - Distance (um)
-   * - 150 um (modelled)
-     - (2325, 1385)
-     - 176
-   * - 200 um (modelled)
-     - (2305, 1385)
-     - 147
-   * - 250 um (modelled)
-     - (2285, 1385)
-     - 117
-   * - 300 um (placed)
+   * - drain held at 0.7
+     - run 13, dense band
      - (2275, 1385)
      - 77
-   * - 350 um (modelled)
-     - (2255, 1385)
-     - 48
+   * - drain held at 0.7
+     - run 13, even band
+     - (2325, 1225)
+     - 174
+   * - drain held at 0.35
+     - run 14, even band
+     - (2365, 985)
+     - 412
+   * - drain placed freely
+     - run 14, even band
+     - (2555, 875)
+     - 560
 
-A site further west would bring the peak closer, but every step lengthens
-the east partitions' result wires to the drain's east registers and the
-monitor channel, and 77 um already leaves 73 um to the limit. Note that the
-field is nearly flat across the spine. The rows north and south of it
-reach 0.995 of the peak, and the peak's own row stays within 0.995 of it
-from x 2165 to 2385 um. A small change in the top's logic near the spine
-can therefore move the peak into a partition row, about 170 um from the
-keep-out's centre. Run ``make hotspot-top`` after every change to the
-drain or the spine band.
+Only the first places the peak within the limit, and neither of the
+layouts it needs routes. The estimate counts a register at twice its area
+and spreads each level's estimated power by area, while the clock gates
+take most of the idle slot registers' power, so the sign-off power of the
+partition, which lies mostly in its band, is needed to judge the final
+floorplan (``scripts/hotspot.py`` takes the partition's workload power
+alone, with the top's still estimated).
 
 Power
 -----

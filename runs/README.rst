@@ -157,6 +157,15 @@ check compares with later runs.
      - not run
      - not run
      - 132 clock gates after splitting; flat spread 0.606 / 0.387 ns (estimate)
+   * - :doc:`top-07-hot-spot-floorplans`
+     - trials 07 and 08 in global route (stopped), 09 placed
+     - -0.04 (07) and +0.07 (08) after the tree
+     - not read
+     - +0.05 after the tree
+     - two rounds at placement: 19,898 with the drain held, 6,121 placed
+       freely (top run 05: 7,346)
+     - not run
+     - hot spot 174 to 560 um at placement (area estimate)
    * - :doc:`part-10b-eco-without-rebuffering`
      - ECO trial on run 10's route, final stage
      - -0.347 (flow's extraction)
