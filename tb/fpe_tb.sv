@@ -1040,6 +1040,11 @@ module fpe_tb;
     note("cells: r2 sums that fill a rounding slice");
     reg_write(REG_EPS2, field(1, F_EPS2));
     run_segment(1, 8000, "r2 rounding");
+
+    // Run quadrupoles whose u and 5 H have long leading zero runs
+    note("cells: quadrupole operands with every count of leading zeros");
+    reg_write(REG_EPS2, field(2, F_EPS2));
+    run_segment(2, 8000, "quadrupole zeros");
     wait_cycles(20);
     check_counters("cells");
   endtask
@@ -1350,6 +1355,12 @@ module fpe_tb;
 
     note("axil: EPS2 values");
     for (int segment = 2; segment <= 4; segment++) begin
+      reg_write(REG_EPS2, field(segment, F_EPS2));
+      run_segment(segment, 4000, $sformatf("EPS2 %h", field(segment, F_EPS2)));
+    end
+
+    note("axil: EPS2 exponents 255, 254 and 253");
+    for (int segment = 10; segment <= 12; segment++) begin
       reg_write(REG_EPS2, field(segment, F_EPS2));
       run_segment(segment, 4000, $sformatf("EPS2 %h", field(segment, F_EPS2)));
     end

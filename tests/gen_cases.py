@@ -213,6 +213,128 @@ def rounding_difference(alignment, value, eps2, rng):
     return None
 
 
+# quadrupole leading zeros
+
+QUAD_TOP_EXP = 117          # bfloat16 exponent of the largest component, near 2^-10
+VECTOR_SHIFT = 20           # a difference mantissa m is the coordinate m << 20
+U_WIDTH = 20                # magnitude bits of u in fpe_quad
+DOT5_WIDTH = 26             # magnitude bits of 5 H in fpe_quad
+AXES = ((0, 1, 2), (1, 3, 4), (2, 4, 5))    # quadrupole word slot of Q[i][j]
+
+
+def quad_from_mantissas(mantissas):
+    """Quadrupole word whose block mantissas are exactly the given signed values.
+
+    A magnitude below 256 sits below the top exponent by its distance, and one
+    of 256 or more must be even and at the top exponent.
+    """
+    parts = []
+    for value in mantissas:
+        magnitude = abs(value)
+        if magnitude == 0:
+            parts.append(0)
+            continue
+        if magnitude >= 256:
+            exponent, significand = QUAD_TOP_EXP, magnitude >> 1
+        else:
+            distance = 9 - magnitude.bit_length()
+            exponent, significand = QUAD_TOP_EXP - distance, magnitude << (distance - 1)
+        parts.append(((1 if value < 0 else 0) << 15) | (exponent << 7) | (significand & 0x7F))
+    word = pack_quad(parts)
+    if fpe_model.quad_block(word) != (QUAD_TOP_EXP, list(mantissas)):
+        raise ValueError(f"quadrupole mantissas {mantissas} have no exact bfloat16 form")
+    return word
+
+
+def small_mantissa(rng, even_above=False):
+    """Signed mantissa of 0 to 9 bits, each length equally likely."""
+    bits = rng.randrange(10)
+    if bits == 0:
+        return 0
+    magnitude = rng.randrange(1 << (bits - 1), 1 << bits)
+    if even_above and magnitude >= 256:
+        magnitude &= ~1
+    return rng.choice((-1, 1)) * magnitude
+
+
+def top_mantissa(rng, even=False):
+    magnitude = rng.randrange(128, 256) * 2 if even else rng.randrange(256, 512)
+    return rng.choice((-1, 1)) * magnitude
+
+
+def quad_matrix(components):
+    return [[components[AXES[i][j]] for j in range(3)] for i in range(3)]
+
+
+def lane_pattern(lane, zeros, rng):
+    """Block mantissas of Q and d whose u has the given leading zeros in one lane.
+
+    The lane's difference component is 0, so neither the monopole (the mass
+    is 0) nor the 5/2 d.Q.d pass adds to that axis, and its result is the
+    u pass alone. A full-width u needs all three products, so zero leading
+    zeros is not isolated.
+    """
+    others = [axis for axis in range(3) if axis != lane]
+    goal = U_WIDTH - zeros
+    for _ in range(200000):
+        if zeros == 0:
+            vector = [top_mantissa(rng) for _ in range(3)]
+            components = [top_mantissa(rng, even=True) for _ in range(6)]
+        else:
+            vector = [0, 0, 0]
+            top = rng.choice(others)
+            vector[top] = top_mantissa(rng)
+            vector[others[0] if top == others[1] else others[1]] = small_mantissa(rng)
+            components = [small_mantissa(rng, even_above=True) for _ in range(6)]
+            components[AXES[lane][lane]] = top_mantissa(rng, even=True)
+        matrix = quad_matrix(components)
+        u = sum(matrix[lane][axis] * vector[axis] for axis in range(3))
+        if abs(u).bit_length() == goal:
+            return components, vector
+    raise SystemExit(f"no u with {zeros} leading zeros in lane {lane}")
+
+
+def dot_pattern(axis, zeros, rng):
+    """Block mantissas of Q and d whose 5 H has the given leading zeros.
+
+    Row and column of one axis of Q are 0 while its difference component is
+    not, so that axis sees the 5/2 d.Q.d pass alone. Only a few bits of H
+    are then left, so the widest values use all of Q and are not isolated.
+    """
+    others = [other for other in range(3) if other != axis]
+    goal = DOT5_WIDTH - zeros
+    for _ in range(400000):
+        if zeros < 2:
+            vector = [top_mantissa(rng) for _ in range(3)]
+            components = [top_mantissa(rng, even=True) for _ in range(6)]
+        else:
+            vector = [0, 0, 0]
+            top = rng.choice(others)
+            vector[top] = top_mantissa(rng)
+            vector[others[0] if top == others[1] else others[1]] = small_mantissa(rng)
+            vector[axis] = rng.choice((-1, 1)) * rng.randrange(1, 256)
+            components = [small_mantissa(rng, even_above=True) for _ in range(6)]
+            components[AXES[top][rng.choice(others)]] = top_mantissa(rng, even=True)
+            for other in range(3):
+                components[AXES[axis][other]] = 0
+        matrix = quad_matrix(components)
+        u = [sum(matrix[row][column] * vector[column] for column in range(3)) for row in range(3)]
+        dot = sum(vector[row] * (u[row] >> fpe_model.QUAD_DOT_SHIFT) for row in range(3))
+        if abs(5 * dot).bit_length() == goal:
+            return components, vector
+    raise SystemExit(f"no 5 H with {zeros} leading zeros")
+
+
+def quad_entry(components, vector, source):
+    """A massless cell at the source, and the target that gives the vector."""
+    quad = quad_from_mantissas(components)
+    target = tuple(source[axis] - (vector[axis] << VECTOR_SHIFT) for axis in range(3))
+    difference = fpe_model.posdiff(source, target)
+    if fpe_model.vector_block(difference)[1] != list(vector):
+        raise ValueError(f"difference mantissas {vector} have no exact short-float form")
+    return {"pos": source, "mass": 0, "quad": quad}, target
+
+
 class Segment:
     def __init__(self, label, eps2):
         self.label = label
@@ -450,6 +572,19 @@ def case_cells(seed):
         tag = 0xA0 + number // SLOTS
         case.targets(tag, positions)
         case.list(tag, [{"pos": source, "mass": fp32_bits(1.0e-3), "quad": None}])
+
+    # Give every lane of u each count of leading zeros, and 5 H every count
+    # that a multiple of 5 can have, each in one group for all targets
+    case.segment("quad_zeros", EPS2_RESET)
+    patterns = [lane_pattern(lane, zeros, rng) for lane in range(3) for zeros in range(U_WIDTH + 1)]
+    patterns += [dot_pattern(zeros % 3, zeros, rng) for zeros in list(range(24)) + [DOT5_WIDTH]]
+    print(f"cells: {len(patterns)} quadrupole zero patterns")
+    for number, (components, vector) in enumerate(patterns):
+        source = point(rng, random_center(rng), 0.0)
+        entry, target = quad_entry(components, vector, source)
+        tag = 0x10 + number
+        case.targets(tag, [target] * TARGETS)
+        case.list(tag, [entry])
     return case
 
 
@@ -726,6 +861,9 @@ EPS2_ZERO = 0x00000000
 EPS2_NEGATIVE = 0xBC800000  # -2^-6, read without its sign
 EPS2_OLD = 0x38800000       # 2^-14
 EPS2_NEW = 0x3B800000       # 2^-8
+EPS2_INFINITE = 0x7F800000  # exponent 255, read as zero
+EPS2_LARGEST = 0x7F7FFFFF   # exponent 254, rounds up to a short float at 255
+EPS2_HUGE = 0x7E800000      # exponent 253, 2^126
 
 
 def case_axil(seed):
@@ -754,6 +892,12 @@ def case_axil(seed):
     case.group(0x40, 100, 0)
     case.segment("enable_next", EPS2_RESET)
     case.group(0x41, 3, 1)
+
+    # Softening exponents next to 255: only 255 reads as zero, and the others
+    # make r2 so large that every term flushes to zero
+    for label, value in (("eps_infinite", EPS2_INFINITE), ("eps_largest", EPS2_LARGEST), ("eps_huge", EPS2_HUGE)):
+        case.segment(label, value)
+        case.group(0x50 + len(case.segments), 6, 2)
     return case
 
 
