@@ -129,7 +129,7 @@ Runs
 The cases are generated for ``SLOTS = 2`` (8 targets a group, 32 target
 groups in the target buffer and 32 result packets in the result buffer).
 Times are the simulated length and the wall time of each run on RTL with
-Verilator 5.046. All twelve take 0.53 ms of simulated time and about 1.3 s
+Verilator 5.046. All twelve take 0.55 ms of simulated time and about 1.4 s
 together, and the build takes several minutes.
 
 .. list-table::
@@ -159,9 +159,11 @@ together, and the build takes several minutes.
        leading one in every partition. Then, with an ``EPS2`` of full
        significand, r2 sums that fill each rounding slice of ``fpe_r2``
        with ones but one bit, or with all ones, and round it up, each in
-       the same slot of all four partitions.
+       the same slot of all four partitions. Last, massless cells that give
+       each lane of u every count of leading zeros from 0 to 20, and 5 H
+       every count from 0 to 23 and zero, one cell to a group.
      - arithmetic chapter
-     - 45 us, 0.13 s
+     - 67 us, 0.21 s
    * - ``+test=random +seed=1`` and ``+seed=2``
      - Random lists with a random target lead, random gaps on both streams
        and random ``bready`` and ``rready``, ignored header bits set, and
@@ -208,11 +210,12 @@ together, and the build takes several minutes.
        ones written to the unnamed ``CTRL`` bits, ``awvalid`` and
        ``wvalid`` raised up to three cycles apart, ``CLEAR``, ``TERMS``,
        ``GROUPS``, ``STATUS`` fields, a read and a write of one register in
-       the same cycle, four ``EPS2`` values (zero and negative included), an
-       ``EPS2`` write while a list arrives, a header held off by
-       ``CTRL.ENABLE``, and ``CTRL.ENABLE`` falling inside a packet.
+       the same cycle, seven ``EPS2`` values (zero, negative and exponents
+       253 to 255 included), an ``EPS2`` write while a list arrives, a
+       header held off by ``CTRL.ENABLE``, and ``CTRL.ENABLE`` falling
+       inside a packet.
      - R7, registers
-     - 22 us, 0.05 s
+     - 25 us, 0.07 s
    * - ``+test=reset_cross +phase=0 +seed=1`` and ``+phase=1 +seed=2``
      - Each reset alone in mid-traffic, with a stream beat, an AXI4-Lite
        read and write, or a TAP scan offered in the first cycle after it
@@ -316,6 +319,75 @@ short-float pack, which only the quadrupole products could reach, and the
 scan-mode bypass of the reset synchronizer. The first two need more than
 65,535 terms or malformed packets in one run without a reset or ``CLEAR``,
 and the runs are kept too short for that.
+
+Partition mutants
+~~~~~~~~~~~~~~~~~
+
+Sign-off tests the partition where it stands, in ``fpe_tb``. Its mutants
+are drawn from ``fpe_part`` and its submodules, and the figures below come
+from this command on the RTL with ``SLOTS = 2``::
+
+    signoff run signoff/fpe_part.toml --only bench,coverage,mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the quadrupole and ``EPS2`` cases
+     - With them
+     - Bar
+   * - Mutants, all modules
+     - 28 of 30 caught
+     - 29 of 30 caught
+     - 26 of 30
+   * - Mutants, control logic
+     - 15 of 20 caught
+     - 20 of 20 caught
+     - 14 of 20
+   * - Lines
+     - 99.8 % (834 of 836)
+     - 99.8 % (834 of 836)
+     - 90 %
+   * - Branches
+     - 97.8 % (177 of 181)
+     - 97.8 % (177 of 181)
+     - 90 %
+
+Six survivors were caught by the new cases:
+
+* Five mutants of the leading-zero counts in ``fpe_quad``: a bit of
+  ``u_magnitude`` inverted or stuck at 1 as a condition of the count (lanes
+  1 and 2), bit 1 of lane 2's count inverted, bit 4 of lane 2's registered
+  count stuck at 0, and bit 4 of ``dot5_magnitude`` stuck at 0 as a
+  condition. Each acts only when ``|u|`` or ``|5 H|`` is below 32,
+  which random quadrupoles almost never give. The cells run now ends with a
+  segment of massless cells that gives each lane of u every count from 0 to
+  20 and 5 H every count from 0 to 23, and zero. A multiple of 5 cannot
+  have 24 or 25 leading zeros in 26 bits. Where the width allows, the
+  difference component of the lane under test is 0, or the row and column
+  of Q for one axis are 0 while that axis of the difference is not. That
+  axis of the result then holds only the u pass or only the 5/2 d.Q.d
+  pass, so a wrong count changes the result exponent.
+* Bit 1 of the constant 0xFF inverted in the ``EPS2`` conversion of
+  ``fpe_pipe``, which then reads exponent 253 as zero and 255 as a number.
+  No list had run with an ``EPS2`` exponent above 121. The axil run now sets
+  0x7F800000, which reads as zero, and 0x7F7FFFFF and 0x7E800000, whose r2
+  is so large that every term flushes to zero.
+
+One survivor remains, the reset of ``stable_q`` in the partition's reset
+synchronizer removed. The partition then enters reset at the first ``clk``
+edge after ``rst_n`` falls instead of at once, and its outputs, such as
+``rs_valid``, hold for that cycle. This shows at the partition's own ports
+but not at the top's. The partition's ``rst_n`` is the top's core reset,
+which holds the broadcast and the result drain in reset through the same
+edge, so the broadcast is idle and nothing that the partition sends is
+taken. The extra step changes only registers that the reset clears after
+the edge, and registers without reset (the held entry, target positions,
+softening, drain copies, and the top's capture of ``rs_sum``) that are
+loaded again before anything reads them after the release. The release
+itself is unchanged, because ``capture_q`` is 0 at that edge and the core
+reset lasts far longer than one cycle. Only a bench at the partition's
+ports could catch it.
 
 Open points
 -----------
