@@ -14,10 +14,11 @@ The block is not signed off. The last layouts through a full `signoff run`
 at one commit are partition run 10 and top run 05 (commit `83ec9b2`): both
 end SIGNOFF OPEN, with their misses in `signoff/pending` and listed below.
 Since then both levels have clock gates, the partition has shorter
-arithmetic stages and is built on its frozen outline again, and the top
-has a new floorplan for the hot spot and a new clock tree for the flat
-skew. Those changes have been built as far as the runs named below; no top
-with them has been routed yet.
+arithmetic stages with prefix adders on its worst carries and is built on
+its frozen outline again, and the top has a new clock tree for the flat
+skew and partitions turned for the hot spot. Partition run 14 and top run
+06 carry all of it; the figures below say how far each had got at the
+commit that gives them.
 
 ![Top run 05, routed: SRAM column in the west, four partitions, spine and keep-out](runs/top-05-routed-eco-signoff.png)
 
@@ -94,7 +95,7 @@ runs 10 and 05 at commit `d55a094`. Runs are recorded in
 | Sustained throughput | at least 3800 terms per 1000 cycles | 3878 | sign-off bench, workload run, `SLOTS = 2` |
 | Testbench on RTL and on both final netlists | every run passes | 15 of 15 RTL runs; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test among them | partition run 10, top run 05 |
 | Coverage | 90% of lines and branches | 99.76% and 97.92% (partition run); top 99.77% and 99.05% | sign-off coverage, in CI |
-| Mutants | 85%, and 70% in control | 93.3% and 95% (partition run) | sign-off mutants, in CI |
+| Mutants | 85%, and 70% in control | 96.7% and 100% (partition run on the bench of `7e7630f`: 29 of 30, 20 of 20; the one survivor shows only at the partition's own ports, see the verification chapter) | sign-off mutants, in CI |
 | Partition setup, slow corner, sign-off | 0 ns | -0.308 ns, 63 endpoints (run 10, the last signed off); after the clock tree on placement parasitics: -0.246 ns (run 12, clock gates), -0.424 ns (run 13, shorter stages; -0.096 ns on the dense-band placement that did not route) | partition runs 10, 12, 13 |
 | Partition hold, fast corner | 0 ns | +0.084 ns | partition run 10 |
 | Partition slew, capacitance, fanout | within the limits | clean | partition run 10 |
