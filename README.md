@@ -83,10 +83,12 @@ Partition figures come from partition run 10 (flow of commit `bb9b8fe`;
 signed off at commit `56d5d8c` and again, with the same figures, at
 `83ec9b2`). Top figures come from top run 05 (top RTL of `40c3257`, flow of
 `29cb14d`, signed off at `83ec9b2` on partition run 10), and the project's
-checks ran on those two sign-off runs. Figures marked as partition runs 12
-and 13 (RTL of `d9cacf1` and `b9773de`, flows of `927c7fc` and `daeda4c`)
-and top trial 06 (flow of `b7cb10c`) are from stages before sign-off, as
-each row says; the merged-grid figures come from `make check-mergedem` on
+checks ran on those two sign-off runs. Figures marked as partition runs
+12, 13 and 14 (RTL of `d9cacf1`, `b9773de` and `87697c0`, flows of
+`927c7fc`, `daeda4c` and `df27463`), top trial 06 (flow of `b7cb10c`),
+top trials 07 to 09 and top run 06 (flow of `b7102c2`) are from stages
+before sign-off, as each row says; the memory-test figures come from
+`make check-bist` on runs 10 and 05; the merged-grid figures come from `make check-mergedem` on
 runs 10 and 05 at commit `d55a094`. Runs are recorded in
 [runs/](runs/README.rst).
 
@@ -96,7 +98,7 @@ runs 10 and 05 at commit `d55a094`. Runs are recorded in
 | Testbench on RTL and on both final netlists | every run passes | 15 of 15 RTL runs; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test among them | partition run 10, top run 05 |
 | Coverage | 90% of lines and branches | 99.76% and 97.92% (partition run); top 99.77% and 99.05% | sign-off coverage, in CI |
 | Mutants | 85%, and 70% in control | 96.7% and 100% (partition run on the bench of `7e7630f`: 29 of 30, 20 of 20; the one survivor shows only at the partition's own ports, see the verification chapter) | sign-off mutants, in CI |
-| Partition setup, slow corner, sign-off | 0 ns | -0.308 ns, 63 endpoints (run 10, the last signed off); after the clock tree on placement parasitics: -0.246 ns (run 12, clock gates), -0.424 ns (run 13, shorter stages; -0.096 ns on the dense-band placement that did not route) | partition runs 10, 12, 13 |
+| Partition setup, slow corner, sign-off | 0 ns | -0.308 ns, 63 endpoints (run 10, the last signed off); run 14 (prefix adders): -0.075 ns placed, -0.015 ns after the clock tree, -0.590 ns on global-route parasitics after repair (run 13: -0.424 and -1.066 ns) | partition runs 10, 13, 14 |
 | Partition hold, fast corner | 0 ns | +0.084 ns | partition run 10 |
 | Partition slew, capacitance, fanout | within the limits | clean | partition run 10 |
 | Partition DRC (with the extra rules), LVS, antenna, routing | clean | clean (DRC 0 markers with the extra rules) | partition run 10 |
@@ -111,9 +113,9 @@ runs 10 and 05 at commit `d55a094`. Runs are recorded in
 | Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 45.4% worst at the top (a TopMetal2 strap at a tap), 20.2% in the partition | `make check-power` |
 | Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | TopMetal2 58.2% (a north VSS tap pad), every other layer 32.3% or less; drop 1.15% (VDD), 1.24% (VSS) | `make check-mergedem` on top run 05 and partition run 10 |
 | Clock trunk width and current density | double width, 60% of the DC limit | 4,605 um, 65.4 um of pin tapers, 6.3% | `make check-trunk` on top run 05 |
-| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | routed: spread 1.844 ns (slow) and 0.842 ns (fast), insertion up to 4.723 ns, flat setup -0.308 ns (the partition's path), hold +0.081 ns (top run 05, partition run 10); the new tree at the tree stage, estimated: 0.606 ns and 0.387 ns, insertion 3.828 ns (top trial 06) | `make check-flat`; `scripts/cts_flat.tcl` |
+| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | routed: spread 1.844 ns (slow) and 0.842 ns (fast), insertion up to 4.723 ns, flat setup -0.308 ns (the partition's path), hold +0.081 ns (top run 05, partition run 10); top run 06 at the tree stage, estimated with partition run 14's views: 0.560 ns and 0.460 ns, insertion 3.553 to 4.114 ns | `make check-flat`; `scripts/cts_flat.tcl` |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 05 |
-| Hot spot against the monitor keep-out | within 150 um | 77 um at a placement of the current floorplan (keep-out 300 um west of the partition block's centre, partitions turned hot side in, partition power map from a dense-band placement), but that floorplan overflows global route (12,932 overflows, west of the keep-out over the drain); 635 um at top run 05's placement | `make hotspot-top`, `scripts/hotspot.py` |
+| Hot spot against the monitor keep-out | within 150 um | listed miss: 560 um at the placement of top trial 09 (drain placed freely, partition run 14's placement, area estimate); 77 um only with a dense partition band and the drain held beside the keep-out, neither of which routes (partition run 13, top trials 07 and 08); 635 um at top run 05 | `make hotspot-top`, `scripts/hotspot.py` |
 | Memory test on the final netlist | March C- on all twelve SRAMs through the TAP, `DONE` within 3,000 `clk` cycles, no `FAIL` bit | `DONE` read 2,591 cycles after Update-DR, `FAIL` 0; with one cell of list bank B word 1 stuck at 0, `FAIL` bit 5 alone | `make check-bist` on top run 05 and partition run 10 |
 | Scan chains, four-state reset | shift clean, no unknown control output | partition: 2 chains of 2,841 and 2,842 flops shift clean (401 bits); top flattened with its partitions: 12 chains, 26,825 flops, 9,679 bits checked, 0 errors; no unknown control output after reset at either level | `make check-scan check-xprop` on top run 05 and partition run 10 |
 
@@ -136,38 +138,34 @@ IR check, and the hand-off views' read-backs. At the top: hold, IR against the t
 Open, each with its row in `signoff/pending` where sign-off or a project
 check judges it:
 
-* Partition setup. Signed off: -0.308 ns on 63 endpoints (run 10). With
-  the clock gates (run 12) the worst paths after the tree were the second
-  accumulator stage into the gated slot sums, with 0.2 ns of skew between
-  gated and free branches, which the tree stage now balances (spread 0.15
-  ns in run 13, against 0.40 in run 12). With the shorter stages (run 13)
-  the quadrupole unit leads again, and the slack after the tree moved by
-  0.33 ns between two placements of one netlist (-0.096 and -0.424 ns), so
-  each stage needs its own margin of about 0.3 ns; a rework of the
-  quadrupole stages is on a branch and not merged. Run 12, routed and
-  extracted, read -0.909 ns before its ECO (TNS -148.6 ns); its ECO and
-  run 13's detailed route were running at the time of this commit.
-* `rtl` at the partition on run 13's netlist: a trial left 7 registers
-  unpaired, where synthesis merges `dot_sum_d[25]` and `[26]` of the
-  quadrupole unit; run 12's RTL (before that change) is not affected.
+* Partition setup. Signed off: -0.308 ns on 63 endpoints (run 10). The
+  worst paths of runs 12 and 13 after the tree were carries that mapping
+  had turned into ripple chains; with prefix adders on them run 14 reads
+  -0.015 ns after the tree and -0.590 ns on global-route parasitics after
+  repair (run 13: -1.066 ns), which read about 0.6 ns pessimistic here.
+  Its detailed route, ECO and sign-off were running at the time of this
+  commit.
+* `rtl` at the partition: run 13's database left 7 registers unpaired,
+  because synthesis removed the quadrupole unit's constant H bits; the RTL
+  now registers only the others (`87697c0`), to be checked on run 14.
 * Top setup, slew and capacitance as signed off in top run 05 (-0.213 ns on
   15 endpoints; 9 slew and 3 capacitance pins). Their causes are changed
   in the RTL and flow since (memory-test write bit once per SRAM, SRAM
   data inputs driven from their pin channels, stream-input hold at the
-  capture registers), and top trial 06 meets setup (+0.055 ns) and hold at
-  the tree stage, but no top has been routed with them.
-* Flat clock skew: 1.844 ns routed (top run 05). The new H trunk and
-  region trees read 0.606 ns slow and 0.387 ns fast at the tree stage of
-  top trial 06, an estimate on placement parasitics with run 10's views.
-* Hot spot and routability together. The keep-out 300 um west of the
-  partition block's centre puts the hot spot 77 um from it at placement,
-  with the partitions' power map taken from a dense spine band; but that
-  band overflowed the partition's own global route (run 13) and is
-  reverted, and the top floorplan overflows global route west of the
-  keep-out, where the drain's registers held beside it sit over the west
-  partitions' broadcast and result pins (12,932 overflows on Metal2 to
-  Metal5). The power field is flat to 0.5% across the spine, so a small
-  change moves the peak about 170 um.
+  capture registers). Top run 06, on partition run 14's clock-tree views
+  with the drain placed freely, ended global route without overflow; its
+  detailed route was running at the time of this commit.
+* Flat clock skew: 1.844 ns routed (top run 05). Top run 06 reads 0.560 ns
+  slow and 0.460 ns fast at its tree stage (`scripts/cts_flat.tcl`,
+  placement parasitics, partition run 14's clock-tree views), not yet
+  routed.
+* Hot spot: a listed miss after three floorplans. The keep-out sits 300
+  um west of the partition block's centre and the partitions turn their
+  hot sides to the centre, but the layouts that brought the peak within
+  77 um (a dense partition band, the drain held beside the keep-out)
+  overflowed global route at both levels and are reverted; a routable
+  placement reads 560 um on the area estimate (top trial 09). The
+  partition's sign-off power map is still to be applied.
 * Peak power with the clock gates, from sign-off, at both levels.
 
 ## Using the repository
