@@ -166,6 +166,22 @@ check compares with later runs.
        freely (top run 05: 7,346)
      - not run
      - hot spot 174 to 560 um at placement (area estimate)
+   * - :doc:`top-10-routable-floorplan`
+     - global route (run in progress)
+     - -0.18 after the tree
+     - not read
+     - +0.05 after the tree
+     - 0 after global route
+     - not run
+     - flat spread 0.560 / 0.460 ns at the tree stage (estimate)
+   * - :doc:`part-14-prefix-adders`
+     - detailed route (run in progress)
+     - -0.075 placement, -0.015 after the tree, -0.590 global route
+     - -0.144 placement, 0.0 after the tree, -9.6 global route
+     - +0.051 after the tree
+     - 0 (Metal4 at 0.10)
+     - not run
+     - 5,729 flops; 58.6% at floorplan
    * - :doc:`part-10b-eco-without-rebuffering`
      - ECO trial on run 10's route, final stage
      - -0.347 (flow's extraction)

@@ -1,0 +1,45 @@
+Partition run 14: prefix adders on the worst paths
+==================================================
+
+A full partition build from synthesis on the RTL of commit ``87697c0``,
+which adds a prefix adder with kept levels (``rtl/fpe_prefix_add.sv``) to
+the three carries that run 13's worst paths went through, and registers
+only the non-constant bits of the quadrupole unit's carry-save H (see
+runs 13 and the README's freeze notes). The flow is that of run 13 with
+Metal4 kept back less in global route (``df27463``); it ran
+in a checkout of its own at ``/work/r14`` with the build folder
+``build/fpe_part14``, at the thread counts the flow pins.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS (ns)
+     - Hold (ns)
+     - Notes
+   * - Placement (ideal clocks)
+     - -0.075 / -0.144
+     - +0.094
+     - run 13: -0.484 / -7.2; worst path the accumulator's first stage
+       (``out_slot`` through the slot read, exponent compare and alignment
+       shift into ``augend_q``), 0.4 ns of it in fan-out buffers
+   * - Clock tree, after repair
+     - -0.015 / 0.0
+     - +0.051
+     - run 13: -0.424 / -5.8; insertion 1.633 to 1.787 ns slow (spread
+       0.154), 0.775 to 0.875 ns fast
+   * - Global route, first try
+     - not read
+     - not read
+     - two gcells by the south pins one vertical track short; a Metal2
+       region adjustment made it ten horizontal ones, since a region
+       adjustment only takes tracks; Metal4 kept back at 0.10 instead of
+       0.15 routed without overflow
+   * - Global route, after repair
+     - -0.590 / -9.6
+     - +0.050
+     - -1.035 / -364.0 before repair (run 13: -1.286 / -499.9 and -1.066
+       / -73.2 after)

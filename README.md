@@ -17,7 +17,7 @@ Since then both levels have clock gates, the partition has shorter
 arithmetic stages with prefix adders on its worst carries and is built on
 its frozen outline again, and the top has a new clock tree for the flat
 skew and partitions turned for the hot spot. Partition run 14 and top run
-06 carry all of it; the figures below say how far each had got at the
+10 carry all of it; the figures below say how far each had got at the
 commit that gives them.
 
 ![Top run 05, routed: SRAM column in the west, four partitions, spine and keep-out](runs/top-05-routed-eco-signoff.png)
@@ -86,7 +86,7 @@ signed off at commit `56d5d8c` and again, with the same figures, at
 checks ran on those two sign-off runs. Figures marked as partition runs
 12, 13 and 14 (RTL of `d9cacf1`, `b9773de` and `87697c0`, flows of
 `927c7fc`, `daeda4c` and `df27463`), top trial 06 (flow of `b7cb10c`),
-top trials 07 to 09 and top run 06 (flow of `b7102c2`) are from stages
+top trials 07 to 09 and top run 10 (flow of `b7102c2`) are from stages
 before sign-off, as each row says; the memory-test figures come from
 `make check-bist` on runs 10 and 05; the merged-grid figures come from `make check-mergedem` on
 runs 10 and 05 at commit `d55a094`. Runs are recorded in
@@ -113,7 +113,7 @@ runs 10 and 05 at commit `d55a094`. Runs are recorded in
 | Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 45.4% worst at the top (a TopMetal2 strap at a tap), 20.2% in the partition | `make check-power` |
 | Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | TopMetal2 58.2% (a north VSS tap pad), every other layer 32.3% or less; drop 1.15% (VDD), 1.24% (VSS) | `make check-mergedem` on top run 05 and partition run 10 |
 | Clock trunk width and current density | double width, 60% of the DC limit | 4,605 um, 65.4 um of pin tapers, 6.3% | `make check-trunk` on top run 05 |
-| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | routed: spread 1.844 ns (slow) and 0.842 ns (fast), insertion up to 4.723 ns, flat setup -0.308 ns (the partition's path), hold +0.081 ns (top run 05, partition run 10); top run 06 at the tree stage, estimated with partition run 14's views: 0.560 ns and 0.460 ns, insertion 3.553 to 4.114 ns | `make check-flat`; `scripts/cts_flat.tcl` |
+| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | routed: spread 1.844 ns (slow) and 0.842 ns (fast), insertion up to 4.723 ns, flat setup -0.308 ns (the partition's path), hold +0.081 ns (top run 05, partition run 10); top run 10 at the tree stage, estimated with partition run 14's views: 0.560 ns and 0.460 ns, insertion 3.553 to 4.114 ns | `make check-flat`; `scripts/cts_flat.tcl` |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 05 |
 | Hot spot against the monitor keep-out | within 150 um | listed miss: 560 um at the placement of top trial 09 (drain placed freely, partition run 14's placement, area estimate); 77 um only with a dense partition band and the drain held beside the keep-out, neither of which routes (partition run 13, top trials 07 and 08); 635 um at top run 05 | `make hotspot-top`, `scripts/hotspot.py` |
 | Memory test on the final netlist | March C- on all twelve SRAMs through the TAP, `DONE` within 3,000 `clk` cycles, no `FAIL` bit | `DONE` read 2,591 cycles after Update-DR, `FAIL` 0; with one cell of list bank B word 1 stuck at 0, `FAIL` bit 5 alone | `make check-bist` on top run 05 and partition run 10 |
@@ -152,10 +152,10 @@ check judges it:
   15 endpoints; 9 slew and 3 capacitance pins). Their causes are changed
   in the RTL and flow since (memory-test write bit once per SRAM, SRAM
   data inputs driven from their pin channels, stream-input hold at the
-  capture registers). Top run 06, on partition run 14's clock-tree views
+  capture registers). Top run 10, on partition run 14's clock-tree views
   with the drain placed freely, ended global route without overflow; its
   detailed route was running at the time of this commit.
-* Flat clock skew: 1.844 ns routed (top run 05). Top run 06 reads 0.560 ns
+* Flat clock skew: 1.844 ns routed (top run 05). Top run 10 reads 0.560 ns
   slow and 0.460 ns fast at its tree stage (`scripts/cts_flat.tcl`,
   placement parasitics, partition run 14's clock-tree views), not yet
   routed.
