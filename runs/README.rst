@@ -167,11 +167,11 @@ check compares with later runs.
      - not run
      - hot spot 174 to 560 um at placement (area estimate)
    * - :doc:`top-10-routable-floorplan`
-     - global route (run in progress)
+     - global route; its repair stopped after 90 min
      - -0.18 after the tree
      - not read
      - +0.05 after the tree
-     - 0 after global route
+     - 0 after global route (-1.405 setup, -0.627 hold before repair)
      - not run
      - flat spread 0.560 / 0.460 ns at the tree stage (estimate)
    * - :doc:`part-14-prefix-adders`

@@ -57,11 +57,29 @@ clock-tree views (internal latency 1.554 to 1.707 ns slow):
 Every group's window opens within 0.09 ns of the others at the slow corner;
 the derates take about 0.4 ns of each window.
 
-Not done at this commit
------------------------
+Repair at global route, stopped
+-------------------------------
 
-Repair at global route, detailed route, the ECO on the partition's final
-views, the GDS and sign-off were still to come.
+The flow's setup repair on the global-route parasitics ran 90 minutes
+without finishing its first pass over 471 endpoints and was stopped. The
+same global route, run again without repair and read with
+``estimate_parasitics -global_routing``, gives the causes:
+
+* Setup, -1.405 ns at ``u_list_buf.owned[0]`` (15 endpoints below -0.9 ns
+  in ``u_list_buf``, ``u_axis_in.err_code``, ``u_tgt_buf`` tags and
+  ``u_bcast``). The worst path leaves ``u_axis_in.list_wr_data[2]``
+  through a hold delay cell (``sg13g2_dlygate4sd2_1``) that the tree
+  stage's hold repair put on the register's output, where it drives
+  0.204 pF and takes 1.552 ns, and the launch clock arrives 0.44 ns after
+  the capture clock (4.155 against 3.718 ns).
+* Hold, -0.627 ns at list bank B's SRAM data inputs (words 2 and 3), the
+  data arriving through the pin-channel buffers.
+
+The next run needs the stream inputs' hold fixed at the capture registers'
+inputs only (no delay cell on a shared output), the list buffer's and the
+input stage's clock windows aligned, and the SRAM data inputs' hold padded
+at the channel buffers. Detailed route, the ECO on the partition's final
+views, the GDS and sign-off were not run.
 
 .. image:: top-10-placed.png
    :width: 100%

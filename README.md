@@ -153,8 +153,11 @@ check judges it:
   in the RTL and flow since (memory-test write bit once per SRAM, SRAM
   data inputs driven from their pin channels, stream-input hold at the
   capture registers). Top run 10, on partition run 14's clock-tree views
-  with the drain placed freely, ended global route without overflow; its
-  detailed route was running at the time of this commit.
+  with the drain placed freely, ended global route without overflow, but
+  its repair there was stopped after 90 minutes: on the route's estimate
+  it reads -1.405 ns setup (a hold delay cell at the output of a stream
+  capture register, 0.44 ns of skew between the input stage and the list
+  buffer) and -0.627 ns hold at list bank B's SRAM data inputs.
 * Flat clock skew: 1.844 ns routed (top run 05). Top run 10 reads 0.560 ns
   slow and 0.460 ns fast at its tree stage (`scripts/cts_flat.tcl`,
   placement parasitics, partition run 14's clock-tree views), not yet
