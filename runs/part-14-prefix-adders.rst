@@ -43,3 +43,21 @@ Stages
      - +0.050
      - -1.035 / -364.0 before repair (run 13: -1.286 / -499.9 and -1.066
        / -73.2 after)
+   * - Detailed route
+     - not read
+     - not read
+     - 4,937 router violations after the first pass, 87 after pass 28,
+       then 62 from pass 30 on (pass 36 at the time of this record); all
+       of them in one spot by the south pins, x 800 to 850 um and y 25 to
+       75 um
+
+The router's spot is the one where the first global route was short of
+tracks. The cells there, x 790 to 870 um and y 0 to 90 um of the routed
+database, stand at 0.79 of the area (the placement's target is 0.65):
+377 of the 550 are the force unit's scalar stage (``u_force/u_scalar``),
+packed against the pin edge beside the broadcast's input registers.
+Keeping Metal4 back less let global route through, but the detailed
+router cannot clear the spot. The next placement needs that stage kept
+off the pin strip (padding or a partial blockage along the pin edge)
+rather than more tracks; run 13's placement of the same flow, with its
+ripple-carry netlist, reached 48 router violations by its fifth pass.
