@@ -506,7 +506,10 @@ core clock, ``{any(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0);
 any(r0)}`` with solid all-zero and all-one words. It needs ``rst_n``
 released, starts within 8 ``clk`` cycles of the falling ``jtag_tck`` edge in
 Update-DR and ends with ``DONE``
-set within 3,000 ``clk`` cycles of Update-DR. ``rst_n`` aborts a running
+set within 3,000 ``clk`` cycles of Update-DR. The march makes one access
+per ``clk`` cycle, 2,560 in all, and ``DONE`` reads 0 until its last read
+has been compared. ``DONE`` and ``ACTIVE`` then hold 1 until ``RUN`` falls.
+``rst_n`` aborts a running
 test, after which ``DONE`` and ``ACTIVE`` read 0. ``STATUS.BIST`` follows
 ``ACTIVE``. A ``FAIL``
 bit is set when a read of that SRAM returns a wrong word. Setting ``RUN`` to

@@ -46,6 +46,7 @@ module fpe_tb;
   // memory test limits in clk cycles from Update-DR
   localparam int MBIST_START_CYCLES = 8;
   localparam int MBIST_DONE_CYCLES = 3000;
+  localparam int MBIST_MARCH_CYCLES = 10 * 256;
 
   // case index fields
   localparam int INDEX_STRIDE = 16;
@@ -1985,6 +1986,10 @@ module fpe_tb;
     mbist_status(status);
     if (status[1] != 1'b1)
       fail($sformatf("memory test not active before rst_n: status %h", status));
+    if (status[0] != 1'b0)
+      fail($sformatf("memory test done about 300 cycles into the march: status %h", status));
+    if (status[15:2] != 14'h0000)
+      fail($sformatf("FAIL or reserved bits set while the memory test runs: status %h", status));
     if (in_next != field(1, F_STIM_START))
       fail("a header was taken while the memory test held the SRAMs");
     @(negedge clk);
@@ -2024,6 +2029,10 @@ module fpe_tb;
       done = status[0];
       if (!status[1])
         fail($sformatf("memory test not active with RUN set: status %h", status));
+      if (done && tap_capture_time - started_at < MBIST_MARCH_CYCLES * clk_period)
+        fail($sformatf("DONE captured %0.0f ns after Update-DR, before the march could end", tap_capture_time - started_at));
+      if (!done && status[15:2] != 14'h0000)
+        fail($sformatf("FAIL or reserved bits set while the memory test runs: status %h", status));
       if (!done && tap_capture_time - started_at >= limit) begin
         fail($sformatf("memory test not done %0.0f ns after Update-DR", tap_capture_time - started_at));
         done = 1'b1;
@@ -2039,6 +2048,9 @@ module fpe_tb;
 
     // The SRAMs stay held after DONE until RUN falls
     wait_cycles(100);
+    mbist_status(status);
+    if (status != 16'h0003)
+      fail($sformatf("MBIST_STATUS 100 cycles after DONE %h, expected 0003", status));
     mbist_release(previous);
     if (previous != 1'b1)
       fail("MBIST_CTRL.RUN did not capture 1 while set");
