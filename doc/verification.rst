@@ -233,16 +233,18 @@ together, and the build takes several minutes.
      - ``IDCODE`` after reset, instruction capture, scans through the pause
        states, ``BYPASS`` and unlisted instructions. ``RUN`` set with a
        header offered 8 ``clk`` cycles after Update-DR, which must not be
-       taken, ``ACTIVE`` while the test runs, and ``rst_n`` that aborts the
-       test with ``RUN`` still 1, after which the header is taken and its
-       group runs. ``RUN`` then set to 0 and to 1: ``s_axis_tready`` low from
-       8 cycles after Update-DR, ``STATUS.BIST``, ``DONE`` with ``ACTIVE``
-       and no ``FAIL`` bit by a capture placed at most one ``jtag_tck``
-       cycle after 3,000 ``clk`` cycles, the SRAMs held until ``RUN`` falls,
+       taken, ``ACTIVE`` without ``DONE`` or ``FAIL`` while the test runs,
+       and ``rst_n`` that aborts the test with ``RUN`` still 1, after which
+       the header is taken and its group runs. ``RUN`` then set to 0 and to
+       1: ``s_axis_tready`` low from 8 cycles after Update-DR,
+       ``STATUS.BIST``, no ``FAIL`` bit in any capture, ``DONE`` in no
+       capture before 2,560 ``clk`` cycles and with ``ACTIVE`` by a capture
+       placed at most one ``jtag_tck`` cycle after 3,000 ``clk`` cycles,
+       both still 1 100 cycles later, the SRAMs held until ``RUN`` falls,
        then the test aborted by ``jtag_trst_n`` and by five TMS cycles, and
        ``rst_n`` and a group.
      - memory test
-     - 55 us, 0.12 s
+     - 57 us, 0.12 s
 
 Throughput
 ----------
@@ -257,55 +259,106 @@ rate, and the RTL reaches 3878 terms per 1000 cycles against the goal of
 Coverage and mutants
 --------------------
 
-The figures below come from this command, on the RTL with ``SLOTS = 2``::
+The figures below come from this command, on the RTL with ``SLOTS = 2``,
+after ``make part-placeholder`` has written the partition's placeholder
+views::
 
-    signoff run signoff/fpe_top.toml --only design,bench,coverage,mutants
+    signoff run signoff/fpe_top.toml --only design,bench,coverage,mutants -D part_views=build/flowtop/placeholder
+
+The RTL of the memory test controller, the SRAM wrappers and the list
+buffer has changed since the previous list of survivors, and the draw now
+holds three mutants that it did not hold then. The second column is the
+bench before it checked ``MBIST_STATUS`` during the march, and the third is
+the bench with those checks. Both runs drew the same mutants.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Result
+     - Before the march checks
+     - With them
      - Bar
    * - Lines
-     - 99.8 % (1742 of 1746)
+     - 99.8 % (1813 of 1817)
+     - 99.8 % (1813 of 1817)
      - 90 %
    * - Branches
-     - 99.0 % (625 of 631)
+     - 98.6 % (637 of 646)
+     - 98.6 % (637 of 646)
      - 90 %
    * - Mutants, all modules
-     - 28 of 30 caught, 2 proved equivalent
+     - 26 of 30 caught, 1 proved equivalent
+     - 27 of 30 caught, 1 proved equivalent
      - 26 of 30
    * - Mutants, control logic
-     - 17 of 20 caught
+     - 16 of 20 caught, 1 set aside
+     - 16 of 20 caught, 1 set aside
      - 14 of 20
 
-Five mutants survive, and no test at the ports can show them. The first
-three are drawn from the control logic and the last two from all modules:
+The bist run now catches mutant 21, the condition that sets ``DONE``
+inverted. That mutant sets ``DONE`` at the edge that starts the march and
+holds it to the end. The run used to poll until ``DONE`` rose and did not
+check when it rose. It now fails when ``DONE`` is 1 about 300 cycles into
+the test that ``rst_n`` aborts, and when a capture shows ``DONE`` less
+than 2,560 ``clk`` cycles after Update-DR, which is the length of the march
+at one access per cycle. It also requires ``FAIL`` to be 0 in every
+capture during the march, and ``MBIST_STATUS`` to read 0x0003 100 cycles
+after ``DONE``.
 
-* ``entry_in`` stuck at 1 in the scheduler's ``swap``. The broadcast sets
-  its first flag only on an entry, so the two terms differ only while the
-  partition is in reset. A swap in reset copies the next targets into the
-  active ones, and every list after the reset swaps again before it uses
-  them.
-* ``bank_read[1]`` inverted in the enable of bank B. Every entry read is
-  preceded by at least one cycle in which the read address already points
-  at that entry, so bank B reads the same word one cycle early and holds it.
-  Only the read power changes.
-* The reset of ``last_q`` in the accumulator removed. The flag is read only
-  together with ``valid_q``, which keeps its reset.
-* The reset of ``group_sent_q`` in the register block removed. The flag
-  copies ``group_sent`` at every ``clk`` edge, and ``group_sent`` is low in
-  reset because ``m_axis_tvalid`` is. A core reset lasts at least 8 cycles,
-  so the flag is 0 from the first edge in reset on, and ``GROUPS``, its only
-  reader, is held in reset at that edge.
-* The reset of ``capture_q`` in the reset synchronizer of partition 2
-  removed. Its input is a constant 1, so the flop holds 1 from the first
-  ``clk`` edge on, and the partition leaves reset at the edge of cycle 3
-  after ``rst_n`` instead of cycle 4. Nothing is broadcast before a header
-  is taken in cycle 4 and its data beats follow, and the partition's reset
-  state does not change under idle inputs, so the extra cycle leaves no
-  trace at the ports.
+Mutant 24, bit 1 of the accumulator's write slot stuck at 0, is proved
+equivalent, because that bit is always 0 with two slots. Mutant 109, the
+march condition of the next write bit stuck at 1 in the memory test
+controller, is set aside by sign-off's rule for RAM pins. It changes the
+write bit only outside the march, where no SRAM is written and no compare
+is counted.
+
+Seven mutants survive, and no test at the ports can show them. Four are
+drawn from the control logic:
+
+* Mutant 96, ``entry_in`` stuck at 1 in the scheduler's ``swap``. The
+  broadcast sets its first flag only on an entry, so the two terms differ
+  only while the partition is in reset. A swap in reset copies the next
+  targets into the active ones, and every list after the reset swaps again
+  before it uses them.
+* Mutant 99, the memory-test term of ``read_q`` in the 256x64 wrapper of
+  bank A word 2 stuck at 1. The capture register then loads in every cycle
+  of the memory test instead of in the cycle after each read. The macro's
+  output changes only at an edge where its memory enable and read enable
+  are both 1, a write included. The wrapper drives the functional read
+  enable with the inverse of the write enable, and the controller's
+  ``bist_ren`` is ``bist_men`` without ``bist_wen``, so no write ever
+  reaches the output. ``read_q`` is 1 after exactly the edges that change
+  the output, so the capture register already holds the macro's output in
+  every other cycle, and the extra loads take the value it holds. The proof
+  cuts the macro out and cannot use this.
+* Mutant 104, ``bank_read[1]`` inverted in the enable of bank B. Every entry
+  read is preceded by at least one cycle in which the read address already
+  points at that entry, so bank B reads the same word one cycle early and
+  holds it. Only the read power changes.
+* Mutant 105, the reset of ``last_q`` in the accumulator removed. The flag
+  is read only together with ``valid_q``, which keeps its reset.
+
+Three are drawn from all modules:
+
+* Mutant 5, the reset of ``group_sent_q`` in the register block removed.
+  The flag copies ``group_sent`` at every ``clk`` edge, and ``group_sent``
+  is low in reset because ``m_axis_tvalid`` is. A core reset lasts at least
+  8 cycles, so the flag is 0 from the first edge in reset on, and
+  ``GROUPS``, its only reader, is held in reset at that edge.
+* Mutant 9, ``owned[1]`` in the list buffer set to 1, instead of held,
+  when a close or an abort finishes bank 1. Bank 1 is always owned at that
+  edge, so the held value is already 1. A close or an abort from the list
+  state follows the header that took the bank. The broadcast releases only
+  a complete bank, which the fill side has left, and a header takes a bank
+  only once it is free. A header with an error takes and closes its bank in
+  the same cycle, where the allocation branch wins.
+* Mutant 22, the reset of ``capture_q`` in the reset synchronizer of
+  partition 2 removed. Its input is a constant 1, so the flop holds 1 from
+  the first ``clk`` edge on, and the partition leaves reset at the edge of
+  cycle 3 after ``rst_n`` instead of cycle 4. Nothing is broadcast before a
+  header is taken in cycle 4 and its data beats follow, and the partition's
+  reset state does not change under idle inputs, so the extra cycle leaves
+  no trace at the ports.
 
 The rounding carry of the top slice in ``fpe_r2`` never occurs. A square
 has a significand of at most 0xFFFE and ``EPS2`` one of at most 0xFFFF, so
@@ -315,10 +368,13 @@ the other two slices.
 
 The lines and branches left uncovered are the carry of ``TERMS`` above
 bit 15, the saturation of ``ERRORS.COUNT``, an exponent overflow in the
-short-float pack, which only the quadrupole products could reach, and the
-scan-mode bypass of the reset synchronizer. The first two need more than
-65,535 terms or malformed packets in one run without a reset or ``CLEAR``,
-and the runs are kept too short for that.
+quadrupole unit's pack, which only the quadrupole products could reach, a
+rounding carry out of that pack's significand, and the scan-mode bypass of
+the reset synchronizer. The first two need more than 65,535 terms or
+malformed packets in one run without a reset or ``CLEAR``, and the runs
+are kept too short for that. Three more are the idle arms of stream-input
+registers whose clock gate opens only when their enable is set, so they
+can be reached only with ``scan_en`` high.
 
 Partition mutants
 ~~~~~~~~~~~~~~~~~
