@@ -97,7 +97,7 @@ runs 10 and 05 at commit `d55a094`. Runs are recorded in
 | Sustained throughput | at least 3800 terms per 1000 cycles | 3878 | sign-off bench, workload run, `SLOTS = 2` |
 | Testbench on RTL and on both final netlists | every run passes | 15 of 15 RTL runs; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test among them | partition run 10, top run 05 |
 | Coverage | 90% of lines and branches | 99.76% and 97.92% (partition run); top 99.77% and 99.05% | sign-off coverage, in CI |
-| Mutants | 85%, and 70% in control | 96.7% and 100% (partition run on the bench of `7e7630f`: 29 of 30, 20 of 20; the one survivor shows only at the partition's own ports, see the verification chapter) | sign-off mutants, in CI |
+| Mutants | 85%, and 70% in control | partition 96.7% and 100% (29 of 30, 20 of 20, bench of `7e7630f`); top 90% and 80% (27 of 30, 16 of 20, bench of `d2523b5`); each survivor's reason is in the verification chapter | sign-off mutants, in CI |
 | Partition setup, slow corner, sign-off | 0 ns | -0.308 ns, 63 endpoints (run 10, the last signed off); run 14 (prefix adders): -0.075 ns placed, -0.015 ns after the clock tree, -0.590 ns on global-route parasitics after repair (run 13: -0.424 and -1.066 ns) | partition runs 10, 13, 14 |
 | Partition hold, fast corner | 0 ns | +0.084 ns | partition run 10 |
 | Partition slew, capacitance, fanout | within the limits | clean | partition run 10 |
