@@ -798,6 +798,7 @@ if {[remove_buffer_chains]} {
   repair_timing -setup -skip_last_gasp -sequence unbuffer,sizeup,swap,clone,split
 }
 repair_input_hold 0.1 placement 3
+repair_sram_hold 0.1 placement 3
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
 detailed_placement
 

@@ -134,6 +134,7 @@ global_route -end_incremental -congestion_report_file $top_build/5_1_congestion_
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
 repair_input_hold 0.1 global_routing 1
+repair_sram_hold 0.1 global_routing 1
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement

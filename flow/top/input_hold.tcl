@@ -42,3 +42,51 @@ proc repair_input_hold {margin parasitics passes} {
   }
   return $added
 }
+
+# SRAM input hold
+
+# Delay each SRAM input that misses hold on the SRAM's own branch
+# The SRAMs' slow-corner hold times are long, and general hold repair put
+# its delay cells on the output of the list buffer's write-data registers,
+# whose other loads are setup-critical: top run 10 read -1.405 ns of setup
+# through one of them at global route. Here the cell goes ahead of the
+# channel buffer that drives only SRAM pins, or at the SRAM pin itself.
+# Returns the number of cells.
+proc repair_sram_hold {margin parasitics passes} {
+  set cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
+  set added 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set loads {}
+    foreach path [find_timing_paths -to $sram_pins -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_full_name [get_property $path endpoint]]
+      set net [get_nets -of_objects [get_pins $pin]]
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      set load $pin
+      if {[llength $driver] == 1} {
+        set cell [get_cells -of_objects $driver]
+        set others [get_pins -of_objects $net -filter "direction == input"]
+        set all_sram [expr {[llength [lsearch -all -inline -not -glob [lmap p $others {get_property [get_cells -of_objects $p] ref_name}] RM_IHPSG13_*]] == 0}]
+        if {$all_sram && [string match sg13g2_buf_* [get_property $cell ref_name]]} {
+          set load [get_full_name [get_pins -of_objects $cell -filter "direction == input"]]
+        }
+      }
+      dict set loads $load 1
+    }
+    if {![dict size $loads]} break
+    set cell [lindex $cells [expr {min($pass - 1, [llength $cells] - 1)}]]
+    foreach load [dict keys $loads] {
+      set inst [sta::sta_to_db_inst [[sta::find_pin $load] instance]]
+      set box [$inst getBBox]
+      insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects [get_pins $load]]] -load_pins [list $load] \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name sram_hold -net_name sram_hold_net
+    }
+    puts "sram_hold: pass $pass, [dict size $loads] loads delayed with $cell"
+    incr added [dict size $loads]
+    if {$pass == $passes} break
+    detailed_placement
+    estimate_parasitics -$parasitics
+  }
+  return $added
+}
