@@ -75,11 +75,35 @@ same global route, run again without repair and read with
 * Hold, -0.627 ns at list bank B's SRAM data inputs (words 2 and 3), the
   data arriving through the pin-channel buffers.
 
-The next run needs the stream inputs' hold fixed at the capture registers'
-inputs only (no delay cell on a shared output), the list buffer's and the
-input stage's clock windows aligned, and the SRAM data inputs' hold padded
-at the channel buffers. Detailed route, the ECO on the partition's final
-views, the GDS and sign-off were not run.
+The SRAMs' hold time at the slow corner is about 1.0 ns after the clock
+edge (their setup time is -0.9 ns), so every SRAM input needs delay, and
+general hold repair had put it on shared register outputs.
+
+Trial 11: SRAM hold on the SRAMs' own branch
+--------------------------------------------
+
+The tree stage was run again from run 10's placement (``build/toptrial7``)
+with a step that delays each SRAM input that misses hold ahead of the
+channel buffer that drives only SRAM pins, or at the pin itself, before
+general hold repair (``b39b978``). It placed 407, 216 and 85 delay cells
+in three passes (``sg13g2_dlygate4sd1_1`` to ``sd3_1``); the tree stage
+then read setup -0.18 ns and hold +0.05 ns, as before. At global route,
+before repair, the worst setup path no longer runs through a delay cell
+(-1.057 ns, ``u_bcast.p2_entry`` to ``u_bcast.a_low[0]``), and hold at
+list bank B's data inputs still read -0.627 ns until the stage's own
+repair.
+
+That worst path's launch clock arrives 1.1 ns after its capture clock on
+the route's estimate: its leaf hangs below a buffer named ``wire19906``
+(0.43 ns into 0.09 pF), put on the clock net by the electrical repair
+after the tree, and three leaf pads. The setup repair at global route
+stalled again in its first pass (over 30 minutes at 289 endpoints), so
+the stall does not come from the hold cells. The next run needs the
+repair kept off the clock nets, and the global-route repair bounded or
+left to the ECO on extracted parasitics.
+
+Detailed route, the ECO on the partition's final views, the GDS and
+sign-off were not run.
 
 .. image:: top-10-placed.png
    :width: 100%

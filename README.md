@@ -143,7 +143,10 @@ check judges it:
   had turned into ripple chains; with prefix adders on them run 14 reads
   -0.015 ns after the tree and -0.590 ns on global-route parasitics after
   repair (run 13: -1.066 ns), which read about 0.6 ns pessimistic here.
-  Its detailed route, ECO and sign-off were running at the time of this
+  Its detailed route stopped converging at 62 router violations, all in
+  one spot by the pins where the force unit's scalar stage packed to 0.79
+  of the area; run 15 holds a 90 um strip along the pin edge to 0.55 cell
+  density in global placement, and was placing at the time of this
   commit.
 * `rtl` at the partition: run 13's database left 7 registers unpaired,
   because synthesis removed the quadrupole unit's constant H bits; the RTL
@@ -157,7 +160,11 @@ check judges it:
   its repair there was stopped after 90 minutes: on the route's estimate
   it reads -1.405 ns setup (a hold delay cell at the output of a stream
   capture register, 0.44 ns of skew between the input stage and the list
-  buffer) and -0.627 ns hold at list bank B's SRAM data inputs.
+  buffer) and -0.627 ns hold at list bank B's SRAM data inputs. SRAM
+  inputs now get their hold delay on the SRAMs' own branch (trial 11);
+  the global-route repair still stalls, and a clock leaf there arrives
+  1.1 ns late behind a buffer that the electrical repair put on the clock
+  net (runs/top-10).
 * Flat clock skew: 1.844 ns routed (top run 05). Top run 10 reads 0.560 ns
   slow and 0.460 ns fast at its tree stage (`scripts/cts_flat.tcl`,
   placement parasitics, partition run 14's clock-tree views), not yet
