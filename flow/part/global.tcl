@@ -20,6 +20,14 @@ create_blockage -region [list [lindex $core 0] [lindex $core 1] [lindex $core 2]
 # scan flops are in the netlist.
 global_placement -density $::env(PLACE_DENSITY) -routability_driven
 
+# Lift the strip's partial blockage again: the legalizer counts cells
+# under it as outside the rows (DPL-0004, partition run 15)
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # stitch the chains by location
 set chains {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
