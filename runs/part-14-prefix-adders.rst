@@ -61,3 +61,13 @@ router cannot clear the spot. The next placement needs that stage kept
 off the pin strip (padding or a partial blockage along the pin edge)
 rather than more tracks; run 13's placement of the same flow, with its
 ripple-carry netlist, reached 48 router violations by its fifth pass.
+
+Partition run 15 (flow of ``3c31763``, same RTL) holds a 90 um strip along
+the pin edge to 0.55 cell density during global placement and lifts that
+partial blockage before legalization, since the legalizer counted the
+cells under it as outside the rows (DPL-0004 on 2,903 cells in its first
+attempt). It placed at -0.044 ns (TNS and hold as reported by its place
+stage), with the cells of the same spot at 0.31 of the area; some bins on
+the pin edge further west, x 640 to 760 um, read 0.68 to 0.85 after the
+placement's repair buffers. Its clock tree and routes had not run at the
+time of this record.

@@ -146,8 +146,9 @@ check judges it:
   Its detailed route stopped converging at 62 router violations, all in
   one spot by the pins where the force unit's scalar stage packed to 0.79
   of the area; run 15 holds a 90 um strip along the pin edge to 0.55 cell
-  density in global placement, and was placing at the time of this
-  commit.
+  density in global placement (`3c31763`): placed at -0.044 ns, with that
+  spot at 0.31 of its area, and in its clock-tree stage at the time of
+  this commit.
 * `rtl` at the partition: run 13's database left 7 registers unpaired,
   because synthesis removed the quadrupole unit's constant H bits; the RTL
   now registers only the others (`87697c0`), to be checked on run 14.
