@@ -7,6 +7,18 @@ source flow/top/input_hold.tcl
 load_stage 3_place.odb
 set block [ord::get_db_block]
 
+# Estimate clock wires as the router lays them
+# The clock nets route on Metal4 and Metal5 (global route), whose
+# resistance per micron is a quarter of Metal2's. The kit's clock wire
+# estimate is Metal2's, and on it the tree's long branches read up to 0.5 ns
+# slower than on global route in top trial 11, so the pads that balance
+# the tree here were sized on delays that the route does not have. The
+# estimate is the mean of the two layers, at each corner's capacitance.
+foreach corner $corners {
+  set_wire_rc -clock -corner $corner -resistance 0.000658 \
+    -capacitance [expr {0.000126 * [dict get $::corner_cap_factors $corner]}]
+}
+
 # Microns of a location
 proc location {object} {
   set box [$object getBBox]
@@ -831,7 +843,7 @@ set late_registers {}
 foreach {cell slack} $late_cells {
   # Leave partitions and SRAMs to the trunk: a pad at a partition's clock
   # pin drives its whole tree and moved u_part1's flops 1.4 ns late
-  if {[[sta::sta_to_db_inst $cell] getMaster] isBlock} {
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
     puts [format "cts: %s misses %.3f ns from an input, left to the trunk" [get_full_name $cell] $slack]
     continue
   }

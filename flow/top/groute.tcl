@@ -51,12 +51,16 @@ detailed_placement
 check_placement -verbose
 
 # Routing resources
+# The clock nets take Metal4 and Metal5, whose resistance per micron is a
+# quarter of Metal2's: on Metal2 to Metal5 the tree's branches in top trial
+# 11 read from 0.15 ns earlier to 1.09 ns later than the clock tree stage
+# had balanced them, and the worst setup path's launch leaf was the latest.
 # Metal2 carries most pin access, so the router sees a third of it, which
 # also keeps detailed routing fast on this kit. Metal3 and Metal5 keep most
 # of their tracks, because the corridors past the keep-out carry the
 # east-bound broadcast and result returns, about 190 to 260 wires a corridor
 # in 178 tracks a layer.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.15
@@ -128,11 +132,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $top_build/5_1_congestion_design.rpt
 
-# Repair setup, then hold, on the routed wires, and reroute what moved
-# The stream inputs take their hold delay at their capture registers first,
-# so that hold repair puts none on the nets they share with setup paths.
+# Repair hold on the routed wires, and reroute what moved
+# Setup is left to the ECO stage on the extracted layout: in top runs 10
+# and 11 setup repair here ran 90 min without finishing a pass, and
+# global-route estimates read pessimistic against extraction on this kit
+# (partition run 07). The stream inputs and the SRAM inputs take their hold
+# delay on their own branches first, so that general hold repair puts none
+# on the nets they share with setup paths.
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp
 repair_input_hold 0.1 global_routing 1
 repair_sram_hold 0.1 global_routing 1
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30

@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 
 # Route signals on Metal2 to Metal5 along the global route's guides
 set_thread_count $::env(TOP_THREADS)
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set route_args [list -output_drc $top_build/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
