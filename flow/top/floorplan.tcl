@@ -204,6 +204,20 @@ set monitor_dbu [lmap value [list [lindex $keepout_box 2] [expr {$spine_y - $mon
 lappend rowless [odb::dbBlockage_create $block {*}$monitor_dbu]
 puts "floorplan: monitor channel [lmap value $monitor_dbu {ord::dbu_to_microns $value}]"
 
+# Keep cells out of the channels between the partitions
+# The 30 um channel between the west and the east partitions, north and
+# south of the spine, has no horizontal track that leaves it, so a cell
+# placed there is reached only from the spine. In top run 12 the placer put
+# 39 cells of the south-east converter there, and global route overflowed
+# around them and read 15 ns of slew on their nets. The channels take no
+# rows.
+set channel_x1 [ord::microns_to_dbu [expr {[snap $west_x 0.48] + $side}]]
+set channel_x2 [ord::microns_to_dbu [snap $east_x 0.48]]
+foreach {y1 y2} [list [ord::dbu_to_microns [$core yMin]] $spine_bottom $spine_top [ord::dbu_to_microns [$core yMax]]] {
+  lappend rowless [odb::dbBlockage_create $block $channel_x1 [ord::microns_to_dbu $y1] $channel_x2 [ord::microns_to_dbu $y2]]
+}
+puts "floorplan: partition channel [ord::dbu_to_microns $channel_x1] to [ord::dbu_to_microns $channel_x2] um kept free of cells"
+
 # Cut rows around macros and the keep-out
 # cut_rows leaves rows that only partly overlap a blockage, so rows that
 # touch the monitor channel or a gap between SRAM pairs are removed.

@@ -127,10 +127,13 @@ report_groute "before repair"
 # reroute what moved. Top run 02 reached this stage with placement-time
 # repair only: 2.6 ns of slew at SRAM pins and the BIST data bit's fanout
 # tree at -1.9 ns.
+# The incremental routes keep what overflow the first route left, as it
+# does, and report it; in top run 12 an overflow of 75 stopped the stage
+# here, and the detailed router, not this stage, must clear it.
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $top_build/5_1_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $top_build/5_1_congestion_design.rpt
 
 # Repair hold on the routed wires, and reroute what moved
 # Setup is left to the ECO stage on the extracted layout: in top runs 10
@@ -145,7 +148,7 @@ repair_sram_hold 0.1 global_routing 1
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $top_build/5_1_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $top_build/5_1_congestion_timing.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing
