@@ -198,7 +198,7 @@ foreach net [signal_nets] {
   incr rerouted
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $top_build/5_3_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $top_build/5_3_eco_congestion.rpt
 
 # Route the changed nets
 set route_args [list -output_drc $top_build/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
