@@ -115,13 +115,13 @@ check-flat:
 	exit $$status
 
 check-tm2:
-	openroad -python -no_splash scripts/check_tm2_spacing.py build/fpe_top/6_final.odb
+	openroad -python -no_splash scripts/check_tm2_spacing.py $(TOP_BUILD)/6_final.odb
 
 # The trunk of the routed top against sign-off's slow-corner parasitics
 check-trunk:
 	TRUNK_ODB=$(SIGNOFF_OUT)/fpe_top/layout/final.odb \
 	TRUNK_SPEF=$(SIGNOFF_OUT)/fpe_top/parasitics/slow_1p08V_125C.spef \
-	TRUNK_LIBS="$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAMS),$(SRAM_LIB)/lib/$(sram)_slow_1p08V_125C.lib) build/fpe_part/views/fpe_part_slow.lib" \
+	TRUNK_LIBS="$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAMS),$(SRAM_LIB)/lib/$(sram)_slow_1p08V_125C.lib) $(ECO_PART_VIEWS)/fpe_part_slow.lib" \
 	TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 	openroad -no_splash -exit scripts/check_trunk.tcl
 

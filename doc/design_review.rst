@@ -138,8 +138,9 @@ it. A row whose cover has not run yet says so.
        ``scan_en`` on its test enable): 19 gates over 2,384 flops in the
        partition, 73 over 3,891 flops at the top.
      - Bench, coverage and mutants in CI; scan shift and four-state checks
-       through open and shut gates in ``tests/check_selftest.sh``; peak power
-       from sign-off at partition run 12 against run 10 (see the README)
+       through open and shut gates in ``tests/check_selftest.sh``; workload
+       power from sign-off: 75.52 mW at partition run 15 against 96.46 mW at
+       run 10 without gates (the arithmetic changed too, rows R13)
    * - R13
      - The partition's setup misses sit in stages with too many logic
        levels for one cycle: the accumulator's first stage (run 10,
@@ -156,7 +157,8 @@ it. A row whose cover has not run yet says so.
        whose levels are kept.
      - Partition run 13 at the clock tree (-0.424 ns with an even spine
        band); partition run 14 with the prefix adders: -0.075 ns placed,
-       -0.015 ns (TNS 0.0) after the tree; a routed result is open
+       -0.015 ns (TNS 0.0) after the tree; partition run 15 signed off:
+       +0.205 ns setup, SIGNOFF PASS
    * - R14
      - Hold repair at the top puts delay cells on stream-input branches that
        setup-critical loads share, so the 0 ns minimum input delay costs

@@ -182,6 +182,23 @@ check compares with later runs.
      - 0 (Metal4 at 0.10)
      - not run
      - 5,729 flops; 58.6% at floorplan
+   * - :doc:`part-15-pin-strip`
+     - sign-off: SIGNOFF PASS
+     - +0.205 (sign-off); -0.044 placement, -0.011 after the tree, -0.447
+       global route
+     - 0.0
+     - +0.048
+     - 0
+     - clean (sign-off, with the extra rules)
+     - 56,664 at synthesis; 75.52 mW
+   * - :doc:`top-12-clock-layers`
+     - run 12 stopped at global route; run 13 see its record
+     - run 13: +0.06 after the tree, -2.48 global route
+     - run 13: -501.9 global route
+     - run 13: +0.05 after the tree
+     - run 12: 75 in a partition channel; run 13: 0
+     - see the record
+     - flat spread at global route 1.502 / 0.723 ns (estimate)
    * - :doc:`part-10b-eco-without-rebuffering`
      - ECO trial on run 10's route, final stage
      - -0.347 (flow's extraction)

@@ -132,13 +132,18 @@ gds-top: final-top
 	    echo "gds: INCOMPLETE because $(PART_GDS) does not exist"; exit 1; fi)
 
 # Checks and pictures of the placed top
-PART_PLACED ?= build/fpe_part/3_place.odb
+# The hot spot reads each partition cell at its workload power from the
+# partition's sign-off, on the final layout whose names that power uses,
+# once both exist; the top's own cells stay at the area estimate.
+PART_PLACED ?= $(firstword $(wildcard build/fpe_part/6_final.odb) build/fpe_part/3_place.odb)
+PART_POWER ?= $(SIGNOFF_OUT)/fpe_part/power/instances.tsv
 
 check-floorplan-top: place-top
 	TOP_ODB=$(TOP_BUILD)/3_place.odb openroad -exit -no_splash -threads $(TOP_THREADS) scripts/check_floorplan_top.tcl
 
 hotspot-top: place-top
-	openroad -python scripts/hotspot.py $(TOP_BUILD)/3_place.odb $(wildcard $(PART_PLACED))
+	openroad -python scripts/hotspot.py $(TOP_BUILD)/3_place.odb $(wildcard $(PART_PLACED)) \
+	  $(if $(and $(wildcard $(PART_PLACED)),$(wildcard $(PART_POWER))),--part-power=$(PART_POWER))
 
 TOP_IMAGE_ODB ?= $(TOP_BUILD)/5_1_groute.odb
 images-top:

@@ -98,11 +98,11 @@ runs 10 and 05 at commit `d55a094`. Runs are recorded in
 | Testbench on RTL and on both final netlists | every run passes | 15 of 15 RTL runs; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test among them | partition run 10, top run 05 |
 | Coverage | 90% of lines and branches | 99.76% and 97.92% (partition run); top 99.77% and 99.05% | sign-off coverage, in CI |
 | Mutants | 85%, and 70% in control | partition 96.7% and 100% (29 of 30, 20 of 20, bench of `7e7630f`); top 90% and 80% (27 of 30, 16 of 20, bench of `d2523b5`); each survivor's reason is in the verification chapter | sign-off mutants, in CI |
-| Partition setup, slow corner, sign-off | 0 ns | -0.308 ns, 63 endpoints (run 10, the last signed off); run 14 (prefix adders): -0.075 ns placed, -0.015 ns after the clock tree, -0.590 ns on global-route parasitics after repair (run 13: -0.424 and -1.066 ns) | partition runs 10, 13, 14 |
-| Partition hold, fast corner | 0 ns | +0.084 ns | partition run 10 |
-| Partition slew, capacitance, fanout | within the limits | clean | partition run 10 |
-| Partition DRC (with the extra rules), LVS, antenna, routing | clean | clean (DRC 0 markers with the extra rules) | partition run 10 |
-| Partition power and IR at the workload | IR 0.6% | 96.46 mW, 0.961 mV (0.080%) | partition run 10 |
+| Partition setup, slow corner, sign-off | 0 ns | +0.205 ns (run 15, SIGNOFF PASS); run 10 had read -0.308 ns on 63 endpoints | partition run 15 |
+| Partition hold, fast corner | 0 ns | +0.048 ns | partition run 15 |
+| Partition slew, capacitance, fanout | within the limits | clean | partition run 15 |
+| Partition DRC (with the extra rules), LVS, antenna, routing, `rtl` | clean | clean (DRC with the extra rules; `rtl` pairs and proves every register) | partition run 15 |
+| Partition power and IR at the workload | IR 0.6% | 75.52 mW; 1.01 mV (0.08%) on VDD, 0.90 mV (0.07%) on VSS; before the clock gates 96.46 mW (run 10) | partition run 15 |
 | Clock gates | groups that load on an enable or idle a whole entry kind | partition 19 gates over 2,384 of 5,683 flops, top 73 over 3,891 of 4,357; peak power from sign-off not yet measured with them (run 12 is not through sign-off); a placement estimate with OpenSTA at stated activities read 298 mW against 440 mW for the ungated partition netlist, only the ratio meaning anything | synthesis counts; the clock-gate trial build |
 | Top setup, slow corner, sign-off | 0 ns | -0.213 ns, 15 endpoints (memory-test write bit into the SRAMs) | top run 05 |
 | Top hold | 0 ns | +0.081 ns | top run 05 |
