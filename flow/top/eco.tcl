@@ -80,11 +80,16 @@ foreach net [signal_nets] {
   dict set routed_pins [$net getName] [net_pins $net]
 }
 
-# Route incrementally on the layers and adjustments of global route
+# Route incrementally on the layers of global route
+# The adjustments are below global route's: in top run 13 the incremental
+# route of 1,588 changed nets ended with congestion at global route's
+# adjustments, and the antenna repair's route after it handed the router
+# guides marked congested (DRT-0352), which stopped the stage. The routed
+# wires already hold their tracks, so less is kept back here.
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
 global_route -start_incremental
 
