@@ -895,11 +895,10 @@ run 05 the hot spot is 635 um from the keep-out's centre (limit 150 um).
 The keep-out now sits in the spine 300 um west of the partition block's
 centre, between ``u_part0`` and ``u_part2``. The floorplans that brought
 the peak there (77 um at placement) did not route, and with a routable
-placement the estimate reads 560 um, with the peak inside ``u_part2``; the
-design plan's floorplan chapter gives the attempts. The keep-out, the
-corridors, the channel and the rings may still move once the partition's
-sign-off power map is applied. The figures in this chapter are those of
-top run 05.
+placement the estimate reads 560 um, and 559 um with the partition's
+sign-off power (partition run 15) on top run 13's placement, with the peak
+inside ``u_part2``; the design plan's floorplan chapter gives the
+attempts. The figures in this chapter are those of top run 05.
 
 Supply
 ------

@@ -526,14 +526,19 @@ reads it.
      - run 14, even band
      - (2555, 875)
      - 560
+   * - drain placed freely, channels between the partitions kept free
+       (top run 13)
+     - run 15 final layout, each cell at its sign-off workload power
+     - (2575, 885)
+     - 559
 
 Only the first places the peak within the limit, and neither of the
-layouts it needs routes. The estimate counts a register at twice its area
-and spreads each level's estimated power by area, while the clock gates
-take most of the idle slot registers' power, so the sign-off power of the
-partition, which lies mostly in its band, is needed to judge the final
-floorplan (``scripts/hotspot.py`` takes the partition's workload power
-alone, with the top's still estimated).
+layouts it needs routes. The area estimate counts a register at twice its
+area and spreads each level's estimated power by area; the last row reads
+each partition cell at its own workload power from partition run 15's
+sign-off (75.52 mW a partition), with the top's cells still estimated, and
+confirms the miss: the peak lies in ``u_part2`` near its east edge, and the
+keep-out's centre stands at 0.947 of the peak.
 
 Power
 -----

@@ -76,3 +76,50 @@ an ``sg13g2_inv_1`` that drive 0.17 and 0.24 pF (2.7 and 2.2 ns) to list
 bank A word 1's read flag; the clock skew on it is 0.2 ns. These are
 within the slew and capacitance limits, so electrical repair leaves them,
 and sizing in the ECO on the extracted layout is to take them.
+
+Detailed route (eight threads, 46 min): router violations by pass 14,816,
+1,844, 1,541, 15, 0; antenna repair in three rounds on 429, 36 and 7 nets,
+each routed again to 0 violations.
+
+ECO, first attempt
+------------------
+
+Extracted before repair (``5_3_eco_routed_*.spef``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS / TNS (ns)
+     - Hold WNS / TNS (ns)
+     - Pins over slew, capacitance, fanout
+   * - slow
+     - -3.566 / -268.4
+     - -0.157 / -0.289
+     - 72, 71, 52
+   * - fast
+     - +2.278 / 0.0
+     - -0.103 / -2.234
+     - 7, 1, 52
+
+The worst setup endpoints are list bank A's read flags
+(``u_list_buf.u_bank_a_word*.read_q``, -3.566 to -2.498 ns), a memory-test
+compare register (-1.724 ns) and a target-buffer tag (-1.226 ns); the
+worst path leaves ``u_mbist.active`` through placement buffers into an
+``sg13g2_nor2_1`` and an ``sg13g2_inv_1`` that drive 0.17 and 0.24 pF.
+
+The trunk step read the partitions' flops 0.544 to 0.705 ns (slow) and
+0.209 to 0.270 ns (fast) ahead of the top's 4,176 clock pins (mean 3.927
+and 1.711 ns) and put 3, 4, 3 and 4 pads on the arms of ``u_part0`` to
+``u_part3``, which leaves them 0.156 to 0.162 ns (slow) and 0.032 to 0.046
+ns (fast) ahead. Repair on that extraction (new nets estimated) then read
+setup +0.007 ns, hold +0.100 ns at the fast corner and no pin over a
+limit, with 133 hold buffers, 8 load groups and 14 drivers buffered.
+
+The incremental route of the 1,588 changed nets ended with congestion
+(GRT-0115), the first detailed route after it reached 0 violations, and
+antenna repair round 1 (73 nets, 161 diodes) stopped on guides marked
+congested (DRT-0352). A separate session that only put in the trunk pads
+and rerouted the trunk found no overflow, so the congestion comes from the
+repair's own changes. The ECO now keeps back less of each layer in its
+incremental route (Metal2 0.5, Metal3 0.1, Metal4 0.1) and runs again.

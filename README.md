@@ -10,15 +10,14 @@ SRAM banks and broadcasts each entry to four identical force partitions of
 a cycle. AXI4-Lite registers, a JTAG TAP and a March C- memory test complete
 the block.
 
-The block is not signed off. The last layouts through a full `signoff run`
-at one commit are partition run 10 and top run 05 (commit `83ec9b2`): both
-end SIGNOFF OPEN, with their misses in `signoff/pending` and listed below.
-Since then both levels have clock gates, the partition has shorter
-arithmetic stages with prefix adders on its worst carries and is built on
-its frozen outline again, and the top has a new clock tree for the flat
-skew and partitions turned for the hot spot. Partition run 14 and top run
-10 carry all of it; the figures below say how far each had got at the
-commit that gives them.
+The partition is signed off: partition run 15 (RTL of `87697c0`, flow of
+`3c31763`) ends SIGNOFF PASS (`signoff run` at `737216d`, no partition
+file changed since). The top is not signed off: its last full `signoff
+run` is top run 05 (commit `83ec9b2`, SIGNOFF OPEN, misses in
+`signoff/pending` and below). Top run 13, on partition run 15's views with
+the clock gates, the new clock tree and the turned partitions, is routed
+and in its ECO stage at the commit that gives these figures; runs/
+top-12-clock-layers.rst holds what it has measured.
 
 ![Top run 05, routed: SRAM column in the west, four partitions, spine and keep-out](runs/top-05-routed-eco-signoff.png)
 
@@ -79,9 +78,10 @@ Frozen outlines, from the sign-off runs named in the table:
 
 ## Targets and results
 
-Partition figures come from partition run 10 (flow of commit `bb9b8fe`;
-signed off at commit `56d5d8c` and again, with the same figures, at
-`83ec9b2`). Top figures come from top run 05 (top RTL of `40c3257`, flow of
+Partition figures come from partition run 15 (RTL of `87697c0`, flow of
+`3c31763`, signed off at `737216d`) where a row names it, and otherwise
+from partition run 10 (flow of `bb9b8fe`, signed off at `83ec9b2`). Top
+figures come from top run 05 (top RTL of `40c3257`, flow of
 `29cb14d`, signed off at `83ec9b2` on partition run 10), and the project's
 checks ran on those two sign-off runs. Figures marked as partition runs
 12, 13 and 14 (RTL of `d9cacf1`, `b9773de` and `87697c0`, flows of
@@ -95,7 +95,7 @@ runs 10 and 05 at commit `d55a094`. Runs are recorded in
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Sustained throughput | at least 3800 terms per 1000 cycles | 3878 | sign-off bench, workload run, `SLOTS = 2` |
-| Testbench on RTL and on both final netlists | every run passes | 15 of 15 RTL runs; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test among them | partition run 10, top run 05 |
+| Testbench on RTL and on both final netlists | every run passes | 15 of 15 RTL runs; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test among them | partition runs 10 and 15, top run 05 |
 | Coverage | 90% of lines and branches | 99.76% and 97.92% (partition run); top 99.77% and 99.05% | sign-off coverage, in CI |
 | Mutants | 85%, and 70% in control | partition 96.7% and 100% (29 of 30, 20 of 20, bench of `7e7630f`); top 90% and 80% (27 of 30, 16 of 20, bench of `d2523b5`); each survivor's reason is in the verification chapter | sign-off mutants, in CI |
 | Partition setup, slow corner, sign-off | 0 ns | +0.205 ns (run 15, SIGNOFF PASS); run 10 had read -0.308 ns on 63 endpoints | partition run 15 |
@@ -113,15 +113,19 @@ runs 10 and 05 at commit `d55a094`. Runs are recorded in
 | Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 45.4% worst at the top (a TopMetal2 strap at a tap), 20.2% in the partition | `make check-power` |
 | Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | TopMetal2 58.2% (a north VSS tap pad), every other layer 32.3% or less; drop 1.15% (VDD), 1.24% (VSS) | `make check-mergedem` on top run 05 and partition run 10 |
 | Clock trunk width and current density | double width, 60% of the DC limit | 4,605 um, 65.4 um of pin tapers, 6.3% | `make check-trunk` on top run 05 |
-| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | routed: spread 1.844 ns (slow) and 0.842 ns (fast), insertion up to 4.723 ns, flat setup -0.308 ns (the partition's path), hold +0.081 ns (top run 05, partition run 10); top run 10 at the tree stage, estimated with partition run 14's views: 0.560 ns and 0.460 ns, insertion 3.553 to 4.114 ns | `make check-flat`; `scripts/cts_flat.tcl` |
+| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | routed: spread 1.844 ns (slow) and 0.842 ns (fast), insertion up to 4.723 ns, flat setup -0.308 ns (the partition's path), hold +0.081 ns (top run 05, partition run 10); top run 13 at global route, estimated with partition run 15's final views: 1.502 ns and 0.723 ns, insertion 2.998 to 4.500 ns, before its ECO's trunk pads | `make check-flat`; `scripts/cts_flat.tcl` |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 05 |
-| Hot spot against the monitor keep-out | within 150 um | listed miss: 560 um at the placement of top trial 09 (drain placed freely, partition run 14's placement, area estimate); 77 um only with a dense partition band and the drain held beside the keep-out, neither of which routes (partition run 13, top trials 07 and 08); 635 um at top run 05 | `make hotspot-top`, `scripts/hotspot.py` |
+| Hot spot against the monitor keep-out | within 150 um | listed miss: 559 um with each partition cell at its sign-off workload power (partition run 15's final layout, top run 13's placement, top cells estimated); 560 um at the placement of top trial 09 (area estimate); 77 um only with a dense partition band and the drain held beside the keep-out, neither of which routes (partition run 13, top trials 07 and 08); 635 um at top run 05 | `make hotspot-top`, `scripts/hotspot.py` |
 | Memory test on the final netlist | March C- on all twelve SRAMs through the TAP, `DONE` within 3,000 `clk` cycles, no `FAIL` bit | `DONE` read 2,591 cycles after Update-DR, `FAIL` 0; with one cell of list bank B word 1 stuck at 0, `FAIL` bit 5 alone | `make check-bist` on top run 05 and partition run 10 |
 | Scan chains, four-state reset | shift clean, no unknown control output | partition: 2 chains of 2,841 and 2,842 flops shift clean (401 bits); top flattened with its partitions: 12 chains, 26,825 flops, 9,679 bits checked, 0 errors; no unknown control output after reset at either level | `make check-scan check-xprop` on top run 05 and partition run 10 |
 
 ## What is closed and open
 
-Closed: the specification (doc/), the bit-exact reference model (model/),
+Closed: the partition, signed off with SIGNOFF PASS (partition run 15,
+RTL of `87697c0`, flow of `3c31763`, `signoff run` at `737216d`; no
+partition file has changed since): setup +0.205 ns, hold +0.048 ns, the
+`rtl` check pairing every register, DRC with the extra rules, LVS,
+antenna, 75.52 mW and 0.08% IR at the workload. Also closed: the specification (doc/), the bit-exact reference model (model/),
 the RTL of both levels with the changes after the freeze listed above, the
 self-checking testbench with coverage and mutants in CI, the proof of the
 accumulator's slot distance, the constraints by mode at both levels,
@@ -138,46 +142,35 @@ IR check, and the hand-off views' read-backs. At the top: hold, IR against the t
 Open, each with its row in `signoff/pending` where sign-off or a project
 check judges it:
 
-* Partition setup. Signed off: -0.308 ns on 63 endpoints (run 10). The
-  worst paths of runs 12 and 13 after the tree were carries that mapping
-  had turned into ripple chains; with prefix adders on them run 14 reads
-  -0.015 ns after the tree and -0.590 ns on global-route parasitics after
-  repair (run 13: -1.066 ns), which read about 0.6 ns pessimistic here.
-  Its detailed route stopped converging at 62 router violations, all in
-  one spot by the pins where the force unit's scalar stage packed to 0.79
-  of the area; run 15 holds a 90 um strip along the pin edge to 0.55 cell
-  density in global placement (`3c31763`): placed at -0.044 ns, with that
-  spot at 0.31 of its area, and in its clock-tree stage at the time of
-  this commit.
-* `rtl` at the partition: run 13's database left 7 registers unpaired,
-  because synthesis removed the quadrupole unit's constant H bits; the RTL
-  now registers only the others (`87697c0`), to be checked on run 14.
 * Top setup, slew and capacitance as signed off in top run 05 (-0.213 ns on
   15 endpoints; 9 slew and 3 capacitance pins). Their causes are changed
   in the RTL and flow since (memory-test write bit once per SRAM, SRAM
   data inputs driven from their pin channels, stream-input hold at the
-  capture registers). Top run 10, on partition run 14's clock-tree views
-  with the drain placed freely, ended global route without overflow, but
-  its repair there was stopped after 90 minutes: on the route's estimate
-  it reads -1.405 ns setup (a hold delay cell at the output of a stream
-  capture register, 0.44 ns of skew between the input stage and the list
-  buffer) and -0.627 ns hold at list bank B's SRAM data inputs. SRAM
-  inputs now get their hold delay on the SRAMs' own branch (trial 11);
-  the global-route repair still stalls, and a clock leaf there arrives
-  1.1 ns late behind a buffer that the electrical repair put on the clock
-  net (runs/top-10).
-* Flat clock skew: 1.844 ns routed (top run 05). Top run 10 reads 0.560 ns
-  slow and 0.460 ns fast at its tree stage (`scripts/cts_flat.tcl`,
-  placement parasitics, partition run 14's clock-tree views), not yet
-  routed.
+  capture registers). Top run 13 (partition run 15's views; clocks on
+  Metal4 and Metal5, no setup repair at global route, channels between
+  the partitions kept free) routed with 0 router violations; extracted
+  before its ECO it reads -3.566 ns setup (weak gates driving long nets
+  from `u_mbist.active` to list bank A's read flags), -0.157 ns hold and
+  72 slew, 71 capacitance and 52 fanout pins over their limits, and the
+  ECO's repair on that extraction reads +0.007 ns setup, +0.100 ns hold
+  and no electrical violator before its reroute. The first ECO stopped in
+  antenna repair on congested guides (DRT-0352); it runs again with less
+  kept back in its incremental route (runs/top-12-clock-layers.rst).
+* Flat clock skew: 1.844 ns routed (top run 05). Top run 13 at global
+  route reads 1.502 ns slow and 0.723 ns fast (`scripts/cts_flat.tcl`),
+  the partitions' flops 0.5 to 0.7 ns ahead of the top's registers; its
+  ECO pads the four trunk arms to 0.16 ns (slow) and 0.05 ns (fast) of the
+  top's mean on the extracted route. `make check-flat` has not run on it.
 * Hot spot: a listed miss after three floorplans. The keep-out sits 300
   um west of the partition block's centre and the partitions turn their
   hot sides to the centre, but the layouts that brought the peak within
   77 um (a dense partition band, the drain held beside the keep-out)
   overflowed global route at both levels and are reverted; a routable
-  placement reads 560 um on the area estimate (top trial 09). The
-  partition's sign-off power map is still to be applied.
-* Peak power with the clock gates, from sign-off, at both levels.
+  placement reads 560 um on the area estimate (top trial 09), and 559 um
+  with partition run 15's sign-off power on its final layout (top run
+  13's placement).
+* Peak power with the clock gates at the top, from sign-off (the
+  partition's is 75.52 mW against 96.46 mW before them).
 
 ## Using the repository
 
