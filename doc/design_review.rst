@@ -202,5 +202,30 @@ it. A row whose cover has not run yet says so.
        the peak to 77 um at placement, but both overflowed global route
        (partition run 13, top trials 07 and 08) and are reverted.
      - ``make hotspot-top``; a listed miss after three floorplans (560 um
-       at the placement of top trial 09, area estimate); see the floorplan
-       chapter of the design plan
+       at the placement of top trial 09, area estimate; 559 um with
+       partition run 15's sign-off power on top run 13's placement); see
+       the floorplan chapter of the design plan
+   * - R18
+     - The top's clock tree is balanced on an estimate of Metal2-like wire,
+       and routed on any layer: on global route its pins read from 0.15 ns
+       earlier to 1.09 ns later than balanced (top trial 11), and the
+       partitions' double-width trunk reads 0.5 to 0.7 ns faster than its
+       estimate (top run 13), so the partitions' flops clock ahead of the
+       top's registers.
+     - high
+     - Clock nets route on Metal4 and Metal5 and the tree stage estimates
+       them there; the ECO measures the partitions' flops against the
+       top's clock pins on the extracted route and pads each trunk arm
+       until they meet at both corners.
+     - ``scripts/cts_flat.tcl`` at global route (top run 13: 1.502 ns
+       slow before the pads); the ECO's own report of the arms after the
+       pads (0.16 ns slow, 0.05 ns fast); ``make check-flat`` on a
+       signed-off top is open
+   * - R19
+     - The 30 um channels between the west and the east partitions have
+       rows, but no horizontal track leaves them: the placer put 39 cells
+       there in top run 12, and global route overflowed around them.
+     - medium
+     - The channels north and south of the spine take no rows.
+     - ``make check-floorplan-top`` passes on top run 13's placement;
+       global route of top run 13 without overflow

@@ -121,5 +121,30 @@ The incremental route of the 1,588 changed nets ended with congestion
 antenna repair round 1 (73 nets, 161 diodes) stopped on guides marked
 congested (DRT-0352). A separate session that only put in the trunk pads
 and rerouted the trunk found no overflow, so the congestion comes from the
-repair's own changes. The ECO now keeps back less of each layer in its
-incremental route (Metal2 0.5, Metal3 0.1, Metal4 0.1) and runs again.
+repair's own changes.
+
+ECO, second attempt
+-------------------
+
+With less kept back in its incremental route (Metal2 0.5, Metal3 0.1,
+Metal4 0.1, flow of ``8b99d85``) the ECO repeated the same repair and
+trunk pads, its incremental route again ended with congestion (GRT-0115),
+the detailed route of the changed nets reached 0 violations, and antenna
+repair round 1 stopped again on congested guides (DRT-0352). The stage
+wrote no congestion report for the incremental route, so where it
+overflows is not yet known; the run ends here, with no ECO database, no
+final stage, no GDS and no top sign-off. Next: report the incremental
+route's overflow by gcell and the changed nets through it (the ECO's 133
+hold buffers and its buffers at SRAM pins are the first suspects, since
+the SRAM pin channels' horizontal tracks are the only way in), and fix it
+at that cause.
+
+Layout
+------
+
+.. image:: top-13-routed.png
+
+Top run 13's ``5_2_route.odb`` (detailed route, before the ECO) with the
+power grid hidden: the SRAM column in the west, the four partitions, the
+spine with the keep-out, and the channels between the partitions free of
+cells.

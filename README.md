@@ -16,8 +16,9 @@ file changed since). The top is not signed off: its last full `signoff
 run` is top run 05 (commit `83ec9b2`, SIGNOFF OPEN, misses in
 `signoff/pending` and below). Top run 13, on partition run 15's views with
 the clock gates, the new clock tree and the turned partitions, is routed
-and in its ECO stage at the commit that gives these figures; runs/
-top-12-clock-layers.rst holds what it has measured.
+with 0 router violations, but its ECO stage stopped twice in antenna
+repair on congested guides, so it has no GDS or sign-off;
+runs/top-12-clock-layers.rst holds what it has measured.
 
 ![Top run 05, routed: SRAM column in the west, four partitions, spine and keep-out](runs/top-05-routed-eco-signoff.png)
 
@@ -86,8 +87,11 @@ figures come from top run 05 (top RTL of `40c3257`, flow of
 checks ran on those two sign-off runs. Figures marked as partition runs
 12, 13 and 14 (RTL of `d9cacf1`, `b9773de` and `87697c0`, flows of
 `927c7fc`, `daeda4c` and `df27463`), top trial 06 (flow of `b7cb10c`),
-top trials 07 to 09 and top run 10 (flow of `b7102c2`) are from stages
-before sign-off, as each row says; the memory-test figures come from
+top trials 07 to 09 and top run 10 (flow of `b7102c2`), and top run 13
+(flows of `0f3bd9c` to `8b99d85`, on partition run 15's views) are from
+stages before sign-off, as each row says; the hot spot's 559 um comes from
+`scripts/hotspot.py` on top run 13's placement with partition run 15's
+sign-off power; the memory-test figures come from
 `make check-bist` on runs 10 and 05; the merged-grid figures come from `make check-mergedem` on
 runs 10 and 05 at commit `d55a094`. Runs are recorded in
 [runs/](runs/README.rst).
@@ -153,9 +157,11 @@ check judges it:
   from `u_mbist.active` to list bank A's read flags), -0.157 ns hold and
   72 slew, 71 capacitance and 52 fanout pins over their limits, and the
   ECO's repair on that extraction reads +0.007 ns setup, +0.100 ns hold
-  and no electrical violator before its reroute. The first ECO stopped in
-  antenna repair on congested guides (DRT-0352); it runs again with less
-  kept back in its incremental route (runs/top-12-clock-layers.rst).
+  and no electrical violator before its reroute. Both ECO attempts (the
+  second with less kept back in its incremental route) stopped in antenna
+  repair on guides marked congested (DRT-0352) after an incremental route
+  that ended congested, so run 13 has no ECO database, GDS or sign-off
+  (runs/top-12-clock-layers.rst).
 * Flat clock skew: 1.844 ns routed (top run 05). Top run 13 at global
   route reads 1.502 ns slow and 0.723 ns fast (`scripts/cts_flat.tcl`),
   the partitions' flops 0.5 to 0.7 ns ahead of the top's registers; its
