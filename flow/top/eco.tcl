@@ -317,15 +317,38 @@ foreach inst [$block getInsts] {
 # Each round takes one repair iteration. With five, the later iterations
 # legalized all 31,000 cells again, and the next route began with 25,000
 # violations (GRT-0121 warns against more than one on a detailed route).
+# If the router refuses a round's guides as congested (DRT-0352, top run
+# 13), that round's diodes are taken out again, the route stays as it was,
+# and the nets still over their antenna ratio are reported here and left
+# to sign-off's antenna check, which then fails on them.
 set round 0
+set antenna_unrepaired 0
 while {[check_antennas] && $round < 3} {
   incr round
   puts "eco: antenna repair round $round"
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   global_connect
-  detailed_route {*}$route_args
+  if {[catch {detailed_route {*}$route_args} message]} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![dict exists $before [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    puts "eco: FAIL antenna repair round $round could not be routed ($message); its $removed diodes taken out again"
+    set antenna_unrepaired 1
+    break
+  }
 }
 check_antennas -report_file $top_build/5_3_eco_antennas.rpt
+if {$antenna_unrepaired} {
+  puts "eco: FAIL antenna violations left unrepaired, listed in $top_build/5_3_eco_antennas.rpt"
+}
 foreach halo $halos {
   odb::dbBlockage_destroy $halo
 }
