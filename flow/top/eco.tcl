@@ -291,8 +291,12 @@ puts "eco: $rerouted nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $top_build/5_3_eco_congestion.rpt
 
 # Route the changed nets
+# The routed database is kept ahead of antenna repair, for the case below.
 set route_args [list -output_drc $top_build/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
+write_db $top_build/5_3_eco_routed.odb
+set routed_violations [drt::detailed_route_num_drvs]
+set routed_complete [design_is_routed]
 
 # Keep antenna diodes off the SRAMs' edges
 # Diodes against the SRAM column's pin edges left shorts in the route stage,
@@ -318,37 +322,33 @@ foreach inst [$block getInsts] {
 # legalized all 31,000 cells again, and the next route began with 25,000
 # violations (GRT-0121 warns against more than one on a detailed route).
 # If the router refuses a round's guides as congested (DRT-0352, top run
-# 13), that round's diodes are taken out again, the route stays as it was,
-# and the nets still over their antenna ratio are reported here and left
-# to sign-off's antenna check, which then fails on them.
+# 13), the routed database from before antenna repair becomes the stage's
+# result, and the nets over their antenna ratio are reported here and left
+# to sign-off's antenna check, which then fails on them. Taking the round's
+# diodes out again left nets unrouted.
 set round 0
 set antenna_unrepaired 0
 while {[check_antennas] && $round < 3} {
   incr round
   puts "eco: antenna repair round $round"
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   global_connect
   if {[catch {detailed_route {*}$route_args} message]} {
-    set removed 0
-    foreach inst [$block getInsts] {
-      if {![dict exists $before [$inst getName]]} {
-        odb::dbInst_destroy $inst
-        incr removed
-      }
-    }
-    puts "eco: FAIL antenna repair round $round could not be routed ($message); its $removed diodes taken out again"
+    puts "eco: FAIL antenna repair round $round could not be routed ($message)"
     set antenna_unrepaired 1
     break
   }
 }
-check_antennas -report_file $top_build/5_3_eco_antennas.rpt
 if {$antenna_unrepaired} {
-  puts "eco: FAIL antenna violations left unrepaired, listed in $top_build/5_3_eco_antennas.rpt"
+  if {$routed_violations || !$routed_complete} {
+    error "eco: the route ahead of antenna repair has $routed_violations router violations or unrouted nets"
+  }
+  file copy -force $top_build/5_3_eco_routed.odb $top_build/5_3_eco.odb
+  puts "eco: FAIL antenna violations left unrepaired; the route ahead of antenna repair, with 0 router violations, is the stage's result"
+  puts "stage: wrote $top_build/5_3_eco.odb"
+  exit 0
 }
+check_antennas -report_file $top_build/5_3_eco_antennas.rpt
 foreach halo $halos {
   odb::dbBlockage_destroy $halo
 }
