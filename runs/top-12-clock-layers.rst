@@ -139,6 +139,19 @@ hold buffers and its buffers at SRAM pins are the first suspects, since
 the SRAM pin channels' horizontal tracks are the only way in), and fix it
 at that cause.
 
+ECO, third and fourth attempts
+------------------------------
+
+The third attempt (flow of ``304a262``) took a refused antenna round's
+diodes out again to keep the route; it was refused again (184 diodes), and
+with the diodes out the design had unrouted nets, so the stage stopped.
+The fourth (flow of ``9199991``) keeps the routed database from before
+antenna repair as the stage's result when a round is refused, reports the
+nets left over their antenna ratio as a failure, and leaves them to
+sign-off's antenna check.
+
+FOURTH_RESULT
+
 Layout
 ------
 
