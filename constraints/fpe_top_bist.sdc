@@ -1,8 +1,13 @@
 # Lochan-FPE top, memory BIST mode
 
-source constraints/fpe_top_func.sdc
-
 # Memory test enable
 # The March C- controller's active register drives every SRAM's BIST enable.
 # Holding it at 1 times the SRAMs through their BIST ports at the core clock.
+# It is set ahead of the functional constraints, so that the port budgets'
+# reference pins are chosen among the clock pins that the clock still
+# reaches in this mode: set after them, a reference pin behind a clock gate
+# that the test holds shut left 78 input and 66 output ports untimed in top
+# run 13's sign-off.
 set_case_analysis 1 [get_pins {u_mbist.active*/Q}]
+
+source constraints/fpe_top_func.sdc

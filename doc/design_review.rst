@@ -229,3 +229,18 @@ it. A row whose cover has not run yet says so.
      - The channels north and south of the spine take no rows.
      - ``make check-floorplan-top`` passes on top run 13's placement;
        global route of top run 13 without overflow
+   * - R20
+     - With its flops started at random values (sign-off's gate-level runs
+       from seeds 2 and 3), the top's synthesized netlist sends wrong data
+       from beat 4 of the first result packet on (``dc51186bdc51186b``
+       where a result was due), in every test; from zeros and from ones it
+       passes, and the RTL bench passes. Top run 05, before the clock
+       gates, passed the same runs.
+     - high
+     - Not yet found. A register without reset that reaches the first
+       packet's results only from a random start, most likely one that a
+       clock gate added after top run 05 no longer loads before its first
+       use, is the suspect; the RTL bench is to start its registers at
+       random values too, so that it shows the miss before a gate-level
+       run.
+     - Sign-off's gate-level runs on top run 13 (0 of 24); open

@@ -192,14 +192,15 @@ check compares with later runs.
      - clean (sign-off, with the extra rules)
      - 56,664 at synthesis; 75.52 mW
    * - :doc:`top-12-clock-layers`
-     - run 12 stopped at global route; run 13 routed, its ECO stopped twice
-       on congested guides (no GDS, no sign-off)
+     - run 12 stopped at global route; run 13 signed off, SIGNOFF FAIL
+       (gatesim, antenna, drc, sdc; slack and electrical open)
      - run 13: +0.06 after the tree, -2.48 global route, -3.566 routed
-       before the ECO
+       before the ECO, -1.880 sign-off
      - run 13: -501.9 global route, -268.4 routed before the ECO
-     - run 13: +0.05 after the tree, -0.157 routed before the ECO
+     - run 13: +0.05 after the tree, -0.157 routed before the ECO, +0.037
+       sign-off
      - run 12: 75 in a partition channel; run 13: 0
-     - run 13: 0 router violations after three antenna rounds
+     - run 13: 4 NW.b1 markers; 70 antenna nets
      - flat spread at global route 1.502 / 0.723 ns (estimate)
    * - :doc:`part-10b-eco-without-rebuffering`
      - ECO trial on run 10's route, final stage

@@ -150,7 +150,61 @@ antenna repair as the stage's result when a round is refused, reports the
 nets left over their antenna ratio as a failure, and leaves them to
 sign-off's antenna check.
 
-FOURTH_RESULT
+The fourth ECO's reroute reached 0 router violations; its antenna round
+was refused again (DRT-0352), so the route from before antenna repair is
+its result, and the final stage and the GDS followed. The final stage
+reads setup -1.880 ns (TNS -82.66 ns) and hold +0.04 ns on its
+extraction: the worst path again leaves ``u_mbist.active`` through four
+``sg13g2_buf_2`` placement buffers, two of them on 0.32 and 0.52 pF, into
+list bank A's read flags (``read_q``); the ECO repairs without buffering,
+so these nets need the fan-out of ``u_mbist.active`` split per SRAM, as its
+write bit is, or a buffer tree placed along the column.
+
+Sign-off
+--------
+
+``signoff run signoff/fpe_top.toml -D top_build=build/top13 -D
+part_views=build/fpe_part15/views -D part_build=build/fpe_part15 --record``
+at ``0a91f22`` (out ``build/signoff/fpe_top``):
+
+SIGNOFF FAIL: 24 checks passed; failed gatesim, antenna, drc, sdc; open
+slack and electrical (their rows from top run 05 in ``signoff/pending``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -1.880 ns in func (231 of 11,356 endpoints, 82.64 ns in all),
+       -1.028 ns in bist (``u_drain.g_part[2].u_fp32.kept_q[21]`` to its
+       ``out_data[30]``); hold +0.037 ns
+   * - electrical
+     - slow corner: 5 pins over slew (worst 3.627 ns against 2.507 ns) and
+       9 over capacitance (worst ``u_drain.g_part[2].u_fp32.kept_q[21]``,
+       558.8 fF against 300 fF); typical corner: 4 SRAM BIST read enables
+       at 0.492 ns against 0.476 ns, 2 pins over capacitance
+   * - gatesim
+     - 0 of 24: from seeds 2 and 3 every test sends wrong data from beat 4
+       of the first result packet on (``dc51186bdc51186b`` where a result
+       was due); from zeros and ones they pass (design review R20)
+   * - antenna
+     - 70 nets over ratio, worst 356.5 against 200 on Metal3 (the ECO's
+       antenna repair refused, above)
+   * - drc
+     - 4 markers of 5.1.NW.b1 (PWell width between NWell regions of
+       different nets); the kit's extra rules not run above 10,000 cells
+   * - sdc
+     - in bist, 78 input and 66 output ports untimed: the port budgets'
+       reference pin lies behind a clock gate that the mode's case analysis
+       holds shut; ``constraints/fpe_top_bist.sdc`` now sets the case
+       analysis ahead of the functional constraints (not yet signed off)
+   * - power, ir
+     - 357.41 mW at the workload with each partition at 75.52 mW (top run
+       05 before the clock gates: 477.5 mW); static drop 0.64% on VDD and
+       0.68% on VSS
+   * - lvs, levels, rtl, equiv, routing, mutants, coverage, bench
+     - pass (partitions and SRAMs black boxes in LVS and DRC)
 
 Layout
 ------

@@ -12,13 +12,13 @@ the block.
 
 The partition is signed off: partition run 15 (RTL of `87697c0`, flow of
 `3c31763`) ends SIGNOFF PASS (`signoff run` at `737216d`, no partition
-file changed since). The top is not signed off: its last full `signoff
-run` is top run 05 (commit `83ec9b2`, SIGNOFF OPEN, misses in
-`signoff/pending` and below). Top run 13, on partition run 15's views with
-the clock gates, the new clock tree and the turned partitions, is routed
-with 0 router violations, but its ECO stage stopped twice in antenna
-repair on congested guides, so it has no GDS or sign-off;
-runs/top-12-clock-layers.rst holds what it has measured.
+file changed since). The top is not signed off: top run 13 (partition run
+15's views, the clock gates, the new clock tree and the turned partitions;
+flow up to `9199991`) ends SIGNOFF FAIL at `0a91f22` on gate-level
+simulation from a random start, antenna, four NWell-spacing markers and
+untimed ports in the bist mode, with setup at -1.880 ns and electrical
+misses open (runs/top-12-clock-layers.rst). Its sign-off figures are in
+the table below where a row names top run 13.
 
 ![Top run 05, routed: SRAM column in the west, four partitions, spine and keep-out](runs/top-05-routed-eco-signoff.png)
 
@@ -107,12 +107,12 @@ runs 10 and 05 at commit `d55a094`. Runs are recorded in
 | Partition slew, capacitance, fanout | within the limits | clean | partition run 15 |
 | Partition DRC (with the extra rules), LVS, antenna, routing, `rtl` | clean | clean (DRC with the extra rules; `rtl` pairs and proves every register) | partition run 15 |
 | Partition power and IR at the workload | IR 0.6% | 75.52 mW; 1.01 mV (0.08%) on VDD, 0.90 mV (0.07%) on VSS; before the clock gates 96.46 mW (run 10) | partition run 15 |
-| Clock gates | groups that load on an enable or idle a whole entry kind | partition 19 gates over 2,384 of 5,683 flops, top 73 over 3,891 of 4,357; peak power from sign-off not yet measured with them (run 12 is not through sign-off); a placement estimate with OpenSTA at stated activities read 298 mW against 440 mW for the ungated partition netlist, only the ratio meaning anything | synthesis counts; the clock-gate trial build |
-| Top setup, slow corner, sign-off | 0 ns | -0.213 ns, 15 endpoints (memory-test write bit into the SRAMs) | top run 05 |
-| Top hold | 0 ns | +0.081 ns | top run 05 |
-| Top slew, capacitance | within the limits | 9 pins over slew (SRAM inputs, four antenna diodes), 3 over capacitance | top run 05 |
-| Top DRC, LVS, routing | clean | clean, main rules (the extra rules are left out above 10,000 cells, as at a release; partitions and SRAMs as black boxes that passed their own decks) | top run 05 |
-| Top power and IR at the workload | IR 1.0% | 477.5 mW (each partition 96.46 mW); 0.842% on VDD and 0.831% on VSS | top run 05 |
+| Clock gates | groups that load on an enable or idle a whole entry kind | partition 19 gates over 2,384 of 5,683 flops, top 73 over 3,891 of 4,357; workload power from sign-off: partition 75.52 mW (run 15) against 96.46 mW (run 10), top 357.41 mW (run 13) against 477.5 mW (run 05), the arithmetic having changed too | partition run 15, top run 13 sign-off |
+| Top setup, slow corner, sign-off | 0 ns | -1.880 ns, 231 endpoints (`u_mbist.active` through weak placement buffers to list bank A's read flags); top run 05: -0.213 ns | top run 13 |
+| Top hold | 0 ns | +0.037 ns | top run 13 |
+| Top slew, capacitance | within the limits | slow corner: 5 pins over slew, 9 over capacitance (worst a converter register's output at 558.8 fF); typical: 4 SRAM BIST read enables over slew, 2 pins over capacitance | top run 13 |
+| Top DRC, LVS, antenna, routing, gate-level simulation | clean | top run 13: LVS and routing clean; DRC 4 markers of 5.1.NW.b1 (main rules; the extra rules are left out above 10,000 cells); 70 nets over an antenna ratio (the ECO's antenna repair refused on congested guides); gate-level runs fail from a random start (0 of 24, design review R20). Top run 05 was clean on DRC, LVS and simulation | top run 13 |
+| Top power and IR at the workload | IR 1.0% | 357.41 mW with the clock gates (each partition 75.52 mW); 0.64% on VDD and 0.68% on VSS; before the gates 477.5 mW (top run 05) | top run 13 |
 | IR at 1.25 times the workload, both levels added | 2% per rail | 1.15% (VDD) and 1.13% (VSS) | `make check-power` on top run 05 and partition run 10 |
 | Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 45.4% worst at the top (a TopMetal2 strap at a tap), 20.2% in the partition | `make check-power` |
 | Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | TopMetal2 58.2% (a north VSS tap pad), every other layer 32.3% or less; drop 1.15% (VDD), 1.24% (VSS) | `make check-mergedem` on top run 05 and partition run 10 |
@@ -146,27 +146,32 @@ IR check, and the hand-off views' read-backs. At the top: hold, IR against the t
 Open, each with its row in `signoff/pending` where sign-off or a project
 check judges it:
 
-* Top setup, slew and capacitance as signed off in top run 05 (-0.213 ns on
-  15 endpoints; 9 slew and 3 capacitance pins). Their causes are changed
-  in the RTL and flow since (memory-test write bit once per SRAM, SRAM
-  data inputs driven from their pin channels, stream-input hold at the
-  capture registers). Top run 13 (partition run 15's views; clocks on
-  Metal4 and Metal5, no setup repair at global route, channels between
-  the partitions kept free) routed with 0 router violations; extracted
-  before its ECO it reads -3.566 ns setup (weak gates driving long nets
-  from `u_mbist.active` to list bank A's read flags), -0.157 ns hold and
-  72 slew, 71 capacitance and 52 fanout pins over their limits, and the
-  ECO's repair on that extraction reads +0.007 ns setup, +0.100 ns hold
-  and no electrical violator before its reroute. Both ECO attempts (the
-  second with less kept back in its incremental route) stopped in antenna
-  repair on guides marked congested (DRT-0352) after an incremental route
-  that ended congested, so run 13 has no ECO database, GDS or sign-off
-  (runs/top-12-clock-layers.rst).
+* Top function from a random start: in top run 13's sign-off every
+  gate-level test fails from seeds 2 and 3 (wrong data from beat 4 of the
+  first result packet on), and passes from zeros and ones; the RTL bench
+  passes. Top run 05, before the clock gates, passed. Cause not yet found
+  (design review R20).
+* Top setup and electrical (top run 13): -1.880 ns on 231 endpoints,
+  `u_mbist.active` fanned out through weak placement buffers over the SRAM
+  column to list bank A's read flags, which the ECO's repair without
+  buffering leaves; in bist -1.028 ns at a converter register driving
+  558.8 fF; 5 slew and 9 capacitance pins at the slow corner.
+* Top antenna (70 nets) and the ECO's reroute: both ECO attempts that ran
+  antenna repair stopped on guides marked congested after an incremental
+  route of 1,588 changed nets that ended congested; the extracted hold
+  misses ahead of the ECO were at SRAM data inputs, so its hold buffers in
+  the SRAM pin channels are the first suspect. The flow now keeps the
+  route from before antenna repair in that case, so the stage finishes and
+  sign-off judges the antennas.
+* Top DRC: 4 markers of 5.1.NW.b1, not yet read. Top sdc in bist: fixed in
+  `constraints/fpe_top_bist.sdc` after the run (case analysis ahead of the
+  port budgets), not yet signed off.
 * Flat clock skew: 1.844 ns routed (top run 05). Top run 13 at global
   route reads 1.502 ns slow and 0.723 ns fast (`scripts/cts_flat.tcl`),
   the partitions' flops 0.5 to 0.7 ns ahead of the top's registers; its
   ECO pads the four trunk arms to 0.16 ns (slow) and 0.05 ns (fast) of the
-  top's mean on the extracted route. `make check-flat` has not run on it.
+  top's mean on the extracted route. `make check-flat` and the other
+  project checks (`make checks`) have not run on top run 13's sign-off.
 * Hot spot: a listed miss after three floorplans. The keep-out sits 300
   um west of the partition block's centre and the partitions turn their
   hot sides to the centre, but the layouts that brought the peak within
@@ -175,8 +180,6 @@ check judges it:
   placement reads 560 um on the area estimate (top trial 09), and 559 um
   with partition run 15's sign-off power on its final layout (top run
   13's placement).
-* Peak power with the clock gates at the top, from sign-off (the
-  partition's is 75.52 mW against 96.46 mW before them).
 
 ## Using the repository
 
