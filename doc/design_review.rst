@@ -191,7 +191,9 @@ it. A row whose cover has not run yet says so.
        the builder's overshooting delay stages removed and early gated
        branches delayed.
      - ``scripts/cts_flat.tcl`` at the tree stage and ``make check-flat`` on
-       signed-off layouts; open until a routed top on the new tree
+       signed-off layouts: top run 13 with partition run 15 reads 1.485 ns
+       slow and 0.743 ns fast in func mode (top run 05: 1.844 and 0.842
+       ns); open
    * - R17
      - The smoothed power field is flat and its peak falls inside a
        partition, 635 um from the keep-out (top run 05).

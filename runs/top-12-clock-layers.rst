@@ -206,6 +206,26 @@ slack and electrical (their rows from top run 05 in ``signoff/pending``).
    * - lvs, levels, rtl, equiv, routing, mutants, coverage, bench
      - pass (partitions and SRAMs black boxes in LVS and DRC)
 
+Project checks on the sign-off
+------------------------------
+
+``make -k check-flat check-power check-trunk check-tm2`` with
+``TOP_BUILD=build/top13`` and ``ECO_PART_VIEWS=build/fpe_part15/views``:
+
+* check-flat, func mode: slow corner spread 1.485 ns (insertion 3.224 to
+  4.709 ns), setup -1.880 ns; fast corner spread 0.743 ns (1.407 to
+  2.149 ns), hold +0.016 ns; FAIL. The shift and bist modes were still
+  running when this record was written.
+* check-power: PASS; over both levels at 1.25 times the workload 0.90%
+  (VDD) and 0.94% (VSS); worst EM 38.3% at the top (Metal1), 22.4% in the
+  partition.
+* check-trunk: PASS; 6,411 um of trunk, 73.8 um of pin tapers, 6.6% of the
+  DC limit on wires and 7.0% on vias.
+* check-tm2: PASS; 146 wide TopMetal2 shapes, no close pair.
+
+Not run on this sign-off: check-mergedem, check-scan, check-xprop,
+check-bist, check-floorplan-part, hotspot-top on the final layout.
+
 Layout
 ------
 

@@ -113,12 +113,12 @@ runs 10 and 05 at commit `d55a094`. Runs are recorded in
 | Top slew, capacitance | within the limits | slow corner: 5 pins over slew, 9 over capacitance (worst a converter register's output at 558.8 fF); typical: 4 SRAM BIST read enables over slew, 2 pins over capacitance | top run 13 |
 | Top DRC, LVS, antenna, routing, gate-level simulation | clean | top run 13: LVS and routing clean; DRC 4 markers of 5.1.NW.b1 (main rules; the extra rules are left out above 10,000 cells); 70 nets over an antenna ratio (the ECO's antenna repair refused on congested guides); gate-level runs fail from a random start (0 of 24, design review R20). Top run 05 was clean on DRC, LVS and simulation | top run 13 |
 | Top power and IR at the workload | IR 1.0% | 357.41 mW with the clock gates (each partition 75.52 mW); 0.64% on VDD and 0.68% on VSS; before the gates 477.5 mW (top run 05) | top run 13 |
-| IR at 1.25 times the workload, both levels added | 2% per rail | 1.15% (VDD) and 1.13% (VSS) | `make check-power` on top run 05 and partition run 10 |
-| Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 45.4% worst at the top (a TopMetal2 strap at a tap), 20.2% in the partition | `make check-power` |
+| IR at 1.25 times the workload, both levels added | 2% per rail | 0.90% (VDD) and 0.94% (VSS); top run 05 with partition run 10: 1.15% and 1.13% | `make check-power` on top run 13 and partition run 15 |
+| Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 38.3% worst at the top (a Metal1 rail segment), 22.4% in the partition | `make check-power` on top run 13 and partition run 15 |
 | Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | TopMetal2 58.2% (a north VSS tap pad), every other layer 32.3% or less; drop 1.15% (VDD), 1.24% (VSS) | `make check-mergedem` on top run 05 and partition run 10 |
-| Clock trunk width and current density | double width, 60% of the DC limit | 4,605 um, 65.4 um of pin tapers, 6.3% | `make check-trunk` on top run 05 |
-| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | routed: spread 1.844 ns (slow) and 0.842 ns (fast), insertion up to 4.723 ns, flat setup -0.308 ns (the partition's path), hold +0.081 ns (top run 05, partition run 10); top run 13 at global route, estimated with partition run 15's final views: 1.502 ns and 0.723 ns, insertion 2.998 to 4.500 ns, before its ECO's trunk pads | `make check-flat`; `scripts/cts_flat.tcl` |
-| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 05 |
+| Clock trunk width and current density | double width, 60% of the DC limit | 6,411 um, 73.8 um of pin tapers, 6.6% on wires and 7.0% on vias (with the ECO's arm pads) | `make check-trunk` on top run 13 |
+| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | func mode: spread 1.485 ns at the slow corner (insertion 3.224 to 4.709 ns) and 0.743 ns at the fast corner (1.407 to 2.149 ns), flat setup -1.880 ns (the top's own path), hold +0.016 ns (top run 13 with partition run 15); the shift and bist modes were still running at this commit; top run 05 with partition run 10: 1.844 ns and 0.842 ns | `make check-flat` |
+| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 13 |
 | Hot spot against the monitor keep-out | within 150 um | listed miss: 559 um with each partition cell at its sign-off workload power (partition run 15's final layout, top run 13's placement, top cells estimated); 560 um at the placement of top trial 09 (area estimate); 77 um only with a dense partition band and the drain held beside the keep-out, neither of which routes (partition run 13, top trials 07 and 08); 635 um at top run 05 | `make hotspot-top`, `scripts/hotspot.py` |
 | Memory test on the final netlist | March C- on all twelve SRAMs through the TAP, `DONE` within 3,000 `clk` cycles, no `FAIL` bit | `DONE` read 2,591 cycles after Update-DR, `FAIL` 0; with one cell of list bank B word 1 stuck at 0, `FAIL` bit 5 alone | `make check-bist` on top run 05 and partition run 10 |
 | Scan chains, four-state reset | shift clean, no unknown control output | partition: 2 chains of 2,841 and 2,842 flops shift clean (401 bits); top flattened with its partitions: 12 chains, 26,825 flops, 9,679 bits checked, 0 errors; no unknown control output after reset at either level | `make check-scan check-xprop` on top run 05 and partition run 10 |
@@ -170,8 +170,13 @@ check judges it:
   route reads 1.502 ns slow and 0.723 ns fast (`scripts/cts_flat.tcl`),
   the partitions' flops 0.5 to 0.7 ns ahead of the top's registers; its
   ECO pads the four trunk arms to 0.16 ns (slow) and 0.05 ns (fast) of the
-  top's mean on the extracted route. `make check-flat` and the other
-  project checks (`make checks`) have not run on top run 13's sign-off.
+  top's mean on the extracted route. Routed and signed off, `make
+  check-flat` reads 1.485 ns slow and 0.743 ns fast in func mode, after
+  the ECO's arm pads; which sinks set the window's edges is not yet read.
+  Of `make checks`, check-power,
+  check-trunk and check-tm2 pass on top run 13; check-flat fails; the
+  merged-grid, scan, four-state, memory-test, floorplan and hot-spot
+  targets have not run on its sign-off.
 * Hot spot: a listed miss after three floorplans. The keep-out sits 300
   um west of the partition block's centre and the partitions turn their
   hot sides to the centre, but the layouts that brought the peak within
