@@ -82,9 +82,11 @@ Frozen outlines, from the sign-off runs named in the table:
 Partition figures come from partition run 15 (RTL of `87697c0`, flow of
 `3c31763`, signed off at `737216d`) where a row names it, and otherwise
 from partition run 10 (flow of `bb9b8fe`, signed off at `83ec9b2`). Top
-figures come from top run 05 (top RTL of `40c3257`, flow of
-`29cb14d`, signed off at `83ec9b2` on partition run 10), and the project's
-checks ran on those two sign-off runs. Figures marked as partition runs
+figures come from top run 13 (top RTL of `9f9665f`, flows of
+`0f3bd9c` to `9199991`, signed off at `0a91f22` on partition run 15) where
+a row names it, and otherwise from top run 05 (top RTL of `40c3257`, flow
+of `29cb14d`, signed off at `83ec9b2` on partition run 10); the project's
+checks ran on those sign-off runs as each row says. Figures marked as partition runs
 12, 13 and 14 (RTL of `d9cacf1`, `b9773de` and `87697c0`, flows of
 `927c7fc`, `daeda4c` and `df27463`), top trial 06 (flow of `b7cb10c`),
 top trials 07 to 09 and top run 10 (flow of `b7102c2`), and top run 13
