@@ -7,7 +7,7 @@ module fpe_mbist (
   output logic         active,
   output logic         done,
   output logic [11:0]  fail,
-  output logic         bist_en,
+  output logic [11:0]  bist_en,
   output logic         bist_men,
   output logic         bist_wen,
   output logic         bist_ren,
@@ -31,6 +31,8 @@ module fpe_mbist (
   logic        start;
 
   logic        active_q;
+  logic        active_next;
+  logic [11:0] en_copy_q;
   logic        march_q;
   logic        done_q;
   logic [2:0]  element_q;
@@ -144,6 +146,31 @@ module fpe_mbist (
     end
   end
 
+  // Next state of active_q, as the sequencer below sets it
+  always_comb begin
+    active_next = active_q;
+    if (!run_sync)
+      active_next = 1'b0;
+    else if (start)
+      active_next = 1'b1;
+  end
+
+  // Copy the test enable beside each SRAM
+  // The enable selects each SRAM wrapper's read flag and drives the macro's
+  // test enable. From one register it crossed the die to all twelve SRAMs
+  // and took more than a cycle (top run 13: -1.880 ns to list bank A's read
+  // flags). Each copy is a block of its own, as the write bit's below.
+  for (genvar sram = 0; sram < 12; sram++) begin : g_en_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        en_copy_q[sram] <= 1'b0;
+      end else begin
+        en_copy_q[sram] <= active_next;
+      end
+    end
+  end
+
   // Register the write bit
   // Keep it apart from the copies below, which would otherwise take its load.
   (* keep *)
@@ -168,7 +195,7 @@ module fpe_mbist (
     end
   end
 
-  assign bist_en = active_q;
+  assign bist_en = en_copy_q;
   assign bist_men = march_q;
   assign bist_wen = write_q;
   assign bist_ren = march_q & ~write_q;

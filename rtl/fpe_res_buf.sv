@@ -33,7 +33,7 @@ module fpe_res_buf (
   output logic [7:0]  groups,
 
   // Memory test
-  input  logic        bist_en,
+  input  logic [1:0]  bist_en,
   input  logic        bist_men,
   input  logic        bist_wen,
   input  logic        bist_ren,
@@ -153,7 +153,7 @@ module fpe_res_buf (
     .addr      (addr_low),
     .din       (wr_data[47:0]),
     .dout      (dout[47:0]),
-    .bist_en   (bist_en),
+    .bist_en   (bist_en[0]),
     .bist_men  (bist_men),
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
@@ -169,7 +169,7 @@ module fpe_res_buf (
     .addr      (addr_high),
     .din       (wr_data[95:48]),
     .dout      (dout[95:48]),
-    .bist_en   (bist_en),
+    .bist_en   (bist_en[1]),
     .bist_men  (bist_men),
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),

@@ -25,7 +25,7 @@ module fpe_tgt_buf (
   output logic [95:0] dout,
 
   // Memory test
-  input  logic        bist_en,
+  input  logic [1:0]  bist_en,
   input  logic        bist_men,
   input  logic        bist_wen,
   input  logic        bist_ren,
@@ -137,7 +137,7 @@ module fpe_tgt_buf (
     .addr      (sram_addr),
     .din       (wr_data[47:0]),
     .dout      (dout[47:0]),
-    .bist_en   (bist_en),
+    .bist_en   (bist_en[0]),
     .bist_men  (bist_men),
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
@@ -153,7 +153,7 @@ module fpe_tgt_buf (
     .addr      (sram_addr),
     .din       (wr_data[95:48]),
     .dout      (dout[95:48]),
-    .bist_en   (bist_en),
+    .bist_en   (bist_en[1]),
     .bist_men  (bist_men),
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),

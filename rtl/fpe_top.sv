@@ -73,7 +73,7 @@ module fpe_top (
   logic              mbist_done;
   logic              mbist_active;
   logic [11:0]       mbist_fail;
-  logic              bist_en;
+  logic [11:0]       bist_en;
   logic              bist_men;
   logic              bist_wen;
   logic              bist_ren;
@@ -329,7 +329,7 @@ module fpe_top (
     .rd_bank         (list_rd_bank),
     .rd_addr         (list_rd_addr),
     .dout            (list_dout),
-    .bist_en         (bist_en),
+    .bist_en         (bist_en[7:0]),
     .bist_men        (bist_men),
     .bist_wen        (bist_wen),
     .bist_ren        (bist_ren),
@@ -357,7 +357,7 @@ module fpe_top (
     .rd_req    (tgt_rd_req),
     .rd_grant  (tgt_rd_grant),
     .dout      (tgt_dout),
-    .bist_en   (bist_en),
+    .bist_en   (bist_en[9:8]),
     .bist_men  (bist_men),
     .bist_wen  (bist_wen),
     .bist_ren  (bist_ren),
@@ -535,7 +535,7 @@ module fpe_top (
     .header_taken    (res_header_taken),
     .group_sent      (group_sent),
     .groups          (res_groups),
-    .bist_en         (bist_en),
+    .bist_en         (bist_en[11:10]),
     .bist_men        (bist_men),
     .bist_wen        (bist_wen),
     .bist_ren        (bist_ren),

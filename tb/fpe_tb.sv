@@ -276,11 +276,12 @@ module fpe_tb;
   // Power-up settling
   // A simulator clears a register with an asynchronous reset on a falling
   // edge of its reset net. An internal reset net that starts at its asserted
-  // value gives no edge, and its registers reset at the first clock edge
-  // instead; in hardware the level clears them at once. Outputs are judged
-  // from the second rising edge of their clock on, so that a start from
-  // random register values (as in gate-level simulation) is judged as the
-  // hardware behaves.
+  // value gives no edge, and its registers on a free clock reset at the
+  // first clock edge instead; in hardware the level clears them at once.
+  // Outputs are judged from the second rising edge of their clock on, so
+  // that a start from random register values (as in gate-level simulation)
+  // is judged as the hardware behaves. Registers behind a closed clock gate
+  // see no clock edge either; power_on's second pulse clears them.
   bit core_settled = 1'b0;
   bit axil_settled = 1'b0;
 
@@ -977,7 +978,26 @@ module fpe_tb;
     hold_core_reset(cycles);
   endtask
 
+  // Power-up takes two reset pulses. A simulator clears a register with
+  // an asynchronous reset only on a falling edge of its reset net, and a
+  // synchronised reset that starts low gives none. Registers clocked only
+  // through a clock gate, which stays closed in reset, then keep their
+  // random start where hardware clears them by the level (the slot sums of
+  // the partitions, for one). The first release lets every synchronised
+  // reset rise, and the second pulse gives each of them a falling edge.
+  // Nothing is sent in between, and outputs are judged in it as always.
   task automatic power_on();
+    rst_n = 1'b0;
+    axil_aresetn = 1'b0;
+    jtag_trst_n = 1'b0;
+    wait_cycles(20);
+    jtag_trst_n = 1'b1;
+    axil_drive();
+    axil_aresetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(6);
+    axil_drive();
     rst_n = 1'b0;
     axil_aresetn = 1'b0;
     jtag_trst_n = 1'b0;

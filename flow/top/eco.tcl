@@ -2,6 +2,7 @@
 
 set corners {slow fast}
 source flow/top/load.tcl
+source flow/top/input_hold.tcl
 set eco_start [clock seconds]
 
 # Extract the routed layout in a session of its own
@@ -250,7 +251,12 @@ foreach net [get_nets -of_objects [get_pins -of_objects [get_cells -quiet eco_*]
 # out_data, which read as a gain on its estimates and came out at -1.202 ns
 # once placed and routed.
 repair_timing -setup -skip_last_gasp -sequence sizeup,swap,clone,split
-# Hold at 0.1 ns of margin, since routing the repair took 0.05 ns of it
+# Hold at 0.1 ns of margin, since routing the repair took 0.05 ns of it.
+# The SRAM inputs take their delay on their own branches first: in top run
+# 13 general hold repair here put delay cells on the list write-data
+# registers' outputs, ahead of the SRAM branches and of the header decode,
+# and sign-off read -1.206 ns of setup through one of them.
+repair_sram_hold 0.1 placement 1
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
 report_eco repaired
 

@@ -141,10 +141,14 @@ global_route -end_incremental -allow_congestion -congestion_report_file $top_bui
 # global-route estimates read pessimistic against extraction on this kit
 # (partition run 07). The stream inputs and the SRAM inputs take their hold
 # delay on their own branches first, so that general hold repair puts none
-# on the nets they share with setup paths.
+# on the nets they share with setup paths. The SRAM inputs get up to three
+# passes, each with a longer cell: with one, general hold repair in top run
+# 13 put the remainder on the list write-data registers' outputs, ahead of
+# the SRAM branches and of the header decode, which then missed setup by up
+# to 1.79 ns.
 estimate_parasitics -global_routing
 repair_input_hold 0.1 global_routing 1
-repair_sram_hold 0.1 global_routing 1
+repair_sram_hold 0.1 global_routing 3
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement

@@ -67,20 +67,34 @@ proc source_of {iterm buffers_name} {
   }
 }
 
-# Take the placer's buffers off the SRAM data inputs
+# Take the placer's buffers off the SRAM data and control inputs
 # Timing-driven global placement buffers these nets along straight lines
 # across the column, which leaves nets from one pin channel to the next that
 # the router can only take round the column. They are removed and the nets
-# are planned below.
+# are planned below. The address, enable and memory-test control inputs are
+# planned as the data inputs are: in top run 13 they were left to the
+# placer, and global route read up to 1.97 ns of slew at the memory-test
+# address pins after repair, on nets from one channel to the next. Bit masks
+# and the delay select are tied, and the clocks belong to the tree.
+set sram_input_patterns {A_DIN\[* A_BIST_DIN\[* A_ADDR\[* A_BIST_ADDR\[* A_MEN A_WEN A_REN \
+  A_BIST_EN A_BIST_MEN A_BIST_WEN A_BIST_REN}
 set data_pins {}
 set placer_buffers {}
 foreach sram $srams {
   foreach iterm [$sram getITerms] {
-    if {[string match {A_DIN\[*} [[$iterm getMTerm] getName]] || [string match {A_BIST_DIN\[*} [[$iterm getMTerm] getName]]} {
-      if {[$iterm getNet] ne "NULL"} {
-        lappend data_pins $iterm
-        source_of $iterm placer_buffers
+    set pin_name [[$iterm getMTerm] getName]
+    set planned 0
+    foreach pattern $sram_input_patterns {
+      if {[string match $pattern $pin_name]} {
+        set planned 1
       }
+    }
+    if {$planned && [$iterm getNet] ne "NULL"} {
+      set buffers {}
+      set driver [source_of $iterm buffers]
+      if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+      lappend data_pins $iterm
+      lappend placer_buffers {*}$buffers
     }
   }
 }
