@@ -221,7 +221,11 @@ puts "floorplan: partition channel [ord::dbu_to_microns $channel_x1] to [ord::db
 # Cut rows around macros and the keep-out
 # cut_rows leaves rows that only partly overlap a blockage, so rows that
 # touch the monitor channel or a gap between SRAM pairs are removed.
-cut_rows
+# The rows stop 2.5 um short of an SRAM's sides: at the default 2 um a cell
+# stood 2.08 um from the macro, and its N-well left 1.79 um of P-well to the
+# SRAM's, under the kit's 1.8 um between N-wells of different nets (four
+# 5.1.NW.b1 markers in top run 13's sign-off).
+cut_rows -halo_width_x 2.5 -halo_width_y 2.0
 foreach blockage $rowless {
   set box [$blockage getBBox]
   foreach row [$block getRows] {
