@@ -76,7 +76,7 @@ proc source_of {iterm buffers_name} {
 # placer, and global route read up to 1.97 ns of slew at the memory-test
 # address pins after repair, on nets from one channel to the next. Bit masks
 # and the delay select are tied, and the clocks belong to the tree.
-set sram_input_patterns {A_DIN\[* A_BIST_DIN\[* A_ADDR\[* A_BIST_ADDR\[* A_MEN A_WEN A_REN \
+set sram_input_patterns {A_DIN* A_BIST_DIN* A_ADDR* A_BIST_ADDR* A_MEN A_WEN A_REN \
   A_BIST_EN A_BIST_MEN A_BIST_WEN A_BIST_REN}
 set data_pins {}
 set placer_buffers {}
@@ -98,6 +98,12 @@ foreach sram $srams {
     }
   }
 }
+set planned_kinds {}
+foreach iterm $data_pins {
+  regsub {\[.*} [[$iterm getMTerm] getName] {} kind
+  dict incr planned_kinds $kind
+}
+puts "place: SRAM inputs planned by pin: $planned_kinds"
 set placer_buffers [lsort -unique $placer_buffers]
 if {[llength $placer_buffers]} {
   remove_buffers {*}$placer_buffers
