@@ -239,10 +239,25 @@ it. A row whose cover has not run yet says so.
        passes, and the RTL bench passes. Top run 05, before the clock
        gates, passed the same runs.
      - high
-     - Not yet found. A register without reset that reaches the first
-       packet's results only from a random start, most likely one that a
-       clock gate added after top run 05 no longer loads before its first
-       use, is the suspect; the RTL bench is to start its registers at
-       random values too, so that it shows the miss before a gate-level
-       run.
-     - Sign-off's gate-level runs on top run 13 (0 of 24); open
+     - The cause is in the bench, not the design. The bench's resets
+       start high and fall at 0.5 ns, and a simulator clears a register
+       with an asynchronous reset only on a falling edge of its reset net.
+       The synchronized core reset that starts at a random 0 never falls,
+       so its registers reset only when their clock ticks in reset. The
+       partitions' slot sums sit behind clock gates that stay shut in
+       reset, and kept their random start; hardware clears them by the
+       level. The RTL bench run from a random start (Verilator's random
+       reset, seed 2) showed the same wrong first packet. The bench's
+       power-up now gives two reset pulses, so that every synchronized
+       reset rises and then falls once. From a random start at seed 3 the
+       RTL bench instead stops at 4 ns on the scheduler's
+       ``list_end_spacing`` assertion: the core reset's continuous
+       assignment keeps its random start of 1 until an input changes,
+       which Verilator does not evaluate at time 0; this is a simulator
+       effect at the RTL only (the netlist has no such assignment and no
+       assertions), and it is listed, not fixed.
+     - With the new bench, top run 13's synthesized netlist passes all 12
+       runs from ones and from random starts 1, 2 and 3 (48 of 48, run
+       outside sign-off on sign-off's build of that netlist), and the RTL
+       bench passes from random starts 1 and 2 and from ones; sign-off's
+       gate-level runs on top run 14 are the cover

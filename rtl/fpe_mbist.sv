@@ -114,17 +114,14 @@ module fpe_mbist (
   // Sequence the operations
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      active_q <= 1'b0;
       march_q <= 1'b0;
       element_q <= ELEMENT_W0;
       address_q <= 8'd0;
       write_q <= 1'b0;
     end else if (!run_sync) begin
-      active_q <= 1'b0;
       march_q <= 1'b0;
       write_q <= 1'b0;
     end else if (start) begin
-      active_q <= 1'b1;
       march_q <= 1'b1;
       element_q <= ELEMENT_W0;
       address_q <= 8'd0;
@@ -146,13 +143,24 @@ module fpe_mbist (
     end
   end
 
-  // Next state of active_q, as the sequencer below sets it
+  // The test runs from a start until RUN falls
   always_comb begin
     active_next = active_q;
     if (!run_sync)
       active_next = 1'b0;
     else if (start)
       active_next = 1'b1;
+  end
+
+  // Keep the active register apart from the copies below, which would
+  // otherwise take its load, as the write bit's register is kept.
+  (* keep *)
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      active_q <= 1'b0;
+    end else begin
+      active_q <= active_next;
+    end
   end
 
   // Copy the test enable beside each SRAM

@@ -70,6 +70,14 @@ removed the constant ones and the `rtl` check then left 7 registers
 unpaired. Partition run 14 placed at -0.075 ns against -0.484 ns for run
 13 on the same flow. Every change passes the bench, coverage and mutants.
 
+Commit `18c0313` gives each SRAM its own registered copy of the memory
+test's enable (`rtl/fpe_mbist.sv`, twelve copies loaded with the active
+register's next state, so that the enable rises and falls in the same
+cycles as before), because in top run 13 the one active register drove
+every SRAM's test enable and read-flag select across the die and missed
+setup by 1.880 ns at sign-off. The enables of the SRAMs in the bist mode's
+constraints follow the copies.
+
 Frozen outlines, from the sign-off runs named in the table:
 
 | Level | Die (um) | Core (um) | Utilization that gives it |
