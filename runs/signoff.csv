@@ -7,7 +7,7 @@ fpe_part,excepted_endpoints,0
 fpe_part,exceptions,4
 fpe_part,hold_slack_ns,0.047877
 fpe_part,period_ns,7.142
-fpe_part,power_mw,75.5248
+fpe_part,power_mw,75.2758
 fpe_part,setup_slack_ns,0.204995
 fpe_part,synth_cells,56664
 fpe_part,timed_endpoints,23952
