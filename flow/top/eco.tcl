@@ -257,6 +257,29 @@ repair_timing -setup -skip_last_gasp -sequence sizeup,swap,clone,split
 # registers' outputs, ahead of the SRAM branches and of the header decode,
 # and sign-off read -1.206 ns of setup through one of them.
 repair_sram_hold 0.1 placement 1
+
+# Put each new SRAM delay cell at the pin that it delays
+# repair_sram_hold places its cells at the SRAM's corner, and here only new
+# and resized cells are legalized: in top run 14's ECO, 345 of them moved
+# up to 110 um to their sites, and the reroute of the changed nets ended
+# congested. At its pin a cell lands in the pin channel beside it.
+set moved_holds 0
+foreach inst [$block getInsts] {
+  if {![string match sram_hold* [$inst getName]] || [dict exists $masters [$inst getName]]} continue
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set load NULL
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load $iterm
+      break
+    }
+  }
+  if {$load eq "NULL"} continue
+  set box [$load getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  incr moved_holds
+}
+puts "eco: $moved_holds SRAM delay cells put at their pins"
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
 report_eco repaired
 
@@ -327,8 +350,10 @@ foreach inst [$block getInsts] {
 # Each round takes one repair iteration. With five, the later iterations
 # legalized all 31,000 cells again, and the next route began with 25,000
 # violations (GRT-0121 warns against more than one on a detailed route).
-# If the router refuses a round's guides as congested (DRT-0352, top run
-# 13), the routed database from before antenna repair becomes the stage's
+# The round's incremental route keeps what congestion it meets, as the
+# reroute of the changed nets above does: without that, the router refused
+# the round's guides as congested (DRT-0352) in every ECO of top runs 13
+# and 14. If the router still refuses a round's guides, the routed database from before antenna repair becomes the stage's
 # result, and the nets over their antenna ratio are reported here and left
 # to sign-off's antenna check, which then fails on them. Taking the round's
 # diodes out again left nets unrouted.
@@ -337,7 +362,7 @@ set antenna_unrepaired 0
 while {[check_antennas] && $round < 3} {
   incr round
   puts "eco: antenna repair round $round"
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
   global_connect
   if {[catch {detailed_route {*}$route_args} message]} {
     puts "eco: FAIL antenna repair round $round could not be routed ($message)"
