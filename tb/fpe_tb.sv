@@ -74,6 +74,14 @@ module fpe_tb;
   // from whatever state it starts in, as the reset pins do at power-up; a
   // reset held low from time 0 gives the simulator no edge, and registers
   // started at random stay so until the first clock edge.
+  // scan_mode starts high and falls with them (below). A simulator started from
+  // random values leaves a net driven by logic at its random start until one
+  // of the logic's inputs changes, and the synchronised resets are such nets
+  // (scan_mode selects between the raw and the synchronised reset). Raised
+  // for the first 0.5 ns, before any clock edge, it makes every reset net
+  // follow the raw reset high and then fall with it, as the level does in
+  // hardware; otherwise a reset net started at 1 let assertions inside the
+  // design judge random state at the first clock edge.
   logic rst_n = 1'b1;
   logic axil_aresetn = 1'b1;
   logic jtag_trst_n = 1'b1;
@@ -117,7 +125,13 @@ module fpe_tb;
   logic jtag_tdo;
 
   logic scan_en = 1'b0;
-  logic scan_mode = 1'b0;
+  logic scan_mode = 1'b1;
+
+  // held high until the resets fall (see the resets above)
+  initial begin
+    #0.5;
+    scan_mode = 1'b0;
+  end
   logic [11:0] scan_in = '0;
   logic [11:0] scan_out;
 
