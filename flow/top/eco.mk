@@ -2,7 +2,7 @@
 
 # Repair slew, capacitance, fanout, setup and hold on the extracted routed
 # layout, and route again only the nets that changed
-.PHONY: eco-top
+.PHONY: eco-top eco2-top
 
 # The ECO and the final stage time the partitions on their final views,
 # which sign-off reads, once the partition is routed; the earlier stages
@@ -17,3 +17,8 @@ ECO_OPENROAD = $(TOP_ENV) PART_VIEWS=$(ECO_PART_VIEWS)/ TOP_THREADS=$(TOP_ROUTE_
 eco-top: route-top
 	$(call hashed_stage,eco,$(TOP_BUILD)/route.sha $(ECO_COMMON) flow/top/eco.tcl flow/top/input_hold.tcl,,$(TOP_BUILD)/5_3_eco.odb,\
 	  $(ECO_OPENROAD) -log $(TOP_BUILD)/5_3_eco.log flow/top/eco.tcl)
+
+# Size again on the extraction of the ECO's reroute
+eco2-top: eco-top
+	$(call hashed_stage,eco2,$(TOP_BUILD)/eco.sha $(ECO_COMMON) flow/top/eco2.tcl,,$(TOP_BUILD)/5_4_eco2.odb,\
+	  $(ECO_OPENROAD) -log $(TOP_BUILD)/5_4_eco2.log flow/top/eco2.tcl)

@@ -1,0 +1,225 @@
+# Top-level sizing ECO on the rerouted layout
+#
+# The first ECO repairs on the extraction of the first route, and estimates
+# every net that it changes on Steiner trees. Its reroute then takes some of
+# those nets around congestion: in top run 14 the final extraction read
+# -1.82 ns of setup where the ECO had read +0.015 ns, through repair buffers
+# of sizes 2 and 4 on 0.6 and 1.1 pF. This stage extracts the rerouted
+# layout and repairs it by sizing and pin swaps only, which keep every net
+# and so every extracted wire; hold repair may add a few delay cells. Only
+# resized and new cells are legalized, and only the nets at their pins are
+# routed again.
+
+set corners {slow fast}
+source flow/top/load.tcl
+set eco_start [clock seconds]
+
+# Extract the rerouted layout in a session of its own
+set extract_script [join [list \
+  "set corners {$corners}" \
+  "source flow/top/load.tcl" \
+  "load_stage 5_3_eco.odb" \
+  "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" \
+  "write_corner_spefs $top_build/5_4_eco2_in \$corners"] "\n"]
+exec openroad -exit -no_splash -threads [thread_count] -log $top_build/5_4_eco2_extract.log \
+  << $extract_script >@ stdout 2>@ stderr
+puts "eco2: rerouted layout extracted in [expr {[clock seconds] - $eco_start}] s"
+
+load_stage 5_3_eco.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $top_build/5_4_eco2_in_$corner.spef
+}
+set block [ord::get_db_block]
+
+proc report_eco2 {label} {
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    set values {}
+    foreach min_max {max min} {
+      lappend values [sta::format_time [sta::worst_slack_scene $scene $min_max] 3]
+      lappend values [sta::format_time [sta::total_negative_slack_scene_cmd $scene $min_max] 3]
+    }
+    puts [format "eco2: %s %s setup wns %s tns %s, hold wns %s tns %s" $label $corner {*}$values]
+    set counts {}
+    foreach check {-max_slew -max_capacitance} {
+      sta::redirect_string_begin
+      report_check_types $check -violators -scenes $corner
+      lappend counts [regexp -all {VIOLATED} [sta::redirect_string_end]]
+    }
+    puts [format "eco2: %s %s violators: %d slew, %d capacitance" $label $corner {*}$counts]
+  }
+}
+report_eco2 before
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+proc signal_nets {} {
+  lmap net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set net
+  }
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set routed_pins [dict create]
+foreach net [signal_nets] {
+  dict set routed_pins [$net getName] [net_pins $net]
+}
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.0
+global_route -start_incremental
+
+# Size on the extracted wires
+# Sizing and pin swaps leave each net as routed, so its extracted
+# parasitics stay those of its wire; the new pin loads are the library's.
+# Slew and capacitance violators are sized up first, then the setup paths.
+# Slew and capacitance violators first: the driver of each violating pin
+# takes the next drive strength of its cell, up to three rounds.
+proc eco2_sizes {} {
+  set sizes [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(sg13g2_[a-z0-9]+_)([0-9]+)$} [$master getName] -> base size]} {
+        dict lappend sizes $base $size
+      }
+    }
+  }
+  return $sizes
+}
+set cell_sizes [eco2_sizes]
+for {set round 1} {$round <= 3} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set violators [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {![$iterm isOutputSignal]} {
+      set iterm [lindex [lmap other [[$iterm getNet] getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+      if {$iterm eq ""} continue
+    }
+    dict set drivers [[$iterm getInst] getName] 1
+  }
+  set sized 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {![regexp {^(sg13g2_[a-z0-9]+_)([0-9]+)$} [[$inst getMaster] getName] -> base size]} continue
+    if {![dict exists $cell_sizes $base]} continue
+    set larger [lsort -integer [lmap other [dict get $cell_sizes $base] {expr {$other > $size ? $other : [continue]}}]]
+    if {![llength $larger]} continue
+    replace_cell $name ${base}[lindex $larger 0]
+    incr sized
+  }
+  puts "eco2: round $round, [dict size $drivers] drivers of slew or capacitance violators, $sized sized up"
+  if {!$sized} break
+}
+
+repair_timing -setup -skip_last_gasp -sequence sizeup,swap -max_passes 20
+est::set_parasitics_src placement
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+
+# Scan inputs
+# Sign-off times scan_in against its port budget and driver, and read
+# -0.045 ns of hold from scan_in[0] to the first flop of its chain at the
+# fast corner in top run 14, where the flow's constraints read +0.05 ns.
+# Each scan input's first flop under 0.15 ns here gets a delay cell at its
+# scan data pin; its setup budget is 3.2 ns in func and 20 ns in shift.
+set scan_holds 0
+foreach path [find_timing_paths -from [get_ports scan_in*] -path_delay min -group_path_count 100 \
+  -endpoint_path_count 1 -slack_max 0.15] {
+  set pin [get_full_name [get_property $path endpoint]]
+  set inst [sta::sta_to_db_inst [[sta::find_pin $pin] instance]]
+  set box [$inst getBBox]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
+    -load_pins [list $pin] -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name scan_hold -net_name scan_hold_net
+  incr scan_holds
+}
+puts "eco2: $scan_holds scan input delay cells"
+report_eco2 repaired
+
+# Legalize only new and resized cells
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    incr changed
+  }
+}
+puts "eco2: $changed cells resized or new"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Route again the nets whose pins changed or moved, and the trunk, from
+# their guides. The router, reading a saved route in a new session, writes
+# the trunk's double-width wires back with points missing (top run 05), as
+# the first ECO's notes say.
+set rerouted 0
+foreach net [signal_nets] {
+  set name [$net getName]
+  if {[$net getNonDefaultRule] eq "NULL" && [dict exists $routed_pins $name] \
+    && [dict get $routed_pins $name] eq [net_pins $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco2: $rerouted nets to route again"
+global_route -end_incremental -allow_congestion
+set route_args [list -output_drc $top_build/5_4_eco2_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas on the rerouted nets, as in the first ECO
+set round 0
+while {[check_antennas] && $round < 3} {
+  incr round
+  puts "eco2: antenna repair round $round"
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
+  global_connect
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $top_build/5_4_eco2_antennas.rpt
+
+if {![design_is_routed]} {
+  error "eco2: the design has unrouted nets"
+}
+set violations [drt::detailed_route_num_drvs]
+puts "eco2: $violations router violations"
+if {$violations} {
+  error "eco2: detailed routing ended with violations"
+}
+
+save_stage 5_4_eco2.odb
+puts "eco2: done in [expr {([clock seconds] - $eco_start) / 60}] min"
