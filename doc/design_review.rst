@@ -242,22 +242,24 @@ it. A row whose cover has not run yet says so.
      - The cause is in the bench, not the design. The bench's resets
        start high and fall at 0.5 ns, and a simulator clears a register
        with an asynchronous reset only on a falling edge of its reset net.
-       The synchronized core reset that starts at a random 0 never falls,
-       so its registers reset only when their clock ticks in reset. The
+       A synchronized reset that starts at a random 0 never falls, so its
+       registers reset only when their clock ticks in reset. The
        partitions' slot sums sit behind clock gates that stay shut in
        reset, and kept their random start; hardware clears them by the
-       level. The RTL bench run from a random start (Verilator's random
-       reset, seed 2) showed the same wrong first packet. The bench's
-       power-up now gives two reset pulses, so that every synchronized
-       reset rises and then falls once. From a random start at seed 3 the
-       RTL bench instead stops at 4 ns on the scheduler's
-       ``list_end_spacing`` assertion: the core reset's continuous
-       assignment keeps its random start of 1 until an input changes,
-       which Verilator does not evaluate at time 0; this is a simulator
-       effect at the RTL only (the netlist has no such assignment and no
-       assertions), and it is listed, not fixed.
-     - With the new bench, top run 13's synthesized netlist passes all 12
-       runs from ones and from random starts 1, 2 and 3 (48 of 48, run
-       outside sign-off on sign-off's build of that netlist), and the RTL
-       bench passes from random starts 1 and 2 and from ones; sign-off's
-       gate-level runs on top run 14 are the cover
+       level. A synchronized reset that starts at a random 1 is worse: the
+       simulator leaves a net driven by logic at its start value until an
+       input of that logic changes, so the reset stayed high and the
+       design's assertions judged random state at the first clock edge
+       (the partition's ``drain_overwrite`` from seed 1 on top run 14's
+       netlists; the scheduler's ``list_end_spacing`` in the RTL bench
+       from Verilator's random start, seed 3). The bench now holds
+       ``scan_mode``, which selects the raw reset in place of the
+       synchronized one, high for the first 0.5 ns, so that every reset
+       net follows the raw reset up and then falls with it, and its
+       power-up gives a second reset pulse as well.
+     - With the new bench, the RTL bench passes 60 of 60 runs (12 tests
+       from zeros, from ones and from Verilator's random starts 1, 2 and
+       3), and top
+       run 14's synthesized netlist 48 of 48 (from ones and random starts
+       1, 2 and 3), both run outside sign-off on sign-off's builds;
+       sign-off's gate-level runs on top run 14b are the cover
