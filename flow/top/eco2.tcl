@@ -136,8 +136,44 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$sized} break
 }
 
+
 repair_timing -setup -skip_last_gasp -sequence sizeup,swap -max_passes 20
 est::set_parasitics_src placement
+
+# A driver still over its limit with no larger size (the kit's delay cells
+# have one) gets a buffer beside it that takes all its loads: in top run
+# 14b two hold delay cells drove 0.32 and 0.31 pF against 0.30 pF after
+# this stage had sized everything else.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set unsized [dict create]
+foreach line [split $violators "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {![$iterm isOutputSignal]} {
+    set iterm [lindex [lmap other [[$iterm getNet] getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+    if {$iterm eq ""} continue
+  }
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  dict set unsized [[$iterm getNet] getName] [$iterm getInst]
+}
+set load_buffers 0
+dict for {net_name inst} $unsized {
+  set box [$inst getBBox]
+  incr load_buffers
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -buffer_name eco2_load_$load_buffers \
+    -net_name eco2_load_net_$load_buffers \
+    -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+}
+foreach net [get_nets -quiet eco2_load_net_*] {
+  est::estimate_parasitic_net $net
+}
+foreach name [dict keys $unsized] {
+  est::estimate_parasitic_net [get_nets $name]
+}
+puts "eco2: $load_buffers buffers after drivers with no larger size"
+
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 
 # Scan inputs
