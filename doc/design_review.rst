@@ -261,5 +261,6 @@ it. A row whose cover has not run yet says so.
        from zeros, from ones and from Verilator's random starts 1, 2 and
        3), and top
        run 14's synthesized netlist 48 of 48 (from ones and random starts
-       1, 2 and 3), both run outside sign-off on sign-off's builds;
-       sign-off's gate-level runs on top run 14b are the cover
+       1, 2 and 3), both run outside sign-off on sign-off's builds; and
+       sign-off's gate-level runs pass 24 of 24 on top runs 14b and 14d
+       and on partition run 15 (at ``2bf3641``)

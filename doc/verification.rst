@@ -312,6 +312,14 @@ controller, is set aside by sign-off's rule for RAM pins. It changes the
 write bit only outside the march, where no SRAM is written and no compare
 is counted.
 
+Sign-off of top run 14b (RTL of ``b23f383``, with the memory test's
+enable copies, and the bench of ``2bf3641``, with its new power-up)
+caught 28 of 30 mutants in all modules, with 2 proved equivalent (mutant
+24 and mutant 9 below, which the proof now decides), and 16 of 20 in
+control logic, with 1 set aside (mutant 109). Its six survivors are the
+other six listed here, under the same numbers and changes. The figures in
+the table above are from the earlier bench.
+
 Seven mutants survive, and no test at the ports can show them. Four are
 drawn from the control logic:
 

@@ -202,6 +202,18 @@ check compares with later runs.
      - run 12: 75 in a partition channel; run 13: 0
      - run 13: 4 NW.b1 markers; 70 antenna nets
      - flat spread at global route 1.502 / 0.723 ns (estimate)
+   * - :doc:`top-14-enable-copies`
+     - run 14 signed off, SIGNOFF FAIL (gatesim, antenna, slack;
+       electrical open); run 14b SIGNOFF OPEN (electrical: two hold cells
+       over 300 fF); run 14d SIGNOFF PASS (30 checks)
+     - +0.05 after the tree, -1.61 global route, -1.491 routed before the
+       ECO; sign-off: run 14 -1.816, run 14b +0.015, run 14d +0.015
+     - -188.0 global route, -117.8 routed before the ECO
+     - +0.05 after the tree, -0.172 routed before the ECO; sign-off +0.008
+       (runs 14b and 14d)
+     - 0
+     - run 14: 93 antenna nets; runs 14b and 14d: clean (main rules)
+     - flat spread 1.590 / 0.788 ns (run 14b, ``make check-flat``)
    * - :doc:`part-10b-eco-without-rebuffering`
      - ECO trial on run 10's route, final stage
      - -0.347 (flow's extraction)

@@ -11,16 +11,17 @@ a cycle. AXI4-Lite registers, a JTAG TAP and a March C- memory test complete
 the block.
 
 The partition is signed off: partition run 15 (RTL of `87697c0`, flow of
-`3c31763`) ends SIGNOFF PASS (`signoff run` at `737216d`, no partition
-file changed since). The top is not signed off: top run 13 (partition run
-15's views, the clock gates, the new clock tree and the turned partitions;
-flow up to `9199991`) ends SIGNOFF FAIL at `0a91f22` on gate-level
-simulation from a random start, antenna, four NWell-spacing markers and
-untimed ports in the bist mode, with setup at -1.880 ns and electrical
-misses open (runs/top-12-clock-layers.rst). Its sign-off figures are in
-the table below where a row names top run 13.
+`3c31763`) ends SIGNOFF PASS, last at `2bf3641` with the bench of that
+commit (no partition file has changed since). The top is signed off: top
+run 14d (top RTL of `b23f383`, flows of `98e93d2` to `a3c1998`, on
+partition run 15's views) ends SIGNOFF PASS at `80de0d6`, with 30 checks
+passed: setup +0.015 ns, hold +0.008 ns, no electrical violator, antenna,
+DRC, LVS, routing, `rtl`, gate-level runs from random starts, 354.96 mW
+and 0.67% IR at the workload (runs/top-14-enable-copies.rst).
+Of the project's own checks, flat clock skew fails and the hot spot is a
+listed miss; the others pass (see what is closed and open).
 
-![Top run 05, routed: SRAM column in the west, four partitions, spine and keep-out](runs/top-05-routed-eco-signoff.png)
+![Top run 14b, routed: SRAM column in the west, four partitions, spine and keep-out](runs/top-14b-routed.png)
 
 ## RTL freeze
 
@@ -75,8 +76,9 @@ test's enable (`rtl/fpe_mbist.sv`, twelve copies loaded with the active
 register's next state, so that the enable rises and falls in the same
 cycles as before), because in top run 13 the one active register drove
 every SRAM's test enable and read-flag select across the die and missed
-setup by 1.880 ns at sign-off. The enables of the SRAMs in the bist mode's
-constraints follow the copies.
+setup by 1.880 ns at sign-off. Commit `b23f383` keeps the active register
+apart from the copies, since synthesis had merged it into one of them. The
+enables of the SRAMs in the bist mode's constraints follow the copies.
 
 Frozen outlines, from the sign-off runs named in the table:
 
@@ -88,113 +90,100 @@ Frozen outlines, from the sign-off runs named in the table:
 ## Targets and results
 
 Partition figures come from partition run 15 (RTL of `87697c0`, flow of
-`3c31763`, signed off at `737216d`) where a row names it, and otherwise
-from partition run 10 (flow of `bb9b8fe`, signed off at `83ec9b2`). Top
-figures come from top run 13 (top RTL of `9f9665f`, flows of
-`0f3bd9c` to `9199991`, signed off at `0a91f22` on partition run 15) where
-a row names it, and otherwise from top run 05 (top RTL of `40c3257`, flow
-of `29cb14d`, signed off at `83ec9b2` on partition run 10); the project's
-checks ran on those sign-off runs as each row says. Figures marked as partition runs
-12, 13 and 14 (RTL of `d9cacf1`, `b9773de` and `87697c0`, flows of
-`927c7fc`, `daeda4c` and `df27463`), top trial 06 (flow of `b7cb10c`),
-top trials 07 to 09 and top run 10 (flow of `b7102c2`), and top run 13
-(flows of `0f3bd9c` to `8b99d85`, on partition run 15's views) are from
-stages before sign-off, as each row says; the hot spot's 559 um comes from
-`scripts/hotspot.py` on top run 13's placement with partition run 15's
-sign-off power; the memory-test figures come from
-`make check-bist` on runs 10 and 05; the merged-grid figures come from `make check-mergedem` on
-runs 10 and 05 at commit `d55a094`. Runs are recorded in
-[runs/](runs/README.rst).
+`3c31763`; signed off last at `2bf3641`, with that commit's bench) where a
+row names it, and otherwise from partition run 10 (flow of `bb9b8fe`,
+signed off at `83ec9b2`). Top figures come from top run 14b (top RTL of
+`b23f383`, flows of `98e93d2` to `f521101`; signed off at `357a2aa` on
+partition run 15) and top run 14d (the same build with the second ECO of
+`a3c1998`; signed off at `80de0d6`) where a row names them, and otherwise
+from top run 05 (top RTL of `40c3257`, flow of `29cb14d`, signed off at
+`83ec9b2` on partition run 10). The project's checks ran on top run 14b's
+and partition run 15's sign-off outputs unless a row says otherwise. The hot
+spot's 555 um comes from `scripts/hotspot.py` on top run 14's placement
+(the same as 14b's and 14d's) with partition run 15's sign-off power. Runs
+are recorded in [runs/](runs/README.rst), top run 14 in
+runs/top-14-enable-copies.rst.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Sustained throughput | at least 3800 terms per 1000 cycles | 3878 | sign-off bench, workload run, `SLOTS = 2` |
-| Testbench on RTL and on both final netlists | every run passes | 15 of 15 RTL runs; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test among them | partition runs 10 and 15, top run 05 |
-| Coverage | 90% of lines and branches | 99.76% and 97.92% (partition run); top 99.77% and 99.05% | sign-off coverage, in CI |
-| Mutants | 85%, and 70% in control | partition 96.7% and 100% (29 of 30, 20 of 20, bench of `7e7630f`); top 90% and 80% (27 of 30, 16 of 20, bench of `d2523b5`); each survivor's reason is in the verification chapter | sign-off mutants, in CI |
+| Testbench on RTL and on both final netlists | every run passes | 15 of 15 RTL runs at the partition and 17 of 17 at the top; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test among them | partition run 15 (sign-off at `2bf3641`), top runs 14b and 14d |
+| Coverage | 90% of lines and branches | partition 99.76% and 98.34%; top 99.78% and 98.77% | sign-off coverage (partition at `2bf3641`, top run 14b), in CI |
+| Mutants | 85%, and 70% in control | partition 96.7% and 100% (29 of 30, 20 of 20); top 93.3% and 80% (28 of 30, 16 of 20), bench of `2bf3641`; each survivor's reason is in the verification chapter | sign-off mutants (partition at `2bf3641`, top run 14b), in CI |
 | Partition setup, slow corner, sign-off | 0 ns | +0.205 ns (run 15, SIGNOFF PASS); run 10 had read -0.308 ns on 63 endpoints | partition run 15 |
 | Partition hold, fast corner | 0 ns | +0.048 ns | partition run 15 |
 | Partition slew, capacitance, fanout | within the limits | clean | partition run 15 |
 | Partition DRC (with the extra rules), LVS, antenna, routing, `rtl` | clean | clean (DRC with the extra rules; `rtl` pairs and proves every register) | partition run 15 |
-| Partition power and IR at the workload | IR 0.6% | 75.52 mW; 1.01 mV (0.08%) on VDD, 0.90 mV (0.07%) on VSS; before the clock gates 96.46 mW (run 10) | partition run 15 |
-| Clock gates | groups that load on an enable or idle a whole entry kind | partition 19 gates over 2,384 of 5,683 flops, top 73 over 3,891 of 4,357; workload power from sign-off: partition 75.52 mW (run 15) against 96.46 mW (run 10), top 357.41 mW (run 13) against 477.5 mW (run 05), the arithmetic having changed too | partition run 15, top run 13 sign-off |
-| Top setup, slow corner, sign-off | 0 ns | -1.880 ns, 231 endpoints (`u_mbist.active` through weak placement buffers to list bank A's read flags); top run 05: -0.213 ns | top run 13 |
-| Top hold | 0 ns | +0.037 ns | top run 13 |
-| Top slew, capacitance | within the limits | slow corner: 5 pins over slew, 9 over capacitance (worst a converter register's output at 558.8 fF); typical: 4 SRAM BIST read enables over slew, 2 pins over capacitance | top run 13 |
-| Top DRC, LVS, antenna, routing, gate-level simulation | clean | top run 13: LVS and routing clean; DRC 4 markers of 5.1.NW.b1 (main rules; the extra rules are left out above 10,000 cells); 70 nets over an antenna ratio (the ECO's antenna repair refused on congested guides); gate-level runs fail from a random start (0 of 24, design review R20). Top run 05 was clean on DRC, LVS and simulation | top run 13 |
-| Top power and IR at the workload | IR 1.0% | 357.41 mW with the clock gates (each partition 75.52 mW); 0.64% on VDD and 0.68% on VSS; before the gates 477.5 mW (top run 05) | top run 13 |
-| IR at 1.25 times the workload, both levels added | 2% per rail | 0.90% (VDD) and 0.94% (VSS); top run 05 with partition run 10: 1.15% and 1.13% | `make check-power` on top run 13 and partition run 15 |
-| Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 38.3% worst at the top (a Metal1 rail segment), 22.4% in the partition | `make check-power` on top run 13 and partition run 15 |
-| Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | TopMetal2 58.2% (a north VSS tap pad), every other layer 32.3% or less; drop 1.15% (VDD), 1.24% (VSS) | `make check-mergedem` on top run 05 and partition run 10 |
-| Clock trunk width and current density | double width, 60% of the DC limit | 6,411 um, 73.8 um of pin tapers, 6.6% on wires and 7.0% on vias (with the ECO's arm pads) | `make check-trunk` on top run 13 |
-| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | func mode: spread 1.485 ns at the slow corner (insertion 3.224 to 4.709 ns) and 0.743 ns at the fast corner (1.407 to 2.149 ns), flat setup -1.880 ns (the top's own path), hold +0.016 ns (top run 13 with partition run 15); the shift and bist modes were still running at this commit; top run 05 with partition run 10: 1.844 ns and 0.842 ns | `make check-flat` |
-| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 13 |
-| Hot spot against the monitor keep-out | within 150 um | listed miss: 559 um with each partition cell at its sign-off workload power (partition run 15's final layout, top run 13's placement, top cells estimated); 560 um at the placement of top trial 09 (area estimate); 77 um only with a dense partition band and the drain held beside the keep-out, neither of which routes (partition run 13, top trials 07 and 08); 635 um at top run 05 | `make hotspot-top`, `scripts/hotspot.py` |
-| Memory test on the final netlist | March C- on all twelve SRAMs through the TAP, `DONE` within 3,000 `clk` cycles, no `FAIL` bit | `DONE` read 2,591 cycles after Update-DR, `FAIL` 0; with one cell of list bank B word 1 stuck at 0, `FAIL` bit 5 alone | `make check-bist` on top run 05 and partition run 10 |
-| Scan chains, four-state reset | shift clean, no unknown control output | partition: 2 chains of 2,841 and 2,842 flops shift clean (401 bits); top flattened with its partitions: 12 chains, 26,825 flops, 9,679 bits checked, 0 errors; no unknown control output after reset at either level | `make check-scan check-xprop` on top run 05 and partition run 10 |
+| Partition power and IR at the workload | IR 0.6% | 75.28 mW with the bench of `2bf3641` (75.52 mW with the earlier power-up); 1.01 mV (0.08%) on VDD, 0.89 mV (0.07%) on VSS; before the clock gates 96.46 mW (run 10) | partition run 15 |
+| Clock gates | groups that load on an enable or idle a whole entry kind | partition 19 gates over 2,384 of 5,683 flops, top 73 over 3,891 of 4,357; workload power from sign-off: partition 75.28 mW (run 15) against 96.46 mW (run 10), top 354.97 mW (run 14b) against 477.5 mW (run 05), the arithmetic having changed too | partition run 15, top run 14b sign-off |
+| Top setup, slow corner, sign-off | 0 ns | +0.015 ns (run 14d, SIGNOFF PASS); run 14b: +0.015 ns; run 14 before the second ECO: -1.816 ns; run 13: -1.880 ns | top runs 14b and 14d |
+| Top hold | 0 ns | +0.008 ns (run 14d); run 14b: +0.008 ns | top runs 14b and 14d |
+| Top slew, capacitance | within the limits | clean (run 14d); run 14b: two hold delay cells at 319.8 and 311.3 fF against 300 fF, no pin over slew | top runs 14b and 14d |
+| Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean in run 14b (DRC with the main rules; the extra rules are left out above 10,000 cells); clean in run 14d | top runs 14b and 14d |
+| Top power and IR at the workload | IR 1.0% | 354.97 mW with the clock gates (each partition 75.28 mW); 7.67 mV (0.64%) on VDD and 8.01 mV (0.67%) on VSS; before the gates 477.5 mW (top run 05) | top run 14b |
+| IR at 1.25 times the workload, both levels added | 2% per rail | 0.90% (VDD) and 0.93% (VSS) | `make check-power` on top run 14b and partition run 15 |
+| Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 48.4% worst at the top (a Metal1 VSS rail segment), 22.9% in the partition | `make check-power` on top run 14b and partition run 15 |
+| Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | worst 47.2% (a VSS Metal1 rail in the top), TopMetal2 43.5% (a north VSS tap), every via 11.2% or less; drop 0.98% (VDD), 1.01% (VSS) | `make check-mergedem` on top run 14b and partition run 15 |
+| Clock trunk width and current density | double width, 60% of the DC limit | 6,663 um, 79.2 um of pin tapers, 6.7% on wires and 7.1% on vias (with the ECO's arm pads) | `make check-trunk` on top run 14b |
+| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | listed miss: spread 1.590 ns at the slow corner (insertion 3.202 to 4.793 ns) and 0.788 ns at the fast corner (1.396 to 2.184 ns) in func, shift and bist alike; flat setup +0.015 ns (func, bist); flat hold -0.023 ns at the fast corner from `m_axis_tready` to `u_axis_out.m_axis_tlast` (sign-off's own hold at the top is +0.008 ns); top run 13: 1.485 and 0.743 ns; top run 05: 1.844 and 0.842 ns | `make check-flat` on top run 14b and partition run 15 |
+| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 14b |
+| Hot spot against the monitor keep-out | within 150 um | listed miss: 555 um with each partition cell at its sign-off workload power (partition run 15's final layout, top run 14's placement, top cells estimated); 559 um on top run 13's placement; 77 um only with a dense partition band and the drain held beside the keep-out, neither of which routes (partition run 13, top trials 07 and 08); 635 um at top run 05 | `make hotspot-top`, `scripts/hotspot.py` |
+| Memory test on the final netlist | March C- on all twelve SRAMs through the TAP, `DONE` within 3,000 `clk` cycles, no `FAIL` bit | `DONE` read 2,591 cycles after Update-DR, `FAIL` 0; with one cell of list bank B word 1 stuck at 0, `FAIL` bit 5 alone | `make check-bist` on top run 14b and partition run 15 |
+| Scan chains, four-state reset | shift clean, no unknown control output | partition: 2 chains of 2,864 and 2,865 flops shift clean (401 bits); top flattened with its partitions: 12 chains, 27,201 flops, 9,579 bits checked, 0 errors; no unknown control output after reset at either level (40 and 60 cycles) | `make check-scan check-xprop` on top run 14b and partition run 15 |
 
 ## What is closed and open
 
 Closed: the partition, signed off with SIGNOFF PASS (partition run 15,
-RTL of `87697c0`, flow of `3c31763`, `signoff run` at `737216d`; no
-partition file has changed since): setup +0.205 ns, hold +0.048 ns, the
-`rtl` check pairing every register, DRC with the extra rules, LVS,
-antenna, 75.52 mW and 0.08% IR at the workload. Also closed: the specification (doc/), the bit-exact reference model (model/),
-the RTL of both levels with the changes after the freeze listed above, the
-self-checking testbench with coverage and mutants in CI, the proof of the
-accumulator's slot distance, the constraints by mode at both levels,
-routing to GDS at both levels with clean DRC and LVS at the partition (runs
-10 and 05), the bench passing on both levels' final netlists including the
-memory test, and the project's own checks, each seen to fail on a bad input
-(`tests/check_selftest.sh`, in CI): scan shift and four-state reset through
-open and shut clock gates, the memory test through the TAP, TopMetal2
-spacing, clock trunk, per-level supply EM and IR, the merged-grid EM and
-IR check, and the hand-off views' read-backs. At the top: hold, IR against the top's share, routing, LVS and DRC
-(top run 05). The hand-off views (`make views`) and the integration notes
-(doc/integration.rst) are built and written from runs 10 and 05.
+RTL of `87697c0`, flow of `3c31763`; `signoff run` last at `2bf3641`, with
+that commit's bench; no partition file has changed since): setup +0.205 ns,
+hold +0.048 ns, the `rtl` check pairing every register, DRC with the extra
+rules, LVS, antenna, 75.28 mW and 0.08% IR at the workload. The top,
+signed off with SIGNOFF PASS (top run 14d, `signoff run` at `80de0d6`):
+setup +0.015 ns, hold +0.008 ns, no pin over slew or capacitance, antenna,
+DRC with the main rules, LVS, routing, `rtl`, the bench on both netlists
+from three random starts and from ones (design review R20 closed), 354.96
+mW and 0.64%/0.67% IR at the workload.
+Also closed: the specification (doc/), the bit-exact reference model
+(model/), the RTL of both levels with the changes after the freeze listed
+above, the self-checking testbench with coverage and mutants in CI, the
+proof of the accumulator's slot distance, the constraints by mode at both
+levels, and the project's own checks, each seen to fail on a bad input
+(`tests/check_selftest.sh`, in CI). On top run 14b's and partition run 15's
+sign-off outputs these pass: per-level supply EM and IR at 1.25 times the
+workload, the merged-grid EM and IR check, the clock trunk, TopMetal2
+spacing, four-state reset at both levels, the memory test through the TAP
+(clean, and with a stuck cell, which sets its FAIL bit alone) and scan shift at both levels; and the floorplan
+checks pass on top run 14's placement and partition run 15's. The
+hand-off views (`make views`) and the integration notes
+(doc/integration.rst) were built and written from runs 10 and 05 and have
+not been rebuilt from runs 15 and 14d.
 
-Open, each with its row in `signoff/pending` where sign-off or a project
-check judges it:
+Open, each with its row in `signoff/pending` where a project check judges
+it:
 
-* Top function from a random start: in top run 13's sign-off every
-  gate-level test fails from seeds 2 and 3 (wrong data from beat 4 of the
-  first result packet on), and passes from zeros and ones; the RTL bench
-  passes. Top run 05, before the clock gates, passed. Cause not yet found
-  (design review R20).
-* Top setup and electrical (top run 13): -1.880 ns on 231 endpoints,
-  `u_mbist.active` fanned out through weak placement buffers over the SRAM
-  column to list bank A's read flags, which the ECO's repair without
-  buffering leaves; in bist -1.028 ns at a converter register driving
-  558.8 fF; 5 slew and 9 capacitance pins at the slow corner.
-* Top antenna (70 nets) and the ECO's reroute: both ECO attempts that ran
-  antenna repair stopped on guides marked congested after an incremental
-  route of 1,588 changed nets that ended congested; the extracted hold
-  misses ahead of the ECO were at SRAM data inputs, so its hold buffers in
-  the SRAM pin channels are the first suspect. The flow now keeps the
-  route from before antenna repair in that case, so the stage finishes and
-  sign-off judges the antennas.
-* Top DRC: 4 markers of 5.1.NW.b1, not yet read. Top sdc in bist: fixed in
-  `constraints/fpe_top_bist.sdc` after the run (case analysis ahead of the
-  port budgets), not yet signed off.
-* Flat clock skew: 1.844 ns routed (top run 05). Top run 13 at global
-  route reads 1.502 ns slow and 0.723 ns fast (`scripts/cts_flat.tcl`),
-  the partitions' flops 0.5 to 0.7 ns ahead of the top's registers; its
-  ECO pads the four trunk arms to 0.16 ns (slow) and 0.05 ns (fast) of the
-  top's mean on the extracted route. Routed and signed off, `make
-  check-flat` reads 1.485 ns slow and 0.743 ns fast in func mode, after
-  the ECO's arm pads; which sinks set the window's edges is not yet read.
-  Of `make checks`, check-power,
-  check-trunk and check-tm2 pass on top run 13; check-flat fails; the
-  merged-grid, scan, four-state, memory-test, floorplan and hot-spot
-  targets have not run on its sign-off.
+* Flat clock skew and flat timing (`make check-flat` on top run 14b and
+  partition run 15): the clock spreads 1.590 ns over both levels at the
+  slow corner and 0.788 ns at the fast corner against 0.7 ns (top run 13:
+  1.485 and 0.743 ns), and the flat model reads -0.023 ns of hold from
+  `m_axis_tready` to `u_axis_out.m_axis_tlast` at the fast corner, where
+  sign-off's own timing of the top reads +0.008 ns of hold. Which sinks set
+  the window's edges is not yet read (design review R16).
 * Hot spot: a listed miss after three floorplans. The keep-out sits 300
   um west of the partition block's centre and the partitions turn their
   hot sides to the centre, but the layouts that brought the peak within
   77 um (a dense partition band, the drain held beside the keep-out)
   overflowed global route at both levels and are reverted; a routable
-  placement reads 560 um on the area estimate (top trial 09), and 559 um
-  with partition run 15's sign-off power on its final layout (top run
-  13's placement).
+  placement reads 555 um with partition run 15's sign-off power on its
+  final layout (top run 14's placement).
+* The top's timing margins are thin: setup +0.015 ns and hold +0.008 ns at
+  sign-off. Both ECO stages reroute with congestion allowed (GRT-0115), and
+  the first ECO's incremental global route set the trunk rule aside on two
+  trunk nets (GRT-0273) to ease congestion; both nets still carry the rule
+  in the database and are routed again under it by the second ECO, and the
+  clock trunk check, which reads all 44 trunk nets, passes.
+* Release 1.0: the release run from a clean checkout, `signoff run
+  --release`, and the hand-off views and reports from the signed-off runs
+  are not done.
 
 ## Using the repository
 
@@ -211,7 +200,7 @@ project checks' self-test. Other targets:
 | --- | --- |
 | `make synth-part place-part views-part` | partition synthesis, placement and timing views |
 | `make gds-part` | partition clock tree and its timing views (on which the top is built), routing, ECO on the extracted route, fill, GDS and final views |
-| `make synth-top place-top cts-top groute-top route-top eco-top gds-top` | top synthesis, floorplan, grid, placement, clock tree, routing, ECO on the extracted route and GDS |
+| `make synth-top place-top cts-top groute-top route-top eco-top eco2-top gds-top` | top synthesis, floorplan, grid, placement, clock tree, routing, ECO on the extracted route, a sizing ECO on the extraction of its reroute, and GDS |
 | `make signoff` | every level to GDS, `signoff run` at each level, then the project's checks (`make checks`) |
 | `make checks` | scan shift, four-state reset, memory test through the TAP, flat timing, clock trunk, supply EM and IR, TopMetal2 spacing, floorplan checks and the hot spot, on the sign-off outputs |
 | `sh tests/check_selftest.sh` | runs each project check on a good and a bad input |
