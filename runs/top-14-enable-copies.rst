@@ -187,6 +187,12 @@ rules), LVS, routing, ``rtl``, equiv, sdc, gate-level runs 24 of 24, bench
 
 .. image:: top-14b-routed.png
 
+``make views VIEWS_PART_LAYOUT=build/fpe_part15
+VIEWS_TOP_LAYOUT=build/top14d VIEWS_SIGNOFF=build/signoff14d
+VIEWS_OUT=build/views14d`` (``build/signoff14d/fpe_part`` linked to the
+partition's sign-off folder) wrote both levels' GDS, abstracts, netlists,
+Liberty views, SPEF and constraints, and all 31 read-backs passed.
+
 The picture is top run 14b's final layout; top run 14d differs from it by
 the two buffers and the nets rerouted around them.
 

@@ -154,9 +154,12 @@ workload, the merged-grid EM and IR check, the clock trunk, TopMetal2
 spacing, four-state reset at both levels, the memory test through the TAP
 (clean, and with a stuck cell, which sets its FAIL bit alone) and scan shift at both levels; and the floorplan
 checks pass on top run 14's placement and partition run 15's. The
-hand-off views (`make views`) and the integration notes
-(doc/integration.rst) were built and written from runs 10 and 05 and have
-not been rebuilt from runs 15 and 14d.
+hand-off views (`make views VIEWS_PART_LAYOUT=build/fpe_part15
+VIEWS_TOP_LAYOUT=build/top14d VIEWS_SIGNOFF=build/signoff14d`, with the
+partition's sign-off folder linked beside the top's) were built from
+partition run 15 and top run 14d and every one read back (31 read-backs
+pass); the integration notes (doc/integration.rst) were written from runs
+10 and 05 and have not been brought up to runs 15 and 14d.
 
 Open, each with its row in `signoff/pending` where a project check judges
 it:
