@@ -107,7 +107,7 @@ runs/top-14-enable-copies.rst.
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Sustained throughput | at least 3800 terms per 1000 cycles | 3878 | sign-off bench, workload run, `SLOTS = 2` |
-| Testbench on RTL and on both final netlists | every run passes | 15 of 15 RTL runs at the partition and 17 of 17 at the top; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test among them | partition run 15 (sign-off at `2bf3641`), top runs 14b and 14d |
+| Testbench on RTL and on both final netlists | every run passes | sign-off's bench check 15 of 15 items at the partition and 17 of 17 at the top, every RTL run passing; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test among them | partition run 15 (sign-off at `2bf3641`), top runs 14b and 14d |
 | Coverage | 90% of lines and branches | partition 99.76% and 98.34%; top 99.78% and 98.77% | sign-off coverage (partition at `2bf3641`, top run 14b), in CI |
 | Mutants | 85%, and 70% in control | partition 96.7% and 100% (29 of 30, 20 of 20); top 93.3% and 80% (28 of 30, 16 of 20), bench of `2bf3641`; each survivor's reason is in the verification chapter | sign-off mutants (partition at `2bf3641`, top run 14b), in CI |
 | Partition setup, slow corner, sign-off | 0 ns | +0.205 ns (run 15, SIGNOFF PASS); run 10 had read -0.308 ns on 63 endpoints | partition run 15 |
