@@ -1,12 +1,12 @@
 # Lochan-FPE build
 
 .PHONY: ci ci-top ci-bench synth-part floorplan-part pdn-part place-part report-part views-part ci-part check-floorplan-part early-part views \
-  gds-part signoff signoff-part signoff-top checks check-scan check-xprop check-flat check-power check-mergedem check-tm2 check-trunk check-selftest check-bist
+  gds-part cts-views-part route-top-early signoff signoff-part signoff-top checks check-scan check-xprop check-flat check-power check-mergedem check-tm2 check-trunk check-selftest check-bist
 
 # The partition's stages run at fixed thread counts, four up to placement
 # and five from the clock tree on, since the placer and the router give
 # another result at another count. The stage stamps include the command.
-PART = $(MAKE) --no-print-directory -f flow/part/flow.mk OPENROAD="openroad -no_init -threads 4 -exit"
+PART = $(MAKE) -j1 --no-print-directory -f flow/part/flow.mk OPENROAD="openroad -no_init -threads 4 -exit"
 
 synth-part:
 	$(PART) synth
@@ -35,24 +35,38 @@ check-floorplan-part:
 early-part:
 	$(PART) early
 
-# Partition from placement to GDS and its final timing views
-ROUTE = $(MAKE) --no-print-directory -f flow/part/route.mk
+# Partition from placement to GDS and its final timing views. Sub-makes run
+# one stage at a time (-j1), whatever the caller's -j, since each stage
+# already runs at its own fixed thread count.
+ROUTE = $(MAKE) -j1 --no-print-directory -f flow/part/route.mk
 
-gds-part: place-part
-	$(ROUTE) views-cts gds views-final
+# The partition's views with its clock tree, on which the top is built
+cts-views-part: place-part
+	$(ROUTE) views-cts
+
+gds-part: cts-views-part
+	$(ROUTE) gds views-final
 
 # Release: every level to GDS, sign-off at each level, then the project's
-# own checks. The top reads the partition's final views and GDS.
+# own checks. The top is placed and routed on the partition's clock-tree
+# views while the partition routes (two jobs), and its ECO stages, final
+# stage and GDS read the partition's final views and GDS. The checks run
+# after both sign-off runs, and after a failing one too; the target fails
+# if any part failed.
 SIGNOFF_OUT = build/signoff
-# -k runs every check after a failing one and still fails at the end
 signoff:
-	$(MAKE) --no-print-directory -k signoff-part signoff-top checks
+	@rc=0; $(MAKE) --no-print-directory -k -j2 signoff-part signoff-top || rc=1; \
+	$(MAKE) --no-print-directory -k checks || rc=1; \
+	if [ $$rc -ne 0 ]; then echo "make signoff: a sign-off run or a check failed (see above)"; fi; exit $$rc
 
 signoff-part: gds-part
 	signoff run signoff/fpe_part.toml --out $(SIGNOFF_OUT)/fpe_part
 
-signoff-top: gds-part
-	$(MAKE) --no-print-directory gds-top
+route-top-early: cts-views-part
+	$(MAKE) -j1 --no-print-directory route-top
+
+signoff-top: route-top-early gds-part
+	$(MAKE) -j1 --no-print-directory gds-top
 	signoff run signoff/fpe_top.toml --out $(SIGNOFF_OUT)/fpe_top
 
 # Project checks on the signed-off layouts
