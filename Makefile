@@ -1,7 +1,7 @@
 # Lochan-FPE build
 
 .PHONY: ci ci-top ci-bench synth-part floorplan-part pdn-part place-part report-part views-part ci-part check-floorplan-part early-part views \
-  gds-part cts-views-part route-top-early signoff signoff-part signoff-top checks check-scan check-xprop check-flat check-power check-mergedem check-tm2 check-trunk check-selftest check-bist
+  gds-part cts-views-part route-top-early gds-top-after-part signoff signoff-part signoff-top checks check-scan check-xprop check-flat check-power check-mergedem check-tm2 check-trunk check-selftest check-bist
 
 # The partition's stages run at fixed thread counts, four up to placement
 # and five from the clock tree on, since the placer and the router give
@@ -52,22 +52,27 @@ gds-part: cts-views-part
 # views while the partition routes (two jobs), and its ECO stages, final
 # stage and GDS read the partition's final views and GDS. The checks run
 # after both sign-off runs, and after a failing one too; the target fails
-# if any part failed.
+# if any part failed. SIGNOFF_FLAGS goes to both sign-off runs: the release
+# run is 'make signoff SIGNOFF_FLAGS="--release --record"'.
 SIGNOFF_OUT = build/signoff
+SIGNOFF_FLAGS ?=
 signoff:
 	@rc=0; $(MAKE) --no-print-directory -k -j2 signoff-part signoff-top || rc=1; \
 	$(MAKE) --no-print-directory -k checks || rc=1; \
 	if [ $$rc -ne 0 ]; then echo "make signoff: a sign-off run or a check failed (see above)"; fi; exit $$rc
 
 signoff-part: gds-part
-	signoff run signoff/fpe_part.toml --out $(SIGNOFF_OUT)/fpe_part
+	signoff run signoff/fpe_part.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fpe_part
 
 route-top-early: cts-views-part
 	$(MAKE) -j1 --no-print-directory route-top
 
-signoff-top: route-top-early gds-part
+gds-top-after-part: route-top-early gds-part
 	$(MAKE) -j1 --no-print-directory gds-top
-	signoff run signoff/fpe_top.toml --out $(SIGNOFF_OUT)/fpe_top
+
+# The top's levels check reads the partition's sign-off report
+signoff-top: gds-top-after-part signoff-part
+	signoff run signoff/fpe_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fpe_top
 
 # Project checks on the signed-off layouts
 KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
