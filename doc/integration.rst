@@ -8,13 +8,14 @@ places as macros. You integrate ``fpe_top`` into the chip. The partition
 is described here as well, because the top is built on its abstract and
 timing views, and a change of either reaches you through the top.
 
-The block is not signed off. Every figure below names the layout that it
-comes from: top run 05, routed on partition run 10, whose sign-off ended
-open. Three changes are being made to the next layouts: clock gates in the
-partitions, the floorplan around the hot spot with the orientation of the
-partitions, and the flat clock tree across both levels. Figures that these
-changes move are marked as figures of run 05 or run 10. Treat them as
-current values, not as final ones.
+The figures in this chapter come from partition run 15 and top run 14d,
+which was built on partition run 15's views, and each names its run.
+Sign-off ends SIGNOFF PASS on both. The project's own checks (scan
+shift, memory test, flat timing, supply EM and IR) were run on top run
+14b, whose layout differs from top run 14d only by two buffers beside two
+hold delay cells and the nets rerouted around them. Flat clock skew, flat
+hold at ``m_axis_tready`` and the hot spot remain listed misses, and the
+release run from a clean checkout has not been made (see Open items).
 
 Port and register behaviour is specified in *Lochan-FPE interface*, and
 this chapter does not repeat it.
@@ -22,29 +23,42 @@ this chapter does not repeat it.
 Views
 -----
 
-For the partition, the flow writes an abstract (LEF), timing views at the
-slow, typical and fast corners (Liberty), the GDS and the netlist. The
-timing views leave out input drivers, derates and clock uncertainty,
-because the top applies its own to the partition as a cell. The top is
-built on the views of the partition's clock-tree stage and signed off on
-those of its final stage, which have the same abstract.
+``make views`` writes the hand-off views of both levels from the
+signed-off databases and reads each one back with a tool that uses it:
 
-For ``fpe_top``, the flow writes the GDS, the netlist, extracted
-parasitics and the constraints of each mode (``constraints/fpe_top_*.sdc``).
-It writes no abstract and no timing view of the top yet.
+* the GDS that sign-off checked
+* an abstract (LEF)
+* the netlist, with and without supply pins
+* timing views (Liberty) at the slow, typical and fast corners
+* sign-off's extracted parasitics (SPEF) at each corner
+* the constraints of each mode and corner as sign-off read them (func and
+  shift, and bist at the top)
+
+The views of partition run 15 and top run 14d were written this way, and
+all 31 read-backs passed. The timing views leave out input drivers,
+derates and clock uncertainty, because the level above applies its own.
+The top's timing views leave ``scan_en`` free, so that they keep the
+shift paths. ``scan_mode``, and bit 0 of ``s_axil_bresp`` and
+``s_axil_rresp``, which are tied low, have no arc.
+
+The top was built on the partition's clock-tree views and signed off on
+those of the partition's final stage, which have the same abstract. The
+partition figures below come from those final views unless a figure
+names the partition's own sign-off.
 
 Pins
 ----
 
-The tables below are written by ``scripts/integration_tables.tcl`` from the
-routed databases of top run 05 and partition run 10, the same databases
-that sign-off judged. Coordinates are in um from the lower left corner of
-each level's die, and a position is the pin centre along its edge. Run the
-script again on the release layouts, for example:
+The tables below are written by ``scripts/integration_tables.tcl`` from
+the final databases of top run 14d and partition run 15, the same
+databases that sign-off judged. Coordinates are in um from the lower left
+corner of each level's die, and a position is the pin centre along its
+edge. Run the script again on the release layouts, for example:
 
 .. code-block:: sh
 
    TABLE_ODB=build/fpe_top/6_final.odb TABLE_IR=build/signoff/fpe_top/ir \
+     TABLE_LEF=build/views/fpe_top/fpe_top.lef \
      TABLE_OUT=build/integration/fpe_top.rst \
      openroad -no_splash -exit scripts/integration_tables.tcl
    TABLE_ODB=build/fpe_part/6_final.odb TABLE_LEF=build/fpe_part/views/fpe_part.lef \
@@ -56,9 +70,10 @@ libraries, parasitics and functional constraints, the script also times the
 clock pins of every macro.
 
 The streams and the core clock and reset enter on the west edge, at the
-spine's height. AXI4-Lite, JTAG and scan leave on the south edge under the
-west strip. Pins on the west edge are on Metal3 and those on the south
-edge on Metal2.
+spine's height (y 1396.71). AXI4-Lite, JTAG and scan leave on the south
+edge under the west strip. Pins on the west edge are on Metal3 and those on
+the south edge on Metal2. The top's abstract gives each input its gate
+area and each output its diffusion area for antenna checks.
 
 .. list-table:: Signal pins of fpe_top
    :header-rows: 1
@@ -119,159 +134,159 @@ edge on Metal2.
      - Metal3
      - y 1434.72 to 1545.60
      - 1.76
-   * - ``s_axis_tlast``
-     - input
-     - 1
-     - west
-     - Metal3
-     - y 1443.12
-     -
    * - ``s_axis_tready``
      - output
      - 1
      - west
      - Metal3
-     - y 1456.56
+     - y 1476.72
      -
    * - ``s_axis_tvalid``
      - input
      - 1
      - west
      - Metal3
-     - y 1515.36
+     - y 1501.92
      -
-   * - ``s_axil_bresp``
-     - output
-     - 2
-     - south
-     - Metal2
-     - x 307.20 ([0]), x 504.96 ([1])
-     -
-   * - ``s_axil_rresp``
-     - output
-     - 2
-     - south
-     - Metal2
-     - x 309.12 ([0]), x 443.52 ([1])
+   * - ``s_axis_tlast``
+     - input
+     - 1
+     - west
+     - Metal3
+     - y 1543.92
      -
    * - ``s_axil_rdata``
      - output
      - 32
      - south
      - Metal2
-     - x 353.28 to 556.80
-     - 6.57
+     - x 270.72 to 522.24
+     - 8.11
+   * - ``s_axil_wdata``
+     - input
+     - 32
+     - south
+     - Metal2
+     - x 374.40 to 510.72
+     - 4.40
    * - ``s_axil_wvalid``
      - input
      - 1
      - south
      - Metal2
-     - x 362.88
+     - x 376.32
      -
    * - ``s_axil_wstrb``
      - input
      - 4
      - south
      - Metal2
-     - x 364.80 ([3]), x 366.72 ([2]), x 368.64 ([1]), x 372.48 ([0])
+     - x 378.24 ([3]), x 380.16 ([2]), x 382.08 ([1]), x 384.00 ([0])
      -
    * - ``s_axil_wready``
      - output
      - 1
      - south
      - Metal2
-     - x 374.40
-     -
-   * - ``s_axil_wdata``
-     - input
-     - 32
-     - south
-     - Metal2
-     - x 376.32 to 439.68
-     - 2.04
-   * - ``s_axil_rready``
-     - input
-     - 1
-     - south
-     - Metal2
-     - x 393.60
-     -
-   * - ``s_axil_rvalid``
-     - output
-     - 1
-     - south
-     - Metal2
-     - x 441.60
+     - x 385.92
      -
    * - ``s_axil_araddr``
      - input
      - 12
      - south
      - Metal2
-     - x 456.96 to 541.44
-     - 7.68
-   * - ``s_axil_awaddr``
-     - input
-     - 12
-     - south
-     - Metal2
-     - x 478.08 to 547.20
-     - 6.28
-   * - ``s_axil_awvalid``
-     - input
-     - 1
-     - south
-     - Metal2
-     - x 493.44
-     -
-   * - ``s_axil_bvalid``
+     - x 447.36 to 497.28
+     - 4.54
+   * - ``s_axil_rresp``
      - output
-     - 1
+     - 2
      - south
      - Metal2
-     - x 501.12
+     - x 456.96 ([0]), x 478.08 ([1])
      -
-   * - ``s_axil_bready``
-     - input
-     - 1
+   * - ``s_axil_bresp``
+     - output
+     - 2
      - south
      - Metal2
-     - x 514.56
+     - x 460.80 ([0]), x 541.44 ([1])
      -
    * - ``s_axil_arvalid``
      - input
      - 1
      - south
      - Metal2
-     - x 518.40
+     - x 512.64
      -
-   * - ``s_axil_awready``
-     - output
+   * - ``s_axil_rready``
+     - input
      - 1
      - south
      - Metal2
-     - x 520.32
+     - x 514.56
+     -
+   * - ``s_axil_bready``
+     - input
+     - 1
+     - south
+     - Metal2
+     - x 518.40
      -
    * - ``s_axil_arready``
      - output
      - 1
      - south
      - Metal2
-     - x 522.24
+     - x 520.32
+     -
+   * - ``s_axil_rvalid``
+     - output
+     - 1
+     - south
+     - Metal2
+     - x 524.16
+     -
+   * - ``s_axil_awready``
+     - output
+     - 1
+     - south
+     - Metal2
+     - x 526.08
+     -
+   * - ``s_axil_awvalid``
+     - input
+     - 1
+     - south
+     - Metal2
+     - x 528.00
      -
    * - ``axil_aresetn``
      - input
      - 1
      - south
      - Metal2
-     - x 535.68
+     - x 529.92
      -
+   * - ``s_axil_bvalid``
+     - output
+     - 1
+     - south
+     - Metal2
+     - x 531.84
+     -
+   * - ``s_axil_awaddr``
+     - input
+     - 12
+     - south
+     - Metal2
+     - x 533.76 to 558.72
+     - 2.27
    * - ``axil_clk``
      - input
      - 1
      - south
      - Metal2
-     - x 558.72
+     - x 539.52
      -
    * - ``jtag_tck``
      - input
@@ -342,8 +357,9 @@ The supply enters only at the TopMetal2 taps listed under Supply.
 Every pin of the partition lies on its south edge, on Metal2 and Metal4 in
 turn. The results are west of ``clk`` and the broadcast east of it, and
 chain 0's scan pins are at the west end and chain 1's at the east end. In
-top run 05, ``u_part0`` and ``u_part1`` are placed R0 and ``u_part2`` and
-``u_part3`` MX, so that every pin edge faces the spine. The table gives
+top run 14d, ``u_part0`` is placed MY, ``u_part1`` R0, ``u_part2`` R180
+and ``u_part3`` MX, so that every pin edge faces the spine and each
+partition's result ports face the centre of the block. The table gives
 the partition's own frame.
 
 .. list-table:: Signal pins of fpe_part
@@ -512,7 +528,9 @@ and ``clk`` carry the same 50 ns clock.
 The phase error that the chip may add between the two ports is the hold
 slack of the crossing paths, in addition to the 50 ps hold uncertainty
 that the constraints already hold. It was measured with OpenSTA on top run
-05, with sign-off's parasitics and the functional constraints.
+14d, with sign-off's database, parasitics and functional constraints, one
+corner at a time. The setup slack of the crossing paths is 1.77 ns or more
+in either direction at both corners, so it does not limit the phase.
 
 .. list-table::
    :header-rows: 1
@@ -522,25 +540,21 @@ that the constraints already hold. It was measured with OpenSTA on top run
      - At the slow corner
      - Path that sets it
    * - Later than ``clk``
-     - 0.13 ns
-     - 0.29 ns
+     - 0.33 ns
+     - 0.60 ns
      - ``u_regs.clear_seen_q`` to ``u_regs.clear_request_q`` (hold)
    * - Earlier than ``clk``
-     - 0.29 ns
-     - 0.99 ns
-     - ``u_regs.eps2`` to ``u_axis_in.list_eps2`` (hold)
-
-These are figures of top run 05. The flat clock tree that is being built
-changes both clocks' insertion, so measure the window again on the next
-layout.
+     - 0.14 ns
+     - 0.59 ns
+     - ``u_regs.eps2[25]`` to ``u_axis_in.list_eps2[25]`` (hold)
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-Clock arrivals count from the edge at the block's port. The figures below
-come from sign-off's timing of each level, the partition's timing views and
-the flat timing check (``make check-flat``), all on top run 05 and
-partition run 10.
+Clock arrivals count from the edge at the block's port. Sign-off reports
+each register's arrival as the mean of its early and late arrival under
+the 5% derates. The timing views give the clock tree path of the rising
+edge without derates, as your timer will read it.
 
 .. list-table::
    :header-rows: 1
@@ -549,36 +563,62 @@ partition run 10.
      - Sinks
      - Slow corner (ns)
      - Fast corner (ns)
+     - Source
    * - ``clk`` of ``fpe_top``
-     - 3,986 registers of the top
-     - 3.521 to 4.498, mean 3.874
-     - 1.474 to 2.018, mean 1.702
+     - 4,178 registers of the top
+     - 3.371 to 4.564, mean 3.976
+     - 1.470 to 2.080, mean 1.770
+     - top run 14d, sign-off
    * - ``axil_clk`` of ``fpe_top``
      - 107 registers
-     - 4.169 to 4.177, mean 4.173
-     - 1.786 to 1.793, mean 1.789
+     - 3.850 to 3.895, mean 3.867
+     - 1.620 to 1.649, mean 1.630
+     - top run 14d, sign-off
    * - ``jtag_tck`` of ``fpe_top``
      - 86 TAP registers
-     - 0.707 to 0.766, mean 0.716
-     - 0.298 to 0.328, mean 0.304
+     - 0.814 to 0.894, mean 0.826
+     - 0.352 to 0.393, mean 0.359
+     - top run 14d, sign-off
+   * - ``clk`` of ``fpe_top``, timing view
+     - clock tree path
+     - 3.266 to 4.460
+     - 1.433 to 2.044
+     - top run 14d, hand-off views
+   * - ``axil_clk`` of ``fpe_top``, timing view
+     - clock tree path
+     - 3.691 to 3.736
+     - 1.571 to 1.599
+     - top run 14d, hand-off views
+   * - ``jtag_tck`` of ``fpe_top``, timing view
+     - clock tree path
+     - 0.681 to 0.713
+     - 0.311 to 0.323
+     - top run 14d, hand-off views
    * - ``clk`` of ``fpe_part``, own sign-off (``sg13g2_buf_8`` driving the pin)
-     - 5,683 registers
-     - 1.312 to 1.530, mean 1.473
-     - 0.601 to 0.707, mean 0.674
-   * - ``clk`` of ``fpe_part``, timing view (rising edge, no driver or derate)
-     - all registers
-     - 1.228 to 1.446
-     - 0.569 to 0.672
-   * - ``clk`` of ``fpe_top``, flat over both levels
-     - every register of both levels
-     - 2.879 to 4.723
-     - 1.277 to 2.119
+     - 5,729 registers
+     - 1.687 to 1.839, mean 1.735
+     - 0.742 to 0.812, mean 0.766
+     - partition run 15, sign-off
+   * - ``clk`` of ``fpe_part``, timing view
+     - clock tree path
+     - 1.576 to 1.728
+     - 0.707 to 0.776
+     - partition run 15, final views
+   * - ``clk`` of ``fpe_top``, flat over both levels, early to late
+     - 27,118 clock pins
+     - 3.202 to 4.793
+     - 1.396 to 2.184
+     - ``make check-flat`` on top run 14b and partition run 15
 
-The partition's ``clk`` pin presents 106.9 fF at the slow corner, 98.3 fF
-at typical and 82.2 fF at fast (its timing views).
+The clock ports of ``fpe_top`` present 23.4 fF (``clk``), 36.7 fF
+(``axil_clk``) and 31.2 fF (``jtag_tck``) at the slow corner, and 24.3,
+31.3 and 27.4 fF at the fast corner (top run 14d's timing views). The
+partition's ``clk`` pin presents 111.6 fF at the slow corner, 105.3 fF at
+typical and 92.8 fF at fast (partition run 15's final views).
 
-Inside the top, the tree reaches the macros' clock pins at these times
-(``scripts/integration_tables.tcl``, early and late with the 5% derates):
+Inside the top, the tree reaches the macros' clock pins at these times.
+They were read with OpenSTA on sign-off's database and parasitics of top
+run 14d, early and late with the 5% derates.
 
 .. list-table::
    :header-rows: 1
@@ -586,42 +626,50 @@ Inside the top, the tree reaches the macros' clock pins at these times
    * - Pins
      - Slow corner (ns)
      - Fast corner (ns)
-   * - ``u_part0/clk``, ``u_part2/clk``
-     - 1.70 to 1.88
-     - 0.72 to 0.80
-   * - ``u_part1/clk``
-     - 2.37 to 2.61
-     - 1.01 to 1.12
-   * - ``u_part3/clk``
-     - 2.51 to 2.78
-     - 1.07 to 1.18
+   * - ``u_part0/clk`` to ``u_part3/clk``
+     - 2.109 to 2.380
+     - 0.934 to 1.040
    * - ``A_CLK`` of the twelve SRAMs
-     - 3.66 to 4.47
-     - 1.62 to 2.00
+     - 3.966 to 4.793
+     - 1.729 to 2.184
 
-At the slow corner the tree reaches the partitions 1.70 to 2.78 ns after
-the edge and the top's own registers 3.52 to 4.50 ns after it. The
-partition adds 1.2 to 1.5 ns of its own, so the flat spread of 1.844 ns is
-over the specification's skew of 0.7 ns. Insertion stays within 5.1 ns.
-All these are figures of top run 05 and partition run
-10, and the flat clock tree and the partitions' clock gates will change
-them.
+At the slow corner the trunk reaches the four partitions within 0.05 ns of
+each other, 2.11 to 2.38 ns after the edge, and the partition adds 1.58 to
+1.73 ns of its own. The top's own registers see the clock from 3.202 ns
+(early) to 4.793 ns (late) in top run 14d, the same figures as the edges
+of the flat window in top run 14b. The earliest is
+``u_drain.g_part[3].u_fp32.magnitude_q[5]``, in the FP32 converter of
+partition 3's results, and the latest is ``u_mbist.bist_en[7]``, one of the
+memory test's enable copies beside the SRAMs. At the fast corner the edges
+(1.396 and 2.184 ns) fall on the same converter and the same enable copy.
+The flat spread of 1.590 ns is therefore set within the top's own tree,
+and it is over the specification's skew of 0.7 ns. The latest arrival
+stays within the insertion limit of 5.1 ns.
 
 Port budgets count from the mean clock arrival at the block's registers,
 not from the edge at the pin. An input budget of 3.2 ns therefore asks
 that the data be at the pin 3.2 ns after the clock edge reaches the
-block's registers, which in top run 05 is 3.874 ns after the edge at
-``clk`` at the slow corner. Balance the chip's clock tree so that the host's
-registers see the clock at about the same time as the block's.
+block's registers, which in top run 14d is 3.976 ns after the edge at
+``clk`` at the slow corner and 1.770 ns at the fast corner. Sign-off holds
+every port register within 0.5 ns of that mean (1.5 ns on ``tck``). In top
+run 14d the worst
+reads 0.486 ns on ``clk`` (335 port registers), 0.028 ns on ``axil_clk``
+(105) and 0.068 ns on ``tck`` (21), at the slow corner. Balance the chip's
+clock tree so that the host's registers see the clock at about the same
+time as the block's.
 
 I/O budgets
 -----------
 
-All figures are the input or output delay outside the block, counted as
-above. Every input is timed with an ``sg13g2_buf_2`` driving it, and every
-output of ``fpe_top`` with 10 fF of load. Minimum delays are 0 ns, so the
-outside must hold each input at least until the clock edge reaches the
-block's registers.
+The budgets below are those of the constraints of each mode, which
+sign-off applies. All figures are the input or output delay outside the
+block, counted as above. Every input is timed with an ``sg13g2_buf_2``
+driving it, and every output of ``fpe_top`` with 10 fF of load. Minimum
+delays are 0 ns, so the outside must hold each input at least until the
+clock edge reaches the block's registers. Note that ``m_axis_tready`` has
+no margin beyond this. Sign-off's worst hold path in top run 14d starts
+there and ends at ``u_axis_out.m_axis_tlast`` with +0.008 ns at the fast
+corner.
 
 .. list-table:: fpe_top
    :header-rows: 1
@@ -702,7 +750,9 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own clock inside the block, so you may release it at
-any time. The clocks must run while a reset is held.
+any time. The clocks must run while a reset is held. The minimum lengths
+are the specification's (*Lochan-FPE interface*, section *Clocks and
+resets*).
 
 .. list-table::
    :header-rows: 1
@@ -728,15 +778,12 @@ Bring the block up as follows:
    least the minimum length of each reset.
 #. Release the three resets in any order. Keep ``jtag_tms`` high while
    ``jtag_trst_n`` rises.
-#. The slave accepts AXI4-Lite requests from the third ``axil_clk`` cycle
-   after the later of ``rst_n`` and ``axil_aresetn`` rises, and
-   ``s_axis_tready`` can rise from the fourth ``clk`` cycle after ``rst_n``
-   rises. A request offered earlier is held off by its handshake and is not
-   lost.
+#. Start traffic. A request offered before a port is ready is held off by
+   its handshake and is not lost.
 
-``CTRL`` and ``EPS2`` keep their values through ``rst_n`` and return to
-their reset values only with ``axil_aresetn``. What each reset clears on its
-own is specified in *Lochan-FPE interface*, section *Clocks and resets*.
+What each reset clears on its own, and the first cycle in which each port
+accepts a transfer after a release, are specified in *Lochan-FPE
+interface*, section *Clocks and resets*.
 
 Inside the top, each partition's ``rst_n`` comes from the top's core reset
 synchronizer. The partition synchronizes it once more, and its broadcast
@@ -768,14 +815,16 @@ Test
      - as functional, the test controller holds the SRAMs
 
 With ``scan_mode`` at 1 every reset synchronizer passes its raw reset, so
-the tester controls the resets from the pins. The clock gates that the next
-layouts add have a test enable that holds them open in shift. The TAP's
+the tester controls the resets from the pins. ``scan_en`` is the test
+enable of every clock gate (``sg13g2_slgcp_1``), so the gates are open in
+shift and the gated registers shift on their own domain's clock. The TAP's
 registers are not on any chain.
 
 Twelve chains are brought out to ``scan_in`` and ``scan_out``. No chain
 crosses between clocks, so there is no lockup latch. The lengths below are
-from ``make check-scan`` on the final netlists of top run 05 and partition
-run 10, which traced and shifted every chain without an error.
+from ``make check-scan`` on the final netlists of top run 14b and partition
+run 15. It flattened the partitions' netlists into the top and traced and
+shifted every chain without an error.
 
 .. list-table::
    :header-rows: 1
@@ -787,7 +836,7 @@ run 10, which traced and shifted every chain without an error.
    * - 0, 1, 2
      - ``clk``
      - the top's ``clk`` registers, in horizontal bands
-     - 1,328, 1,329 and 1,329
+     - 1,392, 1,393 and 1,393
    * - 3
      - ``axil_clk``
      - the top's ``axil_clk`` registers
@@ -795,10 +844,10 @@ run 10, which traced and shifted every chain without an error.
    * - 4 + 2p + c
      - ``clk``
      - chain c of partition p
-     - 2,841 (c = 0) and 2,842 (c = 1)
+     - 2,864 (c = 0) and 2,865 (c = 1)
 
-The chains hold 26,825 flops in all, and the longest takes 2,842 shift
-cycles (142 us at 20 MHz). Each ``scan_out`` is 0 outside shift. The
+The chains hold 27,201 flops in all, and the longest takes 2,865 shift
+cycles (143 us at 20 MHz). Each ``scan_out`` is 0 outside shift. The
 partition alone has the same two chains on its ``scan_in[1:0]`` and
 ``scan_out[1:0]``.
 
@@ -807,59 +856,70 @@ Memory test
 
 The memory test runs March C- on all twelve SRAMs at the core clock. It is
 started and read through the TAP, whose instructions and registers are
-specified in *Lochan-FPE interface*, section *TAP and memory test*. Run
-it as follows:
+specified in *Lochan-FPE interface*, section *TAP and memory test*. The TAP
+has four instructions: ``IDCODE`` (4'b0001, selected after reset),
+``MBIST_CTRL`` (4'b1000), ``MBIST_STATUS`` (4'b1001) and ``BYPASS``
+(4'b1111). Run the test as follows:
 
 #. Release ``rst_n`` and stop stream traffic. The test takes every SRAM.
-#. Load the instruction ``MBIST_CTRL`` (4'b1000) and shift a 1 into its
-   data register. The test starts within 8 ``clk`` cycles of the falling
-   ``jtag_tck`` edge in Update-DR.
-#. Wait at least 3,000 ``clk`` cycles (21.4 us at 140 MHz, 429 ``jtag_tck``
-   cycles at 20 MHz). The controller sets ``DONE`` 2,565 ``clk`` cycles
-   after the synchronized ``RUN`` rises.
-#. Load ``MBIST_STATUS`` (4'b1001) and shift out its 16 bits. Check that
-   ``DONE`` is 1 and read one ``FAIL`` bit for each SRAM.
+#. Load ``MBIST_CTRL`` and shift a 1 into its data register (``RUN``).
+#. Wait at least 3,000 ``clk`` cycles from Update-DR (21.4 us at 140 MHz,
+   429 ``jtag_tck`` cycles at 20 MHz).
+#. Load ``MBIST_STATUS`` and shift out its 16 bits. Check that ``DONE`` is
+   1 and read one ``FAIL`` bit for each SRAM.
 #. Load ``MBIST_CTRL`` again and shift a 0, which gives the SRAMs back to
    the core and clears ``DONE`` and ``FAIL``.
 #. Assert ``rst_n`` for at least 8 ``clk`` cycles before traffic resumes,
    because the buffers' contents are then undefined.
 
-A ``RUN`` that is still 1 after ``rst_n`` does not start a second test.
-The test passed in simulation on the final netlist of top run 05.
+``make check-bist`` ran this procedure on the final netlists of top run
+14b and partition run 15. ``DONE`` read 1 at the poll 2,591 ``clk`` cycles
+after Update-DR and 0 at the poll before it, at 2,444 cycles, with every
+``FAIL`` bit 0. With one cell of list bank B word 1 held at 0, ``FAIL``
+bit 5 alone was set. Sign-off's gate-level runs of top run 14d include the
+testbench's memory test on the synthesized and final netlists, from three
+random start states and from all ones, and all of them pass.
 
 Keep-out and monitor channel
 ----------------------------
 
 The chip's process and temperature monitor sits in a 150 x 150 um hole in
-the spine, between ``u_part1`` and ``u_part3``, 150 um east of the partition
-block's centre. The block places nothing there and routes nothing on any
-layer. A channel 20 um wide runs from the keep-out's east side to the die's
-east edge for the monitor's signals. The block keeps it free on Metal3 and
-Metal5, the horizontal layers along it, and routes its own wiring across it
-on Metal2 and Metal4. *Lochan-FPE design plan*, section *Floorplan*, sizes
-the channel for 32 signals, with about 40 tracks on each of its two layers
-at the 0.42 um pitch. Two 75 um
-corridors, north and south of the keep-out, carry the broadcast and take no
-cells.
+the spine, between ``u_part0`` and ``u_part2``, 300 um west of the
+partition block's centre. The block places nothing there and routes
+nothing on any layer. Two 75 um corridors, north and south of the
+keep-out, carry the broadcast and take no cells.
 
-.. list-table:: Routing obstructions in the layout of fpe_top
+A channel 20 um wide runs from the keep-out's east side to the die's east
+edge for the monitor's signals, so they leave the block on its east edge.
+The block keeps it free on Metal3 and Metal5, the horizontal layers along
+it, and routes its own wiring across it on Metal2 and Metal4.
+*Lochan-FPE design plan*, section *Floorplan*, sizes the channel for 32
+signals. The table gives the positions in top run 14d.
+
+.. list-table:: Keep-out and monitor channel in top run 14d
    :header-rows: 1
 
-   * - Outline (um)
-     - Layers
-   * - 2726.040, 1321.710 to 2876.040, 1471.710
-     - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
-   * - 2876.040, 1386.710 to 3908.800, 1406.710
+   * - Item
+     - Outline (um)
+     - Layers kept free
+   * - Keep-out, centre (2351.04, 1396.71)
+     - 2276.040, 1321.710 to 2426.040, 1471.710
+     - Metal1 to TopMetal2
+   * - Monitor channel
+     - 2426.040, 1386.710 to 3908.800, 1406.710
      - Metal3, Metal5
 
-In top run 05 the keep-out's centre is at (2801.04, 1396.71) and the
-corridors span y 1246.71 to 1321.71 and 1471.71 to 1546.71. These
-positions follow the partitions and will move with the hot-spot
-floorplan.
+The corridors span y 1246.71 to 1321.71 and 1471.71 to 1546.71 over the
+keep-out's width. In top run 14d's final database, 48 horizontal tracks of
+the 0.42 um pitch lie inside the channel on each of Metal3 and Metal5. The
+channel holds no instance and no signal wire or supply shape on those two
+layers, and 145 Metal2 and 153 Metal4 wire segments of the block's own nets
+cross it. TopMetal1 and TopMetal2 over the channel carry the block's supply
+straps and are closed to the monitor.
 
 The monitor takes its supply from the rings around the keep-out. Each ring
-is 10 um wide on TopMetal1 (north-south sides) and TopMetal2 (east-west
-sides):
+is 10 um wide, on TopMetal1 on its west and east sides and on TopMetal2 on
+its south and north sides. The positions are those of top run 14d:
 
 .. list-table::
    :header-rows: 1
@@ -869,45 +929,50 @@ sides):
      - South and north sides, TopMetal2 (y)
      - Extent (um)
    * - VDD
-     - 2708.54 to 2718.54, 2908.54 to 2918.54
+     - 2258.54 to 2268.54, 2458.54 to 2468.54
      - 1304.21 to 1314.21, 1504.21 to 1514.21
-     - x 2708.54 to 2918.54, y 1304.21 to 1514.21
+     - x 2258.54 to 2468.54, y 1304.21 to 1514.21
    * - VSS
-     - 2683.54 to 2693.54, 2883.54 to 2893.54
+     - 2233.54 to 2243.54, 2433.54 to 2443.54
      - 1279.21 to 1289.21, 1479.21 to 1489.21
-     - x 2683.54 to 2893.54, y 1279.21 to 1489.21
+     - x 2233.54 to 2443.54, y 1279.21 to 1489.21
 
 On each side the nearer ring lies 7.5 um from the keep-out (VDD on the
 west and south, VSS on the east and north), and the other 25 um further
 out. The monitor reaches them across that gap with its own top-metal
-connection. In sign-off's segment currents for top run 05 no side of
-either ring carries more than 2.1 mA at the workload, against 90 mA
-(TopMetal1) and 96 mA (TopMetal2) at 60% of the DC limit, so current
-density leaves room for the monitor. The supply drop is the tighter limit.
-The cells around the keep-out see
-7.3 to 9.5 mV on VDD and 7.4 to 10.0 mV on VSS at the workload, against the
-top's share of 12 mV (1.0%), so the monitor has about 2 mV in hand. The
-design plan gives no current for the monitor. Add its current to the top's
-IR analysis before you fix its supply.
+connection.
 
-The monitor must sit at the hot spot, and that is an open miss. In top
-run 05 the hot spot is 635 um from the keep-out's centre (limit 150 um).
-The keep-out now sits in the spine 300 um west of the partition block's
-centre, between ``u_part0`` and ``u_part2``. The floorplans that brought
-the peak there (77 um at placement) did not route, and with a routable
-placement the estimate reads 560 um, and 559 um with the partition's
-sign-off power (partition run 15) on top run 13's placement, with the peak
-inside ``u_part2``; the design plan's floorplan chapter gives the
-attempts. The figures in this chapter are those of top run 05.
+In sign-off's segment currents for top run 14d, no side of either ring
+carries more than 1.1 mA at the workload (1.08 mA on the VDD ring's north
+side, 0.91 mA on the VSS ring's north side). A 10 um ring side may carry 90
+mA (TopMetal1) or 96 mA (TopMetal2) at 60% of the DC limit (*Top-level
+floorplan*, section *Electromigration sizing*), so current density leaves
+the monitor ample room. The supply drop is the tighter limit. The top's
+cells within 50 um of the keep-out see 5.75 to 7.32 mV on VDD and 5.77 to
+7.95 mV on VSS at the workload, against the top's share of 12 mV (1.0%), so
+about 4 mV is left for the monitor's own current. Sign-off reports the drop
+at cell terminals only, so the rings' own drop was not read. The design
+plan gives no current for the monitor. Add its current to the top's IR
+analysis before you fix its supply.
+
+The monitor must sit at the hot spot, and that is a listed miss. The peak
+was read on top run 14's placement, which top runs 14b and 14d share,
+with partition run 15's sign-off power on its final layout and the top's
+cells estimated from their area. It lies at (2565, 885) um inside
+``u_part2``, 555 um from the keep-out's centre (limit 150 um). The
+floorplans that brought the peak within 77 um did not route.
+*Lochan-FPE design plan*, section *Floorplan*, gives the attempts.
 
 Supply
 ------
 
 Each rail enters at six TopMetal2 taps, three on the north edge and three
-on the south edge, at the centres of the thirds of the partition block.
-The currents are the via currents under each tap in sign-off's static IR
-analysis of top run 05, at the workload's 477.5 mW and 1.2 V, with each
-partition at its own run's 96.46 mW.
+on the south edge. They stand in three pairs of one VDD and one VSS tap,
+800 um apart, with the middle pair centred on the partition block
+(x 2651.04). Each tap is 130 um wide along the edge. The currents are the
+via currents under each tap in sign-off's static IR analysis of top run
+14d, at the peak workload's 354.96 mW and 1.2 V, with each partition at
+partition run 15's 75.28 mW.
 
 .. list-table:: Supply pins of fpe_top
    :header-rows: 1
@@ -927,7 +992,7 @@ partition at its own run's 96.46 mW.
      - 1763.54
      - 2789.42
      - 130.00 x 5.16
-     - 64.4
+     - 48.7
    * - VDD
      - TopMetal2
      - north
@@ -935,7 +1000,7 @@ partition at its own run's 96.46 mW.
      - 2563.54
      - 2789.42
      - 130.00 x 5.16
-     - 59.4
+     - 45.5
    * - VDD
      - TopMetal2
      - north
@@ -943,7 +1008,7 @@ partition at its own run's 96.46 mW.
      - 3363.54
      - 2789.42
      - 130.00 x 5.16
-     - 67.7
+     - 51.3
    * - VDD
      - TopMetal2
      - south
@@ -951,7 +1016,7 @@ partition at its own run's 96.46 mW.
      - 1763.54
      - 3.29
      - 130.00 x 6.58
-     - 70.4
+     - 50.3
    * - VDD
      - TopMetal2
      - south
@@ -959,7 +1024,7 @@ partition at its own run's 96.46 mW.
      - 2563.54
      - 3.29
      - 130.00 x 6.58
-     - 63.2
+     - 46.6
    * - VDD
      - TopMetal2
      - south
@@ -967,7 +1032,7 @@ partition at its own run's 96.46 mW.
      - 3363.54
      - 3.29
      - 130.00 x 6.58
-     - 72.9
+     - 53.5
    * - VSS
      - TopMetal2
      - north
@@ -975,7 +1040,7 @@ partition at its own run's 96.46 mW.
      - 1938.54
      - 2789.42
      - 130.00 x 5.16
-     - 75.4
+     - 57.0
    * - VSS
      - TopMetal2
      - north
@@ -983,7 +1048,7 @@ partition at its own run's 96.46 mW.
      - 2738.54
      - 2789.42
      - 130.00 x 5.16
-     - 60.4
+     - 45.6
    * - VSS
      - TopMetal2
      - north
@@ -991,7 +1056,7 @@ partition at its own run's 96.46 mW.
      - 3538.54
      - 2789.42
      - 130.00 x 5.16
-     - 60.6
+     - 45.7
    * - VSS
      - TopMetal2
      - south
@@ -999,7 +1064,7 @@ partition at its own run's 96.46 mW.
      - 1938.54
      - 3.29
      - 130.00 x 6.58
-     - 78.6
+     - 56.9
    * - VSS
      - TopMetal2
      - south
@@ -1007,7 +1072,7 @@ partition at its own run's 96.46 mW.
      - 2738.54
      - 3.29
      - 130.00 x 6.58
-     - 61.3
+     - 45.0
    * - VSS
      - TopMetal2
      - south
@@ -1015,24 +1080,44 @@ partition at its own run's 96.46 mW.
      - 3538.54
      - 3.29
      - 130.00 x 6.58
-     - 61.6
+     - 45.6
 
-Each rail carries 397.9 mA at the workload and 497 mA at 1.25 times it.
-The busiest tap carries 78.6 mA (VSS, south, west third), or 98 mA at 1.25
-times the workload. The taps sit where the partitions are and will move
-with them.
+The six taps of a rail carry 295.9 mA (VDD) and 295.8 mA (VSS) at the
+workload, and about 370 mA at 1.25 times it. The busiest tap carries
+57.0 mA (VSS, north, x 1938.54), or 71.3 mA at 1.25 times the workload.
 
-Sign-off's static drop at the workload is 0.842% on VDD and 0.831% on VSS
-in the top (share 1.0%) and 0.080% in the partition (share 0.6%). At 1.25
-times the workload the two levels together drop 1.15% (VDD) and 1.13%
-(VSS), against 2% for each rail. The worst strap current is 45.4% of the
-DC limit in the top (a TopMetal2 strap at a north tap) and 20.2% in the
-partition, against 60% (``make check-power`` on top run 05 and partition
-run 10). The chip's own drop up to the taps is not included.
+Sign-off's static drop at the workload is 0.64% (7.67 mV) on VDD and 0.67%
+(8.01 mV) on VSS in the top (top run 14d, share 1.0%), and 0.084% on VDD
+and 0.075% on VSS in the partition (partition run 15, share 0.6%). The
+project's checks on top run 14b and partition run 15 give these figures
+at 1.25 times the workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+   * - Drop over both levels added (``make check-power``)
+     - 0.90% on VDD, 0.93% on VSS
+     - 2% per rail
+   * - Worst strap or via current of each level alone (``make check-power``)
+     - 48.4% of the DC limit in the top (a Metal1 VSS rail segment), 22.9%
+       in the partition
+     - 60%
+   * - Merged grid of the top and four partitions (``make check-mergedem``)
+     - worst 47.2% (a Metal1 VSS rail in the top), TopMetal2 43.5% (a north
+       VSS tap) and every via 11.2% or less. Drop 0.98% on VDD, 1.01% on
+       VSS
+     - 60%, 2% per rail
+
+The chip's own drop up to the taps is not included. Add it to the block's
+drop when you budget the chip's supply.
 
 The partition's supply pins are its Metal5 straps, which the top joins
-from TopMetal1 straps 20 um wide on a 50 um pitch. Each partition draws
-80.4 mA at the workload (96.46 mW at 1.2 V, partition run 10).
+from TopMetal1 straps 20 um wide on a 50 um pitch for each net. Each
+partition draws 62.7 mA at the workload (75.28 mW at 1.2 V, partition run
+15).
 
 .. list-table:: Supply pins of fpe_part
    :header-rows: 1
@@ -1062,13 +1147,30 @@ from TopMetal1 straps 20 um wide on a 50 um pitch. Each partition draws
 Abstract
 --------
 
+The abstract of ``fpe_top`` covers the whole die on every layer from
+Metal1 to TopMetal2, except where the monitor needs room. Its only supply
+pins are the twelve TopMetal2 taps.
+
+.. list-table:: Openings in the abstract of fpe_top, top run 14d
+   :header-rows: 1
+
+   * - Opening
+     - Outline (um)
+     - Open layers
+   * - Keep-out
+     - 2276.040, 1321.710 to 2426.040, 1471.710
+     - Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
+   * - Monitor channel
+     - 2426.040, 1386.710 to 3908.800, 1406.710
+     - Metal3, Metal5
+
 The partition's abstract blocks Metal1 to Metal5 over one fixed
 rectangle, from 2 um inside its west, east and north edges down to its
 south edge, where the pins are. TopMetal1 and TopMetal2 are free over it,
 and the top uses them for its supply straps only. The top routes no signal
 over a partition.
 
-.. list-table:: Obstructions in the abstract of fpe_part
+.. list-table:: Obstructions in the abstract of fpe_part, partition run 15
    :header-rows: 1
 
    * - Outline (um)
@@ -1076,19 +1178,16 @@ over a partition.
    * - 2.000, 0.000 to 1200.400, 1200.040
      - Metal1, Metal2, Metal3, Metal4, Metal5
 
-The abstract carries no antenna values. The top's flow therefore puts an
-``sg13g2_antennanp`` diode beside each input of the partition and each gate
-that the partition drives, before global routing.
-
-No abstract of ``fpe_top`` exists yet. When it is written, it must leave
-the keep-out open on every layer and the monitor channel open on Metal3
-and Metal5, and show the TopMetal2 taps as its only supply pins.
+The partition's abstract carries no antenna values. The top's flow
+therefore puts an ``sg13g2_antennanp`` diode beside each input of the
+partition and each gate that the partition drives, before global routing.
 
 Open items
 ----------
 
-Each item below has a row in sign-off's pending list under the key given,
-and appears in the open list of the README.
+Each item below is listed as open in the README, section *What is closed
+and open*. The first three are the project's own checks and have a row in
+sign-off's pending list under the key given.
 
 .. list-table::
    :header-rows: 1
@@ -1097,56 +1196,35 @@ and appears in the open list of the README.
      - Figure
      - Run
      - Pending key
-   * - Partition setup at the slow corner
-     - -0.308 ns on 63 endpoints, force unit into the accumulator
-     - partition run 10
-     - ``fpe_part:slack:setup/func/slow_1p08V_125C``
-   * - Partition register pairing in the ``rtl`` check
-     - 762 of 5,401 registers unpaired. It passes on the new synthesized
-       netlist, from which no layout has been built
-     - partition run 10
-     - ``fpe_part:rtl:registers``
-   * - Top setup at the slow corner
-     - -0.213 ns on 15 endpoints (memory test write bit, stream inputs, one
-       broadcast bit)
-     - top run 05
-     - ``fpe_top:slack:setup/*``
-   * - Top slew and capacitance
-     - 9 pins over their slew limit and 3 over capacitance at the slow
-       corner, one SRAM input over slew at the fast corner
-     - top run 05
-     - ``fpe_top:electrical:*``
-   * - The partition's own sign-off is open
-     - the two partition rows above
-     - partition run 10
-     - ``fpe_top:levels:fpe_part``
    * - Flat clock skew over both levels
-     - 1.844 ns at the slow corner and 0.842 ns at the fast corner, limit
-       0.7 ns
-     - top run 05 on partition run 10
+     - 1.590 ns at the slow corner (insertion 3.202 to 4.793 ns) and
+       0.788 ns at the fast corner (1.396 to 2.184 ns), in every mode,
+       limit 0.7 ns. Both edges are the top's own registers (see Insertion
+       delay)
+     - ``make check-flat`` on top run 14b and partition run 15
      - ``flatskew``
-   * - Flat setup over both levels
-     - -0.308 ns, the partition's own path
-     - top run 05 on partition run 10
+   * - Flat hold over both levels
+     - -0.023 ns at the fast corner from ``m_axis_tready`` to
+       ``u_axis_out.m_axis_tlast``, where sign-off's timing of the top
+       reads +0.008 ns. Flat setup is +0.015 ns
+     - ``make check-flat`` on top run 14b and partition run 15
      - ``flattiming``
    * - Hot spot against the keep-out
-     - 635 um at top run 05's placement, 644 um at top run 03 with each cell
-       at its workload power, limit 150 um
-     - top runs 03 and 05
+     - 555 um, limit 150 um
+     - partition run 15's sign-off power on top run 14's placement
      - ``hotspot``
-   * - Supply EM on one merged grid of both levels
-     - not built. Each level's own grid passes
+   * - Thin timing margins at the top
+     - setup +0.015 ns at the slow corner
+       (``u_axis_in.list_wr_data[22]`` to ``u_list_buf.complete[0]``),
+       hold +0.008 ns at the fast corner (``m_axis_tready`` to
+       ``u_axis_out.m_axis_tlast``)
+     - top run 14d, sign-off
+     - none, sign-off passes
+   * - Release run from a clean checkout (``signoff run --release``)
+     - not run
+     -
      - none
-     - ``mergedem``
 
-These changes are in the RTL but in no routed layout yet:
-
-* the memory test's write bit, registered once for each SRAM, which
-  addresses most of the top's setup miss;
-* the drain's extra register stage, after which every result leaves one
-  cycle later;
-* the partition's packed register arrays (partition run 11 reached its
-  clock tree with them).
-
-The clock gates come with the next layouts. No abstract or timing view of
-``fpe_top`` is written yet.
+The flat hold miss and the top's hold margin are on the same input path,
+and both assume the minimum input delay of 0 ns at ``m_axis_tready`` (see
+I/O budgets).
