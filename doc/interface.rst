@@ -161,8 +161,8 @@ Ports
      - in
      - 1
      -
-     - Test mode (bypasses reset synchronizers and holds clock gates open);
-       hold at 0 in normal operation
+     - Test mode (bypasses the reset synchronizers); hold at 0 in normal
+       operation. The clock gates are held open by ``scan_en``
    * - ``scan_in``, ``scan_out``
      - in, out
      - 12

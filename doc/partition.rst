@@ -381,8 +381,9 @@ valid flags and all full flags, and sets every slot's sums to 0 and its
 exponent to ``EXP_START``. A list that
 is running and any results that have not left are lost. Target positions and
 eps2 have no reset, so you must load the targets and send a config again
-before the next list. The first ``bc_`` item can arrive in the first cycle
-after ``rst_n`` rises.
+before the next list. The reset is released through the partition's own
+two-flop synchronizer, so the first ``bc_`` item can arrive in the fourth
+cycle after ``rst_n`` rises, after three idle cycles.
 
 Verification
 ------------
