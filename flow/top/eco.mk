@@ -15,10 +15,10 @@ ECO_OPENROAD = $(TOP_ENV) PART_VIEWS=$(ECO_PART_VIEWS)/ TOP_THREADS=$(TOP_ROUTE_
   openroad -exit -no_splash -threads $(TOP_ROUTE_THREADS)
 
 eco-top: route-top
-	$(call hashed_stage,eco,$(TOP_BUILD)/route.sha $(ECO_COMMON) flow/top/eco.tcl flow/top/input_hold.tcl,,$(TOP_BUILD)/5_3_eco.odb,\
+	$(call hashed_stage,eco,$(TOP_BUILD)/route.sha $(ECO_COMMON) flow/top/eco.tcl flow/top/clock_balance.tcl flow/top/input_hold.tcl,,$(TOP_BUILD)/5_3_eco.odb,\
 	  $(ECO_OPENROAD) -log $(TOP_BUILD)/5_3_eco.log flow/top/eco.tcl)
 
 # Size again on the extraction of the ECO's reroute
 eco2-top: eco-top
-	$(call hashed_stage,eco2,$(TOP_BUILD)/eco.sha $(ECO_COMMON) flow/top/eco2.tcl,,$(TOP_BUILD)/5_4_eco2.odb,\
+	$(call hashed_stage,eco2,$(TOP_BUILD)/eco.sha $(ECO_COMMON) flow/top/eco2.tcl flow/top/clock_balance.tcl,,$(TOP_BUILD)/5_4_eco2.odb,\
 	  $(ECO_OPENROAD) -log $(TOP_BUILD)/5_4_eco2.log flow/top/eco2.tcl)

@@ -34,6 +34,11 @@ foreach corner $corners {
 }
 set block [ord::get_db_block]
 
+# Report the clock balance on the extraction of the reroute
+source flow/top/clock_balance.tcl
+read_views
+report_balance rerouted
+
 proc report_eco2 {label} {
   foreach corner $::corners {
     set scene [sta::find_scene $corner]
