@@ -129,7 +129,7 @@ proc late_pads {net floor_slow floor_fast ceiling_slow} {
         set removable 1
       }
     }
-    if {$removable} {
+    if {$removable && ![llength [[[$inst findITerm A] getNet] getBTerms]] && ![llength [$output getBTerms]]} {
       set name [$inst getName]
       set in_times [midway $name/A]
       set out_times [midway $name/X]
@@ -150,6 +150,40 @@ proc late_pads {net floor_slow floor_fast ceiling_slow} {
   return $found
 }
 
+# Take a pad out of the tree
+# Returns the name of the net that its input and output nets become.
+proc remove_pad {inst} {
+  set output [[$inst getFirstOutput] getNet]
+  set load NULL
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load $iterm
+      break
+    }
+  }
+  remove_buffers [sta::find_instance [$inst getName]]
+  return [[$load getNet] getName]
+}
+
+# Move a net's pins to a new net of the same name
+# The incremental global route routes a new net from scratch. The new net
+# takes no non-default rule: such a rule on a short clock net stopped the
+# maze router with a heap underflow (GRT-0183).
+proc renew_net {net} {
+  set name [$net getName]
+  set type [$net getSigType]
+  set pins [$net getITerms]
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType $type
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+}
+
 # Number of pads for a deficit, rounded down unless near the next step
 proc pad_count {deficit_slow deficit_fast} {
   set by_slow [expr {int(floor($deficit_slow / $::pad_step_slow + $::pad_round))}]
@@ -158,7 +192,7 @@ proc pad_count {deficit_slow deficit_fast} {
 }
 
 # Pad a cell's or a sink's clock input
-proc pad_input {iterm count} {
+proc pad_input {iterm count {keep_rule 0}} {
   set inst [$iterm getInst]
   set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
   set box [$inst getBBox]
@@ -169,10 +203,12 @@ proc pad_input {iterm count} {
     insert_buffer -buffer_cell $::pad_cell -net [$net getName] -load_pins [list $pin_name] \
       -location $site -buffer_name clk_balance_pad -net_name clk_balance_pad_net
     set new_net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
-    if {$rule ne "NULL"} {
+    if {$keep_rule && $rule ne "NULL"} {
       assign_ndr -ndr [$rule getName] -net [$new_net getName]
+    } else {
+      $new_net setNonDefaultRule NULL
     }
-    lappend ::balance_nets [$net getName] [$new_net getName]
+    lappend ::balance_nets [$new_net getName]
   }
 }
 
@@ -195,9 +231,16 @@ proc pad_branches {net added_slow added_fast} {
       set output ""
     }
     set pads [pad_count [expr {$::target_slow - $ls - $added_slow}] [expr {$::target_fast - $lf - $added_fast}]]
+    if {[$net getName] in $::merged_nets} {
+      set pads 0
+    }
     if {$pads > 0} {
       pad_input $iterm $pads
       incr count $pads
+    }
+    if {$output eq ""} {
+      dict set ::planned $name [list [expr {$ls + $added_slow + $pads * $::pad_step_slow}] \
+        [expr {$lf + $added_fast + $pads * $::pad_step_fast}]]
     }
     if {$output ne ""} {
       incr count [pad_branches $output [expr {$added_slow + $pads * $::pad_step_slow}] \
@@ -251,4 +294,26 @@ proc estimate_balance_nets {} {
     }
   }
   set ::balance_nets {}
+}
+
+# Planned arrivals after the pads, at a pad's delay a step
+proc report_planned {} {
+  set top [dict values $::planned]
+  set parts [lmap {name times} $::sink_times {expr {[string match u_part*/clk $name] ? $times : [continue]}}]
+  foreach corner_index {0 1} corner {slow fast} {
+    set values [lmap item $top {lindex $item $corner_index}]
+    set early [tcl::mathfunc::min {*}$values]
+    set late [tcl::mathfunc::max {*}$values]
+    lassign [dict get $::view_spread $corner] below above
+    foreach item $parts {
+      set early [expr {min($early, [lindex $item $corner_index] - $below)}]
+      set late [expr {max($late, [lindex $item $corner_index] + $above)}]
+    }
+    puts [format "balance: planned top sinks %.3f to %.3f ns, window about %.3f ns at the %s corner" \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {1.05 * $late - 0.95 * $early}] $corner]
+  }
+  set order [lsort -real -index 1 [lmap {name times} $::planned {list $name [lindex $times 0]}]]
+  foreach item [lrange $order 0 4] {
+    puts [format "balance: planned earliest %s %.3f ns slow" {*}$item]
+  }
 }

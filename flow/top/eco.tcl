@@ -81,19 +81,6 @@ foreach net [signal_nets] {
   dict set routed_pins [$net getName] [net_pins $net]
 }
 
-# Route incrementally on the layers of global route
-# The adjustments are below global route's: in top run 13 the incremental
-# route of 1,588 changed nets ended with congestion at global route's
-# adjustments, and the antenna repair's route after it handed the router
-# guides marked congested (DRT-0352), which stopped the stage. The routed
-# wires already hold their tracks, so less is kept back here.
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.1
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.0
-global_route -start_incremental
-
 # Balance the clock sinks on the extracted tree
 # In top run 13 the global route read the partitions' flops 0.5 ns earlier
 # than the top's registers, since the trunk's double-width wires are faster
@@ -109,7 +96,10 @@ report_balance before
 
 # Take out pads that delay only late sinks
 # A pad goes when every sink below it stays at or after the top's mean
-# without it, at both corners.
+# without it, at both corners. This is done ahead of the incremental route:
+# removing a buffer inside it keeps one of the two routed nets, whose route
+# then misses the loads that it gains (GRT-0703). The merged nets lose
+# their guides here and are made anew before the incremental route ends.
 set top_mean {}
 foreach corner_index {0 1} {
   set values [lmap {name times} $sink_times {expr {[string match u_part*/clk $name] ? [continue] : [lindex $times $corner_index]}}]
@@ -117,27 +107,41 @@ foreach corner_index {0 1} {
 }
 puts [format "balance: top mean %.3f ns slow, %.3f ns fast" {*}$top_mean]
 set removed 0
+set merged_nets {}
 for {set round 1} {$round <= 3} {incr round} {
   read_sinks
   set late [late_pads $clock_root [lindex $top_mean 0] [lindex $top_mean 1] [expr {[lindex $top_mean 0] + 0.1}]]
   if {![llength $late]} break
-  set merged {}
-  foreach inst $late {
-    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend merged "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        break
-      }
-    }
-  }
   puts "balance: round $round removes [llength $late] late pads"
-  remove_buffers {*}[lmap inst $late {sta::find_instance [$inst getName]}]
-  foreach pin_name $merged {
-    est::estimate_parasitic_net [get_nets -of_objects [get_pins $pin_name]]
+  foreach inst $late {
+    lappend merged_nets [remove_pad $inst]
+  }
+  foreach name $merged_nets {
+    est::estimate_parasitic_net [get_nets $name]
   }
   incr removed [llength $late]
 }
 report_balance "after removing $removed pads"
+
+foreach name [lsort -unique $merged_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net clearGuides
+  }
+}
+
+# Route incrementally on the layers of global route
+# The adjustments are below global route's: in top run 13 the incremental
+# route of 1,588 changed nets ended with congestion at global route's
+# adjustments, and the antenna repair's route after it handed the router
+# guides marked congested (DRT-0352), which stopped the stage. The routed
+# wires already hold their tracks, so less is kept back here.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.0
+global_route -start_incremental
 
 # Set the target just under the latest top sink
 # No sink can be made earlier now, so every other sink is brought up to
@@ -146,7 +150,7 @@ set pad_cell sg13g2_buf_4
 set pad_step_slow 0.125
 set pad_step_fast 0.06
 set pad_limit 12
-set pad_round 0.3
+set pad_round 0.5
 set target_slow [lindex $top_mean 0]
 set target_fast [lindex $top_mean 1]
 dict for {name times} $sink_times {
@@ -165,22 +169,27 @@ foreach part [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getNa
     [expr {$target_slow - $centre_slow}] [expr {$target_fast - $centre_fast}] $count]
   set net [[[$block findInst $part] findITerm clk] getNet]
   set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-  pad_input [$driver findITerm A] $count
+  pad_input [$driver findITerm A] $count 1
   incr trunk_pads $count
+  dict set sink_times $part/clk [list [expr {$centre_slow + $count * $pad_step_slow}] \
+    [expr {$centre_fast + $count * $pad_step_fast}]]
 }
+set subtree_cache [dict create]
 estimate_balance_nets
 puts "eco: $trunk_pads pads on the partitions' arms"
 
-# Pad the early branches in two rounds
-# The second round tops up where the first one's pads came out short.
-for {set round 1} {$round <= 2} {incr round} {
-  read_sinks
-  set pad_round [expr {$round == 1 ? 0.3 : 0.5}]
-  set added [pad_branches $clock_root 0.0 0.0]
-  estimate_balance_nets
-  puts "balance: round $round adds $added pads"
-}
-report_balance after
+# Pad the early branches
+# The counts come from the arrivals before any pad, at a pad's delay a step.
+# Timing read after the pads is no guide: the nets that they split are
+# estimated again on Steiner trees, which put the partitions' flops 0.2 ns
+# past the target on top run 14d's route, where the extracted wire stays.
+set planned [dict create]
+set added [pad_branches $clock_root 0.0 0.0]
+estimate_balance_nets
+puts "balance: $added pads on the early branches"
+report_planned
+report_balance "after the pads, on estimated nets"
+
 
 # Repair on the extracted parasitics
 # Nets that repair creates or changes are estimated on Steiner trees, and
@@ -320,6 +329,16 @@ foreach net [signal_nets] {
   incr rerouted
 }
 puts "eco: $rerouted nets to route again"
+
+# Make the merged clock nets anew, so that the incremental route routes them
+set renewed 0
+foreach name [lsort -unique $merged_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  renew_net $net
+  incr renewed
+}
+puts "balance: $renewed merged nets made anew"
 global_route -end_incremental -allow_congestion -congestion_report_file $top_build/5_3_eco_congestion.rpt
 
 # Route the changed nets
