@@ -192,11 +192,14 @@ proc pad_count {deficit_slow deficit_fast} {
 }
 
 # Pad a cell's or a sink's clock input
+# The pads stand at the pin: one placed at an SRAM's corner drove 400 um of
+# wire to the clock pin and took 0.36 ns in top run 16.
 proc pad_input {iterm count {keep_rule 0}} {
   set inst [$iterm getInst]
   set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-  set box [$inst getBBox]
-  set site [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  set box [$iterm getBBox]
+  set site [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
   for {set index 0} {$index < $count} {incr index} {
     set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
     set rule [$net getNonDefaultRule]
@@ -312,6 +315,11 @@ proc report_planned {} {
     puts [format "balance: planned top sinks %.3f to %.3f ns, window about %.3f ns at the %s corner" \
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {1.05 * $late - 0.95 * $early}] $corner]
   }
+  set dump [open $::top_build/5_3_eco_balance.tsv w]
+  dict for {name times} $::planned {
+    puts $dump "$name\t[join $times \t]"
+  }
+  close $dump
   set order [lsort -real -index 1 [lmap {name times} $::planned {list $name [lindex $times 0]}]]
   foreach item [lrange $order 0 4] {
     puts [format "balance: planned earliest %s %.3f ns slow" {*}$item]

@@ -96,21 +96,24 @@ report_balance before
 
 # Take out pads that delay only late sinks
 # A pad goes when every sink below it stays at or after the top's mean
-# without it, at both corners. This is done ahead of the incremental route:
+# without it, at both corners. With the latest partition's flops as the
+# floor instead, the pads that went stood near the root, and the Steiner
+# estimate of the large nets that they merged put every sink below them
+# 0.19 ns later. This is done ahead of the incremental route:
 # removing a buffer inside it keeps one of the two routed nets, whose route
 # then misses the loads that it gains (GRT-0703). The merged nets lose
 # their guides here and are made anew before the incremental route ends.
-set top_mean {}
+set floor {}
 foreach corner_index {0 1} {
   set values [lmap {name times} $sink_times {expr {[string match u_part*/clk $name] ? [continue] : [lindex $times $corner_index]}}]
-  lappend top_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  lappend floor [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
-puts [format "balance: top mean %.3f ns slow, %.3f ns fast" {*}$top_mean]
+puts [format "balance: top mean %.3f ns slow, %.3f ns fast" {*}$floor]
 set removed 0
 set merged_nets {}
 for {set round 1} {$round <= 3} {incr round} {
   read_sinks
-  set late [late_pads $clock_root [lindex $top_mean 0] [lindex $top_mean 1] [expr {[lindex $top_mean 0] + 0.1}]]
+  set late [late_pads $clock_root [lindex $floor 0] [lindex $floor 1] [expr {[lindex $floor 0] + 0.1}]]
   if {![llength $late]} break
   puts "balance: round $round removes [llength $late] late pads"
   foreach inst $late {
@@ -147,12 +150,12 @@ global_route -start_incremental
 # No sink can be made earlier now, so every other sink is brought up to
 # within half a pad of the latest one, and never below the top's mean.
 set pad_cell sg13g2_buf_4
-set pad_step_slow 0.125
+set pad_step_slow 0.13
 set pad_step_fast 0.06
 set pad_limit 12
 set pad_round 0.5
-set target_slow [lindex $top_mean 0]
-set target_fast [lindex $top_mean 1]
+set target_slow [lindex $floor 0]
+set target_fast [lindex $floor 1]
 dict for {name times} $sink_times {
   if {[string match u_part*/clk $name]} continue
   set target_slow [expr {max($target_slow, [lindex $times 0] - $pad_step_slow / 2)}]
