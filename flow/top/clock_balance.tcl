@@ -184,10 +184,14 @@ proc renew_net {net} {
   }
 }
 
-# Number of pads for a deficit, rounded down unless near the next step
+# Number of pads for a deficit
+# The slow corner sets the count, since its window is twice the fast one's,
+# as long as the fast corner ends no more than fast_excess past its target.
+# Wires and cells scale apart between the corners, so a branch can be early
+# at one and on time at the other.
 proc pad_count {deficit_slow deficit_fast} {
   set by_slow [expr {int(floor($deficit_slow / $::pad_step_slow + $::pad_round))}]
-  set by_fast [expr {int(floor($deficit_fast / $::pad_step_fast + $::pad_round))}]
+  set by_fast [expr {int(floor(($deficit_fast + $::fast_excess) / $::pad_step_fast))}]
   return [expr {max(0, min($by_slow, $by_fast, $::pad_limit))}]
 }
 

@@ -154,6 +154,7 @@ set pad_step_slow 0.13
 set pad_step_fast 0.06
 set pad_limit 12
 set pad_round 0.5
+set fast_excess 0.08
 set target_slow [lindex $floor 0]
 set target_fast [lindex $floor 1]
 dict for {name times} $sink_times {
