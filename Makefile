@@ -53,7 +53,8 @@ gds-part: cts-views-part
 # stage and GDS read the partition's final views and GDS. The checks run
 # after both sign-off runs, and after a failing one too; the target fails
 # if any part failed. SIGNOFF_FLAGS goes to both sign-off runs: the release
-# run is 'make signoff SIGNOFF_FLAGS="--release --record"'.
+# run is 'make signoff SIGNOFF_FLAGS=--release'. A release compares its
+# figures with runs/signoff.csv and refuses --record.
 SIGNOFF_OUT = build/signoff
 SIGNOFF_FLAGS ?=
 signoff:
