@@ -189,11 +189,15 @@ it. A row whose cover has not run yet says so.
        and delayed to the partitions' flop window at both corners; clock
        gates split and centred on their registers; inside the partition,
        the builder's overshooting delay stages removed and early gated
-       branches delayed.
-     - ``scripts/cts_flat.tcl`` at the tree stage and ``make check-flat`` on
-       signed-off layouts: top run 13 with partition run 15 reads 1.485 ns
-       slow and 0.743 ns fast in func mode (top run 05: 1.844 and 0.842
-       ns); open
+       branches delayed. The routed tree still comes out up to 0.6 ns off
+       the tree stage's estimate, so a trial ECO balances every sink on
+       the extracted route (``TOP_CLOCK_BALANCE=1``, runs/top-16-clock-balance.rst).
+     - ``make check-flat`` on signed-off layouts: top run 14b with
+       partition run 15 reads 1.590 ns slow and 0.788 ns fast in every mode,
+       both edges on the top's own sinks (top run 13: 1.485 and 0.743 ns;
+       top run 05: 1.844 and 0.842 ns). The trial balance reads 0.821 and
+       0.420 ns in func mode on top run 16b, and misses setup at sign-off
+       by 0.174 ns; open
    * - R17
      - The smoothed power field is flat and its peak falls inside a
        partition, 635 um from the keep-out (top run 05).

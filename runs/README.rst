@@ -214,6 +214,16 @@ check compares with later runs.
      - 0
      - run 14: 93 antenna nets; runs 14b and 14d: clean (main rules)
      - flat spread 1.590 / 0.788 ns (run 14b, ``make check-flat``)
+   * - :doc:`top-16-clock-balance`
+     - trials of the ECO's clock balance on top run 14d's route, to GDS;
+       sign-off's timing only: setup missed, flat clk window 0.969 / 0.444 ns
+       (run 16) and 0.821 / 0.420 ns (run 16b), slow / fast
+     - second ECO +0.009 (16) and +0.001 (16b); sign-off -0.121 and -0.174
+     - sign-off -1.003 (16) and -1.508 (16b)
+     - sign-off +0.017 (16) and +0.037 (16b, flat)
+     - not run
+     - 0 router violations after the second ECO (16b); DRC not run
+     - top run 14d's cells, 104 pads out and 155 (16b) or 221 (16) in
    * - :doc:`part-10b-eco-without-rebuffering`
      - ECO trial on run 10's route, final stage
      - -0.347 (flow's extraction)

@@ -11,11 +11,14 @@
 ECO_PART_VIEWS ?= $(if $(wildcard build/fpe_part/views/fpe_part_slow.lib),build/fpe_part/views,$(patsubst %/,%,$(dir $(PART_LIB))))
 ECO_COMMON = flow/top/load.tcl flow/common/via_rc.tcl $(TOP_FLOW_SDC) $(TOP_SDC) \
   $(addprefix $(ECO_PART_VIEWS)/,fpe_part_slow.lib fpe_part_fast.lib fpe_part_typ.lib)
-ECO_OPENROAD = $(TOP_ENV) PART_VIEWS=$(ECO_PART_VIEWS)/ TOP_THREADS=$(TOP_ROUTE_THREADS) \
+# TOP_CLOCK_BALANCE=1 balances every clock sink in the first ECO, not only
+# the partitions' arms (a trial: flow/top/clock_balance.tcl)
+TOP_CLOCK_BALANCE ?= 0
+ECO_OPENROAD = $(TOP_ENV) PART_VIEWS=$(ECO_PART_VIEWS)/ TOP_THREADS=$(TOP_ROUTE_THREADS) TOP_CLOCK_BALANCE=$(TOP_CLOCK_BALANCE) \
   openroad -exit -no_splash -threads $(TOP_ROUTE_THREADS)
 
 eco-top: route-top
-	$(call hashed_stage,eco,$(TOP_BUILD)/route.sha $(ECO_COMMON) flow/top/eco.tcl flow/top/clock_balance.tcl flow/top/input_hold.tcl,,$(TOP_BUILD)/5_3_eco.odb,\
+	$(call hashed_stage,eco,$(TOP_BUILD)/route.sha $(ECO_COMMON) flow/top/eco.tcl flow/top/clock_balance.tcl flow/top/input_hold.tcl,$(TOP_CLOCK_BALANCE),$(TOP_BUILD)/5_3_eco.odb,\
 	  $(ECO_OPENROAD) -log $(TOP_BUILD)/5_3_eco.log flow/top/eco.tcl)
 
 # Size again on the extraction of the ECO's reroute

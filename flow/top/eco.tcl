@@ -81,55 +81,62 @@ foreach net [signal_nets] {
   dict set routed_pins [$net getName] [net_pins $net]
 }
 
-# Balance the clock sinks on the extracted tree
+# Balance the clock sinks on the extracted tree (with TOP_CLOCK_BALANCE=1)
 # In top run 13 the global route read the partitions' flops 0.5 ns earlier
 # than the top's registers, since the trunk's double-width wires are faster
 # than the estimate, and in top run 14d sign-off read the top's own sinks
 # spread over 1.2 ns (clock_balance.tcl). Late pads come out first, then the
 # arms and the early branches get pads up to one target at both corners.
-source flow/top/clock_balance.tcl
-est::set_parasitics_src placement
-read_views
-set clock_root [[$block findBTerm clk] getNet]
-set balance_nets {}
-report_balance before
-
-# Take out pads that delay only late sinks
-# A pad goes when every sink below it stays at or after the top's mean
-# without it, at both corners. With the latest partition's flops as the
-# floor instead, the pads that went stood near the root, and the Steiner
-# estimate of the large nets that they merged put every sink below them
-# 0.19 ns later. This is done ahead of the incremental route:
-# removing a buffer inside it keeps one of the two routed nets, whose route
-# then misses the loads that it gains (GRT-0703). The merged nets lose
-# their guides here and are made anew before the incremental route ends.
-set floor {}
-foreach corner_index {0 1} {
-  set values [lmap {name times} $sink_times {expr {[string match u_part*/clk $name] ? [continue] : [lindex $times $corner_index]}}]
-  lappend floor [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-puts [format "balance: top mean %.3f ns slow, %.3f ns fast" {*}$floor]
-set removed 0
+# The stage's default balances only the partitions' arms, as the signed-off
+# top run 14d was built; the balance of every sink is a trial that has not
+# yet closed setup at sign-off (top runs 16 and 16b).
+set clock_balance [expr {[info exists ::env(TOP_CLOCK_BALANCE)] && $::env(TOP_CLOCK_BALANCE)}]
 set merged_nets {}
-for {set round 1} {$round <= 3} {incr round} {
-  read_sinks
-  set late [late_pads $clock_root [lindex $floor 0] [lindex $floor 1] [expr {[lindex $floor 0] + 0.1}]]
-  if {![llength $late]} break
-  puts "balance: round $round removes [llength $late] late pads"
-  foreach inst $late {
-    lappend merged_nets [remove_pad $inst]
-  }
-  foreach name $merged_nets {
-    est::estimate_parasitic_net [get_nets $name]
-  }
-  incr removed [llength $late]
-}
-report_balance "after removing $removed pads"
+if {$clock_balance} {
+  source flow/top/clock_balance.tcl
+  est::set_parasitics_src placement
+  read_views
+  set clock_root [[$block findBTerm clk] getNet]
+  set balance_nets {}
+  report_balance before
 
-foreach name [lsort -unique $merged_nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    $net clearGuides
+  # Take out pads that delay only late sinks
+  # A pad goes when every sink below it stays at or after the top's mean
+  # without it, at both corners. With the latest partition's flops as the
+  # floor instead, the pads that went stood near the root, and the Steiner
+  # estimate of the large nets that they merged put every sink below them
+  # 0.19 ns later. This is done ahead of the incremental route:
+  # removing a buffer inside it keeps one of the two routed nets, whose route
+  # then misses the loads that it gains (GRT-0703). The merged nets lose
+  # their guides here and are made anew before the incremental route ends.
+  set floor {}
+  foreach corner_index {0 1} {
+    set values [lmap {name times} $sink_times {expr {[string match u_part*/clk $name] ? [continue] : [lindex $times $corner_index]}}]
+    lappend floor [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  puts [format "balance: top mean %.3f ns slow, %.3f ns fast" {*}$floor]
+  set removed 0
+  set merged_nets {}
+  for {set round 1} {$round <= 3} {incr round} {
+    read_sinks
+    set late [late_pads $clock_root [lindex $floor 0] [lindex $floor 1] [expr {[lindex $floor 0] + 0.1}]]
+    if {![llength $late]} break
+    puts "balance: round $round removes [llength $late] late pads"
+    foreach inst $late {
+      lappend merged_nets [remove_pad $inst]
+    }
+    foreach name $merged_nets {
+      est::estimate_parasitic_net [get_nets $name]
+    }
+    incr removed [llength $late]
+  }
+  report_balance "after removing $removed pads"
+
+  foreach name [lsort -unique $merged_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net clearGuides
+    }
   }
 }
 
@@ -146,54 +153,141 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.0
 global_route -start_incremental
 
-# Set the target just under the latest top sink
-# No sink can be made earlier now, so every other sink is brought up to
-# within half a pad of the latest one, and never below the top's mean.
-set pad_cell sg13g2_buf_4
-set pad_step_slow 0.13
-set pad_step_fast 0.06
-set pad_limit 12
-set pad_round 0.5
-set fast_excess 0.08
-set target_slow [lindex $floor 0]
-set target_fast [lindex $floor 1]
-dict for {name times} $sink_times {
-  if {[string match u_part*/clk $name]} continue
-  set target_slow [expr {max($target_slow, [lindex $times 0] - $pad_step_slow / 2)}]
-  set target_fast [expr {max($target_fast, [lindex $times 1] - $pad_step_fast / 2)}]
+if {$clock_balance} {
+  # Set the target just under the latest top sink
+  # No sink can be made earlier now, so every other sink is brought up to
+  # within half a pad of the latest one, and never below the top's mean.
+  set pad_cell sg13g2_buf_4
+  set pad_step_slow 0.13
+  set pad_step_fast 0.06
+  set pad_limit 12
+  set pad_round 0.5
+  set fast_excess 0.08
+  set target_slow [lindex $floor 0]
+  set target_fast [lindex $floor 1]
+  dict for {name times} $sink_times {
+    if {[string match u_part*/clk $name]} continue
+    set target_slow [expr {max($target_slow, [lindex $times 0] - $pad_step_slow / 2)}]
+    set target_fast [expr {max($target_fast, [lindex $times 1] - $pad_step_fast / 2)}]
+  }
+  puts [format "balance: target %.3f ns slow, %.3f ns fast" $target_slow $target_fast]
+
+  # Pad each partition's arm ahead of its last trunk buffer
+  set trunk_pads 0
+  foreach part [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "fpe_part" ? [$inst getName] : [continue]}}]] {
+    lassign [dict get $sink_times $part/clk] centre_slow centre_fast
+    set count [pad_count [expr {$target_slow - $centre_slow}] [expr {$target_fast - $centre_fast}]]
+    puts [format "balance: %s flops centred %.3f ns slow, %.3f ns fast before the target, %d pads" $part \
+      [expr {$target_slow - $centre_slow}] [expr {$target_fast - $centre_fast}] $count]
+    set net [[[$block findInst $part] findITerm clk] getNet]
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    pad_input [$driver findITerm A] $count 1
+    incr trunk_pads $count
+    dict set sink_times $part/clk [list [expr {$centre_slow + $count * $pad_step_slow}] \
+      [expr {$centre_fast + $count * $pad_step_fast}]]
+  }
+  set subtree_cache [dict create]
+  estimate_balance_nets
+  puts "eco: $trunk_pads pads on the partitions' arms"
+
+  # Pad the early branches
+  # The counts come from the arrivals before any pad, at a pad's delay a step.
+  # Timing read after the pads is no guide: the nets that they split are
+  # estimated again on Steiner trees, which put the partitions' flops 0.2 ns
+  # past the target on top run 14d's route, where the extracted wire stays.
+  set planned [dict create]
+  set added [pad_branches $clock_root 0.0 0.0]
+  estimate_balance_nets
+  puts "balance: $added pads on the early branches"
+  report_planned
+  report_balance "after the pads, on estimated nets"
+} else {
+
+  # Balance the partitions' arms to the extracted tree
+  # The tree stage matches each partition's flops, at its pin's arrival plus
+  # the view's internal latency, to the mean of the top's own clock pins, on
+  # estimated wires. In top run 13 the global route read the partitions'
+  # flops 0.5 ns earlier than the top's registers, since the trunk's
+  # double-width wires are faster than the estimate. Each arm gets pads ahead
+  # of its last trunk buffer, on the trunk's rule, until its partition's
+  # flops meet the top's mean at both corners, without overshooting either.
+  proc clock_arrival_of {pin} {
+    set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+      if {$clock eq "clk"} {
+        return [list [sta::time_sta_ui [dict get $corners slow]] [sta::time_sta_ui [dict get $corners fast]]]
+      }
+    }
+    error "eco: no clk arrival at $pin"
+  }
+  proc view_middle {corner} {
+    set view [open $::part_views/fpe_part_$corner.lib]
+    set text [read $view]
+    close $view
+    if {![regexp {pin\("clk"\).*?min_clock_tree_path.*?values\("([-0-9.]+)"\).*?max_clock_tree_path.*?values\("([-0-9.]+)"\)} $text -> early late]} {
+      error "eco: no clock latency for clk in $::part_views/fpe_part_$corner.lib"
+    }
+    return [expr {($early + $late) / 2.0}]
+  }
+  proc top_clock_mean {} {
+    sta::worst_slack_cmd max
+    set sums {slow 0.0 fast 0.0}
+    set count 0
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+      if {[string match u_part* [get_full_name $pin]]} continue
+      foreach corner {slow fast} {
+        dict set sums $corner [expr {[dict get $sums $corner] + [sta::time_sta_ui [dict get $corners $corner]]}]
+      }
+      incr count
+    }
+    if {!$count} {
+      error "eco: no top clock pins found"
+    }
+    return [list [expr {[dict get $sums slow] / $count}] [expr {[dict get $sums fast] / $count}] $count]
+  }
+  est::set_parasitics_src placement
+  set pad_steps {0.125 0.06}
+  set view_slow [view_middle slow]
+  set view_fast [view_middle fast]
+  lassign [top_clock_mean] top_slow top_fast top_count
+  puts [format "eco: top clock pins (%d) at %.3f ns slow, %.3f ns fast mean" $top_count $top_slow $top_fast]
+  set trunk_pads 0
+  foreach part [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "fpe_part" ? [$inst getName] : [continue]}}]] {
+    lassign [clock_arrival_of $part/clk] pin_slow pin_fast
+    set deficit_slow [expr {$top_slow - $pin_slow - $view_slow}]
+    set deficit_fast [expr {$top_fast - $pin_fast - $view_fast}]
+    set count [expr {max(0, min(8, int(floor(min($deficit_slow / [lindex $pad_steps 0], $deficit_fast / [lindex $pad_steps 1]) + 0.3))))}]
+    puts [format "eco: %s flops centred %.3f ns slow, %.3f ns fast before the top's mean, %d pads" $part $deficit_slow $deficit_fast $count]
+    set net [[[$block findInst $part] findITerm clk] getNet]
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    set box [$driver getBBox]
+    set site [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    for {set index 0} {$index < $count} {incr index} {
+      set input [$driver findITerm A]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [[$input getNet] getName] -load_pins [list [$driver getName]/A] \
+        -location $site -buffer_name clk_trunk_eco_pad -net_name clk_trunk_eco_pad_net
+      set new_net [[$driver findITerm A] getNet]
+      assign_ndr -ndr clock_trunk -net [$new_net getName]
+      foreach iterm [$new_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set pad [$iterm getInst]
+          est::estimate_parasitic_net [get_nets [[[$pad findITerm A] getNet] getName]]
+        }
+      }
+      est::estimate_parasitic_net [get_nets [$new_net getName]]
+      incr trunk_pads
+    }
+  }
+  if {$trunk_pads} {
+    sta::worst_slack_cmd max
+    foreach part [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "fpe_part" ? [$inst getName] : [continue]}}]] {
+      lassign [clock_arrival_of $part/clk] pin_slow pin_fast
+      puts [format "eco: %s flops centred %.3f ns slow, %.3f ns fast before the top's mean after the pads" \
+        $part [expr {$top_slow - $pin_slow - $view_slow}] [expr {$top_fast - $pin_fast - $view_fast}]]
+    }
+  }
+  puts "eco: $trunk_pads pads on the partitions' arms"
 }
-puts [format "balance: target %.3f ns slow, %.3f ns fast" $target_slow $target_fast]
-
-# Pad each partition's arm ahead of its last trunk buffer
-set trunk_pads 0
-foreach part [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "fpe_part" ? [$inst getName] : [continue]}}]] {
-  lassign [dict get $sink_times $part/clk] centre_slow centre_fast
-  set count [pad_count [expr {$target_slow - $centre_slow}] [expr {$target_fast - $centre_fast}]]
-  puts [format "balance: %s flops centred %.3f ns slow, %.3f ns fast before the target, %d pads" $part \
-    [expr {$target_slow - $centre_slow}] [expr {$target_fast - $centre_fast}] $count]
-  set net [[[$block findInst $part] findITerm clk] getNet]
-  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-  pad_input [$driver findITerm A] $count 1
-  incr trunk_pads $count
-  dict set sink_times $part/clk [list [expr {$centre_slow + $count * $pad_step_slow}] \
-    [expr {$centre_fast + $count * $pad_step_fast}]]
-}
-set subtree_cache [dict create]
-estimate_balance_nets
-puts "eco: $trunk_pads pads on the partitions' arms"
-
-# Pad the early branches
-# The counts come from the arrivals before any pad, at a pad's delay a step.
-# Timing read after the pads is no guide: the nets that they split are
-# estimated again on Steiner trees, which put the partitions' flops 0.2 ns
-# past the target on top run 14d's route, where the extracted wire stays.
-set planned [dict create]
-set added [pad_branches $clock_root 0.0 0.0]
-estimate_balance_nets
-puts "balance: $added pads on the early branches"
-report_planned
-report_balance "after the pads, on estimated nets"
-
 
 # Repair on the extracted parasitics
 # Nets that repair creates or changes are estimated on Steiner trees, and
@@ -335,14 +429,16 @@ foreach net [signal_nets] {
 puts "eco: $rerouted nets to route again"
 
 # Make the merged clock nets anew, so that the incremental route routes them
-set renewed 0
-foreach name [lsort -unique $merged_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  renew_net $net
-  incr renewed
+if {$clock_balance} {
+  set renewed 0
+  foreach name [lsort -unique $merged_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    renew_net $net
+    incr renewed
+  }
+  puts "balance: $renewed merged nets made anew"
 }
-puts "balance: $renewed merged nets made anew"
 global_route -end_incremental -allow_congestion -congestion_report_file $top_build/5_3_eco_congestion.rpt
 
 # Route the changed nets
