@@ -125,7 +125,7 @@ runs/top-14-enable-copies.rst.
 | Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 48.4% worst at the top (a Metal1 VSS rail segment), 22.9% in the partition | `make check-power` on top run 14b and partition run 15 |
 | Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | worst 47.2% (a VSS Metal1 rail in the top), TopMetal2 43.5% (a north VSS tap), every via 11.2% or less; drop 0.98% (VDD), 1.01% (VSS) | `make check-mergedem` on top run 14b and partition run 15 |
 | Clock trunk width and current density | double width, 60% of the DC limit | 6,663 um, 79.2 um of pin tapers, 6.7% on wires and 7.1% on vias (with the ECO's arm pads) | `make check-trunk` on top run 14b |
-| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | listed miss: spread 1.590 ns at the slow corner (insertion 3.202 to 4.793 ns) and 0.788 ns at the fast corner (1.396 to 2.184 ns) in func, shift and bist alike; flat setup +0.015 ns (func, bist); flat hold -0.023 ns at the fast corner from `m_axis_tready` to `u_axis_out.m_axis_tlast` (sign-off's own hold at the top is +0.008 ns); top run 13: 1.485 and 0.743 ns; top run 05: 1.844 and 0.842 ns | `make check-flat` on top run 14b and partition run 15 |
+| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | listed miss: spread 1.590 ns at the slow corner (insertion 3.202 to 4.793 ns) and 0.788 ns at the fast corner (1.396 to 2.184 ns) in func, shift and bist alike; flat setup +0.015 ns (func, bist); flat hold -0.023 ns at the fast corner from `m_axis_tready` to `u_axis_out.m_axis_tlast` (sign-off's own hold at the top is +0.008 ns); top run 13: 1.485 and 0.743 ns; top run 05: 1.844 and 0.842 ns. Both edges are the top's own sinks. The trial balance of every sink in the ECO (`TOP_CLOCK_BALANCE=1`, off by default) reads 0.821 and 0.420 ns in func mode and flat hold +0.037 ns, but misses setup by 0.174 ns at sign-off (top run 16b, runs/top-16-clock-balance.rst) | `make check-flat` on top run 14b and partition run 15; on top run 16b, func mode only |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 14b |
 | Hot spot against the monitor keep-out | within 150 um | listed miss: 555 um with each partition cell at its sign-off workload power (partition run 15's final layout, top run 14's placement, top cells estimated); 559 um on top run 13's placement; 77 um only with a dense partition band and the drain held beside the keep-out, neither of which routes (partition run 13, top trials 07 and 08); 635 um at top run 05 | `make hotspot-top`, `scripts/hotspot.py` |
 | Memory test on the final netlist | March C- on all twelve SRAMs through the TAP, `DONE` within 3,000 `clk` cycles, no `FAIL` bit | `DONE` read 2,591 cycles after Update-DR, `FAIL` 0; with one cell of list bank B word 1 stuck at 0, `FAIL` bit 5 alone | `make check-bist` on top run 14b and partition run 15 |
@@ -158,8 +158,8 @@ hand-off views (`make views VIEWS_PART_LAYOUT=build/fpe_part15
 VIEWS_TOP_LAYOUT=build/top14d VIEWS_SIGNOFF=build/signoff14d`, with the
 partition's sign-off folder linked beside the top's) were built from
 partition run 15 and top run 14d and every one read back (31 read-backs
-pass); the integration notes (doc/integration.rst) were written from runs
-10 and 05 and have not been brought up to runs 15 and 14d.
+pass); the integration notes (doc/integration.rst) give every figure from
+partition run 15 and top run 14d.
 
 Open, each with its row in `signoff/pending` where a project check judges
 it:
@@ -169,8 +169,14 @@ it:
   slow corner and 0.788 ns at the fast corner against 0.7 ns (top run 13:
   1.485 and 0.743 ns), and the flat model reads -0.023 ns of hold from
   `m_axis_tready` to `u_axis_out.m_axis_tlast` at the fast corner, where
-  sign-off's own timing of the top reads +0.008 ns of hold. Which sinks set
-  the window's edges is not yet read (design review R16).
+  sign-off's own timing of the top reads +0.008 ns of hold. Both edges of
+  the window are the top's own sinks (the drain's converter registers
+  early, list bank B's SRAMs late), because the routed tree comes out up to
+  0.6 ns off the tree stage's estimate (design review R16). Balancing every
+  sink on the extracted route in the ECO takes the window to 0.821 ns slow
+  and 0.420 ns fast and the flat hold to +0.037 ns (top run 16b), but that
+  top misses setup by 0.174 ns at sign-off, so the balance is a trial
+  (`TOP_CLOCK_BALANCE=1`) and not the flow's default.
 * Hot spot: a listed miss after three floorplans. The keep-out sits 300
   um west of the partition block's centre and the partitions turn their
   hot sides to the centre, but the layouts that brought the peak within
@@ -204,7 +210,7 @@ project checks' self-test. Other targets:
 | `make synth-part place-part views-part` | partition synthesis, placement and timing views |
 | `make gds-part` | partition clock tree and its timing views (on which the top is built), routing, ECO on the extracted route, fill, GDS and final views |
 | `make synth-top place-top cts-top groute-top route-top eco-top eco2-top gds-top` | top synthesis, floorplan, grid, placement, clock tree, routing, ECO on the extracted route, a sizing ECO on the extraction of its reroute, and GDS |
-| `make signoff` | every level to GDS, `signoff run` at each level, then the project's checks (`make checks`) |
+| `make signoff` | every level to GDS, `signoff run` at each level, then the project's checks (`make checks`); the top is placed and routed on the partition's clock-tree views while the partition routes (two jobs), and `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
 | `make checks` | scan shift, four-state reset, memory test through the TAP, flat timing, clock trunk, supply EM and IR, TopMetal2 spacing, floorplan checks and the hot spot, on the sign-off outputs |
 | `sh tests/check_selftest.sh` | runs each project check on a good and a bad input |
 | `sh tests/unit/dp_run.sh` and the other `tests/unit/*_run.sh` | unit benches |
