@@ -268,3 +268,22 @@ it. A row whose cover has not run yet says so.
        1, 2 and 3), both run outside sign-off on sign-off's builds; and
        sign-off's gate-level runs pass 24 of 24 on top runs 14b and 14d
        and on partition run 15 (at ``2bf3641``)
+   * - R21
+     - The top's synthesis is not repeatable. Seven syntheses of the same
+       files gave seven netlists, at four threads and at one, with address
+       randomization on and off. They differ only in which of the twelve
+       buffers that drive the result buffer's kept ``done_up`` and
+       ``done_down`` nets drives which bit. Placement then starts from
+       another netlist, so a clean checkout builds a new top layout: the
+       release run's top read -1.811 ns of setup before its second ECO and
+       -0.087 ns after it, where top run 14d had read -0.926 and +0.002
+       ns. The partition's synthesis is repeatable
+       (the release run's partition netlist equals partition run 15's).
+     - medium
+     - Open. The buffers need a fixed order (for example named and sorted
+       by the net that each drives after synthesis), or the two nets
+       need no ``keep``, which is an RTL change after the freeze. Until
+       then the top's timing closure must hold with margin on any of these
+       netlists.
+     - Release run 1.0 (runs/release-1.0.rst); seven top syntheses
+       compared by checksum

@@ -21,6 +21,16 @@ and 0.67% IR at the workload (runs/top-14-enable-copies.rst).
 Of the project's own checks, flat clock skew fails and the hot spot is a
 listed miss; the others pass (see what is closed and open).
 
+Release 1.0 is commit `c9acf5b`: one `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout (runs/release-1.0.rst). It rebuilt the partition
+exactly as partition run 15, and `signoff run --release` passes it. It
+built the top as a new layout, because the top's synthesis is not
+repeatable (design review R21), and that layout is not signed off:
+`signoff run --release` fails it on setup (-0.083 ns on a list-bank read
+path), port skew (0.806 ns against 0.5 ns at an input register) and one
+pin at 305 fF against 300 fF. The signed-off top remains top run 14d, and
+the hand-off views are built from it.
+
 ![Top run 14b, routed: SRAM column in the west, four partitions, spine and keep-out](runs/top-14b-routed.png)
 
 ## RTL freeze
@@ -190,9 +200,12 @@ it:
   trunk nets (GRT-0273) to ease congestion; both nets still carry the rule
   in the database and are routed again under it by the second ECO, and the
   clock trunk check, which reads all 44 trunk nets, passes.
-* Release 1.0: the release run from a clean checkout, `signoff run
-  --release`, and the hand-off views and reports from the signed-off runs
-  are not done.
+* Release 1.0 (`c9acf5b`, runs/release-1.0.rst): the top that a clean
+  checkout builds is not signed off (setup -0.083 ns, port skew 0.806 ns,
+  one pin at 305 fF), because the top's synthesis is not repeatable and
+  each new netlist starts closure anew (design review R21); the partition
+  passes `signoff run --release`. The specification's reports in the
+  release record come from the release run where it produced them.
 
 ## Using the repository
 
