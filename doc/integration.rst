@@ -14,8 +14,10 @@ Sign-off ends SIGNOFF PASS on both. The project's own checks (scan
 shift, memory test, flat timing, supply EM and IR) were run on top run
 14b, whose layout differs from top run 14d only by two buffers beside two
 hold delay cells and the nets rerouted around them. Flat clock skew, flat
-hold at ``m_axis_tready`` and the hot spot remain listed misses, and the
-release run from a clean checkout has not been made (see Open items).
+hold at ``m_axis_tready`` and the hot spot remain listed misses. The
+release 1.0 run from a clean checkout rebuilt the partition exactly, but
+not the top, which it did not sign off (see Open items), so the top that
+you integrate is top run 14d.
 
 Port and register behaviour is specified in *Lochan-FPE interface*, and
 this chapter does not repeat it.
@@ -1220,9 +1222,12 @@ sign-off's pending list under the key given.
        ``u_axis_out.m_axis_tlast``)
      - top run 14d, sign-off
      - none, sign-off passes
-   * - Release run from a clean checkout (``signoff run --release``)
-     - not run
-     -
+   * - Release 1.0 (``c9acf5b``) from a clean checkout, ``signoff run --release``
+     - the partition passes. The top is a new layout, since the top's
+       synthesis is not repeatable, and fails on setup (-0.083 ns), port
+       skew (0.806 ns against 0.5 ns) and one pin at 305 fF against 300 fF.
+       The views and figures in this chapter stay those of top run 14d
+     - release run 1.0
      - none
 
 The flat hold miss and the top's hold margin are on the same input path,
