@@ -112,7 +112,11 @@ and partition run 15's sign-off outputs unless a row says otherwise. The hot
 spot's 555 um comes from `scripts/hotspot.py` on top run 14's placement
 (the same as 14b's and 14d's) with partition run 15's sign-off power. Runs
 are recorded in [runs/](runs/README.rst), top run 14 in
-runs/top-14-enable-copies.rst.
+runs/top-14-enable-copies.rst. Release run 1.0 (`c9acf5b`,
+runs/release-1.0.rst) rebuilt the partition with every recorded figure
+equal to partition run 15's, so the partition's rows hold for it too; its
+top is a new layout that is not signed off, and its figures are given
+beside top run 14d's where the table names it.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -126,11 +130,11 @@ runs/top-14-enable-copies.rst.
 | Partition DRC (with the extra rules), LVS, antenna, routing, `rtl` | clean | clean (DRC with the extra rules; `rtl` pairs and proves every register) | partition run 15 |
 | Partition power and IR at the workload | IR 0.6% | 75.28 mW with the bench of `2bf3641` (75.52 mW with the earlier power-up); 1.01 mV (0.08%) on VDD, 0.89 mV (0.07%) on VSS; before the clock gates 96.46 mW (run 10) | partition run 15 |
 | Clock gates | groups that load on an enable or idle a whole entry kind | partition 19 gates over 2,384 of 5,683 flops, top 73 over 3,891 of 4,357; workload power from sign-off: partition 75.28 mW (run 15) against 96.46 mW (run 10), top 354.97 mW (run 14b) against 477.5 mW (run 05), the arithmetic having changed too | partition run 15, top run 14b sign-off |
-| Top setup, slow corner, sign-off | 0 ns | +0.015 ns (run 14d, SIGNOFF PASS); run 14b: +0.015 ns; run 14 before the second ECO: -1.816 ns; run 13: -1.880 ns | top runs 14b and 14d |
-| Top hold | 0 ns | +0.008 ns (run 14d); run 14b: +0.008 ns | top runs 14b and 14d |
-| Top slew, capacitance | within the limits | clean (run 14d); run 14b: two hold delay cells at 319.8 and 311.3 fF against 300 fF, no pin over slew | top runs 14b and 14d |
+| Top setup, slow corner, sign-off | 0 ns | +0.015 ns (run 14d, SIGNOFF PASS); release run 1.0's top: -0.083 ns on 38 endpoints (not signed off); run 14b: +0.015 ns; run 14 before the second ECO: -1.816 ns; run 13: -1.880 ns | top runs 14b and 14d, release run 1.0 |
+| Top hold | 0 ns | +0.008 ns (run 14d); release run 1.0's top: +0.011 ns; run 14b: +0.008 ns | top runs 14b and 14d, release run 1.0 |
+| Top slew, capacitance | within the limits | clean (run 14d); release run 1.0's top: one pin at 305 fF against 300 fF; run 14b: two hold delay cells at 319.8 and 311.3 fF against 300 fF, no pin over slew | top runs 14b and 14d, release run 1.0 |
 | Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean in run 14b (DRC with the main rules; the extra rules are left out above 10,000 cells); clean in run 14d | top runs 14b and 14d |
-| Top power and IR at the workload | IR 1.0% | 354.97 mW with the clock gates (each partition 75.28 mW); 7.67 mV (0.64%) on VDD and 8.01 mV (0.67%) on VSS; before the gates 477.5 mW (top run 05) | top run 14b |
+| Top power and IR at the workload | IR 1.0% | 354.97 mW with the clock gates (each partition 75.28 mW); 7.67 mV (0.64%) on VDD and 8.01 mV (0.67%) on VSS; release run 1.0's top 357.38 mW and 8.22 mV (0.68%); before the gates 477.5 mW (top run 05) | top run 14b, release run 1.0 |
 | IR at 1.25 times the workload, both levels added | 2% per rail | 0.90% (VDD) and 0.93% (VSS) | `make check-power` on top run 14b and partition run 15 |
 | Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 48.4% worst at the top (a Metal1 VSS rail segment), 22.9% in the partition | `make check-power` on top run 14b and partition run 15 |
 | Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | worst 47.2% (a VSS Metal1 rail in the top), TopMetal2 43.5% (a north VSS tap), every via 11.2% or less; drop 0.98% (VDD), 1.01% (VSS) | `make check-mergedem` on top run 14b and partition run 15 |
