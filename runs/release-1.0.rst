@@ -59,8 +59,8 @@ partition's clock-tree views while the partition routes.
    * - ``signoff run --release``
      - 06:18, SIGNOFF PASS
      - 07:15, SIGNOFF FAIL
-   * - ``make checks``
-     - CHECKSDONE
+   * - ``make checks`` (both levels)
+     - 08:00
      -
 
 Partition
@@ -147,4 +147,92 @@ views are built. ``make views`` was not run on the release outputs.
 Project checks
 --------------
 
-CHECKSTEXT
+``make checks`` ran on the release run's sign-off outputs. Excerpts, each
+from the release run:
+
+Supply IR and EM at 1.25 times the workload, per level, from sign-off's
+currents and drops (``make check-power``):
+
+.. code-block:: text
+
+   check_power: partition VDD: worst wire 22.9% (Metal1), worst via 3.6% (Via1) of the DC limit
+   check_power: top VDD: worst wire 32.7% (Metal1), worst via 6.5% (Via1) of the DC limit
+   check_power: top VSS: worst wire 41.3% (Metal1), worst via 5.8% (Via1) of the DC limit
+   check_power: VDD: 11.53 mV over both levels at 1.25 times the workload, 0.96% of 1.2 V (limit 2.0%)
+   check_power: VSS: 11.20 mV over both levels at 1.25 times the workload, 0.93% of 1.2 V (limit 2.0%)
+   check_power: PASS, EM within 60% of the DC limit and IR within 2.0% at 1.25 times the workload
+
+The merged grid of the top and its four partitions at their placed
+orientations, fed only at the twelve TopMetal2 taps (``make
+check-mergedem``); the worst segment or via of each layer is in the log,
+the worst of all and the drops are:
+
+.. code-block:: text
+
+   check_merged_grid: VDD TopMetal2: worst segment 40.8% of the DC limit (33.688 mA, 5.16 um, at (1763.05, 2789.42) in top)
+   check_merged_grid: VSS TopMetal2: worst segment 43.9% of the DC limit (36.284 mA, 5.16 um, at (1938.05, 2789.42) in top)
+   check_merged_grid: VSS Metal1: worst segment 39.9% of the DC limit (0.176 mA, 0.44 um, at (1988.47, 1538.46) in top)
+   check_merged_grid: VDD Via1: worst via 7.2% of the DC limit (0.144 mA, 5 cuts, at (1963.54, 1534.68) in top)
+   check_merged_grid: VDD: worst drop 11.56 mV, 0.96% of 1.2 V (limit 2.0%)
+   check_merged_grid: VSS: worst drop 11.99 mV, 1.00% of 1.2 V (limit 2.0%)
+   check_merged_grid: PASS, every strap and via within 60% of the DC limit and each rail within 2.0% at 1.25 times the workload
+
+Clock trunk from the root to each partition pin (``make check-trunk``):
+
+.. code-block:: text
+
+   trunk: 6548 um of trunk, 79.4 um under double width (tapers at pins of up to 5.0 um allowed)
+   trunk: worst current density 6.6% of the DC limit on wires, 6.6% on vias, limit 60%
+   trunk: PASS
+
+Memory test through the TAP on the final netlists (``make check-bist``):
+
+.. code-block:: text
+
+   bist_gate_tb: DONE read 2591 clk cycles after Update-DR, still 0 at 2444 (18 polls)
+   bist_gate_tb: read the expected FAIL bits 000000000000
+   bist_sim: PASS                     (clean)
+   bist_sim: running, expecting FAIL = 0x020
+   bist_sim: PASS                     (one cell of list bank B word 1 stuck at 0)
+
+Scan shift, four-state reset and TopMetal2 spacing:
+
+.. code-block:: text
+
+   scan_shift: 27201 flops on chains, 27201 scan flops in the netlist
+   scan_shift: 9579 bits checked, 0 errors
+   xprop_sim: 0 unknown samples in 60 cycles
+   check_tm2_spacing: 146 TopMetal2 shapes wider than 5.0 um
+   check_tm2_spacing: 0 pairs closer than 5.0 um over more than 50.0 um
+
+Flat timing over both levels (``make check-flat``) fails on the release
+top, more widely than on top run 14b (1.590 and 0.788 ns):
+
+.. code-block:: text
+
+   flat_timing: FAIL func slow: setup -0.0826, insertion of clk 5.155, skew of clk 1.889
+   flat_timing: FAIL func fast: skew of clk 0.951
+   flat_timing: FAIL shift slow: insertion of clk 5.155, skew of clk 1.889
+   flat_timing: FAIL shift fast: skew of clk 0.951
+   flat_timing: FAIL bist slow: setup -0.0826, insertion of clk 5.155, skew of clk 1.889
+   flat_timing: FAIL bist fast: skew of clk 0.951
+
+The release top's late edge passes the insertion limit of 5.1 ns. Flat
+hold passes at the fast corner (+0.011 ns in func mode).
+
+The hot spot stays a listed miss (``make hotspot-top``; the placement's
+partitions and keep-out are those of top run 14):
+
+.. code-block:: text
+
+   hotspot: keep-out centre (2351, 1397) um, 555 um from the peak, at 0.948 of it
+   hotspot: FAIL, the keep-out lies more than 150 um from the hot spot
+
+Scan shift (both levels), four-state reset (both levels), memory test
+(clean and stuck), supply EM and IR at each level and on the merged grid,
+clock trunk, TopMetal2 spacing and both floorplan checks pass; flat timing
+and the hot spot fail. ``make signoff`` ended at 08:00 with ``make
+signoff: a sign-off run or a check failed`` and a non-zero exit.
+
+The release's own ``make checks`` printed the same supply, merged-grid,
+trunk and TopMetal2 figures as the excerpts above.

@@ -28,8 +28,10 @@ built the top as a new layout, because the top's synthesis is not
 repeatable (design review R21), and that layout is not signed off:
 `signoff run --release` fails it on setup (-0.083 ns on a list-bank read
 path), port skew (0.806 ns against 0.5 ns at an input register) and one
-pin at 305 fF against 300 fF. The signed-off top remains top run 14d, and
-the hand-off views are built from it.
+pin at 305 fF against 300 fF. Its project checks pass except flat timing
+(the clock window 1.889 ns slow and 0.951 ns fast, insertion 5.155 ns) and
+the hot spot. The signed-off top remains top run 14d, and the hand-off
+views are built from it.
 
 ![Top run 14b, routed: SRAM column in the west, four partitions, spine and keep-out](runs/top-14b-routed.png)
 
@@ -208,8 +210,12 @@ it:
   checkout builds is not signed off (setup -0.083 ns, port skew 0.806 ns,
   one pin at 305 fF), because the top's synthesis is not repeatable and
   each new netlist starts closure anew (design review R21); the partition
-  passes `signoff run --release`. The specification's reports in the
-  release record come from the release run where it produced them.
+  passes `signoff run --release`. The record gives the specification's
+  reports from the release run: supply EM and IR per level and on the
+  merged grid, the clock trunk, the memory test through the TAP, scan
+  shift, four-state reset and TopMetal2 spacing pass; flat timing (1.889
+  ns slow, 0.951 ns fast, insertion 5.155 ns) and the hot spot (555 um)
+  fail. `make views` was not run on the release outputs.
 
 ## Using the repository
 
