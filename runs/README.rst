@@ -214,6 +214,16 @@ check compares with later runs.
      - 0
      - run 14: 93 antenna nets; runs 14b and 14d: clean (main rules)
      - flat spread 1.590 / 0.788 ns (run 14b, ``make check-flat``)
+   * - :doc:`release-1.0`
+     - both levels from a clean checkout of ``c9acf5b``; partition SIGNOFF
+       PASS with ``--release`` (equal to partition run 15), top SIGNOFF FAIL
+       (slack, clocks, electrical, record); flat window 1.889 / 0.951 ns
+     - partition +0.205; top -0.083 (sign-off)
+     - top -2.636 routed before the ECO (flow's extraction)
+     - partition +0.048; top +0.011 (sign-off)
+     - 0
+     - 0 (DRC and LVS pass at both levels)
+     - partition as run 15; top 36,088 placed cells, 645,640 um2 of cells
    * - :doc:`top-16-clock-balance`
      - trials of the ECO's clock balance on top run 14d's route, to GDS;
        sign-off's timing only: setup missed, flat clk window 0.969 / 0.444 ns
