@@ -280,10 +280,17 @@ it. A row whose cover has not run yet says so.
        ns. The partition's synthesis is repeatable
        (the release run's partition netlist equals partition run 15's).
      - medium
-     - Open. The buffers need a fixed order (for example named and sorted
-       by the net that each drives after synthesis), or the two nets
-       need no ``keep``, which is an RTL change after the freeze. Until
-       then the top's timing closure must hold with margin on any of these
-       netlists.
+     - Fixed in the flow: ``flow/top/order_insbuf.py`` runs at the end of
+       the top's synthesis stage and gives the buffers made after the last
+       tie cell (19 in the top) back to their instance names in the order of
+       the nets they drive. It refuses a netlist in which any other cell
+       follows the tie cells (``tests/check_selftest.sh`` shows it once).
+       Top run 14d's netlist and the release run's, put through it, are the
+       same file. The ``keep`` itself does not do what the RTL comment says:
+       in every netlist ``done_up`` and ``done_down`` have no load, and
+       their buffers are driven from the tie-low cell, because synthesis
+       forms the count's next value by its own logic. The RTL is left as
+       frozen; the comment's claim is listed here as not met.
      - Release run 1.0 (runs/release-1.0.rst); seven top syntheses
-       compared by checksum
+       compared by checksum; top run 14d's and the release run's netlists
+       compared after ``order_insbuf.py``

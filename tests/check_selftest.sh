@@ -163,6 +163,13 @@ for case in good:$views/block.sdc stale:$out/views_stale.sdc; do
     VIEWS_SDC=${case##*:} sta -no_splash -exit flow/views/readback_sdc.tcl
 done
 
+# the top's pass-through buffer order: two orders give one netlist, and a
+# netlist of another shape is refused
+expect pass order_insbuf_a python3 flow/top/order_insbuf.py tests/cases/order_insbuf/order_a.v $out/order_a.v
+expect pass order_insbuf_b python3 flow/top/order_insbuf.py tests/cases/order_insbuf/order_b.v $out/order_b.v
+expect pass order_insbuf_same cmp $out/order_a.v $out/order_b.v
+expect fail order_insbuf_bad python3 flow/top/order_insbuf.py tests/cases/order_insbuf/order_bad.v $out/order_bad.v
+
 if [ $status = 0 ]; then
   echo "check_selftest: PASS"
 else

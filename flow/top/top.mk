@@ -57,13 +57,16 @@ endef
 part-placeholder:
 	$(call hashed_stage,part_placeholder,flow/top/part_placeholder.tcl,$(PART_SIDE),$(PLACEHOLDER_DIR)/fpe_part.lef,tclsh flow/top/part_placeholder.tcl $(PART_SIDE) $(PLACEHOLDER_DIR))
 
+# The pass-through buffers that synthesis adds last come in another order
+# from one run to the next; order_insbuf.py fixes which instance drives
+# which net, so that the same files give the same netlist (design review R21).
 synth-top: part-placeholder
-	$(call hashed_stage,synth,$(TOP_RTL) $(PART_LIB) $(PART_LEF) $(TOP_SDC) flow/top/config.mk,$(TOP_RTL) $(PART_LIB),$(TOP_BUILD)/1_synth.v,\
+	$(call hashed_stage,synth,$(TOP_RTL) $(PART_LIB) $(PART_LEF) $(TOP_SDC) flow/top/config.mk flow/top/order_insbuf.py,$(TOP_RTL) $(PART_LIB),$(TOP_BUILD)/1_synth.v,\
 	  rm -rf $(ORFS_RESULTS) && \
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(ORFS_WORK) \
 	    NUM_CORES=$(TOP_THREADS) TOP_RTL="$(abspath $(TOP_RTL))" TOP_SDC=$(abspath $(TOP_SDC)) \
 	    PART_LEF=$(abspath $(PART_LEF)) PART_LIB=$(abspath $(PART_LIB)) synth && \
-	  cp $(ORFS_RESULTS)/1_2_yosys.v $(TOP_BUILD)/1_synth.v)
+	  python3 flow/top/order_insbuf.py $(ORFS_RESULTS)/1_2_yosys.v $(TOP_BUILD)/1_synth.v)
 
 # Floorplan and scan flops
 floorplan-top: synth-top
