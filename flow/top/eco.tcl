@@ -101,27 +101,45 @@ if {$clock_balance} {
   report_balance before
 
   # Take out pads that delay only late sinks
-  # A pad goes when every sink below it stays at or after the top's mean
-  # without it, at both corners. With the latest partition's flops as the
-  # floor instead, the pads that went stood near the root, and the Steiner
-  # estimate of the large nets that they merged put every sink below them
-  # 0.19 ns later. This is done ahead of the incremental route:
-  # removing a buffer inside it keeps one of the two routed nets, whose route
-  # then misses the loads that it gains (GRT-0703). The merged nets lose
-  # their guides here and are made anew before the incremental route ends.
-  set floor {}
+  # Each round sets the target half a pad under the latest top sink, never
+  # below the top's mean, and a pad goes above sinks past the target when
+  # every sink below it stays within half a pad under the target without
+  # it, at both corners; so the target comes down round by round. With the
+  # top's mean as the floor for every pad, pads went whose sinks were then
+  # padded back up to the target, and one such merged net, rerouted, put 71
+  # sinks 0.21 ns past their planned arrival in top run 16b. With the
+  # latest partition's flops as the floor, the pads that went stood near
+  # the root, and the Steiner estimate of the large nets that they merged
+  # put every sink below them 0.19 ns later. This is done ahead of the
+  # incremental route: removing a buffer inside it keeps one of the two
+  # routed nets, whose route then misses the loads that it gains
+  # (GRT-0703). The merged nets lose their guides here and are made anew
+  # before the incremental route ends.
+  set pad_step_slow 0.13
+  set pad_step_fast 0.06
+  set top_mean {}
   foreach corner_index {0 1} {
     set values [lmap {name times} $sink_times {expr {[string match u_part*/clk $name] ? [continue] : [lindex $times $corner_index]}}]
-    lappend floor [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lappend top_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   }
-  puts [format "balance: top mean %.3f ns slow, %.3f ns fast" {*}$floor]
+  puts [format "balance: top mean %.3f ns slow, %.3f ns fast" {*}$top_mean]
+  proc balance_target {} {
+    set target $::top_mean
+    dict for {name times} $::sink_times {
+      if {[string match u_part*/clk $name]} continue
+      lset target 0 [expr {max([lindex $target 0], [lindex $times 0] - $::pad_step_slow / 2)}]
+      lset target 1 [expr {max([lindex $target 1], [lindex $times 1] - $::pad_step_fast / 2)}]
+    }
+    return $target
+  }
   set removed 0
   set merged_nets {}
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= 6} {incr round} {
     read_sinks
-    set late [late_pads $clock_root [lindex $floor 0] [lindex $floor 1] [expr {[lindex $floor 0] + 0.1}]]
+    lassign [balance_target] floor_slow floor_fast
+    set late [late_pads $clock_root [expr {$floor_slow - $pad_step_slow / 2}] [expr {$floor_fast - $pad_step_fast / 2}] $floor_slow]
     if {![llength $late]} break
-    puts "balance: round $round removes [llength $late] late pads"
+    puts [format "balance: round %d, target %.3f ns slow, %.3f ns fast, removes %d late pads" $round $floor_slow $floor_fast [llength $late]]
     foreach inst $late {
       lappend merged_nets [remove_pad $inst]
     }
@@ -158,18 +176,10 @@ if {$clock_balance} {
   # No sink can be made earlier now, so every other sink is brought up to
   # within half a pad of the latest one, and never below the top's mean.
   set pad_cell sg13g2_buf_4
-  set pad_step_slow 0.13
-  set pad_step_fast 0.06
   set pad_limit 12
   set pad_round 0.5
   set fast_excess 0.08
-  set target_slow [lindex $floor 0]
-  set target_fast [lindex $floor 1]
-  dict for {name times} $sink_times {
-    if {[string match u_part*/clk $name]} continue
-    set target_slow [expr {max($target_slow, [lindex $times 0] - $pad_step_slow / 2)}]
-    set target_fast [expr {max($target_fast, [lindex $times 1] - $pad_step_fast / 2)}]
-  }
+  lassign [balance_target] target_slow target_fast
   puts [format "balance: target %.3f ns slow, %.3f ns fast" $target_slow $target_fast]
 
   # Pad each partition's arm ahead of its last trunk buffer

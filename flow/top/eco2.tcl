@@ -113,13 +113,72 @@ proc eco2_sizes {} {
   return $sizes
 }
 set cell_sizes [eco2_sizes]
-for {set round 1} {$round <= 3} {incr round} {
+
+# Pins over their slew limit, or within 5% of their load limit
+# The reroute after this stage adds a few femtofarads: in the release run
+# one flop output that this stage left at 0.30 pF read 305 fF at sign-off
+# (limit 300 fF), and in top run 16b another read 304.8 fF. Signal drivers
+# over 95% of their cell's Liberty limit count as violators here. The
+# design's limit is set under every cell's for the listing and then set
+# back above them, so that each pin's own limit applies again.
+proc liberty_cap_limits {} {
+  set limits [dict create]
+  set file [open $::platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+  set cell ""
+  set pin ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> cell]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> pin]} {
+    } elseif {$cell ne "" && $pin ne "" && [regexp {max_capacitance\s*:\s*([0-9.]+)} $line -> value]} {
+      dict set limits $cell/$pin $value
+    }
+  }
+  close $file
+  if {[dict size $limits] == 0} {
+    error "eco2: no load limit read from the cell library"
+  }
+  return $limits
+}
+set cap_limits [liberty_cap_limits]
+proc eco2_violators {} {
+  set pins {}
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set violators [sta::redirect_string_end]
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      lappend pins $pin_name
+    }
+  }
+  set_max_capacitance 0.28 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -digits 4
+  set text [sta::redirect_string_end]
+  set_max_capacitance 100 [current_design]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> pin_name cap]} continue
+    # A port's load is its driver's, which has a line of its own
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set key "[[$inst getMaster] getName]/[[$iterm getMTerm] getName]"
+    set limit [expr {[dict exists $::cap_limits $key] ? [dict get $::cap_limits $key] : 0.3}]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$cap > $limit || ($cap > 0.95 * $limit && $net ne "NULL" && [$net getSigType] ne "CLOCK")} {
+      lappend pins $pin_name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
   set drivers [dict create]
-  foreach line [split $violators "\n"] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  foreach pin_name [eco2_violators] {
     set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
     if {![$iterm isOutputSignal]} {
       set iterm [lindex [lmap other [[$iterm getNet] getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
@@ -142,19 +201,20 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 
-repair_timing -setup -skip_last_gasp -sequence sizeup,swap -max_passes 20
+# Size to 0.1 ns of setup margin. The nets at resized cells are estimated
+# here and routed again after: in top run 16b this stage read +0.001 ns and
+# the final extraction -0.174 ns, and on the same path
+# (u_drain.g_part[2].u_fp32 kept_q to out_data) the clock arrivals stayed
+# within 0.001 ns while the rerouted data nets took 0.108 ns more.
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp -sequence sizeup,swap -max_passes 20
 est::set_parasitics_src placement
 
 # A driver still over its limit with no larger size (the kit's delay cells
 # have one) gets a buffer beside it that takes all its loads: in top run
 # 14b two hold delay cells drove 0.32 and 0.31 pF against 0.30 pF after
 # this stage had sized everything else.
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set violators [sta::redirect_string_end]
 set unsized [dict create]
-foreach line [split $violators "\n"] {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+foreach pin_name [eco2_violators] {
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
   if {![$iterm isOutputSignal]} {
     set iterm [lindex [lmap other [[$iterm getNet] getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
