@@ -11,9 +11,12 @@
 ECO_PART_VIEWS ?= $(if $(wildcard build/fpe_part/views/fpe_part_slow.lib),build/fpe_part/views,$(patsubst %/,%,$(dir $(PART_LIB))))
 ECO_COMMON = flow/top/load.tcl flow/common/via_rc.tcl $(TOP_FLOW_SDC) $(TOP_SDC) \
   $(addprefix $(ECO_PART_VIEWS)/,fpe_part_slow.lib fpe_part_fast.lib fpe_part_typ.lib)
-# TOP_CLOCK_BALANCE=1 balances every clock sink in the first ECO, not only
-# the partitions' arms (a trial: flow/top/clock_balance.tcl)
-TOP_CLOCK_BALANCE ?= 0
+# The first ECO balances every clock sink (flow/top/clock_balance.tcl).
+# With only the partitions' arms balanced (TOP_CLOCK_BALANCE=0, as top run
+# 14d was built), the registers on port paths spread 0.503 ns from their
+# mean in top run 14d and 0.806 ns in release run 1.0's top, against
+# sign-off's 0.5 ns; balanced, top run 16b read 0.068 ns.
+TOP_CLOCK_BALANCE ?= 1
 ECO_OPENROAD = $(TOP_ENV) PART_VIEWS=$(ECO_PART_VIEWS)/ TOP_THREADS=$(TOP_ROUTE_THREADS) TOP_CLOCK_BALANCE=$(TOP_CLOCK_BALANCE) \
   openroad -exit -no_splash -threads $(TOP_ROUTE_THREADS)
 

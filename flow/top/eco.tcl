@@ -81,16 +81,15 @@ foreach net [signal_nets] {
   dict set routed_pins [$net getName] [net_pins $net]
 }
 
-# Balance the clock sinks on the extracted tree (with TOP_CLOCK_BALANCE=1)
+# Balance the clock sinks on the extracted tree (TOP_CLOCK_BALANCE=1)
 # In top run 13 the global route read the partitions' flops 0.5 ns earlier
 # than the top's registers, since the trunk's double-width wires are faster
 # than the estimate, and in top run 14d sign-off read the top's own sinks
 # spread over 1.2 ns (clock_balance.tcl). Late pads come out first, then the
 # arms and the early branches get pads up to one target at both corners.
-# The stage's default balances only the partitions' arms, as the signed-off
-# top run 14d was built; the balance of every sink is a trial that has not
-# yet closed setup at sign-off (top runs 16 and 16b).
-set clock_balance [expr {[info exists ::env(TOP_CLOCK_BALANCE)] && $::env(TOP_CLOCK_BALANCE)}]
+# With TOP_CLOCK_BALANCE=0 only the partitions' arms are balanced, as top
+# run 14d was built.
+set clock_balance [expr {![info exists ::env(TOP_CLOCK_BALANCE)] || $::env(TOP_CLOCK_BALANCE)}]
 set merged_nets {}
 if {$clock_balance} {
   source flow/top/clock_balance.tcl
