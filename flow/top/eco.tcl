@@ -304,7 +304,35 @@ if {$clock_balance} {
 # the database's guides don't reach every pin (RSZ-0074 in repair_design),
 # so repair_design can't take them as its source.
 est::set_parasitics_src placement
+
+# Leave the partitions' signal nets to the stages that planned them
+# The global route stage gives each net at a partition pin its corridor,
+# its buffers and a diode at each partition edge. In top run 17b this
+# stage's repair_design split bc_data[47], 2,000 um to all four partitions,
+# with a long-wire buffer; the diodes at the west pair's pins went to the
+# east net, and the reroute could not reach u_part2's pin: six shorts with
+# the partition's obstruction stayed through every router iteration. The
+# nets are kept out of repair_design only; setup and hold repair may still
+# size their drivers or add cells on them.
+# The nets are taken from the timer's pins of the partitions, since the
+# database writes the brackets of their names escaped.
+set kept [dict create]
+foreach pin [get_pins -of_objects [get_cells u_part*]] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} continue
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net isSpecial] || [$db_net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[get_property $pin lib_pin_name] eq "clk" || [$db_net getNonDefaultRule] ne "NULL"} continue
+  dict set kept [get_full_name $net] $net
+}
+set kept_nets [dict values $kept]
+if {![llength $kept_nets]} {
+  error "eco: no partition net found"
+}
+set_dont_touch $kept_nets
+puts "eco: [llength $kept_nets] partition nets kept out of repair_design"
 repair_design -slew_margin 20 -cap_margin 20
+unset_dont_touch $kept_nets
 
 # Buffer the violators that repair leaves
 # repair_design plans its buffers on Steiner trees, so a net that the router
