@@ -190,14 +190,18 @@ it. A row whose cover has not run yet says so.
        gates split and centred on their registers; inside the partition,
        the builder's overshooting delay stages removed and early gated
        branches delayed. The routed tree still comes out up to 0.6 ns off
-       the tree stage's estimate, so a trial ECO balances every sink on
-       the extracted route (``TOP_CLOCK_BALANCE=1``, runs/top-16-clock-balance.rst).
+       the tree stage's estimate, so the first ECO balances every sink on
+       the extracted route (runs/top-16-clock-balance.rst; the flow's
+       default since top run 17, ``TOP_CLOCK_BALANCE=0`` balances only the
+       partitions' arms).
      - ``make check-flat`` on signed-off layouts: top run 14b with
        partition run 15 reads 1.590 ns slow and 0.788 ns fast in every mode,
        both edges on the top's own sinks (top run 13: 1.485 and 0.743 ns;
        top run 05: 1.844 and 0.842 ns). The trial balance reads 0.821 and
        0.420 ns in func mode on top run 16b, and misses setup at sign-off
-       by 0.174 ns; open
+       by 0.174 ns. On top run 17's route the second ECO reads 1.478 and
+       0.788 ns balanced (top run 17c) against 1.841 and 0.860 ns with the
+       arms alone (top run 17d), see R23; open
    * - R17
      - The smoothed power field is flat and its peak falls inside a
        partition, 635 um from the keep-out (top run 05).
@@ -293,4 +297,38 @@ it. A row whose cover has not run yet says so.
        frozen; the comment's claim is listed here as not met.
      - Release run 1.0 (runs/release-1.0.rst); seven top syntheses
        compared by checksum; top run 14d's and the release run's netlists
-       compared after ``order_insbuf.py``
+       compared after ``order_insbuf.py``; top run 17 and release run 1.1
+       (a clean clone): the same netlist, and clock-tree, global-route and
+       routed databases equal byte for byte
+       (runs/top-17-repeatable-synthesis.rst); closed
+   * - R22
+     - The first ECO's ``repair_design`` split ``bc_data[47]``, a net from
+       ``u_bcast`` to all four partitions, with a long-wire buffer; the
+       diodes at the west pair's pins went to the east half, and the
+       reroute could not reach ``u_part2``'s pin (six shorts with the
+       partition's obstruction, top run 17b).
+     - high
+     - The partitions' signal nets are kept out of the first ECO's
+       ``repair_design`` (``flow/top/eco.tcl``). Top run 17c then routes
+       clean, but ``scan_mode``'s net to the four partitions reads 3.02 ns
+       of slew at its far diodes against 2.507 ns, because nothing repairs
+       it now. Open: such a net needs buffers that keep each diode with its
+       partition pin.
+     - Top runs 17b and 17c (runs/top-17-repeatable-synthesis.rst); open
+   * - R23
+     - The ECO plans on the extraction of the route and then routes again
+       what it changed, and the new routes come back longer: in top run
+       17c two pads at one leaf net made it be routed again at 0.595 pF,
+       putting two drain registers 0.78 ns past their planned arrival
+       (window 1.478 ns against 0.653 ns planned), and the second ECO's
+       resized nets moved list bank B's read path from +0.011 ns to -0.439
+       ns. ``u_mbist.bist_men`` drives every SRAM's read path from one
+       register across the die.
+     - high
+     - Open. A third extraction after the second ECO's reroute, with a
+       repair that may add buffers on the nets that came back long, and a
+       copy of ``bist_men`` for each SRAM as ``bist_en`` has (an RTL
+       change), are the next steps.
+     - Top run 17c sign-off: setup -0.439 ns, hold -0.016 ns, six slew and
+       two capacitance violators (runs/top-17-repeatable-synthesis.rst);
+       open
