@@ -114,11 +114,13 @@ proc eco2_sizes {} {
 }
 set cell_sizes [eco2_sizes]
 
-# Pins over their slew limit, or within 5% of their load limit
+# Pins over their slew limit, or within 10% of their load limit
 # The reroute after this stage adds a few femtofarads: in the release run
 # one flop output that this stage left at 0.30 pF read 305 fF at sign-off
-# (limit 300 fF), and in top run 16b another read 304.8 fF. Signal drivers
-# over 95% of their cell's Liberty limit count as violators here. The
+# (limit 300 fF), and in top run 16b another read 304.8 fF; in top run 17c,
+# with 95% as the bar, two drivers read 304.5 and 603.2 fF (limits 300 and
+# 600 fF). Signal drivers over 90% of their cell's Liberty limit count as
+# violators here. The
 # design's limit is set under every cell's for the listing and then set
 # back above them, so that each pin's own limit applies again.
 proc liberty_cap_limits {} {
@@ -169,7 +171,7 @@ proc eco2_violators {} {
       continue
     }
     set net [$iterm getNet]
-    if {$cap > $limit || ($cap > 0.95 * $limit && $net ne "NULL" && [$net getSigType] ne "CLOCK")} {
+    if {$cap > $limit || ($cap > 0.90 * $limit && $net ne "NULL" && [$net getSigType] ne "CLOCK")} {
       lappend pins $pin_name
     }
   }
@@ -223,11 +225,27 @@ foreach pin_name [eco2_violators] {
   if {[[[$iterm getInst] getMaster] isBlock]} continue
   dict set unsized [[$iterm getNet] getName] [$iterm getInst]
 }
+# A net that spans over 1,000 um gets the largest buffer: in top run 17c
+# a buf_4 here drove scan_mode's net to all four partitions, 2,800 um wide,
+# and its far diodes read 3.02 ns of slew against 2.507 ns at sign-off.
+proc net_span {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
 set load_buffers 0
 dict for {net_name inst} $unsized {
   set box [$inst getBBox]
   incr load_buffers
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -buffer_name eco2_load_$load_buffers \
+  set cell [expr {[net_span $net_name] > 1000 ? "sg13g2_buf_16" : "sg13g2_buf_4"}]
+  insert_buffer -buffer_cell $cell -net $net_name -buffer_name eco2_load_$load_buffers \
     -net_name eco2_load_net_$load_buffers \
     -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
 }
