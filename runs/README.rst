@@ -234,6 +234,17 @@ check compares with later runs.
      - not run
      - 0 router violations after the second ECO (16b); DRC not run
      - top run 14d's cells, 104 pads out and 155 (16b) or 221 (16) in
+   * - :doc:`top-17-repeatable-synthesis`
+     - top run 17 from synthesis to route, the same databases as release
+       run 1.1's; 17b stopped in the first ECO (six shorts); 17c to GDS and
+       sign-off (SIGNOFF FAIL: slack, electrical); 17d to GDS, arms only
+     - -4.19 groute after repair; -2.397 before the first ECO; 17c second
+       ECO +0.011, sign-off -0.439; 17d final -0.45
+     - 17c sign-off -0.905
+     - 17c sign-off -0.016
+     - 0 at global route (first route)
+     - 17c: 0 router violations, DRC and LVS pass
+     - 17c cell area 638,545 um2
    * - :doc:`part-10b-eco-without-rebuffering`
      - ECO trial on run 10's route, final stage
      - -0.347 (flow's extraction)

@@ -132,16 +132,16 @@ beside top run 14d's where the table names it.
 | Partition DRC (with the extra rules), LVS, antenna, routing, `rtl` | clean | clean (DRC with the extra rules; `rtl` pairs and proves every register) | partition run 15 |
 | Partition power and IR at the workload | IR 0.6% | 75.28 mW with the bench of `2bf3641` (75.52 mW with the earlier power-up); 1.01 mV (0.08%) on VDD, 0.89 mV (0.07%) on VSS; before the clock gates 96.46 mW (run 10) | partition run 15 |
 | Clock gates | groups that load on an enable or idle a whole entry kind | partition 19 gates over 2,384 of 5,683 flops, top 73 over 3,891 of 4,357; workload power from sign-off: partition 75.28 mW (run 15) against 96.46 mW (run 10), top 354.97 mW (run 14b) against 477.5 mW (run 05), the arithmetic having changed too | partition run 15, top run 14b sign-off |
-| Top setup, slow corner, sign-off | 0 ns | +0.015 ns (run 14d, SIGNOFF PASS); release run 1.0's top: -0.083 ns on 38 endpoints (not signed off); run 14b: +0.015 ns; run 14 before the second ECO: -1.816 ns; run 13: -1.880 ns | top runs 14b and 14d, release run 1.0 |
-| Top hold | 0 ns | +0.008 ns (run 14d); release run 1.0's top: +0.011 ns; run 14b: +0.008 ns | top runs 14b and 14d, release run 1.0 |
-| Top slew, capacitance | within the limits | clean (run 14d); release run 1.0's top: one pin at 305 fF against 300 fF; run 14b: two hold delay cells at 319.8 and 311.3 fF against 300 fF, no pin over slew | top runs 14b and 14d, release run 1.0 |
-| Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean in run 14b (DRC with the main rules; the extra rules are left out above 10,000 cells); clean in run 14d | top runs 14b and 14d |
-| Top power and IR at the workload | IR 1.0% | 354.97 mW with the clock gates (each partition 75.28 mW); 7.67 mV (0.64%) on VDD and 8.01 mV (0.67%) on VSS; release run 1.0's top 357.38 mW and 8.22 mV (0.68%); before the gates 477.5 mW (top run 05) | top run 14b, release run 1.0 |
+| Top setup, slow corner, sign-off | 0 ns | +0.015 ns (run 14d, SIGNOFF PASS); top run 17c (flow of `7991b90`, the layout of release run 1.1's top; not signed off): -0.439 ns on 8 endpoints, `u_mbist.bist_men` to list bank B word 0's read register; release run 1.0's top: -0.083 ns on 38 endpoints (not signed off); run 14b: +0.015 ns; run 14 before the second ECO: -1.816 ns; run 13: -1.880 ns | top runs 14b, 14d and 17c, release run 1.0 |
+| Top hold | 0 ns | +0.008 ns (run 14d); top run 17c: -0.016 ns into `u_drain.g_conv[1].axis_q[0]`; release run 1.0's top: +0.011 ns; run 14b: +0.008 ns | top runs 14b, 14d and 17c, release run 1.0 |
+| Top slew, capacitance | within the limits | clean (run 14d); top run 17c: six pins over slew (four of them diodes on `scan_mode`'s net to the partitions, 3.02 ns against 2.507 ns) and two over capacitance (304.5 fF against 300, 603.2 fF against 600); release run 1.0's top: one pin at 305 fF against 300 fF; run 14b: two hold delay cells at 319.8 and 311.3 fF against 300 fF, no pin over slew | top runs 14b, 14d and 17c, release run 1.0 |
+| Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean in run 14b (DRC with the main rules; the extra rules are left out above 10,000 cells); clean in runs 14d and 17c | top runs 14b, 14d and 17c |
+| Top power and IR at the workload | IR 1.0% | 354.97 mW with the clock gates (each partition 75.28 mW); 7.67 mV (0.64%) on VDD and 8.01 mV (0.67%) on VSS; release run 1.0's top 357.38 mW and 8.22 mV (0.68%); top run 17c 357.41 mW and 0.67%; before the gates 477.5 mW (top run 05) | top runs 14b and 17c, release run 1.0 |
 | IR at 1.25 times the workload, both levels added | 2% per rail | 0.90% (VDD) and 0.93% (VSS) | `make check-power` on top run 14b and partition run 15 |
 | Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 48.4% worst at the top (a Metal1 VSS rail segment), 22.9% in the partition | `make check-power` on top run 14b and partition run 15 |
 | Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | worst 47.2% (a VSS Metal1 rail in the top), TopMetal2 43.5% (a north VSS tap), every via 11.2% or less; drop 0.98% (VDD), 1.01% (VSS) | `make check-mergedem` on top run 14b and partition run 15 |
 | Clock trunk width and current density | double width, 60% of the DC limit | 6,663 um, 79.2 um of pin tapers, 6.7% on wires and 7.1% on vias (with the ECO's arm pads) | `make check-trunk` on top run 14b |
-| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | listed miss: spread 1.590 ns at the slow corner (insertion 3.202 to 4.793 ns) and 0.788 ns at the fast corner (1.396 to 2.184 ns) in func, shift and bist alike; flat setup +0.015 ns (func, bist); flat hold -0.023 ns at the fast corner from `m_axis_tready` to `u_axis_out.m_axis_tlast` (sign-off's own hold at the top is +0.008 ns); top run 13: 1.485 and 0.743 ns; top run 05: 1.844 and 0.842 ns. Both edges are the top's own sinks. The trial balance of every sink in the ECO (`TOP_CLOCK_BALANCE=1`, off by default) reads 0.821 and 0.420 ns in func mode and flat hold +0.037 ns, but misses setup by 0.174 ns at sign-off (top run 16b, runs/top-16-clock-balance.rst) | `make check-flat` on top run 14b and partition run 15; on top run 16b, func mode only |
+| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | listed miss: spread 1.590 ns at the slow corner (insertion 3.202 to 4.793 ns) and 0.788 ns at the fast corner (1.396 to 2.184 ns) in func, shift and bist alike; flat setup +0.015 ns (func, bist); flat hold -0.023 ns at the fast corner from `m_axis_tready` to `u_axis_out.m_axis_tlast` (sign-off's own hold at the top is +0.008 ns); top run 13: 1.485 and 0.743 ns; top run 05: 1.844 and 0.842 ns. Both edges are the top's own sinks. The balance of every sink in the first ECO reads 0.821 and 0.420 ns in func mode and flat hold +0.037 ns on top run 16b (runs/top-16-clock-balance.rst), but misses setup by 0.174 ns at sign-off. It is the flow's default from `f70dac1`: on top run 17's route the second ECO reads the window at 1.478 and 0.788 ns with it (top run 17c, where the reroute of two padded leaf nets made two drain registers 0.78 ns late) and 1.841 and 0.860 ns with the arms alone (top run 17d), runs/top-17-repeatable-synthesis.rst | `make check-flat` on top run 14b and partition run 15; on top run 16b, func mode only; second-ECO estimates on top runs 17c and 17d |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 14b |
 | Hot spot against the monitor keep-out | within 150 um | listed miss: 555 um with each partition cell at its sign-off workload power (partition run 15's final layout, top run 14's placement, top cells estimated); 559 um on top run 13's placement; 77 um only with a dense partition band and the drain held beside the keep-out, neither of which routes (partition run 13, top trials 07 and 08); 635 um at top run 05 | `make hotspot-top`, `scripts/hotspot.py` |
 | Memory test on the final netlist | March C- on all twelve SRAMs through the TAP, `DONE` within 3,000 `clk` cycles, no `FAIL` bit | `DONE` read 2,591 cycles after Update-DR, `FAIL` 0; with one cell of list bank B word 1 stuck at 0, `FAIL` bit 5 alone | `make check-bist` on top run 14b and partition run 15 |
@@ -191,8 +191,14 @@ it:
   0.6 ns off the tree stage's estimate (design review R16). Balancing every
   sink on the extracted route in the ECO takes the window to 0.821 ns slow
   and 0.420 ns fast and the flat hold to +0.037 ns (top run 16b), but that
-  top misses setup by 0.174 ns at sign-off, so the balance is a trial
-  (`TOP_CLOCK_BALANCE=1`) and not the flow's default.
+  top misses setup by 0.174 ns at sign-off. The balance is the flow's
+  default from `f70dac1` (`TOP_CLOCK_BALANCE=0` balances only the arms),
+  because it keeps the registers on port paths within sign-off's 0.5 ns of
+  their mean (0.153 ns in top run 17c, against 0.503 ns in top run 14d and
+  0.806 ns in release run 1.0's top) and narrows the window on the same
+  route (1.478 against 1.841 ns slow, top runs 17c and 17d). The ECO's
+  reroute still moves the nets that the balance padded (design review
+  R23).
 * Hot spot: a listed miss after three floorplans. The keep-out sits 300
   um west of the partition block's centre and the partitions turn their
   hot sides to the centre, but the layouts that brought the peak within
@@ -200,8 +206,19 @@ it:
   overflowed global route at both levels and are reverted; a routable
   placement reads 555 um with partition run 15's sign-off power on its
   final layout (top run 14's placement).
+* The top at this commit is not signed off. The top's synthesis is now
+  repeatable (design review R21 closed: top run 17's route is byte for byte
+  the clean clone's), and on that route the ECO does not close: top run
+  17c fails sign-off on setup (-0.439 ns from `u_mbist.bist_men`, which
+  drives every SRAM's read path from one register), hold (-0.016 ns at a
+  drain register that the reroute made late), slew on `scan_mode`'s net to
+  the partitions and two pins a few femtofarads over their load limit
+  (design review R22 and R23, runs/top-17-repeatable-synthesis.rst). The
+  second ECO of `f1856c6` buffers long nets with a larger cell and sizes
+  drivers from 90% of their load limit; top run 17e tries it on top run
+  17c's first ECO.
 * The top's timing margins are thin: setup +0.015 ns and hold +0.008 ns at
-  sign-off. Both ECO stages reroute with congestion allowed (GRT-0115), and
+  sign-off (top run 14d). Both ECO stages reroute with congestion allowed (GRT-0115), and
   the first ECO's incremental global route set the trunk rule aside on two
   trunk nets (GRT-0273) to ease congestion; both nets still carry the rule
   in the database and are routed again under it by the second ECO, and the
