@@ -284,7 +284,7 @@ it. A row whose cover has not run yet says so.
        ns. The partition's synthesis is repeatable
        (the release run's partition netlist equals partition run 15's).
      - medium
-     - Fixed in the flow: ``flow/top/order_insbuf.py`` runs at the end of
+     - Fixed for synthesis: ``flow/top/order_insbuf.py`` runs at the end of
        the top's synthesis stage and gives the buffers made after the last
        tie cell (19 in the top) back to their instance names in the order of
        the nets they drive. It refuses a netlist in which any other cell
@@ -300,7 +300,10 @@ it. A row whose cover has not run yet says so.
        compared after ``order_insbuf.py``; top run 17 and release run 1.1
        (a clean clone): the same netlist, and clock-tree, global-route and
        routed databases equal byte for byte
-       (runs/top-17-repeatable-synthesis.rst); closed
+       (runs/top-17-repeatable-synthesis.rst). The first ECO's reroute of
+       its changed nets then differed between the two runs on the same
+       inputs, from its track assignment on, so the top is repeatable only
+       up to detailed route; open
    * - R22
      - The first ECO's ``repair_design`` split ``bc_data[47]``, a net from
        ``u_bcast`` to all four partitions, with a long-wire buffer; the

@@ -15,8 +15,9 @@ final stage and the GDS again with partition run 15's final views:
   partitions' arms balanced, as top run 14d was built); ``signoff run
   --only timing``.
 
-Release run 1.1 builds the same top from a clean checkout; its record is
-runs/release-1.1.rst.
+Release run 1.1 built the same top from a clean checkout up to detailed
+route; its first ECO, on the same inputs as top run 17c's, routed
+differently (below). Its record is runs/release-1.1.rst.
 
 Repeatable synthesis
 --------------------
@@ -32,6 +33,16 @@ their instance names in the order of the nets they drive. Checked:
   folder, gave that file too, and its clock-tree, global-route and routed
   databases (``4_cts.odb``, ``5_1_groute.odb``, ``5_2_route.odb``) are
   byte for byte those of top run 17.
+
+The first ECO is not repeatable. Release run 1.1's first ECO read the
+same extraction, made the same balance and the same repairs as top run
+17c's (every line of the stage's log up to its detailed route is the
+same, and the inputs are the same files), but the detailed route of its
+changed nets differed from its track assignment on (21,031 against
+21,053 vertical wires, 9,774 against 9,741 violations after the first
+iteration), and the second ECO then read -0.285 ns where top run 17c's had
+read +0.011 ns. Both runs used eight threads. The route stage, which
+routes every net, gave equal databases.
 
 The twelve buffers on the result buffer's kept ``done_up`` and ``done_down``
 nets are driven from the tie-low cell and drive nothing: synthesis forms the

@@ -132,7 +132,7 @@ beside top run 14d's where the table names it.
 | Partition DRC (with the extra rules), LVS, antenna, routing, `rtl` | clean | clean (DRC with the extra rules; `rtl` pairs and proves every register) | partition run 15 |
 | Partition power and IR at the workload | IR 0.6% | 75.28 mW with the bench of `2bf3641` (75.52 mW with the earlier power-up); 1.01 mV (0.08%) on VDD, 0.89 mV (0.07%) on VSS; before the clock gates 96.46 mW (run 10) | partition run 15 |
 | Clock gates | groups that load on an enable or idle a whole entry kind | partition 19 gates over 2,384 of 5,683 flops, top 73 over 3,891 of 4,357; workload power from sign-off: partition 75.28 mW (run 15) against 96.46 mW (run 10), top 354.97 mW (run 14b) against 477.5 mW (run 05), the arithmetic having changed too | partition run 15, top run 14b sign-off |
-| Top setup, slow corner, sign-off | 0 ns | +0.015 ns (run 14d, SIGNOFF PASS); top run 17c (flow of `7991b90`, the layout of release run 1.1's top; not signed off): -0.439 ns on 8 endpoints, `u_mbist.bist_men` to list bank B word 0's read register; release run 1.0's top: -0.083 ns on 38 endpoints (not signed off); run 14b: +0.015 ns; run 14 before the second ECO: -1.816 ns; run 13: -1.880 ns | top runs 14b, 14d and 17c, release run 1.0 |
+| Top setup, slow corner, sign-off | 0 ns | +0.015 ns (run 14d, SIGNOFF PASS); top run 17c (flow of `7991b90`; not signed off): -0.439 ns on 8 endpoints, `u_mbist.bist_men` to list bank B word 0's read register; release run 1.0's top: -0.083 ns on 38 endpoints (not signed off); run 14b: +0.015 ns; run 14 before the second ECO: -1.816 ns; run 13: -1.880 ns | top runs 14b, 14d and 17c, release run 1.0 |
 | Top hold | 0 ns | +0.008 ns (run 14d); top run 17c: -0.016 ns into `u_drain.g_conv[1].axis_q[0]`; release run 1.0's top: +0.011 ns; run 14b: +0.008 ns | top runs 14b, 14d and 17c, release run 1.0 |
 | Top slew, capacitance | within the limits | clean (run 14d); top run 17c: six pins over slew (four of them diodes on `scan_mode`'s net to the partitions, 3.02 ns against 2.507 ns) and two over capacitance (304.5 fF against 300, 603.2 fF against 600); release run 1.0's top: one pin at 305 fF against 300 fF; run 14b: two hold delay cells at 319.8 and 311.3 fF against 300 fF, no pin over slew | top runs 14b, 14d and 17c, release run 1.0 |
 | Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean in run 14b (DRC with the main rules; the extra rules are left out above 10,000 cells); clean in runs 14d and 17c | top runs 14b, 14d and 17c |
@@ -207,8 +207,9 @@ it:
   placement reads 555 um with partition run 15's sign-off power on its
   final layout (top run 14's placement).
 * The top at this commit is not signed off. The top's synthesis is now
-  repeatable (design review R21 closed: top run 17's route is byte for byte
-  the clean clone's), and on that route the ECO does not close: top run
+  repeatable (top run 17's route is byte for byte the clean clone's of
+  release run 1.1), but the first ECO's reroute is not (design review R21
+  stays open), and on that route the ECO does not close: top run
   17c fails sign-off on setup (-0.439 ns from `u_mbist.bist_men`, which
   drives every SRAM's read path from one register), hold (-0.016 ns at a
   drain register that the reroute made late), slew on `scan_mode`'s net to
