@@ -180,6 +180,31 @@ Its final stage read setup -0.45 ns (TNS -8.76 ns). The balance of every
 sink therefore stays the default: on the same route it reads the narrower
 window and the smaller setup loss.
 
+Top run 17e: the second ECO with a 90% load bar and larger buffers
+-------------------------------------------------------------------
+
+A copy of top run 17c's first ECO, with the second ECO of ``f1856c6``:
+drivers over 90% (not 95%) of their load limit count as violators, and a
+driver with no larger size gets a ``buf_16`` (not a ``buf_4``) when its
+net spans over 1,000 um. ``signoff run --only timing``:
+
+.. code-block:: text
+
+   eco2: round 1, 37 drivers of slew or capacitance violators, 31 sized up
+   eco2: 6 buffers after drivers with no larger size
+   eco2: repaired slow setup wns 0.011 tns 0.000, hold wns 0.075 tns 0.000
+   fail slew/func/slow_1p08V_125C: 6 pins over; worst antenna_604/A 3.175 ns (at most 2.507), antenna_1210/A 3.168 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _18319_/Y 304.6 fF (at most 300)
+   fail setup/func/slow_1p08V_125C: -0.51305 ns (at least 0), u_mbist.bist_men$_DFF_PN0_/Q to u_list_buf.u_bank_b_word0.read_q$_DFF_P_/D; 11 of 11400 endpoints miss, by 1.116 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.024125 ns (at least 0), u_drain.round_axis[2]$_DFF_P_/Q to u_drain.g_conv[1].axis_q[0]$_DFF_P_/D; 1 of 11376 endpoints miss, by 0.02413 ns in all
+   PASS  clocks       33 of 33 items passed
+
+The 90% bar took ``place17588`` off the list of pins over their load
+limit; ``_18319_`` (``nand2_1``, on a net 1,146 um wide) still read 304.6
+fF. The ``buf_16`` on ``scan_mode``'s net made its far diodes slower
+(3.175 ns against 3.024 ns): their slew comes from 2,800 um of wire, not
+from the driver. That part is taken out again; the 90% bar stays.
+
 What is open
 ------------
 

@@ -225,27 +225,11 @@ foreach pin_name [eco2_violators] {
   if {[[[$iterm getInst] getMaster] isBlock]} continue
   dict set unsized [[$iterm getNet] getName] [$iterm getInst]
 }
-# A net that spans over 1,000 um gets the largest buffer: in top run 17c
-# a buf_4 here drove scan_mode's net to all four partitions, 2,800 um wide,
-# and its far diodes read 3.02 ns of slew against 2.507 ns at sign-off.
-proc net_span {net_name} {
-  set net [[ord::get_db_block] findNet $net_name]
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
 set load_buffers 0
 dict for {net_name inst} $unsized {
   set box [$inst getBBox]
   incr load_buffers
-  set cell [expr {[net_span $net_name] > 1000 ? "sg13g2_buf_16" : "sg13g2_buf_4"}]
-  insert_buffer -buffer_cell $cell -net $net_name -buffer_name eco2_load_$load_buffers \
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -buffer_name eco2_load_$load_buffers \
     -net_name eco2_load_net_$load_buffers \
     -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
 }

@@ -214,10 +214,11 @@ it:
   drives every SRAM's read path from one register), hold (-0.016 ns at a
   drain register that the reroute made late), slew on `scan_mode`'s net to
   the partitions and two pins a few femtofarads over their load limit
-  (design review R22 and R23, runs/top-17-repeatable-synthesis.rst). The
-  second ECO of `f1856c6` buffers long nets with a larger cell and sizes
-  drivers from 90% of their load limit; top run 17e tries it on top run
-  17c's first ECO.
+  (design review R22 and R23, runs/top-17-repeatable-synthesis.rst). A
+  second ECO that sizes drivers from 90% of their load limit and buffers
+  long nets with a larger cell (top run 17e) cleared one of the two pins
+  over their load limit and none of the rest; the larger buffer made the
+  `scan_mode` net slower and is taken out again.
 * The top's timing margins are thin: setup +0.015 ns and hold +0.008 ns at
   sign-off (top run 14d). Both ECO stages reroute with congestion allowed (GRT-0115), and
   the first ECO's incremental global route set the trunk rule aside on two
