@@ -237,7 +237,8 @@ check compares with later runs.
    * - :doc:`top-17-repeatable-synthesis`
      - top run 17 from synthesis to route, the same databases as release
        run 1.1's; 17b stopped in the first ECO (six shorts); 17c to GDS and
-       sign-off (SIGNOFF FAIL: slack, electrical); 17d to GDS, arms only
+       sign-off (SIGNOFF FAIL: slack, electrical); 17d to GDS, arms only;
+       17e a second-ECO variant on 17c's first ECO, sign-off's timing only
      - -4.19 groute after repair; -2.397 before the first ECO; 17c second
        ECO +0.011, sign-off -0.439; 17d final -0.45
      - 17c sign-off -0.905
