@@ -15,9 +15,9 @@ shift, memory test, flat timing, supply EM and IR) were run on top run
 14b, whose layout differs from top run 14d only by two buffers beside two
 hold delay cells and the nets rerouted around them. Flat clock skew, flat
 hold at ``m_axis_tready`` and the hot spot remain listed misses. The
-release 1.0 run from a clean checkout rebuilt the partition exactly, but
-not the top, which it did not sign off (see Open items), so the top that
-you integrate is top run 14d.
+release 1.0 and 1.1 runs from a clean checkout rebuilt the partition
+exactly, but their tops are not signed off (see Open items), so the top
+that you integrate is top run 14d.
 
 Port and register behaviour is specified in *Lochan-FPE interface*, and
 this chapter does not repeat it.
@@ -1228,6 +1228,14 @@ sign-off's pending list under the key given.
        skew (0.806 ns against 0.5 ns) and one pin at 305 fF against 300 fF.
        The views and figures in this chapter stay those of top run 14d
      - release run 1.0
+     - none
+   * - Release 1.1 (``7991b90``) from a clean checkout, ``signoff run --release``
+     - the partition passes and is partition run 15 file for file. The top
+       repeats top run 17 up to detailed route and fails on setup (-1.009
+       ns), hold (-0.021 ns), slew on ``scan_mode``'s net to the
+       partitions and two pins over their load limit. The views and
+       figures in this chapter stay those of top run 14d
+     - release run 1.1
      - none
 
 The flat hold miss and the top's hold margin are on the same input path,

@@ -24,7 +24,7 @@ listed miss; the others pass (see what is closed and open).
 Release 1.0 is commit `c9acf5b`: one `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout (runs/release-1.0.rst). It rebuilt the partition
 exactly as partition run 15, and `signoff run --release` passes it. It
-built the top as a new layout, because the top's synthesis is not
+built the top as a new layout, because the top's synthesis was not
 repeatable (design review R21), and that layout is not signed off:
 `signoff run --release` fails it on setup (-0.083 ns on a list-bank read
 path), port skew (0.806 ns against 0.5 ns at an input register) and one
@@ -32,6 +32,16 @@ pin at 305 fF against 300 fF. Its project checks pass except flat timing
 (the clock window 1.889 ns slow and 0.951 ns fast, insertion 5.155 ns) and
 the hot spot. The signed-off top remains top run 14d, and the hand-off
 views are built from it.
+
+Release 1.1 is commit `7991b90` (runs/release-1.1.rst): the same command
+from a clean checkout, after the top's synthesis was made repeatable
+(design review R21). Its partition is partition run 15 again, file for
+file, and passes `signoff run --release`. Its top repeats top run 17 up to
+detailed route, byte for byte, but the first ECO's reroute is not
+repeatable, and the top fails `signoff run --release` on setup (-1.009 ns
+from `u_mbist.bist_men` to list bank B's read registers), hold (-0.021
+ns), slew on `scan_mode`'s net to the partitions and two pins over their
+load limit, as top run 17c does (runs/top-17-repeatable-synthesis.rst).
 
 ![Top run 14b, routed: SRAM column in the west, four partitions, spine and keep-out](runs/top-14b-routed.png)
 
@@ -118,7 +128,11 @@ runs/top-14-enable-copies.rst. Release run 1.0 (`c9acf5b`,
 runs/release-1.0.rst) rebuilt the partition with every recorded figure
 equal to partition run 15's, so the partition's rows hold for it too; its
 top is a new layout that is not signed off, and its figures are given
-beside top run 14d's where the table names it.
+beside top run 14d's where the table names it. Top run 17c (top RTL of
+`b23f383`, flow of `7991b90`, on partition run 15's views; signed off at
+`7991b90`, SIGNOFF FAIL) is the first top from the repeatable synthesis;
+release run 1.1 (`7991b90`, runs/release-1.1.rst) repeats it to detailed
+route and fails sign-off on the same items.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -225,10 +239,15 @@ it:
   trunk nets (GRT-0273) to ease congestion; both nets still carry the rule
   in the database and are routed again under it by the second ECO, and the
   clock trunk check, which reads all 44 trunk nets, passes.
+* Release 1.1 (`7991b90`, runs/release-1.1.rst): the partition passes
+  `signoff run --release` and is partition run 15 file for file; the top
+  repeats top run 17 to detailed route and fails on setup (-1.009 ns),
+  hold (-0.021 ns), slew and two pins over their load limit, as top run
+  17c does. `make views` was not run on its outputs.
 * Release 1.0 (`c9acf5b`, runs/release-1.0.rst): the top that a clean
   checkout builds is not signed off (setup -0.083 ns, port skew 0.806 ns,
-  one pin at 305 fF), because the top's synthesis is not repeatable and
-  each new netlist starts closure anew (design review R21); the partition
+  one pin at 305 fF), because the top's synthesis was not repeatable and
+  each new netlist started closure anew (design review R21); the partition
   passes `signoff run --release`. The record gives the specification's
   reports from the release run: supply EM and IR per level and on the
   merged grid, the clock trunk, the memory test through the TAP, scan
