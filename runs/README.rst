@@ -224,6 +224,17 @@ check compares with later runs.
      - 0
      - 0 (DRC and LVS pass at both levels)
      - partition as run 15; top 36,088 placed cells, 645,640 um2 of cells
+   * - :doc:`release-1.1`
+     - both levels from a clean checkout of ``7991b90``; partition SIGNOFF
+       PASS with ``--release`` (partition run 15 file for file); top
+       SIGNOFF FAIL (slack, electrical, record); project checks: flat
+       timing and the hot spot fail, the rest pass
+     - partition +0.205; top -1.009
+     - top -1.361 (8 endpoints)
+     - partition +0.048; top -0.021
+     - 0 at global route
+     - DRC and LVS pass at both levels
+     - top cell area 638,582 um2
    * - :doc:`top-16-clock-balance`
      - trials of the ECO's clock balance on top run 14d's route, to GDS;
        sign-off's timing only: setup missed, flat clk window 0.969 / 0.444 ns
