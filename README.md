@@ -155,7 +155,7 @@ route and fails sign-off on the same items.
 | Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 48.4% worst at the top (a Metal1 VSS rail segment), 22.9% in the partition | `make check-power` on top run 14b and partition run 15 |
 | Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | worst 47.2% (a VSS Metal1 rail in the top), TopMetal2 43.5% (a north VSS tap), every via 11.2% or less; drop 0.98% (VDD), 1.01% (VSS) | `make check-mergedem` on top run 14b and partition run 15 |
 | Clock trunk width and current density | double width, 60% of the DC limit | 6,663 um, 79.2 um of pin tapers, 6.7% on wires and 7.1% on vias (with the ECO's arm pads) | `make check-trunk` on top run 14b |
-| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | listed miss: spread 1.590 ns at the slow corner (insertion 3.202 to 4.793 ns) and 0.788 ns at the fast corner (1.396 to 2.184 ns) in func, shift and bist alike; flat setup +0.015 ns (func, bist); flat hold -0.023 ns at the fast corner from `m_axis_tready` to `u_axis_out.m_axis_tlast` (sign-off's own hold at the top is +0.008 ns); top run 13: 1.485 and 0.743 ns; top run 05: 1.844 and 0.842 ns. Both edges are the top's own sinks. The balance of every sink in the first ECO reads 0.821 and 0.420 ns in func mode and flat hold +0.037 ns on top run 16b (runs/top-16-clock-balance.rst), but misses setup by 0.174 ns at sign-off. It is the flow's default from `f70dac1`: on top run 17's route the second ECO reads the window at 1.478 and 0.788 ns with it (top run 17c, where the reroute of two padded leaf nets made two drain registers 0.78 ns late) and 1.841 and 0.860 ns with the arms alone (top run 17d), runs/top-17-repeatable-synthesis.rst | `make check-flat` on top run 14b and partition run 15; on top run 16b, func mode only; second-ECO estimates on top runs 17c and 17d |
+| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | listed miss: spread 1.590 ns at the slow corner (insertion 3.202 to 4.793 ns) and 0.788 ns at the fast corner (1.396 to 2.184 ns) in func, shift and bist alike; flat setup +0.015 ns (func, bist); flat hold -0.023 ns at the fast corner from `m_axis_tready` to `u_axis_out.m_axis_tlast` (sign-off's own hold at the top is +0.008 ns); top run 13: 1.485 and 0.743 ns; top run 05: 1.844 and 0.842 ns. Both edges are the top's own sinks. The balance of every sink in the first ECO reads 0.821 and 0.420 ns in func mode and flat hold +0.037 ns on top run 16b (runs/top-16-clock-balance.rst), but misses setup by 0.174 ns at sign-off. It is the flow's default from `f70dac1`: on top run 17's route the second ECO reads the window at 1.478 and 0.788 ns with it (top run 17c, where the reroute of two padded leaf nets made two drain registers 0.78 ns late) and 1.841 and 0.860 ns with the arms alone (top run 17d), runs/top-17-repeatable-synthesis.rst; `make check-flat` on release run 1.1 reads 1.478 ns slow and 0.871 ns fast in every mode, insertion 5.761 ns | `make check-flat` on top run 14b and partition run 15; on top run 16b, func mode only; second-ECO estimates on top runs 17c and 17d; release run 1.1 |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 14b |
 | Hot spot against the monitor keep-out | within 150 um | listed miss: 555 um with each partition cell at its sign-off workload power (partition run 15's final layout, top run 14's placement, top cells estimated); 559 um on top run 13's placement; 77 um only with a dense partition band and the drain held beside the keep-out, neither of which routes (partition run 13, top trials 07 and 08); 635 um at top run 05 | `make hotspot-top`, `scripts/hotspot.py` |
 | Memory test on the final netlist | March C- on all twelve SRAMs through the TAP, `DONE` within 3,000 `clk` cycles, no `FAIL` bit | `DONE` read 2,591 cycles after Update-DR, `FAIL` 0; with one cell of list bank B word 1 stuck at 0, `FAIL` bit 5 alone | `make check-bist` on top run 14b and partition run 15 |
@@ -212,7 +212,8 @@ it:
   0.806 ns in release run 1.0's top) and narrows the window on the same
   route (1.478 against 1.841 ns slow, top runs 17c and 17d). The ECO's
   reroute still moves the nets that the balance padded (design review
-  R23).
+  R23): release run 1.1 reads 1.478 ns slow and 0.871 ns fast in every
+  mode, with insertion 5.761 ns against 5.1 ns.
 * Hot spot: a listed miss after three floorplans. The keep-out sits 300
   um west of the partition block's centre and the partitions turn their
   hot sides to the centre, but the layouts that brought the peak within
