@@ -323,9 +323,10 @@ it. A row whose cover has not run yet says so.
        what it changed, and the new routes come back longer: in top run
        17c two pads at one leaf net made it be routed again at 0.595 pF,
        putting two drain registers 0.78 ns past their planned arrival
-       (window 1.478 ns against 0.653 ns planned), and the second ECO's
-       resized nets moved list bank B's read path from +0.011 ns to -0.439
-       ns. ``u_mbist.bist_men`` drives every SRAM's read path from one
+       (window 1.478 ns against 0.653 ns planned), and after the second
+       ECO's reroute of the nets that it resized, sign-off read -0.439 ns
+       on list bank B's read path where the stage's estimate had read
+       +0.011 ns of worst setup. ``u_mbist.bist_men`` drives every SRAM's read path from one
        register across the die.
      - high
      - Open. A third extraction after the second ECO's reroute, with a
