@@ -11,8 +11,9 @@ a cycle. AXI4-Lite registers, a JTAG TAP and a March C- memory test complete
 the block.
 
 The partition is signed off: partition run 15 (RTL of `87697c0`, flow of
-`3c31763`) ends SIGNOFF PASS, last at `2bf3641` with the bench of that
-commit (no partition file has changed since). The top is signed off: top
+`3c31763`) ends SIGNOFF PASS at `2bf3641` with the bench of that commit,
+and release run 1.1 rebuilt it file for file and signed it off again with
+`--release` at `7991b90` (no partition file has changed since). The top is signed off: top
 run 14d (top RTL of `b23f383`, flows of `98e93d2` to `a3c1998`, on
 partition run 15's views) ends SIGNOFF PASS at `80de0d6`, with 30 checks
 passed: setup +0.015 ns, hold +0.008 ns, no electrical violator, antenna,
