@@ -31,8 +31,14 @@ module fpe_fp32 (
   logic signed [9:0] base_q;
 
   logic        round_up;
-  logic [24:0] rounded;
-  logic signed [9:0] exponent;
+  logic [23:0] rounded;
+  logic [23:0] round_carry;
+  logic        carry_out;
+  logic signed [9:0] base_next;
+  logic        zero_same;
+  logic        zero_next;
+  logic        over_same;
+  logic        over_next;
   logic [31:0] result;
 
   logic        first_clk;
@@ -99,17 +105,36 @@ module fpe_fp32 (
   end
 
   // Stage three: round to nearest even
+  // The increment takes a parallel prefix carry, and the exponent and its
+  // range checks are formed for both values of the carry out, which then
+  // selects between them. As a ripple increment followed by the exponent's
+  // add and compares, this stage was the top's second-worst setup path
+  // (top run 17c: -0.13 ns from guard_q to out_data).
   assign round_up = guard_q & (sticky_q | kept_q[0]);
-  assign rounded = {1'b0, kept_q} + 25'(round_up);
-  assign exponent = base_q + 10'(rounded[24]);
+
+  fpe_prefix_add #(.WIDTH(24)) u_round (
+    .a     (kept_q),
+    .b     (24'(round_up)),
+    .sum   (rounded),
+    .half  (),
+    .carry (round_carry),
+    .span  ()
+  );
+
+  assign carry_out = round_carry[23];
+  assign base_next = base_q + 10'sd1;
+  assign zero_same = shifted_zero_q || base_q < 10'sd1;
+  assign zero_next = shifted_zero_q || base_next < 10'sd1;
+  assign over_same = base_q > 10'sd254;
+  assign over_next = base_next > 10'sd254;
 
   always_comb begin
-    if (shifted_zero_q || exponent < 10'sd1)
+    if (carry_out ? zero_next : zero_same)
       result = 32'd0;
-    else if (exponent > 10'sd254)
+    else if (carry_out ? over_next : over_same)
       result = {shifted_negative_q, 8'hFF, 23'd0};
     else
-      result = {shifted_negative_q, exponent[7:0], rounded[22:0]};
+      result = {shifted_negative_q, carry_out ? base_next[7:0] : base_q[7:0], rounded[22:0]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

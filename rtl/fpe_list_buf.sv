@@ -41,9 +41,9 @@ module fpe_list_buf (
 
   // Memory test
   input  logic [7:0]        bist_en,
-  input  logic              bist_men,
-  input  logic              bist_wen,
-  input  logic              bist_ren,
+  input  logic [7:0]        bist_men,
+  input  logic [7:0]        bist_wen,
+  input  logic [7:0]        bist_ren,
   input  logic [7:0]        bist_addr,
   input  logic [7:0]        bist_bit
 );
@@ -140,9 +140,9 @@ module fpe_list_buf (
     .din       (wr_data),
     .dout      (dout[63:0]),
     .bist_en   (bist_en[0]),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
+    .bist_men  (bist_men[0]),
+    .bist_wen  (bist_wen[0]),
+    .bist_ren  (bist_ren[0]),
     .bist_addr (bist_addr),
     .bist_din  ({64{bist_bit[0]}})
   );
@@ -156,9 +156,9 @@ module fpe_list_buf (
     .din       (wr_data),
     .dout      (dout[127:64]),
     .bist_en   (bist_en[1]),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
+    .bist_men  (bist_men[1]),
+    .bist_wen  (bist_wen[1]),
+    .bist_ren  (bist_ren[1]),
     .bist_addr (bist_addr),
     .bist_din  ({64{bist_bit[1]}})
   );
@@ -172,9 +172,9 @@ module fpe_list_buf (
     .din       (wr_data),
     .dout      (dout[191:128]),
     .bist_en   (bist_en[2]),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
+    .bist_men  (bist_men[2]),
+    .bist_wen  (bist_wen[2]),
+    .bist_ren  (bist_ren[2]),
     .bist_addr (bist_addr),
     .bist_din  ({64{bist_bit[2]}})
   );
@@ -188,9 +188,9 @@ module fpe_list_buf (
     .din       (wr_data),
     .dout      (dout[255:192]),
     .bist_en   (bist_en[3]),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
+    .bist_men  (bist_men[3]),
+    .bist_wen  (bist_wen[3]),
+    .bist_ren  (bist_ren[3]),
     .bist_addr (bist_addr),
     .bist_din  ({64{bist_bit[3]}})
   );
@@ -205,9 +205,9 @@ module fpe_list_buf (
     .din       (wr_data),
     .dout      (dout[319:256]),
     .bist_en   (bist_en[4]),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
+    .bist_men  (bist_men[4]),
+    .bist_wen  (bist_wen[4]),
+    .bist_ren  (bist_ren[4]),
     .bist_addr (bist_addr),
     .bist_din  ({64{bist_bit[4]}})
   );
@@ -221,9 +221,9 @@ module fpe_list_buf (
     .din       (wr_data),
     .dout      (dout[383:320]),
     .bist_en   (bist_en[5]),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
+    .bist_men  (bist_men[5]),
+    .bist_wen  (bist_wen[5]),
+    .bist_ren  (bist_ren[5]),
     .bist_addr (bist_addr),
     .bist_din  ({64{bist_bit[5]}})
   );
@@ -237,9 +237,9 @@ module fpe_list_buf (
     .din       (wr_data),
     .dout      (dout[447:384]),
     .bist_en   (bist_en[6]),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
+    .bist_men  (bist_men[6]),
+    .bist_wen  (bist_wen[6]),
+    .bist_ren  (bist_ren[6]),
     .bist_addr (bist_addr),
     .bist_din  ({64{bist_bit[6]}})
   );
@@ -253,9 +253,9 @@ module fpe_list_buf (
     .din       (wr_data),
     .dout      (dout[511:448]),
     .bist_en   (bist_en[7]),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
+    .bist_men  (bist_men[7]),
+    .bist_wen  (bist_wen[7]),
+    .bist_ren  (bist_ren[7]),
     .bist_addr (bist_addr),
     .bist_din  ({64{bist_bit[7]}})
   );

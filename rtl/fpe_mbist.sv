@@ -8,9 +8,9 @@ module fpe_mbist (
   output logic         done,
   output logic [11:0]  fail,
   output logic [11:0]  bist_en,
-  output logic         bist_men,
-  output logic         bist_wen,
-  output logic         bist_ren,
+  output logic [11:0]  bist_men,
+  output logic [11:0]  bist_wen,
+  output logic [11:0]  bist_ren,
   output logic [7:0]   bist_addr,
   output logic [11:0]  bist_bit,
   input  logic [511:0] list_dout,
@@ -34,10 +34,14 @@ module fpe_mbist (
   logic        active_next;
   logic [11:0] en_copy_q;
   logic        march_q;
+  logic        march_next;
+  logic [11:0] men_copy_q;
   logic        done_q;
   logic [2:0]  element_q;
   logic [7:0]  address_q;
   logic        write_q;
+  logic        write_next;
+  logic [11:0] wen_copy_q;
   logic        bit_q;
   logic        bit_next;
   logic [11:0] bit_copy_q;
@@ -111,34 +115,62 @@ module fpe_mbist (
     end
   end
 
-  // Sequence the operations
+  // Choose the next march and write flags
+  always_comb begin
+    march_next = march_q;
+    write_next = write_q;
+    if (!run_sync) begin
+      march_next = 1'b0;
+      write_next = 1'b0;
+    end else if (start) begin
+      march_next = 1'b1;
+      write_next = 1'b1;
+    end else if (march_q) begin
+      if (paired && !write_q) begin
+        write_next = 1'b1;
+      end else if (!last_address) begin
+        write_next = paired ? 1'b0 : write_q;
+      end else if (!last_element) begin
+        write_next = 1'b0;
+      end else begin
+        march_next = 1'b0;
+        write_next = 1'b0;
+      end
+    end
+  end
+
+  // Register the march and write flags
+  // Keep them apart from the copies below, which would otherwise take
+  // their load, as the write bit's register is kept.
+  (* keep *)
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       march_q <= 1'b0;
+      write_q <= 1'b0;
+    end else begin
+      march_q <= march_next;
+      write_q <= write_next;
+    end
+  end
+
+  // Sequence the elements and addresses
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       element_q <= ELEMENT_W0;
       address_q <= 8'd0;
-      write_q <= 1'b0;
     end else if (!run_sync) begin
-      march_q <= 1'b0;
-      write_q <= 1'b0;
+      // Hold the element and address until the next start
     end else if (start) begin
-      march_q <= 1'b1;
       element_q <= ELEMENT_W0;
       address_q <= 8'd0;
-      write_q <= 1'b1;
     end else if (march_q) begin
       if (paired && !write_q) begin
-        write_q <= 1'b1;
+        // The write of a read-write pair keeps the address
       end else if (!last_address) begin
         address_q <= descending ? address_q - 8'd1 : address_q + 8'd1;
-        write_q <= paired ? 1'b0 : write_q;
       end else if (!last_element) begin
         element_q <= element_next;
         address_q <= element_descending ? 8'd255 : 8'd0;
-        write_q <= 1'b0;
-      end else begin
-        march_q <= 1'b0;
-        write_q <= 1'b0;
       end
     end
   end
@@ -203,10 +235,28 @@ module fpe_mbist (
     end
   end
 
+  // Copy the march and write flags beside each SRAM
+  // Each flag drives the macro's test enables and each SRAM wrapper's read
+  // flag. From one register the read path crossed the die to all twelve
+  // SRAMs and missed setup (top run 17c: -0.439 ns; release 1.1: -1.009 ns
+  // to list bank B's read flag), so each SRAM takes its own copies.
+  for (genvar sram = 0; sram < 12; sram++) begin : g_flag_copy
+    (* keep *)
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        men_copy_q[sram] <= 1'b0;
+        wen_copy_q[sram] <= 1'b0;
+      end else begin
+        men_copy_q[sram] <= march_next;
+        wen_copy_q[sram] <= write_next;
+      end
+    end
+  end
+
   assign bist_en = en_copy_q;
-  assign bist_men = march_q;
-  assign bist_wen = write_q;
-  assign bist_ren = march_q & ~write_q;
+  assign bist_men = men_copy_q;
+  assign bist_wen = wen_copy_q;
+  assign bist_ren = men_copy_q & ~wen_copy_q;
   assign bist_addr = address_q;
   assign bist_bit = bit_copy_q;
 
@@ -217,7 +267,7 @@ module fpe_mbist (
       check_q <= 3'b000;
       expect_q <= 2'b00;
     end else begin
-      check_q <= {check_q[1:0], bist_ren};
+      check_q <= {check_q[1:0], march_q & ~write_q};
       expect_q <= {expect_q[0], bit_q};
     end
   end

@@ -26,9 +26,9 @@ module fpe_tgt_buf (
 
   // Memory test
   input  logic [1:0]  bist_en,
-  input  logic        bist_men,
-  input  logic        bist_wen,
-  input  logic        bist_ren,
+  input  logic [1:0]  bist_men,
+  input  logic [1:0]  bist_wen,
+  input  logic [1:0]  bist_ren,
   input  logic [7:0]  bist_addr,
   input  logic [1:0]  bist_bit
 );
@@ -138,9 +138,9 @@ module fpe_tgt_buf (
     .din       (wr_data[47:0]),
     .dout      (dout[47:0]),
     .bist_en   (bist_en[0]),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
+    .bist_men  (bist_men[0]),
+    .bist_wen  (bist_wen[0]),
+    .bist_ren  (bist_ren[0]),
     .bist_addr (bist_addr),
     .bist_din  ({48{bist_bit[0]}})
   );
@@ -154,9 +154,9 @@ module fpe_tgt_buf (
     .din       (wr_data[95:48]),
     .dout      (dout[95:48]),
     .bist_en   (bist_en[1]),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
+    .bist_men  (bist_men[1]),
+    .bist_wen  (bist_wen[1]),
+    .bist_ren  (bist_ren[1]),
     .bist_addr (bist_addr),
     .bist_din  ({48{bist_bit[1]}})
   );

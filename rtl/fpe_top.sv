@@ -74,9 +74,9 @@ module fpe_top (
   logic              mbist_active;
   logic [11:0]       mbist_fail;
   logic [11:0]       bist_en;
-  logic              bist_men;
-  logic              bist_wen;
-  logic              bist_ren;
+  logic [11:0]       bist_men;
+  logic [11:0]       bist_wen;
+  logic [11:0]       bist_ren;
   logic [7:0]        bist_addr;
   logic [11:0]       bist_bit;
 
@@ -330,9 +330,9 @@ module fpe_top (
     .rd_addr         (list_rd_addr),
     .dout            (list_dout),
     .bist_en         (bist_en[7:0]),
-    .bist_men        (bist_men),
-    .bist_wen        (bist_wen),
-    .bist_ren        (bist_ren),
+    .bist_men        (bist_men[7:0]),
+    .bist_wen        (bist_wen[7:0]),
+    .bist_ren        (bist_ren[7:0]),
     .bist_addr       (bist_addr),
     .bist_bit        (bist_bit[7:0])
   );
@@ -358,9 +358,9 @@ module fpe_top (
     .rd_grant  (tgt_rd_grant),
     .dout      (tgt_dout),
     .bist_en   (bist_en[9:8]),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
+    .bist_men  (bist_men[9:8]),
+    .bist_wen  (bist_wen[9:8]),
+    .bist_ren  (bist_ren[9:8]),
     .bist_addr (bist_addr),
     .bist_bit  (bist_bit[9:8])
   );
@@ -536,9 +536,9 @@ module fpe_top (
     .group_sent      (group_sent),
     .groups          (res_groups),
     .bist_en         (bist_en[11:10]),
-    .bist_men        (bist_men),
-    .bist_wen        (bist_wen),
-    .bist_ren        (bist_ren),
+    .bist_men        (bist_men[11:10]),
+    .bist_wen        (bist_wen[11:10]),
+    .bist_ren        (bist_ren[11:10]),
     .bist_addr       (bist_addr),
     .bist_bit        (bist_bit[11:10])
   );

@@ -2,7 +2,7 @@
 
 # Repair slew, capacitance, fanout, setup and hold on the extracted routed
 # layout, and route again only the nets that changed
-.PHONY: eco-top eco2-top
+.PHONY: eco-top eco2-top eco3-top
 
 # The ECO and the final stage time the partitions on their final views,
 # which sign-off reads, once the partition is routed; the earlier stages
@@ -28,3 +28,8 @@ eco-top: route-top
 eco2-top: eco-top
 	$(call hashed_stage,eco2,$(TOP_BUILD)/eco.sha $(ECO_COMMON) flow/top/eco2.tcl flow/top/clock_balance.tcl,,$(TOP_BUILD)/5_4_eco2.odb,\
 	  $(ECO_OPENROAD) -log $(TOP_BUILD)/5_4_eco2.log flow/top/eco2.tcl)
+
+# Size once more on the extraction of the second ECO's reroute
+eco3-top: eco2-top
+	$(call hashed_stage,eco3,$(TOP_BUILD)/eco2.sha $(ECO_COMMON) flow/top/eco2.tcl flow/top/clock_balance.tcl,,$(TOP_BUILD)/5_5_eco3.odb,\
+	  ECO2_IN=5_4_eco2.odb ECO2_TAG=5_5_eco3 $(ECO_OPENROAD) -log $(TOP_BUILD)/5_5_eco3.log flow/top/eco2.tcl)

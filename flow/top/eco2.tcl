@@ -14,23 +14,32 @@ set corners {slow fast}
 source flow/top/load.tcl
 set eco_start [clock seconds]
 
+# The stage runs twice: as the second ECO on the first ECO's reroute, and
+# as the third on the second's (ECO2_IN and ECO2_TAG). In top run 17c the
+# second ECO read +0.011 ns and sign-off, on its reroute, -0.439 ns; the
+# third pass sizes on the extraction of that reroute.
+set eco_in [expr {[info exists ::env(ECO2_IN)] ? $::env(ECO2_IN) : "5_3_eco.odb"}]
+set eco_tag [expr {[info exists ::env(ECO2_TAG)] ? $::env(ECO2_TAG) : "5_4_eco2"}]
+set eco_name [lindex [split $eco_tag _] end]
+puts "eco2: $eco_in to $eco_tag.odb"
+
 # Extract the rerouted layout in a session of its own
 set extract_script [join [list \
   "set corners {$corners}" \
   "source flow/top/load.tcl" \
-  "load_stage 5_3_eco.odb" \
+  "load_stage $eco_in" \
   "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" \
-  "write_corner_spefs $top_build/5_4_eco2_in \$corners"] "\n"]
-exec openroad -exit -no_splash -threads [thread_count] -log $top_build/5_4_eco2_extract.log \
+  "write_corner_spefs $top_build/${eco_tag}_in \$corners"] "\n"]
+exec openroad -exit -no_splash -threads [thread_count] -log $top_build/${eco_tag}_extract.log \
   << $extract_script >@ stdout 2>@ stderr
 puts "eco2: rerouted layout extracted in [expr {[clock seconds] - $eco_start}] s"
 
-load_stage 5_3_eco.odb
+load_stage $eco_in
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 foreach corner $corners {
-  read_spef -corner $corner $top_build/5_4_eco2_in_$corner.spef
+  read_spef -corner $corner $top_build/${eco_tag}_in_$corner.spef
 }
 set block [ord::get_db_block]
 
@@ -229,11 +238,11 @@ set load_buffers 0
 dict for {net_name inst} $unsized {
   set box [$inst getBBox]
   incr load_buffers
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -buffer_name eco2_load_$load_buffers \
-    -net_name eco2_load_net_$load_buffers \
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -buffer_name ${eco_name}_load_$load_buffers \
+    -net_name ${eco_name}_load_net_$load_buffers \
     -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
 }
-foreach net [get_nets -quiet eco2_load_net_*] {
+foreach net [get_nets -quiet ${eco_name}_load_net_*] {
   est::estimate_parasitic_net $net
 }
 foreach name [dict keys $unsized] {
@@ -257,7 +266,7 @@ foreach path [find_timing_paths -from [get_ports scan_in*] -path_delay min -grou
   set box [$inst getBBox]
   insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_full_name [get_nets -of_objects [get_pins $pin]]] \
     -load_pins [list $pin] -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-    -buffer_name scan_hold -net_name scan_hold_net
+    -buffer_name ${eco_name}_scan_hold -net_name ${eco_name}_scan_hold_net
   incr scan_holds
 }
 puts "eco2: $scan_holds scan input delay cells"
@@ -300,8 +309,20 @@ foreach net [signal_nets] {
   incr rerouted
 }
 puts "eco2: $rerouted nets to route again"
+# Changed clock nets without a non-default rule route as signals, as in
+# the first ECO
+set as_signals {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [$net getWire] ne "NULL"} continue
+  $net setSigType SIGNAL
+  lappend as_signals $net
+}
+puts "eco2: [llength $as_signals] changed clock nets routed on the signal layers"
 global_route -end_incremental -allow_congestion
-set route_args [list -output_drc $top_build/5_4_eco2_drc.rpt -drc_report_iter_step 5 -verbose 1]
+foreach net $as_signals {
+  $net setSigType CLOCK
+}
+set route_args [list -output_drc $top_build/${eco_tag}_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
 # Antennas on the rerouted nets, as in the first ECO
@@ -313,7 +334,7 @@ while {[check_antennas] && $round < 3} {
   global_connect
   detailed_route {*}$route_args
 }
-check_antennas -report_file $top_build/5_4_eco2_antennas.rpt
+check_antennas -report_file $top_build/${eco_tag}_antennas.rpt
 
 if {![design_is_routed]} {
   error "eco2: the design has unrouted nets"
@@ -324,5 +345,5 @@ if {$violations} {
   error "eco2: detailed routing ended with violations"
 }
 
-save_stage 5_4_eco2.odb
+save_stage $eco_tag.odb
 puts "eco2: done in [expr {([clock seconds] - $eco_start) / 60}] min"

@@ -2,7 +2,7 @@
 
 set corners {slow fast}
 source flow/top/load.tcl
-load_stage 5_4_eco2.odb
+load_stage 5_5_eco3.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]

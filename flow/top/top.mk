@@ -5,7 +5,7 @@ TOP_BUILD ?= build/fpe_top
 # Sources
 # The partition enters synthesis as its Liberty view, so only the top's own
 # modules are listed, and a change inside the partition leaves the top alone.
-TOP_RTL ?= $(addprefix rtl/,fpe_pkg.sv fpe_lzc.sv fpe_sync.sv fpe_rst_sync.sv fpe_clkgate.sv fpe_resets.sv \
+TOP_RTL ?= $(addprefix rtl/,fpe_pkg.sv fpe_lzc.sv fpe_prefix_add.sv fpe_sync.sv fpe_rst_sync.sv fpe_clkgate.sv fpe_resets.sv \
   fpe_sram_256x64.sv fpe_sram_256x48.sv fpe_axis_in.sv fpe_axis_out.sv fpe_bcast.sv fpe_drain.sv \
   fpe_fp32.sv fpe_list_buf.sv fpe_mbist.sv fpe_regs.sv fpe_res_buf.sv fpe_tap.sv fpe_tgt_buf.sv fpe_top.sv)
 TOP_SDC ?= constraints/fpe_top_func.sdc
@@ -100,8 +100,8 @@ route-top: groute-top
 	$(call hashed_stage,route,$(TOP_BUILD)/groute.sha $(TOP_COMMON) flow/top/route.tcl,,$(TOP_BUILD)/5_2_route.odb,\
 	  $(TOP_OPENROAD_ROUTE) -log $(TOP_BUILD)/5_2_route.log flow/top/route.tcl)
 
-final-top: eco2-top
-	$(call hashed_stage,final,$(TOP_BUILD)/eco2.sha $(ECO_COMMON) flow/top/final.tcl,,$(TOP_BUILD)/6_final.odb,\
+final-top: eco3-top
+	$(call hashed_stage,final,$(TOP_BUILD)/eco3.sha $(ECO_COMMON) flow/top/final.tcl,,$(TOP_BUILD)/6_final.odb,\
 	  $(ECO_OPENROAD) -log $(TOP_BUILD)/6_final.log flow/top/final.tcl)
 
 # Stream out with the SRAMs and the partition merged in

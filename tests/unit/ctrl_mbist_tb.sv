@@ -19,10 +19,15 @@ module ctrl_mbist_tb;
   logic         mbist_active;
   logic         mbist_done;
   logic [11:0]  mbist_fail;
+  logic [11:0]  bist_en_copy;
+  logic [11:0]  bist_men_copy;
+  logic [11:0]  bist_wen_copy;
+  logic [11:0]  bist_ren_copy;
   logic         bist_en;
   logic         bist_men;
   logic         bist_wen;
   logic         bist_ren;
+  int           copy_errors = 0;
   logic [7:0]   bist_addr;
   logic [11:0]  bist_bit;
   logic [511:0] list_raw;
@@ -60,10 +65,10 @@ module ctrl_mbist_tb;
     .active    (mbist_active),
     .done      (mbist_done),
     .fail      (mbist_fail),
-    .bist_en   (bist_en),
-    .bist_men  (bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
+    .bist_en   (bist_en_copy),
+    .bist_men  (bist_men_copy),
+    .bist_wen  (bist_wen_copy),
+    .bist_ren  (bist_ren_copy),
     .bist_addr (bist_addr),
     .bist_bit  (bist_bit),
     .list_dout (list_dout),
@@ -81,10 +86,10 @@ module ctrl_mbist_tb;
       .addr      (8'd0),
       .din       (64'd0),
       .dout      (list_raw[64*word +: 64]),
-      .bist_en   (bist_en),
-      .bist_men  (bist_men),
-      .bist_wen  (bist_wen),
-      .bist_ren  (bist_ren),
+      .bist_en   (bist_en_copy[word]),
+      .bist_men  (bist_men_copy[word]),
+      .bist_wen  (bist_wen_copy[word]),
+      .bist_ren  (bist_ren_copy[word]),
       .bist_addr (bist_addr),
       .bist_din  ({64{bist_bit[word]}})
     );
@@ -99,13 +104,32 @@ module ctrl_mbist_tb;
       .addr      (8'd0),
       .din       (48'd0),
       .dout      (buf_raw[48*word +: 48]),
-      .bist_en   (bist_en),
-      .bist_men  (bist_men),
-      .bist_wen  (bist_wen),
-      .bist_ren  (bist_ren),
+      .bist_en   (bist_en_copy[8 + word]),
+      .bist_men  (bist_men_copy[8 + word]),
+      .bist_wen  (bist_wen_copy[8 + word]),
+      .bist_ren  (bist_ren_copy[8 + word]),
       .bist_addr (bist_addr),
       .bist_din  ({48{bist_bit[8 + word]}})
     );
+  end
+
+  // Every SRAM takes its own copy of the test controls, and out of reset
+  // every copy must equal the first in every cycle, which the sequence
+  // check below follows
+  assign bist_en = bist_en_copy[0];
+  assign bist_men = bist_men_copy[0];
+  assign bist_wen = bist_wen_copy[0];
+  assign bist_ren = bist_ren_copy[0];
+
+  always @(posedge clk) begin
+    if (core_rst_n && (bist_en_copy !== {12{bist_en}} || bist_men_copy !== {12{bist_men}}
+        || bist_wen_copy !== {12{bist_wen}} || bist_ren_copy !== {12{bist_ren}})) begin
+      if (copy_errors < 5) begin
+        $display("ctrl_mbist_tb: FAIL copies differ: en %b men %b wen %b ren %b",
+                 bist_en_copy, bist_men_copy, bist_wen_copy, bist_ren_copy);
+      end
+      copy_errors++;
+    end
   end
 
   // Stuck data outputs stand in for faulty cells
@@ -254,6 +278,7 @@ module ctrl_mbist_tb;
     end
     check("ACTIVE and DONE", 32'(status[1:0]), 32'h3);
     check("sequence errors", sequence_errors, 0);
+    check("copy errors", copy_errors, 0);
     check("reads", reads, 1280);
     check("writes", writes, 1280);
     fail_bits = status[13:2];
@@ -361,7 +386,7 @@ module ctrl_mbist_tb;
     end
     check("bist_en after TRST", 32'(bist_en), 32'h0);
 
-    if (errors == 0 && sequence_errors == 0) begin
+    if (errors == 0 && sequence_errors == 0 && copy_errors == 0) begin
       $display("ctrl_mbist_tb: PASS");
     end else begin
       $display("ctrl_mbist_tb: FAIL with %0d errors", errors);

@@ -103,6 +103,25 @@ setup by 1.880 ns at sign-off. Commit `b23f383` keeps the active register
 apart from the copies, since synthesis had merged it into one of them. The
 enables of the SRAMs in the bist mode's constraints follow the copies.
 
+Two more top changes come from top run 17c's and release run 1.1's
+sign-off (review R23). The memory test's march and write flags are now
+registered once for each SRAM as well (`rtl/fpe_mbist.sv`: twelve copies
+of each, loaded with the flags' next state; `bist_men`, `bist_wen` and
+`bist_ren` are twelve bits wide through `fpe_list_buf`, `fpe_tgt_buf` and
+`fpe_res_buf`), because one register drove every SRAM's read flag across
+the die and missed setup by 0.439 ns (top run 17c) and 1.009 ns (release
+run 1.1). The FP32 converter's rounding stage takes a prefix-carry
+increment and forms the exponent and its range checks for both values of
+the carry (`rtl/fpe_fp32.sv`), because its ripple increment and exponent
+add missed setup by 0.13 ns in top run 17c. Both are the same function: the
+old and new modules were proved equal, register for register and output
+for output, with Yosys's `equiv_make`, `equiv_simple` and `equiv_induct`
+(the old memory test's flags widened to twelve equal bits for the
+comparison), outside the repository's checks. The memory test's unit bench
+now gives each SRAM its own copies and fails if any copy differs from the
+first out of reset; it was seen to fail on a design with one copy loaded a
+cycle late.
+
 Frozen outlines, from the sign-off runs named in the table:
 
 | Level | Die (um) | Core (um) | Utilization that gives it |
