@@ -64,17 +64,6 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-# Changed clock nets without a non-default rule, marked as signals
-proc leaf_clocks_as_signals {} {
-  set nets {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [$net getWire] ne "NULL"} continue
-    $net setSigType SIGNAL
-    lappend nets $net
-  }
-  puts "eco: [llength $nets] changed clock nets routed on the signal layers"
-  return $nets
-}
 proc signal_nets {} {
   lmap net [$::block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -487,20 +476,7 @@ if {$clock_balance} {
   }
   puts "balance: $renewed merged nets made anew"
 }
-
-# Route the changed clock nets without a non-default rule as signals
-# Held to Metal4 and Metal5, whose tracks the routed signals now fill, one
-# 200 um leaf net behind a drain converter's clock gate came back 3,011 um
-# long (0.595 pF), and another went from 417 to 1,059 um, in top run 17c;
-# the two registers behind the first were 0.78 ns late at sign-off. The
-# global router gives a net the clock layers by its signal type, so these
-# nets are marked as signals for the incremental route and as clocks again
-# after it. The trunk and the arms keep their rule and the clock layers.
-set as_signals [leaf_clocks_as_signals]
 global_route -end_incremental -allow_congestion -congestion_report_file $top_build/5_3_eco_congestion.rpt
-foreach net $as_signals {
-  $net setSigType CLOCK
-}
 
 # Route the changed nets
 # The routed database is kept ahead of antenna repair, for the case below.

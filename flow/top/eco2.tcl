@@ -309,19 +309,7 @@ foreach net [signal_nets] {
   incr rerouted
 }
 puts "eco2: $rerouted nets to route again"
-# Changed clock nets without a non-default rule route as signals, as in
-# the first ECO
-set as_signals {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [$net getWire] ne "NULL"} continue
-  $net setSigType SIGNAL
-  lappend as_signals $net
-}
-puts "eco2: [llength $as_signals] changed clock nets routed on the signal layers"
 global_route -end_incremental -allow_congestion
-foreach net $as_signals {
-  $net setSigType CLOCK
-}
 set route_args [list -output_drc $top_build/${eco_tag}_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
