@@ -250,7 +250,11 @@ foreach name [dict keys $unsized] {
 }
 puts "eco2: $load_buffers buffers after drivers with no larger size"
 
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+# Hold to 0.1 ns of margin, as in the first ECO: in trial top run 17f the
+# third pass read +0.052 ns of hold at the fast corner and sign-off -0.010 ns
+# (u_drain.g_conv[1].slot_q[0], behind a leaf clock net that the first
+# ECO's reroute had made 3 mm long).
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
 
 # Scan inputs
 # Sign-off times scan_in against its port budget and driver, and read
