@@ -305,34 +305,62 @@ if {$clock_balance} {
 # so repair_design can't take them as its source.
 est::set_parasitics_src placement
 
-# Leave the partitions' signal nets to the stages that planned them
-# The global route stage gives each net at a partition pin its corridor,
-# its buffers and a diode at each partition edge. In top run 17b this
-# stage's repair_design split bc_data[47], 2,000 um to all four partitions,
-# with a long-wire buffer; the diodes at the west pair's pins went to the
-# east net, and the reroute could not reach u_part2's pin: six shorts with
-# the partition's obstruction stayed through every router iteration. The
-# nets are kept out of repair_design only; setup and hold repair may still
-# size their drivers or add cells on them.
-# The nets are taken from the timer's pins of the partitions, since the
-# database writes the brackets of their names escaped.
-set kept [dict create]
-foreach pin [get_pins -of_objects [get_cells u_part*]] {
-  set net [get_nets -quiet -of_objects $pin]
-  if {![llength $net]} continue
-  set db_net [sta::sta_to_db_net $net]
-  if {[$db_net isSpecial] || [$db_net getSigType] in {POWER GROUND CLOCK}} continue
-  if {[get_property $pin lib_pin_name] eq "clk" || [$db_net getNonDefaultRule] ne "NULL"} continue
-  dict set kept [get_full_name $net] $net
+# Keep each antenna diode on the net of the pin it guards
+# Global route puts a diode beside each partition input and beside each
+# gate that a partition output drives, and the route stage's antenna repair
+# puts more beside the gates it guards. In top run 17b this stage's
+# repair_design split bc_data[47], 2,000 um to all four partitions, with a
+# long-wire buffer; the diodes at the west pair's pins went to the east
+# net, and the reroute could not reach u_part2's pin: six shorts with the
+# partition's obstruction stayed through every router iteration. Keeping
+# the partitions' nets out of repair_design instead (top run 17c) left
+# scan_mode's 2.8 mm net at 3.0 ns of slew, and a buffer beside every
+# partition input at global route (top run 18) crowded the strips below
+# the north partitions' pins, where the route stage stopped converging at
+# 966 violations. So every net is repaired, and each diode then goes to the
+# net that the nearest gate or partition pin beside it (within 20 um, on
+# its net before repair) is on after repair.
+proc diode_guards {} {
+  set pairs {}
+  set limit [ord::microns_to_dbu 20.0]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    set diode [$inst findITerm A]
+    set net [$diode getNet]
+    if {$net eq "NULL"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance $limit
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+      set pin_box [$iterm getBBox]
+      set distance [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - $x) + abs(([$pin_box yMin] + [$pin_box yMax]) / 2 - $y)}]
+      if {$distance <= $best_distance} {
+        set best $iterm
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      lappend pairs [list $diode $best]
+    }
+  }
+  return $pairs
 }
-set kept_nets [dict values $kept]
-if {![llength $kept_nets]} {
-  error "eco: no partition net found"
-}
-set_dont_touch $kept_nets
-puts "eco: [llength $kept_nets] partition nets kept out of repair_design"
+set guards [diode_guards]
+puts "eco: [llength $guards] antenna diodes beside the pins they guard"
 repair_design -slew_margin 20 -cap_margin 20
-unset_dont_touch $kept_nets
+set rehomed 0
+foreach pair $guards {
+  lassign $pair diode guarded
+  set net [$guarded getNet]
+  if {$net eq "NULL" || $net eq [$diode getNet]} continue
+  $diode disconnect
+  $diode connect $net
+  incr rehomed
+}
+puts "eco: $rehomed antenna diodes moved to the net of the pin they guard"
 
 # Buffer the violators that repair leaves
 # repair_design plans its buffers on Steiner trees, so a net that the router

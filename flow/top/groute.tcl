@@ -13,41 +13,6 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Give each partition input a buffer of its own beside its pin
-# A net that reaches a partition input (the broadcast reaches two to four
-# partitions, 1.5 to 2.2 mm apart; a scan input comes from the chain's far
-# end) took its diode, beside the partition pin, onto a long net. Repair that splits such a
-# net moved the diodes to the other half, and the reroute left shorts at a
-# partition pin (top run 17b), so the ECO stages keep partition nets out of
-# repair; left alone, the scan mode net reached 3.0 ns of slew and a
-# broadcast bit 616 fF on a buf_2 (top run 17c, release 1.1). With a buffer
-# beside each pin, the partition net is a stub from that buffer to its pin
-# and its diode, and the trunk that feeds the buffers reaches no partition,
-# so repair may buffer it as any other net. The clock pin is left to the
-# clock tree.
-set pin_buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
-set pin_buffers 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fpe_part"} continue
-  set outward [expr {[$inst getOrient] in {R0 MY} ? -10.0 : 7.0}]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
-    set name partpin_buf_[incr pin_buffers]
-    set buffer [odb::dbInst_create $block $pin_buffer_master $name]
-    set stub [odb::dbNet_create $block partpin_net_$pin_buffers]
-    $iterm disconnect
-    $iterm connect $stub
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $stub
-    set box [$iterm getBBox]
-    $buffer setLocation [$box xMin] [expr {[$box yMin] + [ord::microns_to_dbu $outward]}]
-    $buffer setPlacementStatus PLACED
-  }
-}
-puts "groute: $pin_buffers partition inputs buffered beside their pins"
-
 # Guard the partition edges against antenna breaks
 # The partition's abstract has no antenna values, so the router can't see
 # the gates behind its inputs or the diffusion behind its outputs. A diode
