@@ -315,9 +315,19 @@ it. A row whose cover has not run yet says so.
        ``repair_design`` (``flow/top/eco.tcl``). Top run 17c then routes
        clean, but ``scan_mode``'s net to the four partitions reads 3.02 ns
        of slew at its far diodes against 2.507 ns, because nothing repairs
-       it now. Open: such a net needs buffers that keep each diode with its
-       partition pin.
-     - Top runs 17b and 17c (runs/top-17-repeatable-synthesis.rst); open
+       it now. Top run 18 put a ``sg13g2_buf_2`` beside every partition
+       input but the clock at global route, before the diodes, so that each
+       partition net was a stub: its route stage stopped converging in the
+       second antenna round (966 violations, shorts and spacing in the
+       strips below the north partitions' pin clusters, 189 pins in 100 um,
+       where the 948 buffers, their diodes and the drain's cells crowd), and
+       the buffers were taken out. Since ``980b1d0`` the first ECO repairs
+       every net, the partitions' too, and then moves each antenna diode to
+       the net that the gate or partition pin it was placed beside (within
+       20 um) is on after the repair, which is what went wrong in top run
+       17b.
+     - Top runs 17b and 17c (runs/top-17-repeatable-synthesis.rst); top
+       runs 18 and 18b and trial top run 17g (runs/top-18-closure.rst)
    * - R23
      - The ECO plans on the extraction of the route and then routes again
        what it changed, and the new routes come back longer: in top run
@@ -326,13 +336,22 @@ it. A row whose cover has not run yet says so.
        (window 1.478 ns against 0.653 ns planned), and after the second
        ECO's reroute of the nets that it resized, sign-off read -0.439 ns
        on list bank B's read path where the stage's estimate had read
-       +0.011 ns of worst setup. ``u_mbist.bist_men`` drives every SRAM's read path from one
-       register across the die.
-     - high
-     - Open. A third extraction after the second ECO's reroute, with a
-       repair that may add buffers on the nets that came back long, and a
-       copy of ``bist_men`` for each SRAM as ``bist_en`` has (an RTL
-       change), are the next steps.
+       +0.011 ns of worst setup. ``u_mbist.bist_men`` drives every SRAM's
+       read path from one register across the die.
+     - The march and write flags now have a registered copy beside each
+       SRAM (RTL, README's freeze notes), and the FP32 converter's rounding
+       takes a prefix carry. The second ECO's sizing runs a second time on
+       the extraction of its own reroute (``eco3-top``), and both repair
+       hold to 0.1 ns. On top run 17c's route (trial top run 17f, old RTL)
+       the second ECO estimated -0.255 ns and its reroute read -0.914 ns;
+       the third pass estimated +0.087 ns and sign-off read -0.487 ns on
+       the same ``bist_men`` path: the pass recovers part of the drift, not
+       all of it. The leaf net's detour is not cured: it came back
+       3,013 um long in top run 17f, also when the changed clock nets were
+       routed as signals on Metal2 to Metal5 (tried, no gain, taken out).
+       Its guides run 1.2 mm west along the spine, though every pin lies
+       within 150 um; the cause in the incremental route is open.
      - Top run 17c sign-off: setup -0.439 ns, hold -0.016 ns, six slew and
        two capacitance violators (runs/top-17-repeatable-synthesis.rst);
-       open
+       trial top run 17f (``signoff run --only timing``): setup -0.487 ns,
+       hold -0.010 ns; top run 18 (runs/top-18-closure.rst)

@@ -232,6 +232,11 @@ foreach pin_name [eco2_violators] {
     if {$iterm eq ""} continue
   }
   if {[[[$iterm getInst] getMaster] isBlock]} continue
+  # A buffer at its largest size gains nothing from a weaker one after it:
+  # on top run 17c's route (trial top run 17g) a sg13g2_buf_4 put after the
+  # sg13g2_buf_16 that drives scan_mode's 2.8 mm net to the partitions took
+  # its far diodes from 3.0 to 4.1 ns of slew.
+  if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
   dict set unsized [[$iterm getNet] getName] [$iterm getInst]
 }
 set load_buffers 0

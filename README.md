@@ -12,8 +12,11 @@ the block.
 
 The partition is signed off: partition run 15 (RTL of `87697c0`, flow of
 `3c31763`) ends SIGNOFF PASS at `2bf3641` with the bench of that commit,
-and release run 1.1 rebuilt it file for file and signed it off again with
-`--release` at `7991b90` (no partition file has changed since). The top is signed off: top
+release run 1.1 rebuilt it file for file and signed it off again with
+`--release` at `7991b90`, and `signoff run --record` passes it again at
+`d480b03`, whose bench runs the top RTL of `8d8c5c5` around it (no
+partition RTL, constraint or flow file has changed since run 15; the
+recorded figures are unchanged). The top is signed off: top
 run 14d (top RTL of `b23f383`, flows of `98e93d2` to `a3c1998`, on
 partition run 15's views) ends SIGNOFF PASS at `80de0d6`, with 30 checks
 passed: setup +0.015 ns, hold +0.008 ns, no electrical violator, antenna,
