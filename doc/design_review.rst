@@ -325,9 +325,15 @@ it. A row whose cover has not run yet says so.
        every net, the partitions' too, and then moves each antenna diode to
        the net that the gate or partition pin it was placed beside (within
        20 um) is on after the repair, which is what went wrong in top run
-       17b.
+       17b. Its reroute converged (trial top run 17g: 34 router iterations;
+       top run 18b), and top run 18b's sign-off finds no pin over slew,
+       load or fanout. In top run 17g, on top run 17c's route,
+       ``scan_mode``'s net still read 4.08 ns: ``repair_design`` had left
+       it, and the second and third ECO had put a ``sg13g2_buf_4`` after
+       its ``sg13g2_buf_16``, which they no longer do (``e164387``).
      - Top runs 17b and 17c (runs/top-17-repeatable-synthesis.rst); top
-       runs 18 and 18b and trial top run 17g (runs/top-18-closure.rst)
+       runs 18 and 18b and trial top run 17g (runs/top-18-closure.rst):
+       electrical passes at top run 18b's sign-off; closed for top run 18b
    * - R23
      - The ECO plans on the extraction of the route and then routes again
        what it changed, and the new routes come back longer: in top run
@@ -354,4 +360,9 @@ it. A row whose cover has not run yet says so.
      - Top run 17c sign-off: setup -0.439 ns, hold -0.016 ns, six slew and
        two capacitance violators (runs/top-17-repeatable-synthesis.rst);
        trial top run 17f (``signoff run --only timing``): setup -0.487 ns,
-       hold -0.010 ns; top run 18 (runs/top-18-closure.rst)
+       hold -0.010 ns; top run 18b (runs/top-18-closure.rst): the
+       ``bist_men`` path and the rounding stage pass, hold +0.174 ns,
+       setup -0.236 ns on 5 endpoints in the converter's first stage, which
+       the third ECO read at -0.179 ns on its own extraction and, after its
+       sizing, reported at +0.109 ns with that path's cells unchanged: the
+       ECO's report after repair is not a measure of the layout. Open

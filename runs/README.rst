@@ -257,6 +257,18 @@ check compares with later runs.
      - 0 at global route (first route)
      - 17c: 0 router violations, DRC and LVS pass
      - 17c cell area 638,545 um2
+   * - :doc:`top-18-closure`
+     - 17f and 17g: top run 17c's route through the new ECO stages, sign-off
+       timing only; 18 from synthesis (new RTL, pin buffers), route stage
+       stopped in antenna round 2; 18b from 18's tree to GDS and sign-off
+     - 18 groute -1.727; 18b groute -1.31, first ECO +0.023 (estimate),
+       second ECO -1.191 before and -0.073 after sizing; 17f sign-off
+       -0.487, 17g -0.209 (old RTL)
+     - 18b second ECO -43.9 before sizing
+     - 17f -0.010, 17g +0.084 (sign-off)
+     - 0 at global route
+     - 18: 966 router violations when stopped; 18b 0 after route and ECOs
+     - 18 and 18b: 948 pin buffers in 18 only
    * - :doc:`part-10b-eco-without-rebuffering`
      - ECO trial on run 10's route, final stage
      - -0.347 (flow's extraction)

@@ -21,7 +21,12 @@ run 14d (top RTL of `b23f383`, flows of `98e93d2` to `a3c1998`, on
 partition run 15's views) ends SIGNOFF PASS at `80de0d6`, with 30 checks
 passed: setup +0.015 ns, hold +0.008 ns, no electrical violator, antenna,
 DRC, LVS, routing, `rtl`, gate-level runs from random starts, 354.96 mW
-and 0.67% IR at the workload (runs/top-14-enable-copies.rst).
+and 0.67% IR at the workload (runs/top-14-enable-copies.rst). That top is
+built from the top RTL of `b23f383`; the top RTL changed at `8d8c5c5`
+(freeze notes below), and the top of this commit's RTL, top run 18b, is
+not signed off: top run 18b misses setup by 0.236 ns on 5 endpoints in
+the drain's FP32 converters, with hold, electrical and the other checks
+that had ended passing (runs/top-18-closure.rst).
 Of the project's own checks, flat clock skew fails and the hot spot is a
 listed miss; the others pass (see what is closed and open).
 
@@ -155,7 +160,11 @@ beside top run 14d's where the table names it. Top run 17c (top RTL of
 `b23f383`, flow of `7991b90`, on partition run 15's views; signed off at
 `7991b90`, SIGNOFF FAIL) is the first top from the repeatable synthesis;
 release run 1.1 (`7991b90`, runs/release-1.1.rst) repeats it to detailed
-route and fails sign-off on the same items.
+route and fails sign-off on the same items. Top run 18b (top RTL of
+`8d8c5c5`, flow of `e164387`, on partition run 15's views;
+runs/top-18-closure.rst) is the top of this commit's RTL; its sign-off at
+`e164387` fails on setup only among the checks that had ended when its
+record was written, and its figures are given where the table names it.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -169,9 +178,9 @@ route and fails sign-off on the same items.
 | Partition DRC (with the extra rules), LVS, antenna, routing, `rtl` | clean | clean (DRC with the extra rules; `rtl` pairs and proves every register) | partition run 15 |
 | Partition power and IR at the workload | IR 0.6% | 75.28 mW with the bench of `2bf3641` (75.52 mW with the earlier power-up); 1.01 mV (0.08%) on VDD, 0.89 mV (0.07%) on VSS; before the clock gates 96.46 mW (run 10) | partition run 15 |
 | Clock gates | groups that load on an enable or idle a whole entry kind | partition 19 gates over 2,384 of 5,683 flops, top 73 over 3,891 of 4,357; workload power from sign-off: partition 75.28 mW (run 15) against 96.46 mW (run 10), top 354.97 mW (run 14b) against 477.5 mW (run 05), the arithmetic having changed too | partition run 15, top run 14b sign-off |
-| Top setup, slow corner, sign-off | 0 ns | +0.015 ns (run 14d, SIGNOFF PASS); top run 17c (flow of `7991b90`; not signed off): -0.439 ns on 8 endpoints, `u_mbist.bist_men` to list bank B word 0's read register; release run 1.0's top: -0.083 ns on 38 endpoints (not signed off); run 14b: +0.015 ns; run 14 before the second ECO: -1.816 ns; run 13: -1.880 ns | top runs 14b, 14d and 17c, release run 1.0 |
-| Top hold | 0 ns | +0.008 ns (run 14d); top run 17c: -0.016 ns into `u_drain.g_conv[1].axis_q[0]`; release run 1.0's top: +0.011 ns; run 14b: +0.008 ns | top runs 14b, 14d and 17c, release run 1.0 |
-| Top slew, capacitance | within the limits | clean (run 14d); top run 17c: six pins over slew (four of them diodes on `scan_mode`'s net to the partitions, 3.02 ns against 2.507 ns) and two over capacitance (304.5 fF against 300, 603.2 fF against 600); release run 1.0's top: one pin at 305 fF against 300 fF; run 14b: two hold delay cells at 319.8 and 311.3 fF against 300 fF, no pin over slew | top runs 14b, 14d and 17c, release run 1.0 |
+| Top setup, slow corner, sign-off | 0 ns | +0.015 ns (run 14d, SIGNOFF PASS, top RTL of `b23f383`); top run 18b (this RTL, flow of `e164387`; not signed off): -0.236 ns on 5 endpoints, the drain's FP32 converter's first stage; top run 17c (flow of `7991b90`; not signed off): -0.439 ns on 8 endpoints, `u_mbist.bist_men` to list bank B word 0's read register; release run 1.0's top: -0.083 ns on 38 endpoints (not signed off); run 14b: +0.015 ns; run 14 before the second ECO: -1.816 ns; run 13: -1.880 ns | top runs 14b, 14d, 17c and 18b, release run 1.0 |
+| Top hold | 0 ns | +0.008 ns (run 14d); top run 18b: +0.174 ns; top run 17c: -0.016 ns into `u_drain.g_conv[1].axis_q[0]`; release run 1.0's top: +0.011 ns; run 14b: +0.008 ns | top runs 14b, 14d, 17c and 18b, release run 1.0 |
+| Top slew, capacitance | within the limits | clean (run 14d); clean in top run 18b, whose first ECO repairs `scan_mode`'s net to the partitions; top run 17c: six pins over slew (four of them diodes on `scan_mode`'s net to the partitions, 3.02 ns against 2.507 ns) and two over capacitance (304.5 fF against 300, 603.2 fF against 600); release run 1.0's top: one pin at 305 fF against 300 fF; run 14b: two hold delay cells at 319.8 and 311.3 fF against 300 fF, no pin over slew | top runs 14b, 14d, 17c and 18b, release run 1.0 |
 | Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean in run 14b (DRC with the main rules; the extra rules are left out above 10,000 cells); clean in runs 14d and 17c | top runs 14b, 14d and 17c |
 | Top power and IR at the workload | IR 1.0% | 354.97 mW with the clock gates (each partition 75.28 mW); 7.67 mV (0.64%) on VDD and 8.01 mV (0.67%) on VSS; release run 1.0's top 357.38 mW and 8.22 mV (0.68%); top run 17c 357.41 mW and 0.67%; before the gates 477.5 mW (top run 05) | top runs 14b and 17c, release run 1.0 |
 | IR at 1.25 times the workload, both levels added | 2% per rail | 0.90% (VDD) and 0.93% (VSS) | `make check-power` on top run 14b and partition run 15 |
@@ -244,19 +253,31 @@ it:
   overflowed global route at both levels and are reverted; a routable
   placement reads 555 um with partition run 15's sign-off power on its
   final layout (top run 14's placement).
-* The top at this commit is not signed off. The top's synthesis is now
-  repeatable (top run 17's route is byte for byte the clean clone's of
-  release run 1.1), but the first ECO's reroute is not (design review R21
-  stays open), and on that route the ECO does not close: top run
-  17c fails sign-off on setup (-0.439 ns from `u_mbist.bist_men`, which
-  drives every SRAM's read path from one register), hold (-0.016 ns at a
-  drain register that the reroute made late), slew on `scan_mode`'s net to
-  the partitions and two pins a few femtofarads over their load limit
-  (design review R22 and R23, runs/top-17-repeatable-synthesis.rst). A
-  second ECO that sizes drivers from 90% of their load limit and buffers
-  long nets with a larger cell (top run 17e) cleared one of the two pins
-  over their load limit and none of the rest; the larger buffer made the
-  `scan_mode` net slower and is taken out again.
+* The top at this commit is not signed off. Its RTL changed at `8d8c5c5`
+  (the memory test's march and write flags copied beside each SRAM, the
+  FP32 converter's rounding on a prefix carry; freeze notes), because top
+  run 17c and release run 1.1 failed sign-off on those paths. Top run 18b
+  is the top of this RTL (runs/top-18-closure.rst). Its first ECO now
+  repairs every net, the partitions' too, and moves each antenna diode back
+  to the net of the pin it guards (design review R22); a buffer beside
+  every partition input at global route (top run 18) crowded the north
+  partitions' pin strips and the route stage stopped converging, so it was
+  taken out. A third ECO pass sizes on the extraction of the second's
+  reroute (design review R23): on top run 17c's route it took the second
+  pass's -0.914 ns back to -0.487 ns at sign-off (trial top run 17f). The
+  memory test's new write-flag copies were the worst path of top run 18b's
+  second ECO (-1.191 ns before its sizing) and pass at sign-off. Top run
+  18b's sign-off misses setup by 0.236 ns on 5 endpoints, from
+  `u_drain.cap_sum[1]` through the FP32 converter's first stage (the
+  two's-complement magnitude and the leading-zero count, 21 gates) to its
+  `zeros_q`; the 5% derates on 4.4 ns of clock insertion part the two
+  clock paths by 0.45 ns. The ECO's own report after sizing is not a
+  measure of the repaired layout: it read +0.109 ns with this path's
+  cells unchanged (design review R23). The next step is that stage's
+  negation on a prefix carry, as its rounding now has. Hold (+0.174 ns),
+  electrical (`scan_mode`'s net is repaired now), the bench and the
+  gate-level runs pass. The top's synthesis is repeatable, but the first
+  ECO's reroute is not (design review R21).
 * The top's timing margins are thin: setup +0.015 ns and hold +0.008 ns at
   sign-off (top run 14d). Both ECO stages reroute with congestion allowed (GRT-0115), and
   the first ECO's incremental global route set the trunk rule aside on two
