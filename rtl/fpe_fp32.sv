@@ -13,6 +13,7 @@ module fpe_fp32 (
 
   localparam int LATENCY = 3;
 
+  logic [47:0] flipped;
   logic [47:0] magnitude;
   logic [5:0]  zeros;
   logic        valid_q;
@@ -46,7 +47,19 @@ module fpe_fp32 (
   logic        third_clk;
 
   // Stage one: magnitude and leading zeros
-  assign magnitude = in_sum[47] ? -in_sum : in_sum;
+  // The two's complement takes a parallel prefix carry: as a ripple
+  // negation ahead of the leading-zero tree this stage missed setup by
+  // 0.236 ns (top run 18b, u_drain.cap_sum[1] to g_part[0].u_fp32.zeros_q).
+  assign flipped = in_sum ^ {48{in_sum[47]}};
+
+  fpe_prefix_add #(.WIDTH(48)) u_negate (
+    .a     (flipped),
+    .b     (48'(in_sum[47])),
+    .sum   (magnitude),
+    .half  (),
+    .carry (),
+    .span  ()
+  );
 
   fpe_lzc #(
     .WIDTH (48)

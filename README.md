@@ -23,10 +23,12 @@ passed: setup +0.015 ns, hold +0.008 ns, no electrical violator, antenna,
 DRC, LVS, routing, `rtl`, gate-level runs from random starts, 354.96 mW
 and 0.67% IR at the workload (runs/top-14-enable-copies.rst). That top is
 built from the top RTL of `b23f383`; the top RTL changed at `8d8c5c5`
-(freeze notes below), and the top of this commit's RTL, top run 18b, is
-not signed off: top run 18b misses setup by 0.236 ns on 5 endpoints in
-the drain's FP32 converters, with hold, electrical and the other checks
-that had ended passing (runs/top-18-closure.rst).
+and again after top run 18b (freeze notes below), and no top of the
+current RTL is signed off: top run 18b, of the top RTL of `8d8c5c5`,
+misses setup by 0.236 ns on 5 endpoints in the drain's FP32 converters,
+with hold, electrical and the other checks that had ended passing
+(runs/top-18-closure.rst), and the converter's first stage has changed
+since for that path.
 Of the project's own checks, flat clock skew fails and the hot spot is a
 listed miss; the others pass (see what is closed and open).
 
@@ -121,7 +123,9 @@ the die and missed setup by 0.439 ns (top run 17c) and 1.009 ns (release
 run 1.1). The FP32 converter's rounding stage takes a prefix-carry
 increment and forms the exponent and its range checks for both values of
 the carry (`rtl/fpe_fp32.sv`), because its ripple increment and exponent
-add missed setup by 0.13 ns in top run 17c. Both are the same function: the
+add missed setup by 0.13 ns in top run 17c; after top run 18b its first
+stage's two's complement takes a prefix carry too, because that top missed
+setup by 0.236 ns there. Each is the same function: the
 old and new modules were proved equal, register for register and output
 for output, with Yosys's `equiv_make`, `equiv_simple` and `equiv_induct`
 (the old memory test's flags widened to twelve equal bits for the
@@ -162,7 +166,8 @@ beside top run 14d's where the table names it. Top run 17c (top RTL of
 release run 1.1 (`7991b90`, runs/release-1.1.rst) repeats it to detailed
 route and fails sign-off on the same items. Top run 18b (top RTL of
 `8d8c5c5`, flow of `e164387`, on partition run 15's views;
-runs/top-18-closure.rst) is the top of this commit's RTL; its sign-off at
+runs/top-18-closure.rst) has the top RTL of this commit but for the
+FP32 converter's first stage; its sign-off at
 `e164387` fails on setup only among the checks that had ended when its
 record was written, and its figures are given where the table names it.
 
@@ -256,8 +261,9 @@ it:
 * The top at this commit is not signed off. Its RTL changed at `8d8c5c5`
   (the memory test's march and write flags copied beside each SRAM, the
   FP32 converter's rounding on a prefix carry; freeze notes), because top
-  run 17c and release run 1.1 failed sign-off on those paths. Top run 18b
-  is the top of this RTL (runs/top-18-closure.rst). Its first ECO now
+  run 17c and release run 1.1 failed sign-off on those paths; the
+  converter's first stage changed after top run 18b. Top run 18b is the
+  top of the RTL of `8d8c5c5` (runs/top-18-closure.rst). Its first ECO now
   repairs every net, the partitions' too, and moves each antenna diode back
   to the net of the pin it guards (design review R22); a buffer beside
   every partition input at global route (top run 18) crowded the north
@@ -273,8 +279,8 @@ it:
   `zeros_q`; the 5% derates on 4.4 ns of clock insertion part the two
   clock paths by 0.45 ns. The ECO's own report after sizing is not a
   measure of the repaired layout: it read +0.109 ns with this path's
-  cells unchanged (design review R23). The next step is that stage's
-  negation on a prefix carry, as its rounding now has. Hold (+0.174 ns),
+  cells unchanged (design review R23). That stage's negation now takes a
+  prefix carry (no top of this RTL is built yet). Hold (+0.174 ns),
   electrical (`scan_mode`'s net is repaired now), the bench and the
   gate-level runs pass. The top's synthesis is repeatable, but the first
   ECO's reroute is not (design review R21).
