@@ -201,7 +201,9 @@ it. A row whose cover has not run yet says so.
        0.420 ns in func mode on top run 16b, and misses setup at sign-off
        by 0.174 ns. On top run 17's route the second ECO reads 1.478 and
        0.788 ns balanced (top run 17c) against 1.841 and 0.860 ns with the
-       arms alone (top run 17d), see R23; open
+       arms alone (top run 17d), see R23. Top run 18b (not signed off), with
+       no leaf net made long by the reroute, reads 0.733 ns slow (insertion
+       4.068 to 4.801 ns) and 0.368 ns fast in func and shift mode; open
    * - R17
      - The smoothed power field is flat and its peak falls inside a
        partition, 635 um from the keep-out (top run 05).

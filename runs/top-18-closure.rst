@@ -194,8 +194,9 @@ Top run 18b's sign-off
 
 ``signoff run signoff/fpe_top.toml --record`` at ``e164387`` on
 ``build/top18b`` with partition run 15's views and the partition's
-sign-off at ``d480b03`` (``build/signoff18b``). The checks that had ended
-when this record was written:
+sign-off at ``d480b03`` (``build/signoff18b``). The verdict is SIGNOFF
+FAIL on slack. The checks that had ended when this record was written
+(the DRC decks were still running):
 
 * slack: FAIL. Setup -0.236 ns at the slow corner in func and bist mode,
   5 of 11,435 endpoints, -0.682 ns in all, from ``u_drain.cap_sum[1]``
@@ -209,10 +210,77 @@ when this record was written:
   worst setup with this path's cells unchanged, so that report is not a
   measure of the repaired layout (review R23). Hold passes (+0.174 ns at
   the fast corner).
+* lvs: ERROR on one item, ``inside/fpe_part`` ("nothing shows that this
+  macro is clean"); the other 12 items pass. This comes from the run's
+  set-up, not the layout: while the top was being signed off, a new
+  partition sign-off started into ``build/signoff/fpe_part`` (the folder
+  that the top's sign-off reads through its ``fpe_part`` link) and emptied
+  it; it was stopped, and the folder was filled again with release run
+  1.1's partition sign-off (SIGNOFF PASS of the same partition layout, but
+  built in the release's own folder), whose files the top's LVS does not
+  match with ``build/fpe_part15``'s GDS. Top run 17c's sign-off, with the
+  partition's own folder, passed this item.
 * Passed: lock, design, size, placement, structure, antenna, crossings,
   parasitics, grid, equiv, electrical (no pin over slew, load or fanout:
   ``scan_mode``'s net is repaired), bench (17 of 17), corners, macros,
   clocks, exceptions, constrained, sdc, gatesim (24 of 24), coverage,
-  power.
+  power, routing, mutants, ir, rtl.
+
+``make check-flat SIGNOFF_OUT=build/signoff18b`` on these outputs (the
+partition's through the same link):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Flat setup, hold (ns)
+     - clk insertion (ns), spread
+     - Verdict
+   * - func, slow
+     - -0.236, +0.214
+     - 4.068 to 4.801, 0.733
+     - FAIL (setup, spread)
+   * - func, fast
+     - +2.304, +0.049
+     - 1.766 to 2.133, 0.368
+     - PASS
+   * - shift, slow
+     - +4.254, +0.214
+     - 4.068 to 4.801, 0.733
+     - FAIL (spread)
+   * - shift, fast
+     - +4.562, +0.049
+     - 1.766 to 2.133, 0.368
+     - PASS
+   * - bist, slow
+     - -0.236, +0.214
+     - 4.068 to 4.787, 0.719
+     - FAIL (setup, spread)
+   * - bist, fast
+     - +2.340, +0.049
+     - 1.766 to 2.133, 0.368
+     - PASS
+
+The spread at the slow corner is 0.033 ns over the 0.7 ns limit, and the
+insertion, 4.801 ns at most, is inside the 5.1 ns limit; release run 1.1
+read 1.478 ns and 5.761 ns. The ECO's balance had planned about 0.622 ns
+and read about 0.733 ns on the extraction of its reroute: no leaf clock
+net came back long in this run.
 
 .. image:: top-18b-final.png
+
+The partition's sign-off at ``de159b1`` (the FP32 converter's first-stage
+change is in its bench) ends SIGNOFF PASS with every recorded figure
+unchanged (``build/signoff_p20``).
+
+Next steps
+----------
+
+* A top of the current RTL (the converter's first stage on a prefix
+  carry), through the same flow, for the 0.236 ns on its first stage.
+* Top run 18b's sign-off again with the partition's own sign-off folder,
+  for the LVS item.
+* The ECO's report after sizing should be read on extracted parasitics;
+  until then only the next stage's extraction and sign-off are measures.
+* The clock spread at the slow corner, 0.033 ns over its limit: the
+  balance plans 0.622 ns, and the reroute adds about 0.11 ns.

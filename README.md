@@ -14,8 +14,8 @@ The partition is signed off: partition run 15 (RTL of `87697c0`, flow of
 `3c31763`) ends SIGNOFF PASS at `2bf3641` with the bench of that commit,
 release run 1.1 rebuilt it file for file and signed it off again with
 `--release` at `7991b90`, and `signoff run --record` passes it again at
-`d480b03`, whose bench runs the top RTL of `8d8c5c5` around it (no
-partition RTL, constraint or flow file has changed since run 15; the
+`d480b03` and at `de159b1`, whose benches run the new top RTL around it
+(no partition RTL, constraint or flow file has changed since run 15; the
 recorded figures are unchanged). The top is signed off: top
 run 14d (top RTL of `b23f383`, flows of `98e93d2` to `a3c1998`, on
 partition run 15's views) ends SIGNOFF PASS at `80de0d6`, with 30 checks
@@ -192,7 +192,7 @@ record was written, and its figures are given where the table names it.
 | Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 48.4% worst at the top (a Metal1 VSS rail segment), 22.9% in the partition | `make check-power` on top run 14b and partition run 15 |
 | Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | worst 47.2% (a VSS Metal1 rail in the top), TopMetal2 43.5% (a north VSS tap), every via 11.2% or less; drop 0.98% (VDD), 1.01% (VSS) | `make check-mergedem` on top run 14b and partition run 15 |
 | Clock trunk width and current density | double width, 60% of the DC limit | 6,663 um, 79.2 um of pin tapers, 6.7% on wires and 7.1% on vias (with the ECO's arm pads) | `make check-trunk` on top run 14b |
-| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | listed miss: spread 1.590 ns at the slow corner (insertion 3.202 to 4.793 ns) and 0.788 ns at the fast corner (1.396 to 2.184 ns) in func, shift and bist alike; flat setup +0.015 ns (func, bist); flat hold -0.023 ns at the fast corner from `m_axis_tready` to `u_axis_out.m_axis_tlast` (sign-off's own hold at the top is +0.008 ns); top run 13: 1.485 and 0.743 ns; top run 05: 1.844 and 0.842 ns. Both edges are the top's own sinks. The balance of every sink in the first ECO reads 0.821 and 0.420 ns in func mode and flat hold +0.037 ns on top run 16b (runs/top-16-clock-balance.rst), but misses setup by 0.174 ns at sign-off. It is the flow's default from `f70dac1`: on top run 17's route the second ECO reads the window at 1.478 and 0.788 ns with it (top run 17c, where the reroute of two padded leaf nets made two drain registers 0.78 ns late) and 1.841 and 0.860 ns with the arms alone (top run 17d), runs/top-17-repeatable-synthesis.rst; `make check-flat` on release run 1.1 reads 1.478 ns slow and 0.871 ns fast in every mode, insertion 5.761 ns | `make check-flat` on top run 14b and partition run 15; on top run 16b, func mode only; second-ECO estimates on top runs 17c and 17d; release run 1.1 |
+| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | listed miss: spread 1.590 ns at the slow corner (insertion 3.202 to 4.793 ns) and 0.788 ns at the fast corner (1.396 to 2.184 ns) in func, shift and bist alike; flat setup +0.015 ns (func, bist); flat hold -0.023 ns at the fast corner from `m_axis_tready` to `u_axis_out.m_axis_tlast` (sign-off's own hold at the top is +0.008 ns); top run 13: 1.485 and 0.743 ns; top run 05: 1.844 and 0.842 ns. Both edges are the top's own sinks. The balance of every sink in the first ECO reads 0.821 and 0.420 ns in func mode and flat hold +0.037 ns on top run 16b (runs/top-16-clock-balance.rst), but misses setup by 0.174 ns at sign-off. It is the flow's default from `f70dac1`: on top run 17's route the second ECO reads the window at 1.478 and 0.788 ns with it (top run 17c, where the reroute of two padded leaf nets made two drain registers 0.78 ns late) and 1.841 and 0.860 ns with the arms alone (top run 17d), runs/top-17-repeatable-synthesis.rst; `make check-flat` on release run 1.1 reads 1.478 ns slow and 0.871 ns fast in every mode, insertion 5.761 ns. Top run 18b (top RTL of `8d8c5c5`, not signed off) reads 0.733 ns slow (insertion 4.068 to 4.801 ns) and 0.368 ns fast in func and shift (0.719 and 0.368 ns in bist), with flat hold +0.049 ns at the fast corner and flat setup -0.236 ns as at its sign-off (runs/top-18-closure.rst) | `make check-flat` on top run 14b and partition run 15; on top run 16b, func mode only; second-ECO estimates on top runs 17c and 17d; release run 1.1; top run 18b |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 14b |
 | Hot spot against the monitor keep-out | within 150 um | listed miss: 555 um with each partition cell at its sign-off workload power (partition run 15's final layout, top run 14's placement, top cells estimated); 559 um on top run 13's placement; 77 um only with a dense partition band and the drain held beside the keep-out, neither of which routes (partition run 13, top trials 07 and 08); 635 um at top run 05 | `make hotspot-top`, `scripts/hotspot.py` |
 | Memory test on the final netlist | March C- on all twelve SRAMs through the TAP, `DONE` within 3,000 `clk` cycles, no `FAIL` bit | `DONE` read 2,591 cycles after Update-DR, `FAIL` 0; with one cell of list bank B word 1 stuck at 0, `FAIL` bit 5 alone | `make check-bist` on top run 14b and partition run 15 |
@@ -250,7 +250,10 @@ it:
   route (1.478 against 1.841 ns slow, top runs 17c and 17d). The ECO's
   reroute still moves the nets that the balance padded (design review
   R23): release run 1.1 reads 1.478 ns slow and 0.871 ns fast in every
-  mode, with insertion 5.761 ns against 5.1 ns.
+  mode, with insertion 5.761 ns against 5.1 ns. Top run 18b, whose reroute
+  made no leaf net long, reads 0.733 ns slow and 0.368 ns fast in func and
+  shift mode, insertion 4.801 ns at most: the fast corner and the
+  insertion now pass, and the slow spread misses by 0.033 ns.
 * Hot spot: a listed miss after three floorplans. The keep-out sits 300
   um west of the partition block's centre and the partitions turn their
   hot sides to the centre, but the layouts that brought the peak within
