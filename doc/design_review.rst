@@ -363,7 +363,7 @@ it. A row whose cover has not run yet says so.
        two capacitance violators (runs/top-17-repeatable-synthesis.rst);
        trial top run 17f (``signoff run --only timing``): setup -0.487 ns,
        hold -0.010 ns; top run 18b (runs/top-18-closure.rst): the
-       ``bist_men`` path and the rounding stage pass, hold +0.174 ns,
+       ``bist_men`` path and the rounding stage pass, hold +0.078 ns,
        setup -0.236 ns on 5 endpoints in the converter's first stage, which
        the third ECO read at -0.179 ns on its own extraction and, after its
        sizing, reported at +0.109 ns with that path's cells unchanged: the

@@ -262,12 +262,14 @@ check compares with later runs.
        timing only; 18 from synthesis (new RTL, pin buffers), route stage
        stopped in antenna round 2; 18b from 18's tree to GDS and sign-off
      - 18 groute -1.727; 18b groute -1.31, first ECO +0.023 (estimate),
-       second ECO -1.191 before and -0.073 after sizing; 17f sign-off
-       -0.487, 17g -0.209 (old RTL)
+       second ECO -1.191 before and -0.073 after sizing; 18b sign-off
+       -0.236; 17f sign-off -0.487, 17g -0.209 (old RTL)
      - 18b second ECO -43.9 before sizing
-     - 17f -0.010, 17g +0.084 (sign-off)
+     - 17f -0.010, 17g +0.084, 18b +0.078 (sign-off)
      - 0 at global route
-     - 18: 966 router violations when stopped; 18b 0 after route and ECOs
+     - 18: 966 router violations when stopped; 18b 0 after route and ECOs;
+       18b sign-off FAIL on setup only (LVS and levels pass when run again
+       with the partition's own sign-off), DRC passes
      - 18 and 18b: 948 pin buffers in 18 only
    * - :doc:`part-10b-eco-without-rebuffering`
      - ECO trial on run 10's route, final stage

@@ -194,9 +194,13 @@ Top run 18b's sign-off
 
 ``signoff run signoff/fpe_top.toml --record`` at ``e164387`` on
 ``build/top18b`` with partition run 15's views and the partition's
-sign-off at ``d480b03`` (``build/signoff18b``). The verdict is SIGNOFF
-FAIL on slack. The checks that had ended when this record was written
-(the DRC decks were still running):
+sign-off at ``d480b03`` (``build/signoff18b``). SIGNOFF FAIL: 27 checks
+pass; slack fails on setup, and lvs and levels fail for the run's set-up
+(below). Figures: setup -0.236 ns, hold +0.078 ns, port skew 0.130 ns,
+clock latency 4.443 ns, 355.68 mW and 0.67% IR (VSS; 0.66% VDD) at the
+workload, 35,721 timed endpoints; DRC (590 rules), antenna, routing and
+the gate-level runs pass. ``runs/signoff.csv`` was put back to top run
+14d's figures after the run.
 
 * slack: FAIL. Setup -0.236 ns at the slow corner in func and bist mode,
   5 of 11,435 endpoints, -0.682 ns in all, from ``u_drain.cap_sum[1]``
@@ -208,8 +212,8 @@ FAIL on slack. The checks that had ended when this record was written
   The third ECO had read this path at -0.179 ns on its own extraction (the
   same cells, 0.06 ns apart), and its report after sizing read +0.109 ns
   worst setup with this path's cells unchanged, so that report is not a
-  measure of the repaired layout (review R23). Hold passes (+0.174 ns at
-  the fast corner).
+  measure of the repaired layout (review R23). Hold passes (+0.078 ns, the
+  least over every mode and corner).
 * lvs: ERROR on one item, ``inside/fpe_part`` ("nothing shows that this
   macro is clean"); the other 12 items pass. This comes from the run's
   set-up, not the layout: while the top was being signed off, a new
@@ -220,11 +224,23 @@ FAIL on slack. The checks that had ended when this record was written
   built in the release's own folder), whose files the top's LVS does not
   match with ``build/fpe_part15``'s GDS. Top run 17c's sign-off, with the
   partition's own folder, passed this item.
+* levels: FAIL, "build/signoff/fpe_part/report.json says PASS, but changed
+  since: rtl/fpe_fp32.sv". The report in that folder was release run 1.1's
+  (``7991b90``), and the converter's first stage was committed
+  (``de159b1``) while the top's sign-off ran. The partition passes its own
+  sign-off at ``de159b1`` (below).
+
+Both items were run again on the same layout with the partition's own
+sign-off at ``de159b1`` beside the top's (``signoff run --only lvs`` and
+``--only levels``, each with its own ``--out``, at ``796e5ce``): LVS
+passes (the partition and the SRAMs as black boxes, the partition passed
+in its own sign-off) and levels passes. Only setup keeps top run 18b from
+SIGNOFF PASS.
 * Passed: lock, design, size, placement, structure, antenna, crossings,
   parasitics, grid, equiv, electrical (no pin over slew, load or fanout:
   ``scan_mode``'s net is repaired), bench (17 of 17), corners, macros,
   clocks, exceptions, constrained, sdc, gatesim (24 of 24), coverage,
-  power, routing, mutants, ir, rtl.
+  power, routing, mutants, ir, rtl, drc, goals.
 
 ``make check-flat SIGNOFF_OUT=build/signoff18b`` on these outputs (the
 partition's through the same link):
@@ -278,9 +294,16 @@ Next steps
 
 * A top of the current RTL (the converter's first stage on a prefix
   carry), through the same flow, for the 0.236 ns on its first stage.
-* Top run 18b's sign-off again with the partition's own sign-off folder,
-  for the LVS item.
 * The ECO's report after sizing should be read on extracted parasitics;
   until then only the next stage's extraction and sign-off are measures.
+  In the third ECO, ``repair_timing`` (size-up and pin-swap moves) read
+  the worst path at -0.179 ns, resized 6 cells and swapped the inputs of
+  6, and reported +0.109 ns; sign-off reads that path at -0.236 ns with
+  the same cell types on it. Swapped inputs move the nets' pins, so those
+  nets are estimated on Steiner trees and routed again; the next trial is
+  the size-up move alone. A stand-alone probe of the same repair on the
+  same extraction, outside the stage's incremental global route, crashed
+  in the pin-swap move (``SwapPinsMove``, segmentation fault), so the
+  report could not be read again there.
 * The clock spread at the slow corner, 0.033 ns over its limit: the
   balance plans 0.622 ns, and the reroute adds about 0.11 ns.

@@ -25,9 +25,12 @@ and 0.67% IR at the workload (runs/top-14-enable-copies.rst). That top is
 built from the top RTL of `b23f383`; the top RTL changed at `8d8c5c5`
 and again after top run 18b (freeze notes below), and no top of the
 current RTL is signed off: top run 18b, of the top RTL of `8d8c5c5`,
-misses setup by 0.236 ns on 5 endpoints in the drain's FP32 converters,
-with hold, electrical and the other checks that had ended passing
-(runs/top-18-closure.rst), and the converter's first stage has changed
+misses setup by 0.236 ns on 5 endpoints in the drain's FP32 converters
+and passes 27 checks (hold +0.078 ns, electrical, DRC, antenna, routing,
+`rtl`, the gate-level runs, 355.68 mW and 0.67% IR); its LVS and levels
+items failed for the run's set-up and pass when run again with the
+partition's own sign-off beside it (runs/top-18-closure.rst), so setup
+alone keeps it from SIGNOFF PASS; the converter's first stage has changed
 since for that path.
 Of the project's own checks, flat clock skew fails and the hot spot is a
 listed miss; the others pass (see what is closed and open).
@@ -167,9 +170,9 @@ release run 1.1 (`7991b90`, runs/release-1.1.rst) repeats it to detailed
 route and fails sign-off on the same items. Top run 18b (top RTL of
 `8d8c5c5`, flow of `e164387`, on partition run 15's views;
 runs/top-18-closure.rst) has the top RTL of this commit but for the
-FP32 converter's first stage; its sign-off at
-`e164387` fails on setup only among the checks that had ended when its
-record was written, and its figures are given where the table names it.
+FP32 converter's first stage; its sign-off at `e164387` ends SIGNOFF
+FAIL on setup (and on LVS and levels for the run's set-up, see its
+record), and its figures are given where the table names it.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -184,7 +187,7 @@ record was written, and its figures are given where the table names it.
 | Partition power and IR at the workload | IR 0.6% | 75.28 mW with the bench of `2bf3641` (75.52 mW with the earlier power-up); 1.01 mV (0.08%) on VDD, 0.89 mV (0.07%) on VSS; before the clock gates 96.46 mW (run 10) | partition run 15 |
 | Clock gates | groups that load on an enable or idle a whole entry kind | partition 19 gates over 2,384 of 5,683 flops, top 73 over 3,891 of 4,357; workload power from sign-off: partition 75.28 mW (run 15) against 96.46 mW (run 10), top 354.97 mW (run 14b) against 477.5 mW (run 05), the arithmetic having changed too | partition run 15, top run 14b sign-off |
 | Top setup, slow corner, sign-off | 0 ns | +0.015 ns (run 14d, SIGNOFF PASS, top RTL of `b23f383`); top run 18b (this RTL, flow of `e164387`; not signed off): -0.236 ns on 5 endpoints, the drain's FP32 converter's first stage; top run 17c (flow of `7991b90`; not signed off): -0.439 ns on 8 endpoints, `u_mbist.bist_men` to list bank B word 0's read register; release run 1.0's top: -0.083 ns on 38 endpoints (not signed off); run 14b: +0.015 ns; run 14 before the second ECO: -1.816 ns; run 13: -1.880 ns | top runs 14b, 14d, 17c and 18b, release run 1.0 |
-| Top hold | 0 ns | +0.008 ns (run 14d); top run 18b: +0.174 ns; top run 17c: -0.016 ns into `u_drain.g_conv[1].axis_q[0]`; release run 1.0's top: +0.011 ns; run 14b: +0.008 ns | top runs 14b, 14d, 17c and 18b, release run 1.0 |
+| Top hold | 0 ns | +0.008 ns (run 14d); top run 18b: +0.078 ns (every mode and corner); top run 17c: -0.016 ns into `u_drain.g_conv[1].axis_q[0]`; release run 1.0's top: +0.011 ns; run 14b: +0.008 ns | top runs 14b, 14d, 17c and 18b, release run 1.0 |
 | Top slew, capacitance | within the limits | clean (run 14d); clean in top run 18b, whose first ECO repairs `scan_mode`'s net to the partitions; top run 17c: six pins over slew (four of them diodes on `scan_mode`'s net to the partitions, 3.02 ns against 2.507 ns) and two over capacitance (304.5 fF against 300, 603.2 fF against 600); release run 1.0's top: one pin at 305 fF against 300 fF; run 14b: two hold delay cells at 319.8 and 311.3 fF against 300 fF, no pin over slew | top runs 14b, 14d, 17c and 18b, release run 1.0 |
 | Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean in run 14b (DRC with the main rules; the extra rules are left out above 10,000 cells); clean in runs 14d and 17c | top runs 14b, 14d and 17c |
 | Top power and IR at the workload | IR 1.0% | 354.97 mW with the clock gates (each partition 75.28 mW); 7.67 mV (0.64%) on VDD and 8.01 mV (0.67%) on VSS; release run 1.0's top 357.38 mW and 8.22 mV (0.68%); top run 17c 357.41 mW and 0.67%; before the gates 477.5 mW (top run 05) | top runs 14b and 17c, release run 1.0 |
@@ -283,7 +286,7 @@ it:
   clock paths by 0.45 ns. The ECO's own report after sizing is not a
   measure of the repaired layout: it read +0.109 ns with this path's
   cells unchanged (design review R23). That stage's negation now takes a
-  prefix carry (no top of this RTL is built yet). Hold (+0.174 ns),
+  prefix carry (no top of this RTL is built yet). Hold (+0.078 ns),
   electrical (`scan_mode`'s net is repaired now), the bench and the
   gate-level runs pass. The top's synthesis is repeatable, but the first
   ECO's reroute is not (design review R21).
