@@ -80,8 +80,9 @@ if {$corner eq "fast" && $hold < 0} {
   lappend failures "hold $hold"
 }
 
-# Measure insertion delay and skew over every register and macro clock pin
-foreach clock [all_clocks] {
+# The earliest and latest arrival over every register and macro clock pin of
+# a clock, as {earliest latest count}, or {} where it has no such pin
+proc clock_window {clock} {
   set name [get_name $clock]
   # Registers on the falling edge count from the falling edge of the clock
   set fall_edge [sta::time_sta_ui [lindex [$clock waveform] 1]]
@@ -89,7 +90,7 @@ foreach clock [all_clocks] {
   set fall_pins [get_pins -quiet -of_objects [all_registers -fall_clock $name -edge_triggered] -filter "is_clock"]
   set pins [concat $rise_pins $fall_pins]
   if {![llength $pins]} {
-    continue
+    return {}
   }
   # A falling-edge register may sense a falling edge at its pin, or a rising
   # one behind an inverter; the arrival that belongs to the clock's falling
@@ -120,11 +121,30 @@ foreach clock [all_clocks] {
     }
   }
   if {$latest < 0} {
+    return [list "" "" [llength $pins]]
+  }
+  return [list $earliest $latest [llength $pins]]
+}
+
+# Measure insertion delay and skew. The figure that passes or fails is the
+# latest late arrival against the earliest early one, with the constraints'
+# 5% derates on the whole path and no common path removed, which bounds the
+# skew from above.
+set windows {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set window [clock_window $clock]
+  if {![llength $window]} {
+    continue
+  }
+  lassign $window earliest latest count
+  if {$latest eq ""} {
     lappend failures "no arrival read on the $name clock pins"
     continue
   }
+  dict set windows $name $window
   set spread [expr {$latest - $earliest}]
-  puts $report [format "clock %s: %d pins, insertion %.3f to %.3f ns, spread %.3f ns" $name [llength $pins] $earliest $latest $spread]
+  puts $report [format "clock %s: %d pins, insertion %.3f to %.3f ns, spread %.3f ns" $name $count $earliest $latest $spread]
   if {$latest > $insertion_limit} {
     lappend failures "insertion of $name [format %.3f $latest]"
   }
@@ -137,6 +157,25 @@ foreach clock [all_clocks] {
 report_checks -path_delay max -group_path_count 3 -digits 3 > $::env(REPORT).setup
 report_checks -path_delay min -group_path_count 3 -digits 3 > $::env(REPORT).hold
 report_clock_skew -digits 3 >> $::env(REPORT).setup
+
+# For information only, the same window without derates: how much of the
+# spread above is the derates' share rather than arrival difference. It
+# neither passes nor fails the check.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {![dict exists $windows $name]} {
+    continue
+  }
+  lassign [clock_window $clock] earliest latest count
+  if {$latest eq ""} {
+    lappend failures "no arrival without derates read on the $name clock pins"
+    continue
+  }
+  puts $report [format "clock %s without derates (information): insertion %.3f to %.3f ns, spread %.3f ns" \
+    $name $earliest $latest [expr {$latest - $earliest}]]
+}
 
 if {[llength $failures]} {
   puts $report "FAIL [join $failures {, }]"
