@@ -5,8 +5,8 @@
 # those nets around congestion: in top run 14 the final extraction read
 # -1.82 ns of setup where the ECO had read +0.015 ns, through repair buffers
 # of sizes 2 and 4 on 0.6 and 1.1 pF. This stage extracts the rerouted
-# layout and repairs it by sizing and pin swaps only, which keep every net
-# and so every extracted wire; hold repair may add a few delay cells. Only
+# layout and repairs it by sizing only, which keeps every net and so
+# every extracted wire; hold repair may add a few delay cells. Only
 # resized and new cells are legalized, and only the nets at their pins are
 # routed again.
 
@@ -105,7 +105,7 @@ set_global_routing_layer_adjustment Metal5 0.0
 global_route -start_incremental
 
 # Size on the extracted wires
-# Sizing and pin swaps leave each net as routed, so its extracted
+# Sizing leaves each net as routed, so its extracted
 # parasitics stay those of its wire; the new pin loads are the library's.
 # Slew and capacitance violators are sized up first, then the setup paths.
 # Slew and capacitance violators first: the driver of each violating pin
@@ -217,7 +217,13 @@ for {set round 1} {$round <= 3} {incr round} {
 # the final extraction -0.174 ns, and on the same path
 # (u_drain.g_part[2].u_fp32 kept_q to out_data) the clock arrivals stayed
 # within 0.001 ns while the rerouted data nets took 0.108 ns more.
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp -sequence sizeup,swap -max_passes 20
+# Sizing alone: pin swaps are estimated and then rerouted, and their gain
+# did not hold. In top run 18b the third pass swapped the inputs of six
+# cells on the converter's path from u_drain.cap_sum[1] to
+# g_part[0].u_fp32.zeros_q[1] and read -0.179 to +0.109 ns with no cell on
+# it resized; sign-off, on the reroute, read -0.236 ns, the swapped cells
+# each 0.01 to 0.03 ns slower than before the swap.
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp -sequence sizeup -max_passes 20
 est::set_parasitics_src placement
 
 # A driver still over its limit with no larger size (the kit's delay cells
