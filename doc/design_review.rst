@@ -367,6 +367,10 @@ it. A row whose cover has not run yet says so.
        setup -0.236 ns on 5 endpoints in the converter's first stage, which
        the third ECO read at -0.179 ns on its own extraction and, after its
        sizing, reported at +0.109 ns with that path's cells unchanged: the
-       ECO's report after repair is not a measure of the layout. That
-       stage's two's complement now takes a prefix carry (RTL, proved equal
-       to the old with Yosys); no top of that RTL is built yet. Open
+       ECO's report after repair is not a measure of the layout. The
+       third ECO had swapped the inputs of six cells on that path (read
+       from the databases before and after it); sign-off read each of them
+       0.01 to 0.03 ns slower than before, so the second and third ECO now
+       size only, without pin swaps (``49ad6c3``). That stage's two's
+       complement now takes a prefix carry (RTL, proved equal to the old
+       with Yosys); top run 19 is the first top of that RTL. Open
