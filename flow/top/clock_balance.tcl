@@ -111,6 +111,74 @@ proc subtree {net} {
   return $result
 }
 
+# Size up the buffers on the latest top sink's clock path
+# The routed tree can take a clock net far round: in top run 19 four
+# sg13g2_buf_8 that the tree stage put on the free clock drove nets of 0.21
+# to 0.24 pF, with output slews of 0.17 to 0.19 ns at the slow corner, and
+# put u_bcast's control registers and list bank B's SRAMs 0.38 ns after
+# every other top sink, so every other sink and the partitions' arms would
+# have been padded up to them. Each round walks from the latest top sink
+# back to the root and gives each buffer on the way that is not a pad and
+# whose output slew at the slow corner is over late_slew the next drive
+# strength; sizing keeps every net and its extracted wire. The rounds stop
+# when the latest sink's path has nothing left to size.
+proc size_late_branches {rounds late_slew} {
+  set sizes {1 2 4 8 16}
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    read_sinks
+    set latest ""
+    set latest_slow -1e9
+    dict for {name times} $::sink_times {
+      if {[string match u_part*/clk $name]} continue
+      if {[lindex $times 0] > $latest_slow} {
+        set latest $name
+        set latest_slow [lindex $times 0]
+      }
+    }
+    if {$latest eq ""} {
+      error "balance: no top sink read"
+    }
+    set split [string last / $latest]
+    set inst [$::block findInst [string range $latest 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "balance: no instance for $latest"
+    }
+    set net [[$inst findITerm [string range $latest [expr {$split + 1}] end]] getNet]
+    set sized {}
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      if {$driver eq ""} break
+      set cell [$driver getInst]
+      set input [clock_input $cell]
+      if {$input eq "NULL"} break
+      set name [$cell getName]
+      set pad 0
+      foreach pattern $::balance_removable {
+        if {[string match $pattern $name]} {
+          set pad 1
+        }
+      }
+      if {!$pad && [regexp {^sg13g2_buf_([0-9]+)$} [[$cell getMaster] getName] -> size]} {
+        set next [lindex [lmap other $sizes {expr {$other > $size ? $other : [continue]}}] 0]
+        set slew [get_property [sta::find_pin $name/X] slew_max]
+        if {$next ne "" && $slew > $late_slew} {
+          replace_cell $name sg13g2_buf_$next
+          lappend sized [format "%s to sg13g2_buf_%s (%.3f ns)" $name $next $slew]
+        }
+      }
+      set net [$input getNet]
+    }
+    if {![llength $sized]} {
+      puts [format "balance: latest top sink %s at %.3f ns slow, nothing left to size on its path" $latest $latest_slow]
+      break
+    }
+    puts [format "balance: round %d, latest top sink %s at %.3f ns slow, sized %s" $round $latest $latest_slow [join $sized {, }]]
+    incr total [llength $sized]
+  }
+  return $total
+}
+
 # Pads whose removal moves only late sinks, and no sink before the floor
 proc late_pads {net floor_slow floor_fast ceiling_slow} {
   set found {}

@@ -99,6 +99,10 @@ if {$clock_balance} {
   set balance_nets {}
   report_balance before
 
+  # Speed up the latest branch first, so that the target comes down
+  set late_sized [size_late_branches 8 0.1]
+  report_balance "after sizing $late_sized buffers on the latest branches"
+
   # Take out pads that delay only late sinks
   # Each round sets the target half a pad under the latest top sink, never
   # below the top's mean, and a pad goes above sinks past the target when
