@@ -245,6 +245,34 @@ foreach pin_name [eco2_violators] {
   if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
   dict set unsized [[$iterm getNet] getName] [$iterm getInst]
 }
+# A driver with no larger size on a path still under the setup margin, whose
+# output slew is over 0.5 ns at the slow corner, gets the same buffer: in
+# top run 19 the third pass read -0.132 ns from
+# u_axis_in.list_wr_data[56], whose sg13g2_sdfrbpq_2 drove 0.434 pF at
+# 1.376 ns of slew, through a sg13g2_nor4_2 that drove 0.122 pF at
+# 1.628 ns, and sizing alone had nothing left to do. Buffers at their
+# largest size are left, as above.
+set slow_drivers 0
+foreach path [find_timing_paths -path_delay max -slack_max 0.1 -group_path_count 200 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]]} continue
+    if {![regexp {^(sg13g2_[a-z0-9]+_)([0-9]+)$} [$master getName] -> base size]} continue
+    if {[lindex [lsort -integer [dict get $cell_sizes $base]] end] > $size} continue
+    if {[get_property $pin slew_max] <= 0.5} continue
+    set net_name [[$iterm getNet] getName]
+    if {![dict exists $unsized $net_name]} {
+      dict set unsized $net_name $inst
+      incr slow_drivers
+    }
+  }
+}
+puts "eco2: $slow_drivers drivers with no larger size on setup paths to buffer"
+
 set load_buffers 0
 dict for {net_name inst} $unsized {
   set box [$inst getBBox]
