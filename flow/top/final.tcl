@@ -22,6 +22,126 @@ foreach port [$block getBTerms] {
 }
 puts "final: $renamed nets renamed off their port's name"
 
+# Antenna violations that the ECO's diode rounds left
+# check_antennas writes each violating gate pin under its net; a line that
+# reports a violation before any net or pin fails the stage.
+proc antenna_violations {path} {
+  check_antennas -report_file $path
+  set found [dict create]
+  set file [open $path]
+  set net ""
+  set pin ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$net eq "" || $pin eq ""} {
+        close $file
+        error "final: unparsed antenna report line: $line"
+      }
+      dict set found $pin $net
+    }
+  }
+  close $file
+  return $found
+}
+
+# An output buffer beside its driver where its long input wire breaks a rule
+# In top run 19 the net from place13977 to the output buffer of
+# m_axis_tdata[8] ran 884 um on Metal2 down the channel west of the SRAM
+# column and broke the Metal2 ratio at the buffer's input (547 against 200)
+# after the third ECO's three diode rounds: its twelve diodes joined it only
+# through Metal3, so they did not guard the gate while Metal2 stood alone;
+# a jumper repair on the same database left it and broke a trunk net. The
+# buffer goes beside the net's driver, so that the long wire hangs on its
+# output, which no gate reads, and takes the next drive strength for that
+# wire; the diodes of the old wire go. Only that buffer is legalized, and
+# only its two nets are routed again.
+set violations [antenna_violations $top_build/6_final_antennas_before.rpt]
+puts "final: [dict size $violations] antenna violations left by the ECO"
+set moved 0
+if {[dict size $violations]} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+  set_global_routing_layer_adjustment Metal2 0.5
+  set_global_routing_layer_adjustment Metal3 0.1
+  set_global_routing_layer_adjustment Metal4 0.1
+  set_global_routing_layer_adjustment Metal5 0.0
+  global_route -start_incremental
+  set movers {}
+  dict for {pin net_name} $violations {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "final: no instance for $pin"
+    }
+    set output [$inst getFirstOutput]
+    set master [[$inst getMaster] getName]
+    if {$output eq "NULL" || ![regexp {^sg13g2_buf_([0-9]+)$} $master -> size] \
+      || ![llength [[$output getNet] getBTerms]]} {
+      puts "final: antenna at $pin, not an output buffer"
+      continue
+    }
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [$output getNet]
+    set driver [lindex [lmap iterm [$in_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq ""} {
+      puts "final: antenna at $pin, no driver on [$in_net getName]"
+      continue
+    }
+    set diodes 0
+    foreach iterm [$in_net getITerms] {
+      set other [$iterm getInst]
+      if {[[$other getMaster] getName] eq "sg13g2_antennanp"} {
+        odb::dbInst_destroy $other
+        incr diodes
+      }
+    }
+    set box [[$driver getInst] getBBox]
+    $inst setLocation [$box xMax] [$box yMin]
+    $inst setPlacementStatus PLACED
+    if {$size < 8} {
+      replace_cell [$inst getName] sg13g2_buf_8
+    }
+    foreach net [list $in_net $out_net] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    lappend movers $inst
+    puts "final: [$inst getName] moved beside [[$driver getInst] getName], $diodes diodes taken off [$in_net getName]"
+    incr moved
+  }
+  if {$moved} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $movers $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+  }
+  global_route -end_incremental -allow_congestion
+  if {$moved} {
+    detailed_route -output_drc $top_build/6_final_drc.rpt -drc_report_iter_step 5 -verbose 1
+    if {![design_is_routed] || [drt::detailed_route_num_drvs]} {
+      error "final: the route after moving $moved output buffers is not clean"
+    }
+  }
+}
+set left [antenna_violations $top_build/6_final_antennas.rpt]
+if {[dict size $left]} {
+  error "final: [dict size $left] antenna violations left: [dict keys $left]"
+}
+puts "final: $moved output buffers moved beside their drivers, no antenna violation left"
+
 # Fill the rows with plain filler cells
 # The kit's decap cells break its Metal1 spacing rule beside some cells.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
