@@ -136,11 +136,27 @@ if {[dict size $violations]} {
     }
   }
 }
+
+# Diode rounds for what the reroute breaks, as in the ECO: on top run 19's
+# database the route after the move above broke the Metal2 ratio on three
+# other nets (a clock pad's and two fanout buffers').
 set left [antenna_violations $top_build/6_final_antennas.rpt]
+set round 0
+while {[dict size $left] && $round < 3} {
+  incr round
+  puts "final: antenna repair round $round, [dict size $left] violations"
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
+  global_connect
+  detailed_route -output_drc $top_build/6_final_drc.rpt -drc_report_iter_step 5 -verbose 1
+  if {![design_is_routed] || [drt::detailed_route_num_drvs]} {
+    error "final: the route of antenna repair round $round is not clean"
+  }
+  set left [antenna_violations $top_build/6_final_antennas.rpt]
+}
 if {[dict size $left]} {
   error "final: [dict size $left] antenna violations left: [dict keys $left]"
 }
-puts "final: $moved output buffers moved beside their drivers, no antenna violation left"
+puts "final: $moved output buffers moved beside their drivers, $round diode rounds, no antenna violation left"
 
 # Fill the rows with plain filler cells
 # The kit's decap cells break its Metal1 spacing rule beside some cells.
