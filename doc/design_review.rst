@@ -203,7 +203,16 @@ it. A row whose cover has not run yet says so.
        0.788 ns balanced (top run 17c) against 1.841 and 0.860 ns with the
        arms alone (top run 17d), see R23. Top run 18b (not signed off), with
        no leaf net made long by the reroute, reads 0.733 ns slow (insertion
-       4.068 to 4.801 ns) and 0.368 ns fast in func and shift mode; open
+       4.068 to 4.801 ns) and 0.368 ns fast in func and shift mode. On top
+       run 19's route three ``sg13g2_buf_8`` on detoured free-clock nets
+       held the latest top sinks 0.38 ns after any other, and the balance
+       pads everything up to the latest sink; the first ECO now sizes up
+       the buffers on the latest top sink's path first (``52d5978``: 4.883
+       to 4.689 ns, target 4.818 to 4.602 ns). Top run 19 reads 0.784 ns
+       slow (insertion 4.193 to 4.977 ns) and 0.433 ns fast in every mode;
+       without derates its arrivals spread 0.326 and 0.229 ns, the check's
+       figure counting 5% of both insertions on top (``make check-flat``
+       reports both since ``e4a8fd9``); open
    * - R17
      - The smoothed power field is flat and its peak falls inside a
        partition, 635 um from the keep-out (top run 05).
@@ -373,4 +382,32 @@ it. A row whose cover has not run yet says so.
        0.01 to 0.03 ns slower than before, so the second and third ECO now
        size only, without pin swaps (``49ad6c3``). That stage's two's
        complement now takes a prefix carry (RTL, proved equal to the old
-       with Yosys); top run 19 is the first top of that RTL. Open
+       with Yosys); top run 19 is the first top of that RTL. Its third pass
+       first read -0.132 ns from a ``sg13g2_sdfrbpq_2`` on 0.434 pF through
+       a ``sg13g2_nor4_2`` at 1.628 ns of slew, neither with a larger size;
+       the second and third ECO now put a buffer after such a driver on a
+       path under the setup margin (``9d8aa2e``), and top run 19's
+       sign-off reads setup +0.125 ns and hold +0.070 ns
+       (runs/top-19-closure.rst), the third pass having read +0.124 ns on
+       its own extraction. Closed for top run 19's timing; the reroute's
+       drift stays open
+   * - R24
+     - One antenna violation stops top run 19 at sign-off: the net from
+       ``place13977`` to the output buffer of ``m_axis_tdata[8]`` runs
+       884 um on Metal2 down the channel west of the SRAM column, and at the
+       buffer's input the Metal2 ratio is 547 against 200. The third ECO's
+       three diode rounds put twelve diodes on it that join it only
+       through Metal3, so they guard nothing while Metal2 stands alone, and
+       the ECO stage ended with the violation in its own report.
+     - medium
+     - The final stage reads the antenna check before fill: an output
+       buffer whose input breaks a rule goes beside its net's driver and
+       takes ``sg13g2_buf_8``, so that the long wire hangs on its output,
+       which no gate reads; the old wire's diodes go; up to three diode
+       rounds follow; the stage fails on any violation left (``f8eec78``,
+       ``3481fee``). A jumper repair on the same database left the net and
+       broke a trunk arm net's ratio (tried outside the flow, not taken).
+       On a copy of top run 19 the move routed clean and broke three other
+       nets' Metal2 ratio, which the diode rounds are for.
+     - Top run 19's sign-off (runs/top-19-closure.rst): antenna fails on
+       this net alone; the final stage's run on ``build/top19b``; open

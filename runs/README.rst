@@ -271,6 +271,20 @@ check compares with later runs.
        18b sign-off FAIL on setup only (LVS and levels pass when run again
        with the partition's own sign-off), DRC passes
      - 18 and 18b: 948 pin buffers in 18 only
+   * - :doc:`top-19-closure`
+     - 19 from synthesis (RTL of ``de159b1``), ECO changes made during the
+       run (latest clock branch sized, sizing without pin swaps, buffers
+       after drivers with no larger size); sign-off; 19b: the final stage's
+       antenna repair on a copy
+     - groute -2.78 after repair; first ECO -3.653 before, -0.350 after
+       (estimate); second ECO -1.686 before, +0.116 after; third +0.124;
+       sign-off +0.125
+     - second ECO -11.98 before sizing
+     - +0.070 (sign-off)
+     - 0 at global route
+     - 0 after route and ECOs; sign-off FAIL on one antenna net only (29
+       checks pass, DRC and LVS among them)
+     - 37,325 placed at sign-off
    * - :doc:`part-10b-eco-without-rebuffering`
      - ECO trial on run 10's route, final stage
      - -0.347 (flow's extraction)

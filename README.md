@@ -24,14 +24,17 @@ DRC, LVS, routing, `rtl`, gate-level runs from random starts, 354.96 mW
 and 0.67% IR at the workload (runs/top-14-enable-copies.rst). That top is
 built from the top RTL of `b23f383`; the top RTL changed at `8d8c5c5`
 and again after top run 18b (freeze notes below), and no top of the
-current RTL is signed off: top run 18b, of the top RTL of `8d8c5c5`,
-misses setup by 0.236 ns on 5 endpoints in the drain's FP32 converters
-and passes 27 checks (hold +0.078 ns, electrical, DRC, antenna, routing,
-`rtl`, the gate-level runs, 355.68 mW and 0.67% IR); its LVS and levels
-items failed for the run's set-up and pass when run again with the
-partition's own sign-off beside it (runs/top-18-closure.rst), so setup
-alone keeps it from SIGNOFF PASS; the converter's first stage has changed
-since for that path.
+current RTL is signed off. Top run 19, of this top RTL (`de159b1`),
+passes 29 of sign-off's checks at `9d8aa2e` and fails one: setup +0.125
+ns, hold +0.070 ns, no electrical violator, DRC, LVS, routing, `rtl`,
+levels, the gate-level runs, 357.79 mW and 0.63% IR at the workload; the
+antenna check finds one net, 884 um of Metal2 to the output buffer of
+`m_axis_tdata[8]`, over its ratio (547 against 200) (runs/top-19-closure.rst).
+The final stage now moves such an output buffer beside its driver and
+fails on any antenna violation left (design review R24); its run on a
+copy of top run 19 is recorded there. Top run 18b, of the top RTL of
+`8d8c5c5`, missed setup by 0.236 ns in the drain's FP32 converters
+(runs/top-18-closure.rst).
 Of the project's own checks, flat clock skew fails and the hot spot is a
 listed miss; the others pass (see what is closed and open).
 
@@ -172,7 +175,11 @@ route and fails sign-off on the same items. Top run 18b (top RTL of
 runs/top-18-closure.rst) has the top RTL of this commit but for the
 FP32 converter's first stage; its sign-off at `e164387` ends SIGNOFF
 FAIL on setup (and on LVS and levels for the run's set-up, see its
-record), and its figures are given where the table names it.
+record), and its figures are given where the table names it. Top run 19
+(top RTL of `de159b1`, the top RTL of this commit; flow of `e164387` to
+detailed route and of `9d8aa2e` for the ECO stages; runs/top-19-closure.rst)
+is signed off at `9d8aa2e` with SIGNOFF FAIL on one antenna net, and its
+figures are given where the table names it.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -186,16 +193,16 @@ record), and its figures are given where the table names it.
 | Partition DRC (with the extra rules), LVS, antenna, routing, `rtl` | clean | clean (DRC with the extra rules; `rtl` pairs and proves every register) | partition run 15 |
 | Partition power and IR at the workload | IR 0.6% | 75.28 mW with the bench of `2bf3641` (75.52 mW with the earlier power-up); 1.01 mV (0.08%) on VDD, 0.89 mV (0.07%) on VSS; before the clock gates 96.46 mW (run 10) | partition run 15 |
 | Clock gates | groups that load on an enable or idle a whole entry kind | partition 19 gates over 2,384 of 5,683 flops, top 73 over 3,891 of 4,357; workload power from sign-off: partition 75.28 mW (run 15) against 96.46 mW (run 10), top 354.97 mW (run 14b) against 477.5 mW (run 05), the arithmetic having changed too | partition run 15, top run 14b sign-off |
-| Top setup, slow corner, sign-off | 0 ns | +0.015 ns (run 14d, SIGNOFF PASS, top RTL of `b23f383`); top run 18b (this RTL, flow of `e164387`; not signed off): -0.236 ns on 5 endpoints, the drain's FP32 converter's first stage; top run 17c (flow of `7991b90`; not signed off): -0.439 ns on 8 endpoints, `u_mbist.bist_men` to list bank B word 0's read register; release run 1.0's top: -0.083 ns on 38 endpoints (not signed off); run 14b: +0.015 ns; run 14 before the second ECO: -1.816 ns; run 13: -1.880 ns | top runs 14b, 14d, 17c and 18b, release run 1.0 |
-| Top hold | 0 ns | +0.008 ns (run 14d); top run 18b: +0.078 ns (every mode and corner); top run 17c: -0.016 ns into `u_drain.g_conv[1].axis_q[0]`; release run 1.0's top: +0.011 ns; run 14b: +0.008 ns | top runs 14b, 14d, 17c and 18b, release run 1.0 |
-| Top slew, capacitance | within the limits | clean (run 14d); clean in top run 18b, whose first ECO repairs `scan_mode`'s net to the partitions; top run 17c: six pins over slew (four of them diodes on `scan_mode`'s net to the partitions, 3.02 ns against 2.507 ns) and two over capacitance (304.5 fF against 300, 603.2 fF against 600); release run 1.0's top: one pin at 305 fF against 300 fF; run 14b: two hold delay cells at 319.8 and 311.3 fF against 300 fF, no pin over slew | top runs 14b, 14d, 17c and 18b, release run 1.0 |
-| Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean in run 14b (DRC with the main rules; the extra rules are left out above 10,000 cells); clean in runs 14d and 17c | top runs 14b, 14d and 17c |
-| Top power and IR at the workload | IR 1.0% | 354.97 mW with the clock gates (each partition 75.28 mW); 7.67 mV (0.64%) on VDD and 8.01 mV (0.67%) on VSS; release run 1.0's top 357.38 mW and 8.22 mV (0.68%); top run 17c 357.41 mW and 0.67%; before the gates 477.5 mW (top run 05) | top runs 14b and 17c, release run 1.0 |
+| Top setup, slow corner, sign-off | 0 ns | +0.015 ns (run 14d, SIGNOFF PASS, top RTL of `b23f383`); top run 19 (this RTL, not signed off: one antenna net): +0.125 ns; top run 18b (this RTL, flow of `e164387`; not signed off): -0.236 ns on 5 endpoints, the drain's FP32 converter's first stage; top run 17c (flow of `7991b90`; not signed off): -0.439 ns on 8 endpoints, `u_mbist.bist_men` to list bank B word 0's read register; release run 1.0's top: -0.083 ns on 38 endpoints (not signed off); run 14b: +0.015 ns; run 14 before the second ECO: -1.816 ns; run 13: -1.880 ns | top runs 14b, 14d, 17c, 18b and 19, release run 1.0 |
+| Top hold | 0 ns | +0.008 ns (run 14d); top run 19: +0.070 ns (func and shift, fast corner); top run 18b: +0.078 ns (every mode and corner); top run 17c: -0.016 ns into `u_drain.g_conv[1].axis_q[0]`; release run 1.0's top: +0.011 ns; run 14b: +0.008 ns | top runs 14b, 14d, 17c, 18b and 19, release run 1.0 |
+| Top slew, capacitance | within the limits | clean (run 14d); clean in top runs 18b and 19, whose first ECO repairs `scan_mode`'s net to the partitions; top run 17c: six pins over slew (four of them diodes on `scan_mode`'s net to the partitions, 3.02 ns against 2.507 ns) and two over capacitance (304.5 fF against 300, 603.2 fF against 600); release run 1.0's top: one pin at 305 fF against 300 fF; run 14b: two hold delay cells at 319.8 and 311.3 fF against 300 fF, no pin over slew | top runs 14b, 14d, 17c and 18b, release run 1.0 |
+| Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean in run 14b (DRC with the main rules; the extra rules are left out above 10,000 cells); clean in runs 14d and 17c; top run 19: all clean but one antenna net (Metal2 ratio 547 against 200 at the output buffer of `m_axis_tdata[8]`) | top runs 14b, 14d, 17c and 19 |
+| Top power and IR at the workload | IR 1.0% | 354.97 mW with the clock gates (each partition 75.28 mW); 7.67 mV (0.64%) on VDD and 8.01 mV (0.67%) on VSS; release run 1.0's top 357.38 mW and 8.22 mV (0.68%); top run 17c 357.41 mW and 0.67%; top run 19 357.79 mW and 7.59 mV (0.63%); before the gates 477.5 mW (top run 05) | top runs 14b, 17c and 19, release run 1.0 |
 | IR at 1.25 times the workload, both levels added | 2% per rail | 0.90% (VDD) and 0.93% (VSS) | `make check-power` on top run 14b and partition run 15 |
 | Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 48.4% worst at the top (a Metal1 VSS rail segment), 22.9% in the partition | `make check-power` on top run 14b and partition run 15 |
 | Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | worst 47.2% (a VSS Metal1 rail in the top), TopMetal2 43.5% (a north VSS tap), every via 11.2% or less; drop 0.98% (VDD), 1.01% (VSS) | `make check-mergedem` on top run 14b and partition run 15 |
 | Clock trunk width and current density | double width, 60% of the DC limit | 6,663 um, 79.2 um of pin tapers, 6.7% on wires and 7.1% on vias (with the ECO's arm pads) | `make check-trunk` on top run 14b |
-| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | listed miss: spread 1.590 ns at the slow corner (insertion 3.202 to 4.793 ns) and 0.788 ns at the fast corner (1.396 to 2.184 ns) in func, shift and bist alike; flat setup +0.015 ns (func, bist); flat hold -0.023 ns at the fast corner from `m_axis_tready` to `u_axis_out.m_axis_tlast` (sign-off's own hold at the top is +0.008 ns); top run 13: 1.485 and 0.743 ns; top run 05: 1.844 and 0.842 ns. Both edges are the top's own sinks. The balance of every sink in the first ECO reads 0.821 and 0.420 ns in func mode and flat hold +0.037 ns on top run 16b (runs/top-16-clock-balance.rst), but misses setup by 0.174 ns at sign-off. It is the flow's default from `f70dac1`: on top run 17's route the second ECO reads the window at 1.478 and 0.788 ns with it (top run 17c, where the reroute of two padded leaf nets made two drain registers 0.78 ns late) and 1.841 and 0.860 ns with the arms alone (top run 17d), runs/top-17-repeatable-synthesis.rst; `make check-flat` on release run 1.1 reads 1.478 ns slow and 0.871 ns fast in every mode, insertion 5.761 ns. Top run 18b (top RTL of `8d8c5c5`, not signed off) reads 0.733 ns slow (insertion 4.068 to 4.801 ns) and 0.368 ns fast in func and shift (0.719 and 0.368 ns in bist), with flat hold +0.049 ns at the fast corner and flat setup -0.236 ns as at its sign-off (runs/top-18-closure.rst) | `make check-flat` on top run 14b and partition run 15; on top run 16b, func mode only; second-ECO estimates on top runs 17c and 17d; release run 1.1; top run 18b |
+| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | listed miss: spread 1.590 ns at the slow corner (insertion 3.202 to 4.793 ns) and 0.788 ns at the fast corner (1.396 to 2.184 ns) in func, shift and bist alike; flat setup +0.015 ns (func, bist); flat hold -0.023 ns at the fast corner from `m_axis_tready` to `u_axis_out.m_axis_tlast` (sign-off's own hold at the top is +0.008 ns); top run 13: 1.485 and 0.743 ns; top run 05: 1.844 and 0.842 ns. Both edges are the top's own sinks. The balance of every sink in the first ECO reads 0.821 and 0.420 ns in func mode and flat hold +0.037 ns on top run 16b (runs/top-16-clock-balance.rst), but misses setup by 0.174 ns at sign-off. It is the flow's default from `f70dac1`: on top run 17's route the second ECO reads the window at 1.478 and 0.788 ns with it (top run 17c, where the reroute of two padded leaf nets made two drain registers 0.78 ns late) and 1.841 and 0.860 ns with the arms alone (top run 17d), runs/top-17-repeatable-synthesis.rst; `make check-flat` on release run 1.1 reads 1.478 ns slow and 0.871 ns fast in every mode, insertion 5.761 ns. Top run 18b (top RTL of `8d8c5c5`, not signed off) reads 0.733 ns slow (insertion 4.068 to 4.801 ns) and 0.368 ns fast in func and shift (0.719 and 0.368 ns in bist), with flat hold +0.049 ns at the fast corner and flat setup -0.236 ns as at its sign-off (runs/top-18-closure.rst). Top run 19 (not signed off: one antenna net) reads 0.784 ns slow (insertion 4.193 to 4.977 ns) and 0.433 ns fast in every mode, flat setup +0.125 ns and flat hold +0.046 ns; without the 5% derates, which the check's figure carries on both whole clock paths, its arrivals spread 0.326 ns slow and 0.229 ns fast (runs/top-19-closure.rst) | `make check-flat` on top run 14b and partition run 15; on top run 16b, func mode only; second-ECO estimates on top runs 17c and 17d; release run 1.1; top runs 18b and 19 |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 14b |
 | Hot spot against the monitor keep-out | within 150 um | listed miss: 555 um with each partition cell at its sign-off workload power (partition run 15's final layout, top run 14's placement, top cells estimated); 559 um on top run 13's placement; 77 um only with a dense partition band and the drain held beside the keep-out, neither of which routes (partition run 13, top trials 07 and 08); 635 um at top run 05 | `make hotspot-top`, `scripts/hotspot.py` |
 | Memory test on the final netlist | March C- on all twelve SRAMs through the TAP, `DONE` within 3,000 `clk` cycles, no `FAIL` bit | `DONE` read 2,591 cycles after Update-DR, `FAIL` 0; with one cell of list bank B word 1 stuck at 0, `FAIL` bit 5 alone | `make check-bist` on top run 14b and partition run 15 |
@@ -256,7 +263,15 @@ it:
   mode, with insertion 5.761 ns against 5.1 ns. Top run 18b, whose reroute
   made no leaf net long, reads 0.733 ns slow and 0.368 ns fast in func and
   shift mode, insertion 4.801 ns at most: the fast corner and the
-  insertion now pass, and the slow spread misses by 0.033 ns.
+  insertion now pass, and the slow spread misses by 0.033 ns. Top run 19
+  reads 0.784 ns slow and 0.433 ns fast, insertion 4.977 ns, with flat
+  setup and hold met; its balance target sat 0.17 ns above top run 18b's,
+  after the first ECO had sized three buffers on a detoured free-clock
+  branch (design review R16). The check's figure is the latest late
+  arrival against the earliest early one with the constraints' 5% derates
+  on both whole clock paths and no common path removed; without derates
+  top run 19's arrivals spread 0.326 ns slow and 0.229 ns fast, and
+  `make check-flat` prints both (the derated one decides).
 * Hot spot: a listed miss after three floorplans. The keep-out sits 300
   um west of the partition block's centre and the partitions turn their
   hot sides to the centre, but the layouts that brought the peak within
@@ -264,7 +279,17 @@ it:
   overflowed global route at both levels and are reverted; a routable
   placement reads 555 um with partition run 15's sign-off power on its
   final layout (top run 14's placement).
-* The top at this commit is not signed off. Its RTL changed at `8d8c5c5`
+* The top at this commit is not signed off. Top run 19, of this RTL,
+  fails sign-off on one antenna net alone (runs/top-19-closure.rst): 884
+  um of Metal2 from `place13977` to the output buffer of `m_axis_tdata[8]`
+  down the channel west of the SRAM column, whose diodes join it only
+  through Metal3. The final stage now moves such a buffer beside its
+  driver, runs diode rounds and fails on any violation left (design review
+  R24); on a copy of top run 19 the move routed clean and broke three other
+  nets' ratio, for which the diode rounds were added. The ECO stages
+  changed during top run 19 (latest clock branch sized, sizing without pin
+  swaps, a buffer after a driver with no larger size; design review R16
+  and R23). Its RTL changed at `8d8c5c5`
   (the memory test's march and write flags copied beside each SRAM, the
   FP32 converter's rounding on a prefix carry; freeze notes), because top
   run 17c and release run 1.1 failed sign-off on those paths; the
@@ -286,7 +311,7 @@ it:
   clock paths by 0.45 ns. The ECO's own report after sizing is not a
   measure of the repaired layout: it read +0.109 ns with this path's
   cells unchanged (design review R23). That stage's negation now takes a
-  prefix carry (no top of this RTL is built yet). Hold (+0.078 ns),
+  prefix carry, and top run 19 passes there (+0.125 ns). Top run 18b's hold (+0.078 ns),
   electrical (`scan_mode`'s net is repaired now), the bench and the
   gate-level runs pass. The top's synthesis is repeatable, but the first
   ECO's reroute is not (design review R21).
