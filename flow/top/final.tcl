@@ -56,8 +56,8 @@ proc antenna_violations {path} {
 # a jumper repair on the same database left it and broke a trunk net. The
 # buffer goes beside the net's driver, so that the long wire hangs on its
 # output, which no gate reads, and takes the next drive strength for that
-# wire; the diodes of the old wire go. Only that buffer is legalized, and
-# only its two nets are routed again.
+# wire; the diodes of the old wire move with it. Only those cells are
+# legalized, and only the buffer's two nets are routed again.
 set violations [antenna_violations $top_build/6_final_antennas_before.rpt]
 puts "final: [dict size $violations] antenna violations left by the ECO"
 set moved 0
@@ -89,15 +89,20 @@ if {[dict size $violations]} {
       puts "final: antenna at $pin, no driver on [$in_net getName]"
       continue
     }
+    # The old wire's diodes move with the buffer. Destroyed, they stayed
+    # in the antenna repair's lists, which then crashed on them
+    # (dbInst::getBBox in RepairAntennas::setDiodeLoc).
+    set box [[$driver getInst] getBBox]
     set diodes 0
     foreach iterm [$in_net getITerms] {
       set other [$iterm getInst]
       if {[[$other getMaster] getName] eq "sg13g2_antennanp"} {
-        odb::dbInst_destroy $other
+        $other setLocation [$box xMin] [$box yMax]
+        $other setPlacementStatus PLACED
+        lappend movers $other
         incr diodes
       }
     }
-    set box [[$driver getInst] getBBox]
     $inst setLocation [$box xMax] [$box yMin]
     $inst setPlacementStatus PLACED
     if {$size < 8} {
@@ -110,7 +115,7 @@ if {[dict size $violations]} {
       }
     }
     lappend movers $inst
-    puts "final: [$inst getName] moved beside [[$driver getInst] getName], $diodes diodes taken off [$in_net getName]"
+    puts "final: [$inst getName] moved beside [[$driver getInst] getName] with the $diodes diodes of [$in_net getName]"
     incr moved
   }
   if {$moved} {
