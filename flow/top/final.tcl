@@ -68,6 +68,16 @@ if {[dict size $violations]} {
   set_global_routing_layer_adjustment Metal4 0.1
   set_global_routing_layer_adjustment Metal5 0.0
   global_route -start_incremental
+  # The trunk is routed again from its guides, as in the ECO: the router,
+  # reading a saved route in a new session, writes its double-width wires
+  # back with points missing (top run 05).
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   set movers {}
   dict for {pin net_name} $violations {
     set split [string last / $pin]
@@ -134,11 +144,9 @@ if {[dict size $violations]} {
     global_connect
   }
   global_route -end_incremental -allow_congestion
-  if {$moved} {
-    detailed_route -output_drc $top_build/6_final_drc.rpt -drc_report_iter_step 5 -verbose 1
-    if {![design_is_routed] || [drt::detailed_route_num_drvs]} {
-      error "final: the route after moving $moved output buffers is not clean"
-    }
+  detailed_route -output_drc $top_build/6_final_drc.rpt -drc_report_iter_step 5 -verbose 1
+  if {![design_is_routed] || [drt::detailed_route_num_drvs]} {
+    error "final: the route after moving $moved output buffers is not clean"
   }
 }
 
