@@ -404,10 +404,14 @@ it. A row whose cover has not run yet says so.
        buffer whose input breaks a rule goes beside its net's driver and
        takes ``sg13g2_buf_8``, so that the long wire hangs on its output,
        which no gate reads; the old wire's diodes go; up to three diode
-       rounds follow; the stage fails on any violation left (``f8eec78``,
-       ``3481fee``). A jumper repair on the same database left the net and
-       broke a trunk arm net's ratio (tried outside the flow, not taken).
-       On a copy of top run 19 the move routed clean and broke three other
-       nets' Metal2 ratio, which the diode rounds are for.
-     - Top run 19's sign-off (runs/top-19-closure.rst): antenna fails on
-       this net alone; the final stage's run on ``build/top19b``; open
+       rounds follow; the trunk is routed again from its guides first, as
+       in the ECO stages; the stage fails on any violation left
+       (``f8eec78`` to ``1f874fa``). A jumper repair on the same database
+       left the net and broke a trunk arm net's ratio (tried outside the
+       flow, not taken). On a copy of top run 19 the first version broke
+       three other nets' Metal2 ratio, the second crashed on the diodes
+       that it had destroyed, the third left a trunk arm net over its
+       Metal5 ratio, and the fourth left no violation (top run 19b).
+     - Top run 19's sign-off: antenna fails on this net alone; top run
+       19b's sign-off at ``1f874fa``: SIGNOFF PASS, antenna passes
+       (runs/top-19-closure.rst); closed

@@ -1,5 +1,5 @@
-Top run 19: setup and hold met, one antenna net short of SIGNOFF PASS
-====================================================================
+Top run 19: setup and hold met; top run 19b ends SIGNOFF PASS
+============================================================
 
 Top run 19 is built from synthesis on the top RTL of ``de159b1`` (the FP32
 converter's first stage on a prefix carry) and partition run 15's
@@ -156,30 +156,83 @@ on these outputs.
 Final stage: the antenna net
 ----------------------------
 
-The final stage now reads the antenna check first (``f8eec78``,
-``3481fee``): an output buffer whose input pin breaks a rule goes beside
+The final stage now reads the antenna check before fill (``f8eec78`` to
+``1f874fa``): an output buffer whose input pin breaks a rule goes beside
 its net's driver, so that the long wire hangs on the buffer's output,
-which no gate reads, and takes ``sg13g2_buf_8`` for that wire; the diodes
-of the old wire go; only that buffer is legalized and its two nets routed
-again; up to three diode rounds follow; and the stage fails if any
-violation is left. A jumper repair (``repair_antennas -jumper_only``) on
-the same database was tried first, outside the flow: it left the net as it
-was and broke the Metal2 ratio on a trunk arm net.
+which no gate reads, and takes ``sg13g2_buf_8`` for that wire; the old
+wire's diodes move with it; the trunk is routed again from its guides, as
+in the ECO stages; up to three diode rounds follow; and the stage fails if
+any violation is left. A jumper repair (``repair_antennas -jumper_only``)
+on the same database was tried first, outside the flow: it left the net as
+it was and broke the Metal5 ratio on a trunk arm net.
 
-On a copy of top run 19's databases (``build/top19b``), the first version
-moved ``output21151`` beside ``place13977``; the route after the move was
-clean, but the check then read three other nets over the Metal2 ratio (a
-clock balance pad's input and two fanout buffers'), and the stage stopped
-as written. The diode rounds were added for that case and the stage runs
-again on the same copy; its result and a sign-off of it are not in this
-record.
+It was run on a copy of top run 19's databases (``build/top19b``), from the
+final stage on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Result on ``build/top19b``
+   * - ``f8eec78``: move, diodes destroyed
+     - the route after the move was clean; the check then read three
+       other nets over the Metal2 ratio (a clock balance pad's input on a
+       trunk arm net, two fanout buffers'); the stage stopped, as written
+   * - ``3481fee``: diode rounds added
+     - crashed in the first diode round (``dbInst::getBBox`` in
+       ``RepairAntennas::setDiodeLoc``), on the diodes that the move had
+       destroyed
+   * - ``05341c2``: diodes move with the buffer
+     - after the move's route one violation was left, the Metal5 ratio at
+       ``clk_balance_pad24614`` on a trunk arm net that the stage had not
+       touched (486.9 against 200). The ECO stages route the trunk again
+       from its guides, because the router rewrites a saved trunk's
+       double-width wires with points missing in a new session (top run
+       05), and this stage had not; the run was stopped in its first diode
+       round
+   * - ``1f874fa``: trunk routed again from its guides
+     - ``output21151`` moved beside ``place13977`` with its 12 diodes; no
+       antenna violation left, no diode round needed; the stage's own
+       timing reads setup +0.12 ns and hold +0.08 ns
+
+Top run 19b's sign-off
+----------------------
+
+``signoff run signoff/fpe_top.toml --record`` at ``1f874fa`` on
+``build/top19b`` with partition run 15's views and the partition's
+sign-off at ``de159b1`` beside it (``build/signoff19b``). SIGNOFF PASS:
+30 checks pass, none fails (frozen, rebuilt, faults and record not
+applicable). ``runs/signoff.csv`` holds its figures.
+
+* Figures: setup +0.125 ns (func and bist, slow corner), hold +0.070 ns
+  (func and shift, fast corner), port skew 0.126 ns, clock latency
+  4.603 ns, clock skew 0.326 ns, clock slew 112 ps; 357.79 mW and 0.63%
+  IR drop (7.59 mV) at the workload; 37,325 placed cells, 654,465 um2 of
+  cell area, 0 router violations, 0 DRC violations, 35,739 timed
+  endpoints; coverage 99.78% of lines and 98.79% of branches, mutants
+  93.3% (80.0% in control).
+* Every check that top run 19 passed passes again, and antenna passes.
+  The timing figures equal top run 19's: the move changed the two nets
+  of one output port's buffer, off every worst path.
+
+``make check-flat SIGNOFF_OUT=build/signoff19b`` (``build/checks/flat19b``)
+reads the same figures as top run 19: flat setup +0.125 ns and hold
++0.046 ns (fast corner), insertion 4.193 to 4.977 ns at the slow corner,
+and the spread 0.784 ns slow (FAIL) and 0.433 ns fast (PASS) in every
+mode; without derates 0.326 and 0.229 ns.
+
+.. image:: top-19b-final.png
 
 Next steps
 ----------
 
-* The final stage's result on ``build/top19b`` and its sign-off.
-* Release run 1.2 (clean checkout, ``make signoff
-  SIGNOFF_FLAGS=--release``) was running when this record was written: its
-  top repeats this route and runs the same ECO and final stages.
+* Release run 1.2 (clean checkout of ``f295ba3``, ``make signoff
+  SIGNOFF_FLAGS=--release``; its checkout was moved to each of the ECO and
+  final stage commits above before those stages started, as its times
+  file records) was running when this record was written: its partition
+  passes ``signoff run --release``, and its top repeats this route and
+  hit the same antenna net in its final stage, which moved the same
+  buffer.
 * The clock spread at the slow corner: 0.784 ns against 0.7 ns, of which
   0.458 ns is the derates' share.
+* The hand-off views are still those of top run 14d.

@@ -16,25 +16,22 @@ release run 1.1 rebuilt it file for file and signed it off again with
 `--release` at `7991b90`, and `signoff run --record` passes it again at
 `d480b03` and at `de159b1`, whose benches run the new top RTL around it
 (no partition RTL, constraint or flow file has changed since run 15; the
-recorded figures are unchanged). The top is signed off: top
-run 14d (top RTL of `b23f383`, flows of `98e93d2` to `a3c1998`, on
-partition run 15's views) ends SIGNOFF PASS at `80de0d6`, with 30 checks
-passed: setup +0.015 ns, hold +0.008 ns, no electrical violator, antenna,
-DRC, LVS, routing, `rtl`, gate-level runs from random starts, 354.96 mW
-and 0.67% IR at the workload (runs/top-14-enable-copies.rst). That top is
-built from the top RTL of `b23f383`; the top RTL changed at `8d8c5c5`
-and again after top run 18b (freeze notes below), and no top of the
-current RTL is signed off. Top run 19, of this top RTL (`de159b1`),
-passes 29 of sign-off's checks at `9d8aa2e` and fails one: setup +0.125
-ns, hold +0.070 ns, no electrical violator, DRC, LVS, routing, `rtl`,
-levels, the gate-level runs, 357.79 mW and 0.63% IR at the workload; the
-antenna check finds one net, 884 um of Metal2 to the output buffer of
-`m_axis_tdata[8]`, over its ratio (547 against 200) (runs/top-19-closure.rst).
-The final stage now moves such an output buffer beside its driver and
-fails on any antenna violation left (design review R24); its run on a
-copy of top run 19 is recorded there. Top run 18b, of the top RTL of
-`8d8c5c5`, missed setup by 0.236 ns in the drain's FP32 converters
-(runs/top-18-closure.rst).
+recorded figures are unchanged); at `1f874fa` its sign-off runs again
+with `--record` beside the top's (see the record of top run 19). The top
+is signed off at its current RTL: top run 19b (top RTL of `de159b1`, the
+stages to detailed route at the flow of `e164387`, the ECO stages at
+`9d8aa2e` and the final stage at `1f874fa`, on partition run 15's views)
+ends SIGNOFF PASS at `1f874fa`, with 30 checks passed: setup +0.125 ns,
+hold +0.070 ns, port skew 0.126 ns, no electrical violator, antenna, DRC,
+LVS, routing, `rtl`, levels, gate-level runs from random starts, 357.79 mW
+and 0.63% IR at the workload (runs/top-19-closure.rst). Top run 19b is top
+run 19's layout after the final stage's antenna repair: top run 19 failed
+sign-off on one net alone, 884 um of Metal2 to the output buffer of
+`m_axis_tdata[8]` (Metal2 ratio 547 against 200), and the final stage now
+moves such a buffer beside its driver (design review R24). The earlier
+signed-off top, top run 14d (top RTL of `b23f383`, SIGNOFF PASS at
+`80de0d6`: setup +0.015 ns, hold +0.008 ns), is the one the hand-off views
+are still built from.
 Of the project's own checks, flat clock skew fails and the hot spot is a
 listed miss; the others pass (see what is closed and open).
 
@@ -178,8 +175,10 @@ FAIL on setup (and on LVS and levels for the run's set-up, see its
 record), and its figures are given where the table names it. Top run 19
 (top RTL of `de159b1`, the top RTL of this commit; flow of `e164387` to
 detailed route and of `9d8aa2e` for the ECO stages; runs/top-19-closure.rst)
-is signed off at `9d8aa2e` with SIGNOFF FAIL on one antenna net, and its
-figures are given where the table names it.
+is signed off at `9d8aa2e` with SIGNOFF FAIL on one antenna net; top run
+19b, the same layout after the final stage's antenna repair (flow of
+`1f874fa`), ends SIGNOFF PASS at `1f874fa`, and its figures are given
+where the table names it.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -193,11 +192,11 @@ figures are given where the table names it.
 | Partition DRC (with the extra rules), LVS, antenna, routing, `rtl` | clean | clean (DRC with the extra rules; `rtl` pairs and proves every register) | partition run 15 |
 | Partition power and IR at the workload | IR 0.6% | 75.28 mW with the bench of `2bf3641` (75.52 mW with the earlier power-up); 1.01 mV (0.08%) on VDD, 0.89 mV (0.07%) on VSS; before the clock gates 96.46 mW (run 10) | partition run 15 |
 | Clock gates | groups that load on an enable or idle a whole entry kind | partition 19 gates over 2,384 of 5,683 flops, top 73 over 3,891 of 4,357; workload power from sign-off: partition 75.28 mW (run 15) against 96.46 mW (run 10), top 354.97 mW (run 14b) against 477.5 mW (run 05), the arithmetic having changed too | partition run 15, top run 14b sign-off |
-| Top setup, slow corner, sign-off | 0 ns | +0.015 ns (run 14d, SIGNOFF PASS, top RTL of `b23f383`); top run 19 (this RTL, not signed off: one antenna net): +0.125 ns; top run 18b (this RTL, flow of `e164387`; not signed off): -0.236 ns on 5 endpoints, the drain's FP32 converter's first stage; top run 17c (flow of `7991b90`; not signed off): -0.439 ns on 8 endpoints, `u_mbist.bist_men` to list bank B word 0's read register; release run 1.0's top: -0.083 ns on 38 endpoints (not signed off); run 14b: +0.015 ns; run 14 before the second ECO: -1.816 ns; run 13: -1.880 ns | top runs 14b, 14d, 17c, 18b and 19, release run 1.0 |
-| Top hold | 0 ns | +0.008 ns (run 14d); top run 19: +0.070 ns (func and shift, fast corner); top run 18b: +0.078 ns (every mode and corner); top run 17c: -0.016 ns into `u_drain.g_conv[1].axis_q[0]`; release run 1.0's top: +0.011 ns; run 14b: +0.008 ns | top runs 14b, 14d, 17c, 18b and 19, release run 1.0 |
-| Top slew, capacitance | within the limits | clean (run 14d); clean in top runs 18b and 19, whose first ECO repairs `scan_mode`'s net to the partitions; top run 17c: six pins over slew (four of them diodes on `scan_mode`'s net to the partitions, 3.02 ns against 2.507 ns) and two over capacitance (304.5 fF against 300, 603.2 fF against 600); release run 1.0's top: one pin at 305 fF against 300 fF; run 14b: two hold delay cells at 319.8 and 311.3 fF against 300 fF, no pin over slew | top runs 14b, 14d, 17c and 18b, release run 1.0 |
-| Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean in run 14b (DRC with the main rules; the extra rules are left out above 10,000 cells); clean in runs 14d and 17c; top run 19: all clean but one antenna net (Metal2 ratio 547 against 200 at the output buffer of `m_axis_tdata[8]`) | top runs 14b, 14d, 17c and 19 |
-| Top power and IR at the workload | IR 1.0% | 354.97 mW with the clock gates (each partition 75.28 mW); 7.67 mV (0.64%) on VDD and 8.01 mV (0.67%) on VSS; release run 1.0's top 357.38 mW and 8.22 mV (0.68%); top run 17c 357.41 mW and 0.67%; top run 19 357.79 mW and 7.59 mV (0.63%); before the gates 477.5 mW (top run 05) | top runs 14b, 17c and 19, release run 1.0 |
+| Top setup, slow corner, sign-off | 0 ns | +0.125 ns (top run 19b, SIGNOFF PASS at `1f874fa`, this RTL; top run 19 the same); +0.015 ns (run 14d, SIGNOFF PASS, top RTL of `b23f383`); top run 18b (this RTL, flow of `e164387`; not signed off): -0.236 ns on 5 endpoints, the drain's FP32 converter's first stage; top run 17c (flow of `7991b90`; not signed off): -0.439 ns on 8 endpoints, `u_mbist.bist_men` to list bank B word 0's read register; release run 1.0's top: -0.083 ns on 38 endpoints (not signed off); run 14b: +0.015 ns; run 14 before the second ECO: -1.816 ns; run 13: -1.880 ns | top runs 14b, 14d, 17c, 18b, 19 and 19b, release run 1.0 |
+| Top hold | 0 ns | +0.070 ns (top run 19b, func and shift, fast corner; top run 19 the same); +0.008 ns (run 14d); top run 18b: +0.078 ns (every mode and corner); top run 17c: -0.016 ns into `u_drain.g_conv[1].axis_q[0]`; release run 1.0's top: +0.011 ns; run 14b: +0.008 ns | top runs 14b, 14d, 17c, 18b, 19 and 19b, release run 1.0 |
+| Top slew, capacitance | within the limits | clean (top run 19b; run 14d); clean in top runs 18b and 19, whose first ECO repairs `scan_mode`'s net to the partitions; top run 17c: six pins over slew (four of them diodes on `scan_mode`'s net to the partitions, 3.02 ns against 2.507 ns) and two over capacitance (304.5 fF against 300, 603.2 fF against 600); release run 1.0's top: one pin at 305 fF against 300 fF; run 14b: two hold delay cells at 319.8 and 311.3 fF against 300 fF, no pin over slew | top runs 14b, 14d, 17c and 18b, release run 1.0 |
+| Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean in run 14b (DRC with the main rules; the extra rules are left out above 10,000 cells); clean in runs 14d and 17c; clean in top run 19b (DRC 0 violations, LVS 12 of 12 items); top run 19: all clean but one antenna net (Metal2 ratio 547 against 200 at the output buffer of `m_axis_tdata[8]`), which top run 19b's final stage mends | top runs 14b, 14d, 17c, 19 and 19b |
+| Top power and IR at the workload | IR 1.0% | 354.97 mW with the clock gates (each partition 75.28 mW); 7.67 mV (0.64%) on VDD and 8.01 mV (0.67%) on VSS; release run 1.0's top 357.38 mW and 8.22 mV (0.68%); top run 17c 357.41 mW and 0.67%; top runs 19 and 19b 357.79 mW and 7.59 mV (0.63%); before the gates 477.5 mW (top run 05) | top runs 14b, 17c and 19, release run 1.0 |
 | IR at 1.25 times the workload, both levels added | 2% per rail | 0.90% (VDD) and 0.93% (VSS) | `make check-power` on top run 14b and partition run 15 |
 | Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 48.4% worst at the top (a Metal1 VSS rail segment), 22.9% in the partition | `make check-power` on top run 14b and partition run 15 |
 | Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | worst 47.2% (a VSS Metal1 rail in the top), TopMetal2 43.5% (a north VSS tap), every via 11.2% or less; drop 0.98% (VDD), 1.01% (VSS) | `make check-mergedem` on top run 14b and partition run 15 |
@@ -210,12 +209,17 @@ figures are given where the table names it.
 
 ## What is closed and open
 
-Closed: the partition, signed off with SIGNOFF PASS (partition run 15,
+Closed: the top at its current RTL, signed off with SIGNOFF PASS (top run
+19b, `signoff run --record` at `1f874fa`; runs/top-19-closure.rst): setup
++0.125 ns, hold +0.070 ns, port skew 0.126 ns, no pin over slew, load or
+fanout, antenna, DRC, LVS, routing, `rtl`, levels, the bench on both
+netlists, 357.79 mW and 0.63% IR at the workload. The partition, signed off with SIGNOFF PASS (partition run 15,
 RTL of `87697c0`, flow of `3c31763`; `signoff run` last at `2bf3641`, with
 that commit's bench; no partition file has changed since): setup +0.205 ns,
 hold +0.048 ns, the `rtl` check pairing every register, DRC with the extra
-rules, LVS, antenna, 75.28 mW and 0.08% IR at the workload. The top,
-signed off with SIGNOFF PASS (top run 14d, `signoff run` at `80de0d6`):
+rules, LVS, antenna, 75.28 mW and 0.08% IR at the workload. The earlier
+top, signed off with SIGNOFF PASS (top run 14d, top RTL of `b23f383`,
+`signoff run` at `80de0d6`):
 setup +0.015 ns, hold +0.008 ns, no pin over slew or capacitance, antenna,
 DRC with the main rules, LVS, routing, `rtl`, the bench on both netlists
 from three random starts and from ones (design review R20 closed), 354.96
@@ -279,14 +283,19 @@ it:
   overflowed global route at both levels and are reverted; a routable
   placement reads 555 um with partition run 15's sign-off power on its
   final layout (top run 14's placement).
-* The top at this commit is not signed off. Top run 19, of this RTL,
-  fails sign-off on one antenna net alone (runs/top-19-closure.rst): 884
+* The top at this commit is signed off (top run 19b), but through a path
+  of its own: top run 19, of this RTL, failed sign-off on one antenna net
+  alone (runs/top-19-closure.rst): 884
   um of Metal2 from `place13977` to the output buffer of `m_axis_tdata[8]`
   down the channel west of the SRAM column, whose diodes join it only
   through Metal3. The final stage now moves such a buffer beside its
   driver, runs diode rounds and fails on any violation left (design review
   R24); on a copy of top run 19 the move routed clean and broke three other
-  nets' ratio, for which the diode rounds were added. The ECO stages
+  nets' ratio, for which the diode rounds were added, and a saved trunk
+  net broke once the stage had not routed the trunk again from its
+  guides; the fourth version left no violation (top run 19b). The
+  project's own checks beyond flat timing were run on top run 19b only as
+  far as the record says. The ECO stages
   changed during top run 19 (latest clock branch sized, sizing without pin
   swaps, a buffer after a driver with no larger size; design review R16
   and R23). Its RTL changed at `8d8c5c5`
@@ -315,8 +324,8 @@ it:
   electrical (`scan_mode`'s net is repaired now), the bench and the
   gate-level runs pass. The top's synthesis is repeatable, but the first
   ECO's reroute is not (design review R21).
-* The top's timing margins are thin: setup +0.015 ns and hold +0.008 ns at
-  sign-off (top run 14d). Both ECO stages reroute with congestion allowed (GRT-0115), and
+* The top's timing margins are thin: setup +0.125 ns and hold +0.070 ns at
+  sign-off (top run 19b; top run 14d read +0.015 and +0.008 ns). Both ECO stages reroute with congestion allowed (GRT-0115), and
   the first ECO's incremental global route set the trunk rule aside on two
   trunk nets (GRT-0273) to ease congestion; both nets still carry the rule
   in the database and are routed again under it by the second ECO, and the
