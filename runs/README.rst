@@ -278,12 +278,13 @@ check compares with later runs.
        antenna repair on a copy
      - groute -2.78 after repair; first ECO -3.653 before, -0.350 after
        (estimate); second ECO -1.686 before, +0.116 after; third +0.124;
-       sign-off +0.125
+       sign-off +0.125 (19 and 19b)
      - second ECO -11.98 before sizing
      - +0.070 (sign-off)
      - 0 at global route
-     - 0 after route and ECOs; sign-off FAIL on one antenna net only (29
-       checks pass, DRC and LVS among them)
+     - 0 after route and ECOs; 19 sign-off FAIL on one antenna net only
+       (29 checks pass, DRC and LVS among them); 19b (final stage's antenna
+       repair) SIGNOFF PASS at ``1f874fa``
      - 37,325 placed at sign-off
    * - :doc:`part-10b-eco-without-rebuffering`
      - ECO trial on run 10's route, final stage
