@@ -215,11 +215,41 @@ applicable). ``runs/signoff.csv`` holds its figures.
   The timing figures equal top run 19's: the move changed the two nets
   of one output port's buffer, off every worst path.
 
+The partition's sign-off ran again with ``--record`` at ``1f874fa``, on
+partition run 15's layout (``build/signoff_p21``): SIGNOFF PASS, 28
+checks passed, every recorded figure unchanged. Both levels therefore end
+SIGNOFF PASS at ``1f874fa``: the partition on partition run 15, the top
+on top run 19b.
+
 ``make check-flat SIGNOFF_OUT=build/signoff19b`` (``build/checks/flat19b``)
 reads the same figures as top run 19: flat setup +0.125 ns and hold
 +0.046 ns (fast corner), insertion 4.193 to 4.977 ns at the slow corner,
 and the spread 0.784 ns slow (FAIL) and 0.433 ns fast (PASS) in every
 mode; without derates 0.326 and 0.229 ns.
+
+The project's other checks on top run 19b's and the partition's sign-off
+outputs (``make check-scan check-xprop check-bist check-power
+check-mergedem check-tm2 check-trunk SIGNOFF_OUT=build/signoff19b
+TOP_BUILD=build/top19b``):
+
+* scan shift: PASS at both levels; the partition's 2 chains of 2,864 and
+  2,865 flops (401 bits), the top flattened with its partitions 12 chains
+  over 27,225 flops (9,555 bits checked, 0 errors).
+* four-state reset: PASS at both levels.
+* memory test through the TAP on the final netlists: PASS, ``DONE`` 2,591
+  cycles after Update-DR with no ``FAIL`` bit; with one cell of list bank
+  B word 1 stuck at 0, ``FAIL`` bit 5 alone.
+* supply EM and IR at 1.25 times the workload, per level: PASS; worst top
+  wire 34.5% of the DC limit (a TopMetal2 VSS tap), partition 22.9%; drop
+  over both levels 0.90% (VDD) and 0.87% (VSS).
+* merged grid of the top and four partitions: PASS; worst TopMetal2
+  segment 43.8% (VSS), worst Metal1 25.2%, every via 4.2% or less; drop
+  0.93% (VDD) and 1.02% (VSS).
+* TopMetal2 spacing: PASS, 146 wide shapes.
+* clock trunk: PASS, 6,792 um, 145.8 um of pin tapers, 6.7% of the DC
+  limit on wires and vias.
+
+The floorplan checks and the hot spot were not run on top run 19b.
 
 .. image:: top-19b-final.png
 

@@ -16,8 +16,9 @@ release run 1.1 rebuilt it file for file and signed it off again with
 `--release` at `7991b90`, and `signoff run --record` passes it again at
 `d480b03` and at `de159b1`, whose benches run the new top RTL around it
 (no partition RTL, constraint or flow file has changed since run 15; the
-recorded figures are unchanged); at `1f874fa` its sign-off runs again
-with `--record` beside the top's (see the record of top run 19). The top
+recorded figures are unchanged); `signoff run --record` passes it again
+at `1f874fa`, the commit at which the top passes (runs/top-19-closure.rst).
+The top
 is signed off at its current RTL: top run 19b (top RTL of `de159b1`, the
 stages to detailed route at the flow of `e164387`, the ECO stages at
 `9d8aa2e` and the final stage at `1f874fa`, on partition run 15's views)
@@ -33,7 +34,11 @@ signed-off top, top run 14d (top RTL of `b23f383`, SIGNOFF PASS at
 `80de0d6`: setup +0.015 ns, hold +0.008 ns), is the one the hand-off views
 are still built from.
 Of the project's own checks, flat clock skew fails and the hot spot is a
-listed miss; the others pass (see what is closed and open).
+listed miss; on top run 19b's and partition run 15's sign-off outputs flat
+timing, scan shift, four-state reset, the memory test through the TAP,
+supply EM and IR per level and on the merged grid, TopMetal2 spacing and
+the clock trunk pass (the floorplan checks and the hot spot were not run
+on it; see what is closed and open).
 
 Release 1.0 is commit `c9acf5b`: one `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout (runs/release-1.0.rst). It rebuilt the partition
