@@ -62,6 +62,16 @@ from `u_mbist.bist_men` to list bank B's read registers), hold (-0.021
 ns), slew on `scan_mode`'s net to the partitions and two pins over their
 load limit, as top run 17c does (runs/top-17-repeatable-synthesis.rst).
 
+Release run 1.2 (a clean clone of `f295ba3`, moved forward to `1f874fa`
+before the top's ECO and final stages ran; runs/release-1.2.rst, a partial
+record) rebuilt the partition as partition run 15, which passes `signoff
+run --release`, and the top as top run 19b: the same route and ECO
+databases byte for byte, and all 30 of sign-off's design checks pass with
+top run 19b's figures. Its top fails `--release` on the record alone,
+because its checkout's `runs/signoff.csv` still held top run 14d's
+figures. Its project checks and the hand-off views are not in this
+commit.
+
 ![Top run 14b, routed: SRAM column in the west, four partitions, spine and keep-out](runs/top-14b-routed.png)
 
 ## RTL freeze
