@@ -52,7 +52,9 @@ set_output_delay {*}$register -min 0.0 $axil_outputs
 
 # JTAG
 # The outside samples jtag_tdo on the rising edge of jtag_tck. The TAP
-# launches it on the falling edge, so its budget counts from there.
+# launches it on the falling edge, so its budget counts from there. The
+# instruction register and RUN load on the falling edge as well, which gives
+# their paths into the shift register half a period.
 set tap [at_mean_arrival tck]
 set_input_delay {*}$tap -max 20.0 [get_ports {jtag_tms jtag_tdi}]
 set_input_delay {*}$tap -min 0.0 [get_ports {jtag_tms jtag_tdi}]
@@ -75,8 +77,9 @@ set_output_delay {*}$register -max 2.9 [get_ports {scan_out[3]}]
 set_output_delay {*}$register -min 0.0 [get_ports {scan_out[3]}]
 
 # Reset inputs
-# Every reset asserts asynchronously and reaches only reset synchronizers or
-# the TAP, so its ports carry a bound of one core period instead of a budget.
+# Every reset asserts asynchronously and reaches only the first stage of a
+# reset synchronizer or the TAP, so its ports carry a bound of one core
+# period instead of a budget.
 set_max_delay 7.142 -ignore_clock_latency -from [get_ports {rst_n axil_aresetn jtag_trst_n}]
 # Deassertion is retimed by the synchronizers, which leaves no hold check on the raw ports.
 set_false_path -hold -from [get_ports {rst_n axil_aresetn jtag_trst_n}]

@@ -60,7 +60,9 @@ set_output_delay {*}$register -min 0.0 $axil_outputs
 
 # JTAG
 # The outside samples jtag_tdo on the rising edge of jtag_tck. The TAP
-# launches it on the falling edge, so its budget counts from there.
+# launches it on the falling edge, so its budget counts from there. The
+# instruction register and RUN load on the falling edge as well, which gives
+# their paths into the shift register half a period.
 set tap [at_mean_arrival tck]
 set_input_delay {*}$tap -max 20.0 [get_ports {jtag_tms jtag_tdi}]
 set_input_delay {*}$tap -min 0.0 [get_ports {jtag_tms jtag_tdi}]

@@ -114,7 +114,8 @@ module fpe_regs (
     write_seen_q <= s_axil_awvalid & s_axil_wvalid;
   end
 
-  // Open only when both halves of the crossing are out of reset
+  // Open only when both halves of the crossing are out of reset. Both
+  // resets change on axil_clk edges, so the readies do too.
   assign write_ready = axil_rst_n & cross_axil_rst_n & ~bvalid_q & write_seen_q;
   assign s_axil_awready = write_ready;
   assign s_axil_wready = write_ready;
@@ -283,9 +284,11 @@ module fpe_regs (
     assert (!(clear_write && (clear_request_q || clear_seen_q)));
   end
 
-  // CLEAR crossing, clk half. The request is registered before use, so an
-  // asynchronous reset of the axil_clk half never reaches the counters. The
-  // done flag resets to 1, so a reset can end a clear but never start one.
+  // CLEAR crossing, clk half. Every reset asserts on an edge of its clock
+  // (fpe_resets), so a reset of either half changes clear_now and the
+  // counters' gate enables only at a clk edge, and a CLEAR clears every
+  // counter or none. The done flag resets to 1, so a reset can end a clear
+  // but never start one.
   always_ff @(posedge clk or negedge cross_clk_rst_n) begin
     if (!cross_clk_rst_n) begin
       clear_seen_q <= 1'b0;

@@ -90,7 +90,10 @@ module fpe_tap (
     end
   end
 
-  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+  // IEEE 1149.1 updates on the falling edge in Update-IR and resets the
+  // test logic on the falling edge in Test-Logic-Reset. The state register
+  // changes on the rising edge, so it is stable at the falling one.
+  always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       ir_q <= IR_IDCODE;
     end else if (state_q == TEST_LOGIC_RESET) begin
@@ -150,8 +153,9 @@ module fpe_tap (
     end
   end
 
-  // MBIST_CTRL
-  always_ff @(posedge jtag_tck or negedge jtag_trst_n) begin
+  // MBIST_CTRL, updated on the falling edge in Update-DR and cleared on the
+  // falling edge in Test-Logic-Reset
+  always_ff @(negedge jtag_tck or negedge jtag_trst_n) begin
     if (!jtag_trst_n) begin
       run_q <= 1'b0;
     end else if (state_q == TEST_LOGIC_RESET) begin
