@@ -210,7 +210,7 @@ scale ``k``, is formed as follows. With ``p`` the position of the leading one
 of ``n``, the exponent is ``127 + k + p``. The 16 bits from the leading one
 down are kept, and the rest rounds to nearest even. A carry out of the
 rounding halves the significand and raises the exponent by one. An exponent
-below 1 flushes to +0, and an exponent above 255 saturates to exponent 255
+below 1 after that carry flushes to +0, and an exponent above 255 saturates to exponent 255
 with an all-ones fraction and the sign kept. ``n = 0`` gives +0.
 
 Multiply
@@ -405,8 +405,9 @@ Result conversion
 latency of exactly three cycles (``LATENCY = 3``). With ``p`` the position of
 the leading one of ``|sum|``, the FP32 exponent is ``E + p - 40``. The 24
 bits from the leading one down are kept and the rest rounds to nearest even;
-a carry raises the exponent. A zero sum gives +0. An exponent of 255 or more
-gives an infinity of the sum's sign, and an exponent of 0 or less gives +0
+a carry raises the exponent. A zero sum gives +0. After the carry, an
+exponent of 255 or more gives an infinity of the sum's sign, and one of 0
+or less gives +0
 (no subnormal results).
 
 Ports
@@ -501,10 +502,14 @@ vector:
      - 8.9e-4
 
 The particle figures are a few units of the short float's last place, and
-the worst cases are targets whose forces nearly cancel. The quadrupole
-correction alone is within 9e-3 RMS of its float64 value, which is close to
-the precision of its bfloat16 input. The correction is a small part of a
-cell's force, so cell lists stay within 2e-4 RMS.
+the worst cases are targets whose forces nearly cancel. In the run of this
+table the quadrupole correction alone was within 9e-3 RMS of its float64
+value, which is close to the precision of its bfloat16 input, and the cell
+lists within 2e-4 RMS, because the correction is a small part of a cell's
+force. These are figures of that run, not bounds: other groups of 8
+targets among random clusters gave 1.6e-4 to 3.1e-4 RMS for cell lists and
+6.7e-3 to 1.1e-2 for the correction alone, with the same bit-exact
+arithmetic.
 
 Verification
 ------------

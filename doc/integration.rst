@@ -750,9 +750,11 @@ budgets*.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own clock inside the block, so you may release it at
-any time. The clocks must run while a reset is held. The minimum lengths
+You may assert each reset asynchronously. Inside the block, ``rst_n`` and
+``axil_aresetn`` pass a two-flop synchronizer in each clock that they
+reach, so each acts at the second or third rising edge of that clock after
+it falls and releases at the second edge that samples it high. The clocks
+must run while a reset is held. The minimum lengths
 are the specification's (*Lochan-FPE interface*, section *Clocks and
 resets*).
 

@@ -59,28 +59,40 @@ acted.
        aborted). A packet in progress on either stream is lost, and
        ``m_axis_tvalid`` falls even without ``m_axis_tlast``. ``CTRL`` and
        ``EPS2`` keep their values. The AXI4-Lite slave accepts no new
-       address while ``rst_n`` is asserted and until the release has reached
-       both clock domains, but completes a response that it has already
-       started.
+       address from the second or third rising ``axil_clk`` edge after
+       ``rst_n`` falls until the release has reached both clock domains, but
+       completes a response that it has already started.
    * - ``axil_aresetn``
      - 4 ``axil_clk`` cycles
      - Returns the AXI4-Lite slave to idle (a pending response is dropped)
        and ``CTRL`` and ``EPS2`` to their reset values. The core goes on
-       computing and streaming. Lists that start after the release use the
-       reset value of ``EPS2``.
+       computing and streaming. Lists whose header is accepted after the
+       release use the reset value of ``EPS2``.
    * - ``jtag_trst_n``
      - 2 ``jtag_tck`` cycles
      - Puts the TAP into Test-Logic-Reset with ``IDCODE`` selected and
        clears ``MBIST_CTRL.RUN``, which aborts a running memory test.
-       Five ``jtag_tck`` cycles with ``jtag_tms`` high do the same.
+       Five ``jtag_tck`` cycles with ``jtag_tms`` high do the same at the
+       falling edge in Test-Logic-Reset.
 
-Either of ``rst_n`` and ``axil_aresetn`` clears both halves of every signal
-that crosses between ``clk`` and ``axil_clk``, each half released in its own
-clock. The AXI4-Lite slave accepts an address again from the third
-``axil_clk`` cycle after both resets are released, and the input stream can
-raise ``s_axis_tready`` from the fourth ``clk`` cycle after ``rst_n`` is
-released. A transfer offered in the first cycle after a reset ends is held
-off by the handshake and is never lost.
+Inside the block, ``rst_n`` and ``axil_aresetn`` act at a clock edge, the
+second rising edge after they fall (or the third, where the first sample
+comes too close to the edge). ``rst_n`` reaches the core at a ``clk`` edge
+and the slave at an ``axil_clk`` edge, and ``axil_aresetn`` reaches the
+slave, ``CTRL`` and ``EPS2`` at an ``axil_clk`` edge and the ``clk`` half of
+the ``CLEAR`` request at a ``clk`` edge. Both clocks must run while a reset
+is asserted. A signal that crosses between ``clk`` and ``axil_clk``
+therefore changes only at a clock edge, in a reset too: a write is accepted
+whole, with its response, or not at all, a list uses one ``EPS2`` value
+whole, and a ``CLEAR`` clears every counter or none. Either reset clears
+both halves of the ``CLEAR`` request and the latched ``TERMS_HI`` word.
+
+The AXI4-Lite slave first accepts an address at the third rising
+``axil_clk`` edge after the later of the two releases, and
+``s_axis_tready`` first rises after the third rising ``clk`` edge after the
+release of ``rst_n``, so the first beat moves at the fourth. A transfer
+offered in the first cycle after a reset ends is held off by the handshake
+and is never lost.
 
 Ports
 -----
@@ -151,7 +163,7 @@ Ports
      - 1
      - ``jtag_tck``
      - TAP output, driven on the falling edge; 0 outside Shift-IR and
-       Shift-DR
+       Shift-DR. ``jtag_trst_n`` sets it to 0 at once.
    * - ``scan_en``
      - in
      - 1
@@ -352,7 +364,8 @@ and no result is ever overwritten or lost.
 Flow control
 ------------
 
-``s_axis_tready`` is low while ``rst_n`` is asserted, while the memory test
+``s_axis_tready`` is low while the core is in reset (from the second or
+third rising ``clk`` edge after ``rst_n`` falls), while the memory test
 holds the SRAMs, and between packets while ``CTRL.ENABLE`` is 0. A header
 beat is always taken when offered, and ``s_axis_tready`` then stays low for at
 least one cycle while it is decoded. It stays low longer while a list header
@@ -386,7 +399,7 @@ and changes nothing. Writes honor ``wstrb`` for each byte.
    * - 0x004
      - ``CONFIG``
      - RO
-     - 0x0100_0044
+     - 0x0100_0040 + ``SLOTS`` (0x0100_0042 as released)
      - [3:0] ``SLOTS``, [7:4] partitions (4), [24:16] list capacity (256)
    * - 0x008
      - ``CTRL``
@@ -402,8 +415,9 @@ and changes nothing. Writes honor ``wstrb`` for each byte.
        [1] ``BUSY``: a complete list waits or runs, or a result packet has
        not left yet. [2] bank A is in use, from its list's header until its
        last entry is read. [3] the same for bank B. [4] ``BIST``:
-       memory test running. [15:8] target groups waiting for a list (a group whose list
-       header has been taken may still count until its list has arrived).
+       memory test running. [15:8] target groups waiting for a list (a group
+       counts until its list header has been checked, which waits for a
+       free bank).
        [23:16] result packets waiting, the one leaving included
    * - 0x010
      - ``EPS2``
@@ -513,7 +527,10 @@ has been compared. ``DONE`` and ``ACTIVE`` then hold 1 until ``RUN`` falls.
 test, after which ``DONE`` and ``ACTIVE`` read 0. ``STATUS.BIST`` follows
 ``ACTIVE``. A ``FAIL``
 bit is set when a read of that SRAM returns a wrong word. Setting ``RUN`` to
-0 clears ``DONE`` and ``FAIL`` and gives the SRAMs back to the core. A
+0 clears ``DONE`` and ``FAIL`` and gives the SRAMs back to the core within
+8 ``clk`` cycles of the falling ``jtag_tck`` edge in Update-DR, and
+``jtag_trst_n`` or the TMS reset does so within 8 ``clk`` cycles of its
+assertion or of the falling edge in Test-Logic-Reset. A
 ``RUN`` still at 1 after ``rst_n`` does not start the test again: set it to 0
 and then to 1. The
 ``FAIL`` bits are ordered as bank A words 0 to 3 (bits [63:0] to [255:192]

@@ -195,8 +195,10 @@ acknowledges it, because the block cannot tell which ``clk`` edge is aligned.
 a two-flop synchronizer, and the test status returns the same way. The
 status is stable once ``DONE`` is set, so it is read whole.
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own clock. Either of ``rst_n`` and ``axil_aresetn``
+Each reset is brought into each clock that it reaches through a two-flop
+synchronizer without a reset of its own, so that it asserts and releases
+on a clock edge and its assertion reaches no other reset domain inside a
+clock cycle. Either of ``rst_n`` and ``axil_aresetn``
 clears both halves of the ``CLEAR`` crossing, and the AXI4-Lite slave accepts
 nothing until both halves are out of reset. In ``scan_mode`` every reset
 synchronizer passes its raw reset, so that test controls it from the pin.

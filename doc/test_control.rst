@@ -9,9 +9,14 @@ asynchronous, and only the TAP and two synchronizers run on it.
 Resets
 ------
 
-``fpe_resets`` turns the two functional resets into four synchronized
-resets. Each is asserted asynchronously and released by a two-flop
-``fpe_rst_sync`` in its own clock.
+``fpe_resets`` brings each functional reset into each of the two clocks
+through a two-flop synchronizer without a reset of its own, and derives
+four resets from them. A raw reset port reaches only the first stage of
+these synchronizers, so every internal reset asserts and releases on a
+rising edge of its clock. It falls at the second rising edge after the port
+falls (the third if the first stage resolves late), and rises at the second
+rising edge that samples the port high. Both clocks must run while a reset
+is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -29,33 +34,42 @@ resets. Each is asserted asynchronously and released by a two-flop
      - ``axil_clk``
      - The AXI4-Lite handshake, ``CTRL`` and ``EPS2``
    * - ``cross_clk_rst_n``
-     - ``rst_n`` and ``axil_aresetn``
+     - ``rst_n`` or ``axil_aresetn``
      - ``clk``
      - The ``clk`` half of the ``CLEAR`` crossing
    * - ``cross_axil_rst_n``
-     - ``rst_n`` and ``axil_aresetn``
+     - ``rst_n`` or ``axil_aresetn``
      - ``axil_clk``
      - The ``axil_clk`` half of the ``CLEAR`` crossing, the latched
        ``TERMS_HI`` word, and the address acceptance of the slave
 
+A reset's assertion therefore reaches the registers, clock-gate enables
+and outputs of the other reset domains only at a clock edge, as a timed
+path, and none of them can take part of a change. The TAP is the exception,
+because ``jtag_trst_n`` clears its registers at once, and its one signal
+into the core, ``RUN``, passes a synchronizer. The reset-domain check
+(``make check-rdc``) lists every register, gate enable and output whose
+input depends combinationally on the asynchronous assertion of a reset that
+does not clear it, and fails on any.
+
 A synchronized reset rises after the second rising edge of its clock that
-samples the reset input high. In this section, cycle 1 after a release is
-the cycle that starts at the first such edge. The AXI4-Lite slave can
-therefore accept an address in cycle 2 after the later of the two releases,
-and a request offered in cycle 1 is held off and accepted in cycle 2.
+samples the reset input high. The AXI4-Lite slave therefore first accepts an
+address at the third rising ``axil_clk`` edge after the later of the two
+releases, as the interface specification gives in "Clocks and resets", and
+a request offered before that edge is held off and accepted at it.
 
 The slave raises ``awready`` and ``wready`` together in the cycle after it
 first sees both valids high, and ``arready`` whenever no read response is
 pending. No ready depends combinationally on a valid, because the 7 ns
 input and output budgets leave no time for such a path. The register that
-samples the two write valids has no reset, so that a write offered in
-cycle 1 is already seen when the slave opens in cycle 2.
+samples the two write valids has no reset, so that a write offered at the
+first edge after the release is already seen when the slave opens.
 
 ``jtag_trst_n`` resets the TAP directly, as IEEE 1149.1 expects. Hold
 ``jtag_tms`` high while you release it, so that a release near a
 ``jtag_tck`` edge leaves the TAP in Test-Logic-Reset.
 
-When ``scan_mode`` is 1, every ``fpe_rst_sync`` passes its raw reset input
+When ``scan_mode`` is 1, every reset synchronizer passes its raw reset input
 straight through, so the tester controls the resets of all scan flops
 directly.
 
@@ -64,7 +78,8 @@ Crossings between clk and axil_clk
 
 Multi-bit values cross as timed paths, because the rising edges of
 ``axil_clk`` are rising edges of ``clk``. ``CTRL.ENABLE`` and ``EPS2`` are
-read by the core directly from their ``axil_clk`` registers. Counters and
+read by the core directly from their ``axil_clk`` registers, which a write
+or ``axil_rst_n`` changes only at an ``axil_clk`` edge. Counters and
 status bits are read from their ``clk`` registers into the read data
 register at the ``axil_clk`` edge that accepts the read, so a read of
 ``TERMS_LO`` and the ``TERMS_HI`` word that it latches come from one
@@ -90,26 +105,32 @@ are cleared, so a read accepted after the response returns the cleared
 value or a count of later events only. This holds at both divider phases,
 because the clear is counted in ``clk`` edges from an ``axil_clk`` edge.
 
-Either reset clears both halves of the ``CLEAR`` crossing at once. The
-``clk`` half is always released first, and the request stays 0 until the
+Either reset clears both halves of the ``CLEAR`` crossing, each at an edge
+of its own clock. The ``clk`` half is always released first, and the request stays 0 until the
 ``axil_clk`` half is released, so the detector sees no event until both
 halves are out of reset. The request is registered in ``clk`` before it
-reaches the counters, and ``clear_done_q`` resets to 1. An asynchronous
-reset can therefore end a ``CLEAR`` in flight but never start or repeat
-one. A ``CLEAR`` write whose response is dropped by ``axil_aresetn`` has
-acted if the reset came at or after the edge that clears the counters, and
-has not acted otherwise.
+reaches the counters, and ``clear_done_q`` resets to 1. A reset can
+therefore end a ``CLEAR`` in flight but never start or repeat one, and
+because the pulse and the counters' gate enables change only at ``clk``
+edges, a ``CLEAR`` clears every counter or none. A ``CLEAR`` write whose
+response is dropped by ``axil_aresetn`` has acted if ``cross_clk_rst_n``
+fell after the edge that clears the counters, and has not acted otherwise.
 
-While ``rst_n`` alone is asserted, the slave accepts no new address but
-keeps and completes a write or read response that it has already started.
+From the edge at which ``cross_axil_rst_n`` falls, the second or third
+rising ``axil_clk`` edge after ``rst_n`` falls, the slave accepts no new
+address, but keeps and completes a write or read response that it has
+already started. A write accepted up to that edge is taken whole, with its
+response.
 
 TAP
 ---
 
 The TAP is the only logic on ``jtag_tck``. Its instructions and data
 registers are listed in the interface specification, section "TAP and
-memory test". The instruction and data registers update on the rising edge
-that leaves Update-IR or Update-DR, and ``jtag_tdo`` is registered on the
+memory test". The instruction register and ``RUN`` load on the falling
+edge in Update-IR or Update-DR, as IEEE 1149.1 gives, and the falling edge
+in Test-Logic-Reset selects ``IDCODE`` and clears ``RUN``. The shift
+registers change on the rising edge, and ``jtag_tdo`` is registered on the
 falling edge.
 
 The TAP's registers stay out of the scan chains. They hold ``RUN`` and the
@@ -249,7 +270,7 @@ Setting ``RUN`` to 0 ends or aborts the test at the first ``clk`` edge
 after the synchronized ``RUN`` falls. ``bist_en`` falls, and ``DONE`` and
 ``FAIL`` are cleared.
 
-``rst_n`` aborts a running test at once. A ``RUN`` that is still 1 after
+``rst_n`` aborts a running test as soon as ``core_rst_n`` falls. A ``RUN`` that is still 1 after
 the reset does not start a new test. The controller first has to see
 ``RUN`` at 0, so you must set ``RUN`` to 0 and then to 1 again. This keeps
 the SRAMs with the core after a reset that was meant to end the test.

@@ -89,8 +89,9 @@ The header checks run in this order, and the first one that fails gives the
 error code:
 
 1. ``MAGIC`` and ``KIND`` (code 1).
-2. A target packet waits for room for a whole group. Its ``COUNT`` must be
-   ``4S`` (code 2) and its header must not carry ``s_axis_tlast`` (code 3).
+2. A target header's ``COUNT`` must be ``4S`` (code 2), and the header
+   must not carry ``s_axis_tlast`` (code 3); a header that passes both
+   waits for room for a whole group.
 3. A list waits for a free bank before any other check. Then N + M above
    256 gives code 2, no waiting group gives code 5, and a tag other than the
    oldest waiting group's gives code 6.

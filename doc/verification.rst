@@ -42,9 +42,10 @@ compares the registers with it after each step. A run stops with
 Checks in every run
 -------------------
 
-Monitors check the following rules in every cycle of every run. Cycles after
-a reset are counted from the first rising edge of the clock at which the
-reset is high, which is cycle 1.
+Monitors check the following rules in every cycle of every run. Edges after
+a reset are counted as in the interface specification, "Clocks and resets":
+the first is the first rising edge of the clock that samples the reset
+high.
 
 .. list-table::
    :header-rows: 1
@@ -67,8 +68,8 @@ reset is high, which is cycle 1.
      - ``awready`` and ``wready`` are equal, and neither channel is taken
        without the other. A write is accepted exactly one cycle after
        ``awvalid`` and ``wvalid`` are first seen high together, unless a
-       write is outstanding. No address is accepted before cycle 3 after
-       both resets are released. Each response comes in the cycle after
+       write is outstanding. No address is accepted before the third rising
+       ``axil_clk`` edge after the later release. Each response comes in the cycle after
        acceptance and is held until taken. ``SLVERR`` carries read data 0,
        and bits that the register table does not name read 0 (``CLEAR``
        included).
@@ -219,7 +220,8 @@ together, and the build takes several minutes.
    * - ``+test=reset_cross +phase=0 +seed=1`` and ``+phase=1 +seed=2``
      - Each reset alone in mid-traffic, with a stream beat, an AXI4-Lite
        read and write, or a TAP scan offered in the first cycle after it
-       ends, and the read and write accepted in cycle 3. Eight rounds of
+       ends, and the read and write accepted at the third rising ``axil_clk``
+       edge. Eight rounds of
        minimum-length resets, alone and together, from random traffic on
        all three interfaces. A ``CLEAR`` write with resets at each offset
        from its acceptance: a completed ``CLEAR`` has acted, a refused one
@@ -362,9 +364,10 @@ Three are drawn from all modules:
   the same cycle, where the allocation branch wins.
 * Mutant 22, the reset of ``capture_q`` in the reset synchronizer of
   partition 2 removed. Its input is a constant 1, so the flop holds 1 from
-  the first ``clk`` edge on, and the partition leaves reset at the edge of
-  cycle 3 after ``rst_n`` instead of cycle 4. Nothing is broadcast before a
-  header is taken in cycle 4 and its data beats follow, and the partition's
+  the first ``clk`` edge on, and the partition leaves reset at the third
+  rising ``clk`` edge after the release of ``rst_n`` instead of the fourth.
+  Nothing is broadcast before a header is taken at the fourth edge and its
+  data beats follow, and the partition's
   reset state does not change under idle inputs, so the extra cycle leaves
   no trace at the ports.
 
