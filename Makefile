@@ -83,7 +83,7 @@ PART_FINAL = $(SIGNOFF_OUT)/fpe_part/layout/final.v
 TOP_FINAL = $(SIGNOFF_OUT)/fpe_top/layout/final.v
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 
-checks: check-selftest check-scan check-xprop check-bist check-flat check-power check-mergedem check-tm2 check-trunk check-floorplan-part check-floorplan-top hotspot-top
+checks: check-selftest check-rdc check-scan check-xprop check-bist check-flat check-power check-mergedem check-tm2 check-trunk check-floorplan-part check-floorplan-top hotspot-top
 
 check-selftest:
 	sh tests/check_selftest.sh
@@ -113,6 +113,16 @@ check-xprop:
 	  --hold s_axil_arvalid=0 --hold s_axil_bready=1 --hold s_axil_rready=1 --hold jtag_tms=1 \
 	  --hold scan_en=0 --hold scan_mode=0 \
 	  --control '*ready' --control '*valid' --control m_axis_tlast --control jtag_tdo --cycles 60
+
+# Reset domains of the top and its partitions in functional mode. The
+# selftest passes RDC_FLAGS to swap in a bad source.
+.PHONY: check-rdc
+RDC_BUILD ?= build/checks/rdc
+RDC_FLAGS ?=
+check-rdc:
+	python3 scripts/check_rdc.py fpe_top $(TOP_RTL) --design designs/fpe_part.json \
+	  --liberty $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach sram,$(SRAMS),--liberty $(SRAM_LIB)/lib/$(sram)_typ_1p20V_25C.lib) \
+	  --hold scan_mode=0 --hold scan_en=0 --build $(RDC_BUILD) $(RDC_FLAGS)
 
 # March C- through the TAP on the final netlists, once clean and once with
 # one storage cell of list bank B word 1 (FAIL bit 5) stuck at 0
@@ -171,6 +181,7 @@ ci-bench: part-placeholder
 	signoff run signoff/fpe_part.toml --only lock,design,bench --out build/ci/fpe_part
 	signoff run signoff/fpe_top.toml --only lock,design,bench,coverage,mutants -D part_views=build/flowtop/placeholder --out build/ci/fpe_top
 	sh tests/check_selftest.sh
+	$(MAKE) --no-print-directory check-rdc
 
 include flow/views/views.mk
 -include flow/top/top.mk

@@ -96,7 +96,8 @@
       "+test=axil +phase=1",
       "+test=reset_cross +phase=0 +seed=1",
       "+test=reset_cross +phase=1 +seed=2",
-      "+test=bist"
+      "+test=bist",
+      "+test=tap"
     ],
     "timescale": "1ns/1ps"
   },

@@ -307,13 +307,16 @@ SRAM models with ``FUNCTIONAL`` defined. Outputs go to
    * - Test
      - Checks
    * - ``ctrl_resets_tb``
-     - Asynchronous assertion, release after two edges in each clock,
-       either reset alone, and the ``scan_mode`` bypass
+     - Assertion at the second or third rising edge of each clock at four
+       points of the cycle, release after two edges, either reset alone,
+       and the ``scan_mode`` bypass
    * - ``ctrl_tap_tb``
      - IDCODE after reset, IR capture, BYPASS for listed and unlisted
        codes, ``MBIST_CTRL`` and ``MBIST_STATUS``, reset by five TMS-high
-       cycles and by ``jtag_trst_n`` during a scan, Pause-DR, and ``jtag_tdo``
-       changing only on the falling edge
+       cycles and by ``jtag_trst_n`` during a scan, Pause-DR, ``jtag_tdo``
+       changing only on the falling edge, and the instruction and ``RUN``
+       loading on the falling edge in Update-IR, Update-DR and
+       Test-Logic-Reset at 1 MHz and 20 MHz, with ``jtag_tck`` then held low
    * - ``ctrl_regs_tb``, at each divider phase
      - Reset values, ``wstrb``, ``SLVERR`` cases, read and write in one
        cycle, ``TERMS`` carries and its latch, ``ERRORS`` saturation,

@@ -16,7 +16,8 @@ The bench generates ``clk`` from ``+period_ns`` and ``axil_clk`` from
 ``clk`` in the same process, so that every ``axil_clk`` rising edge falls in
 the same time step as a ``clk`` rising edge. ``+phase`` selects which of the
 two ``clk`` edges is aligned. ``jtag_tck`` runs at 50 ns, unrelated to the
-other two.
+other two, except in the ``tap`` run, which also runs it at 1 us and holds it
+low.
 
 The stream driver plays the input beats of a case segment and inserts idle
 cycles at a chosen percentage. The result monitor drops ``m_axis_tready`` at
@@ -112,7 +113,7 @@ regenerate every case after a change of ``SLOTS`` or of the model, run::
 Running
 -------
 
-Sign-off builds the bench with Verilator and runs all twelve runs, with the
+Sign-off builds the bench with Verilator and runs all thirteen runs, with the
 plusargs that the bench entry of ``designs/fpe_top.json`` lists::
 
     signoff run signoff/fpe_top.toml --only design,bench
@@ -130,8 +131,9 @@ Runs
 The cases are generated for ``SLOTS = 2`` (8 targets a group, 32 target
 groups in the target buffer and 32 result packets in the result buffer).
 Times are the simulated length and the wall time of each run on RTL with
-Verilator 5.046. All twelve take 0.55 ms of simulated time and about 1.4 s
-together, and the build takes several minutes.
+Verilator 5.046. All thirteen take 0.63 ms of simulated time and about 4 s
+together on the current machine (the wall times in the table come from an
+earlier one), and the build takes several minutes.
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +249,18 @@ together, and the build takes several minutes.
        ``rst_n`` and a group.
      - memory test
      - 57 us, 0.12 s
+   * - ``+test=tap``
+     - ``RUN`` set and cleared with ``jtag_tck`` at 1 MHz and at 20 MHz:
+       ``s_axis_tready`` low from 8 ``clk`` cycles after the falling edge in
+       Update-DR and high again 8 cycles after ``RUN`` is cleared, with
+       ``STATUS.BIST`` and ``STATUS.READY``. Five TMS-high cycles from
+       Pause-DR, Shift-DR, Pause-IR and Shift-IR during a test, then
+       ``jtag_tck`` held low: the SRAMs back and ``STATUS`` at ``READY`` 1,
+       ``BIST`` 0 from 8 cycles after the falling edge in Test-Logic-Reset.
+       ``jtag_tck`` held low in Pause-DR during a test, and ``jtag_trst_n``
+       with ``jtag_tck`` low. Then ``rst_n`` and a group.
+     - TAP update edges
+     - 68 us, 0.36 s
 
 Throughput
 ----------

@@ -43,6 +43,10 @@ module fpe_tb;
   localparam int AXIL_RESET_CYCLES = 4;
   localparam int TAP_RESET_CYCLES = 2;
 
+  // A falling rst_n or axil_aresetn acts at the second rising edge of each
+  // clock, or at the third where the first stage resolves late
+  localparam int RESET_ASSERT_EDGES = 3;
+
   // memory test limits in clk cycles from Update-DR
   localparam int MBIST_START_CYCLES = 8;
   localparam int MBIST_DONE_CYCLES = 3000;
@@ -227,11 +231,15 @@ module fpe_tb;
     end
   end
 
+  // jtag_tck can be held low, and it keeps its phase while held
+  bit tck_hold_low = 1'b0;
+
   initial begin
     #13.0;
     forever begin
       #(tck_period / 2.0);
-      jtag_tck = !jtag_tck;
+      if (jtag_tck || !tck_hold_low)
+        jtag_tck = !jtag_tck;
     end
   end
 
@@ -305,15 +313,25 @@ module fpe_tb;
   always @(posedge axil_clk)
     axil_settled <= 1'b1;
 
-  // core reset release tracking
+  // core reset tracking
   int core_since_release = 0;
+  int core_reset_edges = 0;
 
   always @(posedge clk) begin
     if (!rst_n)
       core_since_release <= 0;
     else if (core_since_release < 1000000)
       core_since_release <= core_since_release + 1;
+    if (rst_n)
+      core_reset_edges <= 0;
+    else if (core_reset_edges < 1000000)
+      core_reset_edges <= core_reset_edges + 1;
   end
+
+  // rst_n has reached the core: the edge that acts on it has passed
+  function automatic bit core_in_reset();
+    return !rst_n && core_reset_edges >= RESET_ASSERT_EDGES;
+  endfunction
 
   // CTRL.ENABLE as the host knows it: 1 or 0 after a write response, -1
   // while a CTRL write is in flight or after axil_aresetn
@@ -326,17 +344,20 @@ module fpe_tb;
   bit in_abort = 1'b0;
   longint in_beats = 0;
   bit tready_must_be_low = 1'b0;
+  bit tready_must_be_high = 1'b0;
   bit memory_test_window = 1'b0;
   bit in_at_header = 1'b1;
   bit header_taken = 1'b0;
 
   always @(posedge clk) begin
-    if (core_settled && !rst_n && s_axis_tready)
-      fail("s_axis_tready high while rst_n is asserted");
+    if (core_settled && core_in_reset() && s_axis_tready)
+      fail($sformatf("s_axis_tready high at rising edge %0d with rst_n asserted", core_reset_edges + 1));
     if (rst_n && core_since_release < 3 && s_axis_tready)
       fail($sformatf("s_axis_tready high in cycle %0d after rst_n release", core_since_release + 1));
     if (tready_must_be_low && s_axis_tready)
       fail("s_axis_tready high while the memory test holds the SRAMs");
+    if (tready_must_be_high && !s_axis_tready)
+      fail("s_axis_tready low with the stream idle after the memory test gave the SRAMs back");
 
     // check header acceptance
     if (header_taken && s_axis_tready)
@@ -382,8 +403,8 @@ module fpe_tb;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (core_settled && m_axis_tvalid)
-        fail("m_axis_tvalid high while rst_n is asserted");
+      if (core_settled && core_in_reset() && m_axis_tvalid)
+        fail($sformatf("m_axis_tvalid high at rising edge %0d with rst_n asserted", core_reset_edges + 1));
       held = 1'b0;
     end else begin
       if (held && (!m_axis_tvalid || {m_axis_tlast, m_axis_tdata} != held_beat))
@@ -509,6 +530,9 @@ module fpe_tb;
   bit write_was_outstanding = 1'b0;
   bit ctrl_write_open = 1'b0;
   int enable_written = 1;
+  int axil_reset_edges = 0;
+  int axil_port_edges = 0;
+  bit axil_open_before_reset = 1'b0;
 
   always @(posedge axil_clk) begin
     automatic int since;
@@ -524,13 +548,29 @@ module fpe_tb;
       write_taken = write_both && s_axil_awready && s_axil_wready;
       read_taken = s_axil_arvalid && s_axil_arready;
 
+      // Count the edges since a reset port fell, and remember whether the
+      // slave was open before it
+      if (since != 0) begin
+        axil_reset_edges = 0;
+        axil_open_before_reset = (since >= 3);
+      end else if (axil_reset_edges < 1000000) begin
+        axil_reset_edges++;
+      end
+      if (axil_aresetn)
+        axil_port_edges = 0;
+      else if (axil_port_edges < 1000000)
+        axil_port_edges++;
+
       if (s_axil_awready != s_axil_wready)
         fail("awready and wready differ");
       if (s_axil_awvalid != s_axil_wvalid && s_axil_awready)
         fail("one write channel taken without the other");
-      if (!axil_aresetn && (s_axil_bvalid || s_axil_rvalid))
-        fail("AXI4-Lite response valid while axil_aresetn is asserted");
-      if ((write_taken || read_taken) && since < 3)
+      if (axil_port_edges > RESET_ASSERT_EDGES && (s_axil_bvalid || s_axil_rvalid))
+        fail($sformatf("AXI4-Lite response valid at axil_clk edge %0d with axil_aresetn asserted", axil_port_edges));
+
+      // An open slave may still accept up to the edge at which a reset acts
+      if ((write_taken || read_taken) && since < 3 &&
+          !(since == 0 && axil_open_before_reset && axil_reset_edges <= RESET_ASSERT_EDGES))
         fail($sformatf("AXI4-Lite address accepted in cycle %0d after the resets (rst_n %b, axil_aresetn %b)", since,
                        rst_n, axil_aresetn));
 
@@ -1544,10 +1584,14 @@ module fpe_tb;
         rst_n = 1'b1;
       end
       begin
-        wait_cycles(2);
+        // Offer a read and a write once rst_n has reached the slave
+        wait (!rst_n);
+        repeat (RESET_ASSERT_EDGES)
+          @(posedge axil_clk);
+        @(negedge clk);
         fork
-          axil_read(REG_CTRL, data, response, outcome);
-          axil_write(REG_CTRL, 32'h1, 4'hF, write_response, write_outcome);
+          axil_read(REG_CTRL, data, response, outcome, 1'b1);
+          axil_write(REG_CTRL, 32'h1, 4'hF, write_response, write_outcome, 1'b1);
         join
         if (outcome != WRITE_DONE || response != RESP_OKAY || data != 32'h1)
           fail($sformatf("read of CTRL offered in rst_n: outcome %0d response %0d data %h", outcome, response, data));
@@ -2107,6 +2151,199 @@ module fpe_tb;
     check_counters("after the memory test");
   endtask
 
+  // TAP timing run
+
+  // Wait until a number of clk periods after a jtag_tck edge
+  task automatic wait_since(realtime edge_time, int cycles);
+    realtime due;
+    due = edge_time + cycles * clk_period;
+    if ($realtime < due)
+      #(due - $realtime);
+  endtask
+
+  // Set or clear RUN, timing s_axis_tready from the falling edge in Update-DR
+  task automatic tap_set_run_timed(logic run, string what);
+    logic previous;
+    realtime update_edge;
+    fork
+      mbist_set_run(run, previous);
+      begin
+        @(negedge jtag_tck iff tap_state == TAP_UPDATE_DR);
+        update_edge = $realtime;
+        if (run) begin
+          if (!s_axis_tready)
+            fail($sformatf("%s: s_axis_tready low before RUN was set", what));
+          wait_since(update_edge, MBIST_START_CYCLES);
+          tready_must_be_low = 1'b1;
+        end else begin
+          tready_must_be_low = 1'b0;
+          wait_since(update_edge, MBIST_START_CYCLES);
+          tready_must_be_high = 1'b1;
+        end
+      end
+    join
+    if (previous == run)
+      fail($sformatf("%s: MBIST_CTRL.RUN captured %b before the update", what, previous));
+    if (run) begin
+      reg_expect(REG_STATUS, 32'h0000_0010, 32'h0000_0011, {what, ":"});
+    end else begin
+      reg_expect(REG_STATUS, 32'h0000_0001, 32'h0000_0011, {what, ":"});
+      wait_cycles(40);
+      tready_must_be_high = 1'b0;
+    end
+    note($sformatf("tap: %s checked, %0d errors so far", what, error_count));
+  endtask
+
+  // Move from Run-Test/Idle into a shift or pause state with MBIST_STATUS selected
+  task automatic tap_enter(tap_state_t target);
+    logic [3:0] captured;
+    logic bit_out;
+    bit instruction;
+    bit pause;
+    instruction = (target == TAP_SHIFT_IR || target == TAP_PAUSE_IR);
+    pause = (target == TAP_PAUSE_DR || target == TAP_PAUSE_IR);
+    tap_ir(IR_MBIST_STATUS, captured);
+    tap_clock(1'b1, 1'b0, bit_out);
+    if (instruction)
+      tap_clock(1'b1, 1'b0, bit_out);
+    tap_clock(1'b0, 1'b0, bit_out);
+    repeat (3)
+      tap_clock(1'b0, 1'b1, bit_out);
+    if (pause) begin
+      tap_clock(1'b1, 1'b0, bit_out);
+      tap_clock(1'b0, 1'b0, bit_out);
+    end
+
+    // Hold TCK low in Pause-DR for a while, as a controller may
+    if (target == TAP_PAUSE_DR) begin
+      tck_hold_low = 1'b1;
+      wait_cycles(150);
+      tck_hold_low = 1'b0;
+    end
+    tap_clock(1'b0, 1'b0, bit_out);
+    #1;
+    if (tap_state != target)
+      fail($sformatf("bench: TAP in %s, expected %s", tap_state.name(), target.name()));
+  endtask
+
+  int tck_rises = 0;
+
+  always @(posedge jtag_tck)
+    tck_rises++;
+
+  // Five TMS-high cycles from a shift or pause state, then TCK held low in
+  // Test-Logic-Reset while the memory test must stop
+  task automatic tap_reset_held_low(tap_state_t from);
+    logic bit_out;
+    logic previous;
+    logic [15:0] status;
+    realtime reset_edge;
+    int rises;
+    note($sformatf("tap: five TMS-high cycles from %s, then jtag_tck held low", from.name()));
+    tap_set_run_timed(1'b1, $sformatf("RUN set before the reset from %s", from.name()));
+    wait_cycles(100);
+    tap_enter(from);
+    repeat (4)
+      tap_clock(1'b1, 1'b0, bit_out);
+
+    // Stop TCK after the falling edge in Test-Logic-Reset
+    tready_must_be_low = 1'b0;
+    tap_clock(1'b1, 1'b0, bit_out);
+    tck_hold_low = 1'b1;
+    @(negedge jtag_tck);
+    reset_edge = $realtime;
+    rises = tck_rises;
+    if (tap_state != TAP_RESET)
+      fail($sformatf("bench: TAP in %s after five TMS-high cycles", tap_state.name()));
+    wait_since(reset_edge, MBIST_START_CYCLES);
+    tready_must_be_high = 1'b1;
+    reg_expect(REG_STATUS, 32'h0000_0001, 32'h0000_0011,
+               $sformatf("TMS reset from %s with jtag_tck held low:", from.name()));
+    wait_cycles(40);
+    tready_must_be_high = 1'b0;
+    if (tck_rises != rises || jtag_tck)
+      fail("bench: jtag_tck ran while it was held low");
+    note($sformatf("tap: STATUS read up to %0.0f ns after the falling edge in Test-Logic-Reset, jtag_tck still low",
+                   $realtime - reset_edge));
+    tck_hold_low = 1'b0;
+
+    // The TAP reads the status and RUN again once TCK runs
+    tap_clock(1'b1, 1'b0, bit_out);
+    tap_idle(1);
+    mbist_status(status);
+    if (status != 16'h0000)
+      fail($sformatf("MBIST_STATUS after the reset from %s: %h", from.name(), status));
+    mbist_set_run(1'b0, previous);
+    if (previous != 1'b0)
+      fail($sformatf("MBIST_CTRL.RUN still 1 after the reset from %s", from.name()));
+    note($sformatf("tap: reset from %s checked, %0d errors so far", from.name(), error_count));
+  endtask
+
+  // jtag_trst_n with TCK held low, while the memory test must stop
+  task automatic tap_trst_held_low();
+    logic previous;
+    realtime reset_edge;
+    note("tap: jtag_trst_n with jtag_tck held low");
+    tap_set_run_timed(1'b1, "RUN set before jtag_trst_n");
+    wait_cycles(100);
+    tready_must_be_low = 1'b0;
+    tck_hold_low = 1'b1;
+    wait (!jtag_tck);
+    #($urandom_range(1, 20) * 1.0);
+    jtag_trst_n = 1'b0;
+    reset_edge = $realtime;
+    wait_since(reset_edge, MBIST_START_CYCLES);
+    tready_must_be_high = 1'b1;
+    reg_expect(REG_STATUS, 32'h0000_0001, 32'h0000_0011, "jtag_trst_n with jtag_tck held low:");
+    wait_cycles(40);
+    tready_must_be_high = 1'b0;
+    jtag_tms = 1'b1;
+    jtag_trst_n = 1'b1;
+    tck_hold_low = 1'b0;
+    tap_idle(1);
+    mbist_set_run(1'b0, previous);
+    if (previous != 1'b0)
+      fail("MBIST_CTRL.RUN still 1 after jtag_trst_n");
+    note($sformatf("tap: jtag_trst_n checked, %0d errors so far", error_count));
+  endtask
+
+  task automatic test_tap();
+    real rates [2];
+    tap_state_t states [4];
+    load_case("bist");
+    power_on();
+    run_segment(0, 4000, "group before the TAP checks");
+    wait_cycles(20);
+    check_counters("before the TAP checks");
+    tap_idle(1);
+    memory_test_window = 1'b1;
+
+    // jtag_tck at 1 MHz and at 20 MHz
+    rates = '{1000.0, 50.0};
+    foreach (rates[i]) begin
+      tck_period = rates[i];
+      tap_idle(2);
+      note($sformatf("tap: RUN set and cleared with jtag_tck at %0.0f ns", tck_period));
+      tap_set_run_timed(1'b1, $sformatf("RUN set at %0.0f ns", tck_period));
+      wait_cycles(200);
+      tap_set_run_timed(1'b0, $sformatf("RUN cleared at %0.0f ns", tck_period));
+    end
+
+    states = '{TAP_PAUSE_DR, TAP_SHIFT_DR, TAP_PAUSE_IR, TAP_SHIFT_IR};
+    foreach (states[i])
+      tap_reset_held_low(states[i]);
+    tap_trst_held_low();
+
+    note("tap: rst_n and a group after the memory tests");
+    memory_test_window = 1'b0;
+    pulse_core_reset(CORE_RESET_CYCLES);
+    clear_counts();
+    wait_cycles(4);
+    run_segment(2, 4000, "group after the TAP checks");
+    wait_cycles(20);
+    check_counters("after the TAP checks");
+  endtask
+
   // watchdog
   initial begin
     realtime limit;
@@ -2137,6 +2374,7 @@ module fpe_tb;
       "axil": test_axil();
       "reset_cross": test_reset_cross();
       "bist": test_bist();
+      "tap": test_tap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

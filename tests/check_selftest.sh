@@ -86,6 +86,26 @@ for case in good unreset gated gate_unknown; do
     --clock clk=10 --reset rst_n=4 --hold in_valid=0 --control out_valid --cycles 10
 done
 
+# reset domains: the design with the reset distribution whose raw resets
+# clear the synchronizers at once, then a small pair
+expect fail rdc_async make -s --no-print-directory check-rdc RDC_BUILD=$out/rdc_async \
+  RDC_FLAGS=--swap=rtl/fpe_resets.sv=tests/cases/rdc/fpe_resets_async.sv
+for fault in 'FAULT (s_axil_awready|u_regs\.bvalid_q|u_regs\.eps2_q) .*by rst_n:' \
+  'FAULT (u_axis_in\.eps2_hold|s_axis_tready) .*by axil_aresetn:' \
+  'FAULT u_regs\.(groups_q|terms_q|error_count_q) .*by axil_aresetn:' \
+  'FAULT u_regs\.u_(groups|terms|errors)_gate\.u_cell GATE by axil_aresetn:'; do
+  if ! grep -Eq "$fault" $out/rdc_async.log; then
+    echo "check_selftest: rdc_async does not list '$fault' (log $out/rdc_async.log)"
+    status=1
+  fi
+done
+
+for case in good bad; do
+  want=fail
+  [ $case = good ] && want=pass
+  expect $want rdc_$case python3 scripts/check_rdc.py rdc_case tests/cases/rdc/rdc_$case.sv --build $out/rdc_$case
+done
+
 # memory test through the TAP on the case's TAP, controller and SRAMs:
 # clean, one cell of list bank B word 1 stuck at 0 (FAIL bit 5), the same
 # fault read against bank B word 0's bit, the cell unknown, and no SRAM

@@ -555,13 +555,14 @@ module ctrl_regs_tb;
     expect_read(ADDR_GROUPS, 32'h0, OKAY);
 
     $display("ctrl_regs_tb: rst_n alone with a write pending");
+    rst_n = 1'b0;
+    repeat (3) axil_step();
     awaddr = ADDR_EPS2;
     wdata = 32'h4040_0000;
     wstrb = 4'hF;
     awvalid = 1'b1;
     wvalid = 1'b1;
     axil_step();
-    rst_n = 1'b0;
     repeat (8) begin
       clk_step();
       check("awready held in rst_n", 64'(awready), 64'h0);
@@ -591,7 +592,7 @@ module ctrl_regs_tb;
     arvalid = 1'b0;
     @(negedge axil_clk);
     axil_aresetn = 1'b0;
-    #1;
+    repeat (2) axil_step();
     check("rvalid dropped", 64'(rvalid), 64'h0);
     check("CTRL reset", 64'(ctrl_enable), 64'h1);
     check("EPS2 reset", eps2, 32'h3380_0000);
@@ -649,8 +650,8 @@ module ctrl_regs_tb;
 
       // rst_n restarts the count, a clear that acted restarts it at its edge
       if (core) begin
-        expected = group_total[edge_index - 1] - group_total[hit_edge];
-      end else if (hit_edge >= accept_edge + 2) begin
+        expected = group_total[edge_index - 1] - group_total[hit_edge + 2];
+      end else if (hit_edge + 2 >= accept_edge + 2) begin
         expected = group_total[edge_index - 1] - group_total[accept_edge + 2];
       end else begin
         expected = group_total[edge_index - 1] - group_total[clear_edge + 2];

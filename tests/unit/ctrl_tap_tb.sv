@@ -4,7 +4,15 @@
 
 module ctrl_tap_tb;
 
-  localparam real TCK_HALF = 25.0;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+
+  // half periods at 20 MHz and 1 MHz
+  localparam real FAST_HALF = 25.0;
+  localparam real SLOW_HALF = 500.0;
+
+  real tck_half = FAST_HALF;
 
   logic        jtag_tck = 1'b0;
   logic        jtag_tms = 1'b1;
@@ -45,10 +53,10 @@ module ctrl_tap_tb;
   task automatic clock(input logic tms, input logic tdi, output logic tdo);
     jtag_tms = tms;
     jtag_tdi = tdi;
-    #(TCK_HALF);
+    #(tck_half);
     tdo = jtag_tdo;
     jtag_tck = 1'b1;
-    #(TCK_HALF);
+    #(tck_half);
     jtag_tck = 1'b0;
   endtask
 
@@ -87,6 +95,55 @@ module ctrl_tap_tb;
     check($sformatf("IR capture before loading %b", code), captured, 64'h5);
   endtask
 
+  // Instruction and RUN as {ir_q, mbist_run}
+  function automatic logic [4:0] updated();
+    return {dut.ir_q, mbist_run};
+  endfunction
+
+  // Clock into a state whose falling edge updates, and check the values
+  // with TCK high in the state and just after the falling edge
+  task automatic clock_update(input string what, input logic tms, input logic [4:0] old_value, input logic [4:0] new_value);
+    jtag_tms = tms;
+    jtag_tdi = 1'b0;
+    #(tck_half);
+    jtag_tck = 1'b1;
+    #(tck_half - 1.0);
+    check({what, ", TCK high"}, 64'(updated()), 64'(old_value));
+    #1.0;
+    jtag_tck = 1'b0;
+    #1.0;
+    check({what, ", after the falling edge"}, 64'(updated()), 64'(new_value));
+  endtask
+
+  // Scan from Run-Test/Idle as far as Exit1, LSB first
+  task automatic scan_to_exit(input logic ir, input int length, input logic [63:0] data_in);
+    logic tdo;
+    clock(1'b1, 1'b0, tdo);
+    if (ir) begin
+      clock(1'b1, 1'b0, tdo);
+    end
+    clock(1'b0, 1'b0, tdo);
+    clock(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      clock(i == length - 1, data_in[i], tdo);
+    end
+  endtask
+
+  // Leave Update-IR or Update-DR by a rising edge that must change nothing
+  task automatic leave_update(input string what, input logic [4:0] expected);
+    logic tdo;
+    clock(1'b0, 1'b0, tdo);
+    check({what, ", after the rising edge that leaves it"}, 64'(updated()), 64'(expected));
+  endtask
+
+  // The instruction and RUN change only while TCK is low, or in TRST
+  always @(dut.ir_q or mbist_run) begin
+    if (jtag_tck !== 1'b0 && jtag_trst_n !== 1'b0) begin
+      $display("ctrl_tap_tb: FAIL instruction or RUN changed to %b while TCK was high", updated());
+      errors++;
+    end
+  end
+
   // TDO may change only while TCK falls
   always @(jtag_tdo) begin
     if (jtag_tck !== 1'b0 && !tdo_free) begin
@@ -96,7 +153,7 @@ module ctrl_tap_tb;
   end
 
   initial begin
-    #200000;
+    #400000;
     $display("ctrl_tap_tb: FAIL watchdog");
     $finish;
   end
@@ -193,6 +250,74 @@ module ctrl_tap_tb;
     clock(1'b1, 1'b0, tdo);
     clock(1'b0, 1'b0, tdo);
     check("IDCODE across Pause-DR", value, 64'h1F9E_0001);
+
+    $display("ctrl_tap_tb: Update-IR and Update-DR act on the falling edge, at 1 MHz and 20 MHz");
+    for (int rate = 0; rate < 2; rate++) begin
+      tck_half = (rate == 0) ? SLOW_HALF : FAST_HALF;
+      $display("ctrl_tap_tb: TCK half period %0.0f ns", tck_half);
+      load_ir(IR_IDCODE);
+      scan_to_exit(1'b1, 4, 64'(IR_MBIST_CTRL));
+      clock_update("Update-IR of MBIST_CTRL", 1'b1, {IR_IDCODE, 1'b0}, {IR_MBIST_CTRL, 1'b0});
+      leave_update("Update-IR of MBIST_CTRL", {IR_MBIST_CTRL, 1'b0});
+      scan_to_exit(1'b0, 1, 64'h1);
+      clock_update("Update-DR setting RUN", 1'b1, {IR_MBIST_CTRL, 1'b0}, {IR_MBIST_CTRL, 1'b1});
+      leave_update("Update-DR setting RUN", {IR_MBIST_CTRL, 1'b1});
+      scan_to_exit(1'b0, 1, 64'h0);
+      clock_update("Update-DR clearing RUN", 1'b1, {IR_MBIST_CTRL, 1'b1}, {IR_MBIST_CTRL, 1'b0});
+      leave_update("Update-DR clearing RUN", {IR_MBIST_CTRL, 1'b0});
+    end
+    tck_half = FAST_HALF;
+
+    // Set RUN, select MBIST_STATUS, stop in a shift or pause state, and
+    // take five TMS-high cycles with TCK held low after the last one
+    for (int from = 0; from < 4; from++) begin
+      string state_name;
+      logic [3:0] ir_before;
+      case (from)
+        0: state_name = "Pause-DR";
+        1: state_name = "Shift-DR";
+        2: state_name = "Pause-IR";
+        default: state_name = "Shift-IR";
+      endcase
+      $display("ctrl_tap_tb: five TMS-high cycles from %s, then TCK held low in Test-Logic-Reset", state_name);
+      load_ir(IR_MBIST_CTRL);
+      scan(1'b0, 1, 64'h1, value);
+      load_ir(IR_MBIST_STATUS);
+      check("mbist_run before the TMS reset", 64'(mbist_run), 64'h1);
+      clock(1'b1, 1'b0, tdo);
+      if (from >= 2) begin
+        clock(1'b1, 1'b0, tdo);
+      end
+      clock(1'b0, 1'b0, tdo);
+      clock(1'b0, 1'b1, tdo);
+      clock(1'b0, 1'b1, tdo);
+      if (from == 0 || from == 2) begin
+        clock(1'b1, 1'b1, tdo);
+        clock(1'b0, 1'b0, tdo);
+        clock(1'b0, 1'b0, tdo);
+      end
+
+      // Update-IR on the way loads the partly shifted instruction
+      ir_before = IR_MBIST_STATUS;
+      if (from == 2) begin
+        ir_before = 4'b1101;
+      end else if (from == 3) begin
+        ir_before = 4'b0101;
+      end
+      for (int i = 0; i < 4; i++) begin
+        clock(1'b1, 1'b0, tdo);
+      end
+      check("instruction after Update on the way", 64'(dut.ir_q), 64'(ir_before));
+      clock_update($sformatf("Test-Logic-Reset from %s", state_name), 1'b1, {ir_before, 1'b1}, {IR_IDCODE, 1'b0});
+      #1000;
+      check("instruction and RUN with TCK held low", 64'(updated()), 64'({IR_IDCODE, 1'b0}));
+      jtag_tms = 1'b1;
+      clock(1'b1, 1'b0, tdo);
+      check("instruction and RUN after TCK restarts", 64'(updated()), 64'({IR_IDCODE, 1'b0}));
+      clock(1'b0, 1'b0, tdo);
+      scan(1'b0, 32, 64'h0, value);
+      check($sformatf("IDCODE after the reset from %s", state_name), value, 64'h1F9E_0001);
+    end
 
     if (errors == 0) begin
       $display("ctrl_tap_tb: PASS");
