@@ -96,8 +96,7 @@
       "+test=axil +phase=1",
       "+test=reset_cross +phase=0 +seed=1",
       "+test=reset_cross +phase=1 +seed=2",
-      "+test=bist",
-      "+test=tap"
+      "+test=bist"
     ],
     "timescale": "1ns/1ps"
   },

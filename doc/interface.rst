@@ -81,7 +81,8 @@ comes too close to the edge). ``rst_n`` reaches the core at a ``clk`` edge
 and the slave at an ``axil_clk`` edge, and ``axil_aresetn`` reaches the
 slave, ``CTRL`` and ``EPS2`` at an ``axil_clk`` edge and the ``clk`` half of
 the ``CLEAR`` request at a ``clk`` edge. Both clocks must run while a reset
-is asserted. A signal that crosses between ``clk`` and ``axil_clk``
+is asserted, and at power-up the outputs are defined only from the third
+rising edge of their clock with the reset low. A signal that crosses between ``clk`` and ``axil_clk``
 therefore changes only at a clock edge, in a reset too: a write is accepted
 whole, with its response, or not at all, a list uses one ``EPS2`` value
 whole, and a ``CLEAR`` clears every counter or none. Either reset clears

@@ -327,3 +327,11 @@ check compares with later runs.
      - dense band: overflow at the south pins; even band: 0
      - not run
      - 57,647 placed; 5,729 flops
+   * - :doc:`top-20-reset-edges`
+     - sign-off (SIGNOFF FAIL: two slew limits, crossing entries, levels, record)
+     - +0.099 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0
+     - 22,808 synthesized cells

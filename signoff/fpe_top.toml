@@ -63,13 +63,13 @@ reason = "the memory test's run request crosses from tck to clk, and its status 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_resets.u_core.u_release.capture_q", "u_resets.u_core.u_release.q", "u_resets.u_cross_axil.u_release.capture_q", "u_resets.u_cross_axil.u_release.q"]
+to = ["u_resets.u_core.u_release.capture_q", "u_resets.u_cross_axil.u_release.capture_q"]
 reason = "rst_n reaches only the first stages of fpe_resets' two-flop synchronizers, one in clk and one in axil_clk, so every internal reset asserts and releases on a clock edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["axil_aresetn"]
-to = ["u_resets.u_axil.u_release.capture_q", "u_resets.u_axil.u_release.q", "u_resets.u_cross_clk.u_release.capture_q", "u_resets.u_cross_clk.u_release.q"]
+to = ["u_resets.u_axil.u_release.capture_q", "u_resets.u_cross_clk.u_release.capture_q"]
 reason = "axil_aresetn reaches only the first stages of fpe_resets' two-flop synchronizers, one in axil_clk and one in clk, so every internal reset asserts and releases on a clock edge"
 
 [[crossing]]

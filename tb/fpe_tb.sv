@@ -78,14 +78,16 @@ module fpe_tb;
   // from whatever state it starts in, as the reset pins do at power-up; a
   // reset held low from time 0 gives the simulator no edge, and registers
   // started at random stay so until the first clock edge.
-  // scan_mode starts high and falls with them (below). A simulator started from
-  // random values leaves a net driven by logic at its random start until one
-  // of the logic's inputs changes, and the synchronised resets are such nets
-  // (scan_mode selects between the raw and the synchronised reset). Raised
-  // for the first 0.5 ns, before any clock edge, it makes every reset net
+  // scan_mode starts high and falls after three clock edges (below). A
+  // simulator started from random values leaves a net driven by logic at its
+  // random start until one of the logic's inputs changes, and the
+  // synchronised resets are such nets (scan_mode selects between the raw and
+  // the synchronised reset). Raised at the start, it makes every reset net
   // follow the raw reset high and then fall with it, as the level does in
   // hardware; otherwise a reset net started at 1 let assertions inside the
-  // design judge random state at the first clock edge.
+  // design judge random state at the first clock edge. It stays high until
+  // the reset synchronizers, which have no reset of their own, have sampled
+  // the low resets, because until then they hold their random start.
   logic rst_n = 1'b1;
   logic axil_aresetn = 1'b1;
   logic jtag_trst_n = 1'b1;
@@ -131,9 +133,13 @@ module fpe_tb;
   logic scan_en = 1'b0;
   logic scan_mode = 1'b1;
 
-  // held high until the resets fall (see the resets above)
+  // held high until the reset synchronizers have sampled the low resets
+  // (see the resets above), so that no reset net rises between the raw
+  // reset and the synchronized one
   initial begin
     #0.5;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
     scan_mode = 1'b0;
   end
   logic [11:0] scan_in = '0;
@@ -1921,11 +1927,100 @@ module fpe_tb;
     end
   endtask
 
+  task automatic check_slave_closed(string what);
+    if (s_axil_arready || s_axil_awready || s_axil_wready)
+      fail($sformatf("%s: arready %b awready %b wready %b", what, s_axil_arready, s_axil_awready, s_axil_wready));
+  endtask
+
+  // In scan mode each raw reset acts at once, without a clock edge. Each
+  // reset returns to normal mode while it is still asserted, because the
+  // synchronizers have sampled it low by then and no internal reset can
+  // glitch. The release is then an ordinary one.
+  task automatic scan_mode_resets();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [1:0] write_response;
+    int outcome;
+    int write_outcome;
+
+    // Assert rst_n alone and offer a read and a write in it
+    note("reset_cross: rst_n alone in scan mode");
+    @(negedge clk);
+    scan_mode = 1'b1;
+    wait_cycles(4);
+    if (!s_axil_arready || !s_axis_tready)
+      fail($sformatf("idle in scan mode before rst_n: arready %b s_axis_tready %b", s_axil_arready, s_axis_tready));
+    @(negedge clk);
+    rst_n = 1'b0;
+    clear_counts();
+    #0.1;
+    check_slave_closed("at once after rst_n in scan mode");
+    if (s_axis_tready)
+      fail("s_axis_tready high at once after rst_n in scan mode");
+    fork
+      begin
+        fork
+          axil_read(REG_CTRL, data, response, outcome);
+          axil_write(REG_CTRL, 32'h1, 4'hF, write_response, write_outcome);
+        join
+        if (outcome != WRITE_DONE || response != RESP_OKAY || data != 32'h1)
+          fail($sformatf("read of CTRL offered in rst_n in scan mode: outcome %0d response %0d data %h", outcome,
+                         response, data));
+        if (write_outcome != WRITE_DONE || write_response != RESP_OKAY)
+          fail($sformatf("write of CTRL offered in rst_n in scan mode: outcome %0d response %0d", write_outcome,
+                         write_response));
+        if (read_accept_since != 3 || write_accept_since != 3)
+          fail($sformatf("read and write offered in rst_n in scan mode accepted in cycles %0d and %0d, expected 3",
+                         read_accept_since, write_accept_since));
+      end
+      begin
+        repeat (CORE_RESET_CYCLES) begin
+          axil_sample();
+          check_slave_closed("rst_n held in scan mode");
+          if (s_axis_tready)
+            fail("s_axis_tready high with rst_n held in scan mode");
+        end
+        @(negedge clk);
+        scan_mode = 1'b0;
+        hold_core_reset(CORE_RESET_CYCLES);
+      end
+    join
+    wait_cycles(20);
+    check_counters("after rst_n in scan mode");
+
+    // Assert axil_aresetn alone while the core goes on
+    note("reset_cross: axil_aresetn alone in scan mode");
+    reg_write(REG_EPS2, EPS2_KEPT);
+    @(negedge clk);
+    scan_mode = 1'b1;
+    wait_cycles(4);
+    axil_drive();
+    axil_aresetn = 1'b0;
+    #0.1;
+    check_slave_closed("at once after axil_aresetn in scan mode");
+    repeat (2 * AXIL_RESET_CYCLES) begin
+      axil_sample();
+      check_slave_closed("axil_aresetn held in scan mode");
+      if (s_axil_bvalid || s_axil_rvalid)
+        fail("AXI4-Lite response valid with axil_aresetn held in scan mode");
+      if (!s_axis_tready)
+        fail("s_axis_tready low with axil_aresetn alone in scan mode");
+    end
+    @(negedge clk);
+    scan_mode = 1'b0;
+    hold_axil_reset(AXIL_RESET_CYCLES);
+    reg_expect(REG_EPS2, EPS2_RESET, '1, "after axil_aresetn in scan mode:");
+    reg_expect(REG_CTRL, 32'h1, '1, "after axil_aresetn in scan mode:");
+    reg_write(REG_CTRL, 32'h1);
+    check_counters("after axil_aresetn in scan mode");
+  endtask
+
   task automatic test_reset_cross();
     load_case("reset_cross");
     power_on();
     core_reset_in_traffic();
     axil_reset_in_traffic();
+    scan_mode_resets();
     tap_reset_in_traffic();
     random_state_resets();
     note("reset_cross: CLEAR against resets");
@@ -2307,14 +2402,20 @@ module fpe_tb;
     note($sformatf("tap: jtag_trst_n checked, %0d errors so far", error_count));
   endtask
 
-  task automatic test_tap();
+  // The memory test run goes straight on into these checks, with its own
+  // case loaded, the TAP in Run-Test/Idle and its last group counted.
+  task automatic test_tap(bit after_bist = 1'b0);
     real rates [2];
     tap_state_t states [4];
-    load_case("bist");
-    power_on();
-    run_segment(0, 4000, "group before the TAP checks");
-    wait_cycles(20);
-    check_counters("before the TAP checks");
+    if (after_bist) begin
+      note("tap: continuing after the memory test");
+    end else begin
+      load_case("bist");
+      power_on();
+      run_segment(0, 4000, "group before the TAP checks");
+      wait_cycles(20);
+      check_counters("before the TAP checks");
+    end
     tap_idle(1);
     memory_test_window = 1'b1;
 
@@ -2373,7 +2474,10 @@ module fpe_tb;
       "errors": test_errors();
       "axil": test_axil();
       "reset_cross": test_reset_cross();
-      "bist": test_bist();
+      "bist": begin
+        test_bist();
+        test_tap(1'b1);
+      end
       "tap": test_tap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

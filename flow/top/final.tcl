@@ -22,6 +22,172 @@ foreach port [$block getBTerms] {
 }
 puts "final: $renamed nets renamed off their port's name"
 
+# Electrical limits that the ECO passes left
+# In top run 20 sign-off read two limits broken after the third pass: the
+# sg13g2_buf_16 on scan_mode's net to the partitions, already at its
+# largest size, gave its far diodes 2.61 ns of slew (limit 2.507 ns), and
+# nine clock pins read up to 179 ps of slew at the typical corner (limit
+# 150 ps): a leaf pad's sg13g2_buf_4 before three memory-test copies, and
+# the sg13g2_inv_1 that clocks the TAP's six falling-edge registers. The
+# passes size only slew and load violators at the slow corner, and no clock
+# pin there. Such a clock driver takes its next size wherever a clock pin
+# reads over 0.2 ns at the slow corner, where 150 ps at the typical corner
+# reads about 0.24 ns. A slew violator whose driver is a buffer at its
+# largest size gets a sg13g2_buf_16 beside the load nearest to the midpoint
+# between the driver and the violators, which takes every load farther from
+# the driver than that one. Only the new and resized cells are legalized,
+# and only their nets are routed again.
+set extract_script [join [list \
+  "set corners {slow}" \
+  "source flow/top/load.tcl" \
+  "load_stage 5_5_eco3.odb" \
+  "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" \
+  "write_corner_spefs $top_build/6_final_in slow"] "\n"]
+exec openroad -exit -no_splash -threads [thread_count] -log $top_build/6_final_extract.log \
+  << $extract_script >@ stdout 2>@ stderr
+read_spef -corner slow $top_build/6_final_in_slow.spef
+
+proc cell_sizes {} {
+  set sizes [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(sg13g2_[a-z0-9]+_)([0-9]+)$} [$master getName] -> base size]} {
+        dict lappend sizes $base $size
+      }
+    }
+  }
+  return $sizes
+}
+set sizes [cell_sizes]
+
+proc pin_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+set changed {}
+set touched_nets {}
+set resized 0
+foreach clock_pin [get_pins -quiet -hierarchical -filter "is_clock"] {
+  if {[get_property $clock_pin slew_max] <= 0.2} continue
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  if {$iterm eq "NULL" || [[$iterm getInst] getMaster] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+  set net [$iterm getNet]
+  set driver [lindex [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+  if {$driver eq ""} continue
+  set inst [$driver getInst]
+  if {[lsearch -exact $changed $inst] >= 0} continue
+  if {![regexp {^(sg13g2_[a-z0-9]+_)([0-9]+)$} [[$inst getMaster] getName] -> base size]} continue
+  set larger [lsort -integer [lmap other [dict get $sizes $base] {expr {$other > $size ? $other : [continue]}}]]
+  if {![llength $larger]} continue
+  replace_cell [$inst getName] ${base}[lindex $larger 0]
+  puts "final: [$inst getName] to ${base}[lindex $larger 0] for [get_full_name $clock_pin] at [format %.3f [get_property $clock_pin slew_max]] ns"
+  lappend changed $inst
+  lappend touched_nets $net
+  incr resized
+}
+
+set split 0
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set violators [dict create]
+foreach line [split $text "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {$iterm eq "NULL" || [$iterm isOutputSignal]} continue
+    dict lappend violators [[$iterm getNet] getName] $iterm
+  }
+}
+dict for {net_name loads} $violators {
+  set net [$block findNet $net_name]
+  set driver [lindex [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+  if {$driver eq "" || [$net getSigType] eq "CLOCK"} continue
+  if {![regexp {^sg13g2_buf_([0-9]+)$} [[[$driver getInst] getMaster] getName] -> size] || $size < 16} continue
+  set from [pin_xy $driver]
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [pin_xy $load] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set middle [list [expr {([lindex $from 0] + $sum_x / [llength $loads]) / 2}] [expr {([lindex $from 1] + $sum_y / [llength $loads]) / 2}]]
+  set anchor ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    if {$anchor eq "" || [distance [pin_xy $iterm] $middle] < [distance [pin_xy $anchor] $middle]} {
+      set anchor $iterm
+    }
+  }
+  set reach [distance [pin_xy $anchor] $from]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [distance [pin_xy $iterm] $from] <= $reach} continue
+    lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  incr split
+  lassign [pin_xy $anchor] x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -net $net_name -load_pins $far -buffer_name final_split_$split \
+    -net_name final_split_net_$split -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  puts "final: final_split_$split beside [[$anchor getInst] getName] takes [llength $far] far loads of $net_name"
+  lappend changed [$block findInst final_split_$split]
+  lappend touched_nets $net [$block findNet final_split_net_$split]
+}
+puts "final: $resized clock drivers sized up, $split nets split"
+
+if {[llength $changed]} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+  set_global_routing_layer_adjustment Metal2 0.5
+  set_global_routing_layer_adjustment Metal3 0.1
+  set_global_routing_layer_adjustment Metal4 0.1
+  set_global_routing_layer_adjustment Metal5 0.0
+  global_route -start_incremental
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched_nets $net
+      }
+    }
+  }
+  foreach net [lsort -unique $touched_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $top_build/6_final_drc.rpt -drc_report_iter_step 5 -verbose 1
+  if {![design_is_routed] || [drt::detailed_route_num_drvs]} {
+    error "final: the route after the electrical repair is not clean"
+  }
+}
+
 # Antenna violations that the ECO's diode rounds left
 # check_antennas writes each violating gate pin under its net; a line that
 # reports a violation before any net or pin fails the stage.

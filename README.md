@@ -18,8 +18,16 @@ release run 1.1 rebuilt it file for file and signed it off again with
 (no partition RTL, constraint or flow file has changed since run 15; the
 recorded figures are unchanged); `signoff run --record` passes it again
 at `1f874fa`, the commit at which the top passes (runs/top-19-closure.rst).
-The top
-is signed off at its current RTL: top run 19b (top RTL of `de159b1`, the
+The top is not signed off at its current RTL. Its reset distribution now
+asserts every internal reset on a clock edge and its TAP updates on the
+falling `jtag_tck` edge (commit `4734c0c`); top run 20, the layout of that
+RTL, ends SIGNOFF FAIL at `5ebe5e6` with tb and flow of the working tree
+(runs/top-20-reset-edges.rst) on two slew limits, on two crossing entries
+and on the levels and record checks, with setup +0.099 ns, hold +0.064
+ns, DRC, LVS, antenna, gate-level runs and 357.11 mW passing; the final
+stage's repair for those limits is committed but its run had not ended at
+this commit. The top of the RTL before that change
+was signed off: top run 19b (top RTL of `de159b1`, the
 stages to detailed route at the flow of `e164387`, the ECO stages at
 `9d8aa2e` and the final stage at `1f874fa`, on partition run 15's views)
 ends SIGNOFF PASS at `1f874fa`, with 30 checks passed: setup +0.125 ns,
@@ -224,7 +232,8 @@ where the table names it.
 
 ## What is closed and open
 
-Closed: the top at its current RTL, signed off with SIGNOFF PASS (top run
+Closed: the top at the RTL of `de159b1`, before the reset and TAP changes,
+signed off with SIGNOFF PASS (top run
 19b, `signoff run --record` at `1f874fa`; runs/top-19-closure.rst): setup
 +0.125 ns, hold +0.070 ns, port skew 0.126 ns, no pin over slew, load or
 fanout, antenna, DRC, LVS, routing, `rtl`, levels, the bench on both
@@ -259,6 +268,24 @@ partition run 15 and top run 14d.
 
 Open, each with its row in `signoff/pending` where a project check judges
 it:
+
+* The top at this RTL (top run 20, runs/top-20-reset-edges.rst): sign-off
+  of its first final stage fails on slew at two diodes of `scan_mode`'s
+  net to the partitions (2.61 ns against 2.507 ns), on clock slew at nine
+  pins at the typical corner (179 ps against 150 ps; a leaf pad before
+  three memory-test copies and the inverter that clocks the TAP's six
+  falling-edge registers), on the crossing entries of the reset
+  synchronizers (fixed in `signoff/fpe_top.toml` since), on levels (the
+  partition's sign-off ran with a bench that was being changed; the
+  partition's other checks passed) and on the record (the new layout's
+  wire length and excepted endpoints). The final stage now sizes such clock
+  drivers and splits such a net; that run, the partition's sign-off at this
+  commit, the project's checks on top run 20 and the hand-off views were
+  not done. The project's reset-domain check (`make check-rdc`) passes on
+  this RTL and fails with 539 faults on the previous reset distribution.
+  Paths from a synchronized reset through a register's clear arc into
+  another reset domain are not timed by static timing (OpenSTA leaves
+  preset and clear arcs out by default); no measurement was made.
 
 * Flat clock skew and flat timing (`make check-flat` on top run 14b and
   partition run 15): the clock spreads 1.590 ns over both levels at the
