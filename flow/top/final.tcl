@@ -134,9 +134,16 @@ dict for {net_name loads} $violators {
   lassign [pin_xy $anchor] x y
   insert_buffer -buffer_cell sg13g2_buf_16 -net $net_name -load_pins $far -buffer_name final_split_$split \
     -net_name final_split_net_$split -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  puts "final: final_split_$split beside [[$anchor getInst] getName] takes [llength $far] far loads of $net_name"
-  lappend changed [$block findInst final_split_$split]
-  lappend touched_nets $net [$block findNet final_split_net_$split]
+  # insert_buffer appends a number to the names that it is given, so the
+  # new buffer and net are found from a far load's pin.
+  set new_net [[sta::sta_to_db_pin [lindex $far 0]] getNet]
+  set new_driver [lindex [lmap other [$new_net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
+  if {$new_driver eq "" || [[[$new_driver getInst] getMaster] getName] ne "sg13g2_buf_16"} {
+    error "final: no new buffer drives the far loads of $net_name"
+  }
+  puts "final: [[$new_driver getInst] getName] beside [[$anchor getInst] getName] takes [llength $far] far loads of $net_name"
+  lappend changed [$new_driver getInst]
+  lappend touched_nets $net $new_net
 }
 puts "final: $resized clock drivers sized up, $split nets split"
 
