@@ -177,6 +177,122 @@ foreach clock [all_clocks] {
     $name $earliest $latest [expr {$latest - $earliest}]]
 }
 
+# Report paths through clear and preset arcs, for information
+# Every internal reset asserts on its synchronizer's clock edge, so a path
+# from there through a register's clear to a register or output that this
+# reset does not clear is a timed path, but OpenSTA leaves these arcs out
+# by default. Registers that the same reset clears, and registers without a
+# reset, do not count. The figures neither pass nor fail the check.
+if {$mode eq "func"} {
+  file delete $::env(REPORT).clear
+  # the derates of the constraints again, which the window above took off
+  read_sdc [need constraints/fpe_top_$mode.sdc]
+  set_propagated_clock [all_clocks]
+  set async_pins [get_pins -quiet -hierarchical -filter "direction == input" {*/RESET_B */SET_B}]
+  set owner [dict create]
+  set sources [get_fanin -to $async_pins -startpoints_only -flat]
+  # the registers whose clear or preset each source reaches without passing
+  # a register, and the register that each source is
+  set reached [dict create]
+  set source_cell [dict create]
+  foreach source $sources {
+    set name [get_full_name $source]
+    # a register without a reset has its pin tied, and the tie is no source
+    if {[regexp {/(RESET_B|SET_B)$} $name]} continue
+    set pins {}
+    set cells {}
+    # a register source is named by its clock pin, and its fanout starts at
+    # its outputs
+    set from $source
+    if {![$source is_top_level_port]} {
+      set from [get_pins -of_objects [get_cells -of_objects $source] -filter "direction == output"]
+    }
+    foreach pin [get_fanout -from $from -endpoints_only -flat] {
+      if {[regexp {/(RESET_B|SET_B)$} [get_full_name $pin]]} {
+        set cell [get_cells -of_objects $pin]
+        lappend pins $pin
+        lappend cells [get_full_name $cell]
+        dict set owner [get_full_name $cell] $cell
+      }
+    }
+    dict set reached $name [list $pins [lsort -unique $cells]]
+    if {![$source is_top_level_port]} {
+      dict set source_cell $name [list $source [get_full_name [get_cells -of_objects $source]]]
+    }
+  }
+  puts $report "sources of clear and preset pins: [join [lsort [dict keys $reached]] {, }]; [dict size $owner] registers with a driven clear or preset"
+  # close each source's registers over the synchronizers that it clears
+  if {![dict size $source_cell]} {
+    lappend failures "no reset synchronizer found for the clear-arc report"
+  }
+  set cleared [dict create]
+  dict for {name entry} $reached {
+    set cells [lindex $entry 1]
+    set changed 1
+    while {$changed} {
+      set changed 0
+      dict for {other other_entry} $source_cell {
+        if {$other ne $name && [lsearch -sorted -exact $cells [lindex $other_entry 1]] >= 0} {
+          foreach cell [lindex [dict get $reached $other] 1] {
+            if {[lsearch -sorted -exact $cells $cell] < 0} {
+              set cells [lsort [concat $cells [list $cell]]]
+              set changed 1
+            }
+          }
+        }
+      }
+    }
+    dict set cleared $name $cells
+  }
+  set sta_preset_clear_arcs_enabled 1
+  dict for {name entry} $source_cell {
+    set cells [dict get $cleared $name]
+    set targets {}
+    dict for {cell_name cell} $owner {
+      if {[lsearch -sorted -exact $cells $cell_name] < 0} {
+        lappend targets $cell
+      }
+    }
+    set through [lindex [dict get $reached $name] 0]
+    if {![llength $through] || ![llength $targets]} {
+      puts $report "clear arcs from $name: [llength $through] clear pins, [llength $targets] other registers"
+      continue
+    }
+    foreach delay {max min} kind {setup hold} {
+      set paths [find_timing_paths -from [lindex $entry 0] -through $through -to [concat $targets [all_outputs]] \
+        -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.2]
+      set worst ""
+      set failing 0
+      set listed {}
+      foreach path $paths {
+        set slack [get_property $path slack]
+        if {$slack < 0} {
+          incr failing
+          lappend listed [format "%s %.3f" [get_full_name [get_property $path endpoint]] $slack]
+        }
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack [get_full_name [get_property $path endpoint]]]
+        }
+      }
+      set head [format "clear arcs from %s (%d registers in reset with it, %d others) %s:" \
+        $name [llength $cells] [llength $targets] $kind]
+      if {$worst eq ""} {
+        puts $report "$head no path under 0.2 ns"
+      } else {
+        puts $report [format "%s worst %.3f ns to %s, %d endpoints under 0" $head {*}$worst $failing]
+      }
+      foreach line [lrange $listed 0 19] {
+        puts $report "  $line"
+      }
+      if {$failing} {
+        report_checks -from [lindex $entry 0] -through $through -to [concat $targets [all_outputs]] \
+          -path_delay $delay -group_path_count 3 -digits 3 >> $::env(REPORT).clear
+      }
+    }
+  }
+  set sta_preset_clear_arcs_enabled 0
+}
+
 if {[llength $failures]} {
   puts $report "FAIL [join $failures {, }]"
   puts "flat_timing: FAIL $mode $corner: [join $failures {, }]"
