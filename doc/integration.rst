@@ -8,16 +8,16 @@ places as macros. You integrate ``fpe_top`` into the chip. The partition
 is described here as well, because the top is built on its abstract and
 timing views, and a change of either reaches you through the top.
 
-The figures in this chapter come from partition run 15 and top run 14d,
-which was built on partition run 15's views, and each names its run.
-Sign-off ends SIGNOFF PASS on both. The project's own checks (scan
-shift, memory test, flat timing, supply EM and IR) were run on top run
-14b, whose layout differs from top run 14d only by two buffers beside two
-hold delay cells and the nets rerouted around them. Flat clock skew, flat
-hold at ``m_axis_tready`` and the hot spot remain listed misses. The
-release 1.0 and 1.1 runs from a clean checkout rebuilt the partition
-exactly, but their tops are not signed off (see Open items), so the top
-that you integrate is top run 14d.
+The top that you integrate is top run 20b, the layout of the top RTL of
+``4734c0c`` on partition run 15's views. It is signed off at ``1e54751``
+(SIGNOFF PASS, as is the partition's sign-off at the same commit), and
+``make views`` wrote the hand-off views from it. The figures in this
+chapter come from top run 20b and partition run 15, and each names its
+run. The project's own checks (scan shift, memory test, flat timing,
+supply EM and IR) were run on the sign-off outputs of both and pass. The
+hot spot remains a listed miss. The release 1.0 and 1.1 runs from a clean
+checkout rebuilt the partition exactly, but their tops are not signed off
+(see Open items).
 
 Port and register behaviour is specified in *Lochan-FPE interface*, and
 this chapter does not repeat it.
@@ -36,7 +36,7 @@ signed-off databases and reads each one back with a tool that uses it:
 * the constraints of each mode and corner as sign-off read them (func and
   shift, and bist at the top)
 
-The views of partition run 15 and top run 14d were written this way, and
+The views of partition run 15 and top run 20b were written this way, and
 all 31 read-backs passed. The timing views leave out input drivers,
 derates and clock uncertainty, because the level above applies its own.
 The top's timing views leave ``scan_en`` free, so that they keep the
@@ -44,15 +44,19 @@ shift paths. ``scan_mode``, and bit 0 of ``s_axil_bresp`` and
 ``s_axil_rresp``, which are tied low, have no arc.
 
 The top was built on the partition's clock-tree views and signed off on
-those of the partition's final stage, which have the same abstract. The
-partition figures below come from those final views unless a figure
-names the partition's own sign-off.
+those of the partition's final stage, which the flow writes from its own
+extraction. The partition's hand-off views have the same abstract but are
+written with sign-off's parasitics, so their clock figures differ a little
+(see Insertion delay). The top's timing views are written on the
+partition's hand-off views. The partition figures below come from the
+hand-off views unless a figure names the partition's own sign-off or its
+final-stage views.
 
 Pins
 ----
 
 The tables below are written by ``scripts/integration_tables.tcl`` from
-the final databases of top run 14d and partition run 15, the same
+the final databases of top run 20b and partition run 15, the same
 databases that sign-off judged. Coordinates are in um from the lower left
 corner of each level's die, and a position is the pin centre along its
 edge. Run the script again on the release layouts, for example:
@@ -157,113 +161,127 @@ area and each output its diffusion area for antenna checks.
      - Metal3
      - y 1543.92
      -
-   * - ``s_axil_rdata``
-     - output
-     - 32
-     - south
-     - Metal2
-     - x 270.72 to 522.24
-     - 8.11
-   * - ``s_axil_wdata``
-     - input
-     - 32
-     - south
-     - Metal2
-     - x 374.40 to 510.72
-     - 4.40
-   * - ``s_axil_wvalid``
-     - input
-     - 1
-     - south
-     - Metal2
-     - x 376.32
-     -
-   * - ``s_axil_wstrb``
-     - input
-     - 4
-     - south
-     - Metal2
-     - x 378.24 ([3]), x 380.16 ([2]), x 382.08 ([1]), x 384.00 ([0])
-     -
-   * - ``s_axil_wready``
-     - output
-     - 1
-     - south
-     - Metal2
-     - x 385.92
-     -
-   * - ``s_axil_araddr``
-     - input
-     - 12
-     - south
-     - Metal2
-     - x 447.36 to 497.28
-     - 4.54
    * - ``s_axil_rresp``
      - output
      - 2
      - south
      - Metal2
-     - x 456.96 ([0]), x 478.08 ([1])
+     - x 236.16 ([0]), x 347.52 ([1])
      -
    * - ``s_axil_bresp``
      - output
      - 2
      - south
      - Metal2
-     - x 460.80 ([0]), x 541.44 ([1])
+     - x 238.08 ([0]), x 537.60 ([1])
      -
-   * - ``s_axil_arvalid``
+   * - ``s_axil_rdata``
+     - output
+     - 32
+     - south
+     - Metal2
+     - x 320.64 to 558.72
+     - 7.68
+   * - ``s_axil_araddr``
+     - input
+     - 12
+     - south
+     - Metal2
+     - x 332.16 to 370.56
+     - 3.49
+   * - ``s_axil_wdata``
+     - input
+     - 32
+     - south
+     - Metal2
+     - x 412.80 to 549.12
+     - 4.40
+   * - ``s_axil_wvalid``
      - input
      - 1
      - south
      - Metal2
-     - x 512.64
+     - x 414.72
      -
-   * - ``s_axil_rready``
+   * - ``s_axil_wstrb``
      - input
+     - 4
+     - south
+     - Metal2
+     - x 416.64 ([3]), x 418.56 ([2]), x 420.48 ([1]), x 422.40 ([0])
+     -
+   * - ``s_axil_wready``
+     - output
      - 1
      - south
      - Metal2
-     - x 514.56
+     - x 424.32
      -
+   * - ``s_axil_awaddr``
+     - input
+     - 12
+     - south
+     - Metal2
+     - x 462.72 to 556.80
+     - 8.55
    * - ``s_axil_bready``
      - input
      - 1
      - south
      - Metal2
-     - x 518.40
+     - x 466.56
      -
    * - ``s_axil_arready``
      - output
      - 1
      - south
      - Metal2
-     - x 520.32
-     -
-   * - ``s_axil_rvalid``
-     - output
-     - 1
-     - south
-     - Metal2
-     - x 524.16
-     -
-   * - ``s_axil_awready``
-     - output
-     - 1
-     - south
-     - Metal2
-     - x 526.08
+     - x 478.08
      -
    * - ``s_axil_awvalid``
      - input
      - 1
      - south
      - Metal2
-     - x 528.00
+     - x 489.60
+     -
+   * - ``axil_clk``
+     - input
+     - 1
+     - south
+     - Metal2
+     - x 497.28
+     -
+   * - ``s_axil_rready``
+     - input
+     - 1
+     - south
+     - Metal2
+     - x 499.20
+     -
+   * - ``s_axil_arvalid``
+     - input
+     - 1
+     - south
+     - Metal2
+     - x 504.96
+     -
+   * - ``s_axil_rvalid``
+     - output
+     - 1
+     - south
+     - Metal2
+     - x 506.88
      -
    * - ``axil_aresetn``
      - input
+     - 1
+     - south
+     - Metal2
+     - x 512.64
+     -
+   * - ``s_axil_awready``
+     - output
      - 1
      - south
      - Metal2
@@ -274,21 +292,7 @@ area and each output its diffusion area for antenna checks.
      - 1
      - south
      - Metal2
-     - x 531.84
-     -
-   * - ``s_axil_awaddr``
-     - input
-     - 12
-     - south
-     - Metal2
-     - x 533.76 to 558.72
-     - 2.27
-   * - ``axil_clk``
-     - input
-     - 1
-     - south
-     - Metal2
-     - x 539.52
+     - x 543.36
      -
    * - ``jtag_tck``
      - input
@@ -359,7 +363,7 @@ The supply enters only at the TopMetal2 taps listed under Supply.
 Every pin of the partition lies on its south edge, on Metal2 and Metal4 in
 turn. The results are west of ``clk`` and the broadcast east of it, and
 chain 0's scan pins are at the west end and chain 1's at the east end. In
-top run 14d, ``u_part0`` is placed MY, ``u_part1`` R0, ``u_part2`` R180
+top run 20b, ``u_part0`` is placed MY, ``u_part1`` R0, ``u_part2`` R180
 and ``u_part3`` MX, so that every pin edge faces the spine and each
 partition's result ports face the centre of the block. The table gives
 the partition's own frame.
@@ -530,8 +534,8 @@ and ``clk`` carry the same 50 ns clock.
 The phase error that the chip may add between the two ports is the hold
 slack of the crossing paths, in addition to the 50 ps hold uncertainty
 that the constraints already hold. It was measured with OpenSTA on top run
-14d, with sign-off's database, parasitics and functional constraints, one
-corner at a time. The setup slack of the crossing paths is 1.77 ns or more
+20b, with sign-off's database, parasitics and functional constraints, one
+corner at a time. The setup slack of the crossing paths is 2.55 ns or more
 in either direction at both corners, so it does not limit the phase.
 
 .. list-table::
@@ -542,13 +546,13 @@ in either direction at both corners, so it does not limit the phase.
      - At the slow corner
      - Path that sets it
    * - Later than ``clk``
-     - 0.33 ns
-     - 0.60 ns
-     - ``u_regs.clear_seen_q`` to ``u_regs.clear_request_q`` (hold)
+     - 0.38 ns
+     - 0.73 ns
+     - ``u_regs.terms_q[40]`` to ``u_regs.terms_high_q[8]`` (hold)
    * - Earlier than ``clk``
-     - 0.14 ns
-     - 0.59 ns
-     - ``u_regs.eps2[25]`` to ``u_axis_in.list_eps2[25]`` (hold)
+     - 0.10 ns
+     - 0.67 ns
+     - ``u_regs.eps2[2]`` to ``u_axis_in.list_eps2[2]`` (hold)
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -567,35 +571,35 @@ edge without derates, as your timer will read it.
      - Fast corner (ns)
      - Source
    * - ``clk`` of ``fpe_top``
-     - 4,178 registers of the top
-     - 3.371 to 4.564, mean 3.976
-     - 1.470 to 2.080, mean 1.770
-     - top run 14d, sign-off
+     - 4,202 registers of the top
+     - 4.175 to 4.410, mean 4.293
+     - 1.808 to 2.006, mean 1.905
+     - top run 20b, sign-off
    * - ``axil_clk`` of ``fpe_top``
      - 107 registers
-     - 3.850 to 3.895, mean 3.867
-     - 1.620 to 1.649, mean 1.630
-     - top run 14d, sign-off
+     - 3.850 to 3.895, mean 3.873
+     - 1.607 to 1.638, mean 1.630
+     - top run 20b, sign-off
    * - ``jtag_tck`` of ``fpe_top``
      - 86 TAP registers
-     - 0.814 to 0.894, mean 0.826
-     - 0.352 to 0.393, mean 0.359
-     - top run 14d, sign-off
+     - 0.801 to 0.941, mean 0.819
+     - 0.351 to 0.412, mean 0.361
+     - top run 20b, sign-off
    * - ``clk`` of ``fpe_top``, timing view
      - clock tree path
-     - 3.266 to 4.460
-     - 1.433 to 2.044
-     - top run 14d, hand-off views
+     - 2.481 to 4.306
+     - 1.772 to 1.969
+     - top run 20b, hand-off views
    * - ``axil_clk`` of ``fpe_top``, timing view
      - clock tree path
-     - 3.691 to 3.736
-     - 1.571 to 1.599
-     - top run 14d, hand-off views
+     - 3.677 to 3.722
+     - 1.554 to 1.584
+     - top run 20b, hand-off views
    * - ``jtag_tck`` of ``fpe_top``, timing view
      - clock tree path
-     - 0.681 to 0.713
-     - 0.311 to 0.323
-     - top run 14d, hand-off views
+     - 0.626 to 0.640
+     - 0.295 to 0.305
+     - top run 20b, hand-off views
    * - ``clk`` of ``fpe_part``, own sign-off (``sg13g2_buf_8`` driving the pin)
      - 5,729 registers
      - 1.687 to 1.839, mean 1.735
@@ -603,24 +607,35 @@ edge without derates, as your timer will read it.
      - partition run 15, sign-off
    * - ``clk`` of ``fpe_part``, timing view
      - clock tree path
+     - 1.508 to 1.728
+     - 0.677 to 0.783
+     - partition run 15, hand-off views
+   * - ``clk`` of ``fpe_part``, final-stage timing view
+     - clock tree path
      - 1.576 to 1.728
      - 0.707 to 0.776
      - partition run 15, final views
    * - ``clk`` of ``fpe_top``, flat over both levels, early to late
-     - 27,118 clock pins
-     - 3.202 to 4.793
-     - 1.396 to 2.184
-     - ``make check-flat`` on top run 14b and partition run 15
+     - 27,142 clock pins
+     - 3.966 to 4.631
+     - 1.718 to 2.127
+     - ``make check-flat`` on top run 20b and partition run 15
 
-The clock ports of ``fpe_top`` present 23.4 fF (``clk``), 36.7 fF
-(``axil_clk``) and 31.2 fF (``jtag_tck``) at the slow corner, and 24.3,
-31.3 and 27.4 fF at the fast corner (top run 14d's timing views). The
+At the slow corner the minimum clock tree path of ``clk`` in the top's
+timing view is the arrival at the partitions' ``clk`` pins (2.481 ns). The
+top's own registers start at 4.071 ns there. At the fast corner the view's
+minimum is a register of the top.
+
+The clock ports of ``fpe_top`` present 23.4 fF (``clk``), 40.3 fF
+(``axil_clk``) and 43.4 fF (``jtag_tck``) at the slow corner, and 24.3,
+34.2 and 40.0 fF at the fast corner (top run 20b's timing views). The
 partition's ``clk`` pin presents 111.6 fF at the slow corner, 105.3 fF at
-typical and 92.8 fF at fast (partition run 15's final views).
+typical and 99.4 fF at fast in partition run 15's hand-off views, and
+92.8 fF at fast in its final-stage views.
 
 Inside the top, the tree reaches the macros' clock pins at these times.
 They were read with OpenSTA on sign-off's database and parasitics of top
-run 14d, early and late with the 5% derates.
+run 20b, early and late with the 5% derates.
 
 .. list-table::
    :header-rows: 1
@@ -629,36 +644,40 @@ run 14d, early and late with the 5% derates.
      - Slow corner (ns)
      - Fast corner (ns)
    * - ``u_part0/clk`` to ``u_part3/clk``
-     - 2.109 to 2.380
-     - 0.934 to 1.040
+     - 2.457 to 2.765
+     - 1.083 to 1.203
    * - ``A_CLK`` of the twelve SRAMs
-     - 3.966 to 4.793
-     - 1.729 to 2.184
+     - 4.006 to 4.583
+     - 1.800 to 2.062
 
 At the slow corner the trunk reaches the four partitions within 0.05 ns of
-each other, 2.11 to 2.38 ns after the edge, and the partition adds 1.58 to
-1.73 ns of its own. The top's own registers see the clock from 3.202 ns
-(early) to 4.793 ns (late) in top run 14d, the same figures as the edges
-of the flat window in top run 14b. The earliest is
-``u_drain.g_part[3].u_fp32.magnitude_q[5]``, in the FP32 converter of
-partition 3's results, and the latest is ``u_mbist.bist_en[7]``, one of the
-memory test's enable copies beside the SRAMs. At the fast corner the edges
-(1.396 and 2.184 ns) fall on the same converter and the same enable copy.
-The flat spread of 1.590 ns is therefore set within the top's own tree,
-and it is over the specification's skew of 0.7 ns. The latest arrival
-stays within the insertion limit of 5.1 ns.
+each other, 2.46 to 2.77 ns after the edge, and the partition adds 1.51 to
+1.73 ns of its own. The top's own registers see the clock from 3.966 ns
+(early) to 4.631 ns (late) in top run 20b, and these are also the edges of
+the flat window over both levels. The earliest is
+``u_mbist.bist_men[8]``, one of the memory test's enable copies beside the
+SRAMs, and the latest is ``u_res_buf.reserved[4]``, in the result buffer.
+At the fast corner the top's registers see the clock from 1.718 ns
+(``u_drain.g_conv[3].axis_q[1]``) to 2.106 ns (``u_mbist.bist_wen[5]``),
+and the flat window ends at 2.127 ns inside a partition. The flat spread
+is 0.664 ns at the slow corner and 0.409 ns at the fast corner in every
+mode, within the specification's skew of 0.7 ns. Without the 5% derates
+it is 0.235 ns and 0.217 ns. The latest arrival stays within the insertion
+limit of 5.1 ns. ``make check-flat`` passes in every mode and corner, with
+flat setup +0.064 ns at the slow corner and flat hold +0.049 ns at the
+fast corner, the latter inside a partition on the path that also limits
+the partition's own hold.
 
 Port budgets count from the mean clock arrival at the block's registers,
 not from the edge at the pin. An input budget of 3.2 ns therefore asks
 that the data be at the pin 3.2 ns after the clock edge reaches the
-block's registers, which in top run 14d is 3.976 ns after the edge at
-``clk`` at the slow corner and 1.770 ns at the fast corner. Sign-off holds
+block's registers, which in top run 20b is 4.293 ns after the edge at
+``clk`` at the slow corner and 1.905 ns at the fast corner. Sign-off holds
 every port register within 0.5 ns of that mean (1.5 ns on ``tck``). In top
-run 14d the worst
-reads 0.486 ns on ``clk`` (335 port registers), 0.028 ns on ``axil_clk``
-(105) and 0.068 ns on ``tck`` (21), at the slow corner. Balance the chip's
-clock tree so that the host's registers see the clock at about the same
-time as the block's.
+run 20b the worst reads 0.117 ns on ``clk`` (335 port registers),
+0.023 ns on ``axil_clk`` (105) and 0.120 ns on ``tck`` (21), at the slow
+corner. Balance the chip's clock tree so that the host's registers see
+the clock at about the same time as the block's.
 
 I/O budgets
 -----------
@@ -668,10 +687,10 @@ sign-off applies. All figures are the input or output delay outside the
 block, counted as above. Every input is timed with an ``sg13g2_buf_2``
 driving it, and every output of ``fpe_top`` with 10 fF of load. Minimum
 delays are 0 ns, so the outside must hold each input at least until the
-clock edge reaches the block's registers. Note that ``m_axis_tready`` has
-no margin beyond this. Sign-off's worst hold path in top run 14d starts
-there and ends at ``u_axis_out.m_axis_tlast`` with +0.008 ns at the fast
-corner.
+clock edge reaches the block's registers. Note that the stream inputs
+have little margin beyond this. Sign-off's worst hold path in top run 20b
+starts at ``s_axis_tdata[46]`` and ends at
+``u_axis_in.list_wr_data[46]`` with +0.063 ns at the fast corner.
 
 .. list-table:: fpe_top
    :header-rows: 1
@@ -826,7 +845,7 @@ registers are not on any chain.
 
 Twelve chains are brought out to ``scan_in`` and ``scan_out``. No chain
 crosses between clocks, so there is no lockup latch. The lengths below are
-from ``make check-scan`` on the final netlists of top run 14b and partition
+from ``make check-scan`` on the final netlists of top run 20b and partition
 run 15. It flattened the partitions' netlists into the top and traced and
 shifted every chain without an error.
 
@@ -840,7 +859,7 @@ shifted every chain without an error.
    * - 0, 1, 2
      - ``clk``
      - the top's ``clk`` registers, in horizontal bands
-     - 1,392, 1,393 and 1,393
+     - 1,400, 1,401 and 1,401
    * - 3
      - ``axil_clk``
      - the top's ``axil_clk`` registers
@@ -850,7 +869,7 @@ shifted every chain without an error.
      - chain c of partition p
      - 2,864 (c = 0) and 2,865 (c = 1)
 
-The chains hold 27,201 flops in all, and the longest takes 2,865 shift
+The chains hold 27,225 flops in all, and the longest takes 2,865 shift
 cycles (143 us at 20 MHz). Each ``scan_out`` is 0 outside shift. The
 partition alone has the same two chains on its ``scan_in[1:0]`` and
 ``scan_out[1:0]``.
@@ -877,10 +896,10 @@ has four instructions: ``IDCODE`` (4'b0001, selected after reset),
    because the buffers' contents are then undefined.
 
 ``make check-bist`` ran this procedure on the final netlists of top run
-14b and partition run 15. ``DONE`` read 1 at the poll 2,591 ``clk`` cycles
+20b and partition run 15. ``DONE`` read 1 at the poll 2,591 ``clk`` cycles
 after Update-DR and 0 at the poll before it, at 2,444 cycles, with every
 ``FAIL`` bit 0. With one cell of list bank B word 1 held at 0, ``FAIL``
-bit 5 alone was set. Sign-off's gate-level runs of top run 14d include the
+bit 5 alone was set. Sign-off's gate-level runs of top run 20b include the
 testbench's memory test on the synthesized and final netlists, from three
 random start states and from all ones, and all of them pass.
 
@@ -898,9 +917,9 @@ edge for the monitor's signals, so they leave the block on its east edge.
 The block keeps it free on Metal3 and Metal5, the horizontal layers along
 it, and routes its own wiring across it on Metal2 and Metal4.
 *Lochan-FPE design plan*, section *Floorplan*, sizes the channel for 32
-signals. The table gives the positions in top run 14d.
+signals. The table gives the positions in top run 20b.
 
-.. list-table:: Keep-out and monitor channel in top run 14d
+.. list-table:: Keep-out and monitor channel in top run 20b
    :header-rows: 1
 
    * - Item
@@ -914,16 +933,16 @@ signals. The table gives the positions in top run 14d.
      - Metal3, Metal5
 
 The corridors span y 1246.71 to 1321.71 and 1471.71 to 1546.71 over the
-keep-out's width. In top run 14d's final database, 48 horizontal tracks of
+keep-out's width. In top run 20b's final database, 48 horizontal tracks of
 the 0.42 um pitch lie inside the channel on each of Metal3 and Metal5. The
-channel holds no instance and no signal wire or supply shape on those two
-layers, and 145 Metal2 and 153 Metal4 wire segments of the block's own nets
-cross it. TopMetal1 and TopMetal2 over the channel carry the block's supply
+channel holds no instance and no signal wire, via or supply shape on those
+two layers. 110 Metal2 and 148 Metal4 wire segments of the block's own
+nets cross it, and 12 short jogs on those two layers lie inside it. TopMetal1 and TopMetal2 over the channel carry the block's supply
 straps and are closed to the monitor.
 
 The monitor takes its supply from the rings around the keep-out. Each ring
 is 10 um wide, on TopMetal1 on its west and east sides and on TopMetal2 on
-its south and north sides. The positions are those of top run 14d:
+its south and north sides. The positions are those of top run 20b:
 
 .. list-table::
    :header-rows: 1
@@ -946,24 +965,24 @@ west and south, VSS on the east and north), and the other 25 um further
 out. The monitor reaches them across that gap with its own top-metal
 connection.
 
-In sign-off's segment currents for top run 14d, no side of either ring
-carries more than 1.1 mA at the workload (1.08 mA on the VDD ring's north
-side, 0.91 mA on the VSS ring's north side). A 10 um ring side may carry 90
+In sign-off's segment currents for top run 20b, no side of either ring
+carries more than 1.03 mA at the workload (the VDD ring's north side,
+and 0.98 mA on the VSS ring's south side). A 10 um ring side may carry 90
 mA (TopMetal1) or 96 mA (TopMetal2) at 60% of the DC limit (*Top-level
 floorplan*, section *Electromigration sizing*), so current density leaves
 the monitor ample room. The supply drop is the tighter limit. The top's
-cells within 50 um of the keep-out see 5.75 to 7.32 mV on VDD and 5.77 to
-7.95 mV on VSS at the workload, against the top's share of 12 mV (1.0%), so
+cells within 50 um of the keep-out see 5.81 to 7.35 mV on VDD and 5.82 to
+8.07 mV on VSS at the workload, against the top's share of 12 mV (1.0%), so
 about 4 mV is left for the monitor's own current. Sign-off reports the drop
 at cell terminals only, so the rings' own drop was not read. The design
 plan gives no current for the monitor. Add its current to the top's IR
 analysis before you fix its supply.
 
 The monitor must sit at the hot spot, and that is a listed miss. The peak
-was read on top run 14's placement, which top runs 14b and 14d share,
-with partition run 15's sign-off power on its final layout and the top's
-cells estimated from their area. It lies at (2565, 885) um inside
-``u_part2``, 555 um from the keep-out's centre (limit 150 um). The
+was read on top run 20's placement, which top run 20b keeps, with
+partition run 15's sign-off power on its final layout and the top's cells
+estimated from their area. It lies at (2545, 885) um inside ``u_part2``,
+547 um from the keep-out's centre (limit 150 um). The
 floorplans that brought the peak within 77 um did not route.
 *Lochan-FPE design plan*, section *Floorplan*, gives the attempts.
 
@@ -975,7 +994,7 @@ on the south edge. They stand in three pairs of one VDD and one VSS tap,
 800 um apart, with the middle pair centred on the partition block
 (x 2651.04). Each tap is 130 um wide along the edge. The currents are the
 via currents under each tap in sign-off's static IR analysis of top run
-14d, at the peak workload's 354.96 mW and 1.2 V, with each partition at
+20b, at the peak workload's 357.12 mW and 1.2 V, with each partition at
 partition run 15's 75.28 mW.
 
 .. list-table:: Supply pins of fpe_top
@@ -996,7 +1015,7 @@ partition run 15's 75.28 mW.
      - 1763.54
      - 2789.42
      - 130.00 x 5.16
-     - 48.7
+     - 49.0
    * - VDD
      - TopMetal2
      - north
@@ -1004,7 +1023,7 @@ partition run 15's 75.28 mW.
      - 2563.54
      - 2789.42
      - 130.00 x 5.16
-     - 45.5
+     - 45.7
    * - VDD
      - TopMetal2
      - north
@@ -1012,7 +1031,7 @@ partition run 15's 75.28 mW.
      - 3363.54
      - 2789.42
      - 130.00 x 5.16
-     - 51.3
+     - 51.4
    * - VDD
      - TopMetal2
      - south
@@ -1020,7 +1039,7 @@ partition run 15's 75.28 mW.
      - 1763.54
      - 3.29
      - 130.00 x 6.58
-     - 50.3
+     - 50.7
    * - VDD
      - TopMetal2
      - south
@@ -1028,7 +1047,7 @@ partition run 15's 75.28 mW.
      - 2563.54
      - 3.29
      - 130.00 x 6.58
-     - 46.6
+     - 47.0
    * - VDD
      - TopMetal2
      - south
@@ -1036,7 +1055,7 @@ partition run 15's 75.28 mW.
      - 3363.54
      - 3.29
      - 130.00 x 6.58
-     - 53.5
+     - 53.8
    * - VSS
      - TopMetal2
      - north
@@ -1044,7 +1063,7 @@ partition run 15's 75.28 mW.
      - 1938.54
      - 2789.42
      - 130.00 x 5.16
-     - 57.0
+     - 57.3
    * - VSS
      - TopMetal2
      - north
@@ -1052,7 +1071,7 @@ partition run 15's 75.28 mW.
      - 2738.54
      - 2789.42
      - 130.00 x 5.16
-     - 45.6
+     - 45.8
    * - VSS
      - TopMetal2
      - north
@@ -1060,7 +1079,7 @@ partition run 15's 75.28 mW.
      - 3538.54
      - 2789.42
      - 130.00 x 5.16
-     - 45.7
+     - 45.9
    * - VSS
      - TopMetal2
      - south
@@ -1068,7 +1087,7 @@ partition run 15's 75.28 mW.
      - 1938.54
      - 3.29
      - 130.00 x 6.58
-     - 56.9
+     - 57.4
    * - VSS
      - TopMetal2
      - south
@@ -1076,7 +1095,7 @@ partition run 15's 75.28 mW.
      - 2738.54
      - 3.29
      - 130.00 x 6.58
-     - 45.0
+     - 45.3
    * - VSS
      - TopMetal2
      - south
@@ -1084,16 +1103,16 @@ partition run 15's 75.28 mW.
      - 3538.54
      - 3.29
      - 130.00 x 6.58
-     - 45.6
+     - 45.9
 
-The six taps of a rail carry 295.9 mA (VDD) and 295.8 mA (VSS) at the
-workload, and about 370 mA at 1.25 times it. The busiest tap carries
-57.0 mA (VSS, north, x 1938.54), or 71.3 mA at 1.25 times the workload.
+The six taps of a rail carry 297.6 mA (VDD and VSS alike) at the
+workload, and 372 mA at 1.25 times it. The busiest tap carries 57.4 mA
+(VSS, south, x 1938.54), or 71.8 mA at 1.25 times the workload.
 
-Sign-off's static drop at the workload is 0.64% (7.67 mV) on VDD and 0.67%
-(8.01 mV) on VSS in the top (top run 14d, share 1.0%), and 0.084% on VDD
+Sign-off's static drop at the workload is 0.67% (7.99 mV) on VDD and 0.67%
+(8.07 mV) on VSS in the top (top run 20b, share 1.0%), and 0.084% on VDD
 and 0.075% on VSS in the partition (partition run 15, share 0.6%). The
-project's checks on top run 14b and partition run 15 give these figures
+project's checks on top run 20b and partition run 15 give these figures
 at 1.25 times the workload:
 
 .. list-table::
@@ -1103,15 +1122,15 @@ at 1.25 times the workload:
      - Figure
      - Limit
    * - Drop over both levels added (``make check-power``)
-     - 0.90% on VDD, 0.93% on VSS
+     - 0.94% on VDD, 0.93% on VSS
      - 2% per rail
    * - Worst strap or via current of each level alone (``make check-power``)
-     - 48.4% of the DC limit in the top (a Metal1 VSS rail segment), 22.9%
+     - 38.1% of the DC limit in the top (a Metal1 VDD rail segment), 22.9%
        in the partition
      - 60%
    * - Merged grid of the top and four partitions (``make check-mergedem``)
-     - worst 47.2% (a Metal1 VSS rail in the top), TopMetal2 43.5% (a north
-       VSS tap) and every via 11.2% or less. Drop 0.98% on VDD, 1.01% on
+     - worst 43.8% (TopMetal2 at a north VSS tap), Metal1 42.4% (a VSS rail
+       in the top) and every via 11.3% or less. Drop 0.96% on VDD, 1.01% on
        VSS
      - 60%, 2% per rail
 
@@ -1155,7 +1174,7 @@ The abstract of ``fpe_top`` covers the whole die on every layer from
 Metal1 to TopMetal2, except where the monitor needs room. Its only supply
 pins are the twelve TopMetal2 taps.
 
-.. list-table:: Openings in the abstract of fpe_top, top run 14d
+.. list-table:: Openings in the abstract of fpe_top, top run 20b
    :header-rows: 1
 
    * - Opening
@@ -1190,7 +1209,7 @@ Open items
 ----------
 
 Each item below is listed as open in the README, section *What is closed
-and open*. The first three are the project's own checks and have a row in
+and open*. The first is one of the project's own checks and has a row in
 sign-off's pending list under the key given.
 
 .. list-table::
@@ -1200,46 +1219,30 @@ sign-off's pending list under the key given.
      - Figure
      - Run
      - Pending key
-   * - Flat clock skew over both levels
-     - 1.590 ns at the slow corner (insertion 3.202 to 4.793 ns) and
-       0.788 ns at the fast corner (1.396 to 2.184 ns), in every mode,
-       limit 0.7 ns. Both edges are the top's own registers (see Insertion
-       delay)
-     - ``make check-flat`` on top run 14b and partition run 15
-     - ``flatskew``
-   * - Flat hold over both levels
-     - -0.023 ns at the fast corner from ``m_axis_tready`` to
-       ``u_axis_out.m_axis_tlast``, where sign-off's timing of the top
-       reads +0.008 ns. Flat setup is +0.015 ns
-     - ``make check-flat`` on top run 14b and partition run 15
-     - ``flattiming``
    * - Hot spot against the keep-out
-     - 555 um, limit 150 um
-     - partition run 15's sign-off power on top run 14's placement
+     - 547 um, limit 150 um
+     - partition run 15's sign-off power on top run 20's placement
      - ``hotspot``
    * - Thin timing margins at the top
-     - setup +0.015 ns at the slow corner
-       (``u_axis_in.list_wr_data[22]`` to ``u_list_buf.complete[0]``),
-       hold +0.008 ns at the fast corner (``m_axis_tready`` to
-       ``u_axis_out.m_axis_tlast``)
-     - top run 14d, sign-off
+     - setup +0.064 ns at the slow corner
+       (``u_mbist.bist_addr[2]`` to ``u_mbist.bist_wen[8]``),
+       hold +0.063 ns at the fast corner (``s_axis_tdata[46]`` to
+       ``u_axis_in.list_wr_data[46]``)
+     - top run 20b, sign-off
      - none, sign-off passes
    * - Release 1.0 (``c9acf5b``) from a clean checkout, ``signoff run --release``
      - the partition passes. The top is a new layout, since the top's
        synthesis is not repeatable, and fails on setup (-0.083 ns), port
-       skew (0.806 ns against 0.5 ns) and one pin at 305 fF against 300 fF.
-       The views and figures in this chapter stay those of top run 14d
+       skew (0.806 ns against 0.5 ns) and one pin at 305 fF against 300 fF
      - release run 1.0
      - none
    * - Release 1.1 (``7991b90``) from a clean checkout, ``signoff run --release``
      - the partition passes and is partition run 15 file for file. The top
        repeats top run 17 up to detailed route and fails on setup (-1.009
        ns), hold (-0.021 ns), slew on ``scan_mode``'s net to the
-       partitions and two pins over their load limit. The views and
-       figures in this chapter stay those of top run 14d
+       partitions and two pins over their load limit
      - release run 1.1
      - none
 
-The flat hold miss and the top's hold margin are on the same input path,
-and both assume the minimum input delay of 0 ns at ``m_axis_tready`` (see
-I/O budgets).
+The top's hold margin is on an input path and assumes the minimum input
+delay of 0 ns at ``s_axis_tdata`` (see I/O budgets).

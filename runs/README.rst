@@ -328,10 +328,12 @@ check compares with later runs.
      - not run
      - 57,647 placed; 5,729 flops
    * - :doc:`top-20-reset-edges`
-     - sign-off (SIGNOFF FAIL: two slew limits, crossing entries, levels, record)
-     - +0.099 (sign-off)
+     - 20 from synthesis (RTL of ``4734c0c``), sign-off FAIL on two slew
+       limits, crossing entries, levels and record; 20b: the final stage's
+       electrical repair, SIGNOFF PASS at ``1e54751``
+     - 20: +0.099 (sign-off); 20b: +0.064 (sign-off)
      - 0
-     - +0.064 (sign-off)
-     - 0
-     - 0
+     - 20: +0.064; 20b: +0.063 (sign-off)
+     - 0 at global route
+     - 0 after route, ECOs and final stage; DRC and LVS pass
      - 22,808 synthesized cells

@@ -10,77 +10,43 @@ SRAM banks and broadcasts each entry to four identical force partitions of
 a cycle. AXI4-Lite registers, a JTAG TAP and a March C- memory test complete
 the block.
 
+The top is signed off at its current RTL. Top run 20b (top RTL of
+`4734c0c`, in which every internal reset asserts and releases on a clock
+edge and the TAP updates on the falling `jtag_tck` edge; stages to the
+third ECO at the flow of `5ebe5e6`, the final stage at `1e54751`, on
+partition run 15's views) ends SIGNOFF PASS with `signoff run --record` at
+`1e54751`, with 30 checks passed: setup +0.064 ns, hold +0.063 ns, port
+skew 0.117 ns, no electrical violator, clock slew 102 ps at the typical
+corner, antenna, DRC, LVS, routing, `rtl`, levels, gate-level runs 24 of
+24, 357.1 mW and 0.67% IR at the workload (runs/top-20-reset-edges.rst).
 The partition is signed off: partition run 15 (RTL of `87697c0`, flow of
-`3c31763`) ends SIGNOFF PASS at `2bf3641` with the bench of that commit,
-release run 1.1 rebuilt it file for file and signed it off again with
-`--release` at `7991b90`, and `signoff run --record` passes it again at
-`d480b03` and at `de159b1`, whose benches run the new top RTL around it
-(no partition RTL, constraint or flow file has changed since run 15; the
-recorded figures are unchanged); `signoff run --record` passes it again
-at `1f874fa`, the commit at which the top passes (runs/top-19-closure.rst).
-The top is not signed off at its current RTL. Its reset distribution now
-asserts every internal reset on a clock edge and its TAP updates on the
-falling `jtag_tck` edge (commit `4734c0c`); top run 20, the layout of that
-RTL, ends SIGNOFF FAIL at `5ebe5e6` with tb and flow of the working tree
-(runs/top-20-reset-edges.rst) on two slew limits, on two crossing entries
-and on the levels and record checks, with setup +0.099 ns, hold +0.064
-ns, DRC, LVS, antenna, gate-level runs and 357.11 mW passing; the final
-stage's repair for those limits is committed but its run had not ended at
-this commit. The top of the RTL before that change
-was signed off: top run 19b (top RTL of `de159b1`, the
-stages to detailed route at the flow of `e164387`, the ECO stages at
-`9d8aa2e` and the final stage at `1f874fa`, on partition run 15's views)
-ends SIGNOFF PASS at `1f874fa`, with 30 checks passed: setup +0.125 ns,
-hold +0.070 ns, port skew 0.126 ns, no electrical violator, antenna, DRC,
-LVS, routing, `rtl`, levels, gate-level runs from random starts, 357.79 mW
-and 0.63% IR at the workload (runs/top-19-closure.rst). Top run 19b is top
-run 19's layout after the final stage's antenna repair: top run 19 failed
-sign-off on one net alone, 884 um of Metal2 to the output buffer of
-`m_axis_tdata[8]` (Metal2 ratio 547 against 200), and the final stage now
-moves such a buffer beside its driver (design review R24). The earlier
-signed-off top, top run 14d (top RTL of `b23f383`, SIGNOFF PASS at
-`80de0d6`: setup +0.015 ns, hold +0.008 ns), is the one the hand-off views
-are still built from.
-Of the project's own checks, flat clock skew fails and the hot spot is a
-listed miss; on top run 19b's and partition run 15's sign-off outputs flat
-timing, scan shift, four-state reset, the memory test through the TAP,
-supply EM and IR per level and on the merged grid, TopMetal2 spacing and
-the clock trunk pass (the floorplan checks and the hot spot were not run
-on it; see what is closed and open).
+`3c31763`) ends SIGNOFF PASS at `2bf3641`, release run 1.1 rebuilt it file
+for file and signed it off again with `--release` at `7991b90`, and
+`signoff run --record` passes it again at `1e54751` with the same figures,
+rebuilt on this machine (no partition RTL, constraint or flow file has
+changed since run 15). The top before the reset change, top run 19b (top
+RTL of `de159b1`), was signed off at `1f874fa` (runs/top-19-closure.rst).
+Of the project's own checks on top run 20b's and the partition's sign-off
+outputs, scan shift, four-state reset, the memory test through the TAP,
+the reset-domain check, supply EM and IR per level and on the merged grid,
+TopMetal2 spacing, the clock trunk, the floorplan checks and flat timing
+over both levels pass (the clock spread 0.664 ns at the slow corner
+against 0.7 ns), and the hot spot (547 um) is a listed miss. The
+hand-off views (31 read-backs pass) and the figures of the integration
+chapter (doc/integration.rst) are those of top run 20b and partition run
+15.
 
-Release 1.0 is commit `c9acf5b`: one `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout (runs/release-1.0.rst). It rebuilt the partition
-exactly as partition run 15, and `signoff run --release` passes it. It
-built the top as a new layout, because the top's synthesis was not
-repeatable (design review R21), and that layout is not signed off:
-`signoff run --release` fails it on setup (-0.083 ns on a list-bank read
-path), port skew (0.806 ns against 0.5 ns at an input register) and one
-pin at 305 fF against 300 fF. Its project checks pass except flat timing
-(the clock window 1.889 ns slow and 0.951 ns fast, insertion 5.155 ns) and
-the hot spot. The signed-off top remains top run 14d, and the hand-off
-views are built from it.
+Releases 1.0 (`c9acf5b`), 1.1 (`7991b90`) and the partial release run 1.2
+(`1f874fa`) each ran `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout (runs/release-1.0.rst, runs/release-1.1.rst,
+runs/release-1.2.rst). Each rebuilt the partition as partition run 15,
+which passes `signoff run --release`. Their tops were built from earlier
+RTL: those of 1.0 and 1.1 fail sign-off (setup, port skew, slew and load
+limits), and release run 1.2 rebuilt top run 19b byte for byte and failed
+only the record, whose file still held older figures. No release run has
+been made of top run 20b.
 
-Release 1.1 is commit `7991b90` (runs/release-1.1.rst): the same command
-from a clean checkout, after the top's synthesis was made repeatable
-(design review R21). Its partition is partition run 15 again, file for
-file, and passes `signoff run --release`. Its top repeats top run 17 up to
-detailed route, byte for byte, but the first ECO's reroute is not
-repeatable, and the top fails `signoff run --release` on setup (-1.009 ns
-from `u_mbist.bist_men` to list bank B's read registers), hold (-0.021
-ns), slew on `scan_mode`'s net to the partitions and two pins over their
-load limit, as top run 17c does (runs/top-17-repeatable-synthesis.rst).
-
-Release run 1.2 (a clean clone of `f295ba3`, moved forward to `1f874fa`
-before the top's ECO and final stages ran; runs/release-1.2.rst, a partial
-record) rebuilt the partition as partition run 15, which passes `signoff
-run --release`, and the top as top run 19b: the same route and ECO
-databases byte for byte, and all 30 of sign-off's design checks pass with
-top run 19b's figures. Its top fails `--release` on the record alone,
-because its checkout's `runs/signoff.csv` still held top run 14d's
-figures. Its project checks and the hand-off views are not in this
-commit.
-
-![Top run 14b, routed: SRAM column in the west, four partitions, spine and keep-out](runs/top-14b-routed.png)
+![Top run 20b, final: SRAM column in the west, four partitions, spine and keep-out](runs/top-20b-final.png)
 
 ## RTL freeze
 
@@ -169,224 +135,140 @@ Frozen outlines, from the sign-off runs named in the table:
 
 ## Targets and results
 
-Partition figures come from partition run 15 (RTL of `87697c0`, flow of
-`3c31763`; signed off last at `2bf3641`, with that commit's bench) where a
-row names it, and otherwise from partition run 10 (flow of `bb9b8fe`,
-signed off at `83ec9b2`). Top figures come from top run 14b (top RTL of
-`b23f383`, flows of `98e93d2` to `f521101`; signed off at `357a2aa` on
-partition run 15) and top run 14d (the same build with the second ECO of
-`a3c1998`; signed off at `80de0d6`) where a row names them, and otherwise
-from top run 05 (top RTL of `40c3257`, flow of `29cb14d`, signed off at
-`83ec9b2` on partition run 10). The project's checks ran on top run 14b's
-and partition run 15's sign-off outputs unless a row says otherwise. The hot
-spot's 555 um comes from `scripts/hotspot.py` on top run 14's placement
-(the same as 14b's and 14d's) with partition run 15's sign-off power. Runs
-are recorded in [runs/](runs/README.rst), top run 14 in
-runs/top-14-enable-copies.rst. Release run 1.0 (`c9acf5b`,
-runs/release-1.0.rst) rebuilt the partition with every recorded figure
-equal to partition run 15's, so the partition's rows hold for it too; its
-top is a new layout that is not signed off, and its figures are given
-beside top run 14d's where the table names it. Top run 17c (top RTL of
-`b23f383`, flow of `7991b90`, on partition run 15's views; signed off at
-`7991b90`, SIGNOFF FAIL) is the first top from the repeatable synthesis;
-release run 1.1 (`7991b90`, runs/release-1.1.rst) repeats it to detailed
-route and fails sign-off on the same items. Top run 18b (top RTL of
-`8d8c5c5`, flow of `e164387`, on partition run 15's views;
-runs/top-18-closure.rst) has the top RTL of this commit but for the
-FP32 converter's first stage; its sign-off at `e164387` ends SIGNOFF
-FAIL on setup (and on LVS and levels for the run's set-up, see its
-record), and its figures are given where the table names it. Top run 19
-(top RTL of `de159b1`, the top RTL of this commit; flow of `e164387` to
-detailed route and of `9d8aa2e` for the ECO stages; runs/top-19-closure.rst)
-is signed off at `9d8aa2e` with SIGNOFF FAIL on one antenna net; top run
-19b, the same layout after the final stage's antenna repair (flow of
-`1f874fa`), ends SIGNOFF PASS at `1f874fa`, and its figures are given
-where the table names it.
+Top figures come from top run 20b (top RTL of `4734c0c`, flow of
+`5ebe5e6` to the third ECO and of `1e54751` for the final stage, on
+partition run 15's views; SIGNOFF PASS at `1e54751`) and partition figures
+from partition run 15 (RTL of `87697c0`, flow of `3c31763`; SIGNOFF PASS
+again at `1e54751`, where its layout was rebuilt with every recorded figure
+equal), unless a row names another run. The project's checks ran on top
+run 20b's and partition run 15's sign-off outputs of `1e54751`. Earlier
+figures are kept where they show a change: top run 19b (top RTL of
+`de159b1`, SIGNOFF PASS at `1f874fa`), top run 14d (top RTL of `b23f383`,
+SIGNOFF PASS at `80de0d6`) and top run 14b, release runs 1.0 and 1.1, and
+partition run 10. Runs are recorded in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Sustained throughput | at least 3800 terms per 1000 cycles | 3878 | sign-off bench, workload run, `SLOTS = 2` |
-| Testbench on RTL and on both final netlists | every run passes | sign-off's bench check 15 of 15 items at the partition and 17 of 17 at the top, every RTL run passing; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test among them | partition run 15 (sign-off at `2bf3641`), top runs 14b and 14d |
-| Coverage | 90% of lines and branches | partition 99.76% and 98.34%; top 99.78% and 98.77% | sign-off coverage (partition at `2bf3641`, top run 14b), in CI |
-| Mutants | 85%, and 70% in control | partition 96.7% and 100% (29 of 30, 20 of 20); top 93.3% and 80% (28 of 30, 16 of 20), bench of `2bf3641`; each survivor's reason is in the verification chapter | sign-off mutants (partition at `2bf3641`, top run 14b), in CI |
+| Testbench on RTL and on both final netlists | every run passes | sign-off's bench check 15 of 15 items at the partition and 17 of 17 at the top, every RTL run passing; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test and the TAP's update edges among them | partition run 15 and top run 20b, sign-off at `1e54751` |
+| Coverage | 90% of lines and branches | partition 99.76% and 98.34%; top 99.78% and 98.81% | sign-off coverage at `1e54751`, in CI |
+| Mutants | 85%, and 70% in control | partition 96.7% and 100% (29 of 30, 20 of 20); top 93.3% and 80% (28 of 30, 16 of 20); each survivor's reason is in the verification chapter | sign-off mutants at `1e54751`, in CI |
 | Partition setup, slow corner, sign-off | 0 ns | +0.205 ns (run 15, SIGNOFF PASS); run 10 had read -0.308 ns on 63 endpoints | partition run 15 |
 | Partition hold, fast corner | 0 ns | +0.048 ns | partition run 15 |
 | Partition slew, capacitance, fanout | within the limits | clean | partition run 15 |
 | Partition DRC (with the extra rules), LVS, antenna, routing, `rtl` | clean | clean (DRC with the extra rules; `rtl` pairs and proves every register) | partition run 15 |
-| Partition power and IR at the workload | IR 0.6% | 75.28 mW with the bench of `2bf3641` (75.52 mW with the earlier power-up); 1.01 mV (0.08%) on VDD, 0.89 mV (0.07%) on VSS; before the clock gates 96.46 mW (run 10) | partition run 15 |
+| Partition power and IR at the workload | IR 0.6% | 75.28 mW; 1.01 mV (0.08%) on VDD, 0.89 mV (0.07%) on VSS; before the clock gates 96.46 mW (run 10) | partition run 15 (sign-off at `1e54751`) |
 | Clock gates | groups that load on an enable or idle a whole entry kind | partition 19 gates over 2,384 of 5,683 flops, top 73 over 3,891 of 4,357; workload power from sign-off: partition 75.28 mW (run 15) against 96.46 mW (run 10), top 354.97 mW (run 14b) against 477.5 mW (run 05), the arithmetic having changed too | partition run 15, top run 14b sign-off |
-| Top setup, slow corner, sign-off | 0 ns | +0.125 ns (top run 19b, SIGNOFF PASS at `1f874fa`, this RTL; top run 19 the same); +0.015 ns (run 14d, SIGNOFF PASS, top RTL of `b23f383`); top run 18b (this RTL, flow of `e164387`; not signed off): -0.236 ns on 5 endpoints, the drain's FP32 converter's first stage; top run 17c (flow of `7991b90`; not signed off): -0.439 ns on 8 endpoints, `u_mbist.bist_men` to list bank B word 0's read register; release run 1.0's top: -0.083 ns on 38 endpoints (not signed off); run 14b: +0.015 ns; run 14 before the second ECO: -1.816 ns; run 13: -1.880 ns | top runs 14b, 14d, 17c, 18b, 19 and 19b, release run 1.0 |
-| Top hold | 0 ns | +0.070 ns (top run 19b, func and shift, fast corner; top run 19 the same); +0.008 ns (run 14d); top run 18b: +0.078 ns (every mode and corner); top run 17c: -0.016 ns into `u_drain.g_conv[1].axis_q[0]`; release run 1.0's top: +0.011 ns; run 14b: +0.008 ns | top runs 14b, 14d, 17c, 18b, 19 and 19b, release run 1.0 |
-| Top slew, capacitance | within the limits | clean (top run 19b; run 14d); clean in top runs 18b and 19, whose first ECO repairs `scan_mode`'s net to the partitions; top run 17c: six pins over slew (four of them diodes on `scan_mode`'s net to the partitions, 3.02 ns against 2.507 ns) and two over capacitance (304.5 fF against 300, 603.2 fF against 600); release run 1.0's top: one pin at 305 fF against 300 fF; run 14b: two hold delay cells at 319.8 and 311.3 fF against 300 fF, no pin over slew | top runs 14b, 14d, 17c and 18b, release run 1.0 |
-| Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean in run 14b (DRC with the main rules; the extra rules are left out above 10,000 cells); clean in runs 14d and 17c; clean in top run 19b (DRC 0 violations, LVS 12 of 12 items); top run 19: all clean but one antenna net (Metal2 ratio 547 against 200 at the output buffer of `m_axis_tdata[8]`), which top run 19b's final stage mends | top runs 14b, 14d, 17c, 19 and 19b |
-| Top power and IR at the workload | IR 1.0% | 354.97 mW with the clock gates (each partition 75.28 mW); 7.67 mV (0.64%) on VDD and 8.01 mV (0.67%) on VSS; release run 1.0's top 357.38 mW and 8.22 mV (0.68%); top run 17c 357.41 mW and 0.67%; top runs 19 and 19b 357.79 mW and 7.59 mV (0.63%); before the gates 477.5 mW (top run 05) | top runs 14b, 17c and 19, release run 1.0 |
-| IR at 1.25 times the workload, both levels added | 2% per rail | 0.90% (VDD) and 0.93% (VSS) | `make check-power` on top run 14b and partition run 15 |
-| Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 48.4% worst at the top (a Metal1 VSS rail segment), 22.9% in the partition | `make check-power` on top run 14b and partition run 15 |
-| Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | worst 47.2% (a VSS Metal1 rail in the top), TopMetal2 43.5% (a north VSS tap), every via 11.2% or less; drop 0.98% (VDD), 1.01% (VSS) | `make check-mergedem` on top run 14b and partition run 15 |
-| Clock trunk width and current density | double width, 60% of the DC limit | 6,663 um, 79.2 um of pin tapers, 6.7% on wires and 7.1% on vias (with the ECO's arm pads) | `make check-trunk` on top run 14b |
-| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | listed miss: spread 1.590 ns at the slow corner (insertion 3.202 to 4.793 ns) and 0.788 ns at the fast corner (1.396 to 2.184 ns) in func, shift and bist alike; flat setup +0.015 ns (func, bist); flat hold -0.023 ns at the fast corner from `m_axis_tready` to `u_axis_out.m_axis_tlast` (sign-off's own hold at the top is +0.008 ns); top run 13: 1.485 and 0.743 ns; top run 05: 1.844 and 0.842 ns. Both edges are the top's own sinks. The balance of every sink in the first ECO reads 0.821 and 0.420 ns in func mode and flat hold +0.037 ns on top run 16b (runs/top-16-clock-balance.rst), but misses setup by 0.174 ns at sign-off. It is the flow's default from `f70dac1`: on top run 17's route the second ECO reads the window at 1.478 and 0.788 ns with it (top run 17c, where the reroute of two padded leaf nets made two drain registers 0.78 ns late) and 1.841 and 0.860 ns with the arms alone (top run 17d), runs/top-17-repeatable-synthesis.rst; `make check-flat` on release run 1.1 reads 1.478 ns slow and 0.871 ns fast in every mode, insertion 5.761 ns. Top run 18b (top RTL of `8d8c5c5`, not signed off) reads 0.733 ns slow (insertion 4.068 to 4.801 ns) and 0.368 ns fast in func and shift (0.719 and 0.368 ns in bist), with flat hold +0.049 ns at the fast corner and flat setup -0.236 ns as at its sign-off (runs/top-18-closure.rst). Top run 19 (not signed off: one antenna net) reads 0.784 ns slow (insertion 4.193 to 4.977 ns) and 0.433 ns fast in every mode, flat setup +0.125 ns and flat hold +0.046 ns; without the 5% derates, which the check's figure carries on both whole clock paths, its arrivals spread 0.326 ns slow and 0.229 ns fast (runs/top-19-closure.rst) | `make check-flat` on top run 14b and partition run 15; on top run 16b, func mode only; second-ECO estimates on top runs 17c and 17d; release run 1.1; top runs 18b and 19 |
-| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 14b |
-| Hot spot against the monitor keep-out | within 150 um | listed miss: 555 um with each partition cell at its sign-off workload power (partition run 15's final layout, top run 14's placement, top cells estimated); 559 um on top run 13's placement; 77 um only with a dense partition band and the drain held beside the keep-out, neither of which routes (partition run 13, top trials 07 and 08); 635 um at top run 05 | `make hotspot-top`, `scripts/hotspot.py` |
-| Memory test on the final netlist | March C- on all twelve SRAMs through the TAP, `DONE` within 3,000 `clk` cycles, no `FAIL` bit | `DONE` read 2,591 cycles after Update-DR, `FAIL` 0; with one cell of list bank B word 1 stuck at 0, `FAIL` bit 5 alone | `make check-bist` on top run 14b and partition run 15 |
-| Scan chains, four-state reset | shift clean, no unknown control output | partition: 2 chains of 2,864 and 2,865 flops shift clean (401 bits); top flattened with its partitions: 12 chains, 27,201 flops, 9,579 bits checked, 0 errors; no unknown control output after reset at either level (40 and 60 cycles) | `make check-scan check-xprop` on top run 14b and partition run 15 |
+| Top setup, slow corner, sign-off | 0 ns | +0.064 ns (top run 20b, SIGNOFF PASS at `1e54751`), from `u_mbist.bist_addr[2]` to `u_mbist.bist_wen[8]`; top run 20 before the final stage's repair +0.099 ns; top run 19b (previous RTL) +0.125 ns; top run 14d +0.015 ns | top runs 20, 20b, 19b and 14d |
+| Top hold | 0 ns | +0.063 ns (top run 20b, func and shift, fast corner, from `s_axis_tdata[46]`); top run 19b +0.070 ns; top run 14d +0.008 ns | top runs 20b, 19b and 14d |
+| Top slew, capacitance, clock slew | within the limits | clean; clock slew 102.23 ps at the typical corner against 150 ps (top run 20b). Top run 20 read two diodes of `scan_mode`'s net at 2.61 ns against 2.507 ns and nine clock pins at 179 ps, which the final stage now repairs | top runs 20 and 20b |
+| Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean (DRC with the main rules, the extra rules being left out above 10,000 cells; LVS 12 of 12 items; `rtl` proves 4,643 of 4,643 registers) | top run 20b |
+| Top power and IR at the workload | IR 1.0% | 357.1 mW (each partition 75.28 mW); 7.99 mV (0.67%) on VDD and 8.07 mV (0.67%) on VSS; top run 19b 357.79 mW and 0.63%; before the clock gates 477.5 mW (top run 05) | top run 20b |
+| IR at 1.25 times the workload, both levels added | 2% per rail | 0.94% (VDD) and 0.93% (VSS) | `make check-power` on top run 20b and partition run 15 |
+| Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 38.1% worst at the top (a Metal1 VDD rail segment), 22.9% in the partition | `make check-power` on top run 20b and partition run 15 |
+| Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | worst 43.8% (a north VSS tap on TopMetal2), Metal1 42.4% (a VSS rail in the top), every via 11.3% or less; drop 0.96% (VDD), 1.01% (VSS) | `make check-mergedem` on top run 20b and partition run 15 |
+| Clock trunk width and current density | double width, 60% of the DC limit | 6,539 um, 126.0 um of pin tapers, 6.7% on wires and 7.0% on vias | `make check-trunk` on top run 20b |
+| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | spread 0.664 ns at the slow corner (insertion 3.966 to 4.631 ns) and 0.409 ns at the fast one (1.718 to 2.127 ns) in func, shift and bist alike; flat setup +0.064 ns, flat hold +0.049 ns at the fast corner; without the 5% derates the arrivals spread 0.235 and 0.217 ns. Top run 19b read 0.784 ns slow, top run 14b 1.590 ns | `make check-flat` on top run 20b and partition run 15 |
+| Reset-domain crossings | no register, gate enable, SRAM pin or output reached by a reset's asynchronous assertion inside a cycle without being cleared by it | 5 synchronizer stages, 0 faults; 539 faults on the previous reset distribution | `make check-rdc` on the RTL, in CI |
+| Paths through clear arcs from a synchronized reset (information) | none in the specification | three endpoints miss at the slow corner: `s_axis_tready` -0.726 ns, `m_axis_tvalid` -0.041 ns, `u_regs.s_axil_rdata[1]` -0.019 ns; no hold path under 0.2 ns | `make check-flat` on top run 20b, func mode |
+| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 20b |
+| Hot spot against the monitor keep-out | within 150 um | listed miss: 547 um with each partition cell at its sign-off workload power (partition run 15's final layout, top run 20's placement, top cells estimated), the peak at (2545, 885) um; 555 um on top run 14's placement; 77 um only with a dense partition band and the drain held beside the keep-out, neither of which routes (partition run 13, top trials 07 and 08) | `make hotspot-top`, `scripts/hotspot.py` |
+| Memory test on the final netlist | March C- on all twelve SRAMs through the TAP, `DONE` within 3,000 `clk` cycles, no `FAIL` bit | `DONE` read 2,591 cycles after Update-DR, `FAIL` 0; with one cell of list bank B word 1 stuck at 0, `FAIL` bit 5 alone | `make check-bist` on top run 20b and partition run 15 |
+| Scan chains, four-state reset | shift clean, no unknown control output | partition: 2 chains of 2,864 and 2,865 flops shift clean (401 bits); top flattened with its partitions: 12 chains, 27,225 flops, 9,555 bits checked, 0 errors; no unknown control output after reset at either level (40 and 60 cycles) | `make check-scan check-xprop` on top run 20b and partition run 15 |
 
 ## What is closed and open
 
-Closed: the top at the RTL of `de159b1`, before the reset and TAP changes,
-signed off with SIGNOFF PASS (top run
-19b, `signoff run --record` at `1f874fa`; runs/top-19-closure.rst): setup
-+0.125 ns, hold +0.070 ns, port skew 0.126 ns, no pin over slew, load or
-fanout, antenna, DRC, LVS, routing, `rtl`, levels, the bench on both
-netlists, 357.79 mW and 0.63% IR at the workload. The partition, signed off with SIGNOFF PASS (partition run 15,
-RTL of `87697c0`, flow of `3c31763`; `signoff run` last at `2bf3641`, with
-that commit's bench; no partition file has changed since): setup +0.205 ns,
-hold +0.048 ns, the `rtl` check pairing every register, DRC with the extra
-rules, LVS, antenna, 75.28 mW and 0.08% IR at the workload. The earlier
-top, signed off with SIGNOFF PASS (top run 14d, top RTL of `b23f383`,
-`signoff run` at `80de0d6`):
-setup +0.015 ns, hold +0.008 ns, no pin over slew or capacitance, antenna,
-DRC with the main rules, LVS, routing, `rtl`, the bench on both netlists
-from three random starts and from ones (design review R20 closed), 354.96
-mW and 0.64%/0.67% IR at the workload.
-Also closed: the specification (doc/), the bit-exact reference model
-(model/), the RTL of both levels with the changes after the freeze listed
-above, the self-checking testbench with coverage and mutants in CI, the
-proof of the accumulator's slot distance, the constraints by mode at both
-levels, and the project's own checks, each seen to fail on a bad input
-(`tests/check_selftest.sh`, in CI). On top run 14b's and partition run 15's
-sign-off outputs these pass: per-level supply EM and IR at 1.25 times the
-workload, the merged-grid EM and IR check, the clock trunk, TopMetal2
-spacing, four-state reset at both levels, the memory test through the TAP
-(clean, and with a stuck cell, which sets its FAIL bit alone) and scan shift at both levels; and the floorplan
-checks pass on top run 14's placement and partition run 15's. The
-hand-off views (`make views VIEWS_PART_LAYOUT=build/fpe_part15
-VIEWS_TOP_LAYOUT=build/top14d VIEWS_SIGNOFF=build/signoff14d`, with the
-partition's sign-off folder linked beside the top's) were built from
-partition run 15 and top run 14d and every one read back (31 read-backs
-pass); the integration notes (doc/integration.rst) give every figure from
-partition run 15 and top run 14d.
+Closed:
+
+* The top at its current RTL, signed off with SIGNOFF PASS (top run 20b,
+  `signoff run --record` at `1e54751`; runs/top-20-reset-edges.rst):
+  setup +0.064 ns, hold +0.063 ns, port skew 0.117 ns, clock slew 102 ps
+  at the typical corner, no pin over slew, load or fanout, the crossing
+  entries of the reset synchronizers, antenna, DRC, LVS, routing, `rtl`,
+  levels, the bench on both netlists from three random starts and from
+  ones, 357.1 mW and 0.67% IR at the workload.
+* The partition, signed off with SIGNOFF PASS (partition run 15, RTL of
+  `87697c0`, flow of `3c31763`; `signoff run --record` last at `1e54751`
+  on its rebuilt layout, with the same figures): setup +0.205 ns, hold
+  +0.048 ns, the `rtl` check pairing every register, DRC with the extra
+  rules, LVS, antenna, 75.28 mW and 0.08% IR at the workload.
+* The reset-domain crossings and the TAP's update edge. Every raw reset
+  reaches only the first stage of a two-flop synchronizer in each clock
+  that it resets, and the TAP loads its instruction and `RUN` on the
+  falling `jtag_tck` edge. `make check-rdc` lists every register, gate
+  enable, SRAM pin and output that a reset's asynchronous assertion reaches
+  inside a cycle without clearing it: it passes on this RTL and fails with
+  539 faults on the previous reset distribution (in CI). The bench checks
+  the TAP's updates at 1 MHz and 20 MHz and the TMS reset with TCK held
+  low.
+* The project's checks on top run 20b's and partition run 15's sign-off
+  outputs: scan shift at both levels, four-state reset, the memory test
+  through the TAP (clean, and with a stuck cell, which sets its `FAIL` bit
+  alone), supply EM and IR per level and on the merged grid, the clock
+  trunk, TopMetal2 spacing, the floorplan checks, and flat timing over
+  both levels in every mode (clock spread 0.664 ns at the slow corner and
+  0.409 ns at the fast one against 0.7 ns, insertion at most 4.631 ns
+  against 5.1 ns, flat setup +0.064 ns and flat hold +0.049 ns). Flat skew
+  had missed on every earlier signed-off top (1.590 ns on top run 14b,
+  0.784 ns on top run 19b).
+* The hand-off views (`make views VIEWS_PART_LAYOUT=build/fpe_part
+  VIEWS_TOP_LAYOUT=build/top20 VIEWS_SIGNOFF=build/signoff20c`, with the
+  partition's sign-off folder linked beside the top's), built from
+  partition run 15 and top run 20b: all 31 read-backs pass. The integration notes (doc/integration.rst) give
+  every figure from top run 20b and partition run 15. The top's slow and
+  typical `clk` timing views give a falling-edge minimum clock path above
+  their maximum, and their minimum is the partitions' clock pins (2.481
+  ns at the slow corner) rather than a register; the views were read back
+  but this was not looked into.
+* The specification (doc/), the bit-exact reference model (model/), the
+  RTL of both levels with the changes after the freeze listed above, the
+  self-checking testbench with coverage and mutants in CI, the proof of the
+  accumulator's slot distance, the constraints by mode at both levels, and
+  the project's own checks, each seen to fail on a bad input
+  (`tests/check_selftest.sh`, in CI).
 
 Open, each with its row in `signoff/pending` where a project check judges
 it:
 
-* The top at this RTL (top run 20, runs/top-20-reset-edges.rst): sign-off
-  of its first final stage fails on slew at two diodes of `scan_mode`'s
-  net to the partitions (2.61 ns against 2.507 ns), on clock slew at nine
-  pins at the typical corner (179 ps against 150 ps; a leaf pad before
-  three memory-test copies and the inverter that clocks the TAP's six
-  falling-edge registers), on the crossing entries of the reset
-  synchronizers (fixed in `signoff/fpe_top.toml` since), on levels (the
-  partition's sign-off ran with a bench that was being changed; the
-  partition's other checks passed) and on the record (the new layout's
-  wire length and excepted endpoints). The final stage now sizes such clock
-  drivers and splits such a net; that run, the partition's sign-off at this
-  commit, the project's checks on top run 20 and the hand-off views were
-  not done. The project's reset-domain check (`make check-rdc`) passes on
-  this RTL and fails with 539 faults on the previous reset distribution.
-  Paths from a synchronized reset through a register's clear arc into
-  another reset domain are not timed by static timing (OpenSTA leaves
-  preset and clear arcs out by default); no measurement was made.
-
-* Flat clock skew and flat timing (`make check-flat` on top run 14b and
-  partition run 15): the clock spreads 1.590 ns over both levels at the
-  slow corner and 0.788 ns at the fast corner against 0.7 ns (top run 13:
-  1.485 and 0.743 ns), and the flat model reads -0.023 ns of hold from
-  `m_axis_tready` to `u_axis_out.m_axis_tlast` at the fast corner, where
-  sign-off's own timing of the top reads +0.008 ns of hold. Both edges of
-  the window are the top's own sinks (the drain's converter registers
-  early, list bank B's SRAMs late), because the routed tree comes out up to
-  0.6 ns off the tree stage's estimate (design review R16). Balancing every
-  sink on the extracted route in the ECO takes the window to 0.821 ns slow
-  and 0.420 ns fast and the flat hold to +0.037 ns (top run 16b), but that
-  top misses setup by 0.174 ns at sign-off. The balance is the flow's
-  default from `f70dac1` (`TOP_CLOCK_BALANCE=0` balances only the arms),
-  because it keeps the registers on port paths within sign-off's 0.5 ns of
-  their mean (0.153 ns in top run 17c, against 0.503 ns in top run 14d and
-  0.806 ns in release run 1.0's top) and narrows the window on the same
-  route (1.478 against 1.841 ns slow, top runs 17c and 17d). The ECO's
-  reroute still moves the nets that the balance padded (design review
-  R23): release run 1.1 reads 1.478 ns slow and 0.871 ns fast in every
-  mode, with insertion 5.761 ns against 5.1 ns. Top run 18b, whose reroute
-  made no leaf net long, reads 0.733 ns slow and 0.368 ns fast in func and
-  shift mode, insertion 4.801 ns at most: the fast corner and the
-  insertion now pass, and the slow spread misses by 0.033 ns. Top run 19
-  reads 0.784 ns slow and 0.433 ns fast, insertion 4.977 ns, with flat
-  setup and hold met; its balance target sat 0.17 ns above top run 18b's,
-  after the first ECO had sized three buffers on a detoured free-clock
-  branch (design review R16). The check's figure is the latest late
-  arrival against the earliest early one with the constraints' 5% derates
-  on both whole clock paths and no common path removed; without derates
-  top run 19's arrivals spread 0.326 ns slow and 0.229 ns fast, and
-  `make check-flat` prints both (the derated one decides).
+* Paths through a register's asynchronous clear. Every internal reset now
+  asserts on a clock edge, so a path from a reset's synchronizer through a
+  register's clear-to-Q arc to a register or output that this reset does
+  not clear is an ordinary timed path, but static timing leaves these arcs
+  out by default and sign-off does not time them. `make check-flat` now
+  reports them for information (func mode, flat over both levels, the
+  constraints' derates). On top run 20b, three endpoints from the core
+  reset's synchronizer miss at the slow corner: `s_axis_tready` by 0.726
+  ns (through `u_mbist.active`), `m_axis_tvalid` by 0.041 ns and
+  `u_regs.s_axil_rdata[1]` by 0.019 ns; every other reset source and every
+  hold path has at least 0.2 ns. The reset tree itself takes about 2 ns
+  of these paths. Whether each miss can matter was not analysed: at
+  `s_axis_tready` the path is a rise that `ready_q`, cleared by the same
+  reset, masks, and a packet in progress is lost in a core reset in any
+  case, but a late edge on an output or on the read data can still be
+  sampled inside its setup window. Registers without a reset, whose value a
+  reset leaves undefined, are not counted (the four-state reset check
+  covers them), and neither is `jtag_trst_n`, which is asynchronous by
+  IEEE 1149.1.
 * Hot spot: a listed miss after three floorplans. The keep-out sits 300
   um west of the partition block's centre and the partitions turn their
   hot sides to the centre, but the layouts that brought the peak within
   77 um (a dense partition band, the drain held beside the keep-out)
   overflowed global route at both levels and are reverted; a routable
-  placement reads 555 um with partition run 15's sign-off power on its
-  final layout (top run 14's placement).
-* The top at this commit is signed off (top run 19b), but through a path
-  of its own: top run 19, of this RTL, failed sign-off on one antenna net
-  alone (runs/top-19-closure.rst): 884
-  um of Metal2 from `place13977` to the output buffer of `m_axis_tdata[8]`
-  down the channel west of the SRAM column, whose diodes join it only
-  through Metal3. The final stage now moves such a buffer beside its
-  driver, runs diode rounds and fails on any violation left (design review
-  R24); on a copy of top run 19 the move routed clean and broke three other
-  nets' ratio, for which the diode rounds were added, and a saved trunk
-  net broke once the stage had not routed the trunk again from its
-  guides; the fourth version left no violation (top run 19b). The
-  project's own checks beyond flat timing were run on top run 19b only as
-  far as the record says. The ECO stages
-  changed during top run 19 (latest clock branch sized, sizing without pin
-  swaps, a buffer after a driver with no larger size; design review R16
-  and R23). Its RTL changed at `8d8c5c5`
-  (the memory test's march and write flags copied beside each SRAM, the
-  FP32 converter's rounding on a prefix carry; freeze notes), because top
-  run 17c and release run 1.1 failed sign-off on those paths; the
-  converter's first stage changed after top run 18b. Top run 18b is the
-  top of the RTL of `8d8c5c5` (runs/top-18-closure.rst). Its first ECO now
-  repairs every net, the partitions' too, and moves each antenna diode back
-  to the net of the pin it guards (design review R22); a buffer beside
-  every partition input at global route (top run 18) crowded the north
-  partitions' pin strips and the route stage stopped converging, so it was
-  taken out. A third ECO pass sizes on the extraction of the second's
-  reroute (design review R23): on top run 17c's route it took the second
-  pass's -0.914 ns back to -0.487 ns at sign-off (trial top run 17f). The
-  memory test's new write-flag copies were the worst path of top run 18b's
-  second ECO (-1.191 ns before its sizing) and pass at sign-off. Top run
-  18b's sign-off misses setup by 0.236 ns on 5 endpoints, from
-  `u_drain.cap_sum[1]` through the FP32 converter's first stage (the
-  two's-complement magnitude and the leading-zero count, 21 gates) to its
-  `zeros_q`; the 5% derates on 4.4 ns of clock insertion part the two
-  clock paths by 0.45 ns. The ECO's own report after sizing is not a
-  measure of the repaired layout: it read +0.109 ns with this path's
-  cells unchanged (design review R23). That stage's negation now takes a
-  prefix carry, and top run 19 passes there (+0.125 ns). Top run 18b's hold (+0.078 ns),
-  electrical (`scan_mode`'s net is repaired now), the bench and the
-  gate-level runs pass. The top's synthesis is repeatable, but the first
-  ECO's reroute is not (design review R21).
-* The top's timing margins are thin: setup +0.125 ns and hold +0.070 ns at
-  sign-off (top run 19b; top run 14d read +0.015 and +0.008 ns). Both ECO stages reroute with congestion allowed (GRT-0115), and
-  the first ECO's incremental global route set the trunk rule aside on two
-  trunk nets (GRT-0273) to ease congestion; both nets still carry the rule
-  in the database and are routed again under it by the second ECO, and the
-  clock trunk check, which reads all 44 trunk nets, passes.
-* Release 1.1 (`7991b90`, runs/release-1.1.rst): the partition passes
-  `signoff run --release` and is partition run 15 file for file; the top
-  repeats top run 17 to detailed route and fails on setup (-1.009 ns),
-  hold (-0.021 ns), slew and two pins over their load limit, as top run
-  17c does. `make views` was not run on its outputs.
-* Release 1.0 (`c9acf5b`, runs/release-1.0.rst): the top that a clean
-  checkout builds is not signed off (setup -0.083 ns, port skew 0.806 ns,
-  one pin at 305 fF), because the top's synthesis was not repeatable and
-  each new netlist started closure anew (design review R21); the partition
-  passes `signoff run --release`. The record gives the specification's
-  reports from the release run: supply EM and IR per level and on the
-  merged grid, the clock trunk, the memory test through the TAP, scan
-  shift, four-state reset and TopMetal2 spacing pass; flat timing (1.889
-  ns slow, 0.951 ns fast, insertion 5.155 ns) and the hot spot (555 um)
-  fail. `make views` was not run on the release outputs.
+  placement reads 547 um with partition run 15's sign-off power on its
+  final layout (top run 20's placement).
+* The top's timing margins are thin: setup +0.064 ns and hold +0.063 ns at
+  sign-off (top run 20b). Both ECO stages reroute with congestion allowed
+  (GRT-0115), and the first ECO's incremental global route can set the
+  trunk rule aside on trunk nets (GRT-0273); they still carry the rule in
+  the database and are routed again under it by the second ECO, and the
+  clock trunk check, which reads all 56 trunk nets, passes.
+* Repeatability from a clean checkout: release run 1.2 rebuilt top run
+  19b's route and ECO databases byte for byte from a clean clone, but no
+  release run was made of top run 20b, so a clean `make signoff` is not
+  yet shown to give its layout.
+* Release runs 1.0 and 1.1 (runs/release-1.0.rst, runs/release-1.1.rst):
+  their partitions pass `signoff run --release` and are partition run 15
+  file for file; their tops, built from earlier RTL, are not signed off.
 
 ## Using the repository
 
@@ -405,7 +287,7 @@ project checks' self-test. Other targets:
 | `make gds-part` | partition clock tree and its timing views (on which the top is built), routing, ECO on the extracted route, fill, GDS and final views |
 | `make synth-top place-top cts-top groute-top route-top eco-top eco2-top gds-top` | top synthesis, floorplan, grid, placement, clock tree, routing, ECO on the extracted route, a sizing ECO on the extraction of its reroute, and GDS |
 | `make signoff` | every level to GDS, `signoff run` at each level, then the project's checks (`make checks`); the top is placed and routed on the partition's clock-tree views while the partition routes (two jobs), and `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
-| `make checks` | scan shift, four-state reset, memory test through the TAP, flat timing, clock trunk, supply EM and IR, TopMetal2 spacing, floorplan checks and the hot spot, on the sign-off outputs |
+| `make checks` | the reset-domain check on the RTL, scan shift, four-state reset, memory test through the TAP, flat timing (with the paths through clear arcs for information), clock trunk, supply EM and IR, TopMetal2 spacing, floorplan checks and the hot spot, on the sign-off outputs |
 | `sh tests/check_selftest.sh` | runs each project check on a good and a bad input |
 | `sh tests/unit/dp_run.sh` and the other `tests/unit/*_run.sh` | unit benches |
 | `python3 tests/gen_cases.py` | regenerates the bench's cases from the model |
