@@ -171,7 +171,11 @@ partitions' own) have no path under 0.2 ns, and there is no hold path
 under 0.2 ns at either corner. The worst path runs from the core reset's
 synchronizer through about 1.9 ns of reset tree to ``u_mbist.active``'s
 clear and on to ``s_axis_tready``, as a rise that ``ready_q``, cleared by
-the same reset, masks. These misses stay open; no repair was tried.
+the same reset, masks. A separate query (``report_checks`` through
+``u_axis_in.ready_q``'s clear, same session set-up) reads the fall that
+settles the output at -0.064 ns, and ``m_axis_tvalid`` falls through its
+own register's clear at -0.041 ns. These misses stay open; no repair was
+tried.
 
 .. image:: top-20b-final.png
    :alt: Top run 20b, final layout

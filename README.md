@@ -126,6 +126,16 @@ now gives each SRAM its own copies and fails if any copy differs from the
 first out of reset; it was seen to fail on a design with one copy loaded a
 cycle late.
 
+Commit `4734c0c` changes the reset distribution and the TAP
+(`rtl/fpe_resets.sv`, `rtl/fpe_tap.sv`), because the asynchronous
+assertion of one reset reached registers, gate enables and outputs that it
+does not clear inside a clock cycle, and the TAP loaded its instruction and
+`RUN` a half TCK period late. Every raw reset now reaches only the first
+stage of a two-flop synchronizer in each clock that it resets, and the TAP
+updates on the falling `jtag_tck` edge. `make check-rdc` failed with 539
+faults before the change and passes after it, and the top's bench fails
+with 313 errors on the previous TAP.
+
 Frozen outlines, from the sign-off runs named in the table:
 
 | Level | Die (um) | Core (um) | Utilization that gives it |
@@ -241,11 +251,12 @@ it:
   ns (through `u_mbist.active`), `m_axis_tvalid` by 0.041 ns and
   `u_regs.s_axil_rdata[1]` by 0.019 ns; every other reset source and every
   hold path has at least 0.2 ns. The reset tree itself takes about 2 ns
-  of these paths. Whether each miss can matter was not analysed: at
-  `s_axis_tready` the path is a rise that `ready_q`, cleared by the same
-  reset, masks, and a packet in progress is lost in a core reset in any
-  case, but a late edge on an output or on the read data can still be
-  sampled inside its setup window. Registers without a reset, whose value a
+  of these paths. At `s_axis_tready` the worst path is a rise that
+  `ready_q`, cleared by the same reset, masks; the fall through `ready_q`
+  that settles the output misses its budget by 0.064 ns. `m_axis_tvalid`
+  falls through its own register's clear. A packet in progress is lost in
+  a core reset in any case, but a late edge on these outputs or on the read
+  data can still be sampled inside its setup window; no repair was tried. Registers without a reset, whose value a
   reset leaves undefined, are not counted (the four-state reset check
   covers them), and neither is `jtag_trst_n`, which is asynchronous by
   IEEE 1149.1.
