@@ -59,9 +59,10 @@ acted.
        aborted). A packet in progress on either stream is lost, and
        ``m_axis_tvalid`` falls even without ``m_axis_tlast``. ``CTRL`` and
        ``EPS2`` keep their values. The AXI4-Lite slave accepts no new
-       address from the second or third rising ``axil_clk`` edge after
-       ``rst_n`` falls until the release has reached both clock domains, but
-       completes a response that it has already started.
+       address after the second or third rising ``axil_clk`` edge after
+       ``rst_n`` falls (an address taken at that edge completes) until the
+       release has reached both clock domains, and completes a response
+       that it has already started.
    * - ``axil_aresetn``
      - 4 ``axil_clk`` cycles
      - Returns the AXI4-Lite slave to idle (a pending response is dropped)
@@ -365,8 +366,9 @@ and no result is ever overwritten or lost.
 Flow control
 ------------
 
-``s_axis_tready`` is low while the core is in reset (from the second or
-third rising ``clk`` edge after ``rst_n`` falls), while the memory test
+``s_axis_tready`` is low while the core is in reset (it falls after the
+second or third rising ``clk`` edge after ``rst_n`` falls, and a beat taken
+at that edge is lost with its packet), while the memory test
 holds the SRAMs, and between packets while ``CTRL.ENABLE`` is 0. A header
 beat is always taken when offered, and ``s_axis_tready`` then stays low for at
 least one cycle while it is decoded. It stays low longer while a list header

@@ -116,11 +116,11 @@ edges, a ``CLEAR`` clears every counter or none. A ``CLEAR`` write whose
 response is dropped by ``axil_aresetn`` has acted if ``cross_clk_rst_n``
 fell after the edge that clears the counters, and has not acted otherwise.
 
-From the edge at which ``cross_axil_rst_n`` falls, the second or third
+After the edge at which ``cross_axil_rst_n`` falls, the second or third
 rising ``axil_clk`` edge after ``rst_n`` falls, the slave accepts no new
 address, but keeps and completes a write or read response that it has
-already started. A write accepted up to that edge is taken whole, with its
-response.
+already started. A write accepted up to and at that edge is taken whole,
+with its response.
 
 TAP
 ---
