@@ -41,6 +41,7 @@
     "top": "fpe_tb",
     "files": [
       "rtl/fpe_pkg.sv",
+      "rtl/fpe_rst_clocked.sv",
       "rtl/fpe_resets.sv",
       "rtl/fpe_sram_256x64.sv",
       "rtl/fpe_sram_256x48.sv",

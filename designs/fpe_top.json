@@ -23,6 +23,7 @@
     "rtl/fpe_sync.sv",
     "rtl/fpe_rst_sync.sv",
     "rtl/fpe_clkgate.sv",
+    "rtl/fpe_rst_clocked.sv",
     "rtl/fpe_resets.sv",
     "rtl/fpe_sram_256x64.sv",
     "rtl/fpe_sram_256x48.sv",

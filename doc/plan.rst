@@ -59,7 +59,7 @@ Top level (``fpe_top``):
      - March C- controller on the SRAMs' own test ports
    * - wrappers
      - ``fpe_sram_256x64``, ``fpe_sram_256x48``, ``fpe_sync``,
-       ``fpe_rst_sync``, ``fpe_resets``
+       ``fpe_rst_sync``, ``fpe_rst_clocked``, ``fpe_resets``
 
 Partition (``fpe_part``):
 

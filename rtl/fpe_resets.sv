@@ -61,20 +61,3 @@ module fpe_resets (
   assign cross_axil_rst_n = scan_mode ? (rst_n & axil_aresetn) : (axil_in_axil & core_in_axil);
 
 endmodule
-
-// One reset brought into one clock: a two-flop synchronizer without a reset
-// of its own, whose first stage alone samples the raw port
-module fpe_rst_clocked (
-  input  logic clk,
-  input  logic rst_n,
-  output logic q
-);
-
-  fpe_sync u_release (
-    .clk   (clk),
-    .rst_n (1'b1),
-    .d     (rst_n),
-    .q     (q)
-  );
-
-endmodule

@@ -5,7 +5,7 @@ TOP_BUILD ?= build/fpe_top
 # Sources
 # The partition enters synthesis as its Liberty view, so only the top's own
 # modules are listed, and a change inside the partition leaves the top alone.
-TOP_RTL ?= $(addprefix rtl/,fpe_pkg.sv fpe_lzc.sv fpe_prefix_add.sv fpe_sync.sv fpe_rst_sync.sv fpe_clkgate.sv fpe_resets.sv \
+TOP_RTL ?= $(addprefix rtl/,fpe_pkg.sv fpe_lzc.sv fpe_prefix_add.sv fpe_sync.sv fpe_rst_sync.sv fpe_clkgate.sv fpe_rst_clocked.sv fpe_resets.sv \
   fpe_sram_256x64.sv fpe_sram_256x48.sv fpe_axis_in.sv fpe_axis_out.sv fpe_bcast.sv fpe_drain.sv \
   fpe_fp32.sv fpe_list_buf.sv fpe_mbist.sv fpe_regs.sv fpe_res_buf.sv fpe_tap.sv fpe_tgt_buf.sv fpe_top.sv)
 TOP_SDC ?= constraints/fpe_top_func.sdc

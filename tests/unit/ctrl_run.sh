@@ -28,13 +28,13 @@ run() {
   grep -v '^- ' $out/$log.log | tail -1 | grep -q "$name: PASS"
 }
 
-build ctrl_resets_tb rtl/fpe_sync.sv rtl/fpe_rst_sync.sv rtl/fpe_resets.sv tests/unit/ctrl_resets_tb.sv
+build ctrl_resets_tb rtl/fpe_sync.sv rtl/fpe_rst_sync.sv rtl/fpe_rst_clocked.sv rtl/fpe_resets.sv tests/unit/ctrl_resets_tb.sv
 run ctrl_resets_tb resets
 
 build ctrl_tap_tb rtl/fpe_sync.sv rtl/fpe_tap.sv tests/unit/ctrl_tap_tb.sv
 run ctrl_tap_tb tap
 
-build ctrl_regs_tb rtl/fpe_pkg.sv rtl/fpe_sync.sv rtl/fpe_rst_sync.sv rtl/fpe_resets.sv \
+build ctrl_regs_tb rtl/fpe_pkg.sv rtl/fpe_sync.sv rtl/fpe_rst_sync.sv rtl/fpe_rst_clocked.sv rtl/fpe_resets.sv \
   rtl/fpe_clkgate.sv rtl/fpe_regs.sv tests/unit/ctrl_regs_tb.sv $cells
 for phase in 0 1; do
   run ctrl_regs_tb regs_phase$phase +phase=$phase +verilator+rand+reset+2 +verilator+seed+$((phase + 5))
