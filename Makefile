@@ -138,7 +138,7 @@ check-bist:
 
 # every mode and corner runs, and the target fails if any of them failed
 check-flat:
-	status=0; for mode in func shift bist; do for corner in slow fast; do \
+	status=0; for mode in func shift bist; do for corner in slow typ fast; do \
 	  mkdir -p build/checks/flat && \
 	  TOP_OUT=$(SIGNOFF_OUT)/fpe_top PART_OUT=$(SIGNOFF_OUT)/fpe_part MODE=$$mode CORNER=$$corner \
 	  REPORT=build/checks/flat/$$mode-$$corner.rpt sta -no_splash -exit scripts/flat_timing.tcl || status=1; done; done; \

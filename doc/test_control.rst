@@ -45,7 +45,15 @@ is asserted.
 
 A reset's assertion therefore reaches the registers, clock-gate enables
 and outputs of the other reset domains only at a clock edge, as a timed
-path, and none of them can take part of a change. The TAP is the exception,
+path, and none of them can take part of a change. Such a path runs from the
+synchronizer through the reset tree and a register's clear-to-Q arc, and
+the flat timing check (``make check-flat``) times it with those arcs
+switched on, in every mode and at every corner, against the setup and hold
+limits. A clock-gate enable belongs to the domains of the registers with a
+reset that its gate clocks. Registers without a reset belong to no domain:
+the four-state reset check runs the block out of reset with all of them
+unknown and finds no unknown valid, ready, ``m_axis_tlast`` or
+``jtag_tdo``. The TAP is the exception,
 because ``jtag_trst_n`` clears its registers at once, and its one signal
 into the core, ``RUN``, passes a synchronizer. The reset-domain check
 (``make check-rdc``) lists every register, gate enable and output whose

@@ -177,121 +177,214 @@ foreach clock [all_clocks] {
     $name $earliest $latest [expr {$latest - $earliest}]]
 }
 
-# Report paths through clear and preset arcs, for information
+# Paths through clear and preset arcs
 # Every internal reset asserts on its synchronizer's clock edge, so a path
-# from there through a register's clear to a register or output that this
-# reset does not clear is a timed path, but OpenSTA leaves these arcs out
-# by default. Registers that the same reset clears, and registers without a
-# reset, do not count. The figures neither pass nor fail the check.
-if {$mode eq "func"} {
-  file delete $::env(REPORT).clear
-  # the derates of the constraints again, which the window above took off
-  read_sdc [need constraints/fpe_top_$mode.sdc]
-  set_propagated_clock [all_clocks]
-  set async_pins [get_pins -quiet -hierarchical -filter "direction == input" {*/RESET_B */SET_B}]
-  set owner [dict create]
-  set sources [get_fanin -to $async_pins -startpoints_only -flat]
-  # the registers whose clear or preset each source reaches without passing
-  # a register, and the register that each source is
-  set reached [dict create]
-  set source_cell [dict create]
-  foreach source $sources {
-    set name [get_full_name $source]
-    # a register without a reset has its pin tied, and the tie is no source
-    if {[regexp {/(RESET_B|SET_B)$} $name]} continue
-    set pins {}
-    set cells {}
-    # a register source is named by its clock pin, and its fanout starts at
-    # its outputs
-    set from $source
-    if {![$source is_top_level_port]} {
-      set from [get_pins -of_objects [get_cells -of_objects $source] -filter "direction == output"]
-    }
-    foreach pin [get_fanout -from $from -endpoints_only -flat] {
-      if {[regexp {/(RESET_B|SET_B)$} [get_full_name $pin]]} {
-        set cell [get_cells -of_objects $pin]
-        lappend pins $pin
-        lappend cells [get_full_name $cell]
-        dict set owner [get_full_name $cell] $cell
-      }
-    }
-    dict set reached $name [list $pins [lsort -unique $cells]]
-    if {![$source is_top_level_port]} {
-      dict set source_cell $name [list $source [get_full_name [get_cells -of_objects $source]]]
+# from that flop through the reset tree and a register's clear-to-Q arc is
+# an ordinary one-cycle path, held to the same setup and hold checks, with
+# the same derates, uncertainty and port budgets, as any other. OpenSTA
+# leaves these arcs out by default; here they are switched on, in every
+# mode and at every corner, and any path under 0 fails the check. Its
+# endpoints are the outputs, the registers that another reset clears or
+# presets, and the enables of the clock gates that clock such a register.
+# Registers that the same reset clears are held in reset. Registers and
+# SRAM words without a reset are not counted: no reset defines their value,
+# and the four-state reset check (make check-xprop) runs the block out of
+# reset with every one of them unknown and finds no unknown valid, ready,
+# m_axis_tlast or jtag_tdo, so a value loaded during the assertion is no
+# worse than the unknown one that the block already tolerates there.
+# jtag_trst_n clears the TAP at once, as IEEE 1149.1 asks, and reaches no
+# synchronizer, so it is no source here; the registers that it clears are
+# another reset's for every synchronizer.
+file delete $::env(REPORT).clear
+# the derates of the constraints again, which the window above took off
+read_sdc [need constraints/fpe_top_$mode.sdc]
+set_propagated_clock [all_clocks]
+set async_pins [get_pins -quiet -hierarchical -filter "direction == input" {*/RESET_B */SET_B}]
+if {![llength $async_pins]} {
+  lappend failures "no clear or preset pin found for the clear-arc check"
+}
+set owner [dict create]
+set sources [get_fanin -to $async_pins -startpoints_only -flat]
+# the registers whose clear or preset each source reaches without passing
+# a register, and the register that each source is
+set reached [dict create]
+set source_cell [dict create]
+set port_sources {}
+foreach source $sources {
+  set name [get_full_name $source]
+  # a register without a reset has its pin tied, and the tie is no source
+  if {[regexp {/(RESET_B|SET_B)$} $name]} continue
+  set pins {}
+  set cells {}
+  # a register source is named by its clock pin, and its fanout starts at
+  # its outputs; a port's registers (the TAP's, cleared by jtag_trst_n) are
+  # registers of another reset for every synchronizer
+  set from $source
+  if {![$source is_top_level_port]} {
+    set from [get_pins -of_objects [get_cells -of_objects $source] -filter "direction == output"]
+  }
+  foreach pin [get_fanout -from $from -endpoints_only -flat] {
+    if {[regexp {/(RESET_B|SET_B)$} [get_full_name $pin]]} {
+      set cell [get_cells -of_objects $pin]
+      lappend pins $pin
+      lappend cells [get_full_name $cell]
+      dict set owner [get_full_name $cell] $cell
     }
   }
-  puts $report "sources of clear and preset pins: [join [lsort [dict keys $reached]] {, }]; [dict size $owner] registers with a driven clear or preset"
-  # close each source's registers over the synchronizers that it clears
-  if {![dict size $source_cell]} {
-    lappend failures "no reset synchronizer found for the clear-arc report"
+  if {[$source is_top_level_port]} {
+    lappend port_sources $name
+    continue
   }
-  set cleared [dict create]
-  dict for {name entry} $reached {
-    set cells [lindex $entry 1]
-    set changed 1
-    while {$changed} {
-      set changed 0
-      dict for {other other_entry} $source_cell {
-        if {$other ne $name && [lsearch -sorted -exact $cells [lindex $other_entry 1]] >= 0} {
-          foreach cell [lindex [dict get $reached $other] 1] {
-            if {[lsearch -sorted -exact $cells $cell] < 0} {
-              set cells [lsort [concat $cells [list $cell]]]
-              set changed 1
-            }
+  dict set reached $name [list $pins [lsort -unique $cells]]
+  dict set source_cell $name [list $source [get_full_name [get_cells -of_objects $source]]]
+}
+puts $report "sources of clear and preset pins: [join [lsort [dict keys $reached]] {, }]; ports [join [lsort $port_sources] {, }]; [dict size $owner] registers with a driven clear or preset"
+# the top's four synchronizers and each partition's own; in the shift mode
+# scan_mode hands the raw resets to the tester, and no synchronizer reaches
+# a clear
+set expected [expr {$mode eq "shift" ? 0 : 8}]
+if {[dict size $source_cell] != $expected} {
+  lappend failures "[dict size $source_cell] reset synchronizers found for the clear-arc check, expected $expected"
+}
+# A clock-gate enable belongs to the domains of the registers with a reset
+# that its gate clocks, and counts for a source where one of them is not
+# held in reset with it. A gate that clocks only registers without one
+# belongs to no reset domain, and what a partial enable can do there is what
+# a partial load can do to those registers.
+set all_gates [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+if {![llength $all_gates]} {
+  lappend failures "no clock gate found for the clear-arc check"
+}
+set register_names [lsort [lmap cell [all_registers -edge_triggered] {get_full_name $cell}]]
+# each gate's enable pin and the registers with a reset that it clocks
+set gate_regs [dict create]
+foreach gate $all_gates {
+  set clocked 0
+  set with_reset {}
+  foreach cell [get_fanout -from [get_pins -of_objects $gate -filter "direction == output"] -flat -only_cells] {
+    set cell_name [get_full_name $cell]
+    if {[lsearch -sorted -exact $register_names $cell_name] >= 0} {
+      incr clocked
+    }
+    if {[dict exists $owner $cell_name]} {
+      lappend with_reset $cell_name
+    }
+  }
+  # a gate whose clock reaches no register means the trace failed
+  if {!$clocked} {
+    lappend failures "the clock of gate [get_full_name $gate] reaches no register"
+  }
+  if {[llength $with_reset]} {
+    dict set gate_regs [get_full_name $gate] \
+      [list [get_pins -of_objects $gate -filter "direction == input && lib_pin_name == GATE"] $with_reset]
+  }
+}
+puts $report "[llength $all_gates] clock gates, [dict size $gate_regs] of them clocking a register with a reset"
+# close each source's registers over the synchronizers that it clears
+set cleared [dict create]
+dict for {name entry} $reached {
+  set cells [lindex $entry 1]
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {other other_entry} $source_cell {
+      if {$other ne $name && [lsearch -sorted -exact $cells [lindex $other_entry 1]] >= 0} {
+        foreach cell [lindex [dict get $reached $other] 1] {
+          if {[lsearch -sorted -exact $cells $cell] < 0} {
+            set cells [lsort [concat $cells [list $cell]]]
+            set changed 1
           }
         }
       }
     }
-    dict set cleared $name $cells
   }
-  set sta_preset_clear_arcs_enabled 1
-  dict for {name entry} $source_cell {
-    set cells [dict get $cleared $name]
-    set targets {}
-    dict for {cell_name cell} $owner {
+  dict set cleared $name $cells
+}
+set sta_preset_clear_arcs_enabled 1
+set clear_worst {max {} min {}}
+dict for {name entry} $source_cell {
+  set cells [dict get $cleared $name]
+  set targets {}
+  dict for {cell_name cell} $owner {
+    if {[lsearch -sorted -exact $cells $cell_name] < 0} {
+      lappend targets $cell
+    }
+  }
+  set through [lindex [dict get $reached $name] 0]
+  if {![llength $through]} {
+    lappend failures "clear arcs from $name: no clear pin reached"
+    continue
+  }
+  set gate_pins {}
+  dict for {gate_name gate_entry} $gate_regs {
+    foreach cell_name [lindex $gate_entry 1] {
       if {[lsearch -sorted -exact $cells $cell_name] < 0} {
-        lappend targets $cell
+        lappend gate_pins [lindex $gate_entry 0]
+        break
       }
     }
-    set through [lindex [dict get $reached $name] 0]
-    if {![llength $through] || ![llength $targets]} {
-      puts $report "clear arcs from $name: [llength $through] clear pins, [llength $targets] other registers"
-      continue
+  }
+  set ends [concat $targets $gate_pins [all_outputs]]
+  foreach delay {max min} kind {setup hold} {
+    # the worst path of each endpoint under 0.2 ns; OpenSTA frees one query's
+    # paths at the next, so each list is read before another query runs
+    set paths [find_timing_paths -from [lindex $entry 0] -through $through -to $ends \
+      -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.2]
+    set worst ""
+    set failing 0
+    set listed {}
+    foreach path $paths {
+      set slack [get_property $path slack]
+      set endpoint [get_full_name [get_property $path endpoint]]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack $endpoint]
+      }
+      if {$slack < 0} {
+        incr failing
+        lappend listed [format "%s %.3f" $endpoint $slack]
+      }
     }
-    foreach delay {max min} kind {setup hold} {
-      set paths [find_timing_paths -from [lindex $entry 0] -through $through -to [concat $targets [all_outputs]] \
-        -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.2]
-      set worst ""
-      set failing 0
-      set listed {}
-      foreach path $paths {
+    # with none under 0.2 ns, the worst of all
+    if {$worst eq ""} {
+      foreach path [find_timing_paths -from [lindex $entry 0] -through $through -to $ends \
+        -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
         set slack [get_property $path slack]
-        if {$slack < 0} {
-          incr failing
-          lappend listed [format "%s %.3f" [get_full_name [get_property $path endpoint]] $slack]
-        }
         if {$worst eq "" || $slack < [lindex $worst 0]} {
           set worst [list $slack [get_full_name [get_property $path endpoint]]]
         }
       }
-      set head [format "clear arcs from %s (%d registers in reset with it, %d others) %s:" \
-        $name [llength $cells] [llength $targets] $kind]
-      if {$worst eq ""} {
-        puts $report "$head no path under 0.2 ns"
-      } else {
-        puts $report [format "%s worst %.3f ns to %s, %d endpoints under 0" $head {*}$worst $failing]
-      }
-      foreach line [lrange $listed 0 19] {
-        puts $report "  $line"
-      }
-      if {$failing} {
-        report_checks -from [lindex $entry 0] -through $through -to [concat $targets [all_outputs]] \
-          -path_delay $delay -group_path_count 3 -digits 3 >> $::env(REPORT).clear
-      }
+    }
+    set head [format "clear arcs from %s (%d registers in reset with it, %d others, %d gate enables) %s:" \
+      $name [llength $cells] [llength $targets] [llength $gate_pins] $kind]
+    if {$worst eq ""} {
+      puts $report "$head no timed path"
+      lappend failures "no timed $kind path through the clears from $name"
+      continue
+    }
+    puts $report [format "%s worst %.3f ns to %s, %d endpoints under 0" $head {*}$worst $failing]
+    set previous [dict get $clear_worst $delay]
+    if {$previous eq "" || [lindex $worst 0] < [lindex $previous 0]} {
+      dict set clear_worst $delay $worst
+    }
+    foreach line [lrange $listed 0 19] {
+      puts $report "  $line"
+    }
+    if {$failing} {
+      lappend failures "clear-arc $kind [format %.3f [lindex $worst 0]] ns to [lindex $worst 1] ($failing endpoints)"
+      report_checks -from [lindex $entry 0] -through $through -to $ends \
+        -path_delay $delay -group_path_count 3 -digits 3 >> $::env(REPORT).clear
     }
   }
-  set sta_preset_clear_arcs_enabled 0
 }
+foreach delay {max min} kind {setup hold} {
+  set worst [dict get $clear_worst $delay]
+  if {$worst eq ""} {
+    puts $report "clear arcs $kind: no timed path"
+  } else {
+    puts $report [format "clear arcs %s: worst %.3f ns to %s" $kind {*}$worst]
+  }
+}
+set sta_preset_clear_arcs_enabled 0
 
 if {[llength $failures]} {
   puts $report "FAIL [join $failures {, }]"

@@ -2,7 +2,7 @@
 
 # Repair slew, capacitance, fanout, setup and hold on the extracted routed
 # layout, and route again only the nets that changed
-.PHONY: eco-top eco2-top eco3-top
+.PHONY: eco-top eco2-top eco3-top reset-eco-top
 
 # The ECO and the final stage time the partitions on their final views,
 # which sign-off reads, once the partition is routed; the earlier stages
@@ -33,3 +33,9 @@ eco2-top: eco-top
 eco3-top: eco2-top
 	$(call hashed_stage,eco3,$(TOP_BUILD)/eco2.sha $(ECO_COMMON) flow/top/eco2.tcl flow/top/clock_balance.tcl,,$(TOP_BUILD)/5_5_eco3.odb,\
 	  ECO2_IN=5_4_eco2.odb ECO2_TAG=5_5_eco3 $(ECO_OPENROAD) -log $(TOP_BUILD)/5_5_eco3.log flow/top/eco2.tcl)
+
+# Time the paths through clear arcs, which the passes above do not see, and
+# size them to margin (flow/top/reset_eco.tcl)
+reset-eco-top: eco3-top
+	$(call hashed_stage,reset_eco,$(TOP_BUILD)/eco3.sha $(ECO_COMMON) flow/top/reset_eco.tcl,,$(TOP_BUILD)/5_6_reset.odb,\
+	  $(ECO_OPENROAD) -log $(TOP_BUILD)/5_6_reset.log flow/top/reset_eco.tcl)

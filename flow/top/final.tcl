@@ -2,7 +2,7 @@
 
 set corners {slow fast}
 source flow/top/load.tcl
-load_stage 5_5_eco3.odb
+load_stage 5_6_reset.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -40,7 +40,7 @@ puts "final: $renamed nets renamed off their port's name"
 set extract_script [join [list \
   "set corners {slow}" \
   "source flow/top/load.tcl" \
-  "load_stage 5_5_eco3.odb" \
+  "load_stage 5_6_reset.odb" \
   "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" \
   "write_corner_spefs $top_build/6_final_in slow"] "\n"]
 exec openroad -exit -no_splash -threads [thread_count] -log $top_build/6_final_extract.log \

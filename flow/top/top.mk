@@ -100,8 +100,8 @@ route-top: groute-top
 	$(call hashed_stage,route,$(TOP_BUILD)/groute.sha $(TOP_COMMON) flow/top/route.tcl,,$(TOP_BUILD)/5_2_route.odb,\
 	  $(TOP_OPENROAD_ROUTE) -log $(TOP_BUILD)/5_2_route.log flow/top/route.tcl)
 
-final-top: eco3-top
-	$(call hashed_stage,final,$(TOP_BUILD)/eco3.sha $(ECO_COMMON) flow/top/final.tcl,,$(TOP_BUILD)/6_final.odb,\
+final-top: reset-eco-top
+	$(call hashed_stage,final,$(TOP_BUILD)/reset_eco.sha $(ECO_COMMON) flow/top/final.tcl,,$(TOP_BUILD)/6_final.odb,\
 	  $(ECO_OPENROAD) -log $(TOP_BUILD)/6_final.log flow/top/final.tcl)
 
 # Stream out with the SRAMs and the partition merged in
