@@ -58,6 +58,23 @@ foreach partition $partitions {
   read_spef -path [get_full_name $partition] $part_spef
 }
 
+# Each clock gate's enable pin and the registers that its clock reaches,
+# traced on the netlist before any constraint sets a pin constant
+set all_gates [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+set register_names [lsort [lmap cell [all_registers -edge_triggered] {get_full_name $cell}]]
+set gate_clocked [dict create]
+foreach gate $all_gates {
+  set clocked {}
+  foreach cell [get_fanout -from [get_pins -of_objects $gate -filter "direction == output"] -flat -only_cells] {
+    set cell_name [get_full_name $cell]
+    if {[lsearch -sorted -exact $register_names $cell_name] >= 0} {
+      lappend clocked $cell_name
+    }
+  }
+  dict set gate_clocked [get_full_name $gate] \
+    [list [get_pins -of_objects $gate -filter "direction == input && lib_pin_name == GATE"] $clocked]
+}
+
 # Apply the top's constraints as sign-off does, on the built tree, so that
 # port budgets count from the registers' mean clock arrival
 set ::env(SIGNOFF_MODE) $mode
@@ -251,32 +268,19 @@ if {[dict size $source_cell] != $expected} {
 # held in reset with it. A gate that clocks only registers without one
 # belongs to no reset domain, and what a partial enable can do there is what
 # a partial load can do to those registers.
-set all_gates [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 if {![llength $all_gates]} {
   lappend failures "no clock gate found for the clear-arc check"
 }
-set register_names [lsort [lmap cell [all_registers -edge_triggered] {get_full_name $cell}]]
-# each gate's enable pin and the registers with a reset that it clocks
 set gate_regs [dict create]
-foreach gate $all_gates {
-  set clocked 0
-  set with_reset {}
-  foreach cell [get_fanout -from [get_pins -of_objects $gate -filter "direction == output"] -flat -only_cells] {
-    set cell_name [get_full_name $cell]
-    if {[lsearch -sorted -exact $register_names $cell_name] >= 0} {
-      incr clocked
-    }
-    if {[dict exists $owner $cell_name]} {
-      lappend with_reset $cell_name
-    }
-  }
+dict for {gate_name gate_entry} $gate_clocked {
+  lassign $gate_entry gate_pin clocked
   # a gate whose clock reaches no register means the trace failed
-  if {!$clocked} {
-    lappend failures "the clock of gate [get_full_name $gate] reaches no register"
+  if {![llength $clocked]} {
+    lappend failures "the clock of gate $gate_name reaches no register"
   }
+  set with_reset [lmap cell_name $clocked {expr {[dict exists $owner $cell_name] ? $cell_name : [continue]}}]
   if {[llength $with_reset]} {
-    dict set gate_regs [get_full_name $gate] \
-      [list [get_pins -of_objects $gate -filter "direction == input && lib_pin_name == GATE"] $with_reset]
+    dict set gate_regs $gate_name [list $gate_pin $with_reset]
   }
 }
 puts $report "[llength $all_gates] clock gates, [dict size $gate_regs] of them clocking a register with a reset"
