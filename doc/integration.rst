@@ -8,12 +8,17 @@ places as macros. You integrate ``fpe_top`` into the chip. The partition
 is described here as well, because the top is built on its abstract and
 timing views, and a change of either reaches you through the top.
 
-The top that you integrate is top run 20b, the layout of the top RTL of
-``4734c0c`` on partition run 15's views. It is signed off at ``1e54751``
-(SIGNOFF PASS, as is the partition's sign-off at the same commit), and
-``make views`` wrote the hand-off views from it. The figures in this
-chapter come from top run 20b and partition run 15, and each names its
-run. The project's own checks (scan shift, memory test, flat timing,
+The top that you integrate is top run 21, the layout of the top RTL of
+``4734c0c`` on partition run 15's views. Its floorplan, pins, clock tree
+and power grid are those of top run 20, and so is its placement apart from
+ECO cells. Its last ECO stage (``flow/top/reset_eco.tcl``) sizes the paths
+from each reset synchronizer through a register's clear arc, and it added
+two cells, resized four and rerouted 70 nets. It is signed off at
+``87da456`` (SIGNOFF PASS, and the partition's sign-off passes at
+``387b354``, whose partition files are the same), and ``make views``
+wrote the hand-off views from it. The figures
+in this chapter come from top run 21 and partition run 15, and each names
+its run. The project's own checks (scan shift, memory test, flat timing,
 supply EM and IR) were run on the sign-off outputs of both and pass. The
 hot spot remains a listed miss. The release 1.0 and 1.1 runs from a clean
 checkout rebuilt the partition exactly, but their tops are not signed off
@@ -36,7 +41,7 @@ signed-off databases and reads each one back with a tool that uses it:
 * the constraints of each mode and corner as sign-off read them (func and
   shift, and bist at the top)
 
-The views of partition run 15 and top run 20b were written this way, and
+The views of partition run 15 and top run 21 were written this way, and
 all 31 read-backs passed. The timing views leave out input drivers,
 derates and clock uncertainty, because the level above applies its own.
 The top's timing views leave ``scan_en`` free, so that they keep the
@@ -56,7 +61,7 @@ Pins
 ----
 
 The tables below are written by ``scripts/integration_tables.tcl`` from
-the final databases of top run 20b and partition run 15, the same
+the final databases of top run 21 and partition run 15, the same
 databases that sign-off judged. Coordinates are in um from the lower left
 corner of each level's die, and a position is the pin centre along its
 edge. Run the script again on the release layouts, for example:
@@ -363,7 +368,7 @@ The supply enters only at the TopMetal2 taps listed under Supply.
 Every pin of the partition lies on its south edge, on Metal2 and Metal4 in
 turn. The results are west of ``clk`` and the broadcast east of it, and
 chain 0's scan pins are at the west end and chain 1's at the east end. In
-top run 20b, ``u_part0`` is placed MY, ``u_part1`` R0, ``u_part2`` R180
+top run 21, ``u_part0`` is placed MY, ``u_part1`` R0, ``u_part2`` R180
 and ``u_part3`` MX, so that every pin edge faces the spine and each
 partition's result ports face the centre of the block. The table gives
 the partition's own frame.
@@ -534,7 +539,7 @@ and ``clk`` carry the same 50 ns clock.
 The phase error that the chip may add between the two ports is the hold
 slack of the crossing paths, in addition to the 50 ps hold uncertainty
 that the constraints already hold. It was measured with OpenSTA on top run
-20b, with sign-off's database, parasitics and functional constraints, one
+21, with sign-off's database, parasitics and functional constraints, one
 corner at a time. The setup slack of the crossing paths is 2.55 ns or more
 in either direction at both corners, so it does not limit the phase.
 
@@ -574,32 +579,32 @@ edge without derates, as your timer will read it.
      - 4,202 registers of the top
      - 4.175 to 4.410, mean 4.293
      - 1.808 to 2.006, mean 1.905
-     - top run 20b, sign-off
+     - top run 21, sign-off
    * - ``axil_clk`` of ``fpe_top``
      - 107 registers
      - 3.850 to 3.895, mean 3.873
      - 1.607 to 1.638, mean 1.630
-     - top run 20b, sign-off
+     - top run 21, sign-off
    * - ``jtag_tck`` of ``fpe_top``
      - 86 TAP registers
      - 0.801 to 0.941, mean 0.819
-     - 0.351 to 0.412, mean 0.361
-     - top run 20b, sign-off
+     - 0.351 to 0.412, mean 0.360
+     - top run 21, sign-off
    * - ``clk`` of ``fpe_top``, timing view
      - clock tree path
      - 2.481 to 4.306
      - 1.772 to 1.969
-     - top run 20b, hand-off views
+     - top run 21, hand-off views
    * - ``axil_clk`` of ``fpe_top``, timing view
      - clock tree path
      - 3.677 to 3.722
      - 1.554 to 1.584
-     - top run 20b, hand-off views
+     - top run 21, hand-off views
    * - ``jtag_tck`` of ``fpe_top``, timing view
      - clock tree path
      - 0.626 to 0.640
      - 0.295 to 0.305
-     - top run 20b, hand-off views
+     - top run 21, hand-off views
    * - ``clk`` of ``fpe_part``, own sign-off (``sg13g2_buf_8`` driving the pin)
      - 5,729 registers
      - 1.687 to 1.839, mean 1.735
@@ -619,7 +624,7 @@ edge without derates, as your timer will read it.
      - 27,142 clock pins
      - 3.966 to 4.631
      - 1.718 to 2.127
-     - ``make check-flat`` on top run 20b and partition run 15
+     - ``make check-flat`` on top run 21 and partition run 15
 
 At the slow corner the minimum clock tree path of ``clk`` in the top's
 timing view is the arrival at the partitions' ``clk`` pins (2.481 ns). The
@@ -628,14 +633,14 @@ minimum is a register of the top.
 
 The clock ports of ``fpe_top`` present 23.4 fF (``clk``), 40.3 fF
 (``axil_clk``) and 43.4 fF (``jtag_tck``) at the slow corner, and 24.3,
-34.2 and 40.0 fF at the fast corner (top run 20b's timing views). The
+34.2 and 40.0 fF at the fast corner (top run 21's timing views). The
 partition's ``clk`` pin presents 111.6 fF at the slow corner, 105.3 fF at
 typical and 99.4 fF at fast in partition run 15's hand-off views, and
 92.8 fF at fast in its final-stage views.
 
 Inside the top, the tree reaches the macros' clock pins at these times.
 They were read with OpenSTA on sign-off's database and parasitics of top
-run 20b, early and late with the 5% derates.
+run 21, early and late with the 5% derates.
 
 .. list-table::
    :header-rows: 1
@@ -653,7 +658,7 @@ run 20b, early and late with the 5% derates.
 At the slow corner the trunk reaches the four partitions within 0.05 ns of
 each other, 2.46 to 2.77 ns after the edge, and the partition adds 1.51 to
 1.73 ns of its own. The top's own registers see the clock from 3.966 ns
-(early) to 4.631 ns (late) in top run 20b, and these are also the edges of
+(early) to 4.631 ns (late) in top run 21, and these are also the edges of
 the flat window over both levels. The earliest is
 ``u_mbist.bist_men[8]``, one of the memory test's enable copies beside the
 SRAMs, and the latest is ``u_res_buf.reserved[4]``, in the result buffer.
@@ -664,17 +669,18 @@ is 0.664 ns at the slow corner and 0.409 ns at the fast corner in every
 mode, within the specification's skew of 0.7 ns. Without the 5% derates
 it is 0.235 ns and 0.217 ns. The latest arrival stays within the insertion
 limit of 5.1 ns. ``make check-flat`` passes in every mode and corner, with
-flat setup +0.064 ns at the slow corner and flat hold +0.049 ns at the
+flat setup +0.110 ns at the slow corner and flat hold +0.049 ns at the
 fast corner, the latter inside a partition on the path that also limits
-the partition's own hold.
+the partition's own hold. It also times the paths through the registers'
+clear arcs (see Resets).
 
 Port budgets count from the mean clock arrival at the block's registers,
 not from the edge at the pin. An input budget of 3.2 ns therefore asks
 that the data be at the pin 3.2 ns after the clock edge reaches the
-block's registers, which in top run 20b is 4.293 ns after the edge at
+block's registers, which in top run 21 is 4.293 ns after the edge at
 ``clk`` at the slow corner and 1.905 ns at the fast corner. Sign-off holds
 every port register within 0.5 ns of that mean (1.5 ns on ``tck``). In top
-run 20b the worst reads 0.117 ns on ``clk`` (335 port registers),
+run 21 the worst reads 0.117 ns on ``clk`` (335 port registers),
 0.023 ns on ``axil_clk`` (105) and 0.120 ns on ``tck`` (21), at the slow
 corner. Balance the chip's clock tree so that the host's registers see
 the clock at about the same time as the block's.
@@ -688,9 +694,9 @@ block, counted as above. Every input is timed with an ``sg13g2_buf_2``
 driving it, and every output of ``fpe_top`` with 10 fF of load. Minimum
 delays are 0 ns, so the outside must hold each input at least until the
 clock edge reaches the block's registers. Note that the stream inputs
-have little margin beyond this. Sign-off's worst hold path in top run 20b
+have little margin beyond this. Sign-off's worst hold path in top run 21
 starts at ``s_axis_tdata[46]`` and ends at
-``u_axis_in.list_wr_data[46]`` with +0.063 ns at the fast corner.
+``u_axis_in.list_wr_data[46]`` with +0.064 ns at the fast corner.
 
 .. list-table:: fpe_top
    :header-rows: 1
@@ -814,6 +820,21 @@ must stay idle for three cycles after its ``rst_n`` rises (*Force
 partition*, section *Ports*). The top's minimum of 8 ``clk`` cycles covers
 both synchronizers.
 
+Because ``rst_n`` and ``axil_aresetn`` act on a clock edge inside the
+block, the registers that they clear change on that edge through their
+clear arcs, and the paths that start there are timed like any other.
+``make check-flat`` times them in every mode and corner on top run 21 and
+partition run 15, from each of the eight synchronizers (four in the top
+and one in each partition) to the outputs, to the registers that another
+reset clears and to the enables of the clock gates that clock them. The
+worst setup slack is +0.005 ns, at the slow corner in the functional mode,
+from the core reset synchronizer (``u_resets.u_core``) to
+``s_axis_tready`` against its 2.9 ns output budget. In memory test the
+worst is +0.510 ns, to ``m_axis_tvalid``. The worst hold slack is
++0.389 ns at the fast corner (``u_resets.u_cross_clk`` to
+``u_regs.terms_q[60]``). In scan shift the synchronizers pass the raw
+resets, so no such path exists.
+
 Test
 ----
 
@@ -845,7 +866,7 @@ registers are not on any chain.
 
 Twelve chains are brought out to ``scan_in`` and ``scan_out``. No chain
 crosses between clocks, so there is no lockup latch. The lengths below are
-from ``make check-scan`` on the final netlists of top run 20b and partition
+from ``make check-scan`` on the final netlists of top run 21 and partition
 run 15. It flattened the partitions' netlists into the top and traced and
 shifted every chain without an error.
 
@@ -896,10 +917,10 @@ has four instructions: ``IDCODE`` (4'b0001, selected after reset),
    because the buffers' contents are then undefined.
 
 ``make check-bist`` ran this procedure on the final netlists of top run
-20b and partition run 15. ``DONE`` read 1 at the poll 2,591 ``clk`` cycles
+21 and partition run 15. ``DONE`` read 1 at the poll 2,591 ``clk`` cycles
 after Update-DR and 0 at the poll before it, at 2,444 cycles, with every
 ``FAIL`` bit 0. With one cell of list bank B word 1 held at 0, ``FAIL``
-bit 5 alone was set. Sign-off's gate-level runs of top run 20b include the
+bit 5 alone was set. Sign-off's gate-level runs of top run 21 include the
 testbench's memory test on the synthesized and final netlists, from three
 random start states and from all ones, and all of them pass.
 
@@ -917,9 +938,9 @@ edge for the monitor's signals, so they leave the block on its east edge.
 The block keeps it free on Metal3 and Metal5, the horizontal layers along
 it, and routes its own wiring across it on Metal2 and Metal4.
 *Lochan-FPE design plan*, section *Floorplan*, sizes the channel for 32
-signals. The table gives the positions in top run 20b.
+signals. The table gives the positions in top run 21.
 
-.. list-table:: Keep-out and monitor channel in top run 20b
+.. list-table:: Keep-out and monitor channel in top run 21
    :header-rows: 1
 
    * - Item
@@ -933,16 +954,17 @@ signals. The table gives the positions in top run 20b.
      - Metal3, Metal5
 
 The corridors span y 1246.71 to 1321.71 and 1471.71 to 1546.71 over the
-keep-out's width. In top run 20b's final database, 48 horizontal tracks of
+keep-out's width. In top run 21's final database, 48 horizontal tracks of
 the 0.42 um pitch lie inside the channel on each of Metal3 and Metal5. The
 channel holds no instance and no signal wire, via or supply shape on those
 two layers. 110 Metal2 and 148 Metal4 wire segments of the block's own
-nets cross it, and 12 short jogs on those two layers lie inside it. TopMetal1 and TopMetal2 over the channel carry the block's supply
-straps and are closed to the monitor.
+nets cross it, and 12 short jogs on those two layers lie inside it.
+TopMetal1 and TopMetal2 over the channel carry the block's supply straps
+and are closed to the monitor.
 
 The monitor takes its supply from the rings around the keep-out. Each ring
 is 10 um wide, on TopMetal1 on its west and east sides and on TopMetal2 on
-its south and north sides. The positions are those of top run 20b:
+its south and north sides. The positions are those of top run 21:
 
 .. list-table::
    :header-rows: 1
@@ -965,7 +987,7 @@ west and south, VSS on the east and north), and the other 25 um further
 out. The monitor reaches them across that gap with its own top-metal
 connection.
 
-In sign-off's segment currents for top run 20b, no side of either ring
+In sign-off's segment currents for top run 21, no side of either ring
 carries more than 1.03 mA at the workload (the VDD ring's north side,
 and 0.98 mA on the VSS ring's south side). A 10 um ring side may carry 90
 mA (TopMetal1) or 96 mA (TopMetal2) at 60% of the DC limit (*Top-level
@@ -979,7 +1001,7 @@ plan gives no current for the monitor. Add its current to the top's IR
 analysis before you fix its supply.
 
 The monitor must sit at the hot spot, and that is a listed miss. The peak
-was read on top run 20's placement, which top run 20b keeps, with
+was read on top run 20's placement, which top run 21 keeps, with
 partition run 15's sign-off power on its final layout and the top's cells
 estimated from their area. It lies at (2545, 885) um inside ``u_part2``,
 547 um from the keep-out's centre (limit 150 um). The
@@ -994,7 +1016,7 @@ on the south edge. They stand in three pairs of one VDD and one VSS tap,
 800 um apart, with the middle pair centred on the partition block
 (x 2651.04). Each tap is 130 um wide along the edge. The currents are the
 via currents under each tap in sign-off's static IR analysis of top run
-20b, at the peak workload's 357.12 mW and 1.2 V, with each partition at
+21, at the peak workload's 357.12 mW and 1.2 V, with each partition at
 partition run 15's 75.28 mW.
 
 .. list-table:: Supply pins of fpe_top
@@ -1110,9 +1132,9 @@ workload, and 372 mA at 1.25 times it. The busiest tap carries 57.4 mA
 (VSS, south, x 1938.54), or 71.8 mA at 1.25 times the workload.
 
 Sign-off's static drop at the workload is 0.67% (7.99 mV) on VDD and 0.67%
-(8.07 mV) on VSS in the top (top run 20b, share 1.0%), and 0.084% on VDD
+(8.07 mV) on VSS in the top (top run 21, share 1.0%), and 0.084% on VDD
 and 0.075% on VSS in the partition (partition run 15, share 0.6%). The
-project's checks on top run 20b and partition run 15 give these figures
+project's checks on top run 21 and partition run 15 give these figures
 at 1.25 times the workload:
 
 .. list-table::
@@ -1174,7 +1196,7 @@ The abstract of ``fpe_top`` covers the whole die on every layer from
 Metal1 to TopMetal2, except where the monitor needs room. Its only supply
 pins are the twelve TopMetal2 taps.
 
-.. list-table:: Openings in the abstract of fpe_top, top run 20b
+.. list-table:: Openings in the abstract of fpe_top, top run 21
    :header-rows: 1
 
    * - Opening
@@ -1224,12 +1246,14 @@ sign-off's pending list under the key given.
      - partition run 15's sign-off power on top run 20's placement
      - ``hotspot``
    * - Thin timing margins at the top
-     - setup +0.064 ns at the slow corner
-       (``u_mbist.bist_addr[2]`` to ``u_mbist.bist_wen[8]``),
-       hold +0.063 ns at the fast corner (``s_axis_tdata[46]`` to
-       ``u_axis_in.list_wr_data[46]``)
-     - top run 20b, sign-off
-     - none, sign-off passes
+     - setup +0.110 ns at the slow corner
+       (``u_drain.cap_sum[143]`` to
+       ``u_drain.g_part[2].u_fp32.zeros_q[2]``), hold +0.064 ns at the
+       fast corner (``s_axis_tdata[46]`` to
+       ``u_axis_in.list_wr_data[46]``), +0.005 ns through a clear arc to
+       ``s_axis_tready`` (see Resets)
+     - top run 21, sign-off and ``make check-flat``
+     - none, both pass
    * - Release 1.0 (``c9acf5b``) from a clean checkout, ``signoff run --release``
      - the partition passes. The top is a new layout, since the top's
        synthesis is not repeatable, and fails on setup (-0.083 ns), port

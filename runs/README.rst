@@ -337,3 +337,13 @@ check compares with later runs.
      - 0 at global route
      - 0 after route, ECOs and final stage; DRC and LVS pass
      - 22,808 synthesized cells
+   * - :doc:`top-21-clear-arcs`
+     - top run 20b's third ECO through the new reset ECO stage and the
+       final stage; SIGNOFF PASS at ``87da456``; paths through the reset
+       clears from -0.726 to +0.005 ns (flat, func, slow)
+     - +0.110 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0 at global route
+     - 0 after the reset ECO's route and the final stage; DRC and LVS pass
+     - 22,808 synthesized cells

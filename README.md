@@ -10,31 +10,34 @@ SRAM banks and broadcasts each entry to four identical force partitions of
 a cycle. AXI4-Lite registers, a JTAG TAP and a March C- memory test complete
 the block.
 
-The top is signed off at its current RTL. Top run 20b (top RTL of
-`4734c0c`, in which every internal reset asserts and releases on a clock
-edge and the TAP updates on the falling `jtag_tck` edge; stages to the
-third ECO at the flow of `5ebe5e6`, the final stage at `1e54751`, on
-partition run 15's views) ends SIGNOFF PASS with `signoff run --record` at
-`1e54751`, with 30 checks passed: setup +0.064 ns, hold +0.063 ns, port
-skew 0.117 ns, no electrical violator, clock slew 102 ps at the typical
-corner, antenna, DRC, LVS, routing, `rtl`, levels, gate-level runs 24 of
-24, 357.1 mW and 0.67% IR at the workload (runs/top-20-reset-edges.rst).
-The partition is signed off: partition run 15 (RTL of `87697c0`, flow of
-`3c31763`) ends SIGNOFF PASS at `2bf3641`, release run 1.1 rebuilt it file
-for file and signed it off again with `--release` at `7991b90`, and
-`signoff run --record` passes it again at `1e54751` with the same figures,
-rebuilt on this machine (no partition RTL, constraint or flow file has
-changed since run 15). The top before the reset change, top run 19b (top
-RTL of `de159b1`), was signed off at `1f874fa` (runs/top-19-closure.rst).
-Of the project's own checks on top run 20b's and the partition's sign-off
-outputs, scan shift, four-state reset, the memory test through the TAP,
-the reset-domain check, supply EM and IR per level and on the merged grid,
-TopMetal2 spacing, the clock trunk, the floorplan checks and flat timing
-over both levels pass (the clock spread 0.664 ns at the slow corner
-against 0.7 ns), and the hot spot (547 um) is a listed miss. The
-hand-off views (31 read-backs pass) and the figures of the integration
-chapter (doc/integration.rst) are those of top run 20b and partition run
-15.
+The top is signed off at its current RTL. Top run 21 is top run 20b (top
+RTL of `4734c0c`, in which every internal reset asserts and releases on a
+clock edge and the TAP updates on the falling `jtag_tck` edge; stages to
+the third ECO at the flow of `5ebe5e6`, on partition run 15's views) taken
+through the reset ECO stage and the final stage at `87da456`. It ends
+SIGNOFF PASS with `signoff run --record` at `87da456`, with 30 checks
+passed: setup +0.110 ns, hold +0.064 ns, port skew 0.117 ns, no
+electrical violator, clock slew 102 ps at the typical corner, antenna,
+DRC, LVS, routing, `rtl`, levels, gate-level runs 24 of 24, 357.1 mW and
+0.67% IR at the workload (runs/top-21-clear-arcs.rst). The paths from
+each reset synchronizer through a register's clear, which sign-off does
+not time, meet setup and hold in every mode and corner (worst +0.005 ns
+at `s_axis_tready`, func, slow). `make gds-top` from an empty build
+folder rebuilds synthesis and every database to the third ECO byte for
+byte. The partition is signed off: partition run 15 (RTL of `87697c0`,
+flow of `3c31763`) ends SIGNOFF PASS at `2bf3641`, release run 1.1 rebuilt
+it file for file and signed it off again with `--release` at `7991b90`,
+and `signoff run --record` passes it again at `387b354` with the same
+figures, rebuilt on this machine (no partition RTL, constraint or flow
+file has changed since run 15). Of the project's own checks on top run
+21's and the partition's sign-off outputs, scan shift, four-state reset,
+the memory test through the TAP, the reset-domain check, supply EM and IR
+per level and on the merged grid, TopMetal2 spacing, the clock trunk, the
+floorplan checks and flat timing over both levels pass (the clock spread
+0.664 ns at the slow corner against 0.7 ns), and the hot spot (547 um) is
+a listed miss. The hand-off views (31 read-backs pass) and the figures of
+the integration chapter (doc/integration.rst) are those of top run 21 and
+partition run 15.
 
 Releases 1.0 (`c9acf5b`), 1.1 (`7991b90`) and the partial release run 1.2
 (`1f874fa`) each ran `make signoff SIGNOFF_FLAGS=--release` from a clean
@@ -44,9 +47,9 @@ which passes `signoff run --release`. Their tops were built from earlier
 RTL: those of 1.0 and 1.1 fail sign-off (setup, port skew, slew and load
 limits), and release run 1.2 rebuilt top run 19b byte for byte and failed
 only the record, whose file still held older figures. No release run has
-been made of top run 20b.
+been made of top run 21.
 
-![Top run 20b, final: SRAM column in the west, four partitions, spine and keep-out](runs/top-20b-final.png)
+![Top run 21, final: SRAM column in the west, four partitions, spine and keep-out](runs/top-21-final.png)
 
 ## RTL freeze
 
@@ -145,60 +148,62 @@ Frozen outlines, from the sign-off runs named in the table:
 
 ## Targets and results
 
-Top figures come from top run 20b (top RTL of `4734c0c`, flow of
-`5ebe5e6` to the third ECO and of `1e54751` for the final stage, on
-partition run 15's views; SIGNOFF PASS at `1e54751`) and partition figures
-from partition run 15 (RTL of `87697c0`, flow of `3c31763`; SIGNOFF PASS
-again at `1e54751`, where its layout was rebuilt with every recorded figure
-equal), unless a row names another run. The project's checks ran on top
-run 20b's and partition run 15's sign-off outputs of `1e54751`. Earlier
-figures are kept where they show a change: top run 19b (top RTL of
-`de159b1`, SIGNOFF PASS at `1f874fa`), top run 14d (top RTL of `b23f383`,
-SIGNOFF PASS at `80de0d6`) and top run 14b, release runs 1.0 and 1.1, and
-partition run 10. Runs are recorded in [runs/](runs/README.rst).
+Top figures come from top run 21 (top RTL of `4734c0c`, flow of
+`5ebe5e6` to the third ECO and of `87da456` for the reset ECO and final
+stages, on partition run 15's views; SIGNOFF PASS at `87da456`) and
+partition figures from partition run 15 (RTL of `87697c0`, flow of
+`3c31763`; SIGNOFF PASS again at `387b354`, where its layout was rebuilt
+with every recorded figure equal), unless a row names another run. The
+project's checks ran on top run 21's and partition run 15's sign-off
+outputs, flat timing with the script of `18d27b2`. Earlier figures are kept
+where they show a change: top run 20b (SIGNOFF PASS at `1e54751`), top run
+19b (top RTL of `de159b1`, SIGNOFF PASS at `1f874fa`), top run 14d (top
+RTL of `b23f383`, SIGNOFF PASS at `80de0d6`) and top run 14b, release runs
+1.0 and 1.1, and partition run 10. Runs are recorded in
+[runs/](runs/README.rst).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Sustained throughput | at least 3800 terms per 1000 cycles | 3878 | sign-off bench, workload run, `SLOTS = 2` |
-| Testbench on RTL and on both final netlists | every run passes | sign-off's bench check 15 of 15 items at the partition and 17 of 17 at the top, every RTL run passing; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test and the TAP's update edges among them | partition run 15 and top run 20b, sign-off at `1e54751` |
-| Coverage | 90% of lines and branches | partition 99.76% and 98.34%; top 99.78% and 98.81% | sign-off coverage at `1e54751`, in CI |
-| Mutants | 85%, and 70% in control | partition 96.7% and 100% (29 of 30, 20 of 20); top 93.3% and 80% (28 of 30, 16 of 20); each survivor's reason is in the verification chapter | sign-off mutants at `1e54751`, in CI |
+| Testbench on RTL and on both final netlists | every run passes | sign-off's bench check 15 of 15 items at the partition and 17 of 17 at the top, every RTL run passing; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test and the TAP's update edges among them | partition run 15 at `387b354` and top run 21 at `87da456`, sign-off |
+| Coverage | 90% of lines and branches | partition 99.76% and 98.34%; top 99.78% and 98.81% | sign-off coverage at `387b354` and `87da456`, in CI |
+| Mutants | 85%, and 70% in control | partition 96.7% and 100% (29 of 30, 20 of 20); top 93.3% and 80% (28 of 30, 16 of 20); each survivor's reason is in the verification chapter | sign-off mutants at `387b354` and `87da456`, in CI |
 | Partition setup, slow corner, sign-off | 0 ns | +0.205 ns (run 15, SIGNOFF PASS); run 10 had read -0.308 ns on 63 endpoints | partition run 15 |
 | Partition hold, fast corner | 0 ns | +0.048 ns | partition run 15 |
 | Partition slew, capacitance, fanout | within the limits | clean | partition run 15 |
 | Partition DRC (with the extra rules), LVS, antenna, routing, `rtl` | clean | clean (DRC with the extra rules; `rtl` pairs and proves every register) | partition run 15 |
-| Partition power and IR at the workload | IR 0.6% | 75.28 mW; 1.01 mV (0.08%) on VDD, 0.89 mV (0.07%) on VSS; before the clock gates 96.46 mW (run 10) | partition run 15 (sign-off at `1e54751`) |
+| Partition power and IR at the workload | IR 0.6% | 75.28 mW; 1.01 mV (0.08%) on VDD, 0.89 mV (0.07%) on VSS; before the clock gates 96.46 mW (run 10) | partition run 15 (sign-off at `387b354`) |
 | Clock gates | groups that load on an enable or idle a whole entry kind | partition 19 gates over 2,384 of 5,683 flops, top 73 over 3,891 of 4,357; workload power from sign-off: partition 75.28 mW (run 15) against 96.46 mW (run 10), top 354.97 mW (run 14b) against 477.5 mW (run 05), the arithmetic having changed too | partition run 15, top run 14b sign-off |
-| Top setup, slow corner, sign-off | 0 ns | +0.064 ns (top run 20b, SIGNOFF PASS at `1e54751`), from `u_mbist.bist_addr[2]` to `u_mbist.bist_wen[8]`; top run 20 before the final stage's repair +0.099 ns; top run 19b (previous RTL) +0.125 ns; top run 14d +0.015 ns | top runs 20, 20b, 19b and 14d |
-| Top hold | 0 ns | +0.063 ns (top run 20b, func and shift, fast corner, from `s_axis_tdata[46]`); top run 19b +0.070 ns; top run 14d +0.008 ns | top runs 20b, 19b and 14d |
-| Top slew, capacitance, clock slew | within the limits | clean; clock slew 102.23 ps at the typical corner against 150 ps (top run 20b). Top run 20 read two diodes of `scan_mode`'s net at 2.61 ns against 2.507 ns and nine clock pins at 179 ps, which the final stage now repairs | top runs 20 and 20b |
-| Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean (DRC with the main rules, the extra rules being left out above 10,000 cells; LVS 12 of 12 items; `rtl` proves 4,643 of 4,643 registers) | top run 20b |
-| Top power and IR at the workload | IR 1.0% | 357.1 mW (each partition 75.28 mW); 7.99 mV (0.67%) on VDD and 8.07 mV (0.67%) on VSS; top run 19b 357.79 mW and 0.63%; before the clock gates 477.5 mW (top run 05) | top run 20b |
-| IR at 1.25 times the workload, both levels added | 2% per rail | 0.94% (VDD) and 0.93% (VSS) | `make check-power` on top run 20b and partition run 15 |
-| Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 38.1% worst at the top (a Metal1 VDD rail segment), 22.9% in the partition | `make check-power` on top run 20b and partition run 15 |
-| Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | worst 43.8% (a north VSS tap on TopMetal2), Metal1 42.4% (a VSS rail in the top), every via 11.3% or less; drop 0.96% (VDD), 1.01% (VSS) | `make check-mergedem` on top run 20b and partition run 15 |
-| Clock trunk width and current density | double width, 60% of the DC limit | 6,539 um, 126.0 um of pin tapers, 6.7% on wires and 7.0% on vias | `make check-trunk` on top run 20b |
-| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | spread 0.664 ns at the slow corner (insertion 3.966 to 4.631 ns) and 0.409 ns at the fast one (1.718 to 2.127 ns) in func, shift and bist alike; flat setup +0.064 ns, flat hold +0.049 ns at the fast corner; without the 5% derates the arrivals spread 0.235 and 0.217 ns. Top run 19b read 0.784 ns slow, top run 14b 1.590 ns | `make check-flat` on top run 20b and partition run 15 |
+| Top setup, slow corner, sign-off | 0 ns | +0.110 ns (top run 21, SIGNOFF PASS at `87da456`), from `u_drain.cap_sum[143]` to `u_drain.g_part[2].u_fp32.zeros_q[2]`; top run 20b +0.064 ns; top run 19b (previous RTL) +0.125 ns; top run 14d +0.015 ns | top runs 21, 20b, 19b and 14d |
+| Top hold | 0 ns | +0.064 ns (top run 21, func and shift, fast corner, from `s_axis_tdata[46]`); top run 19b +0.070 ns; top run 14d +0.008 ns | top runs 21, 19b and 14d |
+| Top slew, capacitance, clock slew | within the limits | clean; clock slew 102.23 ps at the typical corner against 150 ps (top run 21). Top run 20 read two diodes of `scan_mode`'s net at 2.61 ns against 2.507 ns and nine clock pins at 179 ps, which the final stage now repairs | top runs 20 and 21 |
+| Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean (DRC with the main rules, the extra rules being left out above 10,000 cells; LVS 12 of 12 items; `rtl` proves 4,643 of 4,643 registers) | top run 21 |
+| Top power and IR at the workload | IR 1.0% | 357.1 mW (each partition 75.28 mW); 7.99 mV (0.67%) on VDD and 8.07 mV (0.67%) on VSS; top run 19b 357.79 mW and 0.63%; before the clock gates 477.5 mW (top run 05) | top run 21 |
+| IR at 1.25 times the workload, both levels added | 2% per rail | 0.94% (VDD) and 0.93% (VSS) | `make check-power` on top run 21 and partition run 15 |
+| Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 38.1% worst at the top (a Metal1 VDD rail segment), 22.9% in the partition | `make check-power` on top run 21 and partition run 15 |
+| Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | worst 43.8% (a north VSS tap on TopMetal2), Metal1 42.4% (a VSS rail in the top), every via 11.3% or less; drop 0.96% (VDD), 1.01% (VSS) | `make check-mergedem` on top run 21 and partition run 15 |
+| Clock trunk width and current density | double width, 60% of the DC limit | 6,539 um, 126.0 um of pin tapers, 6.7% on wires and 7.0% on vias | `make check-trunk` on top run 21 |
+| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | spread 0.664 ns at the slow corner (insertion 3.966 to 4.631 ns) and 0.409 ns at the fast one (1.718 to 2.127 ns) in func, shift and bist alike (0.499 ns at the typical one); flat setup +0.110 ns, flat hold +0.049 ns at the fast corner; without the 5% derates the arrivals spread 0.235 and 0.217 ns. Top run 19b read 0.784 ns slow, top run 14b 1.590 ns | `make check-flat` on top run 21 and partition run 15 |
 | Reset-domain crossings | no register, gate enable, SRAM pin or output reached by a reset's asynchronous assertion inside a cycle without being cleared by it | 5 synchronizer stages, 0 faults; 539 faults on the previous reset distribution | `make check-rdc` on the RTL, in CI |
-| Paths through clear arcs from a synchronized reset (information) | none in the specification | three endpoints miss at the slow corner: `s_axis_tready` -0.726 ns, `m_axis_tvalid` -0.041 ns, `u_regs.s_axil_rdata[1]` -0.019 ns; no hold path under 0.2 ns | `make check-flat` on top run 20b, func mode |
-| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 20b |
+| Paths from a reset synchronizer through a register's clear, setup and hold, every mode and corner | 0 ns, as the setup and hold checks (210 ps setup uncertainty, 5% derates, the ports' budgets) | setup +0.005 ns at `s_axis_tready` (func, slow; bist, slow +0.510 ns at `m_axis_tvalid`; typical +1.554 ns, fast +2.423 ns); hold +0.389 ns (fast, `u_regs.terms_q[60]`); shift has no such path. Top run 20b: -0.726 ns at `s_axis_tready`, -0.041 ns at `m_axis_tvalid` and -0.019 ns at `u_regs.s_axil_rdata[1]` | `make check-flat` on top run 21 and top run 20b with partition run 15 |
+| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 21 |
 | Hot spot against the monitor keep-out | within 150 um | listed miss: 547 um with each partition cell at its sign-off workload power (partition run 15's final layout, top run 20's placement, top cells estimated), the peak at (2545, 885) um; 555 um on top run 14's placement; 77 um only with a dense partition band and the drain held beside the keep-out, neither of which routes (partition run 13, top trials 07 and 08) | `make hotspot-top`, `scripts/hotspot.py` |
-| Memory test on the final netlist | March C- on all twelve SRAMs through the TAP, `DONE` within 3,000 `clk` cycles, no `FAIL` bit | `DONE` read 2,591 cycles after Update-DR, `FAIL` 0; with one cell of list bank B word 1 stuck at 0, `FAIL` bit 5 alone | `make check-bist` on top run 20b and partition run 15 |
-| Scan chains, four-state reset | shift clean, no unknown control output | partition: 2 chains of 2,864 and 2,865 flops shift clean (401 bits); top flattened with its partitions: 12 chains, 27,225 flops, 9,555 bits checked, 0 errors; no unknown control output after reset at either level (40 and 60 cycles) | `make check-scan check-xprop` on top run 20b and partition run 15 |
+| Memory test on the final netlist | March C- on all twelve SRAMs through the TAP, `DONE` within 3,000 `clk` cycles, no `FAIL` bit | `DONE` read 2,591 cycles after Update-DR, `FAIL` 0; with one cell of list bank B word 1 stuck at 0, `FAIL` bit 5 alone | `make check-bist` on top run 21 and partition run 15 |
+| Scan chains, four-state reset | shift clean, no unknown control output | partition: 2 chains of 2,864 and 2,865 flops shift clean (401 bits); top flattened with its partitions: 12 chains, 27,225 flops, 9,555 bits checked, 0 errors; no unknown control output after reset at either level (40 and 60 cycles) | `make check-scan check-xprop` on top run 21 and partition run 15 |
 
 ## What is closed and open
 
 Closed:
 
-* The top at its current RTL, signed off with SIGNOFF PASS (top run 20b,
-  `signoff run --record` at `1e54751`; runs/top-20-reset-edges.rst):
-  setup +0.064 ns, hold +0.063 ns, port skew 0.117 ns, clock slew 102 ps
+* The top at its current RTL, signed off with SIGNOFF PASS (top run 21,
+  `signoff run --record` at `87da456`; runs/top-21-clear-arcs.rst):
+  setup +0.110 ns, hold +0.064 ns, port skew 0.117 ns, clock slew 102 ps
   at the typical corner, no pin over slew, load or fanout, the crossing
   entries of the reset synchronizers, antenna, DRC, LVS, routing, `rtl`,
   levels, the bench on both netlists from three random starts and from
   ones, 357.1 mW and 0.67% IR at the workload.
 * The partition, signed off with SIGNOFF PASS (partition run 15, RTL of
-  `87697c0`, flow of `3c31763`; `signoff run --record` last at `1e54751`
+  `87697c0`, flow of `3c31763`; `signoff run --record` last at `387b354`
   on its rebuilt layout, with the same figures): setup +0.205 ns, hold
   +0.048 ns, the `rtl` check pairing every register, DRC with the extra
   rules, LVS, antenna, 75.28 mW and 0.08% IR at the workload.
@@ -211,21 +216,36 @@ Closed:
   539 faults on the previous reset distribution (in CI). The bench checks
   the TAP's updates at 1 MHz and 20 MHz and the TMS reset with TCK held
   low.
-* The project's checks on top run 20b's and partition run 15's sign-off
+* The paths from each reset synchronizer through the reset tree and a
+  register's clear-to-Q arc to an output, to a register of another reset,
+  or to the enable of a clock gate that clocks such a register. Sign-off
+  leaves these arcs out; `make check-flat` times them with the arcs on in
+  every mode and corner, setup and hold, against the setup and hold
+  checks' limits, and fails on any path under 0. It fails on top run 20b
+  (-0.726 ns at `s_axis_tready`, -0.041 ns at `m_axis_tvalid`, -0.019 ns
+  at `u_regs.s_axil_rdata[1]`, slow corner) and passes on top run 21,
+  whose reset ECO stage (flow/top/reset_eco.tcl) buffered the core reset
+  after the scan-mode multiplexer and sized four cells: worst setup
+  +0.005 ns at `s_axis_tready` (func, slow), worst hold +0.389 ns.
+  Registers without a reset are not counted (the four-state reset check
+  covers them), and neither is `jtag_trst_n`, which clears the TAP at once
+  as IEEE 1149.1 asks.
+* The project's checks on top run 21's and partition run 15's sign-off
   outputs: scan shift at both levels, four-state reset, the memory test
   through the TAP (clean, and with a stuck cell, which sets its `FAIL` bit
   alone), supply EM and IR per level and on the merged grid, the clock
   trunk, TopMetal2 spacing, the floorplan checks, and flat timing over
   both levels in every mode (clock spread 0.664 ns at the slow corner and
   0.409 ns at the fast one against 0.7 ns, insertion at most 4.631 ns
-  against 5.1 ns, flat setup +0.064 ns and flat hold +0.049 ns). Flat skew
+  against 5.1 ns, flat setup +0.110 ns and flat hold +0.049 ns). Flat skew
   had missed on every earlier signed-off top (1.590 ns on top run 14b,
   0.784 ns on top run 19b).
 * The hand-off views (`make views VIEWS_PART_LAYOUT=build/fpe_part
-  VIEWS_TOP_LAYOUT=build/top20 VIEWS_SIGNOFF=build/signoff20c`, with the
+  VIEWS_TOP_LAYOUT=build/top20r VIEWS_SIGNOFF=build/signoff30`, with the
   partition's sign-off folder linked beside the top's), built from
-  partition run 15 and top run 20b: all 31 read-backs pass. The integration notes (doc/integration.rst) give
-  every figure from top run 20b and partition run 15. The top's slow and
+  partition run 15 and top run 21: all 31 read-backs pass. The
+  integration notes (doc/integration.rst) give every figure from top run
+  21 and partition run 15. The top's slow and
   typical `clk` timing views give a falling-edge minimum clock path above
   their maximum, and their minimum is the partitions' clock pins (2.481
   ns at the slow corner) rather than a register; the views were read back
@@ -240,26 +260,6 @@ Closed:
 Open, each with its row in `signoff/pending` where a project check judges
 it:
 
-* Paths through a register's asynchronous clear. Every internal reset now
-  asserts on a clock edge, so a path from a reset's synchronizer through a
-  register's clear-to-Q arc to a register or output that this reset does
-  not clear is an ordinary timed path, but static timing leaves these arcs
-  out by default and sign-off does not time them. `make check-flat` now
-  reports them for information (func mode, flat over both levels, the
-  constraints' derates). On top run 20b, three endpoints from the core
-  reset's synchronizer miss at the slow corner: `s_axis_tready` by 0.726
-  ns (through `u_mbist.active`), `m_axis_tvalid` by 0.041 ns and
-  `u_regs.s_axil_rdata[1]` by 0.019 ns; every other reset source and every
-  hold path has at least 0.2 ns. The reset tree itself takes about 2 ns
-  of these paths. At `s_axis_tready` the worst path is a rise that
-  `ready_q`, cleared by the same reset, masks; the fall through `ready_q`
-  that settles the output misses its budget by 0.064 ns. `m_axis_tvalid`
-  falls through its own register's clear. A packet in progress is lost in
-  a core reset in any case, but a late edge on these outputs or on the read
-  data can still be sampled inside its setup window; no repair was tried. Registers without a reset, whose value a
-  reset leaves undefined, are not counted (the four-state reset check
-  covers them), and neither is `jtag_trst_n`, which is asynchronous by
-  IEEE 1149.1.
 * Hot spot: a listed miss after three floorplans. The keep-out sits 300
   um west of the partition block's centre and the partitions turn their
   hot sides to the centre, but the layouts that brought the peak within
@@ -267,15 +267,18 @@ it:
   overflowed global route at both levels and are reverted; a routable
   placement reads 547 um with partition run 15's sign-off power on its
   final layout (top run 20's placement).
-* The top's timing margins are thin: setup +0.064 ns and hold +0.063 ns at
-  sign-off (top run 20b). Both ECO stages reroute with congestion allowed
+* The top's timing margins are thin: setup +0.110 ns and hold +0.064 ns at
+  sign-off, and +0.005 ns of setup on the path from the core reset's
+  synchronizer through the clears to `s_axis_tready` (top run 21). Both ECO stages reroute with congestion allowed
   (GRT-0115), and the first ECO's incremental global route can set the
   trunk rule aside on trunk nets (GRT-0273); they still carry the rule in
   the database and are routed again under it by the second ECO, and the
   clock trunk check, which reads all 56 trunk nets, passes.
 * Repeatability from a clean checkout: release run 1.2 rebuilt top run
-  19b's route and ECO databases byte for byte from a clean clone, but no
-  release run was made of top run 20b, so a clean `make signoff` is not
+  19b's route and ECO databases byte for byte from a clean clone, and
+  `make gds-top` from an empty build folder at `87da456` rebuilt top run
+  21's synthesis and every database to the third ECO byte for byte, but
+  no release run was made of top run 21, so a clean `make signoff` is not
   yet shown to give its layout.
 * Release runs 1.0 and 1.1 (runs/release-1.0.rst, runs/release-1.1.rst):
   their partitions pass `signoff run --release` and are partition run 15
@@ -296,9 +299,9 @@ project checks' self-test. Other targets:
 | --- | --- |
 | `make synth-part place-part views-part` | partition synthesis, placement and timing views |
 | `make gds-part` | partition clock tree and its timing views (on which the top is built), routing, ECO on the extracted route, fill, GDS and final views |
-| `make synth-top place-top cts-top groute-top route-top eco-top eco2-top gds-top` | top synthesis, floorplan, grid, placement, clock tree, routing, ECO on the extracted route, a sizing ECO on the extraction of its reroute, and GDS |
+| `make synth-top place-top cts-top groute-top route-top eco-top eco2-top eco3-top reset-eco-top gds-top` | top synthesis, floorplan, grid, placement, clock tree, routing, ECO on the extracted route, two sizing ECOs each on the extraction of the reroute before, the ECO that sizes the paths through the reset clears, the final stage and GDS |
 | `make signoff` | every level to GDS, `signoff run` at each level, then the project's checks (`make checks`); the top is placed and routed on the partition's clock-tree views while the partition routes (two jobs), and `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
-| `make checks` | the reset-domain check on the RTL, scan shift, four-state reset, memory test through the TAP, flat timing (with the paths through clear arcs for information), clock trunk, supply EM and IR, TopMetal2 spacing, floorplan checks and the hot spot, on the sign-off outputs |
+| `make checks` | the reset-domain check on the RTL, scan shift, four-state reset, memory test through the TAP, flat timing (with the paths through the reset clears), clock trunk, supply EM and IR, TopMetal2 spacing, floorplan checks and the hot spot, on the sign-off outputs |
 | `sh tests/check_selftest.sh` | runs each project check on a good and a bad input |
 | `sh tests/unit/dp_run.sh` and the other `tests/unit/*_run.sh` | unit benches |
 | `python3 tests/gen_cases.py` | regenerates the bench's cases from the model |
