@@ -56,10 +56,14 @@ delay cell. The final stage then ran as before (two clock drivers sized,
 ``scan_mode``'s net split, one diode round).
 
 Top run 21 is that database through the final stage, built by running the
-two stages' scripts at ``87da456`` on top run 20b's third ECO database.
-``make gds-top`` in an empty build folder rebuilt synthesis to the third
-ECO byte for byte equal to top run 20b (``1_synth.v`` and every database
-through ``5_5_eco3.odb``).
+two stages' scripts at ``87da456`` on top run 20b's third ECO database;
+sign-off read this build. ``make gds-top`` in an empty build folder at
+the same commit rebuilt ``1_synth.v`` and every database through the
+third ECO byte for byte equal to top run 20b's, and through the reset ECO
+(``5_6_reset.odb``) equal to this build's. Its final stage wrote the same
+DEF, and a GDS whose records are the same apart from the library and
+structure dates. The two final databases differ in their bytes; what
+differs in them was not looked into.
 
 Results
 -------

@@ -23,8 +23,9 @@ DRC, LVS, routing, `rtl`, levels, gate-level runs 24 of 24, 357.1 mW and
 each reset synchronizer through a register's clear, which sign-off does
 not time, meet setup and hold in every mode and corner (worst +0.005 ns
 at `s_axis_tready`, func, slow). `make gds-top` from an empty build
-folder rebuilds synthesis and every database to the third ECO byte for
-byte. The partition is signed off: partition run 15 (RTL of `87697c0`,
+folder at `87da456` rebuilds synthesis and every database to the reset
+ECO byte for byte, and a final layout whose DEF is equal and whose GDS
+differs only in its date records. The partition is signed off: partition run 15 (RTL of `87697c0`,
 flow of `3c31763`) ends SIGNOFF PASS at `2bf3641`, release run 1.1 rebuilt
 it file for file and signed it off again with `--release` at `7991b90`,
 and `signoff run --record` passes it again at `387b354` with the same
@@ -277,9 +278,11 @@ it:
 * Repeatability from a clean checkout: release run 1.2 rebuilt top run
   19b's route and ECO databases byte for byte from a clean clone, and
   `make gds-top` from an empty build folder at `87da456` rebuilt top run
-  21's synthesis and every database to the third ECO byte for byte, but
-  no release run was made of top run 21, so a clean `make signoff` is not
-  yet shown to give its layout.
+  21's synthesis and every database to the reset ECO byte for byte, and
+  its final stage wrote the same DEF and the same GDS apart from the date
+  records (the final database's bytes differ, and what differs in them
+  was not looked into). No release run was made of top run 21, so a clean
+  `make signoff` is not yet shown to give its layout.
 * Release runs 1.0 and 1.1 (runs/release-1.0.rst, runs/release-1.1.rst):
   their partitions pass `signoff run --release` and are partition run 15
   file for file; their tops, built from earlier RTL, are not signed off.
