@@ -138,7 +138,10 @@ does not clear inside a clock cycle, and the TAP loaded its instruction and
 stage of a two-flop synchronizer in each clock that it resets, and the TAP
 updates on the falling `jtag_tck` edge. `make check-rdc` failed with 539
 faults before the change and passes after it, and the top's bench fails
-with 313 errors on the previous TAP.
+with 313 errors on the previous TAP. Commit `387b354` moves
+`fpe_rst_clocked` into a file of its own, because the requirements ask
+for one module per file; the logic is the same, and so is the top's
+synthesized netlist, byte for byte.
 
 Frozen outlines, from the sign-off runs named in the table:
 
