@@ -162,11 +162,22 @@ earlier one), and the build takes several minutes.
        leading one in every partition. Then, with an ``EPS2`` of full
        significand, r2 sums that fill each rounding slice of ``fpe_r2``
        with ones but one bit, or with all ones, and round it up, each in
-       the same slot of all four partitions. Last, massless cells that give
+       the same slot of all four partitions. Then massless cells that give
        each lane of u every count of leading zeros from 0 to 20, and 5 H
-       every count from 0 to 23 and zero, one cell to a group.
+       every count from 0 to 23 and zero, one cell to a group. Last, single
+       sources, one to a group, with targets from one position step to
+       about 0.9 away: masses of exponent field 1, 2, 254 and 255,
+       with fractions that tie, round up and carry into the exponent, under
+       an ``EPS2`` of 2^-126, and subnormal masses under a subnormal
+       ``EPS2``. A mass of exponent field 1 must give a normal result at
+       every target but the farthest, where the term flushes to zero, and a
+       subnormal mass must give none, also where its fraction would round up
+       into exponent 1. An ``EPS2`` with exponent field 0 or 1 cannot change
+       a result, because r2 drops it in the alignment below the smallest
+       non-zero square of d (2^-62), so that part shows only that it is
+       harmless.
      - arithmetic chapter
-     - 67 us, 0.21 s
+     - 73 us, 1.1 s on the current machine
    * - ``+test=random +seed=1`` and ``+seed=2``
      - Random lists with a random target lead, random gaps on both streams
        and random ``bready`` and ``rready``, ignored header bits set, and

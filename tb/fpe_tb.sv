@@ -1126,6 +1126,14 @@ module fpe_tb;
     note("cells: quadrupole operands with every count of leading zeros");
     reg_write(REG_EPS2, field(2, F_EPS2));
     run_segment(2, 8000, "quadrupole zeros");
+
+    // Run single masses next to exponent fields 0 and 255
+    note("cells: masses of exponent field 1, 2, 254 and 255, with the smallest normal EPS2");
+    reg_write(REG_EPS2, field(3, F_EPS2));
+    run_segment(3, 4000, "small masses");
+    note("cells: subnormal masses, with a subnormal EPS2");
+    reg_write(REG_EPS2, field(4, F_EPS2));
+    run_segment(4, 4000, "subnormal masses");
     wait_cycles(20);
     check_counters("cells");
   endtask

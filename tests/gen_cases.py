@@ -585,7 +585,51 @@ def case_cells(seed):
         tag = 0x10 + number
         case.targets(tag, [target] * TARGETS)
         case.list(tag, [entry])
+
+    # Masses at the exponent fields next to 0 and 255, one source to a group
+    case.segment("small_masses", EPS2_SMALLEST)
+    for number, (mass, pulls) in enumerate(SMALL_MASSES):
+        mass_group(case, 0xC0 + number, mass, pulls, cell=(number == 1))
+    case.segment("subnormal_masses", EPS2_SUBNORMAL)
+    for number, mass in enumerate(SUBNORMAL_MASSES):
+        mass_group(case, 0xE0 + number, mass, False)
     return case
+
+
+# Each target sits at its own distance from the source, from one position
+# step to about 0.9, so that a mass of 2^-126 gives a normal
+# result at all but the farthest, where the term flushes to zero.
+EDGE_SOURCE = (0x01234567, -0x07654321, 0x02468ACE)
+EDGE_OFFSETS = ((1, 0, 0), (0, -1, 0), (0, 0, 1 << 8), (1 << 12, -(1 << 12), 0),
+                (1 << 20, 3 << 18, -(5 << 17)), (-(1 << 26), 1 << 25, 1 << 24),
+                (1 << 29, 0, -(1 << 29)), (-(1 << 30), 1 << 30, -(1 << 30)))
+EPS2_SMALLEST = 0x00800000  # exponent field 1, too small to move any r2
+EPS2_SUBNORMAL = 0x807FFFFF  # exponent field 0 with a fraction that would round up
+
+# mass and whether it gives any non-zero result
+SMALL_MASSES = (
+    (0x00800000, True), (0x80800000, True), (0x00800080, True), (0x00800180, True),
+    (0x008000C1, True), (0x00FFFF7F, True), (0x00FFFF80, True), (0x80FFFFFF, True),
+    (0x01000000, True), (0x817FFFFF, True),
+    (0x7F000000, True), (0xFF7FFF80, True), (0x7F800001, False), (0xFFFFFFFF, False),
+)
+SUBNORMAL_MASSES = (0x007FFFFF, 0x807FFFFF, 0x007FFF80, 0x807FFF7F, 0x00400000, 0x80000001, 0x00000080)
+
+
+def mass_group(case, tag, mass, pulls, cell=False):
+    """One group around a single source of the given mass.
+
+    A cell has a quadrupole of zero, so that its result is the monopole alone.
+    """
+    offsets = [EDGE_OFFSETS[index % len(EDGE_OFFSETS)] for index in range(TARGETS)]
+    positions = [tuple(EDGE_SOURCE[axis] - offset[axis] for axis in range(3)) for offset in offsets]
+    case.targets(tag, positions)
+    case.list(tag, [{"pos": EDGE_SOURCE, "mass": mass, "quad": 0 if cell else None}])
+
+    # Check that the mass reaches the results as the arithmetic chapter says
+    payload = case.current.results[-(3 * TARGETS // 2):]
+    if any(word for _, word in payload) != pulls:
+        raise SystemExit(f"mass {mass:08x} {'gives no' if pulls else 'gives a'} result")
 
 
 def case_random(seed):

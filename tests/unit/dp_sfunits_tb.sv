@@ -22,6 +22,8 @@ module dp_sfunits_tb;
   logic [31:0] value;
   logic [23:0] converted;
 
+  localparam int EDGE_FIELDS [5] = '{0, 1, 2, 254, 255};
+
   fpe_sfmul u_mul_16x16 (.clk(clk), .a(a), .b(b), .product(mul_16x16));
   fpe_sfmul #(.A_BITS(16), .B_BITS(12)) u_mul_16x12 (.clk(clk), .a(a), .b(b), .product(mul_16x12));
   fpe_sfmul #(.A_BITS(12), .B_BITS(12)) u_mul_12x12 (.clk(clk), .a(a), .b(b), .product(mul_12x12));
@@ -102,15 +104,29 @@ module dp_sfunits_tb;
     int fd;
     int line;
     logic [23:0] expected;
+    int field_count [256];
     fd = $fopen({dir, "/sfconv.txt"}, "r");
     line = 0;
+    foreach (field_count[i])
+      field_count[i] = 0;
     while ($fscanf(fd, "%h %h\n", value, expected) == 2) begin
       line++;
+      field_count[value[30:23]]++;
       #1;
       check("sfconv", line, 32'(converted), 32'(expected));
     end
     $fclose(fd);
     $display("sfconv: %0d vectors", line);
+
+    // Require the exponent fields at both ends of the range
+    foreach (EDGE_FIELDS[i]) begin
+      $display("sfconv: %0d vectors of exponent field %0d", field_count[EDGE_FIELDS[i]], EDGE_FIELDS[i]);
+      total++;
+      if (field_count[EDGE_FIELDS[i]] == 0) begin
+        errors++;
+        $display("MISSING sfconv vectors of exponent field %0d", EDGE_FIELDS[i]);
+      end
+    end
   endtask
 
   initial begin

@@ -101,9 +101,22 @@ def random_quad(rng):
     return quad
 
 
+def fp32_edges():
+    """FP32 words of both signs at exponent fields 0, 1, 2, 254 and 255.
+
+    The fractions round down, tie to even both ways, round up, and carry
+    into the exponent.
+    """
+    fractions = (0, 1, 0x7F, 0x80, 0x81, 0x17F, 0x180, 0x181, 0x400000, 0x7FFF7F, 0x7FFF80, 0x7FFFFF)
+    return [(sign << 31) | (exp << 23) | fraction
+            for exp in (0, 1, 2, 254, 255) for sign in (0, 1) for fraction in fractions]
+
+
 def shared_units(rng, count, out):
     lines = {"sfmul_16x16": [], "sfmul_16x12": [], "sfmul_12x12": [], "sfsq": [],
              "sfpack_32": [], "sfpack_22": [], "sfpack_28": [], "sfconv": []}
+    for value in fp32_edges():
+        lines["sfconv"].append(hexes(value, model.fp32_to_sf(value)))
     for _ in range(count):
         a = random_sf(rng)
         b = random_sf(rng)
