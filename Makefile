@@ -1,7 +1,7 @@
 # Lochan-FPE build
 
 .PHONY: ci ci-top ci-bench synth-part floorplan-part pdn-part place-part report-part views-part ci-part check-floorplan-part early-part views \
-  gds-part cts-views-part route-top-early gds-top-after-part signoff signoff-part signoff-top checks check-scan check-xprop check-flat check-power check-mergedem check-tm2 check-trunk check-selftest check-bist
+  gds-part cts-views-part route-top-early gds-top-after-part signoff signoff-part signoff-top checks check-scan check-xprop check-flat check-power check-mergedem check-tm2 check-trunk check-antenna check-selftest check-bist
 
 # The partition's stages run at fixed thread counts, four up to placement
 # and five from the clock tree on, since the placer and the router give
@@ -83,7 +83,7 @@ PART_FINAL = $(SIGNOFF_OUT)/fpe_part/layout/final.v
 TOP_FINAL = $(SIGNOFF_OUT)/fpe_top/layout/final.v
 SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 
-checks: check-selftest check-rdc check-scan check-xprop check-bist check-flat check-power check-mergedem check-tm2 check-trunk check-floorplan-part check-floorplan-top hotspot-top
+checks: check-selftest check-rdc check-scan check-xprop check-bist check-flat check-power check-mergedem check-tm2 check-trunk check-antenna check-floorplan-part check-floorplan-top hotspot-top
 
 check-selftest:
 	sh tests/check_selftest.sh
@@ -143,6 +143,12 @@ check-flat:
 	  TOP_OUT=$(SIGNOFF_OUT)/fpe_top PART_OUT=$(SIGNOFF_OUT)/fpe_part MODE=$$mode CORNER=$$corner \
 	  REPORT=build/checks/flat/$$mode-$$corner.rpt sta -no_splash -exit scripts/flat_timing.tcl || status=1; done; done; \
 	exit $$status
+
+# Antenna ratios of the top's GDS with the partitions' and SRAMs' own wires
+# and gates, which sign-off's antenna check does not read. It takes over
+# half an hour.
+check-antenna:
+	ANTENNA_THREADS=8 sh scripts/check_antenna.sh $(TOP_BUILD)/6_final.gds fpe_top build/checks/antenna_top
 
 check-tm2:
 	openroad -python -no_splash scripts/check_tm2_spacing.py $(TOP_BUILD)/6_final.odb

@@ -190,6 +190,15 @@ expect pass order_insbuf_b python3 flow/top/order_insbuf.py tests/cases/order_in
 expect pass order_insbuf_same cmp $out/order_a.v $out/order_b.v
 expect fail order_insbuf_bad python3 flow/top/order_insbuf.py tests/cases/order_insbuf/order_bad.v $out/order_bad.v
 
+# antenna ratios with the macros' wires: a gate on a long wire with no
+# diode, with one on the wire's own metal, and with one joined only above it
+for case in bare guarded late; do
+  want=fail
+  [ $case = guarded ] && want=pass
+  expect pass antenna_case_$case python3 tests/cases/antenna/make_case.py $case $out/antenna_$case.gds
+  expect $want antenna_$case env ANTENNA_THREADS=2 sh scripts/check_antenna.sh $out/antenna_$case.gds antenna_case $out/antenna_$case
+done
+
 if [ $status = 0 ]; then
   echo "check_selftest: PASS"
 else
