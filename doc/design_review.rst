@@ -415,3 +415,31 @@ it. A row whose cover has not run yet says so.
      - Top run 19's sign-off: antenna fails on this net alone; top run
        19b's sign-off at ``1f874fa``: SIGNOFF PASS, antenna passes
        (runs/top-19-closure.rst); closed
+   * - R25
+     - The top's GDS, read with the macros' own wires and gates, breaks
+       the antenna rule on three nets of top run 21:
+       ``u_part1/bc_data[19]`` (2421 on Metal3), ``u_part2/bc_data[71]``
+       (272 on Metal4) and ``u_part2/bc_data[169]`` (268 on Metal4),
+       against 200. The partition's abstract has no antenna values, so the
+       top's antenna check read its inputs as no gate. The diodes that
+       global route puts beside the partition pins can be left on the
+       driver's side where repair splits a net, or join the net only above
+       the layer at fault (which of the two applied to these nets was not
+       read). The kit's deck as shipped passes such
+       nets, since it counts a diode that only a higher metal joins, and
+       the SRAMs' inputs carry up to 41% of the limit in their own wire,
+       which no abstract shows.
+     - high
+     - The top's flow gives each partition input the cell library's
+       smallest input gate area, so that its antenna check and repair
+       judge the top metal joined to the pin; moves each guard diode to
+       its pin's net after repair; and puts a diode beside each SRAM input
+       at the final stage (flow/top/diodes.tcl). Placed at global route,
+       the SRAMs' diodes pushed the mouth buffers and hold delays up to
+       300 um away (12.6 ns of slew at SRAM inputs after repair, trial
+       outside the runs table). ``make check-antenna`` reads the top's
+       GDS with a run-time copy of the kit's deck that counts a diode only
+       on the metal that joins it; its selftest fails on a diode joined
+       only through Metal2, which the shipped deck passes.
+     - Top run 22 (runs/top-22-macro-antennas.rst); open until its GDS
+       passes ``make check-antenna``

@@ -1223,9 +1223,19 @@ over a partition.
    * - 2.000, 0.000 to 1200.400, 1200.040
      - Metal1, Metal2, Metal3, Metal4, Metal5
 
-The partition's abstract carries no antenna values. The top's flow
-therefore puts an ``sg13g2_antennanp`` diode beside each input of the
-partition and each gate that the partition drives, before global routing.
+The partition's abstract carries no antenna values, and neither abstract
+shows the wires and gates inside the macro. The top's flow therefore puts
+an ``sg13g2_antennanp`` diode beside each input of the partition and each
+gate that the partition drives before global routing, moves each diode to
+its pin's net when repair splits the net, and puts a diode beside each
+SRAM input at its final stage. It also gives each partition input the
+smallest input gate area of the cell library (0.0975 um2), so that the
+top's own antenna check judges the top metal joined to the pin. If you
+place the partition or the SRAMs in your own top, do the same. The kit's
+antenna deck counts a diode for a whole net even where it joins the net
+only above the layer being etched, so such faults pass it; ``make
+check-antenna`` reads the GDS with a copy of the deck that counts a diode
+only on the metal that joins it.
 
 Open items
 ----------

@@ -347,3 +347,12 @@ check compares with later runs.
      - 0 at global route
      - 0 after the reset ECO's route and the final stage; DRC and LVS pass
      - 22,808 synthesized cells
+   * - :doc:`top-22-macro-antennas`
+     - detailed route, ECO stages running; guard diodes at the macro edges
+       and the partitions' inputs given a gate area
+     - -1.88 global route after repair
+     - -83.0 global route after repair
+     - -0.08 global route after repair
+     - 0 at global route
+     - 0 after route; 13 antenna violations left by the route stage
+     - 22,808 synthesized cells

@@ -17,6 +17,7 @@ if [ ! -f "$gds" ]; then
   exit 1
 fi
 mkdir -p $out
+out=$(cd $out && pwd)
 rm -f $out/antenna.lyrdb
 
 # Count a diode only on the metal that joins it

@@ -147,6 +147,12 @@ dict for {net_name loads} $violators {
 }
 puts "final: $resized clock drivers sized up, $split nets split"
 
+# Guard the SRAM inputs, and the pins that the ECO passes moved onto new
+# nets
+source flow/top/diodes.tcl
+annotate_part_antennas
+lappend changed {*}[place_guard_diodes guard_final 1]
+
 if {[llength $changed]} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
   set_global_routing_layer_adjustment Metal2 0.5

@@ -13,39 +13,15 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Guard the partition edges against antenna breaks
-# The partition's abstract has no antenna values, so the router can't see
-# the gates behind its inputs or the diffusion behind its outputs. A diode
+# Guard the macro edges against antenna breaks
+# Neither abstract shows the gates and wires inside the macro, so a diode
 # goes beside each partition input and beside each gate that a partition
-# output drives.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode {net x y} {
-  set name antenna_[incr ::diodes]
-  set inst [odb::dbInst_create $::block $::diode_master $name]
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fpe_part"} continue
-  set outward [expr {[$inst getOrient] in {R0 MY} ? -6.0 : 3.0}]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      add_diode $net [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] + $outward}]
-    } else {
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-        set box [[$load getInst] getBBox]
-        add_diode $net [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]
-      }
-    }
-  }
-}
-puts "groute: $diodes antenna diodes at the partition edges"
+# output drives, and the partition's inputs get a gate area for
+# check_antennas (flow/top/diodes.tcl). The SRAMs' inputs get theirs at the
+# final stage.
+source flow/top/diodes.tcl
+annotate_part_antennas
+place_guard_diodes guard_place 0
 global_connect
 detailed_placement
 check_placement -verbose
@@ -130,6 +106,7 @@ report_groute "before repair"
 # The incremental routes keep what overflow the first route left, as it
 # does, and report it; in top run 12 an overflow of 75 stopped the stage
 # here, and the detailed router, not this stage, must clear it.
+set guard_pairs [pair_guard_diodes 0]
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -151,6 +128,11 @@ repair_input_hold 0.1 global_routing 1
 repair_sram_hold 0.1 global_routing 3
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
 global_route -start_incremental
+
+# Guard again the pins that repair moved onto new nets
+rehome_guard_diodes $guard_pairs
+place_guard_diodes guard_repair 0
+global_connect
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $top_build/5_1_congestion_timing.rpt
 check_placement -verbose

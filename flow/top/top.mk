@@ -93,7 +93,7 @@ cts-top: place-top
 
 # Antenna guards and global route
 groute-top: cts-top
-	$(call hashed_stage,groute,$(TOP_BUILD)/cts.sha $(TOP_COMMON) flow/top/groute.tcl flow/top/input_hold.tcl,,$(TOP_BUILD)/5_1_groute.odb,\
+	$(call hashed_stage,groute,$(TOP_BUILD)/cts.sha $(TOP_COMMON) flow/top/groute.tcl flow/top/diodes.tcl flow/top/input_hold.tcl,,$(TOP_BUILD)/5_1_groute.odb,\
 	  $(TOP_OPENROAD) -log $(TOP_BUILD)/5_1_groute.log flow/top/groute.tcl)
 
 route-top: groute-top
@@ -101,7 +101,7 @@ route-top: groute-top
 	  $(TOP_OPENROAD_ROUTE) -log $(TOP_BUILD)/5_2_route.log flow/top/route.tcl)
 
 final-top: reset-eco-top
-	$(call hashed_stage,final,$(TOP_BUILD)/reset_eco.sha $(ECO_COMMON) flow/top/final.tcl,,$(TOP_BUILD)/6_final.odb,\
+	$(call hashed_stage,final,$(TOP_BUILD)/reset_eco.sha $(ECO_COMMON) flow/top/final.tcl flow/top/diodes.tcl,,$(TOP_BUILD)/6_final.odb,\
 	  $(ECO_OPENROAD) -log $(TOP_BUILD)/6_final.log flow/top/final.tcl)
 
 # Stream out with the SRAMs and the partition merged in

@@ -1,0 +1,76 @@
+Top run 22: antenna guards at the macro edges
+=============================================
+
+Top run 21's GDS, read with the partitions' and SRAMs' own wires and gates,
+breaks the antenna rule on three nets at the partitions' inputs:
+``u_part1/bc_data[19]`` at 2421 on Metal3, ``u_part2/bc_data[71]`` at 272
+and ``u_part2/bc_data[169]`` at 268 on Metal4, against 200. Sign-off's
+antenna check reads the macros as their abstracts, which show neither, and
+the kit's antenna deck as shipped counts a diode for the whole net even
+where only a higher metal joins it.
+
+Cause
+-----
+
+The partition's abstract has no antenna values, so the top's
+``check_antennas`` read every partition input as no gate and never judged
+the top metal joined to it. Global route put a diode beside each partition
+pin, but repair can split such a net and leave the diode on the driver's
+side, and the router can join a diode to its net only above the layer at
+fault. The SRAMs' abstracts give their gates, but not the wire inside the
+macro, which takes up to 41% of the limit.
+
+Fix
+---
+
+* The top's flow gives each partition input the smallest input gate area
+  of the cell library (0.0975 um2), so that the top's antenna check and
+  repair judge the top metal joined to each pin (flow/top/diodes.tcl).
+* Each guard diode is paired with its pin before repair and moved to the
+  pin's net after it; a pin still without a diode within 20 um gets a new
+  one.
+* Each SRAM input gets a diode at the final stage, after every placement
+  change.
+* ``make check-antenna`` reads the top's GDS with a run-time copy of the
+  kit's deck that counts a diode only on the metal that joins it, and
+  fails on any gate over the limit.
+
+A first trial placed the SRAMs' diodes at global route as well, 283 along
+each SRAM's pin edge. Repair's legalization then pushed the mouth buffers
+and hold delays up to 300 um away, and after repair the SRAM inputs read up
+to 12.6 ns of slew (``sram_hold23384``, a ``sg13g2_dlygate4sd1_1``, on
+0.905 pF into ``u_list_buf.u_bank_a_word2.u_sram/A_DIN[18]``) and setup
+-16.69 ns. That trial was stopped before detailed routing, and the SRAMs'
+diodes moved to the final stage.
+
+Stages
+------
+
+The partition is partition run 15 again, rebuilt from the same files on
+this machine. ``signoff run`` passes it with every recorded figure equal
+(setup +0.205 ns, hold +0.048 ns, 75.276 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Top run 22
+   * - global route
+     - 238 partition inputs given a gate area; 1,213 guard diodes;
+       no overflow; before repair -3.47 ns, TNS -106.8 ns; after repair
+       806 diodes paired, 1 moved to its pin's net, 408 placed where none
+       lay within 20 um; -1.88 ns, TNS -83.0 ns, hold -0.08 ns (top run
+       20: -1.71 ns, TNS -116.3 ns, hold -0.10 ns)
+   * - detailed route
+     - 0 violations; antenna rounds of 405, 54 and 13 violations (top run
+       19: 372, 26 and 3), 13 left to the ECO stages
+   * - ECO stages, final stage, GDS
+     - running when this record was written
+   * - ``make check-antenna``, sign-off
+     - not run yet
+
+What stays open
+---------------
+
+Top run 22 has not reached its GDS, so neither ``make check-antenna`` nor
+sign-off has read it, and the fix is not shown to clear the three nets.

@@ -10,7 +10,13 @@ SRAM banks and broadcasts each entry to four identical force partitions of
 a cycle. AXI4-Lite registers, a JTAG TAP and a March C- memory test complete
 the block.
 
-The top is signed off at its current RTL. Top run 21 is top run 20b (top
+The top's layout is not yet ready for production. Top run 21's GDS, read
+with the partitions' and SRAMs' own wires and gates (`make check-antenna`),
+breaks the antenna rule on three nets at the partitions' inputs, which
+sign-off's antenna check cannot see (design review R25). Top run 22 takes
+the top through a flow that guards every macro edge with diodes; its
+results are in runs/top-22-macro-antennas.rst. Top run 21 is signed off
+at its current RTL. Top run 21 is top run 20b (top
 RTL of `4734c0c`, in which every internal reset asserts and releases on a
 clock edge and the TAP updates on the falling `jtag_tck` edge; stages to
 the third ECO at the flow of `5ebe5e6`, on partition run 15's views) taken
@@ -181,6 +187,7 @@ RTL of `b23f383`, SIGNOFF PASS at `80de0d6`) and top run 14b, release runs
 | Top setup, slow corner, sign-off | 0 ns | +0.110 ns (top run 21, SIGNOFF PASS at `87da456`), from `u_drain.cap_sum[143]` to `u_drain.g_part[2].u_fp32.zeros_q[2]`; top run 20b +0.064 ns; top run 19b (previous RTL) +0.125 ns; top run 14d +0.015 ns | top runs 21, 20b, 19b and 14d |
 | Top hold | 0 ns | +0.064 ns (top run 21, func and shift, fast corner, from `s_axis_tdata[46]`); top run 19b +0.070 ns; top run 14d +0.008 ns | top runs 21, 19b and 14d |
 | Top slew, capacitance, clock slew | within the limits | clean; clock slew 102.23 ps at the typical corner against 150 ps (top run 21). Top run 20 read two diodes of `scan_mode`'s net at 2.61 ns against 2.507 ns and nine clock pins at 179 ps, which the final stage now repairs | top runs 20 and 21 |
+| Antenna ratio with the macros' own wires and gates, on the top's GDS | 200, the technology LEF's cumulative ratio, with a diode counted only where the metal up to the layer joins it | listed miss on top run 21: `u_part1/bc_data[19]` 2421 on Metal3, `u_part2/bc_data[71]` 272 and `u_part2/bc_data[169]` 268 on Metal4; top run 22: see runs/top-22-macro-antennas.rst | `make check-antenna` |
 | Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean (DRC with the main rules, the extra rules being left out above 10,000 cells; LVS 12 of 12 items; `rtl` proves 4,643 of 4,643 registers) | top run 21 |
 | Top power and IR at the workload | IR 1.0% | 357.1 mW (each partition 75.28 mW); 7.99 mV (0.67%) on VDD and 8.07 mV (0.67%) on VSS; top run 19b 357.79 mW and 0.63%; before the clock gates 477.5 mW (top run 05) | top run 21 |
 | IR at 1.25 times the workload, both levels added | 2% per rail | 0.94% (VDD) and 0.93% (VSS) | `make check-power` on top run 21 and partition run 15 |
@@ -264,6 +271,17 @@ Closed:
 Open, each with its row in `signoff/pending` where a project check judges
 it:
 
+* Antennas at the macro edges (design review R25). Top run 21's GDS
+  breaks the antenna rule on three partition input nets once the
+  partitions' and SRAMs' own wires and gates are read, which sign-off's
+  antenna check does not do. The top's flow now gives the partition's
+  inputs a gate area for its own antenna check and repair, keeps a diode
+  on the net of each partition pin and each gate that a partition drives
+  after repair, and puts a diode beside each SRAM input at the final stage
+  (flow/top/diodes.tcl). Top run 22 is the first top built so, and its
+  record says how far it has come; no GDS of it has passed `make
+  check-antenna` yet.
+
 * Hot spot: a listed miss after three floorplans. The keep-out sits 300
   um west of the partition block's centre and the partitions turn their
   hot sides to the centre, but the layouts that brought the peak within
@@ -307,7 +325,7 @@ project checks' self-test. Other targets:
 | `make gds-part` | partition clock tree and its timing views (on which the top is built), routing, ECO on the extracted route, fill, GDS and final views |
 | `make synth-top place-top cts-top groute-top route-top eco-top eco2-top eco3-top reset-eco-top gds-top` | top synthesis, floorplan, grid, placement, clock tree, routing, ECO on the extracted route, two sizing ECOs each on the extraction of the reroute before, the ECO that sizes the paths through the reset clears, the final stage and GDS |
 | `make signoff` | every level to GDS, `signoff run` at each level, then the project's checks (`make checks`); the top is placed and routed on the partition's clock-tree views while the partition routes (two jobs), and `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
-| `make checks` | the reset-domain check on the RTL, scan shift, four-state reset, memory test through the TAP, flat timing (with the paths through the reset clears), clock trunk, supply EM and IR, TopMetal2 spacing, floorplan checks and the hot spot, on the sign-off outputs |
+| `make checks` | the reset-domain check on the RTL, scan shift, four-state reset, memory test through the TAP, flat timing (with the paths through the reset clears), clock trunk, supply EM and IR, TopMetal2 spacing, antenna ratios with the macros' wires (over half an hour), floorplan checks and the hot spot, on the sign-off outputs |
 | `sh tests/check_selftest.sh` | runs each project check on a good and a bad input |
 | `sh tests/unit/dp_run.sh` and the other `tests/unit/*_run.sh` | unit benches |
 | `python3 tests/gen_cases.py` | regenerates the bench's cases from the model |
