@@ -43,6 +43,22 @@ to 12.6 ns of slew (``sram_hold23384``, a ``sg13g2_dlygate4sd1_1``, on
 -16.69 ns. That trial was stopped before detailed routing, and the SRAMs'
 diodes moved to the final stage.
 
+The partition's own GDS
+-----------------------
+
+``scripts/check_antenna.sh`` on partition run 15's GDS alone (18 minutes
+at four threads) fails on one gate::
+
+   antenna_report: gate polygon: (569.35,508.86;569.35,509.7;569.48,509.7;569.48,508.86): Ant.b_Metal3 at a ratio of 200.2
+   antenna_report: FAIL, 10 antenna violations over 31 rules
+
+Both gate polygons that it lists lie in ``u_sched/u_entry_gate/u_cell``
+(``sg13g2_slgcp_1``), on its ``GATE`` or its ``SCE`` input (0.1807 um2
+each; which one was not read), and neither net carries a diode. The
+partition's sign-off passes its antenna check. The fault sits in each of
+the top's four partitions, so the top's GDS fails ``make check-antenna``
+until a partition run mends it.
+
 Stages
 ------
 

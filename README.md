@@ -187,7 +187,7 @@ RTL of `b23f383`, SIGNOFF PASS at `80de0d6`) and top run 14b, release runs
 | Top setup, slow corner, sign-off | 0 ns | +0.110 ns (top run 21, SIGNOFF PASS at `87da456`), from `u_drain.cap_sum[143]` to `u_drain.g_part[2].u_fp32.zeros_q[2]`; top run 20b +0.064 ns; top run 19b (previous RTL) +0.125 ns; top run 14d +0.015 ns | top runs 21, 20b, 19b and 14d |
 | Top hold | 0 ns | +0.064 ns (top run 21, func and shift, fast corner, from `s_axis_tdata[46]`); top run 19b +0.070 ns; top run 14d +0.008 ns | top runs 21, 19b and 14d |
 | Top slew, capacitance, clock slew | within the limits | clean; clock slew 102.23 ps at the typical corner against 150 ps (top run 21). Top run 20 read two diodes of `scan_mode`'s net at 2.61 ns against 2.507 ns and nine clock pins at 179 ps, which the final stage now repairs | top runs 20 and 21 |
-| Antenna ratio with the macros' own wires and gates, on the top's GDS | 200, the technology LEF's cumulative ratio, with a diode counted only where the metal up to the layer joins it | listed miss on top run 21: `u_part1/bc_data[19]` 2421 on Metal3, `u_part2/bc_data[71]` 272 and `u_part2/bc_data[169]` 268 on Metal4; top run 22: see runs/top-22-macro-antennas.rst | `make check-antenna` |
+| Antenna ratio with the macros' own wires and gates, on the top's GDS | 200, the technology LEF's cumulative ratio, with a diode counted only where the metal up to the layer joins it | listed miss on top run 21: `u_part1/bc_data[19]` 2421 on Metal3, `u_part2/bc_data[71]` 272 and `u_part2/bc_data[169]` 268 on Metal4. Inside the partition (partition run 15's GDS alone), one input of the clock gate `u_sched/u_entry_gate/u_cell` reads 200.2 on Metal3, which the partition's sign-off passes; it stands in each of the top's four partitions. Top run 22: see runs/top-22-macro-antennas.rst | `make check-antenna`; `scripts/check_antenna.sh` on the partition's GDS |
 | Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean (DRC with the main rules, the extra rules being left out above 10,000 cells; LVS 12 of 12 items; `rtl` proves 4,643 of 4,643 registers) | top run 21 |
 | Top power and IR at the workload | IR 1.0% | 357.1 mW (each partition 75.28 mW); 7.99 mV (0.67%) on VDD and 8.07 mV (0.67%) on VSS; top run 19b 357.79 mW and 0.63%; before the clock gates 477.5 mW (top run 05) | top run 21 |
 | IR at 1.25 times the workload, both levels added | 2% per rail | 0.94% (VDD) and 0.93% (VSS) | `make check-power` on top run 21 and partition run 15 |
@@ -280,7 +280,11 @@ it:
   after repair, and puts a diode beside each SRAM input at the final stage
   (flow/top/diodes.tcl). Top run 22 is the first top built so, and its
   record says how far it has come; no GDS of it has passed `make
-  check-antenna` yet.
+  check-antenna` yet. The same check on partition run 15's GDS reads one
+  clock-gate input (`u_sched/u_entry_gate/u_cell`) at 200.2 on Metal3
+  against 200, a fault inside the partition that its sign-off passes and
+  that only a partition run can mend, so the top's GDS fails the check on
+  its four copies whatever the top does.
 
 * Hot spot: a listed miss after three floorplans. The keep-out sits 300
   um west of the partition block's centre and the partitions turn their
