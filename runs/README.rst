@@ -348,11 +348,13 @@ check compares with later runs.
      - 0 after the reset ECO's route and the final stage; DRC and LVS pass
      - 22,808 synthesized cells
    * - :doc:`top-22-macro-antennas`
-     - detailed route, ECO stages running; guard diodes at the macro edges
-       and the partitions' inputs given a gate area
+     - final stage (routing the SRAM guard diodes); guard diodes at the
+       macro edges and the partitions' inputs given a gate area; ECO
+       estimates +0.073 ns setup, +0.100 ns hold
      - -1.88 global route after repair
      - -83.0 global route after repair
      - -0.08 global route after repair
      - 0 at global route
-     - 0 after route; 13 antenna violations left by the route stage
+     - 0 after route and each ECO; 13 antenna violations left by the
+       route stage
      - 22,808 synthesized cells

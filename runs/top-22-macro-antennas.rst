@@ -80,8 +80,22 @@ this machine. ``signoff run`` passes it with every recorded figure equal
    * - detailed route
      - 0 violations; antenna rounds of 405, 54 and 13 violations (top run
        19: 372, 26 and 3), 13 left to the ECO stages
-   * - ECO stages, final stage, GDS
-     - running when this record was written
+   * - first ECO, on the route's extraction
+     - before -2.493 ns, TNS -26.17 ns, hold -0.131 ns fast; after
+       repair (estimate) +0.022 ns, hold +0.100 ns fast
+   * - second and third ECO
+     - -2.210 ns on the first's reroute, +0.070 ns after sizing; +0.038 ns
+       on the second's reroute, +0.072 ns after sizing (estimates); 0
+       router violations
+   * - reset ECO
+     - clear arcs -0.464 ns before, setup +0.073 ns, hold +0.100 ns fast
+       after (estimates); 0 router violations
+   * - final stage
+     - 2 clock drivers sized, 1 net split; 3,529 guard diodes placed (every
+       SRAM input and the pins that the ECOs moved onto new nets, up to
+       88.1 um from their place); routing when this record was written
+   * - GDS
+     - not written when this record was written
    * - ``make check-antenna``, sign-off
      - not run yet
 
