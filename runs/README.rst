@@ -348,9 +348,10 @@ check compares with later runs.
      - 0 after the reset ECO's route and the final stage; DRC and LVS pass
      - 22,808 synthesized cells
    * - :doc:`top-22-macro-antennas`
-     - final stage (routing the SRAM guard diodes); guard diodes at the
-       macro edges and the partitions' inputs given a gate area; ECO
-       estimates +0.073 ns setup, +0.100 ns hold
+     - final stage, whose reroute of the SRAM input nets with their
+       guard diodes stood at 8,298 violations after five passes (no GDS);
+       guard diodes at the partition edges and the partitions' inputs
+       given a gate area; ECO estimates +0.073 ns setup, +0.100 ns hold
      - -1.88 global route after repair
      - -83.0 global route after repair
      - -0.08 global route after repair

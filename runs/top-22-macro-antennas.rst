@@ -93,14 +93,27 @@ this machine. ``signoff run`` passes it with every recorded figure equal
    * - final stage
      - 2 clock drivers sized, 1 net split; 3,529 guard diodes placed (every
        SRAM input and the pins that the ECOs moved onto new nets, up to
-       88.1 um from their place); routing when this record was written
+       88.1 um from their place); their nets' wires destroyed and routed
+       again: 66,670, 28,544, 12,607, 9,134 and 8,298 router violations
+       after five passes (6,933 of them Metal5 shorts, 940 Metal4 shorts)
    * - GDS
-     - not written when this record was written
+     - not written
    * - ``make check-antenna``, sign-off
      - not run yet
 
 What stays open
 ---------------
+
+The final stage does not converge as it stands. Placing a diode beside
+each SRAM input there destroys and routes again the whole of every SRAM
+input net, about 3,500 nets. Five router passes left 8,298 violations,
+most of them Metal5 shorts, against 0 after four to nine passes for the
+route stage's whole design. Where the shorts lie was not read, because the
+router's report for the fifth pass had not been written when the run was
+left. The SRAM guards need another place in the flow. Two candidates are
+the clock-tree stage with room kept in the mouth rows, or the final stage
+routing only each diode's new branch and keeping the net's wires. Neither
+has been tried.
 
 Top run 22 has not reached its GDS, so neither ``make check-antenna`` nor
 sign-off has read it, and the fix is not shown to clear the three nets.

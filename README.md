@@ -278,9 +278,13 @@ it:
   inputs a gate area for its own antenna check and repair, keeps a diode
   on the net of each partition pin and each gate that a partition drives
   after repair, and puts a diode beside each SRAM input at the final stage
-  (flow/top/diodes.tcl). Top run 22 is the first top built so, and its
-  record says how far it has come; no GDS of it has passed `make
-  check-antenna` yet. The same check on partition run 15's GDS reads one
+  (flow/top/diodes.tcl). Top run 22 is the first top built so. It routed
+  clean through the ECO stages, but its final stage, which places the
+  SRAMs' 3,500 guard diodes and routes their nets again, stood at 8,298
+  router violations after five passes and wrote no GDS
+  (runs/top-22-macro-antennas.rst). So the SRAM guards need another place
+  in the flow, and no GDS has passed `make check-antenna`. A `make
+  gds-top` at this commit runs that final stage and does not finish it. The same check on partition run 15's GDS reads one
   clock-gate input (`u_sched/u_entry_gate/u_cell`) at 200.2 on Metal3
   against 200, a fault inside the partition that its sign-off passes and
   that only a partition run can mend, so the top's GDS fails the check on
