@@ -1226,16 +1226,23 @@ over a partition.
 The partition's abstract carries no antenna values, and neither abstract
 shows the wires and gates inside the macro. The top's flow therefore puts
 an ``sg13g2_antennanp`` diode beside each input of the partition and each
-gate that the partition drives before global routing, moves each diode to
-its pin's net when repair splits the net, and puts a diode beside each
-SRAM input at its final stage. It also gives each partition input the
-smallest input gate area of the cell library (0.0975 um2), so that the
-top's own antenna check judges the top metal joined to the pin. If you
-place the partition or the SRAMs in your own top, do the same. The kit's
-antenna deck counts a diode for a whole net even where it joins the net
-only above the layer being etched, so such faults pass it; ``make
-check-antenna`` reads the GDS with a copy of the deck that counts a diode
-only on the metal that joins it.
+gate that the partition drives before global routing, and moves each diode
+to its pin's net when repair splits the net. It gives each partition input
+the smallest input gate area of the cell library (0.0975 um2), so that the
+top's own antenna check judges the top metal joined to the pin. An SRAM's
+own wire takes up to 41% of the limit at its inputs, so the top's final
+stage reads every SRAM input's ratio on the routed top and puts a diode
+beside each one whose top metal alone reaches 49% of the limit
+(flow/top/sram_guards.tcl); a diode beside all of them could not be routed
+at the final stage (top run 22). Both levels then put a diode beside every
+gate that reads 90% of the limit or more in the router's own check, since
+the stricter reading of the GDS reads a gate just under the limit as over
+it (flow/common/antenna.tcl, flow/part/antenna.tcl). If you place the
+partition or the SRAMs in your own top, do the same. The kit's antenna deck
+counts a diode for a whole net even where it joins the net only above the
+layer being etched, so such faults pass it; ``make check-antenna`` reads
+the GDS with a copy of the deck that counts a diode only on the metal that
+joins it.
 
 Open items
 ----------

@@ -11,7 +11,7 @@ ROUTE_COMMON = flow/common/kit.mk flow/common/open.tcl flow/common/via_rc.tcl fl
 
 $(shell mkdir -p $(PART_BUILD)/logs $(PART_REPORTS))
 
-.PHONY: cts groute route eco final gds views-final views-cts
+.PHONY: cts groute route eco antenna final gds views-final views-cts
 
 # The tree starts from the placed database as a plain file, so that this
 # file can stand alone.
@@ -39,9 +39,16 @@ eco: route
 	  env PART_IN=$(PART_BUILD)/5_2_route.odb PART_OUT=$(PART_BUILD)/5_3_eco.odb \
 	  $(ROUTE_OPENROAD) -log $(PART_BUILD)/logs/5_3_eco.log flow/part/eco.tcl
 
-final: eco
-	$(STAGE) $(PART_BUILD)/6_final.odb $(PART_BUILD)/5_3_eco.odb $(SDC_FILE) $(ROUTE_COMMON) flow/part/final.tcl -- \
-	  env PART_IN=$(PART_BUILD)/5_3_eco.odb PART_OUT=$(PART_BUILD)/6_final.odb \
+# Repair antennas to a margin below the limit (flow/part/antenna.tcl)
+antenna: eco
+	$(STAGE) $(PART_BUILD)/5_4_antenna.odb $(PART_BUILD)/5_3_eco.odb $(ROUTE_COMMON) \
+	  flow/part/antenna.tcl flow/common/antenna.tcl -- \
+	  env PART_IN=$(PART_BUILD)/5_3_eco.odb PART_OUT=$(PART_BUILD)/5_4_antenna.odb \
+	  $(ROUTE_OPENROAD) -log $(PART_BUILD)/logs/5_4_antenna.log flow/part/antenna.tcl
+
+final: antenna
+	$(STAGE) $(PART_BUILD)/6_final.odb $(PART_BUILD)/5_4_antenna.odb $(SDC_FILE) $(ROUTE_COMMON) flow/part/final.tcl -- \
+	  env PART_IN=$(PART_BUILD)/5_4_antenna.odb PART_OUT=$(PART_BUILD)/6_final.odb \
 	  $(ROUTE_OPENROAD) -log $(PART_BUILD)/logs/6_final.log flow/part/final.tcl
 
 # Stream the DEF with the kit's cells merged in. The technology file names

@@ -147,11 +147,36 @@ dict for {net_name loads} $violators {
 }
 puts "final: $resized clock drivers sized up, $split nets split"
 
-# Guard the SRAM inputs, and the pins that the ECO passes moved onto new
-# nets
+# Guard the pins that the ECO passes left without a diode, and the SRAM
+# inputs and partition inputs whose top metal could take them to the limit
+# together with the macro's own wire (flow/top/sram_guards.tcl)
+# A partition pin or a gate that a partition drives takes a new diode only
+# where its net has none. On top run 22's database before this stage,
+# every such net had one, but 413 of them lay more than 20 um from the pin:
+# the partitions' pin edges are dense, and legalization had moved the
+# global route's diodes 20 to 88 um along them, where a second diode would
+# go too.
 source flow/top/diodes.tcl
+source flow/common/antenna.tcl
+source flow/top/sram_guards.tcl
 annotate_part_antennas
-lappend changed {*}[place_guard_diodes guard_final 1]
+set margin 0.90
+set ceiling 0.95
+set bare {}
+foreach iterm [guard_pins 0] {
+  set diodes [lmap other [[$iterm getNet] getITerms] {
+    expr {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp" ? $other : [continue]}}]
+  if {![llength $diodes]} {
+    lappend bare $iterm
+  }
+}
+set part_shares [part_input_shares $::env(PART_ODB) $top_build/6_final_part_shares.tsv]
+set fractions [antenna_fractions $top_build/6_final_antennas_in.rpt]
+antenna_report_over final $fractions $margin
+set sram_guarded [sram_pins_over $fractions [expr {$margin - $::sram_own_share}]]
+set part_guarded [part_pins_over $fractions $part_shares $margin]
+puts "final: [llength $bare] partition pins or their loads on nets without a diode, [llength $sram_guarded] SRAM inputs at [format %.2f [expr {$margin - $::sram_own_share}]] of the limit or more, [llength $part_guarded] partition inputs at [format %.2f $margin] with the partition's own share"
+lappend changed {*}[place_top_diodes guard_final [concat $bare $sram_guarded $part_guarded]]
 
 if {[llength $changed]} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
@@ -349,6 +374,72 @@ if {[dict size $left]} {
   error "final: [dict size $left] antenna violations left: [dict keys $left]"
 }
 puts "final: $moved output buffers moved beside their drivers, $round diode rounds, no antenna violation left"
+
+# Guard every gate to 90% of the limit
+# The rounds above start only on a gate over the limit, and the stricter
+# reading of the GDS reads gates just under it as over (flow/common/
+# antenna.tcl). Each round puts a diode beside every gate pin at 90% of the
+# limit or more without one within 20 um, beside every such SRAM input at
+# 90% less the SRAM's own share, and beside every such partition input at
+# 90% with the partition's own share, and routes their nets again. Top run
+# 22's database before this stage had 73 gate pins between 90% and 100% of
+# the limit. The SRAMs' 6 um keep-out for new diodes
+# stands during these rounds, as in the route and ECO stages. The stage
+# fails if any gate still reads 95% or more, or any SRAM input without a
+# diode beside it reads 95% less the SRAM's own share.
+set fractions [antenna_fractions $top_build/6_final_antennas_margin0.rpt]
+antenna_report_over final $fractions $margin
+set halos {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set halo [ord::microns_to_dbu 6.0]
+  set x1 [expr {[$box xMin] - $halo}]
+  set y1 [expr {[$box yMin] - $halo}]
+  set x2 [expr {[$box xMax] + $halo}]
+  set y2 [expr {[$box yMax] + $halo}]
+  lappend halos [odb::dbBlockage_create $block $x1 $y1 $x2 [$box yMin]]
+  lappend halos [odb::dbBlockage_create $block $x1 [$box yMax] $x2 $y2]
+  lappend halos [odb::dbBlockage_create $block $x1 $y1 [$box xMin] $y2]
+  lappend halos [odb::dbBlockage_create $block [$box xMax] $y1 $x2 $y2]
+}
+set margin_round 0
+set route_args [list -output_drc $top_build/6_final_drc.rpt -drc_report_iter_step 5 -verbose 1]
+while {$margin_round < 3} {
+  set pins [concat [antenna_unguarded_over $fractions $margin] \
+    [sram_pins_over $fractions [expr {$margin - $::sram_own_share}]] \
+    [part_pins_over $fractions $part_shares $margin]]
+  if {![llength $pins]} break
+  incr margin_round
+  puts "final: margin round $margin_round, diodes beside [llength $pins] pins"
+  route_new_cells [place_top_diodes guard_margin$margin_round $pins] $route_args 0
+  if {![design_is_routed] || [drt::detailed_route_num_drvs]} {
+    error "final: the route of margin round $margin_round is not clean"
+  }
+  set fractions [antenna_fractions $top_build/6_final_antennas_margin$margin_round.rpt]
+  antenna_report_over final $fractions $margin
+}
+foreach halo $halos {
+  odb::dbBlockage_destroy $halo
+}
+check_placement -verbose
+set high [antenna_pins_over $fractions $ceiling]
+if {[llength $high]} {
+  error "final: [llength $high] gate pins at [format %.2f $ceiling] of the limit or more: [lmap item $high {lindex $item 0}]"
+}
+set sram_high [lmap iterm [sram_pins_over $fractions [expr {$ceiling - $::sram_own_share}]] {
+  string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+if {[llength $sram_high]} {
+  error "final: SRAM inputs without a diode at [format %.2f [expr {$ceiling - $::sram_own_share}]] of the limit or more: $sram_high"
+}
+# The partition's share is read against its smallest gate area, so it
+# reads high: in top run 22b, u_part0's bc_data[172] and bc_data[135] read
+# 101% and 105% so, and the stricter reading of the GDS passed both. Such
+# pins are listed here and left to that check.
+foreach iterm [part_pins_over $fractions $part_shares $ceiling] {
+  puts "final: partition input [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at [format %.2f $ceiling] of the limit or more with the partition's own share, no diode within 20 um"
+}
+puts "final: [llength $sram_guarded] SRAM inputs guarded ahead of the reroute, $margin_round margin rounds, no gate at [format %.2f $margin] of the limit or more left"
 
 # Fill the rows with plain filler cells
 # The kit's decap cells break its Metal1 spacing rule beside some cells.

@@ -100,9 +100,12 @@ route-top: groute-top
 	$(call hashed_stage,route,$(TOP_BUILD)/groute.sha $(TOP_COMMON) flow/top/route.tcl,,$(TOP_BUILD)/5_2_route.odb,\
 	  $(TOP_OPENROAD_ROUTE) -log $(TOP_BUILD)/5_2_route.log flow/top/route.tcl)
 
+# The final stage reads the partition's final database for the partition's
+# own share of the antenna ratio at its inputs (flow/top/sram_guards.tcl).
+PART_ODB ?= build/fpe_part/6_final.odb
 final-top: reset-eco-top
-	$(call hashed_stage,final,$(TOP_BUILD)/reset_eco.sha $(ECO_COMMON) flow/top/final.tcl flow/top/diodes.tcl,,$(TOP_BUILD)/6_final.odb,\
-	  $(ECO_OPENROAD) -log $(TOP_BUILD)/6_final.log flow/top/final.tcl)
+	$(call hashed_stage,final,$(TOP_BUILD)/reset_eco.sha $(ECO_COMMON) flow/top/final.tcl flow/top/diodes.tcl flow/top/sram_guards.tcl flow/common/antenna.tcl $(PART_ODB),,$(TOP_BUILD)/6_final.odb,\
+	  PART_ODB=$(PART_ODB) $(ECO_OPENROAD) -log $(TOP_BUILD)/6_final.log flow/top/final.tcl)
 
 # Stream out with the SRAMs and the partition merged in
 # The technology file names its LEFs relative to the DEF's folder, so it is

@@ -330,7 +330,7 @@ project checks' self-test. Other targets:
 | Target | Does |
 | --- | --- |
 | `make synth-part place-part views-part` | partition synthesis, placement and timing views |
-| `make gds-part` | partition clock tree and its timing views (on which the top is built), routing, ECO on the extracted route, fill, GDS and final views |
+| `make gds-part` | partition clock tree and its timing views (on which the top is built), routing, ECO on the extracted route, a diode beside each gate at 90% of the antenna limit or more, fill, GDS and final views |
 | `make synth-top place-top cts-top groute-top route-top eco-top eco2-top eco3-top reset-eco-top gds-top` | top synthesis, floorplan, grid, placement, clock tree, routing, ECO on the extracted route, two sizing ECOs each on the extraction of the reroute before, the ECO that sizes the paths through the reset clears, the final stage and GDS |
 | `make signoff` | every level to GDS, `signoff run` at each level, then the project's checks (`make checks`); the top is placed and routed on the partition's clock-tree views while the partition routes (two jobs), and `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
 | `make checks` | the reset-domain check on the RTL, scan shift, four-state reset, memory test through the TAP, flat timing (with the paths through the reset clears), clock trunk, supply EM and IR, TopMetal2 spacing, antenna ratios with the macros' wires (over half an hour), floorplan checks and the hot spot, on the sign-off outputs |
