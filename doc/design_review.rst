@@ -432,14 +432,26 @@ it. A row whose cover has not run yet says so.
      - high
      - The top's flow gives each partition input the cell library's
        smallest input gate area, so that its antenna check and repair
-       judge the top metal joined to the pin; moves each guard diode to
-       its pin's net after repair; and puts a diode beside each SRAM input
-       at the final stage (flow/top/diodes.tcl). Placed at global route,
-       the SRAMs' diodes pushed the mouth buffers and hold delays up to
-       300 um away (12.6 ns of slew at SRAM inputs after repair, trial
-       outside the runs table). ``make check-antenna`` reads the top's
-       GDS with a run-time copy of the kit's deck that counts a diode only
-       on the metal that joins it; its selftest fails on a diode joined
-       only through Metal2, which the shipped deck passes.
-     - Top run 22 (runs/top-22-macro-antennas.rst); open until its GDS
+       judge the top metal joined to the pin, and moves each guard diode to
+       its pin's net after repair (flow/top/diodes.tcl). A diode beside
+       every SRAM input did not serve: placed at global route, the diodes
+       pushed the mouth buffers and hold delays up to 300 um away (12.6 ns
+       of slew at SRAM inputs after repair, trial outside the runs table);
+       placed at the final stage, their 3,500 nets did not route again (top
+       run 22). Both levels now read every gate's ratio from the router's
+       own check and put a diode beside each gate at 90% of the limit or
+       more (flow/common/antenna.tcl; the partition's new stage
+       flow/part/antenna.tcl), since the route and ECO stages repaired only
+       gates over it; and the top's final stage puts a diode beside each
+       SRAM input and each partition input whose top wire and the macro's
+       own share (41% for an SRAM, the partition's own reading for each
+       input) reach 90% (flow/top/sram_guards.tcl). ``make check-antenna``
+       reads the top's GDS with a run-time copy of the kit's deck that
+       counts a diode only on the metal that joins it; its selftest fails
+       on a diode joined only through Metal2, which the shipped deck
+       passes.
+     - Partition run 15b (runs/part-15b-antenna-margin.rst); top runs 22b
+       and 22c (runs/top-22b-antenna-margins.rst): top run 22b's GDS
+       failed the check on one gate inside ``u_part0`` (201.6), which the
+       partition-share rule was added for; open until a top built with it
        passes ``make check-antenna``

@@ -191,6 +191,17 @@ check compares with later runs.
      - 0
      - clean (sign-off, with the extra rules)
      - 56,664 at synthesis; 75.52 mW
+   * - :doc:`part-15b-antenna-margin`
+     - partition run 15 with the new antenna stage after its ECO: a diode
+       beside each of seven gates between 90% and 100% of the limit, none
+       left at 90%; final views moved by up to 21.9 ps (slow); sign-off:
+       SIGNOFF PASS
+     - +0.205 (sign-off)
+     - 0.0
+     - +0.047 (sign-off)
+     - as run 15
+     - 0 router violations after the antenna stage
+     - as run 15
    * - :doc:`top-12-clock-layers`
      - run 12 stopped at global route; run 13 signed off, SIGNOFF FAIL
        (gatesim, antenna, drc, sdc; slack and electrical open)
@@ -358,4 +369,15 @@ check compares with later runs.
      - 0 at global route
      - 0 after route and each ECO; 13 antenna violations left by the
        route stage
+     - 22,808 synthesized cells
+   * - :doc:`top-22b-antenna-margins`
+     - final stage of the new antenna guards on top run 22's databases and
+       partition run 15's views (a trial, not signed off); GDS written;
+       the stricter antenna check fails on one gate inside ``u_part0``
+       (201.6 on Metal4), the three nets of top run 21 pass
+     - +0.05 (final stage's estimate)
+     - 0.00
+     - +0.06 (estimate)
+     - 0 at global route
+     - 0 after the final stage's reroute and two margin rounds
      - 22,808 synthesized cells

@@ -62,4 +62,7 @@ The final timing views changed with the seven diodes' wires: 1,077 of
 typical and 21.9 ps at the slow one. The top's ECO stages, which read the
 final views, therefore run again on them.
 
-Sign-off of this layout: see the README's table, which names the run.
+``signoff run --record`` on this layout: SIGNOFF PASS, 28 checks passed
+(record not compared, since it was written): setup +0.205 ns (slow),
+hold +0.047 ns (fast), 75.277 mW at the workload, cell area 967,336 um2
+(partition run 15: +0.205 ns, +0.048 ns, 75.276 mW, 967,298 um2).
