@@ -381,3 +381,14 @@ check compares with later runs.
      - 0 at global route
      - 0 after the final stage's reroute and two margin rounds
      - 22,808 synthesized cells
+   * - :doc:`top-22c-antenna-closure`
+     - top run 22's route with its four ECO stages run again on partition
+       run 15b's views, then the final stage with the partition-share rule
+       (three margin rounds, none left at 95%); ``make check-antenna``
+       passes on its GDS; sign-off: SIGNOFF PASS
+     - +0.080 (sign-off)
+     - 0.0
+     - +0.081 (sign-off)
+     - 0 at global route
+     - 0 after the final stage; DRC and LVS pass
+     - 22,808 synthesized cells; 357.31 mW

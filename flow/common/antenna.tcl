@@ -1,20 +1,10 @@
-# Antenna margins from the antenna checker's full report
-#
-# check_antennas repairs and reports only gates over the limit, and the
-# repair loops of the route and ECO stages start a round only when it finds
-# one, so a gate just under the limit is never repaired. The stricter
-# reading of the GDS (scripts/check_antenna.sh) reads such a gate about 0.5%
-# higher: partition run 15's clock-gate input u_sched/u_entry_gate/u_cell
-# SCE read 199.29 in check_antennas and 200.2 there, against 200. These
-# procedures read every gate's cumulative ratio, so that a stage can repair
-# to a margin below the limit.
+# Antenna margin helpers
 
-# Each gate pin's highest cumulative metal ratio, as a fraction of the limit
-# check_antennas -verbose writes, under each pin and layer, the cumulative
-# area ratio and then its required ratio. Returns a dict from the pin's
-# name (instance/pin, as written) to {fraction layer ratio master}. A
-# report that names no pin, or a ratio line that is not followed by its
-# required ratio, fails.
+# Read every gate pin's worst metal ratio
+# check_antennas reports only gates over the limit, and the stricter check of
+# the GDS (scripts/check_antenna.sh) reads a gate about 0.5% higher, so the
+# verbose report is read to find the gates just under the limit. Returns a
+# dict from pin name to {fraction layer ratio master}.
 proc antenna_fractions {path} {
   check_antennas -verbose -report_file $path
   set file [open $path]
@@ -51,7 +41,7 @@ proc antenna_fractions {path} {
   return $fractions
 }
 
-# The pins whose fraction reaches the given one, worst first
+# List pins at a fraction or more, worst first
 proc antenna_pins_over {fractions limit} {
   set over {}
   dict for {pin value} $fractions {
@@ -62,7 +52,7 @@ proc antenna_pins_over {fractions limit} {
   return [lsort -real -decreasing -index 1 $over]
 }
 
-# Print the pins over a fraction, worst first
+# Print pins at a fraction or more, worst first
 proc antenna_report_over {tag fractions limit} {
   set over [antenna_pins_over $fractions $limit]
   puts "$tag: [llength $over] of [dict size $fractions] gate pins at [format %.2f $limit] of the limit or more"
@@ -74,8 +64,8 @@ proc antenna_report_over {tag fractions limit} {
 }
 
 # Find a reported pin in the database
-# The report writes instance names as the database holds them; a name
-# whose brackets the report does not escape is tried with them escaped.
+# The report can leave the brackets of an instance name unescaped, so a name
+# that is not found is tried again with them escaped.
 proc antenna_iterm {pin} {
   set split [string last / $pin]
   set inst_name [string range $pin 0 [expr {$split - 1}]]
@@ -96,11 +86,9 @@ proc antenna_iterm {pin} {
 }
 
 # Place a diode beside each listed pin
-# repair_antennas does not serve here: given -ratio_margin 10, it found no
-# violation on partition run 15's routed database, where seven gates read
-# between 90% and 100% of the limit, and inserted nothing. A gate's diode
-# goes against its cell's east side; a macro pin's goes the given gap
-# outside the macro edge nearest to the pin. Returns the new diodes.
+# repair_antennas inserts nothing at a gate under the limit, even with
+# -ratio_margin 10. A gate's diode goes against its cell's east side, and a
+# macro pin's goes the given gap outside the macro edge nearest the pin.
 proc place_pin_diodes {tag iterms {macro_gap 7.0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -117,7 +105,7 @@ proc place_pin_diodes {tag iterms {macro_gap 7.0}} {
     set pin [$iterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    # one diode serves pins of one net within 20 um of it
+    # Skip pins within 20 um of this net's new diode
     set net_name [[$iterm getNet] getName]
     set near 0
     if {[dict exists $placed $net_name]} {
@@ -154,11 +142,10 @@ proc place_pin_diodes {tag iterms {macro_gap 7.0}} {
   return $added
 }
 
-# Legalize only the new cells and route their nets again
-# Every other placed cell is locked around the legalization, and only the
-# new cells' nets lose their wires ahead of the incremental route. The
-# placement check is left to the caller where placement blockages stand,
-# which it reads as cells outside the rows.
+# Legalize new cells and route their nets again
+# Every other placed cell is locked during legalization, and only the new
+# cells' nets are ripped up. Pass check 0 while placement blockages stand,
+# because check_placement reports them as cells outside the rows.
 proc route_new_cells {cells route_args {check 1}} {
   set block [ord::get_db_block]
   global_route -start_incremental
@@ -200,8 +187,7 @@ proc route_new_cells {cells route_args {check 1}} {
   detailed_route {*}$route_args
 }
 
-# The gate pins at or above a fraction of the limit that have no diode on
-# their net within 20 um, as database pins
+# List unguarded gate pins at a fraction or more
 proc antenna_unguarded_over {fractions limit} {
   set pins {}
   foreach item [antenna_pins_over $fractions $limit] {
@@ -212,7 +198,7 @@ proc antenna_unguarded_over {fractions limit} {
   return $pins
 }
 
-# Whether a diode on the pin's own net lies within 20 um of it
+# Look for a diode within 20 um on the pin's net
 proc antenna_pin_has_diode {iterm} {
   set reach [ord::microns_to_dbu 20.0]
   set box [$iterm getBBox]

@@ -1,11 +1,4 @@
-# Force partition antenna margin on the routed layout
-#
-# The route and ECO stages repair antennas only while check_antennas finds a
-# gate over the limit. This stage puts a diode beside every gate at 90% of
-# the limit or more, in up to three rounds of diodes and routing, and fails
-# if any gate still reads 95% or more. Partition run 15 had seven gates between 90% and
-# 100%, the worst the clock gate's SCE at 199.29, which the stricter reading
-# of the GDS put at 200.2 (flow/common/antenna.tcl).
+# Partition antenna margin
 
 source flow/common/open.tcl
 source flow/common/antenna.tcl
@@ -13,11 +6,18 @@ set start [clock seconds]
 set reports $::env(PART_REPORTS)
 set base [file rootname $::env(PART_OUT)]
 
+# Open the routed layout
 open_stage $::env(PART_IN)
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_args [list -output_drc $reports/5_4_antenna_drc.rpt -drc_report_iter_step 5 -verbose 1]
 
+# Guard every gate to 90% of the limit
+# The route and ECO stages repair only gates over the limit, and the stricter
+# check of the GDS reads some gates just under it as over
+# (flow/common/antenna.tcl). Each of up to three rounds places a diode beside
+# every unguarded gate at 90% or more and routes its nets again. A gate left
+# under 95% stays clear of that check's higher reading.
 set margin 0.90
 set ceiling 0.95
 set fractions [antenna_fractions $reports/5_4_antenna_before.rpt]
@@ -32,6 +32,8 @@ while {$round < 3} {
   set fractions [antenna_fractions $reports/5_4_antenna_round$round.rpt]
   antenna_report_over antenna $fractions $margin
 }
+
+# Fail on any gate still at 95%
 set high [antenna_pins_over $fractions $ceiling]
 if {[llength $high]} {
   error "antenna: [llength $high] gate pins still at [format %.2f $ceiling] of the limit or more: [lmap item $high {lindex $item 0}]"
@@ -44,6 +46,8 @@ if {$violations || ![design_is_routed -verbose]} {
   save_stage ${base}_failed.odb
   error "antenna: detailed routing left $violations violations or unrouted nets"
 }
+
+# Save the repaired layout
 check_antennas -report_file $reports/5_4_antenna.rpt
 save_stage $::env(PART_OUT)
 puts "antenna: $round rounds, done in [expr {([clock seconds] - $start) / 60}] min"

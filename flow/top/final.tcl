@@ -1,5 +1,6 @@
 # Top-level final layout
 
+# Load the layout and constraints
 set corners {slow fast}
 source flow/top/load.tcl
 load_stage 5_6_reset.odb
@@ -7,11 +8,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Rename nets that carry a port's name without reaching that port
-# Gating a partition's scan_out at the top's port left the partition-side
-# net with the port's name, so the Verilog netlist tied the partition's
-# output to the port itself: sign-off's structure check found eight
-# combinational loops and eight fighting drivers in top run 05.
+# Rename nets that shadow a port
+# Gating a partition's scan_out at the top leaves the partition-side net with
+# the port's name, and the Verilog netlist then ties the partition's output to
+# the port itself, which forms combinational loops and fighting drivers.
 set block [ord::get_db_block]
 set renamed 0
 foreach port [$block getBTerms] {
@@ -22,21 +22,9 @@ foreach port [$block getBTerms] {
 }
 puts "final: $renamed nets renamed off their port's name"
 
-# Electrical limits that the ECO passes left
-# In top run 20 sign-off read two limits broken after the third pass: the
-# sg13g2_buf_16 on scan_mode's net to the partitions, already at its
-# largest size, gave its far diodes 2.61 ns of slew (limit 2.507 ns), and
-# nine clock pins read up to 179 ps of slew at the typical corner (limit
-# 150 ps): a leaf pad's sg13g2_buf_4 before three memory-test copies, and
-# the sg13g2_inv_1 that clocks the TAP's six falling-edge registers. The
-# passes size only slew and load violators at the slow corner, and no clock
-# pin there. Such a clock driver takes its next size wherever a clock pin
-# reads over 0.2 ns at the slow corner, where 150 ps at the typical corner
-# reads about 0.24 ns. A slew violator whose driver is a buffer at its
-# largest size gets a sg13g2_buf_16 beside the load nearest to the midpoint
-# between the driver and the violators, which takes every load farther from
-# the driver than that one. Only the new and resized cells are legalized,
-# and only their nets are routed again.
+# Repair slew left by the ECO passes
+# The ECO passes size only slew and load violators at the slow corner and
+# skip clock pins. The slow corner is extracted in a separate session.
 set extract_script [join [list \
   "set corners {slow}" \
   "source flow/top/load.tcl" \
@@ -47,6 +35,7 @@ exec openroad -exit -no_splash -threads [thread_count] -log $top_build/6_final_e
   << $extract_script >@ stdout 2>@ stderr
 read_spef -corner slow $top_build/6_final_in_slow.spef
 
+# Collect the drive sizes of each cell family
 proc cell_sizes {} {
   set sizes [dict create]
   foreach lib [[ord::get_db] getLibs] {
@@ -60,6 +49,7 @@ proc cell_sizes {} {
 }
 set sizes [cell_sizes]
 
+# Locate pins and measure distances
 proc pin_xy {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -69,6 +59,9 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# Size up the drivers of slow clock pins
+# A clock pin over 0.2 ns at the slow corner, where the typical corner's
+# 150 ps limit reads about 0.24 ns, takes its driver's next size.
 set changed {}
 set touched_nets {}
 set resized 0
@@ -91,6 +84,10 @@ foreach clock_pin [get_pins -quiet -hierarchical -filter "is_clock"] {
   incr resized
 }
 
+# Split nets that the largest buffer cannot drive
+# A slew violator driven by a sg13g2_buf_16 gets a second sg13g2_buf_16
+# beside the load nearest the midpoint between the driver and the violators,
+# which takes every load farther from the driver than that one.
 set split 0
 sta::redirect_string_begin
 report_check_types -max_slew -violators
@@ -134,8 +131,8 @@ dict for {net_name loads} $violators {
   lassign [pin_xy $anchor] x y
   insert_buffer -buffer_cell sg13g2_buf_16 -net $net_name -load_pins $far -buffer_name final_split_$split \
     -net_name final_split_net_$split -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  # insert_buffer appends a number to the names that it is given, so the
-  # new buffer and net are found from a far load's pin.
+  # insert_buffer appends a number to the names it is given, so the new
+  # buffer and net are found from a far load's pin.
   set new_net [[sta::sta_to_db_pin [lindex $far 0]] getNet]
   set new_driver [lindex [lmap other [$new_net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}] 0]
   if {$new_driver eq "" || [[[$new_driver getInst] getMaster] getName] ne "sg13g2_buf_16"} {
@@ -147,15 +144,12 @@ dict for {net_name loads} $violators {
 }
 puts "final: $resized clock drivers sized up, $split nets split"
 
-# Guard the pins that the ECO passes left without a diode, and the SRAM
-# inputs and partition inputs whose top metal could take them to the limit
-# together with the macro's own wire (flow/top/sram_guards.tcl)
-# A partition pin or a gate that a partition drives takes a new diode only
-# where its net has none. On top run 22's database before this stage,
-# every such net had one, but 413 of them lay more than 20 um from the pin:
-# the partitions' pin edges are dense, and legalization had moved the
-# global route's diodes 20 to 88 um along them, where a second diode would
-# go too.
+# Guard partition pins, SRAM inputs and partition inputs
+# Legalization spreads the diodes placed at global route along the dense
+# partition pin edges, often more than 20 um from their pins, and a second
+# diode would be spread the same way. A partition pin or a gate that a
+# partition drives therefore takes a new diode only where its net has none.
+# SRAM and partition inputs are guarded as flow/top/sram_guards.tcl states.
 source flow/top/diodes.tcl
 source flow/common/antenna.tcl
 source flow/top/sram_guards.tcl
@@ -178,6 +172,7 @@ set part_guarded [part_pins_over $fractions $part_shares $margin]
 puts "final: [llength $bare] partition pins or their loads on nets without a diode, [llength $sram_guarded] SRAM inputs at [format %.2f [expr {$margin - $::sram_own_share}]] of the limit or more, [llength $part_guarded] partition inputs at [format %.2f $margin] with the partition's own share"
 lappend changed {*}[place_top_diodes guard_final [concat $bare $sram_guarded $part_guarded]]
 
+# Legalize the changed cells and route again
 if {[llength $changed]} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
   set_global_routing_layer_adjustment Metal2 0.5
@@ -185,6 +180,9 @@ if {[llength $changed]} {
   set_global_routing_layer_adjustment Metal4 0.1
   set_global_routing_layer_adjustment Metal5 0.0
   global_route -start_incremental
+  # Route the trunk again from its guides
+  # The router, reading a saved route in a new session, writes the trunk's
+  # double-width wires back with points missing.
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
     set wire [$net getWire]
@@ -226,9 +224,7 @@ if {[llength $changed]} {
   }
 }
 
-# Antenna violations that the ECO's diode rounds left
-# check_antennas writes each violating gate pin under its net; a line that
-# reports a violation before any net or pin fails the stage.
+# List gate pins over the antenna limit
 proc antenna_violations {path} {
   check_antennas -report_file $path
   set found [dict create]
@@ -251,17 +247,12 @@ proc antenna_violations {path} {
   return $found
 }
 
-# An output buffer beside its driver where its long input wire breaks a rule
-# In top run 19 the net from place13977 to the output buffer of
-# m_axis_tdata[8] ran 884 um on Metal2 down the channel west of the SRAM
-# column and broke the Metal2 ratio at the buffer's input (547 against 200)
-# after the third ECO's three diode rounds: its twelve diodes joined it only
-# through Metal3, so they did not guard the gate while Metal2 stood alone;
-# a jumper repair on the same database left it and broke a trunk net. The
-# buffer goes beside the net's driver, so that the long wire hangs on its
-# output, which no gate reads, and takes the next drive strength for that
-# wire; the diodes of the old wire move with it. Only those cells are
-# legalized, and only the buffer's two nets are routed again.
+# Move output buffers beside their drivers
+# A long Metal2 wire into an output buffer can break the ratio at its input
+# even with diodes on the net, because diodes joined only through Metal3 do
+# not guard the gate while Metal2 stands alone. The buffer moves beside the
+# net's driver so that the long wire hangs on its output, which no gate
+# reads, and it takes at least sg13g2_buf_8 to drive that wire.
 set violations [antenna_violations $top_build/6_final_antennas_before.rpt]
 puts "final: [dict size $violations] antenna violations left by the ECO"
 set moved 0
@@ -272,9 +263,7 @@ if {[dict size $violations]} {
   set_global_routing_layer_adjustment Metal4 0.1
   set_global_routing_layer_adjustment Metal5 0.0
   global_route -start_incremental
-  # The trunk is routed again from its guides, as in the ECO: the router,
-  # reading a saved route in a new session, writes its double-width wires
-  # back with points missing (top run 05).
+  # Route the trunk again from its guides, as above
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
     set wire [$net getWire]
@@ -303,9 +292,8 @@ if {[dict size $violations]} {
       puts "final: antenna at $pin, no driver on [$in_net getName]"
       continue
     }
-    # The old wire's diodes move with the buffer. Destroyed, they stayed
-    # in the antenna repair's lists, which then crashed on them
-    # (dbInst::getBBox in RepairAntennas::setDiodeLoc).
+    # Move the old wire's diodes with the buffer
+    # Destroying them crashes repair_antennas, which still lists them.
     set box [[$driver getInst] getBBox]
     set diodes 0
     foreach iterm [$in_net getITerms] {
@@ -332,6 +320,7 @@ if {[dict size $violations]} {
     puts "final: [$inst getName] moved beside [[$driver getInst] getName] with the $diodes diodes of [$in_net getName]"
     incr moved
   }
+  # Legalize the moved cells
   if {$moved} {
     set locked {}
     foreach inst [$block getInsts] {
@@ -354,9 +343,7 @@ if {[dict size $violations]} {
   }
 }
 
-# Diode rounds for what the reroute breaks, as in the ECO: on top run 19's
-# database the route after the move above broke the Metal2 ratio on three
-# other nets (a clock pad's and two fanout buffers').
+# Repair antennas that the reroute breaks
 set left [antenna_violations $top_build/6_final_antennas.rpt]
 set round 0
 while {[dict size $left] && $round < 3} {
@@ -377,18 +364,16 @@ puts "final: $moved output buffers moved beside their drivers, $round diode roun
 
 # Guard every gate to 90% of the limit
 # The rounds above start only on a gate over the limit, and the stricter
-# reading of the GDS reads gates just under it as over (flow/common/
-# antenna.tcl). Each round puts a diode beside every gate pin at 90% of the
-# limit or more without one within 20 um, beside every such SRAM input at
-# 90% less the SRAM's own share, and beside every such partition input at
-# 90% with the partition's own share, and routes their nets again. Top run
-# 22's database before this stage had 73 gate pins between 90% and 100% of
-# the limit. The SRAMs' 6 um keep-out for new diodes
-# stands during these rounds, as in the route and ECO stages. The stage
-# fails if any gate still reads 95% or more, or any SRAM input without a
-# diode beside it reads 95% less the SRAM's own share.
+# check of the GDS reads some gates just under it as over
+# (flow/common/antenna.tcl). Each round also guards SRAM and partition
+# inputs as flow/top/sram_guards.tcl states.
 set fractions [antenna_fractions $top_build/6_final_antennas_margin0.rpt]
 antenna_report_over final $fractions $margin
+
+# Keep new diodes off the SRAMs' edges
+# Diodes against the SRAM pin edges leave shorts that the router does not
+# clear, so a 6 um placement blockage around each SRAM holds them off, as in
+# the route and ECO stages.
 set halos {}
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13* [[$inst getMaster] getName]]} continue
@@ -403,6 +388,8 @@ foreach inst [$block getInsts] {
   lappend halos [odb::dbBlockage_create $block $x1 $y1 [$box xMin] $y2]
   lappend halos [odb::dbBlockage_create $block [$box xMax] $y1 $x2 $y2]
 }
+
+# Run up to three diode rounds
 set margin_round 0
 set route_args [list -output_drc $top_build/6_final_drc.rpt -drc_report_iter_step 5 -verbose 1]
 while {$margin_round < 3} {
@@ -419,10 +406,14 @@ while {$margin_round < 3} {
   set fractions [antenna_fractions $top_build/6_final_antennas_margin$margin_round.rpt]
   antenna_report_over final $fractions $margin
 }
+
+# Remove the SRAM blockages
 foreach halo $halos {
   odb::dbBlockage_destroy $halo
 }
 check_placement -verbose
+
+# Fail on gates and SRAM inputs still at 95%
 set high [antenna_pins_over $fractions $ceiling]
 if {[llength $high]} {
   error "final: [llength $high] gate pins at [format %.2f $ceiling] of the limit or more: [lmap item $high {lindex $item 0}]"
@@ -432,23 +423,25 @@ set sram_high [lmap iterm [sram_pins_over $fractions [expr {$ceiling - $::sram_o
 if {[llength $sram_high]} {
   error "final: SRAM inputs without a diode at [format %.2f [expr {$ceiling - $::sram_own_share}]] of the limit or more: $sram_high"
 }
-# The partition's share is read against its smallest gate area, so it
-# reads high: in top run 22b, u_part0's bc_data[172] and bc_data[135] read
-# 101% and 105% so, and the stricter reading of the GDS passed both. Such
-# pins are listed here and left to that check.
+
+# List partition inputs at 95% with their own share
+# The share is read against the smallest input gate area, so it reads high.
+# These pins are left to the stricter check of the GDS.
 foreach iterm [part_pins_over $fractions $part_shares $ceiling] {
   puts "final: partition input [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at [format %.2f $ceiling] of the limit or more with the partition's own share, no diode within 20 um"
 }
-puts "final: [llength $sram_guarded] SRAM inputs guarded ahead of the reroute, $margin_round margin rounds, no gate at [format %.2f $margin] of the limit or more left"
+set left [llength [antenna_pins_over $fractions $margin]]
+puts "final: [llength $sram_guarded] SRAM inputs guarded ahead of the reroute, $margin_round margin rounds, $left gate pins at [format %.2f $margin] of the limit or more left, none at [format %.2f $ceiling]"
 
 # Fill the rows with plain filler cells
-# The kit's decap cells break its Metal1 spacing rule beside some cells.
+# Decap cells are left out because they break the kit's Metal1 spacing rule
+# beside some cells.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
-# Write the database and the DEF ahead of extraction, which drops the
-# router's patches
+# Save the database and DEF
+# Both are written ahead of extraction, which drops the router's patches.
 save_stage 6_final.odb
 write_def $top_build/6_final.def
 puts "stage: wrote $top_build/6_final.def"

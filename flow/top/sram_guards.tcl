@@ -1,24 +1,14 @@
-# Antenna guards for the SRAM and partition inputs whose ratio could reach
-# the limit
-#
-# An SRAM's own wire takes up to 41% of the antenna limit at its inputs,
-# which neither the abstract's figures nor check_antennas count. A diode
-# beside every SRAM input (top run 22, 3,529 diodes at the final stage)
-# meant destroying and routing again about 3,500 nets at the SRAM mouths,
-# and five router passes left 8,298 violations; placed at global route, the
-# same diodes pushed the mouth buffers up to 300 um away. So the final
-# stage reads each SRAM input's ratio on the routed top and guards the ones
-# whose top metal alone reaches 49% of the limit, so that the top metal and
-# the SRAM's own share stay under 90% of it, the margin to which the stage
-# guards every other gate (flow/common/antenna.tcl). On top run 22's
-# routed database before the final stage, two SRAM input pins read 49% or
-# more (u_res_buf.u_high.u_sram's A_CLK and A_BIST_CLK, one net, 64%), and
-# the next highest 40%.
+# SRAM and partition input guards
 
+# Set the SRAM's own share of the ratio
+# An SRAM's own wire takes up to 41% of the antenna limit at its inputs,
+# which neither its abstract nor check_antennas counts. A diode at every SRAM
+# input means routing about 3,500 nets at the SRAM pin edges again, and that
+# reroute does not converge. The final stage therefore guards only the SRAM
+# inputs whose top metal reaches 49% of the limit, 90% less this share.
 set ::sram_own_share 0.41
 
-# The SRAM input pins at or above a fraction of the limit without a diode
-# within 20 um on their net
+# List unguarded SRAM inputs at a fraction or more
 proc sram_pins_over {fractions limit} {
   set pins {}
   foreach item [antenna_pins_over $fractions $limit] {
@@ -31,10 +21,10 @@ proc sram_pins_over {fractions limit} {
   return $pins
 }
 
-# Place diodes beside a mixed list of pins: 2 um outside a partition's
-# edge, 7 um outside an SRAM's (clear of the 6 um keep-out that the route
-# and ECO stages keep for repair diodes), and against a gate's east side.
-# Returns the new diodes.
+# Place diodes beside partition, SRAM and gate pins
+# A partition pin's diode goes 2 um outside its edge and an SRAM pin's 7 um,
+# clear of the 6 um keep-out that the route and ECO stages hold for repair
+# diodes.
 proc place_top_diodes {tag iterms} {
   set part {}
   set sram {}
@@ -55,18 +45,12 @@ proc place_top_diodes {tag iterms} {
   return $added
 }
 
-# The partition's own share of the antenna ratio at each of its inputs
-# The partition's wire from an input pin to the gates behind it counts
-# toward those gates' ratio together with the top's wire, and the
-# partition's abstract shows neither. In top run 22b the stricter reading
-# of the GDS put the input of hold9847 (sg13g2_dlygate4sd3_1) behind
-# u_part0's bc_data[77] at 201.6 on Metal4, where the top's wire read 44%
-# of the limit in check_antennas and the partition's own wire took the
-# rest. A session of its own reads the partition's final database and
-# writes, for each input, the highest fraction of the limit that a gate on
-# the input's net reads inside the partition; the top adds it to the
-# fraction that its own wire gives the pin (read against the cell
-# library's smallest input gate area, flow/top/diodes.tcl).
+# Read the partition's own share at each input
+# The partition's wire from an input to the gates behind it adds to the top's
+# wire in those gates' ratio, and the partition's abstract shows neither. A
+# separate session writes, for each input, the highest fraction of the limit
+# that a gate on its net reads inside the partition. The top adds this share
+# to the fraction that its own wire gives the pin (flow/top/diodes.tcl).
 proc part_input_shares {part_odb out} {
   set script [join [list \
     "read_db $part_odb" \
@@ -106,8 +90,7 @@ proc part_input_shares {part_odb out} {
   return $shares
 }
 
-# The partition input pins whose top fraction and own share together reach
-# the given fraction, without a diode within 20 um on their net
+# List unguarded partition inputs at a fraction with their own share
 proc part_pins_over {fractions shares limit} {
   set pins {}
   dict for {pin value} $fractions {
