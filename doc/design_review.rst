@@ -450,8 +450,9 @@ it. A row whose cover has not run yet says so.
        counts a diode only on the metal that joins it; its selftest fails
        on a diode joined only through Metal2, which the shipped deck
        passes.
-     - Partition run 15b (runs/part-15b-antenna-margin.rst); top runs 22b
-       and 22c (runs/top-22b-antenna-margins.rst): top run 22b's GDS
-       failed the check on one gate inside ``u_part0`` (201.6), which the
-       partition-share rule was added for; open until a top built with it
-       passes ``make check-antenna``
+     - Partition run 15b (runs/part-15b-antenna-margin.rst) and top run
+       22c (runs/top-22c-antenna-closure.rst): ``make check-antenna``
+       finds no violation on top run 22c's GDS with partition run 15b's,
+       and both are signed off. Top run 22b's GDS
+       (runs/top-22b-antenna-margins.rst), without the partition-share
+       rule, failed on one gate inside ``u_part0`` (201.6)

@@ -8,21 +8,17 @@ places as macros. You integrate ``fpe_top`` into the chip. The partition
 is described here as well, because the top is built on its abstract and
 timing views, and a change of either reaches you through the top.
 
-The top that you integrate is top run 21, the layout of the top RTL of
-``4734c0c`` on partition run 15's views. Its floorplan, pins, clock tree
-and power grid are those of top run 20, and so is its placement apart from
-ECO cells. Its last ECO stage (``flow/top/reset_eco.tcl``) sizes the paths
-from each reset synchronizer through a register's clear arc, and it added
-two cells, resized four and rerouted 70 nets. It is signed off at
-``87da456`` (SIGNOFF PASS, and the partition's sign-off passes at
-``387b354``, whose partition files are the same), and ``make views``
-wrote the hand-off views from it. The figures
-in this chapter come from top run 21 and partition run 15, and each names
-its run. The project's own checks (scan shift, memory test, flat timing,
-supply EM and IR) were run on the sign-off outputs of both and pass. The
-hot spot remains a listed miss. The release 1.0 and 1.1 runs from a clean
-checkout rebuilt the partition exactly, but their tops are not signed off
-(see Open items).
+The top that you integrate is top run 22c, the layout of the top RTL of
+``4734c0c`` with the flow of ``e02e544`` on partition run 15b's views,
+both signed off with SIGNOFF PASS. Top run 22c places a diode beside
+every partition and SRAM input whose top wire and the macro's own share
+reach 90% of the antenna limit, and its GDS passes ``make check-antenna``
+(see Abstract). The figures in this chapter come from top run 21 and
+partition run 15, the previous signed-off layouts of the same RTL, and
+each names its run. They have not yet been read on top run 22c and
+partition run 15b, and neither have the hand-off views, the project's
+checks other than the antenna check, or the hot spot (see Open items).
+Top run 21's GDS breaks the antenna rule at three partition inputs.
 
 Port and register behaviour is specified in *Lochan-FPE interface*, and
 this chapter does not repeat it.
@@ -1229,27 +1225,27 @@ an ``sg13g2_antennanp`` diode beside each input of the partition and each
 gate that the partition drives before global routing, and moves each diode
 to its pin's net when repair splits the net. It gives each partition input
 the smallest input gate area of the cell library (0.0975 um2), so that the
-top's own antenna check judges the top metal joined to the pin. An SRAM's
-own wire takes up to 41% of the limit at its inputs, so the top's final
-stage reads every SRAM input's ratio on the routed top and puts a diode
-beside each one whose top metal alone reaches 49% of the limit
-(flow/top/sram_guards.tcl); a diode beside all of them could not be routed
-at the final stage (top run 22). Both levels then put a diode beside every
-gate that reads 90% of the limit or more in the router's own check, since
-the stricter reading of the GDS reads a gate just under the limit as over
-it (flow/common/antenna.tcl, flow/part/antenna.tcl). If you place the
-partition or the SRAMs in your own top, do the same. The kit's antenna deck
-counts a diode for a whole net even where it joins the net only above the
-layer being etched, so such faults pass it; ``make check-antenna`` reads
-the GDS with a copy of the deck that counts a diode only on the metal that
-joins it.
+top's own antenna check judges the top metal joined to the pin. The final
+stage then adds the macro's own share to the top's reading at each macro
+input: 41% of the limit for an SRAM input, and for a partition input the
+highest ratio that a gate behind it reads inside the partition's final
+database. Where the two reach 90% of the limit, a diode is placed beside
+the pin (flow/top/sram_guards.tcl). Both levels also put a diode beside
+every gate that reads 90% of the limit or more in the router's own check,
+because the stricter reading of the GDS reads a gate just under the limit
+as over it (flow/common/antenna.tcl, flow/part/antenna.tcl). If you place
+the partition or the SRAMs in your own top, do the same. The kit's
+antenna deck counts a diode for a whole net even where it joins the net
+only above the layer being etched, so such faults pass it; ``make
+check-antenna`` reads the GDS with a copy of the deck that counts a diode
+only on the metal that joins it.
 
 Open items
 ----------
 
 Each item below is listed as open in the README, section *What is closed
-and open*. The first is one of the project's own checks and has a row in
-sign-off's pending list under the key given.
+and open*. The first two have a row in sign-off's pending list under the
+key given.
 
 .. list-table::
    :header-rows: 1
@@ -1262,6 +1258,14 @@ sign-off's pending list under the key given.
      - 547 um, limit 150 um
      - partition run 15's sign-off power on top run 20's placement
      - ``hotspot``
+   * - Project checks, hand-off views and this chapter's figures on the
+       delivered top
+     - top run 22c passes ``make check-antenna`` and sign-off (setup
+       +0.080 ns, hold +0.081 ns); the other checks and the views have
+       run only on top run 21, whose GDS breaks the antenna rule at three
+       partition inputs (2421, 272 and 268 against 200)
+     - top runs 22c and 21
+     - ``antenna_macros``
    * - Thin timing margins at the top
      - setup +0.110 ns at the slow corner
        (``u_drain.cap_sum[143]`` to

@@ -10,41 +10,37 @@ SRAM banks and broadcasts each entry to four identical force partitions of
 a cycle. AXI4-Lite registers, a JTAG TAP and a March C- memory test complete
 the block.
 
-The top's layout is not yet ready for production. Top run 21's GDS, read
-with the partitions' and SRAMs' own wires and gates (`make check-antenna`),
-breaks the antenna rule on three nets at the partitions' inputs, which
-sign-off's antenna check cannot see (design review R25). Top run 22 takes
-the top through a flow that guards every macro edge with diodes; its
-results are in runs/top-22-macro-antennas.rst. Top run 21 is signed off
-at its current RTL. Top run 21 is top run 20b (top
-RTL of `4734c0c`, in which every internal reset asserts and releases on a
-clock edge and the TAP updates on the falling `jtag_tck` edge; stages to
-the third ECO at the flow of `5ebe5e6`, on partition run 15's views) taken
-through the reset ECO stage and the final stage at `87da456`. It ends
-SIGNOFF PASS with `signoff run --record` at `87da456`, with 30 checks
-passed: setup +0.110 ns, hold +0.064 ns, port skew 0.117 ns, no
-electrical violator, clock slew 102 ps at the typical corner, antenna,
-DRC, LVS, routing, `rtl`, levels, gate-level runs 24 of 24, 357.1 mW and
-0.67% IR at the workload (runs/top-21-clear-arcs.rst). The paths from
-each reset synchronizer through a register's clear, which sign-off does
-not time, meet setup and hold in every mode and corner (worst +0.005 ns
-at `s_axis_tready`, func, slow). `make gds-top` from an empty build
-folder at `87da456` rebuilds synthesis and every database to the reset
-ECO byte for byte, and a final layout whose DEF is equal and whose GDS
-differs only in its date records. The partition is signed off: partition run 15 (RTL of `87697c0`,
-flow of `3c31763`) ends SIGNOFF PASS at `2bf3641`, release run 1.1 rebuilt
-it file for file and signed it off again with `--release` at `7991b90`,
-and `signoff run --record` passes it again at `387b354` with the same
-figures, rebuilt on this machine (no partition RTL, constraint or flow
-file has changed since run 15). Of the project's own checks on top run
-21's and the partition's sign-off outputs, scan shift, four-state reset,
-the memory test through the TAP, the reset-domain check, supply EM and IR
-per level and on the merged grid, TopMetal2 spacing, the clock trunk, the
-floorplan checks and flat timing over both levels pass (the clock spread
-0.664 ns at the slow corner against 0.7 ns), and the hot spot (547 um) is
-a listed miss. The hand-off views (31 read-backs pass) and the figures of
-the integration chapter (doc/integration.rst) are those of top run 21 and
-partition run 15.
+The delivered layouts are partition run 15b and top run 22c. Both are
+signed off with `signoff run --record`, and the top's GDS, read with the
+partitions' and SRAMs' own wires and gates, has no antenna violation
+(`make check-antenna`). The project's other checks (`make checks`) have
+not been run on top run 22c, and the targets table gives their figures
+from top run 21 and partition run 15.
+
+Partition run 15b is partition run 15 (RTL of `87697c0`) with the antenna
+stage of `e02e544`, which places a diode beside every gate at 90% of the
+antenna limit or more. It ends SIGNOFF PASS with 28 checks passed: setup
++0.205 ns, hold +0.047 ns and 75.277 mW at the workload
+(runs/part-15b-antenna-margin.rst).
+
+Top run 22c is the top RTL of `4734c0c` with the flow of `e02e544`, built
+on partition run 15b's views. Its route is top run 22's, and its four ECO
+stages and its final stage ran again on partition run 15b's final views.
+The final stage places a diode beside every SRAM input and partition input
+whose top wire and the macro's own share reach 90% of the antenna limit,
+and beside every other gate at 90%. It ends SIGNOFF PASS with 30 checks
+passed: setup +0.080 ns, hold +0.081 ns, port skew 0.157 ns, clock slew
+102.1 ps at the typical corner, 357.31 mW and 0.67% IR at the workload
+(runs/top-22c-antenna-closure.rst). A `make signoff` from an empty build
+folder has not yet been shown to give it. After `e02e544` the flow files
+changed only in their comments and in the final stage's last log line.
+
+Top run 21 (signed off at `87da456`) is the last top on which every
+project check ran. Its GDS breaks the antenna rule on three partition
+inputs, `u_part1/bc_data[19]` (2421 on Metal3), `u_part2/bc_data[71]`
+(272 on Metal4) and `u_part2/bc_data[169]` (268 on Metal4), against 200.
+Sign-off's antenna check passes them because it reads only the abstracts
+(design review R25).
 
 Releases 1.0 (`c9acf5b`), 1.1 (`7991b90`) and the partial release run 1.2
 (`1f874fa`) each ran `make signoff SIGNOFF_FLAGS=--release` from a clean
@@ -54,9 +50,9 @@ which passes `signoff run --release`. Their tops were built from earlier
 RTL: those of 1.0 and 1.1 fail sign-off (setup, port skew, slew and load
 limits), and release run 1.2 rebuilt top run 19b byte for byte and failed
 only the record, whose file still held older figures. No release run has
-been made of top run 21.
+been made of top run 21 or top run 22c.
 
-![Top run 21, final: SRAM column in the west, four partitions, spine and keep-out](runs/top-21-final.png)
+![Top run 22c, final: SRAM column in the west, four partitions, spine and keep-out](runs/top-22c-final.png)
 
 ## RTL freeze
 
@@ -158,38 +154,38 @@ Frozen outlines, from the sign-off runs named in the table:
 
 ## Targets and results
 
-Top figures come from top run 21 (top RTL of `4734c0c`, flow of
-`5ebe5e6` to the third ECO and of `87da456` for the reset ECO and final
-stages, on partition run 15's views; SIGNOFF PASS at `87da456`) and
-partition figures from partition run 15 (RTL of `87697c0`, flow of
-`3c31763`; SIGNOFF PASS again at `387b354`, where its layout was rebuilt
-with every recorded figure equal), unless a row names another run. The
-project's checks ran on top run 21's and partition run 15's sign-off
-outputs, flat timing with the script of `18d27b2`. Earlier figures are kept
-where they show a change: top run 20b (SIGNOFF PASS at `1e54751`), top run
-19b (top RTL of `de159b1`, SIGNOFF PASS at `1f874fa`), top run 14d (top
-RTL of `b23f383`, SIGNOFF PASS at `80de0d6`) and top run 14b, release runs
-1.0 and 1.1, and partition run 10. Runs are recorded in
-[runs/](runs/README.rst).
+Top figures come from top run 22c (top RTL of `4734c0c`, flow of
+`e02e544`, on partition run 15b's views; SIGNOFF PASS, recorded in
+runs/signoff.csv) and partition figures from partition run 15b (flow of
+`e02e544`; SIGNOFF PASS, recorded), unless a row names another run. The
+project's checks other than the antenna check ran on top run 21's and
+partition run 15's sign-off outputs (top RTL of `4734c0c`, flow of
+`87da456`; partition flow of `3c31763`), flat timing with the script of
+`18d27b2`, and not yet on top run 22c. Earlier figures are kept where they
+show a change: top run 21 (SIGNOFF PASS at `87da456`), top run 20b
+(SIGNOFF PASS at `1e54751`), top run 19b (top RTL of `de159b1`, SIGNOFF
+PASS at `1f874fa`), top run 14d (top RTL of `b23f383`, SIGNOFF PASS at
+`80de0d6`) and top run 14b, release runs 1.0 and 1.1, and partition runs
+15 and 10. Runs are recorded in [runs/](runs/README.rst).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Sustained throughput | at least 3800 terms per 1000 cycles | 3878 | sign-off bench, workload run, `SLOTS = 2` |
-| Testbench on RTL and on both final netlists | every run passes | sign-off's bench check 15 of 15 items at the partition and 17 of 17 at the top, every RTL run passing; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test and the TAP's update edges among them | partition run 15 at `387b354` and top run 21 at `87da456`, sign-off |
+| Testbench on RTL and on both final netlists | every run passes | sign-off's bench check 15 of 15 items at the partition and 17 of 17 at the top, every RTL run passing; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test and the TAP's update edges among them | partition run 15b and top run 22c, sign-off |
 | Coverage | 90% of lines and branches | partition 99.76% and 98.34%; top 99.78% and 98.81% | sign-off coverage at `387b354` and `87da456`, in CI |
 | Mutants | 85%, and 70% in control | partition 96.7% and 100% (29 of 30, 20 of 20); top 93.3% and 80% (28 of 30, 16 of 20); each survivor's reason is in the verification chapter | sign-off mutants at `387b354` and `87da456`, in CI |
-| Partition setup, slow corner, sign-off | 0 ns | +0.205 ns (run 15, SIGNOFF PASS); run 10 had read -0.308 ns on 63 endpoints | partition run 15 |
-| Partition hold, fast corner | 0 ns | +0.048 ns | partition run 15 |
-| Partition slew, capacitance, fanout | within the limits | clean | partition run 15 |
-| Partition DRC (with the extra rules), LVS, antenna, routing, `rtl` | clean | clean (DRC with the extra rules; `rtl` pairs and proves every register) | partition run 15 |
-| Partition power and IR at the workload | IR 0.6% | 75.28 mW; 1.01 mV (0.08%) on VDD, 0.89 mV (0.07%) on VSS; before the clock gates 96.46 mW (run 10) | partition run 15 (sign-off at `387b354`) |
+| Partition setup, slow corner, sign-off | 0 ns | +0.205 ns (run 15b, SIGNOFF PASS; run 15 also +0.205 ns); run 10 had read -0.308 ns on 63 endpoints | partition run 15b |
+| Partition hold, fast corner | 0 ns | +0.047 ns (run 15: +0.048 ns) | partition run 15b |
+| Partition slew, capacitance, fanout | within the limits | clean | partition run 15b |
+| Partition DRC (with the extra rules), LVS, antenna, routing, `rtl` | clean | clean (DRC with the extra rules; `rtl` pairs and proves every register) | partition run 15b |
+| Partition power and IR at the workload | IR 0.6% | 75.277 mW (run 15b); 1.01 mV (0.08%) on VDD, 0.89 mV (0.07%) on VSS (run 15); before the clock gates 96.46 mW (run 10) | partition runs 15b and 15 (sign-off) |
 | Clock gates | groups that load on an enable or idle a whole entry kind | partition 19 gates over 2,384 of 5,683 flops, top 73 over 3,891 of 4,357; workload power from sign-off: partition 75.28 mW (run 15) against 96.46 mW (run 10), top 354.97 mW (run 14b) against 477.5 mW (run 05), the arithmetic having changed too | partition run 15, top run 14b sign-off |
-| Top setup, slow corner, sign-off | 0 ns | +0.110 ns (top run 21, SIGNOFF PASS at `87da456`), from `u_drain.cap_sum[143]` to `u_drain.g_part[2].u_fp32.zeros_q[2]`; top run 20b +0.064 ns; top run 19b (previous RTL) +0.125 ns; top run 14d +0.015 ns | top runs 21, 20b, 19b and 14d |
-| Top hold | 0 ns | +0.064 ns (top run 21, func and shift, fast corner, from `s_axis_tdata[46]`); top run 19b +0.070 ns; top run 14d +0.008 ns | top runs 21, 19b and 14d |
-| Top slew, capacitance, clock slew | within the limits | clean; clock slew 102.23 ps at the typical corner against 150 ps (top run 21). Top run 20 read two diodes of `scan_mode`'s net at 2.61 ns against 2.507 ns and nine clock pins at 179 ps, which the final stage now repairs | top runs 20 and 21 |
-| Antenna ratio with the macros' own wires and gates, on the top's GDS | 200, the technology LEF's cumulative ratio, with a diode counted only where the metal up to the layer joins it | listed miss on top run 21: `u_part1/bc_data[19]` 2421 on Metal3, `u_part2/bc_data[71]` 272 and `u_part2/bc_data[169]` 268 on Metal4. Inside the partition (partition run 15's GDS alone), one input of the clock gate `u_sched/u_entry_gate/u_cell` reads 200.2 on Metal3, which the partition's sign-off passes; it stands in each of the top's four partitions. Top run 22: see runs/top-22-macro-antennas.rst | `make check-antenna`; `scripts/check_antenna.sh` on the partition's GDS |
-| Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean (DRC with the main rules, the extra rules being left out above 10,000 cells; LVS 12 of 12 items; `rtl` proves 4,643 of 4,643 registers) | top run 21 |
-| Top power and IR at the workload | IR 1.0% | 357.1 mW (each partition 75.28 mW); 7.99 mV (0.67%) on VDD and 8.07 mV (0.67%) on VSS; top run 19b 357.79 mW and 0.63%; before the clock gates 477.5 mW (top run 05) | top run 21 |
+| Top setup, slow corner, sign-off | 0 ns | +0.080 ns (top run 22c, SIGNOFF PASS); top run 21 +0.110 ns; top run 20b +0.064 ns; top run 19b (previous RTL) +0.125 ns; top run 14d +0.015 ns | top runs 22c, 21, 20b, 19b and 14d |
+| Top hold | 0 ns | +0.081 ns (top run 22c, fast corner); top run 21 +0.064 ns; top run 19b +0.070 ns; top run 14d +0.008 ns | top runs 22c, 21, 19b and 14d |
+| Top slew, capacitance, clock slew | within the limits | clean; clock slew 102.1 ps at the typical corner against 150 ps (top run 22c). Top run 20 read two diodes of `scan_mode`'s net at 2.61 ns against 2.507 ns and nine clock pins at 179 ps, which the final stage now repairs | top runs 20 and 22c |
+| Antenna ratio with the macros' own wires and gates, on the top's GDS | 200, the technology LEF's cumulative ratio, with a diode counted only where the metal up to the layer joins it | no violation of the deck's 31 rules on top run 22c's GDS with partition run 15b's. Top run 21 broke it on three partition inputs: `u_part1/bc_data[19]` 2421 on Metal3, `u_part2/bc_data[71]` 272 and `u_part2/bc_data[169]` 268 on Metal4 | `make check-antenna` on top run 22c |
+| Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean (DRC with the main rules, the extra rules being left out above 10,000 cells; LVS; `rtl`) | top run 22c |
+| Top power and IR at the workload | IR 1.0% | 357.31 mW; 7.86 mV (0.655%) on VDD and 8.08 mV (0.673%) on VSS (top run 22c); top run 21 357.1 mW and 0.67%; before the clock gates 477.5 mW (top run 05) | top run 22c |
 | IR at 1.25 times the workload, both levels added | 2% per rail | 0.94% (VDD) and 0.93% (VSS) | `make check-power` on top run 21 and partition run 15 |
 | Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 38.1% worst at the top (a Metal1 VDD rail segment), 22.9% in the partition | `make check-power` on top run 21 and partition run 15 |
 | Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | worst 43.8% (a north VSS tap on TopMetal2), Metal1 42.4% (a VSS rail in the top), every via 11.3% or less; drop 0.96% (VDD), 1.01% (VSS) | `make check-mergedem` on top run 21 and partition run 15 |
@@ -206,18 +202,24 @@ RTL of `b23f383`, SIGNOFF PASS at `80de0d6`) and top run 14b, release runs
 
 Closed:
 
-* The top at its current RTL, signed off with SIGNOFF PASS (top run 21,
-  `signoff run --record` at `87da456`; runs/top-21-clear-arcs.rst):
-  setup +0.110 ns, hold +0.064 ns, port skew 0.117 ns, clock slew 102 ps
-  at the typical corner, no pin over slew, load or fanout, the crossing
-  entries of the reset synchronizers, antenna, DRC, LVS, routing, `rtl`,
-  levels, the bench on both netlists from three random starts and from
-  ones, 357.1 mW and 0.67% IR at the workload.
-* The partition, signed off with SIGNOFF PASS (partition run 15, RTL of
-  `87697c0`, flow of `3c31763`; `signoff run --record` last at `387b354`
-  on its rebuilt layout, with the same figures): setup +0.205 ns, hold
-  +0.048 ns, the `rtl` check pairing every register, DRC with the extra
-  rules, LVS, antenna, 75.28 mW and 0.08% IR at the workload.
+* The top at its current RTL, signed off with SIGNOFF PASS (top run 22c,
+  flow of `e02e544`, `signoff run --record`;
+  runs/top-22c-antenna-closure.rst): setup +0.080 ns, hold +0.081 ns,
+  port skew 0.157 ns, clock slew 102.1 ps at the typical corner, no pin
+  over slew, load or fanout, antenna, DRC, LVS, routing, `rtl`, levels,
+  the bench on both netlists, 357.31 mW and 0.67% IR at the workload.
+* The partition, signed off with SIGNOFF PASS (partition run 15b, RTL of
+  `87697c0`, flow of `e02e544`, `signoff run --record`;
+  runs/part-15b-antenna-margin.rst): setup +0.205 ns, hold +0.047 ns,
+  the `rtl` check pairing every register, DRC with the extra rules, LVS,
+  antenna, 75.277 mW at the workload. No gate in it reads 90% of the
+  antenna limit or more in the router's own check.
+* Antennas at the macro edges on top run 22c (design review R25): its GDS,
+  read with partition run 15b's and the SRAMs' own wires and gates, has no
+  violation of the antenna deck's 31 rules (`make check-antenna`, which
+  counts a diode only on the metal that joins it). The final stage left
+  no gate at 95% of the limit in the router's own check and one at 92.9%
+  (`fanout8703/A`, with a diode within 20 um).
 * The reset-domain crossings and the TAP's update edge. Every raw reset
   reaches only the first stage of a two-flop synchronizer in each clock
   that it resets, and the TAP loads its instruction and `RUN` on the
@@ -242,7 +244,7 @@ Closed:
   covers them), and neither is `jtag_trst_n`, which clears the TAP at once
   as IEEE 1149.1 asks.
 * The project's checks on top run 21's and partition run 15's sign-off
-  outputs: scan shift at both levels, four-state reset, the memory test
+  outputs (not yet run on the delivered layouts, see Open): scan shift at both levels, four-state reset, the memory test
   through the TAP (clean, and with a stuck cell, which sets its `FAIL` bit
   alone), supply EM and IR per level and on the merged grid, the clock
   trunk, TopMetal2 spacing, the floorplan checks, and flat timing over
@@ -251,12 +253,10 @@ Closed:
   against 5.1 ns, flat setup +0.110 ns and flat hold +0.049 ns). Flat skew
   had missed on every earlier signed-off top (1.590 ns on top run 14b,
   0.784 ns on top run 19b).
-* The hand-off views (`make views VIEWS_PART_LAYOUT=build/fpe_part
-  VIEWS_TOP_LAYOUT=build/top20r VIEWS_SIGNOFF=build/signoff30`, with the
-  partition's sign-off folder linked beside the top's), built from
-  partition run 15 and top run 21: all 31 read-backs pass. The
-  integration notes (doc/integration.rst) give every figure from top run
-  21 and partition run 15. The top's slow and
+* The hand-off views of partition run 15 and top run 21 (`make views
+  VIEWS_PART_LAYOUT=build/fpe_part VIEWS_TOP_LAYOUT=build/top20r
+  VIEWS_SIGNOFF=build/signoff30`, with the partition's sign-off folder
+  linked beside the top's): all 31 read-backs pass. The top's slow and
   typical `clk` timing views give a falling-edge minimum clock path above
   their maximum, and their minimum is the partitions' clock pins (2.481
   ns at the slow corner) rather than a register; the views were read back
@@ -271,47 +271,45 @@ Closed:
 Open, each with its row in `signoff/pending` where a project check judges
 it:
 
-* Antennas at the macro edges (design review R25). Top run 21's GDS
-  breaks the antenna rule on three partition input nets once the
-  partitions' and SRAMs' own wires and gates are read, which sign-off's
-  antenna check does not do. The top's flow now gives the partition's
-  inputs a gate area for its own antenna check and repair, keeps a diode
-  on the net of each partition pin and each gate that a partition drives
-  after repair, and puts a diode beside each SRAM input at the final stage
-  (flow/top/diodes.tcl). Top run 22 is the first top built so. It routed
-  clean through the ECO stages, but its final stage, which places the
-  SRAMs' 3,500 guard diodes and routes their nets again, stood at 8,298
-  router violations after five passes and wrote no GDS
-  (runs/top-22-macro-antennas.rst). So the SRAM guards need another place
-  in the flow, and no GDS has passed `make check-antenna`. A `make
-  gds-top` at this commit runs that final stage and does not finish it. The same check on partition run 15's GDS reads one
-  clock-gate input (`u_sched/u_entry_gate/u_cell`) at 200.2 on Metal3
-  against 200, a fault inside the partition that its sign-off passes and
-  that only a partition run can mend, so the top's GDS fails the check on
-  its four copies whatever the top does.
-
+* The project's checks on the delivered layouts. Of `make checks`, only
+  the antenna check and the RTL-level checks have run on top run 22c and
+  partition run 15b. Scan shift, four-state reset, the memory test through
+  the TAP, flat timing with the paths through the reset clears, supply EM
+  and IR per level and on the merged grid, the clock trunk, TopMetal2
+  spacing, the floorplan checks and the hot spot have their figures from
+  top run 21 and partition run 15 (targets table). The hand-off views and
+  the figures of the integration notes (doc/integration.rst) are also
+  those of top run 21 and partition run 15. Until these run on top run
+  22c, top run 21 remains the last top on which every project check ran,
+  and its GDS fails `make check-antenna` (figures above). The row
+  `antenna_macros` in `signoff/pending` stays until then.
+* Repeatability of the delivered layouts: top run 22c was built from top
+  run 22's route, and `make signoff` from an empty build folder has not
+  yet been shown to give it or partition run 15b.
 * Hot spot: a listed miss after three floorplans. The keep-out sits 300
   um west of the partition block's centre and the partitions turn their
   hot sides to the centre, but the layouts that brought the peak within
   77 um (a dense partition band, the drain held beside the keep-out)
   overflowed global route at both levels and are reverted; a routable
   placement reads 547 um with partition run 15's sign-off power on its
-  final layout (top run 20's placement).
-* The top's timing margins are thin: setup +0.110 ns and hold +0.064 ns at
-  sign-off, and +0.005 ns of setup on the path from the core reset's
-  synchronizer through the clears to `s_axis_tready` (top run 21). Both ECO stages reroute with congestion allowed
-  (GRT-0115), and the first ECO's incremental global route can set the
-  trunk rule aside on trunk nets (GRT-0273); they still carry the rule in
-  the database and are routed again under it by the second ECO, and the
-  clock trunk check, which reads all 56 trunk nets, passes.
+  final layout (top run 20's placement), not yet read on top run 22c's.
+* The top's timing margins are thin: setup +0.080 ns and hold +0.081 ns
+  at sign-off (top run 22c), and +0.005 ns of setup on the path from the
+  core reset's synchronizer through the clears to `s_axis_tready` (top run
+  21; not yet read on top run 22c). Both ECO stages reroute with
+  congestion allowed (GRT-0115), and the first ECO's incremental global
+  route can set the trunk rule aside on trunk nets (GRT-0273); they still
+  carry the rule in the database and are routed again under it by the
+  second ECO, and the clock trunk check, which reads all 56 trunk nets,
+  passes on top run 21.
 * Repeatability from a clean checkout: release run 1.2 rebuilt top run
   19b's route and ECO databases byte for byte from a clean clone, and
   `make gds-top` from an empty build folder at `87da456` rebuilt top run
   21's synthesis and every database to the reset ECO byte for byte, and
   its final stage wrote the same DEF and the same GDS apart from the date
   records (the final database's bytes differ, and what differs in them
-  was not looked into). No release run was made of top run 21, so a clean
-  `make signoff` is not yet shown to give its layout.
+  was not looked into). No release run was made of top run 21 or top
+  run 22c, so a clean `make signoff` is not yet shown to give either.
 * Release runs 1.0 and 1.1 (runs/release-1.0.rst, runs/release-1.1.rst):
   their partitions pass `signoff run --release` and are partition run 15
   file for file; their tops, built from earlier RTL, are not signed off.
