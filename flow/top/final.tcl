@@ -343,23 +343,28 @@ if {[dict size $violations]} {
   }
 }
 
-# Repair antennas that the reroute breaks
-set left [antenna_violations $top_build/6_final_antennas.rpt]
-set round 0
-while {[dict size $left] && $round < 3} {
-  incr round
-  puts "final: antenna repair round $round, [dict size $left] violations"
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
-  global_connect
-  detailed_route -output_drc $top_build/6_final_drc.rpt -drc_report_iter_step 5 -verbose 1
-  if {![design_is_routed] || [drt::detailed_route_num_drvs]} {
-    error "final: the route of antenna repair round $round is not clean"
-  }
+# Repair antennas that a reroute breaks
+proc repair_broken_antennas {tag} {
+  set top_build $::top_build
   set left [antenna_violations $top_build/6_final_antennas.rpt]
+  set round 0
+  while {[dict size $left] && $round < 3} {
+    incr round
+    puts "final: $tag, antenna repair round $round, [dict size $left] violations"
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
+    global_connect
+    detailed_route -output_drc $top_build/6_final_drc.rpt -drc_report_iter_step 5 -verbose 1
+    if {![design_is_routed] || [drt::detailed_route_num_drvs]} {
+      error "final: $tag, the route of antenna repair round $round is not clean"
+    }
+    set left [antenna_violations $top_build/6_final_antennas.rpt]
+  }
+  if {[dict size $left]} {
+    error "final: $tag, [dict size $left] antenna violations left: [dict keys $left]"
+  }
+  return $round
 }
-if {[dict size $left]} {
-  error "final: [dict size $left] antenna violations left: [dict keys $left]"
-}
+set round [repair_broken_antennas "after the buffer moves"]
 puts "final: $moved output buffers moved beside their drivers, $round diode rounds, no antenna violation left"
 
 # Guard every gate to 90% of the limit
@@ -403,6 +408,12 @@ while {$margin_round < 3} {
   if {![design_is_routed] || [drt::detailed_route_num_drvs]} {
     error "final: the route of margin round $margin_round is not clean"
   }
+
+  # Repair what the round's reroute broke
+  # A reroute can break the ratio at a pin whose diode lies within 20 um
+  # but joins the net only above the layer at fault, and such a pin counts
+  # as guarded in the next round.
+  repair_broken_antennas "margin round $margin_round"
   set fractions [antenna_fractions $top_build/6_final_antennas_margin$margin_round.rpt]
   antenna_report_over final $fractions $margin
 }
