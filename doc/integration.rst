@@ -1256,15 +1256,19 @@ key given.
      - Pending key
    * - Hot spot against the keep-out
      - 547 um, limit 150 um
-     - partition run 15's sign-off power on top run 20's placement
+     - partition run 15b's sign-off power on top run 22d's placement
+       (which is top run 22c's); the same on top run 20's with partition
+       run 15
      - ``hotspot``
    * - Project checks, hand-off views and this chapter's figures on the
        delivered top
      - top run 22c passes ``make check-antenna`` and sign-off (setup
        +0.080 ns, hold +0.081 ns); the other checks and the views have
        run only on top run 21, whose GDS breaks the antenna rule at three
-       partition inputs (2421, 272 and 268 against 200)
-     - top runs 22c and 21
+       partition inputs (2421, 272 and 268 against 200); top run 22c's
+       databases were not kept, and top run 22d, its rebuild from an
+       empty folder, has not yet finished the final stage
+     - top runs 22c, 22d and 21
      - ``antenna_macros``
    * - Thin timing margins at the top
      - setup +0.110 ns at the slow corner

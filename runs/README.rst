@@ -392,3 +392,16 @@ check compares with later runs.
      - 0 at global route
      - 0 after the final stage; DRC and LVS pass
      - 22,808 synthesized cells; 357.31 mW
+   * - :doc:`top-22d-empty-folder`
+     - both levels from an empty folder: at ``e02e544`` the partition is
+       run 15b again and the top equals top run 22c up to the final
+       stage, which stopped on ``u_part3/bc_data[135]`` (2.8 times the
+       antenna limit after the second margin round's reroute); at
+       ``c71ac1c`` the partition is run 15b again (SIGNOFF PASS, figures
+       equal) and the top reached its third ECO with top run 22c's figures
+     - +0.072 (third ECO's estimate)
+     - 0.000
+     - +0.100 (estimate)
+     - 0 at global route
+     - 0 after route and each ECO
+     - 22,808 synthesized cells

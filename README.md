@@ -13,9 +13,13 @@ the block.
 The delivered layouts are partition run 15b and top run 22c. Both are
 signed off with `signoff run --record`, and the top's GDS, read with the
 partitions' and SRAMs' own wires and gates, has no antenna violation
-(`make check-antenna`). The project's other checks (`make checks`) have
-not been run on top run 22c, and the targets table gives their figures
-from top run 21 and partition run 15.
+(`make check-antenna`). Top run 22c's databases and GDS were not kept,
+and the final stage is not repeatable from run to run, so the flow of
+this commit builds another top from an empty folder (top run 22d, below),
+which has not yet been through its final stage and sign-off. The
+project's other checks (`make checks`) have not been run on a top with
+the antenna guards: the targets table gives their figures from top run 21
+and partition run 15 unless a row names a later run.
 
 Partition run 15b is partition run 15 (RTL of `87697c0`) with the antenna
 stage of `e02e544`, which places a diode beside every gate at 90% of the
@@ -31,9 +35,26 @@ whose top wire and the macro's own share reach 90% of the antenna limit,
 and beside every other gate at 90%. It ends SIGNOFF PASS with 30 checks
 passed: setup +0.080 ns, hold +0.081 ns, port skew 0.157 ns, clock slew
 102.1 ps at the typical corner, 357.31 mW and 0.67% IR at the workload
-(runs/top-22c-antenna-closure.rst). A `make signoff` from an empty build
-folder has not yet been shown to give it. After `e02e544` the flow files
-changed only in their comments and in the final stage's last log line.
+(runs/top-22c-antenna-closure.rst).
+
+A build of both levels from an empty folder at `e02e544` gave partition
+run 15b again, and top run 22c's figures to the last digit up to the
+final stage; that stage's second margin round then guarded other pins
+than top run 22c's, and its reroute left the partition input
+`u_part3/bc_data[135]` at 2.8 times the antenna limit on Metal2 with a
+diode that joins the net only above Metal2, so the stage stopped
+(runs/top-22d-empty-folder.rst). Commit `c71ac1c` changes the final stage
+(flow/top/final.tcl): after every margin round's reroute the router's own
+antenna check and repair run again, as they already ran once before the
+margin loop. Top run 22d is the build of both levels from an empty folder
+with that flow: its partition is partition run 15b again (the same seven
+guarded gates, SIGNOFF PASS with every recorded figure equal), and its
+top had reproduced top run 22c's route and first ECO (-2.210 ns on the
+reroute's extraction, as in top run 22c) and was in its later ECO stages
+when these figures were written; its final stage, GDS, sign-off and the
+project checks on it have not run. Apart from that change the flow files
+changed after `e02e544` only in their comments and in the final stage's
+last log line.
 
 Top run 21 (signed off at `87da456`) is the last top on which every
 project check ran. Its GDS breaks the antenna rule on three partition
@@ -158,7 +179,11 @@ Top figures come from top run 22c (top RTL of `4734c0c`, flow of
 `e02e544`, on partition run 15b's views; SIGNOFF PASS, recorded in
 runs/signoff.csv) and partition figures from partition run 15b (flow of
 `e02e544`; SIGNOFF PASS, recorded), unless a row names another run. The
-project's checks other than the antenna check ran on top run 21's and
+project checks' self-test, `make check-rdc`, both floorplan checks and
+the hot spot ran at `c71ac1c` on top run 22d's placement (which is top
+run 22c's) and partition run 15b, and scan shift and four-state reset of
+the partition on partition run 15b's sign-off netlist. The project's other
+checks ran on top run 21's and
 partition run 15's sign-off outputs (top RTL of `4734c0c`, flow of
 `87da456`; partition flow of `3c31763`), flat timing with the script of
 `18d27b2`, and not yet on top run 22c. Earlier figures are kept where they
@@ -178,7 +203,7 @@ PASS at `1f874fa`), top run 14d (top RTL of `b23f383`, SIGNOFF PASS at
 | Partition hold, fast corner | 0 ns | +0.047 ns (run 15: +0.048 ns) | partition run 15b |
 | Partition slew, capacitance, fanout | within the limits | clean | partition run 15b |
 | Partition DRC (with the extra rules), LVS, antenna, routing, `rtl` | clean | clean (DRC with the extra rules; `rtl` pairs and proves every register) | partition run 15b |
-| Partition power and IR at the workload | IR 0.6% | 75.277 mW (run 15b); 1.01 mV (0.08%) on VDD, 0.89 mV (0.07%) on VSS (run 15); before the clock gates 96.46 mW (run 10) | partition runs 15b and 15 (sign-off) |
+| Partition power and IR at the workload | IR 0.6% | 75.277 mW; 1.01 mV (0.08%) on VDD, 0.89 mV (0.07%) on VSS (run 15b, as run 15); before the clock gates 96.46 mW (run 10) | partition run 15b (sign-off, in top run 22d's build) |
 | Clock gates | groups that load on an enable or idle a whole entry kind | partition 19 gates over 2,384 of 5,683 flops, top 73 over 3,891 of 4,357; workload power from sign-off: partition 75.28 mW (run 15) against 96.46 mW (run 10), top 354.97 mW (run 14b) against 477.5 mW (run 05), the arithmetic having changed too | partition run 15, top run 14b sign-off |
 | Top setup, slow corner, sign-off | 0 ns | +0.080 ns (top run 22c, SIGNOFF PASS); top run 21 +0.110 ns; top run 20b +0.064 ns; top run 19b (previous RTL) +0.125 ns; top run 14d +0.015 ns | top runs 22c, 21, 20b, 19b and 14d |
 | Top hold | 0 ns | +0.081 ns (top run 22c, fast corner); top run 21 +0.064 ns; top run 19b +0.070 ns; top run 14d +0.008 ns | top runs 22c, 21, 19b and 14d |
@@ -194,9 +219,9 @@ PASS at `1f874fa`), top run 14d (top RTL of `b23f383`, SIGNOFF PASS at
 | Reset-domain crossings | no register, gate enable, SRAM pin or output reached by a reset's asynchronous assertion inside a cycle without being cleared by it | 5 synchronizer stages, 0 faults; 539 faults on the previous reset distribution | `make check-rdc` on the RTL, in CI |
 | Paths from a reset synchronizer through a register's clear, setup and hold, every mode and corner | 0 ns, as the setup and hold checks (210 ps setup uncertainty, 5% derates, the ports' budgets) | setup +0.005 ns at `s_axis_tready` (func, slow; bist, slow +0.510 ns at `m_axis_tvalid`; typical +1.554 ns, fast +2.423 ns); hold +0.389 ns (fast, `u_regs.terms_q[60]`); shift has no such path. Top run 20b: -0.726 ns at `s_axis_tready`, -0.041 ns at `m_axis_tvalid` and -0.019 ns at `u_regs.s_axil_rdata[1]` | `make check-flat` on top run 21 and top run 20b with partition run 15 |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 21 |
-| Hot spot against the monitor keep-out | within 150 um | listed miss: 547 um with each partition cell at its sign-off workload power (partition run 15's final layout, top run 20's placement, top cells estimated), the peak at (2545, 885) um; 555 um on top run 14's placement; 77 um only with a dense partition band and the drain held beside the keep-out, neither of which routes (partition run 13, top trials 07 and 08) | `make hotspot-top`, `scripts/hotspot.py` |
+| Hot spot against the monitor keep-out | within 150 um | listed miss: 547 um with each partition cell at its sign-off workload power (partition run 15b's final layout, top run 22d's placement, which is top run 22c's; top cells estimated), the peak at (2545, 885) um, the keep-out at 0.949 of the peak; the same on top run 20's placement with partition run 15; 555 um on top run 14's placement; 77 um only with a dense partition band and the drain held beside the keep-out, neither of which routes (partition run 13, top trials 07 and 08) | `make hotspot-top` at `c71ac1c` on top run 22d's placement |
 | Memory test on the final netlist | March C- on all twelve SRAMs through the TAP, `DONE` within 3,000 `clk` cycles, no `FAIL` bit | `DONE` read 2,591 cycles after Update-DR, `FAIL` 0; with one cell of list bank B word 1 stuck at 0, `FAIL` bit 5 alone | `make check-bist` on top run 21 and partition run 15 |
-| Scan chains, four-state reset | shift clean, no unknown control output | partition: 2 chains of 2,864 and 2,865 flops shift clean (401 bits); top flattened with its partitions: 12 chains, 27,225 flops, 9,555 bits checked, 0 errors; no unknown control output after reset at either level (40 and 60 cycles) | `make check-scan check-xprop` on top run 21 and partition run 15 |
+| Scan chains, four-state reset | shift clean, no unknown control output | partition: 2 chains of 2,864 and 2,865 flops shift clean (401 bits), no unknown `rs_valid` sample in 40 cycles (partition run 15b, as run 15); top flattened with its partitions: 12 chains, 27,225 flops, 9,555 bits checked, 0 errors; no unknown control output after reset at the top (60 cycles) | the partition half of `make check-scan check-xprop` on partition run 15b; the whole of both on top run 21 and partition run 15 |
 
 ## What is closed and open
 
@@ -271,21 +296,31 @@ Closed:
 Open, each with its row in `signoff/pending` where a project check judges
 it:
 
-* The project's checks on the delivered layouts. Of `make checks`, only
-  the antenna check and the RTL-level checks have run on top run 22c and
-  partition run 15b. Scan shift, four-state reset, the memory test through
-  the TAP, flat timing with the paths through the reset clears, supply EM
-  and IR per level and on the merged grid, the clock trunk, TopMetal2
-  spacing, the floorplan checks and the hot spot have their figures from
-  top run 21 and partition run 15 (targets table). The hand-off views and
+* The project's checks on the delivered layouts. Of `make checks`, the
+  antenna check has run on top run 22c, and the RTL-level checks, the
+  floorplan checks and the hot spot on top run 22d's placement (which is
+  top run 22c's) and partition run 15b; scan shift and four-state reset
+  have run on partition run 15b alone. The top's scan shift and
+  four-state reset, the memory test through the TAP, flat timing with the
+  paths through the reset clears, supply EM and IR per level and on the
+  merged grid, the clock trunk and TopMetal2 spacing have their figures
+  from top run 21 and partition run 15 (targets table). The hand-off views and
   the figures of the integration notes (doc/integration.rst) are also
-  those of top run 21 and partition run 15. Until these run on top run
-  22c, top run 21 remains the last top on which every project check ran,
-  and its GDS fails `make check-antenna` (figures above). The row
-  `antenna_macros` in `signoff/pending` stays until then.
-* Repeatability of the delivered layouts: top run 22c was built from top
-  run 22's route, and `make signoff` from an empty build folder has not
-  yet been shown to give it or partition run 15b.
+  those of top run 21 and partition run 15. Until these run on a top
+  with the antenna guards, top run 21 remains the last top on which every
+  project check ran, and its GDS fails `make check-antenna` (figures
+  above). The row `antenna_macros` in `signoff/pending` stays until then.
+* Repeatability of the delivered layouts: partition run 15b rebuilds from
+  an empty folder with every recorded sign-off figure equal (twice, at
+  `e02e544` and at `c71ac1c`). Top run 22c was built from top run 22's
+  route; its databases were not kept, and the top's final stage is not
+  repeatable from run to run: from an empty folder at `e02e544`, with
+  inputs equal to top run 22c's, its second margin round guarded other
+  pins and the stage stopped on `u_part3/bc_data[135]` (2.8 times the
+  limit). The cause was not looked into. The final stage of `c71ac1c`
+  repairs what each round's reroute breaks; top run 22d, built with it from
+  an empty folder, has not yet finished that stage, so no top built by
+  this commit's `make signoff` has been signed off or checked.
 * Hot spot: a listed miss after three floorplans. The keep-out sits 300
   um west of the partition block's centre and the partitions turn their
   hot sides to the centre, but the layouts that brought the peak within
