@@ -49,9 +49,10 @@ antenna check and repair run again, as they already ran once before the
 margin loop. Top run 22d is the build of both levels from an empty folder
 with that flow: its partition is partition run 15b again (the same seven
 guarded gates, SIGNOFF PASS with every recorded figure equal), and its
-top had reproduced top run 22c's route and first ECO (-2.210 ns on the
-reroute's extraction, as in top run 22c) and was in its later ECO stages
-when these figures were written; its final stage, GDS, sign-off and the
+top had reproduced top run 22c's route and first three ECO stages
+(-2.210 ns on the first ECO's reroute, +0.070 ns and +0.072 ns after the
+second and third, as in top run 22c) when these figures were written; its
+reset ECO, final stage, GDS, sign-off and the
 project checks on it have not run. Apart from that change the flow files
 changed after `e02e544` only in their comments and in the final stage's
 last log line.
