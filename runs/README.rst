@@ -398,8 +398,9 @@ check compares with later runs.
        stage, which stopped on ``u_part3/bc_data[135]`` (2.8 times the
        antenna limit after the second margin round's reroute); at
        ``c71ac1c`` the partition is run 15b again (SIGNOFF PASS, figures
-       equal) and the top reached its third ECO with top run 22c's figures
-     - +0.072 (third ECO's estimate)
+       equal) and the top reached its final stage's first margin round with
+       top run 22c's figures
+     - +0.073 (reset ECO's estimate)
      - 0.000
      - +0.100 (estimate)
      - 0 at global route

@@ -75,7 +75,18 @@ Started from an empty build folder on a new machine, at ``c71ac1c``.
   with partition run 15b's sign-off power read 547 um, the peak at (2545,
   885) um, the keep-out at 0.949 of the peak: the listed miss.
 
-Not yet run when this record was written: the reset ECO, the final stage,
+* Reset ECO: +0.073 ns and hold +0.100 ns with the clear arcs (estimates),
+  7 cells resized or new, 81 nets routed again, 0 router violations, as
+  in top run 22c.
+* Final stage, as far as it had gone when this record was written: 2
+  clock drivers sized, 1 net split, 72 gate pins at 90% of the limit or
+  more before the reroute, 5 partition inputs and 2 SRAM inputs guarded,
+  3 violations left by the ECO and repaired in one round, then a first
+  margin round beside 73 pins, as in top run 22c. Its reroute left 2
+  router antenna violations, which the repair of ``c71ac1c`` was
+  mending.
+
+Not yet run when this record was written: the rest of the final stage,
 the GDS, the top's sign-off, and the top's project checks (antenna,
 scan, four-state reset, memory test, flat timing, supply EM and IR, the
 merged grid, the trunk, TopMetal2). No layout picture of this top is

@@ -51,8 +51,11 @@ with that flow: its partition is partition run 15b again (the same seven
 guarded gates, SIGNOFF PASS with every recorded figure equal), and its
 top had reproduced top run 22c's route and first three ECO stages
 (-2.210 ns on the first ECO's reroute, +0.070 ns and +0.072 ns after the
-second and third, as in top run 22c) when these figures were written; its
-reset ECO, final stage, GDS, sign-off and the
+second and third, as in top run 22c), and its reset ECO (+0.073 ns and
++0.100 ns, as in top run 22c). Its final stage guarded the same 72 and
+73 pins as top run 22c's and was repairing the two router antenna
+violations left by its first margin round's reroute when these figures
+were written; its final stage has not finished, and its GDS, sign-off and the
 project checks on it have not run. Apart from that change the flow files
 changed after `e02e544` only in their comments and in the final stage's
 last log line.
