@@ -398,11 +398,11 @@ check compares with later runs.
        stage, which stopped on ``u_part3/bc_data[135]`` (2.8 times the
        antenna limit after the second margin round's reroute); at
        ``c71ac1c`` the partition is run 15b again (SIGNOFF PASS, figures
-       equal) and the top reached its final stage's first margin round with
-       top run 22c's figures
-     - +0.073 (reset ECO's estimate)
-     - 0.000
-     - +0.100 (estimate)
+       equal) and the top, with top run 22c's figures up to the final
+       stage, ends SIGNOFF PASS
+     - +0.081 (sign-off)
+     - 0.0
+     - +0.065 (sign-off)
      - 0 at global route
-     - 0 after route and each ECO
-     - 22,808 synthesized cells
+     - 0 after the final stage; DRC and LVS pass
+     - 22,808 synthesized cells; 357.32 mW

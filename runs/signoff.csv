@@ -18,11 +18,11 @@ fpe_top,core_area_um2,1.03762e+07
 fpe_top,die_area_um2,1.09134e+07
 fpe_top,excepted_endpoints,2042
 fpe_top,exceptions,17
-fpe_top,hold_slack_ns,0.080755
+fpe_top,hold_slack_ns,0.064932
 fpe_top,max_delays_ns,57.142
 fpe_top,period_ns,7.142
-fpe_top,power_mw,357.312
-fpe_top,setup_slack_ns,0.080349
+fpe_top,power_mw,357.319
+fpe_top,setup_slack_ns,0.080973
 fpe_top,synth_cells,22808
 fpe_top,timed_endpoints,35713
-fpe_top,wire_length_um,3.97352e+06
+fpe_top,wire_length_um,3.97354e+06

@@ -78,16 +78,26 @@ Started from an empty build folder on a new machine, at ``c71ac1c``.
 * Reset ECO: +0.073 ns and hold +0.100 ns with the clear arcs (estimates),
   7 cells resized or new, 81 nets routed again, 0 router violations, as
   in top run 22c.
-* Final stage, as far as it had gone when this record was written: 2
-  clock drivers sized, 1 net split, 72 gate pins at 90% of the limit or
-  more before the reroute, 5 partition inputs and 2 SRAM inputs guarded,
-  3 violations left by the ECO and repaired in one round, then a first
-  margin round beside 73 pins, as in top run 22c. Its reroute left 2
-  router antenna violations, which the repair of ``c71ac1c`` was
-  mending.
+* Final stage: 2 clock drivers sized, 1 net split, 72 gate pins at 90%
+  of the limit or more before the reroute, 5 partition inputs and 2 SRAM
+  inputs guarded, 3 violations left by the ECO and repaired in one round;
+  margin round 1 beside 73 pins (as in top run 22c), whose reroute left 2
+  router antenna violations, mended in one repair round; margin round 2
+  beside 3 pins, whose reroute again left 2, mended in one round; then 0
+  of 70,676 gate pins at 90% of the limit or more, none at 95%.
+* GDS written with partition run 15b's GDS.
+* ``signoff run signoff/fpe_top.toml --record``: SIGNOFF PASS, 30 checks
+  passed (lock included; frozen, rebuilt, faults and record not
+  applicable). Setup +0.081 ns, hold +0.065 ns, port skew 0.126 ns, clock
+  skew 0.267 ns, clock slew 102.1 ps, IR drop 7.86 mV (0.655%) on VDD and
+  8.08 mV (0.673%) on VSS, power 357.32 mW, wire length 3.97e6 um, cell
+  area 648,414 um2; DRC (1,611 s), LVS, antenna, RTL and gate-level bench
+  checks passed. The fpe_top rows of runs/signoff.csv come from this run.
+* ``make check-tm2``: no pair of wide TopMetal2 lines closer than 5 um.
 
-Not yet run when this record was written: the rest of the final stage,
-the GDS, the top's sign-off, and the top's project checks (antenna,
-scan, four-state reset, memory test, flat timing, supply EM and IR, the
-merged grid, the trunk, TopMetal2). No layout picture of this top is
-committed, since its final layout does not exist yet.
+.. image:: top-22d-final.png
+
+Running when this record was written: ``make check-antenna`` on the top's
+GDS with the partitions, and ``make check-scan check-xprop check-bist
+check-flat check-power check-mergedem check-trunk`` on both levels'
+sign-off outputs. Their results are not in this record.

@@ -16,7 +16,9 @@ partitions' and SRAMs' own wires and gates, has no antenna violation
 (`make check-antenna`). Top run 22c's databases and GDS were not kept,
 and the final stage is not repeatable from run to run, so the flow of
 this commit builds another top from an empty folder (top run 22d, below),
-which has not yet been through its final stage and sign-off. The
+which `signoff run --record` passes (SIGNOFF PASS, the fpe_top rows of
+runs/signoff.csv) and whose project checks had not all finished when
+these figures were written. The
 project's other checks (`make checks`) have not been run on a top with
 the antenna guards: the targets table gives their figures from top run 21
 and partition run 15 unless a row names a later run.
@@ -53,10 +55,15 @@ top had reproduced top run 22c's route and first three ECO stages
 (-2.210 ns on the first ECO's reroute, +0.070 ns and +0.072 ns after the
 second and third, as in top run 22c), and its reset ECO (+0.073 ns and
 +0.100 ns, as in top run 22c). Its final stage guarded the same 72 and
-73 pins as top run 22c's and was repairing the two router antenna
-violations left by its first margin round's reroute when these figures
-were written; its final stage has not finished, and its GDS, sign-off and the
-project checks on it have not run. Apart from that change the flow files
+73 pins as top run 22c's; the repair of `c71ac1c` mended the two router
+antenna violations left by each of its two margin rounds' reroutes, and
+the stage ended with no gate pin at 90% of the limit or more. It ends
+SIGNOFF PASS with 30 checks passed: setup +0.081 ns, hold +0.065 ns, port
+skew 0.126 ns, clock slew 102.1 ps at the typical corner, 357.32 mW and
+0.67% IR at the workload, and `make check-tm2` passes on it. The antenna
+check on its GDS with the partitions, and the memory test, flat timing,
+supply, trunk and top scan checks, were running when these figures were
+written (runs/top-22d-empty-folder.rst). Apart from that change the flow files
 changed after `e02e544` only in their comments and in the final stage's
 last log line.
 
@@ -77,7 +84,7 @@ limits), and release run 1.2 rebuilt top run 19b byte for byte and failed
 only the record, whose file still held older figures. No release run has
 been made of top run 21 or top run 22c.
 
-![Top run 22c, final: SRAM column in the west, four partitions, spine and keep-out](runs/top-22c-final.png)
+![Top run 22d, final: SRAM column in the west, four partitions, spine and keep-out](runs/top-22d-final.png)
 
 ## RTL freeze
 
@@ -323,8 +330,10 @@ it:
   pins and the stage stopped on `u_part3/bc_data[135]` (2.8 times the
   limit). The cause was not looked into. The final stage of `c71ac1c`
   repairs what each round's reroute breaks; top run 22d, built with it from
-  an empty folder, has not yet finished that stage, so no top built by
-  this commit's `make signoff` has been signed off or checked.
+  an empty folder, is signed off (SIGNOFF PASS, setup +0.081 ns, hold
+  +0.065 ns), but its project checks had not all finished when these
+  figures were written, and one such build does not show the stage
+  repeatable.
 * Hot spot: a listed miss after three floorplans. The keep-out sits 300
   um west of the partition block's centre and the partitions turn their
   hot sides to the centre, but the layouts that brought the peak within
