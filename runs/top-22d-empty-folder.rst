@@ -101,3 +101,17 @@ Running when this record was written: ``make check-antenna`` on the top's
 GDS with the partitions, and ``make check-scan check-xprop check-bist
 check-flat check-power check-mergedem check-trunk`` on both levels'
 sign-off outputs. Their results are not in this record.
+
+Results that came in after the record above (same build):
+
+* ``make check-antenna`` on the top's GDS with partition run 15b's GDS:
+  PASS, no violation of the deck's 31 rules.
+* ``make check-bist``: clean and stuck-cell runs pass (``DONE`` 2,591
+  cycles after Update-DR; ``FAIL`` bit 5 alone with the stuck cell).
+* ``make check-scan``: both levels pass.
+* ``make check-flat``: FAIL. The spread of ``clk`` arrivals over both
+  levels reads 0.706 ns at the slow corner in func, shift and bist,
+  against 0.7 ns (top run 21: 0.664 ns); typical and fast pass. This is
+  a miss on this top; it was not looked into.
+* The rest of ``make checks`` (xprop, power, merged grid, trunk) had not
+  been read when this was written.
