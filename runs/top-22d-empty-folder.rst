@@ -113,5 +113,7 @@ Results that came in after the record above (same build):
   levels reads 0.706 ns at the slow corner in func, shift and bist,
   against 0.7 ns (top run 21: 0.664 ns); typical and fast pass. This is
   a miss on this top; it was not looked into.
-* The rest of ``make checks`` (xprop, power, merged grid, trunk) had not
-  been read when this was written.
+* ``make check-xprop``, ``check-power`` (EM within 60% of the DC limit,
+  IR within 2%, at 1.25 times the workload), ``check-mergedem`` and
+  ``check-trunk``: PASS. Their figures were not copied into the README's
+  table, which keeps top run 21's.

@@ -60,7 +60,7 @@ antenna violations left by each of its two margin rounds' reroutes, and
 the stage ended with no gate pin at 90% of the limit or more. It ends
 SIGNOFF PASS with 30 checks passed: setup +0.081 ns, hold +0.065 ns, port
 skew 0.126 ns, clock slew 102.1 ps at the typical corner, 357.32 mW and
-0.67% IR at the workload, and `make check-tm2` passes on it. The antenna
+0.67% IR at the workload. On it `make check-antenna` (with the partitions' GDS), check-tm2, check-bist, check-scan, check-xprop, check-power, check-mergedem and check-trunk pass, and `make check-flat` fails: the `clk` spread over both levels reads 0.706 ns at the slow corner against 0.7 ns (a listed miss, not looked into). The antenna
 check on its GDS with the partitions, and the memory test, flat timing,
 supply, trunk and top scan checks, were running when these figures were
 written (runs/top-22d-empty-folder.rst). Apart from that change the flow files
