@@ -8,17 +8,16 @@ places as macros. You integrate ``fpe_top`` into the chip. The partition
 is described here as well, because the top is built on its abstract and
 timing views, and a change of either reaches you through the top.
 
-The top that you integrate is top run 22c, the layout of the top RTL of
-``4734c0c`` with the flow of ``e02e544`` on partition run 15b's views,
-both signed off with SIGNOFF PASS. Top run 22c places a diode beside
-every partition and SRAM input whose top wire and the macro's own share
-reach 90% of the antenna limit, and its GDS passes ``make check-antenna``
-(see Abstract). The figures in this chapter come from top run 21 and
-partition run 15, the previous signed-off layouts of the same RTL, and
-each names its run. They have not yet been read on top run 22c and
-partition run 15b, and neither have the hand-off views, the project's
-checks other than the antenna check, or the hot spot (see Open items).
-Top run 21's GDS breaks the antenna rule at three partition inputs.
+The top that you integrate is top run 22d, the layout of the top RTL of
+``4734c0c`` built from an empty folder with the flow of ``c71ac1c`` on
+partition run 15b, both signed off with SIGNOFF PASS. Top run 22d places a
+diode beside every partition and SRAM input whose top wire and the
+macro's own share reach 90% of the antenna limit, and its GDS passes
+``make check-antenna`` (see Abstract). The figures in this chapter are
+those of top run 21 and partition run 15, an earlier layout of the same
+RTL, until they are read on the delivered top; each names its run. The
+hand-off views have not yet been written from the delivered layouts (see
+Open items).
 
 Port and register behaviour is specified in *Lochan-FPE interface*, and
 this chapter does not repeat it.
@@ -1257,41 +1256,28 @@ key given.
    * - Hot spot against the keep-out
      - 547 um, limit 150 um
      - partition run 15b's sign-off power on top run 22d's placement
-       (which is top run 22c's); the same on top run 20's with partition
-       run 15
      - ``hotspot``
-   * - Project checks, hand-off views and this chapter's figures on the
-       delivered top
-     - top run 22c passes ``make check-antenna`` and sign-off (setup
-       +0.080 ns, hold +0.081 ns); the other checks and the views have
-       run only on top run 21, whose GDS breaks the antenna rule at three
-       partition inputs (2421, 272 and 268 against 200); top run 22c's
-       databases were not kept, and top run 22d, its rebuild from an
-       empty folder, has not yet finished the final stage
-     - top runs 22c, 22d and 21
-     - ``antenna_macros``
-   * - Thin timing margins at the top
-     - setup +0.110 ns at the slow corner
-       (``u_drain.cap_sum[143]`` to
-       ``u_drain.g_part[2].u_fp32.zeros_q[2]``), hold +0.064 ns at the
-       fast corner (``s_axis_tdata[46]`` to
-       ``u_axis_in.list_wr_data[46]``), +0.005 ns through a clear arc to
-       ``s_axis_tready`` (see Resets)
-     - top run 21, sign-off and ``make check-flat``
-     - none, both pass
-   * - Release 1.0 (``c9acf5b``) from a clean checkout, ``signoff run --release``
-     - the partition passes. The top is a new layout, since the top's
-       synthesis is not repeatable, and fails on setup (-0.083 ns), port
-       skew (0.806 ns against 0.5 ns) and one pin at 305 fF against 300 fF
-     - release run 1.0
+   * - Flat clock skew over both levels
+     - ``clk`` spread 0.706 ns at the slow corner in func, shift and bist,
+       against 0.7 ns; the typical and fast corners pass
+     - ``make check-flat`` on top run 22d and partition run 15b
+     - ``flat_skew``
+   * - Hand-off views and this chapter's figures on the delivered top
+     - the views and figures are those of top run 21 and partition run
+       15, an earlier layout of the same RTL
+     - top run 21 and partition run 15
      - none
-   * - Release 1.1 (``7991b90``) from a clean checkout, ``signoff run --release``
-     - the partition passes and is partition run 15 file for file. The top
-       repeats top run 17 up to detailed route and fails on setup (-1.009
-       ns), hold (-0.021 ns), slew on ``scan_mode``'s net to the
-       partitions and two pins over their load limit
-     - release run 1.1
+   * - Thin timing margins at the top
+     - setup +0.081 ns at the slow corner and hold +0.065 ns at the fast
+       corner; the paths through the clears pass ``make check-flat``
+       (their figures were not kept)
+     - top run 22d, sign-off and ``make check-flat``
+     - none, both pass
+   * - Release run of the delivered layouts (``make signoff
+       SIGNOFF_FLAGS=--release`` from a clean checkout)
+     - not made; releases 1.0, 1.1 and 1.2 were of earlier top RTL
+     - none
      - none
 
-The top's hold margin is on an input path and assumes the minimum input
-delay of 0 ns at ``s_axis_tdata`` (see I/O budgets).
+In top run 21 the top's worst hold path was an input path, which assumes
+the minimum input delay of 0 ns at ``s_axis_tdata`` (see I/O budgets).

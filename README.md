@@ -10,79 +10,33 @@ SRAM banks and broadcasts each entry to four identical force partitions of
 a cycle. AXI4-Lite registers, a JTAG TAP and a March C- memory test complete
 the block.
 
-The delivered layouts are partition run 15b and top run 22c. Both are
-signed off with `signoff run --record`, and the top's GDS, read with the
-partitions' and SRAMs' own wires and gates, has no antenna violation
-(`make check-antenna`). Top run 22c's databases and GDS were not kept,
-and the final stage is not repeatable from run to run, so the flow of
-this commit builds another top from an empty folder (top run 22d, below),
-which `signoff run --record` passes (SIGNOFF PASS, the fpe_top rows of
-runs/signoff.csv) and whose project checks had not all finished when
-these figures were written. The
-project's other checks (`make checks`) have not been run on a top with
-the antenna guards: the targets table gives their figures from top run 21
-and partition run 15 unless a row names a later run.
+The delivered layouts are partition run 15b and top run 22d (built from
+an empty folder at `c71ac1c`), both SIGNOFF PASS with `signoff run
+--record` (runs/signoff.csv). Every project check of `make checks` passes
+on them except two: `make check-flat`, whose `clk` spread over both
+levels reads 0.706 ns at the slow corner against 0.7 ns, and the hot
+spot, a listed miss (see What is closed and open).
 
-Partition run 15b is partition run 15 (RTL of `87697c0`) with the antenna
-stage of `e02e544`, which places a diode beside every gate at 90% of the
-antenna limit or more. It ends SIGNOFF PASS with 28 checks passed: setup
-+0.205 ns, hold +0.047 ns and 75.277 mW at the workload
-(runs/part-15b-antenna-margin.rst).
+Partition run 15b is the partition RTL of `87697c0` with an antenna stage
+that places a diode beside every gate at 90% of the antenna limit or more
+(runs/part-15b-antenna-margin.rst): setup +0.205 ns, hold +0.047 ns and
+75.277 mW at the workload.
 
-Top run 22c is the top RTL of `4734c0c` with the flow of `e02e544`, built
-on partition run 15b's views. Its route is top run 22's, and its four ECO
-stages and its final stage ran again on partition run 15b's final views.
-The final stage places a diode beside every SRAM input and partition input
-whose top wire and the macro's own share reach 90% of the antenna limit,
-and beside every other gate at 90%. It ends SIGNOFF PASS with 30 checks
-passed: setup +0.080 ns, hold +0.081 ns, port skew 0.157 ns, clock slew
-102.1 ps at the typical corner, 357.31 mW and 0.67% IR at the workload
-(runs/top-22c-antenna-closure.rst).
+Top run 22d is the top RTL of `4734c0c` with the flow of `c71ac1c`, built
+on partition run 15b (runs/top-22d-empty-folder.rst). Its final stage
+places a diode beside every SRAM input and partition input whose top wire
+and the macro's own share reach 90% of the antenna limit, and beside
+every other gate at 90%, and its GDS, read with the partitions' and
+SRAMs' own wires and gates, has no antenna violation (`make
+check-antenna`). Sign-off: setup +0.081 ns, hold +0.065 ns, port skew
+0.126 ns, clock slew 102.1 ps at the typical corner, 357.32 mW and 0.67%
+IR at the workload.
 
-A build of both levels from an empty folder at `e02e544` gave partition
-run 15b again, and top run 22c's figures to the last digit up to the
-final stage; that stage's second margin round then guarded other pins
-than top run 22c's, and its reroute left the partition input
-`u_part3/bc_data[135]` at 2.8 times the antenna limit on Metal2 with a
-diode that joins the net only above Metal2, so the stage stopped
-(runs/top-22d-empty-folder.rst). Commit `c71ac1c` changes the final stage
-(flow/top/final.tcl): after every margin round's reroute the router's own
-antenna check and repair run again, as they already ran once before the
-margin loop. Top run 22d is the build of both levels from an empty folder
-with that flow: its partition is partition run 15b again (the same seven
-guarded gates, SIGNOFF PASS with every recorded figure equal), and its
-top had reproduced top run 22c's route and first three ECO stages
-(-2.210 ns on the first ECO's reroute, +0.070 ns and +0.072 ns after the
-second and third, as in top run 22c), and its reset ECO (+0.073 ns and
-+0.100 ns, as in top run 22c). Its final stage guarded the same 72 and
-73 pins as top run 22c's; the repair of `c71ac1c` mended the two router
-antenna violations left by each of its two margin rounds' reroutes, and
-the stage ended with no gate pin at 90% of the limit or more. It ends
-SIGNOFF PASS with 30 checks passed: setup +0.081 ns, hold +0.065 ns, port
-skew 0.126 ns, clock slew 102.1 ps at the typical corner, 357.32 mW and
-0.67% IR at the workload. On it `make check-antenna` (with the partitions' GDS), check-tm2, check-bist, check-scan, check-xprop, check-power, check-mergedem and check-trunk pass, and `make check-flat` fails: the `clk` spread over both levels reads 0.706 ns at the slow corner against 0.7 ns (a listed miss, not looked into). The antenna
-check on its GDS with the partitions, and the memory test, flat timing,
-supply, trunk and top scan checks, were running when these figures were
-written (runs/top-22d-empty-folder.rst). Apart from that change the flow files
-changed after `e02e544` only in their comments and in the final stage's
-last log line.
-
-Top run 21 (signed off at `87da456`) is the last top on which every
-project check ran. Its GDS breaks the antenna rule on three partition
-inputs, `u_part1/bc_data[19]` (2421 on Metal3), `u_part2/bc_data[71]`
-(272 on Metal4) and `u_part2/bc_data[169]` (268 on Metal4), against 200.
-Sign-off's antenna check passes them because it reads only the abstracts
-(design review R25).
-
-Releases 1.0 (`c9acf5b`), 1.1 (`7991b90`) and the partial release run 1.2
-(`1f874fa`) each ran `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout (runs/release-1.0.rst, runs/release-1.1.rst,
-runs/release-1.2.rst). Each rebuilt the partition as partition run 15,
-which passes `signoff run --release`. Their tops were built from earlier
-RTL: those of 1.0 and 1.1 fail sign-off (setup, port skew, slew and load
-limits), and release run 1.2 rebuilt top run 19b byte for byte and failed
-only the record, whose file still held older figures. No release run has
-been made of top run 21 or top run 22c.
+No release run (`make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout) has been made of the delivered layouts. Releases 1.0
+(`c9acf5b`), 1.1 (`7991b90`) and 1.2 (`1f874fa`, partial) were of earlier
+top RTL (runs/release-1.0.rst, runs/release-1.1.rst,
+runs/release-1.2.rst).
 
 ![Top run 22d, final: SRAM column in the west, four partitions, spine and keep-out](runs/top-22d-final.png)
 
@@ -186,76 +140,71 @@ Frozen outlines, from the sign-off runs named in the table:
 
 ## Targets and results
 
-Top figures come from top run 22c (top RTL of `4734c0c`, flow of
-`e02e544`, on partition run 15b's views; SIGNOFF PASS, recorded in
-runs/signoff.csv) and partition figures from partition run 15b (flow of
-`e02e544`; SIGNOFF PASS, recorded), unless a row names another run. The
-project checks' self-test, `make check-rdc`, both floorplan checks and
-the hot spot ran at `c71ac1c` on top run 22d's placement (which is top
-run 22c's) and partition run 15b, and scan shift and four-state reset of
-the partition on partition run 15b's sign-off netlist. The project's other
-checks ran on top run 21's and
-partition run 15's sign-off outputs (top RTL of `4734c0c`, flow of
-`87da456`; partition flow of `3c31763`), flat timing with the script of
-`18d27b2`, and not yet on top run 22c. Earlier figures are kept where they
-show a change: top run 21 (SIGNOFF PASS at `87da456`), top run 20b
-(SIGNOFF PASS at `1e54751`), top run 19b (top RTL of `de159b1`, SIGNOFF
-PASS at `1f874fa`), top run 14d (top RTL of `b23f383`, SIGNOFF PASS at
-`80de0d6`) and top run 14b, release runs 1.0 and 1.1, and partition runs
-15 and 10. Runs are recorded in [runs/](runs/README.rst).
+Top figures come from top run 22d (top RTL of `4734c0c`, flow of
+`c71ac1c`) and partition figures from partition run 15b, both SIGNOFF
+PASS and recorded in runs/signoff.csv, unless a row names another run.
+The project's checks (`make checks`) ran on both levels' sign-off outputs
+at `c71ac1c`; where a check's figures on top run 22d were not kept, its
+row gives the verdict and says so. Runs are recorded in
+[runs/](runs/README.rst).
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Sustained throughput | at least 3800 terms per 1000 cycles | 3878 | sign-off bench, workload run, `SLOTS = 2` |
-| Testbench on RTL and on both final netlists | every run passes | sign-off's bench check 15 of 15 items at the partition and 17 of 17 at the top, every RTL run passing; gatesim 24 of 24 at each level (synthesized and final netlists, three random starts and all ones), the memory test and the TAP's update edges among them | partition run 15b and top run 22c, sign-off |
+| Testbench on RTL and on both final netlists | every run passes | pass at both levels: the partition's bench 15 of 15 items and gatesim 24 of 24 (synthesized and final netlists, three random starts and all ones); the top's bench and gatesim pass (item counts not kept for top run 22d), the memory test and the TAP's update edges among them | partition run 15b and top run 22d, sign-off |
 | Coverage | 90% of lines and branches | partition 99.76% and 98.34%; top 99.78% and 98.81% | sign-off coverage at `387b354` and `87da456`, in CI |
 | Mutants | 85%, and 70% in control | partition 96.7% and 100% (29 of 30, 20 of 20); top 93.3% and 80% (28 of 30, 16 of 20); each survivor's reason is in the verification chapter | sign-off mutants at `387b354` and `87da456`, in CI |
-| Partition setup, slow corner, sign-off | 0 ns | +0.205 ns (run 15b, SIGNOFF PASS; run 15 also +0.205 ns); run 10 had read -0.308 ns on 63 endpoints | partition run 15b |
-| Partition hold, fast corner | 0 ns | +0.047 ns (run 15: +0.048 ns) | partition run 15b |
+| Partition setup, slow corner, sign-off | 0 ns | +0.205 ns | partition run 15b |
+| Partition hold, fast corner | 0 ns | +0.047 ns | partition run 15b |
 | Partition slew, capacitance, fanout | within the limits | clean | partition run 15b |
-| Partition DRC (with the extra rules), LVS, antenna, routing, `rtl` | clean | clean (DRC with the extra rules; `rtl` pairs and proves every register) | partition run 15b |
-| Partition power and IR at the workload | IR 0.6% | 75.277 mW; 1.01 mV (0.08%) on VDD, 0.89 mV (0.07%) on VSS (run 15b, as run 15); before the clock gates 96.46 mW (run 10) | partition run 15b (sign-off, in top run 22d's build) |
-| Clock gates | groups that load on an enable or idle a whole entry kind | partition 19 gates over 2,384 of 5,683 flops, top 73 over 3,891 of 4,357; workload power from sign-off: partition 75.28 mW (run 15) against 96.46 mW (run 10), top 354.97 mW (run 14b) against 477.5 mW (run 05), the arithmetic having changed too | partition run 15, top run 14b sign-off |
-| Top setup, slow corner, sign-off | 0 ns | +0.080 ns (top run 22c, SIGNOFF PASS); top run 21 +0.110 ns; top run 20b +0.064 ns; top run 19b (previous RTL) +0.125 ns; top run 14d +0.015 ns | top runs 22c, 21, 20b, 19b and 14d |
-| Top hold | 0 ns | +0.081 ns (top run 22c, fast corner); top run 21 +0.064 ns; top run 19b +0.070 ns; top run 14d +0.008 ns | top runs 22c, 21, 19b and 14d |
-| Top slew, capacitance, clock slew | within the limits | clean; clock slew 102.1 ps at the typical corner against 150 ps (top run 22c). Top run 20 read two diodes of `scan_mode`'s net at 2.61 ns against 2.507 ns and nine clock pins at 179 ps, which the final stage now repairs | top runs 20 and 22c |
-| Antenna ratio with the macros' own wires and gates, on the top's GDS | 200, the technology LEF's cumulative ratio, with a diode counted only where the metal up to the layer joins it | no violation of the deck's 31 rules on top run 22c's GDS with partition run 15b's. Top run 21 broke it on three partition inputs: `u_part1/bc_data[19]` 2421 on Metal3, `u_part2/bc_data[71]` 272 and `u_part2/bc_data[169]` 268 on Metal4 | `make check-antenna` on top run 22c |
-| Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean (DRC with the main rules, the extra rules being left out above 10,000 cells; LVS; `rtl`) | top run 22c |
-| Top power and IR at the workload | IR 1.0% | 357.31 mW; 7.86 mV (0.655%) on VDD and 8.08 mV (0.673%) on VSS (top run 22c); top run 21 357.1 mW and 0.67%; before the clock gates 477.5 mW (top run 05) | top run 22c |
-| IR at 1.25 times the workload, both levels added | 2% per rail | 0.94% (VDD) and 0.93% (VSS) | `make check-power` on top run 21 and partition run 15 |
-| Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | 38.1% worst at the top (a Metal1 VDD rail segment), 22.9% in the partition | `make check-power` on top run 21 and partition run 15 |
-| Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | worst 43.8% (a north VSS tap on TopMetal2), Metal1 42.4% (a VSS rail in the top), every via 11.3% or less; drop 0.96% (VDD), 1.01% (VSS) | `make check-mergedem` on top run 21 and partition run 15 |
-| Clock trunk width and current density | double width, 60% of the DC limit | 6,539 um, 126.0 um of pin tapers, 6.7% on wires and 7.0% on vias | `make check-trunk` on top run 21 |
-| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | spread 0.664 ns at the slow corner (insertion 3.966 to 4.631 ns) and 0.409 ns at the fast one (1.718 to 2.127 ns) in func, shift and bist alike (0.499 ns at the typical one); flat setup +0.110 ns, flat hold +0.049 ns at the fast corner; without the 5% derates the arrivals spread 0.235 and 0.217 ns. Top run 19b read 0.784 ns slow, top run 14b 1.590 ns | `make check-flat` on top run 21 and partition run 15 |
-| Reset-domain crossings | no register, gate enable, SRAM pin or output reached by a reset's asynchronous assertion inside a cycle without being cleared by it | 5 synchronizer stages, 0 faults; 539 faults on the previous reset distribution | `make check-rdc` on the RTL, in CI |
-| Paths from a reset synchronizer through a register's clear, setup and hold, every mode and corner | 0 ns, as the setup and hold checks (210 ps setup uncertainty, 5% derates, the ports' budgets) | setup +0.005 ns at `s_axis_tready` (func, slow; bist, slow +0.510 ns at `m_axis_tvalid`; typical +1.554 ns, fast +2.423 ns); hold +0.389 ns (fast, `u_regs.terms_q[60]`); shift has no such path. Top run 20b: -0.726 ns at `s_axis_tready`, -0.041 ns at `m_axis_tvalid` and -0.019 ns at `u_regs.s_axil_rdata[1]` | `make check-flat` on top run 21 and top run 20b with partition run 15 |
-| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | 146 wide shapes, no close pair | `make check-tm2` on top run 21 |
-| Hot spot against the monitor keep-out | within 150 um | listed miss: 547 um with each partition cell at its sign-off workload power (partition run 15b's final layout, top run 22d's placement, which is top run 22c's; top cells estimated), the peak at (2545, 885) um, the keep-out at 0.949 of the peak; the same on top run 20's placement with partition run 15; 555 um on top run 14's placement; 77 um only with a dense partition band and the drain held beside the keep-out, neither of which routes (partition run 13, top trials 07 and 08) | `make hotspot-top` at `c71ac1c` on top run 22d's placement |
-| Memory test on the final netlist | March C- on all twelve SRAMs through the TAP, `DONE` within 3,000 `clk` cycles, no `FAIL` bit | `DONE` read 2,591 cycles after Update-DR, `FAIL` 0; with one cell of list bank B word 1 stuck at 0, `FAIL` bit 5 alone | `make check-bist` on top run 21 and partition run 15 |
-| Scan chains, four-state reset | shift clean, no unknown control output | partition: 2 chains of 2,864 and 2,865 flops shift clean (401 bits), no unknown `rs_valid` sample in 40 cycles (partition run 15b, as run 15); top flattened with its partitions: 12 chains, 27,225 flops, 9,555 bits checked, 0 errors; no unknown control output after reset at the top (60 cycles) | the partition half of `make check-scan check-xprop` on partition run 15b; the whole of both on top run 21 and partition run 15 |
+| Partition DRC (with the extra rules), LVS, antenna, routing, `rtl` | clean | clean (DRC with the extra rules; `rtl` pairs and proves every register); no gate at 90% of the antenna limit or more in the router's own check | partition run 15b |
+| Partition power and IR at the workload | IR 0.6% | 75.277 mW; 1.01 mV (0.08%) on VDD, 0.89 mV (0.07%) on VSS | partition run 15b |
+| Clock gates | groups that load on an enable or idle a whole entry kind | partition 19 gates over 2,384 of 5,683 flops, top 73 over 3,891 of 4,357 | the RTL (`d9cacf1`, `61e6d1f`) |
+| Top setup, slow corner, sign-off | 0 ns | +0.081 ns | top run 22d |
+| Top hold, fast corner | 0 ns | +0.065 ns | top run 22d |
+| Top port skew, slew, capacitance, clock slew | within the limits | port skew 0.126 ns against 0.5 ns; no pin over slew, load or fanout; clock slew 102.1 ps at the typical corner against 150 ps | top run 22d |
+| Antenna ratio with the macros' own wires and gates, on the top's GDS | 200, the technology LEF's cumulative ratio, with a diode counted only where the metal up to the layer joins it | no violation of the deck's 31 rules on top run 22d's GDS with partition run 15b's | `make check-antenna` on top run 22d |
+| Top DRC, LVS, antenna, routing, gate-level simulation | clean | clean (DRC with the main rules, the extra rules being left out above 10,000 cells; LVS; `rtl`) | top run 22d |
+| Top power and IR at the workload | IR 1.0% | 357.32 mW; 7.86 mV (0.655%) on VDD and 8.08 mV (0.673%) on VSS | top run 22d |
+| IR at 1.25 times the workload, both levels added | 2% per rail | pass (figures not kept) | `make check-power` on top run 22d and partition run 15b |
+| Supply EM at 1.25 times the workload, per level | 60% of the LEF DC limit | pass (figures not kept) | `make check-power` on top run 22d and partition run 15b |
+| Supply EM and IR on the merged grid of the top and four partitions, 1.25 times the workload | 60% of the LEF DC limit, 2% drop per rail | pass (figures not kept) | `make check-mergedem` on top run 22d and partition run 15b |
+| Clock trunk width and current density | double width, 60% of the DC limit | pass (figures not kept) | `make check-trunk` on top run 22d |
+| Flat clock skew and insertion over both levels | 0.7 ns and 5.1 ns | fail: the `clk` spread reads 0.706 ns at the slow corner in func, shift and bist; the typical and fast corners pass, and the spread is the check's only failure (the other figures were not kept) | `make check-flat` on top run 22d and partition run 15b |
+| Reset-domain crossings | no register, gate enable, SRAM pin or output reached by a reset's asynchronous assertion inside a cycle without being cleared by it | 5 synchronizer stages, 0 faults | `make check-rdc` on the RTL, in CI |
+| Paths from a reset synchronizer through a register's clear, setup and hold, every mode and corner | 0 ns, as the setup and hold checks (210 ps setup uncertainty, 5% derates, the ports' budgets) | no failing path in any mode or corner (figures not kept) | `make check-flat` on top run 22d and partition run 15b |
+| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | no pair of wide lines closer than 5 um | `make check-tm2` on top run 22d |
+| Hot spot against the monitor keep-out | within 150 um | listed miss: 547 um with each partition cell at its sign-off workload power and the top's cells estimated, the peak at (2545, 885) um, the keep-out at 0.949 of the peak | `make hotspot-top` on top run 22d's placement and partition run 15b |
+| Memory test on the final netlist | March C- on all twelve SRAMs through the TAP, `DONE` within 3,000 `clk` cycles, no `FAIL` bit | `DONE` read 2,591 cycles after Update-DR, `FAIL` 0; with one cell of list bank B word 1 stuck at 0, `FAIL` bit 5 alone | `make check-bist` on top run 22d and partition run 15b |
+| Scan chains, four-state reset | shift clean, no unknown control output | partition: 2 chains of 2,864 and 2,865 flops shift clean (401 bits), no unknown `rs_valid` sample in 40 cycles; top flattened with its partitions: shift clean and no unknown control output after reset (figures not kept) | `make check-scan check-xprop` on top run 22d and partition run 15b |
 
 ## What is closed and open
 
 Closed:
 
-* The top at its current RTL, signed off with SIGNOFF PASS (top run 22c,
-  flow of `e02e544`, `signoff run --record`;
-  runs/top-22c-antenna-closure.rst): setup +0.080 ns, hold +0.081 ns,
-  port skew 0.157 ns, clock slew 102.1 ps at the typical corner, no pin
-  over slew, load or fanout, antenna, DRC, LVS, routing, `rtl`, levels,
-  the bench on both netlists, 357.31 mW and 0.67% IR at the workload.
+* The top at its current RTL, signed off with SIGNOFF PASS (top run 22d,
+  flow of `c71ac1c`, `signoff run --record`): setup +0.081 ns, hold
+  +0.065 ns, port skew 0.126 ns, clock slew 102.1 ps at the typical
+  corner, no pin over slew, load or fanout, antenna, DRC, LVS, routing,
+  `rtl`, levels, the bench on both netlists, 357.32 mW and 0.67% IR at
+  the workload.
 * The partition, signed off with SIGNOFF PASS (partition run 15b, RTL of
-  `87697c0`, flow of `e02e544`, `signoff run --record`;
-  runs/part-15b-antenna-margin.rst): setup +0.205 ns, hold +0.047 ns,
+  `87697c0`, `signoff run --record`): setup +0.205 ns, hold +0.047 ns,
   the `rtl` check pairing every register, DRC with the extra rules, LVS,
-  antenna, 75.277 mW at the workload. No gate in it reads 90% of the
-  antenna limit or more in the router's own check.
-* Antennas at the macro edges on top run 22c (design review R25): its GDS,
-  read with partition run 15b's and the SRAMs' own wires and gates, has no
-  violation of the antenna deck's 31 rules (`make check-antenna`, which
-  counts a diode only on the metal that joins it). The final stage left
-  no gate at 95% of the limit in the router's own check and one at 92.9%
-  (`fanout8703/A`, with a diode within 20 um).
+  antenna, 75.277 mW at the workload. It rebuilds from an empty folder
+  with every recorded sign-off figure equal (at `e02e544` and at
+  `c71ac1c`).
+* Antennas at the macro edges (design review R25): top run 22d's GDS,
+  read with partition run 15b's and the SRAMs' own wires and gates, has
+  no violation of the antenna deck's 31 rules (`make check-antenna`, which
+  counts a diode only on the metal that joins it). Its final stage left no
+  gate at 90% of the limit in the router's own check.
+* The project's checks on top run 22d and partition run 15b, except the
+  two below: scan shift at both levels, four-state reset, the memory test
+  through the TAP (clean, and with a stuck cell, which sets its `FAIL` bit
+  alone), supply EM and IR per level and on the merged grid at 1.25 times
+  the workload, the clock trunk, TopMetal2 spacing, the floorplan checks,
+  and the paths through the reset clears (`make check-flat`).
 * The reset-domain crossings and the TAP's update edge. Every raw reset
   reaches only the first stage of a two-flop synchronizer in each clock
   that it resets, and the TAP loads its instruction and `RUN` on the
@@ -264,39 +213,9 @@ Closed:
   inside a cycle without clearing it: it passes on this RTL and fails with
   539 faults on the previous reset distribution (in CI). The bench checks
   the TAP's updates at 1 MHz and 20 MHz and the TMS reset with TCK held
-  low.
-* The paths from each reset synchronizer through the reset tree and a
-  register's clear-to-Q arc to an output, to a register of another reset,
-  or to the enable of a clock gate that clocks such a register. Sign-off
-  leaves these arcs out; `make check-flat` times them with the arcs on in
-  every mode and corner, setup and hold, against the setup and hold
-  checks' limits, and fails on any path under 0. It fails on top run 20b
-  (-0.726 ns at `s_axis_tready`, -0.041 ns at `m_axis_tvalid`, -0.019 ns
-  at `u_regs.s_axil_rdata[1]`, slow corner) and passes on top run 21,
-  whose reset ECO stage (flow/top/reset_eco.tcl) buffered the core reset
-  after the scan-mode multiplexer and sized four cells: worst setup
-  +0.005 ns at `s_axis_tready` (func, slow), worst hold +0.389 ns.
-  Registers without a reset are not counted (the four-state reset check
-  covers them), and neither is `jtag_trst_n`, which clears the TAP at once
-  as IEEE 1149.1 asks.
-* The project's checks on top run 21's and partition run 15's sign-off
-  outputs (not yet run on the delivered layouts, see Open): scan shift at both levels, four-state reset, the memory test
-  through the TAP (clean, and with a stuck cell, which sets its `FAIL` bit
-  alone), supply EM and IR per level and on the merged grid, the clock
-  trunk, TopMetal2 spacing, the floorplan checks, and flat timing over
-  both levels in every mode (clock spread 0.664 ns at the slow corner and
-  0.409 ns at the fast one against 0.7 ns, insertion at most 4.631 ns
-  against 5.1 ns, flat setup +0.110 ns and flat hold +0.049 ns). Flat skew
-  had missed on every earlier signed-off top (1.590 ns on top run 14b,
-  0.784 ns on top run 19b).
-* The hand-off views of partition run 15 and top run 21 (`make views
-  VIEWS_PART_LAYOUT=build/fpe_part VIEWS_TOP_LAYOUT=build/top20r
-  VIEWS_SIGNOFF=build/signoff30`, with the partition's sign-off folder
-  linked beside the top's): all 31 read-backs pass. The top's slow and
-  typical `clk` timing views give a falling-edge minimum clock path above
-  their maximum, and their minimum is the partitions' clock pins (2.481
-  ns at the slow corner) rather than a register; the views were read back
-  but this was not looked into.
+  low. Registers without a reset are left to the four-state reset check,
+  and `jtag_trst_n`, which clears the TAP at once as IEEE 1149.1 asks, is
+  not counted.
 * The specification (doc/), the bit-exact reference model (model/), the
   RTL of both levels with the changes after the freeze listed above, the
   self-checking testbench with coverage and mutants in CI, the proof of the
@@ -307,60 +226,32 @@ Closed:
 Open, each with its row in `signoff/pending` where a project check judges
 it:
 
-* The project's checks on the delivered layouts. Of `make checks`, the
-  antenna check has run on top run 22c, and the RTL-level checks, the
-  floorplan checks and the hot spot on top run 22d's placement (which is
-  top run 22c's) and partition run 15b; scan shift and four-state reset
-  have run on partition run 15b alone. The top's scan shift and
-  four-state reset, the memory test through the TAP, flat timing with the
-  paths through the reset clears, supply EM and IR per level and on the
-  merged grid, the clock trunk and TopMetal2 spacing have their figures
-  from top run 21 and partition run 15 (targets table). The hand-off views and
-  the figures of the integration notes (doc/integration.rst) are also
-  those of top run 21 and partition run 15. Until these run on a top
-  with the antenna guards, top run 21 remains the last top on which every
-  project check ran, and its GDS fails `make check-antenna` (figures
-  above). The row `antenna_macros` in `signoff/pending` stays until then.
-* Repeatability of the delivered layouts: partition run 15b rebuilds from
-  an empty folder with every recorded sign-off figure equal (twice, at
-  `e02e544` and at `c71ac1c`). Top run 22c was built from top run 22's
-  route; its databases were not kept, and the top's final stage is not
-  repeatable from run to run: from an empty folder at `e02e544`, with
-  inputs equal to top run 22c's, its second margin round guarded other
-  pins and the stage stopped on `u_part3/bc_data[135]` (2.8 times the
-  limit). The cause was not looked into. The final stage of `c71ac1c`
-  repairs what each round's reroute breaks; top run 22d, built with it from
-  an empty folder, is signed off (SIGNOFF PASS, setup +0.081 ns, hold
-  +0.065 ns), but its project checks had not all finished when these
-  figures were written, and one such build does not show the stage
-  repeatable.
-* Hot spot: a listed miss after three floorplans. The keep-out sits 300
-  um west of the partition block's centre and the partitions turn their
-  hot sides to the centre, but the layouts that brought the peak within
-  77 um (a dense partition band, the drain held beside the keep-out)
-  overflowed global route at both levels and are reverted; a routable
-  placement reads 547 um with partition run 15's sign-off power on its
-  final layout (top run 20's placement), not yet read on top run 22c's.
-* The top's timing margins are thin: setup +0.080 ns and hold +0.081 ns
-  at sign-off (top run 22c), and +0.005 ns of setup on the path from the
-  core reset's synchronizer through the clears to `s_axis_tready` (top run
-  21; not yet read on top run 22c). Both ECO stages reroute with
-  congestion allowed (GRT-0115), and the first ECO's incremental global
-  route can set the trunk rule aside on trunk nets (GRT-0273); they still
-  carry the rule in the database and are routed again under it by the
-  second ECO, and the clock trunk check, which reads all 56 trunk nets,
-  passes on top run 21.
-* Repeatability from a clean checkout: release run 1.2 rebuilt top run
-  19b's route and ECO databases byte for byte from a clean clone, and
-  `make gds-top` from an empty build folder at `87da456` rebuilt top run
-  21's synthesis and every database to the reset ECO byte for byte, and
-  its final stage wrote the same DEF and the same GDS apart from the date
-  records (the final database's bytes differ, and what differs in them
-  was not looked into). No release run was made of top run 21 or top
-  run 22c, so a clean `make signoff` is not yet shown to give either.
-* Release runs 1.0 and 1.1 (runs/release-1.0.rst, runs/release-1.1.rst):
-  their partitions pass `signoff run --release` and are partition run 15
-  file for file; their tops, built from earlier RTL, are not signed off.
+* Flat clock skew (`flat_skew`): `make check-flat` on top run 22d and
+  partition run 15b reads a `clk` spread of 0.706 ns at the slow corner in
+  func, shift and bist, against the requirements' 0.7 ns; the typical and
+  fast corners pass. The cause is not yet established.
+* Hot spot (`hotspot`): a listed miss after three floorplans, 547 um
+  against 150 um on top run 22d's placement with partition run 15b's
+  sign-off power. The layouts that brought the peak within 77 um (a dense
+  partition band, the drain held beside the keep-out) overflowed global
+  route at both levels.
+* The hand-off views and the figures of the integration notes
+  (doc/integration.rst) are those of top run 21 and partition run 15, an
+  earlier layout of the same RTL; `make views` has not been run on the
+  delivered layouts.
+* Repeatability of the top: its final stage is not repeatable from run
+  to run. From an empty folder at `e02e544`, with inputs equal to those
+  of the top before it, its second margin round guarded other pins and
+  the stage stopped on an antenna violation; the cause was not looked
+  into. One build from an empty folder with the flow of `c71ac1c` (top run
+  22d) does not show that stage repeatable. No release run of the
+  delivered layouts has been made.
+* The top's timing margins are thin: setup +0.081 ns and hold +0.065 ns
+  at sign-off. Both ECO stages reroute with congestion allowed
+  (GRT-0115), and the first ECO's incremental global route can set the
+  trunk rule aside on trunk nets (GRT-0273); they still carry the rule in
+  the database and are routed again under it by the second ECO, and the
+  clock trunk check, which reads every trunk net, passes.
 
 ## Using the repository
 
