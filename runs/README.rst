@@ -406,3 +406,13 @@ check compares with later runs.
      - 0 at global route
      - 0 after the final stage; DRC and LVS pass
      - 22,808 synthesized cells; 357.32 mW
+   * - :doc:`top-22e-clock-window`
+     - top run 22d's flow again from an empty folder, read for the flat
+       clock window up to the second ECO (0.695 ns slow after the first
+       ECO's reroute, planned 0.633 ns); trials of the new clock trim stage
+     - -2.210 (extracted, before the second ECO's repair)
+     - -28.6
+     - -0.002
+     - 0 at global route
+     - not run
+     - 22,808 synthesized cells

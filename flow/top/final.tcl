@@ -153,6 +153,7 @@ puts "final: $resized clock drivers sized up, $split nets split"
 source flow/top/diodes.tcl
 source flow/common/antenna.tcl
 source flow/top/sram_guards.tcl
+source flow/top/reroute.tcl
 annotate_part_antennas
 set margin 0.90
 set ceiling 0.95
@@ -174,77 +175,7 @@ lappend changed {*}[place_top_diodes guard_final [concat $bare $sram_guarded $pa
 
 # Legalize the changed cells and route again
 if {[llength $changed]} {
-  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-  set_global_routing_layer_adjustment Metal2 0.5
-  set_global_routing_layer_adjustment Metal3 0.1
-  set_global_routing_layer_adjustment Metal4 0.1
-  set_global_routing_layer_adjustment Metal5 0.0
-  global_route -start_incremental
-  # Route the trunk again from its guides
-  # The router, reading a saved route in a new session, writes the trunk's
-  # double-width wires back with points missing.
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend touched_nets $net
-      }
-    }
-  }
-  foreach net [lsort -unique $touched_nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $top_build/6_final_drc.rpt -drc_report_iter_step 5 -verbose 1
-  if {![design_is_routed] || [drt::detailed_route_num_drvs]} {
-    error "final: the route after the electrical repair is not clean"
-  }
-}
-
-# List gate pins over the antenna limit
-proc antenna_violations {path} {
-  check_antennas -report_file $path
-  set found [dict create]
-  set file [open $path]
-  set net ""
-  set pin ""
-  while {[gets $file line] >= 0} {
-    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
-      set pin ""
-    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-    } elseif {[string match *VIOLATED* $line]} {
-      if {$net eq "" || $pin eq ""} {
-        close $file
-        error "final: unparsed antenna report line: $line"
-      }
-      dict set found $pin $net
-    }
-  }
-  close $file
-  return $found
+  route_changed_cells $changed $touched_nets $top_build/6_final_drc.rpt "final: the route after the electrical repair"
 }
 
 # Move output buffers beside their drivers
@@ -343,28 +274,7 @@ if {[dict size $violations]} {
   }
 }
 
-# Repair antennas that a reroute breaks
-proc repair_broken_antennas {tag} {
-  set top_build $::top_build
-  set left [antenna_violations $top_build/6_final_antennas.rpt]
-  set round 0
-  while {[dict size $left] && $round < 3} {
-    incr round
-    puts "final: $tag, antenna repair round $round, [dict size $left] violations"
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
-    global_connect
-    detailed_route -output_drc $top_build/6_final_drc.rpt -drc_report_iter_step 5 -verbose 1
-    if {![design_is_routed] || [drt::detailed_route_num_drvs]} {
-      error "final: $tag, the route of antenna repair round $round is not clean"
-    }
-    set left [antenna_violations $top_build/6_final_antennas.rpt]
-  }
-  if {[dict size $left]} {
-    error "final: $tag, [dict size $left] antenna violations left: [dict keys $left]"
-  }
-  return $round
-}
-set round [repair_broken_antennas "after the buffer moves"]
+set round [repair_broken_antennas "final: after the buffer moves" $top_build/6_final_antennas.rpt $top_build/6_final_drc.rpt]
 puts "final: $moved output buffers moved beside their drivers, $round diode rounds, no antenna violation left"
 
 # Guard every gate to 90% of the limit
@@ -413,7 +323,7 @@ while {$margin_round < 3} {
   # A reroute can break the ratio at a pin whose diode lies within 20 um
   # but joins the net only above the layer at fault, and such a pin counts
   # as guarded in the next round.
-  repair_broken_antennas "margin round $margin_round"
+  repair_broken_antennas "final: margin round $margin_round" $top_build/6_final_antennas.rpt $top_build/6_final_drc.rpt
   set fractions [antenna_fractions $top_build/6_final_antennas_margin$margin_round.rpt]
   antenna_report_over final $fractions $margin
 }
@@ -451,15 +361,15 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
-# Save the database and DEF
-# Both are written ahead of extraction, which drops the router's patches.
-save_stage 6_final.odb
-write_def $top_build/6_final.def
-puts "stage: wrote $top_build/6_final.def"
+# Save the database
+# It is written ahead of extraction, which drops the router's patches. The
+# clock trim stage (flow/top/trim.tcl) reads it with the extraction below and
+# writes the final database and DEF.
+save_stage 5_7_final.odb
 
 # Time the extracted layout at both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_corner_spefs $top_build/6_final $corners
+write_corner_spefs $top_build/5_7_final $corners
 report_design_area
 report_worst_slack -max
 report_tns

@@ -51,7 +51,7 @@ define hashed_stage
 	fi
 endef
 
-.PHONY: part-placeholder synth-top floorplan-top pdn-top global-top place-top cts-top groute-top route-top final-top gds-top \
+.PHONY: part-placeholder synth-top floorplan-top pdn-top global-top place-top cts-top groute-top route-top final-top trim-top gds-top \
   check-floorplan-top hotspot-top images-top
 
 part-placeholder:
@@ -104,8 +104,13 @@ route-top: groute-top
 # own share of the antenna ratio at its inputs (flow/top/sram_guards.tcl).
 PART_ODB ?= build/fpe_part/6_final.odb
 final-top: reset-eco-top
-	$(call hashed_stage,final,$(TOP_BUILD)/reset_eco.sha $(ECO_COMMON) flow/top/final.tcl flow/top/diodes.tcl flow/top/sram_guards.tcl flow/common/antenna.tcl $(PART_ODB),,$(TOP_BUILD)/6_final.odb,\
+	$(call hashed_stage,final,$(TOP_BUILD)/reset_eco.sha $(ECO_COMMON) flow/top/final.tcl flow/top/diodes.tcl flow/top/sram_guards.tcl flow/top/reroute.tcl flow/common/antenna.tcl $(PART_ODB),,$(TOP_BUILD)/5_7_final.odb,\
 	  PART_ODB=$(PART_ODB) $(ECO_OPENROAD) -log $(TOP_BUILD)/6_final.log flow/top/final.tcl)
+
+# Trim the flat clock window on the extraction of the final layout
+trim-top: final-top
+	$(call hashed_stage,trim,$(TOP_BUILD)/final.sha $(ECO_COMMON) flow/top/trim.tcl flow/top/clock_balance.tcl flow/top/reroute.tcl flow/common/antenna.tcl,,$(TOP_BUILD)/6_final.odb,\
+	  $(ECO_OPENROAD) -log $(TOP_BUILD)/6_trim.log flow/top/trim.tcl)
 
 # Stream out with the SRAMs and the partition merged in
 # The technology file names its LEFs relative to the DEF's folder, so it is
@@ -121,8 +126,8 @@ TOP_LEFS = $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcel
   $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPSG13_1P_256x64_c2_bm_bist.lef RM_IHPSG13_1P_256x48_c2_bm_bist.lef) \
   $(abspath $(PART_LEF))
 
-gds-top: final-top
-	$(call hashed_stage,gds,$(TOP_BUILD)/final.sha $(wildcard $(PART_GDS)),$(PART_GDS),$(TOP_BUILD)/6_final.gds,\
+gds-top: trim-top
+	$(call hashed_stage,gds,$(TOP_BUILD)/trim.sha $(wildcard $(PART_GDS)),$(PART_GDS),$(TOP_BUILD)/6_final.gds,\
 	  rm -f $(TOP_BUILD)/6_final.gds.incomplete && \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/sg13g2.lyt \
 	    --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD) \

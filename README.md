@@ -32,6 +32,10 @@ check-antenna`). Sign-off: setup +0.081 ns, hold +0.065 ns, port skew
 0.126 ns, clock slew 102.1 ps at the typical corner, 357.32 mW and 0.67%
 IR at the workload.
 
+The flow of this commit differs from `c71ac1c`'s in the clock trim stage
+that it adds after the top's final stage (see What is closed and open);
+top run 22d rebuilds from `c71ac1c`.
+
 No release run (`make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout) has been made of the delivered layouts. Releases 1.0
 (`c9acf5b`), 1.1 (`7991b90`) and 1.2 (`1f874fa`, partial) were of earlier
@@ -229,7 +233,15 @@ it:
 * Flat clock skew (`flat_skew`): `make check-flat` on top run 22d and
   partition run 15b reads a `clk` spread of 0.706 ns at the slow corner in
   func, shift and bist, against the requirements' 0.7 ns; the typical and
-  fast corners pass. The cause is not yet established.
+  fast corners pass. On a rebuild of the same flow (top run 22e,
+  runs/top-22e-clock-window.rst) the first ECO's clock balance, which pads
+  in steps of about 0.13 ns, planned the window at 0.633 ns and its
+  reroute read 0.695 ns; what moved it to 0.706 ns in the later stages, and
+  from top run 21's 0.664 ns, was not read. The flow of this commit adds a
+  clock trim stage after the final stage (flow/top/trim.tcl), which pads
+  the early branches where the window on the final extraction is over 0.66
+  ns. It has not yet run on a final layout, and no top has been built or
+  signed off with it.
 * Hot spot (`hotspot`): a listed miss after three floorplans, 547 um
   against 150 um on top run 22d's placement with partition run 15b's
   sign-off power. The layouts that brought the peak within 77 um (a dense
@@ -268,7 +280,7 @@ project checks' self-test. Other targets:
 | --- | --- |
 | `make synth-part place-part views-part` | partition synthesis, placement and timing views |
 | `make gds-part` | partition clock tree and its timing views (on which the top is built), routing, ECO on the extracted route, a diode beside each gate at 90% of the antenna limit or more, fill, GDS and final views |
-| `make synth-top place-top cts-top groute-top route-top eco-top eco2-top eco3-top reset-eco-top gds-top` | top synthesis, floorplan, grid, placement, clock tree, routing, ECO on the extracted route, two sizing ECOs each on the extraction of the reroute before, the ECO that sizes the paths through the reset clears, the final stage and GDS |
+| `make synth-top place-top cts-top groute-top route-top eco-top eco2-top eco3-top reset-eco-top final-top trim-top gds-top` | top synthesis, floorplan, grid, placement, clock tree, routing, ECO on the extracted route, two sizing ECOs each on the extraction of the reroute before, the ECO that sizes the paths through the reset clears, the final stage (electrical repair and antenna guards), the clock trim on the final stage's extraction (flow/top/trim.tcl) and GDS |
 | `make signoff` | every level to GDS, `signoff run` at each level, then the project's checks (`make checks`); the top is placed and routed on the partition's clock-tree views while the partition routes (two jobs), and `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs |
 | `make checks` | the reset-domain check on the RTL, scan shift, four-state reset, memory test through the TAP, flat timing (with the paths through the reset clears), clock trunk, supply EM and IR, TopMetal2 spacing, antenna ratios with the macros' wires (over half an hour), floorplan checks and the hot spot, on the sign-off outputs |
 | `sh tests/check_selftest.sh` | runs each project check on a good and a bad input |
