@@ -60,15 +60,31 @@ Measured (top run 22e)
 * At that point the earliest sink is ``u_drain.cap_axis[2]`` (4.273 ns
   midway at the slow corner) and the latest ``u_list_buf.empty[1]`` (4.528
   ns); the flops of ``u_part1`` and ``u_part3`` start at 4.293 ns.
+* Second ECO (134 cells resized or new, 380 nets routed again, with every
+  net that carries a non-default rule): the third ECO's report on the
+  extraction of its reroute reads the window at 0.708 ns slow and 0.373 ns
+  fast, top sinks 4.249 to 4.519 ns, partitions' flop centres 4.368 to
+  4.410 ns. The earliest sink is now ``u_mbist.bist_bit[9]`` (4.249 ns).
+  Its clock path, read with ``report_checks -format full_clock_expanded``
+  on the two extractions, is the same cell for cell except one stage:
+  ``clkbuf_3_7_1_clk_free_main_net20719`` (``sg13g2_buf_16``, in the
+  upper levels of the free tree, whose nets carry the tree's non-default
+  rule) takes 0.276 ns before the second ECO and 0.243 ns after it, which
+  moves every sink below it 33 ps earlier. Whether its output net was
+  routed differently from its guides or lost load was not read.
 
 Reading
 -------
 
 The balance pads in steps of about 0.13 ns at the slow corner and plans
 the window at 0.633 ns; the reroute of its pads and of the nets that they
-split puts it at 0.695 ns, 5 ps under the limit, before the three later
-ECO stages and the final stage route again. Top run 22d's final layout
-read 0.706 ns in the flat check. After the first ECO the window's edges
+split puts it at 0.695 ns, 5 ps under the limit, and the second ECO's
+reroute at 0.708 ns, before the third ECO, the reset ECO and the final
+stage route again. Top run 22d's final layout read 0.706 ns in the flat
+check. The window after the balance is thus set by the balance's rounding
+and then moved by tens of ps by each later stage that routes the tree's
+upper nets and the nets around it again; no stage after the first ECO
+reads the window or corrects it. After the first ECO the window's edges
 are set by the balance's rounding and the reroute of its pads and split
 nets; whether the antenna guards of the global route and route stages
 changed the tree that the balance starts from was not read. The sinks at
@@ -112,11 +128,43 @@ the pads and saves nothing; ``TRIM_TARGET`` sets a trial target):
   setup -7.864 ns, comes from the Steiner estimates of the split nets (the
   first version of the stage stopped on it; the stage now reports these
   figures only and judges the extraction at its end).
-* On the route's database with its extraction and a trial target of 1.45
-  ns, through every step: see the result below.
+* On the second ECO's database with the extraction of its reroute, at the
+  stage's target: window 0.708 ns, floor 4.300 ns, 9 pads proposed;
+  ``u_part1`` and ``u_part3`` (from 4.292 ns) again take none.
+* On the route's database with its extraction and the partition's
+  clock-tree views (a copy in a scratch folder, as ``5_7_final.odb``, at
+  four threads where the flow runs the stage at eight) and a trial target
+  of 1.45 ns, through
+  every step: window 1.543 ns, floor 3.391 ns, one pad on each of the arms
+  of ``u_part1`` and ``u_part3`` (the earliest flops, 3.293 and 3.302
+  ns); the route of the pads and of the trunk from its guides ended with 0
+  violations, one antenna repair round mended the 2 violations that it
+  left, no gate came newly to 95% of the antenna limit (66 gates of 69,901
+  read 90% or more, as the route stage had left them), and the stage
+  filled the rows, wrote ``6_final.odb``, the DEF and both SPEF files.
+  On that extraction the window read 1.414 ns against 1.410 ns estimated
+  after the pads: the earliest sink, ``u_drain.cap_valid[3]``, stayed at
+  3.433 ns and the latest, ``u_mbist.bist_en[2]``, moved 4 ps later,
+  after the trunk's reroute from its guides. Setup and hold of that
+  unrepaired route (-2.493 ns and -0.131 ns before) read -2.522 ns and
+  -0.134 ns.
 
 The stage has not run on a final layout, so its effect on ``make
 check-flat`` is not known. With the pad step of 0.13 ns the partitions'
 arms are left as they are whenever a pad would make them the latest, so
 the best window that the stage can reach is set by the partitions' flops
 and the latest top sink.
+
+Weaknesses of the stage, as written:
+
+* It has not run on a final layout; the trials above ran on earlier
+  databases of top run 22e, one of them through placement and routing.
+* The window and slack that it reads after the pads are Steiner estimates
+  of the split nets and are reported only; it judges nothing on them.
+* Like every stage after the first ECO, it routes every net with a
+  non-default rule again from its guides, which moved the latest sink by
+  4 ps in the trial; the second ECO's reroute moved a branch by 33 ps.
+* Gates that its reroute brings to between 90% and 95% of the antenna
+  limit are listed and get no diode.
+* ``TRIM_TARGET`` and ``TRIM_TRY`` are for trials and are not part of the
+  stage's input hash.

@@ -205,6 +205,10 @@ proc trim_branches {net floor_slow} {
           break
         }
       }
+      if {!$allowed && $output eq ""} {
+        puts [format "trim: %s/%s at %.3f ns slow takes no pad: its setup or hold margin is short" \
+          [$inst getName] [[$iterm getMTerm] getName] $latest_slow]
+      }
       if {$allowed} {
         pad_input $iterm $pads
         puts [format "trim: %d pads ahead of %s/%s, %d sinks, latest %.3f ns slow" $pads [$inst getName] \
