@@ -73,6 +73,11 @@ Measured (top run 22e)
   moves every sink below it 33 ps earlier. Whether its output net was
   routed differently from its guides or lost load was not read.
 
+The second ECO's database of top run 22e (cells and macros, no wires),
+written by ``make images-top`` with ``TOP_IMAGE_ODB`` set to it:
+
+.. image:: top-22e-eco2.png
+
 Reading
 -------
 

@@ -33,8 +33,10 @@ check-antenna`). Sign-off: setup +0.081 ns, hold +0.065 ns, port skew
 IR at the workload.
 
 The flow of this commit differs from `c71ac1c`'s in the clock trim stage
-that it adds after the top's final stage (see What is closed and open);
-top run 22d rebuilds from `c71ac1c`.
+that it adds after the top's final stage (flow/top/trim.tcl, with the
+reroute procedures that it shares with the final stage moved to
+flow/top/reroute.tcl; see What is closed and open), so top run 22d
+rebuilds from `c71ac1c`, not from this commit.
 
 No release run (`make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout) has been made of the delivered layouts. Releases 1.0
@@ -235,9 +237,10 @@ it:
   func, shift and bist, against the requirements' 0.7 ns; the typical and
   fast corners pass. On a rebuild of the same flow (top run 22e,
   runs/top-22e-clock-window.rst) the first ECO's clock balance, which pads
-  in steps of about 0.13 ns, planned the window at 0.633 ns and its
-  reroute read 0.695 ns; what moved it to 0.706 ns in the later stages, and
-  from top run 21's 0.664 ns, was not read. The flow of this commit adds a
+  in steps of about 0.13 ns, planned the window at 0.633 ns, its reroute
+  read 0.695 ns, and the second ECO's reroute 0.708 ns, where one stage of
+  the tree's upper levels became 33 ps faster; the stages after that, and
+  the way from top run 21's 0.664 ns, were not read. The flow of this commit adds a
   clock trim stage after the final stage (flow/top/trim.tcl), which pads
   the early branches where the window on the final extraction is over 0.66
   ns. It has not yet run on a final layout, and no top has been built or
