@@ -72,6 +72,16 @@ Measured (top run 22e)
   rule) takes 0.276 ns before the second ECO and 0.243 ns after it, which
   moves every sink below it 33 ps earlier. Whether its output net was
   routed differently from its guides or lost load was not read.
+* Reset ECO (the final stage's input), read with the trim stage's try
+  mode on its extraction: window 0.711 ns slow and 0.371 ns fast,
+  earliest ``u_mbist.bist_bit[9]`` at 4.249 ns, latest
+  ``u_list_buf.empty[1]`` at 4.521 ns, the flops of ``u_part1`` and
+  ``u_part3`` from 4.293 ns; setup +0.073 ns and hold +0.073 ns on that
+  extraction. The try proposed 11 pads. With the two partitions left
+  where they are, the narrowest window that pads on the top's branches
+  can give is about 1.05 x 4.521 - 0.95 x 4.293 = 0.669 ns.
+* The final stage (with this commit's final.tcl, which the build read
+  once it had reached that stage) was running when the session ended.
 
 The second ECO's database of top run 22e (cells and macros, no wires),
 written by ``make images-top`` with ``TOP_IMAGE_ODB`` set to it:
@@ -84,8 +94,8 @@ Reading
 The balance pads in steps of about 0.13 ns at the slow corner and plans
 the window at 0.633 ns; the reroute of its pads and of the nets that they
 split puts it at 0.695 ns, 5 ps under the limit, and the second ECO's
-reroute at 0.708 ns, before the third ECO, the reset ECO and the final
-stage route again. Top run 22d's final layout read 0.706 ns in the flat
+reroute at 0.708 ns; the third and reset ECOs leave it at 0.711 ns
+ahead of the final stage. Top run 22d's final layout read 0.706 ns in the flat
 check. The window after the balance is thus set by the balance's rounding
 and then moved by tens of ps by each later stage that routes the tree's
 upper nets and the nets around it again; no stage after the first ECO

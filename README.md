@@ -239,8 +239,9 @@ it:
   runs/top-22e-clock-window.rst) the first ECO's clock balance, which pads
   in steps of about 0.13 ns, planned the window at 0.633 ns, its reroute
   read 0.695 ns, and the second ECO's reroute 0.708 ns, where one stage of
-  the tree's upper levels became 33 ps faster; the stages after that, and
-  the way from top run 21's 0.664 ns, were not read. The flow of this commit adds a
+  the tree's upper levels became 33 ps faster; the reset ECO hands the
+  final stage 0.711 ns. The final stage's share, and the way from top run
+  21's 0.664 ns, were not read. The flow of this commit adds a
   clock trim stage after the final stage (flow/top/trim.tcl), which pads
   the early branches where the window on the final extraction is over 0.66
   ns. It has not yet run on a final layout, and no top has been built or
